@@ -1,0 +1,249 @@
+Superion-FBC design plan
+========================
+
+Superion-FBC is the frame-memory side of a phone OLED display driver. It
+reads compressed slices of the panel image from the driver's frame memory
+(GRAM), decodes them one panel line at a time for the source drivers, and
+recompresses every slice that a host write touches. It is built on IHP SG13G2
+for a core clock of 154.92 MHz. This page is the specification of the
+implementation: the data flow, the units, the clocking, the floorplan and the
+budgets that follow from them. The ports and registers are specified in
+*Superion-FBC interface*, and the bit-exact record format in *Compressed
+record format*.
+
+Panel and line timing
+---------------------
+
+The panel is 1440 x 3200 pixels at 120 Hz with 60 blanking lines, so a frame
+has 3260 lines. At 154.92 MHz a line is 396 core cycles (2.556 us) and a
+frame 1,290,960 cycles (8.333 ms).
+
+A slice is 90 x 8 pixels of 30 bits, so a panel line crosses 16 slices and a
+frame holds 400 slice rows. Each slice line has a slot of 14 words of 64 bits
+(896 bits, 9.96 bits a pixel), so a record is 112 words and a frame 716,800
+words, which a 20-bit word address covers.
+
+=============================== ============== =========================================
+Quantity                        Value          Derivation
+=============================== ============== =========================================
+Core period                     6.4549 ns      1 / 154.92 MHz
+Cycles a line                   396            8.333 ms / 3260 lines / 6.4549 ns
+Decode time of a line           180 cycles     1440 pixels / (4 partitions x 2 lanes)
+Strobe to first pixel           16 cycles      fixed release, longer than the lane start-up
+GRAM words a line (scanout)     224            16 slices x 14 words, 57% of 396
+Prefetch time of a line         336 cycles     224 words at two cycles in three
+Recompress words a slice        224 at most    112 reads and 112 writes
+Recompress port share at target 0.28 a cycle   892 / 720 slices a kilocycle x 224 words
+=============================== ============== =========================================
+
+Data flow
+---------
+
+Scanout
+~~~~~~~
+
+During each line the prefetch in ``scanout_control`` fetches the next panel
+line, one 14-word slot from each of the 16 records in the slice row, and
+writes them into bank ``n + 1 mod 2`` of every partition's input buffer. A
+partition's write port takes 32 bits a cycle, half a GRAM word, so the
+prefetch interleaves word by word across the four partitions (slices ``c``,
+``c + 4``, ``c + 8`` and ``c + 12`` in turn) and each partition stages one
+64-bit word.
+
+Each partition serves four slice columns (360 pixels) with ``LANES`` decoder
+lanes. With two lanes, lane 0 decodes the first two slices of each line in
+turn and lane 1 the last two, 180 pixels each at one pixel a cycle. A lane may
+decode the start of the next line into its output queue as soon as it has
+finished the current one and the next bank is complete. The formatter
+releases the first pixels exactly 16 cycles after the sampled strobe, so the
+latency is constant by construction and does not depend on the lane's depth.
+
+Recompression
+~~~~~~~~~~~~~
+
+The recompress engine walks the window slice by slice. It reads the old
+record through an eight-word flop FIFO into its own decoder lane, replaces
+the window's pixels by host pixels as the decoded pixels are written into the
+merge buffer, encodes the merged slice from the first touched line down with
+``encoder_lane`` and stores the new lines in the record buffer, from which
+they are written back as one record. The merge buffer holds 1024 pixels, so
+the decode of the next slice overlaps the encode of the current one.
+
+Units
+-----
+
+===================== ========= ==================================================
+Unit                  Level     Function
+===================== ========= ==================================================
+``decoder_lane``      partition bit unpacker, group parser with rate control, history,
+                                prediction, reconstruction, previous-line SRAM and
+                                output queue; one more in the recompress path
+``input_buffer``      partition two-port 256x32 SRAM, two banks of four 32-word slots
+``sd_formatter``      partition packs the lanes' pixels into the 60-bit bus
+``scanout_control``   top       strobe capture, line and slice-row counts, prefetch
+                                sequence, bank deadlines and release
+``gram_port``         top       GRAM pin registers, record addressing, arbitration
+``recompress_engine`` top       window walk, decoder FIFO, merge and record buffers,
+                                write-back rule
+``encoder_lane``      top       two-line wavefront encoder, previous-line SRAM
+``host_fifo``         top       asynchronous FIFO on a two-port 256x32 SRAM
+``apb_registers``     top       registers, window start, configuration handshake
+wrappers              both      ``sram_*``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+===================== ========= ==================================================
+
+Loops that set the clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder lane has two loops that take no multicycle exception.
+
+The group loop runs once every three cycles. The quantization step ``q`` and
+the fallback flag ``F`` of group ``g`` set the widths of its size fields, its
+length advances the bit pointer ``U``, and ``U`` gives ``q`` and ``F`` of group
+``g + 1``. The loop holds a register in each of its three cycles: the field
+window at the bit pointer, then the component offsets and the length (the
+three components are parsed in parallel from the size fields), then the new
+pointer, step and fallback flag.
+
+The pixel loop runs every cycle. The reconstruction of pixel ``x`` is the left
+neighbour in the median prediction of pixel ``x + 1``, so median selection,
+residual add and clamp close in one cycle. Terms that use only the previous
+line are computed a cycle ahead.
+
+The encoder also quantizes inside its pixel loop, so ``encoder_lane`` works on
+two lines of the slice in alternate cycles. Line ``y + 1`` trails line ``y`` and
+reads its reconstruction from a short delay line, so each line's pixel loop
+has two cycles and its group loop six, while the lane still takes one pixel a
+cycle. The format keeps the mode decision off these loops: the choice between
+MAP, BP and ICH is made on source pixels, and the fallback flag is known at
+the start of the group. What follows the third pixel of a group inside the
+group loop is only the residual size, the length, the pointer and the next
+step, which fit one of the six cycles.
+
+SRAM reads
+~~~~~~~~~~
+
+An SRAM read takes 5.15 to 5.45 ns from the clock at the slow corner, which
+leaves 0.3 to 0.6 ns of the 6.45 ns cycle. Every SRAM's read data is therefore
+captured in flops beside the macro before any logic, and the previous-line
+reads are issued two cycles ahead of use. The previous-line SRAM holds two
+pixels a word, so at one pixel a cycle its port alternates between a read
+ahead and a write behind. A stall freezes both.
+
+Memories
+--------
+
+=============================== ===== ================================== ============
+Memory                          Count Use                                Size (um)
+=============================== ===== ================================== ============
+1P 256x64 (previous line)       8     two for each partition (45 words   784.48 x
+                                      a slice line, two slices a lane)   118.78
+1P 256x64 (previous line, top)  2     recompress decoder and encoder     784.48 x
+                                                                         118.78
+1P 256x64 (merge buffer)        2     1024 pixels, one slice and spare   784.48 x
+                                                                         118.78
+2P 256x32 (input buffer)        4     two banks of four 32-word slots    702.83 x
+                                                                         136.97
+2P 256x32 (host FIFO)           1     256 pixels                         702.83 x
+                                                                         136.97
+1P 256x32 (record buffer)       1     eight line slots of 32 words       416.64 x
+                                                                         118.78
+=============================== ===== ================================== ============
+
+The 18 macros take 1.65 mm2.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` clocks everything but the write side of the host FIFO
+(``host_clk``) and the registers (``apb_clk``). The three clocks are
+asynchronous. The crossings are the host FIFO's Gray pointers, a request and
+acknowledge handshake that carries the configuration and the window from
+``apb_clk`` to ``core_clk``, synchronized status pulses back, and each
+domain's reset state as a synchronized level into the others.
+
+Each domain has its own reset, asserted asynchronously and released through
+``reset_sync``. In test mode ``reset_sync`` passes the pin's reset straight
+through, so a zero shifted into a synchronizer never resets a domain. Clock
+gates (``sg13g2_slgcp_1``) stop the lanes while scanout is disabled and the
+recompress engine while no window runs, and are transparent when
+``scan_mode`` is 1.
+
+Scan is mux-D. Each partition has two chains with ports in its RTL, and the
+top has its own chains in each domain. No chain ends on a synchronizer's first
+stage. In the ``shift`` mode all clocks run at 20 MHz with ``scan_en`` and
+``scan_mode`` at 1. ``scan_en`` and ``scan_mode`` cross the partition boundary
+as plain buffered wires.
+
+The core clock tree is built per level. The partition's tree is balanced at
+its ``core_clk`` pin, and the top balances its own registers and SRAMs against
+the four partition pins. The targets over every core register of the flat
+design are 0.7 ns of skew and 5.1 ns of insertion delay. An SRAM's clock may
+arrive up to 0.5 ns before its capture flops' clock, never after.
+
+Floorplan
+---------
+
+The outline is about 3:1. The four partitions stand in a row along the
+south edge with channels of at most 40 um, all in R0, and the top strip runs
+along the north edge. The GRAM pins, ``core_clk`` and the line strobe are at
+the centre of the north edge, the host and APB ports on the west edge, the
+test ports on the east edge and the source-driver buses along the south edge.
+
+In a partition the input buffer sits on the north edge beside the
+partition's pins, with its pins facing south. Each lane's previous-line SRAM
+stands in its own band flush with the west or east edge, facing that lane's
+logic. The formatter runs along the south edge.
+
+In the top strip, the recompress front end (host FIFO, decoder previous-line
+SRAM and the two merge buffers) stands at the west end in two rows facing one
+logic band, and the back end (encoder previous-line SRAM and record buffer)
+at the east end. A logic band along the strip's south side carries the
+prefetch words and line control to the four partitions. The partitions' y
+origins lie on a multiple of 15.12 um, so that their rows and reserved tracks
+line up with the top's.
+
+Utilization is 62% at both levels. The sizes that follow from the first
+synthesis are derived in *Floorplan and power grid*.
+
+Yield rules
+-----------
+
+The fab's yield rules for this product are applied by script from the
+installed PDK at build time:
+
+- Every fourth Metal5 track, across the whole outline, is kept empty for the
+  driver's gate-timing lines. The flow makes its own Metal5 tracks at the
+  technology's 0.42 um pitch from the die origin, and the reserved ones are at
+  multiples of 1.68 um.
+- Clock nets that drive buffers, inverters or clock gates route on Metal4 and
+  Metal5 only, with lower layers for pin access.
+- Every cell with five or more signal pins, scan flops included, carries one
+  site of padding on each side.
+
+Metal1 rails repeat every 3.78 um and reserved tracks every 1.68 um, so in
+each 15.12 um only one rail in four leaves room for a via stack through
+Metal5, and always a rail of the same net. The grid therefore picks the rails
+up on Metal4, joins Metal4 to Metal5 straps of at most 1.0 um centred between
+reserved tracks, and Metal5 to TopMetal1. TopMetal2 is kept for chip power.
+The static IR-drop limit of 3% is shared as 1.5% in each partition and 1.5% at
+the top, because the two drops add.
+
+Budgets
+-------
+
+================================ =====================================================
+Item                             Budget
+================================ =====================================================
+Cells as placed                  about 137,000: about 26,000 a partition at two lanes,
+                                 ceilings 60,000 a partition and 80,000 at the top
+Line                             at most 396 cycles; strobe latency 16 cycles, constant
+Recompression                    at least 892 slice pixels a kilocycle with scanout
+                                 running, host pixels under half of each touched slice
+GRAM port                        57% scanout, 28% recompression at target
+Core cycle                       6.4549 ns, 0.20 ns setup and 0.05 ns hold
+                                 uncertainty, 5% OCV
+Port delays                      GRAM and line 2.9 ns, source drivers 2.6 ns,
+                                 host 4.4 ns, APB 16 ns, from the mean clock arrival
+Skew and insertion (core)        0.7 ns and 5.1 ns
+Static IR drop                   1.5% a level
+================================ =====================================================
