@@ -1,0 +1,153 @@
+# Testbench case generator
+
+import argparse
+import random
+from collections import Counter
+from pathlib import Path
+
+from model import images
+from model.codec import RECORD_WORDS, SLICE_LINES, SLOT_WORDS, line_trace
+from model.scenario import PANEL_LINES, SLICE_COLUMNS, Scenario, record_address
+
+# Windows are (x1, y1, width, height, host content). Random records are
+# (slice row, slice column) pairs whose initial record is random words.
+CASES = {
+    "workload": dict(active=24, frames=3, seed=101, image=images.MIXED, windows=[
+        (115, 0, 40, 24, "text"),
+        (475, 0, 40, 24, "photo"),
+        (835, 0, 40, 24, "text"),
+        (1195, 0, 44, 24, "gradient"),
+    ]),
+    "reset_core": dict(active=16, seed=102, windows=[
+        (100, 0, 40, 16, "text"),
+        (600, 8, 40, 8, "photo"),
+    ]),
+    "reset_host": dict(active=16, seed=103, windows=[
+        (100, 0, 40, 16, "text"),
+        (600, 8, 40, 8, "photo"),
+    ]),
+    "reset_apb": dict(active=16, seed=104, windows=[
+        (100, 0, 40, 16, "text"),
+        (600, 8, 40, 8, "photo"),
+    ]),
+    "gram_stall": dict(active=24, seed=105),
+    "straddle": dict(active=24, seed=106, windows=[
+        (320, 8, 80, 8, "text"),
+    ]),
+    "back_to_back": dict(active=16, seed=107, windows=[
+        (190, 9, 30, 4, "text"),
+        (230, 10, 30, 6, "photo"),
+    ]),
+    "worst_case": dict(active=16, seed=108, image=images.WORST, windows=[
+        (630, 8, 90, 8, "noise"),
+    ]),
+    "first_frame": dict(active=16, blank=3, seed=109),
+    "random_record": dict(active=16, seed=110, random_records=[(1, 2), (1, 5), (1, 9), (1, 14)], windows=[
+        (470, 10, 40, 4, "text"),
+    ]),
+    "last_slice": dict(active=16, gram_base=0, seed=111, windows=[
+        (1350, 8, 90, 8, "text"),
+    ]),
+}
+
+DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])
+
+FULL_FRAME_WORDS = PANEL_LINES // SLICE_LINES * SLICE_COLUMNS * RECORD_WORDS
+
+
+def hex_file(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def build(name, settings):
+    case = dict(DEFAULTS, **settings)
+    rng = random.Random(case["seed"])
+    scenario = Scenario(case["active"], case["gram_base"], case["blank"], case["frames"], case["seed"])
+
+    # Initial image
+    scenario.load_image(images.panel(case["active"], case["image"], rng))
+    for row, column in case["random_records"]:
+        scenario.load_words(row, column, [rng.getrandbits(64) for _ in range(RECORD_WORDS)])
+
+    # Windows in order
+    for x1, y1, width, height, kind in case["windows"]:
+        content = images.KINDS[kind](width, height, rng)
+        scenario.run_window(x1, y1, width, height, content)
+    return scenario
+
+
+def mode_counts(scenario):
+    counts = Counter()
+    for version in scenario.version_list():
+        above = None
+        for y in range(SLICE_LINES):
+            slot = version.words[SLOT_WORDS * y:SLOT_WORDS * (y + 1)]
+            counts.update(entry["mode"] for entry in line_trace(slot, above))
+            above = version.lines[y]
+    return counts
+
+
+def write(scenario, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    versions = scenario.version_list()
+
+    params = [
+        scenario.gram_base,
+        scenario.blank_lines,
+        scenario.active_lines,
+        scenario.frames,
+        len(scenario.windows),
+        scenario.slice_count,
+        len(versions),
+        len(scenario.host),
+        scenario.seed,
+    ]
+    hex_file(folder / "params.hex", params + [0] * (16 - len(params)), 8)
+
+    gram = []
+    for row in range(scenario.slice_rows):
+        for column in range(SLICE_COLUMNS):
+            gram.extend(scenario.versions[SLICE_COLUMNS * row + column][0].words)
+    hex_file(folder / "gram.hex", gram, 16)
+
+    hex_file(folder / "windows.hex", [word for window in scenario.windows for word in window.words()], 8)
+    hex_file(folder / "host.hex", scenario.host, 8)
+    hex_file(folder / "version_index.hex", scenario.version_index(), 8)
+    hex_file(folder / "records.hex", [word for version in versions for word in version.words], 16)
+    hex_file(folder / "first_line.hex", [version.first_line for version in versions], 8)
+    hex_file(folder / "pixels.hex", [pixel for version in versions for pixel in version.pixels()], 8)
+
+    # Address of the last word of a full-size frame
+    if scenario.gram_base == 0:
+        last = record_address(scenario.gram_base, PANEL_LINES // SLICE_LINES - 1, SLICE_COLUMNS - 1) + RECORD_WORDS - 1
+        assert last == scenario.gram_base + FULL_FRAME_WORDS - 1
+        hex_file(folder / "last_record.hex", [last], 8)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    names = arguments.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "README.rst").write_text("These files are written by model/make_cases.py (make cases). Do not edit them.\n")
+
+    for name in names:
+        print(f"{name}: building", flush=True)
+        scenario = build(name, CASES[name])
+        write(scenario, arguments.out / name)
+        counts = mode_counts(scenario)
+        modes = " ".join(f"{mode} {counts[mode]}" for mode in ("MAP", "BP", "ICH", "FB"))
+        print(f"{name}: {scenario.slice_count} slices, {len(scenario.version_list())} versions, "
+              f"{len(scenario.windows)} windows, {len(scenario.host)} host pixels, groups {modes}", flush=True)
+    print(f"wrote {len(names)} cases to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
