@@ -1,0 +1,66 @@
+# Superion-FBC scan shift mode
+
+# Clocks
+# The tester drives all three clocks in phase from one 20 MHz source, so they are timed against each other here.
+set shift_period 50.0
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name host_clk -period $shift_period [get_ports host_clk]
+create_clock -name apb_clk -period $shift_period [get_ports apb_clk]
+set_clock_uncertainty -setup 0.80 [get_clocks {core_clk host_clk apb_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk host_clk apb_clk}]
+
+# Test mode on
+# Tie scan_en and scan_mode high, because shift holds the mux-D flops on their scan inputs, opens every clock gate and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Reference registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set host_reference [at_mean_arrival host_clk]
+set apb_reference [at_mean_arrival apb_clk]
+set port_budget [expr {0.2 * $shift_period}]
+
+# Core ports
+set core_inputs [get_ports {line_strobe line_first gram_ready gram_rvalid gram_rdata*}]
+set_input_delay {*}$core_reference -max $port_budget $core_inputs
+set_input_delay {*}$core_reference -min 0.0 $core_inputs
+set core_outputs [get_ports {gram_req gram_we gram_addr* gram_wdata* sd_data* sd_valid*}]
+set_output_delay {*}$core_reference -max $port_budget $core_outputs
+set_output_delay {*}$core_reference -min 0.0 $core_outputs
+
+# Host ports
+set host_inputs [get_ports {host_valid host_pixel*}]
+set_input_delay {*}$host_reference -max $port_budget $host_inputs
+set_input_delay {*}$host_reference -min 0.0 $host_inputs
+set_output_delay {*}$host_reference -max $port_budget [get_ports host_ready]
+set_output_delay {*}$host_reference -min 0.0 [get_ports host_ready]
+
+# APB ports
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_reference -max $port_budget $apb_inputs
+set_input_delay {*}$apb_reference -min 0.0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_reference -max $port_budget $apb_outputs
+set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
+
+# Scan chains
+set_input_delay {*}$core_reference -max $port_budget [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_reference -max $port_budget [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+
+# Resets
+# Bound each reset to the shift period less the port budget. With scan_mode high it reaches every flop of its domain through the reset_sync bypass, and the tester never changes it while shifting.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n apb_rst_n}] [expr {$shift_period - $port_budget}]
+# Remove the removal check on the resets, which stay inactive for the whole shift.
+set_false_path -hold -from [get_ports {core_rst_n host_rst_n apb_rst_n}]
