@@ -1,0 +1,187 @@
+// Source-driver formatter
+module sd_formatter (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  line_start,
+  input  logic                                  line_discard,
+  input  logic                                  line_release,
+  input  logic                                  line_show,
+  input  logic [superion_pkg::LANES-1:0]        pixel_valid,
+  output logic [superion_pkg::LANES-1:0]        pixel_ready,
+  input  logic [superion_pkg::LANES-1:0][29:0]  pixel_data,
+  output logic [59:0]                           sd_data,
+  output logic                                  sd_valid
+);
+
+  import superion_pkg::*;
+
+  localparam int DEPTH = 4;
+  localparam int LANE_PIXELS = LANE_SLICES * SLICE_WIDTH;
+  localparam int LINE_CYCLES = (LANES == 1) ? 2 * PARTITION_SLICES * SLICE_WIDTH / 2 : PARTITION_SLICES * SLICE_WIDTH / 2;
+  localparam int HALF_LINE = PARTITION_SLICES * SLICE_WIDTH / 4;
+
+  // output line state
+  logic       out_active;
+  logic       out_show;
+  logic [8:0] out_cycle;
+  logic [1:0] pending_shown;
+  logic       convert_drop;
+
+  assign convert_drop = line_release && !line_show && (pending_shown != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_active <= 1'b0;
+      out_show <= 1'b0;
+      out_cycle <= 9'd0;
+      pending_shown <= 2'd0;
+    end else begin
+      if (line_release) begin
+        out_active <= 1'b1;
+        out_show <= line_show && (pending_shown != 2'd0);
+        out_cycle <= 9'd0;
+      end else if (out_active) begin
+        if (out_cycle == 9'(LINE_CYCLES - 1)) begin
+          out_active <= 1'b0;
+          out_show <= 1'b0;
+        end
+        out_cycle <= out_cycle + 9'd1;
+      end
+
+      pending_shown <= pending_shown + 2'(line_start && !line_discard) - 2'(line_release && (pending_shown != 2'd0));
+    end
+  end
+
+  // pixels each lane owes the bus in this cycle
+  logic [LANES-1:0][1:0] need;
+  logic                  first_half;
+
+  assign first_half = (out_cycle < 9'(HALF_LINE));
+
+  always_comb begin
+    need = '0;
+    if (out_active && out_show) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (LANES == 1) begin
+          need[lane] = out_cycle[0] ? 2'd0 : 2'd2;
+        end else if (LANES == 2) begin
+          need[lane] = 2'd1;
+        end else begin
+          need[lane] = ((lane % 2 == 0) == first_half) ? 2'd1 : 2'd0;
+        end
+      end
+    end
+  end
+
+  // lane FIFOs and drop counters
+  logic [LANES-1:0]       lane_served;
+  logic [LANES-1:0][29:0] lane_first;
+  logic [LANES-1:0][29:0] lane_second;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic [29:0] fifo_data [DEPTH];
+    logic [1:0]  fifo_write;
+    logic [1:0]  fifo_read;
+    logic [2:0]  fifo_count;
+    logic [10:0] drop_count;
+    logic        push;
+    logic [1:0]  pop;
+    logic        served;
+    logic [10:0] missing;
+    logic [10:0] added;
+
+    assign pixel_ready[lane] = (fifo_count < 3'(DEPTH));
+    assign push = pixel_valid[lane] && pixel_ready[lane];
+
+    // Drop owed pixels first, so that a late pixel never reaches the bus.
+    // A pixel the bus needs and the FIFO lacks is sent as zero and dropped
+    // when it arrives, which keeps later lines aligned.
+    always_comb begin
+      pop = 2'd0;
+      served = 1'b0;
+      missing = 11'd0;
+      if (drop_count != 11'd0) begin
+        pop = (fifo_count != 3'd0) ? 2'd1 : 2'd0;
+        missing = 11'(need[lane]);
+      end else if (3'(need[lane]) <= fifo_count) begin
+        pop = need[lane];
+        served = (need[lane] != 2'd0);
+      end else begin
+        missing = 11'(need[lane]);
+      end
+    end
+
+    assign added = ((line_start && line_discard) ? 11'(LANE_PIXELS) : 11'd0) + (convert_drop ? 11'(LANE_PIXELS) : 11'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_write <= 2'd0;
+        fifo_read <= 2'd0;
+        fifo_count <= 3'd0;
+        drop_count <= 11'd0;
+      end else begin
+        if (push) begin
+          fifo_write <= fifo_write + 2'd1;
+        end
+        fifo_read <= fifo_read + pop;
+        fifo_count <= fifo_count + 3'(push) - 3'(pop);
+        drop_count <= drop_count - 11'(pop != 2'd0 && drop_count != 11'd0) + missing + added;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        fifo_data[fifo_write] <= pixel_data[lane];
+      end
+    end
+
+    assign lane_served[lane] = served;
+    assign lane_first[lane] = fifo_data[fifo_read];
+    assign lane_second[lane] = fifo_data[fifo_read + 2'd1];
+  end
+
+  // bus word
+  logic [29:0] low_pixel;
+  logic [29:0] high_pixel;
+  logic        bus_valid;
+
+  always_comb begin
+    low_pixel = 30'd0;
+    high_pixel = 30'd0;
+    if (LANES == 1) begin
+      if (lane_served[0]) begin
+        low_pixel = lane_first[0];
+        high_pixel = lane_second[0];
+      end
+    end else if (LANES == 2) begin
+      if (lane_served[0]) begin
+        low_pixel = lane_first[0];
+      end
+      if (lane_served[LANES-1]) begin
+        high_pixel = lane_first[LANES-1];
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_served[lane] && lane < 2) begin
+          low_pixel = lane_first[lane];
+        end
+        if (lane_served[lane] && lane >= 2) begin
+          high_pixel = lane_first[lane];
+        end
+      end
+    end
+  end
+
+  assign bus_valid = out_active && ((LANES != 1) || !out_cycle[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sd_valid <= 1'b0;
+      sd_data <= 60'd0;
+    end else begin
+      sd_valid <= bus_valid;
+      sd_data <= {high_pixel, low_pixel};
+    end
+  end
+
+endmodule
