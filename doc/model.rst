@@ -188,9 +188,9 @@ Tests
 -----
 
 ``make model-test`` runs the model tests. They cover round trips on flat,
-gradient, noise, text-like and full-range content, the 896-bit budget and
-the zero fill of every encoded line, the error bound of each group, two
-hand-worked bit patterns, partial records for every first line, random
-records, and all mode codes. They also rebuild every case and compare it
-with the committed files, so you must run ``make cases`` and commit its
-output after you change the codec or the case table.
+gradient, noise, text-like and full-range content, the 896-bit budget and the
+zero fill of every encoded line, the error bound of each group, hand-worked
+bit patterns of every group kind, partial records for every first line,
+random records, and all mode codes. They also rebuild every case and compare
+it with the committed files, so you must run ``make cases`` and commit its
+output after you change the codec or the case table. The tests need pytest.

@@ -121,6 +121,33 @@ def test_first_group_bits_by_hand():
     assert recon[:3] == [gray(608), gray(592), gray(608)]
 
 
+def words_of(bits):
+    bits = bits[:LINE_BUDGET].ljust(LINE_BUDGET, "0")
+    return [int(bits[64 * index:64 * (index + 1)], 2) for index in range(SLOT_WORDS)]
+
+
+def test_block_prediction_bits_by_hand():
+    print("decoding a hand-built BP group")
+    bits = "00" + "0000" * 3 + "01" + "00" + "0010" + "0000" * 2 + "01" + "11" + "00"
+    line = decode_line(words_of(bits), None)
+    assert line[3:6] == [join(520, 512, 512), join(504, 512, 512), gray(512)]
+    assert line[:3] == [gray(512)] * 3 and line[6:] == [gray(512)] * 84
+
+
+# Oversized sizes push the line into fallback, and its end reads zeros past bit 896
+def test_fallback_and_overrun_by_hand():
+    print("decoding a hand-built line that runs past 896 bits")
+    bits = "00" + "1111" * 3 + "0" * 135 + "101" * 9 * 29
+    trace = line_trace(words_of(bits), None)
+    assert [entry["mode"] for entry in trace] == ["MAP"] + ["FB"] * 29
+    assert trace[0]["sizes"] == [15, 15, 15] and trace[0]["L"] == 149
+    line = decode_line(words_of(bits), None)
+    assert line[:3] == [gray(512)] * 3
+    assert line[3:84] == [gray(704)] * 81
+    assert line[84:87] == [join(704, 704, 64)] * 3
+    assert line[87:] == [gray(64)] * 3
+
+
 @pytest.mark.parametrize("name", sorted(IMAGES))
 def test_round_trip(name):
     modes = set()
