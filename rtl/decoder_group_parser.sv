@@ -1,0 +1,254 @@
+// Decoder group loop and rate control
+module decoder_group_parser #(
+  parameter int GROUP_SLOTS = 3
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       line_valid,
+  output logic       line_ready,
+  input  logic       line_first,
+  input  logic [1:0] line_slice,
+  output logic [9:0] bit_pointer,
+  output logic       line_done,
+  output logic       window_load,
+  input  logic       window_ready,
+  input  logic [150:0] window,
+  output logic       header_valid,
+  output logic [1:0] header_kind,
+  output logic [1:0] header_vector,
+  output logic [2:0] header_step,
+  output logic [3:0] header_size [3],
+  output logic [4:0] header_length,
+  output logic [4:0] header_group,
+  output logic       header_first,
+  output logic [1:0] header_slice,
+  input  logic       group_release
+);
+
+  import superion_pkg::*;
+
+  localparam logic [1:0] KIND_MAP = 2'd0;
+  localparam logic [1:0] KIND_BLOCK = 2'd1;
+  localparam logic [1:0] KIND_INDEX = 2'd2;
+  localparam logic [1:0] KIND_FALLBACK = 2'd3;
+
+  logic        pending_valid;
+  logic        pending_first;
+  logic [1:0]  pending_slice;
+  logic        active;
+  logic        active_first;
+  logic [1:0]  active_slice;
+  logic [1:0]  phase;
+  logic [4:0]  group;
+  logic [9:0]  used;
+  logic [9:0]  budget;
+  logic [9:0]  remainder;
+  logic [2:0]  reserved;
+  logic        start;
+  logic [2:0]  step;
+  logic        fallback;
+  logic [2:0]  next_step;
+  logic        next_fallback;
+  logic signed [11:0] fullness;
+  logic [10:0] projected;
+  logic [10:0] fallback_limit;
+  logic        block;
+  logic        wide;
+  logic [7:0]  length;
+  logic [5:0]  size_sum;
+
+  assign bit_pointer = used;
+  assign line_ready = !pending_valid;
+  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready && (reserved < 3'(GROUP_SLOTS));
+  assign window_load = start;
+
+  // Hold the next command
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_first <= 1'b0;
+      pending_slice <= '0;
+    end else if (line_valid && line_ready) begin
+      pending_valid <= 1'b1;
+      pending_first <= line_first;
+      pending_slice <= line_slice;
+    end else if (start && !active) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // Choose the step from the buffer model
+  assign fullness = 12'(used) - 12'(budget);
+
+  always_comb begin
+    if (fullness < -12'sd60) begin
+      next_step = 3'd0;
+    end else if (fullness < -12'sd40) begin
+      next_step = 3'd1;
+    end else if (fullness < -12'sd20) begin
+      next_step = 3'd2;
+    end else if (fullness < 12'sd0) begin
+      next_step = 3'd3;
+    end else if (fullness < 12'sd16) begin
+      next_step = 3'd4;
+    end else if (fullness < 12'sd32) begin
+      next_step = 3'd5;
+    end else begin
+      next_step = 3'd6;
+    end
+  end
+
+  // Compare with 896 - MAXL(q) for the fallback flag
+  assign projected = 11'(used) + 11'(remainder);
+
+  always_comb begin
+    case (next_step)
+      3'd0: fallback_limit = 11'd781;
+      3'd1: fallback_limit = 11'd781;
+      3'd2: fallback_limit = 11'd790;
+      3'd3: fallback_limit = 11'd799;
+      3'd4: fallback_limit = 11'd808;
+      3'd5: fallback_limit = 11'd820;
+      default: fallback_limit = 11'd829;
+    endcase
+  end
+
+  assign next_fallback = projected > fallback_limit;
+
+  // Decode the mode and size fields
+  assign block = (window[150:149] == 2'b01);
+  assign wide = (step < 3'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_kind <= KIND_MAP;
+      header_vector <= '0;
+      header_length <= '0;
+      for (int k = 0; k < 3; k++) begin
+        header_size[k] <= '0;
+      end
+    end else if (phase == 2'd1) begin
+      header_vector <= window[148:147];
+      if (fallback) begin
+        header_kind <= KIND_FALLBACK;
+      end else if (window[150:149] == 2'b10) begin
+        header_kind <= KIND_INDEX;
+      end else if (block) begin
+        header_kind <= KIND_BLOCK;
+      end else begin
+        header_kind <= KIND_MAP;
+      end
+      case ({block, wide})
+        2'b00: begin
+          header_length <= 5'd11;
+          for (int k = 0; k < 3; k++) begin
+            header_size[k] <= {1'b0, window[148 - 3 * k -: 3]};
+          end
+        end
+        2'b01: begin
+          header_length <= 5'd14;
+          for (int k = 0; k < 3; k++) begin
+            header_size[k] <= window[148 - 4 * k -: 4];
+          end
+        end
+        2'b10: begin
+          header_length <= 5'd13;
+          for (int k = 0; k < 3; k++) begin
+            header_size[k] <= {1'b0, window[146 - 3 * k -: 3]};
+          end
+        end
+        default: begin
+          header_length <= 5'd16;
+          for (int k = 0; k < 3; k++) begin
+            header_size[k] <= window[146 - 4 * k -: 4];
+          end
+        end
+      endcase
+    end
+  end
+
+  // Measure the group
+  assign size_sum = 6'(header_size[0]) + 6'(header_size[1]) + 6'(header_size[2]);
+
+  always_comb begin
+    case (header_kind)
+      KIND_FALLBACK: length = 8'd27;
+      KIND_INDEX: length = 8'd17;
+      default: length = 8'(header_length) + 8'(size_sum) + 8'({size_sum, 1'b0});
+    endcase
+  end
+
+  assign header_valid = (phase == 2'd2);
+  assign header_step = step;
+  assign line_done = header_valid && (group == 5'(GROUPS - 1));
+
+  // Run the group loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      active <= 1'b0;
+      active_first <= 1'b0;
+      active_slice <= '0;
+      group <= '0;
+      used <= '0;
+      budget <= '0;
+      remainder <= 10'(27 * (GROUPS - 1));
+      step <= '0;
+      fallback <= 1'b0;
+      header_group <= '0;
+      header_first <= 1'b0;
+      header_slice <= '0;
+    end else begin
+      case (phase)
+        2'd0: begin
+          if (start) begin
+            phase <= 2'd1;
+            step <= next_step;
+            fallback <= next_fallback;
+            header_group <= group;
+            if (!active) begin
+              active <= 1'b1;
+              active_first <= pending_first;
+              active_slice <= pending_slice;
+              header_first <= pending_first;
+              header_slice <= pending_slice;
+            end else begin
+              header_first <= active_first;
+              header_slice <= active_slice;
+            end
+          end
+        end
+        2'd1: begin
+          phase <= 2'd2;
+        end
+        default: begin
+          phase <= 2'd0;
+          if (line_done) begin
+            active <= 1'b0;
+            group <= '0;
+            used <= '0;
+            budget <= '0;
+            remainder <= 10'(27 * (GROUPS - 1));
+          end else begin
+            group <= group + 5'd1;
+            used <= used + 10'(length);
+            budget <= budget + 10'd29;
+            remainder <= remainder - 10'd27;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Count groups between the window and the pixel sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (start && !group_release) begin
+      reserved <= reserved + 3'd1;
+    end else if (group_release && !start) begin
+      reserved <= reserved - 3'd1;
+    end
+  end
+
+endmodule

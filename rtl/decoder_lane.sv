@@ -1,0 +1,206 @@
+// Decoder lane
+module decoder_lane #(
+  parameter int SLICES = superion_pkg::LANE_SLICES
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [2:0]  cmd_line,
+  input  logic [1:0]  cmd_slice,
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic [63:0] word_data,
+  output logic        pixel_valid,
+  input  logic        pixel_ready,
+  output logic [29:0] pixel_data,
+  output logic        busy
+);
+
+  localparam int GROUP_SLOTS = 3;
+  localparam int OUTPUT_DEPTH = 4;
+
+  logic         line_ready;
+  logic         command_fire;
+  logic [1:0]   lines;
+  logic [9:0]   bit_pointer;
+  logic         line_done;
+  logic         window_load;
+  logic         window_ready;
+  logic [150:0] window;
+  logic         header_valid;
+  logic [1:0]   header_kind;
+  logic [1:0]   header_vector;
+  logic [2:0]   header_step;
+  logic [3:0]   header_size [3];
+  logic [4:0]   header_length;
+  logic [4:0]   header_group;
+  logic         header_first;
+  logic [1:0]   header_slice;
+  logic         group_valid;
+  logic [1:0]   group_kind;
+  logic [1:0]   group_vector;
+  logic [4:0]   group_index;
+  logic         group_first;
+  logic [1:0]   group_slice;
+  logic [10:0]  group_data [3][3];
+  logic         group_release;
+  logic         run;
+  logic         above_valid;
+  logic [59:0]  above_data;
+  logic         above_pop;
+  logic         pixel_done;
+  logic [29:0]  pixel_value;
+  logic [6:0]   pixel_x;
+  logic [1:0]   pixel_slice;
+  logic         pixel_last;
+  logic [30:0]  output_entries [OUTPUT_DEPTH];
+  logic [1:0]   output_write;
+  logic [1:0]   output_read;
+  logic [2:0]   output_count;
+  logic         output_pop;
+  logic         output_last;
+
+  // Accept a command while at most one line is in flight
+  assign cmd_ready = line_ready && (lines < 2'd2);
+  assign command_fire = cmd_valid && cmd_ready;
+  assign output_pop = pixel_valid && pixel_ready;
+  assign output_last = output_entries[output_read][30];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines <= '0;
+    end else begin
+      lines <= lines + 2'(command_fire) - 2'(output_pop && output_last);
+    end
+  end
+
+  assign busy = (lines != 2'd0);
+
+  decoder_unpacker u_unpacker (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .word_valid   (word_valid),
+    .word_ready   (word_ready),
+    .word_data    (word_data),
+    .bit_pointer  (bit_pointer),
+    .line_done    (line_done),
+    .window_load  (window_load),
+    .window_ready (window_ready),
+    .window       (window)
+  );
+
+  decoder_group_parser #(
+    .GROUP_SLOTS (GROUP_SLOTS)
+  ) u_parser (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .line_valid    (command_fire),
+    .line_ready    (line_ready),
+    .line_first    (cmd_line == 3'd0),
+    .line_slice    (cmd_slice),
+    .bit_pointer   (bit_pointer),
+    .line_done     (line_done),
+    .window_load   (window_load),
+    .window_ready  (window_ready),
+    .window        (window),
+    .header_valid  (header_valid),
+    .header_kind   (header_kind),
+    .header_vector (header_vector),
+    .header_step   (header_step),
+    .header_size   (header_size),
+    .header_length (header_length),
+    .header_group  (header_group),
+    .header_first  (header_first),
+    .header_slice  (header_slice),
+    .group_release (group_release)
+  );
+
+  decoder_residuals u_residuals (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .window        (window),
+    .header_valid  (header_valid),
+    .header_kind   (header_kind),
+    .header_vector (header_vector),
+    .header_step   (header_step),
+    .header_size   (header_size),
+    .header_length (header_length),
+    .header_group  (header_group),
+    .header_first  (header_first),
+    .header_slice  (header_slice),
+    .group_valid   (group_valid),
+    .group_kind    (group_kind),
+    .group_vector  (group_vector),
+    .group_index   (group_index),
+    .group_first   (group_first),
+    .group_slice   (group_slice),
+    .group_data    (group_data)
+  );
+
+  decoder_reconstruct #(
+    .GROUP_SLOTS (GROUP_SLOTS)
+  ) u_reconstruct (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .group_valid   (group_valid),
+    .group_kind    (group_kind),
+    .group_vector  (group_vector),
+    .group_index   (group_index),
+    .group_first   (group_first),
+    .group_slice   (group_slice),
+    .group_data    (group_data),
+    .group_release (group_release),
+    .run           (run),
+    .above_valid   (above_valid),
+    .above_data    (above_data),
+    .above_pop     (above_pop),
+    .pixel_done    (pixel_done),
+    .pixel_value   (pixel_value),
+    .pixel_x       (pixel_x),
+    .pixel_slice   (pixel_slice),
+    .pixel_last    (pixel_last)
+  );
+
+  decoder_line_store #(
+    .SLICES (SLICES)
+  ) u_line_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .line_push   (command_fire),
+    .line_slice  (cmd_slice),
+    .above_valid (above_valid),
+    .above_data  (above_data),
+    .above_pop   (above_pop),
+    .pixel_done  (pixel_done),
+    .pixel_value (pixel_value),
+    .pixel_x     (pixel_x),
+    .pixel_slice (pixel_slice)
+  );
+
+  // Queue pixels so that pixel_ready only reaches a counter
+  assign run = (output_count != 3'(OUTPUT_DEPTH));
+  assign pixel_valid = (output_count != 3'd0);
+  assign pixel_data = output_entries[output_read][29:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_write <= '0;
+      output_read <= '0;
+      output_count <= '0;
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        output_entries[i] <= '0;
+      end
+    end else begin
+      if (pixel_done) begin
+        output_entries[output_write] <= {pixel_last, pixel_value};
+        output_write <= output_write + 2'd1;
+      end
+      if (output_pop) begin
+        output_read <= output_read + 2'd1;
+      end
+      output_count <= output_count + 3'(pixel_done) - 3'(output_pop);
+    end
+  end
+
+endmodule

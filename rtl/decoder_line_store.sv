@@ -1,0 +1,153 @@
+// Decoder previous-line store
+module decoder_line_store #(
+  parameter int SLICES = superion_pkg::LANE_SLICES
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_push,
+  input  logic [1:0]  line_slice,
+  output logic        above_valid,
+  output logic [59:0] above_data,
+  input  logic        above_pop,
+  input  logic        pixel_done,
+  input  logic [29:0] pixel_value,
+  input  logic [6:0]  pixel_x,
+  input  logic [1:0]  pixel_slice
+);
+
+  localparam int DEPTH = 4;
+  localparam int REGION_WORDS = superion_pkg::SLICE_WIDTH / 2;
+
+  logic [1:0]  lines_slice [2];
+  logic [1:0]  lines_count;
+  logic [5:0]  read_word;
+  logic        read_issue;
+  logic        read_sent;
+  logic        read_returned;
+  logic [63:0] read_data;
+  logic [63:0] read_capture;
+  logic [59:0] above_entries [DEPTH];
+  logic [1:0]  above_write;
+  logic [1:0]  above_read;
+  logic [2:0]  above_count;
+  logic [2:0]  above_credit;
+  logic [29:0] pair_low;
+  logic        write_pending;
+  logic [7:0]  write_address;
+  logic [59:0] write_pair;
+  logic [7:0]  read_address;
+  logic        line_end;
+
+  // Map a slice to its region of 45 words
+  function automatic logic [7:0] region(input logic [1:0] slice);
+    logic [1:0] masked;
+    masked = slice & 2'(SLICES - 1);
+    return 8'(masked) * 8'(REGION_WORDS);
+  endfunction
+
+  // Queue the lines to read
+  assign line_end = read_issue && (read_word == 6'(REGION_WORDS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_count <= '0;
+      for (int i = 0; i < 2; i++) begin
+        lines_slice[i] <= '0;
+      end
+    end else begin
+      if (line_end) begin
+        lines_slice[0] <= lines_slice[1];
+      end
+      if (line_push && line_end) begin
+        lines_slice[lines_count[1]] <= line_slice;
+      end else if (line_push) begin
+        lines_slice[lines_count[0]] <= line_slice;
+      end
+      lines_count <= lines_count + 2'(line_push) - 2'(line_end);
+    end
+  end
+
+  // Read ahead while the queue has room for the data. Lines without a line above are read too, so that the reads never run more than the queue ahead of the writes.
+  assign above_credit = above_count + 3'(read_sent) + 3'(read_returned);
+  assign read_issue = (lines_count != 2'd0) && !write_pending && (above_credit < 3'(DEPTH));
+  assign read_address = region(lines_slice[0]) + 8'(read_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else if (read_issue) begin
+      read_word <= (read_word == 6'(REGION_WORDS - 1)) ? 6'd0 : read_word + 6'd1;
+    end
+  end
+
+  // Pair pixels into words for the next line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_low <= '0;
+      write_pending <= 1'b0;
+      write_address <= '0;
+      write_pair <= '0;
+    end else begin
+      if (write_pending) begin
+        write_pending <= 1'b0;
+      end
+      if (pixel_done) begin
+        if (pixel_x[0]) begin
+          write_pending <= 1'b1;
+          write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
+          write_pair <= {pixel_value, pair_low};
+        end else begin
+          pair_low <= pixel_value;
+        end
+      end
+    end
+  end
+
+  // Writes take the port first, and come at most every other cycle
+  sram_1p_256x64 u_sram (
+    .clk        (clk),
+    .enable     (write_pending || read_issue),
+    .write      (write_pending),
+    .address    (write_pending ? write_address : read_address),
+    .write_data ({4'd0, write_pair}),
+    .read_data  (read_data)
+  );
+
+  // Capture read data beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sent <= 1'b0;
+      read_returned <= 1'b0;
+      read_capture <= '0;
+    end else begin
+      read_sent <= read_issue;
+      read_returned <= read_sent;
+      read_capture <= read_data;
+    end
+  end
+
+  // Queue words of the line above
+  assign above_valid = (above_count != 3'd0);
+  assign above_data = above_entries[above_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_write <= '0;
+      above_read <= '0;
+      above_count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        above_entries[i] <= '0;
+      end
+    end else begin
+      if (read_returned) begin
+        above_entries[above_write] <= read_capture[59:0];
+        above_write <= above_write + 2'd1;
+      end
+      if (above_pop) begin
+        above_read <= above_read + 2'd1;
+      end
+      above_count <= above_count + 3'(read_returned) - 3'(above_pop);
+    end
+  end
+
+endmodule

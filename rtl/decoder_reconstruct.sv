@@ -1,0 +1,346 @@
+// Decoder pixel reconstruction
+module decoder_reconstruct #(
+  parameter int GROUP_SLOTS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        group_valid,
+  input  logic [1:0]  group_kind,
+  input  logic [1:0]  group_vector,
+  input  logic [4:0]  group_index,
+  input  logic        group_first,
+  input  logic [1:0]  group_slice,
+  input  logic [10:0] group_data [3][3],
+  output logic        group_release,
+  input  logic        run,
+  input  logic        above_valid,
+  input  logic [59:0] above_data,
+  output logic        above_pop,
+  output logic        pixel_done,
+  output logic [29:0] pixel_value,
+  output logic [6:0]  pixel_x,
+  output logic [1:0]  pixel_slice,
+  output logic        pixel_last
+);
+
+  localparam logic [1:0] KIND_MAP = 2'd0;
+  localparam logic [1:0] KIND_BLOCK = 2'd1;
+  localparam logic [1:0] KIND_INDEX = 2'd2;
+
+  localparam logic [1:0] LOOP_MEDIAN = 2'd0;
+  localparam logic [1:0] LOOP_BLOCK = 2'd1;
+  localparam logic [1:0] LOOP_INDEX = 2'd2;
+  localparam logic [1:0] LOOP_FIXED = 2'd3;
+
+  // Limit a sum to the component range
+  function automatic logic [9:0] limit(input logic signed [12:0] value);
+    if (value < 13'sd0) begin
+      return 10'd0;
+    end else if (value > 13'sd1023) begin
+      return 10'd1023;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  logic [1:0]  queue_kind [GROUP_SLOTS];
+  logic [1:0]  queue_vector [GROUP_SLOTS];
+  logic [4:0]  queue_index [GROUP_SLOTS];
+  logic        queue_first [GROUP_SLOTS];
+  logic [1:0]  queue_slice [GROUP_SLOTS];
+  logic [10:0] queue_data [GROUP_SLOTS][3][3];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_count;
+  logic [1:0]  sub;
+
+  logic        pick_valid;
+  logic [1:0]  pick_kind;
+  logic [1:0]  pick_vector;
+  logic [6:0]  pick_x;
+  logic        pick_first;
+  logic [1:0]  pick_slice;
+  logic [10:0] pick_data [3];
+  logic        pick_load;
+  logic        pick_take;
+
+  logic        prepare_valid;
+  logic [1:0]  prepare_mode;
+  logic [4:0]  prepare_select;
+  logic [9:0]  prepare_low [3];
+  logic [9:0]  prepare_high [3];
+  logic signed [12:0] prepare_plus [3];
+  logic signed [12:0] prepare_minus [3];
+  logic [9:0]  prepare_fixed [3];
+  logic [6:0]  prepare_x;
+  logic [1:0]  prepare_slice;
+  logic        prepare_last;
+  logic [29:0] above_last;
+
+  logic [1:0]  mode;
+  logic [4:0]  select;
+  logic [9:0]  low [3];
+  logic [9:0]  high [3];
+  logic signed [12:0] plus [3];
+  logic signed [12:0] minus [3];
+  logic [9:0]  fixed [3];
+  logic [29:0] above_pixel;
+
+  logic [29:0] recent [12];
+  logic [29:0] history [32];
+  logic [29:0] block_source;
+  logic [29:0] result;
+
+  // Queue decoded groups
+  assign group_release = pick_load && (queue_count != 2'd0) && (sub == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      for (int i = 0; i < GROUP_SLOTS; i++) begin
+        queue_kind[i] <= '0;
+        queue_vector[i] <= '0;
+        queue_index[i] <= '0;
+        queue_first[i] <= 1'b0;
+        queue_slice[i] <= '0;
+        for (int p = 0; p < 3; p++) begin
+          for (int k = 0; k < 3; k++) begin
+            queue_data[i][p][k] <= '0;
+          end
+        end
+      end
+    end else begin
+      if (group_valid) begin
+        queue_kind[queue_write] <= group_kind;
+        queue_vector[queue_write] <= group_vector;
+        queue_index[queue_write] <= group_index;
+        queue_first[queue_write] <= group_first;
+        queue_slice[queue_write] <= group_slice;
+        queue_data[queue_write] <= group_data;
+        queue_write <= (queue_write == 2'(GROUP_SLOTS - 1)) ? 2'd0 : queue_write + 2'd1;
+      end
+      if (group_release) begin
+        queue_read <= (queue_read == 2'(GROUP_SLOTS - 1)) ? 2'd0 : queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 2'(group_valid) - 2'(group_release);
+    end
+  end
+
+  // Split each group into pixels
+  assign pick_take = run && pick_valid && above_valid;
+  assign pick_load = !pick_valid || pick_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub <= '0;
+      pick_valid <= 1'b0;
+      pick_kind <= '0;
+      pick_vector <= '0;
+      pick_x <= '0;
+      pick_first <= 1'b0;
+      pick_slice <= '0;
+      for (int k = 0; k < 3; k++) begin
+        pick_data[k] <= '0;
+      end
+    end else if (pick_load) begin
+      pick_valid <= (queue_count != 2'd0);
+      if (queue_count != 2'd0) begin
+        sub <= (sub == 2'd2) ? 2'd0 : sub + 2'd1;
+        pick_kind <= queue_kind[queue_read];
+        pick_vector <= queue_vector[queue_read];
+        pick_x <= 7'(queue_index[queue_read]) * 7'd3 + 7'(sub);
+        pick_first <= queue_first[queue_read];
+        pick_slice <= queue_slice[queue_read];
+        for (int k = 0; k < 3; k++) begin
+          pick_data[k] <= queue_data[queue_read][sub][k];
+        end
+      end
+    end
+  end
+
+  // Take the line above
+  assign above_pop = pick_take && pick_x[0];
+
+  always_comb begin
+    if (pick_x[0]) begin
+      above_pixel = above_data[59:30];
+    end else begin
+      above_pixel = above_data[29:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_last <= '0;
+    end else if (pick_take) begin
+      above_last <= above_pixel;
+    end
+  end
+
+  // Prepare the terms that use only the line above
+  always_comb begin
+    mode = LOOP_FIXED;
+    select = {3'd0, pick_vector};
+    for (int k = 0; k < 3; k++) begin
+      logic [9:0]         b;
+      logic [9:0]         c;
+      logic signed [12:0] d;
+      logic signed [12:0] slope;
+      b = above_pixel[20 - 10 * k +: 10];
+      c = (pick_x == 7'd0) ? b : above_last[20 - 10 * k +: 10];
+      d = 13'($signed(pick_data[k]));
+      slope = $signed({3'd0, b}) - $signed({3'd0, c});
+      low[k] = (b < c) ? b : c;
+      high[k] = (b < c) ? c : b;
+      plus[k] = ((slope > 13'sd0) ? slope : 13'sd0) + d;
+      minus[k] = ((slope < 13'sd0) ? slope : 13'sd0) + d;
+      fixed[k] = limit($signed({3'd0, b}) + d);
+      case (pick_kind)
+        KIND_MAP: begin
+          if (pick_first) begin
+            low[k] = 10'd1023;
+            high[k] = 10'd1023;
+            plus[k] = d;
+            minus[k] = d;
+            if (pick_x == 7'd0) begin
+              fixed[k] = limit(13'sd512 + d);
+            end
+          end
+        end
+        KIND_BLOCK: begin
+          plus[k] = d;
+          fixed[k] = limit(13'sd512 + d);
+        end
+        KIND_INDEX: ;
+        default: fixed[k] = pick_data[k][9:0];
+      endcase
+    end
+    case (pick_kind)
+      KIND_MAP: begin
+        if (pick_x != 7'd0) begin
+          mode = LOOP_MEDIAN;
+        end
+      end
+      KIND_BLOCK: begin
+        if (pick_x >= 7'd3 * (7'(pick_vector) + 7'd1)) begin
+          mode = LOOP_BLOCK;
+        end
+      end
+      KIND_INDEX: begin
+        mode = LOOP_INDEX;
+        select = pick_data[0][4:0];
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_valid <= 1'b0;
+      prepare_mode <= '0;
+      prepare_select <= '0;
+      prepare_x <= '0;
+      prepare_slice <= '0;
+      prepare_last <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        prepare_low[k] <= '0;
+        prepare_high[k] <= '0;
+        prepare_plus[k] <= '0;
+        prepare_minus[k] <= '0;
+        prepare_fixed[k] <= '0;
+      end
+    end else if (run) begin
+      prepare_valid <= pick_take;
+      if (pick_take) begin
+        prepare_mode <= mode;
+        prepare_select <= select;
+        prepare_x <= pick_x;
+        prepare_slice <= pick_slice;
+        prepare_last <= (pick_x == 7'(superion_pkg::SLICE_WIDTH - 1));
+        for (int k = 0; k < 3; k++) begin
+          prepare_low[k] <= low[k];
+          prepare_high[k] <= high[k];
+          prepare_plus[k] <= plus[k];
+          prepare_minus[k] <= minus[k];
+          prepare_fixed[k] <= fixed[k];
+        end
+      end
+    end
+  end
+
+  // Reconstruct one pixel a cycle
+  always_comb begin
+    case (prepare_select[1:0])
+      2'd0: block_source = recent[2];
+      2'd1: block_source = recent[5];
+      2'd2: block_source = recent[8];
+      default: block_source = recent[11];
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [9:0] left;
+      logic [9:0] median;
+      logic [9:0] block;
+      left = recent[0][20 - 10 * k +: 10];
+      if (left <= prepare_low[k]) begin
+        median = limit($signed({3'd0, left}) + prepare_plus[k]);
+      end else if (left >= prepare_high[k]) begin
+        median = limit($signed({3'd0, left}) + prepare_minus[k]);
+      end else begin
+        median = prepare_fixed[k];
+      end
+      block = limit($signed({3'd0, block_source[20 - 10 * k +: 10]}) + prepare_plus[k]);
+      case (prepare_mode)
+        LOOP_MEDIAN: result[20 - 10 * k +: 10] = median;
+        LOOP_BLOCK: result[20 - 10 * k +: 10] = block;
+        LOOP_INDEX: result[20 - 10 * k +: 10] = history[prepare_select][20 - 10 * k +: 10];
+        default: result[20 - 10 * k +: 10] = prepare_fixed[k];
+      endcase
+    end
+  end
+
+  assign pixel_done = run && prepare_valid;
+  assign pixel_value = result;
+  assign pixel_x = prepare_x;
+  assign pixel_slice = prepare_slice;
+  assign pixel_last = prepare_last;
+
+  // Keep the last twelve pixels for prediction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 12; i++) begin
+        recent[i] <= '0;
+      end
+    end else if (pixel_done) begin
+      recent[0] <= result;
+      for (int i = 1; i < 12; i++) begin
+        recent[i] <= recent[i - 1];
+      end
+    end
+  end
+
+  // Update the history, cleared after each line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        history[i] <= '0;
+      end
+    end else if (pixel_done) begin
+      if (prepare_last) begin
+        for (int i = 0; i < 32; i++) begin
+          history[i] <= '0;
+        end
+      end else if (prepare_mode != LOOP_INDEX) begin
+        history[0] <= result;
+        for (int i = 1; i < 32; i++) begin
+          history[i] <= history[i - 1];
+        end
+      end
+    end
+  end
+
+endmodule
