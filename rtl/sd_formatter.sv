@@ -15,7 +15,8 @@ module sd_formatter (
 
   import superion_pkg::*;
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = (LANES == 1) ? 8 : 4;
+  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int LANE_PIXELS = LANE_SLICES * SLICE_WIDTH;
   localparam int LINE_CYCLES = (LANES == 1) ? 2 * PARTITION_SLICES * SLICE_WIDTH / 2 : PARTITION_SLICES * SLICE_WIDTH / 2;
   localparam int HALF_LINE = PARTITION_SLICES * SLICE_WIDTH / 4;
@@ -80,9 +81,9 @@ module sd_formatter (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [29:0] fifo_data [DEPTH];
-    logic [1:0]  fifo_write;
-    logic [1:0]  fifo_read;
-    logic [2:0]  fifo_count;
+    logic [POINTER_BITS-1:0] fifo_write;
+    logic [POINTER_BITS-1:0] fifo_read;
+    logic [POINTER_BITS:0]   fifo_count;
     logic [10:0] drop_count;
     logic        push;
     logic [1:0]  pop;
@@ -90,7 +91,7 @@ module sd_formatter (
     logic [10:0] missing;
     logic [10:0] added;
 
-    assign pixel_ready[lane] = (fifo_count < 3'(DEPTH));
+    assign pixel_ready[lane] = (fifo_count < (POINTER_BITS + 1)'(DEPTH)) || (pop != 2'd0);
     assign push = pixel_valid[lane] && pixel_ready[lane];
 
     // Drop owed pixels first, so that a late pixel never reaches the bus.
@@ -101,9 +102,9 @@ module sd_formatter (
       served = 1'b0;
       missing = 11'd0;
       if (drop_count != 11'd0) begin
-        pop = (fifo_count != 3'd0) ? 2'd1 : 2'd0;
+        pop = (fifo_count != '0) ? 2'd1 : 2'd0;
         missing = 11'(need[lane]);
-      end else if (3'(need[lane]) <= fifo_count) begin
+      end else if ((POINTER_BITS + 1)'(need[lane]) <= fifo_count) begin
         pop = need[lane];
         served = (need[lane] != 2'd0);
       end else begin
@@ -115,16 +116,16 @@ module sd_formatter (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fifo_write <= 2'd0;
-        fifo_read <= 2'd0;
-        fifo_count <= 3'd0;
+        fifo_write <= '0;
+        fifo_read <= '0;
+        fifo_count <= '0;
         drop_count <= 11'd0;
       end else begin
         if (push) begin
-          fifo_write <= fifo_write + 2'd1;
+          fifo_write <= fifo_write + 1'b1;
         end
-        fifo_read <= fifo_read + pop;
-        fifo_count <= fifo_count + 3'(push) - 3'(pop);
+        fifo_read <= fifo_read + POINTER_BITS'(pop);
+        fifo_count <= fifo_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
         drop_count <= drop_count - 11'(pop != 2'd0 && drop_count != 11'd0) + missing + added;
       end
     end
@@ -137,7 +138,7 @@ module sd_formatter (
 
     assign lane_served[lane] = served;
     assign lane_first[lane] = fifo_data[fifo_read];
-    assign lane_second[lane] = fifo_data[fifo_read + 2'd1];
+    assign lane_second[lane] = fifo_data[fifo_read + 1'b1];
   end
 
   // bus word

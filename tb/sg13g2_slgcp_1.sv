@@ -1,0 +1,20 @@
+// Clock gate cell model for simulation
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // open the latch while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
