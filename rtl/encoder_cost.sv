@@ -1,0 +1,179 @@
+// Encoder mode choice
+module encoder_cost (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pixel_valid,
+  input  logic [29:0] pixel_source,
+  input  logic [29:0] pixel_above,
+  input  logic        pixel_top,
+  output logic        choice_valid,
+  output logic        choice_block,
+  output logic [1:0]  choice_vector,
+  input  logic        choice_pop
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [29:0] history [12];
+  logic [29:0] above_left;
+  logic [6:0]  column;
+  logic [1:0]  position;
+
+  logic        diff_valid;
+  logic        diff_first;
+  logic        diff_last;
+  logic [9:0]  diff [5][3];
+  logic [9:0]  diff_next [5][3];
+
+  logic        sum_done;
+  logic [13:0] cost [5];
+  logic [13:0] cost_next [5];
+
+  logic [2:0]  queue_block;
+  logic [2:0]  queue [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
+  logic        choice_push;
+  logic [2:0]  choice_new;
+
+  function automatic logic [9:0] distance(input logic [9:0] a, input logic [9:0] b);
+    distance = (a > b) ? a - b : b - a;
+  endfunction
+
+  function automatic logic [9:0] median(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
+    logic [9:0] high;
+    logic [9:0] low;
+    high = (a > b) ? a : b;
+    low = (a > b) ? b : a;
+    if (c >= high) begin
+      median = low;
+    end else if (c <= low) begin
+      median = high;
+    end else begin
+      median = a + b - c;
+    end
+  endfunction
+
+  // Compute component distances of the new pixel
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [9:0] value;
+      logic [9:0] predicted;
+      value = pixel_source[20 - 10 * k +: 10];
+      if (pixel_top) begin
+        predicted = (column == 7'd0) ? 10'd512 : history[0][20 - 10 * k +: 10];
+      end else if (column == 7'd0) begin
+        predicted = pixel_above[20 - 10 * k +: 10];
+      end else begin
+        predicted = median(history[0][20 - 10 * k +: 10], pixel_above[20 - 10 * k +: 10],
+                           above_left[20 - 10 * k +: 10]);
+      end
+      diff_next[0][k] = distance(value, predicted);
+      for (int v = 0; v < 4; v++) begin
+        logic [9:0] reference;
+        reference = (column >= 7'(3 * (v + 1))) ? history[3 * v + 2][20 - 10 * k +: 10] : 10'd512;
+        diff_next[v + 1][k] = distance(value, reference);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      position <= '0;
+      above_left <= '0;
+      diff_valid <= 1'b0;
+      diff_first <= 1'b0;
+      diff_last <= 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        history[i] <= '0;
+      end
+      for (int c = 0; c < 5; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          diff[c][k] <= '0;
+        end
+      end
+    end else begin
+      diff_valid <= pixel_valid;
+      if (pixel_valid) begin
+        history[0] <= pixel_source;
+        for (int i = 1; i < 12; i++) begin
+          history[i] <= history[i - 1];
+        end
+        above_left <= pixel_above;
+        column <= (column == 7'd89) ? 7'd0 : column + 7'd1;
+        position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
+        diff_first <= (position == 2'd0);
+        diff_last <= (position == 2'd2);
+        diff <= diff_next;
+      end
+    end
+  end
+
+  // Accumulate the group costs
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      logic [13:0] sum;
+      sum = 14'(diff[c][0]) + 14'(diff[c][1]) + 14'(diff[c][2]);
+      cost_next[c] = diff_first ? sum : cost[c] + sum;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_done <= 1'b0;
+      for (int c = 0; c < 5; c++) begin
+        cost[c] <= '0;
+      end
+    end else begin
+      sum_done <= diff_valid && diff_last;
+      if (diff_valid) begin
+        cost <= cost_next;
+      end
+    end
+  end
+
+  // Pick MAP or the cheapest block vector
+  always_comb begin
+    logic [13:0] low01;
+    logic [13:0] low23;
+    logic [1:0]  pick01;
+    logic [1:0]  pick23;
+    logic [13:0] least;
+    logic [1:0]  vector;
+    pick01 = (cost[2] < cost[1]) ? 2'd1 : 2'd0;
+    low01 = (cost[2] < cost[1]) ? cost[2] : cost[1];
+    pick23 = (cost[4] < cost[3]) ? 2'd3 : 2'd2;
+    low23 = (cost[4] < cost[3]) ? cost[4] : cost[3];
+    vector = (low23 < low01) ? pick23 : pick01;
+    least = (low23 < low01) ? low23 : low01;
+    choice_new = {cost[0] > least, vector};
+  end
+
+  assign choice_push = sum_done;
+
+  // Queue the choices in group order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      if (choice_pop) begin
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue[i] <= queue[i + 1];
+        end
+      end
+      if (choice_push) begin
+        queue[2'(choice_pop ? queue_count - 3'd1 : queue_count)] <= choice_new;
+      end
+      queue_count <= queue_count + 3'(choice_push) - 3'(choice_pop);
+    end
+  end
+
+  assign queue_block = queue[0];
+  assign choice_valid = (queue_count != 3'd0);
+  assign choice_block = queue_block[2];
+  assign choice_vector = queue_block[1:0];
+
+endmodule

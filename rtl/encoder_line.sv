@@ -1,0 +1,549 @@
+// Encoder line core
+module encoder_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pixel_valid,
+  output logic        pixel_ready,
+  input  logic [29:0] pixel_source,
+  input  logic [29:0] pixel_above_source,
+  input  logic [29:0] pixel_above_recon,
+  input  logic        pixel_top,
+  input  logic        output_room,
+  output logic        group_start,
+  output logic        recon_valid,
+  output logic [29:0] recon_pixel,
+  output logic [29:0] recon_source,
+  output logic        code_valid,
+  output logic [1:0]  code_kind,
+  output logic [1:0]  code_vector,
+  output logic        code_narrow,
+  output logic [11:0] code_sizes,
+  output logic [98:0] code_fields,
+  output logic        code_last,
+  input  logic        code_release
+);
+
+  localparam logic [1:0] KIND_MAP = 2'd0;
+  localparam logic [1:0] KIND_BLOCK = 2'd1;
+  localparam logic [1:0] KIND_INDEX = 2'd2;
+  localparam logic [1:0] KIND_FALLBACK = 2'd3;
+
+  // Pixel queue
+  logic [29:0] queue_source [6];
+  logic [29:0] queue_recon [6];
+  logic        queue_top [6];
+  logic [2:0]  queue_count;
+  logic        pixel_push;
+
+  // Mode choice
+  logic        choice_valid;
+  logic        choice_block;
+  logic [1:0]  choice_vector;
+
+  // Group control
+  logic        active;
+  logic [2:0]  phase;
+  logic [4:0]  group;
+  logic [4:0]  group_next;
+  logic        finish;
+  logic [1:0]  code_credit;
+  logic [2:0]  queue_need;
+
+  // Current group
+  logic [29:0] source [3];
+  logic [29:0] above [3];
+  logic        top;
+  logic        block;
+  logic [1:0]  vector;
+  logic [2:0]  step;
+  logic        fallback;
+  logic        indexed;
+  logic [9:0]  used;
+  logic [31:0] match [3];
+
+  // Rate control terms
+  logic signed [11:0] balance_base;
+  logic signed [11:0] fallback_base;
+  logic [9:0]  used_base;
+
+  // Pixel loop
+  logic [29:0] recon_left;
+  logic [29:0] recon_group [3];
+  logic [29:0] recon_block [4][3];
+  logic [9:0]  predicted [3];
+  logic signed [11:0] residual [3];
+  logic [10:0] quantized [3][3];
+  logic [3:0]  size [3][3];
+  logic [3:0]  size_early [3];
+
+  // History and lookahead matches
+  logic [29:0] history [32];
+  logic [31:0] history_match [3];
+  logic [2:0]  match_first;
+  logic [2:0]  match_second;
+
+  // Stage selects
+  logic        predict;
+  logic [1:0]  predict_index;
+  logic        settle;
+  logic [1:0]  settle_index;
+
+  assign group_next = (group == 5'd29) ? 5'd0 : group + 5'd1;
+  assign queue_need = (group_next == 5'd29) ? 3'd3 : 3'd6;
+  assign group_start = !active && (queue_count >= queue_need) && choice_valid &&
+                       (code_credit != 2'd0) && output_room;
+
+  assign pixel_ready = (queue_count < 3'd6) || group_start;
+  assign pixel_push = pixel_valid && pixel_ready;
+
+  encoder_cost u_cost (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pixel_valid   (pixel_push),
+    .pixel_source  (pixel_source),
+    .pixel_above   (pixel_above_source),
+    .pixel_top     (pixel_top),
+    .choice_valid  (choice_valid),
+    .choice_block  (choice_block),
+    .choice_vector (choice_vector),
+    .choice_pop    (group_start)
+  );
+
+  // Hold pixels until their group starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < 6; i++) begin
+        queue_source[i] <= '0;
+        queue_recon[i] <= '0;
+        queue_top[i] <= 1'b0;
+      end
+    end else begin
+      if (group_start) begin
+        for (int i = 0; i < 3; i++) begin
+          queue_source[i] <= queue_source[i + 3];
+          queue_recon[i] <= queue_recon[i + 3];
+          queue_top[i] <= queue_top[i + 3];
+        end
+      end
+      if (pixel_push) begin
+        queue_source[group_start ? queue_count - 3'd3 : queue_count] <= pixel_source;
+        queue_recon[group_start ? queue_count - 3'd3 : queue_count] <= pixel_above_recon;
+        queue_top[group_start ? queue_count - 3'd3 : queue_count] <= pixel_top;
+      end
+      queue_count <= queue_count - (group_start ? 3'd3 : 3'd0) + 3'(pixel_push);
+    end
+  end
+
+  // Sequence the six cycles of a group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= '0;
+      group <= 5'd29;
+      finish <= 1'b0;
+      code_credit <= 2'd2;
+    end else begin
+      finish <= active && (phase == 3'd5);
+      if (group_start) begin
+        active <= 1'b1;
+        phase <= 3'd1;
+        group <= group_next;
+      end else if (active) begin
+        active <= (phase != 3'd5);
+        phase <= phase + 3'd1;
+      end
+      code_credit <= code_credit - 2'(group_start) + 2'(code_release);
+    end
+  end
+
+  assign predict = group_start || (active && (phase == 3'd2 || phase == 3'd4));
+  assign predict_index = group_start ? 2'd0 : 2'(phase >> 1);
+  assign settle = active && phase[0];
+  assign settle_index = 2'(phase >> 1);
+
+  // Predict one pixel
+  always_comb begin
+    logic [29:0] value;
+    logic [29:0] above_here;
+    logic [29:0] above_prior;
+    logic        top_here;
+    logic        block_here;
+    logic [1:0]  vector_here;
+    logic [4:0]  group_here;
+    logic        first;
+    if (group_start) begin
+      value = queue_source[0];
+      above_here = queue_recon[0];
+      above_prior = above[2];
+      top_here = queue_top[0];
+      block_here = choice_block;
+      vector_here = choice_vector;
+      group_here = group_next;
+      first = (group_next == 5'd0);
+    end else begin
+      value = source[predict_index];
+      above_here = above[predict_index];
+      above_prior = above[predict_index - 2'd1];
+      top_here = top;
+      block_here = block;
+      vector_here = vector;
+      group_here = group;
+      first = 1'b0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      logic [9:0] a;
+      logic [9:0] b;
+      logic [9:0] c;
+      logic [9:0] high;
+      logic [9:0] low;
+      logic [9:0] guess;
+      a = recon_left[20 - 10 * k +: 10];
+      b = above_here[20 - 10 * k +: 10];
+      c = above_prior[20 - 10 * k +: 10];
+      high = (a > b) ? a : b;
+      low = (a > b) ? b : a;
+      if (block_here) begin
+        guess = (group_here <= 5'(vector_here)) ? 10'd512 :
+                recon_block[vector_here][predict_index][20 - 10 * k +: 10];
+      end else if (top_here) begin
+        guess = first ? 10'd512 : a;
+      end else if (first) begin
+        guess = b;
+      end else if (c >= high) begin
+        guess = low;
+      end else if (c <= low) begin
+        guess = high;
+      end else begin
+        guess = a + b - c;
+      end
+      predicted[k] = guess;
+      residual[k] = $signed({2'b00, value[20 - 10 * k +: 10]}) - $signed({2'b00, guess});
+    end
+  end
+
+  // Quantize and rebuild one pixel
+  logic [9:0]  prediction_held [3];
+  logic signed [11:0] residual_held [3];
+  logic [29:0] recon_next;
+  logic [10:0] quantized_next [3];
+  logic [3:0]  size_next [3];
+
+  always_comb begin
+    logic [29:0] value;
+    value = source[settle_index];
+    for (int k = 0; k < 3; k++) begin
+      logic signed [11:0] rounding;
+      logic signed [11:0] rounded;
+      logic signed [11:0] delta;
+      logic signed [11:0] level;
+      logic signed [12:0] total;
+      logic [11:0] magnitude;
+      logic [3:0]  length;
+      rounding = (step == 3'd0) ? 12'sd0 :
+                 $signed(12'(1) <<< (step - 3'd1)) - (residual_held[k] < 0 ? 12'sd1 : 12'sd0);
+      rounded = residual_held[k] + rounding;
+      delta = rounded & ~((12'sd1 <<< step) - 12'sd1);
+      level = rounded >>> step;
+      total = $signed({3'b000, prediction_held[k]}) + $signed({delta[11], delta});
+      magnitude = level[11] ? ~level : level;
+      length = 4'd0;
+      for (int n = 0; n < 12; n++) begin
+        if (magnitude[n]) begin
+          length = 4'(n + 1);
+        end
+      end
+      size_next[k] = (level == 12'sd0) ? 4'd0 : length + 4'd1;
+      quantized_next[k] = level[10:0];
+      if (fallback) begin
+        recon_next[20 - 10 * k +: 10] = {value[27 - 10 * k +: 3], 7'h40};
+      end else if (indexed) begin
+        recon_next[20 - 10 * k +: 10] = value[20 - 10 * k +: 10];
+      end else if (total < 0) begin
+        recon_next[20 - 10 * k +: 10] = 10'd0;
+      end else if (total > 13'sd1023) begin
+        recon_next[20 - 10 * k +: 10] = 10'd1023;
+      end else begin
+        recon_next[20 - 10 * k +: 10] = total[9:0];
+      end
+    end
+  end
+
+  // Register the loop stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recon_left <= '0;
+      recon_valid <= 1'b0;
+      recon_pixel <= '0;
+      recon_source <= '0;
+      for (int k = 0; k < 3; k++) begin
+        prediction_held[k] <= '0;
+        residual_held[k] <= '0;
+        recon_group[k] <= '0;
+        size_early[k] <= '0;
+        for (int i = 0; i < 3; i++) begin
+          quantized[k][i] <= '0;
+          size[k][i] <= '0;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        for (int i = 0; i < 3; i++) begin
+          recon_block[j][i] <= '0;
+        end
+      end
+    end else begin
+      recon_valid <= settle;
+      if (predict) begin
+        prediction_held <= predicted;
+        residual_held <= residual;
+      end
+      if (settle) begin
+        recon_left <= recon_next;
+        recon_pixel <= recon_next;
+        recon_source <= source[settle_index];
+        recon_group[settle_index] <= recon_next;
+        for (int k = 0; k < 3; k++) begin
+          quantized[k][settle_index] <= quantized_next[k];
+          size[k][settle_index] <= size_next[k];
+        end
+      end
+      if (active && phase == 3'd4) begin
+        for (int k = 0; k < 3; k++) begin
+          size_early[k] <= (size[k][0] > size[k][1]) ? size[k][0] : size[k][1];
+        end
+      end
+      if (settle && phase == 3'd5) begin
+        recon_block[0][0] <= recon_group[0];
+        recon_block[0][1] <= recon_group[1];
+        recon_block[0][2] <= recon_next;
+        for (int j = 1; j < 4; j++) begin
+          recon_block[j] <= recon_block[j - 1];
+        end
+      end
+    end
+  end
+
+  // Update the history after every group that is not indexed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 32; j++) begin
+        history[j] <= '0;
+      end
+    end else if (settle && phase == 3'd5) begin
+      if (group == 5'd29) begin
+        for (int j = 0; j < 32; j++) begin
+          history[j] <= '0;
+        end
+      end else if (!indexed) begin
+        history[0] <= recon_next;
+        history[1] <= recon_group[1];
+        history[2] <= recon_group[0];
+        for (int j = 3; j < 32; j++) begin
+          history[j] <= history[j - 3];
+        end
+      end
+    end
+  end
+
+  // Compare the next group with the history, one pixel a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        history_match[i] <= '0;
+      end
+      match_first <= '0;
+      match_second <= '0;
+    end else if (active) begin
+      if (phase >= 3'd1 && phase <= 3'd3) begin
+        for (int j = 0; j < 32; j++) begin
+          history_match[2'(phase - 3'd1)][j] <= (history[j] == queue_source[phase - 3'd1]);
+        end
+      end
+      if (phase == 3'd2) begin
+        for (int i = 0; i < 3; i++) begin
+          match_first[i] <= (recon_left == queue_source[i]);
+        end
+      end
+      if (phase == 3'd4) begin
+        for (int i = 0; i < 3; i++) begin
+          match_second[i] <= (recon_left == queue_source[i]);
+        end
+      end
+    end
+  end
+
+  // Close the group loop: sizes, length, balance, next step and fallback
+  logic [3:0]  size_final [3];
+  logic [5:0]  size_sum;
+  logic [7:0]  size_triple;
+  logic signed [11:0] balance;
+  logic signed [11:0] fallback_balance;
+  logic [2:0]  step_new;
+  logic        fallback_new;
+  logic [31:0] match_new [3];
+  logic        indexed_new;
+  logic [9:0]  used_new;
+
+  always_comb begin
+    logic all_found;
+    logic signed [11:0] fallback_limit;
+    for (int k = 0; k < 3; k++) begin
+      size_final[k] = (size_early[k] > size[k][2]) ? size_early[k] : size[k][2];
+    end
+    if (fallback || indexed) begin
+      size_sum = 6'd0;
+    end else begin
+      size_sum = 6'(size_final[0]) + 6'(size_final[1]) + 6'(size_final[2]);
+    end
+    size_triple = 8'(size_sum) + 8'({size_sum, 1'b0});
+    balance = balance_base + $signed({4'b0000, size_triple});
+    fallback_balance = fallback_base + $signed({4'b0000, size_triple});
+    used_new = used_base + 10'(size_triple);
+    if (balance < -12'sd60) begin
+      step_new = 3'd0;
+    end else if (balance < -12'sd40) begin
+      step_new = 3'd1;
+    end else if (balance < -12'sd20) begin
+      step_new = 3'd2;
+    end else if (balance < 12'sd0) begin
+      step_new = 3'd3;
+    end else if (balance < 12'sd16) begin
+      step_new = 3'd4;
+    end else if (balance < 12'sd32) begin
+      step_new = 3'd5;
+    end else begin
+      step_new = 3'd6;
+    end
+    case (step_new)
+      3'd0, 3'd1: fallback_limit = -12'sd2;
+      3'd2: fallback_limit = 12'sd7;
+      3'd3: fallback_limit = 12'sd16;
+      3'd4: fallback_limit = 12'sd25;
+      3'd5: fallback_limit = 12'sd37;
+      default: fallback_limit = 12'sd46;
+    endcase
+    fallback_new = (fallback_balance > fallback_limit);
+    all_found = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      logic [2:0] fresh;
+      fresh = {match_first[i], match_second[i], recon_left == queue_source[i]};
+      match_new[i] = indexed ? history_match[i] : {history_match[i][28:0], fresh};
+      all_found = all_found && (match_new[i] != 32'd0);
+    end
+    indexed_new = all_found && !fallback_new;
+  end
+
+  // Load the group state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 3'd4;
+      fallback <= 1'b0;
+      indexed <= 1'b0;
+      used <= '0;
+      top <= 1'b0;
+      block <= 1'b0;
+      vector <= '0;
+      for (int i = 0; i < 3; i++) begin
+        source[i] <= '0;
+        above[i] <= '0;
+        match[i] <= '0;
+      end
+    end else begin
+      if (finish && group != 5'd29) begin
+        step <= step_new;
+        fallback <= fallback_new;
+        indexed <= indexed_new;
+        used <= used_new;
+        match <= match_new;
+      end
+      if (group_start) begin
+        for (int i = 0; i < 3; i++) begin
+          source[i] <= queue_source[i];
+          above[i] <= queue_recon[i];
+        end
+        top <= queue_top[0];
+        block <= choice_block;
+        vector <= choice_vector;
+        if (group_next == 5'd0) begin
+          step <= 3'd4;
+          fallback <= 1'b0;
+          used <= '0;
+          indexed <= (queue_source[0] == 30'd0) && (queue_source[1] == 30'd0) &&
+                     (queue_source[2] == 30'd0);
+          for (int i = 0; i < 3; i++) begin
+            match[i] <= 32'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Prepare the balance terms once the mode is known
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      balance_base <= '0;
+      fallback_base <= '0;
+      used_base <= '0;
+    end else if (active && phase == 3'd1) begin
+      logic [6:0] length;
+      logic [9:0] budget;
+      logic signed [11:0] offset;
+      if (fallback) begin
+        length = 7'd27;
+      end else if (indexed) begin
+        length = 7'd17;
+      end else begin
+        length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
+      end
+      budget = 10'd29 * (10'(group) + 10'd1);
+      offset = $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
+      used_base <= used + 10'(length);
+      balance_base <= offset;
+      fallback_base <= offset + $signed({5'b00000, 6'(group) + 6'd1, 1'b0});
+    end
+  end
+
+  // Hand the finished group to the packer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+      code_kind <= '0;
+      code_vector <= '0;
+      code_narrow <= 1'b0;
+      code_sizes <= '0;
+      code_fields <= '0;
+      code_last <= 1'b0;
+    end else begin
+      code_valid <= finish;
+      if (finish) begin
+        code_kind <= fallback ? KIND_FALLBACK : indexed ? KIND_INDEX : block ? KIND_BLOCK : KIND_MAP;
+        code_vector <= vector;
+        code_narrow <= (step >= 3'd5);
+        code_sizes <= {size_final[0], size_final[1], size_final[2]};
+        code_last <= (group == 5'd29);
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < 3; i++) begin
+            if (fallback) begin
+              code_fields[(3 * k + i) * 11 +: 11] <= {8'd0, source[i][27 - 10 * k +: 3]};
+            end else begin
+              code_fields[(3 * k + i) * 11 +: 11] <= quantized[k][i];
+            end
+          end
+        end
+        if (indexed) begin
+          for (int i = 0; i < 3; i++) begin
+            logic [4:0] position;
+            position = 5'd0;
+            for (int j = 31; j >= 0; j--) begin
+              if (match[i][j]) begin
+                position = 5'(j);
+              end
+            end
+            code_fields[i * 11 +: 11] <= {6'd0, position};
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,219 @@
+// Encoder bit packer
+module encoder_packer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_load,
+  input  logic [2:0]  line_first,
+  input  logic        code_valid,
+  input  logic [1:0]  code_kind,
+  input  logic [1:0]  code_vector,
+  input  logic        code_narrow,
+  input  logic [11:0] code_sizes,
+  input  logic [98:0] code_fields,
+  input  logic        code_last,
+  output logic        code_release,
+  output logic        word_valid,
+  input  logic        word_take,
+  output logic [63:0] word_data,
+  output logic [2:0]  word_line,
+  output logic [3:0]  word_index
+);
+
+  localparam logic [1:0] KIND_BLOCK = 2'd1;
+  localparam logic [1:0] KIND_INDEX = 2'd2;
+  localparam logic [1:0] KIND_FALLBACK = 2'd3;
+
+  // Code queue
+  logic [1:0]  entry_kind [2];
+  logic [1:0]  entry_vector [2];
+  logic        entry_narrow [2];
+  logic [11:0] entry_sizes [2];
+  logic [98:0] entry_fields [2];
+  logic        entry_last [2];
+  logic [1:0]  entry_count;
+
+  logic        slot;
+
+  // Chunk stage
+  logic [1:0]  chunk_step;
+  logic        chunk_valid;
+  logic [32:0] chunk_value;
+  logic [5:0]  chunk_width;
+  logic        chunk_last;
+  logic        chunk_take;
+  logic        chunk_load;
+  logic [32:0] chunk_value_next;
+  logic [5:0]  chunk_width_next;
+  logic        chunk_final;
+
+  // Accumulator
+  logic [95:0] bits;
+  logic [6:0]  fill;
+  logic        flushing;
+  logic [3:0]  words;
+  logic [2:0]  line;
+
+  // Form the next chunk of the head entry
+  always_comb begin
+    logic [3:0]  size;
+    logic [1:0]  component;
+    logic [10:0] mask;
+    logic [98:0] fields;
+    logic [11:0] sizes;
+    logic        narrow;
+    fields = entry_fields[0];
+    sizes = entry_sizes[0];
+    narrow = entry_narrow[0];
+    chunk_value_next = '0;
+    chunk_width_next = '0;
+    chunk_final = 1'b0;
+    size = 4'd0;
+    component = 2'd0;
+    mask = '0;
+    case (entry_kind[0])
+      KIND_FALLBACK: begin
+        for (int n = 0; n < 9; n++) begin
+          chunk_value_next[26 - 3 * n -: 3] = fields[n * 11 +: 3];
+        end
+        chunk_width_next = 6'd27;
+        chunk_final = 1'b1;
+      end
+      KIND_INDEX: begin
+        chunk_value_next[16:0] = {2'b10, fields[4:0], fields[15:11], fields[26:22]};
+        chunk_width_next = 6'd17;
+        chunk_final = 1'b1;
+      end
+      default: begin
+        if (chunk_step == 2'd0) begin
+          logic [11:0] widths;
+          widths = narrow ? {3'd0, sizes[10:8], sizes[6:4], sizes[2:0]} : sizes;
+          if (entry_kind[0] == KIND_BLOCK) begin
+            chunk_value_next = narrow ? 33'({2'b01, entry_vector[0], widths[8:0]}) :
+                                        33'({2'b01, entry_vector[0], widths});
+            chunk_width_next = narrow ? 6'd13 : 6'd16;
+          end else begin
+            chunk_value_next = narrow ? 33'({2'b00, widths[8:0]}) : 33'({2'b00, widths});
+            chunk_width_next = narrow ? 6'd11 : 6'd14;
+          end
+        end else begin
+          component = chunk_step - 2'd1;
+          size = sizes[4'd11 - 4'd4 * 4'(component) -: 4];
+          mask = 11'((12'd1 << size) - 12'd1);
+          for (int i = 0; i < 3; i++) begin
+            logic [32:0] part;
+            part = 33'(fields[(3 * int'(component) + i) * 11 +: 11] & mask);
+            chunk_value_next = chunk_value_next | (part << (6'(size) * 6'(2 - i)));
+          end
+          chunk_width_next = 6'(size) * 6'd3;
+          chunk_final = (chunk_step == 2'd3);
+        end
+      end
+    endcase
+  end
+
+  assign slot = 1'(code_release ? entry_count - 2'd1 : entry_count);
+  assign chunk_load = (entry_count != 2'd0) && (!chunk_valid || chunk_take);
+  assign code_release = chunk_load && chunk_final;
+
+  // Queue codes and step through their chunks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      chunk_step <= '0;
+      chunk_valid <= 1'b0;
+      chunk_value <= '0;
+      chunk_width <= '0;
+      chunk_last <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        entry_kind[e] <= '0;
+        entry_vector[e] <= '0;
+        entry_narrow[e] <= 1'b0;
+        entry_sizes[e] <= '0;
+        entry_fields[e] <= '0;
+        entry_last[e] <= 1'b0;
+      end
+    end else begin
+      if (code_release) begin
+        entry_kind[0] <= entry_kind[1];
+        entry_vector[0] <= entry_vector[1];
+        entry_narrow[0] <= entry_narrow[1];
+        entry_sizes[0] <= entry_sizes[1];
+        entry_fields[0] <= entry_fields[1];
+        entry_last[0] <= entry_last[1];
+      end
+      if (code_valid) begin
+        entry_kind[slot] <= code_kind;
+        entry_vector[slot] <= code_vector;
+        entry_narrow[slot] <= code_narrow;
+        entry_sizes[slot] <= code_sizes;
+        entry_fields[slot] <= code_fields;
+        entry_last[slot] <= code_last;
+      end
+      entry_count <= entry_count + 2'(code_valid) - 2'(code_release);
+      if (chunk_load) begin
+        chunk_valid <= 1'b1;
+        chunk_value <= chunk_value_next;
+        chunk_width <= chunk_width_next;
+        chunk_last <= chunk_final && entry_last[0];
+        chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
+      end else if (chunk_take) begin
+        chunk_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Append chunks and cut 64-bit words
+  logic        emit;
+  logic [95:0] bits_kept;
+  logic [6:0]  fill_kept;
+  logic [6:0]  shift;
+
+  assign emit = (!word_valid || word_take) && (flushing ? (words != 4'd14) : (fill >= 7'd64));
+  assign bits_kept = emit ? {bits[31:0], 64'd0} : bits;
+  assign fill_kept = emit ? ((fill >= 7'd64) ? fill - 7'd64 : 7'd0) : fill;
+  assign chunk_take = chunk_valid && !flushing && (fill_kept < 7'd64);
+  assign shift = 7'd96 - fill_kept - 7'(chunk_width);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= '0;
+      fill <= '0;
+      flushing <= 1'b0;
+      words <= '0;
+      line <= '0;
+      word_valid <= 1'b0;
+      word_data <= '0;
+      word_line <= '0;
+      word_index <= '0;
+    end else begin
+      if (line_load) begin
+        line <= line_first;
+      end
+      if (word_take && !emit) begin
+        word_valid <= 1'b0;
+      end
+      if (emit) begin
+        word_valid <= 1'b1;
+        word_data <= bits[95:32];
+        word_line <= line;
+        word_index <= words;
+      end
+      if (chunk_take) begin
+        bits <= bits_kept | ({63'd0, chunk_value} << shift);
+        fill <= fill_kept + 7'(chunk_width);
+        flushing <= chunk_last;
+      end else begin
+        bits <= bits_kept;
+        fill <= fill_kept;
+      end
+      if (flushing && words == 4'd14) begin
+        flushing <= 1'b0;
+        words <= '0;
+        line <= line + 3'd2;
+      end else if (emit) begin
+        words <= words + 4'd1;
+      end
+    end
+  end
+
+endmodule
