@@ -73,6 +73,7 @@ module scanout_control (
   logic [11:0]        active_lines;
   logic signed [13:0] shown_line;
   logic signed [13:0] next_shown;
+  logic signed [13:0] last_active;
   logic signed [13:0] fetch_due;
   logic [9:0]         line_timer;
   logic               frame_start;
@@ -80,9 +81,8 @@ module scanout_control (
   logic               release_line;
 
   assign frame_start = strobe_q && first_q;
-  assign next_shown = shown_line + 14'sd1;
   assign fetch_due = next_shown;
-  assign last_line = (shown_line >= $signed({2'b00, active_lines}) - 14'sd1);
+  assign last_line = (shown_line >= last_active);
   assign release_line = strobe_q && !first_q && running && !last_line && (next_shown >= 14'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,7 +92,9 @@ module scanout_control (
       scan_enabled <= 1'b0;
       gram_base <= 20'd0;
       active_lines <= 12'd0;
+      last_active <= 14'sd0;
       shown_line <= 14'sd0;
+      next_shown <= 14'sd1;
       line_timer <= 10'd0;
     end else begin
       if (frame_start) begin
@@ -101,12 +103,15 @@ module scanout_control (
         scan_enabled <= cfg_scan_enable;
         gram_base <= cfg_gram_base;
         active_lines <= cfg_active_lines;
+        last_active <= $signed({2'b00, cfg_active_lines}) - 14'sd1;
         shown_line <= -$signed({2'b00, cfg_blank_lines});
+        next_shown <= 14'sd1 - $signed({2'b00, cfg_blank_lines});
       end else if (strobe_q && running) begin
         if (last_line) begin
           running <= 1'b0;
         end else begin
           shown_line <= next_shown;
+          next_shown <= next_shown + 14'sd1;
         end
       end
 
@@ -178,12 +183,32 @@ module scanout_control (
   logic [3:0]  issue_word;
   logic [1:0]  issue_partition;
   logic [19:0] column_address;
+  logic [19:0] line_address;
   logic [19:0] partition_offset;
   logic        row_held;
+  logic        fetch_window;
+  logic        fetch_settled;
+  logic        lagging;
 
+  // The window is registered, and a cycle after any change is skipped to let it settle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_window <= 1'b0;
+      line_address <= 20'd0;
+      fetch_settled <= 1'b0;
+      pf_urgent <= 1'b0;
+    end else begin
+      fetch_window <= running && ($signed({2'b00, fetch_next}) <= fetch_due) && (fetch_next < active_lines);
+      line_address <= gram_base + fetch_offset;
+      fetch_settled <= !(strobe_q || fetch_go);
+      pf_urgent <= issuing && (lagging || (line_timer >= 10'(URGENT_CYCLES - 1)));
+    end
+  end
+
+  assign lagging = ($signed({2'b00, issue_line}) < fetch_due);
   assign row_held = writeback_active && (writeback_row == fetch_next[11:3]);
-  assign fetch_go = running && !issuing && ($signed({2'b00, fetch_next}) <= fetch_due) && (fetch_next < active_lines)
-                    && (flight_count != 2'd2) && bank_free[fetch_next[0]] && !row_held;
+  assign fetch_go = fetch_window && fetch_settled && running && !issuing && (flight_count != 2'd2)
+                    && bank_free[fetch_next[0]] && !row_held;
 
   always_comb begin
     case (issue_partition)
@@ -194,7 +219,6 @@ module scanout_control (
   end
 
   assign pf_req = issuing;
-  assign pf_urgent = issuing && (($signed({2'b00, issue_line}) < fetch_due) || (line_timer >= 10'(URGENT_CYCLES)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,8 +239,8 @@ module scanout_control (
         issue_slot <= 2'd0;
         issue_word <= 4'd0;
         issue_partition <= 2'd0;
-        column_address <= gram_base + fetch_offset;
-        pf_addr <= gram_base + fetch_offset;
+        column_address <= line_address;
+        pf_addr <= line_address;
         fetch_next <= fetch_next + 12'd1;
         fetch_offset <= fetch_offset + ((fetch_next[2:0] == 3'd7) ? 20'(ROW_STEP) : 20'(SLOT_WORDS));
       end
