@@ -180,7 +180,9 @@ module decoder_group_parser #(
 
   assign header_valid = (phase == 2'd2);
   assign header_step = step;
-  assign line_done = header_valid && (group == 5'(GROUPS - 1));
+
+  // Release the slot once the last window is taken, so that the next slot's words can come in during the last group
+  assign line_done = start && (group == 5'(GROUPS - 1));
 
   // Run the group loop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,6 +218,13 @@ module decoder_group_parser #(
               header_first <= active_first;
               header_slice <= active_slice;
             end
+            if (line_done) begin
+              active <= 1'b0;
+              group <= '0;
+              used <= '0;
+              budget <= '0;
+              remainder <= 10'(27 * (GROUPS - 1));
+            end
           end
         end
         2'd1: begin
@@ -223,13 +232,7 @@ module decoder_group_parser #(
         end
         default: begin
           phase <= 2'd0;
-          if (line_done) begin
-            active <= 1'b0;
-            group <= '0;
-            used <= '0;
-            budget <= '0;
-            remainder <= 10'(27 * (GROUPS - 1));
-          end else begin
+          if (header_group != 5'(GROUPS - 1)) begin
             group <= group + 5'd1;
             used <= used + 10'(length);
             budget <= budget + 10'd29;
