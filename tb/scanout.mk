@@ -9,7 +9,7 @@ SCANOUT_SRAM_MODELS := $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_256x64_c2_bm_bi
 SCANOUT_SOURCES := rtl/superion_pkg.sv $(filter-out rtl/superion_pkg.sv,$(wildcard rtl/*.sv)) tb/sg13g2_slgcp_1.sv \
                    $(SCANOUT_SRAM_MODELS) tb/scanout_smoke_tb.sv
 
-.PHONY: test-scanout
+.PHONY: test-scanout test-scanout-sim
 
 $(SCANOUT_BUILD)/Vscanout_smoke_tb: $(SCANOUT_SOURCES)
 	@echo "== building the scanout smoke testbench"
@@ -25,3 +25,12 @@ test-scanout: $(SCANOUT_BUILD)/Vscanout_smoke_tb
 	@echo "== scanout smoke run with a GRAM stall past the recovery limit"
 	set -o pipefail; $(SCANOUT_BUILD)/Vscanout_smoke_tb +case=$(SCANOUT_CASE) +stall_line=4 +stall_cycles=400 | tee $(SCANOUT_BUILD)/stall.log
 	grep -q "^SMOKE PASS" $(SCANOUT_BUILD)/stall.log
+
+# The same run in the team simulator, which also starts every register unknown
+test-scanout-sim:
+	@echo "== scanout smoke run in the simulator: $(SCANOUT_CASE)"
+	mkdir -p $(SCANOUT_BUILD)
+	echo "+define+FUNCTIONAL" > $(SCANOUT_BUILD)/files.f
+	for file in $(SCANOUT_SOURCES); do realpath $$file; done >> $(SCANOUT_BUILD)/files.f
+	set -o pipefail; $(SIM) -f $(SCANOUT_BUILD)/files.f --top scanout_smoke_tb +case=$(SCANOUT_CASE) | tee $(SCANOUT_BUILD)/sim.log
+	grep -q "^SMOKE PASS" $(SCANOUT_BUILD)/sim.log
