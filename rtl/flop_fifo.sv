@@ -1,0 +1,54 @@
+// Small FIFO in flops
+module flop_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     clear,
+  input  logic                     push,
+  input  logic [WIDTH-1:0]         push_data,
+  input  logic                     pop,
+  output logic                     valid,
+  output logic [WIDTH-1:0]         head,
+  output logic [$clog2(DEPTH):0]   count
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+
+  assign valid = (count != '0);
+  assign head = entries[read_index];
+
+  // pointers and fill level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else if (clear) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      count <= count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_index] <= push_data;
+    end
+  end
+
+endmodule

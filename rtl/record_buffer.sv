@@ -1,0 +1,182 @@
+// Record buffer: eight line slots of 32 half-words
+module record_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic [2:0]  word_line,
+  input  logic [3:0]  word_index,
+  input  logic [63:0] word_data,
+  output logic        word_blocked,
+  output logic        word_stored,
+  input  logic        held,
+  input  logic [2:0]  held_first_line,
+  input  logic        send_start,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data
+);
+
+  // positions run 0 to 111 over the record, 14 for each line
+  function automatic logic [6:0] position_of(input logic [2:0] line, input logic [3:0] index);
+    return 7'(line) * 7'd14 + 7'(index);
+  endfunction
+
+  // read side: a held record is sent from held_first_line on
+  logic       sending;
+  logic [2:0] send_line;
+  logic [3:0] send_index;
+  logic       send_half;
+  logic [6:0] passed;
+  logic       read_issue;
+  logic       read_pending;
+  logic       read_pending_half;
+  logic       capture_valid;
+  logic       capture_half;
+  logic [31:0] capture_data;
+  logic [31:0] upper_half;
+  logic [31:0] read_data;
+  logic [1:0] out_count;
+  logic [2:0] words_claimed;
+
+  // A word claims its output entry when its first half is read.
+  assign words_claimed = 3'(out_count) + 3'(read_pending && !read_pending_half) + 3'(capture_valid && !capture_half);
+  assign read_issue = sending && (send_half || (words_claimed < 3'd2));
+
+  // write side: the encoder's word goes into its slot in two halves
+  logic       staged;
+  logic       staged_half;
+  logic [7:0] staged_address;
+  logic [63:0] staged_data;
+  logic [6:0] word_position;
+  logic       word_free;
+
+  assign word_position = position_of(word_line, word_index);
+  assign word_free = !held || (word_position < passed);
+  assign word_ready = !staged && word_free;
+  assign word_blocked = word_valid && !word_free;
+
+  // one access a cycle, reads first
+  logic       write_issue;
+  logic       sram_enable;
+  logic       sram_write;
+  logic [7:0] sram_address;
+  logic [31:0] sram_write_data;
+
+  assign write_issue = staged && !read_issue;
+  assign word_stored = write_issue && staged_half;
+  assign sram_enable = read_issue || write_issue;
+  assign sram_write = write_issue;
+  assign sram_address = read_issue ? {send_line, send_index, send_half} : {staged_address[7:1], staged_half};
+  assign sram_write_data = staged_half ? staged_data[31:0] : staged_data[63:32];
+
+  sram_1p_256x32 u_storage (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (read_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+      staged_half <= 1'b0;
+      staged_address <= 8'd0;
+    end else if (clear) begin
+      staged <= 1'b0;
+      staged_half <= 1'b0;
+    end else begin
+      if (word_valid && word_ready) begin
+        staged <= 1'b1;
+        staged_half <= 1'b0;
+        staged_address <= {word_line, word_index, 1'b0};
+      end else if (write_issue) begin
+        staged_half <= !staged_half;
+        if (staged_half) begin
+          staged <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_ready) begin
+      staged_data <= word_data;
+    end
+  end
+
+  // Sending is not cleared by clear: a write-back under way always finishes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      send_line <= 3'd0;
+      send_index <= 4'd0;
+      send_half <= 1'b0;
+      passed <= 7'd0;
+      read_pending <= 1'b0;
+      read_pending_half <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_half <= 1'b0;
+    end else begin
+      if (send_start) begin
+        sending <= 1'b1;
+        send_line <= held_first_line;
+        send_index <= 4'd0;
+        send_half <= 1'b0;
+        passed <= position_of(held_first_line, 4'd0);
+      end else if (!held) begin
+        passed <= 7'd0;
+      end else if (!sending && !read_issue) begin
+        passed <= position_of(held_first_line, 4'd0);
+      end
+
+      if (read_issue) begin
+        send_half <= !send_half;
+        if (send_half) begin
+          passed <= passed + 7'd1;
+          if (send_index == 4'd13) begin
+            send_index <= 4'd0;
+            send_line <= send_line + 3'd1;
+            if (send_line == 3'd7) begin
+              sending <= 1'b0;
+            end
+          end else begin
+            send_index <= send_index + 4'd1;
+          end
+        end
+      end
+
+      read_pending <= read_issue;
+      read_pending_half <= send_half;
+      capture_valid <= read_pending;
+      capture_half <= read_pending_half;
+    end
+  end
+
+  // capture flops beside the macro, then join the halves
+  always_ff @(posedge clk) begin
+    capture_data <= read_data;
+    if (capture_valid && !capture_half) begin
+      upper_half <= capture_data;
+    end
+  end
+
+  flop_fifo #(
+    .WIDTH (64),
+    .DEPTH (2)
+  ) u_out_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .push      (capture_valid && capture_half),
+    .push_data ({upper_half, capture_data}),
+    .pop       (out_valid && out_ready),
+    .valid     (out_valid),
+    .head      (out_data),
+    .count     (out_count)
+  );
+
+endmodule

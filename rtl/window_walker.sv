@@ -1,0 +1,120 @@
+// Window slice walker
+module window_walker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        start,
+  input  logic [10:0] win_x,
+  input  logic [11:0] win_y,
+  input  logic [10:0] win_width,
+  input  logic [11:0] win_height,
+  input  logic [19:0] gram_base,
+  output logic        slice_valid,
+  input  logic        slice_taken,
+  output logic [19:0] slice_address,
+  output logic [8:0]  slice_row,
+  output logic [2:0]  slice_first_line,
+  output logic [2:0]  slice_last_line,
+  output logic [6:0]  slice_first_x,
+  output logic [6:0]  slice_last_x,
+  output logic        slice_last
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SEEK,
+    EMIT
+  } state_t;
+
+  state_t      state;
+  logic [10:0] left_x;
+  logic [10:0] right_x;
+  logic [11:0] top_y;
+  logic [11:0] bottom_y;
+  logic [10:0] slice_left;
+  logic [10:0] first_slice_left;
+  logic [19:0] column_offset;
+  logic [19:0] first_column_offset;
+  logic [19:0] row_address;
+  logic [8:0]  row;
+  logic        next_column;
+  logic        next_row;
+
+  assign next_column = (slice_left + 11'd90) <= right_x;
+  assign next_row = row != bottom_y[11:3];
+
+  // descriptor of the current slice
+  assign slice_valid = (state == EMIT);
+  assign slice_address = row_address + column_offset;
+  assign slice_row = row;
+  assign slice_first_line = (row == top_y[11:3]) ? top_y[2:0] : 3'd0;
+  assign slice_last_line = next_row ? 3'd7 : bottom_y[2:0];
+  assign slice_first_x = (left_x > slice_left) ? 7'(left_x - slice_left) : 7'd0;
+  assign slice_last_x = next_column ? 7'd89 : 7'(right_x - slice_left);
+  assign slice_last = !next_column && !next_row;
+
+  // walk rows from the top and columns from the left
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      left_x <= 11'd0;
+      right_x <= 11'd0;
+      top_y <= 12'd0;
+      bottom_y <= 12'd0;
+      slice_left <= 11'd0;
+      first_slice_left <= 11'd0;
+      column_offset <= 20'd0;
+      first_column_offset <= 20'd0;
+      row_address <= 20'd0;
+      row <= 9'd0;
+    end else if (clear) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SEEK;
+            left_x <= win_x;
+            right_x <= win_x + win_width - 11'd1;
+            top_y <= win_y;
+            bottom_y <= win_y + win_height - 12'd1;
+            row <= win_y[11:3];
+            row_address <= gram_base + {win_y[11:3], 11'd0} - {3'd0, win_y[11:3], 8'd0};
+            slice_left <= 11'd0;
+            column_offset <= 20'd0;
+          end
+        end
+
+        SEEK: begin
+          if ((slice_left + 11'd90) <= left_x) begin
+            slice_left <= slice_left + 11'd90;
+            column_offset <= column_offset + 20'd112;
+          end else begin
+            state <= EMIT;
+            first_slice_left <= slice_left;
+            first_column_offset <= column_offset;
+          end
+        end
+
+        EMIT: begin
+          if (slice_taken) begin
+            if (next_column) begin
+              slice_left <= slice_left + 11'd90;
+              column_offset <= column_offset + 20'd112;
+            end else if (next_row) begin
+              row <= row + 9'd1;
+              row_address <= row_address + 20'd1792;
+              slice_left <= first_slice_left;
+              column_offset <= first_column_offset;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
