@@ -19,15 +19,23 @@ module encoder_cost (
   logic [6:0]  column;
   logic [1:0]  position;
 
-  logic        diff_valid;
-  logic        diff_first;
-  logic        diff_last;
-  logic [9:0]  diff [5][3];
-  logic [9:0]  diff_next [5][3];
+  logic        near_valid;
+  logic        near_first;
+  logic        near_last;
+  logic [29:0] near_source;
+  logic [29:0] near_predicted;
+  logic [9:0]  block_diff [4][3];
+  logic [29:0] predicted_next;
+  logic [9:0]  block_diff_next [4][3];
 
-  logic        sum_done;
+  logic        sum_valid;
+  logic        sum_first;
+  logic        sum_last;
+  logic [11:0] sum [5];
+  logic [11:0] sum_next [5];
+
+  logic        cost_done;
   logic [13:0] cost [5];
-  logic [13:0] cost_next [5];
 
   logic [2:0]  queue_block;
   logic [2:0]  queue [QUEUE_DEPTH];
@@ -53,25 +61,23 @@ module encoder_cost (
     end
   endfunction
 
-  // Compute component distances of the new pixel
+  // Predict from source pixels and measure the block distances
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [9:0] value;
-      logic [9:0] predicted;
       value = pixel_source[20 - 10 * k +: 10];
       if (pixel_top) begin
-        predicted = (column == 7'd0) ? 10'd512 : history[0][20 - 10 * k +: 10];
+        predicted_next[20 - 10 * k +: 10] = (column == 7'd0) ? 10'd512 : history[0][20 - 10 * k +: 10];
       end else if (column == 7'd0) begin
-        predicted = pixel_above[20 - 10 * k +: 10];
+        predicted_next[20 - 10 * k +: 10] = pixel_above[20 - 10 * k +: 10];
       end else begin
-        predicted = median(history[0][20 - 10 * k +: 10], pixel_above[20 - 10 * k +: 10],
-                           above_left[20 - 10 * k +: 10]);
+        predicted_next[20 - 10 * k +: 10] = median(history[0][20 - 10 * k +: 10], pixel_above[20 - 10 * k +: 10],
+                                                   above_left[20 - 10 * k +: 10]);
       end
-      diff_next[0][k] = distance(value, predicted);
       for (int v = 0; v < 4; v++) begin
         logic [9:0] reference;
         reference = (column >= 7'(3 * (v + 1))) ? history[3 * v + 2][20 - 10 * k +: 10] : 10'd512;
-        diff_next[v + 1][k] = distance(value, reference);
+        block_diff_next[v][k] = distance(value, reference);
       end
     end
   end
@@ -81,19 +87,21 @@ module encoder_cost (
       column <= '0;
       position <= '0;
       above_left <= '0;
-      diff_valid <= 1'b0;
-      diff_first <= 1'b0;
-      diff_last <= 1'b0;
+      near_valid <= 1'b0;
+      near_first <= 1'b0;
+      near_last <= 1'b0;
+      near_source <= '0;
+      near_predicted <= '0;
       for (int i = 0; i < 12; i++) begin
         history[i] <= '0;
       end
-      for (int c = 0; c < 5; c++) begin
+      for (int v = 0; v < 4; v++) begin
         for (int k = 0; k < 3; k++) begin
-          diff[c][k] <= '0;
+          block_diff[v][k] <= '0;
         end
       end
     end else begin
-      diff_valid <= pixel_valid;
+      near_valid <= pixel_valid;
       if (pixel_valid) begin
         history[0] <= pixel_source;
         for (int i = 1; i < 12; i++) begin
@@ -102,32 +110,56 @@ module encoder_cost (
         above_left <= pixel_above;
         column <= (column == 7'd89) ? 7'd0 : column + 7'd1;
         position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
-        diff_first <= (position == 2'd0);
-        diff_last <= (position == 2'd2);
-        diff <= diff_next;
+        near_first <= (position == 2'd0);
+        near_last <= (position == 2'd2);
+        near_source <= pixel_source;
+        near_predicted <= predicted_next;
+        block_diff <= block_diff_next;
+      end
+    end
+  end
+
+  // Add the three components of each cost
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      sum_next[v + 1] = 12'(block_diff[v][0]) + 12'(block_diff[v][1]) + 12'(block_diff[v][2]);
+    end
+    sum_next[0] = 12'(distance(near_source[29:20], near_predicted[29:20])) +
+                  12'(distance(near_source[19:10], near_predicted[19:10])) +
+                  12'(distance(near_source[9:0], near_predicted[9:0]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      for (int c = 0; c < 5; c++) begin
+        sum[c] <= '0;
+      end
+    end else begin
+      sum_valid <= near_valid;
+      if (near_valid) begin
+        sum_first <= near_first;
+        sum_last <= near_last;
+        sum <= sum_next;
       end
     end
   end
 
   // Accumulate the group costs
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      logic [13:0] sum;
-      sum = 14'(diff[c][0]) + 14'(diff[c][1]) + 14'(diff[c][2]);
-      cost_next[c] = diff_first ? sum : cost[c] + sum;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_done <= 1'b0;
+      cost_done <= 1'b0;
       for (int c = 0; c < 5; c++) begin
         cost[c] <= '0;
       end
     end else begin
-      sum_done <= diff_valid && diff_last;
-      if (diff_valid) begin
-        cost <= cost_next;
+      cost_done <= sum_valid && sum_last;
+      if (sum_valid) begin
+        for (int c = 0; c < 5; c++) begin
+          cost[c] <= sum_first ? 14'(sum[c]) : cost[c] + 14'(sum[c]);
+        end
       end
     end
   end
@@ -149,7 +181,7 @@ module encoder_cost (
     choice_new = {cost[0] > least, vector};
   end
 
-  assign choice_push = sum_done;
+  assign choice_push = cost_done;
 
   // Queue the choices in group order
   always_ff @(posedge clk or negedge rst_n) begin

@@ -68,6 +68,7 @@ module encoder_line (
 
   // Pixel loop
   logic [29:0] recon_left;
+  logic [29:0] predicted_value;
   logic [29:0] recon_group [3];
   logic [29:0] recon_block [4][3];
   logic [9:0]  predicted [3];
@@ -84,7 +85,6 @@ module encoder_line (
 
   // Stage selects
   logic        predict;
-  logic [1:0]  predict_index;
   logic        settle;
   logic [1:0]  settle_index;
 
@@ -158,37 +158,66 @@ module encoder_line (
   end
 
   assign predict = group_start || (active && (phase == 3'd2 || phase == 3'd4));
-  assign predict_index = group_start ? 2'd0 : 2'(phase >> 1);
   assign settle = active && phase[0];
   assign settle_index = 2'(phase >> 1);
 
+  // Operands of the second and third pixel, loaded a cycle ahead so that the loop sees no phase select
+  logic [29:0] next_value;
+  logic [29:0] next_above;
+  logic [29:0] next_prior;
+  logic [29:0] next_block;
+  logic        block_outside;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_value <= '0;
+      next_above <= '0;
+      next_prior <= '0;
+      next_block <= '0;
+      block_outside <= 1'b0;
+    end else if (group_start) begin
+      next_value <= queue_source[1];
+      next_above <= queue_recon[1];
+      next_prior <= queue_recon[0];
+      next_block <= recon_block[choice_vector][1];
+      block_outside <= (group_next <= 5'(choice_vector));
+    end else if (active && phase == 3'd2) begin
+      next_value <= source[2];
+      next_above <= above[2];
+      next_prior <= above[1];
+      next_block <= recon_block[vector][2];
+    end
+  end
+
   // Predict one pixel
+  logic [29:0] value_held;
+
   always_comb begin
     logic [29:0] value;
     logic [29:0] above_here;
     logic [29:0] above_prior;
+    logic [29:0] block_here;
     logic        top_here;
-    logic        block_here;
-    logic [1:0]  vector_here;
-    logic [4:0]  group_here;
+    logic        use_block;
+    logic        outside;
     logic        first;
-    if (group_start) begin
+    if (!active) begin
       value = queue_source[0];
       above_here = queue_recon[0];
       above_prior = above[2];
+      block_here = recon_block[choice_vector][0];
       top_here = queue_top[0];
-      block_here = choice_block;
-      vector_here = choice_vector;
-      group_here = group_next;
+      use_block = choice_block;
+      outside = (group_next <= 5'(choice_vector));
       first = (group_next == 5'd0);
     end else begin
-      value = source[predict_index];
-      above_here = above[predict_index];
-      above_prior = above[predict_index - 2'd1];
+      value = next_value;
+      above_here = next_above;
+      above_prior = next_prior;
+      block_here = next_block;
       top_here = top;
-      block_here = block;
-      vector_here = vector;
-      group_here = group;
+      use_block = block;
+      outside = block_outside;
       first = 1'b0;
     end
     for (int k = 0; k < 3; k++) begin
@@ -203,9 +232,8 @@ module encoder_line (
       c = above_prior[20 - 10 * k +: 10];
       high = (a > b) ? a : b;
       low = (a > b) ? b : a;
-      if (block_here) begin
-        guess = (group_here <= 5'(vector_here)) ? 10'd512 :
-                recon_block[vector_here][predict_index][20 - 10 * k +: 10];
+      if (use_block) begin
+        guess = outside ? 10'd512 : block_here[20 - 10 * k +: 10];
       end else if (top_here) begin
         guess = first ? 10'd512 : a;
       end else if (first) begin
@@ -220,6 +248,7 @@ module encoder_line (
       predicted[k] = guess;
       residual[k] = $signed({2'b00, value[20 - 10 * k +: 10]}) - $signed({2'b00, guess});
     end
+    predicted_value = value;
   end
 
   // Quantize and rebuild one pixel
@@ -231,7 +260,7 @@ module encoder_line (
 
   always_comb begin
     logic [29:0] value;
-    value = source[settle_index];
+    value = value_held;
     for (int k = 0; k < 3; k++) begin
       logic signed [11:0] rounding;
       logic signed [11:0] rounded;
@@ -246,14 +275,20 @@ module encoder_line (
       delta = rounded & ~((12'sd1 <<< step) - 12'sd1);
       level = rounded >>> step;
       total = $signed({3'b000, prediction_held[k]}) + $signed({delta[11], delta});
-      magnitude = level[11] ? ~level : level;
+      magnitude = rounded[11] ? ~rounded : rounded;
       length = 4'd0;
       for (int n = 0; n < 12; n++) begin
         if (magnitude[n]) begin
           length = 4'(n + 1);
         end
       end
-      size_next[k] = (level == 12'sd0) ? 4'd0 : length + 4'd1;
+      if (!rounded[11] && length <= 4'(step)) begin
+        size_next[k] = 4'd0;
+      end else if (length > 4'(step)) begin
+        size_next[k] = length - 4'(step) + 4'd1;
+      end else begin
+        size_next[k] = 4'd1;
+      end
       quantized_next[k] = level[10:0];
       if (fallback) begin
         recon_next[20 - 10 * k +: 10] = {value[27 - 10 * k +: 3], 7'h40};
@@ -273,6 +308,7 @@ module encoder_line (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recon_left <= '0;
+      value_held <= '0;
       recon_valid <= 1'b0;
       recon_pixel <= '0;
       recon_source <= '0;
@@ -296,11 +332,12 @@ module encoder_line (
       if (predict) begin
         prediction_held <= predicted;
         residual_held <= residual;
+        value_held <= predicted_value;
       end
       if (settle) begin
         recon_left <= recon_next;
         recon_pixel <= recon_next;
-        recon_source <= source[settle_index];
+        recon_source <= value_held;
         recon_group[settle_index] <= recon_next;
         for (int k = 0; k < 3; k++) begin
           quantized[k][settle_index] <= quantized_next[k];
@@ -372,21 +409,24 @@ module encoder_line (
     end
   end
 
-  // Close the group loop: sizes, length, balance, next step and fallback
+  // Close the group loop
+  // The step and fallback edges are turned into limits on the size sum two cycles ahead, so that only the
+  // size maximum, the sum and a row of small compares stay between the last residual and the next group's
+  // step. This is where the group loop closes.
   logic [3:0]  size_final [3];
   logic [5:0]  size_sum;
-  logic [7:0]  size_triple;
-  logic signed [11:0] balance;
-  logic signed [11:0] fallback_balance;
   logic [2:0]  step_new;
   logic        fallback_new;
   logic [31:0] match_new [3];
   logic        indexed_new;
   logic [9:0]  used_new;
+  logic [5:0]  step_limit [6];
+  logic [5:0]  fallback_limit [6];
 
   always_comb begin
-    logic all_found;
-    logic signed [11:0] fallback_limit;
+    logic       all_found;
+    logic [5:0] below;
+    logic [5:0] over;
     for (int k = 0; k < 3; k++) begin
       size_final[k] = (size_early[k] > size[k][2]) ? size_early[k] : size[k][2];
     end
@@ -395,34 +435,34 @@ module encoder_line (
     end else begin
       size_sum = 6'(size_final[0]) + 6'(size_final[1]) + 6'(size_final[2]);
     end
-    size_triple = 8'(size_sum) + 8'({size_sum, 1'b0});
-    balance = balance_base + $signed({4'b0000, size_triple});
-    fallback_balance = fallback_base + $signed({4'b0000, size_triple});
-    used_new = used_base + 10'(size_triple);
-    if (balance < -12'sd60) begin
+    used_new = used_base + 10'(size_sum) + 10'({size_sum, 1'b0});
+    for (int j = 0; j < 6; j++) begin
+      below[j] = (size_sum < step_limit[j]);
+      over[j] = (size_sum >= fallback_limit[j]);
+    end
+    if (below[0]) begin
       step_new = 3'd0;
-    end else if (balance < -12'sd40) begin
+    end else if (below[1]) begin
       step_new = 3'd1;
-    end else if (balance < -12'sd20) begin
+    end else if (below[2]) begin
       step_new = 3'd2;
-    end else if (balance < 12'sd0) begin
+    end else if (below[3]) begin
       step_new = 3'd3;
-    end else if (balance < 12'sd16) begin
+    end else if (below[4]) begin
       step_new = 3'd4;
-    end else if (balance < 12'sd32) begin
+    end else if (below[5]) begin
       step_new = 3'd5;
     end else begin
       step_new = 3'd6;
     end
     case (step_new)
-      3'd0, 3'd1: fallback_limit = -12'sd2;
-      3'd2: fallback_limit = 12'sd7;
-      3'd3: fallback_limit = 12'sd16;
-      3'd4: fallback_limit = 12'sd25;
-      3'd5: fallback_limit = 12'sd37;
-      default: fallback_limit = 12'sd46;
+      3'd0, 3'd1: fallback_new = over[0];
+      3'd2: fallback_new = over[1];
+      3'd3: fallback_new = over[2];
+      3'd4: fallback_new = over[3];
+      3'd5: fallback_new = over[4];
+      default: fallback_new = over[5];
     endcase
-    fallback_new = (fallback_balance > fallback_limit);
     all_found = 1'b1;
     for (int i = 0; i < 3; i++) begin
       logic [2:0] fresh;
@@ -478,16 +518,54 @@ module encoder_line (
     end
   end
 
+  // Keep 29 (g + 1) for the current group
+  logic [9:0] budget;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= '0;
+    end else if (group_start) begin
+      budget <= (group_next == 5'd0) ? 10'd29 : budget + 10'd29;
+    end
+  end
+
   // Prepare the balance terms once the mode is known
+  // A sum S meets 3 S < E exactly when S < (E + 2) / 3, with E first limited to 0 .. 127.
+  function automatic logic [6:0] limited(input logic signed [12:0] value);
+    if (value < 13'sd0) begin
+      limited = 7'd0;
+    end else if (value > 13'sd127) begin
+      limited = 7'd127;
+    end else begin
+      limited = value[6:0];
+    end
+  endfunction
+
+  function automatic logic [5:0] third(input logic [6:0] value);
+    logic [16:0] product;
+    product = (17'(value) + 17'd2) * 17'd171;
+    third = product[14:9];
+  endfunction
+
+  localparam logic signed [12:0] STEP_EDGE [6] = '{-13'sd60, -13'sd40, -13'sd20, 13'sd0, 13'sd16, 13'sd32};
+  localparam logic signed [12:0] FALLBACK_EDGE [6] = '{-13'sd2, 13'sd7, 13'sd16, 13'sd25, 13'sd37, 13'sd46};
+
+  logic [6:0] step_edge [6];
+  logic [6:0] fallback_edge [6];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       balance_base <= '0;
       fallback_base <= '0;
       used_base <= '0;
+      for (int j = 0; j < 6; j++) begin
+        step_edge[j] <= '0;
+        fallback_edge[j] <= '0;
+        step_limit[j] <= '0;
+        fallback_limit[j] <= '0;
+      end
     end else if (active && phase == 3'd1) begin
       logic [6:0] length;
-      logic [9:0] budget;
-      logic signed [11:0] offset;
       if (fallback) begin
         length = 7'd27;
       end else if (indexed) begin
@@ -495,11 +573,22 @@ module encoder_line (
       end else begin
         length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
       end
-      budget = 10'd29 * (10'(group) + 10'd1);
-      offset = $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
       used_base <= used + 10'(length);
-      balance_base <= offset;
-      fallback_base <= offset + $signed({5'b00000, 6'(group) + 6'd1, 1'b0});
+      balance_base <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
+    end else if (active && phase == 3'd2) begin
+      fallback_base <= balance_base + $signed({5'b00000, 6'(group) + 6'd1, 1'b0});
+      for (int j = 0; j < 6; j++) begin
+        step_edge[j] <= limited(STEP_EDGE[j] - $signed({balance_base[11], balance_base}));
+      end
+    end else if (active && phase == 3'd3) begin
+      for (int j = 0; j < 6; j++) begin
+        step_limit[j] <= third(step_edge[j]);
+        fallback_edge[j] <= limited(FALLBACK_EDGE[j] - $signed({fallback_base[11], fallback_base}) + 13'sd1);
+      end
+    end else if (active && phase == 3'd4) begin
+      for (int j = 0; j < 6; j++) begin
+        fallback_limit[j] <= third(fallback_edge[j]);
+      end
     end
   end
 
