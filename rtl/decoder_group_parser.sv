@@ -2,27 +2,27 @@
 module decoder_group_parser #(
   parameter int GROUP_SLOTS = 3
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       line_valid,
-  output logic       line_ready,
-  input  logic       line_first,
-  input  logic [1:0] line_slice,
-  output logic [9:0] bit_pointer,
-  output logic       line_done,
-  output logic       window_load,
-  input  logic       window_ready,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         line_valid,
+  output logic         line_ready,
+  input  logic         line_first,
+  input  logic [1:0]   line_slice,
+  output logic [9:0]   bit_pointer,
+  output logic         line_done,
+  output logic         window_load,
+  input  logic         window_ready,
   input  logic [150:0] window,
-  output logic       header_valid,
-  output logic [1:0] header_kind,
-  output logic [1:0] header_vector,
-  output logic [2:0] header_step,
-  output logic [3:0] header_size [3],
-  output logic [4:0] header_length,
-  output logic [4:0] header_group,
-  output logic       header_first,
-  output logic [1:0] header_slice,
-  input  logic       group_release
+  output logic         header_valid,
+  output logic [1:0]   header_kind,
+  output logic [1:0]   header_vector,
+  output logic [2:0]   header_step,
+  output logic [3:0]   header_size [3],
+  output logic [7:0]   header_offset [3][3],
+  output logic [4:0]   header_group,
+  output logic         header_first,
+  output logic [1:0]   header_slice,
+  input  logic         group_release
 );
 
   import superion_pkg::*;
@@ -31,6 +31,10 @@ module decoder_group_parser #(
   localparam logic [1:0] KIND_BLOCK = 2'd1;
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
+
+  // D = U - 29 g and U + 27 (29 - g) at the start of a line
+  localparam logic signed [11:0] FULLNESS_START = 12'sd0;
+  localparam logic [10:0] PROJECTED_START = 11'(27 * (GROUPS - 1));
 
   logic        pending_valid;
   logic        pending_first;
@@ -41,20 +45,22 @@ module decoder_group_parser #(
   logic [1:0]  phase;
   logic [4:0]  group;
   logic [9:0]  used;
-  logic [9:0]  budget;
-  logic [9:0]  remainder;
+  logic signed [11:0] fullness;
+  logic [10:0] projected;
   logic [2:0]  reserved;
   logic        start;
   logic [2:0]  step;
   logic        fallback;
   logic [2:0]  next_step;
   logic        next_fallback;
-  logic signed [11:0] fullness;
-  logic [10:0] projected;
   logic [10:0] fallback_limit;
   logic        block;
   logic        wide;
+  logic [4:0]  header_bits;
+  logic [3:0]  size [3];
+  logic [7:0]  component_start [3];
   logic [7:0]  length;
+  logic [7:0]  group_length;
   logic [5:0]  size_sum;
 
   assign bit_pointer = used;
@@ -78,8 +84,6 @@ module decoder_group_parser #(
   end
 
   // Choose the step from the buffer model
-  assign fullness = 12'(used) - 12'(budget);
-
   always_comb begin
     if (fullness < -12'sd60) begin
       next_step = 3'd0;
@@ -99,8 +103,6 @@ module decoder_group_parser #(
   end
 
   // Compare with 896 - MAXL(q) for the fallback flag
-  assign projected = 11'(used) + 11'(remainder);
-
   always_comb begin
     case (next_step)
       3'd0: fallback_limit = 11'd781;
@@ -115,67 +117,79 @@ module decoder_group_parser #(
 
   assign next_fallback = projected > fallback_limit;
 
-  // Decode the mode and size fields
+  // Read the size fields at their place for the mode and step
   assign block = (window[150:149] == 2'b01);
   assign wide = (step < 3'd5);
+
+  always_comb begin
+    case ({block, wide})
+      2'b00: begin
+        header_bits = 5'd11;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = {1'b0, window[148 - 3 * k -: 3]};
+        end
+      end
+      2'b01: begin
+        header_bits = 5'd14;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = window[148 - 4 * k -: 4];
+        end
+      end
+      2'b10: begin
+        header_bits = 5'd13;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = {1'b0, window[146 - 3 * k -: 3]};
+        end
+      end
+      default: begin
+        header_bits = 5'd16;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = window[146 - 4 * k -: 4];
+        end
+      end
+    endcase
+  end
+
+  // Place the components and measure the group, each as one sum so that no adder waits for another
+  assign component_start[0] = 8'(header_bits);
+  assign component_start[1] = 8'(header_bits) + 8'(size[0]) + 8'({size[0], 1'b0});
+  assign component_start[2] = 8'(header_bits) + 8'(size[0]) + 8'({size[0], 1'b0}) + 8'(size[1]) + 8'({size[1], 1'b0});
+  assign group_length = 8'(header_bits) + 8'(size_sum) + 8'({size_sum, 1'b0});
+  assign size_sum = 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_kind <= KIND_MAP;
       header_vector <= '0;
-      header_length <= '0;
+      length <= '0;
       for (int k = 0; k < 3; k++) begin
         header_size[k] <= '0;
+        for (int p = 0; p < 3; p++) begin
+          header_offset[k][p] <= '0;
+        end
       end
     end else if (phase == 2'd1) begin
       header_vector <= window[148:147];
       if (fallback) begin
         header_kind <= KIND_FALLBACK;
+        length <= 8'd27;
       end else if (window[150:149] == 2'b10) begin
         header_kind <= KIND_INDEX;
+        length <= 8'd17;
       end else if (block) begin
         header_kind <= KIND_BLOCK;
+        length <= group_length;
       end else begin
         header_kind <= KIND_MAP;
+        length <= group_length;
       end
-      case ({block, wide})
-        2'b00: begin
-          header_length <= 5'd11;
-          for (int k = 0; k < 3; k++) begin
-            header_size[k] <= {1'b0, window[148 - 3 * k -: 3]};
-          end
+      for (int k = 0; k < 3; k++) begin
+        header_size[k] <= size[k];
+        for (int p = 0; p < 3; p++) begin
+          header_offset[k][p] <= component_start[k] + ((p == 2) ? 8'({size[k], 1'b0}) : (p == 1) ? 8'(size[k]) : 8'd0);
         end
-        2'b01: begin
-          header_length <= 5'd14;
-          for (int k = 0; k < 3; k++) begin
-            header_size[k] <= window[148 - 4 * k -: 4];
-          end
-        end
-        2'b10: begin
-          header_length <= 5'd13;
-          for (int k = 0; k < 3; k++) begin
-            header_size[k] <= {1'b0, window[146 - 3 * k -: 3]};
-          end
-        end
-        default: begin
-          header_length <= 5'd16;
-          for (int k = 0; k < 3; k++) begin
-            header_size[k] <= window[146 - 4 * k -: 4];
-          end
-        end
-      endcase
+      end
     end
-  end
-
-  // Measure the group
-  assign size_sum = 6'(header_size[0]) + 6'(header_size[1]) + 6'(header_size[2]);
-
-  always_comb begin
-    case (header_kind)
-      KIND_FALLBACK: length = 8'd27;
-      KIND_INDEX: length = 8'd17;
-      default: length = 8'(header_length) + 8'(size_sum) + 8'({size_sum, 1'b0});
-    endcase
   end
 
   assign header_valid = (phase == 2'd2);
@@ -193,8 +207,8 @@ module decoder_group_parser #(
       active_slice <= '0;
       group <= '0;
       used <= '0;
-      budget <= '0;
-      remainder <= 10'(27 * (GROUPS - 1));
+      fullness <= FULLNESS_START;
+      projected <= PROJECTED_START;
       step <= '0;
       fallback <= 1'b0;
       header_group <= '0;
@@ -222,8 +236,8 @@ module decoder_group_parser #(
               active <= 1'b0;
               group <= '0;
               used <= '0;
-              budget <= '0;
-              remainder <= 10'(27 * (GROUPS - 1));
+              fullness <= FULLNESS_START;
+              projected <= PROJECTED_START;
             end
           end
         end
@@ -235,8 +249,8 @@ module decoder_group_parser #(
           if (header_group != 5'(GROUPS - 1)) begin
             group <= group + 5'd1;
             used <= used + 10'(length);
-            budget <= budget + 10'd29;
-            remainder <= remainder - 10'd27;
+            fullness <= fullness + 12'(length) - 12'sd29;
+            projected <= projected + 11'(length) - 11'd27;
           end
         end
       endcase

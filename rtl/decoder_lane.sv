@@ -33,13 +33,14 @@ module decoder_lane #(
   logic [1:0]   header_vector;
   logic [2:0]   header_step;
   logic [3:0]   header_size [3];
-  logic [4:0]   header_length;
+  logic [7:0]   header_offset [3][3];
   logic [4:0]   header_group;
   logic         header_first;
   logic [1:0]   header_slice;
   logic         group_valid;
   logic [1:0]   group_kind;
   logic [1:0]   group_vector;
+  logic [2:0]   group_step;
   logic [4:0]   group_index;
   logic         group_first;
   logic [1:0]   group_slice;
@@ -54,6 +55,7 @@ module decoder_lane #(
   logic [6:0]   pixel_x;
   logic [1:0]   pixel_slice;
   logic         pixel_last;
+  logic [59:0]  recent_pair;
   logic [30:0]  output_entries [OUTPUT_DEPTH];
   logic [1:0]   output_write;
   logic [1:0]   output_read;
@@ -109,7 +111,7 @@ module decoder_lane #(
     .header_vector (header_vector),
     .header_step   (header_step),
     .header_size   (header_size),
-    .header_length (header_length),
+    .header_offset (header_offset),
     .header_group  (header_group),
     .header_first  (header_first),
     .header_slice  (header_slice),
@@ -125,13 +127,14 @@ module decoder_lane #(
     .header_vector (header_vector),
     .header_step   (header_step),
     .header_size   (header_size),
-    .header_length (header_length),
+    .header_offset (header_offset),
     .header_group  (header_group),
     .header_first  (header_first),
     .header_slice  (header_slice),
     .group_valid   (group_valid),
     .group_kind    (group_kind),
     .group_vector  (group_vector),
+    .group_step    (group_step),
     .group_index   (group_index),
     .group_first   (group_first),
     .group_slice   (group_slice),
@@ -146,6 +149,7 @@ module decoder_lane #(
     .group_valid   (group_valid),
     .group_kind    (group_kind),
     .group_vector  (group_vector),
+    .group_step    (group_step),
     .group_index   (group_index),
     .group_first   (group_first),
     .group_slice   (group_slice),
@@ -159,7 +163,8 @@ module decoder_lane #(
     .pixel_value   (pixel_value),
     .pixel_x       (pixel_x),
     .pixel_slice   (pixel_slice),
-    .pixel_last    (pixel_last)
+    .pixel_last    (pixel_last),
+    .recent_pair   (recent_pair)
   );
 
   decoder_line_store #(
@@ -173,7 +178,7 @@ module decoder_lane #(
     .above_data  (above_data),
     .above_pop   (above_pop),
     .pixel_done  (pixel_done),
-    .pixel_value (pixel_value),
+    .recent_pair (recent_pair),
     .pixel_x     (pixel_x),
     .pixel_slice (pixel_slice)
   );

@@ -10,7 +10,7 @@ module decoder_line_store #(
   output logic [59:0] above_data,
   input  logic        above_pop,
   input  logic        pixel_done,
-  input  logic [29:0] pixel_value,
+  input  logic [59:0] recent_pair,
   input  logic [6:0]  pixel_x,
   input  logic [1:0]  pixel_slice
 );
@@ -25,16 +25,14 @@ module decoder_line_store #(
   logic        read_sent;
   logic        read_returned;
   logic [63:0] read_data;
-  logic [63:0] read_capture;
+  logic [59:0] read_capture;
   logic [59:0] above_entries [DEPTH];
   logic [1:0]  above_write;
   logic [1:0]  above_read;
   logic [2:0]  above_count;
   logic [2:0]  above_credit;
-  logic [29:0] pair_low;
   logic        write_pending;
   logic [7:0]  write_address;
-  logic [59:0] write_pair;
   logic [7:0]  read_address;
   logic        line_end;
 
@@ -80,25 +78,15 @@ module decoder_line_store #(
     end
   end
 
-  // Pair pixels into words for the next line
+  // Write each pixel pair in the next cycle, from the last two reconstructed pixels
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_low <= '0;
       write_pending <= 1'b0;
       write_address <= '0;
-      write_pair <= '0;
     end else begin
-      if (write_pending) begin
-        write_pending <= 1'b0;
-      end
-      if (pixel_done) begin
-        if (pixel_x[0]) begin
-          write_pending <= 1'b1;
-          write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
-          write_pair <= {pixel_value, pair_low};
-        end else begin
-          pair_low <= pixel_value;
-        end
+      write_pending <= pixel_done && pixel_x[0];
+      if (pixel_done && pixel_x[0]) begin
+        write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
       end
     end
   end
@@ -109,7 +97,7 @@ module decoder_line_store #(
     .enable     (write_pending || read_issue),
     .write      (write_pending),
     .address    (write_pending ? write_address : read_address),
-    .write_data ({4'd0, write_pair}),
+    .write_data ({4'd0, recent_pair}),
     .read_data  (read_data)
   );
 
@@ -122,7 +110,7 @@ module decoder_line_store #(
     end else begin
       read_sent <= read_issue;
       read_returned <= read_sent;
-      read_capture <= read_data;
+      read_capture <= read_data[59:0];
     end
   end
 
@@ -140,7 +128,7 @@ module decoder_line_store #(
       end
     end else begin
       if (read_returned) begin
-        above_entries[above_write] <= read_capture[59:0];
+        above_entries[above_write] <= read_capture;
         above_write <= above_write + 2'd1;
       end
       if (above_pop) begin

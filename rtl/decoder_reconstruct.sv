@@ -7,6 +7,7 @@ module decoder_reconstruct #(
   input  logic        group_valid,
   input  logic [1:0]  group_kind,
   input  logic [1:0]  group_vector,
+  input  logic [2:0]  group_step,
   input  logic [4:0]  group_index,
   input  logic        group_first,
   input  logic [1:0]  group_slice,
@@ -20,12 +21,14 @@ module decoder_reconstruct #(
   output logic [29:0] pixel_value,
   output logic [6:0]  pixel_x,
   output logic [1:0]  pixel_slice,
-  output logic        pixel_last
+  output logic        pixel_last,
+  output logic [59:0] recent_pair
 );
 
   localparam logic [1:0] KIND_MAP = 2'd0;
   localparam logic [1:0] KIND_BLOCK = 2'd1;
   localparam logic [1:0] KIND_INDEX = 2'd2;
+  localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
   localparam logic [1:0] LOOP_MEDIAN = 2'd0;
   localparam logic [1:0] LOOP_BLOCK = 2'd1;
@@ -45,6 +48,7 @@ module decoder_reconstruct #(
 
   logic [1:0]  queue_kind [GROUP_SLOTS];
   logic [1:0]  queue_vector [GROUP_SLOTS];
+  logic [2:0]  queue_step [GROUP_SLOTS];
   logic [4:0]  queue_index [GROUP_SLOTS];
   logic        queue_first [GROUP_SLOTS];
   logic [1:0]  queue_slice [GROUP_SLOTS];
@@ -62,6 +66,7 @@ module decoder_reconstruct #(
   logic [1:0]  pick_slice;
   logic [10:0] pick_data [3];
   logic        pick_load;
+  logic [10:0] scaled [3];
   logic        pick_take;
 
   logic        prepare_valid;
@@ -102,6 +107,7 @@ module decoder_reconstruct #(
       for (int i = 0; i < GROUP_SLOTS; i++) begin
         queue_kind[i] <= '0;
         queue_vector[i] <= '0;
+        queue_step[i] <= '0;
         queue_index[i] <= '0;
         queue_first[i] <= 1'b0;
         queue_slice[i] <= '0;
@@ -115,6 +121,7 @@ module decoder_reconstruct #(
       if (group_valid) begin
         queue_kind[queue_write] <= group_kind;
         queue_vector[queue_write] <= group_vector;
+        queue_step[queue_write] <= group_step;
         queue_index[queue_write] <= group_index;
         queue_first[queue_write] <= group_first;
         queue_slice[queue_write] <= group_slice;
@@ -125,6 +132,25 @@ module decoder_reconstruct #(
         queue_read <= (queue_read == 2'(GROUP_SLOTS - 1)) ? 2'd0 : queue_read + 2'd1;
       end
       queue_count <= queue_count + 2'(group_valid) - 2'(group_release);
+    end
+  end
+
+  // Scale the residuals of the next pixel by the step
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [10:0] residual;
+      logic signed [16:0] product;
+      residual = $signed(queue_data[queue_read][sub][k]);
+      product = 17'(residual) <<< queue_step[queue_read];
+      if (queue_kind[queue_read] == KIND_INDEX || queue_kind[queue_read] == KIND_FALLBACK) begin
+        scaled[k] = queue_data[queue_read][sub][k];
+      end else if (product > 17'sd1023) begin
+        scaled[k] = 11'h3ff;
+      end else if (product < -17'sd1024) begin
+        scaled[k] = 11'h400;
+      end else begin
+        scaled[k] = product[10:0];
+      end
     end
   end
 
@@ -154,7 +180,7 @@ module decoder_reconstruct #(
         pick_first <= queue_first[queue_read];
         pick_slice <= queue_slice[queue_read];
         for (int k = 0; k < 3; k++) begin
-          pick_data[k] <= queue_data[queue_read][sub][k];
+          pick_data[k] <= scaled[k];
         end
       end
     end
@@ -308,6 +334,8 @@ module decoder_reconstruct #(
   assign pixel_x = prepare_x;
   assign pixel_slice = prepare_slice;
   assign pixel_last = prepare_last;
+
+  assign recent_pair = {recent[0], recent[1]};
 
   // Keep the last twelve pixels for prediction
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,13 +8,14 @@ module decoder_residuals (
   input  logic [1:0]   header_vector,
   input  logic [2:0]   header_step,
   input  logic [3:0]   header_size [3],
-  input  logic [4:0]   header_length,
+  input  logic [7:0]   header_offset [3][3],
   input  logic [4:0]   header_group,
   input  logic         header_first,
   input  logic [1:0]   header_slice,
   output logic         group_valid,
   output logic [1:0]   group_kind,
   output logic [1:0]   group_vector,
+  output logic [2:0]   group_step,
   output logic [4:0]   group_index,
   output logic         group_first,
   output logic [1:0]   group_slice,
@@ -24,9 +25,6 @@ module decoder_residuals (
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
-  logic [150:0] body;
-  logic [150:0] after_first;
-  logic [150:0] after_second;
   logic [134:0] fields;
   logic         split_valid;
   logic [1:0]   split_kind;
@@ -39,25 +37,20 @@ module decoder_residuals (
   logic [134:0] split_fields;
   logic [10:0]  data [3][3];
 
-  // Strip the header
-  always_comb begin
-    case (header_length)
-      5'd11: body = window << 11;
-      5'd13: body = window << 13;
-      5'd14: body = window << 14;
-      default: body = window << 16;
-    endcase
-  end
-
-  // Find the components from the sizes
-  assign after_first = body << (6'(header_size[0]) * 6'd3);
-  assign after_second = after_first << (6'(header_size[1]) * 6'd3);
-
+  // Cut out the field of each residual, 15 bits from its first bit
   always_comb begin
     case (header_kind)
       KIND_FALLBACK: fields = {window[150 -: 27], 108'd0};
       KIND_INDEX: fields = {window[148 -: 15], 120'd0};
-      default: fields = {body[150 -: 45], after_first[150 -: 45], after_second[150 -: 45]};
+      default: begin
+        for (int k = 0; k < 3; k++) begin
+          for (int p = 0; p < 3; p++) begin
+            logic [150:0] shifted;
+            shifted = window << header_offset[k][p];
+            fields[134 - 45 * k - 15 * p -: 15] = shifted[150 -: 15];
+          end
+        end
+      end
     endcase
   end
 
@@ -91,27 +84,37 @@ module decoder_residuals (
     end
   end
 
-  // Read residuals and scale them by the step
+  // Read residuals, limited to 11 bits. The limit changes no result, because any residual beyond it saturates after scaling too.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       for (int p = 0; p < 3; p++) begin
-        logic [44:0]        component;
-        logic [44:0]        aligned;
+        logic [14:0]        aligned;
         logic signed [14:0] residual;
-        logic signed [21:0] scaled;
-        component = split_fields[134 - 45 * k -: 45];
-        aligned = component << (6'(split_size[k]) * 6'(p));
-        residual = $signed(aligned[44 -: 15]) >>> (4'd15 - split_size[k]);
-        if (split_size[k] == 4'd0) begin
-          residual = '0;
+        logic [4:1]         same;
+        logic               fits;
+        aligned = split_fields[134 - 45 * k - 15 * p -: 15];
+        residual = $signed(aligned) >>> (4'd15 - split_size[k]);
+
+        // Check the leading bits against the sign, beside the shift
+        for (int j = 1; j <= 4; j++) begin
+          same[j] = (aligned[14 - j] == aligned[14]);
         end
-        scaled = 22'(residual) <<< split_step;
-        if (scaled > 22'sd1023) begin
-          data[p][k] = 11'h3ff;
-        end else if (scaled < -22'sd1024) begin
+        case (split_size[k])
+          4'd12: fits = same[1];
+          4'd13: fits = &same[2:1];
+          4'd14: fits = &same[3:1];
+          4'd15: fits = &same[4:1];
+          default: fits = 1'b1;
+        endcase
+
+        if (split_size[k] == 4'd0) begin
+          data[p][k] = '0;
+        end else if (fits) begin
+          data[p][k] = residual[10:0];
+        end else if (aligned[14]) begin
           data[p][k] = 11'h400;
         end else begin
-          data[p][k] = scaled[10:0];
+          data[p][k] = 11'h3ff;
         end
         case (split_kind)
           KIND_FALLBACK: data[p][k] = {1'b0, split_fields[134 - 9 * k - 3 * p -: 3], 7'b1000000};
@@ -125,6 +128,7 @@ module decoder_residuals (
   assign group_valid = split_valid;
   assign group_kind = split_kind;
   assign group_vector = split_vector;
+  assign group_step = split_step;
   assign group_index = split_group;
   assign group_first = split_first;
   assign group_slice = split_slice;
