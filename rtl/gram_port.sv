@@ -26,7 +26,7 @@ module gram_port (
   localparam int MAX_READS = 24;
   localparam int TAG_DEPTH = 32;
 
-  // slot ownership: two prefetch cycles, then one recompress cycle
+  // give two cycles in three to the prefetch
   logic [1:0] frame_slot;
   logic       take;
   logic       read_room;
@@ -47,7 +47,7 @@ module gram_port (
   assign pf_gnt = take && pick_pf;
   assign rc_gnt = take && pick_rc;
 
-  // output registers, held until the frame memory takes them
+  // hold the request until the frame memory takes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slot <= 2'd0;
@@ -74,7 +74,7 @@ module gram_port (
     end
   end
 
-  // tag FIFO: 0 for prefetch, 1 for recompress reads
+  // tag each read, 1 for the recompress path
   logic [TAG_DEPTH-1:0] tags;
   logic [4:0]           tag_write;
   logic [4:0]           tag_read;

@@ -38,7 +38,7 @@ module input_buffer #(
     end
   end
 
-  // write port: high half first, at the even address
+  // write the high half first, at the even address
   logic        write_enable;
   logic [7:0]  write_address;
   logic [31:0] write_data;
@@ -47,7 +47,7 @@ module input_buffer #(
   assign write_address = word_valid ? {word_bank, word_slot, word_index, 1'b0} : {low_address, 1'b1};
   assign write_data = word_valid ? word_data[63:32] : low_data;
 
-  // round-robin read arbiter
+  // share the read port round robin
   logic [READER_BITS-1:0] last_reader;
   logic [READER_BITS-1:0] chosen_reader;
   logic                   chosen_valid;
@@ -80,7 +80,7 @@ module input_buffer #(
     end
   end
 
-  // macro
+  // instantiate the macro
   logic [31:0] macro_read_data;
 
   sram_2p_256x32 u_sram (
@@ -94,7 +94,7 @@ module input_buffer #(
     .read_data     (macro_read_data)
   );
 
-  // capture read data beside the macro
+  // track which lane each read belongs to
   logic                   issued_valid;
   logic [READER_BITS-1:0] issued_reader;
   logic                   captured_valid;
@@ -114,7 +114,7 @@ module input_buffer #(
     end
   end
 
-  // Capture without an enable to keep the mux off the short macro path
+  // Capture every cycle without an enable, to keep a mux off the short macro path
   always_ff @(posedge clk) begin
     read_data <= macro_read_data;
   end

@@ -30,7 +30,7 @@ module lane_feed #(
   localparam int DEPTH = 4;
   localparam logic [1:0] FIRST_SLOT = 2'(LANE * LANE_SLICES);
 
-  // read line queue
+  // queue lines for reading
   logic       read_bank_head;
   logic       read_bank_next;
   logic [1:0] read_count;
@@ -38,14 +38,14 @@ module lane_feed #(
   logic [4:0] read_half;
   logic       read_pop;
 
-  // command line queue
+  // queue lines for the decoder
   logic [2:0] cmd_line_head;
   logic [2:0] cmd_line_next;
   logic [1:0] cmd_count;
   logic [1:0] cmd_slice_count;
   logic       cmd_pop;
 
-  // word FIFO
+  // hold assembled words
   logic [63:0] fifo_data [DEPTH];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
@@ -96,7 +96,7 @@ module lane_feed #(
     end
   end
 
-  // decoder commands, one for each slice of the lane
+  // issue one command for each slice of the lane
   assign cmd_valid = (cmd_count != 2'd0);
   assign cmd_line = cmd_line_head;
   assign cmd_slice = cmd_slice_count;
@@ -166,7 +166,7 @@ module lane_feed #(
     end
   end
 
-  // status
+  // report busy banks
   always_comb begin
     bank_busy = 2'b00;
     if (read_count != 2'd0) begin

@@ -37,11 +37,16 @@ module scanout_control (
   import superion_pkg::*;
 
   // The last half of a word reaches the input buffer three cycles after it
-  // leaves the partition register here, so the 16-cycle rule becomes 19.
+  // leaves the partition register here, so the 16-cycle rule becomes 19 and
+  // the 150-cycle recovery limit 147. One lane needs 360 cycles for a line,
+  // so it can only recover a line that is at most 20 cycles late.
   localparam int ON_TIME_AGE = RELEASE_CYCLES + 3;
   localparam int RECOVERY_CYCLES = (LANES == 1) ? 20 : 150;
   localparam int LATE_LIMIT = RECOVERY_CYCLES - 3;
   localparam int URGENT_CYCLES = 300;
+
+  // The boundary registers on both sides, the formatter's line state and its
+  // output register take four of the 16 cycles.
   localparam int RELEASE_STAGES = RELEASE_CYCLES - 4;
   localparam int BANK_HOLD = 7;
   localparam int LAST_WORD = SLOT_WORDS - 1;
@@ -51,7 +56,7 @@ module scanout_control (
   localparam int SLOT_STEP = RECORD_WORDS - LAST_WORD;
   localparam int ROW_STEP = SLICE_COLUMNS * RECORD_WORDS - (SLICE_LINES - 1) * SLOT_WORDS;
 
-  // strobe capture
+  // capture the strobe
   logic strobe_q;
   logic first_q;
 
@@ -65,7 +70,7 @@ module scanout_control (
     end
   end
 
-  // frame state
+  // count the lines of the frame
   logic               running;
   logic               frame_epoch;
   logic               scan_enabled;
@@ -123,7 +128,7 @@ module scanout_control (
     end
   end
 
-  // bank state
+  // track the two banks
   logic [1:0]       bank_valid;
   logic [1:0]       bank_epoch;
   logic [1:0][11:0] bank_line;
@@ -134,7 +139,7 @@ module scanout_control (
   logic [1:0]       partition_busy;
   logic [1:0]       bank_free;
 
-  // lines issued whose data has not all returned
+  // queue lines whose words are still returning
   logic [1:0]  flight_count;
   logic [11:0] flight_line_head;
   logic [11:0] flight_line_next;
@@ -173,7 +178,7 @@ module scanout_control (
     assign bank_free[bank] = !bank_pending[bank] && (bank_hold[bank] == 3'd0) && !partition_busy[bank] && !flight_bank[bank];
   end
 
-  // prefetch issue
+  // issue the prefetch
   logic [11:0] fetch_next;
   logic [19:0] fetch_offset;
   logic        fetch_go;
@@ -190,7 +195,7 @@ module scanout_control (
   logic        fetch_settled;
   logic        lagging;
 
-  // The window is registered, and a cycle after any change is skipped to let it settle
+  // The window check is registered, so a line never starts in the cycle after a change
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_window <= 1'b0;
@@ -232,7 +237,7 @@ module scanout_control (
       column_address <= 20'd0;
       pf_addr <= 20'd0;
     end else begin
-      // start the next line: partition 0, slot 0, word 0
+      // start a line at partition 0, slot 0, word 0
       if (fetch_go) begin
         issuing <= 1'b1;
         issue_line <= fetch_next;
@@ -245,7 +250,7 @@ module scanout_control (
         fetch_offset <= fetch_offset + ((fetch_next[2:0] == 3'd7) ? 20'(ROW_STEP) : 20'(SLOT_WORDS));
       end
 
-      // step partition, then word, then slot
+      // step the partition, then the word, then the slot
       if (pf_gnt) begin
         if (issue_partition != 2'(LAST_PARTITION)) begin
           issue_partition <= issue_partition + 2'd1;
@@ -276,7 +281,7 @@ module scanout_control (
     end
   end
 
-  // prefetch return
+  // route returned words to their partition
   logic [1:0] return_partition;
   logic [1:0] return_slot;
   logic [3:0] return_word;
@@ -326,7 +331,7 @@ module scanout_control (
     end
   end
 
-  // partition prefetch registers
+  // register the words for each partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_pf_valid <= '0;
@@ -351,7 +356,7 @@ module scanout_control (
     end
   end
 
-  // decode decisions, one line at a time in panel order
+  // decide each line in panel order
   logic [11:0]        decode_next;
   logic               decode_bank;
   logic               decode_candidate;
@@ -393,7 +398,7 @@ module scanout_control (
     end
   end
 
-  // bank bookkeeping
+  // update the bank state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_valid <= 2'b00;
@@ -441,7 +446,7 @@ module scanout_control (
     end
   end
 
-  // release decision at the strobe
+  // decide the release at the strobe
   logic       release_bank;
   logic       on_time;
   logic       release_show;
@@ -466,7 +471,7 @@ module scanout_control (
     end
   end
 
-  // partition line registers
+  // register the line commands for each partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_line_start <= '0;
@@ -489,7 +494,7 @@ module scanout_control (
     end
   end
 
-  // recompress interface
+  // tell the recompress path where the prefetch is
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_line <= 13'sd0;

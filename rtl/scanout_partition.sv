@@ -27,10 +27,10 @@ module scanout_partition (
 
   localparam int IDLE_HOLD = 15;
 
-  // The flow stitches the chains, so the ports stay open here
+  // The flow stitches the chains, so the outputs are tied low here
   assign scan_out = 2'b00;
 
-  // boundary registers
+  // register the boundary inputs
   logic        pf_valid_q;
   logic        pf_bank_q;
   logic [1:0]  pf_slot_q;
@@ -78,7 +78,7 @@ module scanout_partition (
     end
   end
 
-  // input buffer
+  // buffer the prefetched words
   logic [LANES-1:0]      read_request;
   logic [LANES-1:0][7:0] read_address;
   logic [LANES-1:0]      read_grant;
@@ -100,7 +100,7 @@ module scanout_partition (
     .read_data    (read_data)
   );
 
-  // lanes
+  // feed, gate and decode each lane
   logic [LANES-1:0]       pixel_valid;
   logic [LANES-1:0]       pixel_ready;
   logic [LANES-1:0][29:0] pixel_data;
@@ -185,7 +185,7 @@ module scanout_partition (
     );
   end
 
-  // formatter
+  // pack pixels for the source drivers
   sd_formatter u_formatter (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
@@ -200,7 +200,7 @@ module scanout_partition (
     .sd_valid     (sd_valid)
   );
 
-  // bank status
+  // report banks still being read
   logic [1:0] bank_busy;
 
   always_comb begin

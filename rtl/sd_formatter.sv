@@ -21,7 +21,7 @@ module sd_formatter (
   localparam int LINE_CYCLES = (LANES == 1) ? 2 * PARTITION_SLICES * SLICE_WIDTH / 2 : PARTITION_SLICES * SLICE_WIDTH / 2;
   localparam int HALF_LINE = PARTITION_SLICES * SLICE_WIDTH / 4;
 
-  // output line state
+  // count the cycles of the line
   logic       out_active;
   logic       out_show;
   logic [8:0] out_cycle;
@@ -53,7 +53,7 @@ module sd_formatter (
     end
   end
 
-  // pixels each lane owes the bus in this cycle
+  // find the pixels each lane owes the bus
   logic [LANES-1:0][1:0] need;
   logic                  first_half;
 
@@ -74,7 +74,7 @@ module sd_formatter (
     end
   end
 
-  // lane FIFOs and drop counters
+  // queue and drop pixels for each lane
   logic [LANES-1:0]       lane_served;
   logic [LANES-1:0][29:0] lane_first;
   logic [LANES-1:0][29:0] lane_second;
@@ -141,7 +141,7 @@ module sd_formatter (
     assign lane_second[lane] = fifo_data[fifo_read + 1'b1];
   end
 
-  // bus word
+  // assemble the bus word
   logic [29:0] low_pixel;
   logic [29:0] high_pixel;
   logic        bus_valid;

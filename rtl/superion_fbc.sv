@@ -36,7 +36,7 @@ module superion_fbc (
 
   import superion_pkg::*;
 
-  // domain resets
+  // synchronize the domain resets
   logic core_reset_n;
   logic host_reset_n;
   logic apb_reset_n;
@@ -62,7 +62,7 @@ module superion_fbc (
     .rst_n_out (apb_reset_n)
   );
 
-  // registers
+  // decode the registers
   logic        cfg_scan_enable;
   logic [19:0] cfg_gram_base;
   logic [11:0] cfg_blank_lines;
@@ -107,7 +107,7 @@ module superion_fbc (
     .stat_underrun    (stat_underrun)
   );
 
-  // recompress path
+  // recompress host windows
   logic               recompress_busy;
   logic               rc_req;
   logic               rc_we;
@@ -154,7 +154,7 @@ module superion_fbc (
     .writeback_row    (writeback_row)
   );
 
-  // GRAM port
+  // share the GRAM port
   logic        pf_req;
   logic [19:0] pf_addr;
   logic        pf_urgent;
@@ -185,7 +185,7 @@ module superion_fbc (
     .gram_rdata  (gram_rdata)
   );
 
-  // scanout control
+  // sequence scanout
   logic [PARTITIONS-1:0]        pf_valid;
   logic [PARTITIONS-1:0]        pf_bank;
   logic [PARTITIONS-1:0][1:0]   pf_slot;
@@ -245,7 +245,7 @@ module superion_fbc (
     end
   end
 
-  // partitions
+  // decode four slice columns in each partition
   scanout_partition u_partition0 (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
