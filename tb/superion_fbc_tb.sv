@@ -1,0 +1,875 @@
+// Superion-FBC top-level testbench
+module superion_fbc_tb;
+
+  import tb_case_pkg::*;
+
+  // register map
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CTRL_ADDR = 12'h004;
+  localparam logic [11:0] GRAM_BASE_ADDR = 12'h008;
+  localparam logic [11:0] BLANK_LINES_ADDR = 12'h00C;
+  localparam logic [11:0] ACTIVE_LINES_ADDR = 12'h010;
+  localparam logic [11:0] WIN_START_ADDR = 12'h020;
+  localparam logic [11:0] WIN_PAGE_WIDTH_ADDR = 12'h024;
+  localparam logic [11:0] WIN_WIDTH_ADDR = 12'h028;
+  localparam logic [11:0] WIN_HEIGHT_ADDR = 12'h02C;
+  localparam logic [11:0] WIN_CMD_ADDR = 12'h030;
+  localparam logic [11:0] STATUS_ADDR = 12'h034;
+  localparam logic [11:0] UNDERRUN_COUNT_ADDR = 12'h038;
+
+  // status bits
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int ABORTED = 2;
+  localparam int TORN = 3;
+  localparam int UNDERRUN = 4;
+  localparam int WIN_ERROR = 5;
+
+  localparam int LINE_PERIOD = 396;
+
+  // clocks and resets
+  real core_period = 6.4549;
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  // pins
+  logic         line_strobe;
+  logic         line_first;
+  logic         gram_req;
+  logic         gram_we;
+  logic [19:0]  gram_addr;
+  logic [63:0]  gram_wdata;
+  logic         gram_ready;
+  logic         gram_rvalid;
+  logic [63:0]  gram_rdata;
+  logic [239:0] sd_data;
+  logic [3:0]   sd_valid;
+  logic         host_valid;
+  logic         host_ready;
+  logic [29:0]  host_pixel;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [11:0]  scan_out;
+
+  // run state
+  string test;
+  int frame_lines;
+  int touches [MAX_SLICES];
+  bit slice_aborted [MAX_SLICES];
+  longint window_start_cycle [MAX_WINDOWS];
+  int windows_done;
+  int window_first_writeback [MAX_WINDOWS];
+  longint steady_cycles;
+  int steady_slices;
+  bit stall_run;
+
+  superion_fbc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .line_strobe (line_strobe),
+    .line_first  (line_first),
+    .gram_req    (gram_req),
+    .gram_we     (gram_we),
+    .gram_addr   (gram_addr),
+    .gram_wdata  (gram_wdata),
+    .gram_ready  (gram_ready),
+    .gram_rvalid (gram_rvalid),
+    .gram_rdata  (gram_rdata),
+    .sd_data     (sd_data),
+    .sd_valid    (sd_valid),
+    .host_clk    (host_clk),
+    .host_rst_n  (host_rst_n),
+    .host_valid  (host_valid),
+    .host_ready  (host_ready),
+    .host_pixel  (host_pixel),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (12'd0),
+    .scan_out    (scan_out)
+  );
+
+  tb_gram_model u_gram (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .gram_req    (gram_req),
+    .gram_we     (gram_we),
+    .gram_addr   (gram_addr),
+    .gram_wdata  (gram_wdata),
+    .gram_ready  (gram_ready),
+    .gram_rvalid (gram_rvalid),
+    .gram_rdata  (gram_rdata)
+  );
+
+  tb_sd_checker u_sd (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .line_strobe (line_strobe),
+    .line_first  (line_first),
+    .sd_data     (sd_data),
+    .sd_valid    (sd_valid)
+  );
+
+  tb_apb_driver u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  tb_host_driver u_host (
+    .host_clk    (host_clk),
+    .host_rst_n  (host_rst_n),
+    .core_rst_n  (core_rst_n),
+    .host_valid  (host_valid),
+    .host_ready  (host_ready),
+    .host_pixel  (host_pixel)
+  );
+
+  // Start the clocks out of phase so that no two edges meet.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #4.0 host_clk = ~host_clk;
+  end
+
+  initial begin
+    #2.9;
+    forever #20.0 apb_clk = ~apb_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // line strobes
+  bit strobes_on;
+  int strobe_countdown;
+  int generator_line;
+  int generator_frames;
+  int generator_frame_target;
+  longint first_strobe_cycle = -1;
+
+  initial begin
+    line_strobe = 1'b0;
+    line_first = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    line_strobe <= 1'b0;
+    line_first <= 1'b0;
+    if (strobes_on) begin
+      if (strobe_countdown > 0) begin
+        strobe_countdown--;
+      end else if (generator_line == 0 && generator_frames >= generator_frame_target) begin
+        strobes_on = 1'b0;
+      end else begin
+        line_strobe <= 1'b1;
+        line_first <= (generator_line == 0);
+        if (first_strobe_cycle < 0) first_strobe_cycle = cycle + 1;
+        if (generator_line == 0) generator_frames++;
+        generator_line = (generator_line + 1) % frame_lines;
+        strobe_countdown = LINE_PERIOD - 1;
+      end
+    end
+  end
+
+  // Cycle at which the block samples strobe 'index' of the run.
+  function automatic longint strobe_at(input longint index);
+    return first_strobe_cycle + LINE_PERIOD * index;
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic start_strobes(input int frames);
+    generator_frame_target = frames;
+    generator_line = 0;
+    strobe_countdown = 0;
+    strobes_on = 1'b1;
+    note($sformatf("strobes on for %0d frames of %0d lines", frames, frame_lines));
+  endtask
+
+  // Let the current frame end and the last line leave the block.
+  task automatic stop_strobes_after_frame();
+    generator_frame_target = generator_frames;
+    wait (!strobes_on);
+    core_cycles(LINE_PERIOD);
+  endtask
+
+  task automatic wait_strobes_done();
+    wait (!strobes_on);
+    core_cycles(LINE_PERIOD);
+  endtask
+
+  // case loading
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    note($sformatf("loading case %s", folder));
+    $readmemh({folder, "/params.hex"}, params);
+    gram_base = int'(params[0]);
+    blank_lines = int'(params[1]);
+    active_lines = int'(params[2]);
+    frame_count = int'(params[3]);
+    window_count = int'(params[4]);
+    slice_count = int'(params[5]);
+    version_count = int'(params[6]);
+    host_pixel_count = int'(params[7]);
+    seed = int'(params[8]);
+    frame_lines = blank_lines + active_lines;
+    if (slice_count != active_lines / 8 * 16) fail($sformatf("case: %0d slices for %0d active lines", slice_count, active_lines));
+    if (slice_count > MAX_SLICES || version_count > MAX_VERSIONS || window_count > MAX_WINDOWS || host_pixel_count > MAX_HOST_PIXELS || active_lines > MAX_LINES)
+      $fatal(1, "case %s is larger than the bench's arrays", name);
+    if (gram_base + slice_count * RECORD_WORDS > GRAM_WORDS) fail("case: records run past the 20-bit address space");
+
+    $readmemh({folder, "/gram.hex"}, gram, gram_base);
+    $readmemh({folder, "/version_index.hex"}, version_index);
+    $readmemh({folder, "/records.hex"}, records);
+    $readmemh({folder, "/first_line.hex"}, first_line);
+    $readmemh({folder, "/pixels.hex"}, pixels);
+    if (window_count > 0) $readmemh({folder, "/windows.hex"}, windows);
+    if (host_pixel_count > 0) $readmemh({folder, "/host.hex"}, host_pixels);
+
+    // Start every slice at its initial version and check it against the image.
+    for (int s = 0; s < slice_count; s++) begin
+      stored_version[s] = first_version(s);
+      write_position[s] = -1;
+      if (version_total(s) < 1) fail($sformatf("case: slice %0d has no version", s));
+      for (int w = 0; w < RECORD_WORDS; w++) begin
+        if (gram[gram_base + s * RECORD_WORDS + w] !== records[first_version(s) * RECORD_WORDS + w]) begin
+          fail($sformatf("case: initial image and version %0d differ at slice %0d word %0d", first_version(s), s, w));
+          break;
+        end
+      end
+    end
+    note($sformatf("case: GRAM_BASE 0x%05h, %0d blanking and %0d active lines, %0d frames, %0d windows, %0d versions, %0d host pixels",
+                   gram_base, blank_lines, active_lines, frame_count, window_count, version_count, host_pixel_count));
+  endtask
+
+  // window fields
+  function automatic int window_field(input int window, input int field);
+    return int'(windows[8 * window + field]);
+  endfunction
+
+  function automatic int window_pixels_end(input int window);
+    return window_field(window, 6) + window_field(window, 7);
+  endfunction
+
+  task automatic for_window_slices(input int window, input bit aborted);
+    int x1;
+    int y1;
+    x1 = window_field(window, 4);
+    y1 = window_field(window, 5);
+    for (int r = y1 / 8; r <= (y1 + window_field(window, 3) - 1) / 8; r++) begin
+      for (int c = x1 / 90; c <= (x1 + window_field(window, 2) - 1) / 90; c++) begin
+        if (aborted) slice_aborted[16 * r + c] = 1'b1;
+        else touches[16 * r + c]++;
+      end
+    end
+  endtask
+
+  // register access
+  task automatic configure();
+    u_apb.write(GRAM_BASE_ADDR, gram_base);
+    u_apb.write(BLANK_LINES_ADDR, blank_lines);
+    u_apb.write(ACTIVE_LINES_ADDR, active_lines);
+    u_apb.write(CTRL_ADDR, (frame_count > 0) ? 32'd1 : 32'd0);
+    note("configuration written");
+  endtask
+
+  // Wait well past the configuration handshake before the first strobe with line_first.
+  task automatic arm_scanout();
+    #3000;
+    u_sd.armed = (frame_count > 0);
+  endtask
+
+  task automatic identify();
+    logic [31:0] id;
+    u_apb.read(ID_ADDR, id);
+    lanes = int'(id[11:8]);
+    note($sformatf("ID %08h, LANES %0d", id, lanes));
+    if (id[31:12] !== 20'h5FBC0 || id[7:0] !== 8'h00) fail($sformatf("ID reads %08h", id));
+    if (lanes != 1 && lanes != 2 && lanes != 4) fail($sformatf("LANES %0d is not 1, 2 or 4", lanes));
+  endtask
+
+  task automatic program_window(input int window);
+    u_apb.write(WIN_START_ADDR, window_field(window, 0));
+    u_apb.write(WIN_PAGE_WIDTH_ADDR, window_field(window, 1));
+    u_apb.write(WIN_WIDTH_ADDR, window_field(window, 2));
+    u_apb.write(WIN_HEIGHT_ADDR, window_field(window, 3));
+  endtask
+
+  task automatic start_window(input int window);
+    logic [31:0] status;
+    program_window(window);
+    u_apb.write(WIN_CMD_ADDR, 32'd1);
+    window_start_cycle[window] = cycle;
+    window_first_writeback[window] = writeback_done_cycles.size();
+    u_apb.read(STATUS_ADDR, status);
+    if (status[BUSY] !== 1'b1) fail($sformatf("STATUS %08h right after the start of window %0d, BUSY should be set", status, window));
+    note($sformatf("window %0d started: x1 %0d y1 %0d, %0d x %0d pixels, %0d host pixels",
+                   window, window_field(window, 4), window_field(window, 5), window_field(window, 2), window_field(window, 3), window_field(window, 7)));
+  endtask
+
+  task automatic wait_idle(output logic [31:0] status);
+    longint limit;
+    limit = cycle + 2000000;
+    forever begin
+      u_apb.read(STATUS_ADDR, status);
+      if (status[BUSY] === 1'b0) break;
+      if (cycle > limit) begin
+        fail("STATUS.BUSY never clears");
+        break;
+      end
+    end
+  endtask
+
+  task automatic clear_status(input logic [31:0] bits);
+    logic [31:0] status;
+    u_apb.write(STATUS_ADDR, bits);
+    u_apb.read(STATUS_ADDR, status);
+    if ((status & bits & 32'h3e) != 0) fail($sformatf("STATUS %08h after writing %08h to clear it", status, bits));
+  endtask
+
+  task automatic check_window_versions(input int window);
+    int x1;
+    int y1;
+    int slice;
+    x1 = window_field(window, 4);
+    y1 = window_field(window, 5);
+    for (int r = y1 / 8; r <= (y1 + window_field(window, 3) - 1) / 8; r++) begin
+      for (int c = x1 / 90; c <= (x1 + window_field(window, 2) - 1) / 90; c++) begin
+        slice = 16 * r + c;
+        if (stored_version[slice] != first_version(slice) + touches[slice])
+          fail($sformatf("after window %0d slice (%0d, %0d) holds version %0d, expected %0d", window, r, c, stored_version[slice], first_version(slice) + touches[slice]));
+      end
+    end
+  endtask
+
+  task automatic finish_window(input int window);
+    logic [31:0] status;
+    wait_idle(status);
+    for_window_slices(window, 1'b0);
+    if (status[DONE] !== 1'b1 || status[ABORTED] !== 1'b0 || status[TORN] !== 1'b0 || status[WIN_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %08h at the end of window %0d, expected DONE alone", status, window));
+    check_window_versions(window);
+    clear_status(32'h2);
+
+    // Take the spacing of write-backs in a window as the recompress rate,
+    // leaving out pairs with a write-back that waited for the prefetch.
+    for (int i = window_first_writeback[window] + 1; i < writeback_done_cycles.size(); i++) begin
+      if (!writeback_done_deferred[i] && !writeback_done_deferred[i - 1]) begin
+        steady_cycles += writeback_done_cycles[i] - writeback_done_cycles[i - 1];
+        steady_slices++;
+      end
+    end
+    windows_done++;
+    note($sformatf("window %0d done after %0d cycles", window, cycle - window_start_cycle[window]));
+  endtask
+
+  // Try every write that a running window refuses.
+  task automatic busy_writes(input int window);
+    logic [31:0] status;
+    logic [31:0] value;
+    u_apb.read(STATUS_ADDR, status);
+    if (status[BUSY] !== 1'b1) begin
+      note("window ended before the busy writes");
+      return;
+    end
+    u_apb.write_refused(WIN_START_ADDR, window_field(window, 0) ^ 32'h1);
+    u_apb.write_refused(WIN_PAGE_WIDTH_ADDR, 32'd1439);
+    u_apb.write_refused(WIN_WIDTH_ADDR, 32'd1);
+    u_apb.write_refused(WIN_HEIGHT_ADDR, 32'd1);
+    u_apb.write_refused(GRAM_BASE_ADDR, gram_base ^ 32'h10);
+    u_apb.write_refused(BLANK_LINES_ADDR, blank_lines + 1);
+    u_apb.write_refused(ACTIVE_LINES_ADDR, active_lines + 8);
+    u_apb.write_refused(WIN_CMD_ADDR, 32'd1);
+    u_apb.read(STATUS_ADDR, status);
+    if (status[BUSY] !== 1'b1) begin
+      note("window ended during the busy writes");
+      return;
+    end
+    u_apb.check(WIN_START_ADDR, window_field(window, 0), "WIN_START after a refused write");
+    u_apb.check(WIN_PAGE_WIDTH_ADDR, window_field(window, 1), "WIN_PAGE_WIDTH after a refused write");
+    u_apb.check(WIN_WIDTH_ADDR, window_field(window, 2), "WIN_WIDTH after a refused write");
+    u_apb.check(WIN_HEIGHT_ADDR, window_field(window, 3), "WIN_HEIGHT after a refused write");
+    u_apb.check(GRAM_BASE_ADDR, gram_base, "GRAM_BASE after a refused write");
+    u_apb.check(BLANK_LINES_ADDR, blank_lines, "BLANK_LINES after a refused write");
+    u_apb.check(ACTIVE_LINES_ADDR, active_lines, "ACTIVE_LINES after a refused write");
+    note("writes during the window refused");
+  endtask
+
+  task automatic check_reset_values();
+    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID");
+    u_apb.check(CTRL_ADDR, 32'h0, "CTRL");
+    u_apb.check(GRAM_BASE_ADDR, 32'h0, "GRAM_BASE");
+    u_apb.check(BLANK_LINES_ADDR, 32'd60, "BLANK_LINES");
+    u_apb.check(ACTIVE_LINES_ADDR, 32'd3200, "ACTIVE_LINES");
+    u_apb.check(WIN_START_ADDR, 32'h0, "WIN_START");
+    u_apb.check(WIN_PAGE_WIDTH_ADDR, 32'd1440, "WIN_PAGE_WIDTH");
+    u_apb.check(WIN_WIDTH_ADDR, 32'h0, "WIN_WIDTH");
+    u_apb.check(WIN_HEIGHT_ADDR, 32'h0, "WIN_HEIGHT");
+    u_apb.check(STATUS_ADDR, 32'h0, "STATUS");
+    u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT");
+    note("register reset values checked");
+  endtask
+
+  task automatic check_register_access();
+    logic [11:0] address [8];
+    logic [31:0] mask [8];
+    logic [31:0] data;
+    logic error;
+    logic [11:0] unmapped [7];
+    address = '{CTRL_ADDR, GRAM_BASE_ADDR, BLANK_LINES_ADDR, ACTIVE_LINES_ADDR, WIN_START_ADDR, WIN_PAGE_WIDTH_ADDR, WIN_WIDTH_ADDR, WIN_HEIGHT_ADDR};
+    mask = '{32'h1, 32'hFFFFF, 32'hFFF, 32'hFFF, 32'h7FFFFF, 32'h7FF, 32'h7FF, 32'hFFF};
+
+    // writable bits, one pattern and its complement
+    for (int i = 0; i < 8; i++) begin
+      u_apb.write(address[i], 32'hA5A5A5A5);
+      u_apb.check(address[i], 32'hA5A5A5A5 & mask[i], "a written register");
+      u_apb.write(address[i], 32'h5A5A5A5A);
+      u_apb.check(address[i], 32'h5A5A5A5A & mask[i], "a written register");
+    end
+    u_apb.write(CTRL_ADDR, 32'h0);
+
+    // read-only registers keep their value
+    u_apb.write(ID_ADDR, 32'h0);
+    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID after a write");
+    u_apb.write(UNDERRUN_COUNT_ADDR, 32'hFFFF);
+    u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after a write");
+
+    // unmapped addresses
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h400, 12'hFFC};
+    for (int i = 0; i < 7; i++) begin
+      u_apb.transfer(1'b0, unmapped[i], 32'h0, data, error);
+      if (error !== 1'b1 || data !== 32'h0) fail($sformatf("APB: read of unmapped 0x%03h gives %08h, pslverr %b", unmapped[i], data, error));
+      u_apb.write_refused(unmapped[i], 32'hFFFFFFFF);
+    end
+    note("register access checked");
+  endtask
+
+  // Refused windows leave WIN_ERROR and start nothing.
+  task automatic refused_window(input int start, input int page_width, input int width, input int height, input string reason);
+    logic [31:0] status;
+    int started;
+    started = writebacks_started;
+    u_apb.write(WIN_START_ADDR, start);
+    u_apb.write(WIN_PAGE_WIDTH_ADDR, page_width);
+    u_apb.write(WIN_WIDTH_ADDR, width);
+    u_apb.write(WIN_HEIGHT_ADDR, height);
+    u_apb.write(WIN_CMD_ADDR, 32'd1);
+    for (int i = 0; i < 20; i++) begin
+      u_apb.read(STATUS_ADDR, status);
+      if (status[WIN_ERROR] === 1'b1 && status[BUSY] === 1'b0) break;
+    end
+    if (status[WIN_ERROR] !== 1'b1 || status[BUSY] !== 1'b0 || status[DONE] !== 1'b0)
+      fail($sformatf("STATUS %08h after a window with %s, expected WIN_ERROR alone", status, reason));
+    core_cycles(200);
+    if (writebacks_started != started) fail($sformatf("a window with %s wrote to GRAM", reason));
+    clear_status(32'h20);
+    note($sformatf("window with %s refused", reason));
+  endtask
+
+  task automatic run_windows(input int first, input int last, input bit busy_check);
+    for (int w = first; w <= last; w++) begin
+      start_window(w);
+      if (busy_check && w == first) busy_writes(w);
+      finish_window(w);
+    end
+  endtask
+
+  // Wait for a write-back to be half done while the host still sends.
+  task automatic wait_mid_traffic();
+    bit found;
+    longint limit;
+    limit = cycle + 500000;
+    found = 1'b0;
+    while (!found && cycle < limit) begin
+      @(posedge core_clk);
+      for (int s = 0; s < slice_count; s++) begin
+        if (write_position[s] >= 40 && write_position[s] < 100) found = 1'b1;
+      end
+    end
+    if (!found) fail("no write-back under way to reset into");
+    if (u_host.next_index >= u_host.send_limit) note("host pixels all sent before the reset");
+    note($sformatf("mid traffic: host pixel %0d of %0d, frame line %0d", u_host.next_index, u_host.send_limit, frame_line));
+  endtask
+
+  // Release the core reset just before a plain strobe that is not near line_first.
+  task automatic release_core_reset();
+    forever begin
+      @(posedge core_clk);
+      #0.5;
+      if (line_strobe === 1'b1 && line_first === 1'b0 && generator_line != 0 && generator_line != frame_lines - 1) break;
+    end
+    core_rst_n = 1'b1;
+    note("core reset released, strobe offered in the first cycle");
+  endtask
+
+  task automatic host_follows_window(input int window);
+    if (window < window_count) begin
+      u_host.skip_to(window_field(window, 6));
+      u_host.send_limit = window_pixels_end(window);
+    end else begin
+      u_host.send_limit = u_host.next_index;
+    end
+  endtask
+
+  task automatic pulse_host_reset();
+    @(posedge host_clk);
+    #1 host_rst_n = 1'b0;
+    repeat (30) @(posedge host_clk);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+  endtask
+
+  // runs
+
+  task automatic run_stream(input bit busy_check);
+    configure();
+    arm_scanout();
+    if (frame_count > 0) start_strobes(frame_count);
+    u_host.send_limit = host_pixel_count;
+    if (window_count > 0) run_windows(0, window_count - 1, busy_check);
+    wait_strobes_done();
+  endtask
+
+  task automatic run_workload();
+    run_stream(1'b1);
+    if (u_sd.latency_min != u_sd.latency_max) fail($sformatf("strobe latency varies from %0d to %0d cycles", u_sd.latency_min, u_sd.latency_max));
+    $display("FIGURE line_cycles %0d", u_sd.line_cycles_max);
+    $display("FIGURE strobe_latency_cycles %0d", u_sd.latency_max);
+    note($sformatf("%0d write-backs waited for the prefetch to leave their row", writebacks_deferred));
+    if (steady_slices > 0 && steady_cycles > 0)
+      $display("FIGURE recompress_px_per_kcycle %0d", (longint'(SLICE_PIXELS) * steady_slices * 1000) / steady_cycles);
+    else
+      fail("too few write-backs to measure the recompress rate");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] status;
+    configure();
+    arm_scanout();
+    start_strobes(frame_count);
+    u_host.send_limit = window_pixels_end(0);
+    u_host.gap_percent = 75;
+    start_window(0);
+    wait_mid_traffic();
+
+    // core reset in mid-traffic
+    #1 core_rst_n = 1'b0;
+    note("core reset asserted");
+    host_follows_window(1);
+    u_host.gap_percent = 0;
+    for_window_slices(0, 1'b1);
+    core_cycles(30);
+    release_core_reset();
+    arm_scanout();
+
+    // aborted window, torn record reported
+    wait_idle(status);
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== (torn_count > 0))
+      fail($sformatf("STATUS %08h after the core reset, expected ABORTED%s", status, (torn_count > 0) ? " and TORN" : ""));
+    clear_status(32'h3e);
+    if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
+    wait_strobes_done();
+    if (u_sd.frames_complete < 2) fail($sformatf("%0d whole frames shown, scanout did not restart after the core reset", u_sd.frames_complete));
+  endtask
+
+  task automatic run_reset_host();
+    logic [31:0] status;
+    configure();
+    arm_scanout();
+    start_strobes(frame_count);
+    u_host.send_limit = window_pixels_end(0);
+    u_host.gap_percent = 75;
+    start_window(0);
+    wait_mid_traffic();
+
+    // host reset in mid-traffic, pixel offered in the first cycle after it
+    #1 host_rst_n = 1'b0;
+    note("host reset asserted");
+    host_follows_window(1);
+    u_host.gap_percent = 0;
+    for_window_slices(0, 1'b1);
+    repeat (30) @(posedge host_clk);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    note("host reset released, pixel offered in the first cycle");
+
+    wait_idle(status);
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0)
+      fail($sformatf("STATUS %08h after the host reset, expected ABORTED alone", status));
+    clear_status(32'h3e);
+    if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
+    wait_strobes_done();
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic error;
+    int started;
+    int frames_before;
+    check_reset_values();
+    check_register_access();
+    configure();
+    arm_scanout();
+    start_strobes(frame_count);
+    u_host.send_limit = window_pixels_end(0);
+    u_host.gap_percent = 75;
+    start_window(0);
+    wait_mid_traffic();
+
+    // APB reset in mid-traffic, read offered in the first cycle after it
+    @(posedge apb_clk);
+    #1 apb_rst_n = 1'b0;
+    note("APB reset asserted");
+    u_host.send_limit = u_host.next_index + 1;
+    u_host.gap_percent = 0;
+    for_window_slices(0, 1'b1);
+    repeat (4) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
+    if (data !== (32'h5FBC0000 | (lanes << 8)) || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
+    note("APB reset released, read in the first cycle completed");
+    check_reset_values();
+
+    // no further write-back once the abort is through
+    core_cycles(100);
+    started = writebacks_started;
+    frames_before = generator_frames;
+    wait (generator_frames > frames_before + 1);
+    if (writebacks_started != started) fail("window still writes back after the APB reset");
+    u_apb.read(STATUS_ADDR, status);
+    note($sformatf("STATUS %08h once the window is aborted", status));
+    if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0) fail($sformatf("STATUS %08h after the APB reset", status));
+
+    // Flush the pixels the aborted window left in the host FIFO with a host
+    // reset, since an abort alone does not empty it.
+    host_follows_window(1);
+    pulse_host_reset();
+    configure();
+    clear_status(32'h3e);
+    if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
+    wait_strobes_done();
+  endtask
+
+  task automatic run_first_frame();
+    configure();
+    arm_scanout();
+    start_strobes((frame_count < 3) ? 3 : frame_count);
+
+    // core reset in the second frame, then a whole frame from line_first
+    wait (generator_frames == 2 && generator_line == blank_lines + 2);
+    #1 core_rst_n = 1'b0;
+    note("core reset asserted");
+    core_cycles(30);
+    release_core_reset();
+    arm_scanout();
+    wait_strobes_done();
+    if (u_sd.frames_complete < 2) fail($sformatf("%0d whole frames shown, expected the first frame and the one after the core reset", u_sd.frames_complete));
+  endtask
+
+  task automatic stall_at(input longint start, input int length);
+    wait (cycle >= start - 10);
+    u_gram.stall_start = start;
+    u_gram.stall_end = start + length;
+    note($sformatf("gram_ready low for %0d cycles", length));
+    wait (cycle >= start + length);
+  endtask
+
+  task automatic run_gram_stall();
+    logic [31:0] count;
+    logic [31:0] status;
+    stall_run = 1'b1;
+    u_sd.stall_tolerant = 1'b1;
+    u_gram.latency_max = 4;
+    configure();
+    arm_scanout();
+    start_strobes(frame_count);
+    wait (first_strobe_cycle >= 0);
+
+    // 100 cycles in the fetch of panel line 2: still on time
+    stall_at(strobe_at(blank_lines + 1) + 40, 100);
+
+    // 300 cycles ending 200 cycles into the fetch of panel line 9: late, and recovered
+    stall_at(strobe_at(blank_lines + 8) - 100, 300);
+
+    // 520 cycles in the fetch of panel line 3 of the next frame: rest of the slice row blank
+    if (frame_count > 1) stall_at(strobe_at(frame_lines + blank_lines + 2) + 10, 520);
+    wait_strobes_done();
+
+    u_apb.read(UNDERRUN_COUNT_ADDR, count);
+    u_apb.read(STATUS_ADDR, status);
+    note($sformatf("UNDERRUN_COUNT %0d, %0d lines late for sure, %0d lines blank", count, underrun_lines_sure, zero_lines_shown));
+    if (count < underrun_lines_sure || count > zero_lines_shown) fail($sformatf("UNDERRUN_COUNT %0d, expected %0d to %0d", count, underrun_lines_sure, zero_lines_shown));
+    if (count == 0) fail("no underrun counted");
+    if (status[UNDERRUN] !== (count != 0)) fail($sformatf("STATUS %08h with UNDERRUN_COUNT %0d", status, count));
+    clear_status(32'h10);
+    u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after clearing STATUS.UNDERRUN");
+  endtask
+
+  // Start each window so that its first record is ready soon after the
+  // prefetch enters the window's slice row, which it must then wait out.
+  task automatic run_straddle();
+    int lead;
+    int row;
+    longint entry;
+    lead = 1000;
+    void'($value$plusargs("lead=%d", lead));
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    u_host.send_limit = host_pixel_count;
+    wait (first_strobe_cycle >= 0);
+    for (int w = 0; w < window_count; w++) begin
+      row = window_field(w, 5) / 8;
+      entry = strobe_at(blank_lines + 8 * row - 2);
+      while (entry < cycle + lead + 100) entry += LINE_PERIOD * frame_lines;
+      wait (cycle >= entry - lead);
+      start_window(w);
+      finish_window(w);
+      for (int c = 0; c < 16; c++) begin
+        if (write_start_cycle[16 * row + c] >= window_start_cycle[w])
+          note($sformatf("slice (%0d, %0d) write-back began %0d cycles after the prefetch entered its row, %0d after it left",
+                         row, c, write_start_cycle[16 * row + c] - entry, write_start_cycle[16 * row + c] - entry - 9 * LINE_PERIOD));
+      end
+    end
+    stop_strobes_after_frame();
+    if (writebacks_deferred == 0) fail("no write-back met the prefetch in its row, the start lead needs adjusting");
+    note($sformatf("%0d write-backs waited for the prefetch, %0d whole frames shown", writebacks_deferred, u_sd.frames_complete));
+  endtask
+
+  task automatic run_last_slice();
+    longint last_word;
+    logic [31:0] model_last [0:0];
+    last_word = (16 * 399 + 15) * RECORD_WORDS + RECORD_WORDS - 1;
+    if (last_word != 716799) fail($sformatf("last word of slice (399, 15) at offset %0d", last_word));
+    $readmemh({"tests/cases/", test, "/last_record.hex"}, model_last);
+    if (model_last[0] !== gram_base + last_word) fail($sformatf("the model puts the last word of slice (399, 15) at 0x%05h", model_last[0]));
+    if (gram_base + last_word >= GRAM_WORDS) fail("GRAM_BASE leaves no room for slice (399, 15)");
+    note($sformatf("last word of slice (399, 15) at GRAM_BASE + %0d", last_word));
+
+    refused_window(1350, 1440, 91, 8, "x1 + width of 1441");
+    refused_window(1440 * 3193 + 1350, 1440, 90, 8, "y1 + height of 3201");
+    refused_window(0, 1440, 0, 8, "zero width");
+    refused_window(0, 1440, 90, 0, "zero height");
+    refused_window(0, 1439, 90, 8, "page width 1439");
+    run_stream(1'b0);
+    note($sformatf("highest GRAM word written 0x%05h", u_gram.highest_write));
+  endtask
+
+  // finish
+
+  task automatic end_run();
+    note($sformatf("GRAM: %0d reads, %0d writes, %0d write-backs, at most %0d reads outstanding, %0d stall cycles",
+                   u_gram.reads, u_gram.writes, writebacks_done, u_gram.most_outstanding, u_gram.stall_cycles));
+    note($sformatf("SD: %0d lines checked, %0d whole frames, strobe latency %0d to %0d cycles, longest line %0d cycles",
+                   lines_checked, u_sd.frames_complete, u_sd.latency_min, u_sd.latency_max, u_sd.line_cycles_max));
+    note($sformatf("written lines checked against the budget: %0d, longest code %0d bits", written_lines_checked, most_bits_used));
+    note($sformatf("host: %0d pixels accepted", u_host.accepted));
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] status;
+    logic [31:0] count;
+    for (int s = 0; s < slice_count; s++) begin
+      if (write_position[s] >= 0) fail($sformatf("write-back of slice (%0d, %0d) never finished", s / 16, s % 16));
+      if (!slice_aborted[s] && !torn[s] && stored_version[s] != first_version(s) + touches[s])
+        fail($sformatf("slice (%0d, %0d) ends at version %0d, expected %0d", s / 16, s % 16, stored_version[s], first_version(s) + touches[s]));
+    end
+    if (windows_done < window_count && test != "first_frame" && test != "gram_stall")
+      note($sformatf("%0d of %0d windows ran", windows_done, window_count));
+    if (!stall_run) begin
+      u_apb.read(STATUS_ADDR, status);
+      u_apb.read(UNDERRUN_COUNT_ADDR, count);
+      if (status[UNDERRUN] !== 1'b0 || count !== 32'h0) fail($sformatf("underrun with the GRAM always ready: STATUS %08h, UNDERRUN_COUNT %0d", status, count));
+    end
+    if (frame_count > 0 && lines_checked == 0) fail("no line was shown");
+  endtask
+
+  // main
+  initial begin
+    longint watchdog_ns;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    note($sformatf("run %s, core clock %0.4f ns", test, core_period));
+    load_case(test);
+    if ($value$plusargs("seed=%d", seed)) note($sformatf("seed %0d", seed));
+    void'($urandom(seed));
+
+    // watchdog
+    watchdog_ns = longint'((frame_count + 4) * frame_lines * LINE_PERIOD * core_period) + 200000 * window_count + 400000;
+    if (test == "straddle") watchdog_ns += longint'(2 * window_count * frame_lines * LINE_PERIOD * core_period);
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
+        end_run();
+      end
+    join_none
+
+    // resets, released on falling edges of their own clocks
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #200;
+    @(negedge apb_clk) apb_rst_n = 1'b1;
+    @(negedge host_clk) host_rst_n = 1'b1;
+    @(negedge core_clk) core_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    identify();
+
+    case (test)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_host": run_reset_host();
+      "reset_apb": run_reset_apb();
+      "gram_stall": run_gram_stall();
+      "straddle": run_straddle();
+      "first_frame": run_first_frame();
+      "last_slice": run_last_slice();
+      "back_to_back", "worst_case", "random_record": run_stream(1'b0);
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    final_checks();
+    end_run();
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Bench case data and shared state
+package tb_case_pkg;
+
+  // array sizes
+  localparam int GRAM_WORDS = 1 << 20;
+  localparam int MAX_SLICES = 6400;
+  localparam int MAX_VERSIONS = 4096;
+  localparam int MAX_WINDOWS = 64;
+  localparam int MAX_HOST_PIXELS = 1 << 20;
+  localparam int MAX_LINES = 3200;
+  localparam int RECORD_WORDS = 112;
+  localparam int SLOT_WORDS = 14;
+  localparam int SLICE_PIXELS = 720;
+
+  // case files
+  logic [31:0] params [0:15];
+  logic [63:0] gram [0:GRAM_WORDS-1];
+  logic [31:0] windows [0:8*MAX_WINDOWS-1];
+  logic [29:0] host_pixels [0:MAX_HOST_PIXELS-1];
+  logic [31:0] version_index [0:MAX_SLICES-1];
+  logic [63:0] records [0:MAX_VERSIONS*RECORD_WORDS-1];
+  logic [31:0] first_line [0:MAX_VERSIONS-1];
+  logic [29:0] pixels [0:MAX_VERSIONS*SLICE_PIXELS-1];
+
+  // case parameters
+  int gram_base;
+  int blank_lines;
+  int active_lines;
+  int frame_count;
+  int window_count;
+  int slice_count;
+  int version_count;
+  int host_pixel_count;
+  int seed;
+  int lanes;
+
+  // record state in the GRAM model
+  int stored_version [MAX_SLICES];
+  int write_position [MAX_SLICES];
+  int writing_version [MAX_SLICES];
+  longint write_start_cycle [MAX_SLICES];
+  bit torn [MAX_SLICES];
+  int writebacks_started;
+  int writebacks_done;
+  int torn_count;
+  int written_lines_checked;
+  int most_bits_used;
+  longint writeback_done_cycles [$];
+  bit writeback_done_deferred [$];
+  bit writeback_deferred [MAX_SLICES];
+  int writebacks_deferred;
+
+  // scanout position as seen at the pins
+  longint cycle;
+  bit frame_running;
+  int frame_line;
+  int frame_number;
+  longint strobe_cycle;
+  int fetch_line_now;
+  int fetch_line_before;
+
+  // prefetch arrival of each panel line
+  bit [223:0] line_words_seen [MAX_LINES];
+  int line_words_count [MAX_LINES];
+  longint line_fetch_start [MAX_LINES];
+  longint line_complete [MAX_LINES];
+
+  // run results
+  int errors;
+  int error_prints;
+  int underrun_lines_sure;
+  int zero_lines_shown;
+  int lines_checked;
+
+  // Report an error, printing only the first fifty in full.
+  function automatic void fail(input string message);
+    errors++;
+    if (error_prints < 50) begin
+      $display("[%0t] ERROR %s", $time, message);
+      error_prints++;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  // Slice index of a GRAM word, or -1 outside the case.
+  function automatic int slice_of(input int address);
+    int offset;
+    offset = address - gram_base;
+    if (offset < 0 || offset >= slice_count * RECORD_WORDS) return -1;
+    return offset / RECORD_WORDS;
+  endfunction
+
+  function automatic int first_version(input int slice);
+    return int'(version_index[slice][31:8]);
+  endfunction
+
+  function automatic int version_total(input int slice);
+    return int'(version_index[slice][7:0]);
+  endfunction
+
+  // Bits used by the code of one line slot, following the group rules.
+  function automatic int code_bits(input logic [895:0] line);
+    int used;
+    int depth;
+    int step;
+    int width;
+    int largest;
+    int longest;
+    int position;
+    int mode;
+    int size_sum;
+    used = 0;
+    for (int g = 0; g < 30; g++) begin
+      depth = used - 29 * g;
+      if (depth < -60) step = 0;
+      else if (depth < -40) step = 1;
+      else if (depth < -20) step = 2;
+      else if (depth < 0) step = 3;
+      else if (depth < 16) step = 4;
+      else if (depth < 32) step = 5;
+      else step = 6;
+      width = (step <= 4) ? 4 : 3;
+      case (step)
+        0, 1: largest = 11;
+        2: largest = 10;
+        3: largest = 9;
+        4: largest = 8;
+        5: largest = 7;
+        default: largest = 6;
+      endcase
+      longest = 4 + 3 * width + 9 * largest;
+      if (used + longest + 27 * (29 - g) > 896) begin
+        used += 27;
+      end else begin
+        mode = int'(line_field(line, used, 2));
+        if (mode == 2) begin
+          used += 17;
+        end else begin
+          position = used + ((mode == 1) ? 4 : 2);
+          size_sum = 0;
+          for (int k = 0; k < 3; k++) begin
+            size_sum += int'(line_field(line, position, width));
+            position += width;
+          end
+          used += ((mode == 1) ? 4 : 2) + 3 * width + 3 * size_sum;
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  // Read a field most significant bit first; bits past the budget read 0.
+  function automatic logic [15:0] line_field(input logic [895:0] line, input int position, input int width);
+    logic [15:0] value;
+    value = '0;
+    for (int i = 0; i < width; i++) begin
+      value = value << 1;
+      if (position + i < 896) value[0] = line[895 - position - i];
+    end
+    return value;
+  endfunction
+
+  // Return 1 when the slot holds only zeros from bit 'used' on.
+  function automatic bit tail_clear(input logic [895:0] line, input int used);
+    for (int n = used; n < 896; n++) begin
+      if (line[895 - n] !== 1'b0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+endpackage

@@ -1,0 +1,57 @@
+// Host pixel source
+module tb_host_driver (
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        core_rst_n,
+  output logic        host_valid,
+  input  logic        host_ready,
+  output logic [29:0] host_pixel
+);
+
+  import tb_case_pkg::*;
+
+  // settings from the test
+  int next_index;
+  int send_limit;
+  int gap_percent;
+
+  int accepted;
+  int core_reset_cycles;
+
+  initial begin
+    host_valid = 1'b0;
+    host_pixel = '0;
+  end
+
+  // Skip to another pixel while the port is held in reset.
+  function automatic void skip_to(input int index);
+    next_index = index;
+  endfunction
+
+  always @(posedge host_clk) begin
+    bit offer;
+
+    // ready in reset
+    if (core_rst_n !== 1'b1) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    if (host_rst_n !== 1'b1 && host_ready !== 1'b0)
+      fail("HOST: host_ready is not low during the host reset");
+    if (core_reset_cycles > 4 && host_ready !== 1'b0)
+      fail("HOST: host_ready is not low during the core reset");
+    if (host_rst_n === 1'b1 && core_rst_n === 1'b1 && host_ready !== 1'b0 && host_ready !== 1'b1)
+      fail("HOST: host_ready is unknown");
+
+    // transfer
+    if (host_valid && host_ready === 1'b1) begin
+      accepted++;
+      next_index++;
+    end
+
+    // next pixel, held until taken
+    offer = next_index < send_limit;
+    if (!(host_valid && host_ready !== 1'b1) && gap_percent > 0 && $urandom_range(99) < gap_percent) offer = 1'b0;
+    host_valid <= offer;
+    host_pixel <= offer ? host_pixels[next_index] : {$urandom} % (1 << 30);
+  end
+
+endmodule
