@@ -31,8 +31,9 @@ module encoder_cost (
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
-  logic [11:0] sum [5];
-  logic [11:0] sum_next [5];
+  logic [11:0] block_sum [4];
+  logic [11:0] block_sum_next [4];
+  logic [9:0]  map_diff [3];
 
   logic        cost_done;
   logic [13:0] cost [5];
@@ -119,14 +120,11 @@ module encoder_cost (
     end
   end
 
-  // Add the three components of each cost
+  // Add the three components of each block cost, and measure the MAP distances
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      sum_next[v + 1] = 12'(block_diff[v][0]) + 12'(block_diff[v][1]) + 12'(block_diff[v][2]);
+      block_sum_next[v] = 12'(block_diff[v][0]) + 12'(block_diff[v][1]) + 12'(block_diff[v][2]);
     end
-    sum_next[0] = 12'(distance(near_source[29:20], near_predicted[29:20])) +
-                  12'(distance(near_source[19:10], near_predicted[19:10])) +
-                  12'(distance(near_source[9:0], near_predicted[9:0]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,15 +132,21 @@ module encoder_cost (
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
-      for (int c = 0; c < 5; c++) begin
-        sum[c] <= '0;
+      for (int v = 0; v < 4; v++) begin
+        block_sum[v] <= '0;
+      end
+      for (int k = 0; k < 3; k++) begin
+        map_diff[k] <= '0;
       end
     end else begin
       sum_valid <= near_valid;
       if (near_valid) begin
         sum_first <= near_first;
         sum_last <= near_last;
-        sum <= sum_next;
+        block_sum <= block_sum_next;
+        for (int k = 0; k < 3; k++) begin
+          map_diff[k] <= distance(near_source[20 - 10 * k +: 10], near_predicted[20 - 10 * k +: 10]);
+        end
       end
     end
   end
@@ -157,9 +161,10 @@ module encoder_cost (
     end else begin
       cost_done <= sum_valid && sum_last;
       if (sum_valid) begin
-        for (int c = 0; c < 5; c++) begin
-          cost[c] <= sum_first ? 14'(sum[c]) : cost[c] + 14'(sum[c]);
+        for (int v = 0; v < 4; v++) begin
+          cost[v + 1] <= sum_first ? 14'(block_sum[v]) : cost[v + 1] + 14'(block_sum[v]);
         end
+        cost[0] <= (sum_first ? 14'd0 : cost[0]) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
       end
     end
   end

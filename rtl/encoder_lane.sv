@@ -159,9 +159,16 @@ module encoder_lane (
                              a_column[0] ? above_queue[0][59:30] : above_queue[0][29:0];
   assign above_pop = a_take && a_from_store && a_column[0];
 
-  // Accept stream B: line y+1 against the delayed line y
-  assign lower_valid = b_valid && busy && (b_line <= 4'd7) && (delay_count != 4'd0);
-  assign b_ready = busy && (b_line <= 4'd7) && (delay_count != 4'd0) && lower_ready;
+  // Accept stream B: line y+1 against the delayed line y, passing an empty delay line
+  logic        delay_ready;
+  logic [29:0] delay_head_source;
+  logic [29:0] delay_head_recon;
+
+  assign delay_ready = (delay_count != 4'd0) || delay_push;
+  assign delay_head_source = (delay_count != 4'd0) ? delay_source[0] : upper_source;
+  assign delay_head_recon = (delay_count != 4'd0) ? delay_recon[0] : upper_recon;
+  assign lower_valid = b_valid && busy && (b_line <= 4'd7) && delay_ready;
+  assign b_ready = busy && (b_line <= 4'd7) && delay_ready && lower_ready;
   assign b_take = lower_valid && lower_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,8 +224,8 @@ module encoder_lane (
     .pixel_valid        (lower_valid),
     .pixel_ready        (lower_ready),
     .pixel_source       (b_pixel),
-    .pixel_above_source (delay_source[0]),
-    .pixel_above_recon  (delay_recon[0]),
+    .pixel_above_source (delay_head_source),
+    .pixel_above_recon  (delay_head_recon),
     .pixel_top          (1'b0),
     .output_room        (1'b1),
     .group_start        (),
@@ -278,7 +285,7 @@ module encoder_lane (
           delay_recon[i] <= delay_recon[i + 1];
         end
       end
-      if (delay_push) begin
+      if (delay_push && !(b_take && delay_count == 4'd0)) begin
         delay_source[3'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_source;
         delay_recon[3'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_recon;
       end

@@ -410,16 +410,16 @@ module encoder_line (
   end
 
   // Close the group loop
-  // The step and fallback edges are turned into limits on the size sum two cycles ahead, so that only the
-  // size maximum, the sum and a row of small compares stay between the last residual and the next group's
-  // step. This is where the group loop closes.
+  // The step and fallback edges are turned into limits on the size sum before the group ends, so that
+  // only the size maximum, the sum and a row of small compares lie between the third residual and the
+  // next group's step. This is where the group loop closes.
   logic [3:0]  size_final [3];
   logic [5:0]  size_sum;
   logic [2:0]  step_new;
   logic        fallback_new;
   logic [31:0] match_new [3];
   logic        indexed_new;
-  logic [9:0]  used_new;
+  logic [5:0]  size_sum_held;
   logic [5:0]  step_limit [6];
   logic [5:0]  fallback_limit [6];
 
@@ -435,7 +435,6 @@ module encoder_line (
     end else begin
       size_sum = 6'(size_final[0]) + 6'(size_final[1]) + 6'(size_final[2]);
     end
-    used_new = used_base + 10'(size_sum) + 10'({size_sum, 1'b0});
     for (int j = 0; j < 6; j++) begin
       below[j] = (size_sum < step_limit[j]);
       over[j] = (size_sum >= fallback_limit[j]);
@@ -480,6 +479,7 @@ module encoder_line (
       fallback <= 1'b0;
       indexed <= 1'b0;
       used <= '0;
+      size_sum_held <= '0;
       top <= 1'b0;
       block <= 1'b0;
       vector <= '0;
@@ -493,8 +493,13 @@ module encoder_line (
         step <= step_new;
         fallback <= fallback_new;
         indexed <= indexed_new;
-        used <= used_new;
         match <= match_new;
+      end
+      if (finish) begin
+        size_sum_held <= size_sum;
+      end
+      if (active && phase == 3'd1 && group != 5'd0) begin
+        used <= used_base + 10'(size_sum_held) + 10'({size_sum_held, 1'b0});
       end
       if (group_start) begin
         for (int i = 0; i < 3; i++) begin
@@ -564,7 +569,7 @@ module encoder_line (
         step_limit[j] <= '0;
         fallback_limit[j] <= '0;
       end
-    end else if (active && phase == 3'd1) begin
+    end else if (active && phase == 3'd2) begin
       logic [6:0] length;
       if (fallback) begin
         length = 7'd27;
@@ -575,17 +580,17 @@ module encoder_line (
       end
       used_base <= used + 10'(length);
       balance_base <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
-    end else if (active && phase == 3'd2) begin
+    end else if (active && phase == 3'd3) begin
       fallback_base <= balance_base + $signed({5'b00000, 6'(group) + 6'd1, 1'b0});
       for (int j = 0; j < 6; j++) begin
         step_edge[j] <= limited(STEP_EDGE[j] - $signed({balance_base[11], balance_base}));
       end
-    end else if (active && phase == 3'd3) begin
+    end else if (active && phase == 3'd4) begin
       for (int j = 0; j < 6; j++) begin
         step_limit[j] <= third(step_edge[j]);
         fallback_edge[j] <= limited(FALLBACK_EDGE[j] - $signed({fallback_base[11], fallback_base}) + 13'sd1);
       end
-    end else if (active && phase == 3'd4) begin
+    end else if (active && phase == 3'd5) begin
       for (int j = 0; j < 6; j++) begin
         fallback_limit[j] <= third(fallback_edge[j]);
       end

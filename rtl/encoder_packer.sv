@@ -33,6 +33,13 @@ module encoder_packer (
   logic [1:0]  entry_count;
 
   logic        slot;
+  logic        bypass;
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic [1:0]  head_vector;
+  logic        head_last;
+  logic        entry_push;
+  logic        entry_pop;
 
   // Chunk stage
   logic [1:0]  chunk_step;
@@ -61,16 +68,16 @@ module encoder_packer (
     logic [98:0] fields;
     logic [11:0] sizes;
     logic        narrow;
-    fields = entry_fields[0];
-    sizes = entry_sizes[0];
-    narrow = entry_narrow[0];
+    fields = bypass ? code_fields : entry_fields[0];
+    sizes = bypass ? code_sizes : entry_sizes[0];
+    narrow = bypass ? code_narrow : entry_narrow[0];
     chunk_value_next = '0;
     chunk_width_next = '0;
     chunk_final = 1'b0;
     size = 4'd0;
     component = 2'd0;
     mask = '0;
-    case (entry_kind[0])
+    case (head_kind)
       KIND_FALLBACK: begin
         for (int n = 0; n < 9; n++) begin
           chunk_value_next[26 - 3 * n -: 3] = fields[n * 11 +: 3];
@@ -87,9 +94,9 @@ module encoder_packer (
         if (chunk_step == 2'd0) begin
           logic [11:0] widths;
           widths = narrow ? {3'd0, sizes[10:8], sizes[6:4], sizes[2:0]} : sizes;
-          if (entry_kind[0] == KIND_BLOCK) begin
-            chunk_value_next = narrow ? 33'({2'b01, entry_vector[0], widths[8:0]}) :
-                                        33'({2'b01, entry_vector[0], widths});
+          if (head_kind == KIND_BLOCK) begin
+            chunk_value_next = narrow ? 33'({2'b01, head_vector, widths[8:0]}) :
+                                        33'({2'b01, head_vector, widths});
             chunk_width_next = narrow ? 6'd13 : 6'd16;
           end else begin
             chunk_value_next = narrow ? 33'({2'b00, widths[8:0]}) : 33'({2'b00, widths});
@@ -111,9 +118,17 @@ module encoder_packer (
     endcase
   end
 
-  assign slot = 1'(code_release ? entry_count - 2'd1 : entry_count);
-  assign chunk_load = (entry_count != 2'd0) && (!chunk_valid || chunk_take);
+  // Take a code straight from the core when the queue is empty
+  assign bypass = (entry_count == 2'd0);
+  assign head_valid = !bypass || code_valid;
+  assign head_kind = bypass ? code_kind : entry_kind[0];
+  assign head_vector = bypass ? code_vector : entry_vector[0];
+  assign head_last = bypass ? code_last : entry_last[0];
+  assign chunk_load = head_valid && (!chunk_valid || chunk_take);
   assign code_release = chunk_load && chunk_final;
+  assign entry_push = code_valid && !(bypass && code_release);
+  assign entry_pop = code_release && !bypass;
+  assign slot = 1'(entry_pop ? entry_count - 2'd1 : entry_count);
 
   // Queue codes and step through their chunks
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,7 +148,7 @@ module encoder_packer (
         entry_last[e] <= 1'b0;
       end
     end else begin
-      if (code_release) begin
+      if (entry_pop) begin
         entry_kind[0] <= entry_kind[1];
         entry_vector[0] <= entry_vector[1];
         entry_narrow[0] <= entry_narrow[1];
@@ -141,7 +156,7 @@ module encoder_packer (
         entry_fields[0] <= entry_fields[1];
         entry_last[0] <= entry_last[1];
       end
-      if (code_valid) begin
+      if (entry_push) begin
         entry_kind[slot] <= code_kind;
         entry_vector[slot] <= code_vector;
         entry_narrow[slot] <= code_narrow;
@@ -149,12 +164,12 @@ module encoder_packer (
         entry_fields[slot] <= code_fields;
         entry_last[slot] <= code_last;
       end
-      entry_count <= entry_count + 2'(code_valid) - 2'(code_release);
+      entry_count <= entry_count + 2'(entry_push) - 2'(entry_pop);
       if (chunk_load) begin
         chunk_valid <= 1'b1;
         chunk_value <= chunk_value_next;
         chunk_width <= chunk_width_next;
-        chunk_last <= chunk_final && entry_last[0];
+        chunk_last <= chunk_final && head_last;
         chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
       end else if (chunk_take) begin
         chunk_valid <= 1'b0;
