@@ -3,7 +3,7 @@
 
 module encoder_lane_tb;
 
-  localparam int MAX_SLICES = 64;
+  localparam int MAX_SLICES = 128;
   localparam int CLOCK_PS = 6455;
   localparam int THROUGHPUT_LIMIT = 760;
 
