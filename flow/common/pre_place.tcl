@@ -1,0 +1,3 @@
+# Before a placement or legalization step
+
+source $::env(FLOW_COMMON)/padding.tcl

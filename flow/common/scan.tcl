@@ -1,0 +1,210 @@
+# Scan insertion by odb
+
+# Scan flops take the name of their plain twin with an "s" in front
+# (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1).
+proc scan_twin {master_name} {
+  if {[regexp {^(sg13g2_)(df\w+)$} $master_name -> prefix rest]} {
+    return "${prefix}s${rest}"
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^sg13g2_sdf} [[$inst getMaster] getName]]
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to the
+# port that drives it.
+proc clock_port_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Replace every plain flop by its scan twin and tie its enable to scan_en.
+# The data input SCD stays open until the chains are stitched.
+proc scan_swap {scan_enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin_name [scan_twin [[$inst getMaster] getName]]
+    if {$twin_name eq ""} {
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      puts "scan: no scan twin for [[$inst getMaster] getName]"
+      continue
+    }
+
+    # Remember the connections, then rebuild the cell under the same name
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+# Order flops in a snake through horizontal bands so that each link is short.
+proc snake_order {insts band_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    set key [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Connect a chain output port to the last flop of its chain. The netlist ties
+# the port low, through a buffer or straight from a tie cell.
+proc drive_scan_output {block port_name net} {
+  set port_net [[$block findBTerm $port_name] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        $input disconnect
+        $input connect $net
+        return
+      }
+      $iterm disconnect
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[regsub -all {\W} $port_name _]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+}
+
+# Stitch the chains by location. Each chain is {clock_port scan_in scan_out},
+# and the flops of one clock are shared out over that clock's chains. A chain
+# never ends on the first stage of a synchronizer, whose output would then
+# reach a port.
+proc scan_stitch {chains first_stage_pattern} {
+  set block [ord::get_db_block]
+  set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+  set flops_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set clock [clock_port_of [$inst findITerm CLK]]
+    dict lappend flops_of $clock $inst
+  }
+  foreach clock [dict keys $flops_of] {
+    puts "scan: [llength [dict get $flops_of $clock]] flops on clock '$clock'"
+  }
+
+  set chains_of [dict create]
+  foreach chain $chains {
+    dict lappend chains_of [lindex $chain 0] $chain
+  }
+
+  foreach clock [dict keys $chains_of] {
+    if {![dict exists $flops_of $clock]} {
+      puts "scan: no flops on clock $clock"
+      continue
+    }
+    set ordered [snake_order [dict get $flops_of $clock] $band_height]
+    set clock_chains [dict get $chains_of $clock]
+    set chain_count [llength $clock_chains]
+    set total [llength $ordered]
+
+    for {set index 0} {$index < $chain_count} {incr index} {
+      lassign [lindex $clock_chains $index] clock_port scan_in scan_out
+      set first [expr {$index * $total / $chain_count}]
+      set last [expr {($index + 1) * $total / $chain_count - 1}]
+      set members [lrange $ordered $first $last]
+
+      # Move a synchronizer's first stage away from the end of the chain
+      set tail [lindex $members end]
+      if {[string match $first_stage_pattern [$tail getName]]} {
+        for {set position [expr {[llength $members] - 2}]} {$position >= 0} {incr position -1} {
+          set candidate [lindex $members $position]
+          if {![string match $first_stage_pattern [$candidate getName]]} {
+            set members [lreplace $members $position $position]
+            lappend members $candidate
+            break
+          }
+        }
+      }
+
+      # Link each flop's SCD to the previous flop's Q
+      set previous [[$block findBTerm $scan_in] getNet]
+      foreach inst $members {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set output [$inst findITerm Q]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $output connect $previous
+        }
+      }
+      drive_scan_output $block $scan_out $previous
+      puts "scan: chain $scan_in -> $scan_out on $clock_port, [llength $members] flops"
+    }
+  }
+
+  set loose 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [[$inst findITerm SCD] getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+  if {$loose > 0} {
+    error "scan: $loose scan flops are on no chain"
+  }
+}

@@ -1,0 +1,88 @@
+# Layout flow for both levels
+
+ifndef LAYOUT_PNR
+include tools/layout.mk
+endif
+
+LAYOUT_LEVELS := scanout_partition superion_fbc
+LAYOUT_HOME ?= $(CURDIR)/build/layout
+LAYOUT_CORES ?= 8
+LAYOUT_PLATFORM := ihp-sg13g2
+
+layout_results = $(LAYOUT_HOME)/$(1)/results/$(LAYOUT_PLATFORM)/$(1)/base
+layout_sdc = $(or $(LEVEL_SDC),$(CURDIR)/flow/$(1)/func.sdc)
+layout_netlist = $(or $(LEVEL_NETLIST),$(CURDIR)/build/$(1)/synth.v)
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_HOME)/$(1) \
+	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+	SYNTH_NETLIST_FILES=$(call layout_netlist,$(1)) LEVEL_SDC=$(call layout_sdc,$(1)) \
+	-o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+define layout_level
+
+# Seed the flow with the synthesized netlist and the constraints
+$(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call layout_results,$(1))/1_2_yosys.sdc: $(call layout_sdc,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+layout-seed-$(1): $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
+
+# Flow stages, each leaving its database in the results folder
+layout-floorplan-$(1): layout-seed-$(1)
+	$(call layout_make,$(1)) floorplan
+
+layout-place-$(1): layout-seed-$(1)
+	$(call layout_make,$(1)) place
+
+layout-cts-$(1): layout-seed-$(1)
+	$(call layout_make,$(1)) cts
+
+layout-route-$(1): layout-seed-$(1)
+	$(call layout_make,$(1)) route
+
+layout-final-$(1): layout-seed-$(1)
+	$(call layout_make,$(1)) finish
+
+# Placed design as DEF, with slow-corner timing
+layout-placed-$(1): layout-place-$(1)
+	mkdir -p build/$(1)
+	$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=3_report \
+		LEVEL_STAGE=3_place LEVEL_DEF=$(CURDIR)/build/$(1)/placed.def LEVEL_REPORT=$(LAYOUT_HOME)/$(1)/placed_timing.rpt
+	python3 flow/check_floorplan.py $(1) build/$(1)/placed.def
+
+# Views of a partition for the top, one corner a session, from constraints
+# without the driving cells that name the slow library
+layout-abstract-$(1): layout-place-$(1)
+	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),3_place).sdc \
+		> $(call layout_results,$(1))/abstract.sdc
+	for corner in slow fast; do \
+		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),3_place) CORNERS=$$$$corner || exit 1; \
+	done
+	mkdir -p build/$(1)
+	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
+		$(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
+
+# Results for sign-off
+layout-results-$(1): layout-final-$(1)
+	mkdir -p build/$(1)
+	cp $(call layout_results,$(1))/6_final.def build/$(1)/final.def
+	cp $(call layout_results,$(1))/6_final.gds build/$(1)/final.gds
+	cp $(call layout_results,$(1))/6_final.v build/$(1)/final.v
+
+# Start the level afresh, for a change in the flow's own scripts
+layout-clean-$(1):
+	rm -rf $(LAYOUT_HOME)/$(1)
+
+.PHONY: layout-seed-$(1) layout-clean-$(1) layout-floorplan-$(1) layout-place-$(1) layout-cts-$(1) layout-route-$(1)
+.PHONY: layout-final-$(1) layout-placed-$(1) layout-abstract-$(1) layout-results-$(1)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# The top reads the partition's views
+layout-place-superion_fbc layout-floorplan-superion_fbc: build/scanout_partition/scanout_partition.lef

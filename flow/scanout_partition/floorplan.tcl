@@ -1,0 +1,34 @@
+# Partition macro placement
+
+source $::env(FLOW_COMMON)/macros.tcl
+lassign [core_box] core_left core_bottom core_right core_top
+
+# Bands between the macros, in um: the feed band under the input buffer holds
+# the read-data capture flops, and the formatter band runs along the south.
+set feed_band 90.72
+set formatter_band 105.84
+
+# Input buffer on the north edge, east of the pins, facing south
+set input_buffer [instances_of RM_IHPSG13_2P_256x32*]
+if {[llength $input_buffer] != 1} {
+  error "floorplan: expected one input buffer, found [llength $input_buffer]"
+}
+set buffer_bottom [expr {$core_top - [macro_height $input_buffer]}]
+place_at $input_buffer [expr {$core_right - [macro_width $input_buffer]}] $buffer_bottom R0
+
+# Previous-line SRAMs, lane 0 flush west facing south, lane 1 flush east
+# facing north, each lane's logic between them and in the column beside.
+set lanes [instances_of RM_IHPSG13_1P_256x64*]
+if {[llength $lanes] < 1 || [llength $lanes] > 2} {
+  error "floorplan: the floorplan holds one or two lanes, found [llength $lanes]"
+}
+set lane0 [lindex $lanes 0]
+set lane0_top [expr {$buffer_bottom - $feed_band}]
+set lane0_bottom [expr {$lane0_top - [macro_height $lane0]}]
+set lane0_bottom [expr {floor($lane0_bottom / 15.12) * 15.12}]
+place_at $lane0 $core_left $lane0_bottom R0
+
+if {[llength $lanes] == 2} {
+  set lane1 [lindex $lanes 1]
+  place_at $lane1 [expr {$core_right - [macro_width $lane1]}] [expr {$core_bottom + $formatter_band}] MX
+}

@@ -1,0 +1,75 @@
+# Top-level flow settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = superion_fbc
+export DESIGN_NICKNAME = superion_fbc
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/superion_fbc
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/superion_fbc/synth.v
+export LEVEL_SDC ?= $(LEVEL_DIR)/func.sdc
+export SDC_FILE = $(LEVEL_SDC)
+
+# SRAM views from the kit
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Partition views from its own run
+PARTITION = $(PROJECT_ROOT)/build/scanout_partition/scanout_partition
+export ADDITIONAL_LEFS += $(PARTITION).lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION)_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 4560.00 1519.56
+export CORE_AREA = 15.36 15.12 4544.64 1504.44
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
+# The pins follow the partitions, so the macro script places them.
+export FOOTPRINT_TCL = $(FLOW_HOME)/scripts/noop.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_KEEPOUT = 10
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/post_pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {core_clk scan_in[9] scan_out[9]} \
+	{host_clk scan_in[10] scan_out[10]} {apb_clk scan_in[11] scan_out[11]}
+export SCAN_FIRST_STAGE = *first_stage*
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
+
+# Clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.7
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_place.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,72 @@
+# Top macro placement
+
+source $::env(FLOW_COMMON)/macros.tcl
+lassign [core_box] core_left core_bottom core_right core_top
+set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
+
+# Channel between macros, the south band that carries prefetch data and line
+# control to the partitions, and the grid's TopMetal1 pitch in um
+set macro_gap 20.16
+set south_band 60.48
+set strap_pitch 70.56
+
+# Partitions in a row along the south, all R0. Their spacing is a multiple of
+# the TopMetal1 pitch, so every partition's supply pins fall on the top's
+# straps. Their y origin is a multiple of 15.12 um, where rows and reserved
+# Metal5 tracks of both levels line up.
+set partitions [instances_of scanout_partition]
+set partition_width [macro_width [lindex $partitions 0]]
+set partition_height [macro_height [lindex $partitions 0]]
+set partition_pitch [expr {ceil($partition_width / $strap_pitch) * $strap_pitch}]
+set row_span [expr {([llength $partitions] - 1) * $partition_pitch + $partition_width}]
+set row_left [expr {floor(($die_width - $row_span) / 2 / 0.48) * 0.48}]
+set row_bottom [expr {ceil(($core_bottom + 15.0) / 15.12) * 15.12}]
+set index 0
+foreach partition $partitions {
+  place_at $partition [expr {$row_left + $index * $partition_pitch}] $row_bottom R0
+  incr index
+}
+set strip_bottom [expr {$row_bottom + $partition_height}]
+
+# Recompress front end at the west end: host FIFO and decoder previous line
+# along the north edge facing south, merge buffers facing north, one logic
+# band between the two rows
+set host_fifo [instances_of RM_IHPSG13_2P_256x32*]
+place_at $host_fifo $core_left [expr {$core_top - [macro_height $host_fifo]}] R0
+
+set wide_srams [instances_of RM_IHPSG13_1P_256x64*]
+set merge_buffers {}
+set encoder_line {}
+set decoder_line {}
+foreach sram $wide_srams {
+  if {[string match -nocase *merge* [$sram getName]]} {
+    lappend merge_buffers $sram
+  } elseif {[string match -nocase *encoder* [$sram getName]]} {
+    lappend encoder_line $sram
+  } else {
+    lappend decoder_line $sram
+  }
+}
+if {[llength $merge_buffers] != 2 || [llength $encoder_line] != 1 || [llength $decoder_line] != 1} {
+  error "floorplan: cannot tell the 256x64 SRAMs apart: [llength $merge_buffers] merge, [llength $encoder_line] encoder, [llength $decoder_line] decoder"
+}
+
+set decoder_left [expr {$core_left + [macro_width $host_fifo] + $macro_gap}]
+place_at $decoder_line $decoder_left [expr {$core_top - [macro_height $decoder_line]}] R0
+
+set merge_bottom [expr {$strip_bottom + $south_band}]
+set merge_left $core_left
+foreach merge_buffer $merge_buffers {
+  place_at $merge_buffer $merge_left $merge_bottom MX
+  set merge_left [expr {$merge_left + [macro_width $merge_buffer] + $macro_gap}]
+}
+
+# Recompress back end at the east end, facing south
+set record_buffer [instances_of RM_IHPSG13_1P_256x32*]
+set record_left [expr {$core_right - [macro_width $record_buffer]}]
+place_at $record_buffer $record_left [expr {$core_top - [macro_height $record_buffer]}] R0
+set encoder_left [expr {$record_left - $macro_gap - [macro_width $encoder_line]}]
+place_at $encoder_line $encoder_left [expr {$core_top - [macro_height $encoder_line]}] R0
+
+# Pins follow the partitions
+source $::env(LEVEL_DIR)/io.tcl
