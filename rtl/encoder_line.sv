@@ -68,7 +68,6 @@ module encoder_line (
 
   // Pixel loop
   logic [29:0] recon_left;
-  logic [29:0] predicted_value;
   logic [29:0] recon_group [3];
   logic [29:0] recon_block [4][3];
   logic [9:0]  predicted [3];
@@ -90,7 +89,7 @@ module encoder_line (
 
   assign group_next = (group == 5'd29) ? 5'd0 : group + 5'd1;
   assign queue_need = (group_next == 5'd29) ? 3'd3 : 3'd6;
-  assign group_start = !active && (queue_count >= queue_need) && choice_valid &&
+  assign group_start = !active && prepared && (queue_count >= queue_need) && choice_valid &&
                        (code_credit != 2'd0) && output_room;
 
   assign pixel_ready = (queue_count < 3'd6) || group_start;
@@ -161,12 +160,22 @@ module encoder_line (
   assign settle = active && phase[0];
   assign settle_index = 2'(phase >> 1);
 
-  // Operands of the second and third pixel, loaded a cycle ahead so that the loop sees no phase select
+  // Operands of the next pixel, loaded a cycle ahead so that the loop sees no select
+  // Between groups they are reloaded every cycle, and a group starts only once they were loaded with its
+  // choice present. At the third pixel the block history has not shifted yet, so the reference is taken
+  // one place back.
   logic [29:0] next_value;
   logic [29:0] next_above;
   logic [29:0] next_prior;
   logic [29:0] next_block;
-  logic        block_outside;
+  logic        next_outside;
+  logic        next_top;
+  logic        next_use_block;
+  logic        next_first;
+  logic        between;
+  logic        prepared;
+
+  assign between = (!active && !group_start) || (active && phase == 3'd5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,18 +183,38 @@ module encoder_line (
       next_above <= '0;
       next_prior <= '0;
       next_block <= '0;
-      block_outside <= 1'b0;
-    end else if (group_start) begin
-      next_value <= queue_source[1];
-      next_above <= queue_recon[1];
-      next_prior <= queue_recon[0];
-      next_block <= recon_block[choice_vector][1];
-      block_outside <= (group_next <= 5'(choice_vector));
-    end else if (active && phase == 3'd2) begin
-      next_value <= source[2];
-      next_above <= above[2];
-      next_prior <= above[1];
-      next_block <= recon_block[vector][2];
+      next_outside <= 1'b0;
+      next_top <= 1'b0;
+      next_use_block <= 1'b0;
+      next_first <= 1'b0;
+      prepared <= 1'b0;
+    end else begin
+      prepared <= between && choice_valid && (queue_count != 3'd0);
+      if (between) begin
+        next_value <= queue_source[0];
+        next_above <= queue_recon[0];
+        next_prior <= above[2];
+        if (active) begin
+          next_block <= (choice_vector == 2'd0) ? recon_group[0] : recon_block[choice_vector - 2'd1][0];
+        end else begin
+          next_block <= recon_block[choice_vector][0];
+        end
+        next_outside <= (group_next <= 5'(choice_vector));
+        next_top <= queue_top[0];
+        next_use_block <= choice_block;
+        next_first <= (group_next == 5'd0);
+      end else if (group_start) begin
+        next_value <= queue_source[1];
+        next_above <= queue_recon[1];
+        next_prior <= queue_recon[0];
+        next_block <= recon_block[choice_vector][1];
+        next_first <= 1'b0;
+      end else if (active && phase == 3'd2) begin
+        next_value <= source[2];
+        next_above <= above[2];
+        next_prior <= above[1];
+        next_block <= recon_block[vector][2];
+      end
     end
   end
 
@@ -193,33 +222,6 @@ module encoder_line (
   logic [29:0] value_held;
 
   always_comb begin
-    logic [29:0] value;
-    logic [29:0] above_here;
-    logic [29:0] above_prior;
-    logic [29:0] block_here;
-    logic        top_here;
-    logic        use_block;
-    logic        outside;
-    logic        first;
-    if (!active) begin
-      value = queue_source[0];
-      above_here = queue_recon[0];
-      above_prior = above[2];
-      block_here = recon_block[choice_vector][0];
-      top_here = queue_top[0];
-      use_block = choice_block;
-      outside = (group_next <= 5'(choice_vector));
-      first = (group_next == 5'd0);
-    end else begin
-      value = next_value;
-      above_here = next_above;
-      above_prior = next_prior;
-      block_here = next_block;
-      top_here = top;
-      use_block = block;
-      outside = block_outside;
-      first = 1'b0;
-    end
     for (int k = 0; k < 3; k++) begin
       logic [9:0] a;
       logic [9:0] b;
@@ -228,15 +230,15 @@ module encoder_line (
       logic [9:0] low;
       logic [9:0] guess;
       a = recon_left[20 - 10 * k +: 10];
-      b = above_here[20 - 10 * k +: 10];
-      c = above_prior[20 - 10 * k +: 10];
+      b = next_above[20 - 10 * k +: 10];
+      c = next_prior[20 - 10 * k +: 10];
       high = (a > b) ? a : b;
       low = (a > b) ? b : a;
-      if (use_block) begin
-        guess = outside ? 10'd512 : block_here[20 - 10 * k +: 10];
-      end else if (top_here) begin
-        guess = first ? 10'd512 : a;
-      end else if (first) begin
+      if (next_use_block) begin
+        guess = next_outside ? 10'd512 : next_block[20 - 10 * k +: 10];
+      end else if (next_top) begin
+        guess = next_first ? 10'd512 : a;
+      end else if (next_first) begin
         guess = b;
       end else if (c >= high) begin
         guess = low;
@@ -246,9 +248,8 @@ module encoder_line (
         guess = a + b - c;
       end
       predicted[k] = guess;
-      residual[k] = $signed({2'b00, value[20 - 10 * k +: 10]}) - $signed({2'b00, guess});
+      residual[k] = $signed({2'b00, next_value[20 - 10 * k +: 10]}) - $signed({2'b00, guess});
     end
-    predicted_value = value;
   end
 
   // Quantize and rebuild one pixel
@@ -332,7 +333,7 @@ module encoder_line (
       if (predict) begin
         prediction_held <= predicted;
         residual_held <= residual;
-        value_held <= predicted_value;
+        value_held <= next_value;
       end
       if (settle) begin
         recon_left <= recon_next;
