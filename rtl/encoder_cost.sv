@@ -120,7 +120,7 @@ module encoder_cost (
     end
   end
 
-  // Add the three components of each block cost, and measure the MAP distances
+  // Add the components of each block cost
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       block_sum_next[v] = 12'(block_diff[v][0]) + 12'(block_diff[v][1]) + 12'(block_diff[v][2]);

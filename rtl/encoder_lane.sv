@@ -151,6 +151,8 @@ module encoder_lane (
   end
 
   // Accept stream A: line y with the pixel above
+  // Stream A runs at most about 14 pixels ahead of stream B, and a later pair's line waits for stream B's
+  // line to be stored, so the feeder must never hold one stream back until the other is taken.
   assign a_from_store = (a_line != 4'(first_line));
   assign upper_valid = a_valid && busy && (a_line <= 4'd7) && (!a_from_store || above_count != 2'd0);
   assign a_ready = busy && (a_line <= 4'd7) && (!a_from_store || above_count != 2'd0) && upper_ready;
