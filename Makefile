@@ -21,3 +21,6 @@ help:
 	@echo "make ci       what CI runs on every landing"
 	@echo "make test     model tests, unit testbenches and the top-level testbench"
 	@echo "make signoff  every level from a clean checkout to GDS, then sign-off"
+
+ci:
+	python3 scripts/ci.py
