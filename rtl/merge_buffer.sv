@@ -224,21 +224,30 @@ module merge_buffer (
     end
   end
 
-  // release point: the lowest word that a reader of the slice still needs
+  // Release point: the lowest word that a reader of the slice still needs,
+  // but never past the writer. Readers that wait ahead of the writer leave
+  // the words below them free. The writer is never behind slice_start,
+  // because a slice starts here only after the last one has been read.
   logic [9:0] relative [READERS];
+  logic [9:0] relative_written;
   logic [9:0] lowest;
 
   always_comb begin
     for (int r = 0; r < READERS; r++) begin
       relative[r] = reader_position[r] - slice_start;
     end
-    lowest = 10'd360;
+    relative_written = written - slice_start;
+    lowest = encoding ? 10'd360 : 10'd0;
     for (int r = 0; r < READERS; r++) begin
-      if (reader_reading[r] && (relative[r] < lowest)) begin
+      if (encoding && reader_reading[r] && (relative[r] < lowest)) begin
         lowest = relative[r];
       end
     end
-    release_position = encoding ? slice_start + lowest : slice_start;
+    if (relative_written < lowest) begin
+      release_position = written;
+    end else begin
+      release_position = slice_start + lowest;
+    end
   end
 
   // bank arbitration: the writer first, then A, the line above and B

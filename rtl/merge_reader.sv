@@ -20,6 +20,7 @@ module merge_reader (
 );
 
   logic [2:0]  line;
+  logic [2:0]  final_line;
   logic [5:0]  word;
   logic [1:0]  in_flight;
   logic [2:0]  buffered;
@@ -40,6 +41,7 @@ module merge_reader (
     if (!rst_n) begin
       reading <= 1'b0;
       line <= 3'd0;
+      final_line <= 3'd0;
       word <= 6'd0;
       position <= 10'd0;
       in_flight <= 2'd0;
@@ -50,12 +52,13 @@ module merge_reader (
       if (start) begin
         reading <= 1'b1;
         line <= first_line;
+        final_line <= last_line;
         word <= 6'd0;
         position <= start_position;
       end else if (grant) begin
         if (word == 6'd44) begin
           word <= 6'd0;
-          if ((4'(line) + 4'd2) > 4'(last_line)) begin
+          if ((4'(line) + 4'd2) > 4'(final_line)) begin
             reading <= 1'b0;
           end else begin
             line <= line + 3'd2;

@@ -166,7 +166,8 @@ module recompress_engine (
   );
 
   // The lanes have no flush, so an aborted window resets them from a flop.
-  // scan_mode bypasses it like reset_sync does.
+  // scan_mode bypasses it like reset_sync does. The lane clock runs during
+  // the core reset, so that the lanes see a clock edge while in reset.
   assign lane_rst_n = scan_mode ? core_rst_n : (core_rst_n && !lane_reset);
 
   // GRAM read words for the decoder
@@ -563,7 +564,7 @@ module recompress_engine (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
-      lane_enable <= 1'b0;
+      lane_enable <= 1'b1;
       lane_reset <= 1'b0;
       flush_host <= 1'b0;
       settle_count <= 2'd0;
@@ -574,9 +575,9 @@ module recompress_engine (
       win_aborted <= 1'b0;
       case (state)
         IDLE: begin
+          lane_enable <= win_start;
           if (win_start) begin
             state <= RUN;
-            lane_enable <= 1'b1;
           end
         end
 

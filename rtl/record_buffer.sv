@@ -37,12 +37,24 @@ module record_buffer (
   logic [31:0] capture_data;
   logic [31:0] upper_half;
   logic [31:0] read_data;
-  logic [1:0] out_count;
+  logic [2:0] out_count;
   logic [2:0] words_claimed;
 
   // A word claims its output entry when its first half is read.
-  assign words_claimed = 3'(out_count) + 3'(read_pending && !read_pending_half) + 3'(capture_valid && !capture_half);
-  assign read_issue = sending && (send_half || (words_claimed < 3'd2));
+  logic [2:0] words_in_flight;
+  logic       word_push;
+
+  assign word_push = capture_valid && capture_half;
+  assign words_claimed = 3'(out_count) + words_in_flight;
+  assign read_issue = sending && (send_half || (words_claimed < 3'd4));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_in_flight <= 3'd0;
+    end else begin
+      words_in_flight <= words_in_flight + 3'(read_issue && !send_half) - 3'(word_push);
+    end
+  end
 
   // write side: the encoder's word goes into its slot in two halves
   logic       staged;
@@ -166,12 +178,12 @@ module record_buffer (
 
   flop_fifo #(
     .WIDTH (64),
-    .DEPTH (2)
+    .DEPTH (4)
   ) u_out_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (1'b0),
-    .push      (capture_valid && capture_half),
+    .push      (word_push),
     .push_data ({upper_half, capture_data}),
     .pop       (out_valid && out_ready),
     .valid     (out_valid),
