@@ -46,7 +46,7 @@ module record_buffer (
 
   assign word_push = capture_valid && capture_half;
   assign words_claimed = 3'(out_count) + words_in_flight;
-  assign read_issue = sending && (send_half || (words_claimed < 3'd4));
+  assign read_issue = sending && (send_half || (words_claimed < 3'd4)) && !(staged && read_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +69,17 @@ module record_buffer (
   assign word_ready = !staged && word_free;
   assign word_blocked = word_valid && !word_free;
 
-  // one access a cycle, reads first
+  // one access a cycle, alternating when both sides wait
+  logic       read_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last <= 1'b0;
+    end else if (sram_enable) begin
+      read_last <= read_issue;
+    end
+  end
+
   logic       write_issue;
   logic       sram_enable;
   logic       sram_write;

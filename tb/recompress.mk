@@ -2,7 +2,7 @@
 
 RECOMPRESS_BUILD := build/recompress/bench
 RECOMPRESS_CASES := tests/cases/recompress_engine
-RECOMPRESS_RUNS ?= 2:1 1:2 0:3
+RECOMPRESS_RUNS ?= 2:1:18 1:2:18 0:3:18 2:4:3260
 RECOMPRESS_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
                           RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                           RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -35,17 +35,19 @@ $(RECOMPRESS_BUILD)/registers/Vapb_registers_smoke_tb: $(REGISTERS_SOURCES)
 	$(RECOMPRESS_VERILATOR) --top-module apb_registers_smoke_tb -Mdir $(@D) $(REGISTERS_SOURCES) \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
-# Each run is grant mode:seed (0 every cycle, 1 random, 2 one in three plus the line's idle tail).
+# Each run is grant mode:seed:frame lines. Grant mode 0 grants every cycle, 1 at random, and 2 one
+# cycle in three plus the idle tail of each line. The short frame keeps the prefetch near the
+# window's rows, the full frame gives the throughput figure.
 test-recompress: $(RECOMPRESS_BUILD)/engine/Vrecompress_smoke_tb $(RECOMPRESS_BUILD)/registers/Vapb_registers_smoke_tb
 	@echo "== APB register smoke run"
 	@set -o pipefail; $(RECOMPRESS_BUILD)/registers/Vapb_registers_smoke_tb | tee $(RECOMPRESS_BUILD)/registers.log
 	@grep -q "^BENCH PASS" $(RECOMPRESS_BUILD)/registers.log
 	@for run in $(RECOMPRESS_RUNS); do \
-	  mode=$${run%%:*}; seed=$${run##*:}; \
-	  echo "== recompress engine smoke run, grant mode $$mode, seed $$seed"; \
-	  log=$(RECOMPRESS_BUILD)/engine_$$mode_$$seed.log; \
+	  IFS=: read mode seed lines <<< "$$run"; \
+	  echo "== recompress engine smoke run, grant mode $$mode, seed $$seed, frame of $$lines lines"; \
+	  log=$(RECOMPRESS_BUILD)/engine_$${mode}_$${seed}_$${lines}.log; \
 	  set -o pipefail; $(RECOMPRESS_BUILD)/engine/Vrecompress_smoke_tb +cases=$(RECOMPRESS_CASES) \
-	    +grant=$$mode +seed=$$seed | tee $$log || exit 1; \
+	    +grant=$$mode +seed=$$seed +frame_lines=$$lines | tee $$log || exit 1; \
 	  grep -q "^BENCH PASS" $$log || exit 1; \
 	done
 

@@ -10,7 +10,6 @@ module recompress_smoke_tb;
   localparam int MAX_HOST = 8192;
   localparam int MAX_WINDOWS = 16;
   localparam int LINE_CYCLES = 396;
-  localparam int FRAME_LINES = 18;
 
   // case files
   string       cases;
@@ -29,6 +28,7 @@ module recompress_smoke_tb;
 
   // run options
   int  seed;
+  int  frame_lines;
   int  grant_mode;
   bit  scanout_running;
 
@@ -114,7 +114,7 @@ module recompress_smoke_tb;
   always @(posedge core_clk) begin
     if (line_phase == LINE_CYCLES - 1) begin
       line_phase <= 0;
-      frame_line <= (frame_line == FRAME_LINES - 1) ? 0 : frame_line + 1;
+      frame_line <= (frame_line == frame_lines - 1) ? 0 : frame_line + 1;
     end else begin
       line_phase <= line_phase + 1;
     end
@@ -335,6 +335,9 @@ module recompress_smoke_tb;
     if (!$value$plusargs("grant=%d", grant_mode)) begin
       grant_mode = 2;
     end
+    if (!$value$plusargs("frame_lines=%d", frame_lines)) begin
+      frame_lines = 18;
+    end
     scanout_running = !$test$plusargs("no_scanout");
     host_gaps = !$test$plusargs("no_gaps");
     void'($urandom(seed));
@@ -354,8 +357,8 @@ module recompress_smoke_tb;
     for (int i = 0; i < image_words; i++) begin
       gram[i] = initial_image[i];
     end
-    $display("recompress smoke: %0d windows, %0d writes, grant mode %0d, scanout %0d, seed %0d",
-             window_count, params[3], grant_mode, scanout_running, seed);
+    $display("recompress smoke: %0d windows, %0d writes, grant mode %0d, scanout %0d, frame of %0d lines, seed %0d",
+             window_count, params[3], grant_mode, scanout_running, frame_lines, seed);
 
     host_valid = 1'b0;
     host_pixel = 30'd0;
