@@ -21,8 +21,8 @@ module encoder_lane (
   output logic        busy
 );
 
-  localparam int DELAY_DEPTH = 8;
-  localparam int OUTPUT_DEPTH = 4;
+  localparam int DELAY_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 2;
 
   logic        start;
   logic [2:0]  first_line;
@@ -88,7 +88,6 @@ module encoder_lane (
   logic [29:0] pair_low;
   logic        store_write;
   logic [5:0]  store_write_word;
-  logic [59:0] store_write_data;
   logic [3:0]  written_line;
   logic [5:0]  written_count;
   logic [3:0]  read_line;
@@ -288,8 +287,8 @@ module encoder_lane (
         end
       end
       if (delay_push && !(b_take && delay_count == 4'd0)) begin
-        delay_source[3'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_source;
-        delay_recon[3'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_recon;
+        delay_source[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_source;
+        delay_recon[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_recon;
       end
       delay_count <= delay_count + 4'(delay_push) - 4'(b_take);
       delay_credit <= delay_credit + 4'(b_take) -
@@ -298,6 +297,8 @@ module encoder_lane (
   end
 
   // Pair the lower core's pixels into store words
+  // The write data is taken from the core's output and the even pixel, which both hold through the write cycle,
+  // because the core settles at most every other cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_out_line <= '0;
@@ -305,7 +306,6 @@ module encoder_lane (
       pair_low <= '0;
       store_write <= 1'b0;
       store_write_word <= '0;
-      store_write_data <= '0;
       written_line <= '0;
       written_count <= '0;
     end else if (start) begin
@@ -325,7 +325,6 @@ module encoder_lane (
       store_write <= lower_recon_valid && lower_out_column[0] && (lower_out_line != 4'd7);
       if (lower_recon_valid && lower_out_column[0]) begin
         store_write_word <= 6'(lower_out_column >> 1);
-        store_write_data <= {lower_recon, pair_low};
       end
       if (store_write) begin
         written_count <= (written_count == 6'd44) ? 6'd0 : written_count + 6'd1;
@@ -352,7 +351,7 @@ module encoder_lane (
     .enable     (store_enable),
     .write      (store_write),
     .address    (store_address),
-    .write_data ({4'd0, store_write_data}),
+    .write_data ({4'd0, lower_recon, pair_low}),
     .read_data  (store_read_data)
   );
 
@@ -461,7 +460,7 @@ module encoder_lane (
         end
       end
       if (output_push) begin
-        output_queue[2'(output_pop ? output_count - 3'd1 : output_count)] <= output_entry;
+        output_queue[1'(output_pop ? output_count - 3'd1 : output_count)] <= output_entry;
         prefer_lower <= upper_word_take;
       end
       output_count <= output_count + 3'(output_push) - 3'(output_pop);

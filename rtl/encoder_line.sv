@@ -305,6 +305,11 @@ module encoder_line (
     end
   end
 
+  // Hand out the settled source pixel
+  // The source pixel stays in value_held through the cycle of recon_valid, since the next prediction loads it
+  // at the end of that cycle at the earliest.
+  assign recon_source = value_held;
+
   // Register the loop stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +317,6 @@ module encoder_line (
       value_held <= '0;
       recon_valid <= 1'b0;
       recon_pixel <= '0;
-      recon_source <= '0;
       for (int k = 0; k < 3; k++) begin
         prediction_held[k] <= '0;
         residual_held[k] <= '0;
@@ -338,7 +342,6 @@ module encoder_line (
       if (settle) begin
         recon_left <= recon_next;
         recon_pixel <= recon_next;
-        recon_source <= value_held;
         recon_group[settle_index] <= recon_next;
         for (int k = 0; k < 3; k++) begin
           quantized[k][settle_index] <= quantized_next[k];

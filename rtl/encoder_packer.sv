@@ -177,17 +177,29 @@ module encoder_packer (
     end
   end
 
-  // Append chunks and cut 64-bit words
+  // Append chunks and offer each full word to the output queue
+  // The offer is registered from the next state, to keep the other packer's take off this packer's paths.
   logic        emit;
   logic [95:0] bits_kept;
   logic [6:0]  fill_kept;
   logic [6:0]  shift;
+  logic [6:0]  fill_next;
+  logic        flushing_next;
+  logic [3:0]  words_next;
+  logic        line_end;
 
-  assign emit = (!word_valid || word_take) && (flushing ? (words != 4'd14) : (fill >= 7'd64));
+  assign word_data = bits[95:32];
+  assign word_line = line;
+  assign word_index = words;
+  assign emit = word_take;
   assign bits_kept = emit ? {bits[31:0], 64'd0} : bits;
   assign fill_kept = emit ? ((fill >= 7'd64) ? fill - 7'd64 : 7'd0) : fill;
   assign chunk_take = chunk_valid && !flushing && (fill_kept < 7'd64);
   assign shift = 7'd96 - fill_kept - 7'(chunk_width);
+  assign line_end = flushing && (words == 4'd14);
+  assign fill_next = chunk_take ? fill_kept + 7'(chunk_width) : fill_kept;
+  assign flushing_next = chunk_take ? chunk_last : (flushing && !line_end);
+  assign words_next = line_end ? 4'd0 : emit ? words + 4'd1 : words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,37 +209,21 @@ module encoder_packer (
       words <= '0;
       line <= '0;
       word_valid <= 1'b0;
-      word_data <= '0;
-      word_line <= '0;
-      word_index <= '0;
     end else begin
       if (line_load) begin
         line <= line_first;
-      end
-      if (word_take && !emit) begin
-        word_valid <= 1'b0;
-      end
-      if (emit) begin
-        word_valid <= 1'b1;
-        word_data <= bits[95:32];
-        word_line <= line;
-        word_index <= words;
+      end else if (line_end) begin
+        line <= line + 3'd2;
       end
       if (chunk_take) begin
         bits <= bits_kept | ({63'd0, chunk_value} << shift);
-        fill <= fill_kept + 7'(chunk_width);
-        flushing <= chunk_last;
       end else begin
         bits <= bits_kept;
-        fill <= fill_kept;
       end
-      if (flushing && words == 4'd14) begin
-        flushing <= 1'b0;
-        words <= '0;
-        line <= line + 3'd2;
-      end else if (emit) begin
-        words <= words + 4'd1;
-      end
+      fill <= fill_next;
+      flushing <= flushing_next;
+      words <= words_next;
+      word_valid <= flushing_next ? (words_next != 4'd14) : fill_next[6];
     end
   end
 
