@@ -149,7 +149,7 @@ module scanout_partition (
       if (!core_rst_n) begin
         decoder_busy_q <= 1'b0;
         idle_count <= 4'd0;
-        clock_enable <= 1'b0;
+        clock_enable <= 1'b1;
       end else begin
         decoder_busy_q <= decoder_busy;
         if (cfg_scan_enable_q || feed_active || decoder_busy_q || pixel_valid[lane]) begin
