@@ -59,6 +59,7 @@ module encoder_lane (
   logic [11:0] upper_code_sizes;
   logic [98:0] upper_code_fields;
   logic        upper_code_last;
+  logic        upper_code_ready;
   logic        upper_code_release;
   logic        lower_code_valid;
   logic [1:0]  lower_code_kind;
@@ -67,6 +68,7 @@ module encoder_lane (
   logic [11:0] lower_code_sizes;
   logic [98:0] lower_code_fields;
   logic        lower_code_last;
+  logic        lower_code_ready;
   logic        lower_code_release;
 
   // Upper line bookkeeping
@@ -216,6 +218,7 @@ module encoder_lane (
     .code_sizes         (upper_code_sizes),
     .code_fields        (upper_code_fields),
     .code_last          (upper_code_last),
+    .code_ready         (upper_code_ready),
     .code_release       (upper_code_release)
   );
 
@@ -240,6 +243,7 @@ module encoder_lane (
     .code_sizes         (lower_code_sizes),
     .code_fields        (lower_code_fields),
     .code_last          (lower_code_last),
+    .code_ready         (lower_code_ready),
     .code_release       (lower_code_release)
   );
 
@@ -409,6 +413,7 @@ module encoder_lane (
     .code_sizes   (upper_code_sizes),
     .code_fields  (upper_code_fields),
     .code_last    (upper_code_last),
+    .code_ready   (upper_code_ready),
     .code_release (upper_code_release),
     .word_valid   (upper_word_valid),
     .word_take    (upper_word_take),
@@ -429,6 +434,7 @@ module encoder_lane (
     .code_sizes   (lower_code_sizes),
     .code_fields  (lower_code_fields),
     .code_last    (lower_code_last),
+    .code_ready   (lower_code_ready),
     .code_release (lower_code_release),
     .word_valid   (lower_word_valid),
     .word_take    (lower_word_take),

@@ -20,6 +20,7 @@ module encoder_line (
   output logic [11:0] code_sizes,
   output logic [98:0] code_fields,
   output logic        code_last,
+  input  logic        code_ready,
   input  logic        code_release
 );
 
@@ -59,7 +60,7 @@ module encoder_line (
   logic        fallback;
   logic        indexed;
   logic [9:0]  used;
-  logic [31:0] match [3];
+  logic [4:0]  position [3];
 
   // Rate control terms
   logic signed [11:0] balance_base;
@@ -422,10 +423,20 @@ module encoder_line (
   logic [2:0]  step_new;
   logic        fallback_new;
   logic [31:0] match_new [3];
+  logic [4:0]  position_new [3];
   logic        indexed_new;
   logic [5:0]  size_sum_held;
   logic [5:0]  step_limit [6];
   logic [5:0]  fallback_limit [6];
+
+  function automatic logic [4:0] lowest(input logic [31:0] found);
+    lowest = 5'd0;
+    for (int j = 31; j >= 0; j--) begin
+      if (found[j]) begin
+        lowest = 5'(j);
+      end
+    end
+  endfunction
 
   always_comb begin
     logic       all_found;
@@ -472,6 +483,17 @@ module encoder_line (
       fresh = {match_first[i], match_second[i], recon_left == queue_source[i]};
       match_new[i] = indexed ? history_match[i] : {history_match[i][28:0], fresh};
       all_found = all_found && (match_new[i] != 32'd0);
+      if (indexed) begin
+        position_new[i] = lowest(history_match[i]);
+      end else if (fresh[0]) begin
+        position_new[i] = 5'd0;
+      end else if (fresh[1]) begin
+        position_new[i] = 5'd1;
+      end else if (fresh[2]) begin
+        position_new[i] = 5'd2;
+      end else begin
+        position_new[i] = lowest({3'b000, history_match[i][28:0]}) + 5'd3;
+      end
     end
     indexed_new = all_found && !fallback_new;
   end
@@ -490,14 +512,14 @@ module encoder_line (
       for (int i = 0; i < 3; i++) begin
         source[i] <= '0;
         above[i] <= '0;
-        match[i] <= '0;
+        position[i] <= '0;
       end
     end else begin
       if (finish && group != 5'd29) begin
         step <= step_new;
         fallback <= fallback_new;
         indexed <= indexed_new;
-        match <= match_new;
+        position <= position_new;
       end
       if (finish) begin
         size_sum_held <= size_sum;
@@ -520,7 +542,7 @@ module encoder_line (
           indexed <= (queue_source[0] == 30'd0) && (queue_source[1] == 30'd0) &&
                      (queue_source[2] == 30'd0);
           for (int i = 0; i < 3; i++) begin
-            match[i] <= 32'd1;
+            position[i] <= 5'd0;
           end
         end
       end
@@ -559,8 +581,20 @@ module encoder_line (
   localparam logic signed [12:0] STEP_EDGE [6] = '{-13'sd60, -13'sd40, -13'sd20, 13'sd0, 13'sd16, 13'sd32};
   localparam logic signed [12:0] FALLBACK_EDGE [6] = '{-13'sd2, 13'sd7, 13'sd16, 13'sd25, 13'sd37, 13'sd46};
 
-  logic [6:0] step_edge [6];
-  logic [6:0] fallback_edge [6];
+  // Share one row of edges and thirds between the step limits and the fallback limits
+  logic [6:0]  edge_value [6];
+  logic [5:0]  edge_third [6];
+  logic signed [12:0] edge_offset;
+  logic signed [12:0] edge_bound [6];
+
+  always_comb begin
+    edge_offset = (phase == 3'd3) ? $signed({balance_base[11], balance_base}) :
+                                    $signed({fallback_base[11], fallback_base});
+    for (int j = 0; j < 6; j++) begin
+      edge_bound[j] = (phase == 3'd3) ? STEP_EDGE[j] : FALLBACK_EDGE[j];
+      edge_third[j] = third(edge_value[j]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,8 +602,7 @@ module encoder_line (
       fallback_base <= '0;
       used_base <= '0;
       for (int j = 0; j < 6; j++) begin
-        step_edge[j] <= '0;
-        fallback_edge[j] <= '0;
+        edge_value[j] <= '0;
         step_limit[j] <= '0;
         fallback_limit[j] <= '0;
       end
@@ -584,20 +617,17 @@ module encoder_line (
       end
       used_base <= used + 10'(length);
       balance_base <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
-    end else if (active && phase == 3'd3) begin
-      fallback_base <= balance_base + $signed({5'b00000, 6'(group) + 6'd1, 1'b0});
-      for (int j = 0; j < 6; j++) begin
-        step_edge[j] <= limited(STEP_EDGE[j] - $signed({balance_base[11], balance_base}));
+    end else if (active && (phase == 3'd3 || phase == 3'd4)) begin
+      if (phase == 3'd3) begin
+        fallback_base <= balance_base + $signed({5'b00000, 6'(group) + 6'd1, 1'b0}) - 12'sd1;
+      end else begin
+        step_limit <= edge_third;
       end
-    end else if (active && phase == 3'd4) begin
       for (int j = 0; j < 6; j++) begin
-        step_limit[j] <= third(step_edge[j]);
-        fallback_edge[j] <= limited(FALLBACK_EDGE[j] - $signed({fallback_base[11], fallback_base}) + 13'sd1);
+        edge_value[j] <= limited(edge_bound[j] - edge_offset);
       end
     end else if (active && phase == 3'd5) begin
-      for (int j = 0; j < 6; j++) begin
-        fallback_limit[j] <= third(fallback_edge[j]);
-      end
+      fallback_limit <= edge_third;
     end
   end
 
@@ -612,7 +642,7 @@ module encoder_line (
       code_fields <= '0;
       code_last <= 1'b0;
     end else begin
-      code_valid <= finish;
+      code_valid <= finish || (code_valid && !code_ready);
       if (finish) begin
         code_kind <= fallback ? KIND_FALLBACK : indexed ? KIND_INDEX : block ? KIND_BLOCK : KIND_MAP;
         code_vector <= vector;
@@ -630,14 +660,7 @@ module encoder_line (
         end
         if (indexed) begin
           for (int i = 0; i < 3; i++) begin
-            logic [4:0] position;
-            position = 5'd0;
-            for (int j = 31; j >= 0; j--) begin
-              if (match[i][j]) begin
-                position = 5'(j);
-              end
-            end
-            code_fields[i * 11 +: 11] <= {6'd0, position};
+            code_fields[i * 11 +: 11] <= {6'd0, position[i]};
           end
         end
       end

@@ -11,6 +11,7 @@ module encoder_packer (
   input  logic [11:0] code_sizes,
   input  logic [98:0] code_fields,
   input  logic        code_last,
+  output logic        code_ready,
   output logic        code_release,
   output logic        word_valid,
   input  logic        word_take,
@@ -23,16 +24,15 @@ module encoder_packer (
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
-  // Code queue
-  logic [1:0]  entry_kind [2];
-  logic [1:0]  entry_vector [2];
-  logic        entry_narrow [2];
-  logic [11:0] entry_sizes [2];
-  logic [98:0] entry_fields [2];
-  logic        entry_last [2];
-  logic [1:0]  entry_count;
+  // Code held for chunking
+  logic [1:0]  entry_kind;
+  logic [1:0]  entry_vector;
+  logic        entry_narrow;
+  logic [11:0] entry_sizes;
+  logic [98:0] entry_fields;
+  logic        entry_last;
+  logic        entry_full;
 
-  logic        slot;
   logic        bypass;
   logic        head_valid;
   logic [1:0]  head_kind;
@@ -68,9 +68,9 @@ module encoder_packer (
     logic [98:0] fields;
     logic [11:0] sizes;
     logic        narrow;
-    fields = bypass ? code_fields : entry_fields[0];
-    sizes = bypass ? code_sizes : entry_sizes[0];
-    narrow = bypass ? code_narrow : entry_narrow[0];
+    fields = bypass ? code_fields : entry_fields;
+    sizes = bypass ? code_sizes : entry_sizes;
+    narrow = bypass ? code_narrow : entry_narrow;
     chunk_value_next = '0;
     chunk_width_next = '0;
     chunk_final = 1'b0;
@@ -118,53 +118,44 @@ module encoder_packer (
     endcase
   end
 
-  // Take a code straight from the core when the queue is empty
-  assign bypass = (entry_count == 2'd0);
-  assign head_valid = !bypass || code_valid;
-  assign head_kind = bypass ? code_kind : entry_kind[0];
-  assign head_vector = bypass ? code_vector : entry_vector[0];
-  assign head_last = bypass ? code_last : entry_last[0];
+  // Take a code straight from the core when nothing is held
+  // The core keeps its code until code_ready, so the core's register and the held entry make two places.
+  assign bypass = !entry_full;
+  assign head_valid = entry_full || code_valid;
+  assign head_kind = bypass ? code_kind : entry_kind;
+  assign head_vector = bypass ? code_vector : entry_vector;
+  assign head_last = bypass ? code_last : entry_last;
   assign chunk_load = head_valid && (!chunk_valid || chunk_take);
   assign code_release = chunk_load && chunk_final;
-  assign entry_push = code_valid && !(bypass && code_release);
-  assign entry_pop = code_release && !bypass;
-  assign slot = 1'(entry_pop ? entry_count - 2'd1 : entry_count);
+  assign entry_pop = code_release && entry_full;
+  assign code_ready = !entry_full || entry_pop;
+  assign entry_push = code_valid && code_ready && !(bypass && code_release);
 
-  // Queue codes and step through their chunks
+  // Hold codes and step through their chunks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_count <= '0;
+      entry_full <= 1'b0;
       chunk_step <= '0;
       chunk_valid <= 1'b0;
       chunk_value <= '0;
       chunk_width <= '0;
       chunk_last <= 1'b0;
-      for (int e = 0; e < 2; e++) begin
-        entry_kind[e] <= '0;
-        entry_vector[e] <= '0;
-        entry_narrow[e] <= 1'b0;
-        entry_sizes[e] <= '0;
-        entry_fields[e] <= '0;
-        entry_last[e] <= 1'b0;
-      end
+      entry_kind <= '0;
+      entry_vector <= '0;
+      entry_narrow <= 1'b0;
+      entry_sizes <= '0;
+      entry_fields <= '0;
+      entry_last <= 1'b0;
     end else begin
-      if (entry_pop) begin
-        entry_kind[0] <= entry_kind[1];
-        entry_vector[0] <= entry_vector[1];
-        entry_narrow[0] <= entry_narrow[1];
-        entry_sizes[0] <= entry_sizes[1];
-        entry_fields[0] <= entry_fields[1];
-        entry_last[0] <= entry_last[1];
-      end
       if (entry_push) begin
-        entry_kind[slot] <= code_kind;
-        entry_vector[slot] <= code_vector;
-        entry_narrow[slot] <= code_narrow;
-        entry_sizes[slot] <= code_sizes;
-        entry_fields[slot] <= code_fields;
-        entry_last[slot] <= code_last;
+        entry_kind <= code_kind;
+        entry_vector <= code_vector;
+        entry_narrow <= code_narrow;
+        entry_sizes <= code_sizes;
+        entry_fields <= code_fields;
+        entry_last <= code_last;
       end
-      entry_count <= entry_count + 2'(entry_push) - 2'(entry_pop);
+      entry_full <= entry_push || (entry_full && !entry_pop);
       if (chunk_load) begin
         chunk_valid <= 1'b1;
         chunk_value <= chunk_value_next;
