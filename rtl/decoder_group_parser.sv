@@ -1,7 +1,5 @@
 // Decoder group loop and rate control
-module decoder_group_parser #(
-  parameter int GROUP_SLOTS = 3
-) (
+module decoder_group_parser (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         line_valid,
@@ -22,7 +20,7 @@ module decoder_group_parser #(
   output logic [4:0]   header_group,
   output logic         header_first,
   output logic [1:0]   header_slice,
-  input  logic         group_release
+  input  logic         group_ready
 );
 
   import superion_pkg::*;
@@ -47,8 +45,8 @@ module decoder_group_parser #(
   logic [9:0]  used;
   logic signed [11:0] fullness;
   logic [10:0] projected;
-  logic [2:0]  reserved;
   logic        start;
+  logic        take;
   logic [2:0]  step;
   logic        fallback;
   logic [2:0]  next_step;
@@ -56,16 +54,16 @@ module decoder_group_parser #(
   logic [10:0] fallback_limit;
   logic        block;
   logic        wide;
-  logic [4:0]  header_bits;
-  logic [3:0]  size [3];
-  logic [7:0]  component_start [3];
+  logic [1:0]  layout;
+  logic [3:0]  layout_size [4][3];
+  logic [7:0]  layout_offset [4][3][3];
+  logic [7:0]  layout_length [4];
   logic [7:0]  length;
   logic [7:0]  group_length;
-  logic [5:0]  size_sum;
 
   assign bit_pointer = used;
   assign line_ready = !pending_valid;
-  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready && (reserved < 3'(GROUP_SLOTS));
+  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready;
   assign window_load = start;
 
   // Hold the next command
@@ -117,45 +115,41 @@ module decoder_group_parser #(
 
   assign next_fallback = projected > fallback_limit;
 
-  // Read the size fields at their place for the mode and step
+  // Read the size fields at their place for each mode and field width
+  // Every layout is summed in parallel and the mode and step pick one after the adders, so that neither sits at the head of the sums.
   assign block = (window[150:149] == 2'b01);
-  assign wide = (step < 3'd5);
 
   always_comb begin
-    case ({block, wide})
-      2'b00: begin
-        header_bits = 5'd11;
-        for (int k = 0; k < 3; k++) begin
-          size[k] = {1'b0, window[148 - 3 * k -: 3]};
+    for (int v = 0; v < 4; v++) begin
+      logic [4:0] header_bits;
+      logic [3:0] size [3];
+      logic [5:0] triple [3];
+      header_bits = (v >= 2) ? 5'(14 + 2 * (v % 2)) : 5'(11 + 2 * (v % 2));
+      for (int k = 0; k < 3; k++) begin
+        if (v >= 2) begin
+          size[k] = window[148 - 2 * (v % 2) - 4 * k -: 4];
+        end else begin
+          size[k] = {1'b0, window[148 - 2 * (v % 2) - 3 * k -: 3]};
         end
+        triple[k] = 6'(size[k]) + 6'({size[k], 1'b0});
+        layout_size[v][k] = size[k];
       end
-      2'b01: begin
-        header_bits = 5'd14;
-        for (int k = 0; k < 3; k++) begin
-          size[k] = window[148 - 4 * k -: 4];
-        end
-      end
-      2'b10: begin
-        header_bits = 5'd13;
-        for (int k = 0; k < 3; k++) begin
-          size[k] = {1'b0, window[146 - 3 * k -: 3]};
-        end
-      end
-      default: begin
-        header_bits = 5'd16;
-        for (int k = 0; k < 3; k++) begin
-          size[k] = window[146 - 4 * k -: 4];
-        end
-      end
-    endcase
+      layout_length[v] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(triple[2]);
+      layout_offset[v][0][0] = 8'(header_bits);
+      layout_offset[v][0][1] = 8'(header_bits) + 8'(size[0]);
+      layout_offset[v][0][2] = 8'(header_bits) + 8'({size[0], 1'b0});
+      layout_offset[v][1][0] = 8'(header_bits) + 8'(triple[0]);
+      layout_offset[v][1][1] = 8'(header_bits) + 8'(triple[0]) + 8'(size[1]);
+      layout_offset[v][1][2] = 8'(header_bits) + 8'(triple[0]) + 8'({size[1], 1'b0});
+      layout_offset[v][2][0] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]);
+      layout_offset[v][2][1] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(size[2]);
+      layout_offset[v][2][2] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'({size[2], 1'b0});
+    end
   end
 
-  // Place the components and measure the group, each as one sum so that no adder waits for another
-  assign component_start[0] = 8'(header_bits);
-  assign component_start[1] = 8'(header_bits) + 8'(size[0]) + 8'({size[0], 1'b0});
-  assign component_start[2] = 8'(header_bits) + 8'(size[0]) + 8'({size[0], 1'b0}) + 8'(size[1]) + 8'({size[1], 1'b0});
-  assign group_length = 8'(header_bits) + 8'(size_sum) + 8'({size_sum, 1'b0});
-  assign size_sum = 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
+  assign layout = {wide, block};
+
+  assign group_length = layout_length[layout];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,15 +178,16 @@ module decoder_group_parser #(
         length <= group_length;
       end
       for (int k = 0; k < 3; k++) begin
-        header_size[k] <= size[k];
+        header_size[k] <= layout_size[layout][k];
         for (int p = 0; p < 3; p++) begin
-          header_offset[k][p] <= component_start[k] + ((p == 2) ? 8'({size[k], 1'b0}) : (p == 1) ? 8'(size[k]) : 8'd0);
+          header_offset[k][p] <= layout_offset[layout][k][p];
         end
       end
     end
   end
 
   assign header_valid = (phase == 2'd2);
+  assign take = header_valid && group_ready;
   assign header_step = step;
 
   // Release the slot once the last window is taken, so that the next slot's words can come in during the last group
@@ -210,6 +205,7 @@ module decoder_group_parser #(
       fullness <= FULLNESS_START;
       projected <= PROJECTED_START;
       step <= '0;
+      wide <= 1'b0;
       fallback <= 1'b0;
       header_group <= '0;
       header_first <= 1'b0;
@@ -220,6 +216,7 @@ module decoder_group_parser #(
           if (start) begin
             phase <= 2'd1;
             step <= next_step;
+            wide <= (fullness < 12'sd16);
             fallback <= next_fallback;
             header_group <= group;
             if (!active) begin
@@ -245,8 +242,10 @@ module decoder_group_parser #(
           phase <= 2'd2;
         end
         default: begin
-          phase <= 2'd0;
-          if (header_group != 5'(GROUPS - 1)) begin
+          if (take) begin
+            phase <= 2'd0;
+          end
+          if (take && header_group != 5'(GROUPS - 1)) begin
             group <= group + 5'd1;
             used <= used + 10'(length);
             fullness <= fullness + 12'(length) - 12'sd29;
@@ -254,17 +253,6 @@ module decoder_group_parser #(
           end
         end
       endcase
-    end
-  end
-
-  // Count groups between the window and the pixel sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reserved <= '0;
-    end else if (start && !group_release) begin
-      reserved <= reserved + 3'd1;
-    end else if (group_release && !start) begin
-      reserved <= reserved - 3'd1;
     end
   end
 

@@ -17,7 +17,6 @@ module decoder_lane #(
   output logic        busy
 );
 
-  localparam int GROUP_SLOTS = 3;
   localparam int OUTPUT_DEPTH = 4;
 
   logic         line_ready;
@@ -40,25 +39,25 @@ module decoder_lane #(
   logic         group_valid;
   logic [1:0]   group_kind;
   logic [1:0]   group_vector;
-  logic [2:0]   group_step;
   logic [4:0]   group_index;
   logic         group_first;
   logic [1:0]   group_slice;
-  logic [10:0]  group_data [3][3];
+  logic [14:0]  group_field [3][3];
+  logic [4:0]   group_shift [3];
   logic         group_release;
+  logic         group_ready;
   logic         run;
   logic         above_valid;
   logic [59:0]  above_data;
   logic         above_pop;
   logic         pixel_done;
-  logic [29:0]  pixel_value;
   logic [6:0]   pixel_x;
   logic [1:0]   pixel_slice;
   logic         pixel_last;
   logic [59:0]  recent_pair;
-  logic [30:0]  output_entries [OUTPUT_DEPTH];
-  logic [1:0]   output_write;
-  logic [1:0]   output_read;
+  logic [29:0]  recent_out [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0] output_last_flags;
+  logic [1:0]   output_oldest;
   logic [2:0]   output_count;
   logic         output_pop;
   logic         output_last;
@@ -67,7 +66,7 @@ module decoder_lane #(
   assign cmd_ready = line_ready && (lines < 2'd2);
   assign command_fire = cmd_valid && cmd_ready;
   assign output_pop = pixel_valid && pixel_ready;
-  assign output_last = output_entries[output_read][30];
+  assign output_last = output_last_flags[output_oldest];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,9 +91,7 @@ module decoder_lane #(
     .window       (window)
   );
 
-  decoder_group_parser #(
-    .GROUP_SLOTS (GROUP_SLOTS)
-  ) u_parser (
+  decoder_group_parser u_parser (
     .clk           (clk),
     .rst_n         (rst_n),
     .line_valid    (command_fire),
@@ -115,7 +112,7 @@ module decoder_lane #(
     .header_group  (header_group),
     .header_first  (header_first),
     .header_slice  (header_slice),
-    .group_release (group_release)
+    .group_ready   (group_ready)
   );
 
   decoder_residuals u_residuals (
@@ -134,37 +131,37 @@ module decoder_lane #(
     .group_valid   (group_valid),
     .group_kind    (group_kind),
     .group_vector  (group_vector),
-    .group_step    (group_step),
     .group_index   (group_index),
     .group_first   (group_first),
     .group_slice   (group_slice),
-    .group_data    (group_data)
+    .group_field   (group_field),
+    .group_shift   (group_shift),
+    .group_ready   (group_ready),
+    .group_release (group_release)
   );
 
-  decoder_reconstruct #(
-    .GROUP_SLOTS (GROUP_SLOTS)
-  ) u_reconstruct (
+  decoder_reconstruct u_reconstruct (
     .clk           (clk),
     .rst_n         (rst_n),
     .group_valid   (group_valid),
     .group_kind    (group_kind),
     .group_vector  (group_vector),
-    .group_step    (group_step),
     .group_index   (group_index),
     .group_first   (group_first),
     .group_slice   (group_slice),
-    .group_data    (group_data),
+    .group_field   (group_field),
+    .group_shift   (group_shift),
     .group_release (group_release),
     .run           (run),
     .above_valid   (above_valid),
     .above_data    (above_data),
     .above_pop     (above_pop),
     .pixel_done    (pixel_done),
-    .pixel_value   (pixel_value),
     .pixel_x       (pixel_x),
     .pixel_slice   (pixel_slice),
     .pixel_last    (pixel_last),
-    .recent_pair   (recent_pair)
+    .recent_pair   (recent_pair),
+    .recent_out    (recent_out)
   );
 
   decoder_line_store #(
@@ -184,25 +181,19 @@ module decoder_lane #(
   );
 
   // Queue pixels so that pixel_ready only reaches a counter
+  // The queue holds no data of its own. The last pixels made are still in the prediction shift register, so the oldest waiting one is read from there.
   assign run = (output_count != 3'(OUTPUT_DEPTH));
   assign pixel_valid = (output_count != 3'd0);
-  assign pixel_data = output_entries[output_read][29:0];
+  assign output_oldest = 2'(output_count - 3'd1);
+  assign pixel_data = recent_out[output_oldest];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_write <= '0;
-      output_read <= '0;
       output_count <= '0;
-      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-        output_entries[i] <= '0;
-      end
+      output_last_flags <= '0;
     end else begin
       if (pixel_done) begin
-        output_entries[output_write] <= {pixel_last, pixel_value};
-        output_write <= output_write + 2'd1;
-      end
-      if (output_pop) begin
-        output_read <= output_read + 2'd1;
+        output_last_flags <= {output_last_flags[OUTPUT_DEPTH-2:0], pixel_last};
       end
       output_count <= output_count + 3'(pixel_done) - 3'(output_pop);
     end

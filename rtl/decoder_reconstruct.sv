@@ -1,28 +1,26 @@
 // Decoder pixel reconstruction
-module decoder_reconstruct #(
-  parameter int GROUP_SLOTS = 3
-) (
+module decoder_reconstruct (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        group_valid,
   input  logic [1:0]  group_kind,
   input  logic [1:0]  group_vector,
-  input  logic [2:0]  group_step,
   input  logic [4:0]  group_index,
   input  logic        group_first,
   input  logic [1:0]  group_slice,
-  input  logic [10:0] group_data [3][3],
+  input  logic [14:0] group_field [3][3],
+  input  logic [4:0]  group_shift [3],
   output logic        group_release,
   input  logic        run,
   input  logic        above_valid,
   input  logic [59:0] above_data,
   output logic        above_pop,
   output logic        pixel_done,
-  output logic [29:0] pixel_value,
   output logic [6:0]  pixel_x,
   output logic [1:0]  pixel_slice,
   output logic        pixel_last,
-  output logic [59:0] recent_pair
+  output logic [59:0] recent_pair,
+  output logic [29:0] recent_out [4]
 );
 
   localparam logic [1:0] KIND_MAP = 2'd0;
@@ -46,16 +44,6 @@ module decoder_reconstruct #(
     end
   endfunction
 
-  logic [1:0]  queue_kind [GROUP_SLOTS];
-  logic [1:0]  queue_vector [GROUP_SLOTS];
-  logic [2:0]  queue_step [GROUP_SLOTS];
-  logic [4:0]  queue_index [GROUP_SLOTS];
-  logic        queue_first [GROUP_SLOTS];
-  logic [1:0]  queue_slice [GROUP_SLOTS];
-  logic [10:0] queue_data [GROUP_SLOTS][3][3];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_count;
   logic [1:0]  sub;
 
   logic        pick_valid;
@@ -68,6 +56,12 @@ module decoder_reconstruct #(
   logic        pick_load;
   logic [10:0] scaled [3];
   logic        pick_take;
+  logic        pick_fill;
+  logic        pick_start;
+  logic        pick_reach;
+  logic        pick_last;
+  logic [29:0] pick_above;
+  logic        above_odd;
 
   logic        prepare_valid;
   logic [1:0]  prepare_mode;
@@ -89,64 +83,33 @@ module decoder_reconstruct #(
   logic signed [12:0] plus [3];
   logic signed [12:0] minus [3];
   logic [9:0]  fixed [3];
-  logic [29:0] above_pixel;
 
   logic [29:0] recent [12];
   logic [29:0] history [32];
+  logic [5:0]  history_fill;
+  logic        history_hit;
   logic [29:0] block_source;
   logic [29:0] result;
 
-  // Queue decoded groups
-  assign group_release = pick_load && (queue_count != 2'd0) && (sub == 2'd2);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      for (int i = 0; i < GROUP_SLOTS; i++) begin
-        queue_kind[i] <= '0;
-        queue_vector[i] <= '0;
-        queue_step[i] <= '0;
-        queue_index[i] <= '0;
-        queue_first[i] <= 1'b0;
-        queue_slice[i] <= '0;
-        for (int p = 0; p < 3; p++) begin
-          for (int k = 0; k < 3; k++) begin
-            queue_data[i][p][k] <= '0;
-          end
-        end
-      end
-    end else begin
-      if (group_valid) begin
-        queue_kind[queue_write] <= group_kind;
-        queue_vector[queue_write] <= group_vector;
-        queue_step[queue_write] <= group_step;
-        queue_index[queue_write] <= group_index;
-        queue_first[queue_write] <= group_first;
-        queue_slice[queue_write] <= group_slice;
-        queue_data[queue_write] <= group_data;
-        queue_write <= (queue_write == 2'(GROUP_SLOTS - 1)) ? 2'd0 : queue_write + 2'd1;
-      end
-      if (group_release) begin
-        queue_read <= (queue_read == 2'(GROUP_SLOTS - 1)) ? 2'd0 : queue_read + 2'd1;
-      end
-      queue_count <= queue_count + 2'(group_valid) - 2'(group_release);
-    end
-  end
+  // Release the group with its last pixel
+  assign pick_fill = pick_load && group_valid && above_valid;
+  assign group_release = pick_fill && (sub == 2'd2);
 
   // Scale the residuals of the next pixel by the step
+  // The field sits at the top of 21 bits, so one arithmetic shift extends its sign and applies the step.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic signed [10:0] residual;
-      logic signed [16:0] product;
-      residual = $signed(queue_data[queue_read][sub][k]);
-      product = 17'(residual) <<< queue_step[queue_read];
-      if (queue_kind[queue_read] == KIND_INDEX || queue_kind[queue_read] == KIND_FALLBACK) begin
-        scaled[k] = queue_data[queue_read][sub][k];
-      end else if (product > 17'sd1023) begin
+      logic [14:0]        field;
+      logic signed [20:0] product;
+      field = group_field[sub][k];
+      product = $signed({field, 6'd0}) >>> group_shift[k];
+      if (group_kind == KIND_INDEX) begin
+        scaled[k] = 11'(field[14:10]);
+      end else if (group_kind == KIND_FALLBACK) begin
+        scaled[k] = {1'b0, field[14:12], 7'b1000000};
+      end else if (product > 21'sd1023) begin
         scaled[k] = 11'h3ff;
-      end else if (product < -17'sd1024) begin
+      end else if (product < -21'sd1024) begin
         scaled[k] = 11'h400;
       end else begin
         scaled[k] = product[10:0];
@@ -154,9 +117,11 @@ module decoder_reconstruct #(
     end
   end
 
-  // Split each group into pixels
-  assign pick_take = run && pick_valid && above_valid;
+  // Split each group into pixels, each with its pixel of the line above
+  assign pick_take = run && pick_valid;
   assign pick_load = !pick_valid || pick_take;
+  assign above_odd = group_index[0] ^ sub[0];
+  assign above_pop = pick_fill && above_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,43 +130,34 @@ module decoder_reconstruct #(
       pick_kind <= '0;
       pick_vector <= '0;
       pick_x <= '0;
+      pick_start <= 1'b0;
+      pick_reach <= 1'b0;
+      pick_last <= 1'b0;
       pick_first <= 1'b0;
       pick_slice <= '0;
+      pick_above <= '0;
+      above_last <= '0;
       for (int k = 0; k < 3; k++) begin
         pick_data[k] <= '0;
       end
     end else if (pick_load) begin
-      pick_valid <= (queue_count != 2'd0);
-      if (queue_count != 2'd0) begin
+      pick_valid <= group_valid && above_valid;
+      if (pick_fill) begin
         sub <= (sub == 2'd2) ? 2'd0 : sub + 2'd1;
-        pick_kind <= queue_kind[queue_read];
-        pick_vector <= queue_vector[queue_read];
-        pick_x <= 7'(queue_index[queue_read]) * 7'd3 + 7'(sub);
-        pick_first <= queue_first[queue_read];
-        pick_slice <= queue_slice[queue_read];
+        pick_kind <= group_kind;
+        pick_vector <= group_vector;
+        pick_x <= 7'(group_index) * 7'd3 + 7'(sub);
+        pick_start <= (group_index == 5'd0) && (sub == 2'd0);
+        pick_reach <= (group_index > 5'(group_vector));
+        pick_last <= (group_index == 5'(superion_pkg::GROUPS - 1)) && (sub == 2'd2);
+        pick_first <= group_first;
+        pick_slice <= group_slice;
+        pick_above <= above_odd ? above_data[59:30] : above_data[29:0];
+        above_last <= pick_above;
         for (int k = 0; k < 3; k++) begin
           pick_data[k] <= scaled[k];
         end
       end
-    end
-  end
-
-  // Take the line above
-  assign above_pop = pick_take && pick_x[0];
-
-  always_comb begin
-    if (pick_x[0]) begin
-      above_pixel = above_data[59:30];
-    end else begin
-      above_pixel = above_data[29:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      above_last <= '0;
-    end else if (pick_take) begin
-      above_last <= above_pixel;
     end
   end
 
@@ -214,8 +170,8 @@ module decoder_reconstruct #(
       logic [9:0]         c;
       logic signed [12:0] d;
       logic signed [12:0] slope;
-      b = above_pixel[20 - 10 * k +: 10];
-      c = (pick_x == 7'd0) ? b : above_last[20 - 10 * k +: 10];
+      b = pick_above[20 - 10 * k +: 10];
+      c = pick_start ? b : above_last[20 - 10 * k +: 10];
       d = 13'($signed(pick_data[k]));
       slope = $signed({3'd0, b}) - $signed({3'd0, c});
       low[k] = (b < c) ? b : c;
@@ -230,7 +186,7 @@ module decoder_reconstruct #(
             high[k] = 10'd1023;
             plus[k] = d;
             minus[k] = d;
-            if (pick_x == 7'd0) begin
+            if (pick_start) begin
               fixed[k] = limit(13'sd512 + d);
             end
           end
@@ -245,12 +201,12 @@ module decoder_reconstruct #(
     end
     case (pick_kind)
       KIND_MAP: begin
-        if (pick_x != 7'd0) begin
+        if (!pick_start) begin
           mode = LOOP_MEDIAN;
         end
       end
       KIND_BLOCK: begin
-        if (pick_x >= 7'd3 * (7'(pick_vector) + 7'd1)) begin
+        if (pick_reach) begin
           mode = LOOP_BLOCK;
         end
       end
@@ -284,7 +240,7 @@ module decoder_reconstruct #(
         prepare_select <= select;
         prepare_x <= pick_x;
         prepare_slice <= pick_slice;
-        prepare_last <= (pick_x == 7'(superion_pkg::SLICE_WIDTH - 1));
+        prepare_last <= pick_last;
         for (int k = 0; k < 3; k++) begin
           prepare_low[k] <= low[k];
           prepare_high[k] <= high[k];
@@ -323,19 +279,19 @@ module decoder_reconstruct #(
       case (prepare_mode)
         LOOP_MEDIAN: result[20 - 10 * k +: 10] = median;
         LOOP_BLOCK: result[20 - 10 * k +: 10] = block;
-        LOOP_INDEX: result[20 - 10 * k +: 10] = history[prepare_select][20 - 10 * k +: 10];
+        LOOP_INDEX: result[20 - 10 * k +: 10] = history_hit ? history[prepare_select][20 - 10 * k +: 10] : 10'd0;
         default: result[20 - 10 * k +: 10] = prepare_fixed[k];
       endcase
     end
   end
 
   assign pixel_done = run && prepare_valid;
-  assign pixel_value = result;
   assign pixel_x = prepare_x;
   assign pixel_slice = prepare_slice;
   assign pixel_last = prepare_last;
 
   assign recent_pair = {recent[0], recent[1]};
+  assign recent_out = recent[0:3];
 
   // Keep the last twelve pixels for prediction
   always_ff @(posedge clk or negedge rst_n) begin
@@ -351,22 +307,31 @@ module decoder_reconstruct #(
     end
   end
 
-  // Update the history, cleared after each line
+  // Update the history
+  // Entries are never cleared. An entry at or above the count of pixels entered since the line started reads as zero, as a cleared one would.
+  assign history_hit = (6'(prepare_select) < history_fill);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_fill <= '0;
+    end else if (pixel_done) begin
+      if (prepare_last) begin
+        history_fill <= '0;
+      end else if (prepare_mode != LOOP_INDEX && history_fill != 6'd32) begin
+        history_fill <= history_fill + 6'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 32; i++) begin
         history[i] <= '0;
       end
-    end else if (pixel_done) begin
-      if (prepare_last) begin
-        for (int i = 0; i < 32; i++) begin
-          history[i] <= '0;
-        end
-      end else if (prepare_mode != LOOP_INDEX) begin
-        history[0] <= result;
-        for (int i = 1; i < 32; i++) begin
-          history[i] <= history[i - 1];
-        end
+    end else if (pixel_done && prepare_mode != LOOP_INDEX) begin
+      history[0] <= result;
+      for (int i = 1; i < 32; i++) begin
+        history[i] <= history[i - 1];
       end
     end
   end

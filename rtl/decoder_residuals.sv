@@ -1,4 +1,4 @@
-// Decoder residual extraction and dequantization
+// Decoder residual extraction
 module decoder_residuals (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,126 +12,78 @@ module decoder_residuals (
   input  logic [4:0]   header_group,
   input  logic         header_first,
   input  logic [1:0]   header_slice,
+  output logic         group_ready,
   output logic         group_valid,
   output logic [1:0]   group_kind,
   output logic [1:0]   group_vector,
-  output logic [2:0]   group_step,
   output logic [4:0]   group_index,
   output logic         group_first,
   output logic [1:0]   group_slice,
-  output logic [10:0]  group_data [3][3]
+  output logic [14:0]  group_field [3][3],
+  output logic [4:0]   group_shift [3],
+  input  logic         group_release
 );
 
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
-  logic [134:0] fields;
-  logic         split_valid;
-  logic [1:0]   split_kind;
-  logic [1:0]   split_vector;
-  logic [2:0]   split_step;
-  logic [3:0]   split_size [3];
-  logic [4:0]   split_group;
-  logic         split_first;
-  logic [1:0]   split_slice;
-  logic [134:0] split_fields;
-  logic [10:0]  data [3][3];
+  logic        take;
+  logic [14:0] fields [3][3];
+  logic [4:0]  shift [3];
 
-  // Cut out the field of each residual, 15 bits from its first bit
+  // Cut out each residual at its first bit, keeping only its own bits.
+  // The sign extension and the step are left to one shift per pixel, so that the cut reaches the registers in one cycle.
   always_comb begin
-    case (header_kind)
-      KIND_FALLBACK: fields = {window[150 -: 27], 108'd0};
-      KIND_INDEX: fields = {window[148 -: 15], 120'd0};
-      default: begin
-        for (int k = 0; k < 3; k++) begin
-          for (int p = 0; p < 3; p++) begin
-            logic [150:0] shifted;
-            shifted = window << header_offset[k][p];
-            fields[134 - 45 * k - 15 * p -: 15] = shifted[150 -: 15];
-          end
-        end
+    for (int k = 0; k < 3; k++) begin
+      logic [14:0] mask;
+      mask = ~(15'h7fff >> header_size[k]);
+      shift[k] = 5'd21 - 5'(header_size[k]) - 5'(header_step);
+      for (int p = 0; p < 3; p++) begin
+        logic [150:0] shifted;
+        shifted = window << header_offset[k][p];
+        case (header_kind)
+          KIND_FALLBACK: fields[p][k] = {window[150 - 9 * k - 3 * p -: 3], 12'd0};
+          KIND_INDEX: fields[p][k] = {window[148 - 5 * p -: 5], 10'd0};
+          default: fields[p][k] = shifted[150 -: 15] & mask;
+        endcase
       end
-    endcase
+    end
   end
+
+  // Hold one group for the pixel sequencer
+  assign group_ready = !group_valid || group_release;
+  assign take = header_valid && group_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      split_valid <= 1'b0;
-      split_kind <= '0;
-      split_vector <= '0;
-      split_step <= '0;
-      split_group <= '0;
-      split_first <= 1'b0;
-      split_slice <= '0;
-      split_fields <= '0;
+      group_valid <= 1'b0;
+      group_kind <= '0;
+      group_vector <= '0;
+      group_index <= '0;
+      group_first <= 1'b0;
+      group_slice <= '0;
       for (int k = 0; k < 3; k++) begin
-        split_size[k] <= '0;
+        group_shift[k] <= '0;
+        for (int p = 0; p < 3; p++) begin
+          group_field[p][k] <= '0;
+        end
       end
     end else begin
-      split_valid <= header_valid;
-      if (header_valid) begin
-        split_kind <= header_kind;
-        split_vector <= header_vector;
-        split_step <= header_step;
-        split_group <= header_group;
-        split_first <= header_first;
-        split_slice <= header_slice;
-        split_fields <= fields;
-        for (int k = 0; k < 3; k++) begin
-          split_size[k] <= header_size[k];
-        end
+      if (take) begin
+        group_valid <= 1'b1;
+      end else if (group_release) begin
+        group_valid <= 1'b0;
+      end
+      if (take) begin
+        group_kind <= header_kind;
+        group_vector <= header_vector;
+        group_index <= header_group;
+        group_first <= header_first;
+        group_slice <= header_slice;
+        group_field <= fields;
+        group_shift <= shift;
       end
     end
   end
-
-  // Read residuals, limited to 11 bits. The limit changes no result, because any residual beyond it saturates after scaling too.
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      for (int p = 0; p < 3; p++) begin
-        logic [14:0]        aligned;
-        logic signed [14:0] residual;
-        logic [4:1]         same;
-        logic               fits;
-        aligned = split_fields[134 - 45 * k - 15 * p -: 15];
-        residual = $signed(aligned) >>> (4'd15 - split_size[k]);
-
-        // Check the leading bits against the sign, beside the shift
-        for (int j = 1; j <= 4; j++) begin
-          same[j] = (aligned[14 - j] == aligned[14]);
-        end
-        case (split_size[k])
-          4'd12: fits = same[1];
-          4'd13: fits = &same[2:1];
-          4'd14: fits = &same[3:1];
-          4'd15: fits = &same[4:1];
-          default: fits = 1'b1;
-        endcase
-
-        if (split_size[k] == 4'd0) begin
-          data[p][k] = '0;
-        end else if (fits) begin
-          data[p][k] = residual[10:0];
-        end else if (aligned[14]) begin
-          data[p][k] = 11'h400;
-        end else begin
-          data[p][k] = 11'h3ff;
-        end
-        case (split_kind)
-          KIND_FALLBACK: data[p][k] = {1'b0, split_fields[134 - 9 * k - 3 * p -: 3], 7'b1000000};
-          KIND_INDEX: data[p][k] = {6'd0, split_fields[134 - 5 * p -: 5]};
-          default: ;
-        endcase
-      end
-    end
-  end
-
-  assign group_valid = split_valid;
-  assign group_kind = split_kind;
-  assign group_vector = split_vector;
-  assign group_step = split_step;
-  assign group_index = split_group;
-  assign group_first = split_first;
-  assign group_slice = split_slice;
-  assign group_data = data;
 
 endmodule
