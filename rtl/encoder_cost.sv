@@ -31,12 +31,12 @@ module encoder_cost (
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
-  logic [11:0] block_sum [4];
-  logic [11:0] block_sum_next [4];
   logic [9:0]  map_diff [3];
-
+  logic        block_done;
   logic        cost_done;
   logic [13:0] cost [5];
+  logic [13:0] block_least;
+  logic [1:0]  block_vector;
 
   logic [2:0]  queue_block;
   logic [2:0]  queue [QUEUE_DEPTH];
@@ -49,14 +49,16 @@ module encoder_cost (
   endfunction
 
   function automatic logic [9:0] median(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
-    logic [9:0] high;
-    logic [9:0] low;
-    high = (a > b) ? a : b;
-    low = (a > b) ? b : a;
-    if (c >= high) begin
-      median = low;
-    end else if (c <= low) begin
-      median = high;
+    logic a_greater;
+    logic c_high;
+    logic c_low;
+    a_greater = (a > b);
+    c_high = (c >= a) && (c >= b);
+    c_low = (c <= a) && (c <= b);
+    if (c_high ? !a_greater : (c_low && a_greater)) begin
+      median = a;
+    end else if (c_high || c_low) begin
+      median = b;
     end else begin
       median = a + b - c;
     end
@@ -120,20 +122,14 @@ module encoder_cost (
     end
   end
 
-  // Add the components of each block cost
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      block_sum_next[v] = 12'(block_diff[v][0]) + 12'(block_diff[v][1]) + 12'(block_diff[v][2]);
-    end
-  end
-
+  // Accumulate the block costs and measure the MAP distances
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
-      for (int v = 0; v < 4; v++) begin
-        block_sum[v] <= '0;
+      for (int v = 1; v < 5; v++) begin
+        cost[v] <= '0;
       end
       for (int k = 0; k < 3; k++) begin
         map_diff[k] <= '0;
@@ -143,7 +139,10 @@ module encoder_cost (
       if (near_valid) begin
         sum_first <= near_first;
         sum_last <= near_last;
-        block_sum <= block_sum_next;
+        for (int v = 0; v < 4; v++) begin
+          cost[v + 1] <= (near_first ? 14'd0 : cost[v + 1]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
+                         14'(block_diff[v][2]);
+        end
         for (int k = 0; k < 3; k++) begin
           map_diff[k] <= distance(near_source[20 - 10 * k +: 10], near_predicted[20 - 10 * k +: 10]);
         end
@@ -151,41 +150,38 @@ module encoder_cost (
     end
   end
 
-  // Accumulate the group costs
+  // Accumulate the MAP cost and pick the cheapest block vector
+  // The block costs are final a cycle ahead of the MAP cost and may restart with the next group, so their
+  // least one is taken in the cycle that the MAP cost ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      block_done <= 1'b0;
       cost_done <= 1'b0;
-      for (int c = 0; c < 5; c++) begin
-        cost[c] <= '0;
-      end
+      cost[0] <= '0;
+      block_least <= '0;
+      block_vector <= '0;
     end else begin
+      block_done <= near_valid && near_last;
       cost_done <= sum_valid && sum_last;
       if (sum_valid) begin
-        for (int v = 0; v < 4; v++) begin
-          cost[v + 1] <= sum_first ? 14'(block_sum[v]) : cost[v + 1] + 14'(block_sum[v]);
-        end
         cost[0] <= (sum_first ? 14'd0 : cost[0]) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
+      end
+      if (block_done) begin
+        logic [13:0] low01;
+        logic [13:0] low23;
+        logic [1:0]  pick01;
+        logic [1:0]  pick23;
+        pick01 = (cost[2] < cost[1]) ? 2'd1 : 2'd0;
+        low01 = (cost[2] < cost[1]) ? cost[2] : cost[1];
+        pick23 = (cost[4] < cost[3]) ? 2'd3 : 2'd2;
+        low23 = (cost[4] < cost[3]) ? cost[4] : cost[3];
+        block_vector <= (low23 < low01) ? pick23 : pick01;
+        block_least <= (low23 < low01) ? low23 : low01;
       end
     end
   end
 
-  // Pick MAP or the cheapest block vector
-  always_comb begin
-    logic [13:0] low01;
-    logic [13:0] low23;
-    logic [1:0]  pick01;
-    logic [1:0]  pick23;
-    logic [13:0] least;
-    logic [1:0]  vector;
-    pick01 = (cost[2] < cost[1]) ? 2'd1 : 2'd0;
-    low01 = (cost[2] < cost[1]) ? cost[2] : cost[1];
-    pick23 = (cost[4] < cost[3]) ? 2'd3 : 2'd2;
-    low23 = (cost[4] < cost[3]) ? cost[4] : cost[3];
-    vector = (low23 < low01) ? pick23 : pick01;
-    least = (low23 < low01) ? low23 : low01;
-    choice_new = {cost[0] > least, vector};
-  end
-
+  assign choice_new = {cost[0] > block_least, block_vector};
   assign choice_push = cost_done;
 
   // Queue the choices in group order

@@ -57,14 +57,15 @@ module encoder_line (
   logic        block;
   logic [1:0]  vector;
   logic [2:0]  step;
+  logic [5:0]  step_mask;
   logic        fallback;
   logic        indexed;
   logic [9:0]  used;
   logic [4:0]  position [3];
 
   // Rate control terms
-  logic signed [11:0] balance_base;
-  logic signed [11:0] fallback_base;
+  logic signed [11:0] edge_offset;
+  logic        edge_fallback;
   logic [9:0]  used_base;
 
   // Pixel loop
@@ -220,40 +221,52 @@ module encoder_line (
   end
 
   // Predict one pixel
+  // Every candidate residual is formed beside the median compares, and the compares only pick one, to keep
+  // the left neighbour's path through the loop short.
   logic [29:0] value_held;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [9:0] a;
-      logic [9:0] b;
-      logic [9:0] c;
-      logic [9:0] high;
-      logic [9:0] low;
-      logic [9:0] guess;
+      logic [9:0]  a;
+      logic [9:0]  b;
+      logic [9:0]  c;
+      logic [9:0]  v;
+      logic [9:0]  fixed;
+      logic        a_greater;
+      logic        c_high;
+      logic        c_low;
+      logic        pick_fixed;
+      logic        pick_a;
+      logic        pick_b;
       a = recon_left[20 - 10 * k +: 10];
       b = next_above[20 - 10 * k +: 10];
       c = next_prior[20 - 10 * k +: 10];
-      high = (a > b) ? a : b;
-      low = (a > b) ? b : a;
-      if (next_use_block) begin
-        guess = next_outside ? 10'd512 : next_block[20 - 10 * k +: 10];
-      end else if (next_top) begin
-        guess = next_first ? 10'd512 : a;
-      end else if (next_first) begin
-        guess = b;
-      end else if (c >= high) begin
-        guess = low;
-      end else if (c <= low) begin
-        guess = high;
+      v = next_value[20 - 10 * k +: 10];
+      fixed = (next_use_block && !next_outside) ? next_block[20 - 10 * k +: 10] : 10'd512;
+      a_greater = (a > b);
+      c_high = (c >= a) && (c >= b);
+      c_low = (c <= a) && (c <= b);
+      pick_fixed = next_use_block || (next_top && next_first);
+      pick_a = next_top || (!next_first && (c_high ? !a_greater : (c_low && a_greater)));
+      pick_b = next_first || (c_high ? a_greater : (c_low && !a_greater));
+      if (pick_fixed) begin
+        predicted[k] = fixed;
+        residual[k] = $signed({2'b00, v}) - $signed({2'b00, fixed});
+      end else if (pick_a) begin
+        predicted[k] = a;
+        residual[k] = $signed({2'b00, v}) - $signed({2'b00, a});
+      end else if (pick_b) begin
+        predicted[k] = b;
+        residual[k] = $signed({2'b00, v}) - $signed({2'b00, b});
       end else begin
-        guess = a + b - c;
+        predicted[k] = a + b - c;
+        residual[k] = $signed({2'b00, v}) - $signed({2'b00, a}) - $signed({2'b00, b}) + $signed({2'b00, c});
       end
-      predicted[k] = guess;
-      residual[k] = $signed({2'b00, next_value[20 - 10 * k +: 10]}) - $signed({2'b00, guess});
     end
   end
 
   // Quantize and rebuild one pixel
+  // The rounding and the cut come from a mask of the step's low bits, loaded with the step.
   logic [9:0]  prediction_held [3];
   logic signed [11:0] residual_held [3];
   logic [29:0] recon_next;
@@ -271,10 +284,10 @@ module encoder_line (
       logic signed [12:0] total;
       logic [11:0] magnitude;
       logic [3:0]  length;
-      rounding = (step == 3'd0) ? 12'sd0 :
-                 $signed(12'(1) <<< (step - 3'd1)) - (residual_held[k] < 0 ? 12'sd1 : 12'sd0);
+      rounding = residual_held[k][11] ? $signed({7'd0, step_mask[5:1]}) :
+                                        $signed({6'd0, step_mask & ~{1'b0, step_mask[5:1]}});
       rounded = residual_held[k] + rounding;
-      delta = rounded & ~((12'sd1 <<< step) - 12'sd1);
+      delta = rounded & {6'b111111, ~step_mask};
       level = rounded >>> step;
       total = $signed({3'b000, prediction_held[k]}) + $signed({delta[11], delta});
       magnitude = rounded[11] ? ~rounded : rounded;
@@ -502,6 +515,7 @@ module encoder_line (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 3'd4;
+      step_mask <= 6'b001111;
       fallback <= 1'b0;
       indexed <= 1'b0;
       used <= '0;
@@ -517,6 +531,7 @@ module encoder_line (
     end else begin
       if (finish && group != 5'd29) begin
         step <= step_new;
+        step_mask <= 6'((7'd1 << step_new) - 7'd1);
         fallback <= fallback_new;
         indexed <= indexed_new;
         position <= position_new;
@@ -537,6 +552,7 @@ module encoder_line (
         vector <= choice_vector;
         if (group_next == 5'd0) begin
           step <= 3'd4;
+          step_mask <= 6'b001111;
           fallback <= 1'b0;
           used <= '0;
           indexed <= (queue_source[0] == 30'd0) && (queue_source[1] == 30'd0) &&
@@ -582,52 +598,61 @@ module encoder_line (
   localparam logic signed [12:0] FALLBACK_EDGE [6] = '{-13'sd2, 13'sd7, 13'sd16, 13'sd25, 13'sd37, 13'sd46};
 
   // Share one row of edges and thirds between the step limits and the fallback limits
+  // The offset holds the balance for the step edges and then the fallback base, and a registered flag picks
+  // the result, so that no phase decode lies ahead of the subtraction.
   logic [6:0]  edge_value [6];
   logic [5:0]  edge_third [6];
-  logic signed [12:0] edge_offset;
-  logic signed [12:0] edge_bound [6];
+  logic [6:0]  edge_next [6];
 
   always_comb begin
-    edge_offset = (phase == 3'd3) ? $signed({balance_base[11], balance_base}) :
-                                    $signed({fallback_base[11], fallback_base});
     for (int j = 0; j < 6; j++) begin
-      edge_bound[j] = (phase == 3'd3) ? STEP_EDGE[j] : FALLBACK_EDGE[j];
+      logic [6:0] step_edge;
+      logic [6:0] fallback_edge;
+      step_edge = limited(STEP_EDGE[j] - $signed({edge_offset[11], edge_offset}));
+      fallback_edge = limited(FALLBACK_EDGE[j] - $signed({edge_offset[11], edge_offset}));
+      edge_next[j] = edge_fallback ? fallback_edge : step_edge;
       edge_third[j] = third(edge_value[j]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      balance_base <= '0;
-      fallback_base <= '0;
+      edge_offset <= '0;
+      edge_fallback <= 1'b0;
       used_base <= '0;
       for (int j = 0; j < 6; j++) begin
         edge_value[j] <= '0;
         step_limit[j] <= '0;
         fallback_limit[j] <= '0;
       end
-    end else if (active && phase == 3'd2) begin
-      logic [6:0] length;
-      if (fallback) begin
-        length = 7'd27;
-      end else if (indexed) begin
-        length = 7'd17;
-      end else begin
-        length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
+    end else begin
+      edge_fallback <= active && (phase == 3'd3);
+      if (active && phase == 3'd2) begin
+        logic [6:0] length;
+        if (fallback) begin
+          length = 7'd27;
+        end else if (indexed) begin
+          length = 7'd17;
+        end else begin
+          length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
+        end
+        used_base <= used + 10'(length);
+        edge_offset <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
       end
-      used_base <= used + 10'(length);
-      balance_base <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
-    end else if (active && (phase == 3'd3 || phase == 3'd4)) begin
-      if (phase == 3'd3) begin
-        fallback_base <= balance_base + $signed({5'b00000, 6'(group) + 6'd1, 1'b0}) - 12'sd1;
-      end else begin
+      if (active && phase == 3'd3) begin
+        edge_offset <= edge_offset + $signed({5'b00000, 6'(group) + 6'd1, 1'b0}) - 12'sd1;
+      end
+      if (active && (phase == 3'd3 || phase == 3'd4)) begin
+        for (int j = 0; j < 6; j++) begin
+          edge_value[j] <= edge_next[j];
+        end
+      end
+      if (active && phase == 3'd4) begin
         step_limit <= edge_third;
       end
-      for (int j = 0; j < 6; j++) begin
-        edge_value[j] <= limited(edge_bound[j] - edge_offset);
+      if (active && phase == 3'd5) begin
+        fallback_limit <= edge_third;
       end
-    end else if (active && phase == 3'd5) begin
-      fallback_limit <= edge_third;
     end
   end
 
