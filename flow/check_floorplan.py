@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILIZATION_TARGET = 0.62
 UTILIZATION_MARGIN = 0.03
 CHANNEL_LIMIT = 40.0
+CAPTURE_BAND = 30.24
 ROW_ALIGNMENT = 15.12
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -130,6 +131,23 @@ class Floorplan:
             self.check.expect(sram.orient in ("N", "FS"), f"{name} is turned {sram.orient}; only R0 and MX keep its grid")
             self.check.expect(self.pin_edge_faces_logic(sram), f"{name} has its pins against the core edge")
             print(f"macro: {name} at ({sram.x:.2f}, {sram.y:.2f}) {sram.orient}")
+
+    def check_capture_flops(self):
+        """Read data of every SRAM goes into flops beside the macro"""
+        keepout = float(self.settings.get("MACRO_KEEPOUT", "0"))
+        reach = keepout + CAPTURE_BAND
+        for sram in self.srams():
+            box = self.design.box(sram)
+            flops = []
+            for (component, pin), net in self.pin_net.items():
+                if component == sram.name and "DOUT" in pin:
+                    flops += [c for c, p, _ in self.follow_repeaters(net) if p == "D" and c != "PIN"]
+            far = 0
+            for flop in flops:
+                cell = self.design.box(self.design.components[flop])
+                gap = max(box[1] - cell[3], cell[1] - box[3], box[0] - cell[2], cell[0] - box[2], 0.0)
+                far += gap > reach
+            self.check.expect(far == 0, f"{far} of {len(flops)} capture flops of {unescape(sram.name)} lie over {reach} um away")
 
     def check_partition_macros(self):
         left, bottom, right, top = self.core
@@ -357,6 +375,7 @@ class Floorplan:
         self.check_utilization()
         self.check_keepouts()
         self.check_srams()
+        self.check_capture_flops()
         if self.level == "scanout_partition":
             self.check_partition_macros()
         else:

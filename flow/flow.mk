@@ -53,6 +53,7 @@ layout-placed-$(1): layout-place-$(1)
 	$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=3_report \
 		LEVEL_STAGE=3_place LEVEL_DEF=$(CURDIR)/build/$(1)/placed.def LEVEL_REPORT=$(LAYOUT_HOME)/$(1)/placed_timing.rpt
 	python3 flow/check_floorplan.py $(1) build/$(1)/placed.def
+	python3 flow/check_rules.py --placed --lef build/scanout_partition/scanout_partition.lef build/$(1)/placed.def
 
 # Views of a partition for the top, one corner a session, from constraints
 # without the driving cells that name the slow library
@@ -84,5 +85,9 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# The top reads the partition's views
-layout-place-superion_fbc layout-floorplan-superion_fbc: build/scanout_partition/scanout_partition.lef
+# The top reads the partition's views, made once from the partition's placement
+layout-floorplan-superion_fbc layout-place-superion_fbc layout-cts-superion_fbc: build/scanout_partition/scanout_partition.lef
+layout-route-superion_fbc layout-final-superion_fbc: build/scanout_partition/scanout_partition.lef
+
+build/scanout_partition/scanout_partition.lef:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-abstract-scanout_partition

@@ -38,3 +38,64 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-48s %-40s %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
 }
+
+# Flops that an SRAM's read data reaches, directly or through buffers
+proc capture_flops {sram} {
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$iterm getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Hold an SRAM's capture flops in a band along its pin edge, outside the
+# keep-out, so that the read path has no long wire. The read takes up to
+# 5.45 ns of the cycle at the slow corner.
+proc keep_capture_flops_beside {sram depth} {
+  set block [ord::get_db_block]
+  set keepout [expr {round($::env(MACRO_KEEPOUT) * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set band [expr {round($depth * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] + $keepout}]
+  } else {
+    set bottom [expr {[$box yMin] - $keepout - $band}]
+  }
+
+  set flops [capture_flops $sram]
+  if {[llength $flops] == 0} {
+    return
+  }
+  set name "capture_[regsub -all {\W+} [$sram getName] _]"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + $band}]
+  set group [odb::dbGroup_create $region $name]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  puts "floorplan: [llength $flops] capture flops held beside [$sram getName]"
+}

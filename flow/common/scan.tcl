@@ -88,13 +88,44 @@ proc scan_swap {scan_enable_port} {
   puts "scan: $swapped flops swapped for scan flops"
 }
 
-# Order flops in a snake through horizontal bands so that each link is short.
-proc snake_order {insts band_height} {
+# Order flops in a snake that starts far from the scan ports and ends at
+# their edge, in bands parallel to that edge, so that each link is short and
+# the chain output lies near its port. Each chain takes its own stretch of
+# the edge.
+proc port_edge {block port_name} {
+  set die [$block getDieArea]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set distances [list \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+  set nearest ""
+  foreach {edge distance} $distances {
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $edge
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# Depth, which falls towards the edge, and position along the edge, in
+# database units
+proc edge_coordinates {inst edge} {
+  lassign [$inst getLocation] x y
+  switch $edge {
+    north { return [list $y $x] }
+    south { return [list [expr {-$y}] $x] }
+    east { return [list $x $y] }
+    west { return [list [expr {-$x}] $y] }
+  }
+}
+
+proc snake_order {insts edge band_height} {
   set keyed {}
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 == 0 ? $x : -$x}]
+    lassign [edge_coordinates $inst $edge] depth along
+    set band [expr {int(floor(double($depth) / $band_height))}]
+    set key [expr {$band % 2 == 0 ? $along : -$along}]
     lappend keyed [list $band $key $inst]
   }
   set ordered {}
@@ -102,6 +133,25 @@ proc snake_order {insts band_height} {
     lappend ordered [lindex $item 2]
   }
   return $ordered
+}
+
+# Share flops out over chains by their position along the port edge
+proc split_along_edge {insts edge chain_count} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [edge_coordinates $inst $edge] 1] $inst]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set total [llength $sorted]
+  set groups {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set group {}
+    foreach item [lrange $sorted [expr {$index * $total / $chain_count}] [expr {($index + 1) * $total / $chain_count - 1}]] {
+      lappend group [lindex $item 1]
+    }
+    lappend groups $group
+  }
+  return $groups
 }
 
 # Connect a chain output port to the last flop of its chain. The netlist ties
@@ -124,6 +174,14 @@ proc drive_scan_output {block port_name net} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[regsub -all {\W} $port_name _]"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
+
+  # Put the buffer inside the core next to the port, for legalization to settle
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Stitch the chains by location. Each chain is {clock_port scan_in scan_out},
@@ -156,16 +214,13 @@ proc scan_stitch {chains first_stage_pattern} {
       puts "scan: no flops on clock $clock"
       continue
     }
-    set ordered [snake_order [dict get $flops_of $clock] $band_height]
     set clock_chains [dict get $chains_of $clock]
-    set chain_count [llength $clock_chains]
-    set total [llength $ordered]
+    set edge [port_edge $block [lindex [lindex $clock_chains 0] 2]]
+    set groups [split_along_edge [dict get $flops_of $clock] $edge [llength $clock_chains]]
 
-    for {set index 0} {$index < $chain_count} {incr index} {
-      lassign [lindex $clock_chains $index] clock_port scan_in scan_out
-      set first [expr {$index * $total / $chain_count}]
-      set last [expr {($index + 1) * $total / $chain_count - 1}]
-      set members [lrange $ordered $first $last]
+    foreach chain $clock_chains group $groups {
+      lassign $chain clock_port scan_in scan_out
+      set members [snake_order $group $edge $band_height]
 
       # Move a synchronizer's first stage away from the end of the chain
       set tail [lindex $members end]

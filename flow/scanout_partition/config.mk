@@ -23,8 +23,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_ty
 export CORNERS = slow fast
 
 # Floorplan
-export DIE_AREA = 0 0 1100.16 997.92
-export CORE_AREA = 15.36 15.12 1084.80 982.80
+export DIE_AREA = 0 0 1523.52 1360.80
+export CORE_AREA = 15.36 15.12 1508.16 1345.68
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl
@@ -50,6 +50,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 
 # Clock tree

@@ -25,10 +25,16 @@ if {[llength $lanes] < 1 || [llength $lanes] > 2} {
 set lane0 [lindex $lanes 0]
 set lane0_top [expr {$buffer_bottom - $feed_band}]
 set lane0_bottom [expr {$lane0_top - [macro_height $lane0]}]
+# Round down to the 15.12 um step on which rows and reserved tracks meet
 set lane0_bottom [expr {floor($lane0_bottom / 15.12) * 15.12}]
 place_at $lane0 $core_left $lane0_bottom R0
 
 if {[llength $lanes] == 2} {
   set lane1 [lindex $lanes 1]
   place_at $lane1 [expr {$core_right - [macro_width $lane1]}] [expr {$core_bottom + $formatter_band}] MX
+}
+
+# Read-data capture flops beside each SRAM
+foreach sram [instances_of RM_IHPSG13_*] {
+  keep_capture_flops_beside $sram 30.24
 }

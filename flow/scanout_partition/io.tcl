@@ -1,5 +1,7 @@
 # Partition pins
 
+source $::env(FLOW_COMMON)/macros.tcl
+
 set north_pins {}
 set south_pins {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -11,8 +13,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Keep the north pins west of the input buffer, which takes the east end
-set pin_west 20.16
-set pin_east 365.76
+lassign [core_box] core_left core_bottom core_right
+set input_buffer [instances_of RM_IHPSG13_2P_256x32*]
+set pin_west [expr {$core_left + 4.8}]
+set pin_east [expr {$core_right - [macro_width $input_buffer] - $::env(MACRO_KEEPOUT)}]
 set_io_pin_constraint -pin_names $north_pins -region top:$pin_west-$pin_east
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 

@@ -29,8 +29,8 @@ export ADDITIONAL_SLOW_LIBS += $(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION)_fast.lib
 
 # Floorplan
-export DIE_AREA = 0 0 4560.00 1519.56
-export CORE_AREA = 15.36 15.12 4544.64 1504.44
+export DIE_AREA = 0 0 6220.80 2010.96
+export CORE_AREA = 15.36 15.12 6205.44 1995.84
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
 # The pins follow the partitions, so the macro script places them.
@@ -58,6 +58,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 
 # Clock tree

@@ -4,9 +4,13 @@ source $::env(FLOW_COMMON)/macros.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
 
-# Channel between macros, the south band that carries prefetch data and line
-# control to the partitions, and the grid's TopMetal1 pitch in um
+# Channel between macros, the south channel for the source-driver output
+# buffers, the band that carries prefetch data and line control to the
+# partitions, and the grid's TopMetal1 pitch, in um. The south channel must
+# keep rows of at least 10 um outside the keep-out, or the row cutter drops
+# them.
 set macro_gap 20.16
+set south_channel 30.24
 set south_band 60.48
 set strap_pitch 70.56
 
@@ -19,8 +23,8 @@ set partition_width [macro_width [lindex $partitions 0]]
 set partition_height [macro_height [lindex $partitions 0]]
 set partition_pitch [expr {ceil($partition_width / $strap_pitch) * $strap_pitch}]
 set row_span [expr {([llength $partitions] - 1) * $partition_pitch + $partition_width}]
-set row_left [expr {floor(($die_width - $row_span) / 2 / 0.48) * 0.48}]
-set row_bottom [expr {ceil(($core_bottom + 15.0) / 15.12) * 15.12}]
+set row_left [expr {round(($die_width - $row_span) / 2 / 0.48) * 0.48}]
+set row_bottom [expr {ceil(($core_bottom + $south_channel) / 15.12 - 1e-6) * 15.12}]
 set index 0
 foreach partition $partitions {
   place_at $partition [expr {$row_left + $index * $partition_pitch}] $row_bottom R0
@@ -67,6 +71,11 @@ set record_left [expr {$core_right - [macro_width $record_buffer]}]
 place_at $record_buffer $record_left [expr {$core_top - [macro_height $record_buffer]}] R0
 set encoder_left [expr {$record_left - $macro_gap - [macro_width $encoder_line]}]
 place_at $encoder_line $encoder_left [expr {$core_top - [macro_height $encoder_line]}] R0
+
+# Read-data capture flops beside each SRAM
+foreach sram [instances_of RM_IHPSG13_*] {
+  keep_capture_flops_beside $sram 30.24
+}
 
 # Pins follow the partitions
 source $::env(LEVEL_DIR)/io.tcl

@@ -25,18 +25,24 @@ set side_region "[expr {$strip_bottom + 10}]-[expr {$die_height - 20}]"
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:$side_region
 set_io_pin_constraint -pin_names [dict get $groups east] -region right:$side_region
 
-# Source-driver bits below the partition that drives them
-set index 0
-foreach partition [instances_of scanout_partition] {
-  set box [$partition getBBox]
-  set names {}
-  for {set bit [expr {60 * $index}]} {$bit < 60 * ($index + 1)} {incr bit} {
-    lappend names "sd_data\[$bit\]"
+# Source-driver bits straight below the partition pin that drives them, so
+# that each output buffer sits in the south channel on a short wire
+set south_count 0
+foreach bterm [$block getBTerms] {
+  if {![string match sd_* [$bterm getName]]} {
+    continue
   }
-  lappend names "sd_valid\[$index\]"
-  set_io_pin_constraint -pin_names $names -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
-  incr index
+  foreach iterm [[$bterm getNet] getITerms] {
+    set partition [$iterm getInst]
+    if {[[$partition getMaster] getName] ne "scanout_partition"} {
+      continue
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set x [expr {[lindex [$partition getLocation] 0] + ([$shape xMin] + [$shape xMax]) / 2}]
+    place_pin -pin_name [$bterm getName] -layer Metal2 -location [list [microns $x] 0] -force_to_die_boundary
+    incr south_count
+  }
 }
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
-puts "io: [llength [dict get $groups north]] pins north, [llength [dict get $groups west]] west, [llength [dict get $groups east]] east"
+puts "io: [llength [dict get $groups north]] pins north, [llength [dict get $groups west]] west, [llength [dict get $groups east]] east, $south_count south"
