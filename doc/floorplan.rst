@@ -1,0 +1,264 @@
+Floorplan, power grid and clock plan
+====================================
+
+Superion-FBC is laid out in two levels. The scanout partition is hardened once
+and placed four times in a row along the south edge of the top. The top keeps
+its own logic and six SRAMs in a strip along the north edge. Both levels run
+through the same flow, with their own floorplan, pin, grid and setting files
+under ``flow/<level>/`` and shared scripts under ``flow/common/``. The
+place-and-route tool is named in ``tools/layout.mk``.
+
+Running the flow
+----------------
+
+The flow starts from the synthesized netlist ``build/<level>/synth.v`` and the
+functional constraints ``flow/<level>/func.sdc``. Every stage leaves its
+database in ``build/layout/<level>/results/ihp-sg13g2/<level>/base/``.
+
+=============================== ====================================================
+Target                          What it does
+=============================== ====================================================
+``layout-floorplan-<level>``    outline, pins, macros, keep-outs, grid, scan swap
+``layout-place-<level>``        global placement, scan stitch, resizing, detailed
+                                placement
+``layout-placed-<level>``       slow-corner timing report, ``build/<level>/placed.def``
+                                and the floorplan check
+``layout-abstract-<level>``     LEF and slow and fast timing views of a partition,
+                                copied to ``build/scanout_partition/``
+``layout-cts-<level>``,         later stages, not run yet
+``layout-route-<level>``,
+``layout-final-<level>``
+``layout-results-<level>``      ``final.def``, ``final.gds`` and ``final.v`` in
+                                ``build/<level>/``
+``layout-clean-<level>``        removes the level's flow results
+=============================== ====================================================
+
+The top reads the partition's views, so you must run
+``layout-abstract-scanout_partition`` before any top stage. The flow's stock
+make rules do not see changes in the hook scripts, so run
+``layout-clean-<level>`` after you edit them. Each run uses
+``LAYOUT_CORES`` threads (8 by default). Set it to 4 when two levels run side
+by side.
+
+``placed.def`` is the input of ``signoff run --early``. Run
+``python3 flow/check_floorplan.py <level> build/<level>/placed.def`` for the
+floorplan and scan targets, and ``python3 flow/check_rules.py`` on a routed
+DEF for the yield rules.
+
+Sizes
+-----
+
+Utilization is standard-cell and SRAM area over the free core area, which is
+the core less the hardened partitions. The target is 62% at both levels. The
+sizes below follow from the first synthesis of the real RTL at ``LANES`` = 2.
+
+============================================ ============== ==============
+Item                                         Partition      Top
+============================================ ============== ==============
+Synthesized cells                            52,325         95,969
+Registers                                    7,928          16,703
+Standard-cell area as synthesized            0.786 mm²      1.535 mm²
+Scan flops (+14.5 µm² a register)            +0.115 mm²     +0.243 mm²
+Repair at placement (+5%)                    +0.045 mm²     +0.089 mm²
+Standard-cell area as placed (estimate)      0.946 mm²      1.866 mm²
+SRAM area                                    0.283 mm²      0.518 mm²
+Free core area at 62%                        1.98 mm²       3.85 mm²
+============================================ ============== ==============
+
+The partition's die is 1523.52 x 1360.80 µm. Its width is chosen so that the
+partition pitch at the top, 1552.32 µm, is a whole number (22) of TopMetal1
+strap pitches, which lines the partitions' supply pins up with the top's
+straps. The core is inset by 15.36 µm (32 sites) and 15.12 µm (4 rows), which
+gives a core of 1492.80 µm. The height follows from the area, 1.98 mm² over
+1.4928 mm, rounded up to a multiple of 15.12 µm (88 steps), so the core is
+1330.56 µm high.
+
+The top's die is 6220.80 x 2010.96 µm (12.5 mm², 3.09:1). Four partitions at a
+pitch of 1552.32 µm span 6180.48 µm, and 20.16 µm is left on each side. The
+partitions' y origin is 45.36 µm, a multiple of 15.12 µm, so that their rows
+and reserved Metal5 tracks line up with the top's. The strip height follows
+from the free area, 3.85 mm² over the core width of 6.19 mm, rounded up to a
+multiple of 15.12 µm.
+
+Note that the first synthesis is about twice the planned size (26,000 cells a
+partition and 33,000 at the top), so the outline is 12.5 mm² instead of the
+planned 6.9 mm² (4.56 x 1.52 mm). The die sizes are set in
+``flow/<level>/config.mk`` (``DIE_AREA``, ``CORE_AREA``). Derive them again
+from each new synthesis with the table above.
+
+Margins and channels
+--------------------
+
+================================ ============ ==============================================
+Margin                           Size         Reason
+================================ ============ ==============================================
+Core inset, x and y              15.36, 15.12 room for pins and their buffers
+Macro keep-out                   10 µm        pin access along the SRAM edge
+Capture band beside an SRAM      30.24 µm     read-data flops, held in a placement region
+Channel between partitions       28.80 µm     at most 40 µm, set by the strap pitch
+South channel                    30.24 µm     output buffers of the ``sd_`` pins
+Band under the partitions' pins  60.48 µm     prefetch data and line control
+Gap between two SRAMs            20.16 µm     at most 40 µm
+================================ ============ ==============================================
+
+The row cutter drops row areas that are less than about 10 µm high, so the
+south channel must stay at least 10 µm taller than the keep-out. A channel of
+15.12 µm lost all its rows under the partitions.
+
+Partition floorplan
+-------------------
+
+The input buffer (two-port 256x32) sits at the east end of the north edge, R0,
+with its pins facing south. The partition's pins, other than ``sd_``, lie on the
+north edge west of the input buffer. Lane 0's previous-line SRAM is flush with
+the west edge under the input buffer's feed band and faces south (R0). Lane 1's
+is flush with the east edge above the formatter band and faces north (MX). Each
+lane's logic fills the middle band and the column beside its SRAM. The
+formatter band runs along the south edge, where the ``sd_`` pins spread out.
+
+The macro script finds the SRAMs by master name. It takes the previous-line
+SRAMs in name order, lane 0 first, and it accepts one or two lanes.
+
+Top floorplan
+-------------
+
+The partitions stand in a row along the south, all R0. In the strip, the
+recompress front end is at the west end: the host FIFO and the decoder's
+previous-line SRAM along the north edge facing south, and the two merge
+buffers facing north, with one logic band between the rows. The back end is
+at the east end: the encoder's previous-line SRAM and the record buffer along
+the north edge, facing south. The macro script tells the four 256x64 SRAMs
+apart by instance name (``merge``, ``encoder``, and the decoder's as the
+rest).
+
+============== ============================================================
+Edge           Pins
+============== ============================================================
+North, centre  ``core_clk``, ``core_rst_n``, ``line_*``, ``gram_*``
+West           ``host_*``, ``apb_*``
+East           ``scan_*``
+South          ``sd_*``, each straight below the partition pin that drives it
+============== ============================================================
+
+IHP SRAM pins all lie on the bottom edge of the unturned macro. Only R0 and MX
+are used, because a turned macro would lay its Metal4 supply pins parallel to
+the Metal5 straps that must cross them. Every SRAM's pin edge faces into the
+core, and its read-data capture flops are held in a band beside that edge,
+because the read takes 5.15 to 5.45 ns of the cycle.
+
+Power grid
+----------
+
+Both levels build the same grid. The Metal1 rails are picked up by Metal4 stubs
+under each TopMetal1 strap, Metal4 joins Metal5 straps, and Metal5 joins
+TopMetal1. No via stack runs from Metal1 to TopMetal1 directly.
+
+========== ========= ========= ================================================
+Layer      Width     Pitch     Placement
+========== ========= ========= ================================================
+Metal1     0.44 µm   3.78 µm   rails along the rows
+Metal4     1.2 µm    70.56 µm  under each TopMetal1 strap, VDD and VSS 35.28 apart
+Metal5     1.0 µm    30.24 µm  centred at 0.84 µm + k x 1.68 µm from the die origin
+TopMetal1  2.2 µm    70.56 µm  supply pins of the partition
+TopMetal2  none                kept for chip power
+========== ========= ========= ================================================
+
+A Metal5 strap centred halfway between two reserved tracks keeps 0.34 µm to
+each reserved track line. That is 0.24 µm to the blockage on the track, which
+meets the Metal5 spacing of wide metal. Each SRAM has a grid of its own with
+Metal5 straps on the same rule, computed from the macro's position, which
+cross its Metal4 supply pins.
+
+At the top, the partitions' TopMetal1 pins line up with the top's straps
+because the partition pitch is a multiple of 70.56 µm. The grid generator
+stops the top's straps a spacing short of each partition, so a post-grid
+script closes each gap from the partition's edge, without entering it.
+
+Yield rules
+-----------
+
+The rules are applied by scripts that read the kit as installed.
+
+* Reserved tracks. The flow makes its own Metal5 tracks at the kit's 0.42 µm
+  pitch from the die origin. A blockage one wire wide covers every fourth
+  track, at each multiple of 1.68 µm, across the die. The blockages are made
+  after the grid, because the grid generator drops SRAM straps next to them.
+* Clock trunks. Clock nets that drive buffers, inverters or clock gates are
+  routed on Metal4 and Metal5 only (``set_routing_layers -clock``). Nets that
+  reach register or macro clock pins take the signal layers.
+* Padding. Every cell whose kit LEF shows five or more signal pins, scan flops
+  included, gets one site on each side. The padding is set before every
+  placement and legalization step (global placement, resizing, detailed
+  placement, clock tree, global and detailed routing).
+
+``flow/check_rules.py`` reads a routed DEF and counts shapes on reserved
+tracks, clock-trunk wires below Metal4 longer than 2 µm (pin access) and
+padding violations. It must report zero at both levels.
+``flow/test_check_rules.py`` runs it on a small design that breaks each rule
+once and expects it to fail.
+
+Scan
+----
+
+The place-and-route tool has no scan commands, so two odb scripts do the work.
+After the floorplan, every flop is replaced by its scan twin (the same name
+with an ``s`` in front, such as ``sg13g2_sdfrbpq_1``), with ``SCE`` on
+``scan_en``. After the first global placement, the flops of each clock are
+shared out over that clock's chains by their position along the edge of the
+chain ports, and each chain runs as a snake from the far side to that edge.
+A chain never ends on a synchronizer's first stage (``*first_stage*``).
+
+======================= ============================================================
+Level                   Chains
+======================= ============================================================
+``scanout_partition``   ``scan_in[0]``, ``scan_in[1]``, both on ``core_clk``
+``superion_fbc``        ``scan_in[8]`` and ``[9]`` on ``core_clk``, ``[10]`` on
+                        ``host_clk``, ``[11]`` on ``apb_clk``; bits 0 to 7 are the
+                        partitions' chains
+======================= ============================================================
+
+Resizing builds a buffer tree on ``scan_en`` with a fanout of 8 at most, which
+the floorplan check traces.
+
+Clock plan
+----------
+
+Each level builds its own tree. The partition's tree is balanced at its
+``core_clk`` pin, and the top balances its own registers and SRAMs against the
+four partition pins. The tree builder clusters at most 8 sinks, the fanout
+limit of the IHP library, with buffers at most 100 µm apart, and is held to
+0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
+never arrive later than its capture flops' clock. After the tree, the
+constraints are read again, because the port budgets count from the mean
+clock arrival, and setup and hold are repaired with a hold margin of 0.1 ns.
+These settings are in the level's ``config.mk`` and ``flow/common/post_cts.tcl``.
+They have not been run yet.
+
+Results
+-------
+
+The first run stopped after detailed placement. Timing is at the slow corner
+with ideal clocks and placement parasitics, after setup repair at placement.
+
+==================== ================= ================= =====================
+Figure               Partition         Top               Target
+==================== ================= ================= =====================
+Utilization          61.1%             60.4%             62%
+Placed instances     57,170            109,523
+Worst setup slack    +0.083 ns         −0.498 ns         0 ns
+Total negative slack 0 ns              −2.24 ns
+Padding violations   0 of 22,026       0 of 38,030       0
+Reserved-track       0                 0                 0
+shapes
+Floorplan check      pass              pass
+Early sign-off       PARTIAL, 4 passed
+==================== ================= ================= =====================
+
+The partition's worst paths are SRAM reads into their capture flops (5.65 ns
+of arrival). At the top, the worst paths run from the ``scan_in`` ports on the
+east edge into partition 0 at the west end, about 6 mm away, from
+``core_rst_n`` into partition 3, and from the merge buffers' enables.
+
+The clock tree, routing, the clock-trunk rule and hold are not run yet. The
+partition's views for the top come from its placed database, so figures at
+the top that cross a partition boundary are estimates.
