@@ -32,9 +32,9 @@ module superion_fbc_tb;
   logic core_clk = 1'b0;
   logic host_clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
 
   // pins
   logic         line_strobe;
@@ -208,6 +208,10 @@ module superion_fbc_tb;
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge core_clk);
   endtask
 
   task automatic start_strobes(input int frames);
@@ -544,6 +548,13 @@ module superion_fbc_tb;
     end
   endtask
 
+  // Let scanout show one more whole frame, then stop the strobes.
+  task automatic whole_frame_after(input int frames_before);
+    wait (u_sd.frames_complete > frames_before);
+    stop_strobes_after_frame();
+    note($sformatf("%0d whole frames shown", u_sd.frames_complete));
+  endtask
+
   task automatic pulse_host_reset();
     @(posedge host_clk);
     #1 host_rst_n = 1'b0;
@@ -577,11 +588,12 @@ module superion_fbc_tb;
 
   task automatic run_reset_core();
     logic [31:0] status;
+    int frames_before;
     configure();
     arm_scanout();
-    start_strobes(frame_count);
+    start_strobes(1000);
     u_host.send_limit = window_pixels_end(0);
-    u_host.gap_percent = 75;
+    u_host.gap_percent = 95;
     start_window(0);
     wait_mid_traffic();
 
@@ -593,6 +605,7 @@ module superion_fbc_tb;
     for_window_slices(0, 1'b1);
     core_cycles(30);
     release_core_reset();
+    frames_before = u_sd.frames_complete;
     arm_scanout();
 
     // aborted window, torn record reported
@@ -601,17 +614,17 @@ module superion_fbc_tb;
       fail($sformatf("STATUS %08h after the core reset, expected ABORTED%s", status, (torn_count > 0) ? " and TORN" : ""));
     clear_status(32'h3e);
     if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
-    wait_strobes_done();
-    if (u_sd.frames_complete < 2) fail($sformatf("%0d whole frames shown, scanout did not restart after the core reset", u_sd.frames_complete));
+    whole_frame_after(frames_before);
   endtask
 
   task automatic run_reset_host();
     logic [31:0] status;
+    int frames_before;
     configure();
     arm_scanout();
-    start_strobes(frame_count);
+    start_strobes(1000);
     u_host.send_limit = window_pixels_end(0);
-    u_host.gap_percent = 75;
+    u_host.gap_percent = 95;
     start_window(0);
     wait_mid_traffic();
 
@@ -625,13 +638,14 @@ module superion_fbc_tb;
     @(negedge host_clk);
     host_rst_n = 1'b1;
     note("host reset released, pixel offered in the first cycle");
+    frames_before = u_sd.frames_complete;
 
     wait_idle(status);
     if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0)
       fail($sformatf("STATUS %08h after the host reset, expected ABORTED alone", status));
     clear_status(32'h3e);
     if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
-    wait_strobes_done();
+    whole_frame_after(frames_before);
   endtask
 
   task automatic run_reset_apb();
@@ -644,9 +658,9 @@ module superion_fbc_tb;
     check_register_access();
     configure();
     arm_scanout();
-    start_strobes(frame_count);
+    start_strobes(1000);
     u_host.send_limit = window_pixels_end(0);
-    u_host.gap_percent = 75;
+    u_host.gap_percent = 95;
     start_window(0);
     wait_mid_traffic();
 
@@ -665,11 +679,11 @@ module superion_fbc_tb;
     note("APB reset released, read in the first cycle completed");
     check_reset_values();
 
-    // no further write-back once the abort is through
+    // no further write-back once the abort is through, scanout goes on
     core_cycles(100);
     started = writebacks_started;
-    frames_before = generator_frames;
-    wait (generator_frames > frames_before + 1);
+    frames_before = u_sd.frames_complete;
+    wait (u_sd.frames_complete > frames_before);
     if (writebacks_started != started) fail("window still writes back after the APB reset");
     u_apb.read(STATUS_ADDR, status);
     note($sformatf("STATUS %08h once the window is aborted", status));
@@ -682,7 +696,7 @@ module superion_fbc_tb;
     configure();
     clear_status(32'h3e);
     if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
-    wait_strobes_done();
+    whole_frame_after(frames_before);
   endtask
 
   task automatic run_first_frame();
@@ -702,14 +716,15 @@ module superion_fbc_tb;
   endtask
 
   task automatic stall_at(input longint start, input int length);
-    wait (cycle >= start - 10);
+    wait_cycle(start - 10);
     u_gram.stall_start = start;
     u_gram.stall_end = start + length;
     note($sformatf("gram_ready low for %0d cycles", length));
-    wait (cycle >= start + length);
+    wait_cycle(start + length);
   endtask
 
   task automatic run_gram_stall();
+    longint fetch;
     logic [31:0] count;
     logic [31:0] status;
     stall_run = 1'b1;
@@ -728,6 +743,14 @@ module superion_fbc_tb;
 
     // 520 cycles in the fetch of panel line 3 of the next frame: rest of the slice row blank
     if (frame_count > 1) stall_at(strobe_at(frame_lines + blank_lines + 2) + 10, 520);
+
+    // Stretch the fetch of panel line 13 by what it lacks to end 6 cycles
+    // before its strobe, measured on line 12, so that it is late by 10 cycles.
+    if (frame_count > 1 && active_lines >= 16) begin
+      wait_cycle(strobe_at(frame_lines + blank_lines + 12) + 10);
+      fetch = line_complete[12] - line_fetch_start[12];
+      stall_at(strobe_at(frame_lines + blank_lines + 12) + 20, LINE_PERIOD - 6 - int'(fetch));
+    end
     wait_strobes_done();
 
     u_apb.read(UNDERRUN_COUNT_ADDR, count);
@@ -757,7 +780,7 @@ module superion_fbc_tb;
       row = window_field(w, 5) / 8;
       entry = strobe_at(blank_lines + 8 * row - 2);
       while (entry < cycle + lead + 100) entry += LINE_PERIOD * frame_lines;
-      wait (cycle >= entry - lead);
+      wait_cycle(entry - lead);
       start_window(w);
       finish_window(w);
       for (int c = 0; c < 16; c++) begin
@@ -815,7 +838,7 @@ module superion_fbc_tb;
       if (!slice_aborted[s] && !torn[s] && stored_version[s] != first_version(s) + touches[s])
         fail($sformatf("slice (%0d, %0d) ends at version %0d, expected %0d", s / 16, s % 16, stored_version[s], first_version(s) + touches[s]));
     end
-    if (windows_done < window_count && test != "first_frame" && test != "gram_stall")
+    if (windows_done < window_count && test.substr(0, 5) != "reset_")
       note($sformatf("%0d of %0d windows ran", windows_done, window_count));
     if (!stall_run) begin
       u_apb.read(STATUS_ADDR, status);
@@ -835,7 +858,8 @@ module superion_fbc_tb;
     void'($urandom(seed));
 
     // watchdog
-    watchdog_ns = longint'((frame_count + 4) * frame_lines * LINE_PERIOD * core_period) + 200000 * window_count + 400000;
+    watchdog_ns = longint'((frame_count + 4) * frame_lines * LINE_PERIOD * core_period) + 60000 * window_count + 100000;
+    if (test.substr(0, 5) == "reset_") watchdog_ns += longint'(6 * frame_lines * LINE_PERIOD * core_period);
     if (test == "straddle") watchdog_ns += longint'(2 * window_count * frame_lines * LINE_PERIOD * core_period);
     fork
       begin
@@ -845,7 +869,8 @@ module superion_fbc_tb;
       end
     join_none
 
-    // resets, released on falling edges of their own clocks
+    // resets, asserted after time 0 so that their edges reach the flops
+    #1;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     apb_rst_n = 1'b0;

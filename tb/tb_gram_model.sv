@@ -149,6 +149,8 @@ module tb_gram_model (
         stored_version[slice] = writing_version[slice];
         check_written_record(slice);
       end
+      note($sformatf("GRAM: slice (%0d, %0d) written back from line %0d, %0d cycles", slice / 16, slice % 16,
+                     first_line[writing_version[slice]], cycle - write_start_cycle[slice]));
     end
   endtask
 

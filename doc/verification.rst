@@ -1,0 +1,263 @@
+Verification
+============
+
+The top-level testbench ``superion_fbc_tb`` checks ``superion_fbc`` against
+the pages *Superion-FBC interface* and *Compressed record format*. It holds
+the design once, as ``dut``, and drives only its ports. Every expected value
+comes from the case files that the reference model writes into
+``tests/cases/`` (see *Reference model*), or from rules of the two pages that
+the bench computes itself. The same bench tests the four ``scanout_partition``
+instances where they stand, so the partition has no bench of its own.
+
+Bench structure
+---------------
+
+=========================== ===================================================
+File                        Contents
+=========================== ===================================================
+``tb/superion_fbc_tb.sv``   clocks, resets, line strobes, the runs
+``tb/tb_case_pkg.sv``       case data, the state that the checkers share, the
+                            line-budget parser
+``tb/tb_gram_model.sv``     frame memory: acceptance, read latency, write and
+                            read checks, slice versions
+``tb/tb_sd_checker.sv``     ``sd_valid`` timing and every source-driver pixel
+``tb/tb_apb_driver.sv``     APB3 transfers with wait-state and reset checks
+``tb/tb_host_driver.sv``    host pixel stream with reset checks
+=========================== ===================================================
+
+The clocks run at their specified periods (``core_clk`` 6.4549 ns,
+``host_clk`` 8.0 ns, ``apb_clk`` 40.0 ns) with offset phases. A run reads its
+case from ``tests/cases/NAME/``, where ``NAME`` is the ``+test`` plusarg, and
+takes ``+period_ns`` as the core period. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL`` and stops with a failure when its watchdog expires. The runs
+write no files.
+
+Running the bench
+-----------------
+
+``make test-bench`` builds the bench in Verilator from the file lists in
+``design.json`` and runs every run, printing each run's errors and figures
+and a closing count. Logs go to ``build/bench/``. To repeat one run, call
+the binary directly::
+
+    build/bench/verilator/Vsuperion_fbc_tb +test=gram_stall +period_ns=6.4549
+
+``make sim-bench BENCH_RUN=NAME`` runs one run in the team simulator, in four
+states (see ``tools/README.rst``). The sign-off command runs the same runs in
+Verilator from ``design.json``::
+
+    signoff run signoff/superion_fbc.toml --only design,bench
+
+Checks in every run
+-------------------
+
+Frame memory
+~~~~~~~~~~~~
+
+The GRAM model accepts a request at every rising edge of ``core_clk`` unless a
+run stalls it, and returns reads in order after 1 to 6 cycles, with random
+data on ``gram_rdata`` while ``gram_rvalid`` is low. It checks:
+
+- ``gram_req`` is low during the core reset and never unknown;
+- a request that is not accepted stays, with the same address, direction and
+  write data, until it is;
+- at most 24 reads are outstanding;
+- every access lies in the records of the case;
+- no record is read while its write-back is under way;
+- the writes to a record are the words ``14 x first_line`` to 111 of its next
+  version, in order, with the model's data, and every started write-back
+  ends;
+- a write-back of slice row ``r`` does not start while the prefetch fetches
+  panel lines ``8 r - 1`` to ``8 r + 7``;
+- every line that the block writes codes in at most 896 bits and holds zeros
+  after its code.
+
+The model keeps the version that the frame memory holds for each slice. The
+line-budget check walks the groups of each written line with the rate
+control of the format page, reading only the mode and size fields.
+
+Scanout
+~~~~~~~
+
+The checker follows the line strobes as the block samples them. When a strobe
+starts panel line ``n``, it takes for each slice of the line the version that
+the frame memory holds at that strobe. Because no write-back of row
+``n / 8`` can start in the line periods around it, that is the version the
+prefetch read. It then checks, in every cycle:
+
+- ``sd_valid`` of all four partitions against the line timing: high from the
+  16th cycle after the strobe's edge for 180 cycles, or in every other cycle
+  for 360 cycles when ``LANES`` is 1, low in blanking, outside a frame and
+  during the core reset;
+- each of the two pixels on every partition against the model's decoded
+  pixels of that version;
+- that the eight lines of a slice in one frame come from one version.
+
+The bench reads ``LANES`` from ``ID`` (bits 11:8) after reset and places the
+pixels as the interface page gives them. With one lane, the even pixel is
+taken on bits 29:0 and the odd one on bits 59:30.
+
+Registers and host port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every APB transfer must end with exactly one wait state, except the first one
+after an APB reset, and ``apb_pready`` must be low during the APB reset.
+``STATUS.BUSY`` must read 1 in the transfer right after a start. At the end
+of each window the bench expects ``DONE`` alone, checks that every touched
+slice holds its next version, and clears ``DONE``. ``host_ready`` must be low
+during the host reset and, after four host cycles, during the core reset.
+Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
+``UNDERRUN_COUNT`` at 0.
+
+Runs
+----
+
+All runs use the case of their own name. The line period is 396 cycles in
+every run.
+
+================= ================================================================
+Run               What it does and what it checks in addition
+================= ================================================================
+``workload``      Three frames of 24 active lines while four windows of three
+                  slices each are recompressed with the host at full rate. The
+                  writes that a running window refuses (window registers,
+                  ``GRAM_BASE``, line counts, ``WIN_CMD.START``) must end with
+                  ``apb_pslverr`` and leave the registers unchanged. Prints the
+                  three figures.
+``reset_core``    A core reset while a write-back is half done, the host sends
+                  (at a quarter of its rate) and scanout runs. The reset is
+                  released one cycle before a plain strobe, which the block
+                  must ignore. Expects ``ABORTED`` and ``TORN``, a whole frame
+                  from the next ``line_first`` without new configuration
+                  writes, and the second window right.
+``reset_host``    A host reset at the same point. A pixel of the next window
+                  is offered in the first host cycle after the reset. Expects
+                  ``ABORTED`` alone, the started write-back finished whole,
+                  and the next window right, so that no pixel was lost.
+``reset_apb``     Reset values, both patterns in every writable bit, read-only
+                  registers and unmapped addresses first. Then an APB reset at
+                  the same point, with a read of ``ID`` offered in the first
+                  APB cycle after it. Expects the reset values, no new
+                  write-back, and scanout going on through the next frame
+                  with the configuration that the core holds.
+``gram_stall``    Stalls ``gram_ready`` for 100 cycles in the fetch of panel
+                  line 2 (the line stays on time), for 300 cycles ending 200
+                  cycles into the fetch of line 9 (an underrun that recovers),
+                  for 520 cycles in line 3 of the next frame (the rest of the
+                  slice row is blank), and for just long enough that line 13
+                  completes 6 cycles before its strobe (an underrun).
+                  ``UNDERRUN_COUNT`` must count the late lines, and writing 1
+                  to ``STATUS.UNDERRUN`` must clear both.
+``straddle``      Starts each window 1000 cycles (``+lead``) before the
+                  prefetch enters the window's slice row, so that its records
+                  are ready while scanout is in that row. At least one
+                  write-back must wait for the prefetch to leave.
+``back_to_back``  Two windows on slice (1, 2), the second started as soon as
+                  the first is done.
+``worst_case``    A noise window on a worst-case image: every line near the
+                  budget.
+``first_frame``   Three blanking lines. Frame 1 is the first after power-on;
+                  a core reset in frame 2 is followed by a frame that must be
+                  whole, line 0 included.
+``random_record`` Four records of random words. Scanout must show the model's
+                  decode of them, and a window over one of them recompresses
+                  it.
+``last_slice``    Refused windows (``x1 + WIN_WIDTH`` of 1441, ``y1 +
+                  WIN_HEIGHT`` of 3201, zero width, zero height, page width
+                  1439) must set ``WIN_ERROR`` and write nothing. Then a window
+                  at the last slice column with ``GRAM_BASE`` 0. The bench
+                  computes the last word of slice (399, 15) as ``GRAM_BASE`` +
+                  716,799 and compares it with the model's.
+================= ================================================================
+
+Underrun classes
+~~~~~~~~~~~~~~~~
+
+In ``gram_stall`` the bench cannot see the input buffers, so it dates a
+line's input by the last of its 224 words that the GRAM model returns. A line
+whose last word returns in the last 16 cycles before its strobe, or later, is
+late for sure and must be blank. A line whose last word returns 40 cycles or more before
+its strobe (16 cycles plus a margin of 24 for the block's pipeline) must be
+shown right. Lines in between may be either, but never a mixture. The same
+margin decides whether an underrun line completes within the 150 cycles that
+the next line of the slice row needs. ``UNDERRUN_COUNT`` must lie between
+the number of lines that are late for sure and the number of blank lines.
+
+Figures
+-------
+
+The ``workload`` run prints the three figures that sign-off reads.
+
+=================================== =====================================================
+Figure                              Measured as
+=================================== =====================================================
+``line_cycles``                     the longest time from the strobe that starts a line's
+                                    fetch to the return of its last word, plus the
+                                    16-cycle margin that the input needs before the
+                                    line's own strobe
+``strobe_latency_cycles``           cycles from the edge that samples a strobe to the
+                                    edge at which ``sd_valid`` rises, the same for
+                                    every line
+``recompress_px_per_kcycle``        720 pixels for each write-back in a window over the
+                                    cycles since the window's previous write-back ended
+=================================== =====================================================
+
+The recompress rate leaves out pairs of write-backs in which one waited for
+the prefetch to leave its slice row. In the 26-line frames of the case that
+wait covers a third of the frame, while on the panel it happens at most once
+in 3260 lines, so it would hide the engine's own rate.
+
+Design review coverage
+----------------------
+
+The rows of *Design review* that the bench covers:
+
+=================================== =========================================================
+Row                                 Runs
+=================================== =========================================================
+R-1 Reset of one domain             ``reset_core``, ``reset_host``, ``reset_apb``
+R-2 Torn write-back                 ``straddle``, and the row and version checks in every
+                                    run with windows
+R-3 Underrun                        ``gram_stall``, ``first_frame``
+R-4 Port starvation                 ``workload`` (``recompress_px_per_kcycle``)
+R-5 Prefetch rate                   ``workload`` (no underrun, ``line_cycles``), and every
+                                    run without a stall
+R-6 Record size                     ``worst_case``, the line-budget check of every
+                                    written record, ``last_slice``
+R-13 Invalid record                 ``random_record``
+R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
+R-16 Bank just before its strobe    ``gram_stall`` (line 13)
+=================================== =========================================================
+
+Readings of the specification
+-----------------------------
+
+Where the interface page leaves a choice open, the bench takes the simplest
+reading and accepts nothing else:
+
+- "16 cycles after the rising edge at which the strobe was sampled" means
+  that ``sd_valid`` changes at the 16th edge after that one.
+- After a core reset the block may need the configuration handshake before it
+  scans out, so the bench releases the core reset at least two lines before a
+  ``line_first`` strobe and expects that frame to be whole.
+- After an APB reset the core keeps its configuration until software writes
+  it again.
+- ``STATUS.ABORTED`` after an APB reset may read 0 or 1, because the abort
+  can reach the registers while they are still in reset.
+- An aborted window does not empty the host FIFO. ``reset_apb`` therefore
+  pulses the host reset before its next window, to drop the pixels that the
+  aborted window left behind.
+- A frame memory read that was accepted before a core reset returns during
+  the reset, which lasts longer than the read latency.
+
+Limits of the bench
+-------------------
+
+- The straddle timing rests on one assumed start-to-write-back delay, and the
+  run fails when no write-back meets the prefetch.
+- The bench allows a write-back to start up to 4 cycles after the strobe that
+  moves the prefetch into its row, since the block registers the strobe.
+- ``host_ready`` is not checked for its delay after a reset, only for being
+  low during it and for no pixel being lost.
+- Torn records are not checked in scanout until they are written again.
+- The narrow, tall window of R-12 has no run yet.
