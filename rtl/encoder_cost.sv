@@ -65,6 +65,8 @@ module encoder_cost (
   endfunction
 
   // Predict from source pixels and measure the block distances
+  // The pipeline registers after the history load in every cycle, because each stage is read only in the
+  // cycle after it was written.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [9:0] value;
@@ -105,6 +107,11 @@ module encoder_cost (
       end
     end else begin
       near_valid <= pixel_valid;
+      near_first <= (position == 2'd0);
+      near_last <= (position == 2'd2);
+      near_source <= pixel_source;
+      near_predicted <= predicted_next;
+      block_diff <= block_diff_next;
       if (pixel_valid) begin
         history[0] <= pixel_source;
         for (int i = 1; i < 12; i++) begin
@@ -113,11 +120,6 @@ module encoder_cost (
         above_left <= pixel_above;
         column <= (column == 7'd89) ? 7'd0 : column + 7'd1;
         position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
-        near_first <= (position == 2'd0);
-        near_last <= (position == 2'd2);
-        near_source <= pixel_source;
-        near_predicted <= predicted_next;
-        block_diff <= block_diff_next;
       end
     end
   end
@@ -136,15 +138,15 @@ module encoder_cost (
       end
     end else begin
       sum_valid <= near_valid;
+      sum_first <= near_first;
+      sum_last <= near_last;
+      for (int k = 0; k < 3; k++) begin
+        map_diff[k] <= distance(near_source[20 - 10 * k +: 10], near_predicted[20 - 10 * k +: 10]);
+      end
       if (near_valid) begin
-        sum_first <= near_first;
-        sum_last <= near_last;
         for (int v = 0; v < 4; v++) begin
           cost[v + 1] <= (near_first ? 14'd0 : cost[v + 1]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
                          14'(block_diff[v][2]);
-        end
-        for (int k = 0; k < 3; k++) begin
-          map_diff[k] <= distance(near_source[20 - 10 * k +: 10], near_predicted[20 - 10 * k +: 10]);
         end
       end
     end

@@ -325,6 +325,8 @@ module encoder_line (
   assign recon_source = value_held;
 
   // Register the loop stages
+  // The prediction registers load in every cycle, since a settle always reads them in the cycle after its
+  // prediction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recon_left <= '0;
@@ -348,9 +350,9 @@ module encoder_line (
       end
     end else begin
       recon_valid <= settle;
+      prediction_held <= predicted;
+      residual_held <= residual;
       if (predict) begin
-        prediction_held <= predicted;
-        residual_held <= residual;
         value_held <= next_value;
       end
       if (settle) begin
@@ -642,11 +644,7 @@ module encoder_line (
       if (active && phase == 3'd3) begin
         edge_offset <= edge_offset + $signed({5'b00000, 6'(group) + 6'd1, 1'b0}) - 12'sd1;
       end
-      if (active && (phase == 3'd3 || phase == 3'd4)) begin
-        for (int j = 0; j < 6; j++) begin
-          edge_value[j] <= edge_next[j];
-        end
-      end
+      edge_value <= edge_next;
       if (active && phase == 3'd4) begin
         step_limit <= edge_third;
       end

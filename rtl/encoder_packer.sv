@@ -170,6 +170,8 @@ module encoder_packer (
 
   // Append chunks and offer each full word to the output queue
   // The offer is registered from the next state, to keep the other packer's take off this packer's paths.
+  // A chunk is only taken into less than 64 bits, so its place follows from the fill's low bits, whether or
+  // not a word leaves in the same cycle.
   logic        emit;
   logic [95:0] bits_kept;
   logic [6:0]  fill_kept;
@@ -186,7 +188,7 @@ module encoder_packer (
   assign bits_kept = emit ? {bits[31:0], 64'd0} : bits;
   assign fill_kept = emit ? ((fill >= 7'd64) ? fill - 7'd64 : 7'd0) : fill;
   assign chunk_take = chunk_valid && !flushing && (fill_kept < 7'd64);
-  assign shift = 7'd96 - fill_kept - 7'(chunk_width);
+  assign shift = 7'd96 - {1'b0, fill[5:0]} - 7'(chunk_width);
   assign line_end = flushing && (words == 4'd14);
   assign fill_next = chunk_take ? fill_kept + 7'(chunk_width) : fill_kept;
   assign flushing_next = chunk_take ? chunk_last : (flushing && !line_end);
