@@ -54,16 +54,18 @@ module decoder_group_parser (
   logic [10:0] fallback_limit;
   logic        block;
   logic        wide;
-  logic [1:0]  layout;
-  logic [3:0]  layout_size [4][3];
-  logic [7:0]  layout_offset [4][3][3];
-  logic [7:0]  layout_length [4];
+  logic [4:0]  header_bits_now;
+  logic [4:0]  header_bits;
+  logic [3:0]  size [3];
+  logic [5:0]  triple [3];
+  logic [7:0]  offset [3][3];
   logic [7:0]  length;
-  logic [7:0]  group_length;
+  logic [5:0]  size_sum;
+  logic        pending_cut;
 
   assign bit_pointer = used;
   assign line_ready = !pending_valid;
-  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready;
+  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready && (!pending_cut || group_ready);
   assign window_load = start;
 
   // Hold the next command
@@ -115,83 +117,118 @@ module decoder_group_parser (
 
   assign next_fallback = projected > fallback_limit;
 
-  // Read the size fields at their place for each mode and field width
-  // Every layout is summed in parallel and the mode and step pick one after the adders, so that neither sits at the head of the sums.
+  // Read the size fields at their place for the mode and step
   assign block = (window[150:149] == 2'b01);
 
   always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      logic [4:0] header_bits;
-      logic [3:0] size [3];
-      logic [5:0] triple [3];
-      header_bits = (v >= 2) ? 5'(14 + 2 * (v % 2)) : 5'(11 + 2 * (v % 2));
-      for (int k = 0; k < 3; k++) begin
-        if (v >= 2) begin
-          size[k] = window[148 - 2 * (v % 2) - 4 * k -: 4];
-        end else begin
-          size[k] = {1'b0, window[148 - 2 * (v % 2) - 3 * k -: 3]};
+    case ({block, wide})
+      2'b00: begin
+        header_bits_now = 5'd11;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = {1'b0, window[148 - 3 * k -: 3]};
         end
-        triple[k] = 6'(size[k]) + 6'({size[k], 1'b0});
-        layout_size[v][k] = size[k];
       end
-      layout_length[v] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(triple[2]);
-      layout_offset[v][0][0] = 8'(header_bits);
-      layout_offset[v][0][1] = 8'(header_bits) + 8'(size[0]);
-      layout_offset[v][0][2] = 8'(header_bits) + 8'({size[0], 1'b0});
-      layout_offset[v][1][0] = 8'(header_bits) + 8'(triple[0]);
-      layout_offset[v][1][1] = 8'(header_bits) + 8'(triple[0]) + 8'(size[1]);
-      layout_offset[v][1][2] = 8'(header_bits) + 8'(triple[0]) + 8'({size[1], 1'b0});
-      layout_offset[v][2][0] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]);
-      layout_offset[v][2][1] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(size[2]);
-      layout_offset[v][2][2] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'({size[2], 1'b0});
-    end
+      2'b01: begin
+        header_bits_now = 5'd14;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = window[148 - 4 * k -: 4];
+        end
+      end
+      2'b10: begin
+        header_bits_now = 5'd13;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = {1'b0, window[146 - 3 * k -: 3]};
+        end
+      end
+      default: begin
+        header_bits_now = 5'd16;
+        for (int k = 0; k < 3; k++) begin
+          size[k] = window[146 - 4 * k -: 4];
+        end
+      end
+    endcase
   end
-
-  assign layout = {wide, block};
-
-  assign group_length = layout_length[layout];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_kind <= KIND_MAP;
       header_vector <= '0;
-      length <= '0;
+      header_bits <= '0;
+      size_sum <= '0;
       for (int k = 0; k < 3; k++) begin
         header_size[k] <= '0;
-        for (int p = 0; p < 3; p++) begin
-          header_offset[k][p] <= '0;
-        end
       end
     end else if (phase == 2'd1) begin
       header_vector <= window[148:147];
+      header_bits <= header_bits_now;
+      size_sum <= 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
       if (fallback) begin
         header_kind <= KIND_FALLBACK;
-        length <= 8'd27;
+        header_bits <= 5'd27;
+        size_sum <= '0;
       end else if (window[150:149] == 2'b10) begin
         header_kind <= KIND_INDEX;
-        length <= 8'd17;
+        header_bits <= 5'd17;
+        size_sum <= '0;
       end else if (block) begin
         header_kind <= KIND_BLOCK;
-        length <= group_length;
       end else begin
         header_kind <= KIND_MAP;
-        length <= group_length;
       end
       for (int k = 0; k < 3; k++) begin
-        header_size[k] <= layout_size[layout][k];
-        for (int p = 0; p < 3; p++) begin
-          header_offset[k][p] <= layout_offset[layout][k][p];
-        end
+        header_size[k] <= size[k];
       end
     end
   end
 
-  assign header_valid = (phase == 2'd2);
-  assign take = header_valid && group_ready;
+  // Place the residuals and measure the group from the registered sizes
+  // The residuals are cut in the cycle after, while the window still holds the group, so no adder sits between the window and a register.
+  // An ICH or fallback group carries its length in header_bits and a zero size sum.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      triple[k] = 6'(header_size[k]) + 6'({header_size[k], 1'b0});
+    end
+    offset[0][0] = 8'(header_bits);
+    offset[0][1] = 8'(header_bits) + 8'(header_size[0]);
+    offset[0][2] = 8'(header_bits) + 8'({header_size[0], 1'b0});
+    offset[1][0] = 8'(header_bits) + 8'(triple[0]);
+    offset[1][1] = 8'(header_bits) + 8'(triple[0]) + 8'(header_size[1]);
+    offset[1][2] = 8'(header_bits) + 8'(triple[0]) + 8'({header_size[1], 1'b0});
+    offset[2][0] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]);
+    offset[2][1] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(header_size[2]);
+    offset[2][2] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'({header_size[2], 1'b0});
+    length = 8'(header_bits) + 8'(size_sum) + 8'({size_sum, 1'b0});
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int p = 0; p < 3; p++) begin
+          header_offset[k][p] <= '0;
+        end
+      end
+    end else if (phase == 2'd2) begin
+      header_offset <= offset;
+    end
+  end
+
+  // Hand the group on in the next cycle, before the window moves on
+  assign header_valid = pending_cut;
+  assign take = pending_cut && group_ready;
   assign header_step = step;
 
   // Release the slot once the last window is taken, so that the next slot's words can come in during the last group
   assign line_done = start && (group == 5'(GROUPS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_cut <= 1'b0;
+    end else if (phase == 2'd2) begin
+      pending_cut <= 1'b1;
+    end else if (take) begin
+      pending_cut <= 1'b0;
+    end
+  end
 
   // Run the group loop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,10 +279,8 @@ module decoder_group_parser (
           phase <= 2'd2;
         end
         default: begin
-          if (take) begin
-            phase <= 2'd0;
-          end
-          if (take && header_group != 5'(GROUPS - 1)) begin
+          phase <= 2'd0;
+          if (header_group != 5'(GROUPS - 1)) begin
             group <= group + 5'd1;
             used <= used + 10'(length);
             fullness <= fullness + 12'(length) - 12'sd29;

@@ -15,7 +15,7 @@ module decoder_line_store #(
   input  logic [1:0]  pixel_slice
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int REGION_WORDS = superion_pkg::SLICE_WIDTH / 2;
 
   logic [1:0]  lines_slice [2];
@@ -129,10 +129,10 @@ module decoder_line_store #(
     end else begin
       if (read_returned) begin
         above_entries[above_write] <= read_capture;
-        above_write <= above_write + 2'd1;
+        above_write <= (above_write == 2'(DEPTH - 1)) ? 2'd0 : above_write + 2'd1;
       end
       if (above_pop) begin
-        above_read <= above_read + 2'd1;
+        above_read <= (above_read == 2'(DEPTH - 1)) ? 2'd0 : above_read + 2'd1;
       end
       above_count <= above_count + 3'(read_returned) - 3'(above_pop);
     end
