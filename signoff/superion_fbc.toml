@@ -15,6 +15,13 @@ sdc = ["flow/superion_fbc/func.sdc"]
 name = "shift"
 sdc = ["flow/superion_fbc/shift.sdc"]
 
+# The scan ports carry nothing in func. They get the GRAM budget so that every port is timed in both modes.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -35,3 +42,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each pin is asserted asynchronously and released by the two flops of its reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset_sync bypass takes each pin to every flop of its domain, and the tester holds it inactive while shifting"
+
+# Host FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_recompress.u_host_fifo.write_gray", "u_recompress.u_host_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers that change one bit a step, each bit through its own sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_host_reset.second_stage"]
+modes = ["func"]
+reason = "each side of the host FIFO stays in reset while the other side is, and takes the other reset as a level through a sync_cell"
+
+# APB configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_handshake.request", "u_registers.u_handshake.acknowledge", "u_registers.u_handshake.wanted", "u_registers.u_handshake.apb_up"]
+reason = "request and acknowledge of the configuration handshake, the core's call for configuration and the APB domain's reset state as levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_handshake.held_*"]
+reason = "carried configuration and window fields, loaded only while no request is open and captured by the core on the synchronized request"
+
+# Status pulses to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_done_sync.request", "u_registers.u_aborted_sync.request", "u_registers.u_torn_sync.request", "u_registers.u_underrun_sync.request", "u_registers.u_done_sync.acknowledge", "u_registers.u_aborted_sync.acknowledge", "u_registers.u_torn_sync.acknowledge", "u_registers.u_underrun_sync.acknowledge"]
+reason = "request and acknowledge levels of the status pulse synchronizers"

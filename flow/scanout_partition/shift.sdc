@@ -17,10 +17,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Port drive and load
-# The step that writes the partition's timing views sets skip_port_drivers, because a driving cell on core_clk would be counted into every arc of those views.
-if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Reference register

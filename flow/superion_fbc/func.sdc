@@ -60,38 +60,49 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_reference -max 16.0 $apb_outputs
 set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
 
-# Scan outputs
-# Cut the paths to scan_out, which only carry chain data while scan_en is high and are idle in func.
-set_false_path -to [get_ports scan_out*]
+# Scan chains
+# Give the idle scan ports the GRAM budget against their chain's clock, so that every port is timed in both modes without an exception. Chains 0 to 9 belong to core_clk, chain 10 to host_clk and chain 11 to apb_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}$core_reference -max 2.9 $core_scan_in
+set_input_delay {*}$core_reference -min 0.0 $core_scan_in
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$core_reference -max 2.9 $core_scan_out
+set_output_delay {*}$core_reference -min 0.0 $core_scan_out
+set_input_delay {*}$host_reference -max 2.9 [get_ports {scan_in[10]}]
+set_input_delay {*}$host_reference -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$host_reference -max 2.9 [get_ports {scan_out[10]}]
+set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay {*}$apb_reference -max 2.9 [get_ports {scan_in[11]}]
+set_input_delay {*}$apb_reference -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$apb_reference -max 2.9 [get_ports {scan_out[11]}]
+set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[11]}]
 
 # Resets
-# Bound each raw reset to one period of its own clock. It is asserted asynchronously and its release is retimed by two flops in reset_sync.
+# Bound each raw reset to one period of its own clock. It is asserted asynchronously, and in func it reaches only the two flops of its reset_sync.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
-# Bound the host reset to the host period. It also clears the core side of the host FIFO, which retimes it the same way.
+# Bound the host reset to the host period, as for the core reset.
 set_max_delay -ignore_clock_latency -from [get_ports host_rst_n] $host_period
 # Bound the APB reset to the APB period, as for the core reset.
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] $apb_period
 # Remove the removal check on the raw resets, because their release reaches logic only through a synchronizer.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n apb_rst_n}]
 
-# Crossings into core_clk
-# Bound host and APB paths into the core domain to one core period. The host FIFO's Gray write pointer must settle within one capture edge, and the APB handshake data is held still while the request crosses.
-set_max_delay -ignore_clock_latency -from [get_clocks {host_clk apb_clk}] -to [get_clocks core_clk] $core_period
-# Remove hold between unrelated clocks, which has no fixed phase to check against.
-set_false_path -hold -from [get_clocks {host_clk apb_clk}] -to [get_clocks core_clk]
-
-# Crossings into host_clk
-# Bound the core's Gray read pointer and reset level to one core period, the shorter of the two clocks.
+# Host and core crossings
+# Bound the host FIFO's Gray write pointer and the host reset level to one core period, so that every bit settles before the same capture edge.
+set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk] $core_period
+# Remove hold between these unrelated clocks, which have no fixed phase to check against.
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+# Bound the Gray read pointer and the core reset level to one core period, the shorter of the two clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk] $core_period
-# Bound the APB reset level into the host domain to one host period.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks host_clk] $host_period
-# Remove hold between unrelated clocks.
-set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks host_clk]
+# Remove hold between these unrelated clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
-# Crossings into apb_clk
-# Bound the core's status and acknowledge to one core period, the shorter of the two clocks.
+# APB and core crossings
+# Bound the handshake request, the carried configuration and the APB reset level to one core period. The carried fields hold still from the request until the acknowledge returns, so the core samples them at least two edges after they settle.
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $core_period
+# Remove hold between these unrelated clocks.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Bound the acknowledge, the configuration call and the status requests to one core period, the shorter of the two clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $core_period
-# Bound the host reset level into the APB domain to one host period.
-set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks apb_clk] $host_period
-# Remove hold between unrelated clocks.
-set_false_path -hold -from [get_clocks {core_clk host_clk}] -to [get_clocks apb_clk]
+# Remove hold between these unrelated clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
