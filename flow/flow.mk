@@ -60,13 +60,13 @@ layout-placed-$(1): layout-place-$(1)
 layout-abstract-$(1): layout-place-$(1)
 	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),3_place).sdc \
 		> $(call layout_results,$(1))/abstract.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),3_place) CORNERS=$$$$corner || exit 1; \
 	done
 	mkdir -p build/$(1)
 	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
-		$(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
+		$(call layout_results,$(1))/$(1)_typ.lib $(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
 
 # Results for sign-off
 layout-results-$(1): layout-final-$(1)

@@ -5,8 +5,10 @@ import re
 from dataclasses import dataclass, field
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
-TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+# The flow's technology LEF, whose via rules the DEF names
+TECH_LEF = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 SRAM_LEF_DIR = os.path.join(KIT, "sg13g2_sram", "lef")
 

@@ -27,6 +27,8 @@ PARTITION = $(PROJECT_ROOT)/build/scanout_partition/scanout_partition
 export ADDITIONAL_LEFS += $(PARTITION).lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION)_typ.lib
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/scanout_partition/final.gds
 
 # Floorplan
 export DIE_AREA = 0 0 6220.80 2010.96
