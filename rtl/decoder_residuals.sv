@@ -27,6 +27,9 @@ module decoder_residuals (
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
+  // Widest offset of each residual, from the 16-bit header and 15-bit sizes of a damaged record
+  localparam logic [7:0] OFFSET_MASK [3][3] = '{'{8'h1f, 8'h1f, 8'h3f}, '{8'h3f, 8'h7f, 8'h7f}, '{8'h7f, 8'h7f, 8'hff}};
+
   logic        take;
   logic [14:0] fields [3][3];
   logic [4:0]  shift [3];
@@ -40,7 +43,7 @@ module decoder_residuals (
       shift[k] = 5'd21 - 5'(header_size[k]) - 5'(header_step);
       for (int p = 0; p < 3; p++) begin
         logic [150:0] shifted;
-        shifted = window << header_offset[k][p];
+        shifted = window << (header_offset[k][p] & OFFSET_MASK[k][p]);
         case (header_kind)
           KIND_FALLBACK: fields[p][k] = {window[150 - 9 * k - 3 * p -: 3], 12'd0};
           KIND_INDEX: fields[p][k] = {window[148 - 5 * p -: 5], 10'd0};
