@@ -148,9 +148,11 @@ timing and all data bits zero, ``STATUS.UNDERRUN`` is set and
 ``UNDERRUN_COUNT`` counts it. The lanes still decode the late line, without
 output, as soon as its input is complete, so that the next line of the
 slice row predicts from the right pixels. If that decode cannot finish in
-time for the next line (its input completes more than 150 cycles after its
-strobe), the rest of the slice row is sent as zeros and decoding starts
-again with the first line of the next slice row, which needs no line above.
+time for the next line, the rest of the slice row is sent as zeros and
+decoding starts again with the first line of the next slice row, which needs
+no line above. The decode can finish in time when the late line's input
+completes at most 150 cycles after its strobe with ``LANES`` = 2, or 20
+cycles with ``LANES`` = 1, because one lane needs 360 of the 396 cycles.
 
 Recompression
 -------------
@@ -212,7 +214,7 @@ one wait state (``apb_pready`` high in the second cycle of the access phase).
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================
-0x000   ``ID``             RO     0x5FBC0200 bits 11:8 ``LANES``
+0x000   ``ID``             RO     0x5FBC0100 bits 11:8 ``LANES`` (1 as built)
 0x004   ``CTRL``           RW     0x0        bit 0 ``SCAN_ENABLE``: scanout runs
 0x008   ``GRAM_BASE``      RW     0x0        bits 19:0 word address of record (0, 0)
 0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 1

@@ -1,8 +1,8 @@
 // Superion-FBC design package
 package superion_pkg;
 
-  // sizing parameter: scanout lanes per partition (1, 2 or 4)
-  localparam int LANES = 2;
+  // decoder lanes a partition (1, 2 or 4), set by the trial synthesis
+  localparam int LANES = 1;
 
   // panel and slice geometry
   localparam int PANEL_WIDTH = 1440;
