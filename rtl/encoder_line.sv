@@ -72,6 +72,7 @@ module encoder_line (
   logic [29:0] recon_left;
   logic [29:0] recon_group [3];
   logic [29:0] recon_block [4][3];
+  logic [9:0]  predicted [3];
   logic signed [11:0] residual [3];
   logic [10:0] quantized [3][3];
   logic [3:0]  size [3][3];
@@ -249,21 +250,24 @@ module encoder_line (
       pick_a = next_top || (!next_first && (c_high ? !a_greater : (c_low && a_greater)));
       pick_b = next_first || (c_high ? a_greater : (c_low && !a_greater));
       if (pick_fixed) begin
+        predicted[k] = fixed;
         residual[k] = $signed({2'b00, v}) - $signed({2'b00, fixed});
       end else if (pick_a) begin
+        predicted[k] = a;
         residual[k] = $signed({2'b00, v}) - $signed({2'b00, a});
       end else if (pick_b) begin
+        predicted[k] = b;
         residual[k] = $signed({2'b00, v}) - $signed({2'b00, b});
       end else begin
+        predicted[k] = a + b - c;
         residual[k] = $signed({2'b00, v}) - $signed({2'b00, a}) - $signed({2'b00, b}) + $signed({2'b00, c});
       end
     end
   end
 
   // Quantize and rebuild one pixel
-  // The rounding and the cut come from a mask of the step's low bits, loaded with the step. The sum of the
-  // prediction and the dequantized residual is taken as the source value plus the rounding less the bits
-  // that the step cuts off, which needs no prediction and only a short add ahead of the clamp.
+  // The rounding and the cut come from a mask of the step's low bits, loaded with the step.
+  logic [9:0]  prediction_held [3];
   logic signed [11:0] residual_held [3];
   logic [29:0] recon_next;
   logic [10:0] quantized_next [3];
@@ -275,17 +279,17 @@ module encoder_line (
     for (int k = 0; k < 3; k++) begin
       logic signed [11:0] rounding;
       logic signed [11:0] rounded;
+      logic signed [11:0] delta;
       logic signed [11:0] level;
       logic signed [12:0] total;
-      logic [5:0]  cut;
       logic [11:0] magnitude;
       logic [3:0]  length;
       rounding = residual_held[k][11] ? $signed({7'd0, step_mask[5:1]}) :
                                         $signed({6'd0, step_mask & ~{1'b0, step_mask[5:1]}});
       rounded = residual_held[k] + rounding;
+      delta = rounded & {6'b111111, ~step_mask};
       level = rounded >>> step;
-      cut = (residual_held[k][5:0] + rounding[5:0]) & step_mask;
-      total = $signed({3'b000, value[20 - 10 * k +: 10]}) + $signed({1'b0, rounding}) - $signed({7'd0, cut});
+      total = $signed({3'b000, prediction_held[k]}) + $signed({delta[11], delta});
       magnitude = rounded[11] ? ~rounded : rounded;
       length = 4'd0;
       for (int n = 0; n < 12; n++) begin
@@ -330,6 +334,7 @@ module encoder_line (
       recon_valid <= 1'b0;
       recon_pixel <= '0;
       for (int k = 0; k < 3; k++) begin
+        prediction_held[k] <= '0;
         residual_held[k] <= '0;
         recon_group[k] <= '0;
         size_early[k] <= '0;
@@ -345,6 +350,7 @@ module encoder_line (
       end
     end else begin
       recon_valid <= settle;
+      prediction_held <= predicted;
       residual_held <= residual;
       if (predict) begin
         value_held <= next_value;
