@@ -44,6 +44,20 @@ module record_buffer (
   logic [2:0] words_in_flight;
   logic       word_push;
 
+  // write side and SRAM port
+  logic       staged;
+  logic       staged_half;
+  logic [7:0] staged_address;
+  logic [63:0] staged_data;
+  logic [6:0] word_position;
+  logic       word_free;
+  logic       read_last;
+  logic       write_issue;
+  logic       sram_enable;
+  logic       sram_write;
+  logic [7:0] sram_address;
+  logic [31:0] sram_write_data;
+
   assign word_push = capture_valid && capture_half;
   assign words_claimed = 3'(out_count) + words_in_flight;
   assign read_issue = sending && (send_half || (words_claimed < 3'd4)) && !(staged && read_last);
@@ -57,21 +71,12 @@ module record_buffer (
   end
 
   // write side: the encoder's word goes into its slot in two halves
-  logic       staged;
-  logic       staged_half;
-  logic [7:0] staged_address;
-  logic [63:0] staged_data;
-  logic [6:0] word_position;
-  logic       word_free;
-
   assign word_position = position_of(word_line, word_index);
   assign word_free = !held || (word_position < passed);
   assign word_ready = !staged && word_free;
   assign word_blocked = word_valid && !word_free;
 
   // one access a cycle, alternating when both sides wait
-  logic       read_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
@@ -79,12 +84,6 @@ module record_buffer (
       read_last <= read_issue;
     end
   end
-
-  logic       write_issue;
-  logic       sram_enable;
-  logic       sram_write;
-  logic [7:0] sram_address;
-  logic [31:0] sram_write_data;
 
   assign write_issue = staged && !read_issue;
   assign word_stored = write_issue && staged_half;
