@@ -63,15 +63,15 @@ module superion_fbc_tb;
 
   // run state
   string test;
-  int frame_lines;
+  int frame_lines = 0;
   int touches [MAX_SLICES];
   bit slice_aborted [MAX_SLICES];
   longint window_start_cycle [MAX_WINDOWS];
-  int windows_done;
+  int windows_done = 0;
   int window_first_writeback [MAX_WINDOWS];
-  longint steady_cycles;
-  int steady_slices;
-  bit stall_run;
+  longint steady_cycles = 0;
+  int steady_slices = 0;
+  bit stall_run = 1'b0;
 
   superion_fbc dut (
     .core_clk    (core_clk),
@@ -170,11 +170,11 @@ module superion_fbc_tb;
   always @(posedge core_clk) cycle <= cycle + 1;
 
   // line strobes
-  bit strobes_on;
-  int strobe_countdown;
-  int generator_line;
-  int generator_frames;
-  int generator_frame_target;
+  bit strobes_on = 1'b0;
+  int strobe_countdown = 0;
+  int generator_line = 0;
+  int generator_frames = 0;
+  int generator_frame_target = 0;
   longint first_strobe_cycle = -1;
 
   initial begin
@@ -267,6 +267,9 @@ module superion_fbc_tb;
     for (int s = 0; s < slice_count; s++) begin
       stored_version[s] = first_version(s);
       write_position[s] = -1;
+      torn[s] = 1'b0;
+      touches[s] = 0;
+      slice_aborted[s] = 1'b0;
       if (version_total(s) < 1) fail($sformatf("case: slice %0d has no version", s));
       for (int w = 0; w < RECORD_WORDS; w++) begin
         if (gram[gram_base + s * RECORD_WORDS + w] !== records[first_version(s) * RECORD_WORDS + w]) begin

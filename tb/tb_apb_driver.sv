@@ -14,7 +14,8 @@ module tb_apb_driver (
 
   import tb_case_pkg::*;
 
-  int transfers;
+  int transfers = 0;
+  int reset_edges = 0;
 
   initial begin
     apb_psel = 1'b0;
@@ -24,9 +25,14 @@ module tb_apb_driver (
     apb_pwdata = '0;
   end
 
-  // Hold pready low in reset.
+  // pready in reset, from the first edge that the reset has acted on
   always @(posedge apb_clk) begin
-    if (apb_rst_n !== 1'b1 && apb_pready !== 1'b0) fail("APB: apb_pready is not low during the APB reset");
+    if (apb_rst_n !== 1'b1) begin
+      if (reset_edges > 0 && apb_pready !== 1'b0) fail("APB: apb_pready is not low during the APB reset");
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
   end
 
   // Run one transfer from the next rising edge; 'relaxed' allows extra wait states.

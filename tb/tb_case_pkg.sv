@@ -23,16 +23,16 @@ package tb_case_pkg;
   logic [29:0] pixels [0:MAX_VERSIONS*SLICE_PIXELS-1];
 
   // case parameters
-  int gram_base;
-  int blank_lines;
-  int active_lines;
-  int frame_count;
-  int window_count;
-  int slice_count;
-  int version_count;
-  int host_pixel_count;
-  int seed;
-  int lanes;
+  int gram_base = 0;
+  int blank_lines = 0;
+  int active_lines = 0;
+  int frame_count = 0;
+  int window_count = 0;
+  int slice_count = 0;
+  int version_count = 0;
+  int host_pixel_count = 0;
+  int seed = 0;
+  int lanes = 0;
 
   // record state in the GRAM model
   int stored_version [MAX_SLICES];
@@ -40,24 +40,24 @@ package tb_case_pkg;
   int writing_version [MAX_SLICES];
   longint write_start_cycle [MAX_SLICES];
   bit torn [MAX_SLICES];
-  int writebacks_started;
-  int writebacks_done;
-  int torn_count;
-  int written_lines_checked;
-  int most_bits_used;
+  int writebacks_started = 0;
+  int writebacks_done = 0;
+  int torn_count = 0;
+  int written_lines_checked = 0;
+  int most_bits_used = 0;
   longint writeback_done_cycles [$];
   bit writeback_done_deferred [$];
   bit writeback_deferred [MAX_SLICES];
-  int writebacks_deferred;
+  int writebacks_deferred = 0;
 
   // scanout position as seen at the pins
-  longint cycle;
-  bit frame_running;
-  int frame_line;
-  int frame_number;
-  longint strobe_cycle;
-  int fetch_line_now;
-  int fetch_line_before;
+  longint cycle = 0;
+  bit frame_running = 1'b0;
+  int frame_line = 0;
+  int frame_number = 0;
+  longint strobe_cycle = 0;
+  int fetch_line_now = 0;
+  int fetch_line_before = 0;
 
   // prefetch arrival of each panel line
   bit [223:0] line_words_seen [MAX_LINES];
@@ -66,11 +66,11 @@ package tb_case_pkg;
   longint line_complete [MAX_LINES];
 
   // run results
-  int errors;
-  int error_prints;
-  int underrun_lines_sure;
-  int zero_lines_shown;
-  int lines_checked;
+  int errors = 0;
+  int error_prints = 0;
+  int underrun_lines_sure = 0;
+  int zero_lines_shown = 0;
+  int lines_checked = 0;
 
   // Report an error, printing only the first fifty in full.
   function automatic void fail(input string message);

@@ -22,18 +22,19 @@ module tb_gram_model (
   int grace_cycles = 4;
 
   // statistics
-  int reads;
-  int writes;
-  int outstanding;
-  int most_outstanding;
-  int stall_cycles;
-  int highest_write;
+  int reads = 0;
+  int writes = 0;
+  int outstanding = 0;
+  int most_outstanding = 0;
+  int stall_cycles = 0;
+  int highest_write = 0;
+  int reset_edges = 0;
 
   logic [63:0] return_data [$];
   longint return_due [$];
-  longint last_due;
+  longint last_due = 0;
 
-  bit held;
+  bit held = 1'b0;
   logic held_we;
   logic [19:0] held_addr;
   logic [63:0] held_wdata;
@@ -192,11 +193,13 @@ module tb_gram_model (
   always @(posedge core_clk) begin
     bit ready_next;
 
-    // requests in reset
+    // requests in reset, from the first edge that the reset has acted on
     if (core_rst_n !== 1'b1) begin
-      if (gram_req !== 1'b0) fail("GRAM: gram_req is not low during the core reset");
+      if (reset_edges > 0 && gram_req !== 1'b0) fail("GRAM: gram_req is not low during the core reset");
+      reset_edges++;
       held = 1'b0;
     end else begin
+      reset_edges = 0;
       if (gram_req !== 1'b0 && gram_req !== 1'b1) fail("GRAM: gram_req is unknown");
 
       // held request stays stable

@@ -11,12 +11,13 @@ module tb_host_driver (
   import tb_case_pkg::*;
 
   // settings from the test
-  int next_index;
-  int send_limit;
-  int gap_percent;
+  int next_index = 0;
+  int send_limit = 0;
+  int gap_percent = 0;
 
-  int accepted;
-  int core_reset_cycles;
+  int accepted = 0;
+  int core_reset_cycles = 0;
+  int host_reset_cycles = 0;
 
   initial begin
     host_valid = 1'b0;
@@ -31,11 +32,13 @@ module tb_host_driver (
   always @(posedge host_clk) begin
     bit offer;
 
-    // ready in reset
+    // ready in reset, from the first edge that the reset has acted on
     if (core_rst_n !== 1'b1) core_reset_cycles++;
     else core_reset_cycles = 0;
-    if (host_rst_n !== 1'b1 && host_ready !== 1'b0)
+    if (host_rst_n !== 1'b1 && host_reset_cycles > 0 && host_ready !== 1'b0)
       fail("HOST: host_ready is not low during the host reset");
+    if (host_rst_n !== 1'b1) host_reset_cycles++;
+    else host_reset_cycles = 0;
     if (core_reset_cycles > 4 && host_ready !== 1'b0)
       fail("HOST: host_ready is not low during the core reset");
     if (host_rst_n === 1'b1 && core_rst_n === 1'b1 && host_ready !== 1'b0 && host_ready !== 1'b1)

@@ -11,8 +11,8 @@ module tb_sd_checker (
   import tb_case_pkg::*;
 
   // settings from the test
-  bit armed;
-  bit stall_tolerant;
+  bit armed = 1'b0;
+  bit stall_tolerant = 1'b0;
   int pipe_margin = 24;
 
   // line timing results
@@ -20,8 +20,9 @@ module tb_sd_checker (
   int latency_max = -1;
   longint line_cycles_max = -1;
   longint fetch_cycles_min = 1 << 30;
-  int lines_in_frame;
-  int frames_complete;
+  int lines_in_frame = 0;
+  int frames_complete = 0;
+  int reset_edges = 0;
 
   localparam longint NEVER = 64'h0004_0000_0000_0000;
   localparam int MUST_RIGHT = 0;
@@ -29,27 +30,27 @@ module tb_sd_checker (
   localparam int EITHER = 2;
 
   // line in output
-  bit output_active;
-  longint output_strobe;
-  longint output_start;
-  int output_line;
-  int output_mode;
+  bit output_active = 1'b0;
+  longint output_strobe = 0;
+  longint output_start = 0;
+  int output_line = 0;
+  int output_mode = 0;
   int output_versions [16];
   bit output_skip [16];
-  bit output_first_seen;
-  bit output_all_zero;
-  bit output_all_match;
-  int output_mismatches;
+  bit output_first_seen = 1'b0;
+  bit output_all_zero = 1'b0;
+  bit output_all_match = 1'b0;
+  int output_mismatches = 0;
 
   // slice row state within a frame
   int row_versions [16];
-  int row_frame;
-  bit row_lost;
-  bit row_maybe_lost;
-  bit previous_underrun;
-  longint previous_strobe;
-  longint previous_complete;
-  bit previous_zero;
+  int row_frame = 0;
+  bit row_lost = 1'b0;
+  bit row_maybe_lost = 1'b0;
+  bit previous_underrun = 1'b0;
+  longint previous_strobe = 0;
+  longint previous_complete = 0;
+  bit previous_zero = 1'b0;
 
   always @(negedge core_rst_n) begin
     armed = 1'b0;
@@ -179,8 +180,10 @@ module tb_sd_checker (
     int pixel;
 
     if (core_rst_n !== 1'b1) begin
-      if (sd_valid !== 4'd0) fail($sformatf("SD: sd_valid is %b during the core reset", sd_valid));
+      if (reset_edges > 0 && sd_valid !== 4'd0) fail($sformatf("SD: sd_valid is %b during the core reset", sd_valid));
+      reset_edges++;
     end else begin
+      reset_edges = 0;
 
       // valid pattern
       valid_wanted = 4'd0;
