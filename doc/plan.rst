@@ -28,7 +28,7 @@ Quantity                        Value          Derivation
 =============================== ============== =========================================
 Core period                     6.4549 ns      1 / 154.92 MHz
 Cycles a line                   396            8.333 ms / 3260 lines / 6.4549 ns
-Decode time of a line           180 cycles     1440 pixels / (4 partitions x 2 lanes)
+Decode time of a line           360 cycles     1440 pixels / (4 partitions x 1 lane)
 Strobe to first pixel           16 cycles      fixed release, longer than the lane start-up
 GRAM words a line (scanout)     224            16 slices x 14 words, 57% of 396
 Prefetch time of a line         336 cycles     224 words at two cycles in three
@@ -51,8 +51,11 @@ prefetch interleaves word by word across the four partitions (slices ``c``,
 64-bit word.
 
 Each partition serves four slice columns (360 pixels) with ``LANES`` decoder
-lanes. With two lanes, lane 0 decodes the first two slices of each line in
-turn and lane 1 the last two, 180 pixels each at one pixel a cycle. A lane may
+lanes, which decode their slices of each line in turn at one pixel a cycle.
+The trial synthesis set ``LANES`` to 1 (see the run record *Trial synthesis
+and the choice of LANES*), so one lane decodes all four slices of its
+partition in 360 of the line's 396 cycles. With two lanes, lane 0 would take
+the first two slices and lane 1 the last two, 180 pixels each. A lane may
 decode the start of the next line into its output queue as soon as it has
 finished the current one and the next bank is complete. The formatter
 releases the first pixels exactly 16 cycles after the sampled strobe, so the
@@ -100,9 +103,10 @@ The group loop runs once every three cycles. The quantization step ``q`` and
 the fallback flag ``F`` of group ``g`` set the widths of its size fields, its
 length advances the bit pointer ``U``, and ``U`` gives ``q`` and ``F`` of group
 ``g + 1``. The loop holds a register in each of its three cycles: the field
-window at the bit pointer, then the component offsets and the length (the
-three components are parsed in parallel from the size fields), then the new
-pointer, step and fallback flag.
+window at the bit pointer, then the three size fields and their sum, then
+the residual offsets with the new pointer, step and fallback flag. The three
+components are parsed in parallel, their offsets found by adders from the
+size fields.
 
 The pixel loop runs every cycle. The reconstruction of pixel ``x`` is the left
 neighbour in the median prediction of pixel ``x + 1``, so median selection,
@@ -135,8 +139,8 @@ Memories
 =============================== ===== ================================== ============
 Memory                          Count Use                                Size (um)
 =============================== ===== ================================== ============
-1P 256x64 (previous line)       8     two for each partition (45 words   784.48 x
-                                      a slice line, two slices a lane)   118.78
+1P 256x64 (previous line)       4     one for each lane (45 words a      784.48 x
+                                      slice line, four slices a lane)    118.78
 1P 256x64 (previous line, top)  2     recompress decoder and encoder     784.48 x
                                                                          118.78
 1P 256x64 (merge buffer)        2     1024 pixels, one slice and spare   784.48 x
@@ -149,7 +153,8 @@ Memory                          Count Use                                Size (u
                                                                          118.78
 =============================== ===== ================================== ============
 
-The 18 macros take 1.65 mm2.
+With one lane a partition the 14 macros take 1.28 mm2. The plan's 18 macros
+(two lanes a partition) would take 1.65 mm2.
 
 Clocks, resets and modes
 ------------------------
