@@ -5,7 +5,6 @@ SYNTH        ?= gatesyn
 PNR          ?= laypnr
 EQUIV        ?= eqcheck
 
-
 # Synthesis and equivalence
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_WORK := build/constraints
