@@ -55,8 +55,9 @@ Frame memory
 ~~~~~~~~~~~~
 
 The GRAM model accepts a request at every rising edge of ``core_clk`` unless a
-run stalls it, and returns reads in order after 1 to 6 cycles, with random
-data on ``gram_rdata`` while ``gram_rvalid`` is low. It checks:
+run stalls it, and returns reads in order after 1 to 6 cycles (1 to 4 in
+``gram_stall``), with random data on ``gram_rdata`` while ``gram_rvalid`` is
+low. It checks:
 
 - ``gram_req`` is low during the core reset and never unknown;
 - a request that is not accepted stays, with the same address, direction and
@@ -85,10 +86,10 @@ the frame memory holds at that strobe. Because no write-back of row
 ``n / 8`` can start in the line periods around it, that is the version the
 prefetch read. It then checks, in every cycle:
 
-- ``sd_valid`` of all four partitions against the line timing: high from the
-  16th cycle after the strobe's edge for 180 cycles, or in every other cycle
-  for 360 cycles when ``LANES`` is 1, low in blanking, outside a frame and
-  during the core reset;
+- ``sd_valid`` of all four partitions against the line timing: rising at the
+  16th edge after the edge that samples the strobe and high for 180 cycles,
+  or in every other cycle for 360 cycles when ``LANES`` is 1, low in
+  blanking, outside a frame and during the core reset;
 - each of the two pixels on every partition against the model's decoded
   pixels of that version;
 - that the eight lines of a slice in one frame come from one version.
@@ -108,6 +109,10 @@ slice holds its next version, and clears ``DONE``. ``host_ready`` must be low
 during the host reset and, after four host cycles, during the core reset.
 Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
 ``UNDERRUN_COUNT`` at 0.
+
+Outputs in reset are judged from the second clock edge of each reset. A
+reset that is low from the start of a simulation reaches some flops only at
+their first clock edge, so the first edge shows their start state.
 
 Runs
 ----
@@ -142,10 +147,12 @@ Run               What it does and what it checks in addition
                   with the configuration that the core holds.
 ``gram_stall``    Stalls ``gram_ready`` for 100 cycles in the fetch of panel
                   line 2 (the line stays on time), for 300 cycles ending 200
-                  cycles into the fetch of line 9 (an underrun that recovers),
+                  cycles into the fetch of line 9 (an underrun, past the
+                  recovery limit with one lane),
                   for 520 cycles in line 3 of the next frame (the rest of the
                   slice row is blank), and for just long enough that line 13
-                  completes 6 cycles before its strobe (an underrun).
+                  completes 6 cycles before its strobe (an underrun that
+                  recovers).
                   ``UNDERRUN_COUNT`` must count the late lines, and writing 1
                   to ``STATUS.UNDERRUN`` must clear both.
 ``straddle``      Starts each window 1000 cycles (``+lead``) before the
@@ -158,7 +165,9 @@ Run               What it does and what it checks in addition
                   budget.
 ``first_frame``   Three blanking lines. Frame 1 is the first after power-on;
                   a core reset in frame 2 is followed by a frame that must be
-                  whole, line 0 included.
+                  whole, line 0 included. ``CTRL.SCAN_ENABLE`` is cleared
+                  early in that frame, which must still end whole, and the
+                  fourth frame must stay dark.
 ``random_record`` Four records of random words. Scanout must show the model's
                   decode of them, and a window over one of them recompresses
                   it.
@@ -179,8 +188,10 @@ whose last word returns in the last 16 cycles before its strobe, or later, is
 late for sure and must be blank. A line whose last word returns 40 cycles or more before
 its strobe (16 cycles plus a margin of 24 for the block's pipeline) must be
 shown right. Lines in between may be either, but never a mixture. The same
-margin decides whether an underrun line completes within the 150 cycles that
-the next line of the slice row needs. ``UNDERRUN_COUNT`` must lie between
+margin decides whether an underrun line completes within the recovery limit
+after its strobe (150 cycles with two lanes, 20 with one), so that the next
+line of the slice row must be right, or after it, so that the rest of the
+row must be blank. ``UNDERRUN_COUNT`` must lie between
 the number of lines that are late for sure and the number of blank lines.
 
 Figures

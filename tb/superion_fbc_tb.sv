@@ -705,7 +705,7 @@ module superion_fbc_tb;
   task automatic run_first_frame();
     configure();
     arm_scanout();
-    start_strobes((frame_count < 3) ? 3 : frame_count);
+    start_strobes(4);
 
     // core reset in the second frame, then a whole frame from line_first
     wait (generator_frames == 2 && generator_line == blank_lines + 2);
@@ -714,8 +714,14 @@ module superion_fbc_tb;
     core_cycles(30);
     release_core_reset();
     arm_scanout();
+
+    // scanout turned off in the third frame stops at the fourth
+    wait (generator_frames == 3 && generator_line == 2);
+    u_apb.write(CTRL_ADDR, 32'h0);
+    u_sd.armed = 1'b0;
+    note("SCAN_ENABLE cleared, the next frame must stay dark");
     wait_strobes_done();
-    if (u_sd.frames_complete < 2) fail($sformatf("%0d whole frames shown, expected the first frame and the one after the core reset", u_sd.frames_complete));
+    if (u_sd.frames_complete != 2) fail($sformatf("%0d whole frames shown, expected the first frame and the one after the core reset", u_sd.frames_complete));
   endtask
 
   task automatic stall_at(input longint start, input int length);

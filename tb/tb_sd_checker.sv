@@ -58,6 +58,11 @@ module tb_sd_checker (
     output_active = 1'b0;
   end
 
+  // Latest input of a late line, after its strobe, that still lets the next line of the row decode.
+  function automatic int recovery_limit();
+    return (lanes == 1) ? 20 : 150;
+  endfunction
+
   function automatic int output_span();
     return (lanes == 1) ? 359 : 180;
   endfunction
@@ -132,8 +137,8 @@ module tb_sd_checker (
       row_maybe_lost = 1'b0;
     end else if (previous_underrun && (previous_zero || line_complete[line - 1] >= previous_strobe - 16)) begin
       previous_complete = line_complete[line - 1];
-      if (previous_complete >= previous_strobe + 150) row_lost = 1'b1;
-      else if (previous_complete + pipe_margin >= previous_strobe + 150) row_maybe_lost = 1'b1;
+      if (previous_complete > previous_strobe + recovery_limit()) row_lost = 1'b1;
+      else if (previous_complete + pipe_margin > previous_strobe + recovery_limit()) row_maybe_lost = 1'b1;
     end
     if (!stall_tolerant) begin
       output_mode = MUST_RIGHT;
@@ -146,7 +151,8 @@ module tb_sd_checker (
     end else if (late) begin
       output_mode = MUST_ZERO;
       underrun_lines_sure++;
-      if (complete < NEVER) note($sformatf("SD: line %0d input complete %0d cycles after its strobe, an underrun", line, complete - strobe_cycle));
+      if (complete < strobe_cycle) note($sformatf("SD: line %0d input complete %0d cycles before its strobe, an underrun", line, strobe_cycle - complete));
+      else if (complete < NEVER) note($sformatf("SD: line %0d input complete %0d cycles after its strobe, an underrun", line, complete - strobe_cycle));
       else note($sformatf("SD: line %0d input not complete at its strobe, an underrun", line));
     end else begin
       output_mode = EITHER;
