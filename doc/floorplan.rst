@@ -50,41 +50,40 @@ Sizes
 
 Utilization is standard-cell and SRAM area over the free core area, which is
 the core less the hardened partitions. The target is 62% at both levels. The
-sizes below follow from the first synthesis of the real RTL at ``LANES`` = 2.
+sizes below follow from the synthesis of the real RTL at ``LANES`` = 1.
 
 ============================================ ============== ==============
 Item                                         Partition      Top
 ============================================ ============== ==============
-Synthesized cells                            52,325         95,969
-Registers                                    7,928          16,703
-Standard-cell area as synthesized            0.786 mm²      1.535 mm²
-Scan flops (+14.5 µm² a register)            +0.115 mm²     +0.243 mm²
-Repair at placement (+5%)                    +0.045 mm²     +0.089 mm²
-Standard-cell area as placed (estimate)      0.946 mm²      1.866 mm²
-SRAM area                                    0.283 mm²      0.518 mm²
-Free core area at 62%                        1.98 mm²       3.85 mm²
+Synthesized cells                            23,422         87,083
+Registers                                    3,710          15,239
+Standard-cell area as synthesized            0.357 mm²      1.398 mm²
+Scan flops (+14.5 µm² a register)            +0.054 mm²     +0.221 mm²
+Repair at placement (+5%)                    +0.021 mm²     +0.081 mm²
+Standard-cell area as placed (estimate)      0.432 mm²      1.701 mm²
+SRAM area                                    0.189 mm²      0.518 mm²
+Free core area at 62%                        1.00 mm²       3.58 mm²
 ============================================ ============== ==============
 
-The partition's die is 1523.52 x 1360.80 µm. Its width is chosen so that the
-partition pitch at the top, 1552.32 µm, is a whole number (22) of TopMetal1
+The partition's die is 1170.72 x 922.32 µm. Its width is chosen so that the
+partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
-straps. The core is inset by 15.36 µm (32 sites) and 15.12 µm (4 rows), which
-gives a core of 1492.80 µm. The height follows from the area, 1.98 mm² over
-1.4928 mm, rounded up to a multiple of 15.12 µm (88 steps), so the core is
-1330.56 µm high.
+straps, and so that the top comes out at about 3:1. The core is inset by
+15.36 µm (32 sites) and 15.12 µm (4 rows), which gives a core 1140.00 µm
+wide. Its height follows from the area, 1.00 mm² over 1.140 mm, rounded up to
+a multiple of 15.12 µm (59 steps), so the core is 892.08 µm high.
 
-The top's die is 6220.80 x 2010.96 µm (12.5 mm², 3.09:1). Four partitions at a
-pitch of 1552.32 µm span 6180.48 µm, and 20.16 µm is left on each side. The
+The top's die is 4809.60 x 1693.44 µm (8.14 mm², 2.84:1). Four partitions at a
+pitch of 1199.52 µm span 4769.28 µm, and 20.16 µm is left on each side. The
 partitions' y origin is 45.36 µm, a multiple of 15.12 µm, so that their rows
-and reserved Metal5 tracks line up with the top's. The strip height follows
-from the free area, 3.85 mm² over the core width of 6.19 mm, rounded up to a
-multiple of 15.12 µm.
+and reserved Metal5 tracks line up with the top's. The core height follows
+from the free area plus the partitions, (3.58 + 4.32) mm² over the core width
+of 4.779 mm, rounded up to a multiple of 15.12 µm (110 steps).
 
-Note that the first synthesis is about twice the planned size (26,000 cells a
-partition and 33,000 at the top), so the outline is 12.5 mm² instead of the
-planned 6.9 mm² (4.56 x 1.52 mm). The die sizes are set in
-``flow/<level>/config.mk`` (``DIE_AREA``, ``CORE_AREA``). Derive them again
-from each new synthesis with the table above.
+The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
+``CORE_AREA``). Derive them again from each new synthesis with the table
+above. At two lanes a partition the same derivation gave a partition of
+1523.52 x 1360.80 µm and a top of 6220.80 x 2010.96 µm (12.5 mm²).
 
 Margins and channels
 --------------------
@@ -111,10 +110,11 @@ Partition floorplan
 The input buffer (two-port 256x32) sits at the east end of the north edge, R0,
 with its pins facing south. The partition's pins, other than ``sd_``, lie on the
 north edge west of the input buffer. Lane 0's previous-line SRAM is flush with
-the west edge under the input buffer's feed band and faces south (R0). Lane 1's
-is flush with the east edge above the formatter band and faces north (MX). Each
-lane's logic fills the middle band and the column beside its SRAM. The
-formatter band runs along the south edge, where the ``sd_`` pins spread out.
+the west edge under the input buffer's feed band and faces south (R0). With two
+lanes, lane 1's is flush with the east edge above the formatter band and faces
+north (MX). Each lane's logic fills the middle band and the column beside its
+SRAM. The formatter band runs along the south edge, where the ``sd_`` pins
+spread out.
 
 The macro script finds the SRAMs by master name. It takes the previous-line
 SRAMs in name order, lane 0 first, and it accepts one or two lanes.
@@ -243,21 +243,22 @@ with ideal clocks and placement parasitics, after setup repair at placement.
 ==================== ================= ================= =====================
 Figure               Partition         Top               Target
 ==================== ================= ================= =====================
-Utilization          61.1%             60.4%             62%
-Placed instances     57,170            109,523
-Worst setup slack    +0.083 ns         −0.498 ns         0 ns
-Total negative slack 0 ns              −2.24 ns
-Padding violations   0 of 22,026       0 of 38,030       0
-Reserved-track       0                 0                 0
-shapes
+Utilization          61.0%             61.0%             62%
+Placed instances     26,119            98,016
+Worst setup slack    +0.386 ns         −1.667 ns         0 ns
+Total negative slack 0 ns              −693 ns
+Padding violations   0 of 10,417       0 of 35,409       0
+Reserved tracks hit  0                 0                 0
 Floorplan check      pass              pass
-Early sign-off       PARTIAL, 4 passed
 ==================== ================= ================= =====================
 
-The partition's worst paths are SRAM reads into their capture flops (5.65 ns
-of arrival). At the top, the worst paths run from the ``scan_in`` ports on the
-east edge into partition 0 at the west end, about 6 mm away, from
-``core_rst_n`` into partition 3, and from the merge buffers' enables.
+The partition's worst paths are input-buffer reads into their capture flops
+(5.53 ns of arrival). At the top, almost all of the negative slack is reset
+recovery. The synchronized core reset passes a mux and a gate and then a
+chain of about 40 buffers across the strip to the encoder's registers
+(7.66 ns of arrival). In the ``core_clk`` group, the worst paths run from the
+core reset into partitions 3 and 2 (−0.66 ns and −0.17 ns against the
+partition's 3.1 ns input budget). All other ``core_clk`` paths meet.
 
 The clock tree, routing, the clock-trunk rule and hold are not run yet. The
 partition's views for the top come from its placed database, so figures at

@@ -20,13 +20,17 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 define layout_level
 
-# Seed the flow with the synthesized netlist and the constraints
+# Seed the flow with the synthesized netlist and the constraints. The stock
+# rules are told to take both as given, so drop the first database here to
+# have every stage run again on a new input.
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
 	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc
 	cp $$< $$@
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $(call layout_sdc,$(1))
 	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc
 	cp $$< $$@
 
 layout-seed-$(1): $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
