@@ -89,9 +89,13 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# The top reads the partition's views, made once from the partition's placement
+# The top reads the partition's views, made again whenever the partition's
+# placement is newer
 layout-floorplan-superion_fbc layout-place-superion_fbc layout-cts-superion_fbc: build/scanout_partition/scanout_partition.lef
 layout-route-superion_fbc layout-final-superion_fbc: build/scanout_partition/scanout_partition.lef
 
-build/scanout_partition/scanout_partition.lef:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-abstract-scanout_partition
+build/scanout_partition/scanout_partition.lef: layout-place-scanout_partition
+	if [ ! -e $@ ] || [ $(call layout_results,scanout_partition)/3_place.odb -nt $@ ]; then \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o layout-place-scanout_partition \
+			layout-abstract-scanout_partition; \
+	fi
