@@ -435,7 +435,8 @@ module superion_fbc_tb;
     note("writes during the window refused");
   endtask
 
-  task automatic check_reset_values();
+  task automatic check_reset_values(input logic [31:0] status_ignored = 32'h0);
+    logic [31:0] status;
     u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID");
     u_apb.check(CTRL_ADDR, 32'h0, "CTRL");
     u_apb.check(GRAM_BASE_ADDR, 32'h0, "GRAM_BASE");
@@ -445,7 +446,8 @@ module superion_fbc_tb;
     u_apb.check(WIN_PAGE_WIDTH_ADDR, 32'd1440, "WIN_PAGE_WIDTH");
     u_apb.check(WIN_WIDTH_ADDR, 32'h0, "WIN_WIDTH");
     u_apb.check(WIN_HEIGHT_ADDR, 32'h0, "WIN_HEIGHT");
-    u_apb.check(STATUS_ADDR, 32'h0, "STATUS");
+    u_apb.read(STATUS_ADDR, status);
+    if ((status & ~status_ignored) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT");
     note("register reset values checked");
   endtask
@@ -680,7 +682,9 @@ module superion_fbc_tb;
     u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
     if (data !== (32'h5FBC0000 | (lanes << 8)) || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
     note("APB reset released, read in the first cycle completed");
-    check_reset_values();
+
+    // The abort of the running window may reach STATUS once the reset is over.
+    check_reset_values(32'h1 << ABORTED);
 
     // no further write-back once the abort is through, scanout goes on
     core_cycles(100);
@@ -744,13 +748,13 @@ module superion_fbc_tb;
     start_strobes(frame_count);
     wait (first_strobe_cycle >= 0);
 
-    // 100 cycles in the fetch of panel line 2: still on time
+    // short stall in the fetch of panel line 2
     stall_at(strobe_at(blank_lines + 1) + 40, 100);
 
-    // 300 cycles ending 200 cycles into the fetch of panel line 9: late, and recovered
+    // long stall into the fetch of panel line 9
     stall_at(strobe_at(blank_lines + 8) - 100, 300);
 
-    // 520 cycles in the fetch of panel line 3 of the next frame: rest of the slice row blank
+    // stall past the recovery limit in line 3 of the next frame
     if (frame_count > 1) stall_at(strobe_at(frame_lines + blank_lines + 2) + 10, 520);
 
     // Stretch the fetch of panel line 13 by what it lacks to end 6 cycles

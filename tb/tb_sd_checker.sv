@@ -19,7 +19,6 @@ module tb_sd_checker (
   int latency_min = 1 << 30;
   int latency_max = -1;
   longint line_cycles_max = -1;
-  longint fetch_cycles_min = 1 << 30;
   int lines_in_frame = 0;
   int frames_complete = 0;
   int reset_edges = 0;
@@ -163,8 +162,6 @@ module tb_sd_checker (
     // line budget figure
     if (complete < NEVER && complete - line_fetch_start[line] + 16 > line_cycles_max)
       line_cycles_max = complete - line_fetch_start[line] + 16;
-    if (complete < NEVER && complete - line_fetch_start[line] < fetch_cycles_min)
-      fetch_cycles_min = complete - line_fetch_start[line];
 
     output_active = 1'b1;
     output_strobe = strobe_cycle;
