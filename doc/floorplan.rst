@@ -228,11 +228,25 @@ Each level builds its own tree. The partition's tree is balanced at its
 four partition pins. The tree builder clusters at most 8 sinks, the fanout
 limit of the IHP library, with buffers at most 100 µm apart, and is held to
 0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
-never arrive later than its capture flops' clock. After the tree, the
-constraints are read again, because the port budgets count from the mean
-clock arrival, and setup and hold are repaired with a hold margin of 0.1 ns.
-These settings are in the level's ``config.mk`` and ``flow/common/post_cts.tcl``.
-They have not been run yet.
+never arrive later than its capture flops' clock, and the stage stops with an
+error if one does. After the tree, the constraints are read again, because the
+port budgets count from the mean clock arrival, and setup and hold are
+repaired with a hold margin of 0.1 ns. These settings are in the level's
+``config.mk`` and ``flow/common/post_cts.tcl``.
+
+One trial of the tree on the partition gave the figures below, at placement
+parasitics. It is not part of the first run's results.
+
+============================== ==========================
+Figure                         Partition, trial tree
+============================== ==========================
+Insertion delay                1.49 to 2.03 ns
+Skew, as built                 0.54 ns
+Skew by the timer, derated     0.72 ns
+SRAM clock lead on its flops   0.14 ns and 0.04 ns
+Worst setup slack after repair +0.28 ns
+Hold buffers (0.1 ns margin)   188
+============================== ==========================
 
 Results
 -------

@@ -99,3 +99,30 @@ proc keep_capture_flops_beside {sram depth} {
   }
   puts "floorplan: [llength $flops] capture flops held beside [$sram getName]"
 }
+
+# An SRAM's clock may lead its capture flops, never lag them. Its read port
+# clock is B_CLK on the two-port macro and A_CLK on the others.
+proc check_sram_clocks {} {
+  set late 0
+  foreach sram [instances_of RM_IHPSG13_*] {
+    set clock_pin [expr {[$sram findITerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
+    set sram_arrival [get_property [get_pins "[$sram getName]/$clock_pin"] arrival_max_rise]
+    set earliest ""
+    foreach flop [capture_flops $sram] {
+      set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    if {$earliest eq ""} {
+      continue
+    }
+    puts [format "clock: %s at %.3f ns, its capture flops from %.3f ns" [$sram getName] $sram_arrival $earliest]
+    if {$sram_arrival > $earliest} {
+      incr late
+    }
+  }
+  if {$late > 0} {
+    error "clock: $late SRAMs are clocked after their capture flops"
+  }
+}

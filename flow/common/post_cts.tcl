@@ -7,6 +7,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_COMMON)/macros.tcl
+check_sram_clocks
+
 source $::env(FLOW_COMMON)/padding.tcl
 repair_timing_helper
 detailed_placement
