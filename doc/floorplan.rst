@@ -264,6 +264,7 @@ Total negative slack 0 ns              −693 ns
 Padding violations   0 of 10,417       0 of 35,409       0
 Reserved tracks hit  0                 0                 0
 Floorplan check      pass              pass
+Early sign-off       PARTIAL, 4 passed PARTIAL, 4 passed
 ==================== ================= ================= =====================
 
 The partition's worst paths are input-buffer reads into their capture flops

@@ -35,7 +35,7 @@ $(call layout_results,$(1))/1_2_yosys.sdc: $(call layout_sdc,$(1))
 
 layout-seed-$(1): $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 
-# Flow stages, each leaving its database in the results folder
+# Run the flow stages, each leaving its database in the results folder
 layout-floorplan-$(1): layout-seed-$(1)
 	$(call layout_make,$(1)) floorplan
 
@@ -51,7 +51,7 @@ layout-route-$(1): layout-seed-$(1)
 layout-final-$(1): layout-seed-$(1)
 	$(call layout_make,$(1)) finish
 
-# Placed design as DEF, with slow-corner timing
+# Write the placed design as DEF, with slow-corner timing, and check it
 layout-placed-$(1): layout-place-$(1)
 	mkdir -p build/$(1)
 	$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=3_report \
@@ -59,8 +59,8 @@ layout-placed-$(1): layout-place-$(1)
 	python3 flow/check_floorplan.py $(1) build/$(1)/placed.def
 	python3 flow/check_rules.py --placed --lef build/scanout_partition/scanout_partition.lef build/$(1)/placed.def
 
-# Views of a partition for the top, one corner a session, from constraints
-# without the driving cells that name the slow library
+# Write a partition's views for the top, one corner a session, from
+# constraints without the driving cells that name the slow library
 layout-abstract-$(1): layout-place-$(1)
 	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),3_place).sdc \
 		> $(call layout_results,$(1))/abstract.sdc
@@ -72,7 +72,7 @@ layout-abstract-$(1): layout-place-$(1)
 	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
 		$(call layout_results,$(1))/$(1)_typ.lib $(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
 
-# Results for sign-off
+# Copy the results for sign-off
 layout-results-$(1): layout-final-$(1)
 	mkdir -p build/$(1)
 	cp $(call layout_results,$(1))/6_final.def build/$(1)/final.def
@@ -89,8 +89,7 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# The top reads the partition's views, made again whenever the partition's
-# placement is newer
+# Make the partition's views for the top again whenever its placement is newer
 layout-floorplan-superion_fbc layout-place-superion_fbc layout-cts-superion_fbc: build/scanout_partition/scanout_partition.lef
 layout-route-superion_fbc layout-final-superion_fbc: build/scanout_partition/scanout_partition.lef
 

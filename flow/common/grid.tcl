@@ -21,7 +21,7 @@ proc connect_supplies {} {
   set_voltage_domain -name CORE -power VDD -ground VSS
 }
 
-# Offset of the first Metal5 strap from a reference y (um) that puts the strap
+# Return the offset of the first Metal5 strap from a reference y (um) that puts the strap
 # centre halfway between reserved tracks, which lie at multiples of four
 # Metal5 pitches from the die origin. The grid generator counts strap offsets
 # to the strap centre.
@@ -36,7 +36,7 @@ proc metal5_strap_offset {reference_y} {
   return [format %.3f $offset]
 }
 
-# Standard-cell grid: Metal1 rails, Metal4 stubs, Metal5 and TopMetal1 straps
+# Build the standard-cell grid of rails, stubs and straps
 proc build_core_grid {top_offset} {
   lassign [core_box] core_left core_bottom
 
@@ -52,8 +52,8 @@ proc build_core_grid {top_offset} {
   add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 }
 
-# SRAM grids: Metal5 straps across the macro's Metal4 supply pins, one grid
-# per instance so that each strap set lines up with the reserved tracks.
+# Build one SRAM grid per instance, with Metal5 straps across the macro's
+# Metal4 supply pins, so that each strap set lines up with the reserved tracks
 proc build_sram_grids {} {
   foreach inst [instances_of RM_IHPSG13_*] {
     set name [$inst getName]

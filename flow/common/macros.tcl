@@ -1,5 +1,6 @@
 # Macro placement helpers
 
+# Convert database units to microns
 proc microns {dbu_value} {
   return [expr {$dbu_value / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 }
@@ -9,7 +10,7 @@ proc core_box {} {
   return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 }
 
-# Instances of a master, sorted by name, so that lane 0 comes before lane 1
+# List a master's instances by name, so that lane 0 comes before lane 1
 proc instances_of {master_pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -39,7 +40,7 @@ proc place_at {inst x y orientation} {
   puts [format "floorplan: %-48s %-40s %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
 }
 
-# Flops that an SRAM's read data reaches, directly or through buffers
+# Find the flops that an SRAM's read data reaches, directly or through buffers
 proc capture_flops {sram} {
   set flops {}
   foreach iterm [$sram getITerms] {
@@ -100,7 +101,8 @@ proc keep_capture_flops_beside {sram depth} {
   puts "floorplan: [llength $flops] capture flops held beside [$sram getName]"
 }
 
-# An SRAM's clock may lead its capture flops, never lag them. Its read port
+# Check that each SRAM's clock leads its capture flops or meets them, never
+# lags them. Its read port
 # clock is B_CLK on the two-port macro and A_CLK on the others.
 proc check_sram_clocks {} {
   set late 0

@@ -1,7 +1,7 @@
 # Scan insertion by odb
 
-# Scan flops take the name of their plain twin with an "s" in front
-# (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1).
+# Name the scan twin of a flop, which has an "s" in front of the plain name
+# (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1)
 proc scan_twin {master_name} {
   if {[regexp {^(sg13g2_)(df\w+)$} $master_name -> prefix rest]} {
     return "${prefix}s${rest}"
@@ -108,8 +108,8 @@ proc port_edge {block port_name} {
   return $nearest
 }
 
-# Depth, which falls towards the edge, and position along the edge, in
-# database units
+# Return the depth, which falls towards the edge, and the position along the
+# edge, in database units
 proc edge_coordinates {inst edge} {
   lassign [$inst getLocation] x y
   switch $edge {

@@ -12,6 +12,6 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer_name -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
 }
 
-# Upper metals
+# Make the upper-metal tracks
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

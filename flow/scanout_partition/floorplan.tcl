@@ -3,12 +3,12 @@
 source $::env(FLOW_COMMON)/macros.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 
-# Bands between the macros, in um: the feed band under the input buffer holds
-# the read-data capture flops, and the formatter band runs along the south.
+# Set the bands between the macros, in um. The feed band under the input
+# buffer holds its capture flops, and the formatter band runs along the south.
 set feed_band 90.72
 set formatter_band 105.84
 
-# Input buffer on the north edge, east of the pins, facing south
+# Place the input buffer on the north edge, east of the pins, facing south
 set input_buffer [instances_of RM_IHPSG13_2P_256x32*]
 if {[llength $input_buffer] != 1} {
   error "floorplan: expected one input buffer, found [llength $input_buffer]"
@@ -16,8 +16,9 @@ if {[llength $input_buffer] != 1} {
 set buffer_bottom [expr {$core_top - [macro_height $input_buffer]}]
 place_at $input_buffer [expr {$core_right - [macro_width $input_buffer]}] $buffer_bottom R0
 
-# Previous-line SRAMs, lane 0 flush west facing south, lane 1 flush east
-# facing north, each lane's logic between them and in the column beside.
+# Place lane 0's previous-line SRAM flush west facing south and lane 1's flush
+# east facing north, so that each lane's logic lies between them and beside
+# its SRAM.
 set lanes [instances_of RM_IHPSG13_1P_256x64*]
 if {[llength $lanes] < 1 || [llength $lanes] > 2} {
   error "floorplan: the floorplan holds one or two lanes, found [llength $lanes]"
@@ -34,7 +35,7 @@ if {[llength $lanes] == 2} {
   place_at $lane1 [expr {$core_right - [macro_width $lane1]}] [expr {$core_bottom + $formatter_band}] MX
 }
 
-# Read-data capture flops beside each SRAM
+# Hold the capture flops beside each SRAM
 foreach sram [instances_of RM_IHPSG13_*] {
   keep_capture_flops_beside $sram 30.24
 }

@@ -4,7 +4,7 @@ source $::env(FLOW_COMMON)/macros.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
 
-# Channel between macros, the south channel for the source-driver output
+# Set the gap between macros, the south channel for the source-driver output
 # buffers, the band that carries prefetch data and line control to the
 # partitions, and the grid's TopMetal1 pitch, in um. The south channel must
 # keep rows of at least 10 um outside the keep-out, or the row cutter drops
@@ -14,7 +14,7 @@ set south_channel 30.24
 set south_band 60.48
 set strap_pitch 70.56
 
-# Partitions in a row along the south, all R0. Their spacing is a multiple of
+# Place the partitions in a row along the south, all R0. Their spacing is a multiple of
 # the TopMetal1 pitch, so every partition's supply pins fall on the top's
 # straps. Their y origin is a multiple of 15.12 um, where rows and reserved
 # Metal5 tracks of both levels line up.
@@ -32,9 +32,9 @@ foreach partition $partitions {
 }
 set strip_bottom [expr {$row_bottom + $partition_height}]
 
-# Recompress front end at the west end: host FIFO and decoder previous line
-# along the north edge facing south, merge buffers facing north, one logic
-# band between the two rows
+# Place the recompress front end at the west end, with the host FIFO and the
+# decoder's previous line along the north edge facing south and the merge
+# buffers facing north, one logic band between the two rows
 set host_fifo [instances_of RM_IHPSG13_2P_256x32*]
 place_at $host_fifo $core_left [expr {$core_top - [macro_height $host_fifo]}] R0
 
@@ -65,17 +65,17 @@ foreach merge_buffer $merge_buffers {
   set merge_left [expr {$merge_left + [macro_width $merge_buffer] + $macro_gap}]
 }
 
-# Recompress back end at the east end, facing south
+# Place the back end at the east end, facing south
 set record_buffer [instances_of RM_IHPSG13_1P_256x32*]
 set record_left [expr {$core_right - [macro_width $record_buffer]}]
 place_at $record_buffer $record_left [expr {$core_top - [macro_height $record_buffer]}] R0
 set encoder_left [expr {$record_left - $macro_gap - [macro_width $encoder_line]}]
 place_at $encoder_line $encoder_left [expr {$core_top - [macro_height $encoder_line]}] R0
 
-# Read-data capture flops beside each SRAM
+# Hold the capture flops beside each SRAM
 foreach sram [instances_of RM_IHPSG13_*] {
   keep_capture_flops_beside $sram 30.24
 }
 
-# Pins follow the partitions
+# Place the pins after the partitions
 source $::env(LEVEL_DIR)/io.tcl

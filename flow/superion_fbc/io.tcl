@@ -15,18 +15,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# GRAM, core clock and line timing at the north centre
+# Put GRAM, core clock and line timing at the north centre
 set north_span 1161.6
 set north_left [expr {($die_width - $north_span) / 2}]
 set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_left-[expr {$north_left + $north_span}]
 
-# Host and APB on the west edge, test on the east edge, both beside the strip
+# Put host and APB on the west edge and test on the east, beside the strip
 set side_region "[expr {$strip_bottom + 10}]-[expr {$die_height - 20}]"
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:$side_region
 set_io_pin_constraint -pin_names [dict get $groups east] -region right:$side_region
 
-# Source-driver bits straight below the partition pin that drives them, so
-# that each output buffer sits in the south channel on a short wire
+# Put each source-driver bit straight below the partition pin that drives
+# it, so that its output buffer sits in the south channel on a short wire
 set south_count 0
 foreach bterm [$block getBTerms] {
   if {![string match sd_* [$bterm getName]]} {
