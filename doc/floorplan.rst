@@ -192,7 +192,7 @@ The rules are applied by scripts that read the kit as installed.
   placement, clock tree, global and detailed routing).
 
 ``flow/check_rules.py`` reads a routed DEF and counts shapes on reserved
-tracks, clock-trunk wires below Metal4 longer than 2 µm (pin access) and
+tracks, clock-trunk wires below Metal4 that leave the cells and ports of their net (pin access ends 1 µm past a cell edge) and
 padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.

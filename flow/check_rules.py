@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "com
 import layout_db  # noqa: E402
 
 LOW_LAYERS = ("Metal1", "Metal2", "Metal3")
-# A wire below Metal4 on a clock trunk counts as pin access up to this length
-# in um, which covers a via stack and a short jog onto an off-track pin.
-PIN_ACCESS_LENGTH = 2.0
+# A wire below Metal4 on a clock trunk counts as pin access when it lies over
+# a cell or port of that net, widened by this margin in um for a jog past the
+# cell edge.
+PIN_ACCESS_MARGIN = 1.0
 PADDED_PIN_COUNT = 5
 CLOCK_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)_")
 REPEATER_OUTPUT = {"X", "Y", "GCLK"}
@@ -81,13 +82,30 @@ class Rules:
 
     def low_trunk_wires(self):
         trunks = self.trunk_nets()
+        outlines = {}
+        for net in trunks:
+            boxes = []
+            for component, pin in self.design.nets.get(net, []):
+                if component == "PIN":
+                    port = self.design.pins.get(pin)
+                    if port:
+                        left = right = port["x"]
+                        bottom = top = port["y"]
+                    else:
+                        continue
+                else:
+                    left, bottom, right, top = self.design.box(self.design.components[component])
+                boxes.append((left - PIN_ACCESS_MARGIN, bottom - PIN_ACCESS_MARGIN,
+                              right + PIN_ACCESS_MARGIN, top + PIN_ACCESS_MARGIN))
+            outlines[net] = boxes
         low = []
         for wire in self.design.wires:
             if wire.special or wire.via or wire.net not in trunks or wire.layer not in LOW_LAYERS:
                 continue
             left, bottom, right, top = wire.rect
-            length = max(right - left, top - bottom)
-            if length > PIN_ACCESS_LENGTH:
+            over_cell = any(box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3]
+                            for box in outlines[wire.net])
+            if not over_cell:
                 low.append(wire)
         return trunks, low
 

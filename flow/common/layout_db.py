@@ -108,6 +108,7 @@ class Design:
         self.port_directions = {}
         self.blockages = []
         self.vias = {}
+        self.rules = {}
         self.nets = {}
         self.wires = []
         self.read(path)
@@ -125,6 +126,7 @@ class Design:
             site, x, y, count, step = row.groups()
             self.rows.append((self.um(x), self.um(y), int(count), self.um(step)))
         self.read_vias(self.section(text, "VIAS"))
+        self.read_rules(self.section(text, "NONDEFAULTRULES"))
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
         self.read_blockages(self.section(text, "BLOCKAGES"))
@@ -167,6 +169,12 @@ class Design:
                 half_y = array_y / 2 + ey
                 shapes[layer] = [(-half_x, -half_y, half_x, half_y)]
             self.vias[name] = shapes
+
+    def read_rules(self, body):
+        for statement in self.statements(body):
+            name = statement.split()[1]
+            self.rules[name] = {layer: self.um(width) for layer, width in
+                                re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", statement)}
 
     def read_components(self, body):
         for statement in self.statements(body):
@@ -211,25 +219,48 @@ class Design:
             connections = re.findall(r"\( (\S+) (\S+) \)", head)
             if not special:
                 self.nets[name] = connections
-            for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
-                self.read_segment(name, segment, special)
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+            rule_widths = self.rules.get(rule.group(1)) if rule else None
+            routing = re.sub(r"\+ (?:USE|NONDEFAULTRULE|WEIGHT|SOURCE|SHAPE) \S+", "", statement)
+            for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", routing)[1:]:
+                self.read_segment(name, segment, special, rule_widths)
 
-    def read_segment(self, net, segment, special):
+    def read_segment(self, net, segment, special, rule_widths=None):
         tokens = re.findall(r"\( [^)]* \)|\S+", segment)
         if not tokens:
             return
         layer = tokens[0]
-        layer_info = self.library.layers.get(layer, {})
-        width = layer_info.get("width", 0.0)
+        width = self.library.layers.get(layer, {}).get("width", 0.0)
+        if rule_widths and layer in rule_widths:
+            width = rule_widths[layer]
         position = 1
         if special and position < len(tokens) and re.fullmatch(r"\d+", tokens[position]):
             width = self.um(tokens[position])
             position += 1
         points = []
         last = None
+        pending_rect = False
+        skip = 0
         for token in tokens[position:]:
-            if token.startswith("("):
+            if skip:
+                skip -= 1
+                continue
+            if token == "TAPER":
+                width = self.library.layers.get(layer, {}).get("width", 0.0)
+            elif token in ("TAPERRULE", "MASK", "STYLE", "SHAPE"):
+                skip = 1
+            elif token == "RECT":
+                pending_rect = True
+            elif token == "VIRTUAL":
+                points.append(None)
+            elif token.startswith("("):
                 values = token.strip("() ").split()
+                if pending_rect and last is not None:
+                    left, bottom, right, top = (self.um(value) for value in values[:4])
+                    rect = (last[0] + left, last[1] + bottom, last[0] + right, last[1] + top)
+                    self.wires.append(Wire(net, layer, rect, special))
+                    pending_rect = False
+                    continue
                 x = last[0] if values[0] == "*" else self.um(values[0])
                 y = last[1] if values[1] == "*" else self.um(values[1])
                 last = (x, y)
@@ -242,6 +273,8 @@ class Design:
         half = width / 2
         extension = 0.0 if special else half
         for start, end in zip(points, points[1:]):
+            if start is None or end is None:
+                continue
             if start[1] == end[1]:
                 left, right = sorted((start[0], end[0]))
                 rect = (left - extension, start[1] - half, right + extension, start[1] + half)
