@@ -226,27 +226,16 @@ Clock plan
 Each level builds its own tree. The partition's tree is balanced at its
 ``core_clk`` pin, and the top balances its own registers and SRAMs against the
 four partition pins. The tree builder clusters at most 8 sinks, the fanout
-limit of the IHP library, with buffers at most 100 µm apart, and is held to
-0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
+limit of the IHP library, asks for buffers 100 µm apart (the builder takes
+no less than 40 rows, 151 µm) and is held to 0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
 never arrive later than its capture flops' clock, and the stage stops with an
 error if one does. After the tree, the constraints are read again, because the
 port budgets count from the mean clock arrival, and setup and hold are
 repaired with a hold margin of 0.1 ns. These settings are in the level's
 ``config.mk`` and ``flow/common/post_cts.tcl``.
 
-One trial of the tree on the partition gave the figures below, at placement
-parasitics. It is not part of the first run's results.
-
-============================== ==========================
-Figure                         Partition, trial tree
-============================== ==========================
-Insertion delay                1.49 to 2.03 ns
-Skew, as built                 0.54 ns
-Skew by the timer, derated     0.72 ns
-SRAM clock lead on its flops   0.14 ns and 0.04 ns
-Worst setup slack after repair +0.28 ns
-Hold buffers (0.1 ns margin)   188
-============================== ==========================
+The first trial of the tree and the router on the partition is reported
+under Results.
 
 Results
 -------
@@ -275,6 +264,29 @@ chain of about 40 buffers across the strip to the encoder's registers
 core reset into partitions 3 and 2 (−0.66 ns and −0.17 ns against the
 partition's 3.1 ns input budget). All other ``core_clk`` paths meet.
 
-The clock tree, routing, the clock-trunk rule and hold are not run yet. The
-partition's views for the top come from its placed database, so figures at
-the top that cross a partition boundary are estimates.
+The partition's views for the top come from its placed database, so figures
+at the top that cross a partition boundary are estimates.
+
+Trial of the later stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition was also taken once through the tree and routing, with the same
+scripts. Its timing is by placement parasitics, not extracted.
+
+============================== ==========================
+Figure                         Partition, trial
+============================== ==========================
+Insertion delay                1.49 to 2.03 ns
+Skew, as built                 0.54 ns
+Skew by the timer, derated     0.72 ns
+SRAM clock lead on its flops   0.14 ns and 0.04 ns
+Worst setup slack after repair +0.28 ns
+Hold buffers (0.1 ns margin)   188
+Router DRC violations          0
+Antenna violations             0
+Yield-rule check               0 of each rule
+============================== ==========================
+
+Before the per-net layer hook, 379 clock-trunk wires ran on Metal2 and Metal3
+between tree buffers in the same routing cell, which the layer range of the
+global router does not cover. The hook brought that to zero.
