@@ -37,6 +37,11 @@ lef = "build/scanout_partition/scanout_partition.lef"
 gds = "build/scanout_partition/final.gds"
 lib = { slow = "build/scanout_partition/scanout_partition_slow.lib", typical = "build/scanout_partition/scanout_partition_typ.lib", fast = "build/scanout_partition/scanout_partition_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register field is WIN_START at bits 22:0, so no write reads the top nine data bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
