@@ -7,6 +7,7 @@ load_design $::env(ABSTRACT_SOURCE).odb abstract.sdc
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
+# Write the timing view, and the LEF once
 set corner $::env(CORNERS)
 puts "abstract: timing view at the $corner corner"
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

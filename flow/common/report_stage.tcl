@@ -1,5 +1,6 @@
 # Stage report and DEF
 
+# Load the stage with placement parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LEVEL_STAGE).odb $::env(LEVEL_STAGE).sdc
 estimate_parasitics -placement
