@@ -110,9 +110,10 @@ during the host reset and, after four host cycles, during the core reset.
 Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
 ``UNDERRUN_COUNT`` at 0.
 
-Outputs in reset are judged from the second clock edge of each reset. A
-reset that is low from the start of a simulation reaches some flops only at
-their first clock edge, so the first edge shows their start state.
+Outputs in reset are judged from the second clock edge of the power-on reset
+and from the first edge of every later reset. A reset that is low from the
+start of a simulation reaches some flops only at their first clock edge, so
+that edge still shows their start state.
 
 Runs
 ----
@@ -167,7 +168,9 @@ Run               What it does and what it checks in addition
                   a core reset in frame 2 is followed by a frame that must be
                   whole, line 0 included. ``CTRL.SCAN_ENABLE`` is cleared
                   early in that frame, which must still end whole, and the
-                  fourth frame must stay dark.
+                  fourth frame must stay dark. The fifth frame has 1026
+                  blanking lines and must stay dark until a ``line_first``
+                  after six of them starts a sixth, whole frame.
 ``random_record`` Four records of random words. Scanout must show the model's
                   decode of them, and a window over one of them recompresses
                   it.

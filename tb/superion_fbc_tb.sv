@@ -602,7 +602,8 @@ module superion_fbc_tb;
     start_window(0);
     wait_mid_traffic();
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic, with a request on the port
+    do @(posedge core_clk); while (gram_req !== 1'b1);
     #1 core_rst_n = 1'b0;
     note("core reset asserted");
     host_follows_window(1);
@@ -720,12 +721,29 @@ module superion_fbc_tb;
     arm_scanout();
 
     // scanout turned off in the third frame stops at the fourth
+    generator_frame_target = 6;
     wait (generator_frames == 3 && generator_line == 2);
     u_apb.write(CTRL_ADDR, 32'h0);
     u_sd.armed = 1'b0;
     note("SCAN_ENABLE cleared, the next frame must stay dark");
+
+    // Give the fifth frame 1026 blanking lines, and cut it short with a
+    // line_first after six of them, so that the upper bits of BLANK_LINES
+    // are seen to act without running a thousand lines.
+    wait (generator_frames == 4 && generator_line == 2);
+    u_apb.write(BLANK_LINES_ADDR, 32'd1026);
+    u_apb.write(CTRL_ADDR, 32'h1);
+    wait (generator_frames == 5);
+    blank_lines = 1026;
+    u_sd.armed = 1'b1;
+    u_apb.write(BLANK_LINES_ADDR, params[1]);
+    note("frame of 1026 blanking lines started, BLANK_LINES written back");
+    wait (generator_line == 6);
+    generator_line = 0;
+    wait (generator_frames == 6);
+    blank_lines = int'(params[1]);
     wait_strobes_done();
-    if (u_sd.frames_complete != 2) fail($sformatf("%0d whole frames shown, expected the first frame and the one after the core reset", u_sd.frames_complete));
+    if (u_sd.frames_complete != 3) fail($sformatf("%0d whole frames shown, expected the first, the one after the core reset and the last", u_sd.frames_complete));
   endtask
 
   task automatic stall_at(input longint start, input int length);
@@ -872,6 +890,7 @@ module superion_fbc_tb;
 
     // watchdog
     watchdog_ns = longint'((frame_count + 4) * frame_lines * LINE_PERIOD * core_period) + 60000 * window_count + 100000;
+    if (test == "first_frame") watchdog_ns += longint'(3 * frame_lines * LINE_PERIOD * core_period);
     if (test.substr(0, 5) == "reset_") watchdog_ns += longint'(6 * frame_lines * LINE_PERIOD * core_period);
     if (test == "straddle") watchdog_ns += longint'(2 * window_count * frame_lines * LINE_PERIOD * core_period);
     fork

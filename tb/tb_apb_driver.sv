@@ -25,13 +25,13 @@ module tb_apb_driver (
     apb_pwdata = '0;
   end
 
-  // pready in reset, from the first edge that the reset has acted on
+  // Judge pready in reset from the second edge of the power-on reset.
   always @(posedge apb_clk) begin
     if (apb_rst_n !== 1'b1) begin
       if (reset_edges > 0 && apb_pready !== 1'b0) fail("APB: apb_pready is not low during the APB reset");
       reset_edges++;
     end else begin
-      reset_edges = 0;
+      reset_edges = 1;
     end
   end
 

@@ -193,13 +193,13 @@ module tb_gram_model (
   always @(posedge core_clk) begin
     bit ready_next;
 
-    // requests in reset, from the first edge that the reset has acted on
+    // Judge requests in reset from the second edge of the power-on reset.
     if (core_rst_n !== 1'b1) begin
       if (reset_edges > 0 && gram_req !== 1'b0) fail("GRAM: gram_req is not low during the core reset");
       reset_edges++;
       held = 1'b0;
     end else begin
-      reset_edges = 0;
+      reset_edges = 1;
       if (gram_req !== 1'b0 && gram_req !== 1'b1) fail("GRAM: gram_req is unknown");
 
       // held request stays stable

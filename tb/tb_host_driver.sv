@@ -32,13 +32,13 @@ module tb_host_driver (
   always @(posedge host_clk) begin
     bit offer;
 
-    // ready in reset, from the first edge that the reset has acted on
+    // Judge ready in reset from the second edge of the power-on reset.
     if (core_rst_n !== 1'b1) core_reset_cycles++;
     else core_reset_cycles = 0;
     if (host_rst_n !== 1'b1 && host_reset_cycles > 0 && host_ready !== 1'b0)
       fail("HOST: host_ready is not low during the host reset");
     if (host_rst_n !== 1'b1) host_reset_cycles++;
-    else host_reset_cycles = 0;
+    else host_reset_cycles = 1;
     if (core_reset_cycles > 4 && host_ready !== 1'b0)
       fail("HOST: host_ready is not low during the core reset");
     if (host_rst_n === 1'b1 && core_rst_n === 1'b1 && host_ready !== 1'b0 && host_ready !== 1'b1)

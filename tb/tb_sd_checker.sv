@@ -182,11 +182,12 @@ module tb_sd_checker (
     int step;
     int pixel;
 
+    // Judge sd_valid in reset from the second edge of the power-on reset.
     if (core_rst_n !== 1'b1) begin
       if (reset_edges > 0 && sd_valid !== 4'd0) fail($sformatf("SD: sd_valid is %b during the core reset", sd_valid));
       reset_edges++;
     end else begin
-      reset_edges = 0;
+      reset_edges = 1;
 
       // valid pattern
       valid_wanted = 4'd0;
