@@ -82,6 +82,7 @@ module scanout_control (
   logic signed [13:0] fetch_due;
   logic [9:0]         line_timer;
   logic               frame_start;
+  logic               frame_start_q;
   logic               last_line;
   logic               release_line;
 
@@ -370,7 +371,7 @@ module scanout_control (
   logic signed [10:0] completion_delay;
 
   assign decode_bank = decode_next[0];
-  assign decode_candidate = bank_pending[decode_bank] && (bank_epoch[decode_bank] == frame_epoch) && (bank_line[decode_bank] == decode_next);
+  assign decode_candidate = !frame_start_q && bank_pending[decode_bank] && (bank_epoch[decode_bank] == frame_epoch) && (bank_line[decode_bank] == decode_next);
   assign decode_released = ($signed({2'b00, decode_next}) <= shown_line);
   assign completion_delay = $signed({1'b0, line_timer}) - $signed({1'b0, bank_age[decode_bank]});
   assign decode_recoverable = ($signed({2'b00, decode_next}) == shown_line) && (completion_delay <= $signed(11'(LATE_LIMIT)));
@@ -471,6 +472,17 @@ module scanout_control (
     end
   end
 
+  // A discard without a start follows every line_first, so that the
+  // formatters drop the lines that the old frame started and never released.
+  // No line starts in that cycle, which keeps the two codes apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_q <= 1'b0;
+    end else begin
+      frame_start_q <= frame_start;
+    end
+  end
+
   // register the line commands for each partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -486,7 +498,7 @@ module scanout_control (
         partition_line_start[partition] <= start_normal || start_discard;
         partition_line_bank[partition] <= decode_bank;
         partition_line_in_slice[partition] <= decode_next[2:0];
-        partition_line_discard[partition] <= start_discard;
+        partition_line_discard[partition] <= start_discard || frame_start_q;
         partition_line_release[partition] <= release_pipe[RELEASE_STAGES-1];
         partition_line_show[partition] <= show_pipe[RELEASE_STAGES-1];
         partition_cfg_scan_enable[partition] <= scan_enabled;

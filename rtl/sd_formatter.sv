@@ -26,9 +26,18 @@ module sd_formatter (
   logic       out_show;
   logic [8:0] out_cycle;
   logic [1:0] pending_shown;
+  logic [1:0] pending_kept;
   logic       convert_drop;
+  logic       flush;
+  logic [10:0] flush_pixels;
 
   assign convert_drop = line_release && !line_show && (pending_shown != 2'd0);
+
+  // A discard without a start begins a new frame: every line still waiting
+  // for its release belongs to the old frame and is dropped.
+  assign flush = line_discard && !line_start;
+  assign pending_kept = pending_shown - 2'(line_release && (pending_shown != 2'd0));
+  assign flush_pixels = flush ? 11'(pending_kept) * 11'(LANE_PIXELS) : 11'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,7 +58,11 @@ module sd_formatter (
         out_cycle <= out_cycle + 9'd1;
       end
 
-      pending_shown <= pending_shown + 2'(line_start && !line_discard) - 2'(line_release && (pending_shown != 2'd0));
+      if (flush) begin
+        pending_shown <= 2'd0;
+      end else begin
+        pending_shown <= pending_kept + 2'(line_start && !line_discard);
+      end
     end
   end
 
@@ -112,7 +125,8 @@ module sd_formatter (
       end
     end
 
-    assign added = ((line_start && line_discard) ? 11'(LANE_PIXELS) : 11'd0) + (convert_drop ? 11'(LANE_PIXELS) : 11'd0);
+    assign added = ((line_start && line_discard) ? 11'(LANE_PIXELS) : 11'd0) + (convert_drop ? 11'(LANE_PIXELS) : 11'd0)
+                   + flush_pixels;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -25,6 +25,9 @@ test-scanout: $(SCANOUT_BUILD)/Vscanout_smoke_tb
 	@echo "== scanout smoke run with a GRAM stall past the recovery limit"
 	set -o pipefail; $(SCANOUT_BUILD)/Vscanout_smoke_tb +case=$(SCANOUT_CASE) +stall_line=4 +stall_cycles=400 | tee $(SCANOUT_BUILD)/stall.log
 	grep -q "^SMOKE PASS" $(SCANOUT_BUILD)/stall.log
+	@echo "== scanout smoke run with a frame cut short and strobes past the last active line"
+	set -o pipefail; $(SCANOUT_BUILD)/Vscanout_smoke_tb +case=$(SCANOUT_CASE) +cut_line=9 +extra_strobes=2 | tee $(SCANOUT_BUILD)/edges.log
+	grep -q "^SMOKE PASS" $(SCANOUT_BUILD)/edges.log
 
 # The same run in the team simulator, which also starts every register unknown
 test-scanout-sim:

@@ -106,6 +106,8 @@ module scanout_smoke_tb;
   int          stall_line = 0;
   int          stall_cycles = 0;
   int          stall_left = 0;
+  int          extra_strobes = 0;
+  int          cut_line = 0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -286,6 +288,8 @@ module scanout_smoke_tb;
 
   initial begin
     logic [31:0] value;
+    int          frame_lines;
+    int          expected_lines;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/first_frame";
@@ -296,6 +300,8 @@ module scanout_smoke_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("stall_line=%d", stall_line));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    void'($value$plusargs("extra_strobes=%d", extra_strobes));
+    void'($value$plusargs("cut_line=%d", cut_line));
 
     // load the case
     $readmemh({case_dir, "/params.hex"}, params);
@@ -329,9 +335,26 @@ module scanout_smoke_tb;
     repeat (20) @(posedge apb_clk);
 
     // run the frames
+    expected_lines = 0;
     for (int frame = 0; frame < frames; frame++) begin
-      for (int line = 0; line < blank_lines + active_lines; line++) begin
+      frame_lines = blank_lines + active_lines;
+
+      // Cut the first frame short, so that the next line_first finds
+      // prefetched lines of the old frame still in the banks.
+      if (frame == 0 && cut_line > 0 && cut_line < frame_lines) begin
+        frame_lines = cut_line;
+        $display("scanout smoke: frame 0 cut after %0d lines", cut_line);
+      end
+      for (int line = 0; line < frame_lines; line++) begin
         strobe(line == 0, line - blank_lines);
+      end
+      if (frame_lines > blank_lines) begin
+        expected_lines += frame_lines - blank_lines;
+      end
+
+      // send plain strobes past the last active line, which must show nothing
+      for (int extra = 0; extra < extra_strobes && frame_lines == blank_lines + active_lines; extra++) begin
+        strobe(1'b0, -1);
       end
       $display("scanout smoke: frame %0d done, %0d lines passed, %0d failed, %0d timing errors", frame, lines_passed,
                lines_failed, timing_errors);
@@ -350,7 +373,7 @@ module scanout_smoke_tb;
     end
     $display("scanout smoke: %0d lines sent as zeros", lines_blank);
     $display("%0d passed, %0d failed", lines_passed, lines_failed);
-    if (lines_failed == 0 && lines_passed + lines_blank == frames * active_lines) begin
+    if (lines_failed == 0 && lines_passed + lines_blank == expected_lines) begin
       $display("SMOKE PASS");
     end else begin
       $display("SMOKE FAIL");
