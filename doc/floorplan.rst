@@ -247,22 +247,28 @@ with ideal clocks and placement parasitics, after setup repair at placement.
 Figure               Partition         Top               Target
 ==================== ================= ================= =====================
 Utilization          61.0%             61.0%             62%
-Placed instances     26,119            98,016
-Worst setup slack    +0.386 ns         −1.667 ns         0 ns
-Total negative slack 0 ns              −693 ns
-Padding violations   0 of 10,417       0 of 35,409       0
+Placed instances     26,119            97,768
+Worst setup slack    +0.386 ns         −0.273 ns         0 ns
+Total negative slack 0 ns              −5.93 ns
+Padding violations   0 of 10,417       0 of 35,398       0
 Reserved tracks hit  0                 0                 0
 Floorplan check      pass              pass
 Early sign-off       PARTIAL, 4 passed PARTIAL, 4 passed
 ==================== ================= ================= =====================
 
 The partition's worst paths are input-buffer reads into their capture flops
-(5.53 ns of arrival). At the top, almost all of the negative slack is reset
-recovery. The synchronized core reset passes a mux and a gate and then a
-chain of about 40 buffers across the strip to the encoder's registers
-(7.66 ns of arrival). In the ``core_clk`` group, the worst paths run from the
-core reset into partitions 3 and 2 (−0.66 ns and −0.17 ns against the
-partition's 3.1 ns input budget). All other ``core_clk`` paths meet.
+(5.53 ns of arrival). At the top, the worst paths are reset recovery at the
+encoder's registers, where the synchronized core reset passes a mux and a
+gate and a buffer chain across the strip (6.27 ns of arrival). In the
+``core_clk`` group, only the core reset into partition 2 misses, by 0.01 ns,
+against the partition's 3.1 ns input budget.
+
+A first top run let the placer fill the south channel and the channels
+between the partitions with 1,900 cells of the top's logic, which pulled
+wires round the partitions. The reset recovery then missed by 1.67 ns, and
+global routing overflowed by 46,000 tracks. The floorplan now keeps those
+channels as exclusive regions, with the source-driver output buffers alone in
+the south channel.
 
 The partition's views for the top come from its placed database, so figures
 at the top that cross a partition boundary are estimates.

@@ -46,7 +46,7 @@ export POST_PDN_TCL = $(LEVEL_DIR)/post_pdn.tcl
 
 # Scan
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {core_clk scan_in[9] scan_out[9]} \
 	{host_clk scan_in[10] scan_out[10]} {apb_clk scan_in[11] scan_out[11]}

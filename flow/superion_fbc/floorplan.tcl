@@ -77,5 +77,27 @@ foreach sram [instances_of RM_IHPSG13_*] {
   keep_capture_flops_beside $sram 30.24
 }
 
+# Keep logic out of the south channel and the channels between partitions,
+# where it would pull wires round the partitions. The south channel takes
+# the source-driver output buffers alone, which join its group after the
+# first global placement.
+set block [ord::get_db_block]
+set keep_out [list south_channel [list $core_left $core_bottom $core_right $row_bottom]]
+set index 0
+foreach left_partition [lrange $partitions 0 end-1] right_partition [lrange $partitions 1 end] {
+  lappend keep_out "partition_channel_$index" [list [microns [[$left_partition getBBox] xMax]] $row_bottom \
+    [microns [[$right_partition getBBox] xMin]] $strip_bottom]
+  incr index
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach {name box} $keep_out {
+  lassign $box left bottom right top
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  odb::dbGroup_create $region $name
+}
+
 # Place the pins after the partitions
 source $::env(LEVEL_DIR)/io.tcl
