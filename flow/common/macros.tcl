@@ -101,8 +101,8 @@ proc keep_capture_flops_beside {sram depth} {
   puts "floorplan: [llength $flops] capture flops held beside [$sram getName]"
 }
 
-# Check that each SRAM's clock leads its capture flops or meets them, never
-# lags them. Its read port
+# Check that each SRAM's clock leads its capture flops by 0.5 ns at most, and
+# never lags them. The input paths pay for the lead. Its read port
 # clock is B_CLK on the two-port macro and A_CLK on the others.
 proc check_sram_clocks {} {
   set late 0
@@ -122,6 +122,8 @@ proc check_sram_clocks {} {
     puts [format "clock: %s at %.3f ns, its capture flops from %.3f ns" [$sram getName] $sram_arrival $earliest]
     if {$sram_arrival > $earliest} {
       incr late
+    } elseif {$earliest - $sram_arrival > 0.5} {
+      puts "clock: [$sram getName] leads its capture flops by more than 0.5 ns"
     }
   }
   if {$late > 0} {
