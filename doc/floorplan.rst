@@ -25,9 +25,11 @@ Target                          What it does
                                 and the floorplan check
 ``layout-abstract-<level>``     LEF and slow and fast timing views of a partition,
                                 copied to ``build/scanout_partition/``
-``layout-cts-<level>``,         later stages, not run yet
+``layout-cts-<level>``,         later stages
 ``layout-route-<level>``,
 ``layout-final-<level>``
+``layout-routed-<level>``       timing report, ``build/<level>/routed.def`` and the
+                                yield-rule check
 ``layout-results-<level>``      ``final.def``, ``final.gds`` and ``final.v`` in
                                 ``build/<level>/``
 ``layout-clean-<level>``        removes the level's flow results
@@ -40,10 +42,9 @@ make rules do not see changes in the hook scripts, so run
 ``LAYOUT_CORES`` threads (8 by default). Set it to 4 when two levels run side
 by side.
 
-``placed.def`` is the input of ``signoff run --early``. Run
-``python3 flow/check_floorplan.py <level> build/<level>/placed.def`` for the
-floorplan and scan targets, and ``python3 flow/check_rules.py`` on a routed
-DEF for the yield rules.
+``placed.def`` is the input of ``signoff run --early``. The placed target runs
+``flow/check_floorplan.py`` for the floorplan and scan targets, and the routed
+target runs ``flow/check_rules.py`` for the yield rules.
 
 Sizes
 -----

@@ -55,6 +55,10 @@ class Rules:
         """Nets from the clock ports through buffers, inverters and clock gates"""
         nets = set()
         pending = [self.design.pin_nets[port] for port in self.clocks if port in self.design.pin_nets]
+        for net in self.design.clock_nets:
+            if any(component == "PIN" and self.design.port_directions.get(pin) == "INPUT"
+                   for component, pin in self.design.nets[net]):
+                pending.append(net)
         while pending:
             net = pending.pop()
             if net in nets:
@@ -141,12 +145,12 @@ def main():
     parser = argparse.ArgumentParser(description="Yield rules on a routed DEF")
     parser.add_argument("def_path")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the design")
-    parser.add_argument("--clock", action="append", default=[], help="clock port")
+    parser.add_argument("--clock", action="append", default=[], help="clock port beside those the DEF marks")
     parser.add_argument("--placed", action="store_true", help="the design is placed only: no clock wires to judge")
     arguments = parser.parse_args()
 
     print(f"check_rules: reading {arguments.def_path}")
-    rules = Rules(arguments.def_path, arguments.lef, arguments.clock or ["core_clk"])
+    rules = Rules(arguments.def_path, arguments.lef, arguments.clock)
     failures = 0
 
     hits = rules.reserved_track_shapes()

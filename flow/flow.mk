@@ -59,6 +59,13 @@ layout-placed-$(1): layout-place-$(1)
 	python3 flow/check_floorplan.py $(1) build/$(1)/placed.def
 	python3 flow/check_rules.py --placed --lef build/scanout_partition/scanout_partition.lef build/$(1)/placed.def
 
+# Write the routed design as DEF, with timing, and check the yield rules
+layout-routed-$(1): layout-route-$(1)
+	mkdir -p build/$(1)
+	$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_report \
+		LEVEL_STAGE=5_route LEVEL_DEF=$(CURDIR)/build/$(1)/routed.def LEVEL_REPORT=$(LAYOUT_HOME)/$(1)/routed_timing.rpt
+	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/$(1)/routed.def
+
 # Write a partition's views for the top, one corner a session, from
 # constraints without the driving cells that name the slow library
 layout-abstract-$(1): layout-place-$(1)
@@ -84,7 +91,7 @@ layout-clean-$(1):
 	rm -rf $(LAYOUT_HOME)/$(1)
 
 .PHONY: layout-seed-$(1) layout-clean-$(1) layout-floorplan-$(1) layout-place-$(1) layout-cts-$(1) layout-route-$(1)
-.PHONY: layout-final-$(1) layout-placed-$(1) layout-abstract-$(1) layout-results-$(1)
+.PHONY: layout-final-$(1) layout-placed-$(1) layout-routed-$(1) layout-abstract-$(1) layout-results-$(1)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

@@ -110,6 +110,7 @@ class Design:
         self.vias = {}
         self.rules = {}
         self.nets = {}
+        self.clock_nets = set()
         self.wires = []
         self.read(path)
 
@@ -219,6 +220,8 @@ class Design:
             connections = re.findall(r"\( (\S+) (\S+) \)", head)
             if not special:
                 self.nets[name] = connections
+                if re.search(r"\+ USE CLOCK\b", statement):
+                    self.clock_nets.add(name)
             rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
             rule_widths = self.rules.get(rule.group(1)) if rule else None
             routing = re.sub(r"\+ (?:USE|NONDEFAULTRULE|WEIGHT|SOURCE|SHAPE) \S+", "", statement)
