@@ -34,7 +34,8 @@ module encoder_cost (
   logic [9:0]  map_diff [3];
   logic        block_done;
   logic        cost_done;
-  logic [13:0] cost [5];
+  logic [13:0] map_cost;
+  logic [13:0] block_cost [4];
   logic [13:0] block_least;
   logic [1:0]  block_vector;
 
@@ -130,8 +131,8 @@ module encoder_cost (
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
-      for (int v = 1; v < 5; v++) begin
-        cost[v] <= '0;
+      for (int v = 0; v < 4; v++) begin
+        block_cost[v] <= '0;
       end
       for (int k = 0; k < 3; k++) begin
         map_diff[k] <= '0;
@@ -145,7 +146,7 @@ module encoder_cost (
       end
       if (near_valid) begin
         for (int v = 0; v < 4; v++) begin
-          cost[v + 1] <= (near_first ? 14'd0 : cost[v + 1]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
+          block_cost[v] <= (near_first ? 14'd0 : block_cost[v]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
                          14'(block_diff[v][2]);
         end
       end
@@ -159,31 +160,31 @@ module encoder_cost (
     if (!rst_n) begin
       block_done <= 1'b0;
       cost_done <= 1'b0;
-      cost[0] <= '0;
+      map_cost <= '0;
       block_least <= '0;
       block_vector <= '0;
     end else begin
       block_done <= near_valid && near_last;
       cost_done <= sum_valid && sum_last;
       if (sum_valid) begin
-        cost[0] <= (sum_first ? 14'd0 : cost[0]) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
+        map_cost <= (sum_first ? 14'd0 : map_cost) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
       end
       if (block_done) begin
         logic [13:0] low01;
         logic [13:0] low23;
         logic [1:0]  pick01;
         logic [1:0]  pick23;
-        pick01 = (cost[2] < cost[1]) ? 2'd1 : 2'd0;
-        low01 = (cost[2] < cost[1]) ? cost[2] : cost[1];
-        pick23 = (cost[4] < cost[3]) ? 2'd3 : 2'd2;
-        low23 = (cost[4] < cost[3]) ? cost[4] : cost[3];
+        pick01 = (block_cost[1] < block_cost[0]) ? 2'd1 : 2'd0;
+        low01 = (block_cost[1] < block_cost[0]) ? block_cost[1] : block_cost[0];
+        pick23 = (block_cost[3] < block_cost[2]) ? 2'd3 : 2'd2;
+        low23 = (block_cost[3] < block_cost[2]) ? block_cost[3] : block_cost[2];
         block_vector <= (low23 < low01) ? pick23 : pick01;
         block_least <= (low23 < low01) ? low23 : low01;
       end
     end
   end
 
-  assign choice_new = {cost[0] > block_least, block_vector};
+  assign choice_new = {map_cost > block_least, block_vector};
   assign choice_push = cost_done;
 
   // Queue the choices in group order

@@ -91,6 +91,8 @@ module encoder_line (
 
   assign group_next = (group == 5'd29) ? 5'd0 : group + 5'd1;
   assign queue_need = (group_next == 5'd29) ? 3'd3 : 3'd6;
+  logic        prepared;
+
   assign group_start = !active && prepared && (queue_count >= queue_need) && choice_valid &&
                        (code_credit != 2'd0) && output_room;
 
@@ -175,7 +177,6 @@ module encoder_line (
   logic        next_use_block;
   logic        next_first;
   logic        between;
-  logic        prepared;
 
   assign between = (!active && !group_start) || (active && phase == 3'd5);
 
