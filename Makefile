@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tb/recompress.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 .PHONY: help ci test signoff
 
