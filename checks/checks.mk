@@ -1,0 +1,67 @@
+# Project checks beside sign-off
+
+CHECKS_BUILD := build/checks
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                      RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                      RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_SIM_TIMEOUT ?= 900
+
+# Reset X check
+XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
+XCHECK_CASE ?= tests/cases/reset_core
+XCHECK_LINES ?= 8
+XCHECK_NETLISTS ?= build/scanout_partition/synth.v build/superion_fbc/synth.v
+xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads 4 \
+             +case=$(XCHECK_CASE) +lines=$(XCHECK_LINES)
+
+.PHONY: checks check-selftest check-reset-x check-reset-x-netlist check-reset-x-selftest
+
+checks: check-reset-x check-reset-x-netlist
+
+check-selftest: check-reset-x-selftest
+
+$(XCHECK_BUILD)/rtl.f: design.json checks/checks.mk
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) tb/sg13g2_slgcp_1.sv $(CHECKS_RTL) tb/xcheck_tb.sv > $@
+
+check-reset-x: $(XCHECK_BUILD)/rtl.f
+	@echo "== reset X check on the RTL, case $(XCHECK_CASE)"
+	set -o pipefail; $(call xcheck_sim,$<) 2>&1 | tee $(XCHECK_BUILD)/rtl.log
+	grep -q '^XCHECK PASS$$' $(XCHECK_BUILD)/rtl.log
+	! grep -q ' MISS ' $(XCHECK_BUILD)/rtl.log
+	@echo "== reset X check on the RTL passed"
+
+# The netlists take the cell models without their timing, and the partition's
+# netlist provides the module that the top instantiates four times.
+check-reset-x-netlist:
+	@echo "== reset X check on the netlists: $(XCHECK_NETLISTS)"
+	@for netlist in $(XCHECK_NETLISTS); do \
+	  test -s $$netlist || { echo "FAIL: $$netlist is missing, run synthesis first"; exit 1; }; \
+	done
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(XCHECK_NETLISTS) tb/xcheck_tb.sv \
+	  > $(XCHECK_BUILD)/netlist.f
+	set -o pipefail; $(call xcheck_sim,$(XCHECK_BUILD)/netlist.f) -nospecify 2>&1 | tee $(XCHECK_BUILD)/netlist.log
+	grep -q '^XCHECK PASS$$' $(XCHECK_BUILD)/netlist.log
+	! grep -q ' MISS ' $(XCHECK_BUILD)/netlist.log
+	@echo "== reset X check on the netlists passed"
+
+# Take the reset off the gram_req flop in a copy of the GRAM port and expect
+# the check to fail on it.
+check-reset-x-selftest: $(XCHECK_BUILD)/rtl.f
+	@echo "== reset X check on a GRAM port whose gram_req has no reset value"
+	mkdir -p $(XCHECK_BUILD)/broken
+	sed "/gram_req <= 1'b0;/d" rtl/gram_port.sv > $(XCHECK_BUILD)/broken/gram_port.sv
+	test "$$(diff rtl/gram_port.sv $(XCHECK_BUILD)/broken/gram_port.sv | grep -c '^<')" -eq 1
+	sed 's|^rtl/gram_port.sv$$|$(XCHECK_BUILD)/broken/gram_port.sv|' $< > $(XCHECK_BUILD)/broken/files.f
+	grep -q broken/gram_port.sv $(XCHECK_BUILD)/broken/files.f
+	if $(call xcheck_sim,$(XCHECK_BUILD)/broken/files.f) > $(XCHECK_BUILD)/broken/run.log 2>&1; then \
+	  echo "FAIL: the reset X check passed a broken design"; exit 1; \
+	fi
+	grep -m 3 ' MISS ' $(XCHECK_BUILD)/broken/run.log
+	grep -q ' MISS power-on reset: gram_req is x' $(XCHECK_BUILD)/broken/run.log
+	@echo "== the reset X check failed on the broken design, as it should"

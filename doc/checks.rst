@@ -1,0 +1,75 @@
+Project checks
+==============
+
+The sign-off command judges most of the design. The checks on this page
+measure what it leaves out. Each one is a make target in
+``checks/checks.mk``, prints its progress as it runs, writes its files under
+``build/checks/`` and exits non-zero on a miss. A check that cannot run
+(a missing input, tool or report section, a line it cannot parse, a crash or
+a time-out) fails too.
+
+=========================== =============================================
+Target                      What it runs
+=========================== =============================================
+``make checks``             every check below
+``make check-selftest``     every check on an input that it must refuse
+=========================== =============================================
+
+Reset X check
+-------------
+
+The bench ``tb/xcheck_tb.sv`` runs ``superion_fbc`` in the four-state
+simulator, where every register starts unknown. It drives every input to a
+known value, loads the records, windows and host pixels of a top-level case
+(``tests/cases/reset_core`` unless ``XCHECK_CASE`` names another) and goes
+through four resets in this order:
+
+#. power-on, with all three resets asserted together;
+#. ``core_rst_n`` while a request is on the GRAM port and host pixels flow;
+#. ``apb_rst_n`` while a window runs;
+#. ``host_rst_n`` while host pixels flow.
+
+After each reset the bench starts a window and runs at least eight line
+periods of 400 core cycles (``XCHECK_LINES``), reading ``STATUS`` once a
+line. Its frame memory answers reads after three cycles and refuses one cycle
+in eleven.
+
+From the second ``apb_clk`` edge of the power-on reset to the end of the run,
+these must be 0 or 1 at every rising edge of their clock:
+
+================= ========== ================================================
+Output            Clock      Judged
+================= ========== ================================================
+``gram_req``      core_clk   always
+``gram_we``       core_clk   always
+``sd_valid``      core_clk   always
+``host_ready``    host_clk   always
+``apb_pready``    apb_clk    always
+``apb_pslverr``   apb_clk    always
+``gram_addr``     core_clk   while ``gram_req`` is high
+``gram_wdata``    core_clk   while ``gram_req`` and ``gram_we`` are high
+``sd_data``       core_clk   the 60 bits of a partition while its
+                             ``sd_valid`` bit is high
+``apb_prdata``    apb_clk    at the edge that completes a read
+================= ========== ================================================
+
+The run also fails when a phase judged no GRAM read, no APB read or no
+``sd_valid`` cycle of some partition, or when no GRAM write followed the
+power-on, core or host reset, because the data outputs would then go
+unjudged. The bench prints the first 20 misses as ``MISS`` lines, a count of
+what it judged in each phase, and ``XCHECK PASS`` at the end.
+
+==================================== ==========================================
+Target                               Design
+==================================== ==========================================
+``make check-reset-x``               the RTL, with the kit's SRAM models and
+                                     ``tb/sg13g2_slgcp_1.sv``
+``make check-reset-x-netlist``       ``build/scanout_partition/synth.v`` and
+                                     ``build/superion_fbc/synth.v``, with the
+                                     kit's cell models and no timing
+``make check-reset-x-selftest``      the RTL with the reset of ``gram_req``
+                                     taken out, which must fail
+==================================== ==========================================
+
+``XCHECK_NETLISTS`` names other netlists, such as the routed ``final.v`` of
+both levels. The RTL run takes a few seconds and the netlist run about ten.
