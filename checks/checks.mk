@@ -65,3 +65,40 @@ check-reset-x-selftest: $(XCHECK_BUILD)/rtl.f
 	grep -m 3 ' MISS ' $(XCHECK_BUILD)/broken/run.log
 	grep -q ' MISS power-on reset: gram_req is x' $(XCHECK_BUILD)/broken/run.log
 	@echo "== the reset X check failed on the broken design, as it should"
+
+# Clock tree check
+CLOCK_BUILD := $(CHECKS_BUILD)/clock
+CLOCK_STAGES := 6_final 5_route 4_cts
+clock_stage = $(firstword $(foreach stage,$(CLOCK_STAGES),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
+
+.PHONY: check-clock-tree check-clock-tree-selftest $(addprefix check-clock-arrivals-,$(LEVELS))
+
+checks: check-clock-tree
+
+check-selftest: check-clock-tree-selftest
+
+# Write a level's arrivals from its latest database with a clock tree. A level
+# without one, or a run that stops early, leaves no report, and the judge
+# fails on that.
+$(addprefix check-clock-arrivals-,$(LEVELS)): check-clock-arrivals-%:
+	@$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
+	mkdir -p $(CLOCK_BUILD)
+	rm -f $(CLOCK_BUILD)/$*.txt
+	@if [ -z "$(call clock_stage,$*)" ]; then \
+	  echo "== $* has no database with a clock tree yet"; \
+	else \
+	  echo "== clock arrivals of $* at $(call clock_stage,$*)"; \
+	  $(call layout_make,$*) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/clock_arrivals.tcl RUN_LOG_NAME_STEM=check_clock \
+	    CHECK_STAGE=$(call clock_stage,$*) CHECK_REPORT=$(CURDIR)/$(CLOCK_BUILD)/$*.txt > $(CLOCK_BUILD)/$*.log 2>&1 \
+	    || echo "== the arrivals run of $* failed, see $(CLOCK_BUILD)/$*.log"; \
+	  grep '^arrivals:' $(CLOCK_BUILD)/$*.log || true; \
+	fi
+
+check-clock-tree: $(addprefix check-clock-arrivals-,$(LEVELS))
+	@echo "== flat clock tree of the core domain"
+	python3 checks/clock_tree.py --partition $(CLOCK_BUILD)/scanout_partition.txt --top $(CLOCK_BUILD)/superion_fbc.txt
+
+# Feed the judge reports with too much skew, a late SRAM, a cut end and more
+check-clock-tree-selftest:
+	@echo "== clock tree judge on reports that it must pass or refuse"
+	python3 -m pytest -v -p no:cacheprovider checks/test_clock_tree.py

@@ -73,3 +73,48 @@ Target                               Design
 
 ``XCHECK_NETLISTS`` names other netlists, such as the routed ``final.v`` of
 both levels. The RTL run takes a few seconds and the netlist run about ten.
+
+Clock tree check
+----------------
+
+Each level is placed and routed on its own, and the top sees the partition
+only through its timing view, so no single run shows the core clock tree of
+the whole chip. This check puts it together from the two levels at the slow
+corner, with nominal delays (no derating) and no source latency.
+
+``checks/clock_arrivals.tcl`` runs in the place-and-route tool through the
+layout flow's ``run`` target. It loads the latest database of a level that
+has a clock tree (``6_final``, ``5_route`` or ``4_cts``, with the matching
+SDC) from the flow's results folder. A routed database is extracted with the
+platform's RCX rules and the SPEF is read back, and ``4_cts`` takes wires
+estimated from the placement. The script writes ``build/checks/clock/LEVEL.txt``
+with the arrival at every ``core_clk`` register and SRAM clock pin, the
+arrival at each partition's ``core_clk`` pin in the top, and for each SRAM
+read port the registers that its read data reaches. A routed level also
+leaves ``LEVEL.spef`` there.
+
+``checks/clock_tree.py`` then adds the top's arrival at each partition pin
+to the partition's own arrivals and judges the flat design:
+
+===================================== ==========================================
+Figure                                Limit
+===================================== ==========================================
+insertion delay, latest register      at most 5.1 ns
+skew, latest less earliest register   at most 0.7 ns
+SRAM read clock against each register at least 0 ns and at most 0.5 ns
+that captures its read data           before the register
+===================================== ==========================================
+
+Registers are the flip-flops and latches clocked by ``core_clk``. The read
+clock is ``A_CLK`` or ``B_CLK``, whichever goes with the ``DOUT`` pins that
+have loads. The skew is taken over all registers, not only over those that
+share a path, which is the stricter reading. An SRAM whose read data reaches
+something other than a register, or no register at all, is a miss too.
+
+``make check-clock-tree`` runs both levels and the judge. A level with no
+clock tree yet leaves no report, and the judge then fails after printing the
+figures of the level that it has. ``make check-clock-tree-selftest`` runs the
+judge on reports that the test writes itself: a good pair, and pairs with too
+much skew, too much insertion, an SRAM that lags or leads too far, a report
+cut short, an unreadable line, a missing arrival, a missing top report and a
+missing partition pin.
