@@ -229,8 +229,10 @@ Each level builds its own tree. The partition's tree is balanced at its
 four partition pins. The tree builder clusters at most 8 sinks, the fanout
 limit of the IHP library, asks for buffers 100 µm apart (the builder takes
 no less than 40 rows, 151 µm) and is held to 0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
-never arrive later than its capture flops' clock, and the stage stops with an
-error if one does. After the tree, the constraints are read again, because the
+never arrive later than its capture flops' clock. After the tree, a script
+moves a late SRAM's clock pin up the tree, onto the input of the buffer that
+drove it, while that net stays within the fanout limit, and the stage stops
+with an error if an SRAM is still late. A lead of more than 0.5 ns is reported. After the tree, the constraints are read again, because the
 port budgets count from the mean clock arrival, and setup and hold are
 repaired with a hold margin of 0.1 ns. These settings are in the level's
 ``config.mk`` and ``flow/common/post_cts.tcl``.

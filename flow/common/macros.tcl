@@ -101,21 +101,63 @@ proc keep_capture_flops_beside {sram depth} {
   puts "floorplan: [llength $flops] capture flops held beside [$sram getName]"
 }
 
+# Arrival of an SRAM's read clock and the earliest of its capture flops
+proc sram_clock_arrivals {sram} {
+  set clock_pin [expr {[$sram findITerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
+  set sram_arrival [get_property [get_pins "[$sram getName]/$clock_pin"] arrival_max_rise]
+  set earliest ""
+  foreach flop [capture_flops $sram] {
+    set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return [list $clock_pin $sram_arrival $earliest]
+}
+
+# Move the clock pin of an SRAM that is clocked after its capture flops one
+# tree level up, onto the input of the buffer that drove it, while that net
+# has room under the fanout limit of 8
+proc pull_late_sram_clocks {} {
+  foreach sram [instances_of RM_IHPSG13_*] {
+    for {set level 0} {$level < 3} {incr level} {
+      lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
+      if {$earliest eq "" || $sram_arrival <= $earliest} {
+        break
+      }
+      set iterm [$sram findITerm $clock_pin]
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      set loads 0
+      foreach candidate [$parent getITerms] {
+        incr loads [$candidate isInputSignal]
+      }
+      if {$loads >= 8} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect $parent
+      puts "clock: [$sram getName] moved up to [$parent getName]"
+      estimate_parasitics -placement
+    }
+  }
+}
+
 # Check that each SRAM's clock leads its capture flops by 0.5 ns at most, and
 # never lags them. The input paths pay for the lead. Its read port
 # clock is B_CLK on the two-port macro and A_CLK on the others.
 proc check_sram_clocks {} {
   set late 0
   foreach sram [instances_of RM_IHPSG13_*] {
-    set clock_pin [expr {[$sram findITerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
-    set sram_arrival [get_property [get_pins "[$sram getName]/$clock_pin"] arrival_max_rise]
-    set earliest ""
-    foreach flop [capture_flops $sram] {
-      set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
-    }
+    lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
     if {$earliest eq ""} {
       continue
     }

@@ -7,7 +7,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock no SRAM after its capture flops
 source $::env(FLOW_COMMON)/macros.tcl
+pull_late_sram_clocks
 check_sram_clocks
 
 source $::env(FLOW_COMMON)/padding.tcl
