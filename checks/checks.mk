@@ -102,3 +102,54 @@ check-clock-tree: $(addprefix check-clock-arrivals-,$(LEVELS))
 check-clock-tree-selftest:
 	@echo "== clock tree judge on reports that it must pass or refuse"
 	python3 -m pytest -v -p no:cacheprovider checks/test_clock_tree.py
+
+# Flat timing check
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_STAGES ?= 6_final 5_route
+FLAT_MODES := func shift
+flat_stage = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
+
+.PHONY: check-flat-timing check-flat-timing-selftest
+.PHONY: $(addprefix check-flat-export-,$(LEVELS)) $(addprefix check-flat-mode-,$(FLAT_MODES))
+
+checks: check-flat-timing
+
+check-selftest: check-flat-timing-selftest
+
+# Write a level's netlist and SPEF from its latest routed database. A level
+# that has none leaves no export, and the judge fails on that.
+$(addprefix check-flat-export-,$(LEVELS)): check-flat-export-%:
+	@$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
+	mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/$*.v $(FLAT_BUILD)/$*.stage $(FLAT_BUILD)/$**.spef
+	@if [ -z "$(call flat_stage,$*)" ]; then \
+	  echo "== $* has no database at $(FLAT_STAGES) yet"; \
+	else \
+	  echo "== netlist and parasitics of $* at $(call flat_stage,$*)"; \
+	  $(call layout_make,$*) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/export_level.tcl RUN_LOG_NAME_STEM=check_export \
+	    CHECK_STAGE=$(call flat_stage,$*) CHECK_SPEF=$(CURDIR)/$(FLAT_BUILD)/$*.spef CHECK_NETLIST=$(CURDIR)/$(FLAT_BUILD)/$*.v \
+	    > $(FLAT_BUILD)/$*.log 2>&1 || echo "== the export of $* failed, see $(FLAT_BUILD)/$*.log"; \
+	  grep '^export:' $(FLAT_BUILD)/$*.log || true; \
+	fi
+
+# Time both levels as one design in a mode, at both corners, in the top's environment
+$(addprefix check-flat-mode-,$(FLAT_MODES)): check-flat-mode-%: $(addprefix check-flat-export-,$(LEVELS))
+	rm -f $(FLAT_BUILD)/$*.txt $(FLAT_BUILD)/$*.txt.*
+	@if [ -s $(FLAT_BUILD)/scanout_partition.v ] && [ -s $(FLAT_BUILD)/superion_fbc.v ]; then \
+	  echo "== flat timing in $*"; \
+	  $(call layout_make,superion_fbc) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/flat_timing.tcl RUN_LOG_NAME_STEM=check_flat_$* \
+	    FLAT_MODE=$* FLAT_FOLDER=$(CURDIR)/$(FLAT_BUILD) FLAT_SDC=$(CURDIR)/flow/superion_fbc/$*.sdc \
+	    FLAT_REPORT=$(CURDIR)/$(FLAT_BUILD)/$*.txt > $(FLAT_BUILD)/$*.log 2>&1 \
+	    || echo "== the flat run in $* failed, see $(FLAT_BUILD)/$*.log"; \
+	  grep '^flat:' $(FLAT_BUILD)/$*.log || true; \
+	else \
+	  echo "== no flat timing in $*, an export is missing"; \
+	fi
+
+check-flat-timing: $(addprefix check-flat-mode-,$(FLAT_MODES))
+	@echo "== flat timing across the hierarchy"
+	python3 checks/flat_timing.py --folder $(FLAT_BUILD)
+
+check-flat-timing-selftest:
+	@echo "== flat timing judge on reports that it must pass or refuse"
+	python3 -m pytest -v -p no:cacheprovider checks/test_flat_timing.py

@@ -118,3 +118,39 @@ judge on reports that the test writes itself: a good pair, and pairs with too
 much skew, too much insertion, an SRAM that lags or leads too far, a report
 cut short, an unreadable line, a missing arrival, a missing top report and a
 missing partition pin.
+
+Flat timing check
+-----------------
+
+Sign-off times each level on its own, and the top sees the partition through
+its timing view. This check times the chip as one design, with the partition
+netlist linked into the top as a module at all four instances.
+
+For each level, ``checks/export_level.tcl`` takes the latest routed database
+(``6_final`` or ``5_route``, set by ``FLAT_STAGES``), extracts it with the
+platform's RCX rules and writes ``build/checks/flat/LEVEL.v``,
+``LEVEL.spef`` and ``LEVEL.stage`` (the stage and whether the wires were
+extracted). ``checks/flat_timing.tcl`` then runs once a mode in the top's
+flow environment:
+
+#. It reads the slow and fast cell and SRAM libraries, without the
+   partition's own views, and links both netlists from Liberty alone.
+#. It reads the top's SPEF, and the partition's SPEF with ``-path`` for
+   ``u_partition0`` to ``u_partition3``.
+#. It reads the top's ``func.sdc`` or ``shift.sdc`` as the flow does after
+   the clock tree, and propagates the clocks.
+#. It writes the worst and total slack for setup and hold at both corners to
+   ``build/checks/flat/MODE.txt``, the five worst paths of every group to
+   ``MODE.txt.paths`` and every failing endpoint to ``MODE.txt.violations``.
+
+The judge ``checks/flat_timing.py`` passes when every worst slack is at least
+zero in both modes and at both corners, and both levels have extracted wires.
+It also fails for each driver with loads that has no parasitics, or only part
+of them. Unused SRAM outputs and tie cells have no wire and are not counted.
+
+``make check-flat-timing`` runs the exports, both modes and the judge in
+about a minute. For a trial before the top is routed, add
+``FLAT_STAGES="6_final 5_route 4_cts"``. The top's wires are then estimated
+from its placement, which the judge reports as a miss.
+``make check-flat-timing-selftest`` runs the judge on reports that the test
+writes itself.
