@@ -52,7 +52,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low; scan_en and scan_mode are 0 in functional use"

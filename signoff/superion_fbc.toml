@@ -43,10 +43,10 @@ names = ["apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
 reason = "the widest register field is WIN_START at bits 22:0, so no write reads the top nine data bits"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low; scan_en and scan_mode are 0 in functional use"
 
 # Raw resets
 [[crossing]]
