@@ -18,6 +18,9 @@ def steps():
     yield "model tests", "make --no-print-directory model-test"
     yield "decoder lane testbench", "make --no-print-directory test-decoder"
     yield "encoder lane testbench", "make --no-print-directory test-encoder"
+    yield "scanout smoke testbench", "make --no-print-directory test-scanout"
+    yield "recompress smoke testbench", "make --no-print-directory test-recompress"
+    yield "top-level testbench", "make --no-print-directory test-bench"
 
     # function checks at both levels
     for level in LEVELS:
@@ -39,7 +42,7 @@ def steps():
         yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}"
 
 
-FUNCTION_CHECKS = "lock,design,bench"
+FUNCTION_CHECKS = "lock,design,bench,mutants"
 
 
 def main():
