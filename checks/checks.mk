@@ -10,6 +10,12 @@ CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECKS_SIM_TIMEOUT ?= 900
 
+# Stages and runs in the layout flow's environment
+layout_logs = $(LAYOUT_HOME)/$(1)/logs/$(LAYOUT_PLATFORM)/$(1)/base
+latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
+check_run = $(call layout_make,$(1)) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
+flow_loaded = @$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
+
 # Reset X check
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_CASE ?= tests/cases/reset_core
@@ -69,7 +75,7 @@ check-reset-x-selftest: $(XCHECK_BUILD)/rtl.f
 # Clock tree check
 CLOCK_BUILD := $(CHECKS_BUILD)/clock
 CLOCK_STAGES := 6_final 5_route 4_cts
-clock_stage = $(firstword $(foreach stage,$(CLOCK_STAGES),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
+clock_stage = $(call latest_stage,$(1),$(CLOCK_STAGES))
 
 .PHONY: check-clock-tree check-clock-tree-selftest $(addprefix check-clock-arrivals-,$(LEVELS))
 
@@ -81,14 +87,14 @@ check-selftest: check-clock-tree-selftest
 # without one, or a run that stops early, leaves no report, and the judge
 # fails on that.
 $(addprefix check-clock-arrivals-,$(LEVELS)): check-clock-arrivals-%:
-	@$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
+	$(flow_loaded)
 	mkdir -p $(CLOCK_BUILD)
 	rm -f $(CLOCK_BUILD)/$*.txt
 	@if [ -z "$(call clock_stage,$*)" ]; then \
 	  echo "== $* has no database with a clock tree yet"; \
 	else \
 	  echo "== clock arrivals of $* at $(call clock_stage,$*)"; \
-	  $(call layout_make,$*) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/clock_arrivals.tcl RUN_LOG_NAME_STEM=check_clock \
+	  $(call check_run,$*,clock_arrivals.tcl,check_clock) \
 	    CHECK_STAGE=$(call clock_stage,$*) CHECK_REPORT=$(CURDIR)/$(CLOCK_BUILD)/$*.txt > $(CLOCK_BUILD)/$*.log 2>&1 \
 	    || echo "== the arrivals run of $* failed, see $(CLOCK_BUILD)/$*.log"; \
 	  grep '^arrivals:' $(CLOCK_BUILD)/$*.log || true; \
@@ -107,7 +113,7 @@ check-clock-tree-selftest:
 FLAT_BUILD := $(CHECKS_BUILD)/flat
 FLAT_STAGES ?= 6_final 5_route
 FLAT_MODES := func shift
-flat_stage = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
+flat_stage = $(call latest_stage,$(1),$(FLAT_STAGES))
 
 .PHONY: check-flat-timing check-flat-timing-selftest
 .PHONY: $(addprefix check-flat-export-,$(LEVELS)) $(addprefix check-flat-mode-,$(FLAT_MODES))
@@ -119,14 +125,14 @@ check-selftest: check-flat-timing-selftest
 # Write a level's netlist and SPEF from its latest routed database. A level
 # that has none leaves no export, and the judge fails on that.
 $(addprefix check-flat-export-,$(LEVELS)): check-flat-export-%:
-	@$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
+	$(flow_loaded)
 	mkdir -p $(FLAT_BUILD)
 	rm -f $(FLAT_BUILD)/$*.v $(FLAT_BUILD)/$*.stage $(FLAT_BUILD)/$**.spef
 	@if [ -z "$(call flat_stage,$*)" ]; then \
 	  echo "== $* has no database at $(FLAT_STAGES) yet"; \
 	else \
 	  echo "== netlist and parasitics of $* at $(call flat_stage,$*)"; \
-	  $(call layout_make,$*) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/export_level.tcl RUN_LOG_NAME_STEM=check_export \
+	  $(call check_run,$*,export_level.tcl,check_export) \
 	    CHECK_STAGE=$(call flat_stage,$*) CHECK_SPEF=$(CURDIR)/$(FLAT_BUILD)/$*.spef CHECK_NETLIST=$(CURDIR)/$(FLAT_BUILD)/$*.v \
 	    > $(FLAT_BUILD)/$*.log 2>&1 || echo "== the export of $* failed, see $(FLAT_BUILD)/$*.log"; \
 	  grep '^export:' $(FLAT_BUILD)/$*.log || true; \
@@ -137,7 +143,7 @@ $(addprefix check-flat-mode-,$(FLAT_MODES)): check-flat-mode-%: $(addprefix chec
 	rm -f $(FLAT_BUILD)/$*.txt $(FLAT_BUILD)/$*.txt.*
 	@if [ -s $(FLAT_BUILD)/scanout_partition.v ] && [ -s $(FLAT_BUILD)/superion_fbc.v ]; then \
 	  echo "== flat timing in $*"; \
-	  $(call layout_make,superion_fbc) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/flat_timing.tcl RUN_LOG_NAME_STEM=check_flat_$* \
+	  $(call check_run,superion_fbc,flat_timing.tcl,check_flat_$*) \
 	    FLAT_MODE=$* FLAT_FOLDER=$(CURDIR)/$(FLAT_BUILD) FLAT_SDC=$(CURDIR)/flow/superion_fbc/$*.sdc \
 	    FLAT_REPORT=$(CURDIR)/$(FLAT_BUILD)/$*.txt > $(FLAT_BUILD)/$*.log 2>&1 \
 	    || echo "== the flat run in $* failed, see $(FLAT_BUILD)/$*.log"; \
@@ -153,3 +159,63 @@ check-flat-timing: $(addprefix check-flat-mode-,$(FLAT_MODES))
 check-flat-timing-selftest:
 	@echo "== flat timing judge on reports that it must pass or refuse"
 	python3 -m pytest -v -p no:cacheprovider checks/test_flat_timing.py
+
+# Scan shift check
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_STAGES ?= 6_final 5_route 4_cts 3_place
+SCAN_FLUSH ?= 16384
+scan_stage = $(call latest_stage,$(1),$(SCAN_STAGES))
+scan_files = +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(1) checks/scan_shift_tb.sv
+scan_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top scan_shift_tb --threads 4 -nospecify +flush=$(SCAN_FLUSH)
+scan_judge = python3 checks/scan_chains.py --partition-logs $(call layout_logs,scanout_partition) \
+             --top-logs $(call layout_logs,superion_fbc) --bench-log $(1)
+
+.PHONY: check-scan-shift check-scan-shift-selftest $(addprefix check-scan-export-,$(LEVELS))
+
+checks: check-scan-shift
+
+check-selftest: check-scan-shift-selftest
+
+# Write a level's stitched netlist from its latest placed database
+$(addprefix check-scan-export-,$(LEVELS)): check-scan-export-%:
+	$(flow_loaded)
+	mkdir -p $(SCAN_BUILD)
+	rm -f $(SCAN_BUILD)/$*.v $(SCAN_BUILD)/$*.stage
+	@if [ -z "$(call scan_stage,$*)" ]; then \
+	  echo "== $* has no stitched database at $(SCAN_STAGES) yet"; \
+	else \
+	  echo "== stitched netlist of $* at $(call scan_stage,$*)"; \
+	  $(call check_run,$*,export_level.tcl,check_export) \
+	    CHECK_STAGE=$(call scan_stage,$*) CHECK_SPEF= CHECK_NETLIST=$(CURDIR)/$(SCAN_BUILD)/$*.v \
+	    > $(SCAN_BUILD)/$*.log 2>&1 || echo "== the export of $* failed, see $(SCAN_BUILD)/$*.log"; \
+	  grep '^export:' $(SCAN_BUILD)/$*.log || true; \
+	fi
+
+# Flush every chain of the top and of a partition of its own at once, with the
+# kit's cell models and no timing, and compare with the flow's chain report.
+check-scan-shift: $(addprefix check-scan-export-,$(LEVELS))
+	@echo "== scan shift of both levels"
+	@for level in $(LEVELS); do \
+	  test -s $(SCAN_BUILD)/$$level.v || { echo "FAIL: no stitched netlist of $$level"; exit 1; }; \
+	done
+	printf '%s\n' $(call scan_files,$(SCAN_BUILD)/scanout_partition.v $(SCAN_BUILD)/superion_fbc.v) > $(SCAN_BUILD)/files.f
+	$(call scan_sim,$(SCAN_BUILD)/files.f) > $(SCAN_BUILD)/run.log 2>&1 || echo "== the shift run failed, see $(SCAN_BUILD)/run.log"
+	grep -v '^scan: cycle' $(SCAN_BUILD)/run.log | grep '^scan:\|^SCAN' || true
+	$(call scan_judge,$(SCAN_BUILD)/run.log)
+
+# Judge made-up logs, then cut one link of a partition chain in a copy of the
+# stitched netlist and expect the shift run to fail.
+check-scan-shift-selftest: check-scan-export-scanout_partition check-scan-export-superion_fbc
+	@echo "== scan chain judge on logs that it must pass or refuse"
+	python3 -m pytest -v -p no:cacheprovider checks/test_scan_chains.py
+	@echo "== scan shift with one chain link cut"
+	mkdir -p $(SCAN_BUILD)/broken
+	python3 checks/cut_scan_link.py $(SCAN_BUILD)/scanout_partition.v $(SCAN_BUILD)/broken/scanout_partition.v
+	printf '%s\n' $(call scan_files,$(SCAN_BUILD)/broken/scanout_partition.v $(SCAN_BUILD)/superion_fbc.v) > $(SCAN_BUILD)/broken/files.f
+	$(call scan_sim,$(SCAN_BUILD)/broken/files.f) > $(SCAN_BUILD)/broken/run.log 2>&1 || true
+	if $(call scan_judge,$(SCAN_BUILD)/broken/run.log) > $(SCAN_BUILD)/broken/judge.log; then \
+	  cat $(SCAN_BUILD)/broken/judge.log; echo "FAIL: the scan check passed a cut chain"; exit 1; \
+	fi
+	grep 'MISS' $(SCAN_BUILD)/broken/judge.log
+	grep -q 'scanout_partition scan_in\[[01]\] corrupted its pattern' $(SCAN_BUILD)/broken/judge.log
+	@echo "== the scan check failed on the cut chain, as it should"

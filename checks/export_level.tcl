@@ -7,7 +7,10 @@ load_design $stage.odb $stage.sdc
 puts "export: $::env(DESIGN_NAME) at $stage"
 
 # Extract a routed stage and estimate the others from the placement
-if {[regexp {^[56]_} $stage]} {
+set wires none
+if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+  puts "export: netlist alone"
+} elseif {[regexp {^[56]_} $stage]} {
   puts "export: extracting the routed wires"
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(CHECK_SPEF)
@@ -26,4 +29,4 @@ close $info
 # Write the netlist last, which marks the export complete
 write_verilog $::env(CHECK_NETLIST).part
 file rename -force $::env(CHECK_NETLIST).part $::env(CHECK_NETLIST)
-puts "export: wrote $::env(CHECK_NETLIST) and $::env(CHECK_SPEF)"
+puts "export: wrote $::env(CHECK_NETLIST)"

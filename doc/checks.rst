@@ -154,3 +154,49 @@ about a minute. For a trial before the top is routed, add
 from its placement, which the judge reports as a miss.
 ``make check-flat-timing-selftest`` runs the judge on reports that the test
 writes itself.
+
+Scan shift check
+----------------
+
+The flow stitches the scan chains after the first global placement, so only
+the placed and routed netlists hold them. This check shifts a pattern through
+every chain of both levels on those netlists and compares what comes out with
+the flow's own chain report.
+
+``checks/export_level.tcl`` writes each level's netlist to
+``build/checks/scan/LEVEL.v`` from the latest database at ``6_final``,
+``5_route``, ``4_cts`` or ``3_place`` (``SCAN_STAGES``). The bench
+``checks/scan_shift_tb.sv`` holds the top and, beside it, one partition of
+its own, and runs both in the four-state simulator with the kit's cell and
+SRAM models and no timing. It holds ``scan_mode`` and ``scan_en`` at 1 and
+the resets inactive, and drives all three clocks from one 50 ns clock.
+
+=================== ======= ==========================================
+Chains              Count   Expected length
+=================== ======= ==========================================
+top ``scan_in[0]``  8       the partition chain behind it, two for each
+to ``[7]``                  partition instance
+top ``scan_in[8]``  4       the top's own chains in the top's report
+to ``[11]``
+partition           2       the partition's report
+``scan_in[1:0]``
+=================== ======= ==========================================
+
+Every chain is first filled with 16,384 zeros (``SCAN_FLUSH``), which must
+exceed the longest chain. A single 1 then goes in, followed by a
+pseudo-random pattern that differs from chain to chain, for another 16,640
+cycles. The bench samples each ``scan_out`` on the falling edge. The cycle at
+which the 1 appears gives the chain length, and every later bit must match
+the pattern. Anything other than 0 before the 1 counts as an error.
+
+The judge ``checks/scan_chains.py`` reads the swap count from the flow's
+``2_1_floorplan.log`` and the chain lengths from ``3_3_place_gp.log`` of each
+level, and checks that the chains hold every swapped flop. It fails when a
+chain is missing, has another length than reported, never shows its 1, or
+changes its pattern.
+
+``make check-scan-shift`` takes about 20 seconds.
+``make check-scan-shift-selftest`` runs the judge on logs that the test
+writes itself, then ties the scan input of one flop low in a copy of the
+partition netlist (``checks/cut_scan_link.py``) and expects the check to fail
+on the chains through it.
