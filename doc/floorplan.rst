@@ -193,7 +193,7 @@ The rules are applied by scripts that read the kit as installed.
   placement, clock tree, global and detailed routing).
 
 ``flow/check_rules.py`` reads a routed DEF and counts shapes on reserved
-tracks, clock-trunk wires below Metal4 that leave the cells and ports of their net (pin access ends 1 µm past a cell edge) and
+tracks, clock-trunk wires below Metal4 that leave the cells and ports of their net (pin access may reach 3 µm past a cell or port, less than a row) and
 padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.
@@ -279,22 +279,30 @@ at the top that cross a partition boundary are estimates.
 Trial of the later stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition was also taken once through the tree and routing, with the same
-scripts. Its timing is by placement parasitics, not extracted.
+Both levels were also taken once through the tree and routing, with the same
+scripts. Timing is by placement parasitics, not extracted, and the top used
+the partition's placed views.
 
-============================== ==========================
-Figure                         Partition, trial
-============================== ==========================
-Insertion delay                1.49 to 2.03 ns
-Skew, as built                 0.54 ns
-Skew by the timer, derated     0.72 ns
-SRAM clock lead on its flops   0.14 ns and 0.04 ns
-Worst setup slack after repair +0.28 ns
-Hold buffers (0.1 ns margin)   188
-Router DRC violations          0
-Antenna violations             0
-Yield-rule check               0 of each rule
-============================== ==========================
+============================== ================= =================
+Figure                         Partition         Top
+============================== ================= =================
+Insertion delay                1.49 to 2.03 ns   2.72 to 3.36 ns
+Skew, as built                 0.54 ns           0.65 ns
+Skew by the timer, derated     0.72 ns           0.95 ns
+SRAM clock lead on its flops   0.04 to 0.14 ns   0.11 to 0.54 ns
+Setup slack after the tree     +0.28 ns          +0.08 ns
+Setup slack after routing      +0.28 ns          −1.22 ns
+Hold buffers (0.1 ns margin)   188               714
+Global-route overflow          0                 1,936 tracks
+Router DRC violations          0                 0
+Antenna violations             0                 0
+Yield-rule check               0 of each rule    0 of each rule
+============================== ================= =================
+
+At the top, one register of the ``core_clk`` tree sees a clock slew of
+0.95 ns, and two SRAMs lead their capture flops by more than 0.5 ns. The
+worst routed paths are the merge buffer's write queue and ``scan_in`` into
+partition 0.
 
 Before the per-net layer hook, 379 clock-trunk wires ran on Metal2 and Metal3
 between tree buffers in the same routing cell, which the layer range of the

@@ -13,8 +13,8 @@ import layout_db  # noqa: E402
 LOW_LAYERS = ("Metal1", "Metal2", "Metal3")
 # A wire below Metal4 on a clock trunk counts as pin access when it lies over
 # a cell or port of that net, widened by this margin in um for a jog past the
-# cell edge.
-PIN_ACCESS_MARGIN = 1.0
+# cell edge, less than one row.
+PIN_ACCESS_MARGIN = 3.0
 PADDED_PIN_COUNT = 5
 CLOCK_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)_")
 REPEATER_OUTPUT = {"X", "Y", "GCLK"}
