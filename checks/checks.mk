@@ -24,9 +24,9 @@ XCHECK_NETLISTS ?= build/scanout_partition/synth.v build/superion_fbc/synth.v
 xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads 4 \
              +case=$(XCHECK_CASE) +lines=$(XCHECK_LINES)
 
-.PHONY: checks check-selftest check-reset-x check-reset-x-netlist check-reset-x-selftest
+.PHONY: checks check-selftest check-reset-x check-reset-x-netlist check-reset-x-layout check-reset-x-selftest
 
-checks: check-reset-x check-reset-x-netlist
+checks: check-reset-x check-reset-x-netlist check-reset-x-layout
 
 check-selftest: check-reset-x-selftest
 
@@ -55,6 +55,11 @@ check-reset-x-netlist:
 	grep -q '^XCHECK PASS$$' $(XCHECK_BUILD)/netlist.log
 	! grep -q ' MISS ' $(XCHECK_BUILD)/netlist.log
 	@echo "== reset X check on the netlists passed"
+
+# The same run on the netlists that the layout wrote, with scan flops and fill
+check-reset-x-layout: $(addprefix check-scan-export-,$(LEVELS))
+	$(MAKE) --no-print-directory check-reset-x-netlist \
+	  XCHECK_NETLISTS="$(SCAN_BUILD)/scanout_partition.v $(SCAN_BUILD)/superion_fbc.v"
 
 # Take the reset off the gram_req flop in a copy of the GRAM port and expect
 # the check to fail on it.

@@ -377,8 +377,9 @@ module xcheck_tb;
         if (sd_cycles[p][q] == 0) miss($sformatf("%s: partition %0d never raised sd_valid", phase_names[p], q));
       end
     end
-    if (gram_writes[0] + gram_writes[1] == 0 || gram_writes[3] == 0) miss("no GRAM write after a reset to judge gram_wdata");
-    if (host_transfers[0] + host_transfers[1] + host_transfers[3] == 0) miss("no host pixel accepted");
+    for (int p = 0; p < PHASES; p++) begin
+      if (p != 2 && (gram_writes[p] == 0 || host_transfers[p] == 0)) miss($sformatf("%s: no GRAM write or host pixel to judge", phase_names[p]));
+    end
   endtask
 
   // Stop a run that hangs.
