@@ -21,6 +21,7 @@ def steps():
     yield "scanout smoke testbench", "make --no-print-directory test-scanout"
     yield "recompress smoke testbench", "make --no-print-directory test-recompress"
     yield "top-level testbench", "make --no-print-directory test-bench"
+    yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py"
 
     # function checks at both levels
     for level in LEVELS:
