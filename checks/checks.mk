@@ -175,7 +175,7 @@ scan_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --to
 scan_judge = python3 checks/scan_chains.py --partition-logs $(call layout_logs,scanout_partition) \
              --top-logs $(call layout_logs,superion_fbc) --bench-log $(1)
 
-.PHONY: check-scan-shift check-scan-shift-selftest $(addprefix check-scan-export-,$(LEVELS))
+.PHONY: check-scan-shift check-scan-shift-selftest check-scan-shift-cut $(addprefix check-scan-export-,$(LEVELS))
 
 checks: check-scan-shift
 
@@ -208,11 +208,14 @@ check-scan-shift: $(addprefix check-scan-export-,$(LEVELS))
 	grep -v '^scan: cycle' $(SCAN_BUILD)/run.log | grep '^scan:\|^SCAN' || true
 	$(call scan_judge,$(SCAN_BUILD)/run.log)
 
-# Judge made-up logs, then cut one link of a partition chain in a copy of the
-# stitched netlist and expect the shift run to fail.
-check-scan-shift-selftest: check-scan-export-scanout_partition check-scan-export-superion_fbc
+# Judge made-up logs
+check-scan-shift-selftest:
 	@echo "== scan chain judge on logs that it must pass or refuse"
 	python3 -m pytest -v -p no:cacheprovider checks/test_scan_chains.py
+
+# Cut one link of a partition chain in a copy of the stitched netlist and
+# expect the shift run to fail. This needs a placed partition and top.
+check-scan-shift-cut: $(addprefix check-scan-export-,$(LEVELS))
 	@echo "== scan shift with one chain link cut"
 	mkdir -p $(SCAN_BUILD)/broken
 	python3 checks/cut_scan_link.py $(SCAN_BUILD)/scanout_partition.v $(SCAN_BUILD)/broken/scanout_partition.v

@@ -10,12 +10,15 @@ non-zero on a miss. A check that cannot run also fails, whether an input,
 tool or report section is missing, a line cannot be parsed, or the run
 crashes or times out.
 
-=========================== ===================================================
-Target                      What it runs
-=========================== ===================================================
-``make checks``             every check below, in about two minutes
-``make check-selftest``     each check on an input that it must refuse
-=========================== ===================================================
+============================= ===================================================
+Target                        What it runs
+============================= ===================================================
+``make checks``               every check below, in about two minutes
+``make check-selftest``       each check on inputs that it must refuse, which
+                              needs no layout and suits CI
+``make check-scan-shift-cut`` the scan check on a cut chain, which needs the
+                              placed netlists of both levels
+============================= ===================================================
 
 The clock tree, flat timing and scan checks read the layout flow's databases
 in ``build/layout/`` and run the place-and-route tool through the flow's
@@ -207,9 +210,9 @@ changes its pattern.
 
 ``make check-scan-shift`` takes about 20 seconds.
 ``make check-scan-shift-selftest`` runs the judge on logs that the test
-writes itself. It then ties the scan input of one flop low in a copy of the
-partition netlist (``checks/cut_scan_link.py``) and expects the check to fail
-on the chains through it.
+writes itself. ``make check-scan-shift-cut`` ties the scan input of one flop
+low in a copy of the partition netlist (``checks/cut_scan_link.py``) and
+expects the check to fail on the chains through it.
 
 Limits
 ------
