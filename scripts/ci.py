@@ -22,6 +22,8 @@ def steps():
     yield "recompress smoke testbench", "make --no-print-directory test-recompress"
     yield "top-level testbench", "make --no-print-directory test-bench"
     yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py"
+    yield "project checks on broken inputs", "make --no-print-directory check-selftest"
+    yield "reset X check on the RTL", "make --no-print-directory check-reset-x"
 
     # function checks at both levels
     for level in LEVELS:
