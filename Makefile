@@ -18,6 +18,8 @@ include tools/tools.mk
 
 .PHONY: help ci test signoff
 
+test: model-test test-decoder test-encoder test-scanout test-recompress test-bench
+
 help:
 	@echo "make ci       what CI runs on every landing"
 	@echo "make test     model tests, unit testbenches and the top-level testbench"
