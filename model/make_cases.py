@@ -21,6 +21,7 @@ CASES = {
     "reset_core": dict(active=16, seed=102, windows=[
         (100, 0, 40, 16, "text"),
         (600, 8, 40, 8, "photo"),
+        (1000, 0, 40, 16, "text"),
     ]),
     "reset_host": dict(active=16, seed=103, windows=[
         (100, 0, 40, 16, "text"),

@@ -591,36 +591,49 @@ module superion_fbc_tb;
       fail("too few write-backs to measure the recompress rate");
   endtask
 
-  task automatic run_reset_core();
+  // Tear a write-back of 'window' with a core reset, and expect ABORTED and TORN.
+  task automatic tear_window(input int window);
     logic [31:0] status;
-    int frames_before;
-    configure();
-    arm_scanout();
-    start_strobes(1000);
-    u_host.send_limit = window_pixels_end(0);
+    int torn_before;
+    torn_before = torn_count;
+    u_host.send_limit = window_pixels_end(window);
     u_host.gap_percent = 95;
-    start_window(0);
+    start_window(window);
     wait_mid_traffic();
 
     // core reset in mid-traffic, with a request on the port
     do @(posedge core_clk); while (gram_req !== 1'b1);
     #1 core_rst_n = 1'b0;
     note("core reset asserted");
-    host_follows_window(1);
+    host_follows_window(window + 1);
     u_host.gap_percent = 0;
-    for_window_slices(0, 1'b1);
+    for_window_slices(window, 1'b1);
     core_cycles(30);
     release_core_reset();
-    frames_before = u_sd.frames_complete;
     arm_scanout();
 
     // aborted window, torn record reported
     wait_idle(status);
-    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== (torn_count > 0))
-      fail($sformatf("STATUS %08h after the core reset, expected ABORTED%s", status, (torn_count > 0) ? " and TORN" : ""));
+    if (torn_count == torn_before) fail("the core reset tore no write-back");
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b1)
+      fail($sformatf("STATUS %08h after the core reset in window %0d, expected ABORTED and TORN", status, window));
     clear_status(32'h3e);
-    if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
-    whole_frame_after(frames_before);
+    note($sformatf("window %0d torn, STATUS %08h, cleared", window, status));
+  endtask
+
+  task automatic run_reset_core();
+    int frames_before;
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    tear_window(0);
+    frames_before = u_sd.frames_complete;
+    run_windows(1, 1, 1'b0);
+    wait (u_sd.frames_complete > frames_before);
+
+    // A second torn write-back must set TORN again after the clear.
+    tear_window(2);
+    whole_frame_after(u_sd.frames_complete);
   endtask
 
   task automatic run_reset_host();
