@@ -26,6 +26,7 @@
     "rtl/recompress_engine.sv",
     "rtl/record_buffer.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/scanout_control.sv",
     "rtl/scanout_partition.sv",
     "rtl/sd_formatter.sv",

@@ -48,6 +48,7 @@
       "rtl/recompress_engine.sv",
       "rtl/record_buffer.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/scanout_control.sv",
       "rtl/sram_1p_256x32.sv",
       "rtl/superion_fbc.sv",

@@ -173,6 +173,15 @@ gates (``sg13g2_slgcp_1``) stop the lanes while scanout is disabled and the
 recompress engine while no window runs, and are transparent when
 ``scan_mode`` is 1.
 
+The synchronized core reset is registered again for each region by a
+``reset_stage``: the recompress engine, its decoder lane, its encoder lane,
+scanout control with the GRAM port, and each partition at its boundary. Every
+reset register is cleared by the synchronizer's output and released on the
+next edge, so all regions leave reset in the same cycle and each drives only
+its own local tree. The crossing logic in the host FIFO and the registers
+keeps the synchronizer's output, and in test mode ``reset_stage`` passes the
+pin's reset through like ``reset_sync``.
+
 Scan is mux-D. Each partition has two chains with ports in its RTL, and the
 top has its own chains in each domain. No chain ends on a synchronizer's first
 stage. In the ``shift`` mode all clocks run at 20 MHz with ``scan_en`` and

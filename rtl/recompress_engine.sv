@@ -47,6 +47,40 @@ module recompress_engine (
   logic   running;
   logic   clear;
 
+  // regional resets
+  // The host FIFO stays on the synchronized reset, because its read side
+  // meets the host reset in a sync_cell.
+  logic engine_rst_n;
+  logic lane_reset_next;
+  logic decoder_rst_n;
+  logic encoder_rst_n;
+
+  reset_stage u_engine_reset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .clear     (1'b0),
+    .rst_n_out (engine_rst_n)
+  );
+
+  // The lanes have no flush, so an aborted window resets them through their
+  // reset registers, in the same cycles as a flop on lane_reset_next would.
+  reset_stage u_decoder_reset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .clear     (lane_reset_next),
+    .rst_n_out (decoder_rst_n)
+  );
+
+  reset_stage u_encoder_reset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .clear     (lane_reset_next),
+    .rst_n_out (encoder_rst_n)
+  );
+
   assign running = (state == RUN);
   assign clear = (state == CLEAN);
   assign busy = (state != IDLE);
@@ -89,7 +123,7 @@ module recompress_engine (
 
   window_walker u_walker (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (engine_rst_n),
     .clear            (clear),
     .start            (win_start && (state == IDLE)),
     .win_x            (win_x),
@@ -130,8 +164,8 @@ module recompress_engine (
   assign slots_used = allocated - writeback_slice;
   assign walk_taken = running && walk_valid && (slots_used < 3'(SLOTS));
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       allocated <= 3'd0;
     end else if (clear) begin
       allocated <= 3'd0;
@@ -155,8 +189,6 @@ module recompress_engine (
   // lanes, clocked only while a window runs
   logic lane_clk;
   logic lane_enable;
-  logic lane_reset;
-  logic lane_rst_n;
 
   clock_gate u_lane_clock_gate (
     .clk         (core_clk),
@@ -165,10 +197,8 @@ module recompress_engine (
     .gated_clk   (lane_clk)
   );
 
-  // The lanes have no flush, so an aborted window resets them from a flop.
-  // scan_mode bypasses it like reset_sync does. The lane clock runs during
-  // the core reset, so that the lanes see a clock edge while in reset.
-  assign lane_rst_n = scan_mode ? core_rst_n : (core_rst_n && !lane_reset);
+  // The lane clock runs during the core reset, so that the lanes see a clock
+  // edge while in reset.
 
   // GRAM read words for the decoder
   logic        word_valid;
@@ -184,7 +214,7 @@ module recompress_engine (
     .DEPTH (READ_CREDITS)
   ) u_word_fifo (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (engine_rst_n),
     .clear     (clear),
     .push      (rc_rvalid && running),
     .push_data (rc_rdata),
@@ -201,8 +231,8 @@ module recompress_engine (
 
   assign command_valid = running && (command_slice != allocated);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       command_line <= 3'd0;
       command_slice <= 3'd0;
     end else if (clear) begin
@@ -222,7 +252,7 @@ module recompress_engine (
 
   decoder_lane u_decoder (
     .clk         (lane_clk),
-    .rst_n       (lane_rst_n),
+    .rst_n       (decoder_rst_n),
     .cmd_valid   (command_valid),
     .cmd_ready   (command_ready),
     .cmd_line    (command_line),
@@ -259,8 +289,8 @@ module recompress_engine (
   assign decoded_ready = merge_active && merged_ready && (!in_window || host_pixel_valid);
   assign host_pixel_ready = merge_active && merged_ready && decoded_valid && in_window;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       merge_line <= 3'd0;
       merge_column <= 7'd0;
       merge_slice <= 3'd0;
@@ -305,7 +335,7 @@ module recompress_engine (
 
   merge_buffer u_merge_buffer (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (engine_rst_n),
     .clear            (clear),
     .pixel_valid      (merged_valid),
     .pixel_ready      (merged_ready),
@@ -322,8 +352,8 @@ module recompress_engine (
     .b_pixel          (b_pixel)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       stream_sent <= 1'b0;
       command_sent <= 1'b0;
       encode_slice <= 3'd0;
@@ -356,7 +386,7 @@ module recompress_engine (
 
   encoder_lane u_encoder (
     .clk            (lane_clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (encoder_rst_n),
     .cmd_valid      (encode_command_valid),
     .cmd_ready      (encode_command_ready),
     .cmd_first_line (slice_first_line[encode_index]),
@@ -394,7 +424,7 @@ module recompress_engine (
 
   record_buffer u_record_buffer (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (engine_rst_n),
     .clear           (clear),
     .word_valid      (coded_valid),
     .word_ready      (coded_ready),
@@ -411,8 +441,8 @@ module recompress_engine (
     .out_data        (out_data)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       stored_words <= 7'd0;
       stored_slice <= 3'd0;
     end else if (clear) begin
@@ -476,8 +506,8 @@ module recompress_engine (
   assign out_ready = load_write;
   assign granted = rc_req && rc_gnt;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       rc_req <= 1'b0;
       rc_we <= 1'b0;
       rc_addr <= 20'd0;
@@ -501,8 +531,8 @@ module recompress_engine (
   end
 
   // read progress and credits
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       read_word <= 7'd0;
       read_slice <= 3'd0;
       read_reserved <= 4'd0;
@@ -528,8 +558,8 @@ module recompress_engine (
   end
 
   // write-back progress
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       writeback_active <= 1'b0;
       writeback_position <= 7'd0;
       writeback_slice <= 3'd0;
@@ -558,14 +588,17 @@ module recompress_engine (
   logic flush_host;
   logic [1:0] settle_count;
 
+  logic drained;
+
   assign abort_request = win_abort || !writer_up;
   assign host_flush = clear && flush_host;
+  assign drained = !writeback_active && !rc_req && (reads_outstanding == 5'd0);
+  assign lane_reset_next = ((state == DRAIN) && drained) || (state == CLEAN);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       state <= IDLE;
       lane_enable <= 1'b1;
-      lane_reset <= 1'b0;
       flush_host <= 1'b0;
       settle_count <= 2'd0;
       win_done <= 1'b0;
@@ -593,9 +626,8 @@ module recompress_engine (
         end
 
         DRAIN: begin
-          if (!writeback_active && !rc_req && (reads_outstanding == 5'd0)) begin
+          if (drained) begin
             state <= CLEAN;
-            lane_reset <= 1'b1;
           end
         end
 
@@ -605,7 +637,6 @@ module recompress_engine (
         end
 
         SETTLE: begin
-          lane_reset <= 1'b0;
           if (settle_count != 2'd0) begin
             settle_count <= settle_count - 2'd1;
           end else if (!host_flushing) begin
@@ -642,8 +673,8 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       core_alive <= 1'b0;
       win_torn <= 1'b0;
     end else begin

@@ -62,6 +62,32 @@ module superion_fbc (
     .rst_n_out (apb_reset_n)
   );
 
+  // register the core reset for each region
+  // The regions leave reset together, one cycle after the synchronizer. The
+  // crossing logic in the registers and the host FIFO keeps the synchronized
+  // reset, and the recompress engine holds the stages of its own region and
+  // its two lanes.
+  logic                  control_reset_n;
+  logic [PARTITIONS-1:0] partition_reset_n;
+
+  reset_stage u_control_reset (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .scan_mode (scan_mode),
+    .clear     (1'b0),
+    .rst_n_out (control_reset_n)
+  );
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
+    reset_stage u_stage (
+      .clk       (core_clk),
+      .rst_n     (core_reset_n),
+      .scan_mode (scan_mode),
+      .clear     (1'b0),
+      .rst_n_out (partition_reset_n[p])
+    );
+  end
+
   // decode the registers
   logic        cfg_scan_enable;
   logic [19:0] cfg_gram_base;
@@ -163,7 +189,7 @@ module superion_fbc (
 
   gram_port u_gram_port (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (control_reset_n),
     .pf_req      (pf_req),
     .pf_addr     (pf_addr),
     .pf_urgent   (pf_urgent),
@@ -203,7 +229,7 @@ module superion_fbc (
 
   scanout_control u_scanout_control (
     .clk                       (core_clk),
-    .rst_n                     (core_reset_n),
+    .rst_n                     (control_reset_n),
     .line_strobe               (line_strobe),
     .line_first                (line_first),
     .cfg_scan_enable           (cfg_scan_enable),
@@ -237,8 +263,8 @@ module superion_fbc (
   );
 
   // capture partition status on the top side of the boundary
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge control_reset_n) begin
+    if (!control_reset_n) begin
       bank_busy_q <= '0;
     end else begin
       bank_busy_q <= bank_busy;
@@ -248,7 +274,7 @@ module superion_fbc (
   // decode four slice columns in each partition
   scanout_partition u_partition0 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (partition_reset_n[0]),
     .pf_valid        (pf_valid[0]),
     .pf_bank         (pf_bank[0]),
     .pf_slot         (pf_slot[0]),
@@ -272,7 +298,7 @@ module superion_fbc (
 
   scanout_partition u_partition1 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (partition_reset_n[1]),
     .pf_valid        (pf_valid[1]),
     .pf_bank         (pf_bank[1]),
     .pf_slot         (pf_slot[1]),
@@ -296,7 +322,7 @@ module superion_fbc (
 
   scanout_partition u_partition2 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (partition_reset_n[2]),
     .pf_valid        (pf_valid[2]),
     .pf_bank         (pf_bank[2]),
     .pf_slot         (pf_slot[2]),
@@ -320,7 +346,7 @@ module superion_fbc (
 
   scanout_partition u_partition3 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (partition_reset_n[3]),
     .pf_valid        (pf_valid[3]),
     .pf_bank         (pf_bank[3]),
     .pf_slot         (pf_slot[3]),

@@ -10,7 +10,7 @@ RECOMPRESS_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sra
 RECOMPRESS_RTL := rtl/superion_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/flop_fifo.sv \
                   rtl/sram_1p_256x64.sv rtl/sram_1p_256x32.sv rtl/sram_2p_256x32.sv \
                   rtl/host_fifo.sv rtl/window_walker.sv rtl/merge_reader.sv rtl/merge_buffer.sv \
-                  rtl/record_buffer.sv rtl/recompress_engine.sv \
+                  rtl/record_buffer.sv rtl/reset_stage.sv rtl/recompress_engine.sv \
                   $(filter-out rtl/decoder_lane.sv,$(wildcard rtl/decoder_*.sv)) rtl/decoder_lane.sv \
                   $(filter-out rtl/encoder_lane.sv,$(wildcard rtl/encoder_*.sv)) rtl/encoder_lane.sv
 RECOMPRESS_SOURCES := $(RECOMPRESS_RTL) $(RECOMPRESS_SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/recompress_smoke_tb.sv
