@@ -39,6 +39,7 @@ module merge_buffer (
   logic        write_grant;
   logic [9:0]  written;
   logic [9:0]  release_position;
+  logic [9:0]  release_next;
   logic [9:0]  occupancy;
   logic        write_room;
 
@@ -244,9 +245,22 @@ module merge_buffer (
       end
     end
     if (relative_written < lowest) begin
-      release_position = written;
+      release_next = written;
     end else begin
-      release_position = slice_start + lowest;
+      release_next = slice_start + lowest;
+    end
+  end
+
+  // The writer sees the release point a cycle late, which only holds it back
+  // for that cycle because the point never moves backwards. This takes the
+  // reader comparisons off the bank enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_position <= 10'd0;
+    end else if (clear) begin
+      release_position <= 10'd0;
+    end else begin
+      release_position <= release_next;
     end
   end
 
