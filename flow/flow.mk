@@ -67,13 +67,14 @@ layout-routed-$(1): layout-route-$(1)
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/$(1)/routed.def
 
 # Write a partition's views for the top, one corner a session, from
-# constraints without the driving cells that name the slow library
-layout-abstract-$(1): layout-place-$(1)
-	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),3_place).sdc \
+# constraints without the driving cells that name the slow library. The
+# views come from the final layout unless ABSTRACT_SOURCE names a stage.
+layout-abstract-$(1): $(if $(ABSTRACT_SOURCE),layout-seed-$(1),layout-final-$(1))
+	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),6_final).sdc \
 		> $(call layout_results,$(1))/abstract.sdc
 	for corner in slow typ fast; do \
 		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),3_place) CORNERS=$$$$corner || exit 1; \
+			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),6_final) CORNERS=$$$$corner || exit 1; \
 	done
 	mkdir -p build/$(1)
 	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
@@ -96,12 +97,13 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Make the partition's views for the top again whenever its placement is newer
+# Make the partition's views and GDS for the top again whenever its final
+# layout is newer
 layout-floorplan-superion_fbc layout-place-superion_fbc layout-cts-superion_fbc: build/scanout_partition/scanout_partition.lef
 layout-route-superion_fbc layout-final-superion_fbc: build/scanout_partition/scanout_partition.lef
 
-build/scanout_partition/scanout_partition.lef: layout-place-scanout_partition
-	if [ ! -e $@ ] || [ $(call layout_results,scanout_partition)/3_place.odb -nt $@ ]; then \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o layout-place-scanout_partition \
-			layout-abstract-scanout_partition; \
+build/scanout_partition/scanout_partition.lef: layout-final-scanout_partition
+	if [ ! -e $@ ] || [ $(call layout_results,scanout_partition)/6_final.odb -nt $@ ]; then \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o layout-final-scanout_partition \
+			layout-abstract-scanout_partition layout-results-scanout_partition; \
 	fi

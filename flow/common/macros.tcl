@@ -115,27 +115,52 @@ proc sram_clock_arrivals {sram} {
   return [list $clock_pin $sram_arrival $earliest]
 }
 
-# Move the clock pin of an SRAM that is clocked after its capture flops one
-# tree level up, onto the input of the buffer that drove it, while that net
-# has room under the fanout limit of 8
+# Return the cell that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return the nearest net up the tree that carries the clock in the same
+# polarity as this one: the input of a buffer, or the input of the inverter
+# before an inverter. Return an empty string at anything else.
+proc same_polarity_parent {net} {
+  set inverted 0
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      return $net
+    }
+  }
+  return ""
+}
+
+# Move the clock pin of an SRAM that is clocked after its capture flops up
+# the tree, onto the same clock one buffer or two inverters earlier, while
+# that net has room under the fanout limit of 8
 proc pull_late_sram_clocks {} {
   foreach sram [instances_of RM_IHPSG13_*] {
-    for {set level 0} {$level < 3} {incr level} {
+    for {set move 0} {$move < 3} {incr move} {
       lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
       if {$earliest eq "" || $sram_arrival <= $earliest} {
         break
       }
       set iterm [$sram findITerm $clock_pin]
-      set driver ""
-      foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set parent [same_polarity_parent [$iterm getNet]]
+      if {$parent eq ""} {
         break
       }
-      set parent [[$driver findITerm A] getNet]
       set loads 0
       foreach candidate [$parent getITerms] {
         incr loads [$candidate isInputSignal]
