@@ -270,6 +270,11 @@ module merge_buffer (
   logic        bank_write [2];
   logic [7:0]  bank_address [2];
   logic [63:0] bank_read_data [2];
+  logic        port_enable [2];
+  logic        port_write [2];
+  logic [7:0]  port_address [2];
+  logic [1:0]  port_owner [2];
+  logic [63:0] port_data;
   logic        bank_reading [2];
   logic [1:0]  bank_reader [2];
   logic        capture_valid [2];
@@ -316,13 +321,39 @@ module merge_buffer (
     end
   end
 
+  // Register the granted accesses before the macros, so that the arbitration
+  // and the SRAM setup fall in different cycles. Reads and writes take the
+  // same extra cycle, which keeps their order.
+  always_ff @(posedge clk) begin
+    if (write_grant) begin
+      port_data <= write_word;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_enable[b] <= 1'b0;
+        port_write[b] <= 1'b0;
+        port_address[b] <= 8'd0;
+        port_owner[b] <= 2'd0;
+      end else if (clear) begin
+        port_enable[b] <= 1'b0;
+        port_write[b] <= 1'b0;
+      end else begin
+        port_enable[b] <= bank_enable[b];
+        port_write[b] <= bank_write[b];
+        port_address[b] <= bank_address[b];
+        port_owner[b] <= bank_owner[b];
+      end
+    end
+
     sram_1p_256x64 u_bank (
       .clk        (clk),
-      .enable     (bank_enable[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
-      .write_data (write_word),
+      .enable     (port_enable[b]),
+      .write      (port_write[b]),
+      .address    (port_address[b]),
+      .write_data (port_data),
       .read_data  (bank_read_data[b])
     );
 
@@ -341,8 +372,8 @@ module merge_buffer (
         bank_reading[b] <= 1'b0;
         capture_valid[b] <= 1'b0;
       end else begin
-        bank_reading[b] <= bank_enable[b] && !bank_write[b];
-        bank_reader[b] <= bank_owner[b];
+        bank_reading[b] <= port_enable[b] && !port_write[b];
+        bank_reader[b] <= port_owner[b];
         capture_valid[b] <= bank_reading[b];
         capture_reader[b] <= bank_reader[b];
       end
