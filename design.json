@@ -94,7 +94,8 @@
       "tests/cases/worst_case",
       "tests/cases/first_frame",
       "tests/cases/random_record",
-      "tests/cases/last_slice"
+      "tests/cases/last_slice",
+      "tests/cases/narrow_window"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +110,8 @@
       "+test=worst_case",
       "+test=first_frame",
       "+test=random_record",
-      "+test=last_slice"
+      "+test=last_slice",
+      "+test=narrow_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,7 +73,8 @@
       "tests/cases/worst_case",
       "tests/cases/first_frame",
       "tests/cases/random_record",
-      "tests/cases/last_slice"
+      "tests/cases/last_slice",
+      "tests/cases/narrow_window"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -88,7 +89,8 @@
       "+test=worst_case",
       "+test=first_frame",
       "+test=random_record",
-      "+test=last_slice"
+      "+test=last_slice",
+      "+test=narrow_window"
     ],
     "instance": "dut.u_partition0"
   },

@@ -49,6 +49,9 @@ CASES = {
     "last_slice": dict(active=16, gram_base=0, seed=111, windows=[
         (1350, 8, 90, 8, "text"),
     ]),
+    "narrow_window": dict(active=24, frames=3, seed=112, windows=[
+        (500, 0, 40, 24, "text"),
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])

@@ -838,6 +838,34 @@ module superion_fbc_tb;
     note($sformatf("%0d write-backs waited for the prefetch, %0d whole frames shown", writebacks_deferred, u_sd.frames_complete));
   endtask
 
+  // Start a window over every line of one slice column while the prefetch
+  // is in slice row 0, so that each record waits for scanout to leave its row.
+  task automatic run_narrow_window();
+    int first;
+    int last;
+    longint span;
+    configure();
+    arm_scanout();
+    start_strobes(frame_count);
+    u_host.send_limit = host_pixel_count;
+    do @(posedge core_clk); while (!(frame_running && fetch_line_now >= 0 && fetch_line_now <= 3));
+    note($sformatf("prefetch at panel line %0d", fetch_line_now));
+    start_window(0);
+    finish_window(0);
+
+    // Count every write-back of the window, the ones that waited included,
+    // because the wait is what this figure measures.
+    first = window_first_writeback[0];
+    last = writeback_done_cycles.size() - 1;
+    span = writeback_done_cycles[last] - writeback_done_cycles[first];
+    note($sformatf("%0d write-backs, %0d of them waited for the prefetch, %0d cycles from the first to the last", last - first + 1, writebacks_deferred, span));
+    if (last > first && span > 0)
+      $display("FIGURE narrow_window_px_per_kcycle %0d", (longint'(SLICE_PIXELS) * (last - first) * 1000) / span);
+    else
+      fail("too few write-backs to measure the narrow window's rate");
+    wait_strobes_done();
+  endtask
+
   task automatic run_last_slice();
     longint last_word;
     logic [31:0] model_last [0:0];
@@ -935,6 +963,7 @@ module superion_fbc_tb;
       "straddle": run_straddle();
       "first_frame": run_first_frame();
       "last_slice": run_last_slice();
+      "narrow_window": run_narrow_window();
       "back_to_back", "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
     endcase
