@@ -729,7 +729,12 @@ module superion_fbc_tb;
     wait (generator_frames == 2 && generator_line == blank_lines + 2);
     #1 core_rst_n = 1'b0;
     note("core reset asserted");
-    core_cycles(30);
+
+    // Release a host reset inside the core reset, so that host_ready must
+    // wait for the core side.
+    pulse_host_reset();
+    note("host reset released, the core is still in reset");
+    core_cycles(20);
     release_core_reset();
     arm_scanout();
 

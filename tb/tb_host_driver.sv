@@ -18,6 +18,8 @@ module tb_host_driver (
   int accepted = 0;
   int core_reset_cycles = 0;
   int host_reset_cycles = 0;
+  int out_edges = 0;
+  bit ready_seen = 1'b1;
 
   initial begin
     host_valid = 1'b0;
@@ -43,6 +45,21 @@ module tb_host_driver (
       fail("HOST: host_ready is not low during the core reset");
     if (host_rst_n === 1'b1 && core_rst_n === 1'b1 && host_ready !== 1'b0 && host_ready !== 1'b1)
       fail("HOST: host_ready is unknown");
+
+    // release after both resets
+    if (host_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+      out_edges++;
+    end else begin
+      out_edges = 0;
+      ready_seen = 1'b0;
+    end
+    if (out_edges > 0 && out_edges <= 3 && host_ready !== 1'b0)
+      fail($sformatf("HOST: host_ready is not low at host edge %0d after both resets are out", out_edges));
+    if (out_edges > 0 && !ready_seen && host_ready === 1'b1) begin
+      ready_seen = 1'b1;
+      note($sformatf("HOST: host_ready rises at host edge %0d after both resets are out", out_edges));
+    end
+    if (out_edges == 8 && !ready_seen) fail("HOST: host_ready is still low 8 host edges after both resets are out");
 
     // transfer
     if (host_valid && host_ready === 1'b1) begin
