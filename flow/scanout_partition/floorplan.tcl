@@ -9,7 +9,7 @@ lassign [core_box] core_left core_bottom core_right core_top
 # up to the north pins, which stand over that SRAM.
 set feed_band 90.72
 set formatter_band 105.84
-set west_channel 60.48
+set west_channel 90.72
 
 # Place the input buffer on the north edge, east of the pins, facing south
 set input_buffer [instances_of RM_IHPSG13_2P_256x32*]
