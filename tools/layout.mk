@@ -4,3 +4,8 @@ export OPENROAD_EXE ?= $(LAYOUT_PNR)
 
 # Per-net layers for clock trunks, sourced before global routing
 export CLOCK_TRUNK_TCL ?= $(CURDIR)/tools/layout/clock_trunks.tcl
+
+# Clock tree options of this router beyond OpenROAD's. Build no skew on
+# purpose: given a limit, the builder spends it on timing, and the flat skew
+# over the partitions' registers then misses its own limit.
+export CTS_SKEW_ARGS ?= -max_skew 0
