@@ -54,7 +54,7 @@ export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 
 # Clock tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_place.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
