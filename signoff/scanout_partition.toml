@@ -55,4 +55,4 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties scan_out low; scan_en and scan_mode are 0 in functional use"
+reason = "the chains are stitched after placement and the RTL ties scan_out low, and both test inputs are 0 in functional use"

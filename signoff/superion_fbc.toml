@@ -46,7 +46,7 @@ reason = "the widest register field is WIN_START at bits 22:0, so no write reads
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties scan_out low; scan_en and scan_mode are 0 in functional use"
+reason = "the chains are stitched after placement and the RTL ties scan_out low, and both test inputs are 0 in functional use"
 
 # Raw resets
 [[crossing]]
