@@ -146,14 +146,16 @@ proc same_polarity_parent {net} {
   return ""
 }
 
-# Move the clock pin of an SRAM that is clocked after its capture flops up
-# the tree, onto the same clock one buffer or two inverters earlier, while
-# that net has room under the fanout limit of 8
-proc pull_late_sram_clocks {} {
+# Move the clock pin of an SRAM that is clocked after its capture flops, or
+# less than the margin ahead of them, up the tree, onto the same clock one
+# buffer or two inverters earlier, while that net has room under the fanout
+# limit of 8. The margin is in ns and covers the change from estimated to
+# extracted wires.
+proc pull_late_sram_clocks {{margin 0.05}} {
   foreach sram [instances_of RM_IHPSG13_*] {
     for {set move 0} {$move < 3} {incr move} {
       lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
-      if {$earliest eq "" || $sram_arrival <= $earliest} {
+      if {$earliest eq "" || $sram_arrival <= $earliest - $margin} {
         break
       }
       set iterm [$sram findITerm $clock_pin]
@@ -171,6 +173,60 @@ proc pull_late_sram_clocks {} {
       $iterm disconnect
       $iterm connect $parent
       puts "clock: [$sram getName] moved up to [$parent getName]"
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# Return the capture flop of an SRAM whose clock arrives first
+proc earliest_capture_flop {sram} {
+  set earliest ""
+  foreach flop [capture_flops $sram] {
+    set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $best} {
+      set earliest $flop
+      set best $arrival
+    }
+  }
+  return $earliest
+}
+
+# Move the clock pin of an SRAM that leads its capture flops by more than
+# 0.5 ns down the tree, onto the same clock one buffer or two inverters ahead
+# of its earliest capture flop, or further up while that net is full or the
+# SRAM would come late or within the margin (ns). The tree builder can end
+# the SRAMs' branches well ahead of the registers.
+proc push_early_sram_clocks {{margin 0.05}} {
+  foreach sram [instances_of RM_IHPSG13_*] {
+    lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
+    if {$earliest eq "" || $earliest - $sram_arrival <= 0.5} {
+      continue
+    }
+    set iterm [$sram findITerm $clock_pin]
+    set original [$iterm getNet]
+    set net [[[earliest_capture_flop $sram] findITerm CLK] getNet]
+    for {set level 0} {$level < 4} {incr level} {
+      set net [same_polarity_parent $net]
+      if {$net eq "" || $net eq $original} {
+        break
+      }
+      set loads 0
+      foreach candidate [$net getITerms] {
+        incr loads [$candidate isInputSignal]
+      }
+      if {$loads >= 8} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      lassign [sram_clock_arrivals $sram] clock_pin arrival earliest
+      if {$arrival <= $earliest - $margin && $earliest - $arrival <= 0.5} {
+        puts "clock: [$sram getName] moved down to [$net getName]"
+        break
+      }
+      $iterm disconnect
+      $iterm connect $original
       estimate_parasitics -placement
     }
   }

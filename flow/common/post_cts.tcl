@@ -7,8 +7,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock no SRAM after its capture flops
+# Clock every SRAM up to 0.5 ns ahead of its capture flops, never after them
 source $::env(FLOW_COMMON)/macros.tcl
+push_early_sram_clocks
 pull_late_sram_clocks
 check_sram_clocks
 
