@@ -105,10 +105,17 @@ Every APB transfer must end with exactly one wait state, except the first one
 after an APB reset, and ``apb_pready`` must be low during the APB reset.
 ``STATUS.BUSY`` must read 1 in the transfer right after a start. At the end
 of each window the bench expects ``DONE`` alone, checks that every touched
-slice holds its next version, and clears ``DONE``. ``host_ready`` must be low
-during the host reset and, after four host cycles, during the core reset.
-Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
-``UNDERRUN_COUNT`` at 0.
+slice holds its next version, and clears ``DONE``. Runs without a GRAM stall
+end with ``STATUS.UNDERRUN`` and ``UNDERRUN_COUNT`` at 0.
+
+``host_ready`` must be low during the host reset and, after four host cycles,
+during the core reset. Counting the host edges at which both reset ports are
+sampled high, it must still be low at the first three and must have risen by
+the eighth. The first two edges are the host side's own two-flop release, and
+the third allows one flop of the synchronizer that follows. The eighth edge
+leaves room for the core side's two-flop release, a two-flop synchronizer into
+the host domain and the ready register. Every reset of either side empties
+the FIFO, so ``host_ready`` has no other reason to stay low.
 
 Outputs in reset are judged from the second clock edge of the power-on reset
 and from the first edge of every later reset. A reset that is low from the
@@ -131,11 +138,13 @@ Run               What it does and what it checks in addition
                   ``apb_pslverr`` and leave the registers unchanged. Prints the
                   three figures.
 ``reset_core``    A core reset while a write-back is half done, the host sends
-                  (at a quarter of its rate) and scanout runs. The reset is
+                  (at a twentieth of its rate) and scanout runs. The reset is
                   released one cycle before a plain strobe, which the block
                   must ignore. Expects ``ABORTED`` and ``TORN``, a whole frame
                   from the next ``line_first`` without new configuration
-                  writes, and the second window right.
+                  writes, and the second window right. ``TORN`` is cleared,
+                  and a second core reset that cuts the write-back of the
+                  third window must set it again.
 ``reset_host``    A host reset at the same point. A pixel of the next window
                   is offered in the first host cycle after the reset. Expects
                   ``ABORTED`` alone, the started write-back finished whole,
@@ -166,7 +175,9 @@ Run               What it does and what it checks in addition
                   budget.
 ``first_frame``   Three blanking lines. Frame 1 is the first after power-on;
                   a core reset in frame 2 is followed by a frame that must be
-                  whole, line 0 included. ``CTRL.SCAN_ENABLE`` is cleared
+                  whole, line 0 included. A host reset is released inside
+                  that core reset, so ``host_ready`` must wait for the core.
+                  ``CTRL.SCAN_ENABLE`` is cleared
                   early in that frame, which must still end whole, and the
                   fourth frame must stay dark. The fifth frame has 1026
                   blanking lines and must stay dark until a ``line_first``
@@ -180,6 +191,10 @@ Run               What it does and what it checks in addition
                   at the last slice column with ``GRAM_BASE`` 0. The bench
                   computes the last word of slice (399, 15) as ``GRAM_BASE`` +
                   716,799 and compares it with the model's.
+``narrow_window`` A window 40 pixels wide over all 24 active lines of slice
+                  column 5, started while the prefetch fetches slice row 0, so
+                  that each record is ready before scanout has left its row.
+                  Prints ``narrow_window_px_per_kcycle`` and does not judge it.
 ================= ================================================================
 
 Underrun classes
@@ -200,7 +215,8 @@ the number of lines that are late for sure and the number of blank lines.
 Figures
 -------
 
-The ``workload`` run prints the three figures that sign-off reads.
+The ``workload`` run prints the three figures that sign-off judges, and
+``narrow_window`` prints a fourth that is recorded only.
 
 =================================== =====================================================
 Figure                              Measured as
@@ -214,12 +230,15 @@ Figure                              Measured as
                                     every line
 ``recompress_px_per_kcycle``        720 pixels for each write-back in a window over the
                                     cycles since the window's previous write-back ended
+``narrow_window_px_per_kcycle``     the same, printed by ``narrow_window``, with every
+                                    write-back counted
 =================================== =====================================================
 
 The recompress rate leaves out pairs of write-backs in which one waited for
 the prefetch to leave its slice row. In the 26-line frames of the case that
 wait covers a third of the frame, while on the panel it happens at most once
-in 3260 lines, so it would hide the engine's own rate.
+in 3260 lines, so it would hide the engine's own rate. The narrow window
+figure keeps those pairs, because the wait for scanout is what it measures.
 
 Design review coverage
 ----------------------
@@ -229,7 +248,8 @@ The rows of *Design review* that the bench covers:
 =================================== =========================================================
 Row                                 Runs
 =================================== =========================================================
-R-1 Reset of one domain             ``reset_core``, ``reset_host``, ``reset_apb``
+R-1 Reset of one domain             ``reset_core``, ``reset_host``, ``reset_apb``,
+                                    ``first_frame``
 R-2 Torn write-back                 ``straddle``, and the row and version checks in every
                                     run with windows
 R-3 Underrun                        ``gram_stall``, ``first_frame``
@@ -238,6 +258,7 @@ R-5 Prefetch rate                   ``workload`` (no underrun, ``line_cycles``),
                                     run without a stall
 R-6 Record size                     ``worst_case``, the line-budget check of every
                                     written record, ``last_slice``
+R-12 Narrow window behind scanout   ``narrow_window`` (``narrow_window_px_per_kcycle``)
 R-13 Invalid record                 ``random_record``
 R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
 R-16 Bank just before its strobe    ``gram_stall`` (line 13)
@@ -246,9 +267,9 @@ R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 Results
 -------
 
-On the RTL of commit ``fb20815`` (``LANES`` = 1) every run passes, in
-Verilator from zero and from random start states, and in the team
-simulator. The eleven runs take about 7 s together in Verilator.
+On the RTL of commit ``cc9f587`` (``LANES`` = 1) every run passes in
+Verilator, and ``narrow_window``, ``reset_core`` and ``first_frame`` also pass
+in the team simulator. The twelve runs take about 8 s together in Verilator.
 
 =================================== ============================================
 Check                               Result
@@ -256,19 +277,53 @@ Check                               Result
 ``line_cycles``                     347 (limit 396)
 ``strobe_latency_cycles``           16, the same on every line (limit 16)
 ``recompress_px_per_kcycle``        1022 (limit 892)
+``narrow_window_px_per_kcycle``     235 (recorded, not judged)
+``host_ready`` after a reset        rises at the 4th host edge after a host
+                                    reset, the 5th or 6th after a core reset
 Sign-off ``design`` and ``bench``   pass at the top and for the partition
 Sign-off ``coverage``               99.4% of lines, 98.4% of branches
-Sign-off ``mutants``                25 of 30 caught in the general draw (26
-                                    needed), the control draw passes
+Sign-off ``mutants``                27 of 30 caught in the general draw (26
+                                    needed, one more set aside), 20 of 20 in
+                                    the control draw
 =================================== ============================================
 
-Of the five survivors, four change no function that a port shows: a
-read-hazard guard that no window sequence reaches, because ``DONE`` waits
-for the last write-back, a clock-gate hold count that only saves power, a
-clock gate's test pin, which needs ``scan_mode``, and an inverted write clock
-of an input buffer, which writes half a cycle early. The fifth holds the
-request of the ``TORN`` synchronizer for one cycle only, and the reset runs
-still see ``TORN``.
+The narrow window rate is the known shortfall of R-12. Each of the three
+records is ready while scanout is still in its slice row and waits in the
+record buffer until the prefetch leaves the row, so the write-backs come
+about eight lines apart (720 pixels in 3168 cycles is 227 per 1000).
+
+The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
+caught by ``reset_core``. The APB side samples such a request only when an
+``apb_clk`` edge falls inside that cycle, so a single torn event can pass by
+chance, as it did before the run had a second one. The mutant on the test pin of a clock gate
+is set aside, because ``scan_mode`` is held at 0. The three survivors show
+nothing at the ports:
+
+==================================== ===========================================
+Survivor                             Why no run catches it
+==================================== ===========================================
+``read_hazard`` stuck at 0           A read of a record whose write-back is
+(``recompress_engine``)              pending needs two slices of one window at
+                                     one address, or a window that starts
+                                     before the previous one has written its
+                                     last record. The records of a frame fill
+                                     716,800 words, fewer than the 2^20 of the
+                                     address space, and ``BUSY`` falls only
+                                     after ``DONE``, which follows the last
+                                     write-back. ``back_to_back`` starts its
+                                     second window on the same slice once
+                                     ``BUSY`` reads 0 and the window is
+                                     programmed, with the host already
+                                     streaming.
+Inverted hold condition of a lane    The lane clock gate is open whenever
+clock gate (``scanout_partition``)   ``CTRL.SCAN_ENABLE`` is set, and with it
+                                     clear the mutant only keeps the clock
+                                     running.
+Inverted write clock of an input     The buffer word is written half a cycle
+buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
+                                     line reads a word of its input buffer in
+                                     the cycle it is written.
+==================================== ===========================================
 
 Readings of the specification
 -----------------------------
@@ -290,6 +345,12 @@ reading and accepts nothing else:
   aborted window left behind.
 - A frame memory read that was accepted before a core reset returns during
   the reset, which lasts longer than the read latency.
+- ``STATUS.TORN`` is set by the time ``BUSY`` reads 0 after the core reset
+  that tore a write-back, and a later torn write-back sets it again once it
+  has been cleared.
+- The page leaves open what scanout shows of a torn record, so the bench
+  checks no pixel of a torn slice until the slice is written again.
+- A host reset alone tears nothing, since the started write-back finishes.
 
 Limits of the bench
 -------------------
@@ -298,7 +359,7 @@ Limits of the bench
   run fails when no write-back meets the prefetch.
 - The bench allows a write-back to start up to 4 cycles after the strobe that
   moves the prefetch into its row, since the block registers the strobe.
-- ``host_ready`` is not checked for its delay after a reset, only for being
-  low during it and for no pixel being lost.
-- Torn records are not checked in scanout until they are written again.
-- The narrow, tall window of R-12 has no run yet.
+- ``host_ready`` may lag a core reset by four host cycles before it must be
+  low, since the reset reaches the host side through a synchronizer.
+- ``narrow_window`` covers 24 lines, not the 3200 of R-12, and its figure
+  rests on two intervals between write-backs.
