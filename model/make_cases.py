@@ -140,7 +140,6 @@ def main():
         parser.error(f"unknown case {', '.join(unknown)}")
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    (arguments.out / "README.rst").write_text("These files are written by model/make_cases.py (make cases). Do not edit them.\n")
 
     for name in names:
         print(f"{name}: building", flush=True)
