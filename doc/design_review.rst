@@ -76,7 +76,7 @@ top-level testbench (see *Verification*) unless a run record is named.
      - A window 40 pixels wide and 3200 high in one slice column catches up with scanout in every slice row and then waits for it, so it runs at about 227 pixels a kilocycle.
      - major
      - Open. A finished record waits in the single record buffer until scanout leaves its row, so the engine cannot pass scanout. Spare records in GRAM with a later copy home are the fix under study.
-     - A narrow, tall window run that measures the rate (planned, and listed as a miss until the engine can pass scanout).
+     - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measures 235 pixels a kilocycle, which stands as a listed miss in ``signoff/pending``.
    * - R-13 Invalid record
      - A random or torn record asks for more than 896 bits, reads into the next slot and hangs the recompress decoder.
      - major
