@@ -1,8 +1,9 @@
 # Clock trunks on Metal4 and Metal5
 
-# Hold every clock net that drives a buffer, inverter or clock gate to Metal4
-# and Metal5 with the router's per-net layer setting. The layer range of
-# set_routing_layers -clock leaves out nets that stay inside one routing cell.
+# Hold every clock net that drives a buffer, inverter, delay cell or clock
+# gate to Metal4 and Metal5 with the router's per-net layer setting. The layer
+# range of set_routing_layers -clock leaves out nets that stay inside one
+# routing cell.
 set trunks {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -10,7 +11,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate4sd\d)_} $master]} {
       lappend trunks [$net getName]
       break
     }
