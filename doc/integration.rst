@@ -13,16 +13,16 @@ Hand-off views
 ``build/handoff/``. The parasitics come from the sign-off runs, so run
 ``make signoff`` first.
 
-=================== ==================================================== =====================
-View                File                                                 Made by
-=================== ==================================================== =====================
-Layout              ``superion_fbc.gds`` (partitions merged in)          layout flow
-Abstract            ``superion_fbc.lef``                                 layout flow
-Timing              ``superion_fbc_slow.lib``, ``_typ.lib``, ``_fast.lib`` one session a corner
-Netlist             ``superion_fbc.v`` (routed, with partitions as cells) layout flow
-Parasitics          ``superion_fbc_<corner>.spef`` for each corner       sign-off extraction
-Constraints         ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc`` ``flow/superion_fbc``
-=================== ==================================================== =====================
+=========== ======================================================= =====================
+View        File                                                    Made by
+=========== ======================================================= =====================
+Layout      ``superion_fbc.gds`` (partitions merged in)             layout flow
+Abstract    ``superion_fbc.lef``                                    layout flow
+Timing      ``superion_fbc_slow.lib``, ``_typ.lib``, ``_fast.lib``  one session a corner
+Netlist     ``superion_fbc.v`` (routed, partitions as cells)        layout flow
+Parasitics  ``superion_fbc_<corner>.spef`` for each corner          sign-off extraction
+Constraints ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc``   ``flow/superion_fbc``
+=========== ======================================================= =====================
 
 The partition's own views (LEF, Liberty for each corner, GDS and netlist) are
 in the same folder with the prefix ``scanout_partition``. Flat timing across
