@@ -274,7 +274,7 @@ module merge_buffer (
   logic        port_write [2];
   logic [7:0]  port_address [2];
   logic [1:0]  port_owner [2];
-  logic [63:0] port_data;
+  logic [63:0] port_data [2];
   logic        bank_reading [2];
   logic [1:0]  bank_reader [2];
   logic        capture_valid [2];
@@ -323,14 +323,15 @@ module merge_buffer (
 
   // Register the granted accesses before the macros, so that the arbitration
   // and the SRAM setup fall in different cycles. Reads and writes take the
-  // same extra cycle, which keeps their order.
-  always_ff @(posedge clk) begin
-    if (write_grant) begin
-      port_data <= write_word;
-    end
-  end
-
+  // same extra cycle, which keeps their order. Each bank has its own copy of
+  // the write data, so that the two macros may stand apart.
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (bank_write[b]) begin
+        port_data[b] <= write_word;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         port_enable[b] <= 1'b0;
@@ -353,7 +354,7 @@ module merge_buffer (
       .enable     (port_enable[b]),
       .write      (port_write[b]),
       .address    (port_address[b]),
-      .write_data (port_data),
+      .write_data (port_data[b]),
       .read_data  (bank_read_data[b])
     );
 
