@@ -9,3 +9,6 @@ export CLOCK_TRUNK_TCL ?= $(CURDIR)/tools/layout/clock_trunks.tcl
 # purpose: given a limit, the builder spends it on timing, and the flat skew
 # over the partitions' registers then misses its own limit.
 export CTS_SKEW_ARGS ?= -max_skew 0
+
+# Timing repair on extracted wires, sourced after detailed routing
+export ROUTED_REPAIR_TCL ?= $(CURDIR)/tools/layout/routed_repair.tcl
