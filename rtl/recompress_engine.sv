@@ -415,6 +415,7 @@ module recompress_engine (
   logic [6:0] record_words;
   logic       send_start;
   logic       out_valid;
+  logic       out_next_valid;
   logic       out_ready;
   logic [63:0] out_data;
 
@@ -437,6 +438,7 @@ module recompress_engine (
     .held_first_line (slice_first_line[writeback_index]),
     .send_start      (send_start),
     .out_valid       (out_valid),
+    .out_next_valid  (out_next_valid),
     .out_ready       (out_ready),
     .out_data        (out_data)
   );
@@ -498,12 +500,12 @@ module recompress_engine (
   assign read_index = read_slice[1:0];
   assign read_hazard = record_held && (slice_address[writeback_index] == slice_address[read_index]);
   assign read_candidate = running && (read_slice != allocated) && (read_reserved < 4'(READ_CREDITS)) && !read_hazard;
-  assign write_candidate = writeback_active && out_valid;
+  assign write_candidate = writeback_active && ((rc_req && rc_we) ? out_next_valid : out_valid);
   assign write_first = prefetch_near_row || word_blocked || !running;
   assign load = !rc_req || rc_gnt;
   assign load_write = load && write_candidate && (write_first || !read_candidate);
   assign load_read = load && read_candidate && !load_write;
-  assign out_ready = load_write;
+  assign out_ready = granted && rc_we;
   assign granted = rc_req && rc_gnt;
 
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
@@ -524,11 +526,9 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_write) begin
-      rc_wdata <= out_data;
-    end
-  end
+  // The write data stays at the head of the record buffer's queue until the
+  // port takes it, so the grant only moves the queue's pointers.
+  assign rc_wdata = out_data;
 
   // read progress and credits
   always_ff @(posedge core_clk or negedge engine_rst_n) begin

@@ -14,6 +14,7 @@ module record_buffer (
   input  logic [2:0]  held_first_line,
   input  logic        send_start,
   output logic        out_valid,
+  output logic        out_next_valid,
   input  logic        out_ready,
   output logic [63:0] out_data
 );
@@ -59,6 +60,7 @@ module record_buffer (
   logic [31:0] sram_write_data;
 
   assign word_push = capture_valid && capture_half;
+  assign out_next_valid = (out_count > 3'd1);
   assign words_claimed = 3'(out_count) + words_in_flight;
   assign read_issue = sending && (send_half || (words_claimed < 3'd4)) && !(staged && read_last);
 
