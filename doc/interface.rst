@@ -21,7 +21,9 @@ Clock            Period    Logic
 
 The three clocks are asynchronous. Each has an active-low reset
 (``core_rst_n``, ``host_rst_n``, ``apb_rst_n``) that is asserted
-asynchronously and released on the domain's own clock after two flops. A
+asynchronously and released on the domain's own clock through a two-flop
+synchronizer. The core domain's regions leave reset one cycle later, each
+through a register of its own, all in the same cycle. A
 reset of one domain alone has these outcomes:
 
 ======================= =======================================================
