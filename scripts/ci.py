@@ -45,7 +45,7 @@ def steps():
         yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}"
 
 
-FUNCTION_CHECKS = "lock,design,bench,mutants"
+FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
 
 
 def main():
