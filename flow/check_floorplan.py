@@ -12,11 +12,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILIZATION_TARGET = 0.62
 UTILIZATION_MARGIN = 0.03
 CHANNEL_LIMIT = 40.0
+WEST_CHANNEL = 40.0
 CAPTURE_BAND = 30.24
 ROW_ALIGNMENT = 15.12
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
+# The top's own chains end beside their logic: host and APB in the west, core in the east
+TOP_WEST_SCAN = {"scan_in[10]", "scan_out[10]", "scan_in[11]", "scan_out[11]"}
+TOP_EAST_SCAN = {"scan_in[8]", "scan_out[8]", "scan_in[9]", "scan_out[9]", "scan_en", "scan_mode"}
 
 
 class Check:
@@ -159,7 +163,8 @@ class Floorplan:
                               "the input buffer must sit on the north edge with its pins facing south")
         if lanes:
             box = self.design.box(lanes[0])
-            self.check.expect(close(box[0], left), "lane 0's previous-line SRAM must be flush with the west edge")
+            self.check.expect(box[0] - left >= WEST_CHANNEL and box[0] < (left + right) / 2,
+                              f"lane 0's previous-line SRAM must sit at the west, with a channel of {WEST_CHANNEL} um to the edge")
         if len(lanes) > 1:
             box = self.design.box(lanes[1])
             self.check.expect(close(box[2], right), "lane 1's previous-line SRAM must be flush with the east edge")
@@ -180,16 +185,27 @@ class Floorplan:
             self.check.expect(channel <= CHANNEL_LIMIT, f"channel of {channel:.2f} um between partitions")
         strip_bottom = max(self.design.box(p)[3] for p in partitions) if partitions else 0.0
         for sram in self.srams():
-            self.check.expect(sram.y >= strip_bottom, f"{unescape(sram.name)} is not in the top strip")
+            name = unescape(sram.name)
+            box = self.design.box(sram)
+            self.check.expect(close(box[3], self.core[3]) and sram.orient == "N",
+                              f"{name} must sit on the north edge with its pins facing south")
         west_end = 0.4 * self.design.die[2]
         east_end = 0.6 * self.design.die[2]
+        merge_buffers = []
         for sram in self.srams():
             name = unescape(sram.name).lower()
             box = self.design.box(sram)
-            if "merge" in name or "host_fifo" in name or sram.master.startswith("RM_IHPSG13_2P"):
+            if "merge" in name:
+                merge_buffers.append(box)
+            elif "host_fifo" in name or "decoder" in name:
                 self.check.expect(box[2] <= west_end, f"{unescape(sram.name)} belongs to the front end at the west end")
-            if "encoder" in name or sram.master.startswith("RM_IHPSG13_1P_256x32"):
+            elif "encoder" in name or "record" in name:
                 self.check.expect(box[0] >= east_end, f"{unescape(sram.name)} belongs to the back end at the east end")
+        self.check.expect(len(merge_buffers) == 2, f"expected two merge buffers, found {len(merge_buffers)}")
+        self.merge_gap = None
+        if len(merge_buffers) == 2:
+            first, second = sorted(merge_buffers)
+            self.merge_gap = (first[2], second[0])
 
     # pins
     def edge_of(self, pin):
@@ -204,14 +220,14 @@ class Floorplan:
             if name in ("VDD", "VSS"):
                 continue
             if self.level == "scanout_partition":
-                expected[name] = "south" if name.startswith("sd_") else "north"
+                expected[name] = "south" if name.startswith(("sd_", "scan_in", "scan_out")) else "north"
             elif re.match(r"(core_|line_|gram_)", name):
                 expected[name] = "north"
-            elif re.match(r"(host_|apb_)", name):
+            elif re.match(r"(host_|apb_)", name) or name in TOP_WEST_SCAN:
                 expected[name] = "west"
-            elif name.startswith("scan_"):
+            elif name in TOP_EAST_SCAN:
                 expected[name] = "east"
-            elif name.startswith("sd_"):
+            elif name.startswith(("sd_", "scan_")):
                 expected[name] = "south"
         wrong = [name for name, edge in expected.items() if self.edge_of(self.design.pins[name]) != edge]
         for name in wrong[:5]:
@@ -226,16 +242,17 @@ class Floorplan:
                 beside = [n for n, e in expected.items() if e == "north" and self.design.pins[n]["x"] > limit]
                 self.check.expect(not beside, f"{len(beside)} north pins lie over the input buffer, not beside it")
         else:
-            die_width = self.design.die[2]
             north = [n for n, e in expected.items() if e == "north"]
-            off_centre = [n for n in north if abs(self.design.pins[n]["x"] - die_width / 2) > die_width / 4]
-            self.check.expect(not off_centre, f"{len(off_centre)} GRAM and line pins lie away from the north centre")
+            if self.merge_gap:
+                outside = [n for n in north if not self.merge_gap[0] < self.design.pins[n]["x"] < self.merge_gap[1]]
+                self.check.expect(not outside, f"{len(outside)} GRAM and line pins lie outside the gap between the merge buffers")
             partitions = self.partitions()
             for index, partition in enumerate(partitions):
                 box = self.design.box(partition)
                 bits = [f"sd_data[{bit}]" for bit in range(60 * index, 60 * index + 60)] + [f"sd_valid[{index}]"]
+                bits += [f"scan_{way}[{bit}]" for way in ("in", "out") for bit in (2 * index, 2 * index + 1)]
                 outside = [b for b in bits if b in self.design.pins and not box[0] <= self.design.pins[b]["x"] <= box[2]]
-                self.check.expect(not outside, f"{len(outside)} source-driver pins of partition {index} lie outside its span")
+                self.check.expect(not outside, f"{len(outside)} source-driver and scan pins of partition {index} lie outside its span")
 
     # scan
     def repeater_output(self, component):
@@ -278,7 +295,7 @@ class Floorplan:
                 return driver[1]
             master = self.design.components[driver[0]].master
             next_pin = "CLK" if (driver[0], "CLK") in self.pin_net else "A"
-            if not re.match(r"sg13g2_(buf|inv|slgcp|lgcp)", master):
+            if not re.match(r"sg13g2_(buf|inv|slgcp|lgcp|dlygate4sd\d)", master):
                 return ""
             net = self.pin_net.get((driver[0], next_pin))
         return ""

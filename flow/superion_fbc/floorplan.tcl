@@ -4,14 +4,11 @@ source $::env(FLOW_COMMON)/macros.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
 
-# Set the gap between macros, the south channel for the source-driver output
-# buffers, the band that carries prefetch data and line control to the
-# partitions, and the grid's TopMetal1 pitch, in um. The south channel must
-# keep rows of at least 10 um outside the keep-out, or the row cutter drops
-# them.
+# Set the gap between macros, the south channel for the south-edge port
+# buffers and the grid's TopMetal1 pitch, in um. The south channel must keep
+# rows of at least 10 um outside the keep-out, or the row cutter drops them.
 set macro_gap 20.16
 set south_channel 30.24
-set south_band 60.48
 set strap_pitch 70.56
 
 # Place the partitions in a row along the south, all R0. Their spacing is a multiple of
@@ -32,12 +29,7 @@ foreach partition $partitions {
 }
 set strip_bottom [expr {$row_bottom + $partition_height}]
 
-# Place the recompress front end at the west end, with the host FIFO and the
-# decoder's previous line along the north edge facing south and the merge
-# buffers facing north, one logic band between the two rows
-set host_fifo [instances_of RM_IHPSG13_2P_256x32*]
-place_at $host_fifo $core_left [expr {$core_top - [macro_height $host_fifo]}] R0
-
+# Tell the 256x64 SRAMs apart by instance name
 set wide_srams [instances_of RM_IHPSG13_1P_256x64*]
 set merge_buffers {}
 set encoder_line {}
@@ -55,22 +47,35 @@ if {[llength $merge_buffers] != 2 || [llength $encoder_line] != 1 || [llength $d
   error "floorplan: cannot tell the 256x64 SRAMs apart: [llength $merge_buffers] merge, [llength $encoder_line] encoder, [llength $decoder_line] decoder"
 }
 
-set decoder_left [expr {$core_left + [macro_width $host_fifo] + $macro_gap}]
-place_at $decoder_line $decoder_left [expr {$core_top - [macro_height $decoder_line]}] R0
-
-set merge_bottom [expr {$strip_bottom + $south_band}]
-set merge_left $core_left
-foreach merge_buffer $merge_buffers {
-  place_at $merge_buffer $merge_left $merge_bottom MX
-  set merge_left [expr {$merge_left + [macro_width $merge_buffer] + $macro_gap}]
-}
-
-# Place the back end at the east end, facing south
+# Place all six SRAMs in one row along the north edge, facing south, in the
+# order of the data flow. A row of SRAMs lower in the strip would stand over
+# the partitions' pins and squeeze every wire to them into the band below it.
+# The north pins take the gap between the two merge buffers.
+set host_fifo [instances_of RM_IHPSG13_2P_256x32*]
 set record_buffer [instances_of RM_IHPSG13_1P_256x32*]
-set record_left [expr {$core_right - [macro_width $record_buffer]}]
-place_at $record_buffer $record_left [expr {$core_top - [macro_height $record_buffer]}] R0
-set encoder_left [expr {$record_left - $macro_gap - [macro_width $encoder_line]}]
-place_at $encoder_line $encoder_left [expr {$core_top - [macro_height $encoder_line]}] R0
+set west_row [list $host_fifo $decoder_line [lindex $merge_buffers 0]]
+set east_row [list [lindex $merge_buffers 1] $encoder_line $record_buffer]
+
+set left $core_left
+foreach sram $west_row {
+  place_at $sram $left [expr {$core_top - [macro_height $sram]}] R0
+  set left [expr {$left + [macro_width $sram] + $macro_gap}]
+}
+set pin_gap_left [expr {$left - $macro_gap}]
+
+set right $core_right
+foreach sram [lreverse $east_row] {
+  set right [expr {$right - [macro_width $sram]}]
+  place_at $sram $right [expr {$core_top - [macro_height $sram]}] R0
+  set right [expr {$right - $macro_gap}]
+}
+set pin_gap_right [expr {$right + $macro_gap}]
+
+set row_bottom_edge $core_top
+foreach sram [concat $west_row $east_row] {
+  set row_bottom_edge [expr {min($row_bottom_edge, $core_top - [macro_height $sram])}]
+}
+puts [format "floorplan: north pin gap %.2f to %.2f um" $pin_gap_left $pin_gap_right]
 
 # Hold the capture flops beside each SRAM
 foreach sram [instances_of RM_IHPSG13_*] {
@@ -79,7 +84,7 @@ foreach sram [instances_of RM_IHPSG13_*] {
 
 # Keep logic out of the south channel and the channels between partitions,
 # where it would pull wires round the partitions. The south channel takes
-# the source-driver output buffers alone, which join its group after the
+# the buffers of the south-edge ports alone, which join its group after the
 # first global placement.
 set block [ord::get_db_block]
 set keep_out [list south_channel [list $core_left $core_bottom $core_right $row_bottom]]

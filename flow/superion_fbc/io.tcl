@@ -1,37 +1,49 @@
 # Top pins
 
 set block [ord::get_db_block]
-set die_width [microns [[$block getDieArea] xMax]]
-set die_height [microns [[$block getDieArea] yMax]]
 set strip_bottom [microns [[[lindex [instances_of scanout_partition] 0] getBBox] yMax]]
 
-set groups [dict create north {} west {} east {}]
+# Sort the pins by edge. The chains of host_clk and apb_clk end beside the
+# host and APB logic in the west, those of core_clk in the east.
+set west_scan {scan_in[10] scan_out[10] scan_in[11] scan_out[11]}
+set east_scan {scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_en scan_mode}
+set groups [dict create north {} west {} east {} south {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  switch -glob -- $name {
-    core_* - line_* - gram_* { dict lappend groups north $name }
-    host_* - apb_* { dict lappend groups west $name }
-    scan_* { dict lappend groups east $name }
+  if {$name in $west_scan} {
+    dict lappend groups west $name
+  } elseif {$name in $east_scan} {
+    dict lappend groups east $name
+  } else {
+    switch -glob -- $name {
+      core_* - line_* - gram_* { dict lappend groups north $name }
+      host_* - apb_* { dict lappend groups west $name }
+      sd_* - scan_* { dict lappend groups south $name }
+    }
   }
 }
 
-# Put GRAM, core clock and line timing at the north centre
-set north_span 1161.6
-set north_left [expr {($die_width - $north_span) / 2}]
-set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_left-[expr {$north_left + $north_span}]
+# Put GRAM, core clock and line timing in the gap of the SRAM row, two
+# keep-outs clear of each SRAM. Packed at the least pitch, they bunched at one
+# corner of the gap and overflowed the turn round that SRAM.
+set keepout $::env(MACRO_KEEPOUT)
+set north_left [expr {$pin_gap_left + 2 * $keepout}]
+set north_right [expr {$pin_gap_right - 2 * $keepout}]
+set_io_pin_constraint -pin_names [dict get $groups north] -region top:$north_left-$north_right
+set pin_pitch [expr {floor(($north_right - $north_left) / [llength [dict get $groups north]] / 0.48) * 0.48}]
 
-# Put host and APB on the west edge and test on the east, beside the strip
-set side_region "[expr {$strip_bottom + 10}]-[expr {$die_height - 20}]"
+# Put host, APB and test on the sides of the strip, below the SRAM row, whose
+# corner SRAMs leave no room for wires along the edge
+set side_region "[expr {$strip_bottom + 10}]-[expr {$row_bottom_edge - $keepout}]"
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:$side_region
 set_io_pin_constraint -pin_names [dict get $groups east] -region right:$side_region
 
-# Put each source-driver bit straight below the partition pin that drives
-# it, so that its output buffer sits in the south channel on a short wire
+# Put each source-driver bit and each partition scan port straight below the
+# partition pin that it joins, so that its buffer sits in the south channel
+# on a short wire
 set south_count 0
-foreach bterm [$block getBTerms] {
-  if {![string match sd_* [$bterm getName]]} {
-    continue
-  }
+foreach name [dict get $groups south] {
+  set bterm [$block findBTerm $name]
   foreach iterm [[$bterm getNet] getITerms] {
     set partition [$iterm getInst]
     if {[[$partition getMaster] getName] ne "scanout_partition"} {
@@ -39,10 +51,14 @@ foreach bterm [$block getBTerms] {
     }
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set x [expr {[lindex [$partition getLocation] 0] + ([$shape xMin] + [$shape xMax]) / 2}]
-    place_pin -pin_name [$bterm getName] -layer Metal2 -location [list [microns $x] 0] -force_to_die_boundary
+    place_pin -pin_name $name -layer Metal2 -location [list [microns $x] 0] -force_to_die_boundary
     incr south_count
   }
 }
+if {$south_count != [llength [dict get $groups south]]} {
+  error "io: [llength [dict get $groups south]] south pins, but only $south_count join a partition"
+}
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+# Spread the pins at the pitch that fills the north gap
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_pitch -corner_avoidance 20
 puts "io: [llength [dict get $groups north]] pins north, [llength [dict get $groups west]] west, [llength [dict get $groups east]] east, $south_count south"
