@@ -16,7 +16,7 @@ LOW_LAYERS = ("Metal1", "Metal2", "Metal3")
 # cell edge, less than one row.
 PIN_ACCESS_MARGIN = 3.0
 PADDED_PIN_COUNT = 5
-CLOCK_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)_")
+CLOCK_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp|dlygate4sd\d)_")
 REPEATER_OUTPUT = {"X", "Y", "GCLK"}
 
 

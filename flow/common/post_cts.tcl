@@ -13,7 +13,20 @@ push_early_sram_clocks
 pull_late_sram_clocks
 check_sram_clocks
 
+# Bring the trees of the other clocks to the core tree
+if {[info exists ::env(ALIGNED_CLOCKS)]} {
+  source $::env(FLOW_COMMON)/clock_align.tcl
+  align_clock_roots $::env(ALIGNED_CLOCKS) $::env(ALIGN_REFERENCE)
+}
+
 source $::env(FLOW_COMMON)/padding.tcl
 repair_timing_helper
-detailed_placement
+
+# Keep clock cells from under the supply stubs. Legalizing puts some back, so
+# take three rounds, which leave about one in seven of them there.
+source $::env(FLOW_COMMON)/stub_clearance.tcl
+for {set round 0} {$round < 3} {incr round} {
+  clear_clock_cells_of_stubs
+  detailed_placement
+}
 estimate_parasitics -placement

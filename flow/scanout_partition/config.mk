@@ -65,4 +65,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_detail_route.tcl
+export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -64,15 +64,19 @@ export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 
 # Clock tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.7
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_place.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export ALIGNED_CLOCKS = host_clk apb_clk
+export ALIGN_REFERENCE = core_clk
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/pre_place.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_detail_route.tcl
+export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
