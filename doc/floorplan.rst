@@ -23,8 +23,9 @@ Target                          What it does
                                 placement
 ``layout-placed-<level>``       slow-corner timing report, ``build/<level>/placed.def``
                                 and the floorplan check
-``layout-abstract-<level>``     LEF and slow and fast timing views of a partition,
-                                copied to ``build/scanout_partition/``
+``layout-abstract-<level>``     LEF and slow, typical and fast timing views of a
+                                partition from its final layout, copied to
+                                ``build/scanout_partition/``
 ``layout-cts-<level>``,         later stages
 ``layout-route-<level>``,
 ``layout-final-<level>``
@@ -35,8 +36,9 @@ Target                          What it does
 ``layout-clean-<level>``        removes the level's flow results
 =============================== ====================================================
 
-The top reads the partition's views, so you must run
-``layout-abstract-scanout_partition`` before any top stage. The flow's stock
+The top reads the partition's views and GDS. Every top stage first takes the
+partition to its final layout and writes the views again whenever that layout
+is newer than them, so a top run can start from a clean tree. The flow's stock
 make rules do not see changes in the hook scripts, so run
 ``layout-clean-<level>`` after you edit them. Each run uses
 ``LAYOUT_CORES`` threads (8 by default). Set it to 4 when two levels run side
@@ -96,9 +98,10 @@ Core inset, x and y              15.36, 15.12 room for pins and their buffers
 Macro keep-out                   10 µm        pin access along the SRAM edge
 Capture band beside an SRAM      30.24 µm     read-data flops, held in a placement region
 Channel between partitions       28.80 µm     at most 40 µm, set by the strap pitch
-South channel                    30.24 µm     output buffers of the ``sd_`` pins
-Band under the partitions' pins  60.48 µm     prefetch data and line control
+South channel                    30.24 µm     buffers of the ``sd_`` and partition scan pins
 Gap between two SRAMs            20.16 µm     at most 40 µm
+Partition, west of the line SRAM 90.72 µm     wires from the lane logic to the north pins
+Top, north pins to an SRAM       20 µm        room for the pins' wires to turn
 ================================ ============ ==============================================
 
 The row cutter drops row areas that are less than about 10 µm high, so the
@@ -109,13 +112,20 @@ Partition floorplan
 -------------------
 
 The input buffer (two-port 256x32) sits at the east end of the north edge, R0,
-with its pins facing south. The partition's pins, other than ``sd_``, lie on the
-north edge west of the input buffer. Lane 0's previous-line SRAM is flush with
-the west edge under the input buffer's feed band and faces south (R0). With two
-lanes, lane 1's is flush with the east edge above the formatter band and faces
-north (MX). Each lane's logic fills the middle band and the column beside its
-SRAM. The formatter band runs along the south edge, where the ``sd_`` pins
-spread out.
+with its pins facing south. The partition's functional pins, other than
+``sd_``, lie on the north edge west of the input buffer. Lane 0's
+previous-line SRAM lies under the input buffer's feed band, 90.72 µm in from
+the west edge, and faces south (R0). The north pins stand over this SRAM, so
+the wires from the lane logic below it to the pins need the channel on its
+west side. With the SRAM flush west, that channel was the 15 µm between SRAM
+and die edge, and global routing overflowed there by 452 tracks.
+
+With two lanes, lane 1's SRAM is flush with the east edge above the formatter
+band and faces north (MX). Each lane's logic fills the middle band and the
+column beside its SRAM. The formatter band runs along the south edge, where
+the ``sd_`` pins spread out. The scan ports are on the south edge too, each
+chain's pair in the middle of the stretch of flops that the chain takes, so
+that the top can put its own scan ports straight below them.
 
 The macro script finds the SRAMs by master name. It takes the previous-line
 SRAMs in name order, lane 0 first, and it accepts one or two lanes.
@@ -123,23 +133,40 @@ SRAMs in name order, lane 0 first, and it accepts one or two lanes.
 Top floorplan
 -------------
 
-The partitions stand in a row along the south, all R0. In the strip, the
-recompress front end is at the west end: the host FIFO and the decoder's
-previous-line SRAM along the north edge facing south, and the two merge
-buffers facing north, with one logic band between the rows. The back end is
-at the east end: the encoder's previous-line SRAM and the record buffer along
-the north edge, facing south. The macro script tells the four 256x64 SRAMs
-apart by instance name (``merge``, ``encoder``, and the decoder's as the
-rest).
+The partitions stand in a row along the south, all R0. All six SRAMs of the
+top stand in one row along the north edge, R0 with their pins facing south,
+in the order of the data flow: host FIFO, the decoder's previous line and
+merge bank 0 from the west, merge bank 1, the encoder's previous line and the
+record buffer from the east. The gap of 440.85 µm between the two merge banks
+takes the north pins. The whole band between the SRAM row and the partitions
+is free for logic, so every wire reaches the partitions' north pins straight
+down. The macro script tells the four 256x64 SRAMs apart by instance name
+(``merge``, ``encoder``, and the decoder's as the rest).
 
-============== ============================================================
+An earlier floorplan put the merge banks in a second row facing north, above
+partitions 0 and 1. The banks then covered those partitions' pins, every
+wire to them ran along the 60 µm band under the banks, and global routing
+was left 4,591 tracks over capacity there and beside the bank at the west
+edge.
+
+============== ==================================================================
 Edge           Pins
-============== ============================================================
-North, centre  ``core_clk``, ``core_rst_n``, ``line_*``, ``gram_*``
-West           ``host_*``, ``apb_*``
-East           ``scan_*``
-South          ``sd_*``, each straight below the partition pin that drives it
-============== ============================================================
+============== ==================================================================
+North          ``core_clk``, ``core_rst_n``, ``line_*``, ``gram_*``, spread
+               evenly over the gap between the merge banks
+West           ``host_*``, ``apb_*``, and the chains of ``host_clk`` and
+               ``apb_clk`` (``scan_in[10]``, ``[11]`` and their outputs)
+East           the chains of ``core_clk`` (``scan_in[8]``, ``[9]`` and their
+               outputs), ``scan_en``, ``scan_mode``
+South          ``sd_*`` and the partitions' chains (``scan_in[7:0]``,
+               ``scan_out[7:0]``), each straight below the partition pin that it
+               joins
+============== ==================================================================
+
+The side pins stay below the SRAM row, because the corner SRAMs are 15 µm
+from the die edge. Packed at the least pitch, the north pins bunched at the
+west end of the gap and overflowed the turn round merge bank 0, so they are
+placed at the pitch that fills the gap, 20 µm clear of each bank.
 
 IHP SRAM pins all lie on the bottom edge of the unturned macro. Only R0 and MX
 are used, because a turned macro would lay its Metal4 supply pins parallel to
@@ -184,8 +211,9 @@ The rules are applied by scripts that read the kit as installed.
   pitch from the die origin. A blockage one wire wide covers every fourth
   track, at each multiple of 1.68 µm, across the die. The blockages are made
   after the grid, because the grid generator drops SRAM straps next to them.
-* Clock trunks. Clock nets that drive buffers, inverters or clock gates are
-  routed on Metal4 and Metal5 only (``set_routing_layers -clock``). Nets that
+* Clock trunks. Clock nets that drive buffers, inverters, delay cells or
+  clock gates are routed on Metal4 and Metal5 only (``set_routing_layers
+  -clock``, and the router's per-net setting in ``tools/layout/``). Nets that
   reach register or macro clock pins take the signal layers.
 * Padding. Every cell whose kit LEF shows five or more signal pins, scan flops
   included, gets one site on each side. The padding is set before every
@@ -193,7 +221,8 @@ The rules are applied by scripts that read the kit as installed.
   placement, clock tree, global and detailed routing).
 
 ``flow/check_rules.py`` reads a routed DEF and counts shapes on reserved
-tracks, clock-trunk wires below Metal4 that leave the cells and ports of their net (pin access may reach 3 µm past a cell or port, less than a row) and
+tracks, clock-trunk wires below Metal4 that leave the cells and ports of their
+net (pin access may reach 3 µm past a cell or port, less than a row) and
 padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.
@@ -207,15 +236,18 @@ with an ``s`` in front, such as ``sg13g2_sdfrbpq_1``), with ``SCE`` on
 ``scan_en``. After the first global placement, the flops of each clock are
 shared out over that clock's chains by their position along the edge of the
 chain ports, and each chain runs as a snake from the far side to that edge.
-A chain never ends on a synchronizer's first stage (``*first_stage*``).
+A chain never ends on a synchronizer's first stage (``*first_stage*``). The
+ports are placed where the chains end, so the stitch follows the pins.
 
 ======================= ============================================================
 Level                   Chains
 ======================= ============================================================
-``scanout_partition``   ``scan_in[0]``, ``scan_in[1]``, both on ``core_clk``
-``superion_fbc``        ``scan_in[8]`` and ``[9]`` on ``core_clk``, ``[10]`` on
-                        ``host_clk``, ``[11]`` on ``apb_clk``; bits 0 to 7 are the
-                        partitions' chains
+``scanout_partition``   ``scan_in[0]``, ``scan_in[1]``, both on ``core_clk``, ending
+                        at the south edge
+``superion_fbc``        ``scan_in[8]`` and ``[9]`` on ``core_clk``, ending at the
+                        east edge, ``[10]`` on ``host_clk`` and ``[11]`` on
+                        ``apb_clk``, ending at the west edge. Bits 0 to 7 are the
+                        partitions' chains, with their ports on the south edge.
 ======================= ============================================================
 
 Resizing builds a buffer tree on ``scan_en`` with a fanout of 8 at most, which
@@ -225,85 +257,70 @@ Clock plan
 ----------
 
 Each level builds its own tree. The partition's tree is balanced at its
-``core_clk`` pin, and the top balances its own registers and SRAMs against the
-four partition pins. The tree builder clusters at most 8 sinks, the fanout
-limit of the IHP library, asks for buffers 100 µm apart (the builder takes
-no less than 40 rows, 151 µm) and is held to 0.7 ns of skew. The insertion delay target is 5.1 ns. An SRAM's clock must
-never arrive later than its capture flops' clock. After the tree, a script
-moves a late SRAM's clock pin up the tree, onto the input of the buffer that
-drove it, while that net stays within the fanout limit, and the stage stops
-with an error if an SRAM is still late. A lead of more than 0.5 ns is reported. After the tree, the constraints are read again, because the
-port budgets count from the mean clock arrival, and setup and hold are
-repaired with a hold margin of 0.1 ns. These settings are in the level's
-``config.mk`` and ``flow/common/post_cts.tcl``.
+``core_clk`` pin. Its timing views carry the delay from that pin to its
+registers (``max_clock_tree_path``), and the top's tree builder balances the
+four partition pins against its own registers and SRAMs with that delay
+counted in. The tree builder clusters at most 8 sinks, the fanout limit of
+the IHP library, and asks for buffers 100 µm apart (it takes no less than 40
+rows, 151 µm). It builds no skew on purpose (the router's option for that is
+in ``tools/layout.mk``). Allowed 0.7 ns, it spent most of that on timing, and
+the partition's registers alone spread over 0.54 ns as built.
 
-The first trial of the tree and the router on the partition is reported
-under Results.
+The limits are judged on the whole chip by ``checks/clock_tree.py``: at most
+0.7 ns of skew and 5.1 ns of insertion over every ``core_clk`` register. An
+SRAM's clock must never arrive later than its capture flops' clock, and at
+most 0.5 ns earlier. The tree builder ends the SRAMs' branches apart from the
+registers' and misses both ways, so after the tree two scripts move SRAM
+clock pins, each onto the same clock one buffer or two inverters away and
+only while that net keeps within the fanout limit. An SRAM more than 0.5 ns
+ahead goes down to the net just before its earliest capture flop, or the
+first net above it with room. An SRAM that is late, or less than 0.05 ns
+ahead, goes up. The margin covers the change from estimated to extracted
+wires. The stage stops with an error if an SRAM is still late, and reports a
+lead of more than 0.5 ns. The constraints are then read again, because the
+port budgets count from the mean clock arrival, and setup and hold are
+repaired with a hold margin of 0.1 ns. These settings
+are in the level's ``config.mk`` and ``flow/common/post_cts.tcl``.
+
+In shift the tester drives all three clocks in phase. The host and APB trees
+are far shorter than the core tree (about 0.6 and 0.9 ns against 3.2 ns), and
+the difference came out as 2.3 ns of hold skew on the paths into the core
+domain's synchronizers and configuration registers. After the tree, delay
+cells (``sg13g2_dlygate4sd3_1``) are therefore put one by one at the root of
+``host_clk`` and ``apb_clk`` while each brings the mean arrival at that
+clock's flops nearer to the core's (``ALIGNED_CLOCKS`` in the top's
+``config.mk``, ``flow/common/clock_align.tcl``). In func the delay costs
+nothing, because the domains cross only through synchronizers that are timed
+without clock latency, and the port budgets count from the mean arrival.
 
 Results
 -------
 
-The first run stopped after detailed placement. Timing is at the slow corner
-with ideal clocks and placement parasitics, after setup repair at placement.
+The latest run of both levels reached GDS with these figures. Timing is by
+the flow's own extraction, and the flat figures come from the project checks
+(``doc/checks.rst``). The run records in ``runs/`` give the history and the
+sign-off results.
 
-==================== ================= ================= =====================
-Figure               Partition         Top               Target
-==================== ================= ================= =====================
-Utilization          61.0%             61.0%             62%
-Placed instances     26,119            97,768
-Worst setup slack    +0.386 ns         −0.273 ns         0 ns
-Total negative slack 0 ns              −5.93 ns
-Padding violations   0 of 10,417       0 of 35,398       0
-Reserved tracks hit  0                 0                 0
-Floorplan check      pass              pass
-Early sign-off       PARTIAL, 4 passed PARTIAL, 4 passed
-==================== ================= ================= =====================
+==================================== ================= ================= ===============
+Figure                               Partition         Top               Target
+==================================== ================= ================= ===============
+Utilization as placed                61.0%             60.9%             62%
+Instances without fill               27,469            101,928
+Setup WNS after routing, slow        +0.36 ns          +0.32 ns          0 ns
+Hold WNS after routing, fast         +0.10 ns          +0.09 ns          0 ns
+SRAM lead on its capture registers   0.11 to 0.29 ns   0.10 to 0.30 ns   0 to 0.5 ns
+Global-route overflow, last pass     1 track           17 tracks         0
+Router DRC and antenna violations    0                 0                 0
+Yield-rule check                     0 of each rule    0 of each rule    0
+Floorplan check                      pass              pass
+==================================== ================= ================= ===============
 
-The partition's worst paths are input-buffer reads into their capture flops
-(5.53 ns of arrival). At the top, the worst paths are reset recovery at the
-encoder's registers, where the synchronized core reset passes a mux and a
-gate and a buffer chain across the strip (6.27 ns of arrival). In the
-``core_clk`` group, only the core reset into partition 2 misses, by 0.01 ns,
-against the partition's 3.1 ns input budget.
+Over the whole chip, the core clock's insertion is 3.26 ns and its skew
+0.24 ns. The flat setup WNS in func at the slow corner is +0.324 ns, and the
+flat hold WNS at the fast corner is +0.087 ns in func and +0.028 ns in shift.
 
-A first top run let the placer fill the south channel and the channels
-between the partitions with 1,900 cells of the top's logic, which pulled
-wires round the partitions. The reset recovery then missed by 1.67 ns, and
-global routing overflowed by 46,000 tracks. The floorplan now keeps those
-channels as exclusive regions, with the source-driver output buffers alone in
-the south channel.
-
-The partition's views for the top come from its placed database, so figures
-at the top that cross a partition boundary are estimates.
-
-Trial of the later stages
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both levels were also taken once through the tree and routing, with the same
-scripts. Timing is by placement parasitics, not extracted, and the top used
-the partition's placed views.
-
-============================== ================= =================
-Figure                         Partition         Top
-============================== ================= =================
-Insertion delay                1.49 to 2.03 ns   2.72 to 3.36 ns
-Skew, as built                 0.54 ns           0.65 ns
-Skew by the timer, derated     0.72 ns           0.95 ns
-SRAM clock lead on its flops   0.04 to 0.14 ns   0.11 to 0.54 ns
-Setup slack after the tree     +0.28 ns          +0.08 ns
-Setup slack after routing      +0.28 ns          −1.22 ns
-Hold buffers (0.1 ns margin)   188               714
-Global-route overflow          0                 1,936 tracks
-Router DRC violations          0                 0
-Antenna violations             0                 0
-Yield-rule check               0 of each rule    0 of each rule
-============================== ================= =================
-
-At the top, one register of the ``core_clk`` tree sees a clock slew of
-0.95 ns, and two SRAMs lead their capture flops by more than 0.5 ns. The
-worst routed paths are the merge buffer's write queue and ``scan_in`` into
-partition 0.
-
-Before the per-net layer hook, 379 clock-trunk wires ran on Metal2 and Metal3
-between tree buffers in the same routing cell, which the layer range of the
-global router does not cover. The hook brought that to zero.
+The overflow that is left lies on gcell edges at SRAM corners, against the
+router's derated capacity, with free tracks on each. A first top run let the
+placer fill the south channel and the channels between the partitions with
+1,900 cells of the top's logic, which pulled wires round the partitions, so
+those channels are exclusive regions.
