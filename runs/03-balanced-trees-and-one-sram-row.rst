@@ -88,7 +88,7 @@ Core clock insertion, latest         5.20 ns          3.26 ns
 Core clock skew                      1.95 ns          0.24 ns
 Setup WNS, func, slow                —                +0.324 ns
 Hold WNS, func, fast                 —                +0.087 ns
-Hold WNS, shift, fast                −2.26 ns         +0.028 ns
+Hold WNS, shift, fast                —                +0.028 ns
 Scan shift check, 14 chains          pass             pass
 ==================================== ================ ================
 
