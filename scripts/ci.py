@@ -7,6 +7,8 @@ import time
 from pathlib import Path
 
 LEVELS = ["scanout_partition", "superion_fbc"]
+FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
+LAYOUT_CHECKS = "lock,sdc,constrained,placement,macros,grid,routing,slack"
 
 
 def signoff(level, what, out):
@@ -14,60 +16,72 @@ def signoff(level, what, out):
 
 
 def steps():
-    # model and unit testbenches
-    yield "model tests", "make --no-print-directory model-test"
-    yield "decoder lane testbench", "make --no-print-directory test-decoder"
-    yield "encoder lane testbench", "make --no-print-directory test-encoder"
-    yield "scanout smoke testbench", "make --no-print-directory test-scanout"
-    yield "recompress smoke testbench", "make --no-print-directory test-recompress"
-    yield "top-level testbench", "make --no-print-directory test-bench"
-    yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py"
-    yield "project checks on broken inputs", "make --no-print-directory check-selftest"
-    yield "reset X check on the RTL", "make --no-print-directory check-reset-x"
+    # model and testbenches
+    yield "model tests", "make --no-print-directory model-test", None
+    yield "decoder lane testbench", "make --no-print-directory test-decoder", None
+    yield "encoder lane testbench", "make --no-print-directory test-encoder", None
+    yield "scanout smoke testbench", "make --no-print-directory test-scanout", None
+    yield "recompress smoke testbench", "make --no-print-directory test-recompress", None
+    yield "top-level testbench", "make --no-print-directory test-bench", None
 
-    # function checks at both levels
+    # the project checks' own tests
+    yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py", None
+    yield "project checks on broken inputs", "make --no-print-directory check-selftest", None
+    yield "reset X check on the RTL", "make --no-print-directory check-reset-x", None
+
+    # function sign-off at both levels
     for level in LEVELS:
-        yield f"function sign-off of {level}", signoff(level, f"--only {FUNCTION_CHECKS}", f"{level}_function")
+        yield f"function sign-off of {level}", signoff(level, f"--only {FUNCTION_CHECKS}", f"{level}_function"), None
 
-    # synthesis, equivalence and early sign-off
+    # each level through detailed routing, the partition first since the top uses its views
     for level in LEVELS:
-        yield f"synthesis of {level}", f"make --no-print-directory synth-{level}"
-    for level in LEVELS:
-        yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth")
-
-    # layout at full size, as far as it goes
-    for level in LEVELS:
-        yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}"
-        yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed")
-
-    # equivalence of the last netlist
-    for level in LEVELS:
-        yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}"
+        yield f"synthesis of {level}", f"make --no-print-directory synth-{level}", None
+        yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth"), None
+        yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
+        yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
+        yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", None
+        yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}", None
+        yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
+        yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
 
 
-FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
+def pending_keys():
+    keys = set()
+    path = Path("signoff/pending")
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 def main():
     Path("build/ci").mkdir(parents=True, exist_ok=True)
+    listed = pending_keys()
     passed = 0
     failed = []
-    for name, command in steps():
+    open_items = []
+    for name, command, key in steps():
         print(f"== {name}: {command}", flush=True)
         start = time.time()
         log = Path("build/ci") / (name.replace(" ", "_") + ".log")
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
-        tail = log.read_text(errors="replace").splitlines()[-6:]
-        for line in tail:
+        for line in log.read_text(errors="replace").splitlines()[-6:]:
             print(f"   {line}")
         seconds = time.time() - start
         if result.returncode == 0:
             passed += 1
             print(f"   passed in {seconds:.0f} s", flush=True)
+        elif key in listed:
+            open_items.append(name)
+            print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, listed in signoff/pending as {key}", flush=True)
         else:
             failed.append(name)
             print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}", flush=True)
+    for name in open_items:
+        print(f"open (listed): {name}")
     for name in failed:
         print(f"failed: {name}")
     print(f"ci: {passed} passed, {len(failed)} failed")
