@@ -17,7 +17,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Read the design
 # The top takes the partition as a hardened block, so only its ports are read here.
+# Its decoder lane keeps its own ports and is built in place, because the equivalence check of the whole top does not decide and the lane is proved on its own.
 if {$level eq "superion_fbc"} {
+  set_keep_hierarchy -in_place decoder_lane
   read_rtl -top $level -blackbox scanout_partition $sources
   set_reset_inputs {core_rst_n host_rst_n apb_rst_n}
 } else {
@@ -46,7 +48,8 @@ report_results
 report_results > $work/results.txt
 report_cell_usage > $work/cells.txt
 report_checks -path_count 20 > $work/paths.txt
-write_netlist build/$level/synth.v
+write_netlist -flat -paths build/$level/synth.v
+write_netlist $work/synth_hier.v
 
 # Count logic cells
 set total 0

@@ -27,15 +27,96 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	set -o pipefail; $(SYNTH) tools/synth.tcl $* $(SYNTH_WORK)/$* $(call design_files,$*) 2>&1 | tee $(SYNTH_WORK)/$*/synth.log
 	@echo "== wrote build/$*/synth.v"
 
-# eqcheck refuses a path through the build link and inputs in its own folder, so it runs in the real folder with its inputs in in/.
+# Equivalence
+# The flat top did not decide within an hour, so synthesis keeps the decoder
+# lane as a module and each piece is proved alone: the lane, the top with the
+# lane and the partitions as boxes, and the flat netlist against the kept one.
+EQUIV_UNITS_superion_fbc := decoder_lane
+EQUIV_BOXES_superion_fbc := scanout_partition
+EQUIV_PROVE = EQUIV="$(EQUIV)" tools/equiv/prove.sh
+EQUIV_NETLIST := python3 tools/equiv/netlist.py
+equiv_ref = $(SYNTH) ref $(addprefix --lib ,$(REFERENCE_LIBS)) --top $(1) $(2) $(call design_files,$(3))
+
+.PHONY: $(addprefix equiv-final-,$(LEVELS)) equiv-selftest
+
 $(addprefix equiv-,$(LEVELS)): equiv-%:
 	@echo "== equivalence of $*"
 	rm -rf $(SYNTH_WORK)/$*/equiv
-	mkdir -p $(SYNTH_WORK)/$*/equiv/in
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(REFERENCE_LIBS)) $(if $(filter superion_fbc,$*),--blackbox scanout_partition) \
-	  -o $(SYNTH_WORK)/$*/equiv/in/reference.v $(call design_files,$*)
-	cp build/$*/synth.v $(SYNTH_WORK)/$*/equiv/in/synth.v
-	cp -r $(SYNTH_WORK)/$*/stages $(SYNTH_WORK)/$*/equiv/in/stages
-	sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/equiv/$*.yaml > $(SYNTH_WORK)/$*/equiv/job.yaml
-	set -o pipefail; cd $(realpath $(SYNTH_WORK))/$*/equiv && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
+	mkdir -p $(SYNTH_WORK)/$*/equiv/modules $(SYNTH_WORK)/$*/equiv/$*/in
+	$(EQUIV_NETLIST) split $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/modules $* $(EQUIV_UNITS_$*)
+	$(call equiv_ref,$*,$(addprefix --blackbox ,$(EQUIV_BOXES_$*) $(EQUIV_UNITS_$*)),$*) -o $(SYNTH_WORK)/$*/equiv/$*/in/reference.v
+	cp $(SYNTH_WORK)/$*/equiv/modules/$*.v $(SYNTH_WORK)/$*/equiv/$*/in/synth.v
+	if grep -q in/stages tools/equiv/$*.yaml; then cp -r $(SYNTH_WORK)/$*/stages $(SYNTH_WORK)/$*/equiv/$*/in/stages; fi
+	$(EQUIV_PROVE) tools/equiv/$*.yaml $(SYNTH_WORK)/$*/equiv/$*
+	for unit in $(EQUIV_UNITS_$*); do \
+	  mkdir -p $(SYNTH_WORK)/$*/equiv/$$unit/in && \
+	  $(call equiv_ref,$$unit,,$*) -o $(SYNTH_WORK)/$*/equiv/$$unit/in/reference.v && \
+	  cp $(SYNTH_WORK)/$*/equiv/modules/$$unit.v $(SYNTH_WORK)/$*/equiv/$$unit/in/synth.v && \
+	  $(EQUIV_PROVE) tools/equiv/$$unit.yaml $(SYNTH_WORK)/$*/equiv/$$unit || exit 1; \
+	done
+	$(if $(EQUIV_UNITS_$*),$(MAKE) --no-print-directory equiv-flat-$*,cmp $(SYNTH_WORK)/$*/synth_hier.v build/$*/synth.v)
 	@echo "== $* is equivalent to its RTL"
+
+# The layout reads the flat netlist, which must equal the kept one cell for cell.
+equiv-flat-%:
+	rm -rf $(SYNTH_WORK)/$*/equiv/flat
+	mkdir -p $(SYNTH_WORK)/$*/equiv/flat/in
+	$(EQUIV_NETLIST) boxes $(SYNTH_WORK)/$*/equiv/$*/in/reference.v.boxes $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/flat/in/boxes.v
+	cp $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/flat/in/golden.v
+	cp build/$*/synth.v $(SYNTH_WORK)/$*/equiv/flat/in/candidate.v
+	$(EQUIV_PROVE) tools/equiv/gates_$*.yaml $(SYNTH_WORK)/$*/equiv/flat
+
+# Routed netlists, with the scan chains shifting never and their outputs taken off
+equiv-final-scanout_partition:
+	@echo "== equivalence of the final scanout_partition"
+	rm -rf $(SYNTH_WORK)/scanout_partition/equiv_final
+	mkdir -p $(SYNTH_WORK)/scanout_partition/equiv_final/in
+	$(call equiv_ref,scanout_partition,--remove-port scan_out,scanout_partition) -o $(SYNTH_WORK)/scanout_partition/equiv_final/in/reference.v
+	$(EQUIV_NETLIST) drop-ports build/scanout_partition/final.v $(SYNTH_WORK)/scanout_partition/equiv_final/in/final.v scanout_partition scan_out
+	$(EQUIV_PROVE) tools/equiv/final_scanout_partition.yaml $(SYNTH_WORK)/scanout_partition/equiv_final
+	@echo "== the final scanout_partition is equivalent to its RTL"
+
+# The top's routed netlist is proved against the kept netlist, which equiv-superion_fbc proves against the RTL.
+equiv-final-superion_fbc:
+	@echo "== equivalence of the final superion_fbc"
+	rm -rf $(SYNTH_WORK)/superion_fbc/equiv_final
+	mkdir -p $(SYNTH_WORK)/superion_fbc/equiv_final/in
+	$(call equiv_ref,superion_fbc,--blackbox scanout_partition,superion_fbc) -o $(SYNTH_WORK)/superion_fbc/equiv_final/reference.v
+	cp $(SYNTH_WORK)/superion_fbc/equiv_final/reference.v.boxes $(SYNTH_WORK)/superion_fbc/equiv_final/in/boxes.v
+	$(EQUIV_NETLIST) drop-ports $(SYNTH_WORK)/superion_fbc/synth_hier.v $(SYNTH_WORK)/superion_fbc/equiv_final/in/golden.v superion_fbc scan_out
+	$(EQUIV_NETLIST) drop-ports build/superion_fbc/final.v $(SYNTH_WORK)/superion_fbc/equiv_final/in/candidate.v superion_fbc scan_out
+	$(EQUIV_PROVE) tools/equiv/gates_superion_fbc.yaml $(SYNTH_WORK)/superion_fbc/equiv_final
+	@echo "== the final superion_fbc is equivalent to its RTL"
+
+# Break one gate at an output of each kind of netlist and expect the check to
+# find the difference (exit 1). Needs both levels synthesized.
+SELFTEST := $(SYNTH_WORK)/selftest
+
+equiv-selftest:
+	@echo "== equivalence self-test"
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/modules $(SELFTEST)/scanout_partition/in $(SELFTEST)/superion_fbc/in $(SELFTEST)/decoder_lane/in $(SELFTEST)/flat/in
+	$(EQUIV_NETLIST) split $(SYNTH_WORK)/superion_fbc/synth_hier.v $(SELFTEST)/modules superion_fbc decoder_lane
+
+	@echo "== broken partition against its RTL"
+	$(call equiv_ref,scanout_partition,,scanout_partition) -o $(SELFTEST)/scanout_partition/in/reference.v
+	$(EQUIV_NETLIST) swap-gate build/scanout_partition/synth.v $(SELFTEST)/scanout_partition/in/synth.v scanout_partition --avoid scan_out
+	cp -r $(SYNTH_WORK)/scanout_partition/stages $(SELFTEST)/scanout_partition/in/stages
+	$(EQUIV_PROVE) tools/equiv/scanout_partition.yaml $(SELFTEST)/scanout_partition 1
+
+	@echo "== broken top against its RTL"
+	$(call equiv_ref,superion_fbc,--blackbox scanout_partition --blackbox decoder_lane,superion_fbc) -o $(SELFTEST)/superion_fbc/in/reference.v
+	$(EQUIV_NETLIST) swap-gate $(SELFTEST)/modules/superion_fbc.v $(SELFTEST)/superion_fbc/in/synth.v superion_fbc --avoid scan_out
+	$(EQUIV_PROVE) tools/equiv/superion_fbc.yaml $(SELFTEST)/superion_fbc 1
+
+	@echo "== broken decoder lane against its RTL"
+	$(call equiv_ref,decoder_lane,,superion_fbc) -o $(SELFTEST)/decoder_lane/in/reference.v
+	$(EQUIV_NETLIST) swap-gate $(SELFTEST)/modules/decoder_lane.v $(SELFTEST)/decoder_lane/in/synth.v decoder_lane
+	$(EQUIV_PROVE) tools/equiv/decoder_lane.yaml $(SELFTEST)/decoder_lane 1
+
+	@echo "== broken flat top against the kept netlist"
+	$(EQUIV_NETLIST) boxes $(SELFTEST)/superion_fbc/in/reference.v.boxes $(SYNTH_WORK)/superion_fbc/synth_hier.v $(SELFTEST)/flat/in/boxes.v
+	cp $(SYNTH_WORK)/superion_fbc/synth_hier.v $(SELFTEST)/flat/in/golden.v
+	$(EQUIV_NETLIST) swap-gate build/superion_fbc/synth.v $(SELFTEST)/flat/in/candidate.v superion_fbc --avoid scan_out
+	$(EQUIV_PROVE) tools/equiv/gates_superion_fbc.yaml $(SELFTEST)/flat 1
+	@echo "== every broken netlist was refused"
