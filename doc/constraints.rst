@@ -210,6 +210,16 @@ Synthesis reads ``flow/<level>/func.sdc`` at the slow corner. The top takes
 the partition as a black box. The netlists go to ``build/<level>/synth.v``,
 and ``tools/README.rst`` tells how to run synthesis and the equivalence check.
 
+The top is too large to be proved equal to its RTL in one piece. Synthesis
+therefore keeps the decoder lane as a module with the ports of the RTL, and
+the check proves the lane and the rest of the top on their own before it
+proves the flat netlist equal to the kept one. The routed netlist of each
+level is proved as well, with ``scan_en`` and ``scan_mode`` at 0 and the scan
+outputs left out. The partition's is compared with its RTL and the top's
+with its synthesized netlist. You must run ``make equiv-<level>`` after every
+synthesis and ``make equiv-final-<level>`` after every layout, and only a
+proof that ends in a pass counts.
+
 You can check a changed file long before the layout is routed. The early
 sign-off reads the constraints in every mode and corner on a netlist or a
 placed DEF:
