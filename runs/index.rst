@@ -1,11 +1,11 @@
 Run records
-========================================== ========= ========= ========= === ======== ======== === =========
-Record                                     Level     Stage     Setup WNS TNS Hold WNS Overflow DRC Area
-========================================== ========= ========= ========= === ======== ======== === =========
-``01-trial-synthesis.rst``                 both      synthesis —         —   —        —        —   —
-``02-trial-tree-and-routing.rst``          partition routed    +0.28 ns  0   —        1,614    0   —
-``02-trial-tree-and-routing.rst``          top       routed    −1.22 ns  —   —        4,591    0   —
-``03-balanced-trees-and-one-sram-row.rst`` partition GDS       +0.36 ns  0   +0.10 ns 1        0   0.634 mm²
-``03-balanced-trees-and-one-sram-row.rst`` top       GDS       +0.32 ns  0   +0.09 ns 17       0   6.587 mm²
+========================================== ========= ========= ========= === ========= ======== === =========
+Record                                     Level     Stage     Setup WNS TNS Hold WNS  Overflow DRC Area
+========================================== ========= ========= ========= === ========= ======== === =========
+``01-trial-synthesis.rst``                 both      synthesis —         —   —         —        —   —
+``02-trial-tree-and-routing.rst``          partition routed    +0.28 ns  0   —         1,614    0   —
+``02-trial-tree-and-routing.rst``          top       routed    −1.22 ns  —   —         4,591    0   —
+``03-balanced-trees-and-one-sram-row.rst`` partition GDS       +0.36 ns  0   +0.10 ns  1        0   0.634 mm²
+``03-balanced-trees-and-one-sram-row.rst`` top       GDS       +0.32 ns  0   +0.09 ns  17       0   6.587 mm²
 ``04-signoff-partition.rst``               partition sign-off  +0.361 ns 0   +0.094 ns —        0   0.634 mm²
-========================================== ========= ========= ========= === ======== ======== === =========
+========================================== ========= ========= ========= === ========= ======== === =========
