@@ -38,9 +38,12 @@ Target                          What it does
 
 The top reads the partition's views and GDS. Every top stage first takes the
 partition to its final layout and writes the views again whenever that layout
-is newer than them, so a top run can start from a clean tree. The flow's stock
-make rules do not see changes in the hook scripts, so run
-``layout-clean-<level>`` after you edit them. Each run uses
+is newer than them, so a top run can start from a clean tree. New partition
+views start the top again from its floorplan. The flow's stock make rules do
+not see changes in the hook scripts, so run ``layout-clean-<level>`` after you
+edit them, or, for a hook that acts from a later stage on, delete the results
+of that stage and every later one (``4_*``, ``5_*`` and ``6_*`` for the clock
+tree hooks) and the flow starts again there. Each run uses
 ``LAYOUT_CORES`` threads (8 by default). Set it to 4 when two levels run side
 by side.
 
@@ -137,8 +140,9 @@ The partitions stand in a row along the south, all R0. All six SRAMs of the
 top stand in one row along the north edge, R0 with their pins facing south,
 in the order of the data flow: host FIFO, the decoder's previous line and
 merge bank 0 from the west, merge bank 1, the encoder's previous line and the
-record buffer from the east. The gap of 440.85 µm between the two merge banks
-takes the north pins. The whole band between the SRAM row and the partitions
+record buffer from the east. The gap between the two merge banks takes the
+north pins. It is what the core width leaves after the six SRAMs (4257.39 µm
+together) and four gaps of 20.16 µm: 4778.88 − 4257.39 − 80.64 = 440.85 µm. The whole band between the SRAM row and the partitions
 is free for logic, so every wire reaches the partitions' north pins straight
 down. The macro script tells the four 256x64 SRAMs apart by instance name
 (``merge``, ``encoder``, and the decoder's as the rest).
@@ -166,7 +170,8 @@ South          ``sd_*`` and the partitions' chains (``scan_in[7:0]``,
 The side pins stay below the SRAM row, because the corner SRAMs are 15 µm
 from the die edge. Packed at the least pitch, the north pins bunched at the
 west end of the gap and overflowed the turn round merge bank 0, so they are
-placed at the pitch that fills the gap, 20 µm clear of each bank.
+placed at the pitch that fills the gap 20 µm clear of each bank: 400.85 µm
+over 156 pins, rounded down to the 0.48 µm track pitch, gives 2.40 µm.
 
 IHP SRAM pins all lie on the bottom edge of the unturned macro. Only R0 and MX
 are used, because a turned macro would lay its Metal4 supply pins parallel to
