@@ -39,11 +39,12 @@ Target                          What it does
 The top reads the partition's views and GDS. Every top stage first takes the
 partition to its final layout and writes the views again whenever that layout
 is newer than them, so a top run can start from a clean tree. New partition
-views start the top again from its floorplan. The flow's stock make rules do
-not see changes in the hook scripts, so run ``layout-clean-<level>`` after you
-edit them, or, for a hook that acts from a later stage on, delete the results
-of that stage and every later one (``4_*``, ``5_*`` and ``6_*`` for the clock
-tree hooks) and the flow starts again there. Each run uses
+views start the top again from its floorplan. The flow's stock make rules see
+changes in some hook scripts (the global-route ones) and not in others, so
+run ``layout-clean-<level>`` after you edit one, or, for a hook that acts
+from a later stage on, delete the results of that stage and every later one
+(``4_*``, ``5_*`` and ``6_*`` for the clock tree hooks) and the flow starts
+again there. Each run uses
 ``LAYOUT_CORES`` threads (8 by default). Set it to 4 when two levels run side
 by side.
 
@@ -231,6 +232,21 @@ net (pin access may reach 3 µm past a cell or port, less than a row) and
 padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.
+
+Antennas
+--------
+
+The router repairs antenna violations after detailed routing, by its own
+check. At the partitions' inputs that check leaves out the metal inside the
+partition, which the partition's LEF gives with the gate area, while
+sign-off's check adds it to the top's wire. The first top sign-off found five
+such nets over the ratio (up to 878 against 200), where the router saw none.
+A diode of 0.16 µm² or more beside such a pin raises the kit's cumulative
+ratio from 200 to 3,200. A trial that put an ``sg13g2_antennanp`` beside each
+of the 344 data inputs of the partitions before global routing left two of
+the five, and packed the pins' row so that global routing overflowed by
+12,851 tracks, so it was taken out. The item stays open in
+``signoff/pending``.
 
 Scan
 ----
