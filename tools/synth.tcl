@@ -17,7 +17,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Read the design
 # The top takes the partition as a hardened block, so only its ports are read here.
-# Its decoder lane keeps its own ports and is built in place, because the equivalence check of the whole top does not decide and the lane is proved on its own.
+# Its decoder lane stays a module with the ports of the RTL, because the
+# equivalence check of the flat top does not decide and the lane is proved alone.
 if {$level eq "superion_fbc"} {
   set_keep_hierarchy -in_place decoder_lane
   read_rtl -top $level -blackbox scanout_partition $sources
