@@ -43,6 +43,10 @@ def steps():
         yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}", None
         yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
         yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
+        yield f"equivalence of {level}'s routed netlist", f"make --no-print-directory equiv-final-{level}", f"equiv_final_{level}"
+
+    # the equivalence checker on broken netlists
+    yield "equivalence on broken netlists", "make --no-print-directory equiv-selftest", None
 
 
 def pending_keys():
