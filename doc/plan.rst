@@ -200,24 +200,30 @@ Floorplan
 The outline is about 3:1. The four partitions stand in a row along the
 south edge with channels of at most 40 um, all in R0, and the top strip runs
 along the north edge. The GRAM pins, ``core_clk`` and the line strobe are at
-the centre of the north edge, the host and APB ports on the west edge, the
-test ports on the east edge and the source-driver buses along the south edge.
+the centre of the north edge, the host and APB ports on the west edge, and
+the source-driver buses along the south edge. Each scan port stands where its
+chain ends: the partitions' chains on the south edge below their partitions,
+the host and APB chains on the west edge and the top's core chains with
+``scan_en`` and ``scan_mode`` on the east edge.
 
 In a partition the input buffer sits on the north edge beside the
-partition's pins, with its pins facing south. Each lane's previous-line SRAM
-stands in its own band flush with the west or east edge, facing that lane's
-logic. The formatter runs along the south edge.
+partition's pins, with its pins facing south. The lane's previous-line SRAM
+stands below it, 90.72 um in from the west edge, so that the lane's wires to
+the north pins pass it on the west side, and faces the lane's logic. The
+formatter runs along the south edge.
 
-In the top strip, the recompress front end (host FIFO, decoder previous-line
-SRAM and the two merge buffers) stands at the west end in two rows facing one
-logic band, and the back end (encoder previous-line SRAM and record buffer)
-at the east end. A logic band along the strip's south side carries the
-prefetch words and line control to the four partitions. The partitions' y
-origins lie on a multiple of 15.12 um, so that their rows and reserved tracks
-line up with the top's.
+All six SRAMs of the top stand in one row along the north edge, pins facing
+south, in the order of the data flow: host FIFO, decoder previous line and
+merge bank 0 from the west, merge bank 1, encoder previous line and record
+buffer from the east. The north pins take the gap between the two merge
+banks. The band between the SRAM row and the partitions holds all the top's
+logic, so every wire reaches the partitions' north pins straight down. The
+partitions' y origins lie on a multiple of 15.12 um, so that their rows and
+reserved tracks line up with the top's.
 
 Utilization is 62% at both levels. The sizes that follow from the first
-synthesis are derived in *Floorplan and power grid*.
+synthesis, and the floorplans that were tried before these, are in
+*Floorplan, power grid and clock plan*.
 
 Yield rules
 -----------
