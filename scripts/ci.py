@@ -40,7 +40,8 @@ def steps():
         yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
         yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
         yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", None
-        yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}", None
+        views = " layout-abstract-scanout_partition" if level == "scanout_partition" else ""
+        yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}{views}", None
         yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
         yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
         yield f"equivalence of {level}'s routed netlist", f"make --no-print-directory equiv-final-{level}", f"equiv_final_{level}"
