@@ -9,4 +9,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``03-balanced-trees-and-one-sram-row.rst`` top       GDS       +0.32 ns  0   +0.09 ns  17       0   6.587 mm²
 ``04-signoff-partition.rst``               partition sign-off  +0.361 ns 0   +0.094 ns —        0   0.634 mm²
 ``05-signoff-top.rst``                     top       sign-off  met       0   −0.002 ns —        —   6.587 mm²
+``06-partition-record.rst``                partition sign-off  +0.361 ns 0   +0.094 ns —        0   0.634 mm²
 ========================================== ========= ========= ========= === ========= ======== === =========
