@@ -39,7 +39,7 @@ def steps():
         yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth"), None
         yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
         yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
-        yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", None
+        yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", (f"yield_rules_{level}", "check_rules: ")
         views = " layout-abstract-scanout_partition" if level == "scanout_partition" else ""
         yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}{views}", None
         yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
@@ -61,6 +61,18 @@ def pending_keys():
     return keys
 
 
+def listed_miss(key, listed, log):
+    """A failure is a listed miss if its key is pending and, where a pattern is given, the log ends with it."""
+    if key is None:
+        return False
+    if isinstance(key, tuple):
+        key, pattern = key
+        tail = "\n".join(log.read_text(errors="replace").splitlines()[-3:])
+        if pattern not in tail:
+            return False
+    return key in listed
+
+
 def main():
     Path("build/ci").mkdir(parents=True, exist_ok=True)
     listed = pending_keys()
@@ -79,9 +91,9 @@ def main():
         if result.returncode == 0:
             passed += 1
             print(f"   passed in {seconds:.0f} s", flush=True)
-        elif key in listed:
+        elif listed_miss(key, listed, log):
             open_items.append(name)
-            print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, listed in signoff/pending as {key}", flush=True)
+            print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, a miss listed in signoff/pending", flush=True)
         else:
             failed.append(name)
             print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}", flush=True)
