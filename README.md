@@ -18,7 +18,7 @@ last column, on the layouts of run record 05 unless said otherwise.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 6.4549 ns, slack at least 0 | partition +0.361 ns, top met | sign-off, runs/04, runs/05 |
-| Hold, slow and fast corners | at least 0 | partition +0.094 ns, top -0.002 ns in shift | sign-off, runs/04, runs/05 |
+| Hold, slow and fast corners | at least 0 | partition +0.094 ns; top met in both modes on the frozen RTL (-0.002 ns in shift on the earlier layout of runs/05) | sign-off, runs/04, runs/05, CI's layout sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 347 | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1022 (235 on a narrow window, R-12) | testbench, `workload`, `narrow_window` |
@@ -46,8 +46,8 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - The top's antenna check: five nets into partition inputs exceed the
   cumulative ratio that sign-off counts through the partition's own metal.
-- Hold in shift at the fast corner, 2 ps short on three paths into the host
-  FIFO's synchronizers.
+- One clock-trunk wire of 2.6 um on Metal3 at the top, in the layout made
+  from the frozen RTL, which the yield-rule check counts.
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
   kilocycle, because each record waits in the single record buffer until
   scanout leaves its row.
