@@ -17,8 +17,8 @@ last column, on the layouts of run record 05 unless said otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 6.4549 ns, slack at least 0 | partition +0.361 ns, top met | sign-off, runs/04, runs/05 |
-| Hold, slow and fast corners | at least 0 | partition +0.094 ns; top met in both modes on the frozen RTL (-0.002 ns in shift on the earlier layout of runs/05) | sign-off, runs/04, runs/05, CI's layout sign-off |
+| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.361 ns, top +0.143 ns | sign-off: runs/06, and CI's layout checks on the frozen RTL |
+| Hold, every mode and corner | at least 0 | partition +0.094 ns, top +0.019 ns (-0.002 ns in shift on the earlier layout of runs/05) | as above |
 | Line time (`line_cycles`) | at most 396 cycles | 347 | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1022 (235 on a narrow window, R-12) | testbench, `workload`, `narrow_window` |
