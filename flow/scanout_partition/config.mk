@@ -42,6 +42,10 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = {core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}
 export SCAN_FIRST_STAGE = *first_stage*
 
+# Antenna diodes at the inputs, for the top's wires into them
+export PORT_DIODES = 1
+export PORT_DIODE_SKIP = core_clk
+
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
