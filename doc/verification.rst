@@ -221,10 +221,12 @@ The ``workload`` run prints the three figures that sign-off judges, and
 =================================== =====================================================
 Figure                              Measured as
 =================================== =====================================================
-``line_cycles``                     the longest time from the strobe that starts a line's
-                                    fetch to the return of its last word, plus the
-                                    16-cycle margin that the input needs before the
-                                    line's own strobe
+``line_cycles``                     the longer of two spans, over every line: from the
+                                    strobe that starts a line's fetch to the return of
+                                    its last word, plus the 16-cycle margin that the
+                                    input needs before the line's own strobe, and from
+                                    the line's own strobe to the edge that carries its
+                                    last pixel on ``sd_data``
 ``strobe_latency_cycles``           cycles from the edge that samples a strobe to the
                                     edge at which ``sd_valid`` rises, the same for
                                     every line

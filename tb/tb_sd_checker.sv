@@ -159,7 +159,7 @@ module tb_sd_checker (
     previous_underrun = !on_time;
     previous_strobe = strobe_cycle;
 
-    // line budget figure
+    // line budget figure, fetch side
     if (complete < NEVER && complete - line_fetch_start[line] + 16 > line_cycles_max)
       line_cycles_max = complete - line_fetch_start[line] + 16;
 
@@ -223,6 +223,9 @@ module tb_sd_checker (
           end
         end
       end
+      // line budget figure, output side
+      if (output_active && offset == output_span() - 1 && cycle - output_strobe > line_cycles_max)
+        line_cycles_max = cycle - output_strobe;
       if (output_active && offset == output_span() - 1) finish_line();
 
       // strobe
