@@ -1,6 +1,8 @@
 # Superion-FBC top level
 include = "signoff/superion_fbc.limits.toml"
 design = "design.json"
+# The flat top holds about 210,000 cells on 8.1 mm2, so each tool gets twice its usual time
+patience = 2
 
 [files]
 synth = "build/superion_fbc/synth.v"
@@ -21,6 +23,12 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
+
+# The kit's extra DRC rules run on one core. With them the partition's DRC
+# took 52 minutes on 1.1 mm2 (run record 06). Leave them out at the top, as a
+# release run does over 10,000 cells. The partition's own runs keep them.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
