@@ -238,15 +238,19 @@ Antennas
 
 The router repairs antenna violations after detailed routing, by its own
 check. At the partitions' inputs that check leaves out the metal inside the
-partition, which the partition's LEF gives with the gate area, while
-sign-off's check adds it to the top's wire. The first top sign-off found five
-such nets over the ratio (up to 878 against 200), where the router saw none.
-A diode of 0.16 µm² or more beside such a pin raises the kit's cumulative
-ratio from 200 to 3,200. A trial that put an ``sg13g2_antennanp`` beside each
-of the 344 data inputs of the partitions before global routing left two of
-the five, and packed the pins' row so that global routing overflowed by
-12,851 tracks, so it was taken out. The item stays open in
-``signoff/pending``.
+partition, while sign-off's check adds it from the partition's LEF to the
+top's wire. The first top sign-off found five such nets over the ratio (up to
+878 against 200), where the router saw none. A diode of 0.16 um2 or more on
+such a net raises the kit's cumulative ratio from 200 to 3,200.
+
+Each partition therefore carries an ``sg13g2_antennanp`` on every input but
+``core_clk``, placed beside the pin after the ports are buffered and before
+legalization (86 diodes a partition). The diode joins the pin's net inside the
+partition, so the top's wire meets it wherever it is routed, and the
+partition's LEF gives its area with the pin. The clock input is left out, so
+that the tree builder sees no extra load at the root. A first trial that put
+the diodes at the top, beside the 344 partition inputs, packed the rows at the
+pins and overflowed global routing by 12,851 tracks.
 
 Scan
 ----

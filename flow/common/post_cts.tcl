@@ -30,3 +30,9 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 estimate_parasitics -placement
+
+# Check the SRAM clocks again on the moved clock cells. In one final layout a
+# merge buffer's clock came 0.11 ns later against its capture flops than the
+# first check had found, so pull with a wider margin here.
+pull_late_sram_clocks 0.15
+check_sram_clocks

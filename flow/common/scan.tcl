@@ -184,6 +184,25 @@ proc drive_scan_output {block port_name net} {
   $buffer setPlacementStatus PLACED
 }
 
+# Buffer a chain input port beside its pin, so that the port meets a buffer
+# as every other input does, and return the buffered net
+proc drive_scan_input {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_[regsub -all {\W} $port_name _]"]
+  set net [odb::dbNet_create $block "scan_in_buffered_[regsub -all {\W} $port_name _]"]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm X] connect $net
+
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Stitch the chains by location. Each chain is {clock_port scan_in scan_out},
 # and the flops of one clock are shared out over that clock's chains. A chain
 # never ends on the first stage of a synchronizer, whose output would then
@@ -236,7 +255,7 @@ proc scan_stitch {chains first_stage_pattern} {
       }
 
       # Link each flop's SCD to the previous flop's Q
-      set previous [[$block findBTerm $scan_in] getNet]
+      set previous [drive_scan_input $block $scan_in]
       foreach inst $members {
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
