@@ -34,7 +34,12 @@ Clock        Period    Setup uncertainty Logic
 
 In ``shift`` all three clocks run at 50 ns with 0.80 ns of setup uncertainty.
 The tester drives them in phase from one source, so the shift files time them
-against each other and need no crossing exceptions.
+against each other. Hold is removed between ``core_clk`` and each of the other
+two, because every chain stays within one clock and ``scan_en`` holds each
+flop on its scan input, so a path between two clocks ends on a functional
+``D`` input that captures nothing while shifting. The first layout of the top
+with partition diodes missed such a hold by 0.019 ns at the fast corner, from
+the host FIFO's Gray pointer into its synchronizer.
 
 The derates are 5% early and late on cells and on nets. The SRAMs have slow,
 typical and fast views and the partition gets all three from its own layout,

@@ -75,3 +75,10 @@ set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[11]}]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n apb_rst_n}] [expr {$shift_period - $port_budget}]
 # Remove the removal check on the resets, which stay inactive for the whole shift.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n apb_rst_n}]
+
+# Clock crossings
+# Remove hold between the core clock and the other two. Every chain stays within one clock and scan_en holds each flop on its scan input, so a path from one clock to another ends on a functional D input that captures nothing while shifting.
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
