@@ -36,17 +36,17 @@ The worst paths:
    setup/func/slow_1p08V_125C 0.45264 ns, gen_lane[0].u_decoder.u_parser.used[8]$_DFFE_PN0P_/Q to gen_lane[0].u_decoder.u_unpacker.window[110]$_DFFE_PN0P_/D
    hold/func/fast_1p32V_m40C 0.041482 ns, pf_data_q[57]$_DFFE_PP_/Q to u_input_buffer.u_sram.u_macro/A_DIN[25]
 
-=================== ================= =================
-Figure              Record 06         This run
-=================== ================= =================
-Setup slack         +0.361 ns         +0.453 ns
-Hold slack          +0.094 ns         +0.041 ns
-Power (workload)    39.95 mW          40.96 mW
-IR drop             0.17%             0.14%
-Cell area           0.444 mm²         0.447 mm²
-``line_cycles``     347               375
-Verdict             FAIL (stale row)  PASS
-=================== ================= =================
+====================== ================= =================
+Figure                 Record 06         This run
+====================== ================= =================
+Setup slack            +0.361 ns         +0.453 ns
+Hold slack             +0.094 ns         +0.041 ns
+Power (workload)       39.95 mW          40.96 mW
+IR drop                0.17%             0.14%
+Cell area (sign-off)   0.444 mm²         0.447 mm²
+``line_cycles``        347               375
+Verdict                FAIL (stale row)  PASS
+====================== ================= =================
 
 ``line_cycles`` rose because the bench now counts the output span of each
 line as well as its fetch (see *Verification*). The row
