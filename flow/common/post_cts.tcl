@@ -31,8 +31,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 estimate_parasitics -placement
 
-# Check the SRAM clocks again on the moved clock cells. In one final layout a
-# merge buffer's clock came 0.11 ns later against its capture flops than the
-# first check had found, so pull with a wider margin here.
-pull_late_sram_clocks 0.15
+# Check the SRAM clocks again on the moved clock cells. In one layout the
+# moves took 0.11 ns off a merge buffer's lead over its capture flops, and it
+# ended 0.011 ns late. From here to the final layout the leads moved by 0.02 ns
+# at most, so the first check's margin serves. A wider one hung SRAMs on far
+# nets higher up the tree, whose wires then left Metal4 in the crowded field of
+# SRAM pins.
+pull_late_sram_clocks
 check_sram_clocks
