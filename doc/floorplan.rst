@@ -301,8 +301,11 @@ only while that net keeps within the fanout limit. An SRAM more than 0.5 ns
 ahead goes down to the net just before its earliest capture flop, or the
 first net above it with room. An SRAM that is late, or less than 0.05 ns
 ahead, goes up. The margin covers the change from estimated to extracted
-wires. The stage stops with an error if an SRAM is still late, and reports a
-lead of more than 0.5 ns. The constraints are then read again, because the
+wires. Clock cells are then moved clear of the Metal4 stubs, which once took
+0.11 ns off an SRAM's lead, so the second script runs again after the moves.
+A wider margin there hung SRAMs on nets far up the tree, whose wires into the
+crowded SRAM pins left Metal4. The stage stops with an error if an SRAM is
+still late, and reports a lead of more than 0.5 ns. The constraints are then read again, because the
 port budgets count from the mean clock arrival, and setup and hold are
 repaired with a hold margin of 0.1 ns. These settings
 are in the level's ``config.mk`` and ``flow/common/post_cts.tcl``.
