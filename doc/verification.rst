@@ -270,13 +270,14 @@ Results
 -------
 
 On the RTL of commit ``cc9f587`` (``LANES`` = 1) every run passes in
-Verilator, and ``narrow_window``, ``reset_core`` and ``first_frame`` also pass
+Verilator (``line_cycles`` from the bench of commit ``557856d`` on the same RTL), and ``narrow_window``, ``reset_core`` and ``first_frame`` also pass
 in the team simulator. The twelve runs take about 8 s together in Verilator.
 
 =================================== ============================================
 Check                               Result
 =================================== ============================================
-``line_cycles``                     347 (limit 396)
+``line_cycles``                     375 (limit 396), set by the output span;
+                                    the fetch takes 347 with its margin
 ``strobe_latency_cycles``           16, the same on every line (limit 16)
 ``recompress_px_per_kcycle``        1022 (limit 892)
 ``narrow_window_px_per_kcycle``     235 (recorded, not judged)
