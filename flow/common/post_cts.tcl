@@ -33,9 +33,9 @@ estimate_parasitics -placement
 
 # Check the SRAM clocks again on the moved clock cells. In one layout the
 # moves took 0.11 ns off a merge buffer's lead over its capture flops, and it
-# ended 0.011 ns late. From here to the final layout the leads moved by 0.02 ns
-# at most, so the first check's margin serves. A wider one hung SRAMs on far
+# ended 0.011 ns late. A wider margin than the first check's hung SRAMs on far
 # nets higher up the tree, whose wires then left Metal4 in the crowded field of
-# SRAM pins.
+# SRAM pins. From here to the final layout one merge buffer's lead still fell
+# from 0.136 to 0.007 ns, so the flat clock check must judge every layout.
 pull_late_sram_clocks
 check_sram_clocks
