@@ -11,5 +11,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``05-signoff-top.rst``                     top       sign-off  met       0   −0.002 ns —        —   6.587 mm²
 ``06-partition-record.rst``                partition sign-off  +0.361 ns 0   +0.094 ns —        0   0.634 mm²
 ``07-frozen-rtl-through-ci.rst``          top       routed    +0.143 ns 0   +0.019 ns —        0   —
-``08-partition-diodes-signoff.rst``        partition sign-off  +0.453 ns 0   +0.041 ns —        0   0.637 mm²
+``08-partition-diodes-signoff.rst``        partition sign-off  +0.369 ns 0   +0.051 ns —        0   0.635 mm²
 ========================================== ========= ========= ========= === ========= ======== === =========
