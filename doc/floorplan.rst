@@ -324,28 +324,26 @@ without clock latency, and the port budgets count from the mean arrival.
 Results
 -------
 
-The latest run of both levels reached GDS with these figures. Timing is by
-the flow's own extraction, and the flat figures come from the project checks
-(``doc/checks.rst``). The run records in ``runs/`` give the history and the
-sign-off results.
+The layouts of run records 08 and 09 reached GDS with these figures. Setup
+and hold are sign-off's, and the flat figures come from the project checks
+(``doc/checks.rst``). The run records in ``runs/`` give the history.
 
 ==================================== ================= ================= ===============
 Figure                               Partition         Top               Target
 ==================================== ================= ================= ===============
-Utilization as placed                61.0%             60.9%             62%
-Instances without fill               27,469            101,928
-Setup WNS after routing, slow        +0.36 ns          +0.32 ns          0 ns
-Hold WNS after routing, fast         +0.10 ns          +0.09 ns          0 ns
-SRAM lead on its capture registers   0.11 to 0.29 ns   0.10 to 0.30 ns   0 to 0.5 ns
-Global-route overflow, last pass     1 track           17 tracks         0
+Utilization, final                   62.3%             62.8%             62%
+Placed instances without fill        27,348            103,424
+Setup WNS, slow corner               +0.369 ns         +0.097 ns         0 ns
+Hold WNS, every corner               +0.051 ns         +0.064 ns         0 ns
+SRAM lead on its capture registers   0.12 to 0.22 ns   0.007 to 0.22 ns  0 to 0.5 ns
+Global-route overflow, last pass     2 tracks          32 tracks         0
 Router DRC and antenna violations    0                 0                 0
 Yield-rule check                     0 of each rule    0 of each rule    0
-Floorplan check                      pass              pass
 ==================================== ================= ================= ===============
 
-Over the whole chip, the core clock's insertion is 3.26 ns and its skew
-0.24 ns. The flat setup WNS in func at the slow corner is +0.324 ns, and the
-flat hold WNS at the fast corner is +0.087 ns in func and +0.028 ns in shift.
+Over the whole chip, the core clock's insertion is 3.503 ns and its skew
+0.305 ns. The flat setup WNS in func at the slow corner is +0.194 ns, and the
+flat hold WNS at the fast corner is +0.064 ns in func and in shift.
 
 The overflow that is left lies on gcell edges at SRAM corners, against the
 router's derated capacity, with free tracks on each. A first top run let the
