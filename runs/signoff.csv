@@ -15,3 +15,20 @@ scanout_partition,setup_slack_ns,0.369219
 scanout_partition,synth_cells,23441
 scanout_partition,timed_endpoints,21312
 scanout_partition,wire_length_um,1.30755e+06
+superion_fbc,bench_line_cycles,375
+superion_fbc,bench_narrow_window_px_per_kcycle,235
+superion_fbc,bench_recompress_px_per_kcycle,1022
+superion_fbc,bench_strobe_latency_cycles,16
+superion_fbc,cell_area_um2,1.76087e+06
+superion_fbc,core_area_um2,7.94823e+06
+superion_fbc,die_area_um2,8.14477e+06
+superion_fbc,excepted_endpoints,25361
+superion_fbc,exceptions,20
+superion_fbc,hold_slack_ns,0.063848
+superion_fbc,max_delays_ns,54.4549
+superion_fbc,period_ns,6.4549
+superion_fbc,power_mw,298.522
+superion_fbc,setup_slack_ns,0.097478
+superion_fbc,synth_cells,87625
+superion_fbc,timed_endpoints,88496
+superion_fbc,wire_length_um,5.41679e+06

@@ -10,24 +10,26 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-**Status: not signed off.** The partition passes every check of its last
-whole sign-off run. The top's last whole run is open (see below). RTL freeze
-is declared at commit `6b3ce2c`. Figures come from the runs named in the
-last column, on the layouts of run record 05 unless said otherwise.
+**Status: both levels signed off.** `signoff run` ends in SIGNOFF PASS for
+`scanout_partition` (runs/08) and for `superion_fbc` (runs/09). The block still
+misses the plan's size and one recompression case (see Open below). RTL freeze is declared at commit `6b3ce2c`. The
+figures come from the runs named in the last column, on the layouts of run
+records 08 (partition) and 09 (top), made from commit `3acebfe`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.361 ns, top +0.143 ns | sign-off: runs/06, and CI's layout checks on the frozen RTL |
-| Hold, every mode and corner | at least 0 | partition +0.094 ns, top +0.019 ns (-0.002 ns in shift on the earlier layout of runs/05) | as above |
-| Line time (`line_cycles`) | at most 396 cycles | 347 | testbench, `workload` |
+| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.369 ns, top +0.097 ns | sign-off, runs/08 and runs/09 |
+| Hold, every mode and corner | at least 0 | partition +0.051 ns, top +0.064 ns | as above |
+| Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1022 (235 on a narrow window, R-12) | testbench, `workload`, `narrow_window` |
-| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.24 ns and 3.26 ns | `make check-clock-tree`, runs/03 |
-| Static IR drop | 1.5% a level | partition 0.17% | sign-off, runs/04 |
-| Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py`, runs/03 |
-| Utilization | 62% at both levels | 61.0% and 61.0% (placed) | `flow/check_floorplan.py` |
+| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.305 ns and 3.503 ns | `make check-clock-tree`, runs/09 |
+| SRAM clock against its capture flops | never later, at most 0.5 ns earlier | 0.007 to 0.218 ns earlier | `make check-clock-tree`, runs/09 |
+| Static IR drop | 1.5% a level | partition 0.14%, top 0.167% | sign-off, runs/08 and runs/09 |
+| Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py`, runs/09 |
+| Utilization | 62% at both levels | 62.3% and 62.8% (final) | `flow/check_floorplan.py`, runs/09 |
 | Outline | 3:1, within 7 mm2 | 4.81 x 1.69 mm, 8.14 mm2, 2.84:1 | doc/floorplan.rst |
-| Cells as placed | about 137,000 | about 212,000 (4 x 27,469 + 101,928) | runs/03 |
+| Cells as placed | about 137,000 | 212,816 (4 x 27,348 + 103,424); 169,023 without buffers, ties and physical cells | sign-off, runs/08 and runs/09 |
 | SRAMs | 18 | 14 (one lane a partition) | runs/01 |
 
 ## Closed and open
@@ -36,29 +38,34 @@ Closed:
 - RTL of every unit at full size. The top-level testbench (12 runs) passes in
   Verilator and the simulator, with 99.4% line and 98.4% branch coverage and
   27 of 30 mutants caught (20 of 20 in control logic).
-- Both levels through clock tree, routing and GDS, with no router DRC,
+- The partition's whole sign-off: SIGNOFF PASS (runs/08), with the kit's
+  extra DRC rules.
+- The top's whole sign-off: SIGNOFF PASS (runs/09), in `func` and `shift`
+  at every corner, with DRC, LVS, IR drop, power, gate-level simulation,
+  mutants and the RTL comparison. The encoder's and merge buffer's registers
+  are listed under `[[retimed]]`, because the RTL comparison reads their
+  unpacked arrays under other names. The equivalence check proves both units.
+- Both levels through scan, clock tree, routing and GDS, with no router DRC,
   antenna or yield-rule violation, the flat clock tree within its targets and
-  flat setup and hold met in both modes.
-- The partition's whole sign-off: every design check passes.
+  flat setup and hold met in both modes (`make checks`, runs/09).
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
+- A trial of `.ci/run` in a clean clone of commit `cda37bf` with an empty
+  home folder passed all 30 steps in 38 minutes.
 
-Open (each stands in `signoff/pending` with its figure):
-- The top's antenna check: five nets into partition inputs exceed the
-  cumulative ratio that sign-off counts through the partition's own metal.
-- One clock-trunk wire of 2.6 um on Metal3 at the top, in the layout made
-  from the frozen RTL, which the yield-rule check counts.
+Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
   kilocycle, because each record waits in the single record buffer until
   scanout leaves its row.
 - The block is larger than planned (runs/01), so the 7 mm2 outline, the
   137,000 cells and the 18 SRAMs of the plan are not met. One lane a
   partition (14 SRAMs) is the count that comes nearest.
-- The top's whole sign-off ran on a layout from the netlist of commit
-  `389c49c`. The RTL changed in four commits after it (merge and record
-  buffer timing), so that run does not judge the frozen RTL, and its verdict
-  had not come when these figures were taken. CI takes the frozen RTL through
-  routing and sign-off's layout and timing checks at both levels.
+- The top's DRC ran without the kit's extra rules, as a release run does
+  over 10,000 cells. The partition's ran with them.
+- The merge buffer's second SRAM clock leads its earliest capture register by
+  only 0.007 ns in the final layout, where the flow's estimate after the tree
+  gave 0.136 ns. The flat clock check judges every layout, and a later layout
+  can fail it.
 
 ## Using the repository
 
