@@ -59,7 +59,7 @@ one, so the two units are listed under ``[[retimed]]`` in the top's
 configuration, where the check rests them on its random runs.
 
 The same layout then went through the whole run again, from commit
-``942c7ca`` with that entry, and passed:
+``07996e5`` with that entry, and passed:
 
 .. code-block:: text
 
