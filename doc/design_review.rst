@@ -75,7 +75,7 @@ top-level testbench (see *Verification*) unless a run record is named.
    * - R-12 Narrow window behind scanout
      - A window 40 pixels wide and 3200 high in one slice column catches up with scanout in every slice row and then waits for it, so it runs at about 227 pixels a kilocycle.
      - major
-     - Open. A finished record waits in the single record buffer until scanout leaves its row, so the engine cannot pass scanout. Spare records in GRAM with a later copy home are the fix under study.
+     - Open. A finished record waits in the single record buffer until scanout leaves its row, so the engine cannot pass scanout. In-order write-back cannot pass it either, because scanout enters row r + 1 as it leaves row r. The engine must hold row r's record while it writes row r + 1 ahead of the prefetch, which needs room for a second record (7,168 bits) beside the 256x32 buffer of the plan, or a spare record slot in GRAM with a later copy home. Either changes the plan, so neither is in the frozen RTL.
      - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measures 235 pixels a kilocycle, which stands as a listed miss in ``signoff/pending``.
    * - R-13 Invalid record
      - A random or torn record asks for more than 896 bits, reads into the next slot and hangs the recompress decoder.
