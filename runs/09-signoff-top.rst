@@ -97,4 +97,9 @@ DRC, LVS                        not run           pass
 The setup path is the encoder's group loop of design review rows DR-7 and
 R-14, from the size of the group's first pixels to the fallback flag.
 
+A trial of ``.ci/run`` in a clean clone of commit ``6f90212``, with an empty
+home folder, passed all 30 steps in 38 minutes. The final DEF files that it
+built for both levels were byte for byte those signed off here and in record
+08.
+
 .. image:: superion_fbc_routed.png

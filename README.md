@@ -50,8 +50,9 @@ Closed:
   flat setup and hold met in both modes (`make checks`, runs/09).
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
-- A trial of `.ci/run` in a clean clone of commit `cda37bf` with an empty
-  home folder passed all 30 steps in 38 minutes.
+- A trial of `.ci/run` in a clean clone of commit `6f90212` with an empty
+  home folder passed all 30 steps in 38 minutes, and its final DEF files of
+  both levels were byte for byte those that were signed off.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
