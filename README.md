@@ -67,6 +67,10 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   only 0.007 ns in the final layout, where the flow's estimate after the tree
   gave 0.136 ns. The flat clock check judges every layout, and a later layout
   can fail it.
+- In the top's RTL comparison (runs/09), 16 points rest on random cycles
+  rather than a proof, and 128 data inputs of that merge buffer bank were
+  not compared in the random runs, because the RTL holds them at X there.
+  They rest on the equivalence proof of the unit.
 
 ## Using the repository
 
