@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.80]
+
+# Outline of one partition at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1100000

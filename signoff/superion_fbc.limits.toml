@@ -79,3 +79,8 @@ max = 16
 [[goal]]
 figure = "bench_recompress_px_per_kcycle"
 min = 892
+
+# Outline of the block: within 7 mm2 at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
