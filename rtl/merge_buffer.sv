@@ -81,19 +81,19 @@ module merge_buffer (
 
   // readers: line y, the line above it, and line y + 1
   logic        reader_start;
-  logic [9:0]  reader_start_position [READERS];
-  logic [2:0]  reader_first_line [READERS];
-  logic [2:0]  reader_last_line [READERS];
-  logic        reader_request [READERS];
-  logic [9:0]  reader_position [READERS];
-  logic        reader_grant [READERS];
-  logic        reader_fill [READERS];
-  logic        reader_reading [READERS];
-  logic        reader_valid [READERS];
-  logic        reader_ready [READERS];
-  logic [29:0] reader_pixel [READERS];
-  logic        reader_used [READERS];
-  logic [63:0] reader_fill_data [READERS];
+  logic [READERS-1:0][9:0] reader_start_position;
+  logic [READERS-1:0][2:0] reader_first_line;
+  logic [READERS-1:0][2:0] reader_last_line;
+  logic [READERS-1:0] reader_request;
+  logic [READERS-1:0][9:0] reader_position;
+  logic [READERS-1:0] reader_grant;
+  logic [READERS-1:0] reader_fill;
+  logic [READERS-1:0] reader_reading;
+  logic [READERS-1:0] reader_valid;
+  logic [READERS-1:0] reader_ready;
+  logic [READERS-1:0][29:0] reader_pixel;
+  logic [READERS-1:0] reader_used;
+  logic [READERS-1:0][63:0] reader_fill_data;
 
   for (genvar r = 0; r < READERS; r++) begin : g_reader
     merge_reader u_reader (
@@ -229,7 +229,7 @@ module merge_buffer (
   // but never past the writer. Readers that wait ahead of the writer leave
   // the words below them free. The writer is never behind slice_start,
   // because a slice starts here only after the last one has been read.
-  logic [9:0] relative [READERS];
+  logic [READERS-1:0][9:0] relative;
   logic [9:0] relative_written;
   logic [9:0] lowest;
 
@@ -265,21 +265,21 @@ module merge_buffer (
   end
 
   // bank arbitration: the writer first, then A, the line above and B
-  logic [1:0]  bank_owner [2];
-  logic        bank_enable [2];
-  logic        bank_write [2];
-  logic [7:0]  bank_address [2];
-  logic [63:0] bank_read_data [2];
-  logic        port_enable [2];
-  logic        port_write [2];
-  logic [7:0]  port_address [2];
-  logic [1:0]  port_owner [2];
-  logic [63:0] port_data [2];
-  logic        bank_reading [2];
-  logic [1:0]  bank_reader [2];
-  logic        capture_valid [2];
-  logic [1:0]  capture_reader [2];
-  logic [63:0] capture_data [2];
+  logic [1:0][1:0] bank_owner;
+  logic [1:0] bank_enable;
+  logic [1:0] bank_write;
+  logic [1:0][7:0] bank_address;
+  logic [1:0][63:0] bank_read_data;
+  logic [1:0] port_enable;
+  logic [1:0] port_write;
+  logic [1:0][7:0] port_address;
+  logic [1:0][1:0] port_owner;
+  logic [1:0][63:0] port_data;
+  logic [1:0] bank_reading;
+  logic [1:0][1:0] bank_reader;
+  logic [1:0] capture_valid;
+  logic [1:0][1:0] capture_reader;
+  logic [1:0][63:0] capture_data;
 
   always_comb begin
     write_grant = 1'b0;
