@@ -8,6 +8,7 @@ from pathlib import Path
 SKEW_LIMIT = 0.7
 INSERTION_LIMIT = 5.1
 SRAM_LEAD_LIMIT = 0.5
+SRAM_LEAD_MARGIN = 0.05
 PARTITIONS = 4
 REGISTER_KINDS = ("flop", "other")
 
@@ -97,6 +98,8 @@ def judge_leads(leads, misses):
         print(f"clock tree: {name} leads its {count} capture registers by {first:.3f} to {last:.3f} ns")
         if first < 0:
             misses.append(f"{name} lags a capture register by {-first:.3f} ns")
+        elif first < SRAM_LEAD_MARGIN:
+            misses.append(f"{name} leads a capture register by only {first:.3f} ns, under {SRAM_LEAD_MARGIN} ns")
         if last > SRAM_LEAD_LIMIT:
             misses.append(f"{name} leads a capture register by {last:.3f} ns, over {SRAM_LEAD_LIMIT} ns")
 

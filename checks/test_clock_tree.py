@@ -84,6 +84,12 @@ def test_sram_lag_fails(tmp_path):
     assert "lags a capture register" in output
 
 
+def test_sram_lead_under_margin_fails(tmp_path):
+    code, output = judge(tmp_path, partition_report(capture_arrival=1.43), top_report())
+    assert code == 1
+    assert "leads a capture register by only 0.030 ns" in output
+
+
 def test_sram_lead_over_limit_fails(tmp_path):
     code, output = judge(tmp_path, partition_report(capture_arrival=1.95), top_report())
     assert code == 1

@@ -115,7 +115,7 @@ Figure                                 Limit
 ====================================== ==========================================
 insertion delay, latest register       at most 5.1 ns
 skew, latest less earliest register    at most 0.7 ns
-SRAM read clock against each register  at least 0 ns and at most 0.5 ns
+SRAM read clock against each register  at least 0.05 ns and at most 0.5 ns
 that captures its read data            before the register
 ====================================== ==========================================
 

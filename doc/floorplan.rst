@@ -293,19 +293,30 @@ the partition's registers alone spread over 0.54 ns as built.
 
 The limits are judged on the whole chip by ``checks/clock_tree.py``: at most
 0.7 ns of skew and 5.1 ns of insertion over every ``core_clk`` register. An
-SRAM's clock must never arrive later than its capture flops' clock, and at
-most 0.5 ns earlier. The tree builder ends the SRAMs' branches apart from the
-registers' and misses both ways, so after the tree two scripts move SRAM
-clock pins, each onto the same clock one buffer or two inverters away and
-only while that net keeps within the fanout limit. An SRAM more than 0.5 ns
-ahead goes down to the net just before its earliest capture flop, or the
-first net above it with room. An SRAM that is late, or less than 0.05 ns
-ahead, goes up. The margin covers the change from estimated to extracted
-wires. Clock cells are then moved clear of the Metal4 stubs, which once took
-0.11 ns off an SRAM's lead, so the second script runs again after the moves.
-A wider margin there hung SRAMs on nets far up the tree, whose wires into the
-crowded SRAM pins left Metal4. The stage stops with an error if an SRAM is
-still late, and reports a lead of more than 0.5 ns. The constraints are then read again, because the
+SRAM's clock must arrive 0.05 to 0.5 ns before its capture flops' clock.
+The tree builder ends the SRAMs' branches apart from the registers' and
+misses both ways, so after the tree each SRAM's read clock pin gets a buffer
+of its own (``sg13g2_buf_4``), placed in front of the pin just outside the
+keep-out, and two scripts move that buffer's input, each onto the same clock
+one buffer or two inverters away and only while that net keeps within the
+fanout limit. An SRAM more than 0.5 ns ahead goes down to the net just
+before its earliest capture flop, or the first net above it with room. An
+SRAM that is late, or less than 0.1 ns ahead, goes up. The margin covers the
+change from estimated to extracted wires.
+
+Without the buffer the tree net ran straight to the SRAM's pin through the
+crowded field of SRAM pins. Its routed wire came out later than its estimate
+at every stage after the tree, and one merge buffer's lead fell from 0.119 ns
+after the tree to 0.074 ns at global routing and 0.007 ns in the final
+layout. With the buffer the SRAM's own net is a few microns long, and the
+leads of a trial layout of the top moved by 0.05 ns at most from the tree to
+the final layout (run record 10). A wider margin without the buffer had hung
+SRAMs on nets far up the tree, whose wires into the SRAM pins left Metal4.
+
+Clock cells are then moved clear of the Metal4 stubs, which once took 0.11 ns
+off an SRAM's lead, so the second script runs again after the moves. The
+stage stops with an error if an SRAM is still late, and reports a lead of
+more than 0.5 ns. The constraints are then read again, because the
 port budgets count from the mean clock arrival, and setup and hold are
 repaired with a hold margin of 0.1 ns. These settings
 are in the level's ``config.mk`` and ``flow/common/post_cts.tcl``.

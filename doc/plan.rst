@@ -191,8 +191,9 @@ as plain buffered wires.
 The core clock tree is built per level. The partition's tree is balanced at
 its ``core_clk`` pin, and the top balances its own registers and SRAMs against
 the four partition pins. The targets over every core register of the flat
-design are 0.7 ns of skew and 5.1 ns of insertion delay. An SRAM's clock may
-arrive up to 0.5 ns before its capture flops' clock, never after.
+design are 0.7 ns of skew and 5.1 ns of insertion delay. An SRAM's clock
+arrives 0.05 to 0.5 ns before its capture flops' clock, so that the routed
+wires cannot turn a small lead into a lag.
 
 Floorplan
 ---------

@@ -146,8 +146,64 @@ proc same_polarity_parent {net} {
   return ""
 }
 
-# Move the clock pin of an SRAM that is clocked after its capture flops, or
-# less than the margin ahead of them, up the tree, onto the same clock one
+# Give each SRAM's read clock a buffer of its own beside the clock pin. A
+# tree net taken straight to the pin ran through the crowded field of SRAM
+# pins, and once routed it came 0.06 to 0.12 ns later than its estimate. With
+# the buffer, the wire that the estimate misses drives only a buffer input,
+# and the SRAM's own net is a few microns long.
+proc buffer_sram_clocks {{master_name sg13g2_buf_4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set keepout [expr {round($::env(MACRO_KEEPOUT) * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set index 0
+  foreach sram [instances_of RM_IHPSG13_*] {
+    set clock_pin [expr {[$sram findITerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
+    set iterm [$sram findITerm $clock_pin]
+    set tree_net [$iterm getNet]
+    if {$tree_net eq "NULL"} {
+      continue
+    }
+
+    # Insert the buffer between the tree and the pin
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm X] connect $net
+
+    # Place it just outside the keep-out, straight in front of the pin
+    set pin_box [$iterm getBBox]
+    set box [$sram getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+    if {[$sram getOrient] eq "MX"} {
+      set y [expr {[$box yMax] + $keepout}]
+    } else {
+      set y [expr {[$box yMin] - $keepout - [$master getHeight]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: [$sram getName] $clock_pin buffered by [$buffer getName]"
+    incr index
+  }
+  global_connect
+}
+
+# Return the input that ties an SRAM's read clock to the tree: that of its own
+# buffer, or the SRAM's clock pin where it has none
+proc sram_clock_input {sram clock_pin} {
+  set iterm [$sram findITerm $clock_pin]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver ne "" && [string match sram_clock_buffer_* [$driver getName]]} {
+    return [$driver findITerm A]
+  }
+  return $iterm
+}
+
+# Move the clock of an SRAM (its buffer's input, or else its clock pin) that
+# is clocked after its capture flops, or less than the margin ahead of them,
+# up the tree, onto the same clock one
 # buffer or two inverters earlier, while that net has room under the fanout
 # limit of 8. The margin is in ns and covers the change from estimated to
 # extracted wires.
@@ -158,7 +214,7 @@ proc pull_late_sram_clocks {{margin 0.05}} {
       if {$earliest eq "" || $sram_arrival <= $earliest - $margin} {
         break
       }
-      set iterm [$sram findITerm $clock_pin]
+      set iterm [sram_clock_input $sram $clock_pin]
       set parent [same_polarity_parent [$iterm getNet]]
       if {$parent eq ""} {
         break
@@ -191,8 +247,8 @@ proc earliest_capture_flop {sram} {
   return $earliest
 }
 
-# Move the clock pin of an SRAM that leads its capture flops by more than
-# 0.5 ns down the tree, onto the same clock one buffer or two inverters ahead
+# Move the clock of an SRAM (its buffer's input, or else its clock pin) that
+# leads its capture flops by more than 0.5 ns down the tree, onto the same clock one buffer or two inverters ahead
 # of its earliest capture flop, or further up while that net is full or the
 # SRAM would come late or within the margin (ns). The tree builder can end
 # the SRAMs' branches well ahead of the registers.
@@ -202,7 +258,7 @@ proc push_early_sram_clocks {{margin 0.05}} {
     if {$earliest eq "" || $earliest - $sram_arrival <= 0.5} {
       continue
     }
-    set iterm [$sram findITerm $clock_pin]
+    set iterm [sram_clock_input $sram $clock_pin]
     set original [$iterm getNet]
     set net [[[earliest_capture_flop $sram] findITerm CLK] getNet]
     for {set level 0} {$level < 4} {incr level} {
