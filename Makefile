@@ -45,8 +45,20 @@ signoff:
 
 # Hand-off views of both levels, from the last sign-off runs
 HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc \
+                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 
-handoff: layout-results-scanout_partition layout-abstract-scanout_partition layout-results-superion_fbc layout-abstract-superion_fbc
+# Write the top's views again only when its final layout is newer than them.
+# The partition's rule in the flow does the same. Views written on every call
+# would date the partition's LEF after the top's first database, and the top's
+# flow would then start again from synthesis.
+handoff-views-superion_fbc: layout-final-superion_fbc
+	if [ ! -e build/superion_fbc/superion_fbc.lef ] || [ $(call layout_results,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
+		$(MAKE) --no-print-directory -o layout-final-superion_fbc layout-abstract-superion_fbc; \
+	fi
+
+handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef layout-results-superion_fbc handoff-views-superion_fbc
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
@@ -60,5 +72,9 @@ handoff: layout-results-scanout_partition layout-abstract-scanout_partition layo
 	  done || exit 1; \
 	done
 	@ls -l $(HANDOFF)
+	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
+	  test -s $$view || { echo "handoff: missing $$view"; missing=1; }; \
+	done; test $$missing -eq 0
+	@echo "handoff: every view of both levels is in $(HANDOFF)"
 
-.PHONY: handoff
+.PHONY: handoff handoff-views-superion_fbc
