@@ -78,3 +78,83 @@ handoff: layout-results-scanout_partition build/scanout_partition/scanout_partit
 	@echo "handoff: every view of both levels is in $(HANDOFF)"
 
 .PHONY: handoff handoff-views-superion_fbc
+
+# Readback of the hand-off views with the open tools, as an integrator would
+# load them. It reads the views and checks none of sign-off's results.
+READBACK := $(HANDOFF)/readback
+READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+READBACK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+READBACK_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+READBACK_CLOCKS := core_clk host_clk apb_clk
+READBACK_CORNER_slow := slow_1p08V_125C
+READBACK_CORNER_fast := fast_1p32V_m40C
+READBACK_SIGNOFF := build/signoff/superion_fbc/timing/func
+readback_sta = sta -no_init -no_splash -exit
+readback_libs = $(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(wildcard $(READBACK_KIT)/sg13g2_sram/lib/RM_IHPSG13_*_$(1).lib)
+
+.PHONY: handoff-readback handoff-readback-selftest
+
+handoff-readback:
+	@echo "== readback of the views in $(HANDOFF)"
+	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
+	  test -s $$view || { echo "FAIL: $$view is missing, run make handoff"; missing=1; }; \
+	done; test $$missing -eq 0
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+
+	@echo "== pins of the top's LEF against its GDS"
+	$(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef --gds $(HANDOFF)/superion_fbc.gds --map $(READBACK_MAP)
+
+	@echo "== port slacks of the top from its Liberty views, in a chip netlist"
+	python3 scripts/handoff_readback.py wrapper --lef $(HANDOFF)/superion_fbc.lef --out $(READBACK)/chip.v
+	set -o pipefail; for pair in slow:$(READBACK_CORNER_slow) fast:$(READBACK_CORNER_fast); do \
+	  corner=$${pair%%:*} && cells=$${pair#*:} && \
+	  python3 scripts/handoff_readback.py insertion --lib $(HANDOFF)/superion_fbc_$$corner.lib --out $(READBACK)/$${corner}_latency.sdc $(READBACK_CLOCKS) && \
+	  READBACK_CORNER=$$corner READBACK_WRAPPER=$(READBACK)/chip.v READBACK_SDC=scripts/handoff_chip.sdc \
+	    READBACK_LATENCY=$(READBACK)/$${corner}_latency.sdc READBACK_OUT=$(READBACK)/$${corner}_ports.tsv \
+	    READBACK_LIBS="$(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib $(HANDOFF)/superion_fbc_$$corner.lib" \
+	    $(readback_sta) scripts/handoff_timing.tcl 2>&1 | tee $(READBACK)/$${corner}_timing.log | grep '^readback:' || exit 1; \
+	done
+	python3 scripts/handoff_readback.py table --slow $(READBACK)/slow_ports.tsv --fast $(READBACK)/fast_ports.tsv \
+	  --signoff $(READBACK_SIGNOFF)/$(READBACK_CORNER_slow)/sta.tsv $(READBACK_SIGNOFF)/$(READBACK_CORNER_fast)/sta.tsv \
+	  --out $(READBACK)/ports.rst
+
+	@echo "== routed netlists and slow parasitics of both levels"
+	set -o pipefail; READBACK_TOP=scanout_partition READBACK_NETLIST=$(HANDOFF)/scanout_partition.v \
+	  READBACK_SPEF=$(HANDOFF)/scanout_partition_$(READBACK_CORNER_slow).spef READBACK_LIBS="$(call readback_libs,$(READBACK_CORNER_slow))" \
+	  $(readback_sta) scripts/handoff_parasitics.tcl 2>&1 | tee $(READBACK)/scanout_partition_parasitics.log | grep '^readback:'
+	python3 scripts/handoff_readback.py parasitics --log $(READBACK)/scanout_partition_parasitics.log
+	set -o pipefail; READBACK_TOP=superion_fbc READBACK_NETLIST=$(HANDOFF)/superion_fbc.v \
+	  READBACK_SPEF=$(HANDOFF)/superion_fbc_$(READBACK_CORNER_slow).spef \
+	  READBACK_LIBS="$(call readback_libs,$(READBACK_CORNER_slow)) $(HANDOFF)/scanout_partition_slow.lib" \
+	  $(readback_sta) scripts/handoff_parasitics.tcl 2>&1 | tee $(READBACK)/superion_fbc_parasitics.log | grep '^readback:'
+	python3 scripts/handoff_readback.py parasitics --log $(READBACK)/superion_fbc_parasitics.log
+	@echo "== readback done, port slacks in $(READBACK)/ports.rst"
+
+# Rename one pin label and move another to a wrong layer in a copy of the
+# top's GDS, and expect the pin comparison to refuse it
+handoff-readback-selftest:
+	@echo "== pin comparison on a doctored copy of $(HANDOFF)/superion_fbc.gds"
+	mkdir -p $(READBACK)/selftest
+	$(READBACK_PYTHON) scripts/handoff_readback.py doctor --gds $(HANDOFF)/superion_fbc.gds \
+	  --rename gram_req --move line_strobe --layer 30 25 --out $(READBACK)/selftest/superion_fbc.gds
+	if $(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef \
+	  --gds $(READBACK)/selftest/superion_fbc.gds --map $(READBACK_MAP) > $(READBACK)/selftest/pins.log 2>&1; then \
+	  cat $(READBACK)/selftest/pins.log; echo "FAIL: the pin comparison passed a doctored GDS"; exit 1; \
+	fi
+	cat $(READBACK)/selftest/pins.log
+	grep -q 'MISS gram_req: in the LEF, no label in the GDS' $(READBACK)/selftest/pins.log
+	grep -q "MISS line_strobe: LEF layers \['Metal2'\], GDS label layers \['Metal3'\]" $(READBACK)/selftest/pins.log
+	rm -f $(READBACK)/selftest/superion_fbc.gds
+	@echo "== the pin comparison refused the doctored GDS, as it should"
+
+	@echo "== port table with one slack made negative, and a parasitics log with a foreign warning"
+	sed '0,/^output\tgram_addr\[0\]\t2.9\t[0-9.]*/s//output\tgram_addr[0]\t2.9\t-0.0100/' $(READBACK)/slow_ports.tsv > $(READBACK)/selftest/slow_ports.tsv
+	test "$$(diff $(READBACK)/slow_ports.tsv $(READBACK)/selftest/slow_ports.tsv | grep -c '^>')" -eq 1
+	! python3 scripts/handoff_readback.py table --slow $(READBACK)/selftest/slow_ports.tsv --fast $(READBACK)/fast_ports.tsv \
+	  --signoff $(READBACK_SIGNOFF)/$(READBACK_CORNER_slow)/sta.tsv $(READBACK_SIGNOFF)/$(READBACK_CORNER_fast)/sta.tsv \
+	  --out $(READBACK)/selftest/ports.rst
+	sed '2i Warning 1650: superion_fbc.spef line 7, net u_gram_port.addr_next not found.' \
+	  $(READBACK)/superion_fbc_parasitics.log > $(READBACK)/selftest/parasitics.log
+	! python3 scripts/handoff_readback.py parasitics --log $(READBACK)/selftest/parasitics.log
+	@echo "== the table and the log reader refused both, as they should"
