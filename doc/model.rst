@@ -184,6 +184,60 @@ can still end in fallback groups after a worst-case ``MAXL(q)``, so lines
 that spend their budget turn to fallback in their second half. About 60% of
 the groups in the workload images are fallback groups.
 
+Quality
+-------
+
+The codec is lossy at a fixed 896 bits a slice line. Its quality on the
+testbench images is measured on the initial panel image of every case, which
+the model rebuilds from the case table and the case's seed. Each slice is
+encoded as a whole record (``first_line`` 0) and decoded again. PSNR is taken
+over the three 10-bit components with a peak of 1023, the worst error is the
+largest difference in one component, and the fallback share counts the groups
+of every line. You can run the measurement with ``make model-quality``, which
+prints the tables below and writes them to ``build/model/quality.rst``.
+
+================= ====== ======= =========== ===============
+Image             Slices PSNR    Worst error Fallback groups
+================= ====== ======= =========== ===============
+``workload``      48     29.3 dB 64          59.1%
+``reset_core``    32     29.3 dB 64          57.2%
+``reset_host``    32     29.2 dB 64          58.1%
+``reset_apb``     32     29.6 dB 64          57.5%
+``gram_stall``    48     29.4 dB 64          57.0%
+``straddle``      48     29.1 dB 64          61.6%
+``back_to_back``  32     29.4 dB 64          57.6%
+``worst_case``    32     26.1 dB 64          95.0%
+``first_frame``   32     29.6 dB 64          56.4%
+``random_record`` 32     29.5 dB 64          57.8%
+``last_slice``    32     29.0 dB 64          62.3%
+``narrow_window`` 48     29.3 dB 64          60.4%
+all               448    29.0 dB 64          61.4%
+================= ====== ======= =========== ===============
+
+``worst_case`` holds only noise and alternating black and white, and
+``random_record`` is measured on its image before the four random records
+replace their slices. By kind of content, over the same 448 slices:
+
+======== ====== ======= =========== ===============
+Content  Slices PSNR    Worst error Fallback groups
+======== ====== ======= =========== ===============
+flat     52     42.0 dB 61          4.4%
+gradient 104    33.6 dB 64          26.2%
+photo    52     29.0 dB 64          61.0%
+noise    68     29.1 dB 64          93.4%
+edges    68     24.3 dB 64          96.7%
+text     104    29.6 dB 64          81.2%
+======== ====== ======= =========== ===============
+
+A fallback group keeps the three most significant bits of each component
+(``R = 128 t + 64``), so any slice with fallback groups reaches the worst
+error of 64. Flat slices lose little, but they are not coded exactly either:
+every line starts at quantization step 4, and on some colors a flat line
+spends its budget before the end and finishes in fallback groups. Noise and
+text fall back in most groups and come out near 28.9 dB, the PSNR of uniform
+values cut to 3 bits. Pixel-wide black and white edges lose more (24.3 dB),
+because a fallback group gives 64 for black and 960 for white.
+
 Tests
 -----
 
