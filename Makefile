@@ -103,7 +103,8 @@ handoff-readback:
 	mkdir -p $(READBACK)
 
 	@echo "== pins of the top's LEF against its GDS"
-	$(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef --gds $(HANDOFF)/superion_fbc.gds --map $(READBACK_MAP)
+	$(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef --gds $(HANDOFF)/superion_fbc.gds --map $(READBACK_MAP) \
+	  --edges $(READBACK)/pin_edges.tsv
 
 	@echo "== port slacks of the top from its Liberty views, in a chip netlist"
 	python3 scripts/handoff_readback.py wrapper --lef $(HANDOFF)/superion_fbc.lef --out $(READBACK)/chip.v

@@ -39,11 +39,14 @@ def read_lef(path):
     pin = None
     layer = None
     scale = 1000
+    size = None
     for number, line in enumerate(open(path), 1):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "MACRO":
+        if words[0] == "SIZE" and not pin:
+            size = (round(float(words[1]) * scale), round(float(words[3]) * scale))
+        elif words[0] == "MACRO":
             if macro:
                 fail(f"{path} holds more than one macro")
             macro = words[1]
@@ -63,9 +66,9 @@ def read_lef(path):
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
             layer = None
-    if not macro or not pins:
-        fail(f"no macro or no pins in {path}")
-    return macro, pins, directions
+    if not macro or not pins or not size:
+        fail(f"no macro, size or pins in {path}")
+    return macro, size, pins, directions
 
 
 def read_layer_map(path):
@@ -111,8 +114,44 @@ def read_gds(path, macro, pin_layers, label_layers):
     return shapes, labels
 
 
+def edge_of(rect, size):
+    left, bottom, right, top = rect
+    if left <= 0:
+        return "west"
+    if right >= size[0]:
+        return "east"
+    if bottom <= 0:
+        return "south"
+    if top >= size[1]:
+        return "north"
+    return "inside"
+
+
+# Write the signal pins by edge and layer as a table
+def write_edges(size, pins, directions, path):
+    groups = collections.defaultdict(collections.Counter)
+    for pin, layers in pins.items():
+        if directions.get(pin) not in ("INPUT", "OUTPUT"):
+            continue
+        for layer, rects in layers.items():
+            edges = {edge_of(rect, size) for rect in rects}
+            for edge in edges:
+                groups[(edge, layer)][bus_name(pin)] += 1
+    rows = []
+    for (edge, layer), buses in sorted(groups.items(), key=lambda item: ("north", "east", "south", "west", "inside").index(item[0][0])):
+        names = ", ".join(f"``{name}``" + (f" ({count})" if count > 1 else "") for name, count in sorted(buses.items()))
+        rows.append([edge, layer, str(sum(buses.values())), names])
+    with open(path, "w") as out:
+        for edge, layer, count, names in rows:
+            out.write(f"{edge}\t{layer}\t{count}\t{names}\n")
+    for row in rows:
+        print(f"readback: {row[0]} edge, {row[1]}: {row[2]} pins")
+    if any(row[0] == "inside" for row in rows):
+        fail("a signal pin lies inside the outline, not on an edge")
+
+
 def compare_pins(arguments):
-    macro, pins, _ = read_lef(arguments.lef)
+    macro, size, pins, directions = read_lef(arguments.lef)
     pin_layers, label_layers = read_layer_map(arguments.map)
     print(f"readback: {len(pins)} pins of {macro} in {arguments.lef}")
     shapes, labels = read_gds(arguments.gds, macro, pin_layers, label_layers)
@@ -154,6 +193,8 @@ def compare_pins(arguments):
     if misses:
         fail(f"{len(misses)} differences between the LEF and the GDS")
     print(f"readback: LEF and GDS agree on the names, layers and shapes of all {len(pins)} pins")
+    if arguments.edges:
+        write_edges(size, pins, directions, arguments.edges)
 
 
 def doctor(arguments):
@@ -185,7 +226,7 @@ def doctor(arguments):
 
 
 def wrapper(arguments):
-    macro, pins, directions = read_lef(arguments.lef)
+    macro, _, pins, directions = read_lef(arguments.lef)
     buses = collections.defaultdict(list)
     for pin in pins:
         if directions.get(pin) in ("INPUT", "OUTPUT"):
@@ -336,6 +377,7 @@ def main():
     command.add_argument("--lef", required=True)
     command.add_argument("--gds", required=True)
     command.add_argument("--map", required=True, help="the platform's GDS layer map")
+    command.add_argument("--edges", help="file for the signal pins by edge and layer")
     command.set_defaults(run=compare_pins)
 
     command = commands.add_parser("doctor", help="copy a GDS with one pin label renamed and one moved")
