@@ -85,6 +85,7 @@ READBACK := $(HANDOFF)/readback
 READBACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 READBACK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 READBACK_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+READBACK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 READBACK_CLOCKS := core_clk host_clk apb_clk
 READBACK_CORNER_slow := slow_1p08V_125C
 READBACK_CORNER_fast := fast_1p32V_m40C
@@ -105,6 +106,9 @@ handoff-readback:
 	@echo "== pins of the top's LEF against its GDS"
 	$(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef --gds $(HANDOFF)/superion_fbc.gds --map $(READBACK_MAP) \
 	  --edges $(READBACK)/pin_edges.tsv
+
+	@echo "== reserved Metal5 tracks over the top's GDS"
+	$(READBACK_PYTHON) scripts/handoff_readback.py reserve --gds $(HANDOFF)/superion_fbc.gds --map $(READBACK_MAP) --tech-lef $(READBACK_TECH_LEF)
 
 	@echo "== port slacks of the top from its Liberty views, in a chip netlist"
 	python3 scripts/handoff_readback.py wrapper --lef $(HANDOFF)/superion_fbc.lef --out $(READBACK)/chip.v
@@ -132,13 +136,14 @@ handoff-readback:
 	python3 scripts/handoff_readback.py parasitics --log $(READBACK)/superion_fbc_parasitics.log
 	@echo "== readback done, port slacks in $(READBACK)/ports.rst"
 
-# Rename one pin label and move another to a wrong layer in a copy of the
-# top's GDS, and expect the pin comparison to refuse it
+# Rename one pin label, move another to a wrong layer and draw a Metal5 box
+# on a reserved track in a copy of the top's GDS, and expect the pin
+# comparison and the reserve readback to refuse it
 handoff-readback-selftest:
 	@echo "== pin comparison on a doctored copy of $(HANDOFF)/superion_fbc.gds"
 	mkdir -p $(READBACK)/selftest
 	$(READBACK_PYTHON) scripts/handoff_readback.py doctor --gds $(HANDOFF)/superion_fbc.gds \
-	  --rename gram_req --move line_strobe --layer 30 25 --out $(READBACK)/selftest/superion_fbc.gds
+	  --rename gram_req --move line_strobe --layer 30 25 --shape 67 0 100 168.0 110 168.3 --out $(READBACK)/selftest/superion_fbc.gds
 	if $(READBACK_PYTHON) scripts/handoff_readback.py pins --lef $(HANDOFF)/superion_fbc.lef \
 	  --gds $(READBACK)/selftest/superion_fbc.gds --map $(READBACK_MAP) > $(READBACK)/selftest/pins.log 2>&1; then \
 	  cat $(READBACK)/selftest/pins.log; echo "FAIL: the pin comparison passed a doctored GDS"; exit 1; \
@@ -146,8 +151,11 @@ handoff-readback-selftest:
 	cat $(READBACK)/selftest/pins.log
 	grep -q 'MISS gram_req: in the LEF, no label in the GDS' $(READBACK)/selftest/pins.log
 	grep -q "MISS line_strobe: LEF layers \['Metal2'\], GDS label layers \['Metal3'\]" $(READBACK)/selftest/pins.log
-	rm -f $(READBACK)/selftest/superion_fbc.gds
 	@echo "== the pin comparison refused the doctored GDS, as it should"
+	! $(READBACK_PYTHON) scripts/handoff_readback.py reserve --gds $(READBACK)/selftest/superion_fbc.gds \
+	  --map $(READBACK_MAP) --tech-lef $(READBACK_TECH_LEF)
+	rm -f $(READBACK)/selftest/superion_fbc.gds
+	@echo "== the reserve readback refused the box on a reserved track, as it should"
 
 	@echo "== port table with one slack made negative, and a parasitics log with a foreign warning"
 	sed '0,/^output\tgram_addr\[0\]\t2.9\t[0-9.]*/s//output\tgram_addr[0]\t2.9\t-0.0100/' $(READBACK)/slow_ports.tsv > $(READBACK)/selftest/slow_ports.tsv

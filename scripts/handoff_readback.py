@@ -87,6 +87,18 @@ def read_layer_map(path):
     return pin_layers, label_layers
 
 
+# Drawing and pin datatypes of each routing layer
+def read_shape_layers(path):
+    layers = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 4 and not words[0].startswith("#") and words[1] in ("NET,SPNET,PIN,LEFPIN,VIA", "PIN,LEFPIN", "FILL"):
+            layers[(int(words[2]), int(words[3]))] = words[0]
+    if not layers:
+        fail(f"no shape layers in {path}")
+    return layers
+
+
 def read_gds(path, macro, pin_layers, label_layers):
     import klayout.db as db
 
@@ -130,22 +142,26 @@ def edge_of(rect, size):
 # Write the signal pins by edge and layer as a table
 def write_edges(size, pins, directions, path):
     groups = collections.defaultdict(collections.Counter)
+    places = collections.defaultdict(list)
     for pin, layers in pins.items():
         if directions.get(pin) not in ("INPUT", "OUTPUT"):
             continue
         for layer, rects in layers.items():
-            edges = {edge_of(rect, size) for rect in rects}
-            for edge in edges:
+            for rect in rects:
+                edge = edge_of(rect, size)
                 groups[(edge, layer)][bus_name(pin)] += 1
+                along = (rect[0] + rect[2]) / 2 if edge in ("north", "south") else (rect[1] + rect[3]) / 2
+                places[(edge, layer)].append(along / 1000)
     rows = []
     for (edge, layer), buses in sorted(groups.items(), key=lambda item: ("north", "east", "south", "west", "inside").index(item[0][0])):
         names = ", ".join(f"``{name}``" + (f" ({count})" if count > 1 else "") for name, count in sorted(buses.items()))
-        rows.append([edge, layer, str(sum(buses.values())), names])
+        span = f"{min(places[(edge, layer)]):.2f} to {max(places[(edge, layer)]):.2f}"
+        rows.append([edge, layer, str(sum(buses.values())), span, names])
     with open(path, "w") as out:
-        for edge, layer, count, names in rows:
-            out.write(f"{edge}\t{layer}\t{count}\t{names}\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
     for row in rows:
-        print(f"readback: {row[0]} edge, {row[1]}: {row[2]} pins")
+        print(f"readback: {row[0]} edge, {row[1]}: {row[2]} pins from {row[3]} um")
     if any(row[0] == "inside" for row in rows):
         fail("a signal pin lies inside the outline, not on an edge")
 
@@ -197,6 +213,61 @@ def compare_pins(arguments):
         write_edges(size, pins, directions, arguments.edges)
 
 
+def read_track_rule(path, layer):
+    pitch = width = None
+    current = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            current = words[1]
+        elif current == layer and len(words) == 2 and words[0] == "PITCH" and pitch is None:
+            pitch = float(words[1])
+        elif current == layer and len(words) == 2 and words[0] == "WIDTH" and width is None:
+            width = float(words[1])
+        elif current == layer and words[:1] == ["END"]:
+            current = None
+    if pitch is None or width is None:
+        fail(f"no pitch or width of {layer} in {path}")
+    return pitch, width
+
+
+def check_reserve(arguments):
+    import klayout.db as db
+
+    pitch, width = read_track_rule(arguments.tech_lef, arguments.layer)
+    period = arguments.every * pitch
+    layers = [key for key, name in read_shape_layers(arguments.map).items() if name == arguments.layer]
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.top_cell()
+    box = top.dbbox()
+
+    # Draw each reserved track one wire wide across the outline
+    tracks = db.Region()
+    count = 0
+    y = 0.0
+    while y <= box.top + 1e-9:
+        tracks.insert(db.DBox(box.left, max(box.bottom, y - width / 2), box.right, min(box.top, y + width / 2)).to_itype(layout.dbu))
+        count += 1
+        y = round(y + period, 6)
+
+    metal = db.Region()
+    for layer, datatype in layers:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            metal += db.Region(top.begin_shapes_rec(index))
+    if metal.is_empty():
+        fail(f"no {arguments.layer} shapes in {arguments.gds}")
+    hits = metal & tracks
+    print(f"readback: {count} reserved {arguments.layer} tracks every {period:.2f} um, "
+          f"{metal.count()} {arguments.layer} shapes in the flattened GDS")
+    for polygon in list(hits.each())[:10]:
+        print(f"readback: MISS {arguments.layer} shape on a reserved track at {polygon.bbox().to_dtype(layout.dbu)}")
+    if not hits.is_empty():
+        fail(f"{hits.count()} pieces of {arguments.layer} on reserved tracks")
+    print(f"readback: no {arguments.layer} shape on a reserved track")
+
+
 def doctor(arguments):
     import klayout.db as db
 
@@ -220,6 +291,9 @@ def doctor(arguments):
                 moved.append(f"label {arguments.move} moved to {arguments.layer[0]}/{arguments.layer[1]}")
     if len(moved) != 2:
         fail(f"the copy changed {len(moved)} labels, not 2")
+    layer, datatype, *corners = arguments.shape
+    top.shapes(layout.layer(int(layer), int(datatype))).insert(db.DBox(*corners))
+    moved.append(f"box {corners} added on {int(layer)}/{int(datatype)}")
     for change in moved:
         print(f"readback: {change} in the copy")
     layout.write(arguments.out)
@@ -380,11 +454,20 @@ def main():
     command.add_argument("--edges", help="file for the signal pins by edge and layer")
     command.set_defaults(run=compare_pins)
 
-    command = commands.add_parser("doctor", help="copy a GDS with one pin label renamed and one moved")
+    command = commands.add_parser("reserve", help="look for shapes on the reserved tracks of a layer in a GDS")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--map", required=True, help="the platform's GDS layer map")
+    command.add_argument("--tech-lef", required=True, help="the technology LEF, for the track pitch and wire width")
+    command.add_argument("--layer", default="Metal5")
+    command.add_argument("--every", type=int, default=4, help="one reserved track in this many")
+    command.set_defaults(run=check_reserve)
+
+    command = commands.add_parser("doctor", help="copy a GDS with one pin label renamed, one moved and a box added")
     command.add_argument("--gds", required=True)
     command.add_argument("--rename", required=True)
     command.add_argument("--move", required=True)
     command.add_argument("--layer", nargs=2, type=int, required=True, help="GDS layer and datatype for the moved label")
+    command.add_argument("--shape", nargs=6, type=float, required=True, help="layer, datatype and corners in um of an added box")
     command.add_argument("--out", required=True)
     command.set_defaults(run=doctor)
 
