@@ -1,69 +1,317 @@
 Integration notes
 =================
 
-Superion-FBC is delivered as one hard block, ``superion_fbc``, that holds
-four placed copies of the hard partition ``scanout_partition``. This page
-tells you what the chip around it must provide and which views the build
-hands over.
+Superion-FBC is delivered as one hard block, ``superion_fbc``, of 4809.60 x
+1693.44 um. It holds four placed copies of the hard partition
+``scanout_partition`` in a row along its south edge, and its own logic and six
+SRAMs along the north. This page gives what you need to place the block in a
+chip and connect it. The behaviour at the ports and the registers are
+specified in *Superion-FBC interface*.
+
+Unless a figure names another source, it was read from today's views, made
+from the layouts of the run records *Partition with input diodes, signed off*
+and *Whole sign-off of the top* (layouts of commit ``3acebfe``), by
+``make handoff-readback`` at commit ``443d61e``. Rerun that target on the
+release views to renew the tables.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level and copies the views into
-``build/handoff/``. The parasitics come from the sign-off runs, so run
-``make signoff`` first.
+``make handoff`` copies the views of both levels from their final layouts and
+sign-off runs into ``build/handoff/`` and fails if one is missing. The
+parasitics come from the sign-off runs, so the sign-off of both levels must
+have run first.
 
-=========== ======================================================= =====================
-View        File                                                    Made by
-=========== ======================================================= =====================
-Layout      ``superion_fbc.gds`` (partitions merged in)             layout flow
-Abstract    ``superion_fbc.lef``                                    layout flow
-Timing      ``superion_fbc_slow.lib``, ``_typ.lib``, ``_fast.lib``  one session a corner
-Netlist     ``superion_fbc.v`` (routed, partitions as cells)        layout flow
-Parasitics  ``superion_fbc_<corner>.spef`` for each corner          sign-off extraction
-Constraints ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc``   ``flow/superion_fbc``
-=========== ======================================================= =====================
+=========== ======================================================= ===================================
+View        Files                                                   Contents
+=========== ======================================================= ===================================
+Layout      ``superion_fbc.gds``                                    the whole block, partitions merged
+Abstract    ``superion_fbc.lef``                                    outline, pins, obstructions
+Timing      ``superion_fbc_slow.lib``, ``_typ.lib``, ``_fast.lib``  functional mode, one view a corner
+Netlist     ``superion_fbc.v``                                      routed, partitions as cells
+Parasitics  ``superion_fbc_<corner>.spef``                          sign-off extraction, three corners
+Constraints ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc``   the block's own constraints
+=========== ======================================================= ===================================
 
-The partition's own views (LEF, Liberty for each corner, GDS and netlist) are
-in the same folder with the prefix ``scanout_partition``. Flat timing across
-the hierarchy needs both levels' netlists and parasitics.
+The partition's views carry the prefix ``scanout_partition`` in the same
+folder. You need them only for flat timing across the hierarchy, which takes
+both netlists and both sets of parasitics. The block's own SDC files call a
+helper of the sign-off tool to find a reference register, so use them as a
+record of the block's budgets and write the chip's constraints from the
+tables below.
+
+Placement and pins
+------------------
+
+Place the block unrotated (R0, MX, MY or R180), because a turned block would
+lay its reserved Metal5 tracks across the chip's (see *Metal5 reserve*). Its
+LEF obstructs Metal1 to TopMetal1 over the whole outline, so a chip route may
+cross the block on TopMetal2 only. Every signal pin lies on an edge. The span
+gives the pin centres along the edge, from the west or south corner:
+
+====== ====== ==== ================== ==========================================================
+Edge   Layer  Pins Span (um)          Ports
+====== ====== ==== ================== ==========================================================
+North  Metal2 156  2347.68 to 2716.32 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+                                      ``line_first``, ``gram_*``
+East   Metal3 6    1028.58 to 1530.90 ``scan_en``, ``scan_mode``, ``scan_in[9:8]``,
+                                      ``scan_out[9:8]``
+South  Metal2 260  84.96 to 4491.36   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
+                                      ``scan_out[7:0]``
+West   Metal3 121  978.18 to 1530.90  ``host_*``, ``apb_*``, ``scan_in[11:10]``,
+                                      ``scan_out[11:10]``
+====== ====== ==== ================== ==========================================================
+
+The north pins stand in the gap between the two merge-buffer SRAMs. The 60
+``sd_data`` bits and the ``sd_valid`` bit of each partition stand below that
+partition, partition 0 at the west end.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed against these budgets. Each counts from the mean
+arrival of the port's clock at the block's registers. Inputs were driven by
+``sg13g2_buf_4`` and outputs loaded with 10 fF. All ``-min`` delays are 0, so
+hold at each port was closed for a chip register clocked at that same mean
+arrival.
+
+============================================== ========== =========== ========
+Ports                                          Clock      Functional  Shift
+============================================== ========== =========== ========
+``line_*``, ``gram_*``                         core_clk   2.9 ns      10 ns
+``sd_data``, ``sd_valid``                      core_clk   2.6 ns      10 ns
+``host_valid``, ``host_pixel``, ``host_ready`` host_clk   4.4 ns      10 ns
+``apb_*`` but ``apb_clk`` and ``apb_rst_n``    apb_clk    16 ns       10 ns
+``scan_in``, ``scan_out`` bits 0 to 9          core_clk   2.9 ns      10 ns
+``scan_in``, ``scan_out`` bit 10               host_clk   2.9 ns      10 ns
+``scan_in``, ``scan_out`` bit 11               apb_clk    2.9 ns      10 ns
+============================================== ========== =========== ========
+
+The Liberty views carry the clock tree from each clock pin to the registers
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
+block's clocks and balance the chip's port registers against that insertion.
+Its mean is 3.24 ns for ``core_clk``, 3.28 ns for ``host_clk`` and 3.26 ns for
+``apb_clk`` at the slow corner, and 1.43, 1.42 and 1.43 ns at the fast corner.
+``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
+port registers on clocks of their own at that latency.
 
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to each other, and the block makes no
-assumption about their phase. Each reset may be asserted at any time without
-a clock; its release is synchronized inside the block. A reset of one domain
-alone is allowed and has the outcomes given in *Superion-FBC interface*.
+============ ========= =================== ==============================================
+Clock        Period    Reset (active low)  Logic
+============ ========= =================== ==============================================
+``core_clk`` 6.4549 ns ``core_rst_n``      scanout, GRAM port, recompression, FIFO read
+``host_clk`` 8.0 ns    ``host_rst_n``      host FIFO write side
+``apb_clk``  40.0 ns   ``apb_rst_n``       APB registers
+============ ========= =================== ==============================================
+
+The three clocks are asynchronous, and every crossing is synchronized inside
+the block. No phase relation is needed between them in functional mode. Each
+reset may be asserted at any time without a clock, and its release is
+synchronized on its own clock. You can reset one domain alone:
+
+=============== ===================================================================
+Reset alone     Outcome
+=============== ===================================================================
+``core_rst_n``  Scanout stops with ``sd_valid`` low and the host FIFO is emptied.
+                A running window ends as aborted, and ``STATUS.TORN`` is set if a
+                write-back had started. The core then fetches the configuration
+                again, and scanout restarts at the next strobe with ``line_first``.
+``host_rst_n``  The host FIFO is emptied and a running window is aborted. A
+                write-back that has started is finished first.
+``apb_rst_n``   The registers return to their reset values and a running window is
+                aborted. Scanout goes on with the configuration that the core holds.
+=============== ===================================================================
+
+``host_ready`` stays low while either side of the host FIFO is in reset,
+``apb_pready`` during the APB reset, and ``gram_req`` and ``sd_valid`` during
+the core reset. No port accepts a transfer while the logic behind it is in
+reset.
 
 Drive ``line_strobe`` from the panel timing generator in the ``core_clk``
-domain, at least 396 cycles apart, and assert ``line_first`` with the strobe
-of the first blanking line of each frame. The first pixels of a line appear
-on the source-driver bus exactly 16 core cycles after the strobe is sampled.
+domain, at least 396 cycles apart, with ``line_first`` high on the strobe of
+the first blanking line of each frame. The first pixels of a line appear on
+``sd_data`` exactly 16 core cycles after the strobe is sampled.
 
 Frame memory
 ------------
 
-The GRAM port expects a memory that can accept a request in every cycle and
-returns read data in order. The frame occupies 716,800 words from
-``GRAM_BASE``. Scanout takes 57% of the port's cycles, and recompression at
-its full rate about 28%.
+The GRAM port expects a memory that accepts a request in every cycle and
+returns read data in request order, at least one cycle after the request. At
+most 24 reads are outstanding. Scanout takes 57% of the port's cycles and
+recompression at its target rate about 28%.
+
+Address map
+~~~~~~~~~~~
+
+The frame is stored as 400 slice rows of 16 slice records, each record 112
+words of 64 bits. The record of slice row ``r`` and slice column ``c`` starts
+at word ``GRAM_BASE + 112 (16 r + c)``, and holds one slot of 14 words for each
+of its eight lines. A full frame of 3200 lines takes 716,800 words, and the
+word address is 20 bits wide, so choose ``GRAM_BASE`` at most 331,776 to keep
+the frame below word 2^20. The layout of a record, bit by bit, is in
+*Compressed record format*.
+
+Start-up contents
+~~~~~~~~~~~~~~~~~
+
+The block accepts any contents in the frame memory. Every record decodes to
+720 pixels whatever its bits, so a memory that powers up with random words
+shows noise until the image is written, and scanout never stalls on it. The
+testbench case ``random_record`` runs scanout and a window over records of
+random words. Write the first image through the host port as windows, or load
+records that the reference model encoded. A line whose words arrive late is
+sent as zeros and counted in ``UNDERRUN_COUNT``.
+
+Spare record slots
+~~~~~~~~~~~~~~~~~~
+
+Spare record slots are being added to the specification in the
+*Superion-FBC design plan*, and this section will give their place in the
+address map once they are fixed.
 
 Power
 -----
 
-Both supply nets enter on TopMetal1 straps, and TopMetal2 is left empty for
-the chip's own power grid. The static IR-drop limit of 3% is shared as 1.5%
-inside the partitions and 1.5% at the top level. Every fourth Metal5 track
-(multiples of 1.68 um from the block's origin) is kept empty for the driver's
-gate-timing lines, so a chip-level route over the block must use the
-remaining tracks.
+The supply nets ``VDD`` and ``VSS`` are pins on vertical TopMetal1 straps,
+2.2 um wide at a pitch of 70.56 um, with VDD and VSS 35.28 um apart.
+TopMetal2 is left free over the whole block for the chip's grid, which must
+reach every strap. The block's static IR-drop limit is 3%, shared as 1.5%
+inside the partitions and 1.5% at the top level. Sign-off computes the drop
+with ideal supplies at the TopMetal1 pins, so the drop of the chip's own grid
+comes on top of the figures below.
+
+================================= ============ ================================
+Figure                            Value        Source
+================================= ============ ================================
+Static IR drop, partition         0.14%        sign-off, *Partition with input
+                                               diodes, signed off*
+Static IR drop, top level         0.167%       sign-off, *Whole sign-off of
+                                               the top*
+Power on the workload, whole      298.5 mW     as above, typical corner
+block (estimate)
+of which the four partitions      163.8 mW     4 x 40.94 mW, each partition's
+(estimate)                                     own run
+of which the six top SRAMs        5.8 mW       top-level sign-off, per instance
+(estimate)
+================================= ============ ================================
+
+The power figures are estimates. They come from the typical corner alone,
+from activity without cell delays (so glitch power is left out), and the top
+counts each partition with the figure of the partition's own run rather than
+from its cells.
+
+Metal5 reserve
+--------------
+
+Every fourth Metal5 track is kept empty across the whole block for the
+driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
+and the reserved tracks are the horizontal lines at multiples of 1.68 um from
+the block's origin, 1009 of them from y = 0 to y = 1693.44 um. In the
+flattened GDS, partitions and SRAMs included, none of the 209,366 Metal5
+shapes touches a reserved track one wire (0.20 um) wide. Place the block with
+its origin on a multiple of 1.68 um in y, so that its reserved tracks
+continue the chip's. The height is 1008 x 1.68 um, so MX keeps them in place
+too.
+
+Note that the LEF obstructs all of Metal5 over the block, and a chip router
+will not use the reserved tracks there. Draw the gate-timing lines over the
+block as pre-routes on those tracks.
 
 Test
 ----
 
 Scan is mux-D with twelve chains (``scan_in[11:0]`` to ``scan_out[11:0]``),
-each inside one clock domain. Chains 0 to 7 run through the partitions (two
-each) and chains 8 to 11 through the top's own registers. Hold ``scan_mode``
-at 1 for the whole test, which opens the clock gates and makes every reset
-come straight from its pin. Shift at 20 MHz with ``scan_en`` at 1.
+each inside one clock domain. Hold ``scan_mode`` at 1 for the whole test,
+which opens the clock gates and takes every reset straight from its pin.
+Shift at 20 MHz with ``scan_en`` at 1, all three clocks in phase from one
+source, and the resets inactive. Capture runs at the shift period with
+``scan_en`` low, and test patterns must not rely on a capture across a clock
+crossing.
+
+The chain lengths below are today's. The top's chain count is being changed,
+so take the release figures from ``make check-scan-shift`` on the release
+layouts.
+
+=================== ============ ========== ====================================
+Chains              Clock        Length     Ports
+=================== ============ ========== ====================================
+0 to 7              ``core_clk`` 1855 each  south edge, two below each partition
+8 and 9             ``core_clk`` 7497, 7498 east edge
+10                  ``host_clk`` 72         west edge
+11                  ``apb_clk``  278        west edge
+=================== ============ ========== ====================================
+
+The longest chain takes 7498 shift cycles, or 375 us at 20 MHz. The lengths
+come from the scan shift check on the layouts of commit ``3acebfe``.
+
+Readback of the views
+---------------------
+
+``make handoff-readback`` loads the views with the open tools as an
+integrator would. It is a readback of the views and no sign-off check. It
+compares the top's LEF pins with the labels and pin shapes of its GDS, looks
+for Metal5 on the reserved tracks of the GDS, times the top's slow and fast
+Liberty views in a chip netlist with ``scripts/handoff_chip.sdc``, and reads
+both routed netlists with their slow parasitics. It takes about a minute.
+``make handoff-readback-selftest`` then shows the comparison and the track
+readback failing on a doctored copy of the GDS.
+
+The 545 pins of the LEF (543 signal pins, ``VDD`` and ``VSS``) agree with the
+GDS in name, layer and shape. The worst port slacks by interface are below,
+beside the sign-off slacks of *Whole sign-off of the top* for the same ports.
+The readback figures are estimates from the block's timing views.
+
+============== ====== ========== ======= ======================= ======== ======================= ========
+Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
+============== ====== ========== ======= ======================= ======== ======================= ========
+GRAM           input  66 of 66   2.9 ns  +0.589 (gram_ready)     +0.211   +0.164 (gram_rdata[43]) +0.176
+GRAM           output 86 of 86   2.9 ns  +1.655 (gram_addr[16])  +1.795   +0.248 (gram_wdata[20]) +0.231
+line strobe    input  2 of 2     2.9 ns  +2.235 (line_strobe)    +1.946   +0.202 (line_strobe)    +0.192
+source drivers output 244 of 244 2.6 ns  +1.597 (sd_valid[0])    +1.914   +0.274 (sd_data[157])   +0.256
+host           input  31 of 31   4.4 ns  +1.813 (host_valid)     +1.616   +0.167 (host_pixel[22]) +0.099
+host           output 1 of 1     4.4 ns  +2.455 (host_ready)     +2.626   +0.143 (host_ready)     +0.208
+APB            input  38 of 47   16.0 ns +16.913 (apb_paddr[7])  +16.328  +0.200 (apb_pwdata[17]) +0.126
+APB            output 34 of 34   16.0 ns +21.222 (apb_prdata[9]) +21.240  +0.203 (apb_pslverr)    +0.261
+============== ====== ========== ======= ======================= ======== ======================= ========
+
+The nine APB write-data bits above bit 22 have no timing arc, because the
+block never reads them. The Liberty views carry no on-chip variation inside
+the block, so the readback's input setup slacks are 0.2 to 0.6 ns more
+optimistic than sign-off's. Its output setup slacks are smaller, mainly
+because the chip's port registers sit at the mean insertion of the Liberty
+view (3.24 ns), where sign-off counts from a reference register at 3.48 ns.
+Keep a margin of that size when you time the chip from these views. The
+views cover the functional mode only.
+
+Both routed netlists and their parasitics load without error. The netlists
+leave out the antenna diodes (86 in each partition and 244 at the top), which
+the parasitics name, so the reader warns once for each of their pins and nets
+(332 and 926 warnings) and drops the diodes' small load. Use the GDS for LVS.
+At the top, 69 drivers have no parasitics because their nets have no wire: 9
+unread APB inputs, 4 tie cells, 50 unused SRAM outputs and 6 leaf buffers of
+the core clock tree that drive nothing.
+
+Open items
+----------
+
+=================================================== ======================================================
+Item                                                Figure
+=================================================== ======================================================
+Narrow, tall windows recompress slowly              235 pixels a kilocycle against 892 (design review row
+                                                    R-12)
+Block larger than the specification                 8.14 mm² against 7 mm², 212,816 cells against about
+                                                    137,000, 14 SRAMs against 18
+Top-level DRC without the kit's extra rules         the partition's ran with them
+Lead of one merge-buffer SRAM clock                 0.007 ns in the final layout, where the flow estimated
+                                                    0.136 ns
+RTL comparison of the top                           16 points on random cycles, 128 merge-buffer inputs
+                                                    rest on the equivalence proof alone
+Reserved Metal5 tracks not shown in the LEF         1009 tracks under a whole-layer obstruction
+Antenna diodes missing from the routed netlists     86 a partition, 244 at the top
+Clock buffers without load at the top               6 leaf buffers of the core clock tree
+Timing views for the shift mode                     none, the views are functional only
+Spare record slots                                  being specified
+Chain count of the top                              being changed
+=================================================== ======================================================
