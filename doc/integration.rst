@@ -35,10 +35,10 @@ Constraints ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc``   the block's 
 
 The partition's views carry the prefix ``scanout_partition`` in the same
 folder. You need them only for flat timing across the hierarchy, which takes
-both netlists and both sets of parasitics. The block's own SDC files call a
-helper of the sign-off tool to find a reference register, so use them as a
-record of the block's budgets and write the chip's constraints from the
-tables below.
+both netlists and both sets of parasitics. The block's own SDC files take a
+reference register from ``at_mean_arrival`` in the sign-off tool's SDC
+library, so use them as a record of the block's budgets and write the chip's
+constraints from the tables below.
 
 Placement and pins
 ------------------

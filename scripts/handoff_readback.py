@@ -109,6 +109,8 @@ def read_gds(path, macro, pin_layers, label_layers):
         fail(f"{path} has no top cell {macro}")
     top = cells[0]
     scale = round(1 / layout.dbu / 1000)
+
+    # Collect the top cell's labels and pin boxes in nanometres
     shapes = collections.defaultdict(set)
     labels = collections.defaultdict(list)
     for index in layout.layer_indexes():
@@ -251,6 +253,7 @@ def check_reserve(arguments):
         count += 1
         y = round(y + period, 6)
 
+    # Collect the layer's shapes through the whole hierarchy
     metal = db.Region()
     for layer, datatype in layers:
         index = layout.find_layer(layer, datatype)
@@ -382,6 +385,7 @@ def table(arguments):
     corners = dict(zip(("slow", "fast"), (arguments.slow, arguments.fast)))
     readback = {corner: read_slacks(path) for corner, path in corners.items()}
     signoff = {corner: read_signoff(path) for corner, path in zip(("slow", "fast"), arguments.signoff)}
+    # Take the worst slack of each interface and direction
     rows = []
     for name, _ in INTERFACES:
         for direction in ("input", "output"):
