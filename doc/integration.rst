@@ -258,6 +258,23 @@ both routed netlists with their slow parasitics. It takes about a minute.
 ``make handoff-readback-selftest`` then shows the comparison and the track
 readback failing on a doctored copy of the GDS.
 
+Both levels passed their whole sign-off on the layouts of commit ``3acebfe``,
+with these figures:
+
+========================================== ===================== ==================
+Figure                                     Value                 Source
+========================================== ===================== ==================
+Setup slack, functional, slow, partition   +0.369 ns             sign-off
+Setup slack, functional, slow, top         +0.097 ns             sign-off
+Hold slack, every mode and corner          +0.051 ns, +0.064 ns  sign-off
+(partition, top)
+Setup slack of both levels as one design   +0.194 ns             flat timing check
+Core clock skew and insertion, flat        0.305 ns, 3.503 ns    clock tree check
+========================================== ===================== ==================
+
+The partition's figures come from *Partition with input diodes, signed off*
+and the others from *Whole sign-off of the top*.
+
 The 545 pins of the LEF (543 signal pins, ``VDD`` and ``VSS``) agree with the
 GDS in name, layer and shape. The worst port slacks by interface are below,
 beside the sign-off slacks of *Whole sign-off of the top* for the same ports.
