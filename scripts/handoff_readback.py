@@ -360,6 +360,10 @@ def read_slacks(path):
 
 
 def read_signoff(path):
+    import os
+
+    if not os.path.isfile(path):
+        fail(f"{path} is missing, run the top's sign-off first")
     worst = {}
     with open(path) as source:
         for row in csv.reader(source, delimiter="\t"):
