@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import os
 import re
 import sys
 
@@ -360,8 +361,6 @@ def read_slacks(path):
 
 
 def read_signoff(path):
-    import os
-
     if not os.path.isfile(path):
         fail(f"{path} is missing, run the top's sign-off first")
     worst = {}
