@@ -171,8 +171,12 @@ South          ``sd_*`` and the partitions' chains (``scan_in[7:0]``,
 The side pins stay below the SRAM row, because the corner SRAMs are 15 µm
 from the die edge. Packed at the least pitch, the north pins bunched at the
 west end of the gap and overflowed the turn round merge bank 0, so they are
-placed at the pitch that fills the gap 20 µm clear of each bank: 400.85 µm
-over 156 pins, rounded down to the 0.48 µm track pitch, gives 2.40 µm.
+given a region 20 µm clear of each bank and a least pitch that would fill
+it: 400.85 µm over 156 pins, rounded down to the 0.48 µm track pitch, gives
+2.40 µm. The pin placer keeps to the region but not to that pitch. In the
+layout of run record 09 the north pins span 2347.68 to 2716.32 µm, and 105
+of the 155 gaps between them are 0.96 µm, so about 370 µm of the gap are used.
+That layout routed without DRC violations.
 
 IHP SRAM pins all lie on the bottom edge of the unturned macro. Only R0 and MX
 are used, because a turned macro would lay its Metal4 supply pins parallel to

@@ -88,7 +88,7 @@ Hold slack, fast                +0.019 ns         +0.064 ns
 Antenna                         not run           0 nets
 Yield-rule check                1 trunk wire      0
 IR drop                         not run           0.167%
-Power (workload, typical)       not run           298.5 mW (169.5 in SRAMs)
+Power (workload, typical)       not run           298.5 mW (163.8 in the partitions, 5.8 in the top SRAMs)
 Utilization, final              not run           62.8%
 Placed cells, top               not run           103,424
 DRC, LVS                        not run           pass
