@@ -99,17 +99,17 @@ Ports                                          Clock      ``func``     ``shift``
 ``sd_data``, ``sd_valid``                      core_clk   2.6 ns       10 ns
 ``host_valid``, ``host_pixel``, ``host_ready`` host_clk   4.4 ns       10 ns
 ``apb_*`` but ``apb_clk`` and ``apb_rst_n``    apb_clk    16 ns        10 ns
-``scan_in``, ``scan_out`` bits 0 to 9          core_clk   2.9 ns       10 ns
-``scan_in``, ``scan_out`` bit 10               host_clk   2.9 ns       10 ns
-``scan_in``, ``scan_out`` bit 11               apb_clk    2.9 ns       10 ns
+``scan_in``, ``scan_out`` bits 0 to 16         core_clk   2.9 ns       10 ns
+``scan_in``, ``scan_out`` bit 17               host_clk   2.9 ns       10 ns
+``scan_in``, ``scan_out`` bit 18               apb_clk    2.9 ns       10 ns
 ============================================== ========== ============ ============
 
 The shift budget is 20% of the 50 ns period. The scan ports carry nothing in
 ``func``, but they get the GRAM budget against their chain's clock there, so
 that no port needs an exception. The top configuration adds that budget as a
 port limit of its own. Chains 0 to 7 run through the partitions (two each)
-and chains 8 and 9 through the top's core logic, chain 10 is the host domain
-and chain 11 the APB domain. If you move a chain to another domain, change
+and chains 8 to 16 through the top's core logic, chain 17 is the host domain
+and chain 18 the APB domain. If you move a chain to another domain, change
 both files.
 
 Partition ports

@@ -86,8 +86,8 @@ Port                  Dir    Width  Function
 ``apb_pslverr``       out    1      APB3
 ``scan_en``           in     1      scan shift enable
 ``scan_mode``         in     1      test mode: clock gates open, reset bypass
-``scan_in``           in     12     scan chain inputs
-``scan_out``          out    12     scan chain outputs
+``scan_in``           in     19     scan chain inputs
+``scan_out``          out    19     scan chain outputs
 ===================== ====== ====== ==================================================
 
 All ports are sampled or driven on the rising edge of their clock.

@@ -30,8 +30,8 @@ module superion_fbc (
   output logic         apb_pslverr,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [18:0]  scan_in,
+  output logic [18:0]  scan_out
 );
 
   import superion_pkg::*;
@@ -369,6 +369,6 @@ module superion_fbc (
   );
 
   // The flow stitches the top's own chains onto these ports
-  assign scan_out[11:8] = 4'b0000;
+  assign scan_out[18:8] = 11'd0;
 
 endmodule

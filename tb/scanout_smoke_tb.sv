@@ -45,7 +45,7 @@ module scanout_smoke_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [11:0]  scan_out;
+  logic [18:0]  scan_out;
 
   superion_fbc dut (
     .core_clk    (core_clk),
@@ -78,7 +78,7 @@ module scanout_smoke_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
-    .scan_in     (12'd0),
+    .scan_in     (19'd0),
     .scan_out    (scan_out)
   );
 

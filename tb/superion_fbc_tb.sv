@@ -59,7 +59,7 @@ module superion_fbc_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [11:0]  scan_out;
+  logic [18:0]  scan_out;
 
   // run state
   string test;
@@ -104,7 +104,7 @@ module superion_fbc_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
-    .scan_in     (12'd0),
+    .scan_in     (19'd0),
     .scan_out    (scan_out)
   );
 

@@ -64,7 +64,7 @@ module xcheck_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [11:0]  scan_out;
+  logic [18:0]  scan_out;
 
   superion_fbc dut (
     .core_clk    (core_clk),
@@ -97,7 +97,7 @@ module xcheck_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
-    .scan_in     (12'h000),
+    .scan_in     (19'h0),
     .scan_out    (scan_out)
   );
 

@@ -54,21 +54,21 @@ set_output_delay {*}$apb_reference -max $port_budget $apb_outputs
 set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
 
 # Scan chains
-# Chains 0 to 9 shift on core_clk (two in each partition and two at the top), chain 10 on host_clk and chain 11 on apb_clk.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+# Chains 0 to 16 shift on core_clk (two in each partition and nine at the top), chain 17 on host_clk and chain 18 on apb_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set_input_delay {*}$core_reference -max $port_budget $core_scan_in
 set_input_delay {*}$core_reference -min 0.0 $core_scan_in
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
 set_output_delay {*}$core_reference -max $port_budget $core_scan_out
 set_output_delay {*}$core_reference -min 0.0 $core_scan_out
-set_input_delay {*}$host_reference -max $port_budget [get_ports {scan_in[10]}]
-set_input_delay {*}$host_reference -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay {*}$host_reference -max $port_budget [get_ports {scan_out[10]}]
-set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay {*}$apb_reference -max $port_budget [get_ports {scan_in[11]}]
-set_input_delay {*}$apb_reference -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay {*}$apb_reference -max $port_budget [get_ports {scan_out[11]}]
-set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay {*}$host_reference -max $port_budget [get_ports {scan_in[17]}]
+set_input_delay {*}$host_reference -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$host_reference -max $port_budget [get_ports {scan_out[17]}]
+set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[17]}]
+set_input_delay {*}$apb_reference -max $port_budget [get_ports {scan_in[18]}]
+set_input_delay {*}$apb_reference -min 0.0 [get_ports {scan_in[18]}]
+set_output_delay {*}$apb_reference -max $port_budget [get_ports {scan_out[18]}]
+set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[18]}]
 
 # Resets
 # Bound each reset to the shift period less the port budget. With scan_mode high it reaches every flop of its domain through the reset_sync bypass, and the tester never changes it while shifting.
