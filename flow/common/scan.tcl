@@ -135,6 +135,15 @@ proc snake_order {insts edge band_height} {
   return $ordered
 }
 
+# Return the position of a port's pin along the edge, in database units
+proc pin_along_edge {block port_name edge} {
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  if {$edge in {east west}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 # Share flops out over chains by their position along the port edge
 proc split_along_edge {insts edge chain_count} {
   set keyed {}
@@ -236,6 +245,16 @@ proc scan_stitch {chains first_stage_pattern} {
     set clock_chains [dict get $chains_of $clock]
     set edge [port_edge $block [lindex [lindex $clock_chains 0] 2]]
     set groups [split_along_edge [dict get $flops_of $clock] $edge [llength $clock_chains]]
+
+    # Give each stretch of flops to the chain whose output pin stands beside it
+    set placed {}
+    foreach chain $clock_chains {
+      lappend placed [list [pin_along_edge $block [lindex $chain 2] $edge] $chain]
+    }
+    set clock_chains {}
+    foreach item [lsort -integer -index 0 $placed] {
+      lappend clock_chains [lindex $item 1]
+    }
 
     foreach chain $clock_chains group $groups {
       lassign $chain clock_port scan_in scan_out

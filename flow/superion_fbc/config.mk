@@ -48,8 +48,11 @@ export POST_PDN_TCL = $(LEVEL_DIR)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {core_clk scan_in[9] scan_out[9]} \
-	{host_clk scan_in[10] scan_out[10]} {apb_clk scan_in[11] scan_out[11]}
+# Nine core chains keep each of the top's chains within a partition chain's length
+export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {core_clk scan_in[9] scan_out[9]} {core_clk scan_in[10] scan_out[10]} \
+	{core_clk scan_in[11] scan_out[11]} {core_clk scan_in[12] scan_out[12]} {core_clk scan_in[13] scan_out[13]} \
+	{core_clk scan_in[14] scan_out[14]} {core_clk scan_in[15] scan_out[15]} {core_clk scan_in[16] scan_out[16]} \
+	{host_clk scan_in[17] scan_out[17]} {apb_clk scan_in[18] scan_out[18]}
 export SCAN_FIRST_STAGE = *first_stage*
 
 # Placement

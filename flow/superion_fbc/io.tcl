@@ -5,8 +5,20 @@ set strip_bottom [microns [[[lindex [instances_of scanout_partition] 0] getBBox]
 
 # Sort the pins by edge. The chains of host_clk and apb_clk end beside the
 # host and APB logic in the west, those of core_clk in the east.
-set west_scan {scan_in[10] scan_out[10] scan_in[11] scan_out[11]}
-set east_scan {scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_en scan_mode}
+set west_scan {}
+set core_chains {}
+foreach chain $::env(SCAN_CHAINS) {
+  lassign $chain clock_port scan_in scan_out
+  if {$clock_port eq "core_clk"} {
+    lappend core_chains $chain
+  } else {
+    lappend west_scan $scan_in $scan_out
+  }
+}
+set east_scan {scan_en scan_mode}
+foreach chain $core_chains {
+  lappend east_scan [lindex $chain 1] [lindex $chain 2]
+}
 set groups [dict create north {} west {} east {} south {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -34,9 +46,24 @@ set pin_pitch [expr {floor(($north_right - $north_left) / [llength [dict get $gr
 
 # Put host, APB and test on the sides of the strip, below the SRAM row, whose
 # corner SRAMs leave no room for wires along the edge
-set side_region "[expr {$strip_bottom + 10}]-[expr {$row_bottom_edge - $keepout}]"
-set_io_pin_constraint -pin_names [dict get $groups west] -region left:$side_region
-set_io_pin_constraint -pin_names [dict get $groups east] -region right:$side_region
+set side_bottom [expr {$strip_bottom + 10}]
+set side_top [expr {$row_bottom_edge - $keepout}]
+set_io_pin_constraint -pin_names [dict get $groups west] -region left:$side_bottom-$side_top
+set_io_pin_constraint -pin_names [dict get $groups east] -region right:$side_bottom-$side_top
+
+# Spread the core chains' port pairs evenly up the east side, in the order of
+# SCAN_CHAINS from the south. The stitch gives each chain the flops level
+# with its output pin, so the chain ends beside its port.
+set die_right [microns [[$block getDieArea] xMax]]
+set stretch [expr {($side_top - $side_bottom) / [llength $core_chains]}]
+set index 0
+foreach chain $core_chains {
+  lassign $chain clock_port scan_in scan_out
+  set centre [expr {$side_bottom + ($index + 0.5) * $stretch}]
+  place_pin -pin_name $scan_in -layer Metal3 -location [list $die_right [expr {$centre - 2.52}]] -force_to_die_boundary
+  place_pin -pin_name $scan_out -layer Metal3 -location [list $die_right [expr {$centre + 2.52}]] -force_to_die_boundary
+  incr index
+}
 
 # Put each source-driver bit and each partition scan port straight below the
 # partition pin that it joins, so that its buffer sits in the south channel
@@ -62,3 +89,4 @@ if {$south_count != [llength [dict get $groups south]]} {
 # Spread the pins at the pitch that fills the north gap
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_pitch -corner_avoidance 20
 puts "io: [llength [dict get $groups north]] pins north, [llength [dict get $groups west]] west, [llength [dict get $groups east]] east, $south_count south"
+puts "io: [llength $core_chains] core chains east, [format %.2f $stretch] um apart"
