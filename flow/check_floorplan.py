@@ -18,9 +18,7 @@ ROW_ALIGNMENT = 15.12
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
-# The top's own chains end beside their logic: host and APB in the west, core in the east
-TOP_WEST_SCAN = {"scan_in[10]", "scan_out[10]", "scan_in[11]", "scan_out[11]"}
-TOP_EAST_SCAN = {"scan_in[8]", "scan_out[8]", "scan_in[9]", "scan_out[9]", "scan_en", "scan_mode"}
+CHAIN_PATTERN = re.compile(r"\{(\S+) (\S+) (\S+)\}")
 
 
 class Check:
@@ -74,6 +72,17 @@ class Floorplan:
 
     def cells(self):
         return [c for c in self.design.components.values() if self.master(c).macro_class == "CORE"]
+
+    def chains(self):
+        return CHAIN_PATTERN.findall(self.settings.get("SCAN_CHAINS", ""))
+
+    def top_scan_edges(self):
+        """The top's own chains end beside their logic: core in the east with
+        the test controls, host and APB in the west"""
+        edges = {"scan_en": "east", "scan_mode": "east"}
+        for clock, scan_in, scan_out in self.chains():
+            edges[scan_in] = edges[scan_out] = "east" if clock == "core_clk" else "west"
+        return edges
 
     # outline and utilization
     def check_outline(self):
@@ -216,17 +225,18 @@ class Floorplan:
 
     def check_pins(self):
         expected = {}
+        top_scan = self.top_scan_edges()
         for name in self.design.pins:
             if name in ("VDD", "VSS"):
                 continue
             if self.level == "scanout_partition":
                 expected[name] = "south" if name.startswith(("sd_", "scan_in", "scan_out")) else "north"
+            elif name in top_scan:
+                expected[name] = top_scan[name]
             elif re.match(r"(core_|line_|gram_)", name):
                 expected[name] = "north"
-            elif re.match(r"(host_|apb_)", name) or name in TOP_WEST_SCAN:
+            elif re.match(r"(host_|apb_)", name):
                 expected[name] = "west"
-            elif name in TOP_EAST_SCAN:
-                expected[name] = "east"
             elif name.startswith(("sd_", "scan_")):
                 expected[name] = "south"
         wrong = [name for name, edge in expected.items() if self.edge_of(self.design.pins[name]) != edge]
@@ -301,12 +311,13 @@ class Floorplan:
         return ""
 
     def check_chains(self):
-        chains = re.findall(r"\{(\S+) (\S+) (\S+)\}", self.settings.get("SCAN_CHAINS", ""))
+        chains = self.chains()
         first_stage = self.settings.get("SCAN_FIRST_STAGE", "*first_stage*").replace("*", ".*")
         scan_flops = {c.name for c in self.cells() if c.master.startswith("sg13g2_sdf")}
         plain_flops = [c.name for c in self.cells() if re.match(r"sg13g2_df", c.master)]
         self.check.expect(not plain_flops, f"{len(plain_flops)} flops were not swapped for scan flops")
         on_chain = set()
+        lengths = {}
         for clock, scan_in, scan_out in chains:
             net = self.design.pin_nets.get(scan_in)
             members = []
@@ -329,7 +340,13 @@ class Floorplan:
                 self.check.expect(not re.match(first_stage, unescape(members[-1])),
                                   f"chain {scan_in} ends on a synchronizer's first stage {unescape(members[-1])}")
             on_chain.update(members)
+            lengths.setdefault(clock, []).append(len(members))
             print(f"chain: {scan_in} -> {scan_out} on {clock}, {len(members)} flops")
+
+        # The stitch shares a clock's flops out evenly, so its chains differ by one flop at most
+        for clock, counts in lengths.items():
+            self.check.expect(max(counts) - min(counts) <= 1,
+                              f"the chains of {clock} hold {min(counts)} to {max(counts)} flops, not equal shares")
         if self.level == "scanout_partition" or chains:
             missing = scan_flops - on_chain
             self.check.expect(not missing, f"{len(missing)} scan flops are on no chain")
