@@ -168,7 +168,7 @@ check-flat-timing-selftest:
 # Scan shift check
 SCAN_BUILD := $(CHECKS_BUILD)/scan
 SCAN_STAGES ?= 6_final 5_route 4_cts 3_place
-SCAN_FLUSH ?= 16384
+SCAN_FLUSH ?= 4096
 scan_stage = $(call latest_stage,$(1),$(SCAN_STAGES))
 scan_files = +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(1) checks/scan_shift_tb.sv
 scan_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top scan_shift_tb --threads 4 -nospecify +flush=$(SCAN_FLUSH)

@@ -8,7 +8,9 @@ from pathlib import Path
 
 PARTITIONS = 4
 PARTITION_CHAINS = 2
-TOP_CHAINS = 12
+TOP_CHAINS = 19
+# A top chain may be this much longer than the longest partition chain
+BALANCE_LIMIT = 1.10
 
 CHAIN_LINE = re.compile(r"^scan: chain scan_in\[(\d+)\] -> scan_out\[(\d+)\] on (\w+), (\d+) flops$")
 SWAP_LINE = re.compile(r"^scan: (\d+) flops swapped for scan flops$")
@@ -120,6 +122,17 @@ def main():
             misses.append(f"{level} scan_in[{chain}] corrupted its pattern ({errors} errors)")
     for key in sorted(set(bench) - set(expected)):
         misses.append(f"{key[0]} scan_in[{key[1]}] is not in the flow's report")
+
+    # The longest chain sets the shift time, so no chain of the top's own may
+    # be far longer than a partition chain.
+    longest_partition = max(partition.values())
+    longest_top = max(top, key=top.get)
+    ratio = top[longest_top] / longest_partition
+    print(f"scan chains: longest top chain scan_in[{longest_top}] {top[longest_top]} flops, "
+          f"{ratio:.3f} times the longest partition chain ({longest_partition})")
+    if ratio > BALANCE_LIMIT:
+        misses.append(f"superion_fbc scan_in[{longest_top}] is {ratio:.3f} times the longest partition chain, "
+                      f"over {BALANCE_LIMIT:.2f}")
 
     for miss in misses:
         print(f"scan chains: MISS {miss}")

@@ -1,7 +1,7 @@
 // Scan shift bench
 module scan_shift_tb;
 
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 19;
   localparam int PARTITION_CHAINS = 2;
   localparam int CHAINS = TOP_CHAINS + PARTITION_CHAINS;
   localparam int TAIL = 256;
@@ -12,7 +12,7 @@ module scan_shift_tb;
 
   logic [CHAINS-1:0] chain_in = '0;
   logic [CHAINS-1:0] chain_out;
-  logic [11:0]       top_out;
+  logic [TOP_CHAINS-1:0] top_out;
   logic [1:0]        partition_out;
 
   assign chain_out = {partition_out, top_out};
@@ -49,7 +49,7 @@ module scan_shift_tb;
     .apb_pslverr (),
     .scan_en     (1'b1),
     .scan_mode   (1'b1),
-    .scan_in     (chain_in[11:0]),
+    .scan_in     (chain_in[TOP_CHAINS-1:0]),
     .scan_out    (top_out)
   );
 
@@ -74,7 +74,7 @@ module scan_shift_tb;
     .sd_valid        (),
     .scan_en         (1'b1),
     .scan_mode       (1'b1),
-    .scan_in         (chain_in[13:12]),
+    .scan_in         (chain_in[CHAINS-1:TOP_CHAINS]),
     .scan_out        (partition_out)
   );
 

@@ -26,9 +26,12 @@ def bench_log(top_lengths, partition_lengths, errors=0, done=True):
     return "\n".join(lines) + "\n"
 
 
-def judge(tmp_path, top_lengths, partition_lengths=(20, 21), swapped=None, **bench):
+TOP_OWN = [(8, 20), (9, 20), (10, 20), (11, 20), (12, 21), (13, 21), (14, 21), (15, 21), (16, 21), (17, 5), (18, 7)]
+
+
+def judge(tmp_path, top_lengths, partition_lengths=(20, 21), swapped=None, top_report=TOP_OWN, **bench):
     write_flow_logs(tmp_path / "partition", [(0, 20), (1, 21)])
-    write_flow_logs(tmp_path / "top", [(8, 50), (9, 51), (10, 5), (11, 7)], swapped)
+    write_flow_logs(tmp_path / "top", top_report, swapped)
     (tmp_path / "run.log").write_text(bench_log(top_lengths, partition_lengths, **bench))
     result = subprocess.run([sys.executable, str(SCRIPT), "--partition-logs", str(tmp_path / "partition"),
                              "--top-logs", str(tmp_path / "top"), "--bench-log", str(tmp_path / "run.log")],
@@ -37,7 +40,7 @@ def judge(tmp_path, top_lengths, partition_lengths=(20, 21), swapped=None, **ben
     return result.returncode, result.stdout
 
 
-GOOD_TOP = [20, 21] * 4 + [50, 51, 5, 7]
+GOOD_TOP = [20, 21] * 4 + [length for _, length in TOP_OWN]
 
 
 def test_matching_chains_pass(tmp_path):
@@ -48,10 +51,10 @@ def test_matching_chains_pass(tmp_path):
 
 def test_short_chain_fails(tmp_path):
     top = list(GOOD_TOP)
-    top[9] = 50
+    top[9] = 19
     code, output = judge(tmp_path, top)
     assert code == 1
-    assert "superion_fbc scan_in[9] is 50 flops long, the flow reports 51" in output
+    assert "superion_fbc scan_in[9] is 19 flops long, the flow reports 20" in output
 
 
 def test_corrupted_pattern_fails(tmp_path):
@@ -76,3 +79,29 @@ def test_unstitched_flops_fail(tmp_path):
     code, output = judge(tmp_path, GOOD_TOP, swapped=120)
     assert code == 1
     assert "but 120 were swapped" in output
+
+
+def test_long_top_chain_fails(tmp_path):
+    report = list(TOP_OWN)
+    report[8] = (16, 24)
+    top = list(GOOD_TOP)
+    top[16] = 24
+    code, output = judge(tmp_path, top, top_report=report)
+    assert code == 1
+    assert "superion_fbc scan_in[16] is 1.143 times the longest partition chain, over 1.10" in output
+
+
+def test_top_chain_within_limit_passes(tmp_path):
+    report = list(TOP_OWN)
+    report[8] = (16, 23)
+    top = list(GOOD_TOP)
+    top[16] = 23
+    code, output = judge(tmp_path, top, top_report=report)
+    assert code == 0
+    assert "1.095 times the longest partition chain" in output
+
+
+def test_missing_top_chain_fails(tmp_path):
+    code, output = judge(tmp_path, GOOD_TOP[:-1], top_report=TOP_OWN[:-1])
+    assert code == 1
+    assert "the reports give 2 partition chains and 18 top chains" in output

@@ -190,14 +190,14 @@ Chains                 Count   Expected length
 ====================== ======= ==============================================
 top ``scan_in[7:0]``   8       the partition chain behind it, two for each
                                partition instance
-top ``scan_in[11:8]``  4       the top's own chains in the top's report
+top ``scan_in[18:8]``  11      the top's own chains in the top's report
 partition              2       the partition's report
 ``scan_in[1:0]``
 ====================== ======= ==============================================
 
-Every chain is first filled with 16,384 zeros (``SCAN_FLUSH``), which must
+Every chain is first filled with 4,096 zeros (``SCAN_FLUSH``), which must
 exceed the longest chain. A single 1 then goes in, followed by a
-pseudo-random pattern that differs from chain to chain, for another 16,640
+pseudo-random pattern that differs from chain to chain, for another 4,352
 cycles. The bench samples each ``scan_out`` on the falling edge. The cycle at
 which the 1 appears gives the chain length, and every later bit must match
 the pattern. Anything other than 0 before the 1 counts as an error.
@@ -206,7 +206,9 @@ The judge ``checks/scan_chains.py`` reads the swap count from the flow's
 ``2_1_floorplan.log`` and the chain lengths from ``3_3_place_gp.log`` of each
 level, and checks that the chains hold every swapped flop. It fails when a
 chain is missing, has another length than reported, never shows its 1, or
-changes its pattern.
+changes its pattern. It also fails when the longest of the top's own chains
+is more than 1.10 times the longest partition chain, the balance that the
+plan asks for, and it prints that ratio on every run.
 
 ``make check-scan-shift`` takes about 20 seconds.
 ``make check-scan-shift-selftest`` runs the judge on logs that the test
