@@ -160,9 +160,10 @@ Edge           Pins
 North          ``core_clk``, ``core_rst_n``, ``line_*``, ``gram_*``, spread
                evenly over the gap between the merge banks
 West           ``host_*``, ``apb_*``, and the chains of ``host_clk`` and
-               ``apb_clk`` (``scan_in[10]``, ``[11]`` and their outputs)
-East           the chains of ``core_clk`` (``scan_in[8]``, ``[9]`` and their
-               outputs), ``scan_en``, ``scan_mode``
+               ``apb_clk`` (``scan_in[17]``, ``[18]`` and their outputs)
+East           the chains of ``core_clk`` (``scan_in[16:8]`` and their
+               outputs), each pair in its own ninth of the side, and
+               ``scan_en``, ``scan_mode``
 South          ``sd_*`` and the partitions' chains (``scan_in[7:0]``,
                ``scan_out[7:0]``), each straight below the partition pin that it
                joins
@@ -259,24 +260,62 @@ The place-and-route tool has no scan commands, so two odb scripts do the work.
 After the floorplan, every flop is replaced by its scan twin (the same name
 with an ``s`` in front, such as ``sg13g2_sdfrbpq_1``), with ``SCE`` on
 ``scan_en``. After the first global placement, the flops of each clock are
-shared out over that clock's chains by their position along the edge of the
-chain ports, and each chain runs as a snake from the far side to that edge.
+shared out evenly over that clock's chains by their position along the edge
+of the chain ports. Each stretch goes to the chain whose output pin stands
+beside it, and each chain runs as a snake from the far side to that edge.
 A chain never ends on a synchronizer's first stage (``*first_stage*``). The
-ports are placed where the chains end, so the stitch follows the pins.
+chain lengths thus follow from the flop count, and only the number of chains
+is fixed, by the ports in the RTL.
 
 ======================= ============================================================
 Level                   Chains
 ======================= ============================================================
 ``scanout_partition``   ``scan_in[0]``, ``scan_in[1]``, both on ``core_clk``, ending
                         at the south edge
-``superion_fbc``        ``scan_in[8]`` and ``[9]`` on ``core_clk``, ending at the
-                        east edge, ``[10]`` on ``host_clk`` and ``[11]`` on
+``superion_fbc``        ``scan_in[8]`` to ``[16]`` on ``core_clk``, ending at the
+                        east edge, ``[17]`` on ``host_clk`` and ``[18]`` on
                         ``apb_clk``, ending at the west edge. Bits 0 to 7 are the
                         partitions' chains, with their ports on the south edge.
 ======================= ============================================================
 
+The longest chain sets the shift time, so the top's ``core_clk`` flops are
+cut into enough chains that none is longer than a partition chain. The
+partition holds 3,710 flops on two chains of 1,855. The top holds 14,995
+flops on ``core_clk``, so it needs 14,995 / 1,855 = 8.1, rounded up to nine
+chains of 1,666 or 1,667 flops. The longest chain of the block is then a
+partition chain, and a load at 20 MHz takes 1,855 x 50 ns = 92.75 µs, where
+two top chains of 7,498 took 374.9 µs.
+
+The margin to the plan's limit of 10% (2,040 flops against today's
+partition chain) covers the expected changes to the lanes:
+
+============================================== ========== ========== =======
+Change                                         Top chain  Partition  Ratio
+                                                          chain
+============================================== ========== ========== =======
+None                                           1,667      1,855      0.90
+3,000 fewer flops in the encoder               1,333      1,855      0.72
+3,000 more flops at the top                    2,000      1,855      1.08
+800 fewer flops in the decoder lane            1,578      1,455      1.08
+============================================== ========== ========== =======
+
+The decoder lane (2,889 flops at the top) is present in both levels, so a cut
+there shortens a partition chain by half of it and a top chain by a ninth.
+A cut of more than 853 flops there, with nothing else changed, would take
+the top over the limit. The scan shift check reports the ratio on every
+layout (see *Project checks*, section Scan shift check). If you change the
+number of chains, change the port width in the RTL and the benches,
+``SCAN_CHAINS`` in the top's flow settings, the chain lists of both top
+SDC files and the chain count of the scan shift check. The pins and the
+stitch follow ``SCAN_CHAINS``.
+
 Resizing builds a buffer tree on ``scan_en`` with a fanout of 8 at most, which
-the floorplan check traces.
+the floorplan check traces. That check also follows every chain from its
+input to its output and fails when a pin is on another edge than the table
+of pins gives, when a chain mixes clocks or ends on a first stage, and when
+the chains of one clock differ by more than one flop.
+``flow/test_check_floorplan.py`` runs these parts on small top-level designs
+with one fault each and expects each to fail.
 
 Clock plan
 ----------

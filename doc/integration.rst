@@ -62,8 +62,22 @@ remaining tracks.
 Test
 ----
 
-Scan is mux-D with twelve chains (``scan_in[11:0]`` to ``scan_out[11:0]``),
-each inside one clock domain. Chains 0 to 7 run through the partitions (two
-each) and chains 8 to 11 through the top's own registers. Hold ``scan_mode``
-at 1 for the whole test, which opens the clock gates and makes every reset
-come straight from its pin. Shift at 20 MHz with ``scan_en`` at 1.
+Scan is mux-D with nineteen chains (``scan_in[18:0]`` to ``scan_out[18:0]``),
+each inside one clock domain. Hold ``scan_mode`` at 1 for the whole test,
+which opens the clock gates and makes every reset come straight from its pin.
+Shift at 20 MHz with ``scan_en`` at 1.
+
+============ ============ ============ ======================================
+Chains       Clock        Flops        Registers
+============ ============ ============ ======================================
+0 to 7       ``core_clk`` 1,855 each   the partitions, two chains each
+8 to 16      ``core_clk`` 1,666 or     the top's core logic
+                          1,667 each
+17           ``host_clk`` 72           the host-side registers
+18           ``apb_clk``  278          the APB-side registers
+============ ============ ============ ======================================
+
+The longest chain holds 1,855 flops, so one load or unload takes 1,855 shift
+cycles, 92.75 µs at 20 MHz. The lengths come from the current layout and
+change with the RTL. The flow reports them in its placement log
+(``scan: chain`` lines).

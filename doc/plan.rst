@@ -182,11 +182,13 @@ its own local tree. The crossing logic in the host FIFO and the registers
 keeps the synchronizer's output, and in test mode ``reset_stage`` passes the
 pin's reset through like ``reset_sync``.
 
-Scan is mux-D. Each partition has two chains with ports in its RTL, and the
-top has its own chains in each domain. No chain ends on a synchronizer's first
-stage. In the ``shift`` mode all clocks run at 20 MHz with ``scan_en`` and
-``scan_mode`` at 1. ``scan_en`` and ``scan_mode`` cross the partition boundary
-as plain buffered wires.
+Scan is mux-D. Each partition has two chains with ports in its RTL. The top
+has nine chains of its own on ``core_clk``, so that none is more than 10%
+longer than a partition chain, and one each on ``host_clk`` and ``apb_clk``.
+The count is derived in *Floorplan, power grid and clock plan*, section Scan.
+No chain ends on a synchronizer's first stage. In the ``shift`` mode all
+clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_en``
+and ``scan_mode`` cross the partition boundary as plain buffered wires.
 
 The core clock tree is built per level. The partition's tree is balanced at
 its ``core_clk`` pin, and the top balances its own registers and SRAMs against
