@@ -55,6 +55,12 @@ Closed:
   both levels were byte for byte those that were signed off.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
+- The top's `core_clk` flops now form nine scan chains of 1,666 or 1,667
+  flops in place of two of 7,498 (runs/10), which widens `scan_in` and
+  `scan_out` to 19 bits after the sign-off above. That layout passes the
+  floorplan, scan shift, flat timing and clock tree checks, but the
+  yield-rule check finds two clock-trunk wires below Metal4, and the top has
+  not been through sign-off again.
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
   kilocycle, because each record waits in the single record buffer until
   scanout leaves its row.
