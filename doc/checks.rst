@@ -210,7 +210,7 @@ changes its pattern. It also fails when the longest of the top's own chains
 is more than 1.10 times the longest partition chain, the balance that the
 plan asks for, and it prints that ratio on every run.
 
-``make check-scan-shift`` takes about 20 seconds.
+``make check-scan-shift`` takes about 10 seconds.
 ``make check-scan-shift-selftest`` runs the judge on logs that the test
 writes itself. ``make check-scan-shift-cut`` ties the scan input of one flop
 low in a copy of the partition netlist (``checks/cut_scan_link.py``) and

@@ -21,9 +21,9 @@ def pin_at(name, edge, offset, direction):
 
 
 def write_design(path, chains, edges=None, names=None, extra=None, clocks=None):
-    """One flop a chain, each chain on its own clock port, and scan_en through
-    two buffers. edges, names, extra and clocks change the pin edge, flop name,
-    added flops and clock of single chains."""
+    """One flop a chain, clocked from its chain's clock port, and scan_en
+    through two buffers. edges, names, extra and clocks change the pin edge,
+    last flop's name, added flops and clock of single chains."""
     edges = edges or {}
     names = names or {}
     extra = extra or {}
