@@ -62,10 +62,12 @@ The yield-rule check failed on the routed top:
 
 The net leaves the root inverter of the recompress lanes' gated clock,
 ``clkbuf_0__000341_`` at (2314.08, 1239.84), which the new placement put among
-the leaf nets of the core tree. Every Metal4 track over the cell carries a
-core-clock leaf wire or the inverter's own input, so the output runs 3.8 µm
-down on Metal2, one row past the 3 µm of pin access, before it reaches
-Metal4. The run record *Frozen RTL through the CI flow* showed the same net
+the leaf nets of the core tree. Both of the inverter's nets carry the tree's
+non-default rule, whose Metal4 spacing of 0.56 µm leaves the tracks beside
+each wire empty. The input took the Metal4 track at x = 2315.52 µm and
+core-clock leaf wires hold 2316.48 and 2316.96, so the output found no track
+over its pin at 2316.00 and ran 3.8 µm down on Metal2, one row past the 3 µm
+of pin access, before it reached Metal4. The run record *Frozen RTL through the CI flow* showed the same net
 with one such wire in another place.
 The violation follows the placement and not the chains, and it stands in
 ``signoff/pending`` until a fix for this net is found.
