@@ -222,7 +222,7 @@ block as pre-routes on those tracks.
 Test
 ----
 
-Scan is mux-D with twelve chains (``scan_in[11:0]`` to ``scan_out[11:0]``),
+Scan is mux-D with nineteen chains (``scan_in[18:0]`` to ``scan_out[18:0]``),
 each inside one clock domain. Hold ``scan_mode`` at 1 for the whole test,
 which opens the clock gates and takes every reset straight from its pin.
 Shift at 20 MHz with ``scan_en`` at 1, all three clocks in phase from one
@@ -230,105 +230,19 @@ source, and the resets inactive. Capture runs at the shift period with
 ``scan_en`` low, and test patterns must not rely on a capture across a clock
 crossing.
 
-The chain lengths below are today's. The top's chain count is being changed,
-so take the release figures from ``make check-scan-shift`` on the release
-layouts.
+============ ============ ============ ======================================
+Chains       Clock        Flops        Registers
+============ ============ ============ ======================================
+0 to 7       ``core_clk`` 1,855 each   the partitions, two chains each
+8 to 16      ``core_clk`` 1,666 or     the top's core logic
+                          1,667 each
+17           ``host_clk`` 72           the host-side registers
+18           ``apb_clk``  278          the APB-side registers
+============ ============ ============ ======================================
 
-=================== ============ ========== ====================================
-Chains              Clock        Length     Ports
-=================== ============ ========== ====================================
-0 to 7              ``core_clk`` 1855 each  south edge, two below each partition
-8 and 9             ``core_clk`` 7497, 7498 east edge
-10                  ``host_clk`` 72         west edge
-11                  ``apb_clk``  278        west edge
-=================== ============ ========== ====================================
-
-The longest chain takes 7498 shift cycles, or 375 us at 20 MHz. The lengths
-come from the scan shift check on the layouts of commit ``3acebfe``.
-
-Readback of the views
----------------------
-
-``make handoff-readback`` loads the views with the open tools as an
-integrator would. It is a readback of the views and no sign-off check. It
-compares the top's LEF pins with the labels and pin shapes of its GDS, looks
-for Metal5 on the reserved tracks of the GDS, times the top's slow and fast
-Liberty views in a chip netlist with ``scripts/handoff_chip.sdc``, and reads
-both routed netlists with their slow parasitics. It takes about a minute.
-``make handoff-readback-selftest`` then shows the comparison and the track
-readback failing on a doctored copy of the GDS.
-
-Both levels passed their whole sign-off on the layouts of commit ``3acebfe``,
-with these figures:
-
-========================================== ===================== ==================
-Figure                                     Value                 Source
-========================================== ===================== ==================
-Setup slack, functional, slow, partition   +0.369 ns             sign-off
-Setup slack, functional, slow, top         +0.097 ns             sign-off
-Hold slack, every mode and corner          +0.051 ns, +0.064 ns  sign-off
-(partition, top)
-Setup slack of both levels as one design   +0.194 ns             flat timing check
-Core clock skew and insertion, flat        0.305 ns, 3.503 ns    clock tree check
-========================================== ===================== ==================
-
-The partition's figures come from *Partition with input diodes, signed off*
-and the others from *Whole sign-off of the top*.
-
-The 545 pins of the LEF (543 signal pins, ``VDD`` and ``VSS``) agree with the
-GDS in name, layer and shape. The worst port slacks by interface are below,
-beside the sign-off slacks of *Whole sign-off of the top* for the same ports.
-The readback figures are estimates from the block's timing views.
-
-============== ====== ========== ======= ======================= ======== ======================= ========
-Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
-============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.589 (gram_ready)     +0.211   +0.164 (gram_rdata[43]) +0.176
-GRAM           output 86 of 86   2.9 ns  +1.655 (gram_addr[16])  +1.795   +0.248 (gram_wdata[20]) +0.231
-line strobe    input  2 of 2     2.9 ns  +2.235 (line_strobe)    +1.946   +0.202 (line_strobe)    +0.192
-source drivers output 244 of 244 2.6 ns  +1.597 (sd_valid[0])    +1.914   +0.274 (sd_data[157])   +0.256
-host           input  31 of 31   4.4 ns  +1.813 (host_valid)     +1.616   +0.167 (host_pixel[22]) +0.099
-host           output 1 of 1     4.4 ns  +2.455 (host_ready)     +2.626   +0.143 (host_ready)     +0.208
-APB            input  38 of 47   16.0 ns +16.913 (apb_paddr[7])  +16.328  +0.200 (apb_pwdata[17]) +0.126
-APB            output 34 of 34   16.0 ns +21.222 (apb_prdata[9]) +21.240  +0.203 (apb_pslverr)    +0.261
-============== ====== ========== ======= ======================= ======== ======================= ========
-
-The nine APB write-data bits above bit 22 have no timing arc, because the
-block never reads them. The Liberty views carry no on-chip variation inside
-the block, so the readback's input setup slacks are 0.2 to 0.6 ns more
-optimistic than sign-off's. Its output setup slacks are smaller, mainly
-because the chip's port registers sit at the mean insertion of the Liberty
-view (3.24 ns), where sign-off counts from a reference register at 3.48 ns.
-Keep a margin of that size when you time the chip from these views. The
-views cover the functional mode only.
-
-Both routed netlists and their parasitics load without error. The netlists
-leave out the antenna diodes (86 in each partition and 244 at the top), which
-the parasitics name, so the reader warns once for each of their pins and nets
-(332 and 926 warnings) and drops the diodes' small load. Use the GDS for LVS.
-At the top, 69 drivers have no parasitics because their nets have no wire: 9
-unread APB inputs, 4 tie cells, 50 unused SRAM outputs and 6 leaf buffers of
-the core clock tree that drive nothing.
-
-Open items
-----------
-
-=================================================== ======================================================
-Item                                                Figure
-=================================================== ======================================================
-Narrow, tall windows recompress slowly              235 pixels a kilocycle against 892 (design review row
-                                                    R-12)
-Block larger than the specification                 8.14 mm² against 7 mm², 212,816 cells against about
-                                                    137,000, 14 SRAMs against 18
-Top-level DRC without the kit's extra rules         the partition's ran with them
-Lead of one merge-buffer SRAM clock                 0.007 ns in the final layout, where the flow estimated
-                                                    0.136 ns
-RTL comparison of the top                           16 points on random cycles, 128 merge-buffer inputs
-                                                    rest on the equivalence proof alone
-Reserved Metal5 tracks not shown in the LEF         1009 tracks under a whole-layer obstruction
-Antenna diodes missing from the routed netlists     86 a partition, 244 at the top
-Clock buffers without load at the top               6 leaf buffers of the core clock tree
-Timing views for the shift mode                     none, the views are functional only
-Spare record slots                                  being specified
-Chain count of the top                              being changed
-=================================================== ======================================================
+The longest chain holds 1,855 flops, so one load or unload takes 1,855 shift
+cycles, 92.75 µs at 20 MHz. The lengths come from the scan shift check on a
+trial layout of the frozen RTL with nine top chains (run record *Nine core
+chains at the top*). They change with the RTL, so take the release figures
+from ``make check-scan-shift`` on the release layouts. The flow also reports
+them in its placement log (``scan: chain`` lines).

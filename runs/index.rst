@@ -15,4 +15,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``09-signoff-top.rst``                     top       sign-off  +0.097 ns 0   +0.064 ns 32       0   6.598 mm²
 ``10-sram-clock-buffers.rst``              partition GDS       +0.25 ns  —   —         —        0   —
 ``10-sram-clock-buffers.rst``              top       GDS       +0.28 ns  —   —         —        0   —
+``11-area-synthesis.rst``                   top       placement +0.213 ns 0   —         —        —   —
+``12-balanced-top-chains.rst``             top       GDS       +0.328 ns 0   +0.064 ns —        0   6.598 mm²
 ========================================== ========= ========= ========= === ========= ======== === =========
