@@ -20,6 +20,8 @@ Module              Contents
                     color, noise, full-range edges)
 ``make_cases.py``   the case table and the case file writer
 ``decode_dump.py``  command-line group trace of a record line
+``writeback.py``    cycle model of the recompress path's GRAM traffic against
+                    scanout, with spare record slots
 ``test_*.py``       tests of the codec, the scenario and the committed cases
 =================== ============================================================
 
@@ -103,6 +105,37 @@ Version 0 is the initial record, so a slice that two windows touch has
 versions 0, 1 and 2. The model applies every window in full. When a testbench
 aborts a window with a reset, it must accept either the old or the new
 version of the slices that the window touches.
+
+Write-back timing
+-----------------
+
+``writeback.py`` follows the recompress path cycle by cycle for the rate
+figures of *Superion-FBC design plan*. It models the line strobes and the
+prefetch of 224 words a line, the port frames of three cycles with the
+prefetch's urgency, the eight-word read credit, a decoder and an encoder of
+one pixel a cycle with the 1024-pixel merge buffer between them, the single
+record buffer, the zone rule, the spares and the copies with their port
+order. GRAM words carry a tag of the record that wrote them instead of data.
+Read data returns four cycles after the grant. The host port is not
+modelled, and host pixels are taken to be always there.
+
+``tall_window(columns, start)`` runs a window of one to four slice columns
+and returns the write-back ends, the ``narrow_window_px_per_kcycle`` figure
+(``rate()``), the most spares in use, the records sent through spares, the
+cycles that a finished record waited for a spare, and two checks: home
+writes that met the prefetch of a line of their row, and late lines. To
+print the table of the plan, run::
+
+    python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 8
+    python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 0
+
+Each takes about ten minutes. A run can also stop at a core reset
+(``reset_at``), and then gives the torn and lost records, or take a host or
+APB abort (``abort_at``) and run on until the copies end.
+
+With the engine alone the model gives 1020 pixels a kilocycle, against 1022
+from the ``workload`` run, and one column without spares 228 (235 from the
+``narrow_window`` run on 24 lines).
 
 Case files
 ----------
@@ -191,6 +224,11 @@ Tests
 gradient, noise, text-like and full-range content, the 896-bit budget and the
 zero fill of every encoded line, the error bound of each group, hand-worked
 bit patterns of every group kind, partial records for every first line,
-random records, and all mode codes. They also rebuild every case and compare
+random records, and all mode codes. The write-back tests check that one
+column without spares misses 892 pixels a kilocycle, that one, two and three
+columns meet it at every start with no wait for a spare, that four columns
+meet it in step with scanout, and what a core reset during a copy or a write
+to a spare and an abort with spares in use leave in the frame memory. They
+also rebuild every case and compare
 it with the committed files, so you must run ``make cases`` and commit its
 output after you change the codec or the case table. The tests need pytest.
