@@ -2,8 +2,8 @@
 
 import pytest
 
-from model.writeback import (LINE_CYCLES, RECORD_WORDS, ROW_PERIOD, SPARES, Engine, home_address, phases,
-                             spare_address, tall_window)
+from model.writeback import (LINE_CYCLES, RECORD_WORDS, ROW_PERIOD, SPARE_BASE, SPARES, Engine, home_address,
+                             phases, spare_address, spare_area_fits, tall_window)
 
 TARGET = 892
 
@@ -50,6 +50,19 @@ def test_four_columns_in_step(start):
           f"{result.spare_writes} records through spares")
     assert meets_target(result)
     assert result.spares_peak == SPARES and result.spare_wait_cycles > 0
+
+
+def test_spare_area_placement():
+    assert spare_area_fits(SPARE_BASE)
+    assert spare_area_fits(0xAF000, gram_base=0)
+    assert spare_area_fits(0xFFFFF - 895)
+    assert spare_area_fits(0x10000 - 896)
+    assert not spare_area_fits(0xFFFFF - 894)
+    assert not spare_area_fits(0x10000 - 895)
+    assert not spare_area_fits(0xBF000 - 1)
+    assert not spare_area_fits(0xAF000)
+    assert spare_area_fits(0x10000 + 224 * 16, active_lines=16)
+    print("spare area placement against the frame checked")
 
 
 def spare_engine():

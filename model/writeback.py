@@ -21,7 +21,8 @@ MERGE_PIXELS = 1024
 ENCODER_LEAD = 91
 SPARES = 8
 GRAM_BASE = 0x10000
-SPARE_BASE = 0xB0000
+SPARE_BASE = 0xBF000
+SPARE_WORDS = 8 * RECORD_WORDS
 ROW_PERIOD = 8 * LINE_CYCLES
 
 
@@ -39,6 +40,14 @@ def home_address(row, column, gram_base=GRAM_BASE):
 
 def spare_address(index, spare_base=SPARE_BASE):
     return spare_base + index * RECORD_WORDS
+
+
+# the start of a window is refused when this is false
+def spare_area_fits(spare_base, gram_base=GRAM_BASE, active_lines=ACTIVE_LINES):
+    frame_end = gram_base + 2 * RECORD_WORDS * active_lines
+    if spare_base + SPARE_WORDS > 1 << 20:
+        return False
+    return spare_base + SPARE_WORDS <= gram_base or spare_base >= frame_end
 
 
 def zone(row):
