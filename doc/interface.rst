@@ -32,16 +32,18 @@ Reset                   Outcome
 ``core_rst_n``          Scanout stops and ``sd_valid`` is low. The host FIFO is
                         emptied (both pointers). A running window ends as
                         aborted (``STATUS.ABORTED``), and ``STATUS.TORN`` is
-                        set if a write-back had started and not finished.
-                        After the reset the core requests the configuration
-                        again, and scanout restarts at the next strobe with
-                        ``line_first``.
+                        set if a write home (a write-back or a copy) had
+                        started and not finished. Records in spares are
+                        dropped. After the reset the core requests the
+                        configuration again, and scanout restarts at the next
+                        strobe with ``line_first``.
 ``host_rst_n``          The host FIFO is emptied (both pointers). A running
-                        window is aborted as for a core reset; a write-back
-                        that has started is finished first.
+                        window is aborted as for a core reset, but the write
+                        under way is finished and every record in a spare is
+                        copied home first.
 ``apb_rst_n``           The registers return to their reset values. A running
-                        window is aborted as above, and scanout goes on with
-                        the configuration that the core holds.
+                        window is aborted as for a host reset, and scanout
+                        goes on with the configuration that the core holds.
 ======================= =======================================================
 
 ``host_ready`` is low while either side of the host FIFO is in reset, and for
@@ -101,13 +103,23 @@ A request is transferred at each rising edge of ``core_clk`` at which
 request has not been transferred. Read data returns in request order, one
 word for each cycle with ``gram_rvalid`` high, any number of cycles (at least
 one) after the transfer. The frame memory must be able to accept one request
-in every cycle. At most 24 reads are outstanding.
+in every cycle. At most 24 reads are outstanding. A read must return the
+data of the last write to its address that was transferred before it,
+because a copy can read a spare in the cycles right after the spare was
+written.
+
+The block accesses only the records of the frame (``GRAM_BASE`` onwards,
+``224 x ACTIVE_LINES`` words) and the spare area (``SPARE_BASE`` onwards,
+896 words).
 
 The port is shared by the prefetch and the recompress path in frames of three
 cycles. Two cycles of each frame belong to the prefetch and the third to the
 recompress path. A cycle that its owner does not use goes to the other. Once
 the prefetch of a line is 300 cycles past the strobe that started it and not
-yet issued in full, it takes every cycle until it is.
+yet issued in full, it takes every cycle until it is. The recompress path
+spends its cycles on its own reads, its write-backs and the copies from
+spares, in the order given in *Superion-FBC design plan*, and a copy never
+takes a cycle of the prefetch.
 
 Scanout
 -------
@@ -191,19 +203,126 @@ starts its write-back only while the prefetch is outside panel lines
 ``8 r - 1`` to ``8 r + 7`` (the line period in which the prefetch fetches
 panel line ``8 r - 1`` is included, since line ``8 r`` would be fetched in the
 next one; during blanking the prefetch counts as fetching panel line
-``L - BLANK_LINES + 1`` of line ``L``). The prefetch does not start a line of
-row ``r`` while a write-back to row ``r`` is under way. Each frame therefore
-shows each slice either entirely old or entirely new.
+``L - BLANK_LINES + 1`` of line ``L``). These nine line periods are the
+zone of row ``r``. The prefetch does not start a line of row ``r`` while a
+write-back or a copy to row ``r`` is under way. Each frame therefore shows
+each slice either entirely old or entirely new.
+
+A record that is finished while the prefetch is in the zone of its row is
+written to a free spare instead, with no wait for the prefetch, and is copied
+home once the prefetch has left that zone. The copy writes words ``14 x
+first_line`` to 111 of the home slot, in order, from the same words of the
+spare, and follows the rule above for a write-back. A finished record waits
+for scanout only while all eight spares are in use.
 
 A record is not read while a write-back of the same record is pending or
 under way.
+
+Spare record slots
+~~~~~~~~~~~~~~~~~~
+
+Spare ``s`` (0 to 7) occupies words ``SPARE_BASE + 112 s`` to ``SPARE_BASE +
+112 s + 111``. A spare is in use from the first word written to it until the
+last word of its copy home is written. You must not write the spare area
+while a spare is in use, because the copy would carry your words home. Its
+contents are undefined at other times, and you can use those 896 words for
+anything else while ``STATUS.BUSY`` is 0 and ``STATUS.SPARES`` reads 0.
+
+A window is done when its last record is home, so ``STATUS.DONE`` means that
+every slice of the window holds its new record at home. After ``DONE``, or
+when ``STATUS.BUSY`` and ``STATUS.SPARES`` both read 0, you can read the
+frame memory and find the newest record of every slice at its home. While a
+spare is in use, the home of its slice still holds the previous record.
+
+``WIN_CMD.START`` is refused like a window that does not fit the panel
+(``STATUS.WIN_ERROR``) when the spare area does not lie within the 20-bit
+address space or overlaps the records of the frame, that is when
+``SPARE_BASE + 896`` exceeds 2^20, or when ``SPARE_BASE + 896 > GRAM_BASE``
+and ``SPARE_BASE < GRAM_BASE + 224 x ACTIVE_LINES``.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================== ===========================================
+Case                                            Outcome
+=============================================== ===========================================
+A second window touches a slice whose record    Cannot happen. The core starts a window
+is still in a spare                             only when every spare is free, and a start
+                                                that reaches it earlier waits in the core.
+                                                The window then reads the record from its
+                                                home, where the copy has put it.
+Write-back or copy to row ``r`` and the         The write starts only outside the zone of
+prefetch of a line of row ``r``                 row ``r``. A line of row ``r`` does not start
+                                                while it is under way.
+Write to a spare and a copy from another spare  Both go ahead. The port takes them in turn,
+                                                in the order of the plan, and the order is
+                                                free.
+A spare that is being copied and a new record   The new record takes another spare. A spare
+                                                is written again only after its copy ends.
+Two records of one slice in spares              Cannot happen. A window touches each slice
+                                                once.
+The prefetch and the recompress path in one     The prefetch is granted. The copies use only
+cycle                                           the recompress path's cycles.
+Core, host or APB reset during a write to a     See the table below.
+spare or a copy
+A write to ``SPARE_BASE`` while busy or while   Refused with ``apb_pslverr``, and the
+a spare is in use                               register keeps its value.
+=============================================== ===========================================
+
+Resets during a write to a spare or a copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset:
+``gram_req`` is low during the core reset, ``host_ready`` during the host
+reset and, as above, after a core reset, and ``apb_pready`` during the APB
+reset. A copy that a core reset cuts is not resumed.
+
+=============== ========================= ========================= =========================
+Reset           Frame memory afterwards   Scanout                   ``STATUS`` after the reset
+=============== ========================= ========================= =========================
+Core, during a  The slice being written    The old record of each    ``ABORTED``. ``TORN``
+write to a      and every slice in a      slice whose record was    only if a copy was cut as
+spare           spare hold their old      in a spare, from the next well. ``BUSY``, ``COPY``
+                record at home. The       frame with                and ``SPARES`` read 0.
+                spares hold parts of new  ``line_first``.
+                records that nothing
+                refers to.
+Core, during a  The home slot of the      For the torn slice, the   ``ABORTED`` and ``TORN``.
+copy            copied slice is torn: the lines above its first     ``BUSY``, ``COPY`` and
+                words before the cut are  rewritten line are old    ``SPARES`` read 0.
+                new, the rest old. Other  and right, the lines from
+                slices in spares keep     it on are undefined until
+                their old record at home. the slice is written
+                                          again. Other slices as
+                                          above.
+Host, during    The write or copy under   Each slice of the window  ``ABORTED`` once the last
+either          way finishes and every    old or new, never mixed.  copy has ended, with
+                record in a spare is                                ``BUSY`` cleared then.
+                copied home. Slices whose                           ``TORN`` is not set.
+                write had not started
+                keep their old record.
+APB, during     As for a host reset.      As for a host reset.      The reset values, so
+either                                                              ``BUSY`` reads 0 at once.
+                                                                    ``COPY`` and ``SPARES``
+                                                                    show the core until the
+                                                                    copies have ended.
+                                                                    ``ABORTED`` may read 0
+                                                                    or 1.
+=============== ========================= ========================= =========================
+
+After any of these resets, rewrite a window that ended as aborted, since
+some of its slices may still hold their old record. After an APB reset, wait
+for ``STATUS.SPARES`` and ``STATUS.COPY`` to read 0 before you write
+``SPARE_BASE`` or use the spare area.
 
 Window registers during a window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``WIN_START``, ``WIN_PAGE_WIDTH``, ``WIN_WIDTH``, ``WIN_HEIGHT``,
 ``GRAM_BASE``, ``BLANK_LINES`` or ``ACTIVE_LINES`` while ``STATUS.BUSY`` is
-1 is not performed and ends with ``apb_pslverr`` high. A write of
+1 is not performed and ends with ``apb_pslverr`` high. The same holds for a
+write to ``SPARE_BASE`` while ``STATUS.BUSY`` is 1 or ``STATUS.SPARES`` is
+not 0. A write of
 ``WIN_CMD.START`` while busy is ignored with ``apb_pslverr`` high.
 
 Registers
@@ -216,11 +335,13 @@ one wait state (``apb_pready`` high in the second cycle of the access phase).
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================
-0x000   ``ID``             RO     0x5FBC0100 bits 11:8 ``LANES`` (1 as built)
+0x000   ``ID``             RO     0x5FBC8100 bits 11:8 ``LANES`` (1 as built),
+                                             bits 15:12 ``SPARES`` (8)
 0x004   ``CTRL``           RW     0x0        bit 0 ``SCAN_ENABLE``: scanout runs
 0x008   ``GRAM_BASE``      RW     0x0        bits 19:0 word address of record (0, 0)
 0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 1
 0x010   ``ACTIVE_LINES``   RW     3200       bits 11:0, multiple of 8, at most 3200
+0x014   ``SPARE_BASE``     RW     0xAF000    bits 19:0 word address of spare 0
 0x020   ``WIN_START``      RW     0x0        bits 22:0
 0x024   ``WIN_PAGE_WIDTH`` RW     1440       bits 10:0
 0x028   ``WIN_WIDTH``      RW     0x0        bits 10:0
@@ -228,18 +349,28 @@ Offset  Name               Access Reset      Fields
 0x030   ``WIN_CMD``        WO     0x0        bit 0 ``START``
 0x034   ``STATUS``         RO/W1C 0x0        bit 0 ``BUSY`` (RO), bit 1 ``DONE``,
                                              bit 2 ``ABORTED``, bit 3 ``TORN``,
-                                             bit 4 ``UNDERRUN``, bit 5 ``WIN_ERROR``
+                                             bit 4 ``UNDERRUN``, bit 5 ``WIN_ERROR``,
+                                             bit 6 ``COPY`` (RO), bits 11:8
+                                             ``SPARES`` (RO)
 0x038   ``UNDERRUN_COUNT`` RO     0x0        bits 15:0, saturating; cleared by a
                                              write of 1 to ``STATUS.UNDERRUN``
 ======= ================== ====== ========== ===========================================
 
 ``STATUS.BUSY`` is set by the write that starts a window, in the APB clock
 domain, and cleared once the core reports the window done or aborted.
-``DONE`` is set when the last record of a window has been written back. The
-sticky bits 1 to 5 are cleared by writing 1.
+``DONE`` is set when the last record of a window is home, after its copy if
+it went through a spare. The sticky bits 1 to 5 are cleared by writing 1.
+``COPY`` is 1 while a copy home is under way, and ``SPARES`` counts the
+spares in use (0 to 8). Both follow the core through synchronizers and
+read the core's state of at most four APB cycles earlier. Both read 0 during
+and after a core reset.
 
-Configuration (``CTRL``, ``GRAM_BASE``, line counts and the window) reaches
+The reset value of ``SPARE_BASE`` is 716,800, the first word after a full
+frame at ``GRAM_BASE`` 0.
+
+Configuration (``CTRL``, ``GRAM_BASE``, ``SPARE_BASE``, line counts and the window) reaches
 the core domain through a request and acknowledge handshake, and the
 registers that it carries hold still while a request is open. A change of
 ``CTRL``, ``GRAM_BASE`` or the line counts takes effect at the next strobe
-with ``line_first``.
+with ``line_first``. The core takes a new ``SPARE_BASE`` only while no spare
+is in use.
