@@ -33,6 +33,8 @@ Strobe to first pixel           16 cycles      fixed release, longer than the la
 GRAM words a line (scanout)     224            16 slices x 14 words, 57% of 396
 Prefetch time of a line         336 cycles     224 words at two cycles in three
 Recompress words a slice        224 at most    112 reads and 112 writes
+Words a slice through a spare   448 at most    the copy adds 112 reads and 112 writes
+Zone of a slice row             3,564 cycles   9 line periods, prefetch of lines 8r - 1 to 8r + 7
 Recompress port share at target 0.28 a cycle   892 / 720 slices a kilocycle x 224 words
 =============================== ============== =========================================
 
@@ -72,6 +74,149 @@ merge buffer, encodes the merged slice from the first touched line down with
 they are written back as one record. The merge buffer holds 1024 pixels, so
 the decode of the next slice overlaps the encode of the current one.
 
+Write-back and spare record slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch reads the records of slice row ``r`` while it fetches panel
+lines ``8 r`` to ``8 r + 7``, and a write-back that starts one line period
+earlier must not run into them. The nine line periods in which the prefetch
+fetches lines ``8 r - 1`` to ``8 r + 7`` (3,564 cycles) are therefore the
+zone of row ``r``. A record that went home during the zone could reach the
+display half old and half new, so a record of row ``r`` is written home only
+while the prefetch is outside that zone, and always whole.
+
+A finished record goes one of two ways:
+
+- If the prefetch is outside the zone of its row, it is written home, as
+  before.
+- If the prefetch is inside that zone, it is written to a free spare record
+  slot. The spares are eight record slots of 112 words in the frame memory,
+  at ``SPARE_BASE + 112 s`` for ``s`` = 0 to 7, outside the records of the
+  frame. The engine keeps the home address and the first rewritten line of
+  each spare that is in use.
+
+A record in a spare is copied home once the prefetch has left its row. The
+copy reads words ``14 x first_line`` to 111 of the spare through an
+eight-word flop FIFO and writes them to the same words of the home slot, in
+order. The spare is free again after the last word is written. Copies are
+made one at a time, oldest first. A copy to row ``r`` starts only while the
+prefetch is outside the zone of row ``r`` and then runs whole, and the
+prefetch does not start a line of row ``r`` while a copy to that row is under
+way, exactly as for a write-back. No SRAM is added.
+
+A finished record waits in the record buffer only while all eight spares are
+in use. A record therefore never waits for scanout while a spare is free.
+
+A window is done when its last record is home, so ``STATUS.BUSY`` covers the
+copies, and the engine starts a new window only when every spare is free.
+This is the choice to wait for the copy home rather than read the newest
+record from its spare, for three reasons. The decoder always reads a record
+from its home, so a read address needs no search of the spares and a spare
+can never be freed and written again while it is being read. A home slot
+receives its versions in order, because no newer record of the slice can go
+home before the copy of an older one. A window that reported ``DONE`` has
+nothing left in a spare for a later core reset to lose. The cost is a later
+``DONE`` for a window whose last records were finished inside scanout's row.
+That delay is at most one zone plus eight copies, about 7,700 cycles.
+
+Number of spares
+^^^^^^^^^^^^^^^^
+
+The engine finishes a record every 704 cycles at best (1022 slice pixels a
+kilocycle in the ``workload`` run), and scanout moves one slice row every
+3,168 cycles (8 lines of 396 cycles). A window of ``w`` slice columns takes
+``704 w`` cycles a slice row, so for ``w`` up to 4 (2,816 cycles) the engine
+catches up with scanout, and without spares it is then held to scanout's
+pace. A wider window is slower than scanout, which passes it once a frame.
+The widest window that scanout can hold in step therefore has four slice
+columns.
+
+A record waits in a spare from the moment that it is finished inside the
+zone of its row until its copy ends, which is after that zone ends. Zones of
+neighbouring rows overlap by one line period, so while the records of row
+``r`` of a four-column window wait for their copies, those of row ``r + 1``
+are already being finished inside their own zone. Spares must hold both
+rows, which gives 2 x 4 = 8. The record buffer holds a ninth record, the one
+being encoded. More spares would not help a four-column window, whose copies
+are bound by the port (see below), and the model finds at most seven in use
+for three columns, the widest window that passes scanout.
+
+GRAM port share
+^^^^^^^^^^^^^^^
+
+Scanout always wins the port. The prefetch keeps two cycles in every three,
+and every cycle once it is urgent (300 cycles after the strobe, or behind
+its line), as before. The copies use only the recompress path's cycles: the
+third cycle of each frame and every cycle that the prefetch leaves. Within
+those cycles the order is:
+
+1. the write-back under way, when the prefetch is within one line of its row
+   or the encoder is held by it, and likewise a copy under way when the
+   prefetch is within one line of its row;
+2. the engine's reads of old records;
+3. the engine's write of a finished record, home or to a spare;
+4. the copy under way.
+
+While scanout runs, the recompress path gets 172 of the 396 cycles of a line
+(396 - 224). A record that goes home costs 224 transfers (112 reads and 112
+writes), and a record that goes through a spare costs 448, since the copy
+adds 112 reads and 112 writes. In the worst case for the copies, the engine
+runs at its full rate and takes 224 transfers every 704 cycles, 0.32 of the
+0.43 transfers a cycle, so a whole copy gets 0.11 a cycle and takes about
+1,930 cycles. In the worst case for scanout nothing changes, because the
+copies never take a cycle that the prefetch owns. The prefetch of a line
+still takes at most 336 cycles, and the model shows no late line.
+
+The port also bounds a window whose records all go through spares: 448
+transfers at 0.43 a cycle take 1,031 cycles a record. Up to three slice
+columns (3,093 cycles a row) the engine still gains on scanout, runs
+through the zone on spares and leaves it behind. Four columns (4,124
+cycles a row) cannot pass scanout on spares, so such a window stays in step
+with scanout. Its rate is then scanout's pace, 4 x 720 pixels every 3,168
+cycles, or 909 pixels a kilocycle.
+
+Narrow-window rate
+^^^^^^^^^^^^^^^^^^
+
+``narrow_window_px_per_kcycle`` is 720 pixels for every record of a window
+after the first, over the cycles from the end of the window's first
+write-back to the end of its last. A write to a spare counts as the
+write-back of its record, and every write-back counts, the ones that found
+scanout in their row included. Without spares, a window of ``w`` columns
+waits once a slice row and runs at ``w x 720 / 3168``, or 227 ``w`` pixels a
+kilocycle. The figures below come from the write-back model (see
+*Reference model*) for windows 3200 lines high, each started at 24 points one
+line apart, from one slice row before the prefetch enters the window's first
+row to two rows after it. The window takes 40 pixels of each of its two edge
+slice columns and the columns between them whole.
+
+======= =========== ============ ========== ============ ===============
+Columns No spares   Eight spares Spares in  Records      Cycles spent
+        (lowest)    (lowest)     use (most) through a    waiting for a
+                                            spare (most) spare (most)
+======= =========== ============ ========== ============ ===============
+1       227         1000         2          2            0
+2       453         1000         4          5            0
+3       680         1000         7          12           0
+4       905         908          8          863          114,931
+======= =========== ============ ========== ============ ===============
+
+Up to three columns no record ever waits for a spare, and the window runs at
+the engine's own rate. At four columns the spares fill because the copies
+are bound by the port, and the window runs at scanout's pace. That is above
+the 892 pixels a kilocycle of the specification by 1.9%, a margin that comes
+from the line time and not from the design.
+
+A window rectangle of three or four slice columns covers its inner columns
+whole, so the condition of the specification that host pixels cover under
+half of each touched slice can only hold for one and two columns. The model
+does not model the host port and assumes that it keeps up. For four columns
+the host must deliver 2,080 pixels in the 2,816 cycles of a slice row, 0.74 a
+core cycle, and the host clock delivers 0.81. The two inner slices take 720
+host pixels each in 704 cycles, and the 256-pixel host FIFO, which fills
+during an edge slice, covers all but about 50 pixels of that. A row then
+takes about 2,880 cycles, still less than scanout's 3,168.
+
 Units
 -----
 
@@ -87,7 +232,7 @@ Unit                  Level     Function
                                 sequence, bank deadlines and release
 ``gram_port``         top       GRAM pin registers, record addressing, arbitration
 ``recompress_engine`` top       window walk, decoder FIFO, merge and record buffers,
-                                write-back rule
+                                write-back rule, spare slots and copies
 ``encoder_lane``      top       two-line wavefront encoder, previous-line SRAM
 ``host_fifo``         top       asynchronous FIFO on a two-port 256x32 SRAM
 ``apb_registers``     top       registers, window start, configuration handshake
@@ -259,7 +404,8 @@ Cells as placed                  about 137,000: about 26,000 a partition at two 
 Line                             at most 396 cycles; strobe latency 16 cycles, constant
 Recompression                    at least 892 slice pixels a kilocycle with scanout
                                  running, host pixels under half of each touched slice
-GRAM port                        57% scanout, 28% recompression at target
+GRAM port                        57% scanout, 28% recompression at target, copies
+                                 from spares within the recompression share
 Core cycle                       6.4549 ns, 0.20 ns setup and 0.05 ns hold
                                  uncertainty, 5% OCV
 Port delays                      GRAM and line 2.9 ns, source drivers 2.6 ns,
