@@ -57,7 +57,9 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
   kilocycle, because each record waits in the single record buffer until
-  scanout leaves its row.
+  scanout leaves its row. The fix, spare record slots in GRAM with a copy
+  home, is specified in the plan and the interface, and the write-back model
+  gives at least 908 pixels a kilocycle with it. It is not in the RTL.
 - The block is larger than planned (runs/01), so the 7 mm2 outline, the
   137,000 cells and the 18 SRAMs of the plan are not met. One lane a
   partition (14 SRAMs) is the count that comes nearest.
