@@ -215,6 +215,12 @@ first_line`` to 111 of the home slot, in order, from the same words of the
 spare, and follows the rule above for a write-back. A finished record waits
 for scanout only while all eight spares are in use.
 
+While scanout is stopped (``CTRL.SCAN_ENABLE`` at 0, or after the last active
+line until the next ``line_first``), no row is in a zone, so every record
+goes home directly and every copy can start. If the line strobes stop in the
+middle of a frame, the zone stays where it is. Records of that row then fill
+the spares and wait in the block until the strobes resume.
+
 A record is not read while a write-back of the same record is pending or
 under way.
 
@@ -336,7 +342,7 @@ one wait state (``apb_pready`` high in the second cycle of the access phase).
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================
 0x000   ``ID``             RO     0x5FBC8100 bits 11:8 ``LANES`` (1 as built),
-                                             bits 15:12 ``SPARES`` (8)
+                                             bits 15:12 ``SPARE_SLOTS`` (8)
 0x004   ``CTRL``           RW     0x0        bit 0 ``SCAN_ENABLE``: scanout runs
 0x008   ``GRAM_BASE``      RW     0x0        bits 19:0 word address of record (0, 0)
 0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 1
