@@ -117,7 +117,10 @@ one pixel a cycle with the 1024-pixel merge buffer between them, the single
 record buffer, the zone rule, the spares and the copies with their port
 order. GRAM words carry a tag of the record that wrote them instead of data.
 Read data returns four cycles after the grant. The host port is not
-modelled, and host pixels are taken to be always there.
+modelled, and host pixels are taken to be always there. Nor is the rule that
+puts a write-back first when the prefetch is within one line of its row,
+because a home write never meets the prefetch of its row in these runs,
+which the model checks.
 
 ``tall_window(columns, start)`` runs a window of one to four slice columns
 and returns the write-back ends, the ``narrow_window_px_per_kcycle`` figure
@@ -226,8 +229,10 @@ zero fill of every encoded line, the error bound of each group, hand-worked
 bit patterns of every group kind, partial records for every first line,
 random records, and all mode codes. The write-back tests check that one
 column without spares misses 892 pixels a kilocycle, that one, two and three
-columns meet it at every start with no wait for a spare, that four columns
-meet it in step with scanout, and what a core reset during a copy or a write
+columns meet it at every start with no wait for a spare on windows of 160
+lines, that four columns meet it in step with scanout on full-height windows
+started at three points, that a spare area over the frame is refused, and
+what a core reset during a copy or a write
 to a spare and an abort with spares in use leave in the frame memory. They
 also rebuild every case and compare
 it with the committed files, so you must run ``make cases`` and commit its
