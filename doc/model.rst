@@ -129,10 +129,10 @@ cycles that a finished record waited for a spare, and two checks: home
 writes that met the prefetch of a line of their row, and late lines. To
 print the table of the plan, run::
 
-    python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 8
+    python3 -m model.writeback --rows 400 --top-row 0 --step 99 --spares 8
     python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 0
 
-Each takes about ten minutes. A run can also stop at a core reset
+The first takes about 25 minutes and the second about ten. A run can also stop at a core reset
 (``reset_at``), and then gives the torn and lost records, or take a host or
 APB abort (``abort_at``) and run on until the copies end.
 

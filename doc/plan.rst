@@ -185,8 +185,9 @@ write-back of its record, and every write-back counts, the ones that found
 scanout in their row included. Without spares, a window of ``w`` columns
 waits once a slice row and runs at ``w x 720 / 3168``, or 227 ``w`` pixels a
 kilocycle. The figures below come from the write-back model (see
-*Reference model*) for windows 3200 lines high, each started at 24 points one
-line apart, from one slice row before the prefetch enters the window's first
+*Reference model*) for windows 3200 lines high. Each window was started at 96
+points a quarter of a line apart with spares, and at 24 points a line apart
+without, from one slice row before the prefetch enters the window's first
 row to two rows after it. The window takes 40 pixels of each of its two edge
 slice columns and the columns between them whole.
 
@@ -195,10 +196,10 @@ Columns No spares   Eight spares Spares in  Records      Cycles spent
         (lowest)    (lowest)     use (most) through a    waiting for a
                                             spare (most) spare (most)
 ======= =========== ============ ========== ============ ===============
-1       227         1000         2          2            0
+1       227         999          2          2            0
 2       453         1000         4          5            0
 3       680         1000         7          12           0
-4       905         908          8          863          114,931
+4       905         908          8          863          115,099
 ======= =========== ============ ========== ============ ===============
 
 Up to three columns no record ever waits for a spare, and the window runs at
