@@ -132,7 +132,7 @@ print the table of the plan, run::
     python3 -m model.writeback --rows 400 --top-row 0 --step 99 --spares 8
     python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 0
 
-The first takes about 25 minutes and the second about ten. A run can also stop at a core reset
+The first takes about half an hour and the second about ten minutes. A run can also stop at a core reset
 (``reset_at``), and then gives the torn and lost records, or take a host or
 APB abort (``abort_at``) and run on until the copies end.
 
