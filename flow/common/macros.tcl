@@ -309,3 +309,40 @@ proc check_sram_clocks {} {
     error "clock: $late SRAMs are clocked after their capture flops"
   }
 }
+
+# Remove the clock buffers and inverters that the moves above left without a
+# load, and then any that drove only those
+proc remove_unloaded_clock_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$loads == 0} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach inst $found {
+      set net [[$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "clock: $removed clock cells without a load removed"
+}

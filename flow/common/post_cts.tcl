@@ -14,6 +14,8 @@ buffer_sram_clocks
 estimate_parasitics -placement
 push_early_sram_clocks 0.1
 pull_late_sram_clocks 0.1
+remove_unloaded_clock_cells
+estimate_parasitics -placement
 check_sram_clocks
 
 # Bring the trees of the other clocks to the core tree
@@ -32,9 +34,15 @@ for {set round 0} {$round < 3} {incr round} {
   clear_clock_cells_of_stubs
   detailed_placement
 }
+
+# Take the last ones to free gaps beside their stubs and hold them there
+hold_clock_cells_clear_of_stubs
+detailed_placement
 estimate_parasitics -placement
 
 # Check the SRAM clocks again on the moved clock cells. In one layout the
 # moves took 0.11 ns off a merge buffer's lead over its capture flops.
 pull_late_sram_clocks 0.1
+remove_unloaded_clock_cells
+estimate_parasitics -placement
 check_sram_clocks
