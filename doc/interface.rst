@@ -228,8 +228,9 @@ Spare record slots
 ~~~~~~~~~~~~~~~~~~
 
 Spare ``s`` (0 to 7) occupies words ``SPARE_BASE + 112 s`` to ``SPARE_BASE +
-112 s + 111``. A spare is in use from the first word written to it until the
-last word of its copy home is written. You must not write the spare area
+112 s + 111``. A spare is in use from the cycle in which the block decides to
+write a record to it, a few cycles before its first word, until the last word
+of its copy home is written. You must not write the spare area
 while a spare is in use, because the copy would carry your words home. Its
 contents are undefined at other times, and you can use those 896 words for
 anything else while ``STATUS.BUSY`` is 0 and ``STATUS.SPARES`` reads 0.
@@ -312,9 +313,16 @@ either                                                              ``BUSY`` rea
                                                                     ``COPY`` and ``SPARES``
                                                                     show the core until the
                                                                     copies have ended.
-                                                                    ``ABORTED`` may read 0
-                                                                    or 1.
+                                                                    ``ABORTED`` stays 0.
 =============== ========================= ========================= =========================
+
+A write home counts as started when the block decides it, before its first
+word, and a copy from its first read of the spare. A core reset in those
+first cycles therefore sets ``TORN`` although the home slot is still whole.
+
+The core does not report a window that an APB reset aborted, so that the
+report cannot end a window that you start after the reset while the copies
+still run. Such a start waits in the core until they have ended.
 
 After any of these resets, rewrite a window that ended as aborted, since
 some of its slices may still hold their old record. After an APB reset, wait
@@ -369,7 +377,8 @@ it went through a spare. The sticky bits 1 to 5 are cleared by writing 1.
 ``COPY`` is 1 while a copy home is under way, and ``SPARES`` counts the
 spares in use (0 to 8). Both follow the core through synchronizers and
 read the core's state of at most four APB cycles earlier. Both read 0 during
-and after a core reset.
+and after a core reset, and during an APB reset and for up to three APB
+cycles after it, while the synchronizers fill.
 
 The reset value of ``SPARE_BASE`` is 716,800, the first word after a full
 frame at ``GRAM_BASE`` 0.

@@ -112,10 +112,10 @@ Write-back timing
 ``writeback.py`` follows the recompress path cycle by cycle for the rate
 figures of *Superion-FBC design plan*. It models the line strobes and the
 prefetch of 224 words a line, the port frames of three cycles with the
-prefetch's urgency, the eight-word read credit, a decoder and an encoder of
-one pixel a cycle with the 1024-pixel merge buffer between them, the single
-record buffer, the zone rule, the spares and the copies with their port
-order. GRAM words carry a tag of the record that wrote them instead of data.
+prefetch's urgency, the eight-word read credit and the four-word copy
+credit, a decoder and an encoder of one pixel a cycle with the 1024-pixel
+merge buffer between them, the single record buffer, the zone rule, the
+spares and the copies with their port order. GRAM words carry a tag of the record that wrote them instead of data.
 Read data returns four cycles after the grant. The host port is not
 modelled, and host pixels are taken to be always there. Nor is the rule that
 puts a write-back first when the prefetch is within one line of its row,

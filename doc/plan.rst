@@ -92,23 +92,36 @@ A finished record goes one of two ways:
 - If the prefetch is inside that zone, it is written to a free spare record
   slot. The spares are eight record slots of 112 words in the frame memory,
   at ``SPARE_BASE + 112 s`` for ``s`` = 0 to 7, outside the records of the
-  frame. The engine keeps the home address and the first rewritten line of
-  each spare that is in use.
+  frame. The engine keeps the home address, the slice row and the first
+  rewritten line of each spare that is in use. It takes the spares in turn
+  (``s`` = 0 to 7, then 0 again), and since copies run oldest first they
+  are freed in the same order.
 
 A record in a spare is copied home once the prefetch has left its row. The
-copy reads words ``14 x first_line`` to 111 of the spare through an
-eight-word flop FIFO and writes them to the same words of the home slot, in
-order. The spare is free again after the last word is written. Copies are
+copy reads words ``14 x first_line`` to 111 of the spare through a
+four-word flop FIFO of its own and writes them to the same words of the home
+slot, in order. The spare is free again after the last word is written. Copies are
 made one at a time, oldest first. A copy to row ``r`` starts only while the
 prefetch is outside the zone of row ``r`` and then runs whole, and the
 prefetch does not start a line of row ``r`` while a copy to that row is under
 way, exactly as for a write-back. No SRAM is added.
+
+The copy cannot borrow the decoder's eight-word FIFO. When all eight spares
+are in use the engine stops with decoder words in that FIFO, so a copy word
+queued behind them would never leave, and the spare that the engine waits for
+would never be freed. Four words are enough because the port, not the FIFO,
+bounds the copies. In the write-back model with four words, and with read
+data eight cycles after the grant, no record of one to three slice columns
+waits for a spare (three columns use seven spares at most), and four columns
+run at 908 pixels a kilocycle as with eight words. With two words, three
+columns fill all eight spares.
 
 A finished record waits in the record buffer only while all eight spares are
 in use. A record therefore never waits for scanout while a spare is free.
 
 A window is done when its last record is home, so ``STATUS.BUSY`` covers the
 copies, and the engine starts a new window only when every spare is free.
+It takes ``SPARE_BASE`` at that start, and keeps it until the next one.
 This is the choice to wait for the copy home rather than read the newest
 record from its spare, for three reasons. The decoder always reads a record
 from its home, so a read address needs no search of the spares and a spare
@@ -152,7 +165,8 @@ those cycles the order is:
 
 1. the write-back under way, when the prefetch is within one line of its row
    or the encoder is held by it, and likewise a copy under way when the
-   prefetch is within one line of its row;
+   prefetch is within one line of its row (a write to a spare has no row, so
+   only the encoder's hold puts it first);
 2. the engine's reads of old records;
 3. the engine's write of a finished record, home or to a spare;
 4. the copy under way.

@@ -14,6 +14,7 @@ module apb_registers (
   input  logic        core_rst_n,
   output logic        cfg_scan_enable,
   output logic [19:0] cfg_gram_base,
+  output logic [19:0] cfg_spare_base,
   output logic [11:0] cfg_blank_lines,
   output logic [11:0] cfg_active_lines,
   output logic        win_start,
@@ -25,7 +26,9 @@ module apb_registers (
   input  logic        win_done,
   input  logic        win_aborted,
   input  logic        win_torn,
-  input  logic        stat_underrun
+  input  logic        stat_underrun,
+  input  logic        stat_copy,
+  input  logic [3:0]  stat_spares_gray
 );
 
   import superion_pkg::*;
@@ -35,6 +38,7 @@ module apb_registers (
   localparam logic [11:0] ADDRESS_GRAM_BASE = 12'h008;
   localparam logic [11:0] ADDRESS_BLANK_LINES = 12'h00C;
   localparam logic [11:0] ADDRESS_ACTIVE_LINES = 12'h010;
+  localparam logic [11:0] ADDRESS_SPARE_BASE = 12'h014;
   localparam logic [11:0] ADDRESS_WIN_START = 12'h020;
   localparam logic [11:0] ADDRESS_WIN_PAGE_WIDTH = 12'h024;
   localparam logic [11:0] ADDRESS_WIN_WIDTH = 12'h028;
@@ -43,13 +47,14 @@ module apb_registers (
   localparam logic [11:0] ADDRESS_STATUS = 12'h034;
   localparam logic [11:0] ADDRESS_UNDERRUN_COUNT = 12'h038;
 
-  localparam logic [31:0] ID_VALUE = 32'h5FBC0000 | (32'(LANES) << 8);
+  localparam logic [31:0] ID_VALUE = 32'h5FBC0000 | (32'(SPARE_SLOTS) << 12) | (32'(LANES) << 8);
 
   // registers
   logic        scan_enable;
   logic [19:0] gram_base;
   logic [11:0] blank_lines;
   logic [11:0] active_lines;
+  logic [19:0] spare_base;
   logic [22:0] window_start;
   logic [10:0] page_width;
   logic [10:0] window_width;
@@ -61,6 +66,32 @@ module apb_registers (
   logic        underrun;
   logic        window_error;
   logic [15:0] underrun_count;
+
+  // spare state from the core, the count in Gray code
+  logic       copy_running;
+  logic [3:0] spares_gray;
+  logic [3:0] spares_in_use;
+
+  sync_cell u_copy_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (stat_copy),
+    .q     (copy_running)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_spares_sync
+    sync_cell u_spares_sync (
+      .clk   (apb_clk),
+      .rst_n (apb_rst_n),
+      .d     (stat_spares_gray[i]),
+      .q     (spares_gray[i])
+    );
+  end
+
+  assign spares_in_use = {spares_gray[3],
+                          ^spares_gray[3:2],
+                          ^spares_gray[3:1],
+                          ^spares_gray[3:0]};
 
   // bus access, performed in the first cycle of the access phase
   logic access;
@@ -81,6 +112,7 @@ module apb_registers (
       ADDRESS_GRAM_BASE,
       ADDRESS_BLANK_LINES,
       ADDRESS_ACTIVE_LINES,
+      ADDRESS_SPARE_BASE,
       ADDRESS_WIN_START,
       ADDRESS_WIN_PAGE_WIDTH,
       ADDRESS_WIN_WIDTH,
@@ -106,7 +138,8 @@ module apb_registers (
   end
 
   assign start_request = write_access && (apb_paddr == ADDRESS_WIN_CMD) && apb_pwdata[0];
-  assign refused = busy && ((write_access && guarded) || start_request);
+  assign refused = (busy && ((write_access && guarded) || start_request))
+                || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && (busy || (spares_in_use != 4'd0)));
   assign write_enable = write_access && !refused;
 
   // window origin: the page width is 1440 = 32 x 45
@@ -138,7 +171,18 @@ module apb_registers (
 
   assign window_right = 12'(origin_x) + 12'(window_width);
   assign window_bottom = 14'(origin_y) + 14'(window_height);
-  assign window_fits = (page_width == 11'd1440)
+  // spare area inside the address space and clear of the frame's records
+  logic        spare_fits;
+  logic [20:0] spare_end;
+  logic [20:0] frame_end;
+
+  assign spare_end = 21'(spare_base) + 21'(SPARE_SLOTS * RECORD_WORDS);
+  assign frame_end = 21'(gram_base) + (21'(active_lines) << 8) - (21'(active_lines) << 5);
+  assign spare_fits = (spare_end <= 21'h100000)
+                   && ((spare_end <= 21'(gram_base)) || (21'(spare_base) >= frame_end));
+
+  assign window_fits = spare_fits
+                    && (page_width == 11'd1440)
                     && (window_width != 11'd0)
                     && (window_height != 12'd0)
                     && (quotient[17:13] == 5'd0)
@@ -205,6 +249,7 @@ module apb_registers (
     .start_in         (start_waiting),
     .scan_enable_in   (scan_enable),
     .gram_base_in     (gram_base),
+    .spare_base_in    (spare_base),
     .blank_lines_in   (blank_lines),
     .active_lines_in  (active_lines),
     .win_x_in         (origin_x),
@@ -215,6 +260,7 @@ module apb_registers (
     .core_rst_n       (core_rst_n),
     .cfg_scan_enable  (cfg_scan_enable),
     .cfg_gram_base    (cfg_gram_base),
+    .cfg_spare_base   (cfg_spare_base),
     .cfg_blank_lines  (cfg_blank_lines),
     .cfg_active_lines (cfg_active_lines),
     .win_start        (win_start),
@@ -231,7 +277,8 @@ module apb_registers (
   assign config_write = write_enable && ((apb_paddr == ADDRESS_CTRL)
                                       || (apb_paddr == ADDRESS_GRAM_BASE)
                                       || (apb_paddr == ADDRESS_BLANK_LINES)
-                                      || (apb_paddr == ADDRESS_ACTIVE_LINES));
+                                      || (apb_paddr == ADDRESS_ACTIVE_LINES)
+                                      || (apb_paddr == ADDRESS_SPARE_BASE));
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -239,6 +286,7 @@ module apb_registers (
       gram_base <= 20'd0;
       blank_lines <= 12'd60;
       active_lines <= 12'd3200;
+      spare_base <= SPARE_BASE_RESET;
       window_start <= 23'd0;
       page_width <= 11'd1440;
       window_width <= 11'd0;
@@ -249,6 +297,7 @@ module apb_registers (
         ADDRESS_GRAM_BASE: gram_base <= apb_pwdata[19:0];
         ADDRESS_BLANK_LINES: blank_lines <= apb_pwdata[11:0];
         ADDRESS_ACTIVE_LINES: active_lines <= apb_pwdata[11:0];
+        ADDRESS_SPARE_BASE: spare_base <= apb_pwdata[19:0];
         ADDRESS_WIN_START: window_start <= apb_pwdata[22:0];
         ADDRESS_WIN_PAGE_WIDTH: page_width <= apb_pwdata[10:0];
         ADDRESS_WIN_WIDTH: window_width <= apb_pwdata[10:0];
@@ -328,11 +377,12 @@ module apb_registers (
       ADDRESS_GRAM_BASE: read_value = {12'd0, gram_base};
       ADDRESS_BLANK_LINES: read_value = {20'd0, blank_lines};
       ADDRESS_ACTIVE_LINES: read_value = {20'd0, active_lines};
+      ADDRESS_SPARE_BASE: read_value = {12'd0, spare_base};
       ADDRESS_WIN_START: read_value = {9'd0, window_start};
       ADDRESS_WIN_PAGE_WIDTH: read_value = {21'd0, page_width};
       ADDRESS_WIN_WIDTH: read_value = {21'd0, window_width};
       ADDRESS_WIN_HEIGHT: read_value = {20'd0, window_height};
-      ADDRESS_STATUS: read_value = {26'd0, window_error, underrun, torn, aborted, done, busy};
+      ADDRESS_STATUS: read_value = {20'd0, spares_in_use, 1'b0, copy_running, window_error, underrun, torn, aborted, done, busy};
       ADDRESS_UNDERRUN_COUNT: read_value = {16'd0, underrun_count};
       default: read_value = 32'd0;
     endcase

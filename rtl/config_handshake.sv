@@ -8,6 +8,7 @@ module config_handshake (
   input  logic        start_in,
   input  logic        scan_enable_in,
   input  logic [19:0] gram_base_in,
+  input  logic [19:0] spare_base_in,
   input  logic [11:0] blank_lines_in,
   input  logic [11:0] active_lines_in,
   input  logic [10:0] win_x_in,
@@ -18,6 +19,7 @@ module config_handshake (
   input  logic        core_rst_n,
   output logic        cfg_scan_enable,
   output logic [19:0] cfg_gram_base,
+  output logic [19:0] cfg_spare_base,
   output logic [11:0] cfg_blank_lines,
   output logic [11:0] cfg_active_lines,
   output logic        win_start,
@@ -41,6 +43,7 @@ module config_handshake (
   logic        held_answer;
   logic        held_scan_enable;
   logic [19:0] held_gram_base;
+  logic [19:0] held_spare_base;
   logic [11:0] held_blank_lines;
   logic [11:0] held_active_lines;
   logic [10:0] held_win_x;
@@ -82,6 +85,7 @@ module config_handshake (
       held_answer <= wanted_apb;
       held_scan_enable <= scan_enable_in;
       held_gram_base <= gram_base_in;
+      held_spare_base <= spare_base_in;
       held_blank_lines <= blank_lines_in;
       held_active_lines <= active_lines_in;
       held_win_x <= win_x_in;
@@ -131,6 +135,7 @@ module config_handshake (
       win_start <= 1'b0;
       cfg_scan_enable <= 1'b0;
       cfg_gram_base <= 20'd0;
+      cfg_spare_base <= superion_pkg::SPARE_BASE_RESET;
       cfg_blank_lines <= 12'd60;
       cfg_active_lines <= 12'd3200;
       win_x <= 11'd0;
@@ -145,6 +150,7 @@ module config_handshake (
         acknowledge <= 1'b1;
         cfg_scan_enable <= held_scan_enable;
         cfg_gram_base <= held_gram_base;
+        cfg_spare_base <= held_spare_base;
         cfg_blank_lines <= held_blank_lines;
         cfg_active_lines <= held_active_lines;
         if (held_answer) begin

@@ -15,6 +15,7 @@ module recompress_engine (
   input  logic [11:0]        win_height,
   input  logic               win_abort,
   input  logic [19:0]        cfg_gram_base,
+  input  logic [19:0]        cfg_spare_base,
   output logic               win_done,
   output logic               win_aborted,
   output logic               win_torn,
@@ -29,11 +30,16 @@ module recompress_engine (
   input  logic signed [12:0] prefetch_line,
   input  logic               prefetch_active,
   output logic               writeback_active,
-  output logic [8:0]         writeback_row
+  output logic [8:0]         writeback_row,
+  output logic               copy_active,
+  output logic [8:0]         copy_row,
+  output logic [3:0]         spares_gray
 );
 
   localparam int SLOTS = 4;
   localparam int READ_CREDITS = 8;
+  localparam int COPY_CREDITS = 4;
+  localparam int SPARES = superion_pkg::SPARE_SLOTS;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -46,6 +52,8 @@ module recompress_engine (
   state_t state;
   logic   running;
   logic   clear;
+  logic   begin_window;
+  logic   start_pending;
 
   // regional resets
   // The host FIFO stays on the synchronized reset, because its read side
@@ -84,6 +92,19 @@ module recompress_engine (
   assign running = (state == RUN);
   assign clear = (state == CLEAN);
   assign busy = (state != IDLE);
+
+  // A start that arrives while an aborted window still drains waits here
+  assign begin_window = (state == IDLE) && (win_start || start_pending);
+
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      start_pending <= 1'b0;
+    end else if (begin_window) begin
+      start_pending <= 1'b0;
+    end else if (win_start) begin
+      start_pending <= 1'b1;
+    end
+  end
 
   // host pixels
   logic        host_pixel_valid;
@@ -125,7 +146,7 @@ module recompress_engine (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
     .clear            (clear),
-    .start            (win_start && (state == IDLE)),
+    .start            (begin_window),
     .win_x            (win_x),
     .win_y            (win_y),
     .win_width        (win_width),
@@ -200,6 +221,32 @@ module recompress_engine (
   // The lane clock runs during the core reset, so that the lanes see a clock
   // edge while in reset.
 
+  // tell returning read words apart, 1 for a copy
+  logic        granted;
+  logic        rc_copy;
+  logic [15:0] return_tags;
+  logic [3:0]  tag_write;
+  logic [3:0]  tag_read;
+  logic        return_copy;
+
+  assign return_copy = return_tags[tag_read];
+
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      return_tags <= '0;
+      tag_write <= 4'd0;
+      tag_read <= 4'd0;
+    end else begin
+      if (granted && !rc_we) begin
+        return_tags[tag_write] <= rc_copy;
+        tag_write <= tag_write + 4'd1;
+      end
+      if (rc_rvalid) begin
+        tag_read <= tag_read + 4'd1;
+      end
+    end
+  end
+
   // GRAM read words for the decoder
   logic        word_valid;
   logic        word_ready;
@@ -216,7 +263,7 @@ module recompress_engine (
     .clk       (core_clk),
     .rst_n     (engine_rst_n),
     .clear     (clear),
-    .push      (rc_rvalid && running),
+    .push      (rc_rvalid && !return_copy && running),
     .push_data (rc_rdata),
     .pop       (word_pop),
     .valid     (word_valid),
@@ -460,8 +507,8 @@ module recompress_engine (
     end
   end
 
-  // write-back rule: start only while the prefetch is outside lines 8r - 1 to
-  // 8r + 7; within one line of that range the write-back goes ahead of reads
+  // Zone of a row: the prefetch fetches lines 8r - 1 to 8r + 7. Within one
+  // line of that range a write home goes ahead of reads.
   logic signed [13:0] prefetch_position;
   logic signed [13:0] row_top;
   logic               prefetch_in_row;
@@ -476,14 +523,53 @@ module recompress_engine (
                           && (prefetch_position >= (row_top - 14'sd2))
                           && (prefetch_position <= (row_top + 14'sd7));
 
-  logic       writeback_done;
-  logic [6:0] writeback_position;
-  logic       window_done;
+  // spare record slots, taken and freed in order
+  logic [3:0]  spare_head;
+  logic [3:0]  spare_written;
+  logic [3:0]  spare_tail;
+  logic [3:0]  spares_used;
+  logic        spare_free;
+  logic        spares_empty;
+  logic [19:0] spare_base;
+  logic [19:0] spare_home [SPARES];
+  logic [8:0]  spare_row [SPARES];
+  logic [2:0]  spare_first_line [SPARES];
+  logic [9:0]  tail_offset;
+  logic [9:0]  head_offset;
+  logic        take_spare;
 
-  assign send_start = running && record_held && !writeback_active && !prefetch_in_row;
+  assign spares_used = spare_tail - spare_head;
+  assign spare_free = (spares_used != 4'(SPARES));
+  assign spares_empty = (spare_tail == spare_head);
+  assign tail_offset = 10'(spare_tail[2:0]) * 10'd112;
+  assign head_offset = 10'(spare_head[2:0]) * 10'd112;
 
-  // GRAM requests: held until granted, reads only with room in the word FIFO
+  // The core takes a new spare base only at a window start, when every spare is free.
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      spare_base <= superion_pkg::SPARE_BASE_RESET;
+    end else if (begin_window) begin
+      spare_base <= cfg_spare_base;
+    end
+  end
+
+  // write-back: home outside the zone of the record's row, else to a free spare
+  logic        write_active;
+  logic        write_to_spare;
+  logic [19:0] writeback_base;
+  logic        writeback_done;
+  logic [6:0]  writeback_position;
+  logic        last_written;
+  logic        window_done;
+
+  assign send_start = running && record_held && !write_active && (!prefetch_in_row || spare_free);
+  assign take_spare = send_start && prefetch_in_row;
+
+  // GRAM requests: held until granted, reads only with room in their FIFO
   logic [6:0]  read_word;
+  logic [19:0] read_address;
+  logic [2:0]  next_read_slice;
+  logic [19:0] next_slice_address;
   logic [1:0]  read_index;
   logic [3:0]  read_reserved;
   logic [4:0]  reads_outstanding;
@@ -492,49 +578,96 @@ module recompress_engine (
   logic        write_candidate;
   logic        write_first;
   logic        load;
+  logic        pick_read;
+  logic        pick_write;
+  logic        pick_copy;
   logic        load_read;
   logic        load_write;
+  logic        load_copy;
+  logic        load_copy_read;
+  logic        load_copy_write;
   logic        request_last;
-  logic        granted;
+
+  // copy state
+  logic        copy_start;
+  logic        copy_setup;
+  logic        copy_done;
+  logic        copy_pop;
+  logic        copy_valid;
+  logic [2:0]  copy_count;
+  logic [63:0] copy_data;
+  logic [2:0]  copy_reserved;
+  logic [6:0]  copy_offset;
+  logic [6:0]  copy_read_left;
+  logic [6:0]  copy_write_left;
+  logic [19:0] copy_read_address;
+  logic [19:0] copy_write_address;
+  logic        copy_write_candidate;
+  logic        copy_read_candidate;
+  logic        copy_candidate;
+  logic        copy_first;
 
   assign read_index = read_slice[1:0];
   assign read_hazard = record_held && (slice_address[writeback_index] == slice_address[read_index]);
   assign read_candidate = running && (read_slice != allocated) && (read_reserved < 4'(READ_CREDITS)) && !read_hazard;
-  assign write_candidate = writeback_active && ((rc_req && rc_we) ? out_next_valid : out_valid);
-  assign write_first = prefetch_near_row || word_blocked || !running;
+  assign write_candidate = write_active && ((rc_req && rc_we && !rc_copy) ? out_next_valid : out_valid);
+  assign write_first = word_blocked || !running || (writeback_active && prefetch_near_row);
+  assign copy_write_candidate = copy_active && ((rc_req && rc_we && rc_copy) ? (copy_count > 3'd1) : copy_valid);
+  assign copy_read_candidate = copy_active && !copy_setup && (copy_read_left != 7'd0) && (copy_reserved < 3'(COPY_CREDITS));
+  assign copy_candidate = copy_write_candidate || copy_read_candidate;
+
+  // port order: an urgent write home, then reads, the engine's write and the copy
+  // The grant arrives late from the port pin, so it only gates the choice made here.
+  assign pick_write = write_candidate && (write_first || (!(copy_candidate && copy_first) && !read_candidate));
+  assign pick_copy = copy_candidate && !pick_write && (copy_first || (!read_candidate && !write_candidate));
+  assign pick_read = read_candidate && !pick_write && !pick_copy;
   assign load = !rc_req || rc_gnt;
-  assign load_write = load && write_candidate && (write_first || !read_candidate);
-  assign load_read = load && read_candidate && !load_write;
-  assign out_ready = granted && rc_we;
+  assign load_write = load && pick_write;
+  assign load_copy = load && pick_copy;
+  assign load_copy_write = load_copy && copy_write_candidate;
+  assign load_copy_read = load_copy && !copy_write_candidate;
+  assign load_read = load && pick_read;
   assign granted = rc_req && rc_gnt;
+  assign out_ready = granted && rc_we && !rc_copy;
 
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       rc_req <= 1'b0;
       rc_we <= 1'b0;
+      rc_copy <= 1'b0;
       rc_addr <= 20'd0;
       request_last <= 1'b0;
     end else if (load) begin
-      rc_req <= load_read || load_write;
-      rc_we <= load_write;
-      request_last <= load_write && (writeback_position == 7'd111);
+      rc_req <= load_read || load_write || load_copy;
+      rc_we <= load_write || load_copy_write;
+      rc_copy <= load_copy;
+      request_last <= (load_write && (writeback_position == 7'd111)) || (load_copy_write && (copy_write_left == 7'd1));
       if (load_write) begin
-        rc_addr <= slice_address[writeback_index] + 20'(writeback_position);
+        rc_addr <= writeback_base + 20'(writeback_position);
+      end else if (load_copy_write) begin
+        rc_addr <= copy_write_address;
+      end else if (load_copy_read) begin
+        rc_addr <= copy_read_address;
       end else if (load_read) begin
-        rc_addr <= slice_address[read_index] + 20'(read_word);
+        rc_addr <= read_address;
       end
     end
   end
 
-  // The write data stays at the head of the record buffer's queue until the
-  // port takes it, so the grant only moves the queue's pointers.
-  assign rc_wdata = out_data;
+  // The write data stays at the head of its queue until the port takes it,
+  // so the grant only moves the queue's pointers.
+  assign rc_wdata = rc_copy ? copy_data : out_data;
 
   // read progress and credits
+  // The next slice's address comes from the walker when it is taken in the same cycle.
+  assign next_read_slice = read_slice + 3'd1;
+  assign next_slice_address = (walk_taken && (allocated == next_read_slice)) ? walk_address : slice_address[next_read_slice[1:0]];
+
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       read_word <= 7'd0;
       read_slice <= 3'd0;
+      read_address <= 20'd0;
       read_reserved <= 4'd0;
       reads_outstanding <= 5'd0;
     end else begin
@@ -546,10 +679,14 @@ module recompress_engine (
         if (load_read) begin
           if (read_word == 7'd111) begin
             read_word <= 7'd0;
-            read_slice <= read_slice + 3'd1;
+            read_slice <= next_read_slice;
+            read_address <= next_slice_address;
           end else begin
             read_word <= read_word + 7'd1;
+            read_address <= read_address + 20'd1;
           end
+        end else if (walk_taken && (allocated == read_slice)) begin
+          read_address <= walk_address;
         end
         read_reserved <= read_reserved + 4'(load_read) - 4'(word_pop);
       end
@@ -560,17 +697,24 @@ module recompress_engine (
   // write-back progress
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
+      write_active <= 1'b0;
       writeback_active <= 1'b0;
+      write_to_spare <= 1'b0;
+      writeback_base <= 20'd0;
       writeback_position <= 7'd0;
       writeback_slice <= 3'd0;
     end else begin
       if (send_start) begin
-        writeback_active <= 1'b1;
+        write_active <= 1'b1;
+        writeback_active <= !prefetch_in_row;
+        write_to_spare <= prefetch_in_row;
+        writeback_base <= prefetch_in_row ? (spare_base + 20'(tail_offset)) : slice_address[writeback_index];
         writeback_position <= 7'(slice_first_line[writeback_index]) * 7'd14;
       end else if (load_write) begin
         writeback_position <= writeback_position + 7'd1;
       end
       if (writeback_done) begin
+        write_active <= 1'b0;
         writeback_active <= 1'b0;
         writeback_slice <= writeback_slice + 3'd1;
       end else if (clear) begin
@@ -579,22 +723,141 @@ module recompress_engine (
     end
   end
 
-  assign writeback_done = granted && request_last;
+  assign writeback_done = granted && request_last && !rc_copy;
   assign writeback_row = slice_row[writeback_index];
-  assign window_done = writeback_done && slice_last[writeback_index] && running;
+
+  // spare slots in use
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      spare_head <= 4'd0;
+      spare_written <= 4'd0;
+      spare_tail <= 4'd0;
+      spares_gray <= 4'd0;
+    end else begin
+      if (take_spare) begin
+        spare_tail <= spare_tail + 4'd1;
+      end
+      if (writeback_done && write_to_spare) begin
+        spare_written <= spare_written + 4'd1;
+      end
+      if (copy_done) begin
+        spare_head <= spare_head + 4'd1;
+      end
+      spares_gray <= spares_used ^ (spares_used >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take_spare) begin
+      spare_home[spare_tail[2:0]] <= slice_address[writeback_index];
+      spare_row[spare_tail[2:0]] <= slice_row[writeback_index];
+      spare_first_line[spare_tail[2:0]] <= slice_first_line[writeback_index];
+    end
+  end
+
+  // copies home, one at a time and oldest first, each started outside the
+  // zone of its row
+  logic signed [13:0] head_top;
+  logic signed [13:0] copy_top;
+  logic               head_in_row;
+
+  assign head_top = $signed({2'b00, spare_row[spare_head[2:0]], 3'b000});
+  assign head_in_row = prefetch_active
+                    && (prefetch_position >= (head_top - 14'sd1))
+                    && (prefetch_position <= (head_top + 14'sd7));
+  assign copy_top = $signed({2'b00, copy_row, 3'b000});
+  assign copy_first = prefetch_active
+                   && (prefetch_position >= (copy_top - 14'sd2))
+                   && (prefetch_position <= (copy_top + 14'sd7));
+  assign copy_start = !copy_active && (spare_head != spare_written) && !head_in_row;
+  assign copy_pop = granted && rc_we && rc_copy;
+  assign copy_done = copy_pop && request_last;
+
+  flop_fifo #(
+    .WIDTH (64),
+    .DEPTH (COPY_CREDITS)
+  ) u_copy_fifo (
+    .clk       (core_clk),
+    .rst_n     (engine_rst_n),
+    .clear     (1'b0),
+    .push      (rc_rvalid && return_copy),
+    .push_data (rc_rdata),
+    .pop       (copy_pop),
+    .valid     (copy_valid),
+    .head      (copy_data),
+    .count     (copy_count)
+  );
+
+  // The first-line offset is added in the cycle after the start, to keep it
+  // off the paths from the spare table.
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_active <= 1'b0;
+      copy_setup <= 1'b0;
+      copy_row <= 9'd0;
+      copy_offset <= 7'd0;
+      copy_read_left <= 7'd0;
+      copy_write_left <= 7'd0;
+      copy_read_address <= 20'd0;
+      copy_write_address <= 20'd0;
+      copy_reserved <= 3'd0;
+    end else begin
+      if (copy_start) begin
+        copy_active <= 1'b1;
+        copy_setup <= 1'b1;
+        copy_row <= spare_row[spare_head[2:0]];
+        copy_offset <= 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
+        copy_read_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
+        copy_write_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
+        copy_read_address <= spare_base + 20'(head_offset);
+        copy_write_address <= spare_home[spare_head[2:0]];
+      end else if (copy_setup) begin
+        copy_setup <= 1'b0;
+        copy_read_address <= copy_read_address + 20'(copy_offset);
+        copy_write_address <= copy_write_address + 20'(copy_offset);
+      end else begin
+        if (load_copy_read) begin
+          copy_read_address <= copy_read_address + 20'd1;
+          copy_read_left <= copy_read_left - 7'd1;
+        end
+        if (load_copy_write) begin
+          copy_write_address <= copy_write_address + 20'd1;
+          copy_write_left <= copy_write_left - 7'd1;
+        end
+      end
+      if (copy_done) begin
+        copy_active <= 1'b0;
+      end
+      copy_reserved <= copy_reserved + 3'(load_copy_read) - 3'(copy_pop);
+    end
+  end
+
+  // A window is done once its last record is home, after any copies.
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      last_written <= 1'b0;
+    end else if (begin_window || clear) begin
+      last_written <= 1'b0;
+    end else if (writeback_done && slice_last[writeback_index] && running) begin
+      last_written <= 1'b1;
+    end
+  end
+
+  assign window_done = running && last_written && spares_empty;
 
   // window control and aborts
-  logic abort_request;
-  logic flush_host;
+  logic       abort_request;
+  logic       flush_host;
   logic [1:0] settle_count;
-
-  logic drained;
+  logic       drained;
 
   assign abort_request = win_abort || !writer_up;
   assign host_flush = clear && flush_host;
-  assign drained = !writeback_active && !rc_req && (reads_outstanding == 5'd0);
+  assign drained = !write_active && !rc_req && (reads_outstanding == 5'd0) && spares_empty;
   assign lane_reset_next = ((state == DRAIN) && drained) || (state == CLEAN);
 
+  // A window that an APB reset aborted is not reported, because its report
+  // could end a window that software started after the reset.
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       state <= IDLE;
@@ -608,8 +871,8 @@ module recompress_engine (
       win_aborted <= 1'b0;
       case (state)
         IDLE: begin
-          lane_enable <= win_start;
-          if (win_start) begin
+          lane_enable <= begin_window;
+          if (begin_window) begin
             state <= RUN;
           end
         end
@@ -643,7 +906,7 @@ module recompress_engine (
             state <= IDLE;
             lane_enable <= 1'b0;
             flush_host <= 1'b0;
-            win_aborted <= 1'b1;
+            win_aborted <= !flush_host;
           end
         end
 
@@ -652,24 +915,34 @@ module recompress_engine (
     end
   end
 
-  // Keep the torn flag out of the core reset: it is set for the whole
-  // write-back and reported once the core is back, so a core reset that cuts
-  // a write-back still shows in STATUS.TORN. Only the host reset clears it.
+  // Keep the torn flags out of the core reset: each is set for a whole write
+  // home and reported once the core is back, so a core reset that cuts a
+  // write-back or a copy still shows in STATUS.TORN. Only the host reset
+  // clears them.
   logic torn_rst_n;
-  logic torn_flag;
+  logic torn_write;
+  logic torn_copy;
   logic core_alive;
   logic torn_report;
 
   assign torn_rst_n = scan_mode ? host_rst_n : writer_up;
-  assign torn_report = torn_flag && !writeback_active && core_alive;
+  assign torn_report = (torn_write || torn_copy) && !writeback_active && !copy_active && core_alive;
 
   always_ff @(posedge core_clk or negedge torn_rst_n) begin
     if (!torn_rst_n) begin
-      torn_flag <= 1'b0;
-    end else if (send_start) begin
-      torn_flag <= 1'b1;
-    end else if (writeback_done || torn_report) begin
-      torn_flag <= 1'b0;
+      torn_write <= 1'b0;
+      torn_copy <= 1'b0;
+    end else begin
+      if (send_start && !prefetch_in_row) begin
+        torn_write <= 1'b1;
+      end else if ((writeback_done && !write_to_spare) || torn_report) begin
+        torn_write <= 1'b0;
+      end
+      if (copy_start) begin
+        torn_copy <= 1'b1;
+      end else if (copy_done || torn_report) begin
+        torn_copy <= 1'b0;
+      end
     end
   end
 

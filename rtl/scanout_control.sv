@@ -29,6 +29,8 @@ module scanout_control (
   input  logic [superion_pkg::PARTITIONS-1:0][1:0]        partition_bank_busy,
   input  logic                                            writeback_active,
   input  logic [8:0]                                      writeback_row,
+  input  logic                                            copy_active,
+  input  logic [8:0]                                      copy_row,
   output logic signed [12:0]                              prefetch_line,
   output logic                                            prefetch_active,
   output logic                                            stat_underrun
@@ -212,7 +214,8 @@ module scanout_control (
   end
 
   assign lagging = ($signed({2'b00, issue_line}) < fetch_due);
-  assign row_held = writeback_active && (writeback_row == fetch_next[11:3]);
+  assign row_held = (writeback_active && (writeback_row == fetch_next[11:3]))
+                 || (copy_active && (copy_row == fetch_next[11:3]));
   assign fetch_go = fetch_window && fetch_settled && running && !issuing && (flight_count != 2'd2)
                     && bank_free[fetch_next[0]] && !row_held;
 

@@ -91,6 +91,7 @@ module superion_fbc (
   // decode the registers
   logic        cfg_scan_enable;
   logic [19:0] cfg_gram_base;
+  logic [19:0] cfg_spare_base;
   logic [11:0] cfg_blank_lines;
   logic [11:0] cfg_active_lines;
   logic        win_start;
@@ -103,6 +104,9 @@ module superion_fbc (
   logic        win_aborted;
   logic        win_torn;
   logic        stat_underrun;
+  logic        copy_active;
+  logic [8:0]  copy_row;
+  logic [3:0]  spares_gray;
 
   apb_registers u_registers (
     .apb_clk          (apb_clk),
@@ -119,6 +123,7 @@ module superion_fbc (
     .core_rst_n       (core_reset_n),
     .cfg_scan_enable  (cfg_scan_enable),
     .cfg_gram_base    (cfg_gram_base),
+    .cfg_spare_base   (cfg_spare_base),
     .cfg_blank_lines  (cfg_blank_lines),
     .cfg_active_lines (cfg_active_lines),
     .win_start        (win_start),
@@ -130,7 +135,9 @@ module superion_fbc (
     .win_done         (win_done),
     .win_aborted      (win_aborted),
     .win_torn         (win_torn),
-    .stat_underrun    (stat_underrun)
+    .stat_underrun    (stat_underrun),
+    .stat_copy        (copy_active),
+    .stat_spares_gray (spares_gray)
   );
 
   // recompress host windows
@@ -163,6 +170,7 @@ module superion_fbc (
     .win_height       (win_height),
     .win_abort        (win_abort),
     .cfg_gram_base    (cfg_gram_base),
+    .cfg_spare_base   (cfg_spare_base),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
     .win_torn         (win_torn),
@@ -177,7 +185,10 @@ module superion_fbc (
     .prefetch_line    (prefetch_line),
     .prefetch_active  (prefetch_active),
     .writeback_active (writeback_active),
-    .writeback_row    (writeback_row)
+    .writeback_row    (writeback_row),
+    .copy_active      (copy_active),
+    .copy_row         (copy_row),
+    .spares_gray      (spares_gray)
   );
 
   // share the GRAM port
@@ -257,6 +268,8 @@ module superion_fbc (
     .partition_bank_busy       (bank_busy_q),
     .writeback_active          (writeback_active),
     .writeback_row             (writeback_row),
+    .copy_active               (copy_active),
+    .copy_row                  (copy_row),
     .prefetch_line             (prefetch_line),
     .prefetch_active           (prefetch_active),
     .stat_underrun             (stat_underrun)

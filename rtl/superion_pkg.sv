@@ -17,6 +17,10 @@ package superion_pkg;
   localparam int RECORD_WORDS = 112;
   localparam int LINE_BUDGET = 896;
 
+  // spare record slots in the frame memory
+  localparam int SPARE_SLOTS = 8;
+  localparam logic [19:0] SPARE_BASE_RESET = 20'hAF000;
+
   // partitions
   localparam int PARTITIONS = 4;
   localparam int PARTITION_SLICES = 4;

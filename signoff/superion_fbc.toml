@@ -98,6 +98,12 @@ scheme = "synchroniser"
 from = ["u_registers.u_done_sync.request", "u_registers.u_aborted_sync.request", "u_registers.u_torn_sync.request", "u_registers.u_underrun_sync.request", "u_registers.u_done_sync.acknowledge", "u_registers.u_aborted_sync.acknowledge", "u_registers.u_torn_sync.acknowledge", "u_registers.u_underrun_sync.acknowledge"]
 reason = "request and acknowledge levels of the status pulse synchronizers"
 
+# Spare state to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_recompress.spares_gray", "u_recompress.copy_active"]
+reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy flag as a level, each bit through its own sync_cell"
+
 # Register names of unpacked arrays
 [[retimed]]
 registers = ["u_recompress.u_encoder.*", "u_recompress.u_merge_buffer.*"]

@@ -24,6 +24,7 @@ module apb_registers_smoke_tb;
   logic        apb_pslverr;
   logic        cfg_scan_enable;
   logic [19:0] cfg_gram_base;
+  logic [19:0] cfg_spare_base;
   logic [11:0] cfg_blank_lines;
   logic [11:0] cfg_active_lines;
   logic        win_start;
@@ -36,6 +37,8 @@ module apb_registers_smoke_tb;
   logic        win_aborted = 1'b0;
   logic        win_torn = 1'b0;
   logic        stat_underrun = 1'b0;
+  logic        stat_copy = 1'b0;
+  logic [3:0]  stat_spares_gray = 4'd0;
 
   apb_registers dut (
     .apb_clk          (apb_clk),
@@ -52,6 +55,7 @@ module apb_registers_smoke_tb;
     .core_rst_n       (core_rst_n),
     .cfg_scan_enable  (cfg_scan_enable),
     .cfg_gram_base    (cfg_gram_base),
+    .cfg_spare_base   (cfg_spare_base),
     .cfg_blank_lines  (cfg_blank_lines),
     .cfg_active_lines (cfg_active_lines),
     .win_start        (win_start),
@@ -63,7 +67,9 @@ module apb_registers_smoke_tb;
     .win_done         (win_done),
     .win_aborted      (win_aborted),
     .win_torn         (win_torn),
-    .stat_underrun    (stat_underrun)
+    .stat_underrun    (stat_underrun),
+    .stat_copy        (stat_copy),
+    .stat_spares_gray (stat_spares_gray)
   );
 
   int errors = 0;
@@ -134,6 +140,14 @@ module apb_registers_smoke_tb;
     end
   endtask
 
+  // copy flag and Gray-coded spare count from the core, then time to cross
+  task automatic spares_from_core(input bit copy, input logic [3:0] count);
+    @(posedge core_clk);
+    stat_copy <= copy;
+    stat_spares_gray <= count ^ (count >> 1);
+    repeat (4) @(posedge apb_clk);
+  endtask
+
   // one-cycle status pulse from the core: 0 done, 1 underrun
   task automatic core_pulse(input int which);
     @(posedge core_clk);
@@ -163,10 +177,11 @@ module apb_registers_smoke_tb;
     repeat (4) @(posedge apb_clk);
 
     $display("reset values");
-    check_register(12'h000, 32'h5FBC0000 | (32'(superion_pkg::LANES) << 8), 1'b0);
+    check_register(12'h000, 32'h5FBC8000 | (32'(superion_pkg::LANES) << 8), 1'b0);
     check_register(12'h004, 32'd0, 1'b0);
     check_register(12'h00C, 32'd60, 1'b0);
     check_register(12'h010, 32'd3200, 1'b0);
+    check_register(12'h014, 32'h000AF000, 1'b0);
     check_register(12'h024, 32'd1440, 1'b0);
     check_register(12'h034, 32'd0, 1'b0);
 
@@ -177,6 +192,14 @@ module apb_registers_smoke_tb;
     write_register(12'h010, 32'd16, 1'b0);
     write_register(12'h004, 32'd1, 1'b0);
     check_register(12'h004, 32'd1, 1'b0);
+
+    $display("spare state from the core");
+    spares_from_core(1'b1, 4'd8);
+    check_register(12'h034, 32'h840, 1'b0);
+    for (int count = 7; count >= 0; count--) begin
+      spares_from_core(1'b0, 4'(count));
+      check_register(12'h034, 32'(count) << 8, 1'b0);
+    end
 
     $display("unmapped addresses");
     check_register(12'h040, 32'd0, 1'b1);
@@ -189,6 +212,37 @@ module apb_registers_smoke_tb;
                cfg_blank_lines, cfg_active_lines);
       errors++;
     end
+
+    // The frame at 0x12345 with 16 active lines ends at 0x13145.
+    $display("spare area placement");
+    write_register(12'h014, 32'h000FFC80, 1'b0);
+    check_register(12'h014, 32'h000FFC80, 1'b0);
+    write_register(12'h028, 32'd40, 1'b0);
+    write_register(12'h02C, 32'd8, 1'b0);
+    write_register(12'h020, 32'(1440 * 8 + 100), 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] refused_base [4];
+      refused_base = '{32'h000FFC81, 32'h00011FC6, 32'h00012345, 32'h00013144};
+      write_register(12'h014, refused_base[i], 1'b0);
+      write_register(12'h030, 32'd1, 1'b0);
+      check_register(12'h034, 32'h20, 1'b0);
+      write_register(12'h034, 32'h20, 1'b0);
+    end
+    if (starts != 0) begin
+      $display("ERROR: a window started with its spare area out of place");
+      errors++;
+    end
+    write_register(12'h014, 32'h00011FC5, 1'b0);
+    repeat (10) @(posedge apb_clk);
+    if (cfg_spare_base != 20'h11FC5) begin
+      $display("ERROR: SPARE_BASE %05x did not reach the core", cfg_spare_base);
+      errors++;
+    end
+    spares_from_core(1'b0, 4'd1);
+    write_register(12'h014, 32'h00013145, 1'b1);
+    check_register(12'h014, 32'h00011FC5, 1'b0);
+    spares_from_core(1'b0, 4'd0);
+    write_register(12'h014, 32'h00013145, 1'b0);
 
     $display("refused windows");
     write_register(12'h020, 32'(1440 * 10 + 1400), 1'b0);
@@ -218,6 +272,7 @@ module apb_registers_smoke_tb;
     check_register(12'h034, 32'h01, 1'b0);
     write_register(12'h028, 32'd2, 1'b1);
     write_register(12'h008, 32'd0, 1'b1);
+    write_register(12'h014, 32'h000AF000, 1'b1);
     write_register(12'h030, 32'd1, 1'b1);
     write_register(12'h004, 32'd1, 1'b0);
     check_register(12'h028, 32'd40, 1'b0);

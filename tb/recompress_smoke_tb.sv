@@ -5,7 +5,9 @@ module recompress_smoke_tb;
 
   localparam real CORE_PERIOD = 6.4549;
   localparam real HOST_PERIOD = 8.0;
-  localparam int MAX_WORDS = 4096;
+  localparam int MAX_WORDS = 8192;
+  localparam int SPARE_OFFSET = 4096;
+  localparam int SPARE_WORDS = 896;
   localparam int MAX_WRITES = 4096;
   localparam int MAX_HOST = 8192;
   localparam int MAX_WINDOWS = 16;
@@ -66,6 +68,9 @@ module recompress_smoke_tb;
   logic               prefetch_active;
   logic               writeback_active;
   logic [8:0]         writeback_row;
+  logic               copy_active;
+  logic [8:0]         copy_row;
+  logic [3:0]         spares_gray;
 
   recompress_engine dut (
     .core_clk         (core_clk),
@@ -83,6 +88,7 @@ module recompress_smoke_tb;
     .win_height       (win_height),
     .win_abort        (win_abort),
     .cfg_gram_base    (gram_base),
+    .cfg_spare_base   (gram_base + 20'(SPARE_OFFSET)),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
     .win_torn         (win_torn),
@@ -97,7 +103,10 @@ module recompress_smoke_tb;
     .prefetch_line    (prefetch_line),
     .prefetch_active  (prefetch_active),
     .writeback_active (writeback_active),
-    .writeback_row    (writeback_row)
+    .writeback_row    (writeback_row),
+    .copy_active      (copy_active),
+    .copy_row         (copy_row),
+    .spares_gray      (spares_gray)
   );
 
   int errors = 0;
@@ -162,36 +171,69 @@ module recompress_smoke_tb;
     end
   end
 
-  // writes: every one checked against the model, records written whole
+  // Home writes are checked against the model by address, since a record
+  // copied from a spare can go home after a later record. Writes to the spare
+  // area are only stored, for the copy to read back.
   int     write_index = 0;
   int     window_first_write = 0;
   int     window_write_limit = 0;
   logic   writeback_seen = 1'b0;
-  int     record_writes = 0;
+  logic   copy_seen = 1'b0;
+  int     spare_writes = 0;
+  int     copies = 0;
+  logic [63:0] expected_word [int];
+
+  task automatic expect_window_writes();
+    expected_word.delete();
+    for (int w = window_first_write; w < window_write_limit; w++) begin
+      expected_word[int'(writes[w][83:64])] = writes[w][63:0];
+    end
+  endtask
+
+  function automatic bit in_spare_area(input logic [19:0] address);
+    int offset;
+    offset = int'(address - gram_base) - SPARE_OFFSET;
+    return offset >= 0 && offset < SPARE_WORDS;
+  endfunction
+
+  function automatic bit row_in_zone(input logic [8:0] row);
+    return prefetch_active && (prefetch_line >= 8 * row - 1) && (prefetch_line <= 8 * row + 7);
+  endfunction
 
   always @(posedge core_clk) begin
     writeback_seen <= writeback_active;
-    if (writeback_active && !writeback_seen && prefetch_active) begin
-      if ((prefetch_line >= 8 * writeback_row - 1) && (prefetch_line <= 8 * writeback_row + 7)) begin
-        $display("ERROR cycle %0d: write-back of row %0d starts while the prefetch is at line %0d", cycle, writeback_row, prefetch_line);
+    copy_seen <= copy_active;
+    if (writeback_active && !writeback_seen && row_in_zone(writeback_row)) begin
+      $display("ERROR cycle %0d: write-back of row %0d starts while the prefetch is at line %0d", cycle, writeback_row, prefetch_line);
+      errors++;
+    end
+    if (copy_active && !copy_seen) begin
+      copies++;
+      if (row_in_zone(copy_row)) begin
+        $display("ERROR cycle %0d: copy to row %0d starts while the prefetch is at line %0d", cycle, copy_row, prefetch_line);
         errors++;
       end
     end
     if (rc_req && rc_gnt && rc_we) begin
-      if (!writeback_active) begin
-        $display("ERROR cycle %0d: write outside a write-back", cycle);
-        errors++;
-      end
-      if (write_index >= window_write_limit) begin
-        $display("ERROR cycle %0d: unexpected write to %05x", cycle, rc_addr);
-        errors++;
-      end else if ({rc_addr, rc_wdata} != writes[write_index]) begin
-        $display("ERROR cycle %0d: write %0d is %05x %016x, expected %05x %016x", cycle, write_index,
-                 rc_addr, rc_wdata, writes[write_index][83:64], writes[write_index][63:0]);
-        errors++;
+      if (in_spare_area(rc_addr)) begin
+        spare_writes++;
+      end else begin
+        if (!writeback_active && !copy_active) begin
+          $display("ERROR cycle %0d: home write outside a write-back or a copy", cycle);
+          errors++;
+        end
+        if (write_index >= window_write_limit || !expected_word.exists(int'(rc_addr))) begin
+          $display("ERROR cycle %0d: unexpected write to %05x", cycle, rc_addr);
+          errors++;
+        end else if (rc_wdata != expected_word[int'(rc_addr)]) begin
+          $display("ERROR cycle %0d: write to %05x is %016x, expected %016x", cycle, rc_addr, rc_wdata, expected_word[int'(rc_addr)]);
+          errors++;
+        end else begin
+          expected_word.delete(int'(rc_addr));
+        end
+        write_index <= write_index + 1;
       end
       gram[int'(rc_addr - gram_base)] <= rc_wdata;
-      write_index <= write_index + 1;
     end
   end
 
@@ -234,6 +276,7 @@ module recompress_smoke_tb;
     window_first_write = windows[8 * number + 6];
     window_write_limit = window_first_write + writes_expected;
     write_index = window_first_write;
+    expect_window_writes();
     host_limit = windows[8 * number + 4] + windows[8 * number + 5];
     $display("window %0d: %0dx%0d at (%0d, %0d), %0d writes expected", number, windows[8 * number + 2],
              windows[8 * number + 3], windows[8 * number], windows[8 * number + 1], writes_expected);
@@ -256,7 +299,8 @@ module recompress_smoke_tb;
                windows[8 * number + 5]);
       errors++;
     end
-    $display("window %0d done after %0d cycles, %0d errors so far", number, cycle - started, errors);
+    $display("window %0d done after %0d cycles, %0d words through spares, %0d copies so far, %0d errors so far", number,
+             cycle - started, spare_writes, copies, errors);
     if (number == throughput_window) begin
       int slices;
       slices = 0;
@@ -276,6 +320,7 @@ module recompress_smoke_tb;
     window_first_write = windows[8 * number + 6];
     window_write_limit = window_first_write + windows[8 * number + 7];
     write_index = window_first_write;
+    expect_window_writes();
     host_limit = windows[8 * number + 4] + windows[8 * number + 5];
     $display("window %0d: abort after %0d cycles", number, delay);
     start_window(number);
@@ -284,13 +329,15 @@ module recompress_smoke_tb;
     @(posedge core_clk);
     win_abort <= 1'b0;
     host_limit = host_index;
-    while (!win_aborted) begin
+
+    // An abort from the register side is not reported, so wait for the engine to go idle.
+    do begin
       @(posedge core_clk);
       if (win_done) begin
         $display("ERROR cycle %0d: aborted window reported done", cycle);
         errors++;
       end
-    end
+    end while (busy);
     whole = 0;
     mixed = 0;
     for (int record = 0; record < image_words / 112; record++) begin
