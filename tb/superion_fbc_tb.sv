@@ -9,6 +9,7 @@ module superion_fbc_tb;
   localparam logic [11:0] GRAM_BASE_ADDR = 12'h008;
   localparam logic [11:0] BLANK_LINES_ADDR = 12'h00C;
   localparam logic [11:0] ACTIVE_LINES_ADDR = 12'h010;
+  localparam logic [11:0] SPARE_BASE_ADDR = 12'h014;
   localparam logic [11:0] WIN_START_ADDR = 12'h020;
   localparam logic [11:0] WIN_PAGE_WIDTH_ADDR = 12'h024;
   localparam logic [11:0] WIN_WIDTH_ADDR = 12'h028;
@@ -324,7 +325,7 @@ module superion_fbc_tb;
     u_apb.read(ID_ADDR, id);
     lanes = int'(id[11:8]);
     note($sformatf("ID %08h, LANES %0d", id, lanes));
-    if (id[31:12] !== 20'h5FBC0 || id[7:0] !== 8'h00) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] !== 16'h5FBC || id[15:12] !== 4'd8 || id[7:0] !== 8'h00) fail($sformatf("ID reads %08h", id));
     if (lanes != 1 && lanes != 2 && lanes != 4) fail($sformatf("LANES %0d is not 1, 2 or 4", lanes));
   endtask
 
@@ -437,11 +438,12 @@ module superion_fbc_tb;
 
   task automatic check_reset_values(input logic [31:0] status_ignored = 32'h0);
     logic [31:0] status;
-    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID");
+    u_apb.check(ID_ADDR, 32'h5FBC8000 | (lanes << 8), "ID");
     u_apb.check(CTRL_ADDR, 32'h0, "CTRL");
     u_apb.check(GRAM_BASE_ADDR, 32'h0, "GRAM_BASE");
     u_apb.check(BLANK_LINES_ADDR, 32'd60, "BLANK_LINES");
     u_apb.check(ACTIVE_LINES_ADDR, 32'd3200, "ACTIVE_LINES");
+    u_apb.check(SPARE_BASE_ADDR, 32'hAF000, "SPARE_BASE");
     u_apb.check(WIN_START_ADDR, 32'h0, "WIN_START");
     u_apb.check(WIN_PAGE_WIDTH_ADDR, 32'd1440, "WIN_PAGE_WIDTH");
     u_apb.check(WIN_WIDTH_ADDR, 32'h0, "WIN_WIDTH");
@@ -453,32 +455,33 @@ module superion_fbc_tb;
   endtask
 
   task automatic check_register_access();
-    logic [11:0] address [8];
-    logic [31:0] mask [8];
+    logic [11:0] address [9];
+    logic [31:0] mask [9];
     logic [31:0] data;
     logic error;
-    logic [11:0] unmapped [7];
-    address = '{CTRL_ADDR, GRAM_BASE_ADDR, BLANK_LINES_ADDR, ACTIVE_LINES_ADDR, WIN_START_ADDR, WIN_PAGE_WIDTH_ADDR, WIN_WIDTH_ADDR, WIN_HEIGHT_ADDR};
-    mask = '{32'h1, 32'hFFFFF, 32'hFFF, 32'hFFF, 32'h7FFFFF, 32'h7FF, 32'h7FF, 32'hFFF};
+    logic [11:0] unmapped [6];
+    address = '{CTRL_ADDR, GRAM_BASE_ADDR, BLANK_LINES_ADDR, ACTIVE_LINES_ADDR, SPARE_BASE_ADDR, WIN_START_ADDR, WIN_PAGE_WIDTH_ADDR, WIN_WIDTH_ADDR, WIN_HEIGHT_ADDR};
+    mask = '{32'h1, 32'hFFFFF, 32'hFFF, 32'hFFF, 32'hFFFFF, 32'h7FFFFF, 32'h7FF, 32'h7FF, 32'hFFF};
 
     // writable bits, one pattern and its complement
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       u_apb.write(address[i], 32'hA5A5A5A5);
       u_apb.check(address[i], 32'hA5A5A5A5 & mask[i], "a written register");
       u_apb.write(address[i], 32'h5A5A5A5A);
       u_apb.check(address[i], 32'h5A5A5A5A & mask[i], "a written register");
     end
     u_apb.write(CTRL_ADDR, 32'h0);
+    u_apb.write(SPARE_BASE_ADDR, spare_base);
 
     // read-only registers keep their value
     u_apb.write(ID_ADDR, 32'h0);
-    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID after a write");
+    u_apb.check(ID_ADDR, 32'h5FBC8000 | (lanes << 8), "ID after a write");
     u_apb.write(UNDERRUN_COUNT_ADDR, 32'hFFFF);
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after a write");
 
     // unmapped addresses
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h400, 12'hFFC};
-    for (int i = 0; i < 7; i++) begin
+    unmapped = '{12'h018, 12'h01C, 12'h03C, 12'h040, 12'h400, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
       u_apb.transfer(1'b0, unmapped[i], 32'h0, data, error);
       if (error !== 1'b1 || data !== 32'h0) fail($sformatf("APB: read of unmapped 0x%03h gives %08h, pslverr %b", unmapped[i], data, error));
       u_apb.write_refused(unmapped[i], 32'hFFFFFFFF);
@@ -694,11 +697,12 @@ module superion_fbc_tb;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
-    if (data !== (32'h5FBC0000 | (lanes << 8)) || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
+    if (data !== (32'h5FBC8000 | (lanes << 8)) || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
     note("APB reset released, read in the first cycle completed");
 
-    // The abort of the running window may reach STATUS once the reset is over.
-    check_reset_values(32'h1 << ABORTED);
+    // The abort of the running window may reach STATUS once the reset is over,
+    // and COPY and SPARES show the copies that finish after it.
+    check_reset_values((32'h1 << ABORTED) | 32'hF40);
 
     // no further write-back once the abort is through, scanout goes on
     core_cycles(100);
@@ -895,6 +899,7 @@ module superion_fbc_tb;
   task automatic end_run();
     note($sformatf("GRAM: %0d reads, %0d writes, %0d write-backs, at most %0d reads outstanding, %0d stall cycles",
                    u_gram.reads, u_gram.writes, writebacks_done, u_gram.most_outstanding, u_gram.stall_cycles));
+    note($sformatf("GRAM: %0d records through spares, %0d copies home started and %0d finished", spare_records, copies_started, copies_done));
     note($sformatf("SD: %0d lines checked, %0d whole frames, strobe latency %0d to %0d cycles, longest line %0d cycles",
                    lines_checked, u_sd.frames_complete, u_sd.latency_min, u_sd.latency_max, u_sd.line_cycles_max));
     note($sformatf("written lines checked against the budget: %0d, longest code %0d bits", written_lines_checked, most_bits_used));

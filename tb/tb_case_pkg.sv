@@ -50,6 +50,23 @@ package tb_case_pkg;
   bit writeback_deferred [MAX_SLICES];
   int writebacks_deferred = 0;
 
+  // spare record slots at the reset value of SPARE_BASE
+  localparam int SPARE_SLOTS = 8;
+  int spare_base = 'hAF000;
+  int spare_position [SPARE_SLOTS];
+  bit spare_held [SPARE_SLOTS];
+  int copy_slot [MAX_SLICES];
+  int spare_records = 0;
+  int copies_started = 0;
+  int copies_done = 0;
+
+  function automatic int spare_slot_of(input int address);
+    int offset;
+    offset = address - spare_base;
+    if (offset < 0 || offset >= SPARE_SLOTS * RECORD_WORDS) return -1;
+    return offset / RECORD_WORDS;
+  endfunction
+
   // scanout position as seen at the pins
   longint cycle = 0;
   bit frame_running = 1'b0;

@@ -40,6 +40,10 @@ module tb_gram_model (
   logic [63:0] held_wdata;
 
   initial begin
+    for (int slot = 0; slot < SPARE_SLOTS; slot++) begin
+      spare_position[slot] = -1;
+      spare_held[slot] = 1'b0;
+    end
     gram_ready = 1'b1;
     gram_rvalid = 1'b0;
     gram_rdata = '0;
@@ -55,6 +59,12 @@ module tb_gram_model (
         note($sformatf("GRAM: core reset tears the write-back of slice (%0d, %0d) at word %0d", s / 16, s % 16, write_position[s]));
         write_position[s] = -1;
       end
+    end
+
+    // records in spares are dropped
+    for (int slot = 0; slot < SPARE_SLOTS; slot++) begin
+      spare_position[slot] = -1;
+      spare_held[slot] = 1'b0;
     end
   end
 
@@ -93,6 +103,29 @@ module tb_gram_model (
     end
   endtask
 
+  // A record written to a spare counts as written back, and its copy home
+  // does not count again.
+  task automatic take_spare_write(input int slot, input int address, input logic [63:0] data);
+    int word;
+    word = (address - spare_base) % RECORD_WORDS;
+    if (spare_position[slot] < 0) begin
+      spare_position[slot] = word;
+      spare_held[slot] = 1'b0;
+      writebacks_started++;
+    end
+    gram[address] = data;
+    spare_position[slot]++;
+    if (word == RECORD_WORDS - 1) begin
+      spare_position[slot] = -1;
+      spare_held[slot] = 1'b1;
+      spare_records++;
+      writebacks_done++;
+      writeback_done_cycles.push_back(cycle);
+      writeback_done_deferred.push_back(1'b0);
+      note($sformatf("GRAM: record written to spare %0d", slot));
+    end
+  endtask
+
   task automatic take_write(input int address, input logic [63:0] data);
     int slice;
     int word;
@@ -100,17 +133,23 @@ module tb_gram_model (
     slice = slice_of(address);
     writes++;
     if (slice < 0) begin
-      fail($sformatf("GRAM: write to 0x%05h outside the case's records", address));
+      if (spare_slot_of(address) >= 0) take_spare_write(spare_slot_of(address), address, data);
+      else fail($sformatf("GRAM: write to 0x%05h outside the case's records and the spare area", address));
       return;
     end
     word = (address - gram_base) % RECORD_WORDS;
 
-    // start of a write-back
+    // start of a write-back, or of a copy home of a record held in a spare
     if (write_position[slice] < 0) begin
       next = stored_version[slice] + 1;
       writing_version[slice] = next;
       write_start_cycle[slice] = cycle;
-      writebacks_started++;
+      copy_slot[slice] = -1;
+      for (int slot = 0; slot < SPARE_SLOTS; slot++) begin
+        if (spare_held[slot] && gram[spare_base + slot * RECORD_WORDS + word] === data) copy_slot[slice] = slot;
+      end
+      if (copy_slot[slice] < 0) writebacks_started++;
+      else copies_started++;
       if (torn[slice]) begin
         write_position[slice] = word;
       end else if (next >= first_version(slice) + version_total(slice)) begin
@@ -140,17 +179,23 @@ module tb_gram_model (
     if (address > highest_write) highest_write = address;
     write_position[slice]++;
 
-    // end of a write-back
+    // end of a write-back or a copy
     if (write_position[slice] == RECORD_WORDS) begin
       write_position[slice] = -1;
-      writebacks_done++;
-      writeback_done_cycles.push_back(cycle);
-      writeback_done_deferred.push_back(writeback_deferred[slice]);
+      if (copy_slot[slice] >= 0) begin
+        spare_held[copy_slot[slice]] = 1'b0;
+        copies_done++;
+      end else begin
+        writebacks_done++;
+        writeback_done_cycles.push_back(cycle);
+        writeback_done_deferred.push_back(writeback_deferred[slice]);
+      end
       if (!torn[slice]) begin
         stored_version[slice] = writing_version[slice];
         check_written_record(slice);
       end
-      note($sformatf("GRAM: slice (%0d, %0d) written back from line %0d, %0d cycles", slice / 16, slice % 16,
+      note($sformatf("GRAM: slice (%0d, %0d) %s from line %0d, %0d cycles", slice / 16, slice % 16,
+                     (copy_slot[slice] >= 0) ? "copied home" : "written back",
                      first_line[writing_version[slice]], cycle - write_start_cycle[slice]));
     end
   endtask
@@ -164,7 +209,7 @@ module tb_gram_model (
     reads++;
     slice = slice_of(address);
     if (slice < 0) begin
-      fail($sformatf("GRAM: read of 0x%05h outside the case's records", address));
+      if (spare_slot_of(address) < 0) fail($sformatf("GRAM: read of 0x%05h outside the case's records and the spare area", address));
     end else begin
       if (write_position[slice] >= 0)
         fail($sformatf("GRAM: read of slice (%0d, %0d) while its write-back is under way", slice / 16, slice % 16));
