@@ -663,6 +663,13 @@ module recompress_engine (
   assign next_read_slice = read_slice + 3'd1;
   assign next_slice_address = (walk_taken && (allocated == next_read_slice)) ? walk_address : slice_address[next_read_slice[1:0]];
 
+  // Form both next read addresses ahead, so that the late grant only selects one.
+  logic [19:0] read_address_held;
+  logic [19:0] read_address_taken;
+
+  assign read_address_held = (walk_taken && (allocated == read_slice)) ? walk_address : read_address;
+  assign read_address_taken = (read_word == 7'd111) ? next_slice_address : (read_address + 20'd1);
+
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       read_word <= 7'd0;
@@ -680,14 +687,11 @@ module recompress_engine (
           if (read_word == 7'd111) begin
             read_word <= 7'd0;
             read_slice <= next_read_slice;
-            read_address <= next_slice_address;
           end else begin
             read_word <= read_word + 7'd1;
-            read_address <= read_address + 20'd1;
           end
-        end else if (walk_taken && (allocated == read_slice)) begin
-          read_address <= walk_address;
         end
+        read_address <= load_read ? read_address_taken : read_address_held;
         read_reserved <= read_reserved + 4'(load_read) - 4'(word_pop);
       end
       reads_outstanding <= reads_outstanding + 5'(granted && !rc_we) - 5'(rc_rvalid);
