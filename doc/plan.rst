@@ -98,9 +98,9 @@ A finished record goes one of two ways:
   are freed in the same order.
 
 A record in a spare is copied home once the prefetch has left its row. The
-copy reads words ``14 x first_line`` to 111 of the spare through a
-four-word flop FIFO of its own and writes them to the same words of the home
-slot, in order. The spare is free again after the last word is written. Copies are
+copy reads words ``14 x first_line`` to 111 of the spare through a four-word
+flop FIFO of its own and writes them to the same words of the home slot, in
+order. The spare is free again after the last word is written. Copies are
 made one at a time, oldest first. A copy to row ``r`` starts only while the
 prefetch is outside the zone of row ``r`` and then runs whole, and the
 prefetch does not start a line of row ``r`` while a copy to that row is under

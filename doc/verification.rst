@@ -63,7 +63,12 @@ low. It checks:
 - a request that is not accepted stays, with the same address, direction and
   write data, until it is;
 - at most 24 reads are outstanding;
-- every access lies in the records of the case;
+- every access lies in the records of the case or in the spare area at the
+  reset value of ``SPARE_BASE``;
+- a record written to a spare counts as written back when its last word
+  reaches the spare, and a write home whose first word equals that word of a
+  record held in a spare is taken as its copy, checked like a write-back but
+  not counted as one again;
 - no record is read while its write-back is under way;
 - the writes to a record are the words ``14 x first_line`` to 111 of its next
   version, in order, with the model's data, and every started write-back
@@ -290,10 +295,21 @@ Sign-off ``mutants``                27 of 30 caught in the general draw (26
                                     the control draw
 =================================== ============================================
 
-The narrow window rate is the known shortfall of R-12. Each of the three
-records is ready while scanout is still in its slice row and waits in the
-record buffer until the prefetch leaves the row, so the write-backs come
-about eight lines apart (720 pixels in 3168 cycles is 227 per 1000).
+Without spare record slots the narrow window ran at 235 pixels a kilocycle.
+Each of the three records was ready while scanout was still in its slice
+row and waited in the record buffer until the prefetch left the row, so the
+write-backs came about eight lines apart (720 pixels in 3168 cycles is 227
+per 1000).
+
+With the spare record slots in the RTL, every run passes in Verilator.
+``line_cycles`` and ``strobe_latency_cycles`` are unchanged,
+``recompress_px_per_kcycle`` is 1116 and ``narrow_window_px_per_kcycle`` is
+1135. In ``narrow_window`` the first record goes to a spare and is copied
+home once the prefetch leaves its row, and the engine then passes scanout,
+so the other two go home directly. ``workload`` sends six records through
+spares. Its rate rises because pairs of write-backs that used to wait for
+the prefetch, and were left out, now count at the engine's own pace. The
+sign-off figures in the table above are from the earlier RTL.
 
 The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an
@@ -366,3 +382,7 @@ Limits of the bench
   low, since the reset reaches the host side through a synchronizer.
 - ``narrow_window`` covers 24 lines, not the 3200 of R-12, and its figure
   rests on two intervals between write-backs.
+- The frame memory model knows the spare area only at the reset value of
+  ``SPARE_BASE``, which no run changes, and it does not check the order or
+  the data of the words written to a spare. The copy home is checked
+  instead.

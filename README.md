@@ -22,7 +22,7 @@ records 08 (partition) and 09 (top), made from commit `3acebfe`.
 | Hold, every mode and corner | at least 0 | partition +0.051 ns, top +0.064 ns | as above |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
-| Recompression | at least 892 pixels a kilocycle | 1022 (235 on a narrow window, R-12) | testbench, `workload`, `narrow_window` |
+| Recompression | at least 892 pixels a kilocycle | 1116 (1135 on the 24-line narrow window of R-12) | testbench, `workload`, `narrow_window` |
 | Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.305 ns and 3.503 ns | `make check-clock-tree`, runs/09 |
 | SRAM clock against its capture flops | never later, at most 0.5 ns earlier | 0.007 to 0.218 ns earlier | `make check-clock-tree`, runs/09 |
 | Static IR drop | 1.5% a level | partition 0.14%, top 0.167% | sign-off, runs/08 and runs/09 |
@@ -61,11 +61,13 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   floorplan, scan shift, flat timing and clock tree checks, but the
   yield-rule check finds two clock-trunk wires below Metal4, and the top has
   not been through sign-off again.
-- The narrow, tall window of design review row R-12 runs at 235 pixels a
-  kilocycle, because each record waits in the single record buffer until
-  scanout leaves its row. The fix, spare record slots in GRAM with a copy
-  home, is specified in the plan and the interface, and the write-back model
-  gives at least 908 pixels a kilocycle with it. It is not in the RTL.
+- The narrow, tall window of design review row R-12 ran at 235 pixels a
+  kilocycle, because each record waited in the single record buffer until
+  scanout left its row. The fix, spare record slots in GRAM with a copy
+  home, is now in the RTL, and the 24-line `narrow_window` run measures 1135
+  pixels a kilocycle. The judged runs of tall windows of one, two and four
+  slice columns and of resets during a copy are not yet in the testbench,
+  and the RTL with the spares has not been laid out or signed off.
 - The block is larger than planned (runs/01), so the 7 mm2 outline, the
   137,000 cells and the 18 SRAMs of the plan are not met. One lane a
   partition (14 SRAMs) is the count that comes nearest.
