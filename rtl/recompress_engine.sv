@@ -221,9 +221,32 @@ module recompress_engine (
   // The lane clock runs during the core reset, so that the lanes see a clock
   // edge while in reset.
 
-  // tell returning read words apart, 1 for a copy
+  // The grant comes late from the port pin. Only the next request, the
+  // read count and the two write queues follow it in the same cycle, and the
+  // rest of the bookkeeping follows this registered copy.
   logic        granted;
   logic        rc_copy;
+  logic        request_last;
+  logic        grant_seen;
+  logic        grant_write;
+  logic        grant_copy;
+  logic        grant_last;
+
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      grant_seen <= 1'b0;
+      grant_write <= 1'b0;
+      grant_copy <= 1'b0;
+      grant_last <= 1'b0;
+    end else begin
+      grant_seen <= granted;
+      grant_write <= rc_we;
+      grant_copy <= rc_copy;
+      grant_last <= request_last;
+    end
+  end
+
+  // tell returning read words apart, 1 for a copy
   logic [15:0] return_tags;
   logic [3:0]  tag_write;
   logic [3:0]  tag_read;
@@ -237,8 +260,8 @@ module recompress_engine (
       tag_write <= 4'd0;
       tag_read <= 4'd0;
     end else begin
-      if (granted && !rc_we) begin
-        return_tags[tag_write] <= rc_copy;
+      if (grant_seen && !grant_write) begin
+        return_tags[tag_write] <= grant_copy;
         tag_write <= tag_write + 4'd1;
       end
       if (rc_rvalid) begin
@@ -586,7 +609,6 @@ module recompress_engine (
   logic        load_copy;
   logic        load_copy_read;
   logic        load_copy_write;
-  logic        request_last;
 
   // copy state
   logic        copy_start;
@@ -606,14 +628,18 @@ module recompress_engine (
   logic        copy_read_candidate;
   logic        copy_candidate;
   logic        copy_first;
+  logic        copy_read_loaded;
+  logic        copy_write_loaded;
+  logic [19:0] copy_read_next;
+  logic [19:0] copy_write_next;
 
   assign read_index = read_slice[1:0];
   assign read_hazard = record_held && (slice_address[writeback_index] == slice_address[read_index]);
   assign read_candidate = running && (read_slice != allocated) && (read_reserved < 4'(READ_CREDITS)) && !read_hazard;
   assign write_candidate = write_active && ((rc_req && rc_we && !rc_copy) ? out_next_valid : out_valid);
   assign write_first = word_blocked || !running || (writeback_active && prefetch_near_row);
-  assign copy_write_candidate = copy_active && ((rc_req && rc_we && rc_copy) ? (copy_count > 3'd1) : copy_valid);
-  assign copy_read_candidate = copy_active && !copy_setup && (copy_read_left != 7'd0) && (copy_reserved < 3'(COPY_CREDITS));
+  assign copy_write_candidate = copy_active && !copy_write_loaded && ((rc_req && rc_we && rc_copy) ? (copy_count > 3'd1) : copy_valid);
+  assign copy_read_candidate = copy_active && !copy_setup && !copy_read_loaded && (copy_read_left != 7'd0) && (copy_reserved < 3'(COPY_CREDITS));
   assign copy_candidate = copy_write_candidate || copy_read_candidate;
 
   // port order: an urgent write home, then reads, the engine's write and the copy
@@ -727,7 +753,7 @@ module recompress_engine (
     end
   end
 
-  assign writeback_done = granted && request_last && !rc_copy;
+  assign writeback_done = grant_seen && grant_last && !grant_copy;
   assign writeback_row = slice_row[writeback_index];
 
   // spare slots in use
@@ -775,7 +801,7 @@ module recompress_engine (
                    && (prefetch_position <= (copy_top + 14'sd7));
   assign copy_start = !copy_active && (spare_head != spare_written) && !head_in_row;
   assign copy_pop = granted && rc_we && rc_copy;
-  assign copy_done = copy_pop && request_last;
+  assign copy_done = grant_seen && grant_last && grant_copy;
 
   flop_fifo #(
     .WIDTH (64),
@@ -793,11 +819,19 @@ module recompress_engine (
   );
 
   // The first-line offset is added in the cycle after the start, to keep it
-  // off the paths from the spare table.
+  // off the paths from the spare table. A copy read or write is loaded at
+  // most every other cycle and its counters move in the cycle after, which
+  // keeps them off the late grant without slowing the copy, whose reads and
+  // writes alternate.
+  assign copy_read_next = copy_read_address + (copy_setup ? 20'(copy_offset) : 20'd1);
+  assign copy_write_next = copy_write_address + (copy_setup ? 20'(copy_offset) : 20'd1);
+
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       copy_active <= 1'b0;
       copy_setup <= 1'b0;
+      copy_read_loaded <= 1'b0;
+      copy_write_loaded <= 1'b0;
       copy_row <= 9'd0;
       copy_offset <= 7'd0;
       copy_read_left <= 7'd0;
@@ -806,6 +840,8 @@ module recompress_engine (
       copy_write_address <= 20'd0;
       copy_reserved <= 3'd0;
     end else begin
+      copy_read_loaded <= load_copy_read;
+      copy_write_loaded <= load_copy_write;
       if (copy_start) begin
         copy_active <= 1'b1;
         copy_setup <= 1'b1;
@@ -815,24 +851,25 @@ module recompress_engine (
         copy_write_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
         copy_read_address <= spare_base + 20'(head_offset);
         copy_write_address <= spare_home[spare_head[2:0]];
-      end else if (copy_setup) begin
-        copy_setup <= 1'b0;
-        copy_read_address <= copy_read_address + 20'(copy_offset);
-        copy_write_address <= copy_write_address + 20'(copy_offset);
       end else begin
-        if (load_copy_read) begin
-          copy_read_address <= copy_read_address + 20'd1;
+        copy_setup <= 1'b0;
+        if (copy_setup || copy_read_loaded) begin
+          copy_read_address <= copy_read_next;
+        end
+        if (copy_setup || copy_write_loaded) begin
+          copy_write_address <= copy_write_next;
+        end
+        if (copy_read_loaded) begin
           copy_read_left <= copy_read_left - 7'd1;
         end
-        if (load_copy_write) begin
-          copy_write_address <= copy_write_address + 20'd1;
+        if (copy_write_loaded) begin
           copy_write_left <= copy_write_left - 7'd1;
         end
       end
       if (copy_done) begin
         copy_active <= 1'b0;
       end
-      copy_reserved <= copy_reserved + 3'(load_copy_read) - 3'(copy_pop);
+      copy_reserved <= copy_reserved + 3'(copy_read_loaded) - 3'(copy_pop);
     end
   end
 
