@@ -108,7 +108,11 @@ Registers and host port
 
 Every APB transfer must end with exactly one wait state, except the first one
 after an APB reset, and ``apb_pready`` must be low during the APB reset.
-``STATUS.BUSY`` must read 1 in the transfer right after a start. At the end
+``STATUS.BUSY`` must read 1 in the transfer right after a start. While the
+bench waits for a window to end, ``STATUS.SPARES`` must equal the number of
+spares that the frame memory model sees written or held, or one more for a
+spare that is taken but not yet written, once that number has been still for
+150 core cycles. At the end
 of each window the bench expects ``DONE`` alone, checks that every touched
 slice holds its next version, and clears ``DONE``. Runs without a GRAM stall
 end with ``STATUS.UNDERRUN`` and ``UNDERRUN_COUNT`` at 0.
@@ -303,7 +307,7 @@ per 1000).
 
 With the spare record slots in the RTL, every run passes in Verilator.
 ``line_cycles`` and ``strobe_latency_cycles`` are unchanged,
-``recompress_px_per_kcycle`` is 1116 and ``narrow_window_px_per_kcycle`` is
+``recompress_px_per_kcycle`` is 1113 and ``narrow_window_px_per_kcycle`` is
 1135. In ``narrow_window`` the first record goes to a spare and is copied
 home once the prefetch leaves its row, and the engine then passes scanout,
 so the other two go home directly. ``workload`` sends six records through

@@ -353,6 +353,11 @@ module superion_fbc_tb;
     limit = cycle + 2000000;
     forever begin
       u_apb.read(STATUS_ADDR, status);
+
+      // Once the spares have been still for 150 core cycles, the count must
+      // have crossed. A spare taken but not yet written may add one.
+      if (cycle - spares_change_cycle > 150 && int'(status[11:8]) != spares_in_use && int'(status[11:8]) != spares_in_use + 1)
+        fail($sformatf("STATUS.SPARES reads %0d while the frame memory holds %0d records in spares", status[11:8], spares_in_use));
       if (status[BUSY] === 1'b0) break;
       if (cycle > limit) begin
         fail("STATUS.BUSY never clears");

@@ -59,6 +59,8 @@ package tb_case_pkg;
   int spare_records = 0;
   int copies_started = 0;
   int copies_done = 0;
+  int spares_in_use = 0;
+  longint spares_change_cycle = 0;
 
   function automatic int spare_slot_of(input int address);
     int offset;

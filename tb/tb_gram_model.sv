@@ -237,6 +237,7 @@ module tb_gram_model (
 
   always @(posedge core_clk) begin
     bit ready_next;
+    int spares_now;
 
     // Judge requests in reset from the second edge of the power-on reset.
     if (core_rst_n !== 1'b1) begin
@@ -291,6 +292,16 @@ module tb_gram_model (
     if (random_stall_percent > 0 && $urandom_range(99) < random_stall_percent) ready_next = 1'b0;
     if (!ready_next) stall_cycles++;
     gram_ready <= ready_next;
+
+    // spares that hold or receive a record, for the check of STATUS.SPARES
+    spares_now = 0;
+    for (int slot = 0; slot < SPARE_SLOTS; slot++) begin
+      if (spare_position[slot] >= 0 || spare_held[slot]) spares_now++;
+    end
+    if (spares_now != spares_in_use) begin
+      spares_in_use = spares_now;
+      spares_change_cycle = cycle;
+    end
   end
 
 endmodule
