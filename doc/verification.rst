@@ -313,7 +313,13 @@ home once the prefetch leaves its row, and the engine then passes scanout,
 so the other two go home directly. ``workload`` sends six records through
 spares. Its rate rises because pairs of write-backs that used to wait for
 the prefetch, and were left out, now count at the engine's own pace. The
-sign-off figures in the table above are from the earlier RTL.
+sign-off figures in the table above are from the earlier RTL. With the
+spares, sign-off's ``design`` and ``bench`` pass, coverage is 99.4% of lines
+and 98.4% of branches, and 28 of 30 mutants are caught in the general draw
+and 20 of 20 in the control draw. The start that waits in the core while an
+aborted window drains is the one new branch that no run reaches. The
+survivors are ``read_hazard`` stuck at 0 and an inverted idle condition of a
+partition lane (``idle_count``), both described below.
 
 The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an

@@ -22,7 +22,7 @@ records 08 (partition) and 09 (top), made from commit `3acebfe`.
 | Hold, every mode and corner | at least 0 | partition +0.051 ns, top +0.064 ns | as above |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
-| Recompression | at least 892 pixels a kilocycle | 1116 (1135 on the 24-line narrow window of R-12) | testbench, `workload`, `narrow_window` |
+| Recompression | at least 892 pixels a kilocycle | 1113 (1135 on the 24-line narrow window of R-12) | testbench, `workload`, `narrow_window` |
 | Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.305 ns and 3.503 ns | `make check-clock-tree`, runs/09 |
 | SRAM clock against its capture flops | never later, at most 0.5 ns earlier | 0.007 to 0.218 ns earlier | `make check-clock-tree`, runs/09 |
 | Static IR drop | 1.5% a level | partition 0.14%, top 0.167% | sign-off, runs/08 and runs/09 |
@@ -37,7 +37,8 @@ records 08 (partition) and 09 (top), made from commit `3acebfe`.
 Closed:
 - RTL of every unit at full size. The top-level testbench (12 runs) passes in
   Verilator and the simulator, with 99.4% line and 98.4% branch coverage and
-  27 of 30 mutants caught (20 of 20 in control logic).
+  28 of 30 mutants caught (20 of 20 in control logic) on the RTL with the
+  spare record slots.
 - The partition's whole sign-off: SIGNOFF PASS (runs/08), with the kit's
   extra DRC rules.
 - The top's whole sign-off: SIGNOFF PASS (runs/09), in `func` and `shift`
