@@ -14,7 +14,7 @@ module encoder_cost (
 
   localparam int QUEUE_DEPTH = 4;
 
-  logic [29:0] history [12];
+  logic [11:0][29:0] history;
   logic [29:0] above_left;
   logic [6:0]  column;
   logic [1:0]  position;
@@ -24,23 +24,23 @@ module encoder_cost (
   logic        near_last;
   logic [29:0] near_source;
   logic [29:0] near_predicted;
-  logic [9:0]  block_diff [4][3];
+  logic [3:0][2:0][9:0] block_diff;
   logic [29:0] predicted_next;
-  logic [9:0]  block_diff_next [4][3];
+  logic [3:0][2:0][9:0] block_diff_next;
 
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
-  logic [9:0]  map_diff [3];
+  logic [2:0][9:0] map_diff;
   logic        block_done;
   logic        cost_done;
   logic [13:0] map_cost;
-  logic [13:0] block_cost [4];
+  logic [3:0][13:0] block_cost;
   logic [13:0] block_least;
   logic [1:0]  block_vector;
 
   logic [2:0]  queue_block;
-  logic [2:0]  queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][2:0] queue;
   logic [2:0]  queue_count;
   logic        choice_push;
   logic [2:0]  choice_new;

@@ -78,8 +78,8 @@ module encoder_lane (
   logic [6:0]  upper_out_column;
 
   // Delay line from the upper core to the lower core
-  logic [29:0] delay_source [DELAY_DEPTH];
-  logic [29:0] delay_recon [DELAY_DEPTH];
+  logic [DELAY_DEPTH-1:0][29:0] delay_source;
+  logic [DELAY_DEPTH-1:0][29:0] delay_recon;
   logic [3:0]  delay_count;
   logic [3:0]  delay_credit;
   logic        delay_push;
@@ -101,7 +101,7 @@ module encoder_lane (
   logic [63:0] store_read_data;
   logic [59:0] capture;
   logic        capture_valid;
-  logic [59:0] above_queue [2];
+  logic [1:0][59:0] above_queue;
   logic [1:0]  above_count;
   logic        above_pop;
 
@@ -116,7 +116,7 @@ module encoder_lane (
   logic [63:0] lower_word_data;
   logic [2:0]  lower_word_line;
   logic [3:0]  lower_word_index;
-  logic [70:0] output_queue [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0][70:0] output_queue;
   logic [2:0]  output_count;
   logic        output_push;
   logic [70:0] output_entry;

@@ -30,9 +30,9 @@ module encoder_line (
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
   // Pixel queue
-  logic [29:0] queue_source [6];
-  logic [29:0] queue_recon [6];
-  logic        queue_top [6];
+  logic [5:0][29:0] queue_source;
+  logic [5:0][29:0] queue_recon;
+  logic [5:0]  queue_top;
   logic [2:0]  queue_count;
   logic        pixel_push;
 
@@ -51,8 +51,8 @@ module encoder_line (
   logic [2:0]  queue_need;
 
   // Current group
-  logic [29:0] source [3];
-  logic [29:0] above [3];
+  logic [2:0][29:0] source;
+  logic [2:0][29:0] above;
   logic        top;
   logic        block;
   logic [1:0]  vector;
@@ -61,7 +61,7 @@ module encoder_line (
   logic        fallback;
   logic        indexed;
   logic [9:0]  used;
-  logic [4:0]  position [3];
+  logic [2:0][4:0] position;
 
   // Rate control terms
   logic signed [11:0] edge_offset;
@@ -70,17 +70,17 @@ module encoder_line (
 
   // Pixel loop
   logic [29:0] recon_left;
-  logic [29:0] recon_group [3];
-  logic [29:0] recon_block [4][3];
-  logic [9:0]  predicted [3];
-  logic signed [11:0] residual [3];
-  logic [10:0] quantized [3][3];
-  logic [3:0]  size [3][3];
-  logic [3:0]  size_early [3];
+  logic [2:0][29:0] recon_group;
+  logic [3:0][2:0][29:0] recon_block;
+  logic [2:0][9:0] predicted;
+  logic [2:0][11:0] residual;
+  logic [2:0][2:0][10:0] quantized;
+  logic [2:0][2:0][3:0] size;
+  logic [2:0][3:0] size_early;
 
   // History and lookahead matches
-  logic [29:0] history [32];
-  logic [31:0] history_match [3];
+  logic [31:0][29:0] history;
+  logic [2:0][31:0] history_match;
   logic [2:0]  match_first;
   logic [2:0]  match_second;
 
@@ -268,11 +268,11 @@ module encoder_line (
 
   // Quantize and rebuild one pixel
   // The rounding and the cut come from a mask of the step's low bits, loaded with the step.
-  logic [9:0]  prediction_held [3];
-  logic signed [11:0] residual_held [3];
+  logic [2:0][9:0] prediction_held;
+  logic [2:0][11:0] residual_held;
   logic [29:0] recon_next;
-  logic [10:0] quantized_next [3];
-  logic [3:0]  size_next [3];
+  logic [2:0][10:0] quantized_next;
+  logic [2:0][3:0] size_next;
 
   always_comb begin
     logic [29:0] value;
@@ -287,7 +287,7 @@ module encoder_line (
       logic [3:0]  length;
       rounding = residual_held[k][11] ? $signed({7'd0, step_mask[5:1]}) :
                                         $signed({6'd0, step_mask & ~{1'b0, step_mask[5:1]}});
-      rounded = residual_held[k] + rounding;
+      rounded = $signed(residual_held[k]) + rounding;
       delta = rounded & {6'b111111, ~step_mask};
       level = rounded >>> step;
       total = $signed({3'b000, prediction_held[k]}) + $signed({delta[11], delta});
@@ -434,16 +434,16 @@ module encoder_line (
   // The step and fallback edges are turned into limits on the size sum before the group ends, so that
   // only the size maximum, the sum and a row of small compares lie between the third residual and the
   // next group's step. This is where the group loop closes.
-  logic [3:0]  size_final [3];
+  logic [2:0][3:0] size_final;
   logic [5:0]  size_sum;
   logic [2:0]  step_new;
   logic        fallback_new;
-  logic [31:0] match_new [3];
-  logic [4:0]  position_new [3];
+  logic [2:0][31:0] match_new;
+  logic [2:0][4:0] position_new;
   logic        indexed_new;
   logic [5:0]  size_sum_held;
-  logic [5:0]  step_limit [6];
-  logic [5:0]  fallback_limit [6];
+  logic [5:0][5:0] step_limit;
+  logic [5:0][5:0] fallback_limit;
 
   function automatic logic [4:0] lowest(input logic [31:0] found);
     lowest = 5'd0;
@@ -603,9 +603,9 @@ module encoder_line (
   // Share one row of edges and thirds between the step limits and the fallback limits
   // The offset holds the balance for the step edges and then the fallback base, and a registered flag picks
   // the result, so that no phase decode lies ahead of the subtraction.
-  logic [6:0]  edge_value [6];
-  logic [5:0]  edge_third [6];
-  logic [6:0]  edge_next [6];
+  logic [5:0][6:0] edge_value;
+  logic [5:0][5:0] edge_third;
+  logic [5:0][6:0] edge_next;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
