@@ -32,4 +32,4 @@ the die by about 0.03 mm², for a synthesis that takes five times as long and
 leaves no slack in its own estimate. The registers set the area: 15,345 of
 them, kept one for one as the RTL comparison needs, take about 0.98 mm² with
 their scan multiplexers, over half of the top's standard cells. The setting
-was therefore not kept. The cells must come out of the RTL (run record *Outline attempt 3: smaller encoder and decoder lanes*).
+was therefore not kept. The cells must come out of the RTL (run records *Outline attempt 3: encoder lane area* and *Outline attempt 4: decoder lane area*).
