@@ -344,8 +344,9 @@ keep-out, and two scripts move that buffer's input, each onto the same clock
 one buffer or two inverters away and only while that net keeps within the
 fanout limit. An SRAM more than 0.5 ns ahead goes down to the net just
 before its earliest capture flop, or the first net above it with room. An
-SRAM that is late, or less than 0.1 ns ahead, goes up. The margin covers the
-change from estimated to extracted wires.
+SRAM that is late, or less than 0.15 ns ahead, goes up. The margin covers the
+change from estimated to extracted wires, which still took up to 0.074 ns off
+a lead in the trial layouts with the buffers.
 
 Without the buffer the tree net ran straight to the SRAM's pin through the
 crowded field of SRAM pins. Its routed wire came out later than its estimate

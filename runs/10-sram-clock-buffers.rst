@@ -54,3 +54,8 @@ least is 0.100 ns. The flow's own final report gave a worst setup slack of
 router left no DRC violation at either level, and the yield-rule check
 passed at both (0 shapes on reserved tracks, 0 low trunk wires, 0 padding
 violations). Sign-off was not run on this trial, and hold was not read.
+
+A second trial, with the floorplan of run record *Outline attempt 2: die
+insets*, took the second merge buffer bank from 0.137 ns after the tree to
+0.063 ns in the final layout, while the partition's SRAMs stayed at 0.164 ns
+and more. The margin of the moves was therefore raised from 0.1 to 0.15 ns.
