@@ -72,20 +72,22 @@ SRAM area                                    0.189 mm²      0.518 mm²
 Free core area at 62%                        1.00 mm²       3.58 mm²
 ============================================ ============== ==============
 
-The partition's die is 1170.72 x 922.32 µm. Its width is chosen so that the
+The partition's die is 1170.72 x 884.52 µm. Its width is chosen so that the
 partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
 straps, and so that the top comes out at about 3:1. The core is inset by
-15.36 µm (32 sites) and 15.12 µm (4 rows), which gives a core 1140.00 µm
-wide. Its height follows from the area, 1.00 mm² over 1.140 mm, rounded up to
-a multiple of 15.12 µm (59 steps), so the core is 892.08 µm high.
+4.80 µm (10 sites) and 3.78 µm (one row), which gives a core 1161.12 µm
+wide. Its height follows from the area as placed at 62%, 1.018 mm² over
+1.161 mm, rounded up to a multiple of 15.12 µm (58 steps), so the core is
+876.96 µm high.
 
-The top's die is 4809.60 x 1693.44 µm (8.14 mm², 2.84:1). Four partitions at a
-pitch of 1199.52 µm span 4769.28 µm, and 20.16 µm is left on each side. The
-partitions' y origin is 45.36 µm, a multiple of 15.12 µm, so that their rows
-and reserved Metal5 tracks line up with the top's. The core height follows
-from the free area plus the partitions, (3.58 + 4.32) mm² over the core width
-of 4.779 mm, rounded up to a multiple of 15.12 µm (110 steps).
+The top's die is 4788.48 x 1644.30 µm (7.87 mm², 2.91:1). Four partitions at
+a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
+them on each side. The partitions' y origin is 30.24 µm, a multiple of
+15.12 µm, so that their rows and reserved Metal5 tracks line up with the
+top's. The core height follows from the free area at 62% plus the
+partitions, (3.68 + 4.14) mm² over the core width of 4.779 mm, rounded up to
+a whole row (433 rows, 1636.74 µm).
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
 ``CORE_AREA``). Derive them again from each new synthesis with the table
@@ -98,15 +100,54 @@ Margins and channels
 ================================ ============ ==============================================
 Margin                           Size         Reason
 ================================ ============ ==============================================
-Core inset, x and y              15.36, 15.12 room for pins and their buffers
+Core inset, x and y              4.80, 3.78   room for the pin shapes; buffers stand in the core
 Macro keep-out                   10 µm        pin access along the SRAM edge
 Capture band beside an SRAM      30.24 µm     read-data flops, held in a placement region
 Channel between partitions       28.80 µm     at most 40 µm, set by the strap pitch
-South channel                    30.24 µm     buffers of the ``sd_`` and partition scan pins
+South channel                    26.46 µm     buffers of the ``sd_`` and partition scan pins
 Gap between two SRAMs            20.16 µm     at most 40 µm
 Partition, west of the line SRAM 90.72 µm     wires from the lane logic to the north pins
 Top, north pins to an SRAM       20 µm        room for the pins' wires to turn
 ================================ ============ ==============================================
+
+Outline budget
+--------------
+
+The specification's outline is 7 mm² at 62% utilization at both levels. With
+the insets above and the partition pitch of 1199.52 µm, the top's die is
+4788.48 µm wide, so 7 mm² leaves a die 1461.8 µm high and a core of
+4778.88 x 1454.2 µm, 6.950 mm². That core holds the four partitions and the
+top's free area:
+
+.. math::
+
+   4 A_p + F \le 6.950\ \text{mm}^2, \qquad
+   A_p = 1.017\,\frac{C_p + 0.189}{0.62}, \qquad
+   F = \frac{C_t + 0.518}{0.62}
+
+where :math:`C_p` and :math:`C_t` are the standard-cell areas of a partition
+and of the top as placed, with the clock tree and repair, 0.189 and 0.518 mm²
+are their SRAMs, and 1.017 is the partition's die over its core. The budget
+is therefore
+
+.. math::
+
+   4.07\, C_p + C_t \le 3.02\ \text{mm}^2
+
+================================= ============ ============ ==============
+Figure                            Partition    Top          Budget
+================================= ============ ============ ==============
+Standard cells as placed, final   0.442 mm²    1.752 mm²
+Weighted sum 4.07 C_p + C_t       1.799 mm²    1.752 mm²    3.02 mm² in all
+Die                               1.036 mm²    7.87 mm²     1.1 and 7 mm²
+================================= ============ ============ ==============
+
+The sum is 3.55 mm², so the block needs 0.53 mm² less of it, 15%. A
+partition counts four times, and the decoder lane stands once in each
+partition and once at the top, so a cell saved in the lane counts 5.07
+times. Run records *Outline attempt 1* to *4* give what was tried. The cell
+figures above come from the trial layouts of the frozen RTL in run record
+*Outline attempt 2: die insets*.
 
 The row cutter drops row areas that are less than about 10 µm high, so the
 south channel must stay at least 10 µm taller than the keep-out. A channel of

@@ -17,5 +17,7 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``10-sram-clock-buffers.rst``              top       GDS       +0.28 ns  —   —         —        0   —
 ``11-area-synthesis.rst``                  top       placement +0.213 ns 0   —         —        —   —
 ``12-balanced-top-chains.rst``             top       GDS       +0.328 ns 0   +0.064 ns —        0   6.598 mm²
+``13-die-insets.rst``                      partition GDS       +0.50 ns  —   —         —        0   1.036 mm² die
+``13-die-insets.rst``                      top       GDS       +0.34 ns  —   —         —        0   7.874 mm² die
 ``14-encoder-area.rst``                    top       synthesis —         —   —         —        —   —
 ========================================== ========= ========= ========= === ========= ======== === =========

@@ -8,7 +8,7 @@ set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
 # buffers and the grid's TopMetal1 pitch, in um. The south channel must keep
 # rows of at least 10 um outside the keep-out, or the row cutter drops them.
 set macro_gap 20.16
-set south_channel 30.24
+set south_channel 26.46
 set strap_pitch 70.56
 
 # Place the partitions in a row along the south, all R0. Their spacing is a multiple of
