@@ -3,6 +3,7 @@
 
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -15,7 +16,7 @@ def signoff(level, what, out):
     return f"signoff run signoff/{level}.toml {what} --out build/ci/{out}"
 
 
-def steps():
+def function_steps():
     # model and testbenches
     yield "model tests", "make --no-print-directory model-test", None
     yield "decoder lane testbench", "make --no-print-directory test-decoder", None
@@ -34,6 +35,8 @@ def steps():
     for level in LEVELS:
         yield f"function sign-off of {level}", signoff(level, f"--only {FUNCTION_CHECKS}", f"{level}_function"), None
 
+
+def layout_steps():
     # each level through detailed routing, the partition first since the top uses its views
     for level in LEVELS:
         yield f"synthesis of {level}", f"make --no-print-directory synth-{level}", None
@@ -74,32 +77,49 @@ def listed_miss(key, listed, log):
     return key in listed
 
 
-def main():
-    Path("build/ci").mkdir(parents=True, exist_ok=True)
-    listed = pending_keys()
-    passed = 0
-    failed = []
-    open_items = []
-    for name, command, key in steps():
-        print(f"== {name}: {command}", flush=True)
+def run_lane(lane, steps, listed, results, lock):
+    """Run one lane's steps in order and file each result under the lane."""
+    for name, command, key in steps:
         start = time.time()
         log = Path("build/ci") / (name.replace(" ", "_") + ".log")
+        with lock:
+            print(f"== [{lane}] {name}: {command}", flush=True)
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
-        for line in log.read_text(errors="replace").splitlines()[-6:]:
-            print(f"   {line}")
         seconds = time.time() - start
+        tail = log.read_text(errors="replace").splitlines()[-6:]
         if result.returncode == 0:
-            passed += 1
-            print(f"   passed in {seconds:.0f} s", flush=True)
+            outcome, verdict = "passed", f"passed in {seconds:.0f} s"
         elif listed_miss(key, listed, log):
-            open_items.append(name)
-            print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, a miss listed in signoff/pending", flush=True)
+            outcome, verdict = "open", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, a miss listed in signoff/pending"
         else:
-            failed.append(name)
-            print(f"   FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}", flush=True)
-    for name in open_items:
-        print(f"open (listed): {name}")
+            outcome, verdict = "failed", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}"
+        with lock:
+            print(f"== [{lane}] {name}: done", flush=True)
+            for line in tail:
+                print(f"   {line}")
+            print(f"   {verdict}", flush=True)
+            results.append((outcome, name))
+
+
+def main():
+    # The function checks and the layout flow share no files, so they run
+    # side by side. Each lane keeps its own order.
+    Path("build/ci").mkdir(parents=True, exist_ok=True)
+    listed = pending_keys()
+    results = []
+    lock = threading.Lock()
+    lanes = [threading.Thread(target=run_lane, args=(lane, list(steps), listed, results, lock))
+             for lane, steps in (("function", function_steps()), ("layout", layout_steps()))]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    passed = sum(1 for outcome, _ in results if outcome == "passed")
+    failed = [name for outcome, name in results if outcome == "failed"]
+    for outcome, name in results:
+        if outcome == "open":
+            print(f"open (listed): {name}")
     for name in failed:
         print(f"failed: {name}")
     print(f"ci: {passed} passed, {len(failed)} failed")
