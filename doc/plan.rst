@@ -81,11 +81,15 @@ The prefetch reads the records of slice row ``r`` while it fetches panel
 lines ``8 r`` to ``8 r + 7``, and a write-back that starts one line period
 earlier must not run into them. The nine line periods in which the prefetch
 fetches lines ``8 r - 1`` to ``8 r + 7`` (3,564 cycles) are therefore the
-zone of row ``r``. A record that went home during the zone could reach the
-display half old and half new, so a record of row ``r`` is written home only
-while the prefetch is outside that zone, and always whole.
+zone of row ``r``. The prefetch is in the zone of row ``r`` while the panel
+line that it fetches, or waits to start, is one of these nine. A record that
+went home during the zone could reach the display half old and half new, so
+a record of row ``r`` is written home only while the prefetch is outside that
+zone, and always whole.
 
-A finished record goes one of two ways:
+A record is decided in the first cycle in which it is finished, the write of
+the record before it has ended, and it has a place to go. The way is chosen
+from the prefetch's line in that cycle and is not changed afterwards:
 
 - If the prefetch is outside the zone of its row, it is written home, as
   before.
@@ -95,51 +99,100 @@ A finished record goes one of two ways:
   frame. The engine keeps the home address and the first rewritten line of
   each spare that is in use.
 
+A record that finds the prefetch in its zone and no spare free is not
+decided and waits in the record buffer. It is tried again in every cycle,
+so it goes home as soon as the zone ends, or to the first spare that becomes
+free. A record therefore never waits for scanout while a spare is free.
+
+A decided record counts as under way from the cycle in which it is decided.
+It takes the port order of a write under way, the prefetch does not start a
+line of its row while it goes home, and a host or APB reset lets it finish.
+The encoder can fill the record buffer with the next record while a record
+is written out, but it stores a word only after the word at the same place
+of the record before has been transferred.
+
+A spare holds words ``14 x first_line`` to 111 of its record, at the same
+offsets as at home. Its words above the first rewritten line are not
+written. A spare is in use from the cycle in which a record is decided for
+it until the last word of its copy home is written.
+
 A record in a spare is copied home once the prefetch has left its row. The
-copy reads words ``14 x first_line`` to 111 of the spare through an
+copy of spare ``s`` starts only after the last word of the write to ``s``
+has been transferred. A record finished at cycle 394 of the last line of
+its zone goes to a spare two cycles before the zone ends, and its write can
+still wait behind the engine's reads when the copy would otherwise start.
+The copy reads words ``14 x first_line`` to 111 of the spare through an
 eight-word flop FIFO and writes them to the same words of the home slot, in
-order. The spare is free again after the last word is written. Copies are
-made one at a time, oldest first. A copy to row ``r`` starts only while the
-prefetch is outside the zone of row ``r`` and then runs whole, and the
-prefetch does not start a line of row ``r`` while a copy to that row is under
-way, exactly as for a write-back. No SRAM is added.
+order. A copy read, like a read of an old record, is issued only while its
+FIFO has a place for the word, counting the reads still outstanding, because
+``gram_rvalid`` cannot be held off. The spare is free again after the last
+word is written. Copies are made one at a time, oldest first. A copy to row
+``r`` starts only while the prefetch is outside the zone of row ``r`` and
+then runs whole, and the prefetch does not start a line of row ``r`` while a
+copy to that row is under way, exactly as for a write-back. No SRAM is added.
 
-A finished record waits in the record buffer only while all eight spares are
-in use. A record therefore never waits for scanout while a spare is free.
+The engine is active while a window runs, a record is decided or being
+written, or a spare is in use. This level enables the recompress engine's
+clock gate, so that copies left after an abort still run to their end. It
+is also synchronized to ``apb_clk`` and ORed into ``STATUS.BUSY``, which
+therefore stays 1 after an APB reset until the last write and copy have
+ended. A second level, set while a write home or a copy is decided or under
+way, crosses in the same way for ``STATUS.TORN``.
 
-A window is done when its last record is home, so ``STATUS.BUSY`` covers the
-copies, and the engine starts a new window only when every spare is free.
-This is the choice to wait for the copy home rather than read the newest
-record from its spare, for three reasons. The decoder always reads a record
-from its home, so a read address needs no search of the spares and a spare
-can never be freed and written again while it is being read. A home slot
-receives its versions in order, because no newer record of the slice can go
-home before the copy of an older one. A window that reported ``DONE`` has
-nothing left in a spare for a later core reset to lose. The cost is a later
-``DONE`` for a window whose last records were finished inside scanout's row.
-That delay is at most one zone plus eight copies, about 7,700 cycles.
+A window is done when every record of the window is home, that is when its
+last write has ended and no spare is in use. ``STATUS.BUSY`` therefore
+covers the copies, and the engine starts a new window only when every spare
+is free. This is the choice to wait for the copy home rather than read the
+newest record from its spare, for three reasons. The decoder always reads a
+record from its home, so a read address needs no search of the spares and a
+spare can never be freed and written again while it is being read. A home
+slot receives its versions in order, because no newer record of the slice
+can go home before the copy of an older one. A window that reported
+``DONE`` has nothing left in a spare for a later core reset to lose. The
+cost is a later ``DONE`` for a window whose last records were finished
+inside scanout's row. That delay is at most one zone plus eight copies,
+about 7,700 cycles.
+
+A host or APB reset aborts the running window. The write under way, home or
+to a spare, finishes, and so does a copy that has started. Every record in
+a spare whose copy has not started is then dropped and its spare freed. Its
+home keeps the old record, so each slice stays entirely old or entirely new,
+and ``STATUS.ABORTED`` reports the abort as for any dropped slice. Dropping
+them matters when the strobes stop inside a zone, because the copies of that
+row could not start and the reset would never complete.
 
 Number of spares
 ^^^^^^^^^^^^^^^^
 
-The engine finishes a record every 704 cycles at best (1022 slice pixels a
-kilocycle in the ``workload`` run), and scanout moves one slice row every
-3,168 cycles (8 lines of 396 cycles). A window of ``w`` slice columns takes
-``704 w`` cycles a slice row, so for ``w`` up to 4 (2,816 cycles) the engine
-catches up with scanout, and without spares it is then held to scanout's
-pace. A wider window is slower than scanout, which passes it once a frame.
-The widest window that scanout can hold in step therefore has four slice
-columns.
+The engine finishes a record every 720 cycles at best, since its decoder
+and its encoder each take one pixel a cycle, and scanout moves one slice row
+every 3,168 cycles (8 lines of 396 cycles). A window of ``w`` slice columns
+takes ``720 w`` cycles a slice row, so for ``w`` up to 4 (2,880 cycles) the
+engine catches up with scanout, and without spares it is then held to
+scanout's pace. A wider window is slower than scanout, which passes it once
+a frame. The widest window that scanout can hold in step therefore has four
+slice columns.
 
-A record waits in a spare from the moment that it is finished inside the
-zone of its row until its copy ends, which is after that zone ends. Zones of
-neighbouring rows overlap by one line period, so while the records of row
-``r`` of a four-column window wait for their copies, those of row ``r + 1``
-are already being finished inside their own zone. Spares must hold both
-rows, which gives 2 x 4 = 8. The record buffer holds a ninth record, the one
-being encoded. More spares would not help a four-column window, whose copies
-are bound by the port (see below), and the model finds at most seven in use
-for three columns, the widest window that passes scanout.
+A record goes through a spare only if it is finished while the prefetch is
+in the zone of its row. A window that passes scanout therefore sends records
+through spares only while it gains one slice row on the prefetch. In the
+worst case every record of that stretch goes through a spare, and the port
+then holds the engine to 1,031 cycles a record (see below). A window of
+``w`` columns then gains ``1 - 1031 w / 3168`` of a row for each row that it
+covers, which is 0.67 for one column and 0.35 for two. It covers 1.5 or 2.9
+rows while it gains one, and one more row of ``w`` records can fall at the
+edge of the stretch. That gives at most 2.5 records through spares for one
+column and 7.7 for two, so eight spares hold every record of one pass even
+if no copy ends before the last. The model finds at most two and four in
+use. These are the windows in which host pixels can cover under half of
+each touched slice.
+
+Four columns run at scanout's pace whatever the number of spares. Through
+spares a row takes 4,124 cycles, longer than scanout's 3,168, so the window
+cannot pass scanout, and more spares only delay the point at which it falls
+back in step. Three columns (3,093 cycles a row through spares) pass
+scanout slowly, and the model finds at most seven spares in use. The record
+buffer holds a ninth record, the one being encoded.
 
 GRAM port share
 ^^^^^^^^^^^^^^^
@@ -150,25 +203,26 @@ its line), as before. The copies use only the recompress path's cycles: the
 third cycle of each frame and every cycle that the prefetch leaves. Within
 those cycles the order is:
 
-1. the write-back under way, when the prefetch is within one line of its row
-   or the encoder is held by it, and likewise a copy under way when the
-   prefetch is within one line of its row;
+1. the write home or the copy under way, when the prefetch is in the zone
+   of its row, and the write under way, home or to a spare, when the encoder
+   is held by it;
 2. the engine's reads of old records;
 3. the engine's write of a finished record, home or to a spare;
 4. the copy under way.
 
-While scanout runs, the recompress path gets 172 of the 396 cycles of a line
-(396 - 224). A record that goes home costs 224 transfers (112 reads and 112
+A decided record is under way for this order. While scanout runs, the
+recompress path gets 172 of the 396 cycles of a line (396 - 224), or 0.434
+a cycle. A record that goes home costs 224 transfers (112 reads and 112
 writes), and a record that goes through a spare costs 448, since the copy
 adds 112 reads and 112 writes. In the worst case for the copies, the engine
-runs at its full rate and takes 224 transfers every 704 cycles, 0.32 of the
-0.43 transfers a cycle, so a whole copy gets 0.11 a cycle and takes about
-1,930 cycles. In the worst case for scanout nothing changes, because the
-copies never take a cycle that the prefetch owns. The prefetch of a line
-still takes at most 336 cycles, and the model shows no late line.
+runs at its full rate and takes 224 transfers every 720 cycles, 0.311 a
+cycle, so a whole copy gets about 0.123 a cycle and takes about 1,820
+cycles. In the worst case for scanout nothing changes, because the copies
+never take a cycle that the prefetch owns. The prefetch of a line still
+takes at most 336 cycles, and the model shows no late line.
 
 The port also bounds a window whose records all go through spares: 448
-transfers at 0.43 a cycle take 1,031 cycles a record. Up to three slice
+transfers at 0.434 a cycle take 1,031 cycles a record. Up to three slice
 columns (3,093 cycles a row) the engine still gains on scanout, runs
 through the zone on spares and leaves it behind. Four columns (4,124
 cycles a row) cannot pass scanout on spares, so such a window stays in step
@@ -182,14 +236,16 @@ Narrow-window rate
 after the first, over the cycles from the end of the window's first
 write-back to the end of its last. A write to a spare counts as the
 write-back of its record, and every write-back counts, the ones that found
-scanout in their row included. Without spares, a window of ``w`` columns
-waits once a slice row and runs at ``w x 720 / 3168``, or 227 ``w`` pixels a
-kilocycle. The figures below come from the write-back model (see
-*Reference model*) for windows 3200 lines high. Each window was started at 96
-points a quarter of a line apart with spares, and at 24 points a line apart
-without, from one slice row before the prefetch enters the window's first
-row to two rows after it. The window takes 40 pixels of each of its two edge
-slice columns and the columns between them whole.
+scanout in their row included. The figure therefore ends with the window's
+last write, home or to a spare, and not at ``DONE``. Without spares, a
+window of ``w`` columns waits once a slice row and runs at
+``w x 720 / 3168``, or 227 ``w`` pixels a kilocycle. The figures below come
+from the write-back model (see *Reference model*) for windows 3200 lines
+high. Each window was started at 96 points a quarter of a line apart with
+spares, and at 24 points a line apart without, from one slice row before
+the prefetch enters the window's first row to two rows after it. The window
+takes 40 pixels of each of its two edge slice columns and the columns
+between them whole.
 
 ======= =========== ============ ========== ============ ===============
 Columns No spares   Eight spares Spares in  Records      Cycles spent
@@ -212,11 +268,12 @@ A window rectangle of three or four slice columns covers its inner columns
 whole, so the condition of the specification that host pixels cover under
 half of each touched slice can only hold for one and two columns. The model
 does not model the host port and assumes that it keeps up. For four columns
-the host must deliver 2,080 pixels in the 2,816 cycles of a slice row, 0.74 a
+the host must deliver 2,080 pixels in the 2,880 cycles of a slice row, 0.72 a
 core cycle, and the host clock delivers 0.81. The two inner slices take 720
-host pixels each in 704 cycles, and the 256-pixel host FIFO, which fills
-during an edge slice, covers all but about 50 pixels of that. A row then
-takes about 2,880 cycles, still less than scanout's 3,168.
+host pixels each in 720 cycles, and the 256-pixel host FIFO, which fills
+during an edge slice, covers the first of them and all but about 20 pixels
+of the second. A row then takes about 2,910 cycles, still less than
+scanout's 3,168.
 
 Units
 -----
@@ -309,14 +366,16 @@ Clocks, resets and modes
 (``host_clk``) and the registers (``apb_clk``). The three clocks are
 asynchronous. The crossings are the host FIFO's Gray pointers, a request and
 acknowledge handshake that carries the configuration and the window from
-``apb_clk`` to ``core_clk``, synchronized status pulses back, and each
-domain's reset state as a synchronized level into the others.
+``apb_clk`` to ``core_clk``, synchronized status pulses and levels back, and
+each domain's reset state as a synchronized level into the others. The
+spare count crosses in Gray code, which is safe because it changes by at
+most one a core cycle and a core reset forces it to 0.
 
 Each domain has its own reset, asserted asynchronously and released through
 ``reset_sync``. In test mode ``reset_sync`` passes the pin's reset straight
 through, so a zero shifted into a synchronizer never resets a domain. Clock
 gates (``sg13g2_slgcp_1``) stop the lanes while scanout is disabled and the
-recompress engine while no window runs, and are transparent when
+recompress engine while it is not active, and are transparent when
 ``scan_mode`` is 1.
 
 The synchronized core reset is registered again for each region by a
