@@ -23,8 +23,9 @@ The three clocks are asynchronous. Each has an active-low reset
 (``core_rst_n``, ``host_rst_n``, ``apb_rst_n``) that is asserted
 asynchronously and released on the domain's own clock through a two-flop
 synchronizer. The core domain's regions leave reset one cycle later, each
-through a register of its own, all in the same cycle. A
-reset of one domain alone has these outcomes:
+through a register of its own, all in the same cycle. ``core_rst_n`` must
+stay low for at least three ``apb_clk`` periods (120 ns), so that the APB
+side sees every core reset. A reset of one domain alone has these outcomes:
 
 ======================= =======================================================
 Reset                   Outcome
@@ -32,23 +33,28 @@ Reset                   Outcome
 ``core_rst_n``          Scanout stops and ``sd_valid`` is low. The host FIFO is
                         emptied (both pointers). A running window ends as
                         aborted (``STATUS.ABORTED``), and ``STATUS.TORN`` is
-                        set if a write home (a write-back or a copy) had
-                        started and not finished. Records in spares are
-                        dropped. After the reset the core requests the
-                        configuration again, and scanout restarts at the next
-                        strobe with ``line_first``.
+                        set if a write home (a write-back or a copy) may have
+                        been under way. Records in spares are dropped. After
+                        the reset the core requests the configuration again,
+                        and scanout restarts at the next strobe with
+                        ``line_first``.
 ``host_rst_n``          The host FIFO is emptied (both pointers). A running
-                        window is aborted as for a core reset, but the write
-                        under way is finished and every record in a spare is
-                        copied home first.
-``apb_rst_n``           The registers return to their reset values. A running
+                        window is aborted. The write under way and a copy
+                        that has started finish, and every record in a spare
+                        whose copy has not started is dropped, so its home
+                        keeps the old record.
+``apb_rst_n``           The registers return to their reset values and the
+                        host FIFO is emptied (both pointers). A running
                         window is aborted as for a host reset, and scanout
                         goes on with the configuration that the core holds.
 ======================= =======================================================
 
-``host_ready`` is low while either side of the host FIFO is in reset, and for
-the synchronizer delay after both are out. ``apb_pready`` is low during the
-APB reset. GRAM requests and ``sd_valid`` are low during the core reset. A
+``host_ready`` is low while the host, core or APB domain is in reset, and
+for the synchronizer delay after all three are out. After a reset that
+aborts a window, the host must stop sending that window's pixels. The first
+pixel accepted after ``host_ready`` returns high is taken as the first pixel
+of the next window. ``apb_pready`` is low during the APB reset. GRAM
+requests and ``sd_valid`` are low during the core reset. A
 transfer offered in the first cycle after a reset ends is either accepted
 normally or held off by its ready signal; it is never lost once accepted.
 
@@ -108,6 +114,14 @@ data of the last write to its address that was transferred before it,
 because a copy can read a spare in the cycles right after the spare was
 written.
 
+A core reset is the one exception to the hold rule. ``gram_req`` falls as
+soon as ``core_rst_n`` is asserted, whether or not the request has been
+transferred. The frame memory's controller must be reset with
+``core_rst_n``, so that it drops a request that was not transferred and
+every read still outstanding. No ``gram_rvalid`` may follow a core reset for
+a read transferred before it, because the block would take the word as the
+answer to a new read.
+
 The block accesses only the records of the frame (``GRAM_BASE`` onwards,
 ``224 x ACTIVE_LINES`` words) and the spare area (``SPARE_BASE`` onwards,
 896 words).
@@ -130,9 +144,12 @@ Line timing
 ``line_strobe`` starts each line. The strobe with ``line_first`` high starts
 line 0 of a frame, which is the first blanking line. The frame has
 ``BLANK_LINES`` blanking lines followed by ``ACTIVE_LINES`` active lines,
-which are panel lines 0 onwards. Line strobes need to be at least 396 cycles
-apart for scanout to keep up. A strobe with ``line_first`` low after the last
-active line is ignored until the next ``line_first``.
+which are panel lines 0 onwards. ``BLANK_LINES`` must be at least 2. Panel
+line 0 is fetched during the last blanking line, and the zone of slice row 0
+(see *Write-back and scanout*) needs the line period before it as a guard,
+in which no write home to row 0 can start. Line strobes need to be at least
+396 cycles apart for scanout to keep up. A strobe with ``line_first`` low
+after the last active line is ignored until the next ``line_first``.
 
 During each line the prefetch fetches the next panel line: the 16 slots of
 14 words of that panel line, one from each slice record, into the
@@ -183,6 +200,13 @@ panel (``x1 + WIN_WIDTH > 1440``, ``y1 + WIN_HEIGHT > 3200``, a zero size or
 a page width other than 1440) is refused: ``STATUS.WIN_ERROR`` is set and
 nothing starts.
 
+A window uses the ``GRAM_BASE`` that is in effect in the core when it
+starts. After a write to ``GRAM_BASE`` the new value takes effect at the
+next strobe with ``line_first``, and a ``START`` that reaches the core before
+then waits there, with ``STATUS.BUSY`` at 1, so the window always works on
+the frame that scanout shows. If the strobes have stopped, the window waits
+until they resume.
+
 The host sends the window's pixels on the host port slice by slice: slice
 rows from the top, the slices of a row from the left, and the window's
 pixels inside each slice in raster order. Pixels that the host sends after
@@ -210,16 +234,25 @@ each slice either entirely old or entirely new.
 
 A record that is finished while the prefetch is in the zone of its row is
 written to a free spare instead, with no wait for the prefetch, and is copied
-home once the prefetch has left that zone. The copy writes words ``14 x
-first_line`` to 111 of the home slot, in order, from the same words of the
-spare, and follows the rule above for a write-back. A finished record waits
-for scanout only while all eight spares are in use.
+home once the prefetch has left that zone. The copy of a spare starts only
+after the last word of the write to that spare has been transferred. It
+writes words ``14 x first_line`` to 111 of the home slot, in order, from the
+same words of the spare, and follows the rule above for a write-back. A
+finished record waits for scanout only while all eight spares are in use.
+
+The way a record goes is chosen once, in the cycle in which it is decided.
+That is the first cycle in which the record is finished, the write of the
+record before it has ended, and either the prefetch is outside the zone of
+its row (home) or a spare is free (spare). A record that waits for a spare
+therefore goes home as soon as the zone ends. From the cycle in which it is
+decided, a record counts as under way for every rule on this page.
 
 While scanout is stopped (``CTRL.SCAN_ENABLE`` at 0, or after the last active
 line until the next ``line_first``), no row is in a zone, so every record
 goes home directly and every copy can start. If the line strobes stop in the
 middle of a frame, the zone stays where it is. Records of that row then fill
-the spares and wait in the block until the strobes resume.
+the spares and wait in the block until the strobes resume, or until a host
+or APB reset drops them.
 
 A record is not read while a write-back of the same record is pending or
 under way.
@@ -228,23 +261,28 @@ Spare record slots
 ~~~~~~~~~~~~~~~~~~
 
 Spare ``s`` (0 to 7) occupies words ``SPARE_BASE + 112 s`` to ``SPARE_BASE +
-112 s + 111``. A spare is in use from the first word written to it until the
-last word of its copy home is written. You must not write the spare area
-while a spare is in use, because the copy would carry your words home. Its
-contents are undefined at other times, and you can use those 896 words for
-anything else while ``STATUS.BUSY`` is 0 and ``STATUS.SPARES`` reads 0.
+112 s + 111``. A spare holds words ``14 x first_line`` to 111 of its record
+at the same offsets, and its words above are not written. A spare is in use
+from the cycle in which a record is decided for it until the last word of its
+copy home is written. You must not write the spare area while a spare is in
+use, because the copy would carry your words home. Its contents are
+undefined at other times, and you can use those 896 words for anything else
+while ``STATUS.BUSY`` is 0.
 
-A window is done when its last record is home, so ``STATUS.DONE`` means that
-every slice of the window holds its new record at home. After ``DONE``, or
-when ``STATUS.BUSY`` and ``STATUS.SPARES`` both read 0, you can read the
-frame memory and find the newest record of every slice at its home. While a
-spare is in use, the home of its slice still holds the previous record.
+A window is done when every record of the window is home, that is when its
+last write has ended and no spare is in use. ``STATUS.DONE`` therefore means
+that every slice of the window holds its new record at home. After ``DONE``,
+or when ``STATUS.BUSY`` reads 0, you can read the frame memory and find the
+newest record of every slice at its home. While a spare is in use, the home
+of its slice still holds the previous record.
 
 ``WIN_CMD.START`` is refused like a window that does not fit the panel
-(``STATUS.WIN_ERROR``) when the spare area does not lie within the 20-bit
-address space or overlaps the records of the frame, that is when
-``SPARE_BASE + 896`` exceeds 2^20, or when ``SPARE_BASE + 896 > GRAM_BASE``
-and ``SPARE_BASE < GRAM_BASE + 224 x ACTIVE_LINES``.
+(``STATUS.WIN_ERROR``) when the frame or the spare area does not lie within
+the 20-bit address space, or when they overlap. That is the case when
+``GRAM_BASE + 224 x ACTIVE_LINES`` exceeds 2^20, when ``SPARE_BASE + 896``
+exceeds 2^20, or when ``SPARE_BASE + 896 > GRAM_BASE`` and ``SPARE_BASE <
+GRAM_BASE + 224 x ACTIVE_LINES``. The sums are computed at 21 bits, so that
+none of them wraps.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -259,39 +297,53 @@ is still in a spare                             only when every spare is free, a
                                                 home, where the copy has put it.
 Write-back or copy to row ``r`` and the         The write starts only outside the zone of
 prefetch of a line of row ``r``                 row ``r``. A line of row ``r`` does not start
-                                                while it is under way.
+                                                while it is decided or under way.
 Write to a spare and a copy from another spare  Both go ahead. The port takes them in turn,
                                                 in the order of the plan, and the order is
                                                 free.
+Write to a spare and the copy of the same       The copy starts only after the last word of
+spare                                           the write has been transferred.
 A spare that is being copied and a new record   The new record takes another spare. A spare
                                                 is written again only after its copy ends.
 Two records of one slice in spares              Cannot happen. A window touches each slice
                                                 once.
 The prefetch and the recompress path in one     The prefetch is granted. The copies use only
 cycle                                           the recompress path's cycles.
+``START`` after a write to ``GRAM_BASE``,       The start waits in the core until the new
+before the next ``line_first``                  ``GRAM_BASE`` takes effect.
+``START`` while the APB side sees the core in   Ignored with ``apb_pslverr`` high, as a
+reset                                           ``START`` while busy.
+``START`` that the core has not taken when the  The window does not run and ends as aborted,
+APB side sees a core reset                      as one that had started. The configuration
+                                                that the core requests after its reset
+                                                carries no ``START``.
+A request that carries a new ``SPARE_BASE``     The new ``SPARE_BASE`` waits in the core
+while the engine is active (after an APB        until the engine is idle. The rest of the
+reset)                                          request takes effect as usual, and neither
+                                                the handshake nor the bus waits.
 Core, host or APB reset during a write to a     See the table below.
 spare or a copy
-A write to ``SPARE_BASE`` while busy or while   Refused with ``apb_pslverr``, and the
-a spare is in use                               register keeps its value.
+A write to ``SPARE_BASE`` while                 Refused with ``apb_pslverr``, and the
+``STATUS.BUSY`` is 1                            register keeps its value.
 =============================================== ===========================================
 
 Resets during a write to a spare or a copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No port accepts a transfer while the logic behind it is in reset:
-``gram_req`` is low during the core reset, ``host_ready`` during the host
-reset and, as above, after a core reset, and ``apb_pready`` during the APB
-reset. A copy that a core reset cuts is not resumed.
+``gram_req`` is low during the core reset, ``host_ready`` during the host,
+core or APB reset, and ``apb_pready`` during the APB reset. A copy that a
+core reset cuts is not resumed.
 
 =============== ========================= ========================= =========================
 Reset           Frame memory afterwards   Scanout                   ``STATUS`` after the reset
 =============== ========================= ========================= =========================
-Core, during a  The slice being written    The old record of each    ``ABORTED``. ``TORN``
-write to a      and every slice in a      slice whose record was    only if a copy was cut as
-spare           spare hold their old      in a spare, from the next well. ``BUSY``, ``COPY``
-                record at home. The       frame with                and ``SPARES`` read 0.
-                spares hold parts of new  ``line_first``.
-                records that nothing
+Core, during a  The slice being written    The old record of each    ``ABORTED``. ``TORN`` if
+write to a      and every slice in a      slice whose record was    a write home or a copy
+spare           spare hold their old      in a spare, from the next may have been under way
+                record at home. The       frame with                as well. ``BUSY``,
+                spares hold parts of new  ``line_first``.           ``COPY`` and ``SPARES``
+                records that nothing                                read 0.
                 refers to.
 Core, during a  The home slot of the      For the torn slice, the   ``ABORTED`` and ``TORN``.
 copy            copied slice is torn: the lines above its first     ``BUSY``, ``COPY`` and
@@ -301,35 +353,37 @@ copy            copied slice is torn: the lines above its first     ``BUSY``, ``
                 their old record at home. the slice is written
                                           again. Other slices as
                                           above.
-Host, during    The write or copy under   Each slice of the window  ``ABORTED`` once the last
-either          way finishes and every    old or new, never mixed.  copy has ended, with
-                record in a spare is                                ``BUSY`` cleared then.
-                copied home. Slices whose                           ``TORN`` is not set.
-                write had not started
-                keep their old record.
-APB, during     As for a host reset.      As for a host reset.      The reset values, so
-either                                                              ``BUSY`` reads 0 at once.
-                                                                    ``COPY`` and ``SPARES``
-                                                                    show the core until the
-                                                                    copies have ended.
+Host, during    The write and the copy    Each slice of the window  ``ABORTED`` once the last
+either          under way finish. Every   old or new, never mixed.  write and copy have
+                record in a spare whose                             ended, with ``BUSY``
+                copy has not started is                             cleared then. ``TORN`` is
+                dropped, and its home                               not set.
+                keeps the old record, as
+                do slices whose write had
+                not started.
+APB, during     As for a host reset.      As for a host reset.      The reset values, but
+either                                                              ``BUSY`` reads 1 until
+                                                                    the last write and copy
+                                                                    have ended. ``COPY`` and
+                                                                    ``SPARES`` show the core.
                                                                     ``ABORTED`` may read 0
                                                                     or 1.
 =============== ========================= ========================= =========================
 
 After any of these resets, rewrite a window that ended as aborted, since
 some of its slices may still hold their old record. After an APB reset, wait
-for ``STATUS.SPARES`` and ``STATUS.COPY`` to read 0 before you write
-``SPARE_BASE`` or use the spare area.
+for ``STATUS.BUSY`` to read 0 before you write ``SPARE_BASE`` or use the
+spare area.
 
 Window registers during a window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``WIN_START``, ``WIN_PAGE_WIDTH``, ``WIN_WIDTH``, ``WIN_HEIGHT``,
-``GRAM_BASE``, ``BLANK_LINES`` or ``ACTIVE_LINES`` while ``STATUS.BUSY`` is
-1 is not performed and ends with ``apb_pslverr`` high. The same holds for a
-write to ``SPARE_BASE`` while ``STATUS.BUSY`` is 1 or ``STATUS.SPARES`` is
-not 0. A write of
-``WIN_CMD.START`` while busy is ignored with ``apb_pslverr`` high.
+``GRAM_BASE``, ``BLANK_LINES``, ``ACTIVE_LINES`` or ``SPARE_BASE`` while
+``STATUS.BUSY`` is 1 is not performed and ends with ``apb_pslverr`` high.
+The same holds for a write of a value below 2 to ``BLANK_LINES`` at any
+time, and the register keeps its value. A write of ``WIN_CMD.START`` while
+busy is ignored with ``apb_pslverr`` high.
 
 Registers
 ---------
@@ -345,7 +399,7 @@ Offset  Name               Access Reset      Fields
                                              bits 15:12 ``SPARE_SLOTS`` (8)
 0x004   ``CTRL``           RW     0x0        bit 0 ``SCAN_ENABLE``: scanout runs
 0x008   ``GRAM_BASE``      RW     0x0        bits 19:0 word address of record (0, 0)
-0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 1
+0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 2
 0x010   ``ACTIVE_LINES``   RW     3200       bits 11:0, multiple of 8, at most 3200
 0x014   ``SPARE_BASE``     RW     0xAF000    bits 19:0 word address of spare 0
 0x020   ``WIN_START``      RW     0x0        bits 22:0
@@ -362,21 +416,57 @@ Offset  Name               Access Reset      Fields
                                              write of 1 to ``STATUS.UNDERRUN``
 ======= ================== ====== ========== ===========================================
 
-``STATUS.BUSY`` is set by the write that starts a window, in the APB clock
-domain, and cleared once the core reports the window done or aborted.
-``DONE`` is set when the last record of a window is home, after its copy if
-it went through a spare. The sticky bits 1 to 5 are cleared by writing 1.
-``COPY`` is 1 while a copy home is under way, and ``SPARES`` counts the
-spares in use (0 to 8). Both follow the core through synchronizers and
-read the core's state of at most four APB cycles earlier. Both read 0 during
-and after a core reset.
+The bits of ``STATUS`` are set as follows. The sticky bits 1 to 5 are
+cleared by writing 1.
+
+===== ============= ===================================================================
+Bit   Field         Set
+===== ============= ===================================================================
+0     ``BUSY``      by the write that starts a window, in the APB clock domain, until
+                    the core reports the window done or aborted, and also while the
+                    engine-active level reads 1 (a window running, a record decided or
+                    being written, or a spare in use)
+1     ``DONE``      when every record of the window is home: its last write has ended
+                    and no spare is in use
+2     ``ABORTED``   when a reset aborts a window, a ``START`` that the core had not
+                    taken included
+3     ``TORN``      when the APB side sees a core reset while the home-write level is 1
+4     ``UNDERRUN``  at every underrun
+5     ``WIN_ERROR`` when a ``START`` is refused
+6     ``COPY``      while a copy home is under way
+11:8  ``SPARES``    to the number of spares in use (0 to 8)
+===== ============= ===================================================================
+
+The engine-active level, the home-write level and ``COPY`` cross through
+two-flop synchronizers, and ``SPARES`` crosses in Gray code, which holds
+because the count changes by at most one a core cycle. All of them show the
+core's state of at most four APB cycles earlier. A core reset forces them to
+0 at once, so a read of ``SPARES`` in the four APB cycles after
+``core_rst_n`` is asserted can show any count. Later reads during and after
+the reset show 0.
+
+The home-write level is 1 while a write home or a copy home is decided or
+under way, and the APB side holds it for four ``apb_clk`` cycles after it
+falls. ``TORN`` is therefore set whenever a home slot may have been cut,
+and it can be set when none was. It does not say which slice is torn. The
+slice belongs to the last window started, and it is either the one whose
+write home the reset cut or the one whose copy it cut. After ``TORN``,
+rewrite the whole window.
 
 The reset value of ``SPARE_BASE`` is 716,800, the first word after a full
 frame at ``GRAM_BASE`` 0.
 
-Configuration (``CTRL``, ``GRAM_BASE``, ``SPARE_BASE``, line counts and the window) reaches
-the core domain through a request and acknowledge handshake, and the
-registers that it carries hold still while a request is open. A change of
+Configuration (``CTRL``, ``GRAM_BASE``, ``SPARE_BASE``, the line counts and
+the window) reaches the core domain through a request and acknowledge
+handshake, and the registers that it carries hold still while a request is
+open. Every request carries all of them as the registers stand. A change of
 ``CTRL``, ``GRAM_BASE`` or the line counts takes effect at the next strobe
-with ``line_first``. The core takes a new ``SPARE_BASE`` only while no spare
-is in use.
+with ``line_first``. A new ``SPARE_BASE`` waits in the core until the engine
+is not active.
+
+An APB reset sends nothing to the core, which keeps its configuration. A
+request that is open when the APB reset is asserted is taken by the core
+whole or not at all. The first request after an APB reset carries the reset
+values of every register that you have not written since. Wait for
+``STATUS.BUSY`` to read 0, and write ``GRAM_BASE``, ``SPARE_BASE`` and the
+line counts again before ``CTRL`` or a window.
