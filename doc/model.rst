@@ -118,7 +118,7 @@ record buffer, the zone rule, the spares and the copies with their port
 order. GRAM words carry a tag of the record that wrote them instead of data.
 Read data returns four cycles after the grant. The host port is not
 modelled, and host pixels are taken to be always there. Nor is the rule that
-puts a write-back first when the prefetch is within one line of its row,
+puts a write home first when the prefetch is in the zone of its row,
 because a home write never meets the prefetch of its row in these runs,
 which the model checks.
 
@@ -132,9 +132,13 @@ print the table of the plan, run::
     python3 -m model.writeback --rows 400 --top-row 0 --step 99 --spares 8
     python3 -m model.writeback --rows 400 --top-row 0 --step 396 --spares 0
 
-The first takes about half an hour and the second about ten minutes. A run can also stop at a core reset
-(``reset_at``), and then gives the torn and lost records, or take a host or
-APB abort (``abort_at``) and run on until the copies end.
+The first takes about half an hour and the second about ten minutes. A run
+can also stop at a core reset (``reset_at``), and then gives the torn and
+lost records, or take a host or APB abort (``abort_at``). An abort drops the
+records that are not decided and those in spares whose copy has not
+started, marks them ``dropped``, and runs on until the write and the copy
+under way end. Each record also keeps the cycle at which its copy started
+(``copy_start``).
 
 With the engine alone the model gives 1020 pixels a kilocycle, against 1022
 from the ``workload`` run, and one column without spares 228 (235 from the
@@ -285,9 +289,11 @@ random records, and all mode codes. The write-back tests check that one
 column without spares misses 892 pixels a kilocycle, that one, two and three
 columns meet it at every start with no wait for a spare on windows of 160
 lines, that four columns meet it in step with scanout on full-height windows
-started at three points, that a spare area over the frame is refused, and
-what a core reset during a copy or a write
-to a spare and an abort with spares in use leave in the frame memory. They
+started at three points, that a spare area over the frame or a frame past
+the 20-bit address space is refused, that no copy starts before its spare
+has been written, and what a core reset during a copy or a write to a spare,
+and an abort during a copy or with spares in use, leave in the frame
+memory. They
 also rebuild every case and compare
 it with the committed files, so you must run ``make cases`` and commit its
 output after you change the codec or the case table. The tests need pytest.

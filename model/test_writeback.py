@@ -62,17 +62,36 @@ def test_spare_area_placement():
     assert not spare_area_fits(0xBF000 - 1)
     assert not spare_area_fits(0xAF000)
     assert spare_area_fits(0x10000 + 224 * 16, active_lines=16)
+
+    # a frame that runs past the 20-bit space would wrap onto the spares
+    assert spare_area_fits(0x10000, gram_base=0x100000 - 224 * 3200)
+    assert not spare_area_fits(0x10000, gram_base=0x100000 - 224 * 3200 + 1)
+    assert not spare_area_fits(0x10000, gram_base=0x60000)
     print("spare area placement against the frame checked")
 
 
-def spare_engine():
+def spare_engine(start=0):
     entry = (60 + 8 * 40 - 2) * LINE_CYCLES
-    return Engine(450, 320, 130, 48, entry)
+    return Engine(450, 320, 130, 48, entry + start)
 
 
 def home_words(result, record):
     base = home_address(record.row, record.column)
     return [result.memory.get(base + word) for word in range(RECORD_WORDS)]
+
+
+# Records finished late in a zone give the cases in which a copy could start
+# while its spare is still being written.
+def test_copy_after_spare_written():
+    copies = 0
+    for start in range(0, 3 * ROW_PERIOD, LINE_CYCLES // 4):
+        result = spare_engine(start).run()
+        for record in result.records:
+            if record.spare >= 0:
+                copies += 1
+                assert record.copy_start > record.done, f"from {start:+d}: record {record.index} copied early"
+    assert copies > 0, "no record went through a spare"
+    print(f"{copies} copies, each started after its spare was written")
 
 
 def test_core_reset_during_copy():
@@ -97,6 +116,26 @@ def test_core_reset_during_copy():
     print(f"torn {outcome['torn']}, lost {outcome['lost']}")
 
 
+def test_abort_during_copy():
+    engine = spare_engine()
+    cut = []
+
+    def abort_at(state, cycle):
+        if state.copy is not None and state.copy_written == 30 and state.spare_order:
+            cut.append(state.copy)
+            return True
+        return False
+
+    result = engine.run(abort_at=abort_at)
+    copied = cut[0]
+    assert not copied.dropped and home_words(result, copied) == [(copied.index, "new")] * RECORD_WORDS
+    waiting = [record for record in engine.records if record.dropped]
+    assert waiting, "no record waited in a spare at the abort"
+    for record in waiting:
+        assert home_words(result, record) == [None] * RECORD_WORDS
+    print(f"abort during the copy of record {copied.index}: copy finished, dropped {[r.index for r in waiting]}")
+
+
 def test_core_reset_during_spare_write():
     engine = spare_engine()
     result = engine.run(reset_at=lambda state, cycle: state.write is not None and state.write.spare >= 0
@@ -112,15 +151,33 @@ def test_core_reset_during_spare_write():
 def test_abort_with_spares_in_use():
     engine = spare_engine()
     touched = [(record.row, record.column) for record in engine.records]
-    result = engine.run(abort_at=lambda state, cycle: sum(held is not None for held in state.spare_record) >= 2
-                        and state.copy is None)
+    aborts = []
+
+    def abort_at(state, cycle):
+        if sum(held is not None for held in state.spare_record) >= 2 and state.copy is None:
+            aborts.append(cycle)
+            return True
+        return False
+
+    result = engine.run(abort_at=abort_at)
     kept = len(engine.records)
     assert 0 < kept < 12
+
+    # records in spares at the abort are dropped and keep the old record home
+    dropped = [record for record in engine.records if record.dropped]
+    assert len(dropped) >= 2
     for record in engine.records:
-        assert home_words(result, record) == [(record.index, "new")] * RECORD_WORDS
+        expected = [None] * RECORD_WORDS if record.dropped else [(record.index, "new")] * RECORD_WORDS
+        assert home_words(result, record) == expected, f"record {record.index} home after the abort"
+        assert not (record.dropped and record.copy_start >= 0)
+
+    # slices that were not decided keep the old record
     for row, column in touched[kept:]:
         base = home_address(row, column)
         assert all(result.memory.get(base + word) is None for word in range(RECORD_WORDS))
+
+    # no copy starts after the abort, so the reset does not wait for scanout
+    assert all(record.copy_start < aborts[0] for record in engine.records)
     assert all(held is None for held in engine.spare_record)
     assert result.done_cycle >= result.writeback_ends[-1]
-    print(f"abort kept {kept} records, all home and whole")
+    print(f"abort kept {kept} records and dropped {len(dropped)} from spares")

@@ -45,7 +45,7 @@ def spare_address(index, spare_base=SPARE_BASE):
 # the start of a window is refused when this is false
 def spare_area_fits(spare_base, gram_base=GRAM_BASE, active_lines=ACTIVE_LINES):
     frame_end = gram_base + 2 * RECORD_WORDS * active_lines
-    if spare_base + SPARE_WORDS > 1 << 20:
+    if frame_end > 1 << 20 or spare_base + SPARE_WORDS > 1 << 20:
         return False
     return spare_base + SPARE_WORDS <= gram_base or spare_base >= frame_end
 
@@ -63,6 +63,8 @@ class Record:
     done: int = -1
     spare: int = -1
     home: int = -1
+    copy_start: int = -1
+    dropped: bool = False
 
     @property
     def first_word(self):
@@ -152,6 +154,7 @@ class Engine:
         self.spare_wait_cycles = 0
         self.row_clashes = 0
         self.done_cycle = -1
+        self.aborted = False
 
     # scanout position
     def prefetch_line(self, cycle):
@@ -234,7 +237,9 @@ class Engine:
             if word + 1 == RECORD_WORDS:
                 record.done = cycle
                 self.writeback_ends.append(cycle)
-                if record.spare >= 0:
+                if record.spare >= 0 and self.aborted:
+                    self.drop(record)
+                elif record.spare >= 0:
                     self.spare_order.append(record.spare)
                 else:
                     record.home = cycle
@@ -336,17 +341,27 @@ class Engine:
         if self.in_zone(record.row, cycle):
             return
         self.spare_order.pop(0)
+        record.copy_start = cycle
         self.copy = record
         self.copy_read = 0
         self.copy_written = 0
         self.copy_buffer = []
 
-    # A host or APB reset drops the slices whose write has not started and
-    # lets the write under way and every copy finish.
+    # A host or APB reset drops the slices that are not decided and the
+    # records in spares whose copy has not started. The write under way and
+    # the copy under way finish.
     def abort(self):
         del self.records[self.stored:]
         self.read_record = len(self.records)
         self.decode_record = self.encode_record = len(self.records)
+        self.aborted = True
+        for spare in self.spare_order:
+            self.drop(self.spare_record[spare])
+        self.spare_order = []
+
+    def drop(self, record):
+        record.dropped = True
+        self.spare_record[record.spare] = None
 
     def reset_outcome(self):
         torn = []
