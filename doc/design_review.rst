@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work. Each row
 below is a fault that was shown with a concrete failing case, the fix that
 the plan now carries, and the test or run that covers it. Rows R-1 to R-11
-come from the review of the first plan, and rows R-12 to R-16 from a second
-review of the plan and the requirements. Test names are runs of the
-top-level testbench (see *Verification*) unless a run record is named.
+come from the review of the first plan, rows R-12 to R-16 from a second
+review of the plan and the requirements, and rows R-17 to R-29, under *Spare
+record slots*, from a review of the slots' specification. Test names are
+runs of the top-level testbench (see *Verification*) unless a run record is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,86 @@ top-level testbench (see *Verification*) unless a run record is named.
      - major
      - A line is on time only if its input is complete 16 cycles before its strobe. Anything later is an underrun in every partition.
      - ``gram_stall``: a stall that ends so that a bank completes within 16 cycles of its strobe.
+
+Spare record slots
+------------------
+
+A third review worked concrete cases through the spare record slots of row
+R-12, given only the requirements and the plan. Rows R-17 to R-29 are its
+findings. The fixes are in the plan (*Write-back and spare record slots*)
+and the interface, and not yet in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-17 Copy before the spare is written
+     - A record finished at cycle 394 of the last line of its zone goes to a spare two cycles before the zone ends. Its copy can then start while the write to the spare still waits behind the engine's reads, and carry undefined words home.
+     - major
+     - A copy of spare ``s`` starts only after the last word of the write to ``s`` has been transferred.
+     - The write-back model's tests, at starts a quarter of a line apart (a model that queues the copy at the first word fails them). ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, whose frame checks would show a slice copied from a half-written spare.
+   * - R-18 Idle status after an APB reset
+     - After an APB reset ``STATUS`` reads idle while the core still writes a record home or is about to write a spare, so software can read a half-written record or reuse the spare area.
+     - major
+     - One core level, engine active (a window running, a record decided or being written, or a spare in use), is synchronized to ``apb_clk`` and ORed into ``STATUS.BUSY``. ``SPARE_BASE`` writes are refused with ``apb_pslverr`` while ``BUSY`` is 1.
+     - ``reset_copy``, with its APB reset during a copy: ``BUSY`` must read 1 until the copy ends, and a ``SPARE_BASE`` write must be refused until then.
+   * - R-19 Spare count across clocks
+     - ``STATUS.SPARES`` is a 4-bit binary count through plain synchronizers, so a sample taken as it goes from 8 to 7 or from 4 to 3 can read 0.
+     - major
+     - The count crosses in Gray code. It changes by at most one a core cycle, and a core reset forces it to 0, so a read in the four APB cycles after the reset is asserted is not reliable.
+     - None yet.
+   * - R-20 Short core reset
+     - A core reset pulse shorter than an APB period can be missed by the APB domain, which then never sets ``ABORTED`` or ``TORN`` and keeps ``BUSY`` at 1.
+     - major
+     - ``core_rst_n`` must stay low for at least three ``apb_clk`` periods. ``TORN`` is set whenever the APB side sees a core reset while the home-write level, held for four APB cycles, is 1, so it can be set when no slot was torn.
+     - ``reset_copy``, with its core reset during a copy home (``TORN`` set) and during a write to a spare. None yet for a pulse of the shortest width.
+   * - R-21 Read data after a core reset
+     - GRAM read data can return while the core is in reset, or after it, and be taken as the answer to a new read.
+     - major
+     - The frame memory's controller is reset with ``core_rst_n`` and drops its outstanding reads, so no ``gram_rvalid`` follows a core reset for a read issued before it. ``gram_req`` may fall at a core reset without a transfer.
+     - None yet. It is a rule for the frame memory, which the bench's frame memory must follow in ``reset_core`` and ``reset_copy``.
+   * - R-22 One blanking line
+     - With ``BLANK_LINES`` at 1, slice row 0 has no guard line period, and a write home to row 0 can delay the prefetch of panel line 0 into an underrun.
+     - major
+     - ``BLANK_LINES`` must be at least 2. A write of a lower value is not performed and ends with ``apb_pslverr`` high, and the register keeps its value.
+     - None yet.
+   * - R-23 Reset with the strobes stopped
+     - If the strobes stop with records in spares of the row that scanout is in, a host or APB reset never completes, because no copy can start.
+     - major
+     - A host or APB reset drops every record in a spare whose copy home has not started. Their homes keep the old record, every slice stays old or new, and ``STATUS.ABORTED`` reports the abort. A copy already started finishes.
+     - The write-back model's tests of an abort during a copy and with spares in use (records dropped, no copy after the abort). ``reset_copy`` for the host and APB resets. None yet with the strobes stopped.
+   * - R-24 Clock gate after an abort
+     - The recompress clock gate, enabled only while a window runs, can stop the copies after an abort, and the next ``START`` then waits for ever.
+     - major
+     - The gate's enable is the engine-active level of R-18.
+     - ``reset_copy``, with a new ``START`` after its APB reset during a copy.
+   * - R-25 Meaning of DONE
+     - "Done when its last record is home" can be read as the last record finished, which can go home before older records leave their spares.
+     - minor
+     - ``DONE`` is set when every record of the window is home: its last write has ended and no spare is in use.
+     - ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, in which the last records go through spares.
+   * - R-26 Frame past the address space
+     - The ``SPARE_BASE`` overlap check ignores a frame that wraps round the 20-bit address onto the spare area.
+     - minor
+     - ``START`` is refused when ``GRAM_BASE + 224 x ACTIVE_LINES`` exceeds 2^20, and both checks are computed at 21 bits.
+     - The write-back model's test of the spare area's placement. None yet on the bench.
+   * - R-27 START against a new GRAM_BASE
+     - ``START`` is checked against a new ``GRAM_BASE`` while scanout still shows the frame at the old one.
+     - minor
+     - A window starts only once the new ``GRAM_BASE`` is in effect in the core, at the next ``line_first``. Until then the ``START`` waits in the core.
+     - None yet.
+   * - R-28 Engine rate in the derivation
+     - The rate derivation takes 704 cycles a tall slice, but one pixel a cycle needs at least 720 to decode and to encode.
+     - minor
+     - The derivation uses 720 cycles: 2,880 cycles a row at four columns, about 0.311 of the port for the engine and about 1,820 cycles a copy. Four columns remain the widest window that scanout holds in step.
+     - The write-back model's tests, whose decoder and encoder take one pixel a cycle.
+   * - R-29 Derivation of eight spares
+     - The spare count assumes that copies keep pace at four columns, which the model's table contradicts.
+     - minor
+     - Eight is derived from the one- and two-column worst cases with the port bound (at most 2.5 and 7.7 records through spares in one pass). Four columns run at scanout's pace whatever the number of spares.
+     - The write-back model's tests (no wait for a spare at one to three columns, four columns in step), and ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``.
