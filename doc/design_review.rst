@@ -126,7 +126,7 @@ and the interface, and not yet in the RTL.
      - After an APB reset ``STATUS`` reads idle while the core still writes a record home or is about to write a spare, so software can read a half-written record or reuse the spare area.
      - major
      - One core level, engine active (a window running, a record decided or being written, or a spare in use), is synchronized to ``apb_clk`` and ORed into ``STATUS.BUSY``. ``SPARE_BASE`` writes are refused with ``apb_pslverr`` while ``BUSY`` is 1.
-     - ``reset_copy``, with its APB reset during a copy: ``BUSY`` must read 1 until the copy ends, and a ``SPARE_BASE`` write must be refused until then.
+     - ``reset_copy``, with its APB reset during a copy. ``BUSY`` must read 1 until the copy ends, and a ``SPARE_BASE`` write must be refused until then.
    * - R-19 Spare count across clocks
      - ``STATUS.SPARES`` is a 4-bit binary count through plain synchronizers, so a sample taken as it goes from 8 to 7 or from 4 to 3 can read 0.
      - major
@@ -160,7 +160,7 @@ and the interface, and not yet in the RTL.
    * - R-25 Meaning of DONE
      - "Done when its last record is home" can be read as the last record finished, which can go home before older records leave their spares.
      - minor
-     - ``DONE`` is set when every record of the window is home: its last write has ended and no spare is in use.
+     - ``DONE`` is set when every record of the window is home, that is when its last write has ended and no spare is in use.
      - ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, in which the last records go through spares.
    * - R-26 Frame past the address space
      - The ``SPARE_BASE`` overlap check ignores a frame that wraps round the 20-bit address onto the spare area.
@@ -175,7 +175,7 @@ and the interface, and not yet in the RTL.
    * - R-28 Engine rate in the derivation
      - The rate derivation takes 704 cycles a tall slice, but one pixel a cycle needs at least 720 to decode and to encode.
      - minor
-     - The derivation uses 720 cycles: 2,880 cycles a row at four columns, about 0.311 of the port for the engine and about 1,820 cycles a copy. Four columns remain the widest window that scanout holds in step.
+     - The derivation uses 720 cycles, which gives 2,880 cycles a row at four columns, about 0.311 of the port for the engine and about 1,820 cycles a copy. Four columns remain the widest window that scanout holds in step.
      - The write-back model's tests, whose decoder and encoder take one pixel a cycle.
    * - R-29 Derivation of eight spares
      - The spare count assumes that copies keep pace at four columns, which the model's table contradicts.

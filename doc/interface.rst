@@ -426,8 +426,8 @@ Bit   Field         Set
                     the core reports the window done or aborted, and also while the
                     engine-active level reads 1 (a window running, a record decided or
                     being written, or a spare in use)
-1     ``DONE``      when every record of the window is home: its last write has ended
-                    and no spare is in use
+1     ``DONE``      when every record of the window is home, that is when its last
+                    write has ended and no spare is in use
 2     ``ABORTED``   when a reset aborts a window, a ``START`` that the core had not
                     taken included
 3     ``TORN``      when the APB side sees a core reset while the home-write level is 1
