@@ -30,15 +30,17 @@ ci:
 
 # Every level from the netlist to GDS, then sign-off and the project checks.
 # A level whose sign-off fails still lets the rest run, and the target fails
-# at the end.
+# at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -f build/signoff_failures
 	$(MAKE) synth-scanout_partition
 	$(MAKE) layout-results-scanout_partition layout-abstract-scanout_partition
-	signoff run signoff/scanout_partition.toml -j 8 || echo scanout_partition >> build/signoff_failures
+	signoff run signoff/scanout_partition.toml -j 8 $(SIGNOFF_ARGS) || echo scanout_partition >> build/signoff_failures
 	$(MAKE) synth-superion_fbc
 	$(MAKE) layout-results-superion_fbc
-	signoff run signoff/superion_fbc.toml -j 8 || echo superion_fbc >> build/signoff_failures
+	signoff run signoff/superion_fbc.toml -j 8 $(SIGNOFF_ARGS) || echo superion_fbc >> build/signoff_failures
 	$(MAKE) checks || echo checks >> build/signoff_failures
 	@if [ -s build/signoff_failures ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failures)"; exit 1; fi
 	@echo "signoff: every level passed"
