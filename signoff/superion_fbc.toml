@@ -97,8 +97,3 @@ reason = "carried configuration and window fields, loaded only while no request 
 scheme = "synchroniser"
 from = ["u_registers.u_done_sync.request", "u_registers.u_aborted_sync.request", "u_registers.u_torn_sync.request", "u_registers.u_underrun_sync.request", "u_registers.u_done_sync.acknowledge", "u_registers.u_aborted_sync.acknowledge", "u_registers.u_torn_sync.acknowledge", "u_registers.u_underrun_sync.acknowledge"]
 reason = "request and acknowledge levels of the status pulse synchronizers"
-
-# Register names of unpacked arrays
-[[retimed]]
-registers = ["u_recompress.u_encoder.*", "u_recompress.u_merge_buffer.*"]
-reason = "synthesis names the bits of unpacked register arrays by element and bit (above_queue[0][10]), where the rtl check reads each array as one flat vector (above_queue[70]), so 2,631 RTL registers of these two units found no partner in the final netlist; the equivalence check proves both units equal to the RTL within the top's unit-by-unit proof, and the final netlist equal to the synthesized one"
