@@ -16,7 +16,7 @@ module decoder_group_parser (
   output logic [1:0]   header_vector,
   output logic [2:0]   header_step,
   output logic [3:0]   header_size [3],
-  output logic [7:0]   header_offset [3][3],
+  output logic [6:0]   header_offset [3],
   output logic [4:0]   header_group,
   output logic         header_first,
   output logic [1:0]   header_slice,
@@ -58,7 +58,7 @@ module decoder_group_parser (
   logic [4:0]  header_bits;
   logic [3:0]  size [3];
   logic [5:0]  triple [3];
-  logic [7:0]  offset [3][3];
+  logic [6:0]  offset [3];
   logic [7:0]  length;
   logic [5:0]  size_sum;
   logic        pending_cut;
@@ -188,27 +188,26 @@ module decoder_group_parser (
     for (int k = 0; k < 3; k++) begin
       triple[k] = 6'(header_size[k]) + 6'({header_size[k], 1'b0});
     end
-    offset[0][0] = 8'(header_bits);
-    offset[0][1] = 8'(header_bits) + 8'(header_size[0]);
-    offset[0][2] = 8'(header_bits) + 8'({header_size[0], 1'b0});
-    offset[1][0] = 8'(header_bits) + 8'(triple[0]);
-    offset[1][1] = 8'(header_bits) + 8'(triple[0]) + 8'(header_size[1]);
-    offset[1][2] = 8'(header_bits) + 8'(triple[0]) + 8'({header_size[1], 1'b0});
-    offset[2][0] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]);
-    offset[2][1] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'(header_size[2]);
-    offset[2][2] = 8'(header_bits) + 8'(triple[0]) + 8'(triple[1]) + 8'({header_size[2], 1'b0});
+    offset[0] = 7'(header_bits);
+    offset[1] = 7'(header_bits) + 7'(triple[0]);
+    offset[2] = 7'(header_bits) + 7'(triple[0]) + 7'(triple[1]);
     length = 8'(header_bits) + 8'(size_sum) + 8'({size_sum, 1'b0});
   end
 
+  // Start the ICH indices and the fallback bits at their fixed places
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
-        for (int p = 0; p < 3; p++) begin
-          header_offset[k][p] <= '0;
-        end
+        header_offset[k] <= '0;
       end
     end else if (phase == 2'd2) begin
-      header_offset <= offset;
+      for (int k = 0; k < 3; k++) begin
+        case (header_kind)
+          KIND_FALLBACK: header_offset[k] <= 7'(9 * k);
+          KIND_INDEX: header_offset[k] <= 7'd2;
+          default: header_offset[k] <= offset[k];
+        endcase
+      end
     end
   end
 

@@ -32,7 +32,7 @@ module decoder_lane #(
   logic [1:0]   header_vector;
   logic [2:0]   header_step;
   logic [3:0]   header_size [3];
-  logic [7:0]   header_offset [3][3];
+  logic [6:0]   header_offset [3];
   logic [4:0]   header_group;
   logic         header_first;
   logic [1:0]   header_slice;
@@ -42,8 +42,11 @@ module decoder_lane #(
   logic [4:0]   group_index;
   logic         group_first;
   logic [1:0]   group_slice;
-  logic [14:0]  group_field [3][3];
+  logic [14:0]  group_field [3];
   logic [4:0]   group_shift [3];
+  logic [2:0]   group_step;
+  logic [2:0]   group_empty;
+  logic         group_next;
   logic         group_release;
   logic         group_ready;
   logic         run;
@@ -136,7 +139,10 @@ module decoder_lane #(
     .group_slice   (group_slice),
     .group_field   (group_field),
     .group_shift   (group_shift),
+    .group_step    (group_step),
+    .group_empty   (group_empty),
     .group_ready   (group_ready),
+    .group_next    (group_next),
     .group_release (group_release)
   );
 
@@ -151,6 +157,9 @@ module decoder_lane #(
     .group_slice   (group_slice),
     .group_field   (group_field),
     .group_shift   (group_shift),
+    .group_step    (group_step),
+    .group_empty   (group_empty),
+    .group_next    (group_next),
     .group_release (group_release),
     .run           (run),
     .above_valid   (above_valid),

@@ -8,8 +8,11 @@ module decoder_reconstruct (
   input  logic [4:0]  group_index,
   input  logic        group_first,
   input  logic [1:0]  group_slice,
-  input  logic [14:0] group_field [3][3],
+  input  logic [14:0] group_field [3],
   input  logic [4:0]  group_shift [3],
+  input  logic [2:0]  group_step,
+  input  logic [2:0]  group_empty,
+  output logic        group_next,
   output logic        group_release,
   input  logic        run,
   input  logic        above_valid,
@@ -93,26 +96,32 @@ module decoder_reconstruct (
 
   // Release the group with its last pixel
   assign pick_fill = pick_load && group_valid && above_valid;
+  assign group_next = pick_fill;
   assign group_release = pick_fill && (sub == 2'd2);
 
   // Scale the residuals of the next pixel by the step
   // The field sits at the top of 21 bits, so one arithmetic shift extends its sign and applies the step.
+  // The bits of the next fields land below the step and are cleared, and an empty component scales to zero.
   always_comb begin
+    logic [5:0] below_step;
+    below_step = ~(6'h3f << group_step);
     for (int k = 0; k < 3; k++) begin
       logic [14:0]        field;
       logic signed [20:0] product;
-      field = group_field[sub][k];
+      field = group_field[k];
       product = $signed({field, 6'd0}) >>> group_shift[k];
       if (group_kind == KIND_INDEX) begin
         scaled[k] = 11'(field[14:10]);
       end else if (group_kind == KIND_FALLBACK) begin
         scaled[k] = {1'b0, field[14:12], 7'b1000000};
+      end else if (group_empty[k]) begin
+        scaled[k] = 11'd0;
       end else if (product > 21'sd1023) begin
         scaled[k] = 11'h3ff;
       end else if (product < -21'sd1024) begin
         scaled[k] = 11'h400;
       end else begin
-        scaled[k] = product[10:0];
+        scaled[k] = product[10:0] & ~11'(below_step);
       end
     end
   end

@@ -8,7 +8,7 @@ module decoder_residuals (
   input  logic [1:0]   header_vector,
   input  logic [2:0]   header_step,
   input  logic [3:0]   header_size [3],
-  input  logic [7:0]   header_offset [3][3],
+  input  logic [6:0]   header_offset [3],
   input  logic [4:0]   header_group,
   input  logic         header_first,
   input  logic [1:0]   header_slice,
@@ -19,41 +19,52 @@ module decoder_residuals (
   output logic [4:0]   group_index,
   output logic         group_first,
   output logic [1:0]   group_slice,
-  output logic [14:0]  group_field [3][3],
+  output logic [14:0]  group_field [3],
   output logic [4:0]   group_shift [3],
+  output logic [2:0]   group_step,
+  output logic [2:0]   group_empty,
+  input  logic         group_next,
   input  logic         group_release
 );
 
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_FALLBACK = 2'd3;
 
-  // Widest offset of each residual, from the 16-bit header and 15-bit sizes of a damaged record
-  localparam logic [7:0] OFFSET_MASK [3][3] = '{'{8'h1f, 8'h1f, 8'h3f}, '{8'h3f, 8'h7f, 8'h7f}, '{8'h7f, 8'h7f, 8'hff}};
+  // Widest start of each component's residuals, from the 16-bit header and 15-bit sizes of a damaged record
+  localparam logic [6:0] OFFSET_MASK [3] = '{7'h1f, 7'h3f, 7'h7f};
 
   logic        take;
-  logic [14:0] fields [3][3];
+  logic [44:0] runs [3];
+  logic [3:0]  widths [3];
   logic [4:0]  shift [3];
+  logic [44:0] group_run [3];
+  logic [3:0]  group_width [3];
 
-  // Cut out each residual at its first bit, keeping only its own bits.
+  // Cut out the three residuals of each component, which lie side by side
   // The sign extension and the step are left to one shift per pixel, so that the cut reaches the registers in one cycle.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [14:0] mask;
-      mask = ~(15'h7fff >> header_size[k]);
+      logic [150:0] shifted;
+      shifted = window << (header_offset[k] & OFFSET_MASK[k]);
+      runs[k] = shifted[150 -: 45];
       shift[k] = 5'd21 - 5'(header_size[k]) - 5'(header_step);
-      for (int p = 0; p < 3; p++) begin
-        logic [150:0] shifted;
-        shifted = window << (header_offset[k][p] & OFFSET_MASK[k][p]);
-        case (header_kind)
-          KIND_FALLBACK: fields[p][k] = {window[150 - 9 * k - 3 * p -: 3], 12'd0};
-          KIND_INDEX: fields[p][k] = {window[148 - 5 * p -: 5], 10'd0};
-          default: fields[p][k] = shifted[150 -: 15] & mask;
-        endcase
-      end
+      case (header_kind)
+        KIND_FALLBACK: widths[k] = 4'd3;
+        KIND_INDEX: widths[k] = 4'd5;
+        default: widths[k] = header_size[k];
+      endcase
     end
   end
 
-  // Hold one group for the pixel sequencer
+  // Show the field of the next pixel with the fields after it
+  // The bits after the field only reach the bits of the scaled residual below the step, which the pixel stage clears.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      group_field[k] = group_run[k][44 -: 15];
+    end
+  end
+
+  // Hold one group for the pixel sequencer, and move each run on by one field per pixel
   assign group_ready = !group_valid || group_release;
   assign take = header_valid && group_ready;
 
@@ -65,11 +76,12 @@ module decoder_residuals (
       group_index <= '0;
       group_first <= 1'b0;
       group_slice <= '0;
+      group_step <= '0;
+      group_empty <= '0;
       for (int k = 0; k < 3; k++) begin
         group_shift[k] <= '0;
-        for (int p = 0; p < 3; p++) begin
-          group_field[p][k] <= '0;
-        end
+        group_width[k] <= '0;
+        group_run[k] <= '0;
       end
     end else begin
       if (take) begin
@@ -83,8 +95,17 @@ module decoder_residuals (
         group_index <= header_group;
         group_first <= header_first;
         group_slice <= header_slice;
-        group_field <= fields;
         group_shift <= shift;
+        group_step <= header_step;
+        group_width <= widths;
+        for (int k = 0; k < 3; k++) begin
+          group_empty[k] <= (widths[k] == 4'd0);
+        end
+        group_run <= runs;
+      end else if (group_next) begin
+        for (int k = 0; k < 3; k++) begin
+          group_run[k] <= group_run[k] << group_width[k];
+        end
       end
     end
   end
