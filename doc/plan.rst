@@ -103,10 +103,23 @@ The group loop runs once every three cycles. The quantization step ``q`` and
 the fallback flag ``F`` of group ``g`` set the widths of its size fields, its
 length advances the bit pointer ``U``, and ``U`` gives ``q`` and ``F`` of group
 ``g + 1``. The loop holds a register in each of its three cycles: the field
-window at the bit pointer, then the three size fields and their sum, then
-the residual offsets with the new pointer, step and fallback flag. The three
-components are parsed in parallel, their offsets found by adders from the
-size fields.
+window at the bit pointer, then the three size fields and the group length,
+then the residual starts with the new pointer, step and fallback flag. The
+length is summed for each of the four header layouts at once and the layout
+is chosen at the end, so the last cycle only adds the length to the pointer
+and the buffer model. The three components are parsed in parallel, their
+starts found by adders from the size fields. The three residuals of a component lie side by side, so each
+component is cut from the window as one run of 45 bits, which moves on by
+one field after each pixel.
+
+The unpacker holds six words of the slot in a ring. A group starts as soon as
+the words under its header are in, because the window is loaded again in the
+two cycles after the start, and the group ends only when the words under
+the longest group (151 bits) are in. Only the last group of a line needs its
+whole window at the start, since it frees the slot for the next line's
+words. Six words keep the cycle counts that eight gave in the lane
+testbench. With five, a line of 30 empty groups (420 bits) takes about one
+cycle more, and with four the lane misses its rate on encoded records.
 
 The pixel loop runs every cycle. The reconstruction of pixel ``x`` is the left
 neighbour in the median prediction of pixel ``x + 1``, so median selection,

@@ -9,7 +9,9 @@ module decoder_group_parser (
   output logic [9:0]   bit_pointer,
   output logic         line_done,
   output logic         window_load,
+  input  logic         header_ready,
   input  logic         window_ready,
+  input  logic         window_whole,
   input  logic [150:0] window,
   output logic         header_valid,
   output logic [1:0]   header_kind,
@@ -46,6 +48,8 @@ module decoder_group_parser (
   logic signed [11:0] fullness;
   logic [10:0] projected;
   logic        start;
+  logic        last;
+  logic        finish;
   logic        take;
   logic [2:0]  step;
   logic        fallback;
@@ -59,14 +63,20 @@ module decoder_group_parser (
   logic [3:0]  size [3];
   logic [5:0]  triple [3];
   logic [6:0]  offset [3];
+  logic [7:0]  layout_length [4];
   logic [7:0]  length;
-  logic [5:0]  size_sum;
   logic        pending_cut;
 
   assign bit_pointer = used;
   assign line_ready = !pending_valid;
-  assign start = (phase == 2'd0) && (active || pending_valid) && window_ready && (!pending_cut || group_ready);
-  assign window_load = start;
+
+  // Start a group on its header words, and finish it once the words under the longest group are in
+  // The last group of a line releases its slot at the start, so its window must be whole from the start.
+  assign last = (header_group == 5'(GROUPS - 1));
+  assign start = (phase == 2'd0) && (active || pending_valid) && (!pending_cut || group_ready)
+                 && ((group == 5'(GROUPS - 1)) ? window_ready : header_ready);
+  assign finish = (phase == 2'd2) && (last || window_whole);
+  assign window_load = start || (phase == 2'd1 && !last) || (phase == 2'd2 && !last);
 
   // Hold the next command
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,27 +159,44 @@ module decoder_group_parser (
     endcase
   end
 
+  // Measure the group in the cycle of its header, so that the pointer and the buffer model only add a register in the last cycle
+  // Each of the four header layouts is summed from its own bits, and the layout is chosen at the end.
+  always_comb begin
+    for (int layout = 0; layout < 4; layout++) begin
+      logic [5:0] sum;
+      int         first;
+      first = (layout >= 2) ? 146 : 148;
+      sum = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (layout % 2 == 1) begin
+          sum = sum + 6'(window[first - 4 * k -: 4]);
+        end else begin
+          sum = sum + 6'(window[first - 3 * k -: 3]);
+        end
+      end
+      layout_length[layout] = 8'(11 + 2 * (layout / 2) + 3 * (layout % 2)) + 8'(sum) + 8'({sum, 1'b0});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_kind <= KIND_MAP;
       header_vector <= '0;
       header_bits <= '0;
-      size_sum <= '0;
+      length <= '0;
       for (int k = 0; k < 3; k++) begin
         header_size[k] <= '0;
       end
     end else if (phase == 2'd1) begin
       header_vector <= window[148:147];
       header_bits <= header_bits_now;
-      size_sum <= 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
+      length <= layout_length[{block, wide}];
       if (fallback) begin
         header_kind <= KIND_FALLBACK;
-        header_bits <= 5'd27;
-        size_sum <= '0;
+        length <= 8'd27;
       end else if (window[150:149] == 2'b10) begin
         header_kind <= KIND_INDEX;
-        header_bits <= 5'd17;
-        size_sum <= '0;
+        length <= 8'd17;
       end else if (block) begin
         header_kind <= KIND_BLOCK;
       end else begin
@@ -181,9 +208,8 @@ module decoder_group_parser (
     end
   end
 
-  // Place the residuals and measure the group from the registered sizes
+  // Place the residuals from the registered sizes
   // The residuals are cut in the cycle after, while the window still holds the group, so no adder sits between the window and a register.
-  // An ICH or fallback group carries its length in header_bits and a zero size sum.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       triple[k] = 6'(header_size[k]) + 6'({header_size[k], 1'b0});
@@ -191,7 +217,6 @@ module decoder_group_parser (
     offset[0] = 7'(header_bits);
     offset[1] = 7'(header_bits) + 7'(triple[0]);
     offset[2] = 7'(header_bits) + 7'(triple[0]) + 7'(triple[1]);
-    length = 8'(header_bits) + 8'(size_sum) + 8'({size_sum, 1'b0});
   end
 
   // Start the ICH indices and the fallback bits at their fixed places
@@ -222,7 +247,7 @@ module decoder_group_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_cut <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (finish) begin
       pending_cut <= 1'b1;
     end else if (take) begin
       pending_cut <= 1'b0;
@@ -278,8 +303,10 @@ module decoder_group_parser (
           phase <= 2'd2;
         end
         default: begin
-          phase <= 2'd0;
-          if (header_group != 5'(GROUPS - 1)) begin
+          if (finish) begin
+            phase <= 2'd0;
+          end
+          if (finish && !last) begin
             group <= group + 5'd1;
             used <= used + 10'(length);
             fullness <= fullness + 12'(length) - 12'sd29;

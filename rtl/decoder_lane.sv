@@ -25,7 +25,9 @@ module decoder_lane #(
   logic [9:0]   bit_pointer;
   logic         line_done;
   logic         window_load;
+  logic         header_ready;
   logic         window_ready;
+  logic         window_whole;
   logic [150:0] window;
   logic         header_valid;
   logic [1:0]   header_kind;
@@ -82,16 +84,18 @@ module decoder_lane #(
   assign busy = (lines != 2'd0);
 
   decoder_unpacker u_unpacker (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .word_valid   (word_valid),
-    .word_ready   (word_ready),
-    .word_data    (word_data),
-    .bit_pointer  (bit_pointer),
-    .line_done    (line_done),
-    .window_load  (window_load),
-    .window_ready (window_ready),
-    .window       (window)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .word_data     (word_data),
+    .bit_pointer   (bit_pointer),
+    .line_done     (line_done),
+    .window_load   (window_load),
+    .header_ready  (header_ready),
+    .window_ready  (window_ready),
+    .window_whole  (window_whole),
+    .window        (window)
   );
 
   decoder_group_parser u_parser (
@@ -104,7 +108,9 @@ module decoder_lane #(
     .bit_pointer   (bit_pointer),
     .line_done     (line_done),
     .window_load   (window_load),
+    .header_ready  (header_ready),
     .window_ready  (window_ready),
+    .window_whole  (window_whole),
     .window        (window),
     .header_valid  (header_valid),
     .header_kind   (header_kind),

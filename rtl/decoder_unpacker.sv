@@ -8,27 +8,46 @@ module decoder_unpacker (
   input  logic [9:0]   bit_pointer,
   input  logic         line_done,
   input  logic         window_load,
+  output logic         header_ready,
   output logic         window_ready,
+  output logic         window_whole,
   output logic [150:0] window
 );
 
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 6;
   localparam int SLOT_WORDS = superion_pkg::SLOT_WORDS;
+  localparam int HEADER_BITS = 17;
 
   logic [63:0]  slot_data [SLOTS];
   logic [5:0]   write_count;
+  logic [2:0]   write_slot;
   logic [5:0]   line_base;
+  logic [2:0]   line_slot;
   logic [3:0]   pointer_word;
   logic [3:0]   low_word;
   logic [5:0]   read_low;
   logic [5:0]   occupancy;
   logic [5:0]   available;
+  logic [10:0]  header_end;
   logic [10:0]  window_end;
-  logic [4:0]   need;
-  logic [4:0]   need_clipped;
+  logic [4:0]   header_need;
+  logic [4:0]   window_need;
+  logic [4:0]   window_need_q;
   logic [255:0] stream;
   logic [255:0] shifted;
   logic         word_fire;
+
+  // Step a slot index round the ring
+  function automatic logic [2:0] ring_add(input logic [2:0] slot, input logic [4:0] step);
+    logic [4:0] sum;
+    sum = 5'(slot) + step;
+    for (int lap = 0; lap < 3; lap++) begin
+      if (sum >= 5'(SLOTS)) begin
+        sum = sum - 5'(SLOTS);
+      end
+    end
+    return 3'(sum);
+  endfunction
 
   assign pointer_word = bit_pointer[9:6];
 
@@ -39,24 +58,38 @@ module decoder_unpacker (
   assign word_ready = (occupancy < 6'(SLOTS)) || occupancy[5];
   assign word_fire = word_valid && word_ready;
 
-  // Check that the words under the longest group are present
+  // Check that the words under the header, and under the longest group, are present
+  // A group may start on its header words alone, because the window is loaded again in the two cycles after the start.
+  assign header_end = 11'(bit_pointer) + 11'(HEADER_BITS - 1);
   assign window_end = 11'(bit_pointer) + 11'd150;
-  assign need = window_end[10:6] + 5'd1;
-  assign need_clipped = (need > 5'(SLOT_WORDS)) ? 5'(SLOT_WORDS) : need;
+  assign header_need = (header_end[10:6] >= 5'(SLOT_WORDS)) ? 5'(SLOT_WORDS) : header_end[10:6] + 5'd1;
+  assign window_need = (window_end[10:6] >= 5'(SLOT_WORDS)) ? 5'(SLOT_WORDS) : window_end[10:6] + 5'd1;
   assign available = write_count - line_base;
-  assign window_ready = !available[5] && (available >= 6'(need_clipped));
+  assign header_ready = !available[5] && (available >= 6'(header_need));
+  assign window_ready = !available[5] && (available >= 6'(window_need));
+  assign window_whole = !available[5] && (available >= 6'(window_need_q));
+
+  // Register the need of the whole window for the end of the group, since the pointer holds still from the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_need_q <= '0;
+    end else begin
+      window_need_q <= window_need;
+    end
+  end
 
   // Gather four words at the pointer, zeros past the slot
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [4:0] relative;
-      logic [5:0] absolute;
+      logic [2:0] slot;
       relative = 5'(pointer_word) + 5'(j);
-      absolute = line_base + 6'(relative);
-      if (relative < 5'(SLOT_WORDS)) begin
-        stream[255 - 64 * j -: 64] = slot_data[absolute[2:0]];
-      end else begin
-        stream[255 - 64 * j -: 64] = '0;
+      slot = ring_add(line_slot, relative);
+      stream[255 - 64 * j -: 64] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (relative < 5'(SLOT_WORDS) && slot == 3'(i)) begin
+          stream[255 - 64 * j -: 64] = slot_data[i];
+        end
       end
     end
   end
@@ -67,21 +100,25 @@ module decoder_unpacker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
+      write_slot <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         slot_data[i] <= '0;
       end
     end else if (word_fire) begin
       write_count <= write_count + 6'd1;
-      slot_data[write_count[2:0]] <= word_data;
+      write_slot <= ring_add(write_slot, 5'd1);
+      slot_data[write_slot] <= word_data;
     end
   end
 
-  // Advance to the next slot
+  // Advance to the next slot, whose first word follows the 14 words of this one in the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_base <= '0;
+      line_slot <= '0;
     end else if (line_done) begin
       line_base <= line_base + 6'(SLOT_WORDS);
+      line_slot <= ring_add(line_slot, 5'(SLOT_WORDS));
     end
   end
 
