@@ -13,4 +13,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``07-frozen-rtl-through-ci.rst``          top       routed    +0.143 ns 0   +0.019 ns —        0   —
 ``08-partition-diodes-signoff.rst``        partition sign-off  +0.369 ns 0   +0.051 ns —        0   0.635 mm²
 ``09-signoff-top.rst``                     top       sign-off  +0.097 ns 0   +0.064 ns 32       0   6.598 mm²
+``10-decoder-lane-area.rst``               both      synthesis —         —   —         —        —   —
 ========================================== ========= ========= ========= === ========= ======== === =========

@@ -61,6 +61,8 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The block is larger than planned (runs/01), so the 7 mm2 outline, the
   137,000 cells and the 18 SRAMs of the plan are not met. One lane a
   partition (14 SRAMs) is the count that comes nearest.
+- The decoder lane's RTL has since lost 5.1% of its standard-cell area
+  (runs/10). Neither level has been laid out or signed off on it yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells. The partition's ran with them.
 - The merge buffer's second SRAM clock leads its earliest capture register by
