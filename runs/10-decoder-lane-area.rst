@@ -57,13 +57,23 @@ pass. The scanout, recompress and top-level testbenches pass with the same
 figures as before (line time 375 cycles, strobe to pixel 16 cycles,
 recompression 1022 and 235 pixels a kilocycle).
 
+Sign-off's design, bench, coverage and mutant checks of the partition pass.
+Line coverage is 99.17% (99.12% before) and branch coverage 98.31% (98.56%),
+and 28 of 30 mutants are caught (17 of 20 in control logic), with the same
+five survivors as before. The branch that is no longer covered is the
+formatter's drop of an owed pixel while its queue is empty, which the top-level
+runs no longer reach now that the lane starts two cycles earlier. The
+equivalence check proves the synthesized partition, the top and the lane
+equal to the RTL.
+
 What did not work:
 
 - five words in the ring kept the lane's rate on the test records, but a
   line of 30 empty groups (420 bits) took one cycle more a line than with
   six or eight, and four words lost the rate on encoded records;
 - a queue of two line-above words in the previous-line store instead of three
-  lost 3,839 cycles of the lane testbench;
+  left 3,839 pixels of encoded records late in the lane testbench, whose
+  streaming pass took 26,889 cycles instead of 20,178;
 - a feed FIFO of two words instead of four in the partition passed the
   top-level testbench, but the formatter's queue fell to 2 pixels ahead of the
   bus on random records, against 6 with four words, so it was left at four.
@@ -71,5 +81,5 @@ What did not work:
 The rest of the lane is hard to shrink under the record format. The history
 of 32 pixels that ICH indices reach, with its read select and shift
 enables, is about 77,000 um2, a quarter of the lane's standard cells, and
-block prediction needs the last twelve pixels. Neither layout nor sign-off
-was run on these netlists.
+block prediction needs the last twelve pixels. Neither level was laid out
+from these netlists, so sign-off's layout checks were not run.
