@@ -20,4 +20,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``13-die-insets.rst``                      partition GDS       +0.50 ns  —   —         —        0   1.036 mm² die
 ``13-die-insets.rst``                      top       GDS       +0.34 ns  —   —         —        0   7.874 mm² die
 ``14-encoder-area.rst``                    top       synthesis —         —   —         —        —   —
+``15-decoder-lane-area.rst``               both      synthesis —         —   —         —        —   —
 ========================================== ========= ========= ========= === ========= ======== === =========
