@@ -36,19 +36,29 @@ def function_steps():
         yield f"function sign-off of {level}", signoff(level, f"--only {FUNCTION_CHECKS}", f"{level}_function"), None
 
 
+def flow_steps(level):
+    # one level through detailed routing to its final layout
+    yield f"synthesis of {level}", f"make --no-print-directory synth-{level}", None
+    yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth"), None
+    yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
+    yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
+    yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", (f"yield_rules_{level}", "check_rules: ")
+    views = " layout-abstract-scanout_partition" if level == "scanout_partition" else ""
+    yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}{views}", None
+
+
+def layout_check_steps(level):
+    # sign-off's layout checks and the equivalence of both netlists
+    yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
+    yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
+    yield f"equivalence of {level}'s routed netlist", f"make --no-print-directory equiv-final-{level}", f"equiv_final_{level}"
+
+
 def layout_steps():
-    # each level through detailed routing, the partition first since the top uses its views
-    for level in LEVELS:
-        yield f"synthesis of {level}", f"make --no-print-directory synth-{level}", None
-        yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth"), None
-        yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
-        yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
-        yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", (f"yield_rules_{level}", "check_rules: ")
-        views = " layout-abstract-scanout_partition" if level == "scanout_partition" else ""
-        yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}{views}", None
-        yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
-        yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
-        yield f"equivalence of {level}'s routed netlist", f"make --no-print-directory equiv-final-{level}", f"equiv_final_{level}"
+    # the partition first, since the top uses its views
+    yield from flow_steps("scanout_partition")
+    yield from flow_steps("superion_fbc")
+    yield from layout_check_steps("superion_fbc")
 
     # the equivalence checker on broken netlists
     yield "equivalence on broken netlists", "make --no-print-directory equiv-selftest", None
@@ -77,8 +87,13 @@ def listed_miss(key, listed, log):
     return key in listed
 
 
-def run_lane(lane, steps, listed, results, lock):
-    """Run one lane's steps in order and file each result under the lane."""
+def run_lane(lane, steps, listed, results, lock, after=None, done=None):
+    """Run one lane's steps in order and file each result under the lane.
+
+    A lane that has an event to wait for starts once it is set, and the event
+    given as done is set when the step of that name has ended."""
+    if after is not None:
+        after.wait()
     for name, command, key in steps:
         start = time.time()
         log = Path("build/ci") / (name.replace(" ", "_") + ".log")
@@ -100,17 +115,28 @@ def run_lane(lane, steps, listed, results, lock):
                 print(f"   {line}")
             print(f"   {verdict}", flush=True)
             results.append((outcome, name))
+        if done is not None and name == done[0]:
+            done[1].set()
+    if done is not None:
+        done[1].set()
 
 
 def main():
     # The function checks and the layout flow share no files, so they run
-    # side by side. Each lane keeps its own order.
+    # side by side. The partition's layout checks run beside the top's flow
+    # once the partition's final layout is written. Each lane keeps its order.
     Path("build/ci").mkdir(parents=True, exist_ok=True)
     listed = pending_keys()
     results = []
     lock = threading.Lock()
-    lanes = [threading.Thread(target=run_lane, args=(lane, list(steps), listed, results, lock))
-             for lane, steps in (("function", function_steps()), ("layout", layout_steps()))]
+    partition_final = threading.Event()
+    lanes = [
+        threading.Thread(target=run_lane, args=("function", list(function_steps()), listed, results, lock)),
+        threading.Thread(target=run_lane, args=("layout", list(layout_steps()), listed, results, lock),
+                         kwargs={"done": ("final layout of scanout_partition", partition_final)}),
+        threading.Thread(target=run_lane, args=("partition", list(layout_check_steps("scanout_partition")), listed, results, lock),
+                         kwargs={"after": partition_final}),
+    ]
     for lane in lanes:
         lane.start()
     for lane in lanes:
