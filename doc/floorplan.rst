@@ -72,22 +72,21 @@ SRAM area                                    0.189 mm²      0.518 mm²
 Free core area at 62%                        1.00 mm²       3.58 mm²
 ============================================ ============== ==============
 
-The partition's die is 1170.72 x 884.52 µm. Its width is chosen so that the
+The partition's die is 1170.72 x 861.84 µm. Its width is chosen so that the
 partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
 straps, and so that the top comes out at about 3:1. The core is inset by
 4.80 µm (10 sites) and 3.78 µm (one row), which gives a core 1161.12 µm
-wide. Its height follows from the area as placed at 62%, 1.018 mm² over
-1.161 mm, rounded up to a multiple of 15.12 µm (58 steps), so the core is
-876.96 µm high.
+wide. Its height follows from the cells and SRAMs as placed, 0.615 mm² at
+62%, over 1.161 mm, rounded up to a whole row (226 rows, 854.28 µm).
 
-The top's die is 4788.48 x 1644.30 µm (7.87 mm², 2.91:1). Four partitions at
+The top's die is 4788.48 x 1614.06 µm (7.73 mm², 2.97:1). Four partitions at
 a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
 them on each side. The partitions' y origin is 30.24 µm, a multiple of
 15.12 µm, so that their rows and reserved Metal5 tracks line up with the
-top's. The core height follows from the free area at 62% plus the
-partitions, (3.68 + 4.14) mm² over the core width of 4.779 mm, rounded up to
-a whole row (433 rows, 1636.74 µm).
+top's. The core height follows from the free area at 62%, 3.63 mm² for
+2.252 mm² of cells and SRAMs, plus the four partitions, 4.04 mm², over the
+core width of 4.779 mm, rounded up to a whole row (425 rows, 1606.50 µm).
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
 ``CORE_AREA``). Derive them again from each new synthesis with the table
@@ -137,17 +136,17 @@ is therefore
 ================================= ============ ============ ==============
 Figure                            Partition    Top          Budget
 ================================= ============ ============ ==============
-Standard cells as placed, final   0.442 mm²    1.752 mm²
-Weighted sum 4.07 C_p + C_t       1.799 mm²    1.752 mm²    3.02 mm² in all
-Die                               1.036 mm²    7.87 mm²     1.1 and 7 mm²
+Standard cells as placed, final   0.425 mm²    1.734 mm²
+Weighted sum 4.07 C_p + C_t       1.730 mm²    1.734 mm²    3.02 mm² in all
+Die                               1.009 mm²    7.73 mm²     1.1 and 7 mm²
 ================================= ============ ============ ==============
 
-The sum is 3.55 mm², so the block needs 0.53 mm² less of it, 15%. A
+The sum is 3.46 mm², so the block needs 0.44 mm² less of it, 13%. A
 partition counts four times, and the decoder lane stands once in each
 partition and once at the top, so a cell saved in the lane counts 5.07
 times. Run records *Outline attempt 1* to *4* give what was tried. The cell
-figures above come from the trial layouts of the frozen RTL in run record
-*Outline attempt 2: die insets*.
+figures above come from the layouts of the RTL with the smaller decoder lane,
+made with the die insets of run record *Outline attempt 2: die insets*.
 
 The row cutter drops row areas that are less than about 10 µm high, so the
 south channel must stay at least 10 µm taller than the keep-out. A channel of
@@ -381,25 +380,25 @@ SRAM's clock must arrive 0.05 to 0.5 ns before its capture flops' clock.
 The tree builder ends the SRAMs' branches apart from the registers' and
 misses both ways, so after the tree each SRAM's read clock pin gets a buffer
 of its own (``sg13g2_buf_4``), placed in front of the pin just outside the
-keep-out, and two scripts move that buffer's input, each onto the same clock
-one buffer or two inverters away and only while that net keeps within the
-fanout limit. An SRAM more than 0.5 ns ahead goes down to the net just
-before its earliest capture flop, or the first net above it with room. An
-SRAM that is late, or less than 0.15 ns ahead, goes up. The margin covers the
-change from estimated to extracted wires, which still took up to 0.074 ns off
-a lead in the trial layouts with the buffers.
+keep-out. A script then hangs that buffer's input on one of the nets up the
+tree from the SRAM's earliest capture flop, the one with room under the
+fanout limit of 8 that puts the SRAM's clock nearest the middle of a window
+from 0.15 ns before its earliest capture flop to 0.4 ns before its latest.
+The SRAM then shares most of its clock path with its capture flops, and the
+change from estimated to extracted wires moves both alike.
 
-Without the buffer the tree net ran straight to the SRAM's pin through the
-crowded field of SRAM pins. Its routed wire came out later than its estimate
-at every stage after the tree, and one merge buffer's lead fell from 0.119 ns
-after the tree to 0.074 ns at global routing and 0.007 ns in the final
-layout. With the buffer the SRAM's own net is a few microns long, and the
-leads of a trial layout of the top moved by 0.05 ns at most from the tree to
-the final layout (run record 10). A wider margin without the buffer had hung
-SRAMs on nets far up the tree, whose wires into the SRAM pins left Metal4.
+Two earlier methods lost the lead after the tree. A tree net taken straight
+to the SRAM's pin, through the crowded field of SRAM pins, came out later
+than its estimate at every stage after the tree, and one merge buffer's lead
+fell from 0.119 ns after the tree to 0.074 ns at global routing and 0.007 ns
+in the final layout. With the buffer, but with its input moved up the tree
+from wherever the tree builder had hung the SRAM until the SRAM led by a
+margin, the leads still moved by up to 0.18 ns either way, because the SRAM's
+path and its flops' paths parted high up the tree. Run record *SRAM clock
+buffers* gives the figures.
 
 Clock cells are then moved clear of the Metal4 stubs, which once took 0.11 ns
-off an SRAM's lead, so the second script runs again after the moves. The
+off an SRAM's lead, so the script runs again after the moves. The
 stage stops with an error if an SRAM is still late, and reports a lead of
 more than 0.5 ns. The constraints are then read again, because the
 port budgets count from the mean clock arrival, and setup and hold are

@@ -22,8 +22,9 @@ define layout_level
 
 # Seed the flow with the synthesized netlist and the constraints. The stock
 # rules are told to take both as given, so drop the first database here to
-# have every stage run again on a new input.
-$(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
+# have every stage run again on a new input. The stock rules do not see the
+# level's settings either, so a change there also starts the level again.
+$(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1)) $(CURDIR)/flow/$(1)/config.mk
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc
 	cp $$< $$@

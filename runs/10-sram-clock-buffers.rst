@@ -59,3 +59,30 @@ A second trial, with the floorplan of run record *Outline attempt 2: die
 insets*, took the second merge buffer bank from 0.137 ns after the tree to
 0.063 ns in the final layout, while the partition's SRAMs stayed at 0.164 ns
 and more. The margin of the moves was therefore raised from 0.1 to 0.15 ns.
+
+With the margin at 0.15 ns, the layout of the RTL with the smaller decoder
+lane lost 0.146 ns at the partition's input buffer (0.152 ns after the tree,
+0.006 ns final) and 0.177 ns at the second merge bank, and at 0.25 ns two
+SRAMs then ended over 0.5 ns. The arrivals along the paths showed that the
+whole upper tree moved between estimate and extraction, so an SRAM whose
+clock left the tree high up, apart from its capture flops' branch, moved
+against them. The buffer's input is now hung on a net up the tree from the
+SRAM's earliest capture flop, chosen for the middle of a window from 0.15 ns
+before the earliest capture flop to 0.4 ns before the latest.
+
+================================ =============
+SRAM                             final
+================================ =============
+partition line store             0.160 to 0.235
+partition input buffer           0.111 to 0.300
+recompress decoder line store    0.252 to 0.320
+encoder previous line            0.281 to 0.287
+host FIFO                        0.260 to 0.287
+merge buffer bank 0              0.280 to 0.321
+merge buffer bank 1              0.103 to 0.423
+record buffer                    0.229 to 0.287
+================================ =============
+
+The flat clock check passed on that layout (insertion 3.453 ns, skew
+0.427 ns, every lead from 0.103 to 0.423 ns). After the tree the flow
+reported each SRAM from 0.033 to 0.104 ns inside the window that it aimed at.

@@ -201,39 +201,6 @@ proc sram_clock_input {sram clock_pin} {
   return $iterm
 }
 
-# Move the clock of an SRAM (its buffer's input, or else its clock pin) that
-# is clocked after its capture flops, or less than the margin ahead of them,
-# up the tree, onto the same clock one
-# buffer or two inverters earlier, while that net has room under the fanout
-# limit of 8. The margin is in ns and covers the change from estimated to
-# extracted wires.
-proc pull_late_sram_clocks {{margin 0.05}} {
-  foreach sram [instances_of RM_IHPSG13_*] {
-    for {set move 0} {$move < 3} {incr move} {
-      lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
-      if {$earliest eq "" || $sram_arrival <= $earliest - $margin} {
-        break
-      }
-      set iterm [sram_clock_input $sram $clock_pin]
-      set parent [same_polarity_parent [$iterm getNet]]
-      if {$parent eq ""} {
-        break
-      }
-      set loads 0
-      foreach candidate [$parent getITerms] {
-        incr loads [$candidate isInputSignal]
-      }
-      if {$loads >= 8} {
-        break
-      }
-      $iterm disconnect
-      $iterm connect $parent
-      puts "clock: [$sram getName] moved up to [$parent getName]"
-      estimate_parasitics -placement
-    }
-  }
-}
-
 # Return the capture flop of an SRAM whose clock arrives first
 proc earliest_capture_flop {sram} {
   set earliest ""
@@ -245,47 +212,6 @@ proc earliest_capture_flop {sram} {
     }
   }
   return $earliest
-}
-
-# Move the clock of an SRAM (its buffer's input, or else its clock pin) that
-# leads its capture flops by more than 0.5 ns down the tree, onto the same clock one buffer or two inverters ahead
-# of its earliest capture flop, or further up while that net is full or the
-# SRAM would come late or within the margin (ns). The tree builder can end
-# the SRAMs' branches well ahead of the registers.
-proc push_early_sram_clocks {{margin 0.05}} {
-  foreach sram [instances_of RM_IHPSG13_*] {
-    lassign [sram_clock_arrivals $sram] clock_pin sram_arrival earliest
-    if {$earliest eq "" || $earliest - $sram_arrival <= 0.5} {
-      continue
-    }
-    set iterm [sram_clock_input $sram $clock_pin]
-    set original [$iterm getNet]
-    set net [[[earliest_capture_flop $sram] findITerm CLK] getNet]
-    for {set level 0} {$level < 4} {incr level} {
-      set net [same_polarity_parent $net]
-      if {$net eq "" || $net eq $original} {
-        break
-      }
-      set loads 0
-      foreach candidate [$net getITerms] {
-        incr loads [$candidate isInputSignal]
-      }
-      if {$loads >= 8} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $net
-      estimate_parasitics -placement
-      lassign [sram_clock_arrivals $sram] clock_pin arrival earliest
-      if {$arrival <= $earliest - $margin && $earliest - $arrival <= 0.5} {
-        puts "clock: [$sram getName] moved down to [$net getName]"
-        break
-      }
-      $iterm disconnect
-      $iterm connect $original
-      estimate_parasitics -placement
-    }
-  }
 }
 
 # Check that each SRAM's clock leads its capture flops by 0.5 ns at most, and
@@ -310,7 +236,7 @@ proc check_sram_clocks {} {
   }
 }
 
-# Remove the clock buffers and inverters that the moves above left without a
+# Remove the clock buffers and inverters that moving the SRAM clocks left without a
 # load, and then any that drove only those
 proc remove_unloaded_clock_cells {} {
   set block [ord::get_db_block]
@@ -345,4 +271,71 @@ proc remove_unloaded_clock_cells {} {
     }
   }
   puts "clock: $removed clock cells without a load removed"
+}
+
+# Return the earliest and the latest clock arrival over an SRAM's capture flops
+proc capture_arrival_span {sram} {
+  set earliest ""
+  set latest ""
+  foreach flop [capture_flops $sram] {
+    set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# Hang each SRAM's clock buffer on the net, up the tree from its earliest
+# capture flop, that puts the SRAM's clock nearest the middle of the window
+# from 0.15 ns before its earliest capture flop to 0.4 ns before its latest.
+# The tree then shares most of its path with those flops, so the change from
+# estimated to extracted wires moves both alike. A tap taken from elsewhere in
+# the tree lost up to 0.18 ns of lead from the tree to the final layout.
+proc tap_sram_clocks {{levels 6}} {
+  foreach sram [instances_of RM_IHPSG13_*] {
+    set clock_pin [expr {[$sram findITerm B_CLK] ne "NULL" ? "B_CLK" : "A_CLK"}]
+    set input [sram_clock_input $sram $clock_pin]
+    set flop [earliest_capture_flop $sram]
+    if {$flop eq ""} {
+      continue
+    }
+
+    # Score the present tap and each net up the tree with room for one load
+    set candidates [list [$input getNet]]
+    set net [[$flop findITerm CLK] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [same_polarity_parent $net]
+      if {$net eq ""} {
+        break
+      }
+      set loads 0
+      foreach candidate [$net getITerms] {
+        incr loads [$candidate isInputSignal]
+      }
+      if {$loads < 8 && [lsearch -exact $candidates $net] < 0} {
+        lappend candidates $net
+      }
+    }
+    set best ""
+    foreach net $candidates {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set sram_arrival [get_property [get_pins "[$sram getName]/$clock_pin"] arrival_max_rise]
+      lassign [capture_arrival_span $sram] earliest latest
+      set score [expr {min($earliest - $sram_arrival - 0.15, 0.4 - ($latest - $sram_arrival))}]
+      if {$best eq "" || $score > $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "clock: %s tapped at %s, %.3f ns inside its window" [$sram getName] [$best getName] $best_score]
+  }
 }

@@ -7,13 +7,12 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock every SRAM 0.15 to 0.5 ns ahead of its capture flops, through a buffer
-# of its own. The margin leaves 0.1 ns for the routed wires.
+# Clock every SRAM 0.05 to 0.5 ns ahead of its capture flops, through a buffer
+# of its own tapped from the branch of the tree that clocks those flops
 source $::env(FLOW_COMMON)/macros.tcl
 buffer_sram_clocks
 estimate_parasitics -placement
-push_early_sram_clocks 0.15
-pull_late_sram_clocks 0.15
+tap_sram_clocks
 remove_unloaded_clock_cells
 estimate_parasitics -placement
 check_sram_clocks
@@ -42,7 +41,7 @@ estimate_parasitics -placement
 
 # Check the SRAM clocks again on the moved clock cells. In one layout the
 # moves took 0.11 ns off a merge buffer's lead over its capture flops.
-pull_late_sram_clocks 0.15
+tap_sram_clocks
 remove_unloaded_clock_cells
 estimate_parasitics -placement
 check_sram_clocks
