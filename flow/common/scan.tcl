@@ -194,7 +194,9 @@ proc drive_scan_output {block port_name net} {
 }
 
 # Buffer a chain input port beside its pin, so that the port meets a buffer
-# as every other input does, and return the buffered net
+# as every other input does, and return the buffered net. Timing repair took
+# such buffers out at both levels and left the port on a flop and a diode, so
+# they are kept from it.
 proc drive_scan_input {block port_name} {
   set bterm [$block findBTerm $port_name]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -209,6 +211,7 @@ proc drive_scan_input {block port_name} {
   set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $net
 }
 

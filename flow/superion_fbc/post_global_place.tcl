@@ -2,13 +2,6 @@
 
 source $::env(FLOW_COMMON)/post_global_place.tcl
 
-# Keep the chain input buffers, which timing repair took out at this level
-# and left the input ports on a flop and a diode
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_in_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 source $::env(FLOW_COMMON)/macros.tcl
 
 # Move the buffer of every south-edge port (source drivers and partition
