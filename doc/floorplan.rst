@@ -80,13 +80,17 @@ straps, and so that the top comes out at about 3:1. The core is inset by
 wide. Its height follows from the cells and SRAMs as placed, 0.615 mm² at
 62%, over 1.161 mm, rounded up to a whole row (226 rows, 854.28 µm).
 
-The top's die is 4788.48 x 1614.06 µm (7.73 mm², 2.97:1). Four partitions at
+The top's die is 4788.48 x 1621.62 µm (7.77 mm², 2.95:1). Four partitions at
 a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
 them on each side. The partitions' y origin is 30.24 µm, a multiple of
 15.12 µm, so that their rows and reserved Metal5 tracks line up with the
-top's. The core height follows from the free area at 62%, 3.63 mm² for
-2.252 mm² of cells and SRAMs, plus the four partitions, 4.04 mm², over the
-core width of 4.779 mm, rounded up to a whole row (425 rows, 1606.50 µm).
+top's. The core height follows from the free area at 62%, 3.67 mm² for
+2.273 mm² of cells and SRAMs, plus the four partitions, 4.04 mm², over the
+core width of 4.779 mm, rounded up to a whole row (427 rows, 1614.06 µm).
+A core two rows lower, sized from the cells of the layout that followed,
+gave a clock tree 1.2 ns deeper, whose variation cost 0.4 ns of setup at
+sign-off, so the taller core was kept (run record *Clean sign-off of both
+levels*).
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
 ``CORE_AREA``). Derive them again from each new synthesis with the table
@@ -138,7 +142,7 @@ Figure                            Partition    Top          Budget
 ================================= ============ ============ ==============
 Standard cells as placed, final   0.425 mm²    1.734 mm²
 Weighted sum 4.07 C_p + C_t       1.730 mm²    1.734 mm²    3.02 mm² in all
-Die                               1.009 mm²    7.73 mm²     1.1 and 7 mm²
+Die                               1.009 mm²    7.77 mm²     1.1 and 7 mm²
 ================================= ============ ============ ==============
 
 The sum is 3.46 mm², so the block needs 0.44 mm² less of it, 13%. A

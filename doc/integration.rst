@@ -1,18 +1,19 @@
 Integration notes
 =================
 
-Superion-FBC is delivered as one hard block, ``superion_fbc``, of 4809.60 x
-1693.44 um. It holds four placed copies of the hard partition
+Superion-FBC is delivered as one hard block, ``superion_fbc``, of 4788.48 x
+1621.62 um. It holds four placed copies of the hard partition
 ``scanout_partition`` in a row along its south edge, and its own logic and six
 SRAMs along the north. This page gives what you need to place the block in a
 chip and connect it. The behaviour at the ports and the registers are
 specified in *Superion-FBC interface*.
 
-Unless a figure names another source, it was read from today's views, made
-from the layouts of the run records *Partition with input diodes, signed off*
-and *Whole sign-off of the top* (layouts of commit ``3acebfe``), by
-``make handoff-readback`` at commit ``443d61e``. Rerun that target on the
-release views to renew the tables.
+Unless a figure names another source, it was read from the views of the
+layouts of the run records *Partition with input diodes, signed off* and
+*Whole sign-off of the top* (layouts of commit ``3acebfe``, a die of 4809.60
+x 1693.44 um), by ``make handoff-readback`` at commit ``443d61e``. The die
+has since shrunk (run record *Outline attempt 2: die insets*), so rerun that
+target on the release views to renew the tables.
 
 Hand-off views
 --------------

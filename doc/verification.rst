@@ -328,6 +328,30 @@ buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
                                      the cycle it is written.
 ==================================== ===========================================
 
+The partition's own draw leaves five survivors, in the general draw and the
+control draw, which its runs pass. They were seen in the partition's sign-off
+run on commit ``ec8df9c`` and on the commit before the decoder lane lost its
+area. No better test has been written for them yet, so they stand here as
+open weaknesses of the testbench. The right column gives the likely reason,
+read from the RTL and not shown by a run:
+
+==================================== ===========================================
+Survivor                             Likely reason
+==================================== ===========================================
+``clock_enable`` of the lane clock   the reset value of the lane clock gate's
+gate never reset (general)           enable, which the next edge sets again
+History bit 12 of entry 282 of the   a history value that no run's records
+decoder stuck at 1 (general)         hold in that entry
+``above_valid`` of the decoder line  the wait for the line above, which no
+store stuck at 1 (control)           run leaves empty when it is read
+``pf_valid_q`` never reset (control) the prefetch valid flag after a core
+                                     reset, which no run reads before the
+                                     first prefetch writes it
+``cfg_scan_enable_q || feed_active`` the lane clock's enable terms, which the
+stuck at 0 in the lane clock enable  busy flag and the idle hold cover in
+(control)                            every run
+==================================== ===========================================
+
 Readings of the specification
 -----------------------------
 
