@@ -109,7 +109,8 @@ def swap_gate(arguments):
             if name in pins:
                 drivers[re.sub(r"\s+", "", pins[name][0])] = len(cells) - 1
 
-    # Take the first gate of the table at an output, else before a register at one
+    # Take the first gate of the table at an output, else before a register at
+    # one, else before any register
     def net_of_port(net):
         return re.sub(r"\[\d+\]$", "", net)
     chosen = None
@@ -126,7 +127,14 @@ def swap_gate(arguments):
                     chosen = before
                     break
     if chosen is None:
-        sys.exit(f"netlist: no gate of the table drives an output of {arguments.top} or a register before one")
+        for index, (match, pins) in enumerate(cells):
+            if "D" in pins and "Q" in pins:
+                before = drivers.get(re.sub(r"\s+", "", pins["D"][0]))
+                if before is not None and cells[before][0].group(2) in SWAPS:
+                    chosen = before
+                    break
+    if chosen is None:
+        sys.exit(f"netlist: no gate of the table drives an output of {arguments.top} or a register")
 
     match, pins = cells[chosen]
     swapped, output = SWAPS[match.group(2)]
