@@ -219,7 +219,7 @@ west end of the gap and overflowed the turn round merge bank 0, so they are
 given a region 20 µm clear of each bank and a least pitch that would fill
 it: 400.85 µm over 156 pins, rounded down to the 0.48 µm track pitch, gives
 2.40 µm. The pin placer keeps to the region but not to that pitch. In the
-layout of run record 09 the north pins span 2347.68 to 2716.32 µm, and 105
+layout of run record *Whole sign-off of the top* the north pins span 2347.68 to 2716.32 µm, and 105
 of the 155 gaps between them are 0.96 µm, so about 370 µm of the gap are used.
 That layout routed without DRC violations.
 
@@ -332,7 +332,10 @@ partition holds 3,710 flops on two chains of 1,855. The top holds 14,995
 flops on ``core_clk``, so it needs 14,995 / 1,855 = 8.1, rounded up to nine
 chains of 1,666 or 1,667 flops. The longest chain of the block is then a
 partition chain, and a load at 20 MHz takes 1,855 x 50 ns = 92.75 µs, where
-two top chains of 7,498 took 374.9 µs.
+two top chains of 7,498 took 374.9 µs. After the decoder lane's area cut the
+partition holds 3,573 flops on chains of 1,786 and 1,787, and the top's nine
+chains hold 1,650 or 1,651, 0.924 times a partition chain, so a load takes
+89.35 µs (run record *Clean sign-off of both levels*).
 
 The margin to the plan's limit of 10% (2,040 flops against today's
 partition chain) covers the expected changes to the lanes:
@@ -423,26 +426,32 @@ without clock latency, and the port budgets count from the mean arrival.
 Results
 -------
 
-The layouts of run records 08 and 09 reached GDS with these figures. Setup
-and hold are sign-off's, and the flat figures come from the project checks
+The layouts of the clean sign-off of commit ``4a0e90f`` (run record *Clean
+sign-off of both levels*) reached GDS with these figures. Setup and hold are
+sign-off's, and the flat figures come from the project checks
 (``doc/checks.rst``). The run records in ``runs/`` give the history.
 
 ==================================== ================= ================= ===============
 Figure                               Partition         Top               Target
 ==================================== ================= ================= ===============
-Utilization, final                   62.3%             62.8%             62%
-Placed instances without fill        27,348            103,424
-Setup WNS, slow corner               +0.369 ns         +0.097 ns         0 ns
-Hold WNS, every corner               +0.051 ns         +0.064 ns         0 ns
-SRAM lead on its capture registers   0.12 to 0.22 ns   0.007 to 0.22 ns  0 to 0.5 ns
-Global-route overflow, last pass     2 tracks          32 tracks         0
+Die                                  1.009 mm²         7.765 mm²         1.1 and 7 mm²
+Utilization, final                   62.2%             61.3%             62%
+Placed instances without fill        26,385            100,410
+Setup WNS, slow corner               +0.533 ns         +0.400 ns         0 ns
+Hold WNS, every corner               +0.037 ns         +0.042 ns         0 ns
+SRAM lead on its capture registers   0.228 to 0.347 ns 0.114 to 0.334 ns 0.05 to 0.5 ns
 Router DRC and antenna violations    0                 0                 0
 Yield-rule check                     0 of each rule    0 of each rule    0
 ==================================== ================= ================= ===============
 
-Over the whole chip, the core clock's insertion is 3.503 ns and its skew
-0.305 ns. The flat setup WNS in func at the slow corner is +0.194 ns, and the
-flat hold WNS at the fast corner is +0.064 ns in func and in shift.
+Over the whole chip, the core clock's insertion is 3.345 ns and its skew
+0.297 ns. The flat setup WNS in func at the slow corner is +0.391 ns, and the
+flat hold WNS at the fast corner is +0.038 ns in func and in shift. The top's
+utilization is under 62% because its core was kept two rows taller than its
+cells need (see Sizes). The global-route overflow of these layouts was not
+read. In the layouts signed off before (run records *Partition with input
+diodes, signed off* and *Whole sign-off of the top*) the last pass left 2 and 32
+tracks.
 
 The overflow that is left lies on gcell edges at SRAM corners, against the
 router's derated capacity, with free tracks on each. A first top run let the

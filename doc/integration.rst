@@ -234,16 +234,17 @@ crossing.
 ============ ============ ============ ======================================
 Chains       Clock        Flops        Registers
 ============ ============ ============ ======================================
-0 to 7       ``core_clk`` 1,855 each   the partitions, two chains each
-8 to 16      ``core_clk`` 1,666 or     the top's core logic
-                          1,667 each
+0 to 7       ``core_clk`` 1,786 or     the partitions, two chains each
+                          1,787 each
+8 to 16      ``core_clk`` 1,650 or     the top's core logic
+                          1,651 each
 17           ``host_clk`` 72           the host-side registers
 18           ``apb_clk``  278          the APB-side registers
 ============ ============ ============ ======================================
 
-The longest chain holds 1,855 flops, so one load or unload takes 1,855 shift
-cycles, 92.75 µs at 20 MHz. The lengths come from the scan shift check on a
-trial layout of the frozen RTL with nine top chains (run record *Nine core
-chains at the top*). They change with the RTL, so take the release figures
+The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
+cycles, 89.35 µs at 20 MHz. The lengths come from the scan shift check of the
+clean sign-off of commit ``4a0e90f`` (run record *Clean sign-off of both
+levels*). They change with the RTL, so take the release figures
 from ``make check-scan-shift`` on the release layouts. The flow also reports
 them in its placement log (``scan: chain`` lines).

@@ -284,10 +284,11 @@ Check                               Result
 ``host_ready`` after a reset        rises at the 4th host edge after a host
                                     reset, the 5th or 6th after a core reset
 Sign-off ``design`` and ``bench``   pass at the top and for the partition
-Sign-off ``coverage``               99.4% of lines, 98.4% of branches
-Sign-off ``mutants``                27 of 30 caught in the general draw (26
-                                    needed, one more set aside), 20 of 20 in
-                                    the control draw
+Sign-off ``coverage``               99.5% of lines, 98.4% of branches at the
+                                    top, 99.2% and 98.3% in the partition
+Sign-off ``mutants``                26 of 30 caught in the general draw at the
+                                    top and 20 of 20 in its control draw; 28
+                                    of 30 and 17 of 20 in the partition
 =================================== ============================================
 
 The narrow window rate is the known shortfall of R-12. Each of the three
@@ -299,8 +300,8 @@ The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an
 ``apb_clk`` edge falls inside that cycle, so a single torn event can pass by
 chance, as it did before the run had a second one. The mutant on the test pin of a clock gate
-is set aside, because ``scan_mode`` is held at 0. The three survivors show
-nothing at the ports:
+is set aside, because ``scan_mode`` is held at 0. The three survivors of the
+draw before the decoder lane's area cut show nothing at the ports:
 
 ==================================== ===========================================
 Survivor                             Why no run catches it
@@ -328,10 +329,15 @@ buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
                                      the cycle it is written.
 ==================================== ===========================================
 
-The partition's own draw leaves five survivors, in the general draw and the
-control draw, which its runs pass. They were seen in the partition's sign-off
-run on commit ``ec8df9c`` and on the commit before the decoder lane lost its
-area. No better test has been written for them yet, so they stand here as
+These figures come from the clean sign-off of commit ``4a0e90f`` (run record
+*Clean sign-off of both levels*). In that run the top's draw left two more
+survivors, an inverted term (``cfg_scan_enable_q || feed_active``) in the
+idle count of a partition's lane clock enable, and bit 0 of the unpacker's
+slot count after ``sum - 5`` stuck at 1, which came with the shorter unpacker
+ring. No run catches either yet. The partition's own draw leaves five
+survivors, in the general draw and the control draw, which its runs pass.
+They were seen in the partition's sign-off runs of commits ``ec8df9c`` and
+``4a0e90f`` and on the commit before the decoder lane lost its area. No better test has been written for them yet, so they stand here as
 open weaknesses of the testbench. The right column gives the likely reason,
 read from the RTL and not shown by a run:
 

@@ -1,7 +1,7 @@
 SRAM clock buffers
 ==================
 
-In the top of run record 09 the second merge buffer bank led its earliest
+In the top of run record *Whole sign-off of the top* the second merge buffer bank led its earliest
 capture flop by only 0.007 ns, where the estimate after the clock tree had
 given 0.119 ns. The leads of every SRAM were read at each stage of that
 layout, with wires estimated from the placement after the tree, from the
@@ -33,7 +33,7 @@ drives only the buffer's input. The flat clock check now also requires a lead
 of at least 0.05 ns, and its own test shows it failing on 0.03 ns.
 
 A trial took both levels from the clock tree to the final layout with the
-buffers, on the netlists of run records 08 and 09.
+buffers, on the netlists of the two signed-off layouts.
 
 ================================ ========= ============= =============
 SRAM                             4_cts     5_1_grt       6_final

@@ -13,7 +13,7 @@ estimate for the top said the clock was missed by 0.69 ns with ideal clocks
 slack. Two settings were tried on the top, each in a synthesis of its own:
 the goal ``area`` in place of the balanced default, and the high effort,
 which builds the netlist twice and keeps the better one. The better of the
-two, the high effort, was then placed with the flow of run record 10.
+two, the high effort, was then placed with the flow of run record *SRAM clock buffers*.
 
 =================================== ============= ============= =============
 Figure (top)                        Default       Goal area     High effort

@@ -21,4 +21,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``13-die-insets.rst``                      top       GDS       +0.34 ns  —   —         —        0   7.874 mm² die
 ``14-encoder-area.rst``                    top       synthesis —         —   —         —        —   —
 ``15-decoder-lane-area.rst``               both      synthesis —         —   —         —        —   —
+``16-clean-signoff.rst``                   partition sign-off  +0.533 ns 0   +0.037 ns —        0   1.009 mm² die
+``16-clean-signoff.rst``                   top       sign-off  +0.400 ns 0   +0.042 ns —        0   7.765 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========

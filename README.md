@@ -10,77 +10,84 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-**Status: both levels signed off.** `signoff run` ends in SIGNOFF PASS for
-`scanout_partition` (runs/08) and for `superion_fbc` (runs/09). The block still
-misses the plan's size and one recompression case (see Open below). RTL freeze is declared at commit `6b3ce2c`. The
-figures come from the runs named in the last column, on the layouts of run
-records 08 (partition) and 09 (top), made from commit `3acebfe`.
+**Status: the partition is signed off, the top is open on its outline only.** One
+`make signoff` in a clean checkout of commit `4a0e90f` ended in SIGNOFF PASS
+for `scanout_partition` and SIGNOFF OPEN for `superion_fbc`, whose one open
+item is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The
+project's checks passed on the same layouts. The figures below come from that run (run record
+*Clean sign-off of both levels*) unless the last column names
+another. The block also misses one recompression case (see Open below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.369 ns, top +0.097 ns | sign-off, runs/08 and runs/09 |
-| Hold, every mode and corner | at least 0 | partition +0.051 ns, top +0.064 ns | as above |
+| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.533 ns, top +0.400 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.042 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1022 (235 on a narrow window, R-12) | testbench, `workload`, `narrow_window` |
-| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.305 ns and 3.503 ns | `make check-clock-tree`, runs/09 |
-| SRAM clock against its capture flops | never later, at most 0.5 ns earlier | 0.007 to 0.218 ns earlier | `make check-clock-tree`, runs/09 |
-| Static IR drop | 1.5% a level | partition 0.14%, top 0.167% | sign-off, runs/08 and runs/09 |
-| Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py`, runs/09 |
-| Utilization | 62% at both levels | 62.3% and 62.8% (final) | `flow/check_floorplan.py`, runs/09 |
-| Outline | 3:1, within 7 mm2 | 4.81 x 1.69 mm, 8.14 mm2, 2.84:1 | doc/floorplan.rst |
-| Cells as placed | about 137,000 | 212,816 (4 x 27,348 + 103,424); 169,023 without buffers, ties and physical cells | sign-off, runs/08 and runs/09 |
-| SRAMs | 18 | 14 (one lane a partition) | runs/01 |
+| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.297 ns and 3.345 ns | `make checks` |
+| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.114 to 0.347 ns earlier | `make checks` |
+| Static IR drop | 1.5% a level | partition 0.188%, top 0.161% | sign-off |
+| Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py` on the final layouts |
+| Utilization | 62% at both levels | 62.2% and 61.3% (final) | `flow/check_floorplan.py` |
+| Outline | 3:1, within 7 mm2 | 4.79 x 1.62 mm, 7.77 mm2, 2.95:1 (was 8.14) | sign-off |
+| Cells as placed | about 137,000 | 205,950 (4 x 26,385 + 100,410); 165,527 without buffers, ties and physical cells | sign-off |
+| SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
+| Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,650 or 1,651) | `make checks` |
 
 ## Closed and open
 
 Closed:
 - RTL of every unit at full size. The top-level testbench (12 runs) passes in
-  Verilator and the simulator, with 99.4% line and 98.4% branch coverage and
-  27 of 30 mutants caught (20 of 20 in control logic).
-- The partition's whole sign-off: SIGNOFF PASS (runs/08), with the kit's
-  extra DRC rules.
-- The top's whole sign-off: SIGNOFF PASS (runs/09), in `func` and `shift`
-  at every corner, with DRC, LVS, IR drop, power, gate-level simulation,
-  mutants and the RTL comparison. The encoder's and merge buffer's registers
-  are listed under `[[retimed]]`, because the RTL comparison reads their
-  unpacked arrays under other names. The equivalence check proves both units.
-- Both levels through scan, clock tree, routing and GDS, with no router DRC,
-  antenna or yield-rule violation, the flat clock tree within its targets and
-  flat setup and hold met in both modes (`make checks`, runs/09).
+  Verilator and the simulator. Coverage is 99.5% of lines and 98.4% of
+  branches at the top. The top's mutant draws caught 26 of 30 and 20 of 20
+  (control), the partition's 28 of 30 and 17 of 20.
+- The partition's whole sign-off: SIGNOFF PASS, with the kit's extra DRC
+  rules.
+- The top's whole sign-off: every check passes, in `func` and `shift` at
+  every corner, with DRC, LVS, IR drop, power, gate-level simulation,
+  mutants and the RTL comparison, which now pairs every register without a
+  list of moved ones. Only the outline goal is open.
+- The project's checks on both final layouts (`make checks`): reset X, flat
+  clock tree, flat timing and scan shift through all 19 chains. The
+  yield-rule check reports zero at both levels.
+- Every SRAM's read clock comes from a buffer of its own, tapped from the
+  tree branch of its capture flops, so its lead held from the tree to the
+  final layout (run record *SRAM clock buffers*).
+- The top's `core_clk` flops form nine scan chains of 1,650 or 1,651 flops,
+  so a load takes 1,787 shift cycles (89.4 us at 20 MHz) in place of 7,498
+  (run record *Nine core chains at the top*).
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
-- A trial of `.ci/run` in a clean clone of commit `6f90212` with an empty
-  home folder passed all 30 steps in 38 minutes, and its final DEF files of
-  both levels were byte for byte those that were signed off.
+- A trial of `.ci/run` in a clean clone of commit `313154c` with an empty
+  home folder passed all 31 steps in 27 minutes, with the function checks
+  and the layout flow side by side. Its final DEF files of both levels were
+  byte for byte those of the clean sign-off.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
-- The top's `core_clk` flops now form nine scan chains of 1,666 or 1,667
-  flops in place of two of 7,498 (runs/10), which widens `scan_in` and
-  `scan_out` to 19 bits after the sign-off above. That layout passes the
-  floorplan, scan shift, flat timing and clock tree checks, but the
-  yield-rule check finds two clock-trunk wires below Metal4, and the top has
-  not been through sign-off again.
+- The top's outline is 7.77 mm2 against 7 mm2. Four attempts took it from
+  8.14 mm2: synthesis for area (0.5% of the top's cells, not kept), smaller die
+  insets, a study of the encoder lane, whose registers are what the format
+  and the two-line schedule need, and 5.1% off the decoder lane (run records
+  *Outline attempt 1* to *4*). The outline needs 13% less standard-cell area
+  still (*Floorplan, power grid and clock plan*, section Outline budget). The 137,000 cells and 18 SRAMs
+  of the plan are not met either; one lane a partition is the count that
+  comes nearest.
 - The narrow, tall window of design review row R-12 runs at 235 pixels a
-  kilocycle, because each record waits in the single record buffer until
-  scanout leaves its row. The fix, spare record slots in GRAM with a copy
-  home, is specified in the plan and the interface, and the write-back model
-  gives at least 908 pixels a kilocycle with it. It is not in the RTL.
-- The block is larger than planned (runs/01), so the 7 mm2 outline, the
-  137,000 cells and the 18 SRAMs of the plan are not met. One lane a
-  partition (14 SRAMs) is the count that comes nearest.
-- The decoder lane's RTL has since lost 5.1% of its standard-cell area
-  (runs/15).
+  kilocycle. Its fix, eight spare record slots in GRAM with a copy home, is
+  specified in the plan and the interface, was reviewed by working cases
+  through it (rows R-17 to R-29), and the write-back model gives at least 908
+  pixels a kilocycle with it. It is not in the RTL on this branch, and the
+  bench runs that judge it (tall windows of one, two and four slice columns,
+  and resets during a copy) are not in the testbench yet.
+- Seven mutants survive the draws of the clean run (*Verification*);
+  none has a better test yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells. The partition's ran with them.
-- The merge buffer's second SRAM clock leads its earliest capture register by
-  only 0.007 ns in the final layout, where the flow's estimate after the tree
-  gave 0.136 ns. The flat clock check judges every layout, and a later layout
-  can fail it.
-- In the top's RTL comparison (runs/09), 16 points rest on random cycles
-  rather than a proof, and 128 data inputs of that merge buffer bank were
-  not compared in the random runs, because the RTL holds them at X there.
-  They rest on the equivalence proof of the unit.
+- In the top's RTL comparison, 16 of 48,010 points rest on random cycles
+  rather than a proof, all in the merge buffer's port data.
+- The hand-off views and their readback (*Integration notes*) come from the
+  layouts of commit `3acebfe`, not from the clean run.
 
 ## Using the repository
 
@@ -92,8 +99,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 | `make layout-routed-<level>` | the layout flow through detailed routing, with the rule checks |
 | `make equiv-<level>`, `make equiv-final-<level>` | equivalence of the synthesized and routed netlists |
 | `make checks` | the project's own checks on the layout databases |
-| `make signoff` | every level from its netlist to GDS, then sign-off and the checks |
+| `make signoff` | every level from its netlist to GDS, then sign-off and the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make handoff-readback` | reads the hand-off views back with the open tools |
 
 Required tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the IHP SG13G2
@@ -110,9 +118,9 @@ in [tools/README.rst](tools/README.rst).
 | [doc/format.rst](doc/format.rst) | the bit-exact record format |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and tests |
 | [doc/verification.rst](doc/verification.rst) | the testbench, its runs and results |
-| [doc/model.rst](doc/model.rst) | the reference model and the test cases |
+| [doc/model.rst](doc/model.rst) | the reference model, the test cases and the codec's quality |
 | [doc/constraints.rst](doc/constraints.rst) | budgets and exceptions by mode |
-| [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, yield rules and clock plan |
+| [doc/floorplan.rst](doc/floorplan.rst) | floorplan, outline budget, power grid, yield rules and clock plan |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
-| [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
+| [doc/integration.rst](*Integration notes*) | integration notes and hand-off views |
 | [runs/index.rst](runs/index.rst) | the table of runs and their records |
