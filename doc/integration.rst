@@ -8,11 +8,9 @@ SRAMs along the north. This page gives what you need to place the block in a
 chip and connect it. The behaviour at the ports and the registers are
 specified in *Superion-FBC interface*.
 
-Unless a figure names another source, it was read from the views of the
-layouts of the run records *Partition with input diodes, signed off* and
-*Whole sign-off of the top* (layouts of commit ``3acebfe``, a die of 4809.60
-x 1693.44 um), by ``make handoff-readback`` at commit ``443d61e``. The die
-has since shrunk (run record *Outline attempt 2: die insets*), so rerun that
+Unless a figure names another source, it was read by ``make
+handoff-readback`` from the views of the layouts of the clean sign-off of
+commit ``4a0e90f`` (run record *Clean sign-off of both levels*). Rerun that
 target on the release views to renew the tables.
 
 Hand-off views
@@ -53,14 +51,14 @@ gives the pin centres along the edge, from the west or south corner:
 ====== ====== ==== ================== ==========================================================
 Edge   Layer  Pins Span (um)          Ports
 ====== ====== ==== ================== ==========================================================
-North  Metal2 156  2347.68 to 2716.32 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+North  Metal2 156  2337.12 to 2701.92 ``core_clk``, ``core_rst_n``, ``line_strobe``,
                                       ``line_first``, ``gram_*``
-East   Metal3 6    1028.58 to 1530.90 ``scan_en``, ``scan_mode``, ``scan_in[9:8]``,
-                                      ``scan_out[9:8]``
-South  Metal2 260  84.96 to 4491.36   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
+East   Metal3 20   931.14 to 1441.86  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
+                                      ``scan_out[16:8]``
+South  Metal2 260  53.28 to 4486.08   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
                                       ``scan_out[7:0]``
-West   Metal3 121  978.18 to 1530.90  ``host_*``, ``apb_*``, ``scan_in[11:10]``,
-                                      ``scan_out[11:10]``
+West   Metal3 121  902.58 to 1470.42  ``host_*``, ``apb_*``, ``scan_in[18:17]``,
+                                      ``scan_out[18:17]``
 ====== ====== ==== ================== ==========================================================
 
 The north pins stand in the gap between the two merge-buffer SRAMs. The 60
@@ -83,16 +81,16 @@ Ports                                          Clock      Functional  Shift
 ``sd_data``, ``sd_valid``                      core_clk   2.6 ns      10 ns
 ``host_valid``, ``host_pixel``, ``host_ready`` host_clk   4.4 ns      10 ns
 ``apb_*`` but ``apb_clk`` and ``apb_rst_n``    apb_clk    16 ns       10 ns
-``scan_in``, ``scan_out`` bits 0 to 9          core_clk   2.9 ns      10 ns
-``scan_in``, ``scan_out`` bit 10               host_clk   2.9 ns      10 ns
-``scan_in``, ``scan_out`` bit 11               apb_clk    2.9 ns      10 ns
+``scan_in``, ``scan_out`` bits 0 to 16         core_clk   2.9 ns      10 ns
+``scan_in``, ``scan_out`` bit 17               host_clk   2.9 ns      10 ns
+``scan_in``, ``scan_out`` bit 18               apb_clk    2.9 ns      10 ns
 ============================================== ========== =========== ========
 
 The Liberty views carry the clock tree from each clock pin to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
 block's clocks and balance the chip's port registers against that insertion.
-Its mean is 3.24 ns for ``core_clk``, 3.28 ns for ``host_clk`` and 3.26 ns for
-``apb_clk`` at the slow corner, and 1.43, 1.42 and 1.43 ns at the fast corner.
+Its mean is 3.00 ns for ``core_clk``, 3.06 ns for ``host_clk`` and 3.19 ns for
+``apb_clk`` at the slow corner, and 1.33, 1.33 and 1.37 ns at the fast corner.
 ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
 port registers on clocks of their own at that latency.
 
@@ -209,12 +207,13 @@ Metal5 reserve
 Every fourth Metal5 track is kept empty across the whole block for the
 driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
 and the reserved tracks are the horizontal lines at multiples of 1.68 um from
-the block's origin, 1009 of them from y = 0 to y = 1693.44 um. In the
-flattened GDS, partitions and SRAMs included, none of the 209,366 Metal5
-shapes touches a reserved track one wire (0.20 um) wide. Place the block with
-its origin on a multiple of 1.68 um in y, so that its reserved tracks
-continue the chip's. The height is 1008 x 1.68 um, so MX keeps them in place
-too.
+the block's origin, 966 of them from y = 0 to y = 1621.62 um. In the
+flattened GDS of the clean sign-off layouts, partitions and SRAMs included,
+none of the 187,919 Metal5 shapes touches a reserved track one wire
+(0.20 um) wide. Place the block with its origin on a multiple of 1.68 um in
+y, so that its reserved tracks continue the chip's. The height, 1621.62 um,
+is not a multiple of 1.68 um, so place the block R0 or MY: mirrored in y
+(MX or R180), its tracks would fall 0.42 um off the chip's.
 
 Note that the LEF obstructs all of Metal5 over the block, and a chip router
 will not use the reserved tracks there. Draw the gate-timing lines over the
@@ -248,3 +247,83 @@ clean sign-off of commit ``4a0e90f`` (run record *Clean sign-off of both
 levels*). They change with the RTL, so take the release figures
 from ``make check-scan-shift`` on the release layouts. The flow also reports
 them in its placement log (``scan: chain`` lines).
+
+Readback of the views
+---------------------
+
+``make handoff-readback`` loads the views with the open tools as an
+integrator would. It is a readback of the views and no sign-off check. It
+compares the top's LEF pins with the labels and pin shapes of its GDS, looks
+for Metal5 on the reserved tracks of the GDS, times the top's slow and fast
+Liberty views in a chip netlist with ``scripts/handoff_chip.sdc``, and reads
+both routed netlists with their slow parasitics. It takes about a minute.
+``make handoff-readback-selftest`` then shows the comparison and the track
+readback failing on a doctored copy of the GDS.
+
+The clean sign-off of commit ``4a0e90f`` gave these figures:
+
+========================================== ===================== ==================
+Figure                                     Value                 Source
+========================================== ===================== ==================
+Setup slack, every mode and corner,        +0.533 ns             sign-off
+partition
+Setup slack, every mode and corner, top    +0.400 ns             sign-off
+Hold slack, every mode and corner          +0.037 ns, +0.042 ns  sign-off
+(partition, top)
+Setup slack of both levels as one design   +0.391 ns             flat timing check
+Core clock skew and insertion, flat        0.297 ns, 3.345 ns    clock tree check
+========================================== ===================== ==================
+
+The 559 pins of the LEF (557 signal pins, ``VDD`` and ``VSS``) agree with the
+GDS in name, layer and shape. The worst port slacks by interface are below,
+beside the sign-off slacks of the same run for the same ports. The readback
+figures are estimates from the block's timing views.
+
+============== ====== ========== ======= ======================= ======== ======================= ========
+Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
+============== ====== ========== ======= ======================= ======== ======================= ========
+GRAM           input  66 of 66   2.9 ns  +0.846 (gram_ready)     +0.406   +0.070 (gram_rdata[48]) +0.082
+GRAM           output 86 of 86   2.9 ns  +1.544 (gram_addr[3])   +1.800   +0.256 (gram_addr[11])  +0.221
+line strobe    input  2 of 2     2.9 ns  +2.438 (line_strobe)    +2.020   +0.126 (line_first)     +0.118
+source drivers output 244 of 244 2.6 ns  +1.838 (sd_valid[2])    +2.225   +0.356 (sd_valid[1])    +0.330
+host           input  31 of 31   4.4 ns  +1.596 (host_valid)     +1.416   +0.155 (host_pixel[15]) +0.087
+host           output 1 of 1     4.4 ns  +2.563 (host_ready)     +2.725   +0.119 (host_ready)     +0.177
+APB            input  38 of 47   16.0 ns +17.874 (apb_paddr[2])  +17.467  +0.150 (apb_pwdata[21]) +0.062
+APB            output 34 of 34   16.0 ns +21.534 (apb_prdata[4]) +21.576  +0.091 (apb_prdata[31]) +0.138
+============== ====== ========== ======= ======================= ======== ======================= ========
+
+The nine APB write-data bits above bit 22 have no timing arc, because the
+block never reads them. The Liberty views carry no on-chip variation inside
+the block, so the readback's input setup slacks can be several tenths of a
+nanosecond more optimistic than sign-off's, and its output setup slacks
+smaller, because the chip's port registers sit at the mean insertion of the
+Liberty view. Keep a margin of that size when you time the chip from these
+views. The views cover the functional mode only.
+
+Both routed netlists and their parasitics load without error. The netlists
+leave out the antenna diodes, which the parasitics name (86 in each
+partition and 34 at the top), so the reader warns on their pins and nets
+(290 and 138 warnings) and drops the diodes' small load. Use the GDS for
+LVS. The readback found 38 drivers without parasitics in the partition and
+70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
+and unused SRAM outputs.
+
+Open items
+----------
+
+=================================================== ======================================================
+Item                                                Figure
+=================================================== ======================================================
+Narrow, tall windows recompress slowly              235 pixels a kilocycle against 892 (design review row
+                                                    R-12); the spare record slots that fix it are
+                                                    specified but not in the RTL
+Block larger than the specification                 7.77 mm² against 7 mm², 205,950 cells against about
+                                                    137,000, 14 SRAMs against 18
+Top-level DRC without the kit's extra rules         the partition's ran with them
+RTL comparison of the top                           16 of 48,010 points on random cycles, all in the merge
+                                                    buffer's port data
+Reserved Metal5 tracks not shown in the LEF         966 tracks under a whole-layer obstruction
+Block height not a multiple of 1.68 um              place R0 or MY only
+Antenna diodes missing from the routed netlists     86 a partition, 34 at the top
+Timing views for the shift mode                     none, the views are functional only
+=================================================== ======================================================
