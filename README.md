@@ -77,7 +77,7 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   kilocycle. Its fix, eight spare record slots in GRAM with a copy home, is
   specified in the plan and the interface, was reviewed by working cases
   through it (rows R-17 to R-29), and the write-back model gives at least 908
-  pixels a kilocycle with it. It is not in the RTL on this branch, and the
+  pixels a kilocycle with it. It is not in the RTL yet, and the
   bench runs that judge it (tall windows of one, two and four slice columns,
   and resets during a copy) are not in the testbench yet.
 - Seven mutants survive the draws of the clean run (*Verification*);
