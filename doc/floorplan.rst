@@ -72,20 +72,25 @@ SRAM area                                    0.189 mm²      0.518 mm²
 Free core area at 62%                        1.00 mm²       3.58 mm²
 ============================================ ============== ==============
 
-The partition's die is 1170.72 x 922.32 µm. Its width is chosen so that the
+The partition's die is 1170.72 x 861.84 µm. Its width is chosen so that the
 partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
 straps, and so that the top comes out at about 3:1. The core is inset by
-15.36 µm (32 sites) and 15.12 µm (4 rows), which gives a core 1140.00 µm
-wide. Its height follows from the area, 1.00 mm² over 1.140 mm, rounded up to
-a multiple of 15.12 µm (59 steps), so the core is 892.08 µm high.
+4.80 µm (10 sites) and 3.78 µm (one row), which gives a core 1161.12 µm
+wide. Its height follows from the cells and SRAMs as placed, 0.615 mm² at
+62%, over 1.161 mm, rounded up to a whole row (226 rows, 854.28 µm).
 
-The top's die is 4809.60 x 1693.44 µm (8.14 mm², 2.84:1). Four partitions at a
-pitch of 1199.52 µm span 4769.28 µm, and 20.16 µm is left on each side. The
-partitions' y origin is 45.36 µm, a multiple of 15.12 µm, so that their rows
-and reserved Metal5 tracks line up with the top's. The core height follows
-from the free area plus the partitions, (3.58 + 4.32) mm² over the core width
-of 4.779 mm, rounded up to a multiple of 15.12 µm (110 steps).
+The top's die is 4788.48 x 1621.62 µm (7.77 mm², 2.95:1). Four partitions at
+a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
+them on each side. The partitions' y origin is 30.24 µm, a multiple of
+15.12 µm, so that their rows and reserved Metal5 tracks line up with the
+top's. The core height follows from the free area at 62%, 3.67 mm² for
+2.273 mm² of cells and SRAMs, plus the four partitions, 4.04 mm², over the
+core width of 4.779 mm, rounded up to a whole row (427 rows, 1614.06 µm).
+A core two rows lower, sized from the cells of the layout that followed,
+gave a clock tree 1.2 ns deeper, whose variation cost 0.4 ns of setup at
+sign-off, so the taller core was kept (run record *Clean sign-off of both
+levels*).
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
 ``CORE_AREA``). Derive them again from each new synthesis with the table
@@ -98,15 +103,54 @@ Margins and channels
 ================================ ============ ==============================================
 Margin                           Size         Reason
 ================================ ============ ==============================================
-Core inset, x and y              15.36, 15.12 room for pins and their buffers
+Core inset, x and y              4.80, 3.78   room for the pin shapes; buffers stand in the core
 Macro keep-out                   10 µm        pin access along the SRAM edge
 Capture band beside an SRAM      30.24 µm     read-data flops, held in a placement region
 Channel between partitions       28.80 µm     at most 40 µm, set by the strap pitch
-South channel                    30.24 µm     buffers of the ``sd_`` and partition scan pins
+South channel                    26.46 µm     buffers of the ``sd_`` and partition scan pins
 Gap between two SRAMs            20.16 µm     at most 40 µm
 Partition, west of the line SRAM 90.72 µm     wires from the lane logic to the north pins
 Top, north pins to an SRAM       20 µm        room for the pins' wires to turn
 ================================ ============ ==============================================
+
+Outline budget
+--------------
+
+The specification's outline is 7 mm² at 62% utilization at both levels. With
+the insets above and the partition pitch of 1199.52 µm, the top's die is
+4788.48 µm wide, so 7 mm² leaves a die 1461.8 µm high and a core of
+4778.88 x 1454.2 µm, 6.950 mm². That core holds the four partitions and the
+top's free area:
+
+.. math::
+
+   4 A_p + F \le 6.950\ \text{mm}^2, \qquad
+   A_p = 1.017\,\frac{C_p + 0.189}{0.62}, \qquad
+   F = \frac{C_t + 0.518}{0.62}
+
+where :math:`C_p` and :math:`C_t` are the standard-cell areas of a partition
+and of the top as placed, with the clock tree and repair, 0.189 and 0.518 mm²
+are their SRAMs, and 1.017 is the partition's die over its core. The budget
+is therefore
+
+.. math::
+
+   4.07\, C_p + C_t \le 3.02\ \text{mm}^2
+
+================================= ============ ============ ==============
+Figure                            Partition    Top          Budget
+================================= ============ ============ ==============
+Standard cells as placed, final   0.425 mm²    1.734 mm²
+Weighted sum 4.07 C_p + C_t       1.730 mm²    1.734 mm²    3.02 mm² in all
+Die                               1.009 mm²    7.77 mm²     1.1 and 7 mm²
+================================= ============ ============ ==============
+
+The sum is 3.46 mm², so the block needs 0.44 mm² less of it, 13%. A
+partition counts four times, and the decoder lane stands once in each
+partition and once at the top, so a cell saved in the lane counts 5.07
+times. Run records *Outline attempt 1* to *4* give what was tried. The cell
+figures above come from the layouts of the RTL with the smaller decoder lane,
+made with the die insets of run record *Outline attempt 2: die insets*.
 
 The row cutter drops row areas that are less than about 10 µm high, so the
 south channel must stay at least 10 µm taller than the keep-out. A channel of
@@ -175,7 +219,7 @@ west end of the gap and overflowed the turn round merge bank 0, so they are
 given a region 20 µm clear of each bank and a least pitch that would fill
 it: 400.85 µm over 156 pins, rounded down to the 0.48 µm track pitch, gives
 2.40 µm. The pin placer keeps to the region but not to that pitch. In the
-layout of run record 09 the north pins span 2347.68 to 2716.32 µm, and 105
+layout of run record *Whole sign-off of the top* the north pins span 2347.68 to 2716.32 µm, and 105
 of the 155 gaps between them are 0.96 µm, so about 370 µm of the gap are used.
 That layout routed without DRC violations.
 
@@ -288,7 +332,10 @@ partition holds 3,710 flops on two chains of 1,855. The top holds 14,995
 flops on ``core_clk``, so it needs 14,995 / 1,855 = 8.1, rounded up to nine
 chains of 1,666 or 1,667 flops. The longest chain of the block is then a
 partition chain, and a load at 20 MHz takes 1,855 x 50 ns = 92.75 µs, where
-two top chains of 7,498 took 374.9 µs.
+two top chains of 7,498 took 374.9 µs. After the decoder lane's area cut the
+partition holds 3,573 flops on chains of 1,786 and 1,787, and the top's nine
+chains hold 1,650 or 1,651, 0.924 times a partition chain, so a load takes
+89.35 µs (run record *Clean sign-off of both levels*).
 
 The margin to the plan's limit of 10% (2,040 flops against today's
 partition chain) covers the expected changes to the lanes:
@@ -340,24 +387,25 @@ SRAM's clock must arrive 0.05 to 0.5 ns before its capture flops' clock.
 The tree builder ends the SRAMs' branches apart from the registers' and
 misses both ways, so after the tree each SRAM's read clock pin gets a buffer
 of its own (``sg13g2_buf_4``), placed in front of the pin just outside the
-keep-out, and two scripts move that buffer's input, each onto the same clock
-one buffer or two inverters away and only while that net keeps within the
-fanout limit. An SRAM more than 0.5 ns ahead goes down to the net just
-before its earliest capture flop, or the first net above it with room. An
-SRAM that is late, or less than 0.1 ns ahead, goes up. The margin covers the
-change from estimated to extracted wires.
+keep-out. A script then hangs that buffer's input on one of the nets up the
+tree from the SRAM's earliest capture flop, the one with room under the
+fanout limit of 8 that puts the SRAM's clock nearest the middle of a window
+from 0.15 ns before its earliest capture flop to 0.4 ns before its latest.
+The SRAM then shares most of its clock path with its capture flops, and the
+change from estimated to extracted wires moves both alike.
 
-Without the buffer the tree net ran straight to the SRAM's pin through the
-crowded field of SRAM pins. Its routed wire came out later than its estimate
-at every stage after the tree, and one merge buffer's lead fell from 0.119 ns
-after the tree to 0.074 ns at global routing and 0.007 ns in the final
-layout. With the buffer the SRAM's own net is a few microns long, and the
-leads of a trial layout of the top moved by 0.05 ns at most from the tree to
-the final layout (run record 10). A wider margin without the buffer had hung
-SRAMs on nets far up the tree, whose wires into the SRAM pins left Metal4.
+Two earlier methods lost the lead after the tree. A tree net taken straight
+to the SRAM's pin, through the crowded field of SRAM pins, came out later
+than its estimate at every stage after the tree, and one merge buffer's lead
+fell from 0.119 ns after the tree to 0.074 ns at global routing and 0.007 ns
+in the final layout. With the buffer, but with its input moved up the tree
+from wherever the tree builder had hung the SRAM until the SRAM led by a
+margin, the leads still moved by up to 0.18 ns either way, because the SRAM's
+path and its flops' paths parted high up the tree. Run record *SRAM clock
+buffers* gives the figures.
 
 Clock cells are then moved clear of the Metal4 stubs, which once took 0.11 ns
-off an SRAM's lead, so the second script runs again after the moves. The
+off an SRAM's lead, so the script runs again after the moves. The
 stage stops with an error if an SRAM is still late, and reports a lead of
 more than 0.5 ns. The constraints are then read again, because the
 port budgets count from the mean clock arrival, and setup and hold are
@@ -378,26 +426,32 @@ without clock latency, and the port budgets count from the mean arrival.
 Results
 -------
 
-The layouts of run records 08 and 09 reached GDS with these figures. Setup
-and hold are sign-off's, and the flat figures come from the project checks
+The layouts of the clean sign-off of commit ``4a0e90f`` (run record *Clean
+sign-off of both levels*) reached GDS with these figures. Setup and hold are
+sign-off's, and the flat figures come from the project checks
 (``doc/checks.rst``). The run records in ``runs/`` give the history.
 
 ==================================== ================= ================= ===============
 Figure                               Partition         Top               Target
 ==================================== ================= ================= ===============
-Utilization, final                   62.3%             62.8%             62%
-Placed instances without fill        27,348            103,424
-Setup WNS, slow corner               +0.369 ns         +0.097 ns         0 ns
-Hold WNS, every corner               +0.051 ns         +0.064 ns         0 ns
-SRAM lead on its capture registers   0.12 to 0.22 ns   0.007 to 0.22 ns  0 to 0.5 ns
-Global-route overflow, last pass     2 tracks          32 tracks         0
+Die                                  1.009 mm²         7.765 mm²         1.1 and 7 mm²
+Utilization, final                   62.2%             61.3%             62%
+Placed instances without fill        26,385            100,410
+Setup WNS, slow corner               +0.533 ns         +0.400 ns         0 ns
+Hold WNS, every corner               +0.037 ns         +0.042 ns         0 ns
+SRAM lead on its capture registers   0.228 to 0.347 ns 0.114 to 0.334 ns 0.05 to 0.5 ns
 Router DRC and antenna violations    0                 0                 0
 Yield-rule check                     0 of each rule    0 of each rule    0
 ==================================== ================= ================= ===============
 
-Over the whole chip, the core clock's insertion is 3.503 ns and its skew
-0.305 ns. The flat setup WNS in func at the slow corner is +0.194 ns, and the
-flat hold WNS at the fast corner is +0.064 ns in func and in shift.
+Over the whole chip, the core clock's insertion is 3.345 ns and its skew
+0.297 ns. The flat setup WNS in func at the slow corner is +0.391 ns, and the
+flat hold WNS at the fast corner is +0.038 ns in func and in shift. The top's
+utilization is under 62% because its core was kept two rows taller than its
+cells need (see Sizes). The global-route overflow of these layouts was not
+read. In the layouts signed off before (run records *Partition with input
+diodes, signed off* and *Whole sign-off of the top*) the last pass left 2 and 32
+tracks.
 
 The overflow that is left lies on gcell edges at SRAM corners, against the
 router's derated capacity, with free tracks on each. A first top run let the

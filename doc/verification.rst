@@ -293,10 +293,11 @@ Check                               Result
 ``host_ready`` after a reset        rises at the 4th host edge after a host
                                     reset, the 5th or 6th after a core reset
 Sign-off ``design`` and ``bench``   pass at the top and for the partition
-Sign-off ``coverage``               99.4% of lines, 98.4% of branches
-Sign-off ``mutants``                27 of 30 caught in the general draw (26
-                                    needed, one more set aside), 20 of 20 in
-                                    the control draw
+Sign-off ``coverage``               99.5% of lines, 98.4% of branches at the
+                                    top, 99.2% and 98.3% in the partition
+Sign-off ``mutants``                26 of 30 caught in the general draw at the
+                                    top and 20 of 20 in its control draw; 28
+                                    of 30 and 17 of 20 in the partition
 =================================== ============================================
 
 Without spare record slots the narrow window ran at 235 pixels a kilocycle.
@@ -308,7 +309,7 @@ per 1000).
 With the spare record slots in the RTL, every run passes in Verilator.
 ``line_cycles`` and ``strobe_latency_cycles`` are unchanged,
 ``recompress_px_per_kcycle`` is 1113 and ``narrow_window_px_per_kcycle`` is
-1135. In ``narrow_window`` the first record goes to a spare and is copied
+1139. In ``narrow_window`` the first record goes to a spare and is copied
 home once the prefetch leaves its row, and the engine then passes scanout,
 so the other two go home directly. ``workload`` sends six records through
 spares. Its rate rises because pairs of write-backs that used to wait for
@@ -325,8 +326,8 @@ The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an
 ``apb_clk`` edge falls inside that cycle, so a single torn event can pass by
 chance, as it did before the run had a second one. The mutant on the test pin of a clock gate
-is set aside, because ``scan_mode`` is held at 0. The three survivors show
-nothing at the ports:
+is set aside, because ``scan_mode`` is held at 0. The three survivors of the
+draw before the decoder lane's area cut show nothing at the ports:
 
 ==================================== ===========================================
 Survivor                             Why no run catches it
@@ -352,6 +353,35 @@ Inverted write clock of an input     The buffer word is written half a cycle
 buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
                                      line reads a word of its input buffer in
                                      the cycle it is written.
+==================================== ===========================================
+
+These figures come from the clean sign-off of commit ``4a0e90f`` (run record
+*Clean sign-off of both levels*). In that run the top's draw left two more
+survivors, an inverted term (``cfg_scan_enable_q || feed_active``) in the
+idle count of a partition's lane clock enable, and bit 0 of the unpacker's
+slot count after ``sum - 5`` stuck at 1, which came with the shorter unpacker
+ring. No run catches either yet. The partition's own draw leaves five
+survivors, in the general draw and the control draw, which its runs pass.
+They were seen in the partition's sign-off runs of commits ``ec8df9c`` and
+``4a0e90f`` and on the commit before the decoder lane lost its area. No better test has been written for them yet, so they stand here as
+open weaknesses of the testbench. The right column gives the likely reason,
+read from the RTL and not shown by a run:
+
+==================================== ===========================================
+Survivor                             Likely reason
+==================================== ===========================================
+``clock_enable`` of the lane clock   the reset value of the lane clock gate's
+gate never reset (general)           enable, which the next edge sets again
+History bit 12 of entry 282 of the   a history value that no run's records
+decoder stuck at 1 (general)         hold in that entry
+``above_valid`` of the decoder line  the wait for the line above, which no
+store stuck at 1 (control)           run leaves empty when it is read
+``pf_valid_q`` never reset (control) the prefetch valid flag after a core
+                                     reset, which no run reads before the
+                                     first prefetch writes it
+``cfg_scan_enable_q || feed_active`` the lane clock's enable terms, which the
+stuck at 0 in the lane clock enable  busy flag and the idle hold cover in
+(control)                            every run
 ==================================== ===========================================
 
 Readings of the specification

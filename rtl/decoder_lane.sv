@@ -25,14 +25,16 @@ module decoder_lane #(
   logic [9:0]   bit_pointer;
   logic         line_done;
   logic         window_load;
+  logic         header_ready;
   logic         window_ready;
+  logic         window_whole;
   logic [150:0] window;
   logic         header_valid;
   logic [1:0]   header_kind;
   logic [1:0]   header_vector;
   logic [2:0]   header_step;
   logic [3:0]   header_size [3];
-  logic [7:0]   header_offset [3][3];
+  logic [6:0]   header_offset [3];
   logic [4:0]   header_group;
   logic         header_first;
   logic [1:0]   header_slice;
@@ -42,8 +44,11 @@ module decoder_lane #(
   logic [4:0]   group_index;
   logic         group_first;
   logic [1:0]   group_slice;
-  logic [14:0]  group_field [3][3];
+  logic [14:0]  group_field [3];
   logic [4:0]   group_shift [3];
+  logic [2:0]   group_step;
+  logic [2:0]   group_empty;
+  logic         group_next;
   logic         group_release;
   logic         group_ready;
   logic         run;
@@ -79,16 +84,18 @@ module decoder_lane #(
   assign busy = (lines != 2'd0);
 
   decoder_unpacker u_unpacker (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .word_valid   (word_valid),
-    .word_ready   (word_ready),
-    .word_data    (word_data),
-    .bit_pointer  (bit_pointer),
-    .line_done    (line_done),
-    .window_load  (window_load),
-    .window_ready (window_ready),
-    .window       (window)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .word_data     (word_data),
+    .bit_pointer   (bit_pointer),
+    .line_done     (line_done),
+    .window_load   (window_load),
+    .header_ready  (header_ready),
+    .window_ready  (window_ready),
+    .window_whole  (window_whole),
+    .window        (window)
   );
 
   decoder_group_parser u_parser (
@@ -101,7 +108,9 @@ module decoder_lane #(
     .bit_pointer   (bit_pointer),
     .line_done     (line_done),
     .window_load   (window_load),
+    .header_ready  (header_ready),
     .window_ready  (window_ready),
+    .window_whole  (window_whole),
     .window        (window),
     .header_valid  (header_valid),
     .header_kind   (header_kind),
@@ -136,7 +145,10 @@ module decoder_lane #(
     .group_slice   (group_slice),
     .group_field   (group_field),
     .group_shift   (group_shift),
+    .group_step    (group_step),
+    .group_empty   (group_empty),
     .group_ready   (group_ready),
+    .group_next    (group_next),
     .group_release (group_release)
   );
 
@@ -151,6 +163,9 @@ module decoder_lane #(
     .group_slice   (group_slice),
     .group_field   (group_field),
     .group_shift   (group_shift),
+    .group_step    (group_step),
+    .group_empty   (group_empty),
+    .group_next    (group_next),
     .group_release (group_release),
     .run           (run),
     .above_valid   (above_valid),

@@ -15,6 +15,12 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``09-signoff-top.rst``                     top       sign-off  +0.097 ns 0   +0.064 ns 32       0   6.598 mm²
 ``10-sram-clock-buffers.rst``              partition GDS       +0.25 ns  —   —         —        0   —
 ``10-sram-clock-buffers.rst``              top       GDS       +0.28 ns  —   —         —        0   —
-``11-area-synthesis.rst``                   top       placement +0.213 ns 0   —         —        —   —
+``11-area-synthesis.rst``                  top       placement +0.213 ns 0   —         —        —   —
 ``12-balanced-top-chains.rst``             top       GDS       +0.328 ns 0   +0.064 ns —        0   6.598 mm²
+``13-die-insets.rst``                      partition GDS       +0.50 ns  —   —         —        0   1.036 mm² die
+``13-die-insets.rst``                      top       GDS       +0.34 ns  —   —         —        0   7.874 mm² die
+``14-encoder-area.rst``                    top       synthesis —         —   —         —        —   —
+``15-decoder-lane-area.rst``               both      synthesis —         —   —         —        —   —
+``16-clean-signoff.rst``                   partition sign-off  +0.533 ns 0   +0.037 ns —        0   1.009 mm² die
+``16-clean-signoff.rst``                   top       sign-off  +0.400 ns 0   +0.042 ns —        0   7.765 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========

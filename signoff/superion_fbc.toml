@@ -104,7 +104,3 @@ scheme = "synchroniser"
 from = ["u_recompress.spares_gray", "u_recompress.copy_active"]
 reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy flag as a level, each bit through its own sync_cell"
 
-# Register names of unpacked arrays
-[[retimed]]
-registers = ["u_recompress.u_encoder.*", "u_recompress.u_merge_buffer.*"]
-reason = "synthesis names the bits of unpacked register arrays by element and bit (above_queue[0][10]), where the rtl check reads each array as one flat vector (above_queue[70]), so 2,631 RTL registers of these two units found no partner in the final netlist; the equivalence check proves both units equal to the RTL within the top's unit-by-unit proof, and the final netlist equal to the synthesized one"
