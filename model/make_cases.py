@@ -52,6 +52,29 @@ CASES = {
     "narrow_window": dict(active=24, frames=3, seed=112, windows=[
         (500, 0, 40, 24, "text"),
     ]),
+
+    # One window, recompressed four times from starts at four phases of
+    # scanout. Three or four columns cover the inner columns whole, as the
+    # plan's narrow-window rate assumes.
+    "narrow_window_1": dict(active=32, frames=6, seed=113, windows=[
+        (500, 8, 40, 24, kind) for kind in ("text", "photo", "gradient", "text")
+    ]),
+    "narrow_window_2": dict(active=32, frames=6, seed=114, windows=[
+        (500, 8, 80, 24, kind) for kind in ("text", "photo", "gradient", "text")
+    ]),
+    "narrow_window_4": dict(active=32, frames=6, seed=115, windows=[
+        (500, 8, 260, 24, kind) for kind in ("text", "photo", "gradient", "text")
+    ]),
+
+    # Resets during a write to a spare and during copies, each on slices of
+    # its own, since an aborted window leaves its slices old or new.
+    "reset_copy": dict(active=32, frames=8, seed=116, windows=[
+        (140, 8, 40, 16, "text"),
+        (500, 12, 40, 12, "photo"),
+        (860, 8, 80, 24, "text"),
+        (1220, 8, 80, 16, "gradient"),
+        (320, 16, 40, 8, "photo"),
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])
