@@ -95,7 +95,11 @@
       "tests/cases/first_frame",
       "tests/cases/random_record",
       "tests/cases/last_slice",
-      "tests/cases/narrow_window"
+      "tests/cases/narrow_window",
+      "tests/cases/narrow_window_1",
+      "tests/cases/narrow_window_2",
+      "tests/cases/narrow_window_4",
+      "tests/cases/reset_copy"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -111,7 +115,11 @@
       "+test=first_frame",
       "+test=random_record",
       "+test=last_slice",
-      "+test=narrow_window"
+      "+test=narrow_window",
+      "+test=narrow_window_1",
+      "+test=narrow_window_2",
+      "+test=narrow_window_4",
+      "+test=reset_copy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -102,3 +102,16 @@ reason = "request and acknowledge levels of the status pulse synchronizers"
 [[retimed]]
 registers = ["u_recompress.u_encoder.*", "u_recompress.u_merge_buffer.*"]
 reason = "synthesis names the bits of unpacked register arrays by element and bit (above_queue[0][10]), where the rtl check reads each array as one flat vector (above_queue[70]), so 2,631 RTL registers of these two units found no partner in the final netlist; the equivalence check proves both units equal to the RTL within the top's unit-by-unit proof, and the final netlist equal to the synthesized one"
+
+# Narrow windows with spare record slots (design review row R-12)
+[[goal]]
+figure = "bench_narrow_window_1_px_per_kcycle"
+min = 892
+
+[[goal]]
+figure = "bench_narrow_window_2_px_per_kcycle"
+min = 892
+
+[[goal]]
+figure = "bench_narrow_window_4_px_per_kcycle"
+min = 892

@@ -1,7 +1,8 @@
 # Top-level testbench
 
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload reset_core reset_host reset_apb gram_stall straddle back_to_back worst_case first_frame random_record last_slice narrow_window
+BENCH_RUNS := workload reset_core reset_host reset_apb gram_stall straddle back_to_back worst_case first_frame random_record last_slice narrow_window \
+              narrow_window_1 narrow_window_2 narrow_window_4 reset_copy
 BENCH_PERIOD := 6.4549
 BENCH_RUN ?= workload
 BENCH_BINARY := $(BENCH_BUILD)/verilator/Vsuperion_fbc_tb
@@ -30,7 +31,8 @@ test-bench: $(BENCH_BINARY)
 	  echo "== bench run $$run"; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; \
-	  grep -E '^FIGURE|ERROR' $(BENCH_BUILD)/$$run.log | head -12; \
+	  grep '^FIGURE' $(BENCH_BUILD)/$$run.log; \
+	  grep 'ERROR' $(BENCH_BUILD)/$$run.log | head -12; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -q '^BENCH PASS$$' $(BENCH_BUILD)/$$run.log && ! grep -q '^BENCH FAIL$$' $(BENCH_BUILD)/$$run.log; then \
 	    echo "$$run: pass ($$milliseconds ms)"; passed=$$((passed + 1)); \

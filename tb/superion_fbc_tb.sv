@@ -9,6 +9,7 @@ module superion_fbc_tb;
   localparam logic [11:0] GRAM_BASE_ADDR = 12'h008;
   localparam logic [11:0] BLANK_LINES_ADDR = 12'h00C;
   localparam logic [11:0] ACTIVE_LINES_ADDR = 12'h010;
+  localparam logic [11:0] SPARE_BASE_ADDR = 12'h014;
   localparam logic [11:0] WIN_START_ADDR = 12'h020;
   localparam logic [11:0] WIN_PAGE_WIDTH_ADDR = 12'h024;
   localparam logic [11:0] WIN_WIDTH_ADDR = 12'h028;
@@ -24,8 +25,10 @@ module superion_fbc_tb;
   localparam int TORN = 3;
   localparam int UNDERRUN = 4;
   localparam int WIN_ERROR = 5;
+  localparam int COPY = 6;
 
   localparam int LINE_PERIOD = 396;
+  localparam int NARROW_TARGET = 892;
 
   // clocks and resets
   real core_period = 6.4549;
@@ -72,6 +75,8 @@ module superion_fbc_tb;
   longint steady_cycles = 0;
   int steady_slices = 0;
   bit stall_run = 1'b0;
+  int spare_slots = 0;
+  logic [31:0] id_value = '0;
 
   superion_fbc dut (
     .core_clk    (core_clk),
@@ -268,6 +273,11 @@ module superion_fbc_tb;
       stored_version[s] = first_version(s);
       write_position[s] = -1;
       torn[s] = 1'b0;
+      torn_line[s] = 0;
+      write_is_copy[s] = 1'b0;
+      record_started[s] = 1'b0;
+      spare_dropped[s] = 1'b0;
+      slice_spare[s] = -1;
       touches[s] = 0;
       slice_aborted[s] = 1'b0;
       if (version_total(s) < 1) fail($sformatf("case: slice %0d has no version", s));
@@ -278,6 +288,8 @@ module superion_fbc_tb;
         end
       end
     end
+    spare_base = SPARE_RESET_BASE;
+    clear_spares();
     note($sformatf("case: GRAM_BASE 0x%05h, %0d blanking and %0d active lines, %0d frames, %0d windows, %0d versions, %0d host pixels",
                    gram_base, blank_lines, active_lines, frame_count, window_count, version_count, host_pixel_count));
   endtask
@@ -323,9 +335,59 @@ module superion_fbc_tb;
     logic [31:0] id;
     u_apb.read(ID_ADDR, id);
     lanes = int'(id[11:8]);
-    note($sformatf("ID %08h, LANES %0d", id, lanes));
-    if (id[31:12] !== 20'h5FBC0 || id[7:0] !== 8'h00) fail($sformatf("ID reads %08h", id));
+    spare_slots = int'(id[15:12]);
+    id_value = id;
+    note($sformatf("ID %08h, LANES %0d, SPARE_SLOTS %0d", id, lanes, spare_slots));
+    if (id[31:16] !== 16'h5FBC || id[7:0] !== 8'h00) fail($sformatf("ID reads %08h", id));
     if (lanes != 1 && lanes != 2 && lanes != 4) fail($sformatf("LANES %0d is not 1, 2 or 4", lanes));
+
+    // The runs written before the spare slots also take a design without them.
+    if (spare_slots != 0 && spare_slots != SPARE_SLOTS) fail($sformatf("SPARE_SLOTS %0d is not %0d", spare_slots, SPARE_SLOTS));
+  endtask
+
+  // history of the spares and the copy as the GRAM port shows them
+  localparam int HISTORY = 128;
+  int spares_history [HISTORY];
+  bit copy_history [HISTORY];
+
+  always @(posedge core_clk) begin
+    spares_history[int'(cycle % HISTORY)] = spares_in_use;
+    copy_history[int'(cycle % HISTORY)] = copy_spare >= 0;
+  end
+
+  // STATUS shows the core of at most four APB cycles before the read. Take the
+  // port's state from 48 cycles before the read to 16 after, because the core
+  // may count a spare a few cycles before its first word reaches the port.
+  task automatic check_spare_status(input logic [31:0] status, input longint read_cycle);
+    int lowest;
+    int highest;
+    bit copy_seen;
+    bit idle_seen;
+    wait_cycle(read_cycle + 16);
+    lowest = SPARE_SLOTS + 1;
+    highest = -1;
+    copy_seen = 1'b0;
+    idle_seen = 1'b0;
+    for (longint c = read_cycle - 48; c <= read_cycle + 16; c++) begin
+      if (c < 0) continue;
+      if (spares_history[int'(c % HISTORY)] < lowest) lowest = spares_history[int'(c % HISTORY)];
+      if (spares_history[int'(c % HISTORY)] > highest) highest = spares_history[int'(c % HISTORY)];
+      if (copy_history[int'(c % HISTORY)]) copy_seen = 1'b1;
+      else idle_seen = 1'b1;
+    end
+    if (int'(status[11:8]) < lowest || int'(status[11:8]) > highest)
+      fail($sformatf("STATUS %08h: SPARES reads %0d while the port shows %0d to %0d spares in use", status, status[11:8], lowest, highest));
+    if ((status[COPY] === 1'b1 && !copy_seen) || (status[COPY] === 1'b0 && !idle_seen))
+      fail($sformatf("STATUS %08h: COPY reads %b while the port shows %s", status, status[COPY], copy_seen ? "a copy under way" : "no copy"));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    longint read_cycle;
+    u_apb.read(STATUS_ADDR, status);
+    read_cycle = cycle;
+    fork
+      check_spare_status(status, read_cycle);
+    join_none
   endtask
 
   task automatic program_window(input int window);
@@ -336,8 +398,19 @@ module superion_fbc_tb;
   endtask
 
   task automatic start_window(input int window);
-    logic [31:0] status;
     program_window(window);
+    command_window(window);
+  endtask
+
+  task automatic command_window(input int window);
+    logic [31:0] status;
+    finish_order.delete();
+    for (int r = window_field(window, 5) / 8; r <= (window_field(window, 5) + window_field(window, 3) - 1) / 8; r++) begin
+      for (int c = window_field(window, 4) / 90; c <= (window_field(window, 4) + window_field(window, 2) - 1) / 90; c++)
+        finish_order.push_back(16 * r + c);
+    end
+    engine_stop_cycle = -1;
+    window_waits_for_spares = spares_in_use > 0;
     u_apb.write(WIN_CMD_ADDR, 32'd1);
     window_start_cycle[window] = cycle;
     window_first_writeback[window] = writeback_done_cycles.size();
@@ -351,7 +424,7 @@ module superion_fbc_tb;
     longint limit;
     limit = cycle + 2000000;
     forever begin
-      u_apb.read(STATUS_ADDR, status);
+      read_status(status);
       if (status[BUSY] === 1'b0) break;
       if (cycle > limit) begin
         fail("STATUS.BUSY never clears");
@@ -386,6 +459,7 @@ module superion_fbc_tb;
     logic [31:0] status;
     wait_idle(status);
     for_window_slices(window, 1'b0);
+    if (spares_in_use != 0) fail($sformatf("window %0d done with %0d spares in use", window, spares_in_use));
     if (status[DONE] !== 1'b1 || status[ABORTED] !== 1'b0 || status[TORN] !== 1'b0 || status[WIN_ERROR] !== 1'b0)
       fail($sformatf("STATUS %08h at the end of window %0d, expected DONE alone", status, window));
     check_window_versions(window);
@@ -437,7 +511,7 @@ module superion_fbc_tb;
 
   task automatic check_reset_values(input logic [31:0] status_ignored = 32'h0);
     logic [31:0] status;
-    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID");
+    u_apb.check(ID_ADDR, id_value, "ID");
     u_apb.check(CTRL_ADDR, 32'h0, "CTRL");
     u_apb.check(GRAM_BASE_ADDR, 32'h0, "GRAM_BASE");
     u_apb.check(BLANK_LINES_ADDR, 32'd60, "BLANK_LINES");
@@ -446,6 +520,7 @@ module superion_fbc_tb;
     u_apb.check(WIN_PAGE_WIDTH_ADDR, 32'd1440, "WIN_PAGE_WIDTH");
     u_apb.check(WIN_WIDTH_ADDR, 32'h0, "WIN_WIDTH");
     u_apb.check(WIN_HEIGHT_ADDR, 32'h0, "WIN_HEIGHT");
+    if (spare_slots != 0) u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE");
     u_apb.read(STATUS_ADDR, status);
     if ((status & ~status_ignored) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT");
@@ -469,16 +544,24 @@ module superion_fbc_tb;
       u_apb.check(address[i], 32'h5A5A5A5A & mask[i], "a written register");
     end
     u_apb.write(CTRL_ADDR, 32'h0);
+    if (spare_slots != 0) begin
+      u_apb.write(SPARE_BASE_ADDR, 32'hA5A5A5A5);
+      u_apb.check(SPARE_BASE_ADDR, 32'hA5A5A5A5 & 32'hFFFFF, "SPARE_BASE");
+      u_apb.write(SPARE_BASE_ADDR, 32'h5A5A5A5A);
+      u_apb.check(SPARE_BASE_ADDR, 32'h5A5A5A5A & 32'hFFFFF, "SPARE_BASE");
+      u_apb.write(SPARE_BASE_ADDR, SPARE_RESET_BASE);
+    end
 
     // read-only registers keep their value
     u_apb.write(ID_ADDR, 32'h0);
-    u_apb.check(ID_ADDR, 32'h5FBC0000 | (lanes << 8), "ID after a write");
+    u_apb.check(ID_ADDR, id_value, "ID after a write");
     u_apb.write(UNDERRUN_COUNT_ADDR, 32'hFFFF);
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after a write");
 
     // unmapped addresses
     unmapped = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h400, 12'hFFC};
     for (int i = 0; i < 7; i++) begin
+      if (spare_slots != 0 && unmapped[i] == SPARE_BASE_ADDR) continue;
       u_apb.transfer(1'b0, unmapped[i], 32'h0, data, error);
       if (error !== 1'b1 || data !== 32'h0) fail($sformatf("APB: read of unmapped 0x%03h gives %08h, pslverr %b", unmapped[i], data, error));
       u_apb.write_refused(unmapped[i], 32'hFFFFFFFF);
@@ -694,7 +777,7 @@ module superion_fbc_tb;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
-    if (data !== (32'h5FBC0000 | (lanes << 8)) || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
+    if (data !== id_value || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
     note("APB reset released, read in the first cycle completed");
 
     // The abort of the running window may reach STATUS once the reset is over.
@@ -890,6 +973,269 @@ module superion_fbc_tb;
     note($sformatf("highest GRAM word written 0x%05h", u_gram.highest_write));
   endtask
 
+  // Runs with spare record slots
+
+  task automatic require_spares();
+    if (spare_slots != SPARE_SLOTS) fail($sformatf("ID reports %0d spare record slots, this run needs %0d", spare_slots, SPARE_SLOTS));
+  endtask
+
+  // Strobe at which the prefetch enters the zone of a slice row, in the first
+  // frame that leaves 'lead' cycles from now.
+  function automatic longint zone_entry(input int row, input longint lead);
+    longint entry;
+    entry = strobe_at(blank_lines + 8 * row - 2);
+    while (entry < cycle + lead) entry += LINE_PERIOD * frame_lines;
+    return entry;
+  endfunction
+
+  task automatic start_window_at(input int window, input longint start);
+    program_window(window);
+    wait_cycle(start);
+    command_window(window);
+  endtask
+
+  // Rate of one window over every write-back it made, spares included.
+  function automatic int window_rate(input int window);
+    int first;
+    int last;
+    longint span;
+    first = window_first_writeback[window];
+    last = writeback_done_cycles.size() - 1;
+    if (last <= first) return -1;
+    span = writeback_done_cycles[last] - writeback_done_cycles[first];
+    return int'((longint'(SLICE_PIXELS) * (last - first) * 1000) / span);
+  endfunction
+
+  // Start the same window before the prefetch reaches its first slice row,
+  // as it enters, inside the zone and just after it.
+  task automatic run_narrow_phases();
+    int offsets [4];
+    int rate;
+    int lowest;
+    int spare_top;
+    longint entry;
+    offsets = '{-1287, -198, 1683, 3663};
+    require_spares();
+    configure();
+
+    // Put the spares right after the frame's records, the lowest base allowed.
+    spare_top = gram_base + slice_count * RECORD_WORDS;
+    u_apb.write(SPARE_BASE_ADDR, spare_top);
+    u_apb.check(SPARE_BASE_ADDR, spare_top, "SPARE_BASE");
+    spare_base = spare_top;
+    arm_scanout();
+    start_strobes(1000);
+    u_host.send_limit = host_pixel_count;
+    wait_check = 1'b1;
+    wait (first_strobe_cycle >= 0);
+
+    lowest = 1 << 30;
+    for (int w = 0; w < window_count; w++) begin
+      entry = zone_entry(window_field(w, 5) / 8, 400 - offsets[w % 4]);
+      start_window_at(w, entry + offsets[w % 4]);
+      finish_window(w);
+      rate = window_rate(w);
+      note($sformatf("window %0d from %0d cycles after the prefetch entered the zone of row %0d: %0d write-backs, %0d pixels a kilocycle, at most %0d spares in use",
+                     w, offsets[w % 4], window_field(w, 5) / 8, writeback_done_cycles.size() - window_first_writeback[w], rate, spares_most));
+      if (rate < 0) fail($sformatf("window %0d made too few write-backs to measure its rate", w));
+      else if (rate < lowest) lowest = rate;
+    end
+    note($sformatf("%0d records through spares, %0d copies, at most %0d spares in use, longest silence with a spare free %0d cycles",
+                   spare_writes, copies_done, spares_most, longest_free_wait));
+    if (spare_writes == 0) fail("no record went through a spare");
+    $display("FIGURE %s_px_per_kcycle %0d", test, lowest);
+    if (lowest < NARROW_TARGET) fail($sformatf("lowest rate %0d pixels a kilocycle, below %0d", lowest, NARROW_TARGET));
+    stop_strobes_after_frame();
+  endtask
+
+  // Start a window 'offset' cycles after the prefetch enters the zone of its
+  // first row, so that its first records go to spares. Wait for scanout to
+  // run again after a core reset, since no row is in a zone until then.
+  task automatic start_copy_window(input int window, input int offset);
+    wait (frame_running);
+    u_host.send_limit = window_pixels_end(window);
+    u_host.gap_percent = 0;
+    start_window_at(window, zone_entry(window_field(window, 5) / 8, 800 - offset) + offset);
+  endtask
+
+  function automatic int copy_words_home();
+    if (copy_spare < 0 || spare_slice[copy_spare] < 0) return 0;
+    if (write_position[spare_slice[copy_spare]] < 0) return 0;
+    return write_position[spare_slice[copy_spare]] - SLOT_WORDS * int'(first_line[spare_version[copy_spare]]);
+  endfunction
+
+  function automatic int spare_write_words();
+    for (int s = 0; s < SPARE_SLOTS; s++) begin
+      if (spare_slice[s] >= 0 && spare_write_position[s] < RECORD_WORDS)
+        return spare_write_position[s] - SLOT_WORDS * int'(first_line[spare_version[s]]);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_for(input string what, input int kind, input int words, output bit found);
+    longint limit;
+    limit = cycle + 4 * LINE_PERIOD * frame_lines;
+    found = 1'b0;
+    while (!found && cycle < limit) begin
+      @(posedge core_clk);
+      #0.5;
+      case (kind)
+        0: found = spare_write_words() >= words && copy_spare < 0;
+        1: found = copy_words_home() >= words;
+        2: found = copy_words_home() >= words && finish_order.size() > 0;
+        default: found = copy_spare >= 0 && finish_order.size() == 0 && spare_write_words() < 0;
+      endcase
+    end
+    if (!found) fail($sformatf("no %s to reset into", what));
+    else note($sformatf("%s: spares in use %0d, copy of spare %0d, %0d records of the window not started", what, spares_in_use, copy_spare, finish_order.size()));
+  endtask
+
+  // Check the home of each slice of an aborted window. A host or APB reset
+  // lets every started write reach home, and a core reset drops the spares.
+  task automatic check_aborted_slices(input int window, input bit core_reset);
+    int slice;
+    bit want_new;
+    bit want_old;
+    for (int r = window_field(window, 5) / 8; r <= (window_field(window, 5) + window_field(window, 3) - 1) / 8; r++) begin
+      for (int c = window_field(window, 4) / 90; c <= (window_field(window, 4) + window_field(window, 2) - 1) / 90; c++) begin
+        slice = 16 * r + c;
+        if (torn[slice]) continue;
+        if (slice_spare[slice] >= 0) fail($sformatf("slice (%0d, %0d) is still in spare %0d", r, c, slice_spare[slice]));
+        want_old = !record_started[slice] || (core_reset && spare_dropped[slice]);
+        want_new = record_started[slice] && !core_reset;
+        if (want_new && stored_version[slice] != first_version(slice) + 1)
+          fail($sformatf("slice (%0d, %0d) had started its write and holds version %0d at home", r, c, stored_version[slice]));
+        if (want_old && stored_version[slice] != first_version(slice))
+          fail($sformatf("slice (%0d, %0d) holds version %0d at home, expected its old record", r, c, stored_version[slice]));
+      end
+    end
+  endtask
+
+  // Cut a write to a spare or a copy with a core reset.
+  task automatic cut_with_core_reset(input int window, input bit copy_cut);
+    logic [31:0] status;
+    int torn_before;
+    int spares_before;
+    string expected;
+    expected = copy_cut ? "ABORTED and TORN" : "ABORTED alone";
+    torn_before = torn_count;
+    spares_before = spares_in_use;
+    do @(posedge core_clk); while (gram_req !== 1'b1);
+    #1 core_rst_n = 1'b0;
+    note($sformatf("core reset asserted with %0d spares in use", spares_before));
+    host_follows_window(window + 1);
+    for_window_slices(window, 1'b1);
+
+    // SPARES and COPY read 0 during the reset
+    core_cycles(40);
+    u_apb.read(STATUS_ADDR, status);
+    if (status[11:8] !== 4'd0 || status[COPY] !== 1'b0) fail($sformatf("STATUS %08h during the core reset, SPARES and COPY should read 0", status));
+    release_core_reset();
+    arm_scanout();
+
+    wait_idle(status);
+    if (copy_cut && torn_count == torn_before) fail("the core reset cut no copy");
+    if (!copy_cut && torn_count != torn_before) fail("the core reset cut a write home as well");
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== (torn_count != torn_before)
+        || status[COPY] !== 1'b0 || status[11:8] !== 4'd0)
+      fail($sformatf("STATUS %08h after the core reset in window %0d, expected %s", status, window, expected));
+    check_aborted_slices(window, 1'b1);
+    clear_status(32'h3e);
+    note($sformatf("window %0d aborted by the core reset, STATUS %08h, cleared", window, status));
+  endtask
+
+  task automatic run_reset_copy();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic error;
+    bit found;
+    require_spares();
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    wait_check = 1'b1;
+    wait (first_strobe_cycle >= 0);
+
+    // core reset during a write to a spare, with no copy under way
+    start_copy_window(0, -300);
+    wait_for("write to a spare", 0, 40, found);
+    cut_with_core_reset(0, 1'b0);
+
+    // core reset during a copy home
+    start_copy_window(1, -300);
+    wait_for("copy home", 1, 20, found);
+    cut_with_core_reset(1, 1'b1);
+
+    // Host reset during a copy, with records still to write. A start well
+    // inside the zone sends records of two rows to spares.
+    start_copy_window(2, 1500);
+    wait_for("copy home with records still to write", 2, 20, found);
+    #1 host_rst_n = 1'b0;
+    engine_stop_cycle = cycle;
+    note("host reset asserted");
+    host_follows_window(3);
+    repeat (30) @(posedge host_clk);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    note("host reset released, pixel offered in the first cycle");
+    for_window_slices(2, 1'b1);
+    forever begin
+      read_status(status);
+      if (status[ABORTED] === 1'b1 && (spares_in_use != 0 || copy_spare >= 0))
+        fail($sformatf("STATUS %08h with %0d spares still in use after the host reset", status, spares_in_use));
+      if (status[BUSY] === 1'b0) break;
+    end
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0)
+      fail($sformatf("STATUS %08h after the host reset, expected ABORTED alone", status));
+    check_aborted_slices(2, 1'b0);
+    clear_status(32'h3e);
+
+    // APB reset during a copy after the last write of the window, read in the first cycle after it
+    start_copy_window(3, 1500);
+    wait_for("copy home after the window's last write", 3, 0, found);
+    @(posedge apb_clk);
+    #1 apb_rst_n = 1'b0;
+    engine_stop_cycle = cycle;
+    note($sformatf("APB reset asserted with %0d spares in use", spares_in_use));
+    for_window_slices(3, 1'b1);
+    repeat (4) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    u_apb.transfer(1'b0, STATUS_ADDR, 32'h0, data, error, 1'b1);
+
+    // The first read may still give the reset value of SPARES and COPY.
+    if (data[11:8] !== 4'd0 || data[COPY] !== 1'b0) begin
+      fork
+        check_spare_status(data, cycle);
+      join_none
+    end
+    note($sformatf("APB reset released, STATUS %08h in the first cycle", data));
+    if (error !== 1'b0 || data[BUSY] !== 1'b0 || data[DONE] !== 1'b0 || data[TORN] !== 1'b0 || data[UNDERRUN] !== 1'b0 || data[WIN_ERROR] !== 1'b0)
+      fail($sformatf("APB: STATUS reads %08h, pslverr %b, in the first cycle after the APB reset", data, error));
+    u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE after the APB reset");
+
+    // SPARE_BASE is refused while a spare is in use
+    read_status(status);
+    if (status[11:8] != 0) begin
+      u_apb.write_refused(SPARE_BASE_ADDR, SPARE_RESET_BASE + 'h1000);
+      u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE after a refused write");
+    end else begin
+      note("spares free before SPARE_BASE could be written");
+    end
+
+    // A window started now waits in the core until every spare is free.
+    configure();
+    host_follows_window(4);
+    start_window(4);
+    if (!window_waits_for_spares) note("copies ended before the next window started");
+    do read_status(status); while (status[11:8] != 0 || status[COPY] !== 1'b0);
+    check_aborted_slices(3, 1'b0);
+    repeat (8) @(posedge apb_clk);
+    clear_status(32'h4);
+    finish_window(4);
+    whole_frame_after(u_sd.frames_complete);
+  endtask
+
   // finish
 
   task automatic end_run();
@@ -969,6 +1315,8 @@ module superion_fbc_tb;
       "first_frame": run_first_frame();
       "last_slice": run_last_slice();
       "narrow_window": run_narrow_window();
+      "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
+      "reset_copy": run_reset_copy();
       "back_to_back", "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
     endcase

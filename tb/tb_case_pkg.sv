@@ -11,6 +11,8 @@ package tb_case_pkg;
   localparam int RECORD_WORDS = 112;
   localparam int SLOT_WORDS = 14;
   localparam int SLICE_PIXELS = 720;
+  localparam int SPARE_SLOTS = 8;
+  localparam int SPARE_RESET_BASE = 'hAF000;
 
   // case files
   logic [31:0] params [0:15];
@@ -49,6 +51,36 @@ package tb_case_pkg;
   bit writeback_done_deferred [$];
   bit writeback_deferred [MAX_SLICES];
   int writebacks_deferred = 0;
+  bit write_is_copy [MAX_SLICES];
+  int torn_line [MAX_SLICES];
+  bit record_started [MAX_SLICES];
+  bit spare_dropped [MAX_SLICES];
+  int copies_started = 0;
+  int copies_done = 0;
+
+  // spare record slots as the GRAM port shows them
+  int spare_base = SPARE_RESET_BASE;
+  int spare_slice [SPARE_SLOTS];
+  int spare_version [SPARE_SLOTS];
+  int spare_write_position [SPARE_SLOTS];
+  int spare_read_position [SPARE_SLOTS];
+  int slice_spare [MAX_SLICES];
+  int spare_queue [$];
+  int copy_spare = -1;
+  int spares_in_use = 0;
+  int spares_most = 0;
+  int spare_writes = 0;
+
+  // records of the running window whose write has not started, in walk order
+  int finish_order [$];
+  longint engine_stop_cycle = -1;
+  bit window_waits_for_spares = 1'b0;
+
+  // Cycles in which the engine issued nothing while a spare was free and the
+  // prefetch was in the zone of the row, counted since the engine's last transfer.
+  bit wait_check = 1'b0;
+  int free_zone_cycles [MAX_LINES / 8];
+  int longest_free_wait = 0;
 
   // scanout position as seen at the pins
   longint cycle = 0;
@@ -91,6 +123,27 @@ package tb_case_pkg;
     offset = address - gram_base;
     if (offset < 0 || offset >= slice_count * RECORD_WORDS) return -1;
     return offset / RECORD_WORDS;
+  endfunction
+
+  // Spare index of a GRAM word, or -1 outside the spare area.
+  function automatic int spare_of(input int address);
+    int offset;
+    offset = address - spare_base;
+    if (offset < 0 || offset >= SPARE_SLOTS * RECORD_WORDS) return -1;
+    return offset / RECORD_WORDS;
+  endfunction
+
+  function automatic void clear_spares();
+    for (int s = 0; s < SPARE_SLOTS; s++) begin
+      if (spare_slice[s] >= 0 && spare_slice[s] < MAX_SLICES) slice_spare[spare_slice[s]] = -1;
+      spare_slice[s] = -1;
+      spare_write_position[s] = 0;
+      spare_read_position[s] = 0;
+    end
+    spare_queue.delete();
+    copy_spare = -1;
+    spares_in_use = 0;
+    window_waits_for_spares = 1'b0;
   endfunction
 
   function automatic int first_version(input int slice);

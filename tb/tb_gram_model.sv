@@ -46,16 +46,26 @@ module tb_gram_model (
     last_due = 0;
   end
 
-  // Mark write-backs cut by a core reset as torn.
+  // Mark write-backs and copies cut by a core reset as torn, and drop the spares.
   always @(negedge core_rst_n) begin
     for (int s = 0; s < slice_count; s++) begin
       if (write_position[s] >= 0) begin
         torn[s] = 1'b1;
         torn_count++;
-        note($sformatf("GRAM: core reset tears the write-back of slice (%0d, %0d) at word %0d", s / 16, s % 16, write_position[s]));
+        torn_line[s] = write_is_copy[s] ? int'(first_line[writing_version[s]]) : 0;
+        note($sformatf("GRAM: core reset tears the %s of slice (%0d, %0d) at word %0d", write_is_copy[s] ? "copy" : "write-back",
+                       s / 16, s % 16, write_position[s]));
         write_position[s] = -1;
       end
     end
+    for (int s = 0; s < SPARE_SLOTS; s++) begin
+      if (spare_slice[s] >= 0) begin
+        spare_dropped[spare_slice[s]] = 1'b1;
+        note($sformatf("GRAM: core reset drops spare %0d, which holds slice (%0d, %0d)", s, spare_slice[s] / 16, spare_slice[s] % 16));
+      end
+    end
+    clear_spares();
+    finish_order.delete();
   end
 
   function automatic bit row_fetch_blocked(input int row);
@@ -78,6 +88,139 @@ module tb_gram_model (
     return before_inside && !now_inside;
   endfunction
 
+  function automatic bit row_in_zone(input int row);
+    return frame_running && fetch_line_now >= 8 * row - 1 && fetch_line_now <= 8 * row + 7;
+  endfunction
+
+  // A word of the line that the prefetch fetches now, or fetched in the line before.
+  function automatic bit prefetch_word(input int slice, input int word);
+    int line;
+    if (!frame_running) return 1'b0;
+    line = 8 * (slice / 16) + word / SLOT_WORDS;
+    return line == fetch_line_now || line == fetch_line_before;
+  endfunction
+
+  function automatic void engine_transfer();
+    for (int r = 0; r < slice_count / 16; r++) free_zone_cycles[r] = 0;
+  endfunction
+
+  // Take the next record of the running window for a write home or to a spare.
+  function automatic void engine_write_start(input int slice);
+    int position;
+    position = -1;
+    foreach (finish_order[i]) if (position < 0 && finish_order[i] == slice) position = i;
+    if (position != 0)
+      fail($sformatf("GRAM: write of slice (%0d, %0d), which is not the next record of the running window", slice / 16, slice % 16));
+    if (position >= 0) finish_order.delete(position);
+    if (engine_stop_cycle >= 0 && cycle > engine_stop_cycle + 64)
+      fail($sformatf("GRAM: write of slice (%0d, %0d) starts %0d cycles after the window was aborted", slice / 16, slice % 16, cycle - engine_stop_cycle));
+    record_started[slice] = 1'b1;
+    writebacks_started++;
+  endfunction
+
+  // A record must not wait for scanout while a spare is free. The engine is
+  // silent while a finished record waits, so count the silent cycles in the
+  // zone with a spare free. The last record of a window is encoded with no
+  // read behind it, so it gets the time of a whole slice.
+  function automatic void check_wait(input int slice);
+    int limit;
+    int waited;
+    if (!wait_check) return;
+    waited = free_zone_cycles[slice / 16];
+    limit = (finish_order.size() == 0) ? 1200 : 100;
+    if (waited > longest_free_wait) longest_free_wait = waited;
+    if (waited > limit)
+      fail($sformatf("GRAM: slice (%0d, %0d) goes home after %0d cycles without a transfer of the engine, with a spare free and the prefetch in its zone",
+                     slice / 16, slice % 16, waited));
+  endfunction
+
+  // Write a finished record to a spare slot.
+  task automatic take_spare_write(input int spare, input int address, input logic [63:0] data);
+    int slice;
+    int word;
+    int next;
+    word = (address - spare_base) % RECORD_WORDS;
+    if (spare_slice[spare] < 0) begin
+      if (finish_order.size() == 0) begin
+        fail($sformatf("GRAM: write to spare %0d with no record of a running window left", spare));
+        gram[address] = data;
+        return;
+      end
+      slice = finish_order[0];
+      engine_write_start(slice);
+      if (slice_spare[slice] >= 0) fail($sformatf("GRAM: slice (%0d, %0d) takes a second spare", slice / 16, slice % 16));
+      next = stored_version[slice] + 1;
+      if (next >= first_version(slice) + version_total(slice)) begin
+        fail($sformatf("GRAM: write to spare %0d for slice (%0d, %0d), which has no further version", spare, slice / 16, slice % 16));
+        next = stored_version[slice];
+      end
+      spare_slice[spare] = slice;
+      spare_version[spare] = next;
+      spare_write_position[spare] = SLOT_WORDS * int'(first_line[next]);
+      spare_read_position[spare] = spare_write_position[spare];
+      slice_spare[slice] = spare;
+      spare_queue.push_back(spare);
+      spares_in_use++;
+      if (spares_in_use > spares_most) spares_most = spares_in_use;
+      spare_writes++;
+      write_start_cycle[slice] = cycle;
+      note($sformatf("GRAM: slice (%0d, %0d) goes to spare %0d, %0d spares in use", slice / 16, slice % 16, spare, spares_in_use));
+    end else if (spare_write_position[spare] >= RECORD_WORDS) begin
+      fail($sformatf("GRAM: spare %0d written again before its copy ended", spare));
+      gram[address] = data;
+      return;
+    end
+    slice = spare_slice[spare];
+
+    // words in order with the next version's data
+    if (word != spare_write_position[spare])
+      fail($sformatf("GRAM: spare %0d written at word %0d, expected word %0d", spare, word, spare_write_position[spare]));
+    else if (data !== records[spare_version[spare] * RECORD_WORDS + word])
+      fail($sformatf("GRAM: spare %0d word %0d written %016h, expected %016h (slice (%0d, %0d) version %0d)", spare, word, data,
+                     records[spare_version[spare] * RECORD_WORDS + word], slice / 16, slice % 16, spare_version[spare]));
+    gram[address] = data;
+    spare_write_position[spare] = word + 1;
+    engine_transfer();
+
+    // A write to a spare counts as the write-back of its record.
+    if (spare_write_position[spare] == RECORD_WORDS) begin
+      writebacks_done++;
+      writeback_done_cycles.push_back(cycle);
+      writeback_done_deferred.push_back(1'b0);
+      note($sformatf("GRAM: slice (%0d, %0d) written to spare %0d from line %0d, %0d cycles", slice / 16, slice % 16, spare,
+                     first_line[spare_version[spare]], cycle - write_start_cycle[slice]));
+    end
+  endtask
+
+  // Read a spare for its copy home.
+  task automatic take_copy_read(input int spare, input int address);
+    int slice;
+    int word;
+    word = (address - spare_base) % RECORD_WORDS;
+    slice = spare_slice[spare];
+    if (slice < 0) begin
+      fail($sformatf("GRAM: read of spare %0d, which holds no record", spare));
+      return;
+    end
+    if (copy_spare != spare) begin
+      if (copy_spare >= 0) fail($sformatf("GRAM: copy of spare %0d starts while spare %0d is copied", spare, copy_spare));
+      if (spare_queue.size() == 0 || spare_queue[0] != spare) fail($sformatf("GRAM: copy of spare %0d is not the oldest", spare));
+      foreach (spare_queue[i]) if (spare_queue[i] == spare) begin
+        spare_queue.delete(i);
+        break;
+      end
+      if (row_fetch_blocked(slice / 16))
+        fail($sformatf("GRAM: copy to slice row %0d starts while the prefetch fetches panel line %0d", slice / 16, fetch_line_now));
+      copy_spare = spare;
+      copies_started++;
+    end
+    if (word != spare_read_position[spare])
+      fail($sformatf("GRAM: copy reads word %0d of spare %0d, expected word %0d", word, spare, spare_read_position[spare]));
+    if (word >= spare_write_position[spare])
+      fail($sformatf("GRAM: copy reads word %0d of spare %0d before it is written", word, spare));
+    spare_read_position[spare] = word + 1;
+  endtask
+
   task automatic check_written_record(input int slice);
     logic [895:0] line;
     int used;
@@ -97,20 +240,36 @@ module tb_gram_model (
     int slice;
     int word;
     int next;
-    slice = slice_of(address);
+    int spare;
     writes++;
+    spare = spare_of(address);
+    if (spare >= 0) begin
+      take_spare_write(spare, address, data);
+      return;
+    end
+    slice = slice_of(address);
     if (slice < 0) begin
-      fail($sformatf("GRAM: write to 0x%05h outside the case's records", address));
+      fail($sformatf("GRAM: write to 0x%05h outside the case's records and the spare area", address));
       return;
     end
     word = (address - gram_base) % RECORD_WORDS;
 
-    // start of a write-back
+    // start of a write-back, or of a copy home
     if (write_position[slice] < 0) begin
+      write_is_copy[slice] = slice_spare[slice] >= 0;
+      if (write_is_copy[slice]) begin
+        spare = slice_spare[slice];
+        if (copy_spare != spare) fail($sformatf("GRAM: copy home of slice (%0d, %0d) before any read of its spare", slice / 16, slice % 16));
+        if (spare_write_position[spare] < RECORD_WORDS)
+          fail($sformatf("GRAM: copy home of slice (%0d, %0d) before its write to spare %0d ended", slice / 16, slice % 16, spare));
+      end else begin
+        engine_write_start(slice);
+        check_wait(slice);
+        engine_transfer();
+      end
       next = stored_version[slice] + 1;
       writing_version[slice] = next;
       write_start_cycle[slice] = cycle;
-      writebacks_started++;
       if (torn[slice]) begin
         write_position[slice] = word;
       end else if (next >= first_version(slice) + version_total(slice)) begin
@@ -123,7 +282,8 @@ module tb_gram_model (
           write_position[slice] = word;
         end
       end
-      if (row_fetch_blocked(slice / 16))
+      // A copy starts with its first read of the spare, where its zone is checked.
+      if (!write_is_copy[slice] && row_fetch_blocked(slice / 16))
         fail($sformatf("GRAM: write-back of slice row %0d starts while the prefetch fetches panel line %0d", slice / 16, fetch_line_now));
       writeback_deferred[slice] = row_just_left(slice / 16);
       if (writeback_deferred[slice]) writebacks_deferred++;
@@ -136,22 +296,37 @@ module tb_gram_model (
     end else if (!torn[slice] && data !== records[writing_version[slice] * RECORD_WORDS + word]) begin
       fail($sformatf("GRAM: slice (%0d, %0d) word %0d written %016h, expected %016h (version %0d)", slice / 16, slice % 16, word, data, records[writing_version[slice] * RECORD_WORDS + word], writing_version[slice]));
     end
+    if (write_is_copy[slice] && slice_spare[slice] >= 0 && word >= spare_read_position[slice_spare[slice]])
+      fail($sformatf("GRAM: copy writes word %0d of slice (%0d, %0d) before reading it from its spare", word, slice / 16, slice % 16));
     gram[address] = data;
     if (address > highest_write) highest_write = address;
     write_position[slice]++;
+    if (!write_is_copy[slice]) engine_transfer();
 
-    // end of a write-back
+    // end of a write-back or a copy
     if (write_position[slice] == RECORD_WORDS) begin
       write_position[slice] = -1;
-      writebacks_done++;
-      writeback_done_cycles.push_back(cycle);
-      writeback_done_deferred.push_back(writeback_deferred[slice]);
       if (!torn[slice]) begin
         stored_version[slice] = writing_version[slice];
         check_written_record(slice);
       end
-      note($sformatf("GRAM: slice (%0d, %0d) written back from line %0d, %0d cycles", slice / 16, slice % 16,
-                     first_line[writing_version[slice]], cycle - write_start_cycle[slice]));
+      if (write_is_copy[slice]) begin
+        spare = slice_spare[slice];
+        slice_spare[slice] = -1;
+        if (spare >= 0) spare_slice[spare] = -1;
+        spares_in_use--;
+        copy_spare = -1;
+        copies_done++;
+        if (spares_in_use == 0) window_waits_for_spares = 1'b0;
+        note($sformatf("GRAM: slice (%0d, %0d) copied home from spare %0d, %0d cycles, %0d spares in use", slice / 16, slice % 16, spare,
+                       cycle - write_start_cycle[slice], spares_in_use));
+      end else begin
+        writebacks_done++;
+        writeback_done_cycles.push_back(cycle);
+        writeback_done_deferred.push_back(writeback_deferred[slice]);
+        note($sformatf("GRAM: slice (%0d, %0d) written back from line %0d, %0d cycles", slice / 16, slice % 16,
+                       first_line[writing_version[slice]], cycle - write_start_cycle[slice]));
+      end
     end
   endtask
 
@@ -161,16 +336,29 @@ module tb_gram_model (
     int line;
     int index;
     longint due;
+    int spare;
     reads++;
+    spare = spare_of(address);
     slice = slice_of(address);
-    if (slice < 0) begin
-      fail($sformatf("GRAM: read of 0x%05h outside the case's records", address));
+    if (spare >= 0) begin
+      take_copy_read(spare, address);
+    end else if (slice < 0) begin
+      fail($sformatf("GRAM: read of 0x%05h outside the case's records and the spare area", address));
     end else begin
       if (write_position[slice] >= 0)
         fail($sformatf("GRAM: read of slice (%0d, %0d) while its write-back is under way", slice / 16, slice % 16));
       word = (address - gram_base) % RECORD_WORDS;
       line = 8 * (slice / 16) + word / SLOT_WORDS;
       index = (slice % 16) * SLOT_WORDS + word % SLOT_WORDS;
+
+      // reads of old records by the engine
+      if (!prefetch_word(slice, word)) begin
+        if (slice_spare[slice] >= 0)
+          fail($sformatf("GRAM: old record of slice (%0d, %0d) read while its new record is in spare %0d", slice / 16, slice % 16, slice_spare[slice]));
+        if (window_waits_for_spares)
+          fail($sformatf("GRAM: a new window reads slice (%0d, %0d) while %0d spares are in use", slice / 16, slice % 16, spares_in_use));
+        engine_transfer();
+      end
     end
 
     // queue the word in order
@@ -181,7 +369,7 @@ module tb_gram_model (
     return_due.push_back(due);
 
     // record the arrival of a panel line's words
-    if (slice >= 0 && line < MAX_LINES) begin
+    if (spare < 0 && slice >= 0 && line < MAX_LINES) begin
       if (!line_words_seen[line][index]) begin
         line_words_seen[line][index] = 1'b1;
         line_words_count[line]++;
@@ -192,6 +380,11 @@ module tb_gram_model (
 
   always @(posedge core_clk) begin
     bit ready_next;
+
+    // silent cycles in a zone with a spare free
+    if (wait_check && spares_in_use < SPARE_SLOTS) begin
+      for (int r = 0; r < slice_count / 16; r++) if (row_in_zone(r)) free_zone_cycles[r]++;
+    end
 
     // Judge requests in reset from the second edge of the power-on reset.
     if (core_rst_n !== 1'b1) begin

@@ -114,7 +114,7 @@ module tb_sd_checker (
     for (int c = 0; c < 16; c++) begin
       slice = 16 * row + c;
       output_versions[c] = stored_version[slice];
-      output_skip[c] = torn[slice];
+      output_skip[c] = torn[slice] && y >= torn_line[slice];
       if (write_position[slice] >= 0) begin
         fail($sformatf("SD: slice (%0d, %0d) is being written back at the strobe of line %0d", row, c, line));
         output_skip[c] = 1'b1;
