@@ -76,7 +76,7 @@ top-level testbench (see *Verification*) unless a run record is named.
      - A window 40 pixels wide and 3200 high in one slice column catches up with scanout in every slice row and then waits for it, so it runs at about 227 pixels a kilocycle.
      - major
      - A finished record waits in the single record buffer until scanout leaves its row, so the engine cannot pass scanout. In-order write-back cannot pass it either, because scanout enters row r + 1 as it leaves row r. The fix is specified in the plan (*Write-back and spare record slots*) and the interface, and is not yet in the RTL. A record finished while the prefetch is in its row goes to one of eight spare record slots in GRAM at ``SPARE_BASE`` and is copied home once the prefetch has left the row. Copies use only the recompress path's port cycles, and a window is done when its last record is home. The write-back model gives at least 999 pixels a kilocycle for one to three columns, and 908 for four, which stay in step with scanout.
-     - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measures 235 pixels a kilocycle on the frozen RTL, which stands as a listed miss in ``signoff/pending``. Runs to come with the fix are ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, tall windows of one, two and four slice columns, each started at every line from one slice row before the prefetch reaches the window's first row to two rows after and judged at 892. ``reset_copy`` will cut a copy home and a write to a spare with a core reset, and a copy with a host and an APB reset. The write-back model's own tests cover the same cases.
+     - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measures 235 pixels a kilocycle on the frozen RTL, which stands as a listed miss in ``signoff/pending``. ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4`` run windows three slice rows high of one, two and four slice columns, each started before the prefetch reaches the window's first row, as it enters, inside the zone and just past it, and judged at 892 on the lowest of the four. Each also checks that no record waits for scanout while a spare is free. ``reset_copy`` cuts a write to a spare and a copy home with a core reset, and a copy with a host and an APB reset, each followed by an access in the first cycle after it. All four fail on the RTL without spares, where the narrow windows measure 234 to 636 pixels a kilocycle. The write-back model's own tests cover the same cases.
    * - R-13 Invalid record
      - A random or torn record asks for more than 896 bits, reads into the next slot and hangs the recompress decoder.
      - major

@@ -188,23 +188,30 @@ The cases are listed below. ``GRAM_BASE`` is 0x10000 and ``BLANK_LINES`` is
 2 unless the table says otherwise. Windows are given as ``width x height``
 at ``(x1, y1)``.
 
-================= ====== ====== ============================================ ========
-Case              Active Frames Windows                                      Versions
-================= ====== ====== ============================================ ========
-``workload``      24     3      40x24 at (115, 0), (475, 0) and (835, 0),    60
-                                44x24 at (1195, 0)
-``reset_core``    16     2      40x16 at (100, 0), 40x8 at (600, 8)          36
-``reset_host``    16     2      as ``reset_core``                            36
-``reset_apb``     16     2      as ``reset_core``                            36
-``gram_stall``    24     2      none                                         48
-``straddle``      24     2      80x8 at (320, 8), slice columns 3 and 4      50
-``back_to_back``  16     2      30x4 at (190, 9), then 30x6 at (230, 10),    34
-                                both in slice (1, 2)
-``worst_case``    16     2      90x8 of noise at (630, 8)                    33
-``first_frame``   16     2      none, ``BLANK_LINES`` 3                      32
-``random_record`` 16     2      40x4 at (470, 10) on a random record         33
-``last_slice``    16     2      90x8 at (1350, 8), ``GRAM_BASE`` 0           33
-================= ====== ====== ============================================ ========
+=================== ====== ====== ============================================ ========
+Case                Active Frames Windows                                      Versions
+=================== ====== ====== ============================================ ========
+``workload``        24     3      40x24 at (115, 0), (475, 0) and (835, 0),    60
+                                  44x24 at (1195, 0)
+``reset_core``      16     2      40x16 at (100, 0), 40x8 at (600, 8)          36
+``reset_host``      16     2      as ``reset_core``                            36
+``reset_apb``       16     2      as ``reset_core``                            36
+``gram_stall``      24     2      none                                         48
+``straddle``        24     2      80x8 at (320, 8), slice columns 3 and 4      50
+``back_to_back``    16     2      30x4 at (190, 9), then 30x6 at (230, 10),    34
+                                  both in slice (1, 2)
+``worst_case``      16     2      90x8 of noise at (630, 8)                    33
+``first_frame``     16     2      none, ``BLANK_LINES`` 3                      32
+``random_record``   16     2      40x4 at (470, 10) on a random record         33
+``last_slice``      16     2      90x8 at (1350, 8), ``GRAM_BASE`` 0           33
+``narrow_window``   24     3      40x24 at (500, 0)                            51
+``narrow_window_1`` 32     6      40x24 at (500, 8), four times                76
+``narrow_window_2`` 32     6      80x24 at (500, 8), four times                88
+``narrow_window_4`` 32     6      260x24 at (500, 8), four times               112
+``reset_copy``      32     8      40x16 at (140, 8), 40x12 at (500, 12),       79
+                                  80x24 at (860, 8), 80x16 at (1220, 8),
+                                  40x8 at (320, 16)
+=================== ====== ====== ============================================ ========
 
 The workload windows touch 12 slices, or 8,640 recompressed slice pixels,
 with host pixels covering 320 or 352 of each slice's 720. The initial images

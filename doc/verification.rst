@@ -63,19 +63,42 @@ low. It checks:
 - a request that is not accepted stays, with the same address, direction and
   write data, until it is;
 - at most 24 reads are outstanding;
-- every access lies in the records of the case;
+- every access lies in the records of the case or in the spare area;
 - no record is read while its write-back is under way;
-- the writes to a record are the words ``14 x first_line`` to 111 of its next
-  version, in order, with the model's data, and every started write-back
-  ends;
-- a write-back of slice row ``r`` does not start while the prefetch fetches
-  panel lines ``8 r - 1`` to ``8 r + 7``;
+- the records of a window are written in the order of the window's walk,
+  each either home or to a free spare, and none after a reset has dropped
+  the rest of the window;
+- the writes to a record, home or to a spare, are the words ``14 x
+  first_line`` to 111 of its next version, in order, with the model's data,
+  and every started write-back ends;
+- a copy reads the oldest spare in use, from word ``14 x first_line`` in
+  order and only words already written, and writes each word home after
+  reading it, one copy at a time;
+- a write-back or a copy of slice row ``r`` does not start while the
+  prefetch fetches panel lines ``8 r - 1`` to ``8 r + 7``;
+- the engine does not read the old record of a slice whose new record is in
+  a spare, and a window started while spares are in use reads nothing until
+  they are free;
 - every line that the block writes codes in at most 896 bits and holds zeros
   after its code.
 
-The model keeps the version that the frame memory holds for each slice. The
-line-budget check walks the groups of each written line with the rate
-control of the format page, reading only the mode and size fields.
+The model keeps the version that the frame memory holds for each slice, and
+the spares in use. A spare is in use from its first word written until the
+last word of its copy home, and a core reset drops every spare. A write to a
+spare counts as the write-back of its record in the rate figures, while the
+copy does not. The line-budget check walks the groups of each written line
+with the rate control of the format page, reading only the mode and size
+fields.
+
+The narrow-window runs and ``reset_copy`` also check that no finished record
+waits for scanout while a spare is free. The bench cannot see a finished
+record, but the engine issues no transfer of its own while one waits: the
+decoder fills the merge buffer and stops reading. The bench therefore counts
+the cycles since the engine's last read of an old record or write, in which
+a spare was free and the prefetch was in the zone of a row. A record that
+then goes home after more than 100 such cycles has waited, or after more
+than 1,200 for the last record of a window, which is encoded with no read
+behind it.
 
 Scanout
 ~~~~~~~
@@ -94,8 +117,10 @@ prefetch read. It then checks, in every cycle:
   pixels of that version;
 - that the eight lines of a slice in one frame come from one version.
 
-The bench reads ``LANES`` from ``ID`` (bits 11:8) after reset and places the
-pixels as the interface page gives them. With one lane, the even pixel is
+A slice torn by a core reset during a copy must still show its lines above
+the first rewritten line, which the copy does not write. The bench reads
+``LANES`` from ``ID`` (bits 11:8) after reset and places the pixels as the
+interface page gives them. With one lane, the even pixel is
 taken on bits 29:0 and the odd one on bits 59:30.
 
 Registers and host port
@@ -105,8 +130,22 @@ Every APB transfer must end with exactly one wait state, except the first one
 after an APB reset, and ``apb_pready`` must be low during the APB reset.
 ``STATUS.BUSY`` must read 1 in the transfer right after a start. At the end
 of each window the bench expects ``DONE`` alone, checks that every touched
-slice holds its next version, and clears ``DONE``. Runs without a GRAM stall
-end with ``STATUS.UNDERRUN`` and ``UNDERRUN_COUNT`` at 0.
+slice holds its next version at home with no spare in use, and clears
+``DONE``. Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
+``UNDERRUN_COUNT`` at 0.
+
+Each read of ``STATUS`` while the bench waits for a window to end is
+compared with the spares that the GRAM port shows. ``SPARES`` must lie
+within the count of spares in use, and ``COPY`` must match a copy under way
+or none, at some cycle from 48 core cycles before the read to 16 after. The
+48 cycles cover the four APB cycles of the synchronizers and the transfer,
+and the 16 let the core count a spare a little before its first word
+reaches the port.
+
+``ID.SPARE_SLOTS`` must read 0 or 8. The runs written before the spare slots
+take both, so that they pass on the RTL without spares, and treat
+``SPARE_BASE`` as unmapped when ``SPARE_SLOTS`` reads 0. The narrow-window
+runs and ``reset_copy`` require 8.
 
 ``host_ready`` must be low during the host reset and, after four host cycles,
 during the core reset. Counting the host edges at which both reset ports are
@@ -128,74 +167,158 @@ Runs
 All runs use the case of their own name. The line period is 396 cycles in
 every run.
 
-================= ================================================================
-Run               What it does and what it checks in addition
-================= ================================================================
-``workload``      Three frames of 24 active lines while four windows of three
-                  slices each are recompressed with the host at full rate. The
-                  writes that a running window refuses (window registers,
-                  ``GRAM_BASE``, line counts, ``WIN_CMD.START``) must end with
-                  ``apb_pslverr`` and leave the registers unchanged. Prints the
-                  three figures.
-``reset_core``    A core reset while a write-back is half done, the host sends
-                  (at a twentieth of its rate) and scanout runs. The reset is
-                  released one cycle before a plain strobe, which the block
-                  must ignore. Expects ``ABORTED`` and ``TORN``, a whole frame
-                  from the next ``line_first`` without new configuration
-                  writes, and the second window right. ``TORN`` is cleared,
-                  and a second core reset that cuts the write-back of the
-                  third window must set it again.
-``reset_host``    A host reset at the same point. A pixel of the next window
-                  is offered in the first host cycle after the reset. Expects
-                  ``ABORTED`` alone, the started write-back finished whole,
-                  and the next window right, so that no pixel was lost.
-``reset_apb``     Reset values, both patterns in every writable bit, read-only
-                  registers and unmapped addresses first. Then an APB reset at
-                  the same point, with a read of ``ID`` offered in the first
-                  APB cycle after it. Expects the reset values, no new
-                  write-back, and scanout going on through the next frame
-                  with the configuration that the core holds.
-``gram_stall``    Stalls ``gram_ready`` for 100 cycles in the fetch of panel
-                  line 2 (the line stays on time), for 300 cycles ending 200
-                  cycles into the fetch of line 9 (an underrun, past the
-                  recovery limit with one lane),
-                  for 520 cycles in line 3 of the next frame (the rest of the
-                  slice row is blank), and for just long enough that line 13
-                  completes 6 cycles before its strobe (an underrun that
-                  recovers).
-                  ``UNDERRUN_COUNT`` must count the late lines, and writing 1
-                  to ``STATUS.UNDERRUN`` must clear both.
-``straddle``      Starts each window 1000 cycles (``+lead``) before the
-                  prefetch enters the window's slice row, so that its records
-                  are ready while scanout is in that row. At least one
-                  write-back must wait for the prefetch to leave.
-``back_to_back``  Two windows on slice (1, 2), the second started as soon as
-                  the first is done.
-``worst_case``    A noise window on a worst-case image: every line near the
-                  budget.
-``first_frame``   Three blanking lines. Frame 1 is the first after power-on;
-                  a core reset in frame 2 is followed by a frame that must be
-                  whole, line 0 included. A host reset is released inside
-                  that core reset, so ``host_ready`` must wait for the core.
-                  ``CTRL.SCAN_ENABLE`` is cleared
-                  early in that frame, which must still end whole, and the
-                  fourth frame must stay dark. The fifth frame has 1026
-                  blanking lines and must stay dark until a ``line_first``
-                  after six of them starts a sixth, whole frame.
-``random_record`` Four records of random words. Scanout must show the model's
-                  decode of them, and a window over one of them recompresses
-                  it.
-``last_slice``    Refused windows (``x1 + WIN_WIDTH`` of 1441, ``y1 +
-                  WIN_HEIGHT`` of 3201, zero width, zero height, page width
-                  1439) must set ``WIN_ERROR`` and write nothing. Then a window
-                  at the last slice column with ``GRAM_BASE`` 0. The bench
-                  computes the last word of slice (399, 15) as ``GRAM_BASE`` +
-                  716,799 and compares it with the model's.
-``narrow_window`` A window 40 pixels wide over all 24 active lines of slice
-                  column 5, started while the prefetch fetches slice row 0, so
-                  that each record is ready before scanout has left its row.
-                  Prints ``narrow_window_px_per_kcycle`` and does not judge it.
-================= ================================================================
+=================== ================================================================
+Run                 What it does and what it checks in addition
+=================== ================================================================
+``workload``        Three frames of 24 active lines while four windows of three
+                    slices each are recompressed with the host at full rate. The
+                    writes that a running window refuses (window registers,
+                    ``GRAM_BASE``, line counts, ``WIN_CMD.START``) must end with
+                    ``apb_pslverr`` and leave the registers unchanged. Prints the
+                    three figures.
+``reset_core``      A core reset while a write-back is half done, the host sends
+                    (at a twentieth of its rate) and scanout runs. The reset is
+                    released one cycle before a plain strobe, which the block
+                    must ignore. Expects ``ABORTED`` and ``TORN``, a whole frame
+                    from the next ``line_first`` without new configuration
+                    writes, and the second window right. ``TORN`` is cleared,
+                    and a second core reset that cuts the write-back of the
+                    third window must set it again.
+``reset_host``      A host reset at the same point. A pixel of the next window
+                    is offered in the first host cycle after the reset. Expects
+                    ``ABORTED`` alone, the started write-back finished whole,
+                    and the next window right, so that no pixel was lost.
+``reset_apb``       Reset values, both patterns in every writable bit, read-only
+                    registers and unmapped addresses first. Then an APB reset at
+                    the same point, with a read of ``ID`` offered in the first
+                    APB cycle after it. Expects the reset values, no new
+                    write-back, and scanout going on through the next frame
+                    with the configuration that the core holds.
+``gram_stall``      Stalls ``gram_ready`` for 100 cycles in the fetch of panel
+                    line 2 (the line stays on time), for 300 cycles ending 200
+                    cycles into the fetch of line 9 (an underrun, past the
+                    recovery limit with one lane),
+                    for 520 cycles in line 3 of the next frame (the rest of the
+                    slice row is blank), and for just long enough that line 13
+                    completes 6 cycles before its strobe (an underrun that
+                    recovers).
+                    ``UNDERRUN_COUNT`` must count the late lines, and writing 1
+                    to ``STATUS.UNDERRUN`` must clear both.
+``straddle``        Starts each window 1000 cycles (``+lead``) before the
+                    prefetch enters the window's slice row, so that its records
+                    are ready while scanout is in that row. At least one
+                    write-back must wait for the prefetch to leave.
+``back_to_back``    Two windows on slice (1, 2), the second started as soon as
+                    the first is done.
+``worst_case``      A noise window on a worst-case image: every line near the
+                    budget.
+``first_frame``     Three blanking lines. Frame 1 is the first after power-on;
+                    a core reset in frame 2 is followed by a frame that must be
+                    whole, line 0 included. A host reset is released inside
+                    that core reset, so ``host_ready`` must wait for the core.
+                    ``CTRL.SCAN_ENABLE`` is cleared
+                    early in that frame, which must still end whole, and the
+                    fourth frame must stay dark. The fifth frame has 1026
+                    blanking lines and must stay dark until a ``line_first``
+                    after six of them starts a sixth, whole frame.
+``random_record``   Four records of random words. Scanout must show the model's
+                    decode of them, and a window over one of them recompresses
+                    it.
+``last_slice``      Refused windows (``x1 + WIN_WIDTH`` of 1441, ``y1 +
+                    WIN_HEIGHT`` of 3201, zero width, zero height, page width
+                    1439) must set ``WIN_ERROR`` and write nothing. Then a window
+                    at the last slice column with ``GRAM_BASE`` 0. The bench
+                    computes the last word of slice (399, 15) as ``GRAM_BASE`` +
+                    716,799 and compares it with the model's.
+``narrow_window``   A window 40 pixels wide over all 24 active lines of slice
+                    column 5, started while the prefetch fetches slice row 0, so
+                    that each record is ready before scanout has left its row.
+                    Prints ``narrow_window_px_per_kcycle`` and does not judge it.
+``narrow_window_1`` A window 40 pixels wide in slice column 5 over slice rows 1
+                    to 3 of 32 active lines, run four times from four phases of
+                    scanout (see *Narrow windows* below).
+``narrow_window_2`` The same, 80 pixels wide over columns 5 and 6.
+``narrow_window_4`` The same, 260 pixels wide over columns 5 to 8, with 40 pixels
+                    of each edge column and the inner columns whole.
+``reset_copy``      Five windows of their own slices, on 32 active lines, with
+                    the resets of *Resets during copies* below.
+=================== ================================================================
+
+Narrow windows
+~~~~~~~~~~~~~~
+
+Each narrow-window run starts its window 1,287 and 198 cycles before the
+prefetch enters the zone of row 1 (the strobe of frame line ``BLANK_LINES +
+6``), 1,683 cycles after it, inside the zone, and 3,663 after it, just past
+the zone. The four starts fall in four quarters of a line. Every window
+writes the next version of the same slices, and the next start waits for the
+right point of a later frame. ``SPARE_BASE`` is set to the first word after
+the frame's records, the lowest base allowed. At least one record of the run
+must go through a spare, and the lowest rate of the four windows is printed
+and must reach 892.
+
+The panel is cut to 32 active lines to keep each run to a few seconds, so a
+window is three slice rows high. On that panel the write-back model gives
+these rates for the four starts, with the engine starting 0, 50 or 100
+cycles after the start write:
+
+======= ============== ============== ============== ==============
+Columns -1,287         -198           +1,683         +3,663
+======= ============== ============== ============== ==============
+1       1132 to 1233   950 to 1137    935 to 996     949 to 996
+2       1020 to 1029   984 to 1025    992 to 1012    992 to 1014
+4       1006 to 1013   916 to 940     1006 to 1015   1007 to 1008
+======= ============== ============== ============== ==============
+
+The model also shows that the panel height matters for four columns. A
+window four slice rows high on 40 active lines falls to 867 pixels a
+kilocycle for starts from half a line before the zone entry to a line and a
+quarter after it, and on the full panel a window 20 rows high falls to 885
+for starts between a line and a half and half a line before it. Only full-height windows hold 908 at every start. On the three-row window
+of the run, four columns started just before the entry fill all eight
+spares, and one record waits 540 cycles for a copy, which the model's 916
+includes.
+
+Resets during copies
+~~~~~~~~~~~~~~~~~~~~
+
+``reset_copy`` starts each window 300 cycles before the prefetch enters the
+zone of row 1, or 1,500 cycles after it where records of two rows must go
+through spares. It then waits for the point to reset into and fails if that
+point never comes.
+
+============================ ================================================
+Reset                        What the run expects
+============================ ================================================
+Core, during the first write ``ABORTED`` without ``TORN``, ``SPARES`` and
+to a spare (40x16 at         ``COPY`` at 0 during the reset and after it,
+(140, 8))                    the old record at home for every slice of the
+                             window, and no read of the dropped spare.
+Core, during a copy home     ``ABORTED`` and ``TORN``, ``SPARES`` and ``COPY``
+(40x12 at (500, 12), first   at 0. The torn slice shows its old lines 0 to 3
+rewritten line 4)            until the end of the run, and nothing writes it
+                             again. Slices in spares keep their old record.
+Host, during a copy while    The write under way and every copy finish, and
+records are still to write   no write starts later. Every started record is
+(80x24 at (860, 8))          home and new, the others old. ``ABORTED`` alone,
+                             and never before the last copy has ended. A
+                             pixel of the next window is offered in the first
+                             host cycle after the reset, and that window must
+                             run right.
+APB, during a copy after the The first read of ``STATUS`` after the reset
+window's last write (80x16   shows ``BUSY``, ``DONE``, ``TORN``, ``UNDERRUN``
+at (1220, 8))                and ``WIN_ERROR`` at 0, and ``SPARE_BASE`` reads
+                             0xAF000. While ``SPARES`` is not 0 a write of
+                             ``SPARE_BASE`` is refused. A window started at
+                             once (40x8 at (320, 16)) reads nothing until
+                             every spare is free, then ends with ``DONE``
+                             alone, and every record of the aborted window
+                             is home.
+============================ ================================================
+
+Each core reset is released one cycle before a plain strobe, and the frame
+from the next ``line_first`` must be whole. The checks of every run hold
+throughout, so no port accepts a transfer while its domain is in reset.
 
 Underrun classes
 ~~~~~~~~~~~~~~~~
@@ -215,8 +338,9 @@ the number of lines that are late for sure and the number of blank lines.
 Figures
 -------
 
-The ``workload`` run prints the three figures that sign-off judges, and
-``narrow_window`` prints a fourth that is recorded only.
+The ``workload`` run prints three figures that sign-off judges, the
+narrow-window runs with spares print three more, and ``narrow_window`` prints
+one that is recorded only.
 
 =================================== =====================================================
 Figure                              Measured as
@@ -234,6 +358,9 @@ Figure                              Measured as
                                     cycles since the window's previous write-back ended
 ``narrow_window_px_per_kcycle``     the same, printed by ``narrow_window``, with every
                                     write-back counted
+``narrow_window_<n>_px_per_kcycle`` the same for each window of the run, a write to a
+                                    spare counted as the write-back of its record, and
+                                    the lowest of the four windows printed
 =================================== =====================================================
 
 The recompress rate leaves out pairs of write-backs in which one waited for
@@ -260,7 +387,9 @@ R-5 Prefetch rate                   ``workload`` (no underrun, ``line_cycles``),
                                     run without a stall
 R-6 Record size                     ``worst_case``, the line-budget check of every
                                     written record, ``last_slice``
-R-12 Narrow window behind scanout   ``narrow_window`` (``narrow_window_px_per_kcycle``)
+R-12 Narrow window behind scanout   ``narrow_window`` (``narrow_window_px_per_kcycle``),
+                                    ``narrow_window_1``, ``narrow_window_2``,
+                                    ``narrow_window_4``, ``reset_copy``
 R-13 Invalid record                 ``random_record``
 R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
 R-16 Bank just before its strobe    ``gram_stall`` (line 13)
@@ -294,6 +423,28 @@ The narrow window rate is the known shortfall of R-12. Each of the three
 records is ready while scanout is still in its slice row and waits in the
 record buffer until the prefetch leaves the row, so the write-backs come
 about eight lines apart (720 pixels in 3168 cycles is 227 per 1000).
+
+The four runs for the spare record slots fail on this RTL, which reads
+``SPARE_SLOTS`` 0, as they must. They take about 9 s together.
+
+=================== ==================================================== ======
+Run                 What fails                                           Errors
+=================== ==================================================== ======
+``narrow_window_1`` ``SPARE_SLOTS``, ``SPARE_BASE``, no record through   13
+                    a spare, seven records home after 900 to 2,800
+                    silent cycles with a spare free, rate 234 (857,
+                    234, 235 and 283 for the four starts)
+``narrow_window_2`` as above, rate 327                                   15
+``narrow_window_4`` as above, rate 636                                   9
+``reset_copy``      ``SPARE_SLOTS``, ``SPARE_BASE``, nine records home   20
+                    after a wait, no write to a spare or copy to reset
+                    into, and so no ``TORN`` and ``DONE`` in place of
+                    ``ABORTED``
+=================== ==================================================== ======
+
+Sign-off's design check accepts twelve runs at most. With the sixteen runs
+of ``tb/bench.mk`` in ``design.json`` it fails (``bench/runs: 16 runs (at
+most 12)``) until runs are merged.
 
 The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an
@@ -354,6 +505,23 @@ reading and accepts nothing else:
 - The page leaves open what scanout shows of a torn record, so the bench
   checks no pixel of a torn slice until the slice is written again.
 - A host reset alone tears nothing, since the started write-back finishes.
+- A write to a spare covers the same words as a write home, ``14 x
+  first_line`` to 111 in order, at the same offsets in the spare.
+- The records of a window are written, home or to a spare, in the order of
+  its walk, because the record buffer holds one record.
+- A copy starts with its first read of the spare, so the zone rule is
+  checked there. Its writes home may then go on into the first line period
+  of the zone, in which the prefetch fetches a line of the row above.
+- A copy is the oldest one when its spare was the first of those in use to
+  be written.
+- ``TORN`` after a core reset means that a write home, a write-back or a
+  copy, had written at least one word and not its last.
+- After a host reset, ``ABORTED`` is set only once the last copy has ended,
+  so a read that shows it while the port still shows a spare in use fails.
+  A write whose first word reaches the port up to 64 core cycles after the
+  host reset is taken as started before it.
+- The first read of ``STATUS`` after an APB reset may still show the reset
+  value of ``SPARES`` and ``COPY``. Later reads must show the core.
 
 Limits of the bench
 -------------------
@@ -366,3 +534,14 @@ Limits of the bench
   low, since the reset reaches the host side through a synchronizer.
 - ``narrow_window`` covers 24 lines, not the 3200 of R-12, and its figure
   rests on two intervals between write-backs.
+- The narrow runs with spares cover three slice rows and four starts, and
+  each rate rests on two intervals for one column and eleven for four. The
+  four-column rate of a full-height window in step with scanout is not
+  reached on this panel.
+- A record that waits for scanout shows only once the engine stops
+  reading, which is up to about 1,000 cycles into the wait, so a shorter
+  wait passes the check and shows only in the rate.
+- The bench cannot tell an engine read from the prefetch's read of the same
+  word. A read of the line being fetched, or of the one before, is taken as
+  the prefetch's.
+- None of the runs for the spare slots has run on RTL that has them.

@@ -35,8 +35,8 @@ records 08 (partition) and 09 (top), made from commit `3acebfe`.
 ## Closed and open
 
 Closed:
-- RTL of every unit at full size. The top-level testbench (12 runs) passes in
-  Verilator and the simulator, with 99.4% line and 98.4% branch coverage and
+- RTL of every unit at full size. The twelve runs of the top-level testbench
+  for this RTL pass in Verilator and the simulator, with 99.4% line and 98.4% branch coverage and
   27 of 30 mutants caught (20 of 20 in control logic).
 - The partition's whole sign-off: SIGNOFF PASS (runs/08), with the kit's
   extra DRC rules.
@@ -65,7 +65,10 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   kilocycle, because each record waits in the single record buffer until
   scanout leaves its row. The fix, spare record slots in GRAM with a copy
   home, is specified in the plan and the interface, and the write-back model
-  gives at least 908 pixels a kilocycle with it. It is not in the RTL.
+  gives at least 908 pixels a kilocycle with it. It is not in the RTL. The
+  testbench's runs for it (`narrow_window_1`, `narrow_window_2`,
+  `narrow_window_4` and `reset_copy`) fail on this RTL, and sign-off's design
+  check allows twelve runs, not sixteen (doc/verification.rst).
 - The block is larger than planned (runs/01), so the 7 mm2 outline, the
   137,000 cells and the 18 SRAMs of the plan are not met. One lane a
   partition (14 SRAMs) is the count that comes nearest.
