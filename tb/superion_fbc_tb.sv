@@ -521,8 +521,10 @@ module superion_fbc_tb;
     u_apb.check(WIN_WIDTH_ADDR, 32'h0, "WIN_WIDTH");
     u_apb.check(WIN_HEIGHT_ADDR, 32'h0, "WIN_HEIGHT");
     if (spare_slots != 0) u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE");
-    u_apb.read(STATUS_ADDR, status);
-    if ((status & ~status_ignored) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
+
+    // SPARES and COPY show the core, whose copies go on through an APB reset.
+    read_status(status);
+    if ((status & ~status_ignored & ~32'hF40) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT");
     note("register reset values checked");
   endtask
@@ -1033,6 +1035,10 @@ module superion_fbc_tb;
     for (int w = 0; w < window_count; w++) begin
       entry = zone_entry(window_field(w, 5) / 8, 400 - offsets[w % 4]);
       start_window_at(w, entry + offsets[w % 4]);
+      if (w == 0) begin
+        u_apb.write_refused(SPARE_BASE_ADDR, spare_top + RECORD_WORDS);
+        u_apb.check(SPARE_BASE_ADDR, spare_top, "SPARE_BASE after a write refused while busy");
+      end
       finish_window(w);
       rate = window_rate(w);
       note($sformatf("window %0d from %0d cycles after the prefetch entered the zone of row %0d: %0d write-backs, %0d pixels a kilocycle, at most %0d spares in use",
@@ -1072,6 +1078,11 @@ module superion_fbc_tb;
     return -1;
   endfunction
 
+  localparam int SPARE_WRITE = 0;
+  localparam int COPY_HOME = 1;
+  localparam int COPY_WITH_RECORDS_LEFT = 2;
+  localparam int COPY_AFTER_LAST_WRITE = 3;
+
   task automatic wait_for(input string what, input int kind, input int words, output bit found);
     longint limit;
     limit = cycle + 4 * LINE_PERIOD * frame_lines;
@@ -1080,9 +1091,9 @@ module superion_fbc_tb;
       @(posedge core_clk);
       #0.5;
       case (kind)
-        0: found = spare_write_words() >= words && copy_spare < 0;
-        1: found = copy_words_home() >= words;
-        2: found = copy_words_home() >= words && finish_order.size() > 0;
+        SPARE_WRITE: found = spare_write_words() >= words && copy_spare < 0;
+        COPY_HOME: found = copy_words_home() >= words;
+        COPY_WITH_RECORDS_LEFT: found = copy_words_home() >= words && finish_order.size() > 0;
         default: found = copy_spare >= 0 && finish_order.size() == 0 && spare_write_words() < 0;
       endcase
     end
@@ -1158,18 +1169,18 @@ module superion_fbc_tb;
 
     // core reset during a write to a spare, with no copy under way
     start_copy_window(0, -300);
-    wait_for("write to a spare", 0, 40, found);
+    wait_for("write to a spare", SPARE_WRITE, 40, found);
     cut_with_core_reset(0, 1'b0);
 
     // core reset during a copy home
     start_copy_window(1, -300);
-    wait_for("copy home", 1, 20, found);
+    wait_for("copy home", COPY_HOME, 20, found);
     cut_with_core_reset(1, 1'b1);
 
     // Host reset during a copy, with records still to write. A start well
     // inside the zone sends records of two rows to spares.
     start_copy_window(2, 1500);
-    wait_for("copy home with records still to write", 2, 20, found);
+    wait_for("copy home with records still to write", COPY_WITH_RECORDS_LEFT, 20, found);
     #1 host_rst_n = 1'b0;
     engine_stop_cycle = cycle;
     note("host reset asserted");
@@ -1192,7 +1203,7 @@ module superion_fbc_tb;
 
     // APB reset during a copy after the last write of the window, read in the first cycle after it
     start_copy_window(3, 1500);
-    wait_for("copy home after the window's last write", 3, 0, found);
+    wait_for("copy home after the window's last write", COPY_AFTER_LAST_WRITE, 0, found);
     @(posedge apb_clk);
     #1 apb_rst_n = 1'b0;
     engine_stop_cycle = cycle;
