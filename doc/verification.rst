@@ -140,7 +140,9 @@ within the count of spares in use, and ``COPY`` must match a copy under way
 or none, at some cycle from 48 core cycles before the read to 16 after. The
 48 cycles cover the four APB cycles of the synchronizers and the transfer,
 and the 16 let the core count a spare a little before its first word
-reaches the port.
+reaches the port. The check of the reset values after an APB reset compares
+``SPARES`` and ``COPY`` in the same way, since copies go on through that
+reset.
 
 ``ID.SPARE_SLOTS`` must read 0 or 8. The runs written before the spare slots
 take both, so that they pass on the RTL without spares, and treat
@@ -253,7 +255,8 @@ prefetch enters the zone of row 1 (the strobe of frame line ``BLANK_LINES +
 the zone. The four starts fall in four quarters of a line. Every window
 writes the next version of the same slices, and the next start waits for the
 right point of a later frame. ``SPARE_BASE`` is set to the first word after
-the frame's records, the lowest base allowed. At least one record of the run
+the frame's records, the lowest base allowed, and a write to it while the
+first window runs must be refused. At least one record of the run
 must go through a spare, and the lowest rate of the four windows is printed
 and must reach 892.
 
@@ -430,12 +433,15 @@ The four runs for the spare record slots fail on this RTL, which reads
 =================== ==================================================== ======
 Run                 What fails                                           Errors
 =================== ==================================================== ======
-``narrow_window_1`` ``SPARE_SLOTS``, ``SPARE_BASE``, no record through   13
-                    a spare, seven records home after 900 to 2,800
-                    silent cycles with a spare free, rate 234 (857,
-                    234, 235 and 283 for the four starts)
-``narrow_window_2`` as above, rate 327                                   15
-``narrow_window_4`` as above, rate 636                                   9
+``narrow_window_1`` ``SPARE_SLOTS`` and ``SPARE_BASE`` (also refused     15
+                    while busy), no record through a spare, seven
+                    records home after 900 to 2,800 silent cycles
+                    with a spare free, rate 234 (857, 234, 235 and
+                    283 for the four starts)
+``narrow_window_2`` as above with nine records, rate 327 (327, 518,      17
+                    517 and 610)
+``narrow_window_4`` as above with three records, rate 636 (636, 941,     11
+                    923 and 921)
 ``reset_copy``      ``SPARE_SLOTS``, ``SPARE_BASE``, nine records home   20
                     after a wait, no write to a spare or copy to reset
                     into, and so no ``TORN`` and ``DONE`` in place of
