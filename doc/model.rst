@@ -239,37 +239,41 @@ largest difference in one component, and the fallback share counts the groups
 of every line. You can run the measurement with ``make model-quality``, which
 prints the tables below and writes them to ``build/model/quality.rst``.
 
-================= ====== ======= =========== ===============
-Image             Slices PSNR    Worst error Fallback groups
-================= ====== ======= =========== ===============
-``workload``      48     29.3 dB 64          59.1%
-``reset_core``    32     29.3 dB 64          57.2%
-``reset_host``    32     29.2 dB 64          58.1%
-``reset_apb``     32     29.6 dB 64          57.5%
-``gram_stall``    48     29.4 dB 64          57.0%
-``straddle``      48     29.1 dB 64          61.6%
-``back_to_back``  32     29.4 dB 64          57.6%
-``worst_case``    32     26.1 dB 64          95.0%
-``first_frame``   32     29.6 dB 64          56.4%
-``random_record`` 32     29.5 dB 64          57.8%
-``last_slice``    32     29.0 dB 64          62.3%
-``narrow_window`` 48     29.3 dB 64          60.4%
-all               448    29.0 dB 64          61.4%
-================= ====== ======= =========== ===============
+=================== ====== ======= =========== ===============
+Image               Slices PSNR    Worst error Fallback groups
+=================== ====== ======= =========== ===============
+``workload``        48     29.3 dB 64          59.1%
+``reset_core``      32     29.3 dB 64          57.2%
+``reset_host``      32     29.2 dB 64          58.1%
+``reset_apb``       32     29.6 dB 64          57.5%
+``gram_stall``      48     29.4 dB 64          57.0%
+``straddle``        48     29.1 dB 64          61.6%
+``back_to_back``    32     29.4 dB 64          57.6%
+``worst_case``      32     26.1 dB 64          95.0%
+``first_frame``     32     29.6 dB 64          56.4%
+``random_record``   32     29.5 dB 64          57.8%
+``last_slice``      32     29.0 dB 64          62.3%
+``narrow_window``   48     29.3 dB 64          60.4%
+``narrow_window_1`` 64     29.3 dB 64          59.6%
+``narrow_window_2`` 64     29.4 dB 64          58.0%
+``narrow_window_4`` 64     29.2 dB 64          59.6%
+``reset_copy``      64     29.4 dB 64          58.9%
+all                 704    29.1 dB 64          60.5%
+=================== ====== ======= =========== ===============
 
 ``worst_case`` holds only noise and alternating black and white, and
 ``random_record`` is measured on its image before the four random records
-replace their slices. By kind of content, over the same 448 slices:
+replace their slices. By kind of content, over the same 704 slices:
 
 ======== ====== ======= =========== ===============
 Content  Slices PSNR    Worst error Fallback groups
 ======== ====== ======= =========== ===============
-flat     52     42.0 dB 61          4.4%
-gradient 104    33.6 dB 64          26.2%
-photo    52     29.0 dB 64          61.0%
-noise    68     29.1 dB 64          93.4%
-edges    68     24.3 dB 64          96.7%
-text     104    29.6 dB 64          81.2%
+flat     84     41.8 dB 63          4.7%
+gradient 168    33.3 dB 64          26.9%
+photo    84     29.2 dB 64          61.1%
+noise    100    29.1 dB 64          93.4%
+edges    100    24.3 dB 64          96.7%
+text     168    29.6 dB 64          80.6%
 ======== ====== ======= =========== ===============
 
 A fallback group keeps the three most significant bits of each component
