@@ -1041,7 +1041,7 @@ module superion_fbc_tb;
       end
       finish_window(w);
       rate = window_rate(w);
-      note($sformatf("window %0d from %0d cycles after the prefetch entered the zone of row %0d: %0d write-backs, %0d pixels a kilocycle, at most %0d spares in use",
+      note($sformatf("window %0d from %0d cycles after the prefetch entered the zone of row %0d: %0d write-backs, %0d pixels a kilocycle, at most %0d spares in use so far",
                      w, offsets[w % 4], window_field(w, 5) / 8, writeback_done_cycles.size() - window_first_writeback[w], rate, spares_most));
       if (rate < 0) fail($sformatf("window %0d made too few write-backs to measure its rate", w));
       else if (rate < lowest) lowest = rate;
