@@ -363,6 +363,7 @@ module superion_fbc_tb;
     int highest;
     bit copy_seen;
     bit idle_seen;
+    string shown;
     wait_cycle(read_cycle + 16);
     lowest = SPARE_SLOTS + 1;
     highest = -1;
@@ -377,8 +378,9 @@ module superion_fbc_tb;
     end
     if (int'(status[11:8]) < lowest || int'(status[11:8]) > highest)
       fail($sformatf("STATUS %08h: SPARES reads %0d while the port shows %0d to %0d spares in use", status, status[11:8], lowest, highest));
+    shown = copy_seen ? "a copy under way" : "no copy";
     if ((status[COPY] === 1'b1 && !copy_seen) || (status[COPY] === 1'b0 && !idle_seen))
-      fail($sformatf("STATUS %08h: COPY reads %b while the port shows %s", status, status[COPY], copy_seen ? "a copy under way" : "no copy"));
+      fail($sformatf("STATUS %08h: COPY reads %b while the port shows %s", status, status[COPY], shown));
   endtask
 
   task automatic read_status(output logic [31:0] status);
