@@ -192,23 +192,30 @@ The cases are listed below. ``GRAM_BASE`` is 0x10000 and ``BLANK_LINES`` is
 2 unless the table says otherwise. Windows are given as ``width x height``
 at ``(x1, y1)``.
 
-================= ====== ====== ============================================ ========
-Case              Active Frames Windows                                      Versions
-================= ====== ====== ============================================ ========
-``workload``      24     3      40x24 at (115, 0), (475, 0) and (835, 0),    60
-                                44x24 at (1195, 0)
-``reset_core``    16     2      40x16 at (100, 0), 40x8 at (600, 8)          36
-``reset_host``    16     2      as ``reset_core``                            36
-``reset_apb``     16     2      as ``reset_core``                            36
-``gram_stall``    24     2      none                                         48
-``straddle``      24     2      80x8 at (320, 8), slice columns 3 and 4      50
-``back_to_back``  16     2      30x4 at (190, 9), then 30x6 at (230, 10),    34
-                                both in slice (1, 2)
-``worst_case``    16     2      90x8 of noise at (630, 8)                    33
-``first_frame``   16     2      none, ``BLANK_LINES`` 3                      32
-``random_record`` 16     2      40x4 at (470, 10) on a random record         33
-``last_slice``    16     2      90x8 at (1350, 8), ``GRAM_BASE`` 0           33
-================= ====== ====== ============================================ ========
+=================== ====== ====== ============================================ ========
+Case                Active Frames Windows                                      Versions
+=================== ====== ====== ============================================ ========
+``workload``        24     3      40x24 at (115, 0), (475, 0) and (835, 0),    60
+                                  44x24 at (1195, 0)
+``reset_core``      16     2      40x16 at (100, 0), 40x8 at (600, 8)          36
+``reset_host``      16     2      as ``reset_core``                            36
+``reset_apb``       16     2      as ``reset_core``                            36
+``gram_stall``      24     2      none                                         48
+``straddle``        24     2      80x8 at (320, 8), slice columns 3 and 4      50
+``back_to_back``    16     2      30x4 at (190, 9), then 30x6 at (230, 10),    34
+                                  both in slice (1, 2)
+``worst_case``      16     2      90x8 of noise at (630, 8)                    33
+``first_frame``     16     2      none, ``BLANK_LINES`` 3                      32
+``random_record``   16     2      40x4 at (470, 10) on a random record         33
+``last_slice``      16     2      90x8 at (1350, 8), ``GRAM_BASE`` 0           33
+``narrow_window``   24     3      40x24 at (500, 0)                            51
+``narrow_window_1`` 32     6      40x24 at (500, 8), four times                76
+``narrow_window_2`` 32     6      80x24 at (500, 8), four times                88
+``narrow_window_4`` 32     6      260x24 at (500, 8), four times               112
+``reset_copy``      32     8      40x16 at (140, 8), 40x12 at (500, 12),       79
+                                  80x24 at (860, 8), 80x16 at (1220, 8),
+                                  40x8 at (320, 16)
+=================== ====== ====== ============================================ ========
 
 The workload windows touch 12 slices, or 8,640 recompressed slice pixels,
 with host pixels covering 320 or 352 of each slice's 720. The initial images
@@ -236,37 +243,41 @@ largest difference in one component, and the fallback share counts the groups
 of every line. You can run the measurement with ``make model-quality``, which
 prints the tables below and writes them to ``build/model/quality.rst``.
 
-================= ====== ======= =========== ===============
-Image             Slices PSNR    Worst error Fallback groups
-================= ====== ======= =========== ===============
-``workload``      48     29.3 dB 64          59.1%
-``reset_core``    32     29.3 dB 64          57.2%
-``reset_host``    32     29.2 dB 64          58.1%
-``reset_apb``     32     29.6 dB 64          57.5%
-``gram_stall``    48     29.4 dB 64          57.0%
-``straddle``      48     29.1 dB 64          61.6%
-``back_to_back``  32     29.4 dB 64          57.6%
-``worst_case``    32     26.1 dB 64          95.0%
-``first_frame``   32     29.6 dB 64          56.4%
-``random_record`` 32     29.5 dB 64          57.8%
-``last_slice``    32     29.0 dB 64          62.3%
-``narrow_window`` 48     29.3 dB 64          60.4%
-all               448    29.0 dB 64          61.4%
-================= ====== ======= =========== ===============
+=================== ====== ======= =========== ===============
+Image               Slices PSNR    Worst error Fallback groups
+=================== ====== ======= =========== ===============
+``workload``        48     29.3 dB 64          59.1%
+``reset_core``      32     29.3 dB 64          57.2%
+``reset_host``      32     29.2 dB 64          58.1%
+``reset_apb``       32     29.6 dB 64          57.5%
+``gram_stall``      48     29.4 dB 64          57.0%
+``straddle``        48     29.1 dB 64          61.6%
+``back_to_back``    32     29.4 dB 64          57.6%
+``worst_case``      32     26.1 dB 64          95.0%
+``first_frame``     32     29.6 dB 64          56.4%
+``random_record``   32     29.5 dB 64          57.8%
+``last_slice``      32     29.0 dB 64          62.3%
+``narrow_window``   48     29.3 dB 64          60.4%
+``narrow_window_1`` 64     29.3 dB 64          59.6%
+``narrow_window_2`` 64     29.4 dB 64          58.0%
+``narrow_window_4`` 64     29.2 dB 64          59.6%
+``reset_copy``      64     29.4 dB 64          58.9%
+all                 704    29.1 dB 64          60.5%
+=================== ====== ======= =========== ===============
 
 ``worst_case`` holds only noise and alternating black and white, and
 ``random_record`` is measured on its image before the four random records
-replace their slices. By kind of content, over the same 448 slices:
+replace their slices. By kind of content, over the same 704 slices:
 
 ======== ====== ======= =========== ===============
 Content  Slices PSNR    Worst error Fallback groups
 ======== ====== ======= =========== ===============
-flat     52     42.0 dB 61          4.4%
-gradient 104    33.6 dB 64          26.2%
-photo    52     29.0 dB 64          61.0%
-noise    68     29.1 dB 64          93.4%
-edges    68     24.3 dB 64          96.7%
-text     104    29.6 dB 64          81.2%
+flat     84     41.8 dB 63          4.7%
+gradient 168    33.3 dB 64          26.9%
+photo    84     29.2 dB 64          61.1%
+noise    100    29.1 dB 64          93.4%
+edges    100    24.3 dB 64          96.7%
+text     168    29.6 dB 64          80.6%
 ======== ====== ======= =========== ===============
 
 A fallback group keeps the three most significant bits of each component

@@ -104,3 +104,15 @@ scheme = "synchroniser"
 from = ["u_recompress.spares_gray", "u_recompress.copy_active"]
 reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy flag as a level, each bit through its own sync_cell"
 
+# Narrow windows with spare record slots (design review row R-12)
+[[goal]]
+figure = "bench_narrow_window_1_px_per_kcycle"
+min = 892
+
+[[goal]]
+figure = "bench_narrow_window_2_px_per_kcycle"
+min = 892
+
+[[goal]]
+figure = "bench_narrow_window_4_px_per_kcycle"
+min = 892

@@ -80,7 +80,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   specification before that review, and the 24-line `narrow_window` run
   measures 1139 pixels a kilocycle with them. The rules that the review added
   are not all in the RTL yet, and the RTL with the spares has not been laid
-  out or signed off.
+  out or signed off. The bench runs for the spares (`narrow_window_1`,
+  `narrow_window_2`, `narrow_window_4` and `reset_copy`) are in the
+  testbench, and their results are given in *Verification*.
 - Seven mutants survive the draws of the clean run (*Verification*);
   none has a better test yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
