@@ -115,11 +115,7 @@
       "+test=first_frame",
       "+test=random_record",
       "+test=last_slice",
-      "+test=narrow_window",
-      "+test=narrow_window_1",
-      "+test=narrow_window_2",
-      "+test=narrow_window_4",
-      "+test=reset_copy"
+      "+test=narrow_window"
     ]
   },
   "spec": "doc/interface.rst",

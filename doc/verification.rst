@@ -449,23 +449,28 @@ aborted window drains is the one new branch that no run reaches. The
 survivors are ``read_hazard`` stuck at 0 and an inverted idle condition of a
 partition lane (``idle_count``), both described below.
 
-The four runs for the spare record slots also fail on the RTL with the
-spares, which follows the specification as it stood before review rows R-17
-to R-29. They take about 9 s together.
+The cases for the spare record slots fail on the RTL with the spares, which
+follows the specification as it stood before review rows R-17 to R-29, so
+``narrow_window`` and ``reset_apb`` fail. The figures below are from those
+two runs. Run alone, each case starts at another point of scanout's frame
+and gave 857, 901 and 863.
 
 =================== ==================================================== ======
-Run                 What fails                                           Errors
+Case                What fails                                           Errors
 =================== ==================================================== ======
 ``narrow_window_1`` ``COPY`` reads 1 while the port shows no copy, and   15
-                    the rate is 857 (857, 1124, 1059 and 1098 for the
-                    four starts)
+                    the rate is 845, below 892
 ``narrow_window_2`` ``COPY`` reads 1 while the port shows no copy. The   16
-                    rate of 901 (901, 1000, 991 and 987) meets 892
-``narrow_window_4`` ``COPY`` reads 1 while the port shows no copy, and   32
-                    the rate is 863 (863, 883, 885 and 922)
-``reset_copy``      the watchdog ends the run, since ``COPY`` still      1
-                    reads 1 after the last copy of the APB reset case
+                    rate of 900 meets 892
+``narrow_window_4`` ``COPY`` reads 1 while the port shows no copy, and   19
+                    the rate is 864, below 892
+``reset_copy``      the watchdog ends the run, since the bench waits     1
+                    for ``COPY`` and ``SPARES`` to read 0 after the
+                    last copy of the APB reset case
 =================== ==================================================== ======
+
+The cases ``narrow_window`` and ``reset_apb`` themselves pass within those
+runs.
 
 On the RTL without spares the same runs failed as follows, with the
 ``SPARE_SLOTS`` and ``SPARE_BASE`` checks, no record through a spare and no
@@ -473,9 +478,14 @@ write or copy to reset into. ``narrow_window_1`` measured 234 (15 errors),
 ``narrow_window_2`` 327 (17 errors), ``narrow_window_4`` 636 (11 errors),
 and ``reset_copy`` ended with ``DONE`` in place of ``ABORTED`` (20 errors).
 
-Sign-off's design check accepts twelve runs at most. With the sixteen runs
-of ``tb/bench.mk`` in ``design.json`` it fails (``bench/runs: 16 runs (at
-most 12)``) until runs are merged.
+Sign-off's design check accepts twelve runs at most, so two runs walk
+several cases in turn. ``narrow_window`` runs its own case and then the cases
+``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, and prints
+the figure of each. ``reset_apb`` goes on with the case ``reset_copy``. Before
+each further case the bench lets the strobes stop after a whole frame, makes
+the end-of-run checks of the case that ran, and asserts all three resets
+while it loads the next case. A case can still be run alone under its own
+name (``+test=narrow_window_2``), for example to debug it.
 
 The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
 caught by ``reset_core``. The APB side samples such a request only when an

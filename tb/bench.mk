@@ -1,8 +1,7 @@
 # Top-level testbench
 
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload reset_core reset_host reset_apb gram_stall straddle back_to_back worst_case first_frame random_record last_slice narrow_window \
-              narrow_window_1 narrow_window_2 narrow_window_4 reset_copy
+BENCH_RUNS := workload reset_core reset_host reset_apb gram_stall straddle back_to_back worst_case first_frame random_record last_slice narrow_window
 BENCH_PERIOD := 6.4549
 BENCH_RUN ?= workload
 BENCH_BINARY := $(BENCH_BUILD)/verilator/Vsuperion_fbc_tb

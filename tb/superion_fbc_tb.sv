@@ -66,6 +66,7 @@ module superion_fbc_tb;
 
   // run state
   string test;
+  string case_name;
   int frame_lines = 0;
   int touches [MAX_SLICES];
   bit slice_aborted [MAX_SLICES];
@@ -244,6 +245,7 @@ module superion_fbc_tb;
     string folder;
     folder = {"tests/cases/", name};
     note($sformatf("loading case %s", folder));
+    case_name = name;
     $readmemh({folder, "/params.hex"}, params);
     gram_base = int'(params[0]);
     blank_lines = int'(params[1]);
@@ -548,6 +550,7 @@ module superion_fbc_tb;
       u_apb.check(address[i], 32'h5A5A5A5A & mask[i], "a written register");
     end
     u_apb.write(CTRL_ADDR, 32'h0);
+
     if (spare_slots != 0) begin
       u_apb.write(SPARE_BASE_ADDR, 32'hA5A5A5A5);
       u_apb.check(SPARE_BASE_ADDR, 32'hA5A5A5A5 & 32'hFFFFF, "SPARE_BASE");
@@ -963,7 +966,7 @@ module superion_fbc_tb;
     logic [31:0] model_last [0:0];
     last_word = (16 * 399 + 15) * RECORD_WORDS + RECORD_WORDS - 1;
     if (last_word != 716799) fail($sformatf("last word of slice (399, 15) at offset %0d", last_word));
-    $readmemh({"tests/cases/", test, "/last_record.hex"}, model_last);
+    $readmemh({"tests/cases/", case_name, "/last_record.hex"}, model_last);
     if (model_last[0] !== gram_base + last_word) fail($sformatf("the model puts the last word of slice (399, 15) at 0x%05h", model_last[0]));
     if (gram_base + last_word >= GRAM_WORDS) fail("GRAM_BASE leaves no room for slice (399, 15)");
     note($sformatf("last word of slice (399, 15) at GRAM_BASE + %0d", last_word));
@@ -1051,7 +1054,7 @@ module superion_fbc_tb;
     note($sformatf("%0d records through spares, %0d copies, at most %0d spares in use, longest silence with a spare free %0d cycles",
                    spare_writes, copies_done, spares_most, longest_free_wait));
     if (spare_writes == 0) fail("no record went through a spare");
-    $display("FIGURE %s_px_per_kcycle %0d", test, lowest);
+    $display("FIGURE %s_px_per_kcycle %0d", case_name, lowest);
     if (lowest < NARROW_TARGET) fail($sformatf("lowest rate %0d pixels a kilocycle, below %0d", lowest, NARROW_TARGET));
     stop_strobes_after_frame();
   endtask
@@ -1274,7 +1277,7 @@ module superion_fbc_tb;
       if (!slice_aborted[s] && !torn[s] && stored_version[s] != first_version(s) + touches[s])
         fail($sformatf("slice (%0d, %0d) ends at version %0d, expected %0d", s / 16, s % 16, stored_version[s], first_version(s) + touches[s]));
     end
-    if (windows_done < window_count && test.substr(0, 5) != "reset_")
+    if (windows_done < window_count && case_name.substr(0, 5) != "reset_")
       note($sformatf("%0d of %0d windows ran", windows_done, window_count));
     if (!stall_run) begin
       u_apb.read(STATUS_ADDR, status);
@@ -1284,29 +1287,20 @@ module superion_fbc_tb;
     if (frame_count > 0 && lines_checked == 0) fail("no line was shown");
   endtask
 
-  // main
-  initial begin
-    longint watchdog_ns;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    note($sformatf("run %s, core clock %0.4f ns", test, core_period));
-    load_case(test);
-    if ($value$plusargs("seed=%d", seed)) note($sformatf("seed %0d", seed));
-    void'($urandom(seed));
+  // Time a case needs, from its parameters.
+  logic [31:0] case_params [0:15];
 
-    // watchdog
-    watchdog_ns = longint'((frame_count + 4) * frame_lines * LINE_PERIOD * core_period) + 60000 * window_count + 100000;
-    if (test == "first_frame") watchdog_ns += longint'(3 * frame_lines * LINE_PERIOD * core_period);
-    if (test.substr(0, 5) == "reset_") watchdog_ns += longint'(6 * frame_lines * LINE_PERIOD * core_period);
-    if (test == "straddle") watchdog_ns += longint'(2 * window_count * frame_lines * LINE_PERIOD * core_period);
-    fork
-      begin
-        #(watchdog_ns * 1.0);
-        fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
-        end_run();
-      end
-    join_none
+  function automatic longint case_budget_ns(input string name, input longint frames, input longint lines, input longint windows);
+    longint budget;
+    budget = longint'((frames + 4) * lines * LINE_PERIOD * core_period) + 60000 * windows + 100000;
+    if (name == "first_frame") budget += longint'(3 * lines * LINE_PERIOD * core_period);
+    if (name.substr(0, 5) == "reset_") budget += longint'(6 * lines * LINE_PERIOD * core_period);
+    if (name == "straddle") budget += longint'(2 * windows * lines * LINE_PERIOD * core_period);
+    return budget;
+  endfunction
 
-    // resets, asserted after time 0 so that their edges reach the flops
+  // Assert the three resets after time 0, so that their edges reach the flops.
+  task automatic reset_all();
     #1;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
@@ -1317,17 +1311,86 @@ module superion_fbc_tb;
     @(negedge core_clk) core_rst_n = 1'b1;
     repeat (4) @(posedge apb_clk);
     identify();
+  endtask
+
+  // Close the case that ran and start the next one of the same run from a
+  // full reset. The strobes stop first, so that no frame is cut.
+  task automatic next_case(input string name);
+    final_checks();
+    if (strobes_on) stop_strobes_after_frame();
+    wait_strobes_done();
+    note($sformatf("case %s ends, %0d errors so far", case_name, errors));
+    wait_check = 1'b0;
+    first_strobe_cycle = -1;
+    generator_line = 0;
+    generator_frames = 0;
+    u_host.send_limit = 0;
+    u_host.gap_percent = 0;
+    u_host.skip_to(0);
+    #1;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    load_case(name);
+    reset_all();
+  endtask
+
+  // Cases that a run walks after its own
+  function automatic void later_cases(input string run, ref string names [$]);
+    names.delete();
+    if (run == "narrow_window") names = '{"narrow_window_1", "narrow_window_2", "narrow_window_4"};
+    if (run == "reset_apb") names = '{"reset_copy"};
+  endfunction
+
+  // main
+  initial begin
+    longint watchdog_ns;
+    string names [$];
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    note($sformatf("run %s, core clock %0.4f ns", test, core_period));
+    load_case(test);
+    if ($value$plusargs("seed=%d", seed)) note($sformatf("seed %0d", seed));
+    void'($urandom(seed));
+
+    // watchdog over every case of the run
+    later_cases(test, names);
+    watchdog_ns = case_budget_ns(test, frame_count, frame_lines, window_count);
+    foreach (names[i]) begin
+      $readmemh({"tests/cases/", names[i], "/params.hex"}, case_params);
+      watchdog_ns += case_budget_ns(names[i], longint'(case_params[3]), longint'(case_params[1]) + longint'(case_params[2]), longint'(case_params[4]));
+    end
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
+        end_run();
+      end
+    join_none
+
+    reset_all();
 
     case (test)
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();
-      "reset_apb": run_reset_apb();
+      "reset_apb": begin
+        run_reset_apb();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          run_reset_copy();
+        end
+      end
       "gram_stall": run_gram_stall();
       "straddle": run_straddle();
       "first_frame": run_first_frame();
       "last_slice": run_last_slice();
-      "narrow_window": run_narrow_window();
+      "narrow_window": begin
+        run_narrow_window();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          run_narrow_phases();
+        end
+      end
       "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
       "reset_copy": run_reset_copy();
       "back_to_back", "worst_case", "random_record": run_stream(1'b0);

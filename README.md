@@ -80,9 +80,11 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   specification before that review, and the 24-line `narrow_window` run
   measures 1139 pixels a kilocycle with them. The rules that the review added
   are not all in the RTL yet, and the RTL with the spares has not been laid
-  out or signed off. The bench runs for the spares (`narrow_window_1`,
-  `narrow_window_2`, `narrow_window_4` and `reset_copy`) are in the
-  testbench, and their results are given in *Verification*.
+  out or signed off. The bench cases for the spares (`narrow_window_1`,
+  `narrow_window_2`, `narrow_window_4` and `reset_copy`) are walked by the
+  runs `narrow_window` and `reset_apb`, which fail on `STATUS.COPY`, on the
+  one- and four-column rates (845 and 864 against 892) and on a hang after
+  the APB reset during a copy (*Verification*).
 - Seven mutants survive the draws of the clean run (*Verification*);
   none has a better test yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
