@@ -194,8 +194,9 @@ Run                 What it does and what it checks in addition
                     is offered in the first host cycle after the reset. Expects
                     ``ABORTED`` alone, the started write-back finished whole,
                     and the next window right, so that no pixel was lost.
-``reset_apb``       Reset values, both patterns in every writable bit, read-only
-                    registers and unmapped addresses first. Then an APB reset at
+``reset_apb``       Reset values, both patterns in every writable bit, writes of
+                    1 and 0x1000 to ``BLANK_LINES``, which must be refused,
+                    read-only registers and unmapped addresses first. Then an APB reset at
                     the same point, with a read of ``ID`` offered in the first
                     APB cycle after it. Expects the reset values, no new
                     write-back, and scanout going on through the next frame

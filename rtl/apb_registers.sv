@@ -139,7 +139,8 @@ module apb_registers (
 
   assign start_request = write_access && (apb_paddr == ADDRESS_WIN_CMD) && apb_pwdata[0];
   assign refused = (busy && ((write_access && guarded) || start_request))
-                || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && (busy || (spares_in_use != 4'd0)));
+                || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && (busy || (spares_in_use != 4'd0)))
+                || (write_access && (apb_paddr == ADDRESS_BLANK_LINES) && (apb_pwdata[11:0] < 12'd2));
   assign write_enable = write_access && !refused;
 
   // window origin: the page width is 1440 = 32 x 45

@@ -551,6 +551,13 @@ module superion_fbc_tb;
     end
     u_apb.write(CTRL_ADDR, 32'h0);
 
+    // BLANK_LINES below 2 is refused and kept
+    u_apb.write(BLANK_LINES_ADDR, 32'd60);
+    u_apb.write_refused(BLANK_LINES_ADDR, 32'd1);
+    u_apb.write_refused(BLANK_LINES_ADDR, 32'h1000);
+    u_apb.check(BLANK_LINES_ADDR, 32'd60, "BLANK_LINES after a refused write");
+    u_apb.write(BLANK_LINES_ADDR, 32'd2);
+    u_apb.check(BLANK_LINES_ADDR, 32'd2, "BLANK_LINES");
     if (spare_slots != 0) begin
       u_apb.write(SPARE_BASE_ADDR, 32'hA5A5A5A5);
       u_apb.check(SPARE_BASE_ADDR, 32'hA5A5A5A5 & 32'hFFFFF, "SPARE_BASE");
