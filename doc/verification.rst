@@ -233,7 +233,9 @@ Run                 What it does and what it checks in addition
                     it.
 ``last_slice``      Refused windows (``x1 + WIN_WIDTH`` of 1441, ``y1 +
                     WIN_HEIGHT`` of 3201, zero width, zero height, page width
-                    1439) must set ``WIN_ERROR`` and write nothing. Then a window
+                    1439, and a frame one word past the 20-bit address space
+                    with ``SPARE_BASE`` 0) must set ``WIN_ERROR`` and write
+                    nothing. Then a window
                     at the last slice column with ``GRAM_BASE`` 0. The bench
                     computes the last word of slice (399, 15) as ``GRAM_BASE`` +
                     716,799 and compares it with the model's.

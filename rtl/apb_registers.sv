@@ -172,7 +172,7 @@ module apb_registers (
 
   assign window_right = 12'(origin_x) + 12'(window_width);
   assign window_bottom = 14'(origin_y) + 14'(window_height);
-  // spare area inside the address space and clear of the frame's records
+  // frame and spare area inside the address space and apart
   logic        spare_fits;
   logic [20:0] spare_end;
   logic [20:0] frame_end;
@@ -183,6 +183,7 @@ module apb_registers (
                    && ((spare_end <= 21'(gram_base)) || (21'(spare_base) >= frame_end));
 
   assign window_fits = spare_fits
+                    && (frame_end <= 21'h100000)
                     && (page_width == 11'd1440)
                     && (window_width != 11'd0)
                     && (window_height != 12'd0)

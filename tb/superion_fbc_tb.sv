@@ -983,6 +983,16 @@ module superion_fbc_tb;
     refused_window(0, 1440, 0, 8, "zero width");
     refused_window(0, 1440, 90, 0, "zero height");
     refused_window(0, 1439, 90, 8, "page width 1439");
+
+    // a frame past the 20-bit address space, with the spares clear of it
+    if (spare_slots != 0) begin
+      u_apb.write(SPARE_BASE_ADDR, 32'h0);
+      u_apb.write(ACTIVE_LINES_ADDR, active_lines);
+      u_apb.write(GRAM_BASE_ADDR, 32'h100000 - 224 * active_lines + 1);
+      refused_window(0, 1440, 90, 8, "a frame one word past the address space");
+      u_apb.write(GRAM_BASE_ADDR, gram_base);
+      u_apb.write(SPARE_BASE_ADDR, SPARE_RESET_BASE);
+    end
     run_stream(1'b0);
     note($sformatf("highest GRAM word written 0x%05h", u_gram.highest_write));
   endtask
