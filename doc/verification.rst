@@ -461,16 +461,17 @@ and gave 857, 901 and 863.
 =================== ==================================================== ======
 Case                What fails                                           Errors
 =================== ==================================================== ======
-``narrow_window_1`` ``COPY`` reads 1 while the port shows no copy, and   15
-                    the rate is 845, below 892
-``narrow_window_2`` ``COPY`` reads 1 while the port shows no copy. The   16
-                    rate of 900 meets 892
-``narrow_window_4`` ``COPY`` reads 1 while the port shows no copy, and   19
-                    the rate is 864, below 892
-``reset_copy``      the watchdog ends the run, since the bench waits     1
-                    for ``COPY`` and ``SPARES`` to read 0 after the
-                    last copy of the APB reset case
+``narrow_window_1`` the rate is 845, below 892                           1
+``narrow_window_2`` nothing, at a rate of 900                            0
+``narrow_window_4`` the rate is 864, below 892                           1
+``reset_copy``      the watchdog ends the run. After the APB reset       1
+                    during a copy, every copy reaches home, but the
+                    window started after the reset never ends
 =================== ==================================================== ======
+
+Before ``STATUS.COPY`` was taken from the first read of the spare, it read 1
+from the decision of a copy, which can wait a few hundred cycles behind the
+engine's writes, and the three narrow cases gave 15, 16 and 19 errors.
 
 The cases ``narrow_window`` and ``reset_apb`` themselves pass within those
 runs.

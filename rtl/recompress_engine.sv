@@ -32,6 +32,7 @@ module recompress_engine (
   output logic               writeback_active,
   output logic [8:0]         writeback_row,
   output logic               copy_active,
+  output logic               copy_under_way,
   output logic [8:0]         copy_row,
   output logic [3:0]         spares_gray
 );
@@ -870,6 +871,18 @@ module recompress_engine (
         copy_active <= 1'b0;
       end
       copy_reserved <= copy_reserved + 3'(copy_read_loaded) - 3'(copy_pop);
+    end
+  end
+
+  // STATUS.COPY counts a copy from its first read of the spare, not from the
+  // decision, which can wait behind the engine's writes for a few hundred cycles.
+  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_under_way <= 1'b0;
+    end else if (copy_done) begin
+      copy_under_way <= 1'b0;
+    end else if (load_copy_read) begin
+      copy_under_way <= 1'b1;
     end
   end
 

@@ -105,6 +105,7 @@ module superion_fbc (
   logic        win_torn;
   logic        stat_underrun;
   logic        copy_active;
+  logic        copy_under_way;
   logic [8:0]  copy_row;
   logic [3:0]  spares_gray;
 
@@ -136,7 +137,7 @@ module superion_fbc (
     .win_aborted      (win_aborted),
     .win_torn         (win_torn),
     .stat_underrun    (stat_underrun),
-    .stat_copy        (copy_active),
+    .stat_copy        (copy_under_way),
     .stat_spares_gray (spares_gray)
   );
 
@@ -187,6 +188,7 @@ module superion_fbc (
     .writeback_active (writeback_active),
     .writeback_row    (writeback_row),
     .copy_active      (copy_active),
+    .copy_under_way   (copy_under_way),
     .copy_row         (copy_row),
     .spares_gray      (spares_gray)
   );

@@ -101,7 +101,7 @@ reason = "request and acknowledge levels of the status pulse synchronizers"
 # Spare state to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_recompress.spares_gray", "u_recompress.copy_active"]
+from = ["u_recompress.spares_gray", "u_recompress.copy_under_way"]
 reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy flag as a level, each bit through its own sync_cell"
 
 # Narrow windows with spare record slots (design review row R-12)
