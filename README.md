@@ -82,9 +82,22 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   are not all in the RTL yet, and the RTL with the spares has not been laid
   out or signed off. The bench cases for the spares (`narrow_window_1`,
   `narrow_window_2`, `narrow_window_4` and `reset_copy`) are walked by the
-  runs `narrow_window` and `reset_apb`, which fail on `STATUS.COPY`, on the
-  one- and four-column rates (845 and 864 against 892) and on a hang after
-  the APB reset during a copy (*Verification*).
+  runs `narrow_window` and `reset_apb`, which fail on the one- and four-column
+  rates (845 and 864 against 892) and on a hang after the APB reset during a
+  copy (*Verification*). The RTL does not yet follow these rules of the
+  amended interface and plan:
+  - `STATUS.BUSY` does not include the core's engine-active level, so it
+    reads 0 after an APB reset while writes and copies still run, and the
+    refusal of `SPARE_BASE` follows `BUSY` and `SPARES` instead of that level.
+  - A host or APB reset lets every record in a spare be copied home, where
+    the records whose copy has not started should be dropped.
+  - A `START` after a write to `GRAM_BASE` does not wait in the core for the
+    new value to take effect.
+  - The lanes' clock gate follows the window's own enable rather than the
+    engine-active level.
+  - `TORN` comes from flags kept through the core reset and reported once the
+    core is back, not from a home-write level held four APB cycles.
+  - The copy FIFO holds four words, where the plan gives eight.
 - Seven mutants survive the draws of the clean run (*Verification*);
   none has a better test yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
