@@ -61,11 +61,14 @@ module host_fifo (
   logic [8:0]  write_gray;
   logic [8:0]  read_gray_host;
   logic [8:0]  read_pointer_host;
+  logic [8:0]  stored;
   logic [9:0]  occupied;
 
   assign accept = host_valid && host_ready;
   assign read_pointer_host = from_gray(read_gray_host);
-  assign occupied = 10'(write_pointer - read_pointer_host) + 10'(staged);
+  // Take the pointer difference at nine bits, so that it wraps with the pointers.
+  assign stored = write_pointer - read_pointer_host;
+  assign occupied = 10'(stored) + 10'(staged);
 
   // Register host_ready with one entry of margin, so that host_valid only
   // reaches the staging flops and the pointer increment.
