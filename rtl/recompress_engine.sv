@@ -531,21 +531,16 @@ module recompress_engine (
     end
   end
 
-  // Zone of a row: the prefetch fetches lines 8r - 1 to 8r + 7. Within one
-  // line of that range a write home goes ahead of reads.
+  // zone of a row: the prefetch fetches lines 8r - 1 to 8r + 7
   logic signed [13:0] prefetch_position;
   logic signed [13:0] row_top;
   logic               prefetch_in_row;
-  logic               prefetch_near_row;
 
   assign prefetch_position = {prefetch_line[12], prefetch_line};
   assign row_top = $signed({2'b00, slice_row[writeback_index], 3'b000});
   assign prefetch_in_row = prefetch_active
                         && (prefetch_position >= (row_top - 14'sd1))
                         && (prefetch_position <= (row_top + 14'sd7));
-  assign prefetch_near_row = prefetch_active
-                          && (prefetch_position >= (row_top - 14'sd2))
-                          && (prefetch_position <= (row_top + 14'sd7));
 
   // spare record slots, taken and freed in order
   logic [3:0]  spare_head;
@@ -638,7 +633,7 @@ module recompress_engine (
   assign read_hazard = record_held && (slice_address[writeback_index] == slice_address[read_index]);
   assign read_candidate = running && (read_slice != allocated) && (read_reserved < 4'(READ_CREDITS)) && !read_hazard;
   assign write_candidate = write_active && ((rc_req && rc_we && !rc_copy) ? out_next_valid : out_valid);
-  assign write_first = word_blocked || !running || (writeback_active && prefetch_near_row);
+  assign write_first = word_blocked || !running || (writeback_active && prefetch_in_row);
   assign copy_write_candidate = copy_active && !copy_write_loaded && ((rc_req && rc_we && rc_copy) ? (copy_count > 3'd1) : copy_valid);
   assign copy_read_candidate = copy_active && !copy_setup && !copy_read_loaded && (copy_read_left != 7'd0) && (copy_reserved < 3'(COPY_CREDITS));
   assign copy_candidate = copy_write_candidate || copy_read_candidate;
@@ -798,7 +793,7 @@ module recompress_engine (
                     && (prefetch_position <= (head_top + 14'sd7));
   assign copy_top = $signed({2'b00, copy_row, 3'b000});
   assign copy_first = prefetch_active
-                   && (prefetch_position >= (copy_top - 14'sd2))
+                   && (prefetch_position >= (copy_top - 14'sd1))
                    && (prefetch_position <= (copy_top + 14'sd7));
   assign copy_start = !copy_active && (spare_head != spare_written) && !head_in_row;
   assign copy_pop = granted && rc_we && rc_copy;
