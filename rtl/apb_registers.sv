@@ -25,7 +25,8 @@ module apb_registers (
   output logic        win_abort,
   input  logic        win_done,
   input  logic        win_aborted,
-  input  logic        win_torn,
+  input  logic        stat_active,
+  input  logic        stat_home_write,
   input  logic        stat_underrun,
   input  logic        stat_copy,
   input  logic [3:0]  stat_spares_gray
@@ -67,14 +68,25 @@ module apb_registers (
   logic        window_error;
   logic [15:0] underrun_count;
 
-  // spare state from the core, the count in Gray code
+  // engine state from the core, the spare count in Gray code
+  // These levels take the core's reset, not the APB reset, so that they
+  // read 0 at once in a core reset and show the core right after an APB reset.
+  logic       engine_active;
   logic       copy_running;
   logic [3:0] spares_gray;
   logic [3:0] spares_in_use;
+  logic       status_busy;
+
+  sync_cell u_active_sync (
+    .clk   (apb_clk),
+    .rst_n (core_rst_n),
+    .d     (stat_active),
+    .q     (engine_active)
+  );
 
   sync_cell u_copy_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (core_rst_n),
     .d     (stat_copy),
     .q     (copy_running)
   );
@@ -82,11 +94,46 @@ module apb_registers (
   for (genvar i = 0; i < 4; i++) begin : g_spares_sync
     sync_cell u_spares_sync (
       .clk   (apb_clk),
-      .rst_n (apb_rst_n),
+      .rst_n (core_rst_n),
       .d     (stat_spares_gray[i]),
       .q     (spares_gray[i])
     );
   end
+
+  assign status_busy = busy || engine_active;
+
+  // home-write level, held four cycles after it falls
+  logic       home_write_level;
+  logic [2:0] home_write_hold;
+  logic       home_write_seen;
+  logic       core_up;
+
+  sync_cell u_home_write_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (stat_home_write),
+    .q     (home_write_level)
+  );
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      home_write_hold <= 3'd0;
+    end else if (home_write_level) begin
+      home_write_hold <= 3'd4;
+    end else if (home_write_hold != 3'd0) begin
+      home_write_hold <= home_write_hold - 3'd1;
+    end
+  end
+
+  assign home_write_seen = home_write_level || (home_write_hold != 3'd0);
+
+  // core reset as the APB side sees it, low at once
+  sync_cell u_core_up_sync (
+    .clk   (apb_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_up)
+  );
 
   assign spares_in_use = {spares_gray[3],
                           ^spares_gray[3:2],
@@ -138,8 +185,8 @@ module apb_registers (
   end
 
   assign start_request = write_access && (apb_paddr == ADDRESS_WIN_CMD) && apb_pwdata[0];
-  assign refused = (busy && ((write_access && guarded) || start_request))
-                || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && (busy || (spares_in_use != 4'd0)))
+  assign refused = (status_busy && ((write_access && guarded) || start_request))
+                || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && status_busy)
                 || (write_access && (apb_paddr == ADDRESS_BLANK_LINES) && (apb_pwdata[11:0] < 12'd2));
   assign write_enable = write_access && !refused;
 
@@ -194,7 +241,6 @@ module apb_registers (
   // status events from the core
   logic done_event;
   logic aborted_event;
-  logic torn_event;
   logic underrun_event;
   logic core_restarted;
 
@@ -214,15 +260,6 @@ module apb_registers (
     .dest_clk     (apb_clk),
     .dest_rst_n   (apb_rst_n),
     .dest_pulse   (aborted_event)
-  );
-
-  pulse_sync u_torn_sync (
-    .source_clk   (core_clk),
-    .source_rst_n (core_rst_n),
-    .source_pulse (win_torn),
-    .dest_clk     (apb_clk),
-    .dest_rst_n   (apb_rst_n),
-    .dest_pulse   (torn_event)
   );
 
   pulse_sync u_underrun_sync (
@@ -314,7 +351,7 @@ module apb_registers (
   logic start_accepted;
 
   assign status_write = write_enable && (apb_paddr == ADDRESS_STATUS);
-  assign start_accepted = start_request && !busy && window_fits;
+  assign start_accepted = start_request && !status_busy && window_fits;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -358,9 +395,9 @@ module apb_registers (
     end else begin
       done <= done_event || (done && !clear_bits[1]);
       aborted <= aborted_event || (core_restarted && busy) || (aborted && !clear_bits[2]);
-      torn <= torn_event || (torn && !clear_bits[3]);
+      torn <= (!core_up && home_write_seen) || (torn && !clear_bits[3]);
       underrun <= underrun_event || (underrun && !clear_bits[4]);
-      window_error <= (start_request && !busy && !window_fits) || (window_error && !clear_bits[5]);
+      window_error <= (start_request && !status_busy && !window_fits) || (window_error && !clear_bits[5]);
       if (clear_bits[4]) begin
         underrun_count <= underrun_event ? 16'd1 : 16'd0;
       end else if (underrun_event && (underrun_count != 16'hFFFF)) begin
@@ -384,7 +421,7 @@ module apb_registers (
       ADDRESS_WIN_PAGE_WIDTH: read_value = {21'd0, page_width};
       ADDRESS_WIN_WIDTH: read_value = {21'd0, window_width};
       ADDRESS_WIN_HEIGHT: read_value = {20'd0, window_height};
-      ADDRESS_STATUS: read_value = {20'd0, spares_in_use, 1'b0, copy_running, window_error, underrun, torn, aborted, done, busy};
+      ADDRESS_STATUS: read_value = {20'd0, spares_in_use, 1'b0, copy_running, window_error, underrun, torn, aborted, done, status_busy};
       ADDRESS_UNDERRUN_COUNT: read_value = {16'd0, underrun_count};
       default: read_value = 32'd0;
     endcase

@@ -16,10 +16,11 @@ module recompress_engine (
   input  logic               win_abort,
   input  logic [19:0]        cfg_gram_base,
   input  logic [19:0]        cfg_spare_base,
+  input  logic [19:0]        frame_gram_base,
   output logic               win_done,
   output logic               win_aborted,
-  output logic               win_torn,
-  output logic               busy,
+  output logic               engine_active,
+  output logic               home_write,
   output logic               rc_req,
   output logic               rc_we,
   output logic [19:0]        rc_addr,
@@ -39,7 +40,7 @@ module recompress_engine (
 
   localparam int SLOTS = 4;
   localparam int READ_CREDITS = 8;
-  localparam int COPY_CREDITS = 4;
+  localparam int COPY_CREDITS = 8;
   localparam int SPARES = superion_pkg::SPARE_SLOTS;
 
   typedef enum logic [2:0] {
@@ -92,15 +93,15 @@ module recompress_engine (
 
   assign running = (state == RUN);
   assign clear = (state == CLEAN);
-  assign busy = (state != IDLE);
 
-  // A start that arrives while an aborted window still drains waits here
-  assign begin_window = (state == IDLE) && (win_start || start_pending);
+  // A start waits here while an aborted window drains, and until scanout
+  // takes a new GRAM_BASE at line_first, so that both address one frame.
+  assign begin_window = (state == IDLE) && (win_start || start_pending) && !win_abort && (frame_gram_base == cfg_gram_base);
 
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       start_pending <= 1'b0;
-    end else if (begin_window) begin
+    end else if (begin_window || win_abort) begin
       start_pending <= 1'b0;
     end else if (win_start) begin
       start_pending <= 1'b1;
@@ -608,13 +609,16 @@ module recompress_engine (
 
   // copy state
   logic        copy_start;
+  logic        copy_cancel;
+  logic        drop_spare;
+  logic        dropping;
   logic        copy_setup;
   logic        copy_done;
   logic        copy_pop;
   logic        copy_valid;
-  logic [2:0]  copy_count;
+  logic [3:0]  copy_count;
   logic [63:0] copy_data;
-  logic [2:0]  copy_reserved;
+  logic [3:0]  copy_reserved;
   logic [6:0]  copy_offset;
   logic [6:0]  copy_read_left;
   logic [6:0]  copy_write_left;
@@ -634,8 +638,8 @@ module recompress_engine (
   assign read_candidate = running && (read_slice != allocated) && (read_reserved < 4'(READ_CREDITS)) && !read_hazard;
   assign write_candidate = write_active && ((rc_req && rc_we && !rc_copy) ? out_next_valid : out_valid);
   assign write_first = word_blocked || !running || (writeback_active && prefetch_in_row);
-  assign copy_write_candidate = copy_active && !copy_write_loaded && ((rc_req && rc_we && rc_copy) ? (copy_count > 3'd1) : copy_valid);
-  assign copy_read_candidate = copy_active && !copy_setup && !copy_read_loaded && (copy_read_left != 7'd0) && (copy_reserved < 3'(COPY_CREDITS));
+  assign copy_write_candidate = copy_active && !copy_write_loaded && ((rc_req && rc_we && rc_copy) ? (copy_count > 4'd1) : copy_valid);
+  assign copy_read_candidate = copy_active && !copy_setup && !copy_read_loaded && (copy_read_left != 7'd0) && (copy_reserved < 4'(COPY_CREDITS));
   assign copy_candidate = copy_write_candidate || copy_read_candidate;
 
   // port order: an urgent write home, then reads, the engine's write and the copy
@@ -766,7 +770,7 @@ module recompress_engine (
       if (writeback_done && write_to_spare) begin
         spare_written <= spare_written + 4'd1;
       end
-      if (copy_done) begin
+      if (copy_done || drop_spare) begin
         spare_head <= spare_head + 4'd1;
       end
       spares_gray <= spares_used ^ (spares_used >> 1);
@@ -795,7 +799,12 @@ module recompress_engine (
   assign copy_first = prefetch_active
                    && (prefetch_position >= (copy_top - 14'sd1))
                    && (prefetch_position <= (copy_top + 14'sd7));
-  assign copy_start = !copy_active && (spare_head != spare_written) && !head_in_row;
+  assign copy_start = !copy_active && (spare_head != spare_written) && !head_in_row && !dropping;
+
+  // An abort drops a copy that has not read its spare yet, with the spares
+  // behind it, one a cycle so that the Gray count steps by one.
+  assign copy_cancel = dropping && copy_active && !copy_under_way && !load_copy_read;
+  assign drop_spare = dropping && !write_active && !copy_active && !spares_empty;
   assign copy_pop = granted && rc_we && rc_copy;
   assign copy_done = grant_seen && grant_last && grant_copy;
 
@@ -834,7 +843,7 @@ module recompress_engine (
       copy_write_left <= 7'd0;
       copy_read_address <= 20'd0;
       copy_write_address <= 20'd0;
-      copy_reserved <= 3'd0;
+      copy_reserved <= 4'd0;
     end else begin
       copy_read_loaded <= load_copy_read;
       copy_write_loaded <= load_copy_write;
@@ -862,10 +871,10 @@ module recompress_engine (
           copy_write_left <= copy_write_left - 7'd1;
         end
       end
-      if (copy_done) begin
+      if (copy_done || copy_cancel) begin
         copy_active <= 1'b0;
       end
-      copy_reserved <= copy_reserved + 3'(copy_read_loaded) - 3'(copy_pop);
+      copy_reserved <= copy_reserved + 4'(copy_read_loaded) - 4'(copy_pop);
     end
   end
 
@@ -896,12 +905,16 @@ module recompress_engine (
 
   // window control and aborts
   logic       abort_request;
-  logic       flush_host;
+  logic       apb_abort;
   logic [1:0] settle_count;
   logic       drained;
 
   assign abort_request = win_abort || !writer_up;
-  assign host_flush = clear && flush_host;
+  assign dropping = (state == DRAIN);
+
+  // Empty the host FIFO at the APB reset itself, so that pixels that the
+  // host sends for the next window while the drain runs are kept.
+  assign host_flush = win_abort;
   assign drained = !write_active && !rc_req && (reads_outstanding == 5'd0) && spares_empty;
   assign lane_reset_next = ((state == DRAIN) && drained) || (state == CLEAN);
 
@@ -911,7 +924,7 @@ module recompress_engine (
     if (!engine_rst_n) begin
       state <= IDLE;
       lane_enable <= 1'b1;
-      flush_host <= 1'b0;
+      apb_abort <= 1'b0;
       settle_count <= 2'd0;
       win_done <= 1'b0;
       win_aborted <= 1'b0;
@@ -933,7 +946,7 @@ module recompress_engine (
             win_done <= 1'b1;
           end else if (abort_request) begin
             state <= DRAIN;
-            flush_host <= win_abort;
+            apb_abort <= win_abort;
           end
         end
 
@@ -954,8 +967,8 @@ module recompress_engine (
           end else if (!host_flushing) begin
             state <= IDLE;
             lane_enable <= 1'b0;
-            flush_host <= 1'b0;
-            win_aborted <= !flush_host;
+            apb_abort <= 1'b0;
+            win_aborted <= !apb_abort;
           end
         end
 
@@ -964,44 +977,20 @@ module recompress_engine (
     end
   end
 
-  // Keep the torn flags out of the core reset: each is set for a whole write
-  // home and reported once the core is back, so a core reset that cuts a
-  // write-back or a copy still shows in STATUS.TORN. Only the host reset
-  // clears them.
-  logic torn_rst_n;
-  logic torn_write;
-  logic torn_copy;
-  logic core_alive;
-  logic torn_report;
+  // engine-active and home-write levels for STATUS
+  logic writeback_active_next;
+  logic copy_active_next;
 
-  assign torn_rst_n = scan_mode ? host_rst_n : writer_up;
-  assign torn_report = (torn_write || torn_copy) && !writeback_active && !copy_active && core_alive;
-
-  always_ff @(posedge core_clk or negedge torn_rst_n) begin
-    if (!torn_rst_n) begin
-      torn_write <= 1'b0;
-      torn_copy <= 1'b0;
-    end else begin
-      if (send_start && !prefetch_in_row) begin
-        torn_write <= 1'b1;
-      end else if ((writeback_done && !write_to_spare) || torn_report) begin
-        torn_write <= 1'b0;
-      end
-      if (copy_start) begin
-        torn_copy <= 1'b1;
-      end else if (copy_done || torn_report) begin
-        torn_copy <= 1'b0;
-      end
-    end
-  end
+  assign writeback_active_next = send_start ? !prefetch_in_row : (writeback_active && !writeback_done);
+  assign copy_active_next = copy_start || (copy_active && !copy_done && !copy_cancel);
 
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      core_alive <= 1'b0;
-      win_torn <= 1'b0;
+      engine_active <= 1'b0;
+      home_write <= 1'b0;
     end else begin
-      core_alive <= 1'b1;
-      win_torn <= torn_report;
+      engine_active <= begin_window || (state != IDLE);
+      home_write <= writeback_active_next || copy_active_next;
     end
   end
 

@@ -33,7 +33,8 @@ module scanout_control (
   input  logic [8:0]                                      copy_row,
   output logic signed [12:0]                              prefetch_line,
   output logic                                            prefetch_active,
-  output logic                                            stat_underrun
+  output logic                                            stat_underrun,
+  output logic [19:0]                                     frame_gram_base
 );
 
   import superion_pkg::*;
@@ -525,5 +526,7 @@ module scanout_control (
       prefetch_active <= running;
     end
   end
+
+  assign frame_gram_base = gram_base;
 
 endmodule

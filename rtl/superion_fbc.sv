@@ -102,7 +102,8 @@ module superion_fbc (
   logic        win_abort;
   logic        win_done;
   logic        win_aborted;
-  logic        win_torn;
+  logic        engine_active;
+  logic        home_write;
   logic        stat_underrun;
   logic        copy_active;
   logic        copy_under_way;
@@ -135,14 +136,15 @@ module superion_fbc (
     .win_abort        (win_abort),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
-    .win_torn         (win_torn),
+    .stat_active      (engine_active),
+    .stat_home_write  (home_write),
     .stat_underrun    (stat_underrun),
     .stat_copy        (copy_under_way),
     .stat_spares_gray (spares_gray)
   );
 
   // recompress host windows
-  logic               recompress_busy;
+  logic [19:0]        frame_gram_base;
   logic               rc_req;
   logic               rc_we;
   logic [19:0]        rc_addr;
@@ -172,10 +174,11 @@ module superion_fbc (
     .win_abort        (win_abort),
     .cfg_gram_base    (cfg_gram_base),
     .cfg_spare_base   (cfg_spare_base),
+    .frame_gram_base  (frame_gram_base),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
-    .win_torn         (win_torn),
-    .busy             (recompress_busy),
+    .engine_active    (engine_active),
+    .home_write       (home_write),
     .rc_req           (rc_req),
     .rc_we            (rc_we),
     .rc_addr          (rc_addr),
@@ -274,7 +277,8 @@ module superion_fbc (
     .copy_row                  (copy_row),
     .prefetch_line             (prefetch_line),
     .prefetch_active           (prefetch_active),
-    .stat_underrun             (stat_underrun)
+    .stat_underrun             (stat_underrun),
+    .frame_gram_base           (frame_gram_base)
   );
 
   // capture partition status on the top side of the boundary

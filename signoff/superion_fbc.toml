@@ -79,7 +79,7 @@ reason = "Gray-coded FIFO pointers that change one bit a step, each bit through 
 scheme = "reset"
 from = ["u_core_reset.second_stage", "u_host_reset.second_stage"]
 modes = ["func"]
-reason = "each side of the host FIFO stays in reset while the other side is, and takes the other reset as a level through a sync_cell"
+reason = "each side of the host FIFO stays in reset while the other side is, and takes the other reset as a level through a sync_cell; the core reset also clears the APB side's engine-active, copy and spare-count synchronizers and its core-up sync_cell, whose inputs are 0 while the core is in reset"
 
 # APB configuration handshake
 [[crossing]]
@@ -95,14 +95,14 @@ reason = "carried configuration and window fields, loaded only while no request 
 # Status pulses to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.u_done_sync.request", "u_registers.u_aborted_sync.request", "u_registers.u_torn_sync.request", "u_registers.u_underrun_sync.request", "u_registers.u_done_sync.acknowledge", "u_registers.u_aborted_sync.acknowledge", "u_registers.u_torn_sync.acknowledge", "u_registers.u_underrun_sync.acknowledge"]
+from = ["u_registers.u_done_sync.request", "u_registers.u_aborted_sync.request", "u_registers.u_underrun_sync.request", "u_registers.u_done_sync.acknowledge", "u_registers.u_aborted_sync.acknowledge", "u_registers.u_underrun_sync.acknowledge"]
 reason = "request and acknowledge levels of the status pulse synchronizers"
 
 # Spare state to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_recompress.spares_gray", "u_recompress.copy_under_way"]
-reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy flag as a level, each bit through its own sync_cell"
+from = ["u_recompress.spares_gray", "u_recompress.copy_under_way", "u_recompress.engine_active", "u_recompress.home_write"]
+reason = "the count of spares in use in Gray code, which changes one bit a step, and the copy, engine-active and home-write flags as levels, each bit through its own sync_cell"
 
 # Narrow windows with spare record slots (design review row R-12)
 [[goal]]

@@ -35,7 +35,8 @@ module apb_registers_smoke_tb;
   logic        win_abort;
   logic        win_done = 1'b0;
   logic        win_aborted = 1'b0;
-  logic        win_torn = 1'b0;
+  logic        stat_active = 1'b0;
+  logic        stat_home_write = 1'b0;
   logic        stat_underrun = 1'b0;
   logic        stat_copy = 1'b0;
   logic [3:0]  stat_spares_gray = 4'd0;
@@ -66,7 +67,8 @@ module apb_registers_smoke_tb;
     .win_abort        (win_abort),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
-    .win_torn         (win_torn),
+    .stat_active      (stat_active),
+    .stat_home_write  (stat_home_write),
     .stat_underrun    (stat_underrun),
     .stat_copy        (stat_copy),
     .stat_spares_gray (stat_spares_gray)
@@ -141,8 +143,10 @@ module apb_registers_smoke_tb;
   endtask
 
   // copy flag and Gray-coded spare count from the core, then time to cross
+  // A core with a spare in use or a copy under way is active.
   task automatic spares_from_core(input bit copy, input logic [3:0] count);
     @(posedge core_clk);
+    stat_active <= copy || (count != 4'd0);
     stat_copy <= copy;
     stat_spares_gray <= count ^ (count >> 1);
     repeat (4) @(posedge apb_clk);
@@ -195,10 +199,10 @@ module apb_registers_smoke_tb;
 
     $display("spare state from the core");
     spares_from_core(1'b1, 4'd8);
-    check_register(12'h034, 32'h840, 1'b0);
+    check_register(12'h034, 32'h841, 1'b0);
     for (int count = 7; count >= 0; count--) begin
       spares_from_core(1'b0, 4'(count));
-      check_register(12'h034, 32'(count) << 8, 1'b0);
+      check_register(12'h034, (32'(count) << 8) | 32'(count != 0), 1'b0);
     end
 
     $display("unmapped addresses");

@@ -55,7 +55,7 @@ module recompress_smoke_tb;
   logic               win_abort;
   logic               win_done;
   logic               win_aborted;
-  logic               win_torn;
+  logic               home_write;
   logic               busy;
   logic               rc_req;
   logic               rc_we;
@@ -89,10 +89,11 @@ module recompress_smoke_tb;
     .win_abort        (win_abort),
     .cfg_gram_base    (gram_base),
     .cfg_spare_base   (gram_base + 20'(SPARE_OFFSET)),
+    .frame_gram_base  (gram_base),
     .win_done         (win_done),
     .win_aborted      (win_aborted),
-    .win_torn         (win_torn),
-    .busy             (busy),
+    .engine_active    (busy),
+    .home_write       (home_write),
     .rc_req           (rc_req),
     .rc_we            (rc_we),
     .rc_addr          (rc_addr),
@@ -285,7 +286,7 @@ module recompress_smoke_tb;
     start_window(number);
     while (!win_done) begin
       @(posedge core_clk);
-      if (win_aborted || win_torn) begin
+      if (win_aborted) begin
         $display("ERROR cycle %0d: window %0d reported aborted or torn", cycle, number);
         errors++;
       end
