@@ -86,8 +86,10 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   over 10,000 cells. The partition's ran with them.
 - In the top's RTL comparison, 16 of 48,010 points rest on random cycles
   rather than a proof, all in the merge buffer's port data.
-- The hand-off views and their readback (*Integration notes*) come from the
-  layouts of commit `3acebfe`, not from the clean run.
+- The block is 1621.62 um high, not a multiple of the 1.68 um reserved-track
+  pitch, so a chip must place it R0 or MY to keep the Metal5 reserve in line
+  (*Integration notes*). The hand-off views were read back from the clean
+  run's layouts, but no release has been made.
 
 ## Using the repository
 
