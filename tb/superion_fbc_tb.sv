@@ -347,37 +347,63 @@ module superion_fbc_tb;
     if (spare_slots != 0 && spare_slots != SPARE_SLOTS) fail($sformatf("SPARE_SLOTS %0d is not %0d", spare_slots, SPARE_SLOTS));
   endtask
 
-  // history of the spares and the copy as the GRAM port shows them
-  localparam int HISTORY = 128;
-  int spares_history [HISTORY];
-  bit copy_history [HISTORY];
+  // APB side as the bench knows it
+  bit window_clear = 1'b1;
+  longint apb_release_cycle = 0;
 
-  always @(posedge core_clk) begin
-    spares_history[int'(cycle % HISTORY)] = spares_in_use;
-    copy_history[int'(cycle % HISTORY)] = copy_spare >= 0;
-  end
+  // The levels behind STATUS show the core of at most four APB cycles before
+  // a read. Take the port's state from 48 core cycles before the end of the
+  // transfer to 16 after, because the core may count a spare a few cycles
+  // before its first word reaches the port. In the same span after an APB
+  // reset the synchronizers may still give their reset values.
+  function automatic bit after_apb_reset(input longint read_cycle);
+    return read_cycle < apb_release_cycle + 48;
+  endfunction
 
-  // STATUS shows the core of at most four APB cycles before the read. Take the
-  // port's state from 48 cycles before the read to 16 after, because the core
-  // may count a spare a few cycles before its first word reaches the port.
-  task automatic check_spare_status(input logic [31:0] status, input longint read_cycle);
+  // BUSY at a read or write: 1 when the port shows the engine active
+  // throughout, 0 when no window is open and the port shows it idle
+  // throughout, 2 when either can be right.
+  task automatic busy_verdict(input longint read_cycle, input bit clear, output int verdict);
+    bit all_sure;
+    bit any_maybe;
+    wait_cycle(read_cycle + 16);
+    all_sure = 1'b1;
+    any_maybe = 1'b0;
+    for (longint c = read_cycle - 48; c <= read_cycle + 16; c++) begin
+      if (c < 0) continue;
+      if (!active_sure_history[int'(c % HISTORY)]) all_sure = 1'b0;
+      if (active_maybe_history[int'(c % HISTORY)]) any_maybe = 1'b1;
+    end
+    if (after_apb_reset(read_cycle)) all_sure = 1'b0;
+    if (all_sure) verdict = 1;
+    else if (clear && !any_maybe) verdict = 0;
+    else verdict = 2;
+  endtask
+
+  task automatic check_status_levels(input logic [31:0] status, input longint read_cycle, input bit clear);
     int lowest;
     int highest;
+    int verdict;
     bit copy_seen;
     bit idle_seen;
     string shown;
-    wait_cycle(read_cycle + 16);
+    busy_verdict(read_cycle, clear, verdict);
+    if (verdict == 1 && status[BUSY] !== 1'b1)
+      fail($sformatf("STATUS %08h: BUSY reads 0 while the port shows a write, a copy or a spare in use throughout", status));
+    if (verdict == 0 && status[BUSY] !== 1'b0)
+      fail($sformatf("STATUS %08h: BUSY reads 1 with no window started and the port idle throughout", status));
     lowest = SPARE_SLOTS + 1;
     highest = -1;
     copy_seen = 1'b0;
-    idle_seen = 1'b0;
+    idle_seen = after_apb_reset(read_cycle);
     for (longint c = read_cycle - 48; c <= read_cycle + 16; c++) begin
       if (c < 0) continue;
-      if (spares_history[int'(c % HISTORY)] < lowest) lowest = spares_history[int'(c % HISTORY)];
-      if (spares_history[int'(c % HISTORY)] > highest) highest = spares_history[int'(c % HISTORY)];
+      if (spares_low_history[int'(c % HISTORY)] < lowest) lowest = spares_low_history[int'(c % HISTORY)];
+      if (spares_high_history[int'(c % HISTORY)] > highest) highest = spares_high_history[int'(c % HISTORY)];
       if (copy_history[int'(c % HISTORY)]) copy_seen = 1'b1;
       else idle_seen = 1'b1;
     end
+    if (after_apb_reset(read_cycle)) lowest = 0;
     if (int'(status[11:8]) < lowest || int'(status[11:8]) > highest)
       fail($sformatf("STATUS %08h: SPARES reads %0d while the port shows %0d to %0d spares in use", status, status[11:8], lowest, highest));
     shown = copy_seen ? "a copy under way" : "no copy";
@@ -387,11 +413,36 @@ module superion_fbc_tb;
 
   task automatic read_status(output logic [31:0] status);
     longint read_cycle;
+    bit clear;
+    clear = window_clear;
     u_apb.read(STATUS_ADDR, status);
     read_cycle = cycle;
+    if (status[BUSY] === 1'b0) window_clear = 1'b1;
     fork
-      check_spare_status(status, read_cycle);
+      check_status_levels(status, read_cycle, clear);
     join_none
+  endtask
+
+  // Write a register that BUSY guards and judge the answer by the port.
+  task automatic judged_write(input logic [11:0] address, input logic [31:0] data, input string name,
+                              output logic refused, inout int sure_refusals);
+    logic [31:0] ignored;
+    longint write_cycle;
+    int verdict;
+    bit clear;
+    string outcome;
+    string expected;
+    clear = window_clear;
+    if (address == WIN_CMD_ADDR) window_clear = 1'b0;
+    u_apb.transfer(1'b1, address, data, ignored, refused);
+    write_cycle = cycle;
+    busy_verdict(write_cycle, clear, verdict);
+    if (verdict == 1 && refused !== 1'b1) fail($sformatf("APB: write of %s performed while the port shows the engine active throughout", name));
+    if (verdict == 1) sure_refusals++;
+    if (address == WIN_CMD_ADDR && refused === 1'b1) window_clear = clear;
+    outcome = (refused === 1'b1) ? "refused" : "performed";
+    expected = (verdict == 1) ? "1" : (verdict == 0) ? "0" : "0 or 1";
+    note($sformatf("write of %s %s, BUSY expected %s", name, outcome, expected));
   endtask
 
   task automatic program_window(input int window);
@@ -415,6 +466,7 @@ module superion_fbc_tb;
     end
     engine_stop_cycle = -1;
     window_waits_for_spares = spares_in_use > 0;
+    window_clear = 1'b0;
     u_apb.write(WIN_CMD_ADDR, 32'd1);
     window_start_cycle[window] = cycle;
     window_first_writeback[window] = writeback_done_cycles.size();
@@ -526,9 +578,9 @@ module superion_fbc_tb;
     u_apb.check(WIN_HEIGHT_ADDR, 32'h0, "WIN_HEIGHT");
     if (spare_slots != 0) u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE");
 
-    // SPARES and COPY show the core, whose copies go on through an APB reset.
+    // BUSY, SPARES and COPY show the core, whose writes and copies go on through an APB reset.
     read_status(status);
-    if ((status & ~status_ignored & ~32'hF40) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
+    if ((status & ~status_ignored & ~32'hF41) !== 32'h0) fail($sformatf("APB: STATUS reads %08h, expected 00000000", status));
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT");
     note("register reset values checked");
   endtask
@@ -592,6 +644,7 @@ module superion_fbc_tb;
     u_apb.write(WIN_PAGE_WIDTH_ADDR, page_width);
     u_apb.write(WIN_WIDTH_ADDR, width);
     u_apb.write(WIN_HEIGHT_ADDR, height);
+    window_clear = 1'b0;
     u_apb.write(WIN_CMD_ADDR, 32'd1);
     for (int i = 0; i < 20; i++) begin
       u_apb.read(STATUS_ADDR, status);
@@ -689,7 +742,7 @@ module superion_fbc_tb;
   endtask
 
   // Tear a write-back of 'window' with a core reset, and expect ABORTED and TORN.
-  task automatic tear_window(input int window);
+  task automatic tear_window(input int window, input bit with_host_reset);
     logic [31:0] status;
     int torn_before;
     torn_before = torn_count;
@@ -701,17 +754,24 @@ module superion_fbc_tb;
     // core reset in mid-traffic, with a request on the port
     do @(posedge core_clk); while (gram_req !== 1'b1);
     #1 core_rst_n = 1'b0;
-    note("core reset asserted");
+    if (with_host_reset) host_rst_n = 1'b0;
+    note(with_host_reset ? "core and host resets asserted together" : "core reset asserted");
     host_follows_window(window + 1);
     u_host.gap_percent = 0;
     for_window_slices(window, 1'b1);
     core_cycles(30);
+    if (with_host_reset) begin
+      @(negedge host_clk);
+      host_rst_n = 1'b1;
+      note("host reset released inside the core reset");
+    end
     release_core_reset();
     arm_scanout();
 
     // aborted window, torn record reported
     wait_idle(status);
     if (torn_count == torn_before) fail("the core reset tore no write-back");
+    if (torn_expected != 1) fail("the core reset came before the write home had stood for four APB cycles");
     if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b1)
       fail($sformatf("STATUS %08h after the core reset in window %0d, expected ABORTED and TORN", status, window));
     clear_status(32'h3e);
@@ -723,13 +783,14 @@ module superion_fbc_tb;
     configure();
     arm_scanout();
     start_strobes(1000);
-    tear_window(0);
+    tear_window(0, 1'b0);
     frames_before = u_sd.frames_complete;
     run_windows(1, 1, 1'b0);
     wait (u_sd.frames_complete > frames_before);
 
-    // A second torn write-back must set TORN again after the clear.
-    tear_window(2);
+    // A second torn write-back must set TORN again after the clear, with a
+    // host reset that comes together with the core reset.
+    tear_window(2, 1'b1);
     whole_frame_after(u_sd.frames_complete);
   endtask
 
@@ -746,6 +807,7 @@ module superion_fbc_tb;
 
     // host reset in mid-traffic, pixel offered in the first cycle after it
     #1 host_rst_n = 1'b0;
+    abort_window();
     note("host reset asserted");
     host_follows_window(1);
     u_host.gap_percent = 0;
@@ -759,6 +821,7 @@ module superion_fbc_tb;
     wait_idle(status);
     if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0)
       fail($sformatf("STATUS %08h after the host reset, expected ABORTED alone", status));
+    check_aborted_slices(0);
     clear_status(32'h3e);
     if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
     whole_frame_after(frames_before);
@@ -783,6 +846,8 @@ module superion_fbc_tb;
     // APB reset in mid-traffic, read offered in the first cycle after it
     @(posedge apb_clk);
     #1 apb_rst_n = 1'b0;
+    abort_window();
+    window_clear = 1'b1;
     note("APB reset asserted");
     u_host.send_limit = u_host.next_index + 1;
     u_host.gap_percent = 0;
@@ -790,6 +855,7 @@ module superion_fbc_tb;
     repeat (4) @(posedge apb_clk);
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
+    apb_release_cycle = cycle;
     u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
     if (data !== id_value || error !== 1'b0) fail($sformatf("APB: first read after the reset gives %08h, pslverr %b", data, error));
     note("APB reset released, read in the first cycle completed");
@@ -803,9 +869,10 @@ module superion_fbc_tb;
     frames_before = u_sd.frames_complete;
     wait (u_sd.frames_complete > frames_before);
     if (writebacks_started != started) fail("window still writes back after the APB reset");
-    u_apb.read(STATUS_ADDR, status);
+    read_status(status);
     note($sformatf("STATUS %08h once the window is aborted", status));
     if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0) fail($sformatf("STATUS %08h after the APB reset", status));
+    check_aborted_slices(0);
 
     // Flush the pixels the aborted window left in the host FIFO with a host
     // reset, since an abort alone does not empty it.
@@ -907,6 +974,31 @@ module superion_fbc_tb;
     if (status[UNDERRUN] !== (count != 0)) fail($sformatf("STATUS %08h with UNDERRUN_COUNT %0d", status, count));
     clear_status(32'h10);
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after clearing STATUS.UNDERRUN");
+  endtask
+
+  // Start the first window before any strobe, right after configure() has
+  // written GRAM_BASE. The start must wait in the core for the line_first
+  // that brings the new GRAM_BASE in, and read nothing before it.
+  task automatic run_back_to_back();
+    logic [31:0] status;
+    int reads_before;
+    configure();
+    u_host.send_limit = host_pixel_count;
+    start_window(0);
+    reads_before = u_gram.reads;
+    core_cycles(1000);
+    read_status(status);
+    if (status[BUSY] !== 1'b1) fail($sformatf("STATUS %08h while the start waits for line_first, BUSY should be set", status));
+    arm_scanout();
+    start_strobes(frame_count);
+    wait (first_strobe_cycle >= 0);
+    if (u_gram.reads != reads_before)
+      fail($sformatf("window 0 made %0d reads after a write to GRAM_BASE and before the next line_first", u_gram.reads - reads_before));
+    else
+      note("window 0 waited for the line_first after the write to GRAM_BASE");
+    finish_window(0);
+    if (window_count > 1) run_windows(1, window_count - 1, 1'b0);
+    wait_strobes_done();
   endtask
 
   // Start each window so that its first record is ready soon after the
@@ -1116,30 +1208,32 @@ module superion_fbc_tb;
         SPARE_WRITE: found = spare_write_words() >= words && copy_spare < 0;
         COPY_HOME: found = copy_words_home() >= words;
         COPY_WITH_RECORDS_LEFT: found = copy_words_home() >= words && finish_order.size() > 0;
-        default: found = copy_spare >= 0 && finish_order.size() == 0 && spare_write_words() < 0;
+        default: found = copy_spare >= 0 && finish_order.size() == 0 && spare_write_words() < 0 && copy_words_home() <= words;
       endcase
     end
     if (!found) fail($sformatf("no %s to reset into", what));
     else note($sformatf("%s: spares in use %0d, copy of spare %0d, %0d records of the window not started", what, spares_in_use, copy_spare, finish_order.size()));
   endtask
 
-  // Check the home of each slice of an aborted window. A host or APB reset
-  // lets every started write reach home, and a core reset drops the spares.
-  task automatic check_aborted_slices(input int window, input bit core_reset);
+  // Check the home of each slice of an aborted window. A record is new at
+  // home when its write home or its copy ran whole. A record in a spare whose
+  // copy had not started, and one whose write never started, is old.
+  task automatic check_aborted_slices(input int window);
     int slice;
-    bit want_new;
-    bit want_old;
+    longint limit;
+    limit = cycle + 400;
+    while (drop_pending && cycle < limit) @(posedge core_clk);
     for (int r = window_field(window, 5) / 8; r <= (window_field(window, 5) + window_field(window, 3) - 1) / 8; r++) begin
       for (int c = window_field(window, 4) / 90; c <= (window_field(window, 4) + window_field(window, 2) - 1) / 90; c++) begin
         slice = 16 * r + c;
         if (torn[slice]) continue;
         if (slice_spare[slice] >= 0) fail($sformatf("slice (%0d, %0d) is still in spare %0d", r, c, slice_spare[slice]));
-        want_old = !record_started[slice] || (core_reset && spare_dropped[slice]);
-        want_new = record_started[slice] && !core_reset;
-        if (want_new && stored_version[slice] != first_version(slice) + 1)
-          fail($sformatf("slice (%0d, %0d) had started its write and holds version %0d at home", r, c, stored_version[slice]));
-        if (want_old && stored_version[slice] != first_version(slice))
+        if (record_started[slice] && !spare_dropped[slice]) begin
+          if (stored_version[slice] != first_version(slice) + 1)
+            fail($sformatf("slice (%0d, %0d) went home whole and holds version %0d at home", r, c, stored_version[slice]));
+        end else if (stored_version[slice] != first_version(slice)) begin
           fail($sformatf("slice (%0d, %0d) holds version %0d at home, expected its old record", r, c, stored_version[slice]));
+        end
       end
     end
   endtask
@@ -1166,13 +1260,17 @@ module superion_fbc_tb;
     release_core_reset();
     arm_scanout();
 
+    // TORN follows the home-write level, so the run needs a copy that has
+    // stood for four APB cycles, or no write home near the reset.
     wait_idle(status);
     if (copy_cut && torn_count == torn_before) fail("the core reset cut no copy");
     if (!copy_cut && torn_count != torn_before) fail("the core reset cut a write home as well");
-    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== (torn_count != torn_before)
+    if (copy_cut && torn_expected != 1) fail("the core reset came before the copy had stood for four APB cycles");
+    if (!copy_cut && torn_expected != 0) fail("a write home or a copy may have been decided or under way near the core reset");
+    if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || (torn_expected != 2 && status[TORN] !== (torn_expected == 1))
         || status[COPY] !== 1'b0 || status[11:8] !== 4'd0)
       fail($sformatf("STATUS %08h after the core reset in window %0d, expected %s", status, window, expected));
-    check_aborted_slices(window, 1'b1);
+    check_aborted_slices(window);
     clear_status(32'h3e);
     note($sformatf("window %0d aborted by the core reset, STATUS %08h, cleared", window, status));
   endtask
@@ -1181,6 +1279,10 @@ module superion_fbc_tb;
     logic [31:0] status;
     logic [31:0] data;
     logic error;
+    logic refused;
+    logic start_refused;
+    int refusals;
+    longint limit;
     bit found;
     require_spares();
     configure();
@@ -1204,7 +1306,7 @@ module superion_fbc_tb;
     start_copy_window(2, 1500);
     wait_for("copy home with records still to write", COPY_WITH_RECORDS_LEFT, 20, found);
     #1 host_rst_n = 1'b0;
-    engine_stop_cycle = cycle;
+    abort_window();
     note("host reset asserted");
     host_follows_window(3);
     repeat (30) @(posedge host_clk);
@@ -1214,57 +1316,62 @@ module superion_fbc_tb;
     for_window_slices(2, 1'b1);
     forever begin
       read_status(status);
-      if (status[ABORTED] === 1'b1 && (spares_in_use != 0 || copy_spare >= 0))
-        fail($sformatf("STATUS %08h with %0d spares still in use after the host reset", status, spares_in_use));
+      if (status[ABORTED] === 1'b1 && (home_write_active() || spare_write_active() || copy_spare >= 0 || spares_in_use > spares_dropping))
+        fail($sformatf("STATUS %08h while the port still shows a write, a copy or a spare in use after the host reset", status));
       if (status[BUSY] === 1'b0) break;
     end
     if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0)
       fail($sformatf("STATUS %08h after the host reset, expected ABORTED alone", status));
-    check_aborted_slices(2, 1'b0);
+    check_aborted_slices(2);
     clear_status(32'h3e);
 
-    // APB reset during a copy after the last write of the window, read in the first cycle after it
+    // APB reset early in a copy after the last write of the window, read in the first cycle after it
     start_copy_window(3, 1500);
-    wait_for("copy home after the window's last write", COPY_AFTER_LAST_WRITE, 0, found);
+    wait_for("copy home after the window's last write", COPY_AFTER_LAST_WRITE, 16, found);
     @(posedge apb_clk);
     #1 apb_rst_n = 1'b0;
-    engine_stop_cycle = cycle;
+    abort_window();
+    window_clear = 1'b1;
     note($sformatf("APB reset asserted with %0d spares in use", spares_in_use));
     for_window_slices(3, 1'b1);
     repeat (4) @(posedge apb_clk);
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
+    apb_release_cycle = cycle;
     u_apb.transfer(1'b0, STATUS_ADDR, 32'h0, data, error, 1'b1);
-
-    // The first read may still give the reset value of SPARES and COPY.
-    if (data[11:8] !== 4'd0 || data[COPY] !== 1'b0) begin
-      fork
-        check_spare_status(data, cycle);
-      join_none
-    end
+    fork
+      check_status_levels(data, cycle, 1'b1);
+    join_none
     note($sformatf("APB reset released, STATUS %08h in the first cycle", data));
-    if (error !== 1'b0 || data[BUSY] !== 1'b0 || data[DONE] !== 1'b0 || data[TORN] !== 1'b0 || data[UNDERRUN] !== 1'b0 || data[WIN_ERROR] !== 1'b0)
+    if (error !== 1'b0 || data[DONE] !== 1'b0 || data[TORN] !== 1'b0 || data[UNDERRUN] !== 1'b0 || data[WIN_ERROR] !== 1'b0)
       fail($sformatf("APB: STATUS reads %08h, pslverr %b, in the first cycle after the APB reset", data, error));
     u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE after the APB reset");
 
-    // SPARE_BASE is refused while a spare is in use
+    // While the copy runs, BUSY refuses SPARE_BASE, the window registers and START.
+    refusals = 0;
+    judged_write(SPARE_BASE_ADDR, SPARE_RESET_BASE + 'h1000, "SPARE_BASE", refused, refusals);
+    u_apb.check(SPARE_BASE_ADDR, (refused === 1'b1) ? SPARE_RESET_BASE : SPARE_RESET_BASE + 'h1000, "SPARE_BASE after the write");
+    judged_write(WIN_WIDTH_ADDR, window_field(4, 2), "WIN_WIDTH", refused, refusals);
+    u_apb.check(WIN_WIDTH_ADDR, (refused === 1'b1) ? 32'h0 : window_field(4, 2), "WIN_WIDTH after the write");
+    judged_write(WIN_CMD_ADDR, 32'd1, "WIN_CMD.START", start_refused, refusals);
     read_status(status);
-    if (status[11:8] != 0) begin
-      u_apb.write_refused(SPARE_BASE_ADDR, SPARE_RESET_BASE + 'h1000);
-      u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE after a refused write");
-    end else begin
-      note("spares free before SPARE_BASE could be written");
-    end
+    if (start_refused === 1'b1 && status[WIN_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %08h after a START ignored while busy, WIN_ERROR should stay 0", status));
+    if (refusals < 3) fail($sformatf("only %0d of the three writes came while the port showed the engine active", refusals));
 
-    // A window started now waits in the core until every spare is free.
+    // BUSY falls once the copy has ended and the other spares are dropped.
+    limit = cycle + 4 * LINE_PERIOD * frame_lines;
+    while (status[BUSY] !== 1'b0 && cycle < limit) read_status(status);
+    if (status[BUSY] !== 1'b0) fail("STATUS.BUSY never clears after the APB reset");
+    note($sformatf("BUSY reads 0 again, %0d copies in all", copies_done));
+    check_aborted_slices(3);
+
+    // A window started once BUSY reads 0 runs and ends with DONE alone.
     configure();
+    u_apb.write(SPARE_BASE_ADDR, SPARE_RESET_BASE);
+    clear_status(32'h3e);
     host_follows_window(4);
     start_window(4);
-    if (!window_waits_for_spares) note("copies ended before the next window started");
-    do read_status(status); while (status[11:8] != 0 || status[COPY] !== 1'b0);
-    check_aborted_slices(3, 1'b0);
-    repeat (8) @(posedge apb_clk);
-    clear_status(32'h4);
     finish_window(4);
     whole_frame_after(u_sd.frames_complete);
   endtask
@@ -1289,6 +1396,8 @@ module superion_fbc_tb;
   task automatic final_checks();
     logic [31:0] status;
     logic [31:0] count;
+    if (spare_write_active()) fail("a write to a spare never finished");
+    if (spares_in_use != 0) fail($sformatf("%0d spares still in use at the end of the case", spares_in_use));
     for (int s = 0; s < slice_count; s++) begin
       if (write_position[s] >= 0) fail($sformatf("write-back of slice (%0d, %0d) never finished", s / 16, s % 16));
       if (!slice_aborted[s] && !torn[s] && stored_version[s] != first_version(s) + touches[s])
@@ -1319,11 +1428,14 @@ module superion_fbc_tb;
   // Assert the three resets after time 0, so that their edges reach the flops.
   task automatic reset_all();
     #1;
+    level_lag = int'($ceil(4 * 40.0 / core_period)) + 8;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     #200;
     @(negedge apb_clk) apb_rst_n = 1'b1;
+    window_clear = 1'b1;
+    apb_release_cycle = cycle;
     @(negedge host_clk) host_rst_n = 1'b1;
     @(negedge core_clk) core_rst_n = 1'b1;
     repeat (4) @(posedge apb_clk);
@@ -1410,7 +1522,8 @@ module superion_fbc_tb;
       end
       "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
       "reset_copy": run_reset_copy();
-      "back_to_back", "worst_case", "random_record": run_stream(1'b0);
+      "back_to_back": run_back_to_back();
+      "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
     endcase
     final_checks();

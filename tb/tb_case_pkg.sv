@@ -71,6 +71,30 @@ package tb_case_pkg;
   int spares_most = 0;
   int spare_writes = 0;
 
+  // host or APB reset during a window, and the spares that it drops
+  longint abort_cycle = -1;
+  bit drop_pending = 1'b0;
+  bit spare_dropping [SPARE_SLOTS];
+  int spares_dropping = 0;
+  int dropped_slice [SPARE_SLOTS];
+  int dropped_queue [$];
+
+  // levels behind STATUS as the GRAM port shows them, one entry a core cycle
+  localparam int HISTORY = 128;
+  int spares_low_history [HISTORY];
+  int spares_high_history [HISTORY];
+  bit copy_history [HISTORY];
+  bit active_sure_history [HISTORY];
+  bit active_maybe_history [HISTORY];
+  bit home_write_history [HISTORY];
+
+  // Core cycles in which a level must have stood for the APB side to see it:
+  // four apb_clk cycles and a margin for the GRAM pin registers.
+  int level_lag = 33;
+
+  // TORN after the last core reset: 0 never, 1 always, 2 either
+  int torn_expected = 0;
+
   // records of the running window whose write has not started, in walk order
   int finish_order [$];
   longint engine_stop_cycle = -1;
@@ -144,6 +168,13 @@ package tb_case_pkg;
     copy_spare = -1;
     spares_in_use = 0;
     window_waits_for_spares = 1'b0;
+    for (int s = 0; s < SPARE_SLOTS; s++) begin
+      spare_dropping[s] = 1'b0;
+      dropped_slice[s] = -1;
+    end
+    dropped_queue.delete();
+    spares_dropping = 0;
+    drop_pending = 1'b0;
   endfunction
 
   function automatic int first_version(input int slice);
@@ -222,6 +253,31 @@ package tb_case_pkg;
       if (line[895 - n] !== 1'b0) return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit home_write_active();
+    for (int s = 0; s < slice_count; s++) if (write_position[s] >= 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit spare_write_active();
+    for (int s = 0; s < SPARE_SLOTS; s++) if (spare_slice[s] >= 0 && spare_write_position[s] < RECORD_WORDS) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Abort the running window at a host or APB reset. The write and the copy
+  // under way go on, and every other spare in use is dropped once they end.
+  function automatic void abort_window();
+    abort_cycle = cycle;
+    engine_stop_cycle = cycle;
+    for (int s = 0; s < SPARE_SLOTS; s++) begin
+      if (spare_slice[s] >= 0 && s != copy_spare && !spare_dropping[s]) begin
+        spare_dropping[s] = 1'b1;
+        spares_dropping++;
+      end
+    end
+    drop_pending = 1'b1;
+    note($sformatf("window aborted with %0d spares in use, %0d of them to be dropped", spares_in_use, spares_dropping));
   endfunction
 
 endpackage

@@ -46,8 +46,33 @@ module tb_gram_model (
     last_due = 0;
   end
 
+  // TORN follows the home-write level, which the APB side holds for four of
+  // its cycles after it falls. A write home that the block has decided but
+  // not yet put on the port also raises it, so TORN may be set whenever a
+  // record of the window may be waiting for its write.
+  function automatic int torn_expectation();
+    bit always_on;
+    bit recent;
+    bit hidden;
+    always_on = cycle >= level_lag;
+    for (longint c = cycle - level_lag; c < cycle; c++) if (c >= 0 && !home_write_history[int'(c % HISTORY)]) always_on = 1'b0;
+    recent = home_write_active() || copy_spare >= 0;
+    for (longint c = cycle - 96; c < cycle; c++) if (c >= 0 && home_write_history[int'(c % HISTORY)]) recent = 1'b1;
+
+    // One write at a time, and a spare is copied only after its write ends.
+    hidden = (finish_order.size() > 0 || spares_in_use > 0)
+             && !(spare_write_active() && spares_in_use == 1 && copy_spare < 0);
+    if (always_on) return 1;
+    if (recent || hidden) return 2;
+    return 0;
+  endfunction
+
   // Mark write-backs and copies cut by a core reset as torn, and drop the spares.
   always @(negedge core_rst_n) begin
+    string torn_text;
+    torn_expected = torn_expectation();
+    torn_text = (torn_expected == 1) ? "set" : (torn_expected == 0) ? "clear" : "set or clear";
+    note($sformatf("GRAM: core reset, TORN expected %s", torn_text));
     for (int s = 0; s < slice_count; s++) begin
       if (write_position[s] >= 0) begin
         torn[s] = 1'b1;
@@ -148,6 +173,11 @@ module tb_gram_model (
       end
       slice = finish_order[0];
       engine_write_start(slice);
+      dropped_slice[spare] = -1;
+      foreach (dropped_queue[i]) if (dropped_queue[i] == spare) begin
+        dropped_queue.delete(i);
+        break;
+      end
       if (slice_spare[slice] >= 0) fail($sformatf("GRAM: slice (%0d, %0d) takes a second spare", slice / 16, slice % 16));
       next = stored_version[slice] + 1;
       if (next >= first_version(slice) + version_total(slice)) begin
@@ -164,6 +194,10 @@ module tb_gram_model (
       if (spares_in_use > spares_most) spares_most = spares_in_use;
       spare_writes++;
       write_start_cycle[slice] = cycle;
+      if (drop_pending) begin
+        spare_dropping[spare] = 1'b1;
+        spares_dropping++;
+      end
       note($sformatf("GRAM: slice (%0d, %0d) goes to spare %0d, %0d spares in use", slice / 16, slice % 16, spare, spares_in_use));
     end else if (spare_write_position[spare] >= RECORD_WORDS) begin
       fail($sformatf("GRAM: spare %0d written again before its copy ended", spare));
@@ -198,6 +232,22 @@ module tb_gram_model (
     int word;
     word = (address - spare_base) % RECORD_WORDS;
     slice = spare_slice[spare];
+
+    // A copy of a dropped record shows that nothing was dropped. Take every
+    // dropped spare back in its old order, so that the homes show the error.
+    if (slice < 0 && dropped_slice[spare] >= 0) begin
+      fail($sformatf("GRAM: copy of spare %0d starts %0d cycles after the host or APB reset, which dropped slice (%0d, %0d)",
+                     spare, cycle - abort_cycle, dropped_slice[spare] / 16, dropped_slice[spare] % 16));
+      for (int i = dropped_queue.size() - 1; i >= 0; i--) begin
+        spare_slice[dropped_queue[i]] = dropped_slice[dropped_queue[i]];
+        slice_spare[dropped_slice[dropped_queue[i]]] = dropped_queue[i];
+        dropped_slice[dropped_queue[i]] = -1;
+        spare_queue.push_front(dropped_queue[i]);
+        spares_in_use++;
+      end
+      dropped_queue.delete();
+      slice = spare_slice[spare];
+    end
     if (slice < 0) begin
       fail($sformatf("GRAM: read of spare %0d, which holds no record", spare));
       return;
@@ -211,6 +261,17 @@ module tb_gram_model (
       end
       if (row_fetch_blocked(slice / 16))
         fail($sformatf("GRAM: copy to slice row %0d starts while the prefetch fetches panel line %0d", slice / 16, fetch_line_now));
+
+      // A copy that starts after the abort has taken effect carries home a record that should be dropped.
+      if (spare_dropping[spare]) begin
+        if (cycle > abort_cycle + 64) begin
+          fail($sformatf("GRAM: copy of spare %0d starts %0d cycles after the host or APB reset, which drops its record",
+                         spare, cycle - abort_cycle));
+          spare_dropped[slice] = 1'b1;
+        end
+        spare_dropping[spare] = 1'b0;
+        spares_dropping--;
+      end
       copy_spare = spare;
       copies_started++;
     end
@@ -378,8 +439,48 @@ module tb_gram_model (
     end
   endtask
 
+  // Free the dropped spares once the write and the copy under way have ended.
+  function automatic void free_dropped_spares();
+    int slice;
+    int spare;
+    for (int i = 0; i < spare_queue.size(); i++) begin
+      spare = spare_queue[i];
+      if (!spare_dropping[spare]) continue;
+      slice = spare_slice[spare];
+      spare_dropped[slice] = 1'b1;
+      slice_spare[slice] = -1;
+      spare_slice[spare] = -1;
+      spare_dropping[spare] = 1'b0;
+      dropped_slice[spare] = slice;
+      dropped_queue.push_back(spare);
+      spare_queue.delete(i);
+      i--;
+      spares_in_use--;
+      note($sformatf("GRAM: spare %0d dropped, slice (%0d, %0d) keeps its old record, %0d spares in use", spare, slice / 16, slice % 16, spares_in_use));
+    end
+    spares_dropping = 0;
+    drop_pending = 1'b0;
+    if (spares_in_use == 0) window_waits_for_spares = 1'b0;
+  endfunction
+
   always @(posedge core_clk) begin
     bit ready_next;
+    bit home_write;
+    bit sure;
+    int index;
+
+    // levels behind STATUS
+    index = int'(cycle % HISTORY);
+    home_write = home_write_active() || copy_spare >= 0;
+    sure = home_write || spare_write_active() || spares_in_use > spares_dropping;
+    home_write_history[index] = home_write;
+    active_sure_history[index] = sure;
+    active_maybe_history[index] = sure || spares_dropping > 0 || (abort_cycle >= 0 && cycle <= abort_cycle + 64);
+    spares_low_history[index] = spares_in_use - spares_dropping;
+    spares_high_history[index] = spares_in_use;
+    copy_history[index] = copy_spare >= 0;
+    if (drop_pending && cycle > abort_cycle + 64 && !home_write_active() && !spare_write_active() && copy_spare < 0)
+      free_dropped_spares();
 
     // silent cycles in a zone with a spare free
     if (wait_check && spares_in_use < SPARE_SLOTS) begin
