@@ -74,6 +74,8 @@ low. It checks:
 - a copy reads the oldest spare in use, from word ``14 x first_line`` in
   order and only words already written, and writes each word home after
   reading it, one copy at a time;
+- no copy starts after a host or APB reset from a spare whose copy had not
+  started;
 - a write-back or a copy of slice row ``r`` does not start while the
   prefetch fetches panel lines ``8 r - 1`` to ``8 r + 7``;
 - the engine does not read the old record of a slice whose new record is in
@@ -84,7 +86,9 @@ low. It checks:
 
 The model keeps the version that the frame memory holds for each slice, and
 the spares in use. A spare is in use from its first word written until the
-last word of its copy home, and a core reset drops every spare. A write to a
+last word of its copy home, and a core reset drops every spare. A host or APB
+reset drops every spare whose copy has not started, and the model frees those
+spares once the write and the copy under way have ended. A write to a
 spare counts as the write-back of its record in the rate figures, while the
 copy does not. The line-budget check walks the groups of each written line
 with the rate control of the format page, reading only the mode and size
@@ -128,25 +132,34 @@ Registers and host port
 
 Every APB transfer must end with exactly one wait state, except the first one
 after an APB reset, and ``apb_pready`` must be low during the APB reset.
-``STATUS.BUSY`` must read 1 in the transfer right after a start. While the
-bench waits for a window to end, ``STATUS.SPARES`` must equal the number of
-spares that the frame memory model sees written or held, or one more for a
-spare that is taken but not yet written, once that number has been still for
-150 core cycles. At the end
+``STATUS.BUSY`` must read 1 in the transfer right after a start. At the end
 of each window the bench expects ``DONE`` alone, checks that every touched
 slice holds its next version at home with no spare in use, and clears
 ``DONE``. Runs without a GRAM stall end with ``STATUS.UNDERRUN`` and
 ``UNDERRUN_COUNT`` at 0.
 
-Each read of ``STATUS`` while the bench waits for a window to end is
-compared with the spares that the GRAM port shows. ``SPARES`` must lie
-within the count of spares in use, and ``COPY`` must match a copy under way
-or none, at some cycle from 48 core cycles before the read to 16 after. The
-48 cycles cover the four APB cycles of the synchronizers and the transfer,
-and the 16 let the core count a spare a little before its first word
-reaches the port. The check of the reset values after an APB reset compares
-``SPARES`` and ``COPY`` in the same way, since copies go on through that
-reset.
+``BUSY``, ``SPARES`` and ``COPY`` show levels of the core. Each read of
+``STATUS`` that the bench makes while it waits is therefore compared with
+what the GRAM port shows from 48 core cycles before the end of the transfer
+to 16 after. The 48 cycles cover the four APB cycles of the synchronizers and
+the transfer, and the 16 let the core count a spare a little before its
+first word reaches the port. In that span:
+
+- ``BUSY`` must read 1 if the port shows a write, a copy or a spare in use
+  throughout;
+- ``BUSY`` must read 0 if no window has been started since an APB reset or
+  since ``BUSY`` last read 0, and the port shows no write, copy or spare in
+  use at any cycle;
+- ``SPARES`` must lie within the count of spares in use, and ``COPY`` must
+  match a copy under way or none, at some cycle.
+
+A spare that a host or APB reset drops counts as in use or free until the
+model frees it, and the first 64 core cycles after such a reset count as
+possibly active. Because the synchronizers restart with the APB side, a read
+that ends less than 48 core cycles after the release of an APB reset may
+still give 0 for all three levels. Writes that ``BUSY`` guards are judged
+over the same span, and a write made while the port shows the engine active
+throughout must end with ``apb_pslverr`` and leave its register unchanged.
 
 ``ID.SPARE_SLOTS`` must read 0 or 8. The runs written before the spare slots
 take both, so that they pass on the RTL without spares, and treat
@@ -182,25 +195,30 @@ Run                 What it does and what it checks in addition
                     ``GRAM_BASE``, line counts, ``WIN_CMD.START``) must end with
                     ``apb_pslverr`` and leave the registers unchanged. Prints the
                     three figures.
-``reset_core``      A core reset while a write-back is half done, the host sends
+``reset_core``      A core reset while a write home is half done, the host sends
                     (at a twentieth of its rate) and scanout runs. The reset is
                     released one cycle before a plain strobe, which the block
                     must ignore. Expects ``ABORTED`` and ``TORN``, a whole frame
                     from the next ``line_first`` without new configuration
                     writes, and the second window right. ``TORN`` is cleared,
-                    and a second core reset that cuts the write-back of the
-                    third window must set it again.
+                    and a second core reset that cuts the write home of the
+                    third window must set it again. The second core reset comes
+                    together with a host reset, which is released inside it.
 ``reset_host``      A host reset at the same point. A pixel of the next window
                     is offered in the first host cycle after the reset. Expects
-                    ``ABORTED`` alone, the started write-back finished whole,
-                    and the next window right, so that no pixel was lost.
+                    ``ABORTED`` alone, the write under way finished whole, each
+                    slice of the window old or new as *Resets during copies*
+                    gives for a host reset, and the next window right, so that
+                    no pixel was lost.
 ``reset_apb``       Reset values, both patterns in every writable bit, writes of
                     1 and 0x1000 to ``BLANK_LINES``, which must be refused,
                     read-only registers and unmapped addresses first. Then an APB reset at
                     the same point, with a read of ``ID`` offered in the first
-                    APB cycle after it. Expects the reset values, no new
-                    write-back, and scanout going on through the next frame
-                    with the configuration that the core holds.
+                    APB cycle after it. Expects the reset values, with ``BUSY``
+                    judged against the port because the write under way goes
+                    on, no new write-back, each slice of the window old or new
+                    as for a host reset, and scanout going on through the next
+                    frame with the configuration that the core holds.
 ``gram_stall``      Stalls ``gram_ready`` for 100 cycles in the fetch of panel
                     line 2 (the line stays on time), for 300 cycles ending 200
                     cycles into the fetch of line 9 (an underrun, past the
@@ -215,8 +233,11 @@ Run                 What it does and what it checks in addition
                     prefetch enters the window's slice row, so that its records
                     are ready while scanout is in that row. At least one
                     write-back must wait for the prefetch to leave.
-``back_to_back``    Two windows on slice (1, 2), the second started as soon as
-                    the first is done.
+``back_to_back``    Two windows on slice (1, 2). The first is started before the
+                    first strobe, right after ``GRAM_BASE`` is written, and must
+                    read nothing before the ``line_first`` that brings the new
+                    ``GRAM_BASE`` in. The second is started as soon as the first
+                    is done.
 ``worst_case``      A noise window on a worst-case image: every line near the
                     budget.
 ``first_frame``     Three blanking lines. Frame 1 is the first after power-on;
@@ -308,27 +329,43 @@ Core, during a copy home     ``ABORTED`` and ``TORN``, ``SPARES`` and ``COPY``
 (40x12 at (500, 12), first   at 0. The torn slice shows its old lines 0 to 3
 rewritten line 4)            until the end of the run, and nothing writes it
                              again. Slices in spares keep their old record.
-Host, during a copy while    The write under way and every copy finish, and
-records are still to write   no write starts later. Every started record is
-(80x24 at (860, 8))          home and new, the others old. ``ABORTED`` alone,
-                             and never before the last copy has ended. A
+Host, during a copy while    The write and the copy under way finish, and no
+records are still to write   write or copy starts later. A record that went
+(80x24 at (860, 8))          home whole, directly or by a copy that had
+                             started, is new at home. A record in a spare
+                             whose copy had not started is dropped and stays
+                             old at home, as does one whose write had not
+                             started. ``ABORTED`` alone, and never while the
+                             port shows a write, a copy or a spare in use. A
                              pixel of the next window is offered in the first
                              host cycle after the reset, and that window must
                              run right.
-APB, during a copy after the The first read of ``STATUS`` after the reset
-window's last write (80x16   shows ``BUSY``, ``DONE``, ``TORN``, ``UNDERRUN``
-at (1220, 8))                and ``WIN_ERROR`` at 0, and ``SPARE_BASE`` reads
-                             0xAF000. While ``SPARES`` is not 0 a write of
-                             ``SPARE_BASE`` is refused. A window started at
-                             once (40x8 at (320, 16)) reads nothing until
-                             every spare is free, then ends with ``DONE``
-                             alone, and every record of the aborted window
-                             is home.
+APB, in the first 16 words   The first read of ``STATUS`` after the reset
+home of a copy after the     shows ``DONE``, ``TORN``, ``UNDERRUN`` and
+window's last write (80x16   ``WIN_ERROR`` at 0, and ``SPARE_BASE`` reads
+at (1220, 8))                0xAF000. Writes of ``SPARE_BASE``, ``WIN_WIDTH``
+                             and ``WIN_CMD.START`` while the copy runs must
+                             end with ``apb_pslverr``, leave the registers
+                             unchanged and set no ``WIN_ERROR``. ``BUSY``
+                             reads 1 until the copy has ended and 0 after
+                             it. The copied record is new at home and the
+                             other records in spares stay old. A window
+                             started once ``BUSY`` reads 0 (40x8 at (320,
+                             16)) ends with ``DONE`` alone.
 ============================ ================================================
 
 Each core reset is released one cycle before a plain strobe, and the frame
 from the next ``line_first`` must be whole. The checks of every run hold
 throughout, so no port accepts a transfer while its domain is in reset.
+
+``TORN`` follows the home-write level, so the run places its core resets
+where that level is known. The reset during the copy comes more than four
+APB cycles after the copy's first read, and ``TORN`` must be set. The reset
+during the write to a spare comes while that spare is the only one in use
+and no write home has run for 96 core cycles, so no write home can be
+decided and ``TORN`` must stay 0. The run fails if a reset misses its
+condition. ``reset_core`` requires the same of both its resets, which must
+come more than four APB cycles into a write home or a copy.
 
 Underrun classes
 ~~~~~~~~~~~~~~~~
@@ -436,7 +473,8 @@ row and waited in the record buffer until the prefetch left the row, so the
 write-backs came about eight lines apart (720 pixels in 3168 cycles is 227
 per 1000).
 
-With the spare record slots in the RTL, every run passes in Verilator.
+With the spare record slots in the RTL, every run of the bench before its
+cases for the spares passed in Verilator.
 ``line_cycles`` and ``strobe_latency_cycles`` are unchanged,
 ``recompress_px_per_kcycle`` is 1113 and ``narrow_window_px_per_kcycle`` is
 1139. In ``narrow_window`` the first record goes to a spare and is copied
@@ -453,10 +491,9 @@ survivors are ``read_hazard`` stuck at 0 and an inverted idle condition of a
 partition lane (``idle_count``), both described below.
 
 The cases for the spare record slots fail on the RTL with the spares, which
-follows the specification as it stood before review rows R-17 to R-29, so
-``narrow_window`` and ``reset_apb`` fail. The figures below are from those
-two runs. Run alone, each case starts at another point of scanout's frame
-and gave 857, 901 and 863.
+follows the specification as it stood before review rows R-17 to R-29. Run
+alone, the narrow cases start at other points of scanout's frame and gave
+857, 901 and 863. The figures below are from the runs that walk them.
 
 =================== ==================================================== ======
 Case                What fails                                           Errors
@@ -464,17 +501,67 @@ Case                What fails                                           Errors
 ``narrow_window_1`` the rate is 845, below 892                           1
 ``narrow_window_2`` nothing, at a rate of 900                            0
 ``narrow_window_4`` the rate is 864, below 892                           1
-``reset_copy``      the watchdog ends the run. After the APB reset       1
-                    during a copy, every copy reaches home, but the
-                    window started after the reset never ends
+``reset_copy``      the copies of the spares that the host reset drops   56
+                    start about 770 core cycles after it, and their
+                    slices hold the new record at home. After the APB
+                    reset ``BUSY`` reads 0 while the copy runs, and the
+                    writes of ``WIN_WIDTH`` and ``WIN_CMD.START`` are
+                    performed. ``SPARES`` then counts the dropped spares
+                    that the RTL still copies, and the watchdog ends the
+                    run, because the window started after the reset
+                    never ends
 =================== ==================================================== ======
 
 Before ``STATUS.COPY`` was taken from the first read of the spare, it read 1
 from the decision of a copy, which can wait a few hundred cycles behind the
 engine's writes, and the three narrow cases gave 15, 16 and 19 errors.
 
-The cases ``narrow_window`` and ``reset_apb`` themselves pass within those
-runs.
+The case ``narrow_window`` passes within its run.
+
+Checks for the amended interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review rows R-17 to R-29 changed what a host or APB reset does to the
+records in spares, what ``STATUS.BUSY`` and ``STATUS.TORN`` follow, and when
+a ``START`` waits in the core. The checks below follow the amended pages
+(*Superion-FBC design plan*, section Write-back and spare record slots, and
+*Superion-FBC interface*, sections Clocks and resets, Window, Requests that
+meet, Resets during a write to a spare or a copy, Window registers during a
+window and Registers). On the RTL with the spares, ``reset_core``,
+``reset_apb`` (in its case ``reset_copy`` as well) and ``back_to_back`` fail
+them:
+
+=================================== ================== ==================================
+Check                               Runs               On the RTL with the spares
+=================================== ================== ==================================
+A host or APB reset drops every     ``reset_host``,    fails in ``reset_copy``, where
+record in a spare whose copy has    ``reset_apb``,     the two dropped spares are copied
+not started, and its home keeps     ``reset_copy``     home (3 errors); no spare is in
+the old record                                         use at the resets of the other
+                                                       two runs
+``BUSY`` reads 1 while the port     every run          fails after each APB reset
+shows a write, a copy or a spare                       (``STATUS`` 00000140 in
+in use                                                 ``reset_apb``, 00000360 in
+                                                       ``reset_copy``)
+``BUSY`` reads 0 with no window     every run          passes
+open and the port idle
+Writes of ``SPARE_BASE``,           ``reset_copy``     fails for ``WIN_WIDTH`` and
+``WIN_WIDTH`` and ``START`` are                        ``START``, which are performed
+refused while the copy of an APB                       (2 errors)
+reset runs
+``TORN`` follows the home-write     ``reset_core``,    fails in ``reset_core``: the
+level, also for a core reset that   ``reset_copy``     core reset that comes with a host
+comes with a host reset                                reset sets no ``TORN``
+A ``START`` after a write to        ``back_to_back``   fails: the window makes 103
+``GRAM_BASE`` reads nothing before                     reads before the ``line_first``
+the next ``line_first``
+=================================== ================== ==================================
+
+The ``TORN`` expectations that ``reset_copy`` and the first reset of
+``reset_core`` place pass on this RTL, because its flags give the same
+answer well inside a write home or a copy and far from one. The cases in
+which the two differ (a reset in the first cycles of a decided write home,
+or within four APB cycles after one ends) are accepted either way.
 
 On the RTL without spares the same runs failed as follows, with the
 ``SPARE_SLOTS`` and ``SPARE_BASE`` checks, no record through a spare and no
@@ -588,14 +675,31 @@ reading and accepts nothing else:
   of the zone, in which the prefetch fetches a line of the row above.
 - A copy is the oldest one when its spare was the first of those in use to
   be written.
-- ``TORN`` after a core reset means that a write home, a write-back or a
-  copy, had written at least one word and not its last.
-- After a host reset, ``ABORTED`` is set only once the last copy has ended,
-  so a read that shows it while the port still shows a spare in use fails.
-  A write whose first word reaches the port up to 64 core cycles after the
-  host reset is taken as started before it.
-- The first read of ``STATUS`` after an APB reset may still show the reset
-  value of ``SPARES`` and ``COPY``. Later reads must show the core.
+- The home-write level of a copy rises at its first read of the spare.
+  ``TORN`` must be set after a core reset that came while the port had shown
+  a write home or a copy for the four APB cycles before it, with a margin of
+  8 core cycles. It must stay 0 after a core reset with no write home or
+  copy in the 96 core cycles before it, when the block cannot have decided
+  a write home either. The bench knows the latter only when no record of a
+  window is left and no spare is in use, or when the one spare in use is
+  being written. Either value is accepted otherwise.
+- After a host reset, ``ABORTED`` is set only once the last write and copy
+  have ended, so a read that shows it while the port still shows a write, a
+  copy or a spare that is not being dropped fails.
+- A write whose first word, or a copy whose first read, reaches the port up
+  to 64 core cycles after a host or APB reset is taken as started before it.
+- A spare that a host or APB reset drops may be freed at once or once the
+  write and the copy under way have ended.
+- After the release of an APB reset, the synchronizers of ``BUSY``,
+  ``SPARES`` and ``COPY`` restart from 0. A read that ends in the first 48
+  core cycles may therefore give 0 for all three, although the interface
+  page says that ``BUSY`` reads 1 until the last write and copy have ended.
+  Later reads must show the core.
+- A ``START`` after a write to ``GRAM_BASE`` waits for the next
+  ``line_first`` whatever value was written. ``back_to_back`` checks this
+  with a value that differs from the one in the core. Where the bench writes
+  the value that the core already holds, after an APB reset, it accepts a
+  start at once or at the next ``line_first``.
 
 Limits of the bench
 -------------------
@@ -618,3 +722,11 @@ Limits of the bench
 - The bench cannot tell an engine read from the prefetch's read of the same
   word. A read of the line being fetched, or of the one before, is taken as
   the prefetch's.
+- The ``TORN`` checks cover a core reset well inside a write home or a copy
+  and one far from any. A reset in the first cycles of a write home, or
+  within four APB cycles after one ends, is accepted with ``TORN`` at either
+  value.
+- The refusal of a ``START`` while ``BUSY`` is 1 is checked only after an APB
+  reset in ``reset_copy`` and with a running window in ``workload``. A
+  ``START`` that reaches the core while the copies of an APB reset still run
+  needs a write in the first cycles after the release, and no run makes it.
