@@ -72,7 +72,8 @@ module tb_gram_model (
     string torn_text;
     torn_expected = torn_expectation();
     torn_text = (torn_expected == 1) ? "set" : (torn_expected == 0) ? "clear" : "set or clear";
-    note($sformatf("GRAM: core reset, TORN expected %s", torn_text));
+    if (torn_expected != 0 || spare_write_active() || finish_order.size() > 0)
+      note($sformatf("GRAM: core reset, TORN expected %s", torn_text));
     for (int s = 0; s < slice_count; s++) begin
       if (write_position[s] >= 0) begin
         torn[s] = 1'b1;
