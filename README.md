@@ -16,7 +16,7 @@ for `scanout_partition` and SIGNOFF OPEN for `superion_fbc`, whose one open
 item is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The
 project's checks passed on the same layouts. The figures below come from that run (run record
 *Clean sign-off of both levels*) unless the last column names
-another. The block also misses one recompression case (see Open below).
+another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,7 +24,7 @@ another. The block also misses one recompression case (see Open below).
 | Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.042 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
-| Recompression | at least 892 pixels a kilocycle | 1113 (1139 on the 24-line narrow window of R-12) | testbench, `workload`, `narrow_window` |
+| Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
 | Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.297 ns and 3.345 ns | `make checks` |
 | SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.114 to 0.347 ns earlier | `make checks` |
 | Static IR drop | 1.5% a level | partition 0.188%, top 0.161% | sign-off |
@@ -38,6 +38,15 @@ another. The block also misses one recompression case (see Open below).
 ## Closed and open
 
 Closed:
+- Design review row R-12, the narrow window: eight spare record slots in
+  GRAM with a copy home, specified in the plan and the interface, reviewed
+  by working cases through them (rows R-17 to R-29) and built in the RTL. A
+  record that finds scanout in its row goes to a spare, so tall windows of
+  one, two and four slice columns, each started at four points of scanout's
+  frame, run at 1045, 989 and 913 pixels a kilocycle at their lowest (bench
+  run `narrow_window`, held at 892 by goals). Resets during a write to a
+  spare and during a copy are tested in `reset_apb`, which walks the case
+  `reset_copy`.
 - RTL of every unit at full size. The top-level testbench (12 runs) passes in
   Verilator and the simulator. Coverage is 99.5% of lines and 98.4% of
   branches at the top. The top's mutant draws caught 26 of 30 and 20 of 20
@@ -69,35 +78,10 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   8.14 mm2: synthesis for area (0.5% of the top's cells, not kept), smaller die
   insets, a study of the encoder lane, whose registers are what the format
   and the two-line schedule need, and 5.1% off the decoder lane (run records
-  *Outline attempt 1* to *4*). The outline needs 13% less standard-cell area
-  still (*Floorplan, power grid and clock plan*, section Outline budget). The 137,000 cells and 18 SRAMs
+  *Outline attempt 1* to *4*). The outline needs 16% less standard-cell area
+  still, since the spare record slots of R-12 added 7% to the top's cells (*Floorplan, power grid and clock plan*, section Outline budget). The 137,000 cells and 18 SRAMs
   of the plan are not met either; one lane a partition is the count that
   comes nearest.
-- The narrow, tall window of design review row R-12 ran at 235 pixels a
-  kilocycle. Its fix, eight spare record slots in GRAM with a copy home, is
-  specified in the plan and the interface and was reviewed by working cases
-  through it (rows R-17 to R-29). The RTL has the spares, written from the
-  specification before that review, and the 24-line `narrow_window` run
-  measures 1139 pixels a kilocycle with them. The rules that the review added
-  are not all in the RTL yet, and the RTL with the spares has not been laid
-  out or signed off. The bench cases for the spares (`narrow_window_1`,
-  `narrow_window_2`, `narrow_window_4` and `reset_copy`) are walked by the
-  runs `narrow_window` and `reset_apb`, which fail on the one- and four-column
-  rates (845 and 864 against 892) and on a hang after the APB reset during a
-  copy (*Verification*). The RTL does not yet follow these rules of the
-  amended interface and plan:
-  - `STATUS.BUSY` does not include the core's engine-active level, so it
-    reads 0 after an APB reset while writes and copies still run, and the
-    refusal of `SPARE_BASE` follows `BUSY` and `SPARES` instead of that level.
-  - A host or APB reset lets every record in a spare be copied home, where
-    the records whose copy has not started should be dropped.
-  - A `START` after a write to `GRAM_BASE` does not wait in the core for the
-    new value to take effect.
-  - The lanes' clock gate follows the window's own enable rather than the
-    engine-active level.
-  - `TORN` comes from flags kept through the core reset and reported once the
-    core is back, not from a home-write level held four APB cycles.
-  - The copy FIFO holds four words, where the plan gives eight.
 - Seven mutants survive the draws of the clean run (*Verification*);
   none has a better test yet.
 - The top's DRC ran without the kit's extra rules, as a release run does
