@@ -158,7 +158,9 @@ Crossing                       Signals                                    Bound
 ``apb_clk`` to ``core_clk``    handshake request, carried configuration,  6.4549 ns
                                APB reset level
 ``core_clk`` to ``apb_clk``    handshake acknowledge, configuration call, 6.4549 ns
-                               status pulse requests
+                               status pulse requests, engine-active,
+                               home-write and copy levels, spare count
+                               (Gray), core reset level
 ============================== ========================================== =========
 
 For the Gray pointers the bound keeps the bits within one capture edge of
@@ -194,11 +196,15 @@ reset                   ``func``       the three reset pins, into their ``reset_
 other                   ``shift``      the same pins, which the bypass takes to every flop
 synchroniser            both           host FIFO Gray pointers
 reset                   ``func``       ``u_core_reset`` and ``u_host_reset`` outputs into
-                                       the host FIFO's reset ``sync_cell``
+                                       the host FIFO's reset ``sync_cell``, and the core
+                                       reset into the APB side's engine-active, copy,
+                                       spare-count and core-up ``sync_cell``
 synchroniser            both           handshake request, acknowledge, configuration call
                                        and APB reset level
 qualified               both           the handshake's carried fields (``held_*``)
-synchroniser            both           request and acknowledge of the four status pulses
+synchroniser            both           request and acknowledge of the three status pulses
+synchroniser            both           spare count (Gray), copy, engine-active and
+                                       home-write levels
 ======================= ============== ==================================================
 
 Scan is added by the layout, so the configurations hold ``scan_en`` at 0 and

@@ -10,7 +10,8 @@ specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views of the layouts of the clean sign-off of
-commit ``4a0e90f`` (run record *Clean sign-off of both levels*). Rerun that
+commit ``a85d56e`` (run record *Clean sign-off with the spare record
+slots*). Rerun that
 target on the release views to renew the tables.
 
 Hand-off views
@@ -89,8 +90,8 @@ Ports                                          Clock      Functional  Shift
 The Liberty views carry the clock tree from each clock pin to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
 block's clocks and balance the chip's port registers against that insertion.
-Its mean is 3.00 ns for ``core_clk``, 3.06 ns for ``host_clk`` and 3.19 ns for
-``apb_clk`` at the slow corner, and 1.33, 1.33 and 1.37 ns at the fast corner.
+Its mean is 3.44 ns for ``core_clk``, 3.53 ns for ``host_clk`` and 3.52 ns for
+``apb_clk`` at the slow corner, and 1.47, 1.52 and 1.52 ns at the fast corner.
 ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
 port registers on clocks of their own at that latency.
 
@@ -114,13 +115,18 @@ synchronized on its own clock. You can reset one domain alone:
 Reset alone     Outcome
 =============== ===================================================================
 ``core_rst_n``  Scanout stops with ``sd_valid`` low and the host FIFO is emptied.
-                A running window ends as aborted, and ``STATUS.TORN`` is set if a
-                write-back had started. The core then fetches the configuration
+                A running window ends as aborted, records in spare slots are
+                dropped, and ``STATUS.TORN`` is set if a write home or a copy home
+                may have been under way. The core then fetches the configuration
                 again, and scanout restarts at the next strobe with ``line_first``.
-``host_rst_n``  The host FIFO is emptied and a running window is aborted. A
-                write-back that has started is finished first.
-``apb_rst_n``   The registers return to their reset values and a running window is
-                aborted. Scanout goes on with the configuration that the core holds.
+``host_rst_n``  The host FIFO is emptied and a running window is aborted. The
+                write and the copy under way are finished first, and every record
+                in a spare whose copy has not started is dropped, so its slice
+                keeps the old record.
+``apb_rst_n``   The registers return to their reset values, the host FIFO is
+                emptied and a running window is aborted as for a host reset.
+                ``STATUS.BUSY`` reads 1 until the last write and copy have ended.
+                Scanout goes on with the configuration that the core holds.
 =============== ===================================================================
 
 ``host_ready`` stays low while either side of the host FIFO is in reset,
@@ -166,9 +172,23 @@ sent as zeros and counted in ``UNDERRUN_COUNT``.
 Spare record slots
 ~~~~~~~~~~~~~~~~~~
 
-Spare record slots are being added to the specification in the
-*Superion-FBC design plan*, and this section will give their place in the
-address map once they are fixed.
+A record that is finished while scanout is in its slice row is written to
+one of eight spare record slots and copied home once scanout has left the
+row. The slots take 896 words, 112 for each, from ``SPARE_BASE`` (reset value
+716,800, the first word after a full frame at ``GRAM_BASE`` 0). Place them
+outside the frame and below word 2^20: a ``START`` is refused with
+``STATUS.WIN_ERROR`` when they overlap the frame or leave the address space.
+The block writes the spare area only while ``STATUS.BUSY`` is 1. Do not write
+it yourself then, because a copy would carry your words home, and you can use
+it for anything else while ``BUSY`` reads 0. ``SPARE_BASE`` can be written
+only while ``BUSY`` is 0.
+
+The copies use only the recompression share of the port, never a cycle that
+scanout needs. A record that goes through a spare costs 224 more transfers
+than one that goes home directly (112 reads and 112 writes), so the
+recompression share can reach about 43% of the port's cycles while a window
+of one to four slice columns runs beside scanout. ``STATUS.DONE`` means that
+every record of the window is home.
 
 Power
 -----
@@ -184,15 +204,14 @@ comes on top of the figures below.
 ================================= ============ ================================
 Figure                            Value        Source
 ================================= ============ ================================
-Static IR drop, partition         0.14%        sign-off, *Partition with input
-                                               diodes, signed off*
-Static IR drop, top level         0.167%       sign-off, *Whole sign-off of
-                                               the top*
-Power on the workload, whole      298.5 mW     as above, typical corner
+Static IR drop, partition         0.189%       sign-off, *Clean sign-off
+                                               with the spare record slots*
+Static IR drop, top level         0.151%       as above
+Power on the workload, whole      278.1 mW     as above, typical corner
 block (estimate)
-of which the four partitions      163.8 mW     4 x 40.94 mW, each partition's
+of which the four partitions      162.2 mW     4 x 40.55 mW, each partition's
 (estimate)                                     own run
-of which the six top SRAMs        5.8 mW       top-level sign-off, per instance
+of which the six top SRAMs        5.3 mW       top-level sign-off, per instance
 (estimate)
 ================================= ============ ================================
 
@@ -209,7 +228,7 @@ driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
 and the reserved tracks are the horizontal lines at multiples of 1.68 um from
 the block's origin, 966 of them from y = 0 to y = 1621.62 um. In the
 flattened GDS of the clean sign-off layouts, partitions and SRAMs included,
-none of the 187,919 Metal5 shapes touches a reserved track one wire
+none of the 186,430 Metal5 shapes touches a reserved track one wire
 (0.20 um) wide. Place the block with its origin on a multiple of 1.68 um in
 y, so that its reserved tracks continue the chip's. The height, 1621.62 um,
 is not a multiple of 1.68 um, so place the block R0 or MY: mirrored in y
@@ -235,16 +254,16 @@ Chains       Clock        Flops        Registers
 ============ ============ ============ ======================================
 0 to 7       ``core_clk`` 1,786 or     the partitions, two chains each
                           1,787 each
-8 to 16      ``core_clk`` 1,650 or     the top's core logic
-                          1,651 each
+8 to 16      ``core_clk`` 1,759 or     the top's core logic
+                          1,760 each
 17           ``host_clk`` 72           the host-side registers
-18           ``apb_clk``  278          the APB-side registers
+18           ``apb_clk``  333          the APB-side registers
 ============ ============ ============ ======================================
 
 The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
 cycles, 89.35 µs at 20 MHz. The lengths come from the scan shift check of the
-clean sign-off of commit ``4a0e90f`` (run record *Clean sign-off of both
-levels*). They change with the RTL, so take the release figures
+clean sign-off of commit ``a85d56e`` (run record *Clean sign-off with the
+spare record slots*). They change with the RTL, so take the release figures
 from ``make check-scan-shift`` on the release layouts. The flow also reports
 them in its placement log (``scan: chain`` lines).
 
@@ -260,18 +279,18 @@ both routed netlists with their slow parasitics. It takes about a minute.
 ``make handoff-readback-selftest`` then shows the comparison and the track
 readback failing on a doctored copy of the GDS.
 
-The clean sign-off of commit ``4a0e90f`` gave these figures:
+The clean sign-off of commit ``a85d56e`` gave these figures:
 
 ========================================== ===================== ==================
 Figure                                     Value                 Source
 ========================================== ===================== ==================
 Setup slack, every mode and corner,        +0.533 ns             sign-off
 partition
-Setup slack, every mode and corner, top    +0.400 ns             sign-off
-Hold slack, every mode and corner          +0.037 ns, +0.042 ns  sign-off
+Setup slack, every mode and corner, top    +0.267 ns             sign-off
+Hold slack, every mode and corner          +0.037 ns, +0.045 ns  sign-off
 (partition, top)
-Setup slack of both levels as one design   +0.391 ns             flat timing check
-Core clock skew and insertion, flat        0.297 ns, 3.345 ns    clock tree check
+Setup slack of both levels as one design   +0.291 ns             flat timing check
+Core clock skew and insertion, flat        0.546 ns, 3.924 ns    clock tree check
 ========================================== ===================== ==================
 
 The 559 pins of the LEF (557 signal pins, ``VDD`` and ``VSS``) agree with the
@@ -282,14 +301,14 @@ figures are estimates from the block's timing views.
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.846 (gram_ready)     +0.406   +0.070 (gram_rdata[48]) +0.082
-GRAM           output 86 of 86   2.9 ns  +1.544 (gram_addr[3])   +1.800   +0.256 (gram_addr[11])  +0.221
-line strobe    input  2 of 2     2.9 ns  +2.438 (line_strobe)    +2.020   +0.126 (line_first)     +0.118
-source drivers output 244 of 244 2.6 ns  +1.838 (sd_valid[2])    +2.225   +0.356 (sd_valid[1])    +0.330
-host           input  31 of 31   4.4 ns  +1.596 (host_valid)     +1.416   +0.155 (host_pixel[15]) +0.087
-host           output 1 of 1     4.4 ns  +2.563 (host_ready)     +2.725   +0.119 (host_ready)     +0.177
-APB            input  38 of 47   16.0 ns +17.874 (apb_paddr[2])  +17.467  +0.150 (apb_pwdata[21]) +0.062
-APB            output 34 of 34   16.0 ns +21.534 (apb_prdata[4]) +21.576  +0.091 (apb_prdata[31]) +0.138
+GRAM           input  66 of 66   2.9 ns  +0.695 (gram_ready)     +0.267   +0.127 (gram_rdata[2])  +0.139
+GRAM           output 86 of 86   2.9 ns  +1.453 (gram_addr[14])  +1.664   +0.256 (gram_wdata[61]) +0.238
+line strobe    input  2 of 2     2.9 ns  +2.107 (line_first)     +1.679   +0.172 (line_strobe)    +0.166
+source drivers output 244 of 244 2.6 ns  +1.855 (sd_valid[2])    +2.263   +0.377 (sd_data[148])   +0.365
+host           input  31 of 31   4.4 ns  +1.618 (host_valid)     +1.414   +0.173 (host_valid)     +0.099
+host           output 1 of 1     4.4 ns  +2.447 (host_ready)     +2.643   +0.141 (host_ready)     +0.208
+APB            input  38 of 47   16.0 ns +17.225 (apb_paddr[0])  +16.701  +0.218 (apb_pwdata[21]) +0.139
+APB            output 34 of 34   16.0 ns +21.478 (apb_prdata[9]) +21.536  +0.073 (apb_prdata[24]) +0.134
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -302,8 +321,8 @@ views. The views cover the functional mode only.
 
 Both routed netlists and their parasitics load without error. The netlists
 leave out the antenna diodes, which the parasitics name (86 in each
-partition and 34 at the top), so the reader warns on their pins and nets
-(290 and 138 warnings) and drops the diodes' small load. Use the GDS for
+partition and 28 at the top), so the reader warns on their pins and nets
+(290 and 108 warnings) and drops the diodes' small load. Use the GDS for
 LVS. The readback found 38 drivers without parasitics in the partition and
 70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
 and unused SRAM outputs.
@@ -314,16 +333,14 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Narrow, tall windows recompress slowly              235 pixels a kilocycle against 892 (design review row
-                                                    R-12); the spare record slots that fix it are
-                                                    specified but not in the RTL
-Block larger than the specification                 7.77 mm² against 7 mm², 205,950 cells against about
-                                                    137,000, 14 SRAMs against 18
+Block larger than the specification                 7.77 mm² against 7 mm², 213,399 cells against about
+                                                    137,000, 14 SRAMs against 18; the top at 64.6%
+                                                    utilization against 62%
 Top-level DRC without the kit's extra rules         the partition's ran with them
-RTL comparison of the top                           16 of 48,010 points on random cycles, all in the merge
+RTL comparison of the top                           16 of 51,119 points on random cycles, all in the merge
                                                     buffer's port data
 Reserved Metal5 tracks not shown in the LEF         966 tracks under a whole-layer obstruction
 Block height not a multiple of 1.68 um              place R0 or MY only
-Antenna diodes missing from the routed netlists     86 a partition, 34 at the top
+Antenna diodes missing from the routed netlists     86 a partition, 28 at the top
 Timing views for the shift mode                     none, the views are functional only
 =================================================== ======================================================

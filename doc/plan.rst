@@ -478,11 +478,12 @@ Budgets
 Item                             Budget
 ================================ =====================================================
 Cells as placed                  about 137,000 in the requirements. At one lane a
-                                 partition the block holds about 205,000 (about
-                                 26,000 a partition and 100,000 at the top, with
+                                 partition the block holds about 213,000 (about
+                                 26,000 a partition and 108,000 at the top, with
                                  14 SRAMs), because the encoder lane alone
-                                 synthesizes to 46,800 cells (see *Floorplan, power
-                                 grid and clock plan*, section Outline budget)
+                                 synthesizes to 46,800 cells and the spare record
+                                 slots add about 1,000 registers (see *Floorplan,
+                                 power grid and clock plan*, section Outline budget)
 Line                             at most 396 cycles; strobe latency 16 cycles, constant
 Recompression                    at least 892 slice pixels a kilocycle with scanout
                                  running, host pixels under half of each touched slice

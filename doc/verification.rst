@@ -445,9 +445,11 @@ R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 Results
 -------
 
-On the RTL of commit ``cc9f587`` (``LANES`` = 1) every run passes in
-Verilator (``line_cycles`` from the bench of commit ``557856d`` on the same RTL), and ``narrow_window``, ``reset_core`` and ``first_frame`` also pass
-in the team simulator. The twelve runs take about 8 s together in Verilator.
+On the RTL of commit ``a85d56e`` (``LANES`` = 1, with the spare record slots
+and the amended rules of review rows R-17 to R-29) every run passes in
+Verilator. The twelve runs take about 10 s together. ``reset_apb`` (with
+its case ``reset_copy``), ``back_to_back`` and ``reset_core`` also pass in
+the team simulator.
 
 =================================== ============================================
 Check                               Result
@@ -455,68 +457,59 @@ Check                               Result
 ``line_cycles``                     375 (limit 396), set by the output span;
                                     the fetch takes 347 with its margin
 ``strobe_latency_cycles``           16, the same on every line (limit 16)
-``recompress_px_per_kcycle``        1022 (limit 892)
-``narrow_window_px_per_kcycle``     235 (recorded, not judged)
-``host_ready`` after a reset        rises at the 4th host edge after a host
-                                    reset, the 5th or 6th after a core reset
-Sign-off ``design`` and ``bench``   pass at the top and for the partition
-Sign-off ``coverage``               99.5% of lines, 98.4% of branches at the
-                                    top, 99.2% and 98.3% in the partition
+``recompress_px_per_kcycle``        1131 (limit 892)
+``narrow_window_px_per_kcycle``     1141 on the 24-line window
+``narrow_window_1_px_per_kcycle``   1045 (goal 892), the lowest of four starts
+``narrow_window_2_px_per_kcycle``   989 (goal 892)
+``narrow_window_4_px_per_kcycle``   913 (goal 892)
+Sign-off ``design`` and ``bench``   pass at the top
+Sign-off ``coverage``               99.5% of lines, 98.6% of branches at the
+                                    top
 Sign-off ``mutants``                26 of 30 caught in the general draw at the
-                                    top and 20 of 20 in its control draw; 28
-                                    of 30 and 17 of 20 in the partition
+                                    top and 20 of 20 in its control draw
 =================================== ============================================
 
-Without spare record slots the narrow window ran at 235 pixels a kilocycle.
-Each of the three records was ready while scanout was still in its slice
-row and waited in the record buffer until the prefetch left the row, so the
+The narrow cases print the rate of each of their four starts (1,287 and 198
+cycles before the prefetch enters the zone of row 1, and 1,683 and 3,663
+after it):
+
+======= ====== ====== ====== ====== ================= =============
+Columns -1,287 -198   +1,683 +3,663 Records through   Spares in use
+                                    spares            (most)
+======= ====== ====== ====== ====== ================= =============
+1       1071   1125   1045   1106   5                 2
+2       1020   999    989    990    16                4
+4       969    913    916    984    43                8
+======= ====== ====== ====== ====== ================= =============
+
+In every case the longest time in which the engine issued nothing while a
+spare was free is 0 cycles, so no finished record waited for scanout while a
+spare was free.
+
+Four mutants of the top's general draw survive: ``read_hazard`` stuck at 0,
+a bit of the unpacker's slot count stuck at 1, an inverted term of a
+partition lane's idle count (all three described below), and the launch
+condition of the underrun pulse synchronizer stuck at 1
+(``u_registers.u_underrun_sync``). The last lets a second underrun pulse be
+sent while the first is still being acknowledged. No run has two underruns
+that close together, so the count stays right. None of the four has a better
+test yet.
+
+Before the spares, the narrow window ran at 235 pixels a kilocycle. Each of
+its three records was ready while scanout was still in its slice row and
+waited in the record buffer until the prefetch left the row, so the
 write-backs came about eight lines apart (720 pixels in 3168 cycles is 227
 per 1000).
 
-With the spare record slots in the RTL, every run of the bench before its
-cases for the spares passed in Verilator.
-``line_cycles`` and ``strobe_latency_cycles`` are unchanged,
-``recompress_px_per_kcycle`` is 1113 and ``narrow_window_px_per_kcycle`` is
-1139. In ``narrow_window`` the first record goes to a spare and is copied
-home once the prefetch leaves its row, and the engine then passes scanout,
-so the other two go home directly. ``workload`` sends six records through
-spares. Its rate rises because pairs of write-backs that used to wait for
-the prefetch, and were left out, now count at the engine's own pace. The
-sign-off figures in the table above are from the earlier RTL. With the
-spares, sign-off's ``design`` and ``bench`` pass, coverage is 99.4% of lines
-and 98.4% of branches, and 28 of 30 mutants are caught in the general draw
-and 20 of 20 in the control draw. The start that waits in the core while an
-aborted window drains is the one new branch that no run reaches. The
-survivors are ``read_hazard`` stuck at 0 and an inverted idle condition of a
-partition lane (``idle_count``), both described below.
-
-The cases for the spare record slots fail on the RTL with the spares, which
-follows the specification as it stood before review rows R-17 to R-29. Run
-alone, the narrow cases start at other points of scanout's frame and gave
-857, 901 and 863. The figures below are from the runs that walk them.
-
-=================== ==================================================== ======
-Case                What fails                                           Errors
-=================== ==================================================== ======
-``narrow_window_1`` the rate is 845, below 892                           1
-``narrow_window_2`` nothing, at a rate of 900                            0
-``narrow_window_4`` the rate is 864, below 892                           1
-``reset_copy``      the copies of the spares that the host reset drops   56
-                    start about 770 core cycles after it, and their
-                    slices hold the new record at home. After the APB
-                    reset ``BUSY`` reads 0 while the copy runs, and the
-                    writes of ``WIN_WIDTH`` and ``WIN_CMD.START`` are
-                    performed. ``SPARES`` then counts the dropped spares
-                    that the RTL still copies, and the watchdog ends the
-                    run, because the window started after the reset
-                    never ends
-=================== ==================================================== ======
-
-Before ``STATUS.COPY`` was taken from the first read of the spare, it read 1
-from the decision of a copy, which can wait a few hundred cycles behind the
-engine's writes, and the three narrow cases gave 15, 16 and 19 errors.
-
-The case ``narrow_window`` passes within its run.
+The first RTL with the spares followed the specification as it stood before
+the review. Its narrow cases gave 845, 900 and 864, and ``reset_copy`` ran
+into the watchdog. Run record *Spare record slots for the narrow window*
+gives the causes (a write priority one line too early, a host FIFO fill level
+that wrapped at the wrong width, and a host FIFO emptied after the drain
+rather than at the APB reset) and the fixes. Before ``STATUS.COPY`` was taken
+from the first read of the spare, it read 1 from the decision of a copy,
+which can wait a few hundred cycles behind the engine's writes, and the three
+narrow cases gave 15, 16 and 19 errors.
 
 Checks for the amended interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,12 +520,13 @@ a ``START`` waits in the core. The checks below follow the amended pages
 (*Superion-FBC design plan*, section Write-back and spare record slots, and
 *Superion-FBC interface*, sections Clocks and resets, Window, Requests that
 meet, Resets during a write to a spare or a copy, Window registers during a
-window and Registers). On the RTL with the spares, ``reset_core``,
-``reset_apb`` (in its case ``reset_copy`` as well) and ``back_to_back`` fail
-them:
+window and Registers). Each of them passes on the RTL of ``a85d56e``. On
+the RTL with the spares before the amended rules (commit ``6d08c46``),
+``reset_core``, ``reset_apb`` (in its case ``reset_copy`` as well) and
+``back_to_back`` failed them:
 
 =================================== ================== ==================================
-Check                               Runs               On the RTL with the spares
+Check                               Runs               On the RTL of ``6d08c46``
 =================================== ================== ==================================
 A host or APB reset drops every     ``reset_host``,    fails in ``reset_copy``, where
 record in a spare whose copy has    ``reset_apb``,     the two dropped spares are copied
@@ -558,10 +552,19 @@ the next ``line_first``
 =================================== ================== ==================================
 
 The ``TORN`` expectations that ``reset_copy`` and the first reset of
-``reset_core`` place pass on this RTL, because its flags give the same
+``reset_core`` place passed on that RTL too, because its flags give the same
 answer well inside a write home or a copy and far from one. The cases in
 which the two differ (a reset in the first cycles of a decided write home,
 or within four APB cycles after one ends) are accepted either way.
+
+These rules are not exercised by any run: a ``START`` that reaches the core
+in the synchronizer gap after an APB reset, a ``START`` while the core is in
+reset, a new ``SPARE_BASE`` that waits in the core, and ``host_ready``
+during an APB reset. The drop of unstarted copies is exercised only in
+``reset_copy``, because no spare is in use at the resets of ``reset_host``
+and ``reset_apb``. Some end-of-case checks (a write to a spare that never
+finished, spares still in use at the end, ``BUSY`` while a start waits in
+``back_to_back``) have not been seen to fail on a faulty design.
 
 On the RTL without spares the same runs failed as follows, with the
 ``SPARE_SLOTS`` and ``SPARE_BASE`` checks, no record through a spare and no
@@ -578,10 +581,9 @@ the end-of-run checks of the case that ran, and asserts all three resets
 while it loads the next case. A case can still be run alone under its own
 name (``+test=narrow_window_2``), for example to debug it.
 
-The ``TORN`` synchronizer mutant, whose request lasts one core cycle, is
-caught by ``reset_core``. The APB side samples such a request only when an
-``apb_clk`` edge falls inside that cycle, so a single torn event can pass by
-chance, as it did before the run had a second one. The mutant on the test pin of a clock gate
+Before ``TORN`` followed the home-write level, it crossed through a pulse
+synchronizer, whose mutant with a one-cycle request was caught by
+``reset_core`` only once the run had a second torn event. The mutant on the test pin of a clock gate
 is set aside, because ``scan_mode`` is held at 0. The three survivors of the
 draw before the decoder lane's area cut show nothing at the ports:
 
@@ -611,15 +613,17 @@ buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
                                      the cycle it is written.
 ==================================== ===========================================
 
-These figures come from the clean sign-off of commit ``4a0e90f`` (run record
-*Clean sign-off of both levels*). In that run the top's draw left two more
-survivors, an inverted term (``cfg_scan_enable_q || feed_active``) in the
-idle count of a partition's lane clock enable, and bit 0 of the unpacker's
-slot count after ``sum - 5`` stuck at 1, which came with the shorter unpacker
-ring. No run catches either yet. The partition's own draw leaves five
-survivors, in the general draw and the control draw, which its runs pass.
-They were seen in the partition's sign-off runs of commits ``ec8df9c`` and
-``4a0e90f`` and on the commit before the decoder lane lost its area. No better test has been written for them yet, so they stand here as
+These figures come from the clean sign-off of commit ``a85d56e`` (run record
+*Clean sign-off with the spare record slots*). In that run the top's draw
+left three more survivors: an inverted term (``cfg_scan_enable_q ||
+feed_active``) in the idle count of a partition's lane clock enable, bit 0 of
+the unpacker's slot count after ``sum - 5`` stuck at 1, which came with the
+shorter unpacker ring, and the launch condition of the underrun pulse
+synchronizer (``!request && !acknowledge_source``) stuck at 1. No run catches
+any of them yet. The partition's own draw leaves five survivors, in the
+general draw and the control draw, which its runs pass. They were seen in
+the partition's sign-off runs of commits ``ec8df9c``, ``4a0e90f`` and
+``a85d56e`` and on the commit before the decoder lane lost its area. No better test has been written for them yet, so they stand here as
 open weaknesses of the testbench. The right column gives the likely reason,
 read from the RTL and not shown by a run:
 
@@ -691,10 +695,11 @@ reading and accepts nothing else:
 - A spare that a host or APB reset drops may be freed at once or once the
   write and the copy under way have ended.
 - After the release of an APB reset, the synchronizers of ``BUSY``,
-  ``SPARES`` and ``COPY`` restart from 0. A read that ends in the first 48
-  core cycles may therefore give 0 for all three, although the interface
-  page says that ``BUSY`` reads 1 until the last write and copy have ended.
-  Later reads must show the core.
+  ``SPARES`` and ``COPY`` may restart from 0, so a read that ends in the
+  first 48 core cycles may give 0 for all three, although the interface page
+  says that ``BUSY`` reads 1 until the last write and copy have ended. Later
+  reads must show the core. The RTL keeps these synchronizers on the core
+  reset, so they show the core at once.
 - A ``START`` after a write to ``GRAM_BASE`` waits for the next
   ``line_first`` whatever value was written. ``back_to_back`` checks this
   with a value that differs from the one in the core. Where the bench writes

@@ -1,7 +1,10 @@
 name,figure,value
 scanout_partition,bench_line_cycles,375
-scanout_partition,bench_narrow_window_px_per_kcycle,235
-scanout_partition,bench_recompress_px_per_kcycle,1022
+scanout_partition,bench_narrow_window_1_px_per_kcycle,1045
+scanout_partition,bench_narrow_window_2_px_per_kcycle,989
+scanout_partition,bench_narrow_window_4_px_per_kcycle,913
+scanout_partition,bench_narrow_window_px_per_kcycle,1141
+scanout_partition,bench_recompress_px_per_kcycle,1131
 scanout_partition,bench_strobe_latency_cycles,16
 scanout_partition,cell_area_um2,427543
 scanout_partition,core_area_um2,991922
@@ -10,25 +13,28 @@ scanout_partition,excepted_endpoints,0
 scanout_partition,exceptions,2
 scanout_partition,hold_slack_ns,0.036633
 scanout_partition,period_ns,6.4549
-scanout_partition,power_mw,39.728
+scanout_partition,power_mw,40.5451
 scanout_partition,setup_slack_ns,0.532868
 scanout_partition,synth_cells,22555
 scanout_partition,timed_endpoints,20488
 scanout_partition,wire_length_um,1.25786e+06
 superion_fbc,bench_line_cycles,375
-superion_fbc,bench_narrow_window_px_per_kcycle,235
-superion_fbc,bench_recompress_px_per_kcycle,1022
+superion_fbc,bench_narrow_window_1_px_per_kcycle,1045
+superion_fbc,bench_narrow_window_2_px_per_kcycle,989
+superion_fbc,bench_narrow_window_4_px_per_kcycle,913
+superion_fbc,bench_narrow_window_px_per_kcycle,1141
+superion_fbc,bench_recompress_px_per_kcycle,1131
 superion_fbc,bench_strobe_latency_cycles,16
-superion_fbc,cell_area_um2,1.73546e+06
+superion_fbc,cell_area_um2,1.85708e+06
 superion_fbc,core_area_um2,7.7134e+06
 superion_fbc,die_area_um2,7.76509e+06
-superion_fbc,excepted_endpoints,25087
+superion_fbc,excepted_endpoints,25684
 superion_fbc,exceptions,20
-superion_fbc,hold_slack_ns,0.042216
+superion_fbc,hold_slack_ns,0.044608
 superion_fbc,max_delays_ns,54.4549
 superion_fbc,period_ns,6.4549
-superion_fbc,power_mw,292.513
-superion_fbc,setup_slack_ns,0.399599
-superion_fbc,synth_cells,86510
-superion_fbc,timed_endpoints,87686
-superion_fbc,wire_length_um,5.2062e+06
+superion_fbc,power_mw,278.085
+superion_fbc,setup_slack_ns,0.266787
+superion_fbc,synth_cells,91587
+superion_fbc,timed_endpoints,92325
+superion_fbc,wire_length_um,5.55898e+06

@@ -1,0 +1,97 @@
+Release 1.0
+===========
+
+Release 1.0 of Superion-FBC is the first commit that carries these notes:
+the RTL, the testbench, the constraints, the layout flow of both levels and
+the sign-off configuration. Its figures come from one ``make signoff`` in a
+clean checkout of commit ``a85d56e``, whose design files the release commit
+holds unchanged (run record *Clean sign-off with the spare record slots*).
+**The release is not signed off**, because the top's outline is open (see
+below), so ``signoff run --release`` was not run.
+
+Contents
+--------
+
+- ``scanout_partition``, hardened once and placed four times, each with one
+  decoder lane (``LANES`` = 1), its previous-line SRAM, the two-port input
+  buffer and the source-driver formatter.
+- The top ``superion_fbc``: the GRAM port with prefetch and record
+  addressing, the recompress path with its decoder and encoder lanes, merge
+  and record buffers and eight spare record slots in GRAM, the host FIFO and
+  the APB registers.
+- The hand-off views of both levels (``make handoff``) and their readback
+  with the open tools (``make handoff-readback``), described in
+  *Integration notes*.
+
+Results
+-------
+
+================================== ======================= ==========================
+Figure                             Limit                   Release 1.0
+================================== ======================= ==========================
+Setup slack, every mode and corner at least 0              partition +0.533 ns,
+                                                           top +0.267 ns
+Hold slack, every mode and corner  at least 0              +0.037 ns, +0.045 ns
+Line time                          at most 396 cycles      375 cycles
+Strobe to first pixel              16 cycles, constant     16 on every line
+Recompression                      at least 892 pixels a   1131 on the workload; 1045,
+                                   kilocycle               989 and 913 on tall windows
+                                                           of one, two and four columns
+Core skew and insertion, flat      0.7 ns and 5.1 ns       0.546 ns and 3.924 ns
+Static IR drop                     1.5% a level            0.189% and 0.151%
+Power on the workload (estimate)                           278.1 mW
+Yield-rule check                   zero at both levels     zero at both levels
+Utilization                        62% at both levels      62.2% and 64.6%
+Outline                            within 7 mm²            7.77 mm² (4.79 x 1.62 mm)
+Cells as placed                    about 137,000           213,399
+SRAMs                              18                      14
+Longest scan chain                                         1,787 flops (89.4 µs at
+                                                           20 MHz)
+================================== ======================= ==========================
+
+The partition's verdict is SIGNOFF PASS and the top's SIGNOFF OPEN, on its
+outline goal alone. The project's checks (reset X, flat clock tree, flat
+timing and scan shift) passed on the same layouts.
+
+Closed
+------
+
+- Every unit's RTL at full size, with the spare record slots of design
+  review row R-12 and the amended rules of rows R-17 to R-29.
+- The top-level testbench: twelve runs pass in Verilator, among them tall
+  windows of one, two and four slice columns at 1045, 989 and 913 pixels a
+  kilocycle against 892, and resets during writes to spares and copies.
+- Sign-off of ``scanout_partition``: SIGNOFF PASS, with the kit's extra DRC
+  rules.
+- Every check of the top's sign-off except its outline goal, in ``func`` and
+  ``shift`` at every corner, with DRC, LVS, IR drop, gate-level simulation,
+  mutants and the RTL comparison.
+- The project's checks on both final layouts: reset X, flat clock tree,
+  flat timing and scan shift through all 19 chains. The yield-rule check
+  reports zero at both levels.
+- The hand-off views of both levels, read back with the open tools.
+
+Open
+----
+
+- The top's outline is 7.77 mm² against 7 mm². Four attempts took it from
+  8.14 mm², and at 62% utilization at both levels the block would need 16%
+  less standard-cell area. The spare record slots added 7% to the top's
+  cells, which fill 64.6% of its core. This item stands in
+  ``signoff/pending`` and keeps the top at SIGNOFF OPEN.
+- The block holds about 210,000 cells as placed and 14 SRAMs, against about
+  137,000 and 18 in the requirements, at one decoder lane a partition.
+- Four mutants of the top's draw and five of the partition's survive, with
+  no better test yet (*Verification*).
+- The top's DRC ran without the kit's extra rules, and 16 of 48,010 points
+  of its RTL comparison rest on random cycles rather than a proof.
+- The block is 1621.62 µm high, not a multiple of the 1.68 µm pitch of the
+  reserved Metal5 tracks, so a chip must place it R0 or MY.
+- The timing views cover the functional mode only.
+
+Rebuilding
+----------
+
+``make signoff`` rebuilds both levels from a clean checkout and runs
+sign-off and the project's checks. ``make handoff`` then writes the views.
+The tools and their versions are listed in *Team tools*.

@@ -10,30 +10,31 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-**Status: the partition is signed off, the top is open on its outline only.** One
-`make signoff` in a clean checkout of commit `4a0e90f` ended in SIGNOFF PASS
-for `scanout_partition` and SIGNOFF OPEN for `superion_fbc`, whose one open
-item is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The
-project's checks passed on the same layouts. The figures below come from that run (run record
-*Clean sign-off of both levels*) unless the last column names
-another.
+**Status: release 1.0 is not signed off. The partition is signed off, and the
+top is open on its outline only.** One `make signoff` in a clean checkout of
+commit `a85d56e` ended in SIGNOFF PASS for `scanout_partition` and SIGNOFF
+OPEN for `superion_fbc`, whose one open item is the 7 mm2 outline (7.77
+mm2), listed in `signoff/pending`. The project's checks passed on the same
+layouts. The figures below come from that run (run record *Clean sign-off
+with the spare record slots*) unless the last column names another. The
+release notes are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.533 ns, top +0.400 ns | sign-off |
-| Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.042 ns | sign-off |
+| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.533 ns, top +0.267 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.045 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
-| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.297 ns and 3.345 ns | `make checks` |
-| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.114 to 0.347 ns earlier | `make checks` |
-| Static IR drop | 1.5% a level | partition 0.188%, top 0.161% | sign-off |
+| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.546 ns and 3.924 ns | `make checks` |
+| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.140 to 0.372 ns earlier | `make checks` |
+| Static IR drop | 1.5% a level | partition 0.189%, top 0.151% | sign-off |
 | Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py` on the final layouts |
-| Utilization | 62% at both levels | 62.2% and 61.3% (final) | `flow/check_floorplan.py` |
+| Utilization | 62% at both levels | 62.2% and 64.6% (final; the top's cells grew 7% with the spare record slots) | `flow/check_floorplan.py` |
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.62 mm, 7.77 mm2, 2.95:1 (was 8.14) | sign-off |
-| Cells as placed | about 137,000 | 205,950 (4 x 26,385 + 100,410); 165,527 without buffers, ties and physical cells | sign-off |
+| Cells as placed | about 137,000 | 213,399 (4 x 26,385 + 107,859); 170,299 without buffers, ties and physical cells | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
-| Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,650 or 1,651) | `make checks` |
+| Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,759 or 1,760) | `make checks` |
 
 ## Closed and open
 
@@ -48,50 +49,55 @@ Closed:
   spare and during a copy are tested in `reset_apb`, which walks the case
   `reset_copy`.
 - RTL of every unit at full size. The top-level testbench (12 runs) passes in
-  Verilator and the simulator. Coverage is 99.5% of lines and 98.4% of
-  branches at the top. The top's mutant draws caught 26 of 30 and 20 of 20
-  (control), the partition's 28 of 30 and 17 of 20.
+  Verilator, and the runs with resets pass in the simulator too. Coverage is
+  99.5% of lines and 98.6% of branches at the top. The top's mutant draws
+  caught 26 of 30 and 20 of 20 (control), the partition's 28 of 30 and 17
+  of 20.
 - The partition's whole sign-off: SIGNOFF PASS, with the kit's extra DRC
   rules.
 - The top's whole sign-off: every check passes, in `func` and `shift` at
   every corner, with DRC, LVS, IR drop, power, gate-level simulation,
-  mutants and the RTL comparison, which now pairs every register without a
-  list of moved ones. Only the outline goal is open.
+  mutants and the RTL comparison, which pairs every register without a list
+  of moved ones. Only the outline goal is open.
 - The project's checks on both final layouts (`make checks`): reset X, flat
   clock tree, flat timing and scan shift through all 19 chains. The
   yield-rule check reports zero at both levels.
 - Every SRAM's read clock comes from a buffer of its own, tapped from the
   tree branch of its capture flops, so its lead held from the tree to the
   final layout (run record *SRAM clock buffers*).
-- The top's `core_clk` flops form nine scan chains of 1,650 or 1,651 flops,
-  so a load takes 1,787 shift cycles (89.4 us at 20 MHz) in place of 7,498
-  (run record *Nine core chains at the top*).
+- The top's `core_clk` flops form nine scan chains of 1,759 or 1,760 flops,
+  so a load takes 1,787 shift cycles (89.4 us at 20 MHz), set by the
+  partition's chains (run record *Nine core chains at the top*).
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
-- A trial of `.ci/run` in a clean clone of commit `313154c` with an empty
-  home folder passed all 31 steps in 27 minutes, with the function checks
-  and the layout flow side by side. Its final DEF files of both levels were
-  byte for byte those of the clean sign-off.
+- The hand-off views of both levels (`make handoff`), read back with the
+  open tools (*Integration notes*).
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The top's outline is 7.77 mm2 against 7 mm2. Four attempts took it from
   8.14 mm2: synthesis for area (0.5% of the top's cells, not kept), smaller die
   insets, a study of the encoder lane, whose registers are what the format
   and the two-line schedule need, and 5.1% off the decoder lane (run records
-  *Outline attempt 1* to *4*). The outline needs 16% less standard-cell area
-  still, since the spare record slots of R-12 added 7% to the top's cells (*Floorplan, power grid and clock plan*, section Outline budget). The 137,000 cells and 18 SRAMs
-  of the plan are not met either; one lane a partition is the count that
-  comes nearest.
-- Seven mutants survive the draws of the clean run (*Verification*);
-  none has a better test yet.
+  *Outline attempt 1* to *4*). The outline needs 16% less standard-cell
+  area still, since the spare record slots of R-12 added 7% to the top's
+  cells (*Floorplan, power grid and clock plan*, section Outline budget). The
+  137,000 cells and 18 SRAMs of the plan are not met either; one lane a
+  partition is the count that comes nearest. The top's core was kept at its
+  size, so its utilization is 64.6% against 62%.
+- Nine mutants survive the draws of the clean run, four at the top and five
+  in the partition (*Verification*). None has a better test yet.
+- Where the interface leaves an outcome open, the testbench accepts either
+  reading, and four rules of the spare slots are exercised by no run
+  (*Verification*).
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells. The partition's ran with them.
-- In the top's RTL comparison, 16 of 48,010 points rest on random cycles
+- In the top's RTL comparison, 16 of 51,119 points rest on random cycles
   rather than a proof, all in the merge buffer's port data.
 - The block is 1621.62 um high, not a multiple of the 1.68 um reserved-track
   pitch, so a chip must place it R0 or MY to keep the Metal5 reserve in line
-  (*Integration notes*). The hand-off views were read back from the clean
-  run's layouts, but no release has been made.
+  (*Integration notes*).
+- `.ci/run` has not been tried by hand on this commit. The last trial, at
+  commit `313154c`, passed all 31 steps in 27 minutes.
 
 ## Using the repository
 
