@@ -186,6 +186,7 @@ module apb_registers (
 
   assign start_request = write_access && (apb_paddr == ADDRESS_WIN_CMD) && apb_pwdata[0];
   assign refused = (status_busy && ((write_access && guarded) || start_request))
+                || (start_request && !core_up)
                 || (write_access && (apb_paddr == ADDRESS_SPARE_BASE) && status_busy)
                 || (write_access && (apb_paddr == ADDRESS_BLANK_LINES) && (apb_pwdata[11:0] < 12'd2));
   assign write_enable = write_access && !refused;
@@ -351,7 +352,7 @@ module apb_registers (
   logic start_accepted;
 
   assign status_write = write_enable && (apb_paddr == ADDRESS_STATUS);
-  assign start_accepted = start_request && !status_busy && window_fits;
+  assign start_accepted = start_request && !status_busy && core_up && window_fits;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -397,7 +398,7 @@ module apb_registers (
       aborted <= aborted_event || (core_restarted && busy) || (aborted && !clear_bits[2]);
       torn <= (!core_up && home_write_seen) || (torn && !clear_bits[3]);
       underrun <= underrun_event || (underrun && !clear_bits[4]);
-      window_error <= (start_request && !status_busy && !window_fits) || (window_error && !clear_bits[5]);
+      window_error <= (start_request && !status_busy && core_up && !window_fits) || (window_error && !clear_bits[5]);
       if (clear_bits[4]) begin
         underrun_count <= underrun_event ? 16'd1 : 16'd0;
       end else if (underrun_event && (underrun_count != 16'hFFFF)) begin
