@@ -161,6 +161,17 @@ still give 0 for all three levels. Writes that ``BUSY`` guards are judged
 over the same span, and a write made while the port shows the engine active
 throughout must end with ``apb_pslverr`` and leave its register unchanged.
 
+A ``START`` written while the APB side sees the core in reset must also end
+with ``apb_pslverr``. The core reset reaches the APB side through a two-flop
+synchronizer, which can take up to three ``apb_clk`` periods, the shortest
+core reset that the interface allows. The bench therefore lets four rising
+``apb_clk`` edges pass after it asserts ``core_rst_n`` before it begins the
+transfer, and holds the reset until the transfer and a ``STATUS`` read have
+ended. The RTL clears its synchronizer at once, but the interface allows the
+delay. The reset is then released before the strobe of frame line 1.
+Scanout reads nothing until the next ``line_first``, which is more than 16
+lines later, so every read of that stretch would be the engine's.
+
 ``ID.SPARE_SLOTS`` must read 0 or 8. The runs written before the spare slots
 take both, so that they pass on the RTL without spares, and treat
 ``SPARE_BASE`` as unmapped when ``SPARE_SLOTS`` reads 0. The narrow-window
@@ -204,6 +215,11 @@ Run                 What it does and what it checks in addition
                     and a second core reset that cuts the write home of the
                     third window must set it again. The second core reset comes
                     together with a host reset, which is released inside it.
+                    Before it, a core reset with no window running takes a
+                    ``START`` for the programmed third window, which must end
+                    with ``apb_pslverr``. Until the end of the next whole frame
+                    no old record may be read and no write-back started, and
+                    ``STATUS`` must then read 0.
 ``reset_host``      A host reset at the same point. A pixel of the next window
                     is offered in the first host cycle after the reset. Expects
                     ``ABORTED`` alone, the write under way finished whole, each
@@ -364,8 +380,8 @@ APB cycles after the copy's first read, and ``TORN`` must be set. The reset
 during the write to a spare comes while that spare is the only one in use
 and no write home has run for 96 core cycles, so no write home can be
 decided and ``TORN`` must stay 0. The run fails if a reset misses its
-condition. ``reset_core`` requires the same of both its resets, which must
-come more than four APB cycles into a write home or a copy.
+condition. ``reset_core`` requires the same of both resets that cut a write
+home, which must come more than four APB cycles into a write home or a copy.
 
 Underrun classes
 ~~~~~~~~~~~~~~~~
@@ -557,14 +573,23 @@ answer well inside a write home or a copy and far from one. The cases in
 which the two differ (a reset in the first cycles of a decided write home,
 or within four APB cycles after one ends) are accepted either way.
 
+A ``START`` written while the APB side sees the core in reset is checked in
+``reset_core`` and passes on the RTL of ``ea4e724``. On the RTL before it,
+whose registers took such a ``START`` and carried it to the core once the
+core was back, the run fails with 11 errors: the write ends without
+``apb_pslverr``, ``STATUS`` reads 00000001 with the port idle, and the
+window makes 16 reads of old records in the frame after the reset. Its
+``WIN_ERROR`` part has not been seen to fail, because that RTL sets no
+``WIN_ERROR`` for a window that fits.
+
 These rules are not exercised by any run: a ``START`` that reaches the core
-in the synchronizer gap after an APB reset, a ``START`` while the core is in
-reset, a new ``SPARE_BASE`` that waits in the core, and ``host_ready``
-during an APB reset. The drop of unstarted copies is exercised only in
-``reset_copy``, because no spare is in use at the resets of ``reset_host``
-and ``reset_apb``. Some end-of-case checks (a write to a spare that never
-finished, spares still in use at the end, ``BUSY`` while a start waits in
-``back_to_back``) have not been seen to fail on a faulty design.
+in the synchronizer gap after an APB reset, a new ``SPARE_BASE`` that waits
+in the core, and ``host_ready`` during an APB reset. The drop of unstarted
+copies is exercised only in ``reset_copy``, because no spare is in use at
+the resets of ``reset_host`` and ``reset_apb``. Some end-of-case checks (a
+write to a spare that never finished, spares still in use at the end,
+``BUSY`` while a start waits in ``back_to_back``) have not been seen to fail
+on a faulty design.
 
 On the RTL without spares the same runs failed as follows, with the
 ``SPARE_SLOTS`` and ``SPARE_BASE`` checks, no record through a spare and no

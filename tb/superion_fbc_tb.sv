@@ -683,12 +683,14 @@ module superion_fbc_tb;
     note($sformatf("mid traffic: host pixel %0d of %0d, frame line %0d", u_host.next_index, u_host.send_limit, frame_line));
   endtask
 
-  // Release the core reset just before a plain strobe that is not near line_first.
-  task automatic release_core_reset();
+  // Release the core reset just before a plain strobe that is not near
+  // line_first, or just before the strobe of frame line 'line' if given.
+  task automatic release_core_reset(input int line = -1);
     forever begin
       @(posedge core_clk);
       #0.5;
-      if (line_strobe === 1'b1 && line_first === 1'b0 && generator_line != 0 && generator_line != frame_lines - 1) break;
+      if (line_strobe === 1'b1 && line_first === 1'b0 && generator_line != 0 && generator_line != frame_lines - 1
+          && (line < 0 || generator_line == line + 1)) break;
     end
     core_rst_n = 1'b1;
     note("core reset released, strobe offered in the first cycle");
@@ -778,6 +780,56 @@ module superion_fbc_tb;
     note($sformatf("window %0d torn, STATUS %08h, cleared", window, status));
   endtask
 
+  // Write START while the APB side sees the core in reset, with 'window'
+  // programmed and no window running. Expect pslverr, and no window and no
+  // WIN_ERROR once the core is back.
+  task automatic start_in_core_reset(input int window);
+    logic [31:0] ignored;
+    logic [31:0] status;
+    logic error;
+    int reads_before;
+    int writebacks_before;
+    int frames_before;
+    int errors_before;
+
+    errors_before = errors;
+    program_window(window);
+    reads_before = engine_reads;
+    writebacks_before = writebacks_started;
+    @(posedge core_clk);
+    #1 core_rst_n = 1'b0;
+    note("core reset asserted with no window running");
+
+    // The core reset reaches the APB side through a two-flop synchronizer,
+    // so the START comes only after four rising apb_clk edges.
+    repeat (4) @(posedge apb_clk);
+    u_apb.transfer(1'b1, WIN_CMD_ADDR, 32'd1, ignored, error);
+    if (error !== 1'b1) fail("APB: START while the core is in reset ended without pslverr");
+    else note("START while the core is in reset refused with pslverr");
+    read_status(status);
+    if (status[BUSY] !== 1'b0 || status[WIN_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %08h after a START in the core reset, expected neither BUSY nor WIN_ERROR", status));
+    if (core_rst_n !== 1'b0) fail("the core reset ended before the START and its STATUS read");
+
+    // Release before the strobe of frame line 1, so that scanout is armed for
+    // the next line_first and only the engine can read GRAM until then.
+    release_core_reset(1);
+    arm_scanout();
+    frames_before = u_sd.frames_complete;
+    wait (u_sd.frames_complete > frames_before);
+
+    // nothing ran for the refused START
+    if (engine_reads != reads_before)
+      fail($sformatf("GRAM: %0d reads of old records after a START in the core reset", engine_reads - reads_before));
+    if (writebacks_started != writebacks_before)
+      fail($sformatf("GRAM: %0d write-backs after a START in the core reset", writebacks_started - writebacks_before));
+    read_status(status);
+    if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0 || status[WIN_ERROR] !== 1'b0
+        || (torn_expected == 0 && status[TORN] !== 1'b0))
+      fail($sformatf("STATUS %08h a frame after a START in the core reset, expected no window flags", status));
+    if (errors == errors_before) note($sformatf("START in the core reset refused and nothing started, STATUS %08h", status));
+  endtask
+
   task automatic run_reset_core();
     int frames_before;
     configure();
@@ -787,6 +839,7 @@ module superion_fbc_tb;
     frames_before = u_sd.frames_complete;
     run_windows(1, 1, 1'b0);
     wait (u_sd.frames_complete > frames_before);
+    start_in_core_reset(2);
 
     // A second torn write-back must set TORN again after the clear, with a
     // host reset that comes together with the core reset.

@@ -43,6 +43,7 @@ package tb_case_pkg;
   longint write_start_cycle [MAX_SLICES];
   bit torn [MAX_SLICES];
   int writebacks_started = 0;
+  int engine_reads = 0;
   int writebacks_done = 0;
   int torn_count = 0;
   int written_lines_checked = 0;

@@ -419,6 +419,7 @@ module tb_gram_model (
           fail($sformatf("GRAM: old record of slice (%0d, %0d) read while its new record is in spare %0d", slice / 16, slice % 16, slice_spare[slice]));
         if (window_waits_for_spares)
           fail($sformatf("GRAM: a new window reads slice (%0d, %0d) while %0d spares are in use", slice / 16, slice % 16, spares_in_use));
+        engine_reads++;
         engine_transfer();
       end
     end
