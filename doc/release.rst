@@ -1,13 +1,14 @@
 Release 1.0
 ===========
 
-Release 1.0 of Superion-FBC is the first commit that carries these notes:
-the RTL, the testbench, the constraints, the layout flow of both levels and
-the sign-off configuration. Its figures come from one ``make signoff`` in a
-clean checkout of commit ``a85d56e``, whose design files the release commit
-holds unchanged (run record *Clean sign-off with the spare record slots*).
-**The release is not signed off**, because the top's outline is open (see
-below), so ``signoff run --release`` was not run.
+Release 1.0 of Superion-FBC is the commit on which its release run was made
+(run record *Release sign-off*): the RTL, the testbench, the constraints, the
+layout flow of both levels and the sign-off configuration. **The release is
+not signed off**, because the top's outline is open (see below), so
+``signoff run --release`` was not run. Until that run is recorded, the
+figures below come from the clean sign-off of commit ``a85d56e`` (run record
+*Clean sign-off with the spare record slots*), whose RTL differs from the
+release only in the refusal of a ``START`` while the core is in reset.
 
 Contents
 --------

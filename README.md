@@ -87,7 +87,7 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 - Nine mutants survive the draws of the clean run, four at the top and five
   in the partition (*Verification*). None has a better test yet.
 - Where the interface leaves an outcome open, the testbench accepts either
-  reading, and four rules of the spare slots are exercised by no run
+  reading, and three rules of the spare slots are exercised by no run
   (*Verification*).
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells. The partition's ran with them.
