@@ -78,7 +78,7 @@ named.
      - A window 40 pixels wide and 3200 high in one slice column catches up with scanout in every slice row and then waits for it, so it runs at about 227 pixels a kilocycle.
      - major
      - A finished record waits in the single record buffer until scanout leaves its row, so the engine cannot pass scanout. In-order write-back cannot pass it either, because scanout enters row r + 1 as it leaves row r. The fix is specified in the plan (*Write-back and spare record slots*) and the interface. It is in the RTL, with rows R-17 to R-29. A record finished while the prefetch is in its row goes to one of eight spare record slots in GRAM at ``SPARE_BASE`` and is copied home once the prefetch has left the row. Copies use only the recompress path's port cycles, and a window is done when its last record is home. The write-back model gives at least 999 pixels a kilocycle for one to three columns, and 908 for four, which stay in step with scanout.
-     - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measured 235 pixels a kilocycle on the frozen RTL and measures 1141 with the spares. ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4`` run windows three slice rows high of one, two and four slice columns, each started before the prefetch reaches the window's first row, as it enters, inside the zone and just past it, and judged at 892 on the lowest of the four by goals in the top's sign-off configuration. They measure 1045, 989 and 913. Each also checks that no record waits for scanout while a spare is free. ``reset_copy`` cuts a write to a spare and a copy home with a core reset, and a copy with a host and an APB reset, each followed by an access in the first cycle after it. On the RTL without spares all four failed, and the narrow windows measured 234 to 636 pixels a kilocycle. All pass on commit ``a85d56e``. The write-back model's own tests cover the same cases.
+     - ``narrow_window``: a 40-pixel window over every line of one slice column, checked like every run. It measured 235 pixels a kilocycle on the frozen RTL and measures 1141 with the spares. ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4`` run windows three slice rows high of one, two and four slice columns, each started before the prefetch reaches the window's first row, as it enters, inside the zone and just past it, and judged at 892 on the lowest of the four by goals in the top's sign-off configuration. They measure 1045, 989 and 913. Each also checks that no record waits for scanout while a spare is free. ``reset_copy`` cuts a write to a spare and a copy home with a core reset, and a copy with a host and an APB reset, each followed by an access in the first cycle after it. On the RTL without spares all four failed, and the narrow windows measured 234 to 636 pixels a kilocycle. All pass on commit ``83997e7``, the release. The write-back model's own tests cover the same cases.
    * - R-13 Invalid record
      - A random or torn record asks for more than 896 bits, reads into the next slot and hangs the recompress decoder.
      - major
@@ -106,7 +106,7 @@ Spare record slots
 A third review worked concrete cases through the spare record slots of row
 R-12, given only the requirements and the plan. Rows R-17 to R-29 are its
 findings. The fixes are in the plan (*Write-back and spare record slots*)
-and the interface, and in the RTL of commit ``a85d56e``, where the runs named in the last column pass.
+and the interface, and in the RTL of commit ``83997e7``, where the runs named in the last column pass.
 
 .. list-table::
    :header-rows: 1

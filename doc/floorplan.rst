@@ -90,10 +90,10 @@ core width of 4.779 mm, rounded up to a whole row (427 rows, 1614.06 µm).
 A core two rows lower, sized from the cells of the layout that followed,
 gave a clock tree 1.2 ns deeper, whose variation cost 0.4 ns of setup at
 sign-off, so the taller core was kept (run record *Clean sign-off of both
-levels*). The spare record slots then added 0.12 mm² to the top's cells,
-which the same core holds at 64.6%. A core sized for 62% would be about 32
+levels*). The spare record slots then added 0.11 mm² to the top's cells,
+which the same core holds at 64.3%. A core sized for 62% would be about 32
 µm taller and the die 7.92 mm², further from the outline goal, so the core
-was kept and the top runs 2.6 points over the target, inside the floorplan
+was kept and the top runs 2.3 points over the target, inside the floorplan
 check's margin of 3.
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
@@ -144,17 +144,17 @@ is therefore
 ================================= ============ ============ ==============
 Figure                            Partition    Top          Budget
 ================================= ============ ============ ==============
-Standard cells as placed, final   0.425 mm²    1.857 mm²
-Weighted sum 4.07 C_p + C_t       1.730 mm²    1.857 mm²    3.02 mm² in all
+Standard cells as placed, final   0.425 mm²    1.845 mm²
+Weighted sum 4.07 C_p + C_t       1.730 mm²    1.845 mm²    3.02 mm² in all
 Die                               1.009 mm²    7.77 mm²     1.1 and 7 mm²
 ================================= ============ ============ ==============
 
-The sum is 3.59 mm², so the block needs 0.57 mm² less of it, 16%. A
+The sum is 3.58 mm², so the block needs 0.56 mm² less of it, 16%. A
 partition counts four times, and the decoder lane stands once in each
 partition and once at the top, so a cell saved in the lane counts 5.07
 times. Run records *Outline attempt 1* to *4* give what was tried. The cell
-figures above come from the layouts of run record *Clean sign-off with the
-spare record slots*, whose slots added 0.12 mm² to the top's cells.
+figures above come from the layouts of run record *Release sign-off*, whose
+spare record slots added 0.11 mm² to the top's cells.
 
 The row cutter drops row areas that are less than about 10 µm high, so the
 south channel must stay at least 10 µm taller than the keep-out. A channel of
@@ -430,8 +430,8 @@ without clock latency, and the port budgets count from the mean arrival.
 Results
 -------
 
-The layouts of the clean sign-off of commit ``a85d56e`` (run record *Clean
-sign-off with the spare record slots*) reached GDS with these figures. Setup
+The layouts of the release run, at commit ``83997e7`` (run record *Release
+sign-off*), reached GDS with these figures. Setup
 and hold are sign-off's, and the flat figures come from the project checks
 (``doc/checks.rst``). The run records in ``runs/`` give the history.
 
@@ -439,18 +439,18 @@ and hold are sign-off's, and the flat figures come from the project checks
 Figure                               Partition         Top               Target
 ==================================== ================= ================= ===============
 Die                                  1.009 mm²         7.765 mm²         1.1 and 7 mm²
-Utilization, final                   62.2%             64.6%             62%
-Placed instances without fill        26,385            107,859
-Setup WNS, slow corner               +0.533 ns         +0.267 ns         0 ns
-Hold WNS, every corner               +0.037 ns         +0.045 ns         0 ns
-SRAM lead on its capture registers   0.228 to 0.347 ns 0.140 to 0.372 ns 0.05 to 0.5 ns
+Utilization, final                   62.2%             64.3%             62%
+Placed instances without fill        26,385            106,756
+Setup WNS, slow corner               +0.533 ns         +0.144 ns         0 ns
+Hold WNS, every corner               +0.037 ns         +0.051 ns         0 ns
+SRAM lead on its capture registers   0.228 to 0.347 ns 0.134 to 0.330 ns 0.05 to 0.5 ns
 Router DRC and antenna violations    0                 0                 0
 Yield-rule check                     0 of each rule    0 of each rule    0
 ==================================== ================= ================= ===============
 
-Over the whole chip, the core clock's insertion is 3.924 ns and its skew
-0.546 ns. The flat setup WNS in func at the slow corner is +0.291 ns, and the
-flat hold WNS at the fast corner is +0.053 ns in func and in shift. The top's
+Over the whole chip, the core clock's insertion is 3.416 ns and its skew
+0.330 ns. The flat setup WNS in func at the slow corner is +0.271 ns, and the
+flat hold WNS at the fast corner is +0.044 ns in func and in shift. The top's
 utilization is over 62% because the spare record slots were added to a core
 sized before them (see Sizes). The global-route overflow of these layouts
 was not read. In the layouts signed off before (run records *Partition with input

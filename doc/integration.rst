@@ -10,8 +10,8 @@ specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views of the layouts of the clean sign-off of
-commit ``a85d56e`` (run record *Clean sign-off with the spare record
-slots*). Rerun that
+commit ``83997e7``, the release run of release 1.0 (run record *Release
+sign-off*). Rerun that
 target on the release views to renew the tables.
 
 Hand-off views
@@ -52,7 +52,7 @@ gives the pin centres along the edge, from the west or south corner:
 ====== ====== ==== ================== ==========================================================
 Edge   Layer  Pins Span (um)          Ports
 ====== ====== ==== ================== ==========================================================
-North  Metal2 156  2337.12 to 2701.92 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+North  Metal2 156  2337.12 to 2485.92 ``core_clk``, ``core_rst_n``, ``line_strobe``,
                                       ``line_first``, ``gram_*``
 East   Metal3 20   931.14 to 1441.86  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
                                       ``scan_out[16:8]``
@@ -90,8 +90,8 @@ Ports                                          Clock      Functional  Shift
 The Liberty views carry the clock tree from each clock pin to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
 block's clocks and balance the chip's port registers against that insertion.
-Its mean is 3.44 ns for ``core_clk``, 3.53 ns for ``host_clk`` and 3.52 ns for
-``apb_clk`` at the slow corner, and 1.47, 1.52 and 1.52 ns at the fast corner.
+Its mean is 3.06 ns for ``core_clk``, 3.11 ns for ``host_clk`` and 3.17 ns for
+``apb_clk`` at the slow corner, and 1.34, 1.35 and 1.37 ns at the fast corner.
 ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
 port registers on clocks of their own at that latency.
 
@@ -204,10 +204,9 @@ comes on top of the figures below.
 ================================= ============ ================================
 Figure                            Value        Source
 ================================= ============ ================================
-Static IR drop, partition         0.189%       sign-off, *Clean sign-off
-                                               with the spare record slots*
-Static IR drop, top level         0.151%       as above
-Power on the workload, whole      278.1 mW     as above, typical corner
+Static IR drop, partition         0.189%       sign-off, *Release sign-off*
+Static IR drop, top level         0.161%       as above
+Power on the workload, whole      277.5 mW     as above, typical corner
 block (estimate)
 of which the four partitions      162.2 mW     4 x 40.55 mW, each partition's
 (estimate)                                     own run
@@ -228,7 +227,7 @@ driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
 and the reserved tracks are the horizontal lines at multiples of 1.68 um from
 the block's origin, 966 of them from y = 0 to y = 1621.62 um. In the
 flattened GDS of the clean sign-off layouts, partitions and SRAMs included,
-none of the 186,430 Metal5 shapes touches a reserved track one wire
+none of the 200,303 Metal5 shapes touches a reserved track one wire
 (0.20 um) wide. Place the block with its origin on a multiple of 1.68 um in
 y, so that its reserved tracks continue the chip's. The height, 1621.62 um,
 is not a multiple of 1.68 um, so place the block R0 or MY: mirrored in y
@@ -262,8 +261,7 @@ Chains       Clock        Flops        Registers
 
 The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
 cycles, 89.35 µs at 20 MHz. The lengths come from the scan shift check of the
-clean sign-off of commit ``a85d56e`` (run record *Clean sign-off with the
-spare record slots*). They change with the RTL, so take the release figures
+release run at commit ``83997e7`` (run record *Release sign-off*). They change with the RTL, so take the release figures
 from ``make check-scan-shift`` on the release layouts. The flow also reports
 them in its placement log (``scan: chain`` lines).
 
@@ -279,18 +277,18 @@ both routed netlists with their slow parasitics. It takes about a minute.
 ``make handoff-readback-selftest`` then shows the comparison and the track
 readback failing on a doctored copy of the GDS.
 
-The clean sign-off of commit ``a85d56e`` gave these figures:
+The release run at commit ``83997e7`` gave these figures:
 
 ========================================== ===================== ==================
 Figure                                     Value                 Source
 ========================================== ===================== ==================
 Setup slack, every mode and corner,        +0.533 ns             sign-off
 partition
-Setup slack, every mode and corner, top    +0.267 ns             sign-off
-Hold slack, every mode and corner          +0.037 ns, +0.045 ns  sign-off
+Setup slack, every mode and corner, top    +0.144 ns             sign-off
+Hold slack, every mode and corner          +0.037 ns, +0.051 ns  sign-off
 (partition, top)
-Setup slack of both levels as one design   +0.291 ns             flat timing check
-Core clock skew and insertion, flat        0.546 ns, 3.924 ns    clock tree check
+Setup slack of both levels as one design   +0.271 ns             flat timing check
+Core clock skew and insertion, flat        0.330 ns, 3.416 ns    clock tree check
 ========================================== ===================== ==================
 
 The 559 pins of the LEF (557 signal pins, ``VDD`` and ``VSS``) agree with the
@@ -301,14 +299,14 @@ figures are estimates from the block's timing views.
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.695 (gram_ready)     +0.267   +0.127 (gram_rdata[2])  +0.139
-GRAM           output 86 of 86   2.9 ns  +1.453 (gram_addr[14])  +1.664   +0.256 (gram_wdata[61]) +0.238
-line strobe    input  2 of 2     2.9 ns  +2.107 (line_first)     +1.679   +0.172 (line_strobe)    +0.166
-source drivers output 244 of 244 2.6 ns  +1.855 (sd_valid[2])    +2.263   +0.377 (sd_data[148])   +0.365
-host           input  31 of 31   4.4 ns  +1.618 (host_valid)     +1.414   +0.173 (host_valid)     +0.099
-host           output 1 of 1     4.4 ns  +2.447 (host_ready)     +2.643   +0.141 (host_ready)     +0.208
-APB            input  38 of 47   16.0 ns +17.225 (apb_paddr[0])  +16.701  +0.218 (apb_pwdata[21]) +0.139
-APB            output 34 of 34   16.0 ns +21.478 (apb_prdata[9]) +21.536  +0.073 (apb_prdata[24]) +0.134
+GRAM           input  66 of 66   2.9 ns  +0.707 (gram_ready)     +0.267   +0.068 (gram_rdata[55]) +0.066
+GRAM           output 86 of 86   2.9 ns  +1.644 (gram_wdata[61]) +1.825   +0.271 (gram_wdata[3])  +0.245
+line strobe    input  2 of 2     2.9 ns  +2.003 (line_first)     +1.573   +0.222 (line_strobe)    +0.204
+source drivers output 244 of 244 2.6 ns  +1.877 (sd_valid[0])    +2.223   +0.378 (sd_valid[2])    +0.350
+host           input  31 of 31   4.4 ns  +1.744 (host_valid)     +1.543   +0.146 (host_pixel[26]) +0.083
+host           output 1 of 1     4.4 ns  +2.460 (host_ready)     +2.640   +0.142 (host_ready)     +0.191
+APB            input  38 of 47   16.0 ns +17.590 (apb_paddr[8])  +17.247  +0.171 (apb_pwdata[13]) +0.097
+APB            output 34 of 34   16.0 ns +22.048 (apb_prdata[2]) +22.175  +0.085 (apb_prdata[29]) +0.143
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -321,8 +319,8 @@ views. The views cover the functional mode only.
 
 Both routed netlists and their parasitics load without error. The netlists
 leave out the antenna diodes, which the parasitics name (86 in each
-partition and 28 at the top), so the reader warns on their pins and nets
-(290 and 108 warnings) and drops the diodes' small load. Use the GDS for
+partition and 19 at the top), so the reader warns on their pins and nets
+(290 and 95 warnings) and drops the diodes' small load. Use the GDS for
 LVS. The readback found 38 drivers without parasitics in the partition and
 70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
 and unused SRAM outputs.
@@ -333,14 +331,14 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the specification                 7.77 mm² against 7 mm², 213,399 cells against about
-                                                    137,000, 14 SRAMs against 18; the top at 64.6%
+Block larger than the specification                 7.77 mm² against 7 mm², 212,296 cells against about
+                                                    137,000, 14 SRAMs against 18; the top at 64.3%
                                                     utilization against 62%
 Top-level DRC without the kit's extra rules         the partition's ran with them
 RTL comparison of the top                           16 of 51,119 points on random cycles, all in the merge
                                                     buffer's port data
 Reserved Metal5 tracks not shown in the LEF         966 tracks under a whole-layer obstruction
 Block height not a multiple of 1.68 um              place R0 or MY only
-Antenna diodes missing from the routed netlists     86 a partition, 28 at the top
+Antenna diodes missing from the routed netlists     86 a partition, 19 at the top
 Timing views for the shift mode                     none, the views are functional only
 =================================================== ======================================================

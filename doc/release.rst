@@ -1,14 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 of Superion-FBC is the commit on which its release run was made
-(run record *Release sign-off*): the RTL, the testbench, the constraints, the
-layout flow of both levels and the sign-off configuration. **The release is
-not signed off**, because the top's outline is open (see below), so
-``signoff run --release`` was not run. Until that run is recorded, the
-figures below come from the clean sign-off of commit ``a85d56e`` (run record
-*Clean sign-off with the spare record slots*), whose RTL differs from the
-release only in the refusal of a ``START`` while the core is in reset.
+Release 1.0 of Superion-FBC is commit ``83997e7``: the RTL, the testbench,
+the constraints, the layout flow of both levels and the sign-off
+configuration. Its figures come from the release run, one ``make signoff``
+in a clean checkout of that commit (run record *Release sign-off*). **The
+release is not signed off**, because the top's outline is open (see below),
+so ``signoff run --release`` was not run. The commits after it change only
+documents and run records.
 
 Contents
 --------
@@ -31,20 +30,20 @@ Results
 Figure                             Limit                   Release 1.0
 ================================== ======================= ==========================
 Setup slack, every mode and corner at least 0              partition +0.533 ns,
-                                                           top +0.267 ns
-Hold slack, every mode and corner  at least 0              +0.037 ns, +0.045 ns
+                                                           top +0.144 ns
+Hold slack, every mode and corner  at least 0              +0.037 ns, +0.051 ns
 Line time                          at most 396 cycles      375 cycles
 Strobe to first pixel              16 cycles, constant     16 on every line
 Recompression                      at least 892 pixels a   1131 on the workload; 1045,
                                    kilocycle               989 and 913 on tall windows
                                                            of one, two and four columns
-Core skew and insertion, flat      0.7 ns and 5.1 ns       0.546 ns and 3.924 ns
-Static IR drop                     1.5% a level            0.189% and 0.151%
-Power on the workload (estimate)                           278.1 mW
+Core skew and insertion, flat      0.7 ns and 5.1 ns       0.330 ns and 3.416 ns
+Static IR drop                     1.5% a level            0.189% and 0.161%
+Power on the workload (estimate)                           277.5 mW
 Yield-rule check                   zero at both levels     zero at both levels
-Utilization                        62% at both levels      62.2% and 64.6%
+Utilization                        62% at both levels      62.2% and 64.3%
 Outline                            within 7 mm²            7.77 mm² (4.79 x 1.62 mm)
-Cells as placed                    about 137,000           213,399
+Cells as placed                    about 137,000           212,296
 SRAMs                              18                      14
 Longest scan chain                                         1,787 flops (89.4 µs at
                                                            20 MHz)
@@ -70,25 +69,29 @@ Closed
 - The project's checks on both final layouts: reset X, flat clock tree,
   flat timing and scan shift through all 19 chains. The yield-rule check
   reports zero at both levels.
-- The hand-off views of both levels, read back with the open tools.
+- The hand-off views of both levels, written from the release run's layouts
+  and read back with the open tools (*Integration notes*).
 
 Open
 ----
 
 - The top's outline is 7.77 mm² against 7 mm². Four attempts took it from
   8.14 mm², and at 62% utilization at both levels the block would need 16%
-  less standard-cell area. The spare record slots added 7% to the top's
-  cells, which fill 64.6% of its core. This item stands in
+  less standard-cell area. The spare record slots added 6% to the top's
+  cells, which fill 64.3% of its core. This item stands in
   ``signoff/pending`` and keeps the top at SIGNOFF OPEN.
-- The block holds about 210,000 cells as placed and 14 SRAMs, against about
+- The block holds 212,296 cells as placed and 14 SRAMs, against about
   137,000 and 18 in the requirements, at one decoder lane a partition.
 - Four mutants of the top's draw and five of the partition's survive, with
   no better test yet (*Verification*).
-- The top's DRC ran without the kit's extra rules, and 16 of 48,010 points
+- The top's DRC ran without the kit's extra rules, and 16 of 51,119 points
   of its RTL comparison rest on random cycles rather than a proof.
 - The block is 1621.62 µm high, not a multiple of the 1.68 µm pitch of the
   reserved Metal5 tracks, so a chip must place it R0 or MY.
 - The timing views cover the functional mode only.
+- Where the interface leaves an outcome open, the testbench accepts either
+  reading, and three rules of the spare record slots are exercised by no run
+  (*Verification*).
 
 Rebuilding
 ----------

@@ -461,7 +461,7 @@ R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 Results
 -------
 
-On the RTL of commit ``a85d56e`` (``LANES`` = 1, with the spare record slots
+On the RTL of commit ``83997e7`` (``LANES`` = 1, with the spare record slots
 and the amended rules of review rows R-17 to R-29) every run passes in
 Verilator. The twelve runs take about 10 s together. ``reset_apb`` (with
 its case ``reset_copy``), ``back_to_back`` and ``reset_core`` also pass in
@@ -536,7 +536,7 @@ a ``START`` waits in the core. The checks below follow the amended pages
 (*Superion-FBC design plan*, section Write-back and spare record slots, and
 *Superion-FBC interface*, sections Clocks and resets, Window, Requests that
 meet, Resets during a write to a spare or a copy, Window registers during a
-window and Registers). Each of them passes on the RTL of ``a85d56e``. On
+window and Registers). Each of them passes on the RTL of ``83997e7``. On
 the RTL with the spares before the amended rules (commit ``6d08c46``),
 ``reset_core``, ``reset_apb`` (in its case ``reset_copy`` as well) and
 ``back_to_back`` failed them:
@@ -638,8 +638,8 @@ buffer SRAM (``sram_2p_256x32``)     early with the same address and data. No
                                      the cycle it is written.
 ==================================== ===========================================
 
-These figures come from the clean sign-off of commit ``a85d56e`` (run record
-*Clean sign-off with the spare record slots*). In that run the top's draw
+These figures come from the release run at commit ``83997e7`` (run record
+*Release sign-off*), and were the same in the clean sign-off of ``a85d56e``. In that run the top's draw
 left three more survivors: an inverted term (``cfg_scan_enable_q ||
 feed_active``) in the idle count of a partition's lane clock enable, bit 0 of
 the unpacker's slot count after ``sum - 5`` stuck at 1, which came with the
@@ -647,8 +647,9 @@ shorter unpacker ring, and the launch condition of the underrun pulse
 synchronizer (``!request && !acknowledge_source``) stuck at 1. No run catches
 any of them yet. The partition's own draw leaves five survivors, in the
 general draw and the control draw, which its runs pass. They were seen in
-the partition's sign-off runs of commits ``ec8df9c``, ``4a0e90f`` and
-``a85d56e`` and on the commit before the decoder lane lost its area. No better test has been written for them yet, so they stand here as
+the partition's sign-off runs of commits ``ec8df9c``, ``4a0e90f``,
+``a85d56e`` and ``83997e7`` and on the commit before the decoder lane lost
+its area. No better test has been written for them yet, so they stand here as
 open weaknesses of the testbench. The right column gives the likely reason,
 read from the RTL and not shown by a run:
 

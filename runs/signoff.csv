@@ -25,16 +25,16 @@ superion_fbc,bench_narrow_window_4_px_per_kcycle,913
 superion_fbc,bench_narrow_window_px_per_kcycle,1141
 superion_fbc,bench_recompress_px_per_kcycle,1131
 superion_fbc,bench_strobe_latency_cycles,16
-superion_fbc,cell_area_um2,1.85708e+06
+superion_fbc,cell_area_um2,1.84539e+06
 superion_fbc,core_area_um2,7.7134e+06
 superion_fbc,die_area_um2,7.76509e+06
 superion_fbc,excepted_endpoints,25684
 superion_fbc,exceptions,20
-superion_fbc,hold_slack_ns,0.044608
+superion_fbc,hold_slack_ns,0.051056
 superion_fbc,max_delays_ns,54.4549
 superion_fbc,period_ns,6.4549
-superion_fbc,power_mw,278.085
-superion_fbc,setup_slack_ns,0.266787
-superion_fbc,synth_cells,91587
+superion_fbc,power_mw,277.519
+superion_fbc,setup_slack_ns,0.143602
+superion_fbc,synth_cells,91627
 superion_fbc,timed_endpoints,92325
-superion_fbc,wire_length_um,5.55898e+06
+superion_fbc,wire_length_um,5.53577e+06

@@ -11,28 +11,29 @@ placed four times along the south edge, and the top `superion_fbc`.
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
 **Status: release 1.0 is not signed off. The partition is signed off, and the
-top is open on its outline only.** One `make signoff` in a clean checkout of
-commit `a85d56e` ended in SIGNOFF PASS for `scanout_partition` and SIGNOFF
-OPEN for `superion_fbc`, whose one open item is the 7 mm2 outline (7.77
-mm2), listed in `signoff/pending`. The project's checks passed on the same
-layouts. The figures below come from that run (run record *Clean sign-off
-with the spare record slots*) unless the last column names another. The
-release notes are in [doc/release.rst](doc/release.rst).
+top is open on its outline only.** The release run, one `make signoff` in a
+clean checkout of commit `83997e7`, ended in SIGNOFF PASS for
+`scanout_partition` and SIGNOFF OPEN for `superion_fbc`, whose one open item
+is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The project's
+checks passed on the same layouts. The figures below come from that run (run
+record *Release sign-off*) unless the last column names another. Later
+commits change only documents and records. The release notes are in
+[doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.533 ns, top +0.267 ns | sign-off |
-| Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.045 ns | sign-off |
+| Core clock, setup | 6.4549 ns, slack at least 0 | partition +0.533 ns, top +0.144 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.037 ns, top +0.051 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
-| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.546 ns and 3.924 ns | `make checks` |
-| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.140 to 0.372 ns earlier | `make checks` |
-| Static IR drop | 1.5% a level | partition 0.189%, top 0.151% | sign-off |
+| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.330 ns and 3.416 ns | `make checks` |
+| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.134 to 0.347 ns earlier | `make checks` |
+| Static IR drop | 1.5% a level | partition 0.189%, top 0.161% | sign-off |
 | Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py` on the final layouts |
-| Utilization | 62% at both levels | 62.2% and 64.6% (final; the top's cells grew 7% with the spare record slots) | `flow/check_floorplan.py` |
+| Utilization | 62% at both levels | 62.2% and 64.3% (final; the top's cells grew 6% with the spare record slots) | `flow/check_floorplan.py` |
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.62 mm, 7.77 mm2, 2.95:1 (was 8.14) | sign-off |
-| Cells as placed | about 137,000 | 213,399 (4 x 26,385 + 107,859); 170,299 without buffers, ties and physical cells | sign-off |
+| Cells as placed | about 137,000 | 212,296 (4 x 26,385 + 106,756); 170,604 without buffers, ties and physical cells | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
 | Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,759 or 1,760) | `make checks` |
 
@@ -70,8 +71,12 @@ Closed:
   partition's chains (run record *Nine core chains at the top*).
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
-- The hand-off views of both levels (`make handoff`), read back with the
-  open tools (*Integration notes*).
+- The hand-off views of both levels (`make handoff`), written from the
+  release run's layouts and read back with the open tools (*Integration
+  notes*).
+- A trial of `.ci/run` in a clean clone of commit `83997e7` with an empty
+  home folder passed all 31 steps in 30 minutes, and its final DEF files of
+  both levels were byte for byte those of the release run.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The top's outline is 7.77 mm2 against 7 mm2. Four attempts took it from
@@ -79,12 +84,12 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   insets, a study of the encoder lane, whose registers are what the format
   and the two-line schedule need, and 5.1% off the decoder lane (run records
   *Outline attempt 1* to *4*). The outline needs 16% less standard-cell
-  area still, since the spare record slots of R-12 added 7% to the top's
+  area still, since the spare record slots of R-12 added 6% to the top's
   cells (*Floorplan, power grid and clock plan*, section Outline budget). The
   137,000 cells and 18 SRAMs of the plan are not met either; one lane a
   partition is the count that comes nearest. The top's core was kept at its
-  size, so its utilization is 64.6% against 62%.
-- Nine mutants survive the draws of the clean run, four at the top and five
+  size, so its utilization is 64.3% against 62%.
+- Nine mutants survive the draws of the release run, four at the top and five
   in the partition (*Verification*). None has a better test yet.
 - Where the interface leaves an outcome open, the testbench accepts either
   reading, and three rules of the spare slots are exercised by no run
@@ -96,8 +101,8 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The block is 1621.62 um high, not a multiple of the 1.68 um reserved-track
   pitch, so a chip must place it R0 or MY to keep the Metal5 reserve in line
   (*Integration notes*).
-- `.ci/run` has not been tried by hand on this commit. The last trial, at
-  commit `313154c`, passed all 31 steps in 27 minutes.
+- The hand-off timing views cover the functional mode only (*Integration
+  notes*).
 
 ## Using the repository
 
