@@ -137,5 +137,6 @@ in [tools/README.rst](tools/README.rst).
 | [doc/constraints.rst](doc/constraints.rst) | budgets and exceptions by mode |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, outline budget, power grid, yield rules and clock plan |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
-| [doc/integration.rst](*Integration notes*) | integration notes and hand-off views |
+| [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
+| [doc/release.rst](doc/release.rst) | release notes of release 1.0 |
 | [runs/index.rst](runs/index.rst) | the table of runs and their records |
