@@ -289,6 +289,26 @@ proc capture_arrival_span {sram} {
   return [list $earliest $latest]
 }
 
+# Return the nearest clock gate up the tree from a net, or an empty string
+# at the clock's root
+proc clock_gate_above {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock: no root within 64 levels above [$net getName]"
+}
+
 # Hang each SRAM's clock buffer on the net, up the tree from its earliest
 # capture flop, that puts the SRAM's clock nearest the middle of the window
 # from 0.15 ns before its earliest capture flop to 0.4 ns before its latest.
@@ -304,7 +324,10 @@ proc tap_sram_clocks {{levels 6}} {
       continue
     }
 
-    # Score the present tap and each net up the tree with room for one load
+    # Score the present tap and each net up the tree with room for one load.
+    # Take only nets under the same clock gate as the present tap, because a
+    # capture flop may sit under a gate of its own that the SRAM must not see.
+    set domain [clock_gate_above [$input getNet]]
     set candidates [list [$input getNet]]
     set net [[$flop findITerm CLK] getNet]
     for {set level 0} {$level < $levels} {incr level} {
@@ -315,6 +338,9 @@ proc tap_sram_clocks {{levels 6}} {
       set loads 0
       foreach candidate [$net getITerms] {
         incr loads [$candidate isInputSignal]
+      }
+      if {[clock_gate_above $net] ne $domain} {
+        continue
       }
       if {$loads < 8 && [lsearch -exact $candidates $net] < 0} {
         lappend candidates $net
