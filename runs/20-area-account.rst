@@ -163,6 +163,24 @@ inserted 9,238 buffers in 5,188 nets, and its timing repair then removed
 7,490 and inserted 5,583. After the clock tree 2,392 were removed, 2,162 inserted and 628 hold
 buffers added, and after global routing 531 buffers and 421 hold buffers.
 
+============================ ========= ===== ==================================
+Name prefix of the ``buf_1`` Partition Top   Nets they buffer at the top
+============================ ========= ===== ==================================
+``load_slew``                32        2,798 scan enable 1,830, resets 674
+``fanout``                   556       2,448 logic 1,409, load enables 633
+synthesis names                        1,966 load enables 968, logic 930
+``rebuffer``                 1,929     1,679 resets 647, logic 599
+``hold``                     173       505   hold
+``input`` and ``output``     144       386   ports
+``max_cap``                            34    logic 17, resets 8
+scan port buffers            4         11    ports
+clock tree                   3         70    clock
+total                        2,841     9,897
+============================ ========= ===== ==================================
+
+In the partition the ``rebuffer`` cells of size 1 buffer logic (668),
+load enables (456), ``scan_en`` (456) and the reset (295).
+
 Each buffer was given a cause from the net it buffers and the pins at the
 end of its tree. A tree that mostly ends on scan-enable or reset pins is
 counted as such, and so is one whose source is ``scan_en`` or a reset port.
