@@ -62,9 +62,9 @@ run on it stopped with an error because no logic cell is named inside the
 lane.
 
 Each bad input below was tried once, and each made the script exit with
-status 1 and a message. A netlist with ``garbage !`` added to line 5000 stopped at that
-line (``cannot parse the text from '!;``), the partition without the
-previous-line SRAM's LEF stopped at line 92337 (``no area for cell
+status 1 and a message. A netlist with ``garbage !`` added to line 5000
+stopped at that line (``cannot parse the text from '!;``), the partition
+without the previous-line SRAM's LEF stopped at line 92337 (``no area for cell
 RM_IHPSG13_1P_256x64_c2_bm_bist``), and a missing netlist and a missing LEF
 both stopped with ``No such file or directory``.
 
@@ -149,6 +149,36 @@ fillers                          100,955, 343,602   321,065, 1,076,520
 antenna diodes                   86, 468            19, 103
 ================================ ================== ==================
 
+From synthesis to the final layout
+----------------------------------
+
+The same script on the synthesized netlists (``build/<level>/synth.v``)
+gives the area before the layout. There the top's lane check gave 99.3% and
+0.9%. Both levels grow by about a quarter. Synthesis maps the registers to
+plain flops with reset and the layout puts scan flops in their place, which
+accounts for most of the growth. The buffer rows hold every buffer, with the
+synthesis buffers that stayed at the top.
+
+====================== ======= ======= ========= ========= ==========
+\                      Partition       Top                 Weighted
+---------------------- --------------- ------------------- ----------
+Class (um2)            Synth.  Final   Synth.    Final     growth
+====================== ======= ======= ========= ========= ==========
+flops                  175,061 226,960 795,952   1,031,831 447,108
+enable selects         40,960  41,220  139,983   140,179   1,254
+other logic            104,477 104,045 451,316   452,909   −165
+inverters              10,193  7,317   46,372    37,389    −20,688
+buffers                13,967  33,944  45,367    127,140   163,079
+clock tree             31      9,504   31        43,072    81,596
+ties                   15      4,086   29        12,766    29,306
+total                  344,703 427,075 1,479,050 1,845,287 701,491
+====================== ======= ======= ========= ========= ==========
+
+The weighted growth is 0.70 mm2, more than the 0.56 mm2 that the outline
+still needs, and 0.45 mm2 of it is the scan flops. The scan mode is required,
+so that part stays. The inverter row falls because the layout removed some
+synthesis inverters and its own inverters are counted with the buffers.
+
 What the buffers are for
 ------------------------
 
@@ -160,8 +190,9 @@ layout, 1,701 are synthesis buffers sized down from ``buf_2`` and 69 from
 all of its 2,841 were added by the layout. The layout's logs of the same
 build show how much the repair moved at the top. The repair at placement
 inserted 9,238 buffers in 5,188 nets, and its timing repair then removed
-7,490 and inserted 5,583. After the clock tree 2,392 were removed, 2,162 inserted and 628 hold
-buffers added, and after global routing 531 buffers and 421 hold buffers.
+7,490 and inserted 5,583. After the clock tree 2,392 were removed, 2,162
+inserted and 628 hold buffers added, and after global routing 531 buffers
+and 421 hold buffers.
 
 ============================ ========= ===== ==================================
 Name prefix of the ``buf_1`` Partition Top   Nets they buffer at the top
