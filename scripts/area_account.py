@@ -908,14 +908,14 @@ def report(design, result):
     apart = Counter()
     apart_area = Counter()
     for index, cell in enumerate(cells):
-        if classes[index] == "macro":
+        if classes[index] in ("macro", "physical"):
             apart[cell["master"]] += 1
             apart_area[cell["master"]] += area_of[index]
     for master, number in sorted(result["physical"].items()):
         apart[master] += number
         apart_area[master] += number * masters[master]["area"]
     if not result["physical"]:
-        print("  no DEF given: fillers and taps not counted")
+        print("  no DEF given: fillers and taps outside the netlist not counted")
     for master in sorted(apart):
         print(f"  {master:36} {apart[master]:>8,}  {apart_area[master]:>12,.0f} um2")
 
