@@ -67,19 +67,29 @@ layout-routed-$(1): layout-route-$(1)
 		LEVEL_STAGE=5_route LEVEL_DEF=$(CURDIR)/build/$(1)/routed.def LEVEL_REPORT=$(LAYOUT_HOME)/$(1)/routed_timing.rpt
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/$(1)/routed.def
 
-# Write a partition's views for the top, one corner a session, from
-# constraints without the driving cells that name the slow library. The
-# views come from the final layout unless ABSTRACT_SOURCE names a stage.
+# Write a level's views, one corner a session, from constraints without the
+# driving cells that name the slow library: the LEF and the functional views,
+# which the top reads, then the shift views for a chip's test timing. The top's
+# shift views take the partition's own (PARTITION_MODE). The views come from
+# the final layout unless ABSTRACT_SOURCE names a stage.
 layout-abstract-$(1): $(if $(ABSTRACT_SOURCE),layout-seed-$(1),layout-final-$(1))
 	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),6_final).sdc \
 		> $(call layout_results,$(1))/abstract.sdc
+	grep -v set_driving_cell $(CURDIR)/flow/$(1)/shift.sdc > $(call layout_results,$(1))/abstract_shift.sdc
+	: > $(call layout_results,$(1))/abstract_none.sdc
 	for corner in slow typ fast; do \
 		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),6_final) CORNERS=$$$$corner || exit 1; \
 	done
+	for corner in slow typ fast; do \
+		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_shift_$$$$corner \
+			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),6_final) ABSTRACT_MODE=shift PARTITION_MODE=shift CORNERS=$$$$corner || exit 1; \
+	done
 	mkdir -p build/$(1)
 	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
 		$(call layout_results,$(1))/$(1)_typ.lib $(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
+	cp $(call layout_results,$(1))/$(1)_shift_slow.lib $(call layout_results,$(1))/$(1)_shift_typ.lib \
+		$(call layout_results,$(1))/$(1)_shift_fast.lib build/$(1)/
 
 # Copy the results for sign-off
 layout-results-$(1): layout-final-$(1)

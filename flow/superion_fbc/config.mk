@@ -22,12 +22,15 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_f
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# Partition views from its own run
+# Partition views from its own run, of the mode that PARTITION_MODE names
+# (func, or shift for the top's shift views)
 PARTITION = $(PROJECT_ROOT)/build/scanout_partition/scanout_partition
+PARTITION_MODE ?= func
+PARTITION_TIMING = $(PARTITION)$(if $(filter shift,$(PARTITION_MODE)),_shift)
 export ADDITIONAL_LEFS += $(PARTITION).lef
-export ADDITIONAL_SLOW_LIBS += $(PARTITION)_slow.lib
-export ADDITIONAL_FAST_LIBS += $(PARTITION)_fast.lib
-export ADDITIONAL_TYP_LIBS += $(PARTITION)_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_TIMING)_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_TIMING)_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION_TIMING)_typ.lib
 export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/scanout_partition/final.gds
 
 # Floorplan
