@@ -49,14 +49,16 @@ signoff:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc \
-                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
+                $(foreach corner,slow typ fast,_shift_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 
-# Write the top's views again only when its final layout is newer than them.
-# The partition's rule in the flow does the same. Views written on every call
+# Write the top's views again when its final layout is newer than them, or
+# when its shift views are missing. The partition's rule in the flow compares
+# the dates in the same way. Views written on every call
 # would date the partition's LEF after the top's first database, and the top's
 # flow would then start again from synthesis.
 handoff-views-superion_fbc: layout-final-superion_fbc
-	if [ ! -e build/superion_fbc/superion_fbc.lef ] || [ $(call layout_results,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
+	if [ ! -e build/superion_fbc/superion_fbc.lef ] || [ ! -e build/superion_fbc/superion_fbc_shift_slow.lib ] || \
+	   [ $(call layout_results,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
 		$(MAKE) --no-print-directory -o layout-final-superion_fbc layout-abstract-superion_fbc; \
 	fi
 
@@ -66,7 +68,9 @@ handoff: layout-results-scanout_partition build/scanout_partition/scanout_partit
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
 	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
 	  cp build/$$level/$$level.lef $(HANDOFF)/$$level.lef && \
-	  for corner in slow typ fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/; done && \
+	  for corner in slow typ fast; do \
+	    cp build/$$level/$${level}_$$corner.lib build/$$level/$${level}_shift_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  done && \
 	  for mode in func shift; do cp flow/$$level/$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; done && \
 	  for spef in build/signoff/$$level/parasitics/*.spef; do \
 	    test -f "$$spef" || { echo "handoff: no parasitics for $$level, run its sign-off first"; exit 1; }; \
@@ -95,7 +99,7 @@ READBACK_SIGNOFF := build/signoff/superion_fbc/timing/func
 readback_sta = sta -no_init -no_splash -exit
 readback_libs = $(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(wildcard $(READBACK_KIT)/sg13g2_sram/lib/RM_IHPSG13_*_$(1).lib)
 
-.PHONY: handoff-readback handoff-readback-selftest
+.PHONY: handoff-readback handoff-readback-shift handoff-readback-selftest handoff-readback-shift-selftest
 
 handoff-readback:
 	@echo "== readback of the views in $(HANDOFF)"
@@ -136,7 +140,38 @@ handoff-readback:
 	  READBACK_LIBS="$(call readback_libs,$(READBACK_CORNER_slow)) $(HANDOFF)/scanout_partition_slow.lib" \
 	  $(readback_sta) scripts/handoff_parasitics.tcl 2>&1 | tee $(READBACK)/superion_fbc_parasitics.log | grep '^readback:'
 	python3 scripts/handoff_readback.py parasitics --log $(READBACK)/superion_fbc_parasitics.log
-	@echo "== readback done, port slacks in $(READBACK)/ports.rst"
+	$(MAKE) --no-print-directory handoff-readback-shift
+	@echo "== readback done, port slacks in $(READBACK)/ports.rst and $(READBACK)/shift/ports.rst"
+
+# The shift views alone, timed in the same chip netlist with the chip's shift
+# constraints. It needs no parasitics, so it also runs before a sign-off.
+READBACK_SHIFT := $(READBACK)/shift
+READBACK_SHIFT_BUDGET := 10.0
+READBACK_SHIFT_SDC ?= scripts/handoff_chip_shift.sdc
+
+handoff-readback-shift:
+	@echo "== shift views in $(HANDOFF)"
+	@missing=0; for view in $(HANDOFF)/superion_fbc.lef $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(HANDOFF)/$(level)_shift_$(corner).lib)); do \
+	  test -s $$view || { echo "FAIL: $$view is missing, run make handoff"; missing=1; }; \
+	done; test $$missing -eq 0
+	rm -rf $(READBACK_SHIFT)
+	mkdir -p $(READBACK_SHIFT)
+
+	@echo "== shift-mode port slacks of the top from its shift views, in a chip netlist"
+	python3 scripts/handoff_readback.py wrapper --lef $(HANDOFF)/superion_fbc.lef --out $(READBACK_SHIFT)/chip.v
+	set -o pipefail; for pair in slow:$(READBACK_CORNER_slow) fast:$(READBACK_CORNER_fast); do \
+	  corner=$${pair%%:*} && cells=$${pair#*:} && \
+	  python3 scripts/handoff_readback.py insertion --lib $(HANDOFF)/superion_fbc_shift_$$corner.lib \
+	    --out $(READBACK_SHIFT)/$${corner}_latency.sdc $(READBACK_CLOCKS) && \
+	  READBACK_CORNER=$$corner READBACK_WRAPPER=$(READBACK_SHIFT)/chip.v READBACK_SDC=$(READBACK_SHIFT_SDC) \
+	    READBACK_LATENCY=$(READBACK_SHIFT)/$${corner}_latency.sdc READBACK_OUT=$(READBACK_SHIFT)/$${corner}_ports.tsv \
+	    READBACK_BUDGET=$(READBACK_SHIFT_BUDGET) \
+	    READBACK_LIBS="$(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib $(HANDOFF)/superion_fbc_shift_$$corner.lib" \
+	    $(readback_sta) scripts/handoff_timing.tcl 2>&1 | tee $(READBACK_SHIFT)/$${corner}_timing.log | grep '^readback:' || exit 1; \
+	done
+	python3 scripts/handoff_readback.py shift-table --slow $(READBACK_SHIFT)/slow_ports.tsv --fast $(READBACK_SHIFT)/fast_ports.tsv \
+	  --log $(READBACK_SHIFT)/slow_timing.log $(READBACK_SHIFT)/fast_timing.log --out $(READBACK_SHIFT)/ports.rst
+	@echo "== shift readback done, port slacks in $(READBACK_SHIFT)/ports.rst"
 
 # Rename one pin label, move another to a wrong layer and draw a Metal5 box
 # on a reserved track in a copy of the top's GDS, and expect the pin
@@ -169,3 +204,44 @@ handoff-readback-selftest:
 	  $(READBACK)/superion_fbc_parasitics.log > $(READBACK)/selftest/parasitics.log
 	! python3 scripts/handoff_readback.py parasitics --log $(READBACK)/selftest/parasitics.log
 	@echo "== the table and the log reader refused both, as they should"
+
+# Take one shift view away, leave the scan outputs without output delays, and
+# make one port's slack unreadable and another's negative, and expect the
+# shift readback to refuse each. Needs a passing handoff-readback-shift.
+SHIFT_SELFTEST := $(READBACK)/shift_selftest
+
+handoff-readback-shift-selftest:
+	@echo "== shift readback with a shift view missing"
+	rm -rf $(SHIFT_SELFTEST)
+	mkdir -p $(SHIFT_SELFTEST)/handoff
+	cp $(HANDOFF)/superion_fbc.lef $(HANDOFF)/*_shift_*.lib $(SHIFT_SELFTEST)/handoff/
+	rm $(SHIFT_SELFTEST)/handoff/superion_fbc_shift_fast.lib
+	if $(MAKE) --no-print-directory handoff-readback-shift HANDOFF=$(SHIFT_SELFTEST)/handoff > $(SHIFT_SELFTEST)/missing.log 2>&1; then \
+	  cat $(SHIFT_SELFTEST)/missing.log; echo "FAIL: the shift readback passed without superion_fbc_shift_fast.lib"; exit 1; \
+	fi
+	cat $(SHIFT_SELFTEST)/missing.log
+	grep -q 'FAIL: $(SHIFT_SELFTEST)/handoff/superion_fbc_shift_fast.lib is missing' $(SHIFT_SELFTEST)/missing.log
+	@echo "== the shift readback refused the missing view, as it should"
+
+	@echo "== shift readback with the scan outputs unconstrained"
+	cp $(HANDOFF)/superion_fbc_shift_fast.lib $(SHIFT_SELFTEST)/handoff/
+	grep -v 'set_output_delay.*scan_out' scripts/handoff_chip_shift.sdc > $(SHIFT_SELFTEST)/chip_shift.sdc
+	test "$$(diff scripts/handoff_chip_shift.sdc $(SHIFT_SELFTEST)/chip_shift.sdc | grep -c '^<')" -eq 6
+	if $(MAKE) --no-print-directory handoff-readback-shift HANDOFF=$(SHIFT_SELFTEST)/handoff \
+	  READBACK_SHIFT_SDC=$(SHIFT_SELFTEST)/chip_shift.sdc > $(SHIFT_SELFTEST)/unconstrained.log 2>&1; then \
+	  cat $(SHIFT_SELFTEST)/unconstrained.log; echo "FAIL: the shift readback passed with the scan outputs unconstrained"; exit 1; \
+	fi
+	grep 'readback: FAIL' $(SHIFT_SELFTEST)/unconstrained.log
+	grep -q 'readback: FAIL: .*_timing.log: .*output ports\? missing set_output_delay' $(SHIFT_SELFTEST)/unconstrained.log
+	@echo "== the shift readback refused the unconstrained outputs, as it should"
+
+	@echo "== shift port tables with no scan output slack, and with one negative slack"
+	awk -F'\t' -v OFS='\t' '$$2 ~ /^scan_out/ {$$4 = "none"} {print}' $(READBACK_SHIFT)/slow_ports.tsv > $(SHIFT_SELFTEST)/slow_none.tsv
+	test "$$(diff $(READBACK_SHIFT)/slow_ports.tsv $(SHIFT_SELFTEST)/slow_none.tsv | grep -c '^>')" -eq 19
+	! python3 scripts/handoff_readback.py shift-table --slow $(SHIFT_SELFTEST)/slow_none.tsv --fast $(READBACK_SHIFT)/fast_ports.tsv \
+	  --log $(READBACK_SHIFT)/slow_timing.log $(READBACK_SHIFT)/fast_timing.log --out $(SHIFT_SELFTEST)/ports.rst
+	awk -F'\t' -v OFS='\t' '$$2 == "scan_in[3]" {$$5 = "-0.0100"} {print}' $(READBACK_SHIFT)/fast_ports.tsv > $(SHIFT_SELFTEST)/fast_negative.tsv
+	test "$$(diff $(READBACK_SHIFT)/fast_ports.tsv $(SHIFT_SELFTEST)/fast_negative.tsv | grep -c '^>')" -eq 1
+	! python3 scripts/handoff_readback.py shift-table --slow $(READBACK_SHIFT)/slow_ports.tsv --fast $(SHIFT_SELFTEST)/fast_negative.tsv \
+	  --log $(READBACK_SHIFT)/slow_timing.log $(READBACK_SHIFT)/fast_timing.log --out $(SHIFT_SELFTEST)/ports.rst
+	@echo "== the shift table refused both, as it should"

@@ -427,6 +427,71 @@ def table(arguments):
     print(f"readback: wrote {arguments.out}")
 
 
+def scan_port(port):
+    return re.match(r"scan_(in|out|en|mode)\b", port) is not None
+
+
+# Missing port delays and unconstrained endpoints that check_setup reports
+def unconstrained(path):
+    counts = []
+    for line in open(path):
+        match = re.match(r"Warning: There (?:is|are) (\d+) (input ports? missing set_input_delay|"
+                         r"output ports? missing set_output_delay|unconstrained endpoints?)", line.strip())
+        if match and int(match.group(1)):
+            counts.append(f"{match.group(1)} {match.group(2)}")
+    return counts
+
+
+def shift_table(arguments):
+    corners = dict(zip(("slow", "fast"), (arguments.slow, arguments.fast)))
+    readback = {corner: read_slacks(path) for corner, path in corners.items()}
+    if set(readback["slow"]) != set(readback["fast"]):
+        fail("the slow and fast port lists differ")
+    for log in arguments.log:
+        problems = unconstrained(log)
+        if problems:
+            fail(f"{log}: {', '.join(problems)}")
+        if not any(line.startswith("readback: timing") for line in open(log)):
+            fail(f"{log} does not show the views timed")
+
+    # Take the worst slack of the scan ports and of the others, by direction
+    rows = []
+    for group in ("scan", "other"):
+        for direction in ("input", "output"):
+            ports = {port: values for port, values in readback["slow"].items()
+                     if values[0] == direction and scan_port(port) == (group == "scan")}
+            if not ports:
+                fail(f"no {group} {direction} ports in the readback")
+            cells = [f"{group} {direction}", str(len(ports)), f"{next(iter(ports.values()))[1]} ns"]
+            for corner, check in (("slow", 2), ("fast", 3)):
+                values = [(readback[corner][port][check], port) for port in ports if readback[corner][port][check] is not None]
+                untimed = sorted(port for port in ports if readback[corner][port][check] is None)
+                print(f"readback: {group} {direction}, {len(values)} of {len(ports)} ports timed for "
+                      f"{'setup' if check == 2 else 'hold'} at the {corner} corner")
+                if untimed:
+                    print(f"readback: no path: {' '.join(untimed)}")
+                if not values:
+                    fail(f"{group} {direction}: no slack at the {corner} corner")
+                slack, port = min(values)
+                cells += [f"{len(values)}", f"{slack:+.3f} ({port})"]
+            rows.append(cells)
+    header = ["Ports", "Count", "Budget", "Timed, slow", "Setup, slow", "Timed, fast", "Hold, fast"]
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    with open(arguments.out, "w") as out:
+        out.write(rule + "\n")
+        out.write(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+        for row in rows:
+            out.write(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+    print(open(arguments.out).read(), end="")
+    negative = [row for row in rows if row[4].startswith("-") or row[6].startswith("-")]
+    if negative:
+        fail(f"{len(negative)} port groups with negative slack in the shift readback")
+    print(f"readback: wrote {arguments.out}")
+
+
 def parasitics(arguments):
     diode = re.compile(arguments.diodes)
     warnings = 0
@@ -495,6 +560,13 @@ def main():
     command.add_argument("--signoff", nargs=2, required=True, help="sign-off timing tables, slow and fast")
     command.add_argument("--out", required=True)
     command.set_defaults(run=table)
+
+    command = commands.add_parser("shift-table", help="tabulate the shift-mode slacks of the scan ports and the others")
+    command.add_argument("--slow", required=True)
+    command.add_argument("--fast", required=True)
+    command.add_argument("--log", nargs=2, required=True, help="timing logs, slow and fast")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=shift_table)
 
     command = commands.add_parser("parasitics", help="read the log of a netlist and SPEF readback")
     command.add_argument("--log", required=True)

@@ -37,7 +37,14 @@ foreach port [get_ports *] {
       set budget $value
     }
   }
-  if {$budget eq "none" || [string match *_clk $name] || [string match *_rst_n $name]} {
+  if {[string match *_rst_n $name]} {
+    set budget none
+  }
+  # Give every port but the clocks the one shift budget
+  if {[info exists env(READBACK_BUDGET)]} {
+    set budget $env(READBACK_BUDGET)
+  }
+  if {$budget eq "none" || [string match *_clk $name]} {
     continue
   }
   puts $report [join [list $direction $name $budget [port_slack $direction $port max] [port_slack $direction $port min]] "\t"]
