@@ -23,9 +23,9 @@ Target                          What it does
                                 placement
 ``layout-placed-<level>``       slow-corner timing report, ``build/<level>/placed.def``
                                 and the floorplan check
-``layout-abstract-<level>``     LEF and slow, typical and fast timing views of a
-                                partition from its final layout, copied to
-                                ``build/scanout_partition/``
+``layout-abstract-<level>``     LEF and slow, typical and fast timing views of
+                                the functional and shift modes from the level's
+                                final layout, copied to ``build/<level>/``
 ``layout-cts-<level>``,         later stages
 ``layout-route-<level>``,
 ``layout-final-<level>``

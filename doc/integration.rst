@@ -28,10 +28,19 @@ View        Files                                                   Contents
 Layout      ``superion_fbc.gds``                                    the whole block, partitions merged
 Abstract    ``superion_fbc.lef``                                    outline, pins, obstructions
 Timing      ``superion_fbc_slow.lib``, ``_typ.lib``, ``_fast.lib``  functional mode, one view a corner
+Timing      ``superion_fbc_shift_slow.lib``, ``_shift_typ.lib``,    scan shift mode, one view a corner
+            ``_shift_fast.lib``
 Netlist     ``superion_fbc.v``                                      routed, partitions as cells
 Parasitics  ``superion_fbc_<corner>.spef``                          sign-off extraction, three corners
 Constraints ``superion_fbc_func.sdc``, ``superion_fbc_shift.sdc``   the block's own constraints
 =========== ======================================================= ===================================
+
+The timing views are written from the final layout of each level with its
+extracted wires, one corner at a time (slow 1.08 V 125 C, typical 1.20 V 25 C,
+fast 1.32 V -40 C). The functional views use the level's functional
+constraints, and the shift views use its shift constraints (see *Test*). The
+top's shift views are made with the partition's shift views, so every path
+through a partition is timed in the same mode.
 
 The partition's views carry the prefix ``scanout_partition`` in the same
 folder. You need them only for flat timing across the hierarchy, which takes
@@ -93,7 +102,9 @@ block's clocks and balance the chip's port registers against that insertion.
 Its mean is 3.06 ns for ``core_clk``, 3.11 ns for ``host_clk`` and 3.17 ns for
 ``apb_clk`` at the slow corner, and 1.34, 1.35 and 1.37 ns at the fast corner.
 ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
-port registers on clocks of their own at that latency.
+port registers on clocks of their own at that latency. The shift views carry
+the same clock trees, with the same means at both corners, and
+``scripts/handoff_chip_shift.sdc`` applies the shift budgets in the same way.
 
 Clocks and resets
 -----------------
@@ -259,6 +270,19 @@ Chains       Clock        Flops        Registers
 18           ``apb_clk``  333          the APB-side registers
 ============ ============ ============ ======================================
 
+Time the shift with the shift views. They were written with ``scan_en`` and
+``scan_mode`` tied high and the three clocks at 50 ns in phase, so the chains
+and the bypassed resets are timed as the tester runs them. The chip's shift
+constraints give every port but the clocks the shift budget of 10 ns
+(*Port budgets*), the resets included. In the top's views each reset has a
+setup arc to all three clocks, because the bypass takes it to every flop of
+its domain, and no hold arc, since the resets stay inactive while shifting.
+``scan_en`` and ``scan_mode`` have no arc, because they are held constant.
+Note that the kit's scan flops check their D input whatever ``scan_en`` is,
+so the shift views also time the functional inputs and outputs against the
+shift clock. These checks are pessimistic, because a flop takes its scan input
+while ``scan_en`` is high, and they pass all the same.
+
 The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
 cycles, 89.35 µs at 20 MHz. The lengths come from the scan shift check of the
 release run at commit ``83997e7`` (run record *Release sign-off*). They change with the RTL, so take the release figures
@@ -276,6 +300,14 @@ Liberty views in a chip netlist with ``scripts/handoff_chip.sdc``, and reads
 both routed netlists with their slow parasitics. It takes about a minute.
 ``make handoff-readback-selftest`` then shows the comparison and the track
 readback failing on a doctored copy of the GDS.
+
+The readback ends by timing the top's shift views at the slow and fast
+corners in the same chip netlist, with ``scripts/handoff_chip_shift.sdc``.
+You can run that part alone with ``make handoff-readback-shift``, which needs
+the LEF and the shift views but no parasitics. It fails when a shift view is
+missing, when a port is left unconstrained, when a group of ports has no
+slack, or when a slack is negative. ``make handoff-readback-shift-selftest``
+shows each of these failures on a copy of the views.
 
 The release run at commit ``83997e7`` gave these figures:
 
@@ -315,7 +347,27 @@ the block, so the readback's input setup slacks can be several tenths of a
 nanosecond more optimistic than sign-off's, and its output setup slacks
 smaller, because the chip's port registers sit at the mean insertion of the
 Liberty view. Keep a margin of that size when you time the chip from these
-views. The views cover the functional mode only.
+views.
+
+The shift readback below comes from layouts of both levels rebuilt with the
+flow of commit ``b9b9943`` at 2 layout threads, not from the release run, and
+these layouts have not been through sign-off. The scan ports are ``scan_in``,
+``scan_out``, ``scan_en`` and ``scan_mode``. The untimed inputs are
+``scan_en`` and ``scan_mode`` (held high), the nine unread APB write-data
+bits, and for hold the three resets.
+
+============ ===== ======= ===================== ====================== =======================
+Ports        Count Budget  Timed (slow, fast)    Setup, slow            Hold, fast
+============ ===== ======= ===================== ====================== =======================
+scan input   21    10 ns   19, 19                +37.316 (scan_in[15])  +0.175 (scan_in[17])
+scan output  19    10 ns   19, 19                +37.483 (scan_out[3])  +0.085 (scan_out[18])
+other input  149   10 ns   140, 137              +33.590 (apb_paddr[8]) +0.068 (gram_rdata[55])
+other output 365   10 ns   365, 365              +37.422 (sd_valid[0])  +0.085 (apb_prdata[29])
+============ ===== ======= ===================== ====================== =======================
+
+The worst hold slacks of the other ports equal those of the functional
+readback above, because hold is timed against the same insertion and a zero
+``-min`` delay in both modes.
 
 Both routed netlists and their parasitics load without error. The netlists
 leave out the antenna diodes, which the parasitics name (86 in each
@@ -340,5 +392,5 @@ RTL comparison of the top                           16 of 51,119 points on rando
 Reserved Metal5 tracks not shown in the LEF         966 tracks under a whole-layer obstruction
 Block height not a multiple of 1.68 um              place R0 or MY only
 Antenna diodes missing from the routed netlists     86 a partition, 19 at the top
-Timing views for the shift mode                     none, the views are functional only
+Shift views not yet from a sign-off run            read back from rebuilt layouts only
 =================================================== ======================================================

@@ -17,7 +17,9 @@ clean checkout of commit `83997e7`, ended in SIGNOFF PASS for
 is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The project's
 checks passed on the same layouts. The figures below come from that run (run
 record *Release sign-off*) unless the last column names another. Later
-commits change only documents and records. The release notes are in
+commits change documents and records, add the shift-mode timing views and
+their readback after the final layout, and let synthesis take a thread count,
+so the layout steps are those of that run. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
@@ -101,8 +103,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The block is 1621.62 um high, not a multiple of the 1.68 um reserved-track
   pitch, so a chip must place it R0 or MY to keep the Metal5 reserve in line
   (*Integration notes*).
-- The hand-off timing views cover the functional mode only (*Integration
-  notes*).
+- The shift-mode timing views of both levels are written by the flow and read
+  back at the top, but only from layouts rebuilt outside a sign-off run. No
+  `make handoff` from a sign-off has included them yet (*Integration notes*).
 
 ## Using the repository
 
@@ -117,6 +120,7 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 | `make signoff` | every level from its netlist to GDS, then sign-off and the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make handoff-readback` | reads the hand-off views back with the open tools |
+| `make handoff-readback-shift` | reads back only the top's shift-mode timing views, which needs no parasitics |
 
 Required tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the IHP SG13G2
