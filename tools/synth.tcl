@@ -33,7 +33,13 @@ if {$level eq "superion_fbc"} {
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_thread_count 4
+
+# Take the thread count from SYNTH_THREADS on a shared machine
+set threads 4
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # Constraints
 read_sdc -read_dir /opt/signoff flow/$level/func.sdc
