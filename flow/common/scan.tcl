@@ -49,12 +49,26 @@ proc clock_port_of {iterm} {
   return ""
 }
 
+# Match an instance name against a pattern in which only * is a wildcard.
+# Brackets and the escapes of the netlist are taken literally, so that a bus
+# index can stand in a pattern.
+proc name_matches {pattern name} {
+  set literal [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern]
+  return [string match $literal [string map {\\ ""} $name]]
+}
+
 # Replace every plain flop by its scan twin and tie its enable to scan_en.
-# The data input SCD stays open until the chains are stitched.
-proc scan_swap {scan_enable_port} {
+# Flops whose names match a pattern of exclude stay plain and are left off
+# the chains. The data input SCD stays open until the chains are stitched.
+proc scan_swap {scan_enable_port {exclude {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+  set left_out [dict create]
+  foreach pattern $exclude {
+    dict set left_out $pattern 0
+  }
 
   set swapped 0
   foreach inst [$block getInsts] {
@@ -62,6 +76,20 @@ proc scan_swap {scan_enable_port} {
     if {$twin_name eq ""} {
       continue
     }
+
+    # Leave excluded flops as they are, counted under their first pattern
+    set excluded 0
+    foreach pattern $exclude {
+      if {[name_matches $pattern [$inst getName]]} {
+        dict incr left_out $pattern
+        set excluded 1
+        break
+      }
+    }
+    if {$excluded} {
+      continue
+    }
+
     set twin [$db findMaster $twin_name]
     if {$twin eq "NULL"} {
       puts "scan: no scan twin for [[$inst getMaster] getName]"
@@ -85,7 +113,19 @@ proc scan_swap {scan_enable_port} {
     [$scan_inst findITerm SCE] connect $scan_enable
     incr swapped
   }
+
+  # Report the excluded flops, and stop on a pattern that names none
+  set unmatched {}
+  dict for {pattern count} $left_out {
+    puts "scan: $count flops left out by pattern $pattern"
+    if {$count == 0} {
+      lappend unmatched $pattern
+    }
+  }
   puts "scan: $swapped flops swapped for scan flops"
+  if {[llength $unmatched] > 0} {
+    error "scan: no flop matches the exclude patterns $unmatched"
+  }
 }
 
 # Order flops in a snake that starts far from the scan ports and ends at

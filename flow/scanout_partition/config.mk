@@ -41,6 +41,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = {core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}
 export SCAN_FIRST_STAGE = *first_stage*
+export SCAN_EXCLUDE =
 
 # Antenna diodes at the inputs, for the top's wires into them
 export PORT_DIODES = 1
