@@ -54,6 +54,11 @@ export SCAN_CHAINS = {core_clk scan_in[8] scan_out[8]} {core_clk scan_in[9] scan
 	{core_clk scan_in[14] scan_out[14]} {core_clk scan_in[15] scan_out[15]} {core_clk scan_in[16] scan_out[16]} \
 	{host_clk scan_in[17] scan_out[17]} {apb_clk scan_in[18] scan_out[18]}
 export SCAN_FIRST_STAGE = *first_stage*
+# Pixel storage that the functional paths test stays plain, for area. Only *
+# is a wildcard in these names.
+export SCAN_EXCLUDE = u_recompress.u_encoder.u_upper.history[* u_recompress.u_encoder.u_lower.history[* \
+	u_recompress.u_encoder.u_upper.recon_block[* u_recompress.u_encoder.u_lower.recon_block[* \
+	u_recompress.u_encoder.u_upper.u_cost.history[*
 
 # Placement
 export PLACE_DENSITY = 0.68
