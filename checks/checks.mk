@@ -9,11 +9,12 @@ CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
 CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECKS_SIM_TIMEOUT ?= 900
+CHECKS_THREADS ?= 4
 
 # Stages and runs in the layout flow's environment
 layout_logs = $(LAYOUT_HOME)/$(1)/logs/$(LAYOUT_PLATFORM)/$(1)/base
 latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
-check_run = $(call layout_make,$(1)) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
+check_run = $(call layout_make,$(1)) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_loaded = @$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
 
 # Reset X check
@@ -21,7 +22,7 @@ XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_CASE ?= tests/cases/reset_core
 XCHECK_LINES ?= 8
 XCHECK_NETLISTS ?= build/scanout_partition/synth.v build/superion_fbc/synth.v
-xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads 4 \
+xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads $(CHECKS_THREADS) \
              +case=$(XCHECK_CASE) +lines=$(XCHECK_LINES)
 
 .PHONY: checks check-selftest check-reset-x check-reset-x-netlist check-reset-x-layout check-reset-x-selftest
@@ -171,9 +172,10 @@ SCAN_STAGES ?= 6_final 5_route 4_cts 3_place
 SCAN_FLUSH ?= 4096
 scan_stage = $(call latest_stage,$(1),$(SCAN_STAGES))
 scan_files = +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(1) checks/scan_shift_tb.sv
-scan_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top scan_shift_tb --threads 4 -nospecify +flush=$(SCAN_FLUSH)
+scan_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top scan_shift_tb --threads $(CHECKS_THREADS) -nospecify +flush=$(SCAN_FLUSH)
 scan_judge = python3 checks/scan_chains.py --partition-logs $(call layout_logs,scanout_partition) \
-             --top-logs $(call layout_logs,superion_fbc) --bench-log $(1)
+             --top-logs $(call layout_logs,superion_fbc) --bench-log $(1) \
+             --partition-config flow/scanout_partition/config.mk --top-config flow/superion_fbc/config.mk
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-scan-shift-cut $(addprefix check-scan-export-,$(LEVELS))
 

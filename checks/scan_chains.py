@@ -14,6 +14,7 @@ BALANCE_LIMIT = 1.10
 
 CHAIN_LINE = re.compile(r"^scan: chain scan_in\[(\d+)\] -> scan_out\[(\d+)\] on (\w+), (\d+) flops$")
 SWAP_LINE = re.compile(r"^scan: (\d+) flops swapped for scan flops$")
+LEFT_OUT_LINE = re.compile(r"^scan: (\d+) flops left out by pattern (\S+)$")
 BENCH_LINE = re.compile(r"^CHAIN (\w+) scan_in\[(\d+)\] length (-?\d+) checked (\d+) errors (\d+)$")
 
 
@@ -24,8 +25,19 @@ class ReportError(Exception):
 FLOW_LOGS = ("2_1_floorplan.log", "3_3_place_gp.log")
 
 
+def read_exclusions(path):
+    """Return the SCAN_EXCLUDE patterns of a level's flow settings"""
+    path = Path(path)
+    if not path.is_file():
+        raise ReportError(f"{path} is missing")
+    text = path.read_text().replace("\\\n", " ")
+    match = re.search(r"^(?:export\s+)?SCAN_EXCLUDE\s*=(.*)$", text, re.M)
+    return match.group(1).split() if match else []
+
+
 def read_flow_report(path):
-    """Return {chain: length} from the flow's logs of the scan swap and the stitching."""
+    """Return {chain: length} and {pattern: flops left out} from the flow's
+    logs of the scan swap and the stitching."""
     path = Path(path)
     text = ""
     for name in FLOW_LOGS:
@@ -33,6 +45,7 @@ def read_flow_report(path):
             raise ReportError(f"{path / name} is missing")
         text += (path / name).read_text(errors="replace")
     chains = {}
+    left_out = {}
     swapped = None
     for line in text.splitlines():
         line = line.strip()
@@ -48,11 +61,33 @@ def read_flow_report(path):
         match = SWAP_LINE.match(line)
         if match:
             swapped = int(match.group(1))
+            continue
+        match = LEFT_OUT_LINE.match(line)
+        if match:
+            left_out[match.group(2)] = int(match.group(1))
     if not chains or swapped is None:
         raise ReportError(f"{path} has no chain report")
     if sum(chains.values()) != swapped:
         raise ReportError(f"{path}: the chains hold {sum(chains.values())} flops, but {swapped} were swapped")
-    return chains
+    return chains, left_out
+
+
+def exclusion_misses(level, left_out, patterns):
+    """Flops may stay off the chains only under the level's own patterns"""
+    print(f"scan chains: {level} leaves {sum(left_out.values())} flops off its chains")
+    for pattern, count in left_out.items():
+        print(f"scan chains: {level} {count:>6} flops left out by {pattern}")
+    misses = []
+    for pattern in patterns:
+        if pattern not in left_out:
+            misses.append(f"{level}: the flow reports no count for the exclude pattern {pattern}")
+        elif left_out[pattern] == 0:
+            misses.append(f"{level}: the exclude pattern {pattern} left out no flop")
+    for pattern in left_out:
+        if pattern not in patterns:
+            misses.append(f"{level}: {left_out[pattern]} flops were left out by {pattern}, "
+                          f"which the level's SCAN_EXCLUDE does not list")
+    return misses
 
 
 def read_bench(path):
@@ -80,11 +115,15 @@ def main():
     parser.add_argument("--partition-logs", required=True, help="flow log folder of scanout_partition")
     parser.add_argument("--top-logs", required=True, help="flow log folder of superion_fbc")
     parser.add_argument("--bench-log", required=True, help="log of the shift run")
+    parser.add_argument("--partition-config", required=True, help="flow settings of scanout_partition")
+    parser.add_argument("--top-config", required=True, help="flow settings of superion_fbc")
     args = parser.parse_args()
 
     try:
-        partition = read_flow_report(args.partition_logs)
-        top = read_flow_report(args.top_logs)
+        partition, partition_left_out = read_flow_report(args.partition_logs)
+        top, top_left_out = read_flow_report(args.top_logs)
+        partition_patterns = read_exclusions(args.partition_config)
+        top_patterns = read_exclusions(args.top_config)
         bench, done = read_bench(args.bench_log)
     except ReportError as error:
         print(f"scan chains: MISS {error}")
@@ -103,7 +142,8 @@ def main():
         print("scan chains: FAIL")
         return 1
 
-    misses = []
+    misses = exclusion_misses("scanout_partition", partition_left_out, partition_patterns)
+    misses += exclusion_misses("superion_fbc", top_left_out, top_patterns)
     if not done:
         misses.append(f"{args.bench_log}: the shift run did not finish cleanly")
     print(f"scan chains: {'level':<18} {'chain':<12} {'report':>7} {'flushed':>8} {'bits':>6} {'errors':>6}")

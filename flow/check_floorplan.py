@@ -43,6 +43,12 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def name_matches(pattern, name):
+    """Match an instance name against a pattern in which only * is a wildcard"""
+    expression = ".*".join(re.escape(part) for part in pattern.split("*"))
+    return re.fullmatch(expression, unescape(name)) is not None
+
+
 class Floorplan:
     def __init__(self, level, def_path):
         self.level = level
@@ -315,7 +321,7 @@ class Floorplan:
         first_stage = self.settings.get("SCAN_FIRST_STAGE", "*first_stage*").replace("*", ".*")
         scan_flops = {c.name for c in self.cells() if c.master.startswith("sg13g2_sdf")}
         plain_flops = [c.name for c in self.cells() if re.match(r"sg13g2_df", c.master)]
-        self.check.expect(not plain_flops, f"{len(plain_flops)} flops were not swapped for scan flops")
+        self.check_exclusions(scan_flops, plain_flops)
         on_chain = set()
         lengths = {}
         for clock, scan_in, scan_out in chains:
@@ -352,6 +358,30 @@ class Floorplan:
             self.check.expect(not missing, f"{len(missing)} scan flops are on no chain")
 
         self.check_scan_enable(len(scan_flops))
+
+    def check_exclusions(self, scan_flops, plain_flops):
+        """Plain flops are allowed only where SCAN_EXCLUDE names them, and
+        every pattern there must name at least one plain flop"""
+        patterns = self.settings.get("SCAN_EXCLUDE", "").split()
+        left_out = {pattern: 0 for pattern in patterns}
+        unscanned = []
+        for flop in plain_flops:
+            pattern = next((p for p in patterns if name_matches(p, flop)), None)
+            if pattern is None:
+                unscanned.append(flop)
+            else:
+                left_out[pattern] += 1
+        for pattern, count in left_out.items():
+            print(f"exclude: {count} plain flops match {pattern}")
+        for flop in unscanned[:5]:
+            print(f"      {unescape(flop)} is a plain flop that no exclude pattern names")
+        self.check.expect(not unscanned, f"{len(unscanned)} flops were not swapped for scan flops")
+        empty = [pattern for pattern, count in left_out.items() if count == 0]
+        self.check.expect(not empty, f"no plain flop matches the exclude patterns {empty}")
+        swapped = [flop for flop in scan_flops if any(name_matches(p, flop) for p in patterns)]
+        for flop in swapped[:5]:
+            print(f"      {unescape(flop)} is excluded from scan but is a scan flop")
+        self.check.expect(not swapped, f"{len(swapped)} excluded flops were swapped for scan flops")
 
     def check_scan_enable(self, flop_count):
         """The enable must reach every scan flop, uninverted, through a tree

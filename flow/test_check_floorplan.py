@@ -20,10 +20,20 @@ def pin_at(name, edge, offset, direction):
             f"      + PORT\n        + LAYER Metal3 ( -100 -100 ) ( 100 100 )\n        + PLACED ( {x} {y} ) N ;\n")
 
 
-def write_design(path, chains, edges=None, names=None, extra=None, clocks=None):
-    """One flop a chain, clocked from its chain's clock port, and scan_en
-    through two buffers. edges, names, extra and clocks change the pin edge,
-    last flop's name, added flops and clock of single chains."""
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def excluded_name(pattern, index=0):
+    """A register name that an exclude pattern names"""
+    return pattern.replace("*", f"{index}][1]$_DFF_PP0_")
+
+
+def write_design(path, chains, edges=None, names=None, extra=None, clocks=None, plain=()):
+    """One flop a chain, clocked from its chain's clock port, scan_en through
+    two buffers, and the plain core_clk flops named in plain. edges, names,
+    extra and clocks change the pin edge, last flop's name, added flops and
+    clock of single chains."""
     edges = edges or {}
     names = names or {}
     extra = extra or {}
@@ -38,7 +48,7 @@ def write_design(path, chains, edges=None, names=None, extra=None, clocks=None):
         pins.append(pin_at(scan_in, edges.get(scan_in, side), 4000 * index, "INPUT"))
         pins.append(pin_at(scan_out, edges.get(scan_out, side), 4000 * index + 2000, "OUTPUT"))
         flops = [f"chain_{index}_flop_{number}" for number in range(1 + extra.get(scan_in, 0))]
-        flops[-1] = names.get(scan_in, flops[-1])
+        flops[-1] = def_name(names.get(scan_in, flops[-1]))
         previous = ("PIN", scan_in)
         for number, flop in enumerate(flops):
             components.append(f"    - {flop} sg13g2_sdfrbpq_1 + PLACED ( {20000 + 4800 * number} {3780 * (index + 1)} ) N ;\n")
@@ -48,6 +58,9 @@ def write_design(path, chains, edges=None, names=None, extra=None, clocks=None):
             enables.append(flop)
             clock_loads[clocks.get(scan_in, clock)].append(flop)
         nets.append(f"    - {scan_out} ( {previous[0]} {previous[1]} ) ( PIN {scan_out} ) ;\n")
+    for number, flop in enumerate(plain):
+        components.append(f"    - {def_name(flop)} sg13g2_dfrbpq_1 + PLACED ( {20000 + 4800 * number} 90720 ) N ;\n")
+        clock_loads["core_clk"].append(def_name(flop))
     pins.append(pin_at("scan_en", "east", 90000, "INPUT"))
     pins.append(pin_at("scan_mode", "east", 86000, "INPUT"))
     for offset, (clock, edge) in enumerate(CLOCK_EDGES.items()):
@@ -89,6 +102,7 @@ def main():
     other = [chain for chain in chains if chain[0] != "core_clk"]
     last_core = core[-1]
     host = other[0]
+    excluded = [excluded_name(pattern) for pattern in settings["SCAN_EXCLUDE"].split()]
     cases = [
         ("good", {}, False),
         ("core_chain_west", {"edges": {last_core[2]: "west"}}, True),
@@ -96,11 +110,15 @@ def main():
         ("first_stage_tail", {"names": {last_core[1]: "u_core_reset.first_stage"}}, True),
         ("unequal_shares", {"extra": {last_core[1]: 2}}, True),
         ("mixed_clocks", {"clocks": {core[0][1]: "host_clk"}}, True),
+        ("unscanned_flop", {"plain": excluded + ["u_registers.apb_prdata[0]$_DFFE_PP0P_"]}, True),
+        ("unused_pattern", {"plain": excluded[1:]}, True),
+        ("excluded_on_chain", {"names": {core[0][1]: excluded_name(settings["SCAN_EXCLUDE"].split()[0], 7)}}, True),
     ]
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for label, changes, should_fail in cases:
+            changes.setdefault("plain", excluded)
             failures = run_check(folder, label, chains, **changes)
             if failures == (1 if should_fail else 0):
                 passed += 1
