@@ -204,7 +204,11 @@ the pattern. Anything other than 0 before the 1 counts as an error.
 
 The judge ``checks/scan_chains.py`` reads the swap count from the flow's
 ``2_1_floorplan.log`` and the chain lengths from ``3_3_place_gp.log`` of each
-level, and checks that the chains hold every swapped flop. It fails when a
+level, and checks that the chains hold every swapped flop. It also reads
+each level's ``SCAN_EXCLUDE`` from its flow settings and the count of flops
+that the swap left out under each pattern, prints them, and fails when a
+pattern has no count or a count of 0, or when flops were left out under a
+pattern that the settings do not list. It fails when a
 chain is missing, has another length than reported, never shows its 1, or
 changes its pattern. It also fails when the longest of the top's own chains
 is more than 1.10 times the longest partition chain, the balance that the

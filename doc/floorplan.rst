@@ -311,8 +311,9 @@ Scan
 The place-and-route tool has no scan commands, so two odb scripts do the work.
 After the floorplan, every flop is replaced by its scan twin (the same name
 with an ``s`` in front, such as ``sg13g2_sdfrbpq_1``), with ``SCE`` on
-``scan_en``. After the first global placement, the flops of each clock are
-shared out evenly over that clock's chains by their position along the edge
+``scan_en``, unless the level's ``SCAN_EXCLUDE`` names it (see Pixel storage
+without scan below). After the first global placement, the scan flops of each
+clock are shared out evenly over that clock's chains by their position along the edge
 of the chain ports. Each stretch goes to the chain whose output pin stands
 beside it, and each chain runs as a snake from the far side to that edge.
 A chain never ends on a synchronizer's first stage (``*first_stage*``). The
@@ -337,9 +338,11 @@ flops on ``core_clk``, so it needs 14,995 / 1,855 = 8.1, rounded up to nine
 chains of 1,666 or 1,667 flops. The longest chain of the block is then a
 partition chain, and a load at 20 MHz takes 1,855 x 50 ns = 92.75 µs, where
 two top chains of 7,498 took 374.9 µs. After the decoder lane's area cut the
-partition holds 3,573 flops on chains of 1,786 and 1,787, and the top's nine
-chains hold 1,650 or 1,651, 0.924 times a partition chain, so a load takes
-89.35 µs (run record *Clean sign-off of both levels*).
+partition holds 3,573 flops on chains of 1,786 and 1,787, so a load takes
+1,787 x 50 ns = 89.35 µs. The top's nine chains held 1,759 or 1,760 flops
+with the spare record slots, and hold 1,426 or 1,427 (0.799 times a
+partition chain) now that pixel storage of the encoder lane is left out of
+scan (run record *Partial scan at the top*).
 
 The margin to the plan's limit of 10% (2,040 flops against today's
 partition chain) covers the expected changes to the lanes:
@@ -364,11 +367,74 @@ number of chains, change the port width in the RTL and the benches,
 SDC files and the chain count of the scan shift check. The pins and the
 stitch follow ``SCAN_CHAINS``.
 
+Pixel storage without scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan flop (``sg13g2_sdfrbpq_1``, 63.5 µm²) is 14.5 µm² larger than the
+plain flop with reset (``sg13g2_dfrbpq_1``), and its six signal pins give it
+one site of padding on each side. The block must lose about 16% of its
+standard-cell area to fit its outline (section Outline budget), so pixel
+storage that the function already tests through its own outputs stays plain
+and is left off the chains. The top's flow settings list it in
+``SCAN_EXCLUDE`` as instance names of the synthesized netlist, in which only
+``*`` is a wildcard:
+
+===================================================== ================================== =====
+Pattern                                               Storage                            Flops
+===================================================== ================================== =====
+``u_recompress.u_encoder.u_upper.history[*``          32-entry history, upper line       960
+``u_recompress.u_encoder.u_lower.history[*``          32-entry history, lower line       960
+``u_recompress.u_encoder.u_upper.recon_block[*``      block-prediction pixels, upper     360
+``u_recompress.u_encoder.u_lower.recon_block[*``      block-prediction pixels, lower     360
+``u_recompress.u_encoder.u_upper.u_cost.history[*``   cost unit's source history, upper  360
+===================================================== ================================== =====
+
+The storage was taken in the order of the table and only as far as the top's
+chains needed. The nine ``core_clk`` chains must stay within 10% of a
+partition chain once the decoder lane's history becomes latches (1,307 flops
+a partition chain, so at most 1,437 at the top). That limit is held already,
+before the latches land, so the 15,839 ``core_clk`` flops of the top need
+2,906 of them left out. The histories and the block
+pixels of both lines give 2,640, and the upper cost unit's history brings
+the total to 3,000. The lower cost unit's history is scanned. Leaving the
+3,000 flops out took 0.051 mm² (2.9%) off the top's placed standard cells
+(run record *Partial scan at the top*).
+
+============================================== ========= ========= =====
+Case                                           Partition Top core  Ratio
+                                               chain     chain
+============================================== ========= ========= =====
+Every flop scanned                             1,787     1,760     0.985
+Encoder storage left out                       1,787     1,427     0.799
+Encoder storage left out, decoder latches      1,307     1,320     1.010
+Every top flop scanned, decoder latches        1,307     1,654     1.266
+============================================== ========= ========= =====
+
+Note that once the decoder history is in latches, the first four patterns
+alone give 1,360 flops a top chain (1.041), within the limit, so the cost
+unit's history could then go back on the chains.
+
+The swap prints the number of flops left out under each pattern into the
+floorplan log, and a pattern that names no flop stops the flow, so a
+renamed register cannot drop out of the list unseen. The partition lists no
+pattern.
+
+For a chip's test these bits are not loaded or unloaded by shifting. Their
+flops keep the functional reset, and during a scan load they capture
+whatever the shifting logic presents, so a test generator must treat them as
+non-scan cells whose outputs are unknown in a scan pattern. Their faults,
+and those of the logic that only they observe, are covered by functional
+patterns instead: the encoder lane writes the decoded pixels into these
+registers and predicts from them, so a wrong bit changes the records that
+the lane writes to GRAM, where a functional test compares them.
+
 Resizing builds a buffer tree on ``scan_en`` with a fanout of 8 at most, which
 the floorplan check traces. That check also follows every chain from its
 input to its output and fails when a pin is on another edge than the table
 of pins gives, when a chain mixes clocks or ends on a first stage, and when
-the chains of one clock differ by more than one flop.
+the chains of one clock differ by more than one flop. It fails as well on a
+plain flop that no ``SCAN_EXCLUDE`` pattern names, on a scan flop that one
+names, and on a pattern that names no plain flop.
 ``flow/test_check_floorplan.py`` runs these parts on small top-level designs
 with one fault each and expects each to fail.
 

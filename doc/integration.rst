@@ -260,7 +260,10 @@ Chains       Clock        Flops        Registers
 ============ ============ ============ ======================================
 
 The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
-cycles, 89.35 µs at 20 MHz. The lengths come from the scan shift check of the
+cycles, 89.35 µs at 20 MHz. After release 1.0 the top leaves 3,000 flops of
+the encoder lane's pixel storage out of scan, and chains 8 to 16 hold 1,426
+or 1,427 flops. Your test generator must treat those flops as non-scan cells
+(*Floorplan, power grid and clock plan*, section Scan). The lengths come from the scan shift check of the
 release run at commit ``83997e7`` (run record *Release sign-off*). They change with the RTL, so take the release figures
 from ``make check-scan-shift`` on the release layouts. The flow also reports
 them in its placement log (``scan: chain`` lines).

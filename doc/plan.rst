@@ -405,7 +405,9 @@ pin's reset through like ``reset_sync``.
 Scan is mux-D. Each partition has two chains with ports in its RTL. The top
 has nine chains of its own on ``core_clk``, so that none is more than 10%
 longer than a partition chain, and one each on ``host_clk`` and ``apb_clk``.
-The count is derived in *Floorplan, power grid and clock plan*, section Scan.
+The count is derived in *Floorplan, power grid and clock plan*, section Scan,
+which also lists the encoder lane's pixel storage that the top leaves out of
+scan and gives the reason.
 No chain ends on a synchronizer's first stage. In the ``shift`` mode all
 clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_en``
 and ``scan_mode`` cross the partition boundary as plain buffered wires.

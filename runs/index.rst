@@ -28,4 +28,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``18-clean-signoff-spares.rst``            top       sign-off  +0.267 ns 0   +0.045 ns —        0   7.765 mm² die
 ``19-release-signoff.rst``                 partition sign-off  +0.533 ns 0   +0.037 ns —        0   1.009 mm² die
 ``19-release-signoff.rst``                 top       sign-off  +0.144 ns 0   +0.051 ns —        0   7.765 mm² die
+``20-partial-scan.rst``                    top       GDS       +0.155 ns —   +0.062 ns —        0   1.797 mm² cells
 ========================================== ========= ========= ========= === ========= ======== === =========

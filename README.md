@@ -17,8 +17,9 @@ clean checkout of commit `83997e7`, ended in SIGNOFF PASS for
 is the 7 mm2 outline (7.77 mm2), listed in `signoff/pending`. The project's
 checks passed on the same layouts. The figures below come from that run (run
 record *Release sign-off*) unless the last column names another. Later
-commits change only documents and records. The release notes are in
-[doc/release.rst](doc/release.rst).
+commits leave pixel storage of the encoder lane out of the top's scan chains,
+which no whole sign-off run has seen yet, and change documents and records. The
+release notes are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,7 +36,7 @@ commits change only documents and records. The release notes are in
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.62 mm, 7.77 mm2, 2.95:1 (was 8.14) | sign-off |
 | Cells as placed | about 137,000 | 212,296 (4 x 26,385 + 106,756); 170,604 without buffers, ties and physical cells | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
-| Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,759 or 1,760) | `make checks` |
+| Scan shift, longest chain | within 10% of a partition chain | 1,787 flops (top chains 1,426 or 1,427). To save area for the outline, 3,000 flops of the encoder lane's pixel storage are not scanned and are tested through the functional paths instead | `make checks`, run record *Partial scan at the top* |
 
 ## Closed and open
 
@@ -66,9 +67,13 @@ Closed:
 - Every SRAM's read clock comes from a buffer of its own, tapped from the
   tree branch of its capture flops, so its lead held from the tree to the
   final layout (run record *SRAM clock buffers*).
-- The top's `core_clk` flops form nine scan chains of 1,759 or 1,760 flops,
+- The top's `core_clk` scan flops form nine chains of 1,426 or 1,427 flops,
   so a load takes 1,787 shift cycles (89.4 us at 20 MHz), set by the
-  partition's chains (run record *Nine core chains at the top*).
+  partition's chains (run records *Nine core chains at the top* and
+  *Partial scan at the top*). The encoder lane's histories, block-prediction
+  pixels and one cost unit's source history (3,000 flops) are left out of
+  scan, as *Floorplan, power grid and clock plan* explains in its section
+  Scan.
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL.
 - The hand-off views of both levels (`make handoff`), written from the
@@ -83,8 +88,10 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   8.14 mm2: synthesis for area (0.5% of the top's cells, not kept), smaller die
   insets, a study of the encoder lane, whose registers are what the format
   and the two-line schedule need, and 5.1% off the decoder lane (run records
-  *Outline attempt 1* to *4*). The outline needs 16% less standard-cell
-  area still, since the spare record slots of R-12 added 6% to the top's
+  *Outline attempt 1* to *4*). Leaving 3,000 flops of pixel storage out of
+  scan then took 2.9% off the top's placed standard cells (1.792 to
+  1.741 mm2, run record *Partial scan at the top*), with the die unchanged.
+  The outline needs 16% less standard-cell area still, since the spare record slots of R-12 added 6% to the top's
   cells (*Floorplan, power grid and clock plan*, section Outline budget). The
   137,000 cells and 18 SRAMs of the plan are not met either; one lane a
   partition is the count that comes nearest. The top's core was kept at its
