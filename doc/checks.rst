@@ -22,9 +22,10 @@ Target                        What it runs
 
 The clock tree, flat timing and scan checks read the layout flow's databases
 in ``build/layout/`` and run the place-and-route tool through the flow's
-``run`` target at four threads. You do not need to start a layout run for
-them, but a check fails while a level has no database at the stages it
-needs.
+``run`` target at four threads, as do the simulations. On a shared machine
+you can set fewer with ``CHECKS_THREADS``. You do not need to start a
+layout run for them, but a check fails while a level has no database at the
+stages it needs.
 
 Reset X check
 -------------
