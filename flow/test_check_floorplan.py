@@ -126,6 +126,18 @@ def main():
             else:
                 failed += 1
                 print(f"test_check_floorplan: {label}: {failures} failures, expected {1 if should_fail else 0}")
+
+        # Read an empty setting as empty, not as the line after it
+        path = os.path.join(folder, "config.mk")
+        with open(path, "w") as handle:
+            handle.write("export SCAN_EXCLUDE =\n\n# Placement\nexport PLACE_DENSITY = 0.68\n")
+        empty = check_floorplan.layout_db.read_make_settings(path)
+        if empty.get("SCAN_EXCLUDE") == "" and empty.get("PLACE_DENSITY") == "0.68":
+            passed += 1
+            print("test_check_floorplan: empty_setting: read as empty, as expected")
+        else:
+            failed += 1
+            print(f"test_check_floorplan: empty_setting: read as {empty.get('SCAN_EXCLUDE')!r}, expected ''")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -336,7 +336,7 @@ def read_make_settings(path):
     """Plain 'export NAME = value' settings of a config.mk"""
     settings = {}
     text = open(path).read().replace("\\\n", " ")
-    for match in re.finditer(r"^(?:export\s+)?([A-Z_]+)\s*[?+]?=\s*(.*)$", text, re.M):
+    for match in re.finditer(r"^(?:export[ \t]+)?([A-Z_]+)[ \t]*[?+]?=[ \t]*(.*)$", text, re.M):
         settings[match.group(1)] = match.group(2).strip()
     return settings
 
