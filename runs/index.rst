@@ -30,4 +30,5 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``19-release-signoff.rst``                 top       sign-off  +0.144 ns 0   +0.051 ns —        0   7.765 mm² die
 ``20-area-account.rst``                    partition GDS       —         —   —         —        —   0.427 mm² cells
 ``20-area-account.rst``                    top       GDS       —         —   —         —        —   1.845 mm² cells
+``21-partial-scan.rst``                    top       GDS       +0.155 ns —   +0.062 ns —        0   1.797 mm² cells
 ========================================== ========= ========= ========= === ========= ======== === =========
