@@ -2,6 +2,7 @@
 module encoder_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [2:0]  cmd_first_line,
@@ -200,6 +201,7 @@ module encoder_lane (
   encoder_line u_upper (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .pixel_valid        (upper_valid),
     .pixel_ready        (upper_ready),
     .pixel_source       (a_pixel),
@@ -225,6 +227,7 @@ module encoder_lane (
   encoder_line u_lower (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .pixel_valid        (lower_valid),
     .pixel_ready        (lower_ready),
     .pixel_source       (b_pixel),

@@ -2,6 +2,7 @@
 module encoder_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pixel_valid,
   output logic        pixel_ready,
   input  logic [29:0] pixel_source,
@@ -87,7 +88,6 @@ module encoder_line (
   // Stage selects
   logic        predict;
   logic        settle;
-  logic [1:0]  settle_index;
 
   assign group_next = (group == 5'd29) ? 5'd0 : group + 5'd1;
   assign queue_need = (group_next == 5'd29) ? 3'd3 : 3'd6;
@@ -113,28 +113,59 @@ module encoder_line (
   );
 
   // Hold pixels until their group starts
+  logic [2:0]  queue_slot;
+  logic [5:0]  queue_write;
+  logic [5:0]  queue_clk;
+
+  assign queue_slot = group_start ? queue_count - 3'd3 : queue_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
-      for (int i = 0; i < 6; i++) begin
-        queue_source[i] <= '0;
-        queue_recon[i] <= '0;
-        queue_top[i] <= 1'b0;
-      end
     end else begin
-      if (group_start) begin
-        for (int i = 0; i < 3; i++) begin
+      queue_count <= queue_count - (group_start ? 3'd3 : 3'd0) + 3'(pixel_push);
+    end
+  end
+
+  // Clock each entry only when it shifts or takes a pixel
+  for (genvar i = 0; i < 6; i++) begin : g_queue
+    assign queue_write[i] = pixel_push && (queue_slot == 3'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_write[i] || (group_start && i < 3)),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk[i])
+    );
+
+    if (i < 3) begin : g_shift
+      always_ff @(posedge queue_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_source[i] <= '0;
+          queue_recon[i] <= '0;
+          queue_top[i] <= 1'b0;
+        end else if (queue_write[i]) begin
+          queue_source[i] <= pixel_source;
+          queue_recon[i] <= pixel_above_recon;
+          queue_top[i] <= pixel_top;
+        end else begin
           queue_source[i] <= queue_source[i + 3];
           queue_recon[i] <= queue_recon[i + 3];
           queue_top[i] <= queue_top[i + 3];
         end
       end
-      if (pixel_push) begin
-        queue_source[group_start ? queue_count - 3'd3 : queue_count] <= pixel_source;
-        queue_recon[group_start ? queue_count - 3'd3 : queue_count] <= pixel_above_recon;
-        queue_top[group_start ? queue_count - 3'd3 : queue_count] <= pixel_top;
+    end else begin : g_fill
+      always_ff @(posedge queue_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_source[i] <= '0;
+          queue_recon[i] <= '0;
+          queue_top[i] <= 1'b0;
+        end else begin
+          queue_source[i] <= pixel_source;
+          queue_recon[i] <= pixel_above_recon;
+          queue_top[i] <= pixel_top;
+        end
       end
-      queue_count <= queue_count - (group_start ? 3'd3 : 3'd0) + 3'(pixel_push);
     end
   end
 
@@ -162,7 +193,26 @@ module encoder_line (
 
   assign predict = group_start || (active && (phase == 3'd2 || phase == 3'd4));
   assign settle = active && phase[0];
-  assign settle_index = 2'(phase >> 1);
+
+  // Gate the banks that load in one phase of the group
+  // Index 0 is the group start, and the others are the phases of an active group.
+  logic [5:0]  phase_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (group_start),
+    .test_enable (test_enable),
+    .gated_clk   (phase_clk[0])
+  );
+
+  for (genvar p = 1; p < 6; p++) begin : g_phase
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (active && phase == 3'(p)),
+      .test_enable (test_enable),
+      .gated_clk   (phase_clk[p])
+    );
+  end
 
   // Operands of the next pixel, loaded a cycle ahead so that the loop sees no select
   // Between groups they are reloaded every cycle, and a group starts only once they were loaded with its
@@ -182,10 +232,6 @@ module encoder_line (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_value <= '0;
-      next_above <= '0;
-      next_prior <= '0;
-      next_block <= '0;
       next_outside <= 1'b0;
       next_top <= 1'b0;
       next_use_block <= 1'b0;
@@ -194,30 +240,51 @@ module encoder_line (
     end else begin
       prepared <= between && choice_valid && (queue_count != 3'd0);
       if (between) begin
-        next_value <= queue_source[0];
-        next_above <= queue_recon[0];
-        next_prior <= above[2];
-        if (active) begin
-          next_block <= (choice_vector == 2'd0) ? recon_group[0] : recon_block[choice_vector - 2'd1][0];
-        end else begin
-          next_block <= recon_block[choice_vector][0];
-        end
         next_outside <= (group_next <= 5'(choice_vector));
         next_top <= queue_top[0];
         next_use_block <= choice_block;
         next_first <= (group_next == 5'd0);
       end else if (group_start) begin
-        next_value <= queue_source[1];
-        next_above <= queue_recon[1];
-        next_prior <= queue_recon[0];
-        next_block <= recon_block[choice_vector][1];
         next_first <= 1'b0;
-      end else if (active && phase == 3'd2) begin
-        next_value <= source[2];
-        next_above <= above[2];
-        next_prior <= above[1];
-        next_block <= recon_block[vector][2];
       end
+    end
+  end
+
+  // Load the pixel operands between groups, at the start and in phase 2
+  logic        operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (between || group_start || (active && phase == 3'd2)),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_value <= '0;
+      next_above <= '0;
+      next_prior <= '0;
+      next_block <= '0;
+    end else if (between) begin
+      next_value <= queue_source[0];
+      next_above <= queue_recon[0];
+      next_prior <= above[2];
+      if (active) begin
+        next_block <= (choice_vector == 2'd0) ? recon_group[0] : recon_block[choice_vector - 2'd1][0];
+      end else begin
+        next_block <= recon_block[choice_vector][0];
+      end
+    end else if (group_start) begin
+      next_value <= queue_source[1];
+      next_above <= queue_recon[1];
+      next_prior <= queue_recon[0];
+      next_block <= recon_block[choice_vector][1];
+    end else begin
+      next_value <= source[2];
+      next_above <= above[2];
+      next_prior <= above[1];
+      next_block <= recon_block[vector][2];
     end
   end
 
@@ -330,102 +397,175 @@ module encoder_line (
   // prediction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recon_left <= '0;
-      value_held <= '0;
       recon_valid <= 1'b0;
-      recon_pixel <= '0;
       for (int k = 0; k < 3; k++) begin
         prediction_held[k] <= '0;
         residual_held[k] <= '0;
-        recon_group[k] <= '0;
-        size_early[k] <= '0;
-        for (int i = 0; i < 3; i++) begin
+      end
+    end else begin
+      recon_valid <= settle;
+      prediction_held <= predicted;
+      residual_held <= residual;
+    end
+  end
+
+  // Hold the source pixel of each prediction
+  logic        predict_clk;
+
+  clock_gate u_predict_gate (
+    .clk         (clk),
+    .enable      (predict),
+    .test_enable (test_enable),
+    .gated_clk   (predict_clk)
+  );
+
+  always_ff @(posedge predict_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_held <= '0;
+    end else begin
+      value_held <= next_value;
+    end
+  end
+
+  // Keep each settled pixel
+  logic        settle_clk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle),
+    .test_enable (test_enable),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recon_left <= '0;
+      recon_pixel <= '0;
+    end else begin
+      recon_left <= recon_next;
+      recon_pixel <= recon_next;
+    end
+  end
+
+  // Store the pixels of the group, one a settle phase
+  for (genvar i = 0; i < 3; i++) begin : g_settled
+    always_ff @(posedge phase_clk[2 * i + 1] or negedge rst_n) begin
+      if (!rst_n) begin
+        recon_group[i] <= '0;
+        for (int k = 0; k < 3; k++) begin
           quantized[k][i] <= '0;
           size[k][i] <= '0;
         end
+      end else begin
+        recon_group[i] <= recon_next;
+        for (int k = 0; k < 3; k++) begin
+          quantized[k][i] <= quantized_next[k];
+          size[k][i] <= size_next[k];
+        end
       end
+    end
+  end
+
+  // Take the larger size of the first two pixels
+  always_ff @(posedge phase_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        size_early[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        size_early[k] <= (size[k][0] > size[k][1]) ? size[k][0] : size[k][1];
+      end
+    end
+  end
+
+  // Shift the finished group into the block references
+  always_ff @(posedge phase_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
       for (int j = 0; j < 4; j++) begin
         for (int i = 0; i < 3; i++) begin
           recon_block[j][i] <= '0;
         end
       end
     end else begin
-      recon_valid <= settle;
-      prediction_held <= predicted;
-      residual_held <= residual;
-      if (predict) begin
-        value_held <= next_value;
-      end
-      if (settle) begin
-        recon_left <= recon_next;
-        recon_pixel <= recon_next;
-        recon_group[settle_index] <= recon_next;
-        for (int k = 0; k < 3; k++) begin
-          quantized[k][settle_index] <= quantized_next[k];
-          size[k][settle_index] <= size_next[k];
-        end
-      end
-      if (active && phase == 3'd4) begin
-        for (int k = 0; k < 3; k++) begin
-          size_early[k] <= (size[k][0] > size[k][1]) ? size[k][0] : size[k][1];
-        end
-      end
-      if (settle && phase == 3'd5) begin
-        recon_block[0][0] <= recon_group[0];
-        recon_block[0][1] <= recon_group[1];
-        recon_block[0][2] <= recon_next;
-        for (int j = 1; j < 4; j++) begin
-          recon_block[j] <= recon_block[j - 1];
-        end
+      recon_block[0][0] <= recon_group[0];
+      recon_block[0][1] <= recon_group[1];
+      recon_block[0][2] <= recon_next;
+      for (int j = 1; j < 4; j++) begin
+        recon_block[j] <= recon_block[j - 1];
       end
     end
   end
 
-  // Update the history after every group that is not indexed
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Update the history after every group that is not indexed, and clear it at the line end
+  logic        history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (active && phase == 3'd5 && (group == 5'd29 || !indexed)),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 32; j++) begin
         history[j] <= '0;
       end
-    end else if (settle && phase == 3'd5) begin
-      if (group == 5'd29) begin
-        for (int j = 0; j < 32; j++) begin
-          history[j] <= '0;
-        end
-      end else if (!indexed) begin
-        history[0] <= recon_next;
-        history[1] <= recon_group[1];
-        history[2] <= recon_group[0];
-        for (int j = 3; j < 32; j++) begin
-          history[j] <= history[j - 3];
-        end
+    end else if (group == 5'd29) begin
+      for (int j = 0; j < 32; j++) begin
+        history[j] <= '0;
+      end
+    end else begin
+      history[0] <= recon_next;
+      history[1] <= recon_group[1];
+      history[2] <= recon_group[0];
+      for (int j = 3; j < 32; j++) begin
+        history[j] <= history[j - 3];
       end
     end
   end
 
   // Compare the next group with the history, one pixel a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+  // One row of comparators serves the three pixels, which phases 1 to 3 pick in turn.
+  logic [29:0] search_pixel;
+  logic [31:0] history_hit;
+
+  assign search_pixel = queue_source[2'(phase - 3'd1)];
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      history_hit[j] = (history[j] == search_pixel);
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_match
+    always_ff @(posedge phase_clk[i + 1] or negedge rst_n) begin
+      if (!rst_n) begin
         history_match[i] <= '0;
+      end else begin
+        history_match[i] <= history_hit;
       end
+    end
+  end
+
+  // Compare the left neighbour with the queued pixels
+  always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       match_first <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        match_first[i] <= (recon_left == queue_source[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge phase_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       match_second <= '0;
-    end else if (active) begin
-      if (phase >= 3'd1 && phase <= 3'd3) begin
-        for (int j = 0; j < 32; j++) begin
-          history_match[2'(phase - 3'd1)][j] <= (history[j] == queue_source[phase - 3'd1]);
-        end
-      end
-      if (phase == 3'd2) begin
-        for (int i = 0; i < 3; i++) begin
-          match_first[i] <= (recon_left == queue_source[i]);
-        end
-      end
-      if (phase == 3'd4) begin
-        for (int i = 0; i < 3; i++) begin
-          match_second[i] <= (recon_left == queue_source[i]);
-        end
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        match_second[i] <= (recon_left == queue_source[i]);
       end
     end
   end
@@ -522,60 +662,74 @@ module encoder_line (
       fallback <= 1'b0;
       indexed <= 1'b0;
       used <= '0;
-      size_sum_held <= '0;
-      top <= 1'b0;
-      block <= 1'b0;
-      vector <= '0;
-      for (int i = 0; i < 3; i++) begin
-        source[i] <= '0;
-        above[i] <= '0;
-        position[i] <= '0;
-      end
     end else begin
       if (finish && group != 5'd29) begin
         step <= step_new;
         step_mask <= 6'((7'd1 << step_new) - 7'd1);
         fallback <= fallback_new;
         indexed <= indexed_new;
-        position <= position_new;
-      end
-      if (finish) begin
-        size_sum_held <= size_sum;
       end
       if (active && phase == 3'd1 && group != 5'd0) begin
         used <= used_base + 10'(size_sum_held) + 10'({size_sum_held, 1'b0});
       end
-      if (group_start) begin
-        for (int i = 0; i < 3; i++) begin
-          source[i] <= queue_source[i];
-          above[i] <= queue_recon[i];
-        end
-        top <= queue_top[0];
-        block <= choice_block;
-        vector <= choice_vector;
-        if (group_next == 5'd0) begin
-          step <= 3'd4;
-          step_mask <= 6'b001111;
-          fallback <= 1'b0;
-          used <= '0;
-          indexed <= (queue_source[0] == 30'd0) && (queue_source[1] == 30'd0) &&
-                     (queue_source[2] == 30'd0);
-          for (int i = 0; i < 3; i++) begin
-            position[i] <= 5'd0;
-          end
-        end
+      if (group_start && group_next == 5'd0) begin
+        step <= 3'd4;
+        step_mask <= 6'b001111;
+        fallback <= 1'b0;
+        used <= '0;
+        indexed <= (queue_source[0] == 30'd0) && (queue_source[1] == 30'd0) &&
+                   (queue_source[2] == 30'd0);
       end
     end
   end
 
+  // Take the pixels and the mode of the starting group
   // Keep 29 (g + 1) for the current group
   logic [9:0] budget;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
+      top <= 1'b0;
+      block <= 1'b0;
+      vector <= '0;
       budget <= '0;
-    end else if (group_start) begin
+      for (int i = 0; i < 3; i++) begin
+        source[i] <= '0;
+        above[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        source[i] <= queue_source[i];
+        above[i] <= queue_recon[i];
+      end
+      top <= queue_top[0];
+      block <= choice_block;
+      vector <= choice_vector;
       budget <= (group_next == 5'd0) ? 10'd29 : budget + 10'd29;
+    end
+  end
+
+  // Load the history positions at the group end, and clear them at the line start
+  logic        position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      ((finish && group != 5'd29) || (group_start && group_next == 5'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        position[i] <= '0;
+      end
+    end else if (group_start && group_next == 5'd0) begin
+      for (int i = 0; i < 3; i++) begin
+        position[i] <= 5'd0;
+      end
+    end else begin
+      position <= position_new;
     end
   end
 
@@ -618,74 +772,107 @@ module encoder_line (
     end
   end
 
+  logic [6:0]  code_length;
+
+  always_comb begin
+    if (fallback) begin
+      code_length = 7'd27;
+    end else if (indexed) begin
+      code_length = 7'd17;
+    end else begin
+      code_length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_offset <= '0;
       edge_fallback <= 1'b0;
-      used_base <= '0;
       for (int j = 0; j < 6; j++) begin
         edge_value[j] <= '0;
-        step_limit[j] <= '0;
-        fallback_limit[j] <= '0;
       end
     end else begin
       edge_fallback <= active && (phase == 3'd3);
       if (active && phase == 3'd2) begin
-        logic [6:0] length;
-        if (fallback) begin
-          length = 7'd27;
-        end else if (indexed) begin
-          length = 7'd17;
-        end else begin
-          length = 7'd2 + (block ? 7'd2 : 7'd0) + ((step >= 3'd5) ? 7'd9 : 7'd12);
-        end
-        used_base <= used + 10'(length);
-        edge_offset <= $signed({2'b00, used}) + $signed({5'b00000, length}) - $signed({2'b00, budget});
+        edge_offset <= $signed({2'b00, used}) + $signed({5'b00000, code_length}) - $signed({2'b00, budget});
       end
       if (active && phase == 3'd3) begin
         edge_offset <= edge_offset + $signed({5'b00000, 6'(group) + 6'd1, 1'b0}) - 12'sd1;
       end
       edge_value <= edge_next;
-      if (active && phase == 3'd4) begin
-        step_limit <= edge_third;
-      end
-      if (active && phase == 3'd5) begin
-        fallback_limit <= edge_third;
-      end
+    end
+  end
+
+  always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      used_base <= '0;
+    end else begin
+      used_base <= used + 10'(code_length);
+    end
+  end
+
+  always_ff @(posedge phase_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      step_limit <= '0;
+    end else begin
+      step_limit <= edge_third;
+    end
+  end
+
+  always_ff @(posedge phase_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      fallback_limit <= '0;
+    end else begin
+      fallback_limit <= edge_third;
     end
   end
 
   // Hand the finished group to the packer
+  logic        finish_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
+    end else begin
+      code_valid <= finish || (code_valid && !code_ready);
+    end
+  end
+
+  clock_gate u_finish_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (test_enable),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk or negedge rst_n) begin
+    if (!rst_n) begin
       code_kind <= '0;
       code_vector <= '0;
       code_narrow <= 1'b0;
       code_sizes <= '0;
       code_fields <= '0;
       code_last <= 1'b0;
+      size_sum_held <= '0;
     end else begin
-      code_valid <= finish || (code_valid && !code_ready);
-      if (finish) begin
-        code_kind <= fallback ? KIND_FALLBACK : indexed ? KIND_INDEX : block ? KIND_BLOCK : KIND_MAP;
-        code_vector <= vector;
-        code_narrow <= (step >= 3'd5);
-        code_sizes <= {size_final[0], size_final[1], size_final[2]};
-        code_last <= (group == 5'd29);
-        for (int k = 0; k < 3; k++) begin
-          for (int i = 0; i < 3; i++) begin
-            if (fallback) begin
-              code_fields[(3 * k + i) * 11 +: 11] <= {8'd0, source[i][27 - 10 * k +: 3]};
-            end else begin
-              code_fields[(3 * k + i) * 11 +: 11] <= quantized[k][i];
-            end
+      size_sum_held <= size_sum;
+      code_kind <= fallback ? KIND_FALLBACK : indexed ? KIND_INDEX : block ? KIND_BLOCK : KIND_MAP;
+      code_vector <= vector;
+      code_narrow <= (step >= 3'd5);
+      code_sizes <= {size_final[0], size_final[1], size_final[2]};
+      code_last <= (group == 5'd29);
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          if (fallback) begin
+            code_fields[(3 * k + i) * 11 +: 11] <= {8'd0, source[i][27 - 10 * k +: 3]};
+          end else begin
+            code_fields[(3 * k + i) * 11 +: 11] <= quantized[k][i];
           end
         end
-        if (indexed) begin
-          for (int i = 0; i < 3; i++) begin
-            code_fields[i * 11 +: 11] <= {6'd0, position[i]};
-          end
+      end
+      if (indexed) begin
+        for (int i = 0; i < 3; i++) begin
+          code_fields[i * 11 +: 11] <= {6'd0, position[i]};
         end
       end
     end

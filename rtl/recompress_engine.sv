@@ -459,6 +459,7 @@ module recompress_engine (
   encoder_lane u_encoder (
     .clk            (lane_clk),
     .rst_n          (encoder_rst_n),
+    .test_enable    (scan_mode),
     .cmd_valid      (encode_command_valid),
     .cmd_ready      (encode_command_ready),
     .cmd_first_line (slice_first_line[encode_index]),

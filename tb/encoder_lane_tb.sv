@@ -30,6 +30,7 @@ module encoder_lane_tb;
   encoder_lane dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_first_line (cmd_first_line),
