@@ -2,6 +2,7 @@
 module encoder_cost (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pixel_valid,
   input  logic [29:0] pixel_source,
   input  logic [29:0] pixel_above,
@@ -90,17 +91,11 @@ module encoder_cost (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      column <= '0;
-      position <= '0;
-      above_left <= '0;
       near_valid <= 1'b0;
       near_first <= 1'b0;
       near_last <= 1'b0;
       near_source <= '0;
       near_predicted <= '0;
-      for (int i = 0; i < 12; i++) begin
-        history[i] <= '0;
-      end
       for (int v = 0; v < 4; v++) begin
         for (int k = 0; k < 3; k++) begin
           block_diff[v][k] <= '0;
@@ -113,27 +108,46 @@ module encoder_cost (
       near_source <= pixel_source;
       near_predicted <= predicted_next;
       block_diff <= block_diff_next;
-      if (pixel_valid) begin
-        history[0] <= pixel_source;
-        for (int i = 1; i < 12; i++) begin
-          history[i] <= history[i - 1];
-        end
-        above_left <= pixel_above;
-        column <= (column == 7'd89) ? 7'd0 : column + 7'd1;
-        position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
+    end
+  end
+
+  // Shift each taken pixel into the history
+  logic        pixel_clk;
+
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      position <= '0;
+      above_left <= '0;
+      for (int i = 0; i < 12; i++) begin
+        history[i] <= '0;
       end
+    end else begin
+      history[0] <= pixel_source;
+      for (int i = 1; i < 12; i++) begin
+        history[i] <= history[i - 1];
+      end
+      above_left <= pixel_above;
+      column <= (column == 7'd89) ? 7'd0 : column + 7'd1;
+      position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
     end
   end
 
   // Accumulate the block costs and measure the MAP distances
+  logic        near_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
-      for (int v = 0; v < 4; v++) begin
-        block_cost[v] <= '0;
-      end
       for (int k = 0; k < 3; k++) begin
         map_diff[k] <= '0;
       end
@@ -144,11 +158,25 @@ module encoder_cost (
       for (int k = 0; k < 3; k++) begin
         map_diff[k] <= distance(near_source[20 - 10 * k +: 10], near_predicted[20 - 10 * k +: 10]);
       end
-      if (near_valid) begin
-        for (int v = 0; v < 4; v++) begin
-          block_cost[v] <= (near_first ? 14'd0 : block_cost[v]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
-                         14'(block_diff[v][2]);
-        end
+    end
+  end
+
+  clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (near_valid),
+    .test_enable (test_enable),
+    .gated_clk   (near_clk)
+  );
+
+  always_ff @(posedge near_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < 4; v++) begin
+        block_cost[v] <= '0;
+      end
+    end else begin
+      for (int v = 0; v < 4; v++) begin
+        block_cost[v] <= (near_first ? 14'd0 : block_cost[v]) + 14'(block_diff[v][0]) + 14'(block_diff[v][1]) +
+                       14'(block_diff[v][2]);
       end
     end
   end
@@ -156,31 +184,56 @@ module encoder_cost (
   // Accumulate the MAP cost and pick the cheapest block vector
   // The block costs are final a cycle ahead of the MAP cost and may restart with the next group, so their
   // least one is taken in the cycle that the MAP cost ends.
+  logic        sum_clk;
+  logic        least_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_done <= 1'b0;
       cost_done <= 1'b0;
-      map_cost <= '0;
-      block_least <= '0;
-      block_vector <= '0;
     end else begin
       block_done <= near_valid && near_last;
       cost_done <= sum_valid && sum_last;
-      if (sum_valid) begin
-        map_cost <= (sum_first ? 14'd0 : map_cost) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
-      end
-      if (block_done) begin
-        logic [13:0] low01;
-        logic [13:0] low23;
-        logic [1:0]  pick01;
-        logic [1:0]  pick23;
-        pick01 = (block_cost[1] < block_cost[0]) ? 2'd1 : 2'd0;
-        low01 = (block_cost[1] < block_cost[0]) ? block_cost[1] : block_cost[0];
-        pick23 = (block_cost[3] < block_cost[2]) ? 2'd3 : 2'd2;
-        low23 = (block_cost[3] < block_cost[2]) ? block_cost[3] : block_cost[2];
-        block_vector <= (low23 < low01) ? pick23 : pick01;
-        block_least <= (low23 < low01) ? low23 : low01;
-      end
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_cost <= '0;
+    end else begin
+      map_cost <= (sum_first ? 14'd0 : map_cost) + 14'(map_diff[0]) + 14'(map_diff[1]) + 14'(map_diff[2]);
+    end
+  end
+
+  clock_gate u_least_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gated_clk   (least_clk)
+  );
+
+  always_ff @(posedge least_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_least <= '0;
+      block_vector <= '0;
+    end else begin
+      logic [13:0] low01;
+      logic [13:0] low23;
+      logic [1:0]  pick01;
+      logic [1:0]  pick23;
+      pick01 = (block_cost[1] < block_cost[0]) ? 2'd1 : 2'd0;
+      low01 = (block_cost[1] < block_cost[0]) ? block_cost[1] : block_cost[0];
+      pick23 = (block_cost[3] < block_cost[2]) ? 2'd3 : 2'd2;
+      low23 = (block_cost[3] < block_cost[2]) ? block_cost[3] : block_cost[2];
+      block_vector <= (low23 < low01) ? pick23 : pick01;
+      block_least <= (low23 < low01) ? low23 : low01;
     end
   end
 

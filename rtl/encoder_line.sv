@@ -102,6 +102,7 @@ module encoder_line (
   encoder_cost u_cost (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .pixel_valid   (pixel_push),
     .pixel_source  (pixel_source),
     .pixel_above   (pixel_above_source),
