@@ -407,6 +407,7 @@ module encoder_lane (
   encoder_packer u_upper_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .line_load    (start),
     .line_first   (cmd_first_line),
     .code_valid   (upper_code_valid),
@@ -428,6 +429,7 @@ module encoder_lane (
   encoder_packer u_lower_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .line_load    (start),
     .line_first   (cmd_first_line + 3'd1),
     .code_valid   (lower_code_valid),

@@ -2,6 +2,7 @@
 module encoder_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        line_load,
   input  logic [2:0]  line_first,
   input  logic        code_valid,
@@ -132,14 +133,32 @@ module encoder_packer (
   assign entry_push = code_valid && code_ready && !(bypass && code_release);
 
   // Hold codes and step through their chunks
+  logic        entry_clk;
+  logic        chunk_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_full <= 1'b0;
-      chunk_step <= '0;
       chunk_valid <= 1'b0;
-      chunk_value <= '0;
-      chunk_width <= '0;
-      chunk_last <= 1'b0;
+    end else begin
+      entry_full <= entry_push || (entry_full && !entry_pop);
+      if (chunk_load) begin
+        chunk_valid <= 1'b1;
+      end else if (chunk_take) begin
+        chunk_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_push),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_kind <= '0;
       entry_vector <= '0;
       entry_narrow <= 1'b0;
@@ -147,24 +166,33 @@ module encoder_packer (
       entry_fields <= '0;
       entry_last <= 1'b0;
     end else begin
-      if (entry_push) begin
-        entry_kind <= code_kind;
-        entry_vector <= code_vector;
-        entry_narrow <= code_narrow;
-        entry_sizes <= code_sizes;
-        entry_fields <= code_fields;
-        entry_last <= code_last;
-      end
-      entry_full <= entry_push || (entry_full && !entry_pop);
-      if (chunk_load) begin
-        chunk_valid <= 1'b1;
-        chunk_value <= chunk_value_next;
-        chunk_width <= chunk_width_next;
-        chunk_last <= chunk_final && head_last;
-        chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
-      end else if (chunk_take) begin
-        chunk_valid <= 1'b0;
-      end
+      entry_kind <= code_kind;
+      entry_vector <= code_vector;
+      entry_narrow <= code_narrow;
+      entry_sizes <= code_sizes;
+      entry_fields <= code_fields;
+      entry_last <= code_last;
+    end
+  end
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_load),
+    .test_enable (test_enable),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_step <= '0;
+      chunk_value <= '0;
+      chunk_width <= '0;
+      chunk_last <= 1'b0;
+    end else begin
+      chunk_value <= chunk_value_next;
+      chunk_width <= chunk_width_next;
+      chunk_last <= chunk_final && head_last;
+      chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
     end
   end
 
