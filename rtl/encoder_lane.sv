@@ -278,25 +278,54 @@ module encoder_lane (
   assign upper_room = (upper_group_line == 4'd7) || (delay_credit >= 4'd3);
   assign delay_push = upper_recon_valid && (upper_out_line != 4'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay_count <= '0;
-      delay_credit <= 4'(DELAY_DEPTH);
-      for (int i = 0; i < DELAY_DEPTH; i++) begin
-        delay_source[i] <= '0;
-        delay_recon[i] <= '0;
-      end
-    end else begin
-      if (b_take) begin
-        for (int i = 0; i < DELAY_DEPTH - 1; i++) begin
+  logic [1:0]  delay_slot;
+  logic [DELAY_DEPTH-1:0] delay_write;
+  logic [DELAY_DEPTH-1:0] delay_clk;
+
+  assign delay_slot = 2'(b_take ? delay_count - 4'd1 : delay_count);
+
+  // Clock each delay entry only when it shifts or takes a pixel
+  for (genvar i = 0; i < DELAY_DEPTH; i++) begin : g_delay
+    assign delay_write[i] = delay_push && !(b_take && delay_count == 4'd0) && (delay_slot == 2'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delay_write[i] || (b_take && i < DELAY_DEPTH - 1)),
+      .test_enable (test_enable),
+      .gated_clk   (delay_clk[i])
+    );
+
+    if (i < DELAY_DEPTH - 1) begin : g_shift
+      always_ff @(posedge delay_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_source[i] <= '0;
+          delay_recon[i] <= '0;
+        end else if (delay_write[i]) begin
+          delay_source[i] <= upper_source;
+          delay_recon[i] <= upper_recon;
+        end else begin
           delay_source[i] <= delay_source[i + 1];
           delay_recon[i] <= delay_recon[i + 1];
         end
       end
-      if (delay_push && !(b_take && delay_count == 4'd0)) begin
-        delay_source[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_source;
-        delay_recon[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_recon;
+    end else begin : g_fill
+      always_ff @(posedge delay_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_source[i] <= '0;
+          delay_recon[i] <= '0;
+        end else begin
+          delay_source[i] <= upper_source;
+          delay_recon[i] <= upper_recon;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_count <= '0;
+      delay_credit <= 4'(DELAY_DEPTH);
+    end else begin
       delay_count <= delay_count + 4'(delay_push) - 4'(b_take);
       delay_credit <= delay_credit + 4'(b_take) -
                       ((upper_group_start && upper_group_line != 4'd7) ? 4'd3 : 4'd0);
@@ -306,11 +335,27 @@ module encoder_lane (
   // Pair the lower core's pixels into store words
   // The write data is taken from the core's output and the even pixel, which both hold through the write cycle,
   // because the core settles at most every other cycle.
+  logic        pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (!start && lower_recon_valid && !lower_out_column[0]),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_low <= '0;
+    end else begin
+      pair_low <= lower_recon;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_out_line <= '0;
       lower_out_column <= '0;
-      pair_low <= '0;
       store_write <= 1'b0;
       store_write_word <= '0;
       written_line <= '0;
@@ -325,9 +370,6 @@ module encoder_lane (
       if (lower_recon_valid) begin
         lower_out_column <= (lower_out_column == 7'd89) ? 7'd0 : lower_out_column + 7'd1;
         lower_out_line <= (lower_out_column == 7'd89) ? lower_out_line + 4'd2 : lower_out_line;
-        if (!lower_out_column[0]) begin
-          pair_low <= lower_recon;
-        end
       end
       store_write <= lower_recon_valid && lower_out_column[0] && (lower_out_line != 4'd7);
       if (lower_recon_valid && lower_out_column[0]) begin
@@ -378,8 +420,6 @@ module encoder_lane (
       read_sent <= 1'b0;
       capture_valid <= 1'b0;
       above_count <= '0;
-      above_queue[0] <= '0;
-      above_queue[1] <= '0;
     end else if (start) begin
       read_line <= 4'(cmd_first_line) + 4'd2;
       read_word <= '0;
@@ -393,13 +433,48 @@ module encoder_lane (
         read_word <= (read_word == 6'd44) ? 6'd0 : read_word + 6'd1;
         read_line <= (read_word == 6'd44) ? read_line + 4'd2 : read_line;
       end
-      if (above_pop) begin
-        above_queue[0] <= above_queue[1];
-      end
-      if (capture_valid) begin
-        above_queue[1'(above_pop ? above_count - 2'd1 : above_count)] <= capture;
-      end
       above_count <= above_count + 2'(capture_valid) - 2'(above_pop);
+    end
+  end
+
+  // Queue the lines above for stream A, one gate an entry
+  logic        above_slot;
+  logic [1:0]  above_write;
+  logic [1:0]  above_clk;
+
+  assign above_slot = 1'(above_pop ? above_count - 2'd1 : above_count);
+  assign above_write[0] = !start && capture_valid && !above_slot;
+  assign above_write[1] = !start && capture_valid && above_slot;
+
+  clock_gate u_above_gate_0 (
+    .clk         (clk),
+    .enable      (above_write[0] || (!start && above_pop)),
+    .test_enable (test_enable),
+    .gated_clk   (above_clk[0])
+  );
+
+  clock_gate u_above_gate_1 (
+    .clk         (clk),
+    .enable      (above_write[1]),
+    .test_enable (test_enable),
+    .gated_clk   (above_clk[1])
+  );
+
+  always_ff @(posedge above_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      above_queue[0] <= '0;
+    end else if (above_write[0]) begin
+      above_queue[0] <= capture;
+    end else begin
+      above_queue[0] <= above_queue[1];
+    end
+  end
+
+  always_ff @(posedge above_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      above_queue[1] <= '0;
+    end else begin
+      above_queue[1] <= capture;
     end
   end
 
@@ -461,20 +536,52 @@ module encoder_lane (
     if (!rst_n) begin
       output_count <= '0;
       prefer_lower <= 1'b0;
-      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-        output_queue[i] <= '0;
-      end
     end else begin
-      if (output_pop) begin
-        for (int i = 0; i < OUTPUT_DEPTH - 1; i++) begin
-          output_queue[i] <= output_queue[i + 1];
-        end
-      end
       if (output_push) begin
-        output_queue[1'(output_pop ? output_count - 3'd1 : output_count)] <= output_entry;
         prefer_lower <= upper_word_take;
       end
       output_count <= output_count + 3'(output_push) - 3'(output_pop);
+    end
+  end
+
+  // Clock each output entry only when it shifts or takes a word
+  logic        output_slot;
+  logic [1:0]  output_write;
+  logic [1:0]  output_clk;
+
+  assign output_slot = 1'(output_pop ? output_count - 3'd1 : output_count);
+  assign output_write[0] = output_push && !output_slot;
+  assign output_write[1] = output_push && output_slot;
+
+  clock_gate u_output_gate_0 (
+    .clk         (clk),
+    .enable      (output_write[0] || output_pop),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk[0])
+  );
+
+  clock_gate u_output_gate_1 (
+    .clk         (clk),
+    .enable      (output_write[1]),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk[1])
+  );
+
+  always_ff @(posedge output_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      output_queue[0] <= '0;
+    end else if (output_write[0]) begin
+      output_queue[0] <= output_entry;
+    end else begin
+      output_queue[0] <= output_queue[1];
+    end
+  end
+
+  always_ff @(posedge output_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      output_queue[1] <= '0;
+    end else begin
+      output_queue[1] <= output_entry;
     end
   end
 
