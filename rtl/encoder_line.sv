@@ -441,12 +441,12 @@ module encoder_line (
   always_ff @(posedge settle_clk or negedge rst_n) begin
     if (!rst_n) begin
       recon_left <= '0;
-      recon_pixel <= '0;
     end else begin
       recon_left <= recon_next;
-      recon_pixel <= recon_next;
     end
   end
+
+  assign recon_pixel = recon_left;
 
   // Store the pixels of the group, one a settle phase
   for (genvar i = 0; i < 3; i++) begin : g_settled
