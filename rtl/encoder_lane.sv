@@ -81,8 +81,8 @@ module encoder_lane (
   // Delay line from the upper core to the lower core
   logic [DELAY_DEPTH-1:0][29:0] delay_source;
   logic [DELAY_DEPTH-1:0][29:0] delay_recon;
-  logic [3:0]  delay_count;
-  logic [3:0]  delay_credit;
+  logic [2:0]  delay_count;
+  logic [2:0]  delay_credit;
   logic        delay_push;
 
   // Previous-line store
@@ -118,13 +118,14 @@ module encoder_lane (
   logic [2:0]  lower_word_line;
   logic [3:0]  lower_word_index;
   logic [OUTPUT_DEPTH-1:0][70:0] output_queue;
-  logic [2:0]  output_count;
+  logic [1:0]  output_count;
   logic        output_push;
   logic [70:0] output_entry;
   logic        output_pop;
   logic        prefer_lower;
 
   assign cmd_ready = !busy;
+  assign words_total = 7'd14 * (7'd8 - 7'(first_line));
   assign start = cmd_valid && cmd_ready;
 
   // Track the command
@@ -133,14 +134,12 @@ module encoder_lane (
       busy <= 1'b0;
       done <= 1'b0;
       first_line <= '0;
-      words_total <= '0;
       words_sent <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
         first_line <= cmd_first_line;
-        words_total <= 7'd14 * (7'd8 - 7'(cmd_first_line));
         words_sent <= '0;
       end else if (output_pop) begin
         words_sent <= words_sent + 7'd1;
@@ -168,9 +167,9 @@ module encoder_lane (
   logic [29:0] delay_head_source;
   logic [29:0] delay_head_recon;
 
-  assign delay_ready = (delay_count != 4'd0) || delay_push;
-  assign delay_head_source = (delay_count != 4'd0) ? delay_source[0] : upper_source;
-  assign delay_head_recon = (delay_count != 4'd0) ? delay_recon[0] : upper_recon;
+  assign delay_ready = (delay_count != 3'd0) || delay_push;
+  assign delay_head_source = (delay_count != 3'd0) ? delay_source[0] : upper_source;
+  assign delay_head_recon = (delay_count != 3'd0) ? delay_recon[0] : upper_recon;
   assign lower_valid = b_valid && busy && (b_line <= 4'd7) && delay_ready;
   assign b_ready = busy && (b_line <= 4'd7) && delay_ready && lower_ready;
   assign b_take = lower_valid && lower_ready;
@@ -275,18 +274,18 @@ module encoder_lane (
   end
 
   // Reserve delay-line room for every group of a line that has a line below
-  assign upper_room = (upper_group_line == 4'd7) || (delay_credit >= 4'd3);
+  assign upper_room = (upper_group_line == 4'd7) || (delay_credit >= 3'd3);
   assign delay_push = upper_recon_valid && (upper_out_line != 4'd7);
 
   logic [1:0]  delay_slot;
   logic [DELAY_DEPTH-1:0] delay_write;
   logic [DELAY_DEPTH-1:0] delay_clk;
 
-  assign delay_slot = 2'(b_take ? delay_count - 4'd1 : delay_count);
+  assign delay_slot = 2'(b_take ? delay_count - 3'd1 : delay_count);
 
   // Clock each delay entry only when it shifts or takes a pixel
   for (genvar i = 0; i < DELAY_DEPTH; i++) begin : g_delay
-    assign delay_write[i] = delay_push && !(b_take && delay_count == 4'd0) && (delay_slot == 2'(i));
+    assign delay_write[i] = delay_push && !(b_take && delay_count == 3'd0) && (delay_slot == 2'(i));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -324,11 +323,11 @@ module encoder_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_count <= '0;
-      delay_credit <= 4'(DELAY_DEPTH);
+      delay_credit <= 3'(DELAY_DEPTH);
     end else begin
-      delay_count <= delay_count + 4'(delay_push) - 4'(b_take);
-      delay_credit <= delay_credit + 4'(b_take) -
-                      ((upper_group_start && upper_group_line != 4'd7) ? 4'd3 : 4'd0);
+      delay_count <= delay_count + 3'(delay_push) - 3'(b_take);
+      delay_credit <= delay_credit + 3'(b_take) -
+                      ((upper_group_start && upper_group_line != 4'd7) ? 3'd3 : 3'd0);
     end
   end
 
@@ -524,9 +523,9 @@ module encoder_lane (
   );
 
   // Merge both packers into the output queue
-  assign upper_word_take = upper_word_valid && (output_count < 3'(OUTPUT_DEPTH)) &&
+  assign upper_word_take = upper_word_valid && (output_count < 2'(OUTPUT_DEPTH)) &&
                            (!prefer_lower || !lower_word_valid);
-  assign lower_word_take = lower_word_valid && (output_count < 3'(OUTPUT_DEPTH)) && !upper_word_take;
+  assign lower_word_take = lower_word_valid && (output_count < 2'(OUTPUT_DEPTH)) && !upper_word_take;
   assign output_push = upper_word_take || lower_word_take;
   assign output_entry = upper_word_take ? {upper_word_line, upper_word_index, upper_word_data} :
                                           {lower_word_line, lower_word_index, lower_word_data};
@@ -540,7 +539,7 @@ module encoder_lane (
       if (output_push) begin
         prefer_lower <= upper_word_take;
       end
-      output_count <= output_count + 3'(output_push) - 3'(output_pop);
+      output_count <= output_count + 2'(output_push) - 2'(output_pop);
     end
   end
 
@@ -549,7 +548,7 @@ module encoder_lane (
   logic [1:0]  output_write;
   logic [1:0]  output_clk;
 
-  assign output_slot = 1'(output_pop ? output_count - 3'd1 : output_count);
+  assign output_slot = 1'(output_pop ? output_count - 2'd1 : output_count);
   assign output_write[0] = output_push && !output_slot;
   assign output_write[1] = output_push && output_slot;
 
@@ -585,7 +584,7 @@ module encoder_lane (
     end
   end
 
-  assign word_valid = (output_count != 3'd0);
+  assign word_valid = (output_count != 2'd0);
   assign word_line = output_queue[0][70:68];
   assign word_index = output_queue[0][67:64];
   assign word_data = output_queue[0][63:0];
