@@ -64,7 +64,7 @@ module encoder_packer (
   // Form the next chunk of the head entry
   always_comb begin
     logic [3:0]  size;
-    logic [1:0]  component;
+    logic [32:0] component_fields;
     logic [10:0] mask;
     logic [98:0] fields;
     logic [11:0] sizes;
@@ -76,7 +76,7 @@ module encoder_packer (
     chunk_width_next = '0;
     chunk_final = 1'b0;
     size = 4'd0;
-    component = 2'd0;
+    component_fields = '0;
     mask = '0;
     case (head_kind)
       KIND_FALLBACK: begin
@@ -104,12 +104,25 @@ module encoder_packer (
             chunk_width_next = narrow ? 6'd11 : 6'd14;
           end
         end else begin
-          component = chunk_step - 2'd1;
-          size = sizes[4'd11 - 4'd4 * 4'(component) -: 4];
+          // Pick the component of this step by a case, so that no index can pass the end of the fields
+          case (chunk_step)
+            2'd1: begin
+              size = sizes[11:8];
+              component_fields = fields[32:0];
+            end
+            2'd2: begin
+              size = sizes[7:4];
+              component_fields = fields[65:33];
+            end
+            default: begin
+              size = sizes[3:0];
+              component_fields = fields[98:66];
+            end
+          endcase
           mask = 11'((12'd1 << size) - 12'd1);
           for (int i = 0; i < 3; i++) begin
             logic [32:0] part;
-            part = 33'(fields[(3 * int'(component) + i) * 11 +: 11] & mask);
+            part = 33'(component_fields[i * 11 +: 11] & mask);
             chunk_value_next = chunk_value_next | (part << (6'(size) * 6'(2 - i)));
           end
           chunk_width_next = 6'(size) * 6'd3;
