@@ -498,22 +498,22 @@ module encoder_line (
     end
   end
 
-  // Update the history after every group that is not indexed, and clear it at the line end
+  // Update the history after every group that is not indexed
+  // The line end resets a fill count instead of clearing the 960 history bits. An entry at or above the count
+  // still compares as zero, as a cleared one would, so the matches are those of a cleared history.
   logic        history_clk;
+  logic        fill_clk;
+  logic [5:0]  history_fill;
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (active && phase == 3'd5 && (group == 5'd29 || !indexed)),
+    .enable      (active && phase == 3'd5 && group != 5'd29 && !indexed),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
   );
 
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < 32; j++) begin
-        history[j] <= '0;
-      end
-    end else if (group == 5'd29) begin
       for (int j = 0; j < 32; j++) begin
         history[j] <= '0;
       end
@@ -527,16 +527,35 @@ module encoder_line (
     end
   end
 
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (active && phase == 3'd5 && (group == 5'd29 || !indexed)),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_fill <= '0;
+    end else if (group == 5'd29) begin
+      history_fill <= '0;
+    end else begin
+      history_fill <= (history_fill > 6'd29) ? 6'd32 : history_fill + 6'd3;
+    end
+  end
+
   // Compare the next group with the history, one pixel a cycle
   // One row of comparators serves the three pixels, which phases 1 to 3 pick in turn.
   logic [29:0] search_pixel;
+  logic        search_zero;
   logic [31:0] history_hit;
 
   assign search_pixel = queue_source[2'(phase - 3'd1)];
+  assign search_zero = (search_pixel == 30'd0);
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      history_hit[j] = (history[j] == search_pixel);
+      history_hit[j] = (6'(j) < history_fill) ? (history[j] == search_pixel) : search_zero;
     end
   end
 

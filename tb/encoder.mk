@@ -6,7 +6,7 @@ ENCODER_SEEDS ?= 1 2 3
 ENCODER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
                        RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 ENCODER_SOURCES := rtl/superion_pkg.sv rtl/clock_gate.sv tb/sg13g2_slgcp_1.sv rtl/encoder_cost.sv rtl/encoder_line.sv rtl/encoder_packer.sv \
-                   rtl/encoder_lane.sv rtl/sram_1p_256x64.sv $(ENCODER_SRAM_MODELS) tb/encoder_lane_tb.sv
+                   rtl/encoder_lane.sv rtl/sram_1p_256x64.sv $(ENCODER_SRAM_MODELS) tb/encoder_history_check.sv tb/encoder_lane_tb.sv
 
 .PHONY: test-encoder encoder-vectors test-encoder-sim
 

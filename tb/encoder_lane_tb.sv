@@ -50,6 +50,33 @@ module encoder_lane_tb;
     .busy           (busy)
   );
 
+  // Check both cores' history search
+  encoder_history_check u_upper_history (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .active        (dut.u_upper.active),
+    .phase         (dut.u_upper.phase),
+    .group         (dut.u_upper.group),
+    .indexed       (dut.u_upper.indexed),
+    .recon_next    (dut.u_upper.recon_next),
+    .recon_group   (dut.u_upper.recon_group),
+    .search_pixel  (dut.u_upper.search_pixel),
+    .history_match (dut.u_upper.history_match)
+  );
+
+  encoder_history_check u_lower_history (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .active        (dut.u_lower.active),
+    .phase         (dut.u_lower.phase),
+    .group         (dut.u_lower.group),
+    .indexed       (dut.u_lower.indexed),
+    .recon_next    (dut.u_lower.recon_next),
+    .recon_group   (dut.u_lower.recon_group),
+    .search_pixel  (dut.u_lower.search_pixel),
+    .history_match (dut.u_lower.history_match)
+  );
+
   // Case files
   logic [31:0] params [1];
   logic [31:0] first_lines [MAX_SLICES];
@@ -273,6 +300,13 @@ module encoder_lane_tb;
     end
 
     $display("FIGURE encoder_slice_cycles %0d", worst_cycles);
+    $display("history search: %0d and %0d rows checked, %0d and %0d of them for a zero pixel",
+             u_upper_history.rows, u_lower_history.rows, u_upper_history.zero_rows, u_lower_history.zero_rows);
+    errors += u_upper_history.errors + u_lower_history.errors;
+    if (u_upper_history.zero_rows == 0 || u_lower_history.zero_rows == 0) begin
+      $display("ERROR the history search was never checked for a zero pixel in one of the cores");
+      errors++;
+    end
     if (worst_cycles > THROUGHPUT_LIMIT) begin
       $display("ERROR an 8-line slice took %0d cycles, limit %0d", worst_cycles, THROUGHPUT_LIMIT);
       errors++;
