@@ -449,17 +449,22 @@ module encoder_line (
   assign recon_pixel = recon_left;
 
   // Store the pixels of the group, one a settle phase
+  // Every index is a constant, because the pixels of a group share their arrays across three clocks.
   for (genvar i = 0; i < 3; i++) begin : g_settled
     always_ff @(posedge phase_clk[2 * i + 1] or negedge rst_n) begin
       if (!rst_n) begin
         recon_group[i] <= '0;
-        for (int k = 0; k < 3; k++) begin
-          quantized[k][i] <= '0;
-          size[k][i] <= '0;
-        end
       end else begin
         recon_group[i] <= recon_next;
-        for (int k = 0; k < 3; k++) begin
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_component
+      always_ff @(posedge phase_clk[2 * i + 1] or negedge rst_n) begin
+        if (!rst_n) begin
+          quantized[k][i] <= '0;
+          size[k][i] <= '0;
+        end else begin
           quantized[k][i] <= quantized_next[k];
           size[k][i] <= size_next[k];
         end
