@@ -507,7 +507,6 @@ module encoder_line (
   // The line end resets a fill count instead of clearing the 960 history bits. An entry at or above the count
   // still compares as zero, as a cleared one would, so the matches are those of a cleared history.
   logic        history_clk;
-  logic        fill_clk;
   logic [5:0]  history_fill;
 
   clock_gate u_history_gate (
@@ -532,20 +531,17 @@ module encoder_line (
     end
   end
 
-  clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (active && phase == 3'd5 && (group == 5'd29 || !indexed)),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk or negedge rst_n) begin
+  // Count the filled entries on the core clock, because a gate for six registers could be left without a
+  // clock tree by the layout
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_fill <= '0;
-    end else if (group == 5'd29) begin
-      history_fill <= '0;
-    end else begin
-      history_fill <= (history_fill > 6'd29) ? 6'd32 : history_fill + 6'd3;
+    end else if (active && phase == 3'd5) begin
+      if (group == 5'd29) begin
+        history_fill <= '0;
+      end else if (!indexed) begin
+        history_fill <= (history_fill > 6'd29) ? 6'd32 : history_fill + 6'd3;
+      end
     end
   end
 
