@@ -2,6 +2,7 @@
 module encoder_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [2:0]  cmd_first_line,
@@ -80,8 +81,8 @@ module encoder_lane (
   // Delay line from the upper core to the lower core
   logic [DELAY_DEPTH-1:0][29:0] delay_source;
   logic [DELAY_DEPTH-1:0][29:0] delay_recon;
-  logic [3:0]  delay_count;
-  logic [3:0]  delay_credit;
+  logic [2:0]  delay_count;
+  logic [2:0]  delay_credit;
   logic        delay_push;
 
   // Previous-line store
@@ -117,13 +118,14 @@ module encoder_lane (
   logic [2:0]  lower_word_line;
   logic [3:0]  lower_word_index;
   logic [OUTPUT_DEPTH-1:0][70:0] output_queue;
-  logic [2:0]  output_count;
+  logic [1:0]  output_count;
   logic        output_push;
   logic [70:0] output_entry;
   logic        output_pop;
   logic        prefer_lower;
 
   assign cmd_ready = !busy;
+  assign words_total = 7'd14 * (7'd8 - 7'(first_line));
   assign start = cmd_valid && cmd_ready;
 
   // Track the command
@@ -132,14 +134,12 @@ module encoder_lane (
       busy <= 1'b0;
       done <= 1'b0;
       first_line <= '0;
-      words_total <= '0;
       words_sent <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
         first_line <= cmd_first_line;
-        words_total <= 7'd14 * (7'd8 - 7'(cmd_first_line));
         words_sent <= '0;
       end else if (output_pop) begin
         words_sent <= words_sent + 7'd1;
@@ -167,9 +167,9 @@ module encoder_lane (
   logic [29:0] delay_head_source;
   logic [29:0] delay_head_recon;
 
-  assign delay_ready = (delay_count != 4'd0) || delay_push;
-  assign delay_head_source = (delay_count != 4'd0) ? delay_source[0] : upper_source;
-  assign delay_head_recon = (delay_count != 4'd0) ? delay_recon[0] : upper_recon;
+  assign delay_ready = (delay_count != 3'd0) || delay_push;
+  assign delay_head_source = (delay_count != 3'd0) ? delay_source[0] : upper_source;
+  assign delay_head_recon = (delay_count != 3'd0) ? delay_recon[0] : upper_recon;
   assign lower_valid = b_valid && busy && (b_line <= 4'd7) && delay_ready;
   assign b_ready = busy && (b_line <= 4'd7) && delay_ready && lower_ready;
   assign b_take = lower_valid && lower_ready;
@@ -200,6 +200,7 @@ module encoder_lane (
   encoder_line u_upper (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .pixel_valid        (upper_valid),
     .pixel_ready        (upper_ready),
     .pixel_source       (a_pixel),
@@ -225,6 +226,7 @@ module encoder_lane (
   encoder_line u_lower (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .pixel_valid        (lower_valid),
     .pixel_ready        (lower_ready),
     .pixel_source       (b_pixel),
@@ -272,42 +274,87 @@ module encoder_lane (
   end
 
   // Reserve delay-line room for every group of a line that has a line below
-  assign upper_room = (upper_group_line == 4'd7) || (delay_credit >= 4'd3);
+  assign upper_room = (upper_group_line == 4'd7) || (delay_credit >= 3'd3);
   assign delay_push = upper_recon_valid && (upper_out_line != 4'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay_count <= '0;
-      delay_credit <= 4'(DELAY_DEPTH);
-      for (int i = 0; i < DELAY_DEPTH; i++) begin
-        delay_source[i] <= '0;
-        delay_recon[i] <= '0;
-      end
-    end else begin
-      if (b_take) begin
-        for (int i = 0; i < DELAY_DEPTH - 1; i++) begin
+  logic [1:0]  delay_slot;
+  logic [DELAY_DEPTH-1:0] delay_write;
+  logic [DELAY_DEPTH-1:0] delay_clk;
+
+  assign delay_slot = 2'(b_take ? delay_count - 3'd1 : delay_count);
+
+  // Clock each delay entry only when it shifts or takes a pixel
+  for (genvar i = 0; i < DELAY_DEPTH; i++) begin : g_delay
+    assign delay_write[i] = delay_push && !(b_take && delay_count == 3'd0) && (delay_slot == 2'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delay_write[i] || (b_take && i < DELAY_DEPTH - 1)),
+      .test_enable (test_enable),
+      .gated_clk   (delay_clk[i])
+    );
+
+    if (i < DELAY_DEPTH - 1) begin : g_shift
+      always_ff @(posedge delay_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_source[i] <= '0;
+          delay_recon[i] <= '0;
+        end else if (delay_write[i]) begin
+          delay_source[i] <= upper_source;
+          delay_recon[i] <= upper_recon;
+        end else begin
           delay_source[i] <= delay_source[i + 1];
           delay_recon[i] <= delay_recon[i + 1];
         end
       end
-      if (delay_push && !(b_take && delay_count == 4'd0)) begin
-        delay_source[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_source;
-        delay_recon[2'(b_take ? delay_count - 4'd1 : delay_count)] <= upper_recon;
+    end else begin : g_fill
+      always_ff @(posedge delay_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          delay_source[i] <= '0;
+          delay_recon[i] <= '0;
+        end else begin
+          delay_source[i] <= upper_source;
+          delay_recon[i] <= upper_recon;
+        end
       end
-      delay_count <= delay_count + 4'(delay_push) - 4'(b_take);
-      delay_credit <= delay_credit + 4'(b_take) -
-                      ((upper_group_start && upper_group_line != 4'd7) ? 4'd3 : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_count <= '0;
+      delay_credit <= 3'(DELAY_DEPTH);
+    end else begin
+      delay_count <= delay_count + 3'(delay_push) - 3'(b_take);
+      delay_credit <= delay_credit + 3'(b_take) -
+                      ((upper_group_start && upper_group_line != 4'd7) ? 3'd3 : 3'd0);
     end
   end
 
   // Pair the lower core's pixels into store words
   // The write data is taken from the core's output and the even pixel, which both hold through the write cycle,
   // because the core settles at most every other cycle.
+  logic        pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (!start && lower_recon_valid && !lower_out_column[0]),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_low <= '0;
+    end else begin
+      pair_low <= lower_recon;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_out_line <= '0;
       lower_out_column <= '0;
-      pair_low <= '0;
       store_write <= 1'b0;
       store_write_word <= '0;
       written_line <= '0;
@@ -322,9 +369,6 @@ module encoder_lane (
       if (lower_recon_valid) begin
         lower_out_column <= (lower_out_column == 7'd89) ? 7'd0 : lower_out_column + 7'd1;
         lower_out_line <= (lower_out_column == 7'd89) ? lower_out_line + 4'd2 : lower_out_line;
-        if (!lower_out_column[0]) begin
-          pair_low <= lower_recon;
-        end
       end
       store_write <= lower_recon_valid && lower_out_column[0] && (lower_out_line != 4'd7);
       if (lower_recon_valid && lower_out_column[0]) begin
@@ -375,8 +419,6 @@ module encoder_lane (
       read_sent <= 1'b0;
       capture_valid <= 1'b0;
       above_count <= '0;
-      above_queue[0] <= '0;
-      above_queue[1] <= '0;
     end else if (start) begin
       read_line <= 4'(cmd_first_line) + 4'd2;
       read_word <= '0;
@@ -390,13 +432,48 @@ module encoder_lane (
         read_word <= (read_word == 6'd44) ? 6'd0 : read_word + 6'd1;
         read_line <= (read_word == 6'd44) ? read_line + 4'd2 : read_line;
       end
-      if (above_pop) begin
-        above_queue[0] <= above_queue[1];
-      end
-      if (capture_valid) begin
-        above_queue[1'(above_pop ? above_count - 2'd1 : above_count)] <= capture;
-      end
       above_count <= above_count + 2'(capture_valid) - 2'(above_pop);
+    end
+  end
+
+  // Queue the lines above for stream A, one gate an entry
+  logic        above_slot;
+  logic [1:0]  above_write;
+  logic [1:0]  above_clk;
+
+  assign above_slot = 1'(above_pop ? above_count - 2'd1 : above_count);
+  assign above_write[0] = !start && capture_valid && !above_slot;
+  assign above_write[1] = !start && capture_valid && above_slot;
+
+  clock_gate u_above_gate_0 (
+    .clk         (clk),
+    .enable      (above_write[0] || (!start && above_pop)),
+    .test_enable (test_enable),
+    .gated_clk   (above_clk[0])
+  );
+
+  clock_gate u_above_gate_1 (
+    .clk         (clk),
+    .enable      (above_write[1]),
+    .test_enable (test_enable),
+    .gated_clk   (above_clk[1])
+  );
+
+  always_ff @(posedge above_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      above_queue[0] <= '0;
+    end else if (above_write[0]) begin
+      above_queue[0] <= capture;
+    end else begin
+      above_queue[0] <= above_queue[1];
+    end
+  end
+
+  always_ff @(posedge above_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      above_queue[1] <= '0;
+    end else begin
+      above_queue[1] <= capture;
     end
   end
 
@@ -404,6 +481,7 @@ module encoder_lane (
   encoder_packer u_upper_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .line_load    (start),
     .line_first   (cmd_first_line),
     .code_valid   (upper_code_valid),
@@ -425,6 +503,7 @@ module encoder_lane (
   encoder_packer u_lower_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .line_load    (start),
     .line_first   (cmd_first_line + 3'd1),
     .code_valid   (lower_code_valid),
@@ -444,9 +523,9 @@ module encoder_lane (
   );
 
   // Merge both packers into the output queue
-  assign upper_word_take = upper_word_valid && (output_count < 3'(OUTPUT_DEPTH)) &&
+  assign upper_word_take = upper_word_valid && (output_count < 2'(OUTPUT_DEPTH)) &&
                            (!prefer_lower || !lower_word_valid);
-  assign lower_word_take = lower_word_valid && (output_count < 3'(OUTPUT_DEPTH)) && !upper_word_take;
+  assign lower_word_take = lower_word_valid && (output_count < 2'(OUTPUT_DEPTH)) && !upper_word_take;
   assign output_push = upper_word_take || lower_word_take;
   assign output_entry = upper_word_take ? {upper_word_line, upper_word_index, upper_word_data} :
                                           {lower_word_line, lower_word_index, lower_word_data};
@@ -456,24 +535,56 @@ module encoder_lane (
     if (!rst_n) begin
       output_count <= '0;
       prefer_lower <= 1'b0;
-      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-        output_queue[i] <= '0;
-      end
     end else begin
-      if (output_pop) begin
-        for (int i = 0; i < OUTPUT_DEPTH - 1; i++) begin
-          output_queue[i] <= output_queue[i + 1];
-        end
-      end
       if (output_push) begin
-        output_queue[1'(output_pop ? output_count - 3'd1 : output_count)] <= output_entry;
         prefer_lower <= upper_word_take;
       end
-      output_count <= output_count + 3'(output_push) - 3'(output_pop);
+      output_count <= output_count + 2'(output_push) - 2'(output_pop);
     end
   end
 
-  assign word_valid = (output_count != 3'd0);
+  // Clock each output entry only when it shifts or takes a word
+  logic        output_slot;
+  logic [1:0]  output_write;
+  logic [1:0]  output_clk;
+
+  assign output_slot = 1'(output_pop ? output_count - 2'd1 : output_count);
+  assign output_write[0] = output_push && !output_slot;
+  assign output_write[1] = output_push && output_slot;
+
+  clock_gate u_output_gate_0 (
+    .clk         (clk),
+    .enable      (output_write[0] || output_pop),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk[0])
+  );
+
+  clock_gate u_output_gate_1 (
+    .clk         (clk),
+    .enable      (output_write[1]),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk[1])
+  );
+
+  always_ff @(posedge output_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      output_queue[0] <= '0;
+    end else if (output_write[0]) begin
+      output_queue[0] <= output_entry;
+    end else begin
+      output_queue[0] <= output_queue[1];
+    end
+  end
+
+  always_ff @(posedge output_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      output_queue[1] <= '0;
+    end else begin
+      output_queue[1] <= output_entry;
+    end
+  end
+
+  assign word_valid = (output_count != 2'd0);
   assign word_line = output_queue[0][70:68];
   assign word_index = output_queue[0][67:64];
   assign word_data = output_queue[0][63:0];

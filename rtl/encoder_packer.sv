@@ -2,6 +2,7 @@
 module encoder_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        line_load,
   input  logic [2:0]  line_first,
   input  logic        code_valid,
@@ -63,7 +64,7 @@ module encoder_packer (
   // Form the next chunk of the head entry
   always_comb begin
     logic [3:0]  size;
-    logic [1:0]  component;
+    logic [32:0] component_fields;
     logic [10:0] mask;
     logic [98:0] fields;
     logic [11:0] sizes;
@@ -75,7 +76,7 @@ module encoder_packer (
     chunk_width_next = '0;
     chunk_final = 1'b0;
     size = 4'd0;
-    component = 2'd0;
+    component_fields = '0;
     mask = '0;
     case (head_kind)
       KIND_FALLBACK: begin
@@ -103,12 +104,25 @@ module encoder_packer (
             chunk_width_next = narrow ? 6'd11 : 6'd14;
           end
         end else begin
-          component = chunk_step - 2'd1;
-          size = sizes[4'd11 - 4'd4 * 4'(component) -: 4];
+          // Pick the component of this step by a case, so that no index can pass the end of the fields
+          case (chunk_step)
+            2'd1: begin
+              size = sizes[11:8];
+              component_fields = fields[32:0];
+            end
+            2'd2: begin
+              size = sizes[7:4];
+              component_fields = fields[65:33];
+            end
+            default: begin
+              size = sizes[3:0];
+              component_fields = fields[98:66];
+            end
+          endcase
           mask = 11'((12'd1 << size) - 12'd1);
           for (int i = 0; i < 3; i++) begin
             logic [32:0] part;
-            part = 33'(fields[(3 * int'(component) + i) * 11 +: 11] & mask);
+            part = 33'(component_fields[i * 11 +: 11] & mask);
             chunk_value_next = chunk_value_next | (part << (6'(size) * 6'(2 - i)));
           end
           chunk_width_next = 6'(size) * 6'd3;
@@ -132,14 +146,32 @@ module encoder_packer (
   assign entry_push = code_valid && code_ready && !(bypass && code_release);
 
   // Hold codes and step through their chunks
+  logic        entry_clk;
+  logic        chunk_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_full <= 1'b0;
-      chunk_step <= '0;
       chunk_valid <= 1'b0;
-      chunk_value <= '0;
-      chunk_width <= '0;
-      chunk_last <= 1'b0;
+    end else begin
+      entry_full <= entry_push || (entry_full && !entry_pop);
+      if (chunk_load) begin
+        chunk_valid <= 1'b1;
+      end else if (chunk_take) begin
+        chunk_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_push),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_kind <= '0;
       entry_vector <= '0;
       entry_narrow <= 1'b0;
@@ -147,24 +179,33 @@ module encoder_packer (
       entry_fields <= '0;
       entry_last <= 1'b0;
     end else begin
-      if (entry_push) begin
-        entry_kind <= code_kind;
-        entry_vector <= code_vector;
-        entry_narrow <= code_narrow;
-        entry_sizes <= code_sizes;
-        entry_fields <= code_fields;
-        entry_last <= code_last;
-      end
-      entry_full <= entry_push || (entry_full && !entry_pop);
-      if (chunk_load) begin
-        chunk_valid <= 1'b1;
-        chunk_value <= chunk_value_next;
-        chunk_width <= chunk_width_next;
-        chunk_last <= chunk_final && head_last;
-        chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
-      end else if (chunk_take) begin
-        chunk_valid <= 1'b0;
-      end
+      entry_kind <= code_kind;
+      entry_vector <= code_vector;
+      entry_narrow <= code_narrow;
+      entry_sizes <= code_sizes;
+      entry_fields <= code_fields;
+      entry_last <= code_last;
+    end
+  end
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_load),
+    .test_enable (test_enable),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_step <= '0;
+      chunk_value <= '0;
+      chunk_width <= '0;
+      chunk_last <= 1'b0;
+    end else begin
+      chunk_value <= chunk_value_next;
+      chunk_width <= chunk_width_next;
+      chunk_last <= chunk_final && head_last;
+      chunk_step <= chunk_final ? 2'd0 : chunk_step + 2'd1;
     end
   end
 
