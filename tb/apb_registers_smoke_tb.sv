@@ -175,7 +175,10 @@ module apb_registers_smoke_tb;
     apb_pwrite = 1'b0;
     apb_paddr = 12'd0;
     apb_pwdata = 32'd0;
-    #100;
+
+    // Release the resets between clock edges, as the reset synchronizers
+    // do, because a release on a rising edge races the gated clocks.
+    repeat (3) @(negedge apb_clk);
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     repeat (4) @(posedge apb_clk);
@@ -307,6 +310,7 @@ module apb_registers_smoke_tb;
     @(posedge core_clk);
     core_rst_n <= 1'b0;
     repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b1;
     if (cfg_gram_base != 20'd0) begin
       $display("ERROR: core configuration not reset");
@@ -334,6 +338,7 @@ module apb_registers_smoke_tb;
       $display("ERROR: pready high during the APB reset");
       errors++;
     end
+    @(negedge apb_clk);
     apb_rst_n <= 1'b1;
     repeat (4) @(posedge apb_clk);
     if (aborts != 1) begin

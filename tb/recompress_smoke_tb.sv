@@ -260,14 +260,20 @@ module recompress_smoke_tb;
   end
 
   // window control
-  task automatic start_window(input int number);
+  // Drive the start from a falling edge, because a clock gate closes its
+  // latch at the rising edge and would miss a start driven on that edge.
+  task automatic start_window(input int number, output longint taken);
+    @(negedge core_clk);
     win_x <= windows[8 * number][10:0];
     win_y <= windows[8 * number + 1][11:0];
     win_width <= windows[8 * number + 2][10:0];
     win_height <= windows[8 * number + 3][11:0];
     win_start <= 1'b1;
     @(posedge core_clk);
+    taken = cycle;
+    @(negedge core_clk);
     win_start <= 1'b0;
+    @(posedge core_clk);
   endtask
 
   task automatic run_window(input int number);
@@ -281,9 +287,7 @@ module recompress_smoke_tb;
     host_limit = windows[8 * number + 4] + windows[8 * number + 5];
     $display("window %0d: %0dx%0d at (%0d, %0d), %0d writes expected", number, windows[8 * number + 2],
              windows[8 * number + 3], windows[8 * number], windows[8 * number + 1], writes_expected);
-    @(posedge core_clk);
-    started = cycle;
-    start_window(number);
+    start_window(number, started);
     while (!win_done) begin
       @(posedge core_clk);
       if (win_aborted) begin
@@ -318,13 +322,14 @@ module recompress_smoke_tb;
   task automatic abort_window(input int number, input int delay);
     int whole;
     int mixed;
+    longint started;
     window_first_write = windows[8 * number + 6];
     window_write_limit = window_first_write + windows[8 * number + 7];
     write_index = window_first_write;
     expect_window_writes();
     host_limit = windows[8 * number + 4] + windows[8 * number + 5];
     $display("window %0d: abort after %0d cycles", number, delay);
-    start_window(number);
+    start_window(number, started);
     repeat (delay) @(posedge core_clk);
     win_abort <= 1'b1;
     @(posedge core_clk);
