@@ -5,6 +5,7 @@ module flop_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     clear,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
@@ -44,10 +45,19 @@ module flop_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+  // storage, each entry on its own gated clock
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == INDEX_BITS'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_data;
     end
   end
 

@@ -183,15 +183,16 @@ module host_fifo (
     .WIDTH (30),
     .DEPTH (4)
   ) u_queue (
-    .clk       (core_clk),
-    .rst_n     (read_rst_n),
-    .clear     (flush || flushing),
-    .push      (capture_valid),
-    .push_data (capture_data),
-    .pop       (queue_pop),
-    .valid     (pixel_valid),
-    .head      (pixel_data),
-    .count     (queue_count)
+    .clk         (core_clk),
+    .rst_n       (read_rst_n),
+    .test_enable (scan_mode),
+    .clear       (flush || flushing),
+    .push        (capture_valid),
+    .push_data   (capture_data),
+    .pop         (queue_pop),
+    .valid       (pixel_valid),
+    .head        (pixel_data),
+    .count       (queue_count)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module merge_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        pixel_valid,
   output logic        pixel_ready,
@@ -65,15 +66,16 @@ module merge_buffer (
     .WIDTH (64),
     .DEPTH (2)
   ) u_write_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .push      (pixel_valid && pixel_ready && even_held),
-    .push_data ({2'b00, pixel_data, 2'b00, even_pixel}),
-    .pop       (write_grant),
-    .valid     (write_valid),
-    .head      (write_word),
-    .count     (write_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (clear),
+    .push        (pixel_valid && pixel_ready && even_held),
+    .push_data   ({2'b00, pixel_data, 2'b00, even_pixel}),
+    .pop         (write_grant),
+    .valid       (write_valid),
+    .head        (write_word),
+    .count       (write_count)
   );
 
   assign occupancy = written - release_position;
@@ -99,6 +101,7 @@ module merge_buffer (
     merge_reader u_reader (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_enable    (test_enable),
       .clear          (clear),
       .start          (reader_start && reader_used[r]),
       .start_position (reader_start_position[r]),

@@ -2,6 +2,7 @@
 module merge_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        start,
   input  logic [9:0]  start_position,
@@ -82,15 +83,16 @@ module merge_reader (
     .WIDTH (64),
     .DEPTH (4)
   ) u_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .push      (fill),
-    .push_data (fill_data),
-    .pop       (pop_word),
-    .valid     (buffer_valid),
-    .head      (buffer_head),
-    .count     (buffered)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (clear),
+    .push        (fill),
+    .push_data   (fill_data),
+    .pop         (pop_word),
+    .valid       (buffer_valid),
+    .head        (buffer_head),
+    .count       (buffered)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

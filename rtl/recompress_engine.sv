@@ -285,15 +285,16 @@ module recompress_engine (
     .WIDTH (64),
     .DEPTH (READ_CREDITS)
   ) u_word_fifo (
-    .clk       (core_clk),
-    .rst_n     (engine_rst_n),
-    .clear     (clear),
-    .push      (rc_rvalid && !return_copy && running),
-    .push_data (rc_rdata),
-    .pop       (word_pop),
-    .valid     (word_valid),
-    .head      (word_data),
-    .count     (word_count)
+    .clk         (core_clk),
+    .rst_n       (engine_rst_n),
+    .test_enable (scan_mode),
+    .clear       (clear),
+    .push        (rc_rvalid && !return_copy && running),
+    .push_data   (rc_rdata),
+    .pop         (word_pop),
+    .valid       (word_valid),
+    .head        (word_data),
+    .count       (word_count)
   );
 
   // decoder commands, one for each line
@@ -408,6 +409,7 @@ module recompress_engine (
   merge_buffer u_merge_buffer (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
+    .test_enable      (scan_mode),
     .clear            (clear),
     .pixel_valid      (merged_valid),
     .pixel_ready      (merged_ready),
@@ -498,6 +500,7 @@ module recompress_engine (
   record_buffer u_record_buffer (
     .clk             (core_clk),
     .rst_n           (engine_rst_n),
+    .test_enable     (scan_mode),
     .clear           (clear),
     .word_valid      (coded_valid),
     .word_ready      (coded_ready),
@@ -812,15 +815,16 @@ module recompress_engine (
     .WIDTH (64),
     .DEPTH (COPY_CREDITS)
   ) u_copy_fifo (
-    .clk       (core_clk),
-    .rst_n     (engine_rst_n),
-    .clear     (1'b0),
-    .push      (rc_rvalid && return_copy),
-    .push_data (rc_rdata),
-    .pop       (copy_pop),
-    .valid     (copy_valid),
-    .head      (copy_data),
-    .count     (copy_count)
+    .clk         (core_clk),
+    .rst_n       (engine_rst_n),
+    .test_enable (scan_mode),
+    .clear       (1'b0),
+    .push        (rc_rvalid && return_copy),
+    .push_data   (rc_rdata),
+    .pop         (copy_pop),
+    .valid       (copy_valid),
+    .head        (copy_data),
+    .count       (copy_count)
   );
 
   // The first-line offset is added in the cycle after the start, to keep it

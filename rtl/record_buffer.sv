@@ -2,6 +2,7 @@
 module record_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        word_valid,
   output logic        word_ready,
@@ -191,15 +192,16 @@ module record_buffer (
     .WIDTH (64),
     .DEPTH (4)
   ) u_out_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (1'b0),
-    .push      (word_push),
-    .push_data ({upper_half, capture_data}),
-    .pop       (out_valid && out_ready),
-    .valid     (out_valid),
-    .head      (out_data),
-    .count     (out_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (1'b0),
+    .push        (word_push),
+    .push_data   ({upper_half, capture_data}),
+    .pop         (out_valid && out_ready),
+    .valid       (out_valid),
+    .head        (out_data),
+    .count       (out_count)
   );
 
 endmodule
