@@ -108,7 +108,6 @@ module record_buffer (
     if (!rst_n) begin
       staged <= 1'b0;
       staged_half <= 1'b0;
-      staged_address <= 8'd0;
     end else if (clear) begin
       staged <= 1'b0;
       staged_half <= 1'b0;
@@ -116,7 +115,6 @@ module record_buffer (
       if (word_valid && word_ready) begin
         staged <= 1'b1;
         staged_half <= 1'b0;
-        staged_address <= {word_line, word_index, 1'b0};
       end else if (write_issue) begin
         staged_half <= !staged_half;
         if (staged_half) begin
@@ -126,10 +124,28 @@ module record_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid && word_ready) begin
-      staged_data <= word_data;
+  // staged word and its address, on a clock gated by the take
+  // The gate also opens during reset, because a simulator whose reset starts
+  // low sees no reset edge and would skip the reset value.
+  logic staged_clk;
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      ((word_valid && word_ready) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_address <= 8'd0;
+    end else begin
+      staged_address <= {word_line, word_index, 1'b0};
     end
+  end
+
+  always_ff @(posedge staged_clk) begin
+    staged_data <= word_data;
   end
 
   // Sending is not cleared by clear: a write-back under way always finishes.
@@ -181,11 +197,21 @@ module record_buffer (
   end
 
   // capture flops beside the macro, then join the halves
+  logic upper_clk;
+
   always_ff @(posedge clk) begin
     capture_data <= read_data;
-    if (capture_valid && !capture_half) begin
-      upper_half <= capture_data;
-    end
+  end
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (capture_valid && !capture_half),
+    .test_enable (test_enable),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_half <= capture_data;
   end
 
   flop_fifo #(
