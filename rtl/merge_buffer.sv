@@ -56,10 +56,17 @@ module merge_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid && pixel_ready && !even_held) begin
-      even_pixel <= pixel_data;
-    end
+  logic even_clk;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (pixel_valid && pixel_ready && !even_held),
+    .test_enable (test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_pixel <= pixel_data;
   end
 
   flop_fifo #(
@@ -329,10 +336,17 @@ module merge_buffer (
   // same extra cycle, which keeps their order. Each bank has its own copy of
   // the write data, so that the two macros may stand apart.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (bank_write[b]) begin
-        port_data[b] <= write_word;
-      end
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (bank_write[b]),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      port_data[b] <= write_word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
