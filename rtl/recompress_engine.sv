@@ -147,6 +147,7 @@ module recompress_engine (
   window_walker u_walker (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
+    .test_enable      (scan_mode),
     .clear            (clear),
     .start            (begin_window),
     .win_x            (win_x),
@@ -197,15 +198,25 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (walk_taken) begin
-      slice_address[allocated[1:0]] <= walk_address;
-      slice_row[allocated[1:0]] <= walk_row;
-      slice_first_line[allocated[1:0]] <= walk_first_line;
-      slice_last_line[allocated[1:0]] <= walk_last_line;
-      slice_first_x[allocated[1:0]] <= walk_first_x;
-      slice_last_x[allocated[1:0]] <= walk_last_x;
-      slice_last[allocated[1:0]] <= walk_last;
+  // slice table, each slot on its own gated clock
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      (walk_taken && (allocated[1:0] == 2'(slot))),
+      .test_enable (scan_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slice_address[slot] <= walk_address;
+      slice_row[slot] <= walk_row;
+      slice_first_line[slot] <= walk_first_line;
+      slice_last_line[slot] <= walk_last_line;
+      slice_first_x[slot] <= walk_first_x;
+      slice_last_x[slot] <= walk_last_x;
+      slice_last[slot] <= walk_last;
     end
   end
 
@@ -568,10 +579,21 @@ module recompress_engine (
   assign head_offset = 10'(spare_head[2:0]) * 10'd112;
 
   // The core takes a new spare base only at a window start, when every spare is free.
-  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+  // This gate and the later ones on reset registers also open during reset, because
+  // a simulator whose reset starts low sees no reset edge and would skip the reset values.
+  logic spare_base_clk;
+
+  clock_gate u_spare_base_gate (
+    .clk         (core_clk),
+    .enable      (begin_window || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (spare_base_clk)
+  );
+
+  always_ff @(posedge spare_base_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       spare_base <= superion_pkg::SPARE_BASE_RESET;
-    end else if (begin_window) begin
+    end else begin
       spare_base <= cfg_spare_base;
     end
   end
@@ -733,7 +755,6 @@ module recompress_engine (
       write_active <= 1'b0;
       writeback_active <= 1'b0;
       write_to_spare <= 1'b0;
-      writeback_base <= 20'd0;
       writeback_position <= 7'd0;
       writeback_slice <= 3'd0;
     end else begin
@@ -741,7 +762,6 @@ module recompress_engine (
         write_active <= 1'b1;
         writeback_active <= !prefetch_in_row;
         write_to_spare <= prefetch_in_row;
-        writeback_base <= prefetch_in_row ? (spare_base + 20'(tail_offset)) : slice_address[writeback_index];
         writeback_position <= 7'(slice_first_line[writeback_index]) * 7'd14;
       end else if (load_write) begin
         writeback_position <= writeback_position + 7'd1;
@@ -753,6 +773,24 @@ module recompress_engine (
       end else if (clear) begin
         writeback_slice <= 3'd0;
       end
+    end
+  end
+
+  // write-back base, loaded at the start
+  logic writeback_base_clk;
+
+  clock_gate u_writeback_base_gate (
+    .clk         (core_clk),
+    .enable      (send_start || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (writeback_base_clk)
+  );
+
+  always_ff @(posedge writeback_base_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      writeback_base <= 20'd0;
+    end else begin
+      writeback_base <= prefetch_in_row ? (spare_base + 20'(tail_offset)) : slice_address[writeback_index];
     end
   end
 
@@ -780,11 +818,21 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take_spare) begin
-      spare_home[spare_tail[2:0]] <= slice_address[writeback_index];
-      spare_row[spare_tail[2:0]] <= slice_row[writeback_index];
-      spare_first_line[spare_tail[2:0]] <= slice_first_line[writeback_index];
+  // spare table, each spare on its own gated clock
+  for (genvar spare = 0; spare < SPARES; spare++) begin : g_spare
+    logic spare_clk;
+
+    clock_gate u_spare_gate (
+      .clk         (core_clk),
+      .enable      (take_spare && (spare_tail[2:0] == 3'(spare))),
+      .test_enable (scan_mode),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_home[spare] <= slice_address[writeback_index];
+      spare_row[spare] <= slice_row[writeback_index];
+      spare_first_line[spare] <= slice_first_line[writeback_index];
     end
   end
 
@@ -841,12 +889,8 @@ module recompress_engine (
       copy_setup <= 1'b0;
       copy_read_loaded <= 1'b0;
       copy_write_loaded <= 1'b0;
-      copy_row <= 9'd0;
-      copy_offset <= 7'd0;
       copy_read_left <= 7'd0;
       copy_write_left <= 7'd0;
-      copy_read_address <= 20'd0;
-      copy_write_address <= 20'd0;
       copy_reserved <= 4'd0;
     end else begin
       copy_read_loaded <= load_copy_read;
@@ -854,20 +898,10 @@ module recompress_engine (
       if (copy_start) begin
         copy_active <= 1'b1;
         copy_setup <= 1'b1;
-        copy_row <= spare_row[spare_head[2:0]];
-        copy_offset <= 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
         copy_read_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
         copy_write_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
-        copy_read_address <= spare_base + 20'(head_offset);
-        copy_write_address <= spare_home[spare_head[2:0]];
       end else begin
         copy_setup <= 1'b0;
-        if (copy_setup || copy_read_loaded) begin
-          copy_read_address <= copy_read_next;
-        end
-        if (copy_setup || copy_write_loaded) begin
-          copy_write_address <= copy_write_next;
-        end
         if (copy_read_loaded) begin
           copy_read_left <= copy_read_left - 7'd1;
         end
@@ -879,6 +913,62 @@ module recompress_engine (
         copy_active <= 1'b0;
       end
       copy_reserved <= copy_reserved + 4'(copy_read_loaded) - 4'(copy_pop);
+    end
+  end
+
+  // copy row, offset and addresses, on clocks gated by their loads
+  logic copy_start_clk;
+  logic copy_read_clk;
+  logic copy_write_clk;
+
+  clock_gate u_copy_start_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_start_clk)
+  );
+
+  clock_gate u_copy_read_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || copy_setup || copy_read_loaded || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_read_clk)
+  );
+
+  clock_gate u_copy_write_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || copy_setup || copy_write_loaded || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_write_clk)
+  );
+
+  always_ff @(posedge copy_start_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_row <= 9'd0;
+      copy_offset <= 7'd0;
+    end else begin
+      copy_row <= spare_row[spare_head[2:0]];
+      copy_offset <= 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
+    end
+  end
+
+  always_ff @(posedge copy_read_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_read_address <= 20'd0;
+    end else if (copy_start) begin
+      copy_read_address <= spare_base + 20'(head_offset);
+    end else begin
+      copy_read_address <= copy_read_next;
+    end
+  end
+
+  always_ff @(posedge copy_write_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_write_address <= 20'd0;
+    end else if (copy_start) begin
+      copy_write_address <= spare_home[spare_head[2:0]];
+    end else begin
+      copy_write_address <= copy_write_next;
     end
   end
 

@@ -2,6 +2,7 @@
 module window_walker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        start,
   input  logic [10:0] win_x,
@@ -54,19 +55,23 @@ module window_walker (
   assign slice_last = !next_column && !next_row;
 
   // walk rows from the top and columns from the left
+  logic load_window;
+  logic seek_step;
+  logic seek_done;
+  logic emit_step;
+  logic next_slice_column;
+  logic next_slice_row;
+
+  assign load_window = !clear && (state == IDLE) && start;
+  assign seek_step = !clear && (state == SEEK) && ((slice_left + 11'd90) <= left_x);
+  assign seek_done = !clear && (state == SEEK) && !((slice_left + 11'd90) <= left_x);
+  assign emit_step = !clear && (state == EMIT) && slice_taken;
+  assign next_slice_column = emit_step && next_column;
+  assign next_slice_row = emit_step && !next_column && next_row;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      left_x <= 11'd0;
-      right_x <= 11'd0;
-      top_y <= 12'd0;
-      bottom_y <= 12'd0;
-      slice_left <= 11'd0;
-      first_slice_left <= 11'd0;
-      column_offset <= 20'd0;
-      first_column_offset <= 20'd0;
-      row_address <= 20'd0;
-      row <= 9'd0;
     end else if (clear) begin
       state <= IDLE;
     end else begin
@@ -74,46 +79,118 @@ module window_walker (
         IDLE: begin
           if (start) begin
             state <= SEEK;
-            left_x <= win_x;
-            right_x <= win_x + win_width - 11'd1;
-            top_y <= win_y;
-            bottom_y <= win_y + win_height - 12'd1;
-            row <= win_y[11:3];
-            row_address <= gram_base + {win_y[11:3], 11'd0} - {3'd0, win_y[11:3], 8'd0};
-            slice_left <= 11'd0;
-            column_offset <= 20'd0;
           end
         end
 
         SEEK: begin
-          if ((slice_left + 11'd90) <= left_x) begin
-            slice_left <= slice_left + 11'd90;
-            column_offset <= column_offset + 20'd112;
-          end else begin
+          if (!((slice_left + 11'd90) <= left_x)) begin
             state <= EMIT;
-            first_slice_left <= slice_left;
-            first_column_offset <= column_offset;
           end
         end
 
         EMIT: begin
-          if (slice_taken) begin
-            if (next_column) begin
-              slice_left <= slice_left + 11'd90;
-              column_offset <= column_offset + 20'd112;
-            end else if (next_row) begin
-              row <= row + 9'd1;
-              row_address <= row_address + 20'd1792;
-              slice_left <= first_slice_left;
-              column_offset <= first_column_offset;
-            end else begin
-              state <= IDLE;
-            end
+          if (slice_taken && !next_column && !next_row) begin
+            state <= IDLE;
           end
         end
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // window bounds, taken at the start
+  // The gates below also open during reset, because a simulator whose reset
+  // starts low sees no reset edge and would leave reset values unloaded.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (load_window || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_x <= 11'd0;
+      right_x <= 11'd0;
+      top_y <= 12'd0;
+      bottom_y <= 12'd0;
+    end else begin
+      left_x <= win_x;
+      right_x <= win_x + win_width - 11'd1;
+      top_y <= win_y;
+      bottom_y <= win_y + win_height - 12'd1;
+    end
+  end
+
+  // first column of each row, found by the seek
+  logic first_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (seek_done || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_slice_left <= 11'd0;
+      first_column_offset <= 20'd0;
+    end else begin
+      first_slice_left <= slice_left;
+      first_column_offset <= column_offset;
+    end
+  end
+
+  // column position
+  logic column_clk;
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (load_window || seek_step || next_slice_column || next_slice_row || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_left <= 11'd0;
+      column_offset <= 20'd0;
+    end else if (load_window) begin
+      slice_left <= 11'd0;
+      column_offset <= 20'd0;
+    end else if (next_slice_row) begin
+      slice_left <= first_slice_left;
+      column_offset <= first_column_offset;
+    end else begin
+      slice_left <= slice_left + 11'd90;
+      column_offset <= column_offset + 20'd112;
+    end
+  end
+
+  // row position
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (load_window || next_slice_row || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 9'd0;
+      row_address <= 20'd0;
+    end else if (load_window) begin
+      row <= win_y[11:3];
+      row_address <= gram_base + {win_y[11:3], 11'd0} - {3'd0, win_y[11:3], 8'd0};
+    end else begin
+      row <= row + 9'd1;
+      row_address <= row_address + 20'd1792;
     end
   end
 
