@@ -2,6 +2,7 @@
 module gram_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pf_req,
   input  logic [19:0] pf_addr,
   input  logic        pf_urgent,
@@ -66,10 +67,21 @@ module gram_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens during reset, because a simulator whose reset starts
+  // low sees no reset edge and would skip the reset value.
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      ((take && pick_rc && rc_we) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       gram_wdata <= 64'd0;
-    end else if (take && pick_rc && rc_we) begin
+    end else begin
       gram_wdata <= rc_wdata;
     end
   end

@@ -2,6 +2,7 @@
 module scanout_control (
   input  logic                                            clk,
   input  logic                                            rst_n,
+  input  logic                                            test_enable,
   input  logic                                            line_strobe,
   input  logic                                            line_first,
   input  logic                                            cfg_scan_enable,
@@ -94,34 +95,66 @@ module scanout_control (
   assign last_line = (shown_line >= last_active);
   assign release_line = strobe_q && !first_q && running && !last_line && (next_shown >= 14'sd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame settings, taken at line_first
+  // This gate and the later ones also open during reset, because a simulator
+  // whose reset starts low sees no reset edge and would skip the reset values.
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
       frame_epoch <= 1'b0;
       scan_enabled <= 1'b0;
       gram_base <= 20'd0;
       active_lines <= 12'd0;
       last_active <= 14'sd0;
+    end else begin
+      frame_epoch <= !frame_epoch;
+      scan_enabled <= cfg_scan_enable;
+      gram_base <= cfg_gram_base;
+      active_lines <= cfg_active_lines;
+      last_active <= $signed({2'b00, cfg_active_lines}) - 14'sd1;
+    end
+  end
+
+  // shown line, stepped at each strobe
+  logic shown_clk;
+
+  clock_gate u_shown_gate (
+    .clk         (clk),
+    .enable      (frame_start || (strobe_q && running && !last_line) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shown_line <= 14'sd0;
       next_shown <= 14'sd1;
+    end else if (frame_start) begin
+      shown_line <= -$signed({2'b00, cfg_blank_lines});
+      next_shown <= 14'sd1 - $signed({2'b00, cfg_blank_lines});
+    end else begin
+      shown_line <= next_shown;
+      next_shown <= next_shown + 14'sd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
       line_timer <= 10'd0;
     end else begin
       if (frame_start) begin
         running <= cfg_scan_enable;
-        frame_epoch <= !frame_epoch;
-        scan_enabled <= cfg_scan_enable;
-        gram_base <= cfg_gram_base;
-        active_lines <= cfg_active_lines;
-        last_active <= $signed({2'b00, cfg_active_lines}) - 14'sd1;
-        shown_line <= -$signed({2'b00, cfg_blank_lines});
-        next_shown <= 14'sd1 - $signed({2'b00, cfg_blank_lines});
-      end else if (strobe_q && running) begin
-        if (last_line) begin
-          running <= 1'b0;
-        end else begin
-          shown_line <= next_shown;
-          next_shown <= next_shown + 14'sd1;
-        end
+      end else if (strobe_q && running && last_line) begin
+        running <= 1'b0;
       end
 
       if (strobe_q && (first_q || running)) begin
@@ -230,12 +263,48 @@ module scanout_control (
 
   assign pf_req = issuing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // next line to fetch
+  logic fetch_clk;
+  logic issue_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_go || frame_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_next <= 12'd0;
       fetch_offset <= 20'd0;
-      issuing <= 1'b0;
+    end else if (frame_start) begin
+      fetch_next <= 12'd0;
+      fetch_offset <= 20'd0;
+    end else begin
+      fetch_next <= fetch_next + 12'd1;
+      fetch_offset <= fetch_offset + ((fetch_next[2:0] == 3'd7) ? 20'(ROW_STEP) : 20'(SLOT_WORDS));
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (fetch_go || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_line <= 12'd0;
+    end else begin
+      issue_line <= fetch_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
       issue_slot <= 2'd0;
       issue_word <= 4'd0;
       issue_partition <= 2'd0;
@@ -245,14 +314,11 @@ module scanout_control (
       // start a line at partition 0, slot 0, word 0
       if (fetch_go) begin
         issuing <= 1'b1;
-        issue_line <= fetch_next;
         issue_slot <= 2'd0;
         issue_word <= 4'd0;
         issue_partition <= 2'd0;
         column_address <= line_address;
         pf_addr <= line_address;
-        fetch_next <= fetch_next + 12'd1;
-        fetch_offset <= fetch_offset + ((fetch_next[2:0] == 3'd7) ? 20'(ROW_STEP) : 20'(SLOT_WORDS));
       end
 
       // step the partition, then the word, then the slot
@@ -278,11 +344,6 @@ module scanout_control (
           end
         end
       end
-
-      if (frame_start) begin
-        fetch_next <= 12'd0;
-        fetch_offset <= 20'd0;
-      end
     end
   end
 
@@ -302,10 +363,6 @@ module scanout_control (
       return_slot <= 2'd0;
       return_word <= 4'd0;
       flight_count <= 2'd0;
-      flight_line_head <= 12'd0;
-      flight_line_next <= 12'd0;
-      flight_epoch_head <= 1'b0;
-      flight_epoch_next <= 1'b0;
     end else begin
       if (return_valid) begin
         return_partition <= return_partition + 2'd1;
@@ -317,22 +374,51 @@ module scanout_control (
         end
       end
 
-      if (return_valid && return_last) begin
-        flight_line_head <= flight_line_next;
-        flight_epoch_head <= flight_epoch_next;
-      end
-
-      if (fetch_go) begin
-        if (flight_count == 2'd0 || (flight_count == 2'd1 && return_valid && return_last)) begin
-          flight_line_head <= fetch_next;
-          flight_epoch_head <= frame_epoch;
-        end else begin
-          flight_line_next <= fetch_next;
-          flight_epoch_next <= frame_epoch;
-        end
-      end
-
       flight_count <= flight_count + 2'(fetch_go) - 2'(return_valid && return_last);
+    end
+  end
+
+  // lines in flight, the head and the one behind it
+  logic flight_to_head;
+  logic head_clk;
+  logic next_clk;
+
+  assign flight_to_head = (flight_count == 2'd0) || ((flight_count == 2'd1) && return_valid && return_last);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((return_valid && return_last) || (fetch_go && flight_to_head) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_line_head <= 12'd0;
+      flight_epoch_head <= 1'b0;
+    end else if (fetch_go && flight_to_head) begin
+      flight_line_head <= fetch_next;
+      flight_epoch_head <= frame_epoch;
+    end else begin
+      flight_line_head <= flight_line_next;
+      flight_epoch_head <= flight_epoch_next;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      ((fetch_go && !flight_to_head) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_line_next <= 12'd0;
+      flight_epoch_next <= 1'b0;
+    end else begin
+      flight_line_next <= fetch_next;
+      flight_epoch_next <= frame_epoch;
     end
   end
 
@@ -353,11 +439,18 @@ module scanout_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int partition = 0; partition < PARTITIONS; partition++) begin
-      if (return_valid && (return_partition == 2'(partition))) begin
-        partition_pf_data[partition] <= pf_rdata;
-      end
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_pf_data
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (return_valid && (return_partition == 2'(partition))),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      partition_pf_data[partition] <= pf_rdata;
     end
   end
 
@@ -387,14 +480,12 @@ module scanout_control (
     if (!rst_n) begin
       decode_next <= 12'd0;
       broken_valid <= 1'b0;
-      broken_row <= 9'd0;
     end else begin
       if (decode_candidate) begin
         decode_next <= decode_next + 12'd1;
       end
       if (break_row) begin
         broken_valid <= 1'b1;
-        broken_row <= decode_next[11:3];
       end
       if (frame_start) begin
         decode_next <= 12'd0;
@@ -403,12 +494,50 @@ module scanout_control (
     end
   end
 
+  // row of the broken line
+  logic broken_clk;
+
+  clock_gate u_broken_gate (
+    .clk         (clk),
+    .enable      (break_row || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (broken_clk)
+  );
+
+  always_ff @(posedge broken_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broken_row <= 9'd0;
+    end else begin
+      broken_row <= decode_next[11:3];
+    end
+  end
+
+  // line held in each bank, set when its last word returns
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_line
+    logic line_clk;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      ((return_valid && return_last && (flight_line_head[0] == 1'(bank))) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_epoch[bank] <= 1'b0;
+        bank_line[bank] <= 12'd0;
+      end else begin
+        bank_epoch[bank] <= flight_epoch_head;
+        bank_line[bank] <= flight_line_head;
+      end
+    end
+  end
+
   // update the bank state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_valid <= 2'b00;
-      bank_epoch <= 2'b00;
-      bank_line <= '0;
       bank_age <= '0;
       bank_pending <= 2'b00;
       bank_started <= 2'b00;
@@ -441,8 +570,6 @@ module scanout_control (
 
         if (return_valid && return_last && flight_line_head[0] == 1'(bank)) begin
           bank_valid[bank] <= 1'b1;
-          bank_epoch[bank] <= flight_epoch_head;
-          bank_line[bank] <= flight_line_head;
           bank_age[bank] <= 10'd0;
           bank_pending[bank] <= 1'b1;
           bank_started[bank] <= 1'b0;

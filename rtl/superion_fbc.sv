@@ -206,6 +206,7 @@ module superion_fbc (
   gram_port u_gram_port (
     .clk         (core_clk),
     .rst_n       (control_reset_n),
+    .test_enable (scan_mode),
     .pf_req      (pf_req),
     .pf_addr     (pf_addr),
     .pf_urgent   (pf_urgent),
@@ -246,6 +247,7 @@ module superion_fbc (
   scanout_control u_scanout_control (
     .clk                       (core_clk),
     .rst_n                     (control_reset_n),
+    .test_enable               (scan_mode),
     .line_strobe               (line_strobe),
     .line_first                (line_first),
     .cfg_scan_enable           (cfg_scan_enable),
