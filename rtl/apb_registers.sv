@@ -2,6 +2,7 @@
 module apb_registers (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        test_enable,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -283,6 +284,7 @@ module apb_registers (
   config_handshake u_handshake (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_rst_n),
+    .test_enable      (test_enable),
     .send             (send),
     .ready            (send_ready),
     .core_restarted   (core_restarted),
@@ -323,27 +325,98 @@ module apb_registers (
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       scan_enable <= 1'b0;
+    end else if (write_enable && (apb_paddr == ADDRESS_CTRL)) begin
+      scan_enable <= apb_pwdata[0];
+    end
+  end
+
+  // the wider registers, each on its own gated clock
+  // These gates and the later ones also open during reset, because a simulator
+  // whose reset starts low sees no reset edge and would skip the reset values.
+  localparam int FIELDS = 8;
+  localparam logic [FIELDS-1:0][11:0] FIELD_ADDRESS = {
+    ADDRESS_WIN_HEIGHT,
+    ADDRESS_WIN_WIDTH,
+    ADDRESS_WIN_PAGE_WIDTH,
+    ADDRESS_WIN_START,
+    ADDRESS_SPARE_BASE,
+    ADDRESS_ACTIVE_LINES,
+    ADDRESS_BLANK_LINES,
+    ADDRESS_GRAM_BASE
+  };
+
+  logic [FIELDS-1:0] field_clk;
+
+  for (genvar field = 0; field < FIELDS; field++) begin : g_field
+    clock_gate u_field_gate (
+      .clk         (apb_clk),
+      .enable      ((write_enable && (apb_paddr == FIELD_ADDRESS[field])) || !apb_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (field_clk[field])
+    );
+  end
+
+  always_ff @(posedge field_clk[0] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       gram_base <= 20'd0;
+    end else begin
+      gram_base <= apb_pwdata[19:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[1] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       blank_lines <= 12'd60;
+    end else begin
+      blank_lines <= apb_pwdata[11:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[2] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       active_lines <= 12'd3200;
+    end else begin
+      active_lines <= apb_pwdata[11:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[3] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       spare_base <= SPARE_BASE_RESET;
+    end else begin
+      spare_base <= apb_pwdata[19:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[4] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       window_start <= 23'd0;
+    end else begin
+      window_start <= apb_pwdata[22:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[5] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       page_width <= 11'd1440;
+    end else begin
+      page_width <= apb_pwdata[10:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[6] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       window_width <= 11'd0;
+    end else begin
+      window_width <= apb_pwdata[10:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[7] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       window_height <= 12'd0;
-    end else if (write_enable) begin
-      case (apb_paddr)
-        ADDRESS_CTRL: scan_enable <= apb_pwdata[0];
-        ADDRESS_GRAM_BASE: gram_base <= apb_pwdata[19:0];
-        ADDRESS_BLANK_LINES: blank_lines <= apb_pwdata[11:0];
-        ADDRESS_ACTIVE_LINES: active_lines <= apb_pwdata[11:0];
-        ADDRESS_SPARE_BASE: spare_base <= apb_pwdata[19:0];
-        ADDRESS_WIN_START: window_start <= apb_pwdata[22:0];
-        ADDRESS_WIN_PAGE_WIDTH: page_width <= apb_pwdata[10:0];
-        ADDRESS_WIN_WIDTH: window_width <= apb_pwdata[10:0];
-        ADDRESS_WIN_HEIGHT: window_height <= apb_pwdata[11:0];
-        default: ;
-      endcase
+    end else begin
+      window_height <= apb_pwdata[11:0];
     end
   end
 
@@ -392,18 +465,32 @@ module apb_registers (
       torn <= 1'b0;
       underrun <= 1'b0;
       window_error <= 1'b0;
-      underrun_count <= 16'd0;
     end else begin
       done <= done_event || (done && !clear_bits[1]);
       aborted <= aborted_event || (core_restarted && busy) || (aborted && !clear_bits[2]);
       torn <= (!core_up && home_write_seen) || (torn && !clear_bits[3]);
       underrun <= underrun_event || (underrun && !clear_bits[4]);
       window_error <= (start_request && !status_busy && core_up && !window_fits) || (window_error && !clear_bits[5]);
-      if (clear_bits[4]) begin
-        underrun_count <= underrun_event ? 16'd1 : 16'd0;
-      end else if (underrun_event && (underrun_count != 16'hFFFF)) begin
-        underrun_count <= underrun_count + 16'd1;
-      end
+    end
+  end
+
+  // underrun count, saturating
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (apb_clk),
+    .enable      (clear_bits[4] || (underrun_event && (underrun_count != 16'hFFFF)) || !apb_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      underrun_count <= 16'd0;
+    end else if (clear_bits[4]) begin
+      underrun_count <= underrun_event ? 16'd1 : 16'd0;
+    end else begin
+      underrun_count <= underrun_count + 16'd1;
     end
   end
 
@@ -432,15 +519,27 @@ module apb_registers (
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
     end else begin
       apb_pready <= access;
       apb_pslverr <= access && (!mapped || refused);
-      if (access && !apb_pwrite) begin
-        apb_prdata <= read_value;
-      end else if (access) begin
-        apb_prdata <= 32'd0;
-      end
+    end
+  end
+
+  // read data, loaded in each access and 0 after a write
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (apb_clk),
+    .enable      (access || !apb_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= 32'd0;
+    end else begin
+      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
     end
   end
 

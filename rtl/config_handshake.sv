@@ -2,6 +2,7 @@
 module config_handshake (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        test_enable,
   input  logic        send,
   output logic        ready,
   output logic        core_restarted,
@@ -58,7 +59,12 @@ module config_handshake (
   logic        apb_up_core;
   logic        apb_up_core_delayed;
 
+  logic        capture;
+  logic        capture_window;
+
   assign ready = !request && !acknowledge_apb;
+  assign capture = request_core && !acknowledge;
+  assign capture_window = capture && held_start && apb_up_core && (held_answer || !wanted);
   assign core_restarted = wanted_apb && !wanted_apb_delayed;
 
   // open a request
@@ -79,20 +85,27 @@ module config_handshake (
   end
 
   // load the carried fields
-  always_ff @(posedge apb_clk) begin
-    if (send && ready) begin
-      held_start <= start_in;
-      held_answer <= wanted_apb;
-      held_scan_enable <= scan_enable_in;
-      held_gram_base <= gram_base_in;
-      held_spare_base <= spare_base_in;
-      held_blank_lines <= blank_lines_in;
-      held_active_lines <= active_lines_in;
-      held_win_x <= win_x_in;
-      held_win_y <= win_y_in;
-      held_win_width <= win_width_in;
-      held_win_height <= win_height_in;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (apb_clk),
+    .enable      (send && ready),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_start <= start_in;
+    held_answer <= wanted_apb;
+    held_scan_enable <= scan_enable_in;
+    held_gram_base <= gram_base_in;
+    held_spare_base <= spare_base_in;
+    held_blank_lines <= blank_lines_in;
+    held_active_lines <= active_lines_in;
+    held_win_x <= win_x_in;
+    held_win_y <= win_y_in;
+    held_win_width <= win_width_in;
+    held_win_height <= win_height_in;
   end
 
   sync_cell u_acknowledge_sync (
@@ -133,39 +146,71 @@ module config_handshake (
       apb_up_core_delayed <= 1'b0;
       win_abort <= 1'b0;
       win_start <= 1'b0;
+    end else begin
+      apb_up_core_delayed <= apb_up_core;
+      win_abort <= apb_up_core_delayed && !apb_up_core;
+      win_start <= 1'b0;
+      if (capture) begin
+        acknowledge <= 1'b1;
+        if (held_answer) begin
+          wanted <= 1'b0;
+        end
+        if (capture_window) begin
+          win_start <= 1'b1;
+        end
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // configuration and window, on clocks gated by the capture
+  // Both gates also open during reset, because a simulator whose reset starts
+  // low sees no reset edge and would skip the reset values.
+  logic config_clk;
+  logic window_clk;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (capture || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cfg_scan_enable <= 1'b0;
       cfg_gram_base <= 20'd0;
       cfg_spare_base <= superion_pkg::SPARE_BASE_RESET;
       cfg_blank_lines <= 12'd60;
       cfg_active_lines <= 12'd3200;
+    end else begin
+      cfg_scan_enable <= held_scan_enable;
+      cfg_gram_base <= held_gram_base;
+      cfg_spare_base <= held_spare_base;
+      cfg_blank_lines <= held_blank_lines;
+      cfg_active_lines <= held_active_lines;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (capture_window || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       win_x <= 11'd0;
       win_y <= 12'd0;
       win_width <= 11'd0;
       win_height <= 12'd0;
     end else begin
-      apb_up_core_delayed <= apb_up_core;
-      win_abort <= apb_up_core_delayed && !apb_up_core;
-      win_start <= 1'b0;
-      if (request_core && !acknowledge) begin
-        acknowledge <= 1'b1;
-        cfg_scan_enable <= held_scan_enable;
-        cfg_gram_base <= held_gram_base;
-        cfg_spare_base <= held_spare_base;
-        cfg_blank_lines <= held_blank_lines;
-        cfg_active_lines <= held_active_lines;
-        if (held_answer) begin
-          wanted <= 1'b0;
-        end
-        if (held_start && apb_up_core && (held_answer || !wanted)) begin
-          win_start <= 1'b1;
-          win_x <= held_win_x;
-          win_y <= held_win_y;
-          win_width <= held_win_width;
-          win_height <= held_win_height;
-        end
-      end else if (!request_core) begin
-        acknowledge <= 1'b0;
-      end
+      win_x <= held_win_x;
+      win_y <= held_win_y;
+      win_width <= held_win_width;
+      win_height <= held_win_height;
     end
   end
 

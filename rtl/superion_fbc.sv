@@ -113,6 +113,7 @@ module superion_fbc (
   apb_registers u_registers (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_reset_n),
+    .test_enable      (scan_mode),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

@@ -44,6 +44,7 @@ module apb_registers_smoke_tb;
   apb_registers dut (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_rst_n),
+    .test_enable      (1'b0),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

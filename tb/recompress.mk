@@ -14,8 +14,8 @@ RECOMPRESS_RTL := rtl/superion_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/flo
                   $(filter-out rtl/decoder_lane.sv,$(wildcard rtl/decoder_*.sv)) rtl/decoder_lane.sv \
                   $(filter-out rtl/encoder_lane.sv,$(wildcard rtl/encoder_*.sv)) rtl/encoder_lane.sv
 RECOMPRESS_SOURCES := $(RECOMPRESS_RTL) $(RECOMPRESS_SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/recompress_smoke_tb.sv
-REGISTERS_SOURCES := rtl/superion_pkg.sv rtl/sync_cell.sv rtl/pulse_sync.sv rtl/config_handshake.sv \
-                     rtl/apb_registers.sv tb/apb_registers_smoke_tb.sv
+REGISTERS_SOURCES := rtl/superion_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv tb/sg13g2_slgcp_1.sv rtl/pulse_sync.sv \
+                     rtl/config_handshake.sv rtl/apb_registers.sv tb/apb_registers_smoke_tb.sv
 RECOMPRESS_VERILATOR := verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL
 
 .PHONY: test-recompress recompress-vectors test-recompress-sim
