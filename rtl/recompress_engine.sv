@@ -138,6 +138,8 @@ module recompress_engine (
   logic        walk_taken;
   logic [19:0] walk_address;
   logic [8:0]  walk_row;
+  logic [3:0]  walk_column;
+  logic [19:0] window_base;
   logic [2:0]  walk_first_line;
   logic [2:0]  walk_last_line;
   logic [6:0]  walk_first_x;
@@ -159,15 +161,18 @@ module recompress_engine (
     .slice_taken      (walk_taken),
     .slice_address    (walk_address),
     .slice_row        (walk_row),
+    .slice_column     (walk_column),
     .slice_first_line (walk_first_line),
     .slice_last_line  (walk_last_line),
     .slice_first_x    (walk_first_x),
     .slice_last_x     (walk_last_x),
-    .slice_last       (walk_last)
+    .slice_last       (walk_last),
+    .window_base      (window_base)
   );
 
   logic [19:0] slice_address [SLOTS];
   logic [8:0]  slice_row [SLOTS];
+  logic [3:0]  slice_column [SLOTS];
   logic [2:0]  slice_first_line [SLOTS];
   logic [2:0]  slice_last_line [SLOTS];
   logic [6:0]  slice_first_x [SLOTS];
@@ -212,6 +217,7 @@ module recompress_engine (
     always_ff @(posedge slot_clk) begin
       slice_address[slot] <= walk_address;
       slice_row[slot] <= walk_row;
+      slice_column[slot] <= walk_column;
       slice_first_line[slot] <= walk_first_line;
       slice_last_line[slot] <= walk_last_line;
       slice_first_x[slot] <= walk_first_x;
@@ -565,7 +571,7 @@ module recompress_engine (
   logic        spare_free;
   logic        spares_empty;
   logic [19:0] spare_base;
-  logic [19:0] spare_home [SPARES];
+  logic [3:0]  spare_column [SPARES];
   logic [8:0]  spare_row [SPARES];
   logic [2:0]  spare_first_line [SPARES];
   logic [9:0]  tail_offset;
@@ -830,7 +836,7 @@ module recompress_engine (
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_home[spare] <= slice_address[writeback_index];
+      spare_column[spare] <= slice_column[writeback_index];
       spare_row[spare] <= slice_row[writeback_index];
       spare_first_line[spare] <= slice_first_line[writeback_index];
     end
@@ -916,6 +922,16 @@ module recompress_engine (
     end
   end
 
+  // The home of the oldest spare follows from its row and column, because
+  // the window's GRAM_BASE holds while any spare is in use.
+  logic [8:0]  head_row;
+  logic [3:0]  head_column;
+  logic [19:0] head_home;
+
+  assign head_row = spare_row[spare_head[2:0]];
+  assign head_column = spare_column[spare_head[2:0]];
+  assign head_home = window_base + {head_row, 11'd0} - {3'd0, head_row, 8'd0} + 20'(head_column) * 20'd112;
+
   // copy row, offset and addresses, on clocks gated by their loads
   logic copy_start_clk;
   logic copy_read_clk;
@@ -966,7 +982,7 @@ module recompress_engine (
     if (!engine_rst_n) begin
       copy_write_address <= 20'd0;
     end else if (copy_start) begin
-      copy_write_address <= spare_home[spare_head[2:0]];
+      copy_write_address <= head_home;
     end else begin
       copy_write_address <= copy_write_next;
     end

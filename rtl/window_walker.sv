@@ -14,11 +14,13 @@ module window_walker (
   input  logic        slice_taken,
   output logic [19:0] slice_address,
   output logic [8:0]  slice_row,
+  output logic [3:0]  slice_column,
   output logic [2:0]  slice_first_line,
   output logic [2:0]  slice_last_line,
   output logic [6:0]  slice_first_x,
   output logic [6:0]  slice_last_x,
-  output logic        slice_last
+  output logic        slice_last,
+  output logic [19:0] window_base
 );
 
   typedef enum logic [1:0] {
@@ -34,8 +36,8 @@ module window_walker (
   logic [11:0] bottom_y;
   logic [10:0] slice_left;
   logic [10:0] first_slice_left;
-  logic [19:0] column_offset;
-  logic [19:0] first_column_offset;
+  logic [3:0]  column;
+  logic [3:0]  first_column;
   logic [19:0] row_address;
   logic [8:0]  row;
   logic        next_column;
@@ -46,13 +48,17 @@ module window_walker (
 
   // descriptor of the current slice
   assign slice_valid = (state == EMIT);
-  assign slice_address = row_address + column_offset;
+  assign slice_address = row_address + 20'(column) * 20'd112;
   assign slice_row = row;
+  assign slice_column = column;
   assign slice_first_line = (row == top_y[11:3]) ? top_y[2:0] : 3'd0;
   assign slice_last_line = next_row ? 3'd7 : bottom_y[2:0];
   assign slice_first_x = (left_x > slice_left) ? 7'(left_x - slice_left) : 7'd0;
   assign slice_last_x = next_column ? 7'd89 : 7'(right_x - slice_left);
   assign slice_last = !next_column && !next_row;
+
+  // GRAM_BASE of the window, recovered from the row address
+  assign window_base = row_address - {row, 11'd0} + {3'd0, row, 8'd0};
 
   // walk rows from the top and columns from the left
   logic load_window;
@@ -138,10 +144,10 @@ module window_walker (
   always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_slice_left <= 11'd0;
-      first_column_offset <= 20'd0;
+      first_column <= 4'd0;
     end else begin
       first_slice_left <= slice_left;
-      first_column_offset <= column_offset;
+      first_column <= column;
     end
   end
 
@@ -158,16 +164,16 @@ module window_walker (
   always_ff @(posedge column_clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_left <= 11'd0;
-      column_offset <= 20'd0;
+      column <= 4'd0;
     end else if (load_window) begin
       slice_left <= 11'd0;
-      column_offset <= 20'd0;
+      column <= 4'd0;
     end else if (next_slice_row) begin
       slice_left <= first_slice_left;
-      column_offset <= first_column_offset;
+      column <= first_column;
     end else begin
       slice_left <= slice_left + 11'd90;
-      column_offset <= column_offset + 20'd112;
+      column <= column + 4'd1;
     end
   end
 
