@@ -76,22 +76,46 @@ module host_fifo (
     if (!write_rst_n) begin
       host_ready <= 1'b0;
       staged <= 1'b0;
-      write_pointer <= 9'd0;
-      write_gray <= 9'd0;
     end else begin
       host_ready <= (10'(occupied) + 10'(accept)) <= 10'd255;
       staged <= accept;
-      if (staged) begin
-        write_pointer <= write_pointer + 9'd1;
-        write_gray <= to_gray(write_pointer + 9'd1);
-      end
     end
   end
 
-  always_ff @(posedge host_clk) begin
-    if (accept) begin
-      staged_pixel <= host_pixel;
+  // write pointer, stepped after each staged pixel
+  // This gate and the read pointer's also open during reset, because a
+  // simulator whose reset starts low sees no reset edge.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (host_clk),
+    .enable      (staged || !write_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= 9'd0;
+      write_gray <= 9'd0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
+      write_gray <= to_gray(write_pointer + 9'd1);
     end
+  end
+
+  // staged pixel, on a host_clk gate opened by the take
+  logic staged_clk;
+
+  clock_gate u_staged_gate (
+    .clk         (host_clk),
+    .enable      (accept),
+    .test_enable (scan_mode),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_pixel <= host_pixel;
   end
 
   // storage
@@ -150,8 +174,6 @@ module host_fifo (
   // code never changes in more than one bit.
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_pointer <= 9'd0;
-      read_gray <= 9'd0;
       read_pending <= 1'b0;
       capture_valid <= 1'b0;
       flushing <= 1'b0;
@@ -164,13 +186,28 @@ module host_fifo (
         flushing <= 1'b0;
       end
 
-      if (read_enable || (flushing && (read_pointer != flush_target))) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_gray <= to_gray(read_pointer + 9'd1);
-      end
-
       read_pending <= read_enable;
       capture_valid <= read_pending && !flush && !flushing;
+    end
+  end
+
+  // read pointer, stepped by each read and by the flush
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_enable || (flushing && (read_pointer != flush_target)) || !read_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= 9'd0;
+      read_gray <= 9'd0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
+      read_gray <= to_gray(read_pointer + 9'd1);
     end
   end
 
