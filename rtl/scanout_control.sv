@@ -480,35 +480,19 @@ module scanout_control (
     if (!rst_n) begin
       decode_next <= 12'd0;
       broken_valid <= 1'b0;
+      broken_row <= 9'd0;
     end else begin
       if (decode_candidate) begin
         decode_next <= decode_next + 12'd1;
       end
       if (break_row) begin
         broken_valid <= 1'b1;
+        broken_row <= decode_next[11:3];
       end
       if (frame_start) begin
         decode_next <= 12'd0;
         broken_valid <= 1'b0;
       end
-    end
-  end
-
-  // row of the broken line
-  logic broken_clk;
-
-  clock_gate u_broken_gate (
-    .clk         (clk),
-    .enable      (break_row || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (broken_clk)
-  );
-
-  always_ff @(posedge broken_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      broken_row <= 9'd0;
-    end else begin
-      broken_row <= decode_next[11:3];
     end
   end
 
