@@ -2,6 +2,7 @@
 module merge_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        pixel_valid,
   output logic        pixel_ready,
@@ -55,25 +56,33 @@ module merge_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid && pixel_ready && !even_held) begin
-      even_pixel <= pixel_data;
-    end
+  logic even_clk;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (pixel_valid && pixel_ready && !even_held),
+    .test_enable (test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_pixel <= pixel_data;
   end
 
   flop_fifo #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_write_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .push      (pixel_valid && pixel_ready && even_held),
-    .push_data ({2'b00, pixel_data, 2'b00, even_pixel}),
-    .pop       (write_grant),
-    .valid     (write_valid),
-    .head      (write_word),
-    .count     (write_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (clear),
+    .push        (pixel_valid && pixel_ready && even_held),
+    .push_data   ({2'b00, pixel_data, 2'b00, even_pixel}),
+    .pop         (write_grant),
+    .valid       (write_valid),
+    .head        (write_word),
+    .count       (write_count)
   );
 
   assign occupancy = written - release_position;
@@ -99,6 +108,7 @@ module merge_buffer (
     merge_reader u_reader (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_enable    (test_enable),
       .clear          (clear),
       .start          (reader_start && reader_used[r]),
       .start_position (reader_start_position[r]),
@@ -326,10 +336,17 @@ module merge_buffer (
   // same extra cycle, which keeps their order. Each bank has its own copy of
   // the write data, so that the two macros may stand apart.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (bank_write[b]) begin
-        port_data[b] <= write_word;
-      end
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (bank_write[b]),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      port_data[b] <= write_word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

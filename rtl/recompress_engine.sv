@@ -138,6 +138,8 @@ module recompress_engine (
   logic        walk_taken;
   logic [19:0] walk_address;
   logic [8:0]  walk_row;
+  logic [3:0]  walk_column;
+  logic [19:0] window_base;
   logic [2:0]  walk_first_line;
   logic [2:0]  walk_last_line;
   logic [6:0]  walk_first_x;
@@ -147,6 +149,7 @@ module recompress_engine (
   window_walker u_walker (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
+    .test_enable      (scan_mode),
     .clear            (clear),
     .start            (begin_window),
     .win_x            (win_x),
@@ -158,15 +161,18 @@ module recompress_engine (
     .slice_taken      (walk_taken),
     .slice_address    (walk_address),
     .slice_row        (walk_row),
+    .slice_column     (walk_column),
     .slice_first_line (walk_first_line),
     .slice_last_line  (walk_last_line),
     .slice_first_x    (walk_first_x),
     .slice_last_x     (walk_last_x),
-    .slice_last       (walk_last)
+    .slice_last       (walk_last),
+    .window_base      (window_base)
   );
 
   logic [19:0] slice_address [SLOTS];
   logic [8:0]  slice_row [SLOTS];
+  logic [3:0]  slice_column [SLOTS];
   logic [2:0]  slice_first_line [SLOTS];
   logic [2:0]  slice_last_line [SLOTS];
   logic [6:0]  slice_first_x [SLOTS];
@@ -197,15 +203,26 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (walk_taken) begin
-      slice_address[allocated[1:0]] <= walk_address;
-      slice_row[allocated[1:0]] <= walk_row;
-      slice_first_line[allocated[1:0]] <= walk_first_line;
-      slice_last_line[allocated[1:0]] <= walk_last_line;
-      slice_first_x[allocated[1:0]] <= walk_first_x;
-      slice_last_x[allocated[1:0]] <= walk_last_x;
-      slice_last[allocated[1:0]] <= walk_last;
+  // slice table, each slot on its own gated clock
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      (walk_taken && (allocated[1:0] == 2'(slot))),
+      .test_enable (scan_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slice_address[slot] <= walk_address;
+      slice_row[slot] <= walk_row;
+      slice_column[slot] <= walk_column;
+      slice_first_line[slot] <= walk_first_line;
+      slice_last_line[slot] <= walk_last_line;
+      slice_first_x[slot] <= walk_first_x;
+      slice_last_x[slot] <= walk_last_x;
+      slice_last[slot] <= walk_last;
     end
   end
 
@@ -285,15 +302,16 @@ module recompress_engine (
     .WIDTH (64),
     .DEPTH (READ_CREDITS)
   ) u_word_fifo (
-    .clk       (core_clk),
-    .rst_n     (engine_rst_n),
-    .clear     (clear),
-    .push      (rc_rvalid && !return_copy && running),
-    .push_data (rc_rdata),
-    .pop       (word_pop),
-    .valid     (word_valid),
-    .head      (word_data),
-    .count     (word_count)
+    .clk         (core_clk),
+    .rst_n       (engine_rst_n),
+    .test_enable (scan_mode),
+    .clear       (clear),
+    .push        (rc_rvalid && !return_copy && running),
+    .push_data   (rc_rdata),
+    .pop         (word_pop),
+    .valid       (word_valid),
+    .head        (word_data),
+    .count       (word_count)
   );
 
   // decoder commands, one for each line
@@ -408,6 +426,7 @@ module recompress_engine (
   merge_buffer u_merge_buffer (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
+    .test_enable      (scan_mode),
     .clear            (clear),
     .pixel_valid      (merged_valid),
     .pixel_ready      (merged_ready),
@@ -499,6 +518,7 @@ module recompress_engine (
   record_buffer u_record_buffer (
     .clk             (core_clk),
     .rst_n           (engine_rst_n),
+    .test_enable     (scan_mode),
     .clear           (clear),
     .word_valid      (coded_valid),
     .word_ready      (coded_ready),
@@ -552,7 +572,7 @@ module recompress_engine (
   logic        spare_free;
   logic        spares_empty;
   logic [19:0] spare_base;
-  logic [19:0] spare_home [SPARES];
+  logic [3:0]  spare_column [SPARES];
   logic [8:0]  spare_row [SPARES];
   logic [2:0]  spare_first_line [SPARES];
   logic [9:0]  tail_offset;
@@ -566,10 +586,21 @@ module recompress_engine (
   assign head_offset = 10'(spare_head[2:0]) * 10'd112;
 
   // The core takes a new spare base only at a window start, when every spare is free.
-  always_ff @(posedge core_clk or negedge engine_rst_n) begin
+  // This gate and the later ones on reset registers also open during reset, because
+  // a simulator whose reset starts low sees no reset edge and would skip the reset values.
+  logic spare_base_clk;
+
+  clock_gate u_spare_base_gate (
+    .clk         (core_clk),
+    .enable      (begin_window || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (spare_base_clk)
+  );
+
+  always_ff @(posedge spare_base_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       spare_base <= superion_pkg::SPARE_BASE_RESET;
-    end else if (begin_window) begin
+    end else begin
       spare_base <= cfg_spare_base;
     end
   end
@@ -731,7 +762,6 @@ module recompress_engine (
       write_active <= 1'b0;
       writeback_active <= 1'b0;
       write_to_spare <= 1'b0;
-      writeback_base <= 20'd0;
       writeback_position <= 7'd0;
       writeback_slice <= 3'd0;
     end else begin
@@ -739,7 +769,6 @@ module recompress_engine (
         write_active <= 1'b1;
         writeback_active <= !prefetch_in_row;
         write_to_spare <= prefetch_in_row;
-        writeback_base <= prefetch_in_row ? (spare_base + 20'(tail_offset)) : slice_address[writeback_index];
         writeback_position <= 7'(slice_first_line[writeback_index]) * 7'd14;
       end else if (load_write) begin
         writeback_position <= writeback_position + 7'd1;
@@ -751,6 +780,24 @@ module recompress_engine (
       end else if (clear) begin
         writeback_slice <= 3'd0;
       end
+    end
+  end
+
+  // write-back base, loaded at the start
+  logic writeback_base_clk;
+
+  clock_gate u_writeback_base_gate (
+    .clk         (core_clk),
+    .enable      (send_start || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (writeback_base_clk)
+  );
+
+  always_ff @(posedge writeback_base_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      writeback_base <= 20'd0;
+    end else begin
+      writeback_base <= prefetch_in_row ? (spare_base + 20'(tail_offset)) : slice_address[writeback_index];
     end
   end
 
@@ -778,11 +825,21 @@ module recompress_engine (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take_spare) begin
-      spare_home[spare_tail[2:0]] <= slice_address[writeback_index];
-      spare_row[spare_tail[2:0]] <= slice_row[writeback_index];
-      spare_first_line[spare_tail[2:0]] <= slice_first_line[writeback_index];
+  // spare table, each spare on its own gated clock
+  for (genvar spare = 0; spare < SPARES; spare++) begin : g_spare
+    logic spare_clk;
+
+    clock_gate u_spare_gate (
+      .clk         (core_clk),
+      .enable      (take_spare && (spare_tail[2:0] == 3'(spare))),
+      .test_enable (scan_mode),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_column[spare] <= slice_column[writeback_index];
+      spare_row[spare] <= slice_row[writeback_index];
+      spare_first_line[spare] <= slice_first_line[writeback_index];
     end
   end
 
@@ -813,15 +870,16 @@ module recompress_engine (
     .WIDTH (64),
     .DEPTH (COPY_CREDITS)
   ) u_copy_fifo (
-    .clk       (core_clk),
-    .rst_n     (engine_rst_n),
-    .clear     (1'b0),
-    .push      (rc_rvalid && return_copy),
-    .push_data (rc_rdata),
-    .pop       (copy_pop),
-    .valid     (copy_valid),
-    .head      (copy_data),
-    .count     (copy_count)
+    .clk         (core_clk),
+    .rst_n       (engine_rst_n),
+    .test_enable (scan_mode),
+    .clear       (1'b0),
+    .push        (rc_rvalid && return_copy),
+    .push_data   (rc_rdata),
+    .pop         (copy_pop),
+    .valid       (copy_valid),
+    .head        (copy_data),
+    .count       (copy_count)
   );
 
   // The first-line offset is added in the cycle after the start, to keep it
@@ -838,12 +896,8 @@ module recompress_engine (
       copy_setup <= 1'b0;
       copy_read_loaded <= 1'b0;
       copy_write_loaded <= 1'b0;
-      copy_row <= 9'd0;
-      copy_offset <= 7'd0;
       copy_read_left <= 7'd0;
       copy_write_left <= 7'd0;
-      copy_read_address <= 20'd0;
-      copy_write_address <= 20'd0;
       copy_reserved <= 4'd0;
     end else begin
       copy_read_loaded <= load_copy_read;
@@ -851,20 +905,10 @@ module recompress_engine (
       if (copy_start) begin
         copy_active <= 1'b1;
         copy_setup <= 1'b1;
-        copy_row <= spare_row[spare_head[2:0]];
-        copy_offset <= 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
         copy_read_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
         copy_write_left <= 7'd112 - 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
-        copy_read_address <= spare_base + 20'(head_offset);
-        copy_write_address <= spare_home[spare_head[2:0]];
       end else begin
         copy_setup <= 1'b0;
-        if (copy_setup || copy_read_loaded) begin
-          copy_read_address <= copy_read_next;
-        end
-        if (copy_setup || copy_write_loaded) begin
-          copy_write_address <= copy_write_next;
-        end
         if (copy_read_loaded) begin
           copy_read_left <= copy_read_left - 7'd1;
         end
@@ -876,6 +920,72 @@ module recompress_engine (
         copy_active <= 1'b0;
       end
       copy_reserved <= copy_reserved + 4'(copy_read_loaded) - 4'(copy_pop);
+    end
+  end
+
+  // The home of the oldest spare follows from its row and column, because
+  // the window's GRAM_BASE holds while any spare is in use.
+  logic [8:0]  head_row;
+  logic [3:0]  head_column;
+  logic [19:0] head_home;
+
+  assign head_row = spare_row[spare_head[2:0]];
+  assign head_column = spare_column[spare_head[2:0]];
+  assign head_home = window_base + {head_row, 11'd0} - {3'd0, head_row, 8'd0} + 20'(head_column) * 20'd112;
+
+  // copy row, offset and addresses, on clocks gated by their loads
+  logic copy_start_clk;
+  logic copy_read_clk;
+  logic copy_write_clk;
+
+  clock_gate u_copy_start_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_start_clk)
+  );
+
+  clock_gate u_copy_read_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || copy_setup || copy_read_loaded || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_read_clk)
+  );
+
+  clock_gate u_copy_write_gate (
+    .clk         (core_clk),
+    .enable      (copy_start || copy_setup || copy_write_loaded || !engine_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (copy_write_clk)
+  );
+
+  always_ff @(posedge copy_start_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_row <= 9'd0;
+      copy_offset <= 7'd0;
+    end else begin
+      copy_row <= spare_row[spare_head[2:0]];
+      copy_offset <= 7'(spare_first_line[spare_head[2:0]]) * 7'd14;
+    end
+  end
+
+  always_ff @(posedge copy_read_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_read_address <= 20'd0;
+    end else if (copy_start) begin
+      copy_read_address <= spare_base + 20'(head_offset);
+    end else begin
+      copy_read_address <= copy_read_next;
+    end
+  end
+
+  always_ff @(posedge copy_write_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      copy_write_address <= 20'd0;
+    end else if (copy_start) begin
+      copy_write_address <= head_home;
+    end else begin
+      copy_write_address <= copy_write_next;
     end
   end
 

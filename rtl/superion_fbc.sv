@@ -113,6 +113,7 @@ module superion_fbc (
   apb_registers u_registers (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_reset_n),
+    .test_enable      (scan_mode),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -206,6 +207,7 @@ module superion_fbc (
   gram_port u_gram_port (
     .clk         (core_clk),
     .rst_n       (control_reset_n),
+    .test_enable (scan_mode),
     .pf_req      (pf_req),
     .pf_addr     (pf_addr),
     .pf_urgent   (pf_urgent),
@@ -246,6 +248,7 @@ module superion_fbc (
   scanout_control u_scanout_control (
     .clk                       (core_clk),
     .rst_n                     (control_reset_n),
+    .test_enable               (scan_mode),
     .line_strobe               (line_strobe),
     .line_first                (line_first),
     .cfg_scan_enable           (cfg_scan_enable),
