@@ -111,12 +111,14 @@ module encoder_cost (
     end
   end
 
+  // Every gate here also opens during reset, because a simulator whose reset
+  // starts low sees no reset edge and would skip the reset values.
   // Shift each taken pixel into the history
   logic        pixel_clk;
 
   clock_gate u_pixel_gate (
     .clk         (clk),
-    .enable      (pixel_valid),
+    .enable      (pixel_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (pixel_clk)
   );
@@ -163,7 +165,7 @@ module encoder_cost (
 
   clock_gate u_near_gate (
     .clk         (clk),
-    .enable      (near_valid),
+    .enable      (near_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (near_clk)
   );
@@ -199,7 +201,7 @@ module encoder_cost (
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (sum_valid),
+    .enable      (sum_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
@@ -214,7 +216,7 @@ module encoder_cost (
 
   clock_gate u_least_gate (
     .clk         (clk),
-    .enable      (block_done),
+    .enable      (block_done || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (least_clk)
   );

@@ -284,12 +284,14 @@ module encoder_lane (
   assign delay_slot = 2'(b_take ? delay_count - 3'd1 : delay_count);
 
   // Clock each delay entry only when it shifts or takes a pixel
+  // Every gate here also opens during reset, because a simulator whose reset
+  // starts low sees no reset edge and would skip the reset values.
   for (genvar i = 0; i < DELAY_DEPTH; i++) begin : g_delay
     assign delay_write[i] = delay_push && !(b_take && delay_count == 3'd0) && (delay_slot == 2'(i));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (delay_write[i] || (b_take && i < DELAY_DEPTH - 1)),
+      .enable      (delay_write[i] || (b_take && i < DELAY_DEPTH - 1) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (delay_clk[i])
     );
@@ -338,7 +340,7 @@ module encoder_lane (
 
   clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (!start && lower_recon_valid && !lower_out_column[0]),
+    .enable      (!start && lower_recon_valid && !lower_out_column[0] || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
   );
@@ -447,14 +449,14 @@ module encoder_lane (
 
   clock_gate u_above_gate_0 (
     .clk         (clk),
-    .enable      (above_write[0] || (!start && above_pop)),
+    .enable      (above_write[0] || (!start && above_pop) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (above_clk[0])
   );
 
   clock_gate u_above_gate_1 (
     .clk         (clk),
-    .enable      (above_write[1]),
+    .enable      (above_write[1] || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (above_clk[1])
   );
@@ -554,14 +556,14 @@ module encoder_lane (
 
   clock_gate u_output_gate_0 (
     .clk         (clk),
-    .enable      (output_write[0] || output_pop),
+    .enable      (output_write[0] || output_pop || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk[0])
   );
 
   clock_gate u_output_gate_1 (
     .clk         (clk),
-    .enable      (output_write[1]),
+    .enable      (output_write[1] || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk[1])
   );

@@ -129,12 +129,14 @@ module encoder_line (
   end
 
   // Clock each entry only when it shifts or takes a pixel
+  // Every gate here also opens during reset, because a simulator whose reset
+  // starts low sees no reset edge and would skip the reset values.
   for (genvar i = 0; i < 6; i++) begin : g_queue
     assign queue_write[i] = pixel_push && (queue_slot == 3'(i));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_write[i] || (group_start && i < 3)),
+      .enable      (queue_write[i] || (group_start && i < 3) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (queue_clk[i])
     );
@@ -201,7 +203,7 @@ module encoder_line (
 
   clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (group_start),
+    .enable      (group_start || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (phase_clk[0])
   );
@@ -209,7 +211,7 @@ module encoder_line (
   for (genvar p = 1; p < 6; p++) begin : g_phase
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (active && phase == 3'(p)),
+      .enable      ((active && phase == 3'(p)) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (phase_clk[p])
     );
@@ -256,7 +258,7 @@ module encoder_line (
 
   clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (between || group_start || (active && phase == 3'd2)),
+    .enable      (between || group_start || (active && phase == 3'd2) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
   );
@@ -415,7 +417,7 @@ module encoder_line (
 
   clock_gate u_predict_gate (
     .clk         (clk),
-    .enable      (predict),
+    .enable      (predict || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (predict_clk)
   );
@@ -433,7 +435,7 @@ module encoder_line (
 
   clock_gate u_settle_gate (
     .clk         (clk),
-    .enable      (settle),
+    .enable      (settle || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (settle_clk)
   );
@@ -511,7 +513,7 @@ module encoder_line (
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (active && phase == 3'd5 && group != 5'd29 && !indexed),
+    .enable      (active && phase == 3'd5 && group != 5'd29 && !indexed || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
   );
@@ -735,7 +737,7 @@ module encoder_line (
 
   clock_gate u_position_gate (
     .clk         (clk),
-    .enable      ((finish && group != 5'd29) || (group_start && group_next == 5'd0)),
+    .enable      ((finish && group != 5'd29) || (group_start && group_next == 5'd0) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (position_clk)
   );
@@ -861,7 +863,7 @@ module encoder_line (
 
   clock_gate u_finish_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (finish_clk)
   );

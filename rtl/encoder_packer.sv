@@ -163,9 +163,11 @@ module encoder_packer (
     end
   end
 
+  // Every gate here also opens during reset, because a simulator whose reset
+  // starts low sees no reset edge and would skip the reset values.
   clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (entry_push),
+    .enable      (entry_push || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (entry_clk)
   );
@@ -190,7 +192,7 @@ module encoder_packer (
 
   clock_gate u_chunk_gate (
     .clk         (clk),
-    .enable      (chunk_load),
+    .enable      (chunk_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (chunk_clk)
   );
