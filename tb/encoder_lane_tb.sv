@@ -279,7 +279,12 @@ module encoder_lane_tb;
     worst_cycles = 0;
     running = 1'b0;
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+
+    // Release the reset between clock edges, as the reset synchronizer of the
+    // top does. The gates are open during reset, so a release on the edge
+    // would race the first gated edge.
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
     // Run every slice at full rate, then with gaps and stalls
