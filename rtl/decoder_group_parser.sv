@@ -22,7 +22,8 @@ module decoder_group_parser (
   output logic [4:0]   header_group,
   output logic         header_first,
   output logic [1:0]   header_slice,
-  input  logic         group_ready
+  input  logic         group_ready,
+  input  logic         test_enable
 );
 
   import superion_pkg::*;
@@ -178,7 +179,17 @@ module decoder_group_parser (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the header fields in the cycle after the start only
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd1),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_kind <= KIND_MAP;
       header_vector <= '0;
@@ -187,7 +198,7 @@ module decoder_group_parser (
       for (int k = 0; k < 3; k++) begin
         header_size[k] <= '0;
       end
-    end else if (phase == 2'd1) begin
+    end else begin
       header_vector <= window[148:147];
       header_bits <= header_bits_now;
       length <= layout_length[{block, wide}];
@@ -220,12 +231,21 @@ module decoder_group_parser (
   end
 
   // Start the ICH indices and the fallback bits at their fixed places
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd2),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         header_offset[k] <= '0;
       end
-    end else if (phase == 2'd2) begin
+    end else begin
       for (int k = 0; k < 3; k++) begin
         case (header_kind)
           KIND_FALLBACK: header_offset[k] <= 7'(9 * k);

@@ -14,7 +14,8 @@ module decoder_lane #(
   output logic        pixel_valid,
   input  logic        pixel_ready,
   output logic [29:0] pixel_data,
-  output logic        busy
+  output logic        busy,
+  input  logic        test_enable
 );
 
   localparam int OUTPUT_DEPTH = 4;
@@ -95,7 +96,8 @@ module decoder_lane #(
     .header_ready  (header_ready),
     .window_ready  (window_ready),
     .window_whole  (window_whole),
-    .window        (window)
+    .window        (window),
+    .test_enable   (test_enable)
   );
 
   decoder_group_parser u_parser (
@@ -121,7 +123,8 @@ module decoder_lane #(
     .header_group  (header_group),
     .header_first  (header_first),
     .header_slice  (header_slice),
-    .group_ready   (group_ready)
+    .group_ready   (group_ready),
+    .test_enable   (test_enable)
   );
 
   decoder_residuals u_residuals (
@@ -149,7 +152,8 @@ module decoder_lane #(
     .group_empty   (group_empty),
     .group_ready   (group_ready),
     .group_next    (group_next),
-    .group_release (group_release)
+    .group_release (group_release),
+    .test_enable   (test_enable)
   );
 
   decoder_reconstruct u_reconstruct (
@@ -176,7 +180,8 @@ module decoder_lane #(
     .pixel_slice   (pixel_slice),
     .pixel_last    (pixel_last),
     .recent_pair   (recent_pair),
-    .recent_out    (recent_out)
+    .recent_out    (recent_out),
+    .test_enable   (test_enable)
   );
 
   decoder_line_store #(
@@ -192,7 +197,8 @@ module decoder_lane #(
     .pixel_done  (pixel_done),
     .recent_pair (recent_pair),
     .pixel_x     (pixel_x),
-    .pixel_slice (pixel_slice)
+    .pixel_slice (pixel_slice),
+    .test_enable (test_enable)
   );
 
   // Queue pixels so that pixel_ready only reaches a counter
@@ -205,12 +211,26 @@ module decoder_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
+    end else begin
+      output_count <= output_count + 3'(pixel_done) - 3'(output_pop);
+    end
+  end
+
+  // Shift the last-pixel flags with the pixels
+  logic flags_clk;
+
+  clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (pixel_done),
+    .test_enable (test_enable),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
       output_last_flags <= '0;
     end else begin
-      if (pixel_done) begin
-        output_last_flags <= {output_last_flags[OUTPUT_DEPTH-2:0], pixel_last};
-      end
-      output_count <= output_count + 3'(pixel_done) - 3'(output_pop);
+      output_last_flags <= {output_last_flags[OUTPUT_DEPTH-2:0], pixel_last};
     end
   end
 

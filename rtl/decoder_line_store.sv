@@ -12,7 +12,8 @@ module decoder_line_store #(
   input  logic        pixel_done,
   input  logic [59:0] recent_pair,
   input  logic [6:0]  pixel_x,
-  input  logic [1:0]  pixel_slice
+  input  logic [1:0]  pixel_slice,
+  input  logic        test_enable
 );
 
   localparam int DEPTH = 3;
@@ -123,18 +124,34 @@ module decoder_line_store #(
       above_write <= '0;
       above_read <= '0;
       above_count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        above_entries[i] <= '0;
-      end
     end else begin
       if (read_returned) begin
-        above_entries[above_write] <= read_capture;
         above_write <= (above_write == 2'(DEPTH - 1)) ? 2'd0 : above_write + 2'd1;
       end
       if (above_pop) begin
         above_read <= (above_read == 2'(DEPTH - 1)) ? 2'd0 : above_read + 2'd1;
       end
       above_count <= above_count + 3'(read_returned) - 3'(above_pop);
+    end
+  end
+
+  // Write each entry under its own gate
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_above
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (read_returned && (above_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        above_entries[i] <= '0;
+      end else begin
+        above_entries[i] <= read_capture;
+      end
     end
   end
 

@@ -23,7 +23,8 @@ module decoder_reconstruct (
   output logic [1:0]  pixel_slice,
   output logic        pixel_last,
   output logic [59:0] recent_pair,
-  output logic [29:0] recent_out [4]
+  output logic [29:0] recent_out [4],
+  input  logic        test_enable
 );
 
   localparam logic [1:0] KIND_MAP = 2'd0;
@@ -134,8 +135,25 @@ module decoder_reconstruct (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sub <= '0;
       pick_valid <= 1'b0;
+    end else if (pick_load) begin
+      pick_valid <= group_valid && above_valid;
+    end
+  end
+
+  // Clock the pixel fields only when a pixel is taken
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (pick_fill),
+    .test_enable (test_enable),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub <= '0;
       pick_kind <= '0;
       pick_vector <= '0;
       pick_x <= '0;
@@ -149,23 +167,20 @@ module decoder_reconstruct (
       for (int k = 0; k < 3; k++) begin
         pick_data[k] <= '0;
       end
-    end else if (pick_load) begin
-      pick_valid <= group_valid && above_valid;
-      if (pick_fill) begin
-        sub <= (sub == 2'd2) ? 2'd0 : sub + 2'd1;
-        pick_kind <= group_kind;
-        pick_vector <= group_vector;
-        pick_x <= 7'(group_index) * 7'd3 + 7'(sub);
-        pick_start <= (group_index == 5'd0) && (sub == 2'd0);
-        pick_reach <= (group_index > 5'(group_vector));
-        pick_last <= (group_index == 5'(superion_pkg::GROUPS - 1)) && (sub == 2'd2);
-        pick_first <= group_first;
-        pick_slice <= group_slice;
-        pick_above <= above_odd ? above_data[59:30] : above_data[29:0];
-        above_last <= pick_above;
-        for (int k = 0; k < 3; k++) begin
-          pick_data[k] <= scaled[k];
-        end
+    end else begin
+      sub <= (sub == 2'd2) ? 2'd0 : sub + 2'd1;
+      pick_kind <= group_kind;
+      pick_vector <= group_vector;
+      pick_x <= 7'(group_index) * 7'd3 + 7'(sub);
+      pick_start <= (group_index == 5'd0) && (sub == 2'd0);
+      pick_reach <= (group_index > 5'(group_vector));
+      pick_last <= (group_index == 5'(superion_pkg::GROUPS - 1)) && (sub == 2'd2);
+      pick_first <= group_first;
+      pick_slice <= group_slice;
+      pick_above <= above_odd ? above_data[59:30] : above_data[29:0];
+      above_last <= pick_above;
+      for (int k = 0; k < 3; k++) begin
+        pick_data[k] <= scaled[k];
       end
     end
   end
@@ -230,6 +245,23 @@ module decoder_reconstruct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_valid <= 1'b0;
+    end else if (run) begin
+      prepare_valid <= pick_take;
+    end
+  end
+
+  // Clock the prepared terms only when a pixel moves on
+  logic prepare_clk;
+
+  clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (pick_take),
+    .test_enable (test_enable),
+    .gated_clk   (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prepare_mode <= '0;
       prepare_select <= '0;
       prepare_x <= '0;
@@ -242,21 +274,18 @@ module decoder_reconstruct (
         prepare_minus[k] <= '0;
         prepare_fixed[k] <= '0;
       end
-    end else if (run) begin
-      prepare_valid <= pick_take;
-      if (pick_take) begin
-        prepare_mode <= mode;
-        prepare_select <= select;
-        prepare_x <= pick_x;
-        prepare_slice <= pick_slice;
-        prepare_last <= pick_last;
-        for (int k = 0; k < 3; k++) begin
-          prepare_low[k] <= low[k];
-          prepare_high[k] <= high[k];
-          prepare_plus[k] <= plus[k];
-          prepare_minus[k] <= minus[k];
-          prepare_fixed[k] <= fixed[k];
-        end
+    end else begin
+      prepare_mode <= mode;
+      prepare_select <= select;
+      prepare_x <= pick_x;
+      prepare_slice <= pick_slice;
+      prepare_last <= pick_last;
+      for (int k = 0; k < 3; k++) begin
+        prepare_low[k] <= low[k];
+        prepare_high[k] <= high[k];
+        prepare_plus[k] <= plus[k];
+        prepare_minus[k] <= minus[k];
+        prepare_fixed[k] <= fixed[k];
       end
     end
   end
@@ -303,12 +332,21 @@ module decoder_reconstruct (
   assign recent_out = recent[0:3];
 
   // Keep the last twelve pixels for prediction
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic recent_clk;
+
+  clock_gate u_recent_gate (
+    .clk         (clk),
+    .enable      (pixel_done),
+    .test_enable (test_enable),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 12; i++) begin
         recent[i] <= '0;
       end
-    end else if (pixel_done) begin
+    end else begin
       recent[0] <= result;
       for (int i = 1; i < 12; i++) begin
         recent[i] <= recent[i - 1];
@@ -332,12 +370,25 @@ module decoder_reconstruct (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shift the history under its own gate
+  logic history_load;
+  logic history_clk;
+
+  assign history_load = pixel_done && (prepare_mode != LOOP_INDEX);
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_load),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 32; i++) begin
         history[i] <= '0;
       end
-    end else if (pixel_done && prepare_mode != LOOP_INDEX) begin
+    end else begin
       history[0] <= result;
       for (int i = 1; i < 32; i++) begin
         history[i] <= history[i - 1];

@@ -24,7 +24,8 @@ module decoder_residuals (
   output logic [2:0]   group_step,
   output logic [2:0]   group_empty,
   input  logic         group_next,
-  input  logic         group_release
+  input  logic         group_release,
+  input  logic         test_enable
 );
 
   localparam logic [1:0] KIND_INDEX = 2'd2;
@@ -71,6 +72,27 @@ module decoder_residuals (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
+    end else if (take) begin
+      group_valid <= 1'b1;
+    end else if (group_release) begin
+      group_valid <= 1'b0;
+    end
+  end
+
+  // Clock the group fields on a take, and the runs on a take or a pixel
+  logic group_clk;
+  logic run_load;
+  logic run_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
       group_kind <= '0;
       group_vector <= '0;
       group_index <= '0;
@@ -81,31 +103,41 @@ module decoder_residuals (
       for (int k = 0; k < 3; k++) begin
         group_shift[k] <= '0;
         group_width[k] <= '0;
-        group_run[k] <= '0;
       end
     end else begin
-      if (take) begin
-        group_valid <= 1'b1;
-      end else if (group_release) begin
-        group_valid <= 1'b0;
+      group_kind <= header_kind;
+      group_vector <= header_vector;
+      group_index <= header_group;
+      group_first <= header_first;
+      group_slice <= header_slice;
+      group_shift <= shift;
+      group_step <= header_step;
+      group_width <= widths;
+      for (int k = 0; k < 3; k++) begin
+        group_empty[k] <= (widths[k] == 4'd0);
       end
-      if (take) begin
-        group_kind <= header_kind;
-        group_vector <= header_vector;
-        group_index <= header_group;
-        group_first <= header_first;
-        group_slice <= header_slice;
-        group_shift <= shift;
-        group_step <= header_step;
-        group_width <= widths;
-        for (int k = 0; k < 3; k++) begin
-          group_empty[k] <= (widths[k] == 4'd0);
-        end
-        group_run <= runs;
-      end else if (group_next) begin
-        for (int k = 0; k < 3; k++) begin
-          group_run[k] <= group_run[k] << group_width[k];
-        end
+    end
+  end
+
+  assign run_load = take || group_next;
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_load),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        group_run[k] <= '0;
+      end
+    end else if (take) begin
+      group_run <= runs;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        group_run[k] <= group_run[k] << group_width[k];
       end
     end
   end

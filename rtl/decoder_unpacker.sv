@@ -11,7 +11,8 @@ module decoder_unpacker (
   output logic         header_ready,
   output logic         window_ready,
   output logic         window_whole,
-  output logic [150:0] window
+  output logic [150:0] window,
+  input  logic         test_enable
 );
 
   localparam int SLOTS = 6;
@@ -96,18 +97,33 @@ module decoder_unpacker (
 
   assign shifted = stream << bit_pointer[5:0];
 
-  // Store words
+  // Store words, each slot under its own gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       write_slot <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_data[i] <= '0;
-      end
     end else if (word_fire) begin
       write_count <= write_count + 6'd1;
       write_slot <= ring_add(write_slot, 5'd1);
-      slot_data[write_slot] <= word_data;
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (word_fire && (write_slot == 3'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_data[i] <= '0;
+      end else begin
+        slot_data[i] <= word_data;
+      end
     end
   end
 
@@ -123,10 +139,19 @@ module decoder_unpacker (
   end
 
   // Register the window
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-    end else if (window_load) begin
+    end else begin
       window <= shifted[255 -: 151];
     end
   end

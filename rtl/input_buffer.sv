@@ -13,7 +13,8 @@ module input_buffer #(
   input  logic [READERS-1:0][7:0]   read_address,
   output logic [READERS-1:0]        read_grant,
   output logic [READERS-1:0]        read_valid,
-  output logic [31:0]               read_data
+  output logic [31:0]               read_data,
+  input  logic                      test_enable
 );
 
   localparam int READER_BITS = (READERS > 1) ? $clog2(READERS) : 1;
@@ -31,11 +32,18 @@ module input_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      low_address <= {word_bank, word_slot, word_index};
-      low_data <= word_data[31:0];
-    end
+  logic low_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_address <= {word_bank, word_slot, word_index};
+    low_data <= word_data[31:0];
   end
 
   // write the high half first, at the even address

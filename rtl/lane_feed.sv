@@ -20,7 +20,8 @@ module lane_feed #(
   input  logic        word_ready,
   output logic [63:0] word_data,
   output logic [1:0]  bank_busy,
-  output logic        active
+  output logic        active,
+  input  logic        test_enable
 );
 
   import superion_pkg::*;
@@ -157,12 +158,33 @@ module lane_feed #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid && !return_low) begin
-      return_high <= read_data;
-    end
-    if (fifo_push) begin
-      fifo_data[fifo_write] <= {return_high, read_data};
+  // Hold the high half under its own gate
+  logic high_clk;
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (read_valid && !return_low),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    return_high <= read_data;
+  end
+
+  // Write each FIFO entry under its own gate
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (fifo_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[i] <= {return_high, read_data};
     end
   end
 

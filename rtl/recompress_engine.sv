@@ -335,7 +335,8 @@ module recompress_engine (
     .pixel_valid (decoded_valid),
     .pixel_ready (decoded_ready),
     .pixel_data  (decoded_pixel),
-    .busy        ()
+    .busy        (),
+    .test_enable (scan_mode)
   );
 
   // merge: a decoded pixel in_window the window gives way to the next host pixel

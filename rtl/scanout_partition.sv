@@ -72,10 +72,17 @@ module scanout_partition (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (pf_valid) begin
-      pf_data_q <= pf_data;
-    end
+  logic pf_data_clk;
+
+  clock_gate u_pf_data_gate (
+    .clk         (core_clk),
+    .enable      (pf_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (pf_data_clk)
+  );
+
+  always_ff @(posedge pf_data_clk) begin
+    pf_data_q <= pf_data;
   end
 
   // buffer the prefetched words
@@ -97,7 +104,8 @@ module scanout_partition (
     .read_address (read_address),
     .read_grant   (read_grant),
     .read_valid   (read_valid),
-    .read_data    (read_data)
+    .read_data    (read_data),
+    .test_enable  (scan_mode)
   );
 
   // feed, gate and decode each lane
@@ -140,7 +148,8 @@ module scanout_partition (
       .word_ready    (word_ready),
       .word_data     (word_data),
       .bank_busy     (lane_bank_busy[lane]),
-      .active        (feed_active)
+      .active        (feed_active),
+      .test_enable   (scan_mode)
     );
 
     // Keep the lane clock running for a few cycles after the last activity,
@@ -181,7 +190,8 @@ module scanout_partition (
       .pixel_valid (pixel_valid[lane]),
       .pixel_ready (pixel_ready[lane]),
       .pixel_data  (pixel_data[lane]),
-      .busy        (decoder_busy)
+      .busy        (decoder_busy),
+      .test_enable (scan_mode)
     );
   end
 
@@ -197,7 +207,8 @@ module scanout_partition (
     .pixel_ready  (pixel_ready),
     .pixel_data   (pixel_data),
     .sd_data      (sd_data),
-    .sd_valid     (sd_valid)
+    .sd_valid     (sd_valid),
+    .test_enable  (scan_mode)
   );
 
   // report banks still being read

@@ -10,7 +10,8 @@ module sd_formatter (
   output logic [superion_pkg::LANES-1:0]        pixel_ready,
   input  logic [superion_pkg::LANES-1:0][29:0]  pixel_data,
   output logic [59:0]                           sd_data,
-  output logic                                  sd_valid
+  output logic                                  sd_valid,
+  input  logic                                  test_enable
 );
 
   import superion_pkg::*;
@@ -144,9 +145,19 @@ module sd_formatter (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        fifo_data[fifo_write] <= pixel_data[lane];
+    // Write each FIFO entry under its own gate
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && (fifo_write == POINTER_BITS'(entry))),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        fifo_data[entry] <= pixel_data[lane];
       end
     end
 

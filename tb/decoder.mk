@@ -6,9 +6,9 @@ DECODER_SLICES ?= 1 2 4
 DECODER_SEEDS ?= 1 2
 DECODER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
                        RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-DECODER_RTL := rtl/superion_pkg.sv rtl/sram_1p_256x64.sv rtl/decoder_unpacker.sv rtl/decoder_group_parser.sv \
+DECODER_RTL := rtl/superion_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/decoder_unpacker.sv rtl/decoder_group_parser.sv \
                rtl/decoder_residuals.sv rtl/decoder_reconstruct.sv rtl/decoder_line_store.sv rtl/decoder_lane.sv
-DECODER_SOURCES := $(DECODER_RTL) $(DECODER_SRAM_MODELS) tb/decoder_lane_tb.sv
+DECODER_SOURCES := $(DECODER_RTL) $(DECODER_SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/decoder_lane_tb.sv
 
 .PHONY: test-decoder decoder-vectors test-decoder-sim
 

@@ -65,7 +65,8 @@ module decoder_lane_tb;
     .pixel_valid (pixel_valid),
     .pixel_ready (pixel_ready),
     .pixel_data  (pixel_data),
-    .busy        (busy)
+    .busy        (busy),
+    .test_enable (1'b0)
   );
 
   // Map the n-th line of the lane's order to a record and line
