@@ -41,8 +41,6 @@ module decoder_group_parser (
   logic        pending_first;
   logic [1:0]  pending_slice;
   logic        active;
-  logic        active_first;
-  logic [1:0]  active_slice;
   logic [1:0]  phase;
   logic [4:0]  group;
   logic [9:0]  used;
@@ -279,8 +277,6 @@ module decoder_group_parser (
     if (!rst_n) begin
       phase <= '0;
       active <= 1'b0;
-      active_first <= 1'b0;
-      active_slice <= '0;
       group <= '0;
       used <= '0;
       fullness <= FULLNESS_START;
@@ -302,13 +298,8 @@ module decoder_group_parser (
             header_group <= group;
             if (!active) begin
               active <= 1'b1;
-              active_first <= pending_first;
-              active_slice <= pending_slice;
               header_first <= pending_first;
               header_slice <= pending_slice;
-            end else begin
-              header_first <= active_first;
-              header_slice <= active_slice;
             end
             if (line_done) begin
               active <= 1'b0;

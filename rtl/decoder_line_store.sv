@@ -80,15 +80,31 @@ module decoder_line_store #(
   end
 
   // Write each pixel pair in the next cycle, from the last two reconstructed pixels
+  logic pair_done;
+  logic address_clk;
+
+  assign pair_done = pixel_done && pixel_x[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+    end else begin
+      write_pending <= pair_done;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (pair_done),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= '0;
     end else begin
-      write_pending <= pixel_done && pixel_x[0];
-      if (pixel_done && pixel_x[0]) begin
-        write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
-      end
+      write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
     end
   end
 
@@ -117,7 +133,15 @@ module decoder_line_store #(
 
   // Queue words of the line above
   assign above_valid = (above_count != 3'd0);
-  assign above_data = above_entries[above_read];
+
+  // Read through a case, so that the pointer's unused value reads entry 0
+  always_comb begin
+    case (above_read)
+      2'd1: above_data = above_entries[1];
+      2'd2: above_data = above_entries[2];
+      default: above_data = above_entries[0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -88,6 +88,16 @@ module input_buffer #(
     end
   end
 
+  // select the chosen reader's address
+  // A single reader still has a one-bit index, so its address is taken directly to keep the read inside the array.
+  logic [7:0] chosen_address;
+
+  if (READERS == 1) begin : gen_one_reader
+    assign chosen_address = read_address[0];
+  end else begin : gen_readers
+    assign chosen_address = read_address[chosen_reader];
+  end
+
   // instantiate the macro
   logic [31:0] macro_read_data;
 
@@ -98,7 +108,7 @@ module input_buffer #(
     .write_data    (write_data),
     .read_clk      (clk),
     .read_enable   (chosen_valid),
-    .read_address  (read_address[chosen_reader]),
+    .read_address  (chosen_address),
     .read_data     (macro_read_data)
   );
 
