@@ -72,8 +72,8 @@ module decoder_reconstruct (
   logic [4:0]  prepare_select;
   logic [9:0]  prepare_low [3];
   logic [9:0]  prepare_high [3];
-  logic signed [12:0] prepare_plus [3];
-  logic signed [12:0] prepare_minus [3];
+  logic signed [11:0] prepare_plus [3];
+  logic signed [11:0] prepare_minus [3];
   logic [9:0]  prepare_fixed [3];
   logic [6:0]  prepare_x;
   logic [1:0]  prepare_slice;
@@ -251,6 +251,7 @@ module decoder_reconstruct (
   end
 
   // Clock the prepared terms only when a pixel moves on
+  // A slope and a residual each lie within 11 signed bits, so their sums are kept in 12.
   logic prepare_clk;
 
   clock_gate u_prepare_gate (
@@ -283,8 +284,8 @@ module decoder_reconstruct (
       for (int k = 0; k < 3; k++) begin
         prepare_low[k] <= low[k];
         prepare_high[k] <= high[k];
-        prepare_plus[k] <= plus[k];
-        prepare_minus[k] <= minus[k];
+        prepare_plus[k] <= 12'(plus[k]);
+        prepare_minus[k] <= 12'(minus[k]);
         prepare_fixed[k] <= fixed[k];
       end
     end

@@ -33,7 +33,7 @@ module decoder_unpacker (
   logic [10:0]  window_end;
   logic [4:0]   header_need;
   logic [4:0]   window_need;
-  logic [4:0]   window_need_q;
+  logic [3:0]   window_need_q;
   logic [255:0] stream;
   logic [255:0] shifted;
   logic         word_fire;
@@ -71,11 +71,12 @@ module decoder_unpacker (
   assign window_whole = !available[5] && (available >= 6'(window_need_q));
 
   // Register the need of the whole window for the end of the group, since the pointer holds still from the start
+  // The need is at most the 14 words of a slot, so four bits hold it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_need_q <= '0;
     end else begin
-      window_need_q <= window_need;
+      window_need_q <= 4'(window_need);
     end
   end
 
