@@ -47,7 +47,8 @@ module lane_feed #(
   logic       cmd_pop;
 
   // hold assembled words
-  logic [63:0] fifo_data [DEPTH];
+  // The entries are packed, so that tools read them as registers and not as a memory with a write clock for each entry.
+  logic [DEPTH-1:0][63:0] fifo_data;
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;

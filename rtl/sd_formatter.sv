@@ -94,7 +94,8 @@ module sd_formatter (
   logic [LANES-1:0][29:0] lane_second;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    logic [29:0] fifo_data [DEPTH];
+    // The entries are packed, so that tools read them as registers and not as a memory with a write clock for each entry.
+    logic [DEPTH-1:0][29:0] fifo_data;
     logic [POINTER_BITS-1:0] fifo_write;
     logic [POINTER_BITS-1:0] fifo_read;
     logic [POINTER_BITS:0]   fifo_count;
