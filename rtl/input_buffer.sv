@@ -13,16 +13,17 @@ module input_buffer #(
   input  logic [READERS-1:0][7:0]   read_address,
   output logic [READERS-1:0]        read_grant,
   output logic [READERS-1:0]        read_valid,
-  output logic [31:0]               read_data,
-  input  logic                      test_enable
+  output logic [31:0]               read_data
 );
 
   localparam int READER_BITS = (READERS > 1) ? $clog2(READERS) : 1;
 
-  // stage the low half for the second write cycle
+  // write the high half first, at the even address, and the low half in the next cycle
+  // The partition holds each word and its place until the next word, so the low half is taken from the inputs.
   logic        low_pending;
-  logic [6:0]  low_address;
-  logic [31:0] low_data;
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -32,28 +33,9 @@ module input_buffer #(
     end
   end
 
-  logic low_clk;
-
-  clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (word_valid),
-    .test_enable (test_enable),
-    .gated_clk   (low_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    low_address <= {word_bank, word_slot, word_index};
-    low_data <= word_data[31:0];
-  end
-
-  // write the high half first, at the even address
-  logic        write_enable;
-  logic [7:0]  write_address;
-  logic [31:0] write_data;
-
   assign write_enable = word_valid || low_pending;
-  assign write_address = word_valid ? {word_bank, word_slot, word_index, 1'b0} : {low_address, 1'b1};
-  assign write_data = word_valid ? word_data[63:32] : low_data;
+  assign write_address = {word_bank, word_slot, word_index, !word_valid};
+  assign write_data = word_valid ? word_data[63:32] : word_data[31:0];
 
   // share the read port round robin
   logic [READER_BITS-1:0] last_reader;

@@ -54,7 +54,6 @@ module lane_feed #(
   logic [2:0]  fifo_count;
   logic [2:0]  words_in_flight;
   logic        return_low;
-  logic [31:0] return_high;
   logic        fifo_push;
   logic        fifo_pop;
   logic        word_granted;
@@ -159,33 +158,32 @@ module lane_feed #(
     end
   end
 
-  // Hold the high half under its own gate
-  logic high_clk;
-
-  clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (read_valid && !return_low),
-    .test_enable (test_enable),
-    .gated_clk   (high_clk)
-  );
-
-  always_ff @(posedge high_clk) begin
-    return_high <= read_data;
-  end
-
-  // Write each FIFO entry under its own gate
+  // Write each half into its FIFO entry as it returns, each under its own gate
+  // The entry of a word in flight is free from its grant on, because a word is requested only while the FIFO has room for it.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic entry_clk;
+    logic high_clk;
+    logic low_clk;
 
-    clock_gate u_entry_gate (
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (read_valid && !return_low && (fifo_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    clock_gate u_low_gate (
       .clk         (clk),
       .enable      (fifo_push && (fifo_write == 2'(i))),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      fifo_data[i] <= {return_high, read_data};
+    always_ff @(posedge high_clk) begin
+      fifo_data[i][63:32] <= read_data;
+    end
+
+    always_ff @(posedge low_clk) begin
+      fifo_data[i][31:0] <= read_data;
     end
   end
 

@@ -47,9 +47,6 @@ module scanout_partition (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pf_valid_q <= 1'b0;
-      pf_bank_q <= 1'b0;
-      pf_slot_q <= 2'd0;
-      pf_word_q <= 4'd0;
       line_start_q <= 1'b0;
       line_bank_q <= 1'b0;
       line_in_slice_q <= 3'd0;
@@ -59,9 +56,6 @@ module scanout_partition (
       cfg_scan_enable_q <= 1'b0;
     end else begin
       pf_valid_q <= pf_valid;
-      pf_bank_q <= pf_bank;
-      pf_slot_q <= pf_slot;
-      pf_word_q <= pf_word;
       line_start_q <= line_start;
       line_bank_q <= line_bank;
       line_in_slice_q <= line_in_slice;
@@ -72,6 +66,7 @@ module scanout_partition (
     end
   end
 
+  // Hold each prefetched word and its place until the next word
   logic pf_data_clk;
 
   clock_gate u_pf_data_gate (
@@ -80,6 +75,18 @@ module scanout_partition (
     .test_enable (scan_mode),
     .gated_clk   (pf_data_clk)
   );
+
+  always_ff @(posedge pf_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pf_bank_q <= 1'b0;
+      pf_slot_q <= 2'd0;
+      pf_word_q <= 4'd0;
+    end else begin
+      pf_bank_q <= pf_bank;
+      pf_slot_q <= pf_slot;
+      pf_word_q <= pf_word;
+    end
+  end
 
   always_ff @(posedge pf_data_clk) begin
     pf_data_q <= pf_data;
@@ -104,8 +111,7 @@ module scanout_partition (
     .read_address (read_address),
     .read_grant   (read_grant),
     .read_valid   (read_valid),
-    .read_data    (read_data),
-    .test_enable  (scan_mode)
+    .read_data    (read_data)
   );
 
   // feed, gate and decode each lane
