@@ -182,7 +182,7 @@ module decoder_group_parser (
 
   clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (phase == 2'd1),
+    .enable      ((phase == 2'd1) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (header_clk)
   );
@@ -233,7 +233,7 @@ module decoder_group_parser (
 
   clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (phase == 2'd2),
+    .enable      ((phase == 2'd2) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (offset_clk)
   );

@@ -221,7 +221,7 @@ module decoder_lane #(
 
   clock_gate u_flags_gate (
     .clk         (clk),
-    .enable      (pixel_done),
+    .enable      (pixel_done || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (flags_clk)
   );

@@ -95,7 +95,7 @@ module decoder_line_store #(
 
   clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (pair_done),
+    .enable      (pair_done || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
   );
@@ -165,7 +165,7 @@ module decoder_line_store #(
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (read_returned && (above_write == 2'(i))),
+      .enable      ((read_returned && (above_write == 2'(i))) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

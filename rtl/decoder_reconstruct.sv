@@ -146,7 +146,7 @@ module decoder_reconstruct (
 
   clock_gate u_pick_gate (
     .clk         (clk),
-    .enable      (pick_fill),
+    .enable      (pick_fill || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (pick_clk)
   );
@@ -256,7 +256,7 @@ module decoder_reconstruct (
 
   clock_gate u_prepare_gate (
     .clk         (clk),
-    .enable      (pick_take),
+    .enable      (pick_take || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (prepare_clk)
   );
@@ -337,7 +337,7 @@ module decoder_reconstruct (
 
   clock_gate u_recent_gate (
     .clk         (clk),
-    .enable      (pixel_done),
+    .enable      (pixel_done || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (recent_clk)
   );
@@ -379,7 +379,7 @@ module decoder_reconstruct (
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (history_load),
+    .enable      (history_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
   );

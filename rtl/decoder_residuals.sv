@@ -86,7 +86,7 @@ module decoder_residuals (
 
   clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (group_clk)
   );
@@ -123,7 +123,7 @@ module decoder_residuals (
 
   clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (run_load),
+    .enable      (run_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (run_clk)
   );

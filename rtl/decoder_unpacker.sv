@@ -114,7 +114,7 @@ module decoder_unpacker (
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (word_fire && (write_slot == 3'(i))),
+      .enable      ((word_fire && (write_slot == 3'(i))) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -144,7 +144,7 @@ module decoder_unpacker (
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_load),
+    .enable      (window_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (window_clk)
   );

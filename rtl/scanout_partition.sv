@@ -71,7 +71,7 @@ module scanout_partition (
 
   clock_gate u_pf_data_gate (
     .clk         (core_clk),
-    .enable      (pf_valid),
+    .enable      (pf_valid || !core_rst_n),
     .test_enable (scan_mode),
     .gated_clk   (pf_data_clk)
   );
