@@ -180,6 +180,7 @@ module decoder_group_parser (
   // Clock the header fields in the cycle after the start only
   logic header_clk;
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_header_gate (
     .clk         (clk),
     .enable      ((phase == 2'd1) || !rst_n),

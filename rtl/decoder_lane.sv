@@ -219,6 +219,7 @@ module decoder_lane #(
   // Shift the last-pixel flags with the pixels
   logic flags_clk;
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_flags_gate (
     .clk         (clk),
     .enable      (pixel_done || !rst_n),

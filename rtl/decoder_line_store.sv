@@ -93,6 +93,7 @@ module decoder_line_store #(
     end
   end
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (pair_done || !rst_n),

@@ -144,6 +144,7 @@ module decoder_reconstruct (
   // Clock the pixel fields only when a pixel is taken
   logic pick_clk;
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_pick_gate (
     .clk         (clk),
     .enable      (pick_fill || !rst_n),

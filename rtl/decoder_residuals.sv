@@ -84,6 +84,7 @@ module decoder_residuals (
   logic run_load;
   logic run_clk;
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_group_gate (
     .clk         (clk),
     .enable      (take || !rst_n),

@@ -112,6 +112,7 @@ module decoder_unpacker (
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     logic slot_clk;
 
+    // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
     clock_gate u_slot_gate (
       .clk         (clk),
       .enable      ((word_fire && (write_slot == 3'(i))) || !rst_n),

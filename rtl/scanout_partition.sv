@@ -69,6 +69,7 @@ module scanout_partition (
   // Hold each prefetched word and its place until the next word
   logic pf_data_clk;
 
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
   clock_gate u_pf_data_gate (
     .clk         (core_clk),
     .enable      (pf_valid || !core_rst_n),
