@@ -22,7 +22,8 @@ module decoder_group_parser (
   output logic [4:0]   header_group,
   output logic         header_first,
   output logic [1:0]   header_slice,
-  input  logic         group_ready
+  input  logic         group_ready,
+  input  logic         test_enable
 );
 
   import superion_pkg::*;
@@ -40,8 +41,6 @@ module decoder_group_parser (
   logic        pending_first;
   logic [1:0]  pending_slice;
   logic        active;
-  logic        active_first;
-  logic [1:0]  active_slice;
   logic [1:0]  phase;
   logic [4:0]  group;
   logic [9:0]  used;
@@ -178,7 +177,18 @@ module decoder_group_parser (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the header fields in the cycle after the start only
+  logic header_clk;
+
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd1) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_kind <= KIND_MAP;
       header_vector <= '0;
@@ -187,7 +197,7 @@ module decoder_group_parser (
       for (int k = 0; k < 3; k++) begin
         header_size[k] <= '0;
       end
-    end else if (phase == 2'd1) begin
+    end else begin
       header_vector <= window[148:147];
       header_bits <= header_bits_now;
       length <= layout_length[{block, wide}];
@@ -220,12 +230,21 @@ module decoder_group_parser (
   end
 
   // Start the ICH indices and the fallback bits at their fixed places
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd2) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         header_offset[k] <= '0;
       end
-    end else if (phase == 2'd2) begin
+    end else begin
       for (int k = 0; k < 3; k++) begin
         case (header_kind)
           KIND_FALLBACK: header_offset[k] <= 7'(9 * k);
@@ -259,8 +278,6 @@ module decoder_group_parser (
     if (!rst_n) begin
       phase <= '0;
       active <= 1'b0;
-      active_first <= 1'b0;
-      active_slice <= '0;
       group <= '0;
       used <= '0;
       fullness <= FULLNESS_START;
@@ -282,13 +299,8 @@ module decoder_group_parser (
             header_group <= group;
             if (!active) begin
               active <= 1'b1;
-              active_first <= pending_first;
-              active_slice <= pending_slice;
               header_first <= pending_first;
               header_slice <= pending_slice;
-            end else begin
-              header_first <= active_first;
-              header_slice <= active_slice;
             end
             if (line_done) begin
               active <= 1'b0;

@@ -12,7 +12,8 @@ module decoder_line_store #(
   input  logic        pixel_done,
   input  logic [59:0] recent_pair,
   input  logic [6:0]  pixel_x,
-  input  logic [1:0]  pixel_slice
+  input  logic [1:0]  pixel_slice,
+  input  logic        test_enable
 );
 
   localparam int DEPTH = 3;
@@ -79,15 +80,32 @@ module decoder_line_store #(
   end
 
   // Write each pixel pair in the next cycle, from the last two reconstructed pixels
+  logic pair_done;
+  logic address_clk;
+
+  assign pair_done = pixel_done && pixel_x[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+    end else begin
+      write_pending <= pair_done;
+    end
+  end
+
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (pair_done || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= '0;
     end else begin
-      write_pending <= pixel_done && pixel_x[0];
-      if (pixel_done && pixel_x[0]) begin
-        write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
-      end
+      write_address <= region(pixel_slice) + 8'(pixel_x[6:1]);
     end
   end
 
@@ -116,25 +134,49 @@ module decoder_line_store #(
 
   // Queue words of the line above
   assign above_valid = (above_count != 3'd0);
-  assign above_data = above_entries[above_read];
+
+  // Read through a case, so that the pointer's unused value reads entry 0
+  always_comb begin
+    case (above_read)
+      2'd1: above_data = above_entries[1];
+      2'd2: above_data = above_entries[2];
+      default: above_data = above_entries[0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       above_write <= '0;
       above_read <= '0;
       above_count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        above_entries[i] <= '0;
-      end
     end else begin
       if (read_returned) begin
-        above_entries[above_write] <= read_capture;
         above_write <= (above_write == 2'(DEPTH - 1)) ? 2'd0 : above_write + 2'd1;
       end
       if (above_pop) begin
         above_read <= (above_read == 2'(DEPTH - 1)) ? 2'd0 : above_read + 2'd1;
       end
       above_count <= above_count + 3'(read_returned) - 3'(above_pop);
+    end
+  end
+
+  // Write each entry under its own gate
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_above
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((read_returned && (above_write == 2'(i))) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        above_entries[i] <= '0;
+      end else begin
+        above_entries[i] <= read_capture;
+      end
     end
   end
 

@@ -11,7 +11,8 @@ module decoder_unpacker (
   output logic         header_ready,
   output logic         window_ready,
   output logic         window_whole,
-  output logic [150:0] window
+  output logic [150:0] window,
+  input  logic         test_enable
 );
 
   localparam int SLOTS = 6;
@@ -32,7 +33,7 @@ module decoder_unpacker (
   logic [10:0]  window_end;
   logic [4:0]   header_need;
   logic [4:0]   window_need;
-  logic [4:0]   window_need_q;
+  logic [3:0]   window_need_q;
   logic [255:0] stream;
   logic [255:0] shifted;
   logic         word_fire;
@@ -70,11 +71,12 @@ module decoder_unpacker (
   assign window_whole = !available[5] && (available >= 6'(window_need_q));
 
   // Register the need of the whole window for the end of the group, since the pointer holds still from the start
+  // The need is at most the 14 words of a slot, so four bits hold it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_need_q <= '0;
     end else begin
-      window_need_q <= window_need;
+      window_need_q <= 4'(window_need);
     end
   end
 
@@ -96,18 +98,34 @@ module decoder_unpacker (
 
   assign shifted = stream << bit_pointer[5:0];
 
-  // Store words
+  // Store words, each slot under its own gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       write_slot <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_data[i] <= '0;
-      end
     end else if (word_fire) begin
       write_count <= write_count + 6'd1;
       write_slot <= ring_add(write_slot, 5'd1);
-      slot_data[write_slot] <= word_data;
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    logic slot_clk;
+
+    // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((word_fire && (write_slot == 3'(i))) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_data[i] <= '0;
+      end else begin
+        slot_data[i] <= word_data;
+      end
     end
   end
 
@@ -123,10 +141,19 @@ module decoder_unpacker (
   end
 
   // Register the window
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-    end else if (window_load) begin
+    end else begin
       window <= shifted[255 -: 151];
     end
   end

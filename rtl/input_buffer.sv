@@ -18,10 +18,12 @@ module input_buffer #(
 
   localparam int READER_BITS = (READERS > 1) ? $clog2(READERS) : 1;
 
-  // stage the low half for the second write cycle
+  // write the high half first, at the even address, and the low half in the next cycle
+  // The partition holds each word and its place until the next word, so the low half is taken from the inputs.
   logic        low_pending;
-  logic [6:0]  low_address;
-  logic [31:0] low_data;
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -31,21 +33,9 @@ module input_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      low_address <= {word_bank, word_slot, word_index};
-      low_data <= word_data[31:0];
-    end
-  end
-
-  // write the high half first, at the even address
-  logic        write_enable;
-  logic [7:0]  write_address;
-  logic [31:0] write_data;
-
   assign write_enable = word_valid || low_pending;
-  assign write_address = word_valid ? {word_bank, word_slot, word_index, 1'b0} : {low_address, 1'b1};
-  assign write_data = word_valid ? word_data[63:32] : low_data;
+  assign write_address = {word_bank, word_slot, word_index, !word_valid};
+  assign write_data = word_valid ? word_data[63:32] : word_data[31:0];
 
   // share the read port round robin
   logic [READER_BITS-1:0] last_reader;
@@ -80,6 +70,16 @@ module input_buffer #(
     end
   end
 
+  // select the chosen reader's address
+  // A single reader still has a one-bit index, so its address is taken directly to keep the read inside the array.
+  logic [7:0] chosen_address;
+
+  if (READERS == 1) begin : gen_one_reader
+    assign chosen_address = read_address[0];
+  end else begin : gen_readers
+    assign chosen_address = read_address[chosen_reader];
+  end
+
   // instantiate the macro
   logic [31:0] macro_read_data;
 
@@ -90,7 +90,7 @@ module input_buffer #(
     .write_data    (write_data),
     .read_clk      (clk),
     .read_enable   (chosen_valid),
-    .read_address  (read_address[chosen_reader]),
+    .read_address  (chosen_address),
     .read_data     (macro_read_data)
   );
 

@@ -20,7 +20,8 @@ module lane_feed #(
   input  logic        word_ready,
   output logic [63:0] word_data,
   output logic [1:0]  bank_busy,
-  output logic        active
+  output logic        active,
+  input  logic        test_enable
 );
 
   import superion_pkg::*;
@@ -46,13 +47,13 @@ module lane_feed #(
   logic       cmd_pop;
 
   // hold assembled words
-  logic [63:0] fifo_data [DEPTH];
+  // The entries are packed, so that tools read them as registers and not as a memory with a write clock for each entry.
+  logic [DEPTH-1:0][63:0] fifo_data;
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
   logic [2:0]  words_in_flight;
   logic        return_low;
-  logic [31:0] return_high;
   logic        fifo_push;
   logic        fifo_pop;
   logic        word_granted;
@@ -157,12 +158,32 @@ module lane_feed #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid && !return_low) begin
-      return_high <= read_data;
+  // Write each half into its FIFO entry as it returns, each under its own gate
+  // The entry of a word in flight is free from its grant on, because a word is requested only while the FIFO has room for it.
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic high_clk;
+    logic low_clk;
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (read_valid && !return_low && (fifo_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (fifo_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      fifo_data[i][63:32] <= read_data;
     end
-    if (fifo_push) begin
-      fifo_data[fifo_write] <= {return_high, read_data};
+
+    always_ff @(posedge low_clk) begin
+      fifo_data[i][31:0] <= read_data;
     end
   end
 

@@ -47,9 +47,6 @@ module scanout_partition (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pf_valid_q <= 1'b0;
-      pf_bank_q <= 1'b0;
-      pf_slot_q <= 2'd0;
-      pf_word_q <= 4'd0;
       line_start_q <= 1'b0;
       line_bank_q <= 1'b0;
       line_in_slice_q <= 3'd0;
@@ -59,9 +56,6 @@ module scanout_partition (
       cfg_scan_enable_q <= 1'b0;
     end else begin
       pf_valid_q <= pf_valid;
-      pf_bank_q <= pf_bank;
-      pf_slot_q <= pf_slot;
-      pf_word_q <= pf_word;
       line_start_q <= line_start;
       line_bank_q <= line_bank;
       line_in_slice_q <= line_in_slice;
@@ -72,10 +66,31 @@ module scanout_partition (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (pf_valid) begin
-      pf_data_q <= pf_data;
+  // Hold each prefetched word and its place until the next word
+  logic pf_data_clk;
+
+  // The gate also opens during reset, so that its registers take the reset at a clock edge even where a simulation sees no falling edge of it.
+  clock_gate u_pf_data_gate (
+    .clk         (core_clk),
+    .enable      (pf_valid || !core_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (pf_data_clk)
+  );
+
+  always_ff @(posedge pf_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pf_bank_q <= 1'b0;
+      pf_slot_q <= 2'd0;
+      pf_word_q <= 4'd0;
+    end else begin
+      pf_bank_q <= pf_bank;
+      pf_slot_q <= pf_slot;
+      pf_word_q <= pf_word;
     end
+  end
+
+  always_ff @(posedge pf_data_clk) begin
+    pf_data_q <= pf_data;
   end
 
   // buffer the prefetched words
@@ -140,7 +155,8 @@ module scanout_partition (
       .word_ready    (word_ready),
       .word_data     (word_data),
       .bank_busy     (lane_bank_busy[lane]),
-      .active        (feed_active)
+      .active        (feed_active),
+      .test_enable   (scan_mode)
     );
 
     // Keep the lane clock running for a few cycles after the last activity,
@@ -181,7 +197,8 @@ module scanout_partition (
       .pixel_valid (pixel_valid[lane]),
       .pixel_ready (pixel_ready[lane]),
       .pixel_data  (pixel_data[lane]),
-      .busy        (decoder_busy)
+      .busy        (decoder_busy),
+      .test_enable (scan_mode)
     );
   end
 
@@ -197,7 +214,8 @@ module scanout_partition (
     .pixel_ready  (pixel_ready),
     .pixel_data   (pixel_data),
     .sd_data      (sd_data),
-    .sd_valid     (sd_valid)
+    .sd_valid     (sd_valid),
+    .test_enable  (scan_mode)
   );
 
   // report banks still being read
