@@ -89,7 +89,9 @@ module decoder_reconstruct (
   logic [9:0]  fixed [3];
 
   logic [29:0] recent [12];
-  logic [29:0] history [32];
+  logic [29:0] history_slot [32];
+  logic [4:0]  history_pointer;
+  logic [4:0]  history_entry;
   logic [5:0]  history_fill;
   logic        history_hit;
   logic [29:0] block_source;
@@ -317,7 +319,7 @@ module decoder_reconstruct (
       case (prepare_mode)
         LOOP_MEDIAN: result[20 - 10 * k +: 10] = median;
         LOOP_BLOCK: result[20 - 10 * k +: 10] = block;
-        LOOP_INDEX: result[20 - 10 * k +: 10] = history_hit ? history[prepare_select][20 - 10 * k +: 10] : 10'd0;
+        LOOP_INDEX: result[20 - 10 * k +: 10] = history_hit ? history_slot[history_entry][20 - 10 * k +: 10] : 10'd0;
         default: result[20 - 10 * k +: 10] = prepare_fixed[k];
       endcase
     end
@@ -370,28 +372,40 @@ module decoder_reconstruct (
     end
   end
 
-  // Shift the history under its own gate
+  // Write the history in place
+  // Position p (0 the newest) is slot (pointer - 1 - p) mod 32, so a load moves only the pointer.
   logic history_load;
-  logic history_clk;
 
   assign history_load = pixel_done && (prepare_mode != LOOP_INDEX);
+  assign history_entry = history_pointer - 5'd1 - prepare_select;
 
-  clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (history_load),
-    .test_enable (test_enable),
-    .gated_clk   (history_clk)
-  );
-
-  always_ff @(posedge history_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 32; i++) begin
-        history[i] <= '0;
-      end
-    end else begin
-      history[0] <= result;
-      for (int i = 1; i < 32; i++) begin
-        history[i] <= history[i - 1];
+      history_pointer <= '0;
+    end else if (history_load) begin
+      history_pointer <= history_pointer + 5'd1;
+    end
+  end
+
+  // Store each slot in latches under a gate of its own
+  // A slot's latches are open for the high phase after the edge of its load. They take recent[0], which loads the same result at that edge, so no other register is needed.
+  // The latches have no reset. Every position read lies below history_fill, which counts only loads, so every slot read has been written.
+  for (genvar slot = 0; slot < 32; slot++) begin : gen_history_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = history_load && (history_pointer == 5'(slot));
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_latch begin
+      if (slot_clk) begin
+        history_slot[slot] <= recent[0];
       end
     end
   end

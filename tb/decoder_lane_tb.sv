@@ -69,6 +69,60 @@ module decoder_lane_tb;
     .test_enable (1'b0)
   );
 
+  // Check the history slots against the shifted history that they replace
+  // The check samples 1 ns after the rising edge, when the cycle has settled and before the bench drives the falling edge.
+  logic [29:0] history_model [32];
+  bit          slot_written [32];
+  logic [4:0]  last_pointer = '0;
+  int          history_reads = 0;
+  int          history_deepest = -1;
+  int          history_fresh = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        slot_written[i] = 1'b0;
+      end
+      last_pointer = '0;
+    end else begin
+      int position;
+      bit loaded;
+      loaded = (u_dut.u_reconstruct.history_pointer != last_pointer);
+
+      // Shift the model on each load, seen as a step of the pointer
+      if (loaded) begin
+        for (int i = 31; i > 0; i--) begin
+          history_model[i] = history_model[i - 1];
+        end
+        history_model[0] = u_dut.u_reconstruct.recent[0];
+        slot_written[last_pointer] = 1'b1;
+      end
+
+      // Compare every index read that the fill count lets through
+      position = int'(u_dut.u_reconstruct.prepare_select);
+      if (u_dut.u_reconstruct.prepare_valid && u_dut.u_reconstruct.prepare_mode == 2'd2 && u_dut.u_reconstruct.history_hit) begin
+        history_reads++;
+        if (position > history_deepest) begin
+          history_deepest = position;
+        end
+        if (position == 0 && loaded) begin
+          history_fresh++;
+        end
+        if (!slot_written[u_dut.u_reconstruct.history_entry]) begin
+          errors++;
+          $display("  history: position %0d reads slot %0d, which was never written", position, u_dut.u_reconstruct.history_entry);
+        end else if (u_dut.u_reconstruct.result !== history_model[position]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("  history: position %0d reads %08h, expected %08h", position, u_dut.u_reconstruct.result, history_model[position]);
+          end
+        end
+      end
+      last_pointer = u_dut.u_reconstruct.history_pointer;
+    end
+  end
+
   // Map the n-th line of the lane's order to a record and line
   function automatic int line_record(int order);
     int block;
@@ -227,6 +281,12 @@ module decoder_lane_tb;
     if (late_encoded != 0) begin
       errors++;
       $display("  encoded records lost cycles against one pixel a cycle");
+    end
+
+    $display("  history: %0d index reads, deepest position %0d, %0d of the newest entry just after its load", history_reads, history_deepest, history_fresh);
+    if (history_reads == 0) begin
+      errors++;
+      $display("  no index read reached the history");
     end
 
     if (errors == 0 && checked == 2 * pixels_in_pass) begin

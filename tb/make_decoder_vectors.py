@@ -14,6 +14,7 @@ IMAGE_KINDS = ("flat", "gradient", "photo", "noise", "edges", "text")
 IMAGE_SEEDS = 2
 PERIODS = (3, 6, 9, 12)
 RANDOM_RECORDS = 10
+PALETTE_PERIODS = (24, 30, 32, 32)
 DAMAGED_KINDS = ("zeros", "ones", "random")
 
 
@@ -60,6 +61,18 @@ def damaged_records(rng):
     return records
 
 
+# Repeat a palette of fallback levels, so that indexed groups reach deep into the history
+# Fallback rebuilds each component as 128 t + 64 exactly, so a repeat finds its pixels in the history.
+def palette_records(rng):
+    records = []
+    for period in PALETTE_PERIODS:
+        pattern = [codec.join(*(128 * rng.randrange(8) + 64 for _ in range(3))) for _ in range(period)]
+        source = [[pattern[x % period] for x in range(codec.SLICE_WIDTH)] for _ in range(codec.SLICE_LINES)]
+        words, _ = codec.encode_record(source, 0, None)
+        records.append((f"palette{period}", words))
+    return records
+
+
 # Count modes and unusual fields over every line of a record
 def census(words, totals):
     above = None
@@ -87,7 +100,7 @@ def main():
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    records = image_records(rng) + periodic_records(rng) + damaged_records(rng)
+    records = image_records(rng) + periodic_records(rng) + damaged_records(rng) + palette_records(rng)
     if len(records) % 4:
         raise SystemExit("the record count must be a multiple of 4 so that every lane size uses all of them")
 
