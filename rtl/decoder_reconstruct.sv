@@ -89,7 +89,7 @@ module decoder_reconstruct (
   logic [9:0]  fixed [3];
 
   logic [29:0] recent [12];
-  logic [29:0] history_slot [32];
+  logic [31:0][29:0] history_slot;
   logic [4:0]  history_pointer;
   logic [4:0]  history_entry;
   logic [5:0]  history_fill;
@@ -388,11 +388,13 @@ module decoder_reconstruct (
   end
 
   // Store each slot in latches under a gate of its own
+  // The slots form a packed vector, because an unpacked array written by latches is read as a memory, which the comparison with the RTL at sign-off cannot map.
   // A slot's latches are open for the high phase after the edge of its load. They take recent[0], which loads the same result at that edge, so no other register is needed.
   // The latches have no reset. Every position read lies below history_fill, which counts only loads, so every slot read has been written.
   for (genvar slot = 0; slot < 32; slot++) begin : gen_history_slot
-    logic slot_load;
-    logic slot_clk;
+    logic        slot_load;
+    logic        slot_clk;
+    logic [29:0] slot_value;
 
     assign slot_load = history_load && (history_pointer == 5'(slot));
 
@@ -405,9 +407,11 @@ module decoder_reconstruct (
 
     always_latch begin
       if (slot_clk) begin
-        history_slot[slot] <= recent[0];
+        slot_value <= recent[0];
       end
     end
+
+    assign history_slot[slot] = slot_value;
   end
 
 endmodule

@@ -56,3 +56,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement and the RTL ties scan_out low, and both test inputs are 0 in functional use"
+
+[[allow]]
+what = "latch"
+names = ["gen_lane*.u_decoder.u_reconstruct.gen_history_slot*.slot_value*"]
+reason = "the decoder lane keeps its pixel history in 32 slots of 30 latches written in place, each slot opened by its own clock gate for the high phase after its load"
