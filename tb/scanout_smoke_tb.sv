@@ -136,27 +136,29 @@ module scanout_smoke_tb;
   end
 
   // APB transfers
+  // Drive and sample on the falling edge, so that no change meets a rising
+  // edge of the gated clocks in the registers
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     apb_psel <= 1'b1;
     apb_pwrite <= 1'b1;
     apb_paddr <= address;
     apb_pwdata <= data;
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     apb_penable <= 1'b1;
-    do @(posedge apb_clk); while (!apb_pready);
+    do @(negedge apb_clk); while (!apb_pready);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     apb_psel <= 1'b1;
     apb_pwrite <= 1'b0;
     apb_paddr <= address;
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     apb_penable <= 1'b1;
-    do @(posedge apb_clk); while (!apb_pready);
+    do @(negedge apb_clk); while (!apb_pready);
     data = apb_prdata;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
@@ -318,7 +320,10 @@ module scanout_smoke_tb;
              case_dir, slices, gram_base, blank_lines, active_lines, frames);
 
     // reset
+    // Release the resets between clock edges, because the gates open during
+    // reset and a release on a rising edge races the first gated edge
     repeat (4) @(posedge apb_clk);
+    @(negedge apb_clk);
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
     apb_rst_n = 1'b1;
