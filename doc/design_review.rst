@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each row
-below is a fault that was shown with a concrete failing case, the fix that
-the plan now carries, and the test or run that covers it. Rows R-1 to R-11
-come from the review of the first plan, rows R-12 to R-16 from a second
-review of the plan and the requirements, and rows R-17 to R-29, under *Spare
-record slots*, from a review of the slots' specification. Test names are
-runs of the top-level testbench (see *Verification*) unless a run record is
-named.
+The plan was reviewed against the requirements before design work. Each of
+rows R-1 to R-29 is a fault that was shown with a concrete failing case, the
+fix that the plan now carries, and the test or run that covers it. Rows R-1
+to R-11 come from the review of the first plan, rows R-12 to R-16 from a
+second review of the plan and the requirements, and rows R-17 to R-29, under
+*Spare record slots*, from a review of the slots' specification. Rows R-30 to
+R-43, under *History storage of release 1.1*, come from a review of the RTL
+and also record the cases that held. Test names are runs of the top-level
+testbench (see *Verification*) unless a run record or a unit bench is named.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,104 @@ and the interface, and in the RTL of commit ``83997e7``, where the runs named in
      - minor
      - Eight is derived from the one- and two-column worst cases with the port bound (at most 2.5 and 7.7 records through spares in one pass). Four columns run at scanout's pace whatever the number of spares.
      - The write-back model's tests (no wait for a spare at one to three columns, four columns in step), and ``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``.
+
+History storage of release 1.1
+------------------------------
+
+Two 32-entry pixel histories changed structure in release 1.1 to save
+standard-cell area. Before they were adopted, a second review of their RTL
+worked concrete cases through both, cycle by cycle. Rows R-30 to R-43 are its
+findings. The decoder lane's history no longer shifts. Its 32
+slots are latches written in place, and a 5-bit pointer that moves on each
+load gives position ``p`` (0 the newest) as slot ``(pointer - 1 - p) mod 32``.
+The encoder line core's history still shifts, but a fill count now replaces
+its clear at the line end. Each row states what the release 1.0 RTL (commit
+``83997e7``) did in the same case. A row of severity none is a case that held.
+
+The decoder rows assume that every slot gate also opens while the reset is
+asserted (``slot_load || !rst_n``), as the other gates of the design do. That
+change is planned, and R-35 and R-36 say what it changes. Figures are from the
+decoder lane bench at ``SLICES`` = 2 and the encoder lane bench, both at seed
+1, and counts of cases are from a monitor that the review added to a copy of
+each bench. A mutant is a copy of the RTL with one change, run on the
+unchanged bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-30 Decoder line start
+     - The last pixel of a line (MAP, ``0C0D0240``) is taken with the pointer at 16 and the fill count at 32. At that edge slot 16 takes it, the pointer moves to 17 and the count returns to 0. Pixels 0 to 2 of the next line load slots 17 to 19, so the count is 3 and the pointer 20. An ICH group with indices 0, 2 and 3 then reads slot 19 (pixel 2), slot 17 (pixel 0) and slot 16. Slot 16 still holds ``0C0D0240``, but index 3 is not below the count, so the pixel is zero. Release 1.0 had the same count and read H[3], which also still held the previous line's last pixel, so the ports see the same pixels. The case held.
+     - none
+     - None needed.
+     - ``make test-decoder`` passes (three ``SLICES`` values, two seeds). At seed 1, 204 index reads land on slots that an earlier line wrote and that the count masks, all of them nonzero, and every pixel is checked at the port. None of them reads exactly at the count, which is R-38.
+   * - R-31 Position 0 just after its write
+     - A MAP pixel with result ``130840D0`` is taken with the pointer at 5. The load of slot 5 is sampled at edge E, where ``recent[0]`` also takes ``130840D0``. Slot 5 is open from E to E + T/2 and closes on that value, and the pointer is 6. The next pixel is ICH with index 0, so it reads slot 6 - 1 - 0 = 5 while the slot is still open, and ``recent[0]`` takes ``130840D0`` at E + T, after slot 5 has closed on the same value. Release 1.0 loaded H[0] at E and read it in the next cycle, with the same result. The case held.
+     - none
+     - None needed.
+     - The bench's history check compares every read below the count with a shifted model. It saw 32 reads of position 0 in the cycle after its load. A mutant whose slots take ``result`` instead of ``recent[0]`` fails it with 7,491 errors.
+   * - R-32 Position 31 and the pointer wrap
+     - With the count at 32 and the pointer at 3, index 31 reads slot 3 - 1 - 31 = 3 (mod 32). That is the slot that the next load overwrites, written 32 loads ago, which is H[31] of release 1.0. When slot 31 is written the pointer wraps to 0, and index 0 then reads slot 31 and index 5 slot 26. The subtraction is 5 bits wide, so the wrap needs no other logic. The slot read for index 31 is never the open one, because only index 0 can be. The case held.
+     - none
+     - None needed.
+     - 56 reads of position 31 with the count at 32, and 1,787 reads whose slot lies across the wrap, all checked against the model. A mutant that drops the ``- 1`` from the slot number fails with 11,387 errors.
+   * - R-33 Load while another slot is read
+     - A MAP pixel is taken with the pointer at 9 while slot 8 is open for the pixel before it. Its result comes from the median of ``recent[0]`` and the line above, and the history selector, which points at slot 9 - 1 - v for the pixel's vector field, is not used. At the next edge slot 9 takes the result and the pointer moves to 10. An ICH pixel with index 2 in the following cycle reads slot 7, which stays closed while slot 9 is open. Release 1.0 shifted its history on the same loads and read H[2], the same pixel. The case held.
+     - none
+     - None needed.
+     - 48 reads of a closed slot in a cycle in which another slot is open, all checked against the model.
+   * - R-34 ICH pixel
+     - Three ICH pixels with indices 4, 4 and 0 are taken with the pointer at 12. They read slots 7, 7 and 11. ``history_load`` is low for each of them, so no slot gate opens, and the pointer and the count stay where they are. The three reads therefore use one pointer, as release 1.0's reads used one unshifted history. The case held.
+     - none
+     - None needed.
+     - The monitor saw no ICH pixel move the pointer. A mutant that loads on ICH pixels too fails with 3,134 errors, and a mutant that keeps the count over the line end fails with 418.
+   * - R-35 Reset and scan of the slots
+     - The latches have no reset. With the planned change every slot gate is open during reset, and the lane clock runs then, because the partition's lane gate enable and the recompress engine's ``lane_enable`` both reset to 1. Each slot therefore takes ``recent[0]`` in every high phase of the reset, and that register is held at zero by its own reset. The gate enable was latched high before the edge that releases the reset, so the slots open once more at that edge, with ``recent[0]`` still zero. After a reset every slot reads zero, as release 1.0's history did. The pointer and the count reset to 0, so every read is masked until a load, and the ports see the same pixels with or without the change. An aborted recompress window resets its lane through the regional reset while ``lane_enable`` is still 1, which clears the slots the same way. In scan mode ``test_enable`` opens every slot each cycle, and the slots follow ``recent[0]``. They are on no scan chain, and functional use has scan mode off. The case held.
+     - none
+     - None for the ports. When the change lands, the comment above the slots should say that they take zero during reset instead of saying only that they have no reset.
+     - The decoder lane bench in the four-state simulator shows 32 of 32 slots unknown after reset without the change and none with it, and it passes with 46,080 pixels both ways. With the change the unit bench passes at every ``SLICES`` value and seed, and the 12 top-level bench runs pass with the figures of before (375 line cycles, 1131 pixels a kilocycle).
+   * - R-36 Slots after a reset that starts low
+     - A simulator whose reset is low from time 0 sees no reset edge. ``recent[0]`` sits behind a gate that opens only on ``pixel_done``, so it keeps its start value through the reset. Built with random start values (Verilator, seed 1), ``recent[0]`` is ``273B352A`` after the reset, and with the planned change all 32 slots take ``273B352A`` instead of zero. The count masks them, so no pixel changes, but the slots do not start at zero as intended.
+     - minor
+     - Open the ``recent`` gate during reset as well (``pixel_done || !rst_n``), in the same change as the slot gates.
+     - With both gates changed, the slots read zero after reset from six random starts. The same bench from random starts fails at seed 2 with and without both changes, with wrong first pixels of a line before any index read, which is outside the history.
+   * - R-37 Timing of the slot write and read
+     - Slot s opens at edge E, the edge at which ``recent[0]`` takes the new pixel, so the latch passes the old value and then the new one. It must hold the new one a setup time before it closes at E + T/2. Static timing pairs the launch at E with the window that E opens, lets the path borrow up to the close, and checks hold of the next launch at E + T against that close. That is the intended zero-cycle transfer, and no exception is needed. The read in the next cycle passes the open latch, but ``recent[0]`` captures at E + T, after the slot has closed on the same value, so the read path is ``recent[0]``, the latch and the 32-way selector back into ``recent[0]`` within one cycle. The only new hold path runs from the slot that opens at E into ``recent[0]`` at E. Like every other path launched at E, it is padded by the hold repair if the clock tree makes it short. The argument held.
+     - none
+     - None needed.
+     - The synthesized partition, timed by OpenSTA at the slow corner with ideal clocks and 0.2 ns uncertainty: the new value reaches the last slot 0.852 ns after E (1.052 ns of the 3.035 ns that may be borrowed), the read path into ``recent[0]`` has +3.506 ns, hold of the next launch +3.536 ns, the new hold path +0.427 ns, and the slot gate enables +4.436 ns. With the planned change the enable from ``core_rst_n`` (3.1 ns input delay) has +2.587 ns, and synthesis adds 36 cells (16,021 to 16,057). The skew between the ``recent`` clock and the 32 slot clocks after the clock tree is unchecked until a layout.
+   * - R-38 Index at the fill count
+     - The decoder lane bench never decodes an ICH index equal to the fill count (0 of 6,251 index reads at seed 1). That is the index that the encoder writes for a zero pixel that only unfilled entries match, such as an all-zero group at the start of a line (indices 0, count 0) or index 3 in R-30. A mutant whose fill compare is ``<=`` instead of ``<`` reads slot ``pointer - 1 - count`` there, which holds the previous line's pixel, yet it passes the bench with 46,080 pixels checked.
+     - minor
+     - Add decoder vectors with an all-zero first group and with a zero pixel that only unfilled entries match after one to ten written groups, so that this mutant fails the unit bench. The RTL needs no change.
+     - None in the unit bench. Of the 12 top-level bench runs only ``random_record`` fails on this mutant, with pixels that should be zero (16 error lines). The runs on encoded images pass it.
+   * - R-39 Encoder line end
+     - Group 29 of a line ends with the count at 32. Its phase 5 returns the count to 0 and writes nothing, because the history gate is closed at group 29. Release 1.0 cleared the 32 entries in the same cycle. The search during group 29 is for the next line's group 0, whose indices are not used, because group 0 is ICH exactly when its three pixels are zero, with index 0 for each. During group 0, group 1's pixels are compared with the count at 0, so each of the 32 entries matches exactly when the pixel is zero, as a cleared entry did. Group 0's phase 5 then writes its pixels and sets the count to 3, unless group 0 is ICH. The case held.
+     - none
+     - None needed.
+     - ``make test-encoder`` passes at seeds 1 to 3, and its history check compares every search row of both cores with a history cleared at every line end (51,570 and 42,660 rows). 573 and 474 line ends, and 5,901 and 5,019 rows at a count of 0 with stale nonzero entries. A mutant that keeps the count over the line end fails with 17,816 errors.
+   * - R-40 Zero pixel against a partly filled history
+     - After groups 0 and 1 of a line, neither ICH, the count is 6, and entries 6 to 31 still hold the previous line's pixels (entry 6 is ``340F01C0``). A zero pixel of group 3 is searched in phase 1 of group 2. Entries 0 to 5 do not match, and entries 6 to 31 give the zero flag, so the row is set from bit 6. If group 2 is not ICH, the row moves three places for group 2's own pixels, and the zero pixel's index is 9. Release 1.0 had zeros in entries 6 to 31 and gave the same row. A nonzero pixel equal to ``340F01C0`` gets no match from entry 6 in either structure. The decoder's count is 9 for that group, so index 9 reads zero. The case held.
+     - none
+     - None needed.
+     - 6,120 and 5,174 zero-pixel rows with a stale nonzero entry at or above the count, and 2,205 and 1,876 rows whose nonzero pixel equals a stale entry. A mutant whose fill compare is ``<=`` fails with 11,717 errors, and one whose count jumps to 32 after 27 with 395.
+   * - R-41 Hit at positions 0 to 2
+     - Group 4, not ICH, writes its pixels 2, 1 and 0 (``3C0F0340``, ``3C0D03C0`` and ``3C0B0340``) into entries 0, 1 and 2 at the edge that ends its phase 5, and the count rises by 3 at the same edge. Group 5 starts at the earliest in the next cycle, and its phase 1 searches group 6's first pixel against these entries. A pixel equal to ``3C0D03C0`` sets bit 1, and at the end of group 5 the row moves three places for group 5's pixels, which gives index 4, or stays at 1 if group 5 is ICH. Release 1.0 had the same entries and the same row. The case held.
+     - none
+     - None needed.
+     - 4,916 and 4,331 rows with a hit in entries 0 to 2, checked against the cleared history.
+   * - R-42 Miss
+     - A nonzero pixel that equals no entry below the count gives a row of zeros, since entries below the count compare unequal and entries at or above it give the zero flag, which is 0. The group cannot be ICH, as in release 1.0. The case held.
+     - none
+     - None needed.
+     - 37,723 and 30,559 rows with a nonzero pixel and no hit, checked against the cleared history.
+   * - R-43 ICH group in the encoder
+     - Group 7 is ICH. Its phase 5 leaves the history gate closed (``!indexed``) and the count unchanged, and the rows found during group 7 for group 8 are taken without the shift of three. Release 1.0 held its history in the same cycle, so the rows are the same. The case held.
+     - none
+     - None needed.
+     - 2,892 and 2,568 ICH groups. A mutant that also writes on ICH groups fails with 6,608 errors.
