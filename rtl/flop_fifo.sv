@@ -17,7 +17,7 @@ module flop_fifo #(
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
 
@@ -46,6 +46,8 @@ module flop_fifo #(
   end
 
   // storage, each entry on its own gated clock
+  // The entries form a packed array, because an unpacked one written under
+  // several clocks is read by the mutant proofs as a memory they cannot model.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 

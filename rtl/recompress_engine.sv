@@ -170,14 +170,14 @@ module recompress_engine (
     .window_base      (window_base)
   );
 
-  logic [19:0] slice_address [SLOTS];
-  logic [8:0]  slice_row [SLOTS];
-  logic [3:0]  slice_column [SLOTS];
-  logic [2:0]  slice_first_line [SLOTS];
-  logic [2:0]  slice_last_line [SLOTS];
-  logic [6:0]  slice_first_x [SLOTS];
-  logic [6:0]  slice_last_x [SLOTS];
-  logic        slice_last [SLOTS];
+  logic [SLOTS-1:0][19:0] slice_address;
+  logic [SLOTS-1:0][8:0] slice_row;
+  logic [SLOTS-1:0][3:0] slice_column;
+  logic [SLOTS-1:0][2:0] slice_first_line;
+  logic [SLOTS-1:0][2:0] slice_last_line;
+  logic [SLOTS-1:0][6:0] slice_first_x;
+  logic [SLOTS-1:0][6:0] slice_last_x;
+  logic [SLOTS-1:0] slice_last;
 
   // Each stage follows the slices with its own sequence number, one bit
   // wider than the slot index.
@@ -204,6 +204,8 @@ module recompress_engine (
   end
 
   // slice table, each slot on its own gated clock
+  // The tables are packed arrays, because unpacked ones written under several
+  // clocks are read by the mutant proofs as memories they cannot model.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clk;
 
@@ -573,9 +575,9 @@ module recompress_engine (
   logic        spare_free;
   logic        spares_empty;
   logic [19:0] spare_base;
-  logic [3:0]  spare_column [SPARES];
-  logic [8:0]  spare_row [SPARES];
-  logic [2:0]  spare_first_line [SPARES];
+  logic [SPARES-1:0][3:0] spare_column;
+  logic [SPARES-1:0][8:0] spare_row;
+  logic [SPARES-1:0][2:0] spare_first_line;
   logic [9:0]  tail_offset;
   logic [9:0]  head_offset;
   logic        take_spare;
