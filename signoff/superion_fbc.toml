@@ -50,6 +50,11 @@ what = "unread_input"
 names = ["apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest register field is WIN_START at bits 22:0, so no write reads the top nine data bits"
 
+[[allow]]
+what = "latch"
+names = ["u_recompress.u_decoder.u_reconstruct.gen_history_slot*.slot_value*"]
+reason = "the recompression path's decoder lane keeps its pixel history in 32 slots of 30 latches written in place, each slot opened by its own clock gate for the high phase after its load"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
