@@ -10,6 +10,12 @@ puts "report: timing of $::env(LEVEL_STAGE) at the slow corner"
 sta::redirect_file_begin $::env(LEVEL_REPORT)
 report_tns -digits 3
 report_worst_slack -max -digits 3
+
+# Report the flops apart, because a write into the history latches borrows
+# time and always shows a slack of zero
+set flop_paths [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins] -sort_by_slack -group_path_count 1]
+puts "worst flop slack max [format %.3f [get_property [lindex $flop_paths 0] slack]]"
+report_checks -path_delay max -to [all_registers -edge_triggered -data_pins] -group_path_count 5 -endpoint_path_count 1 -format end -corner slow
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -corner slow
 report_checks -path_delay max -group_path_count 3 -corner slow -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
