@@ -56,50 +56,56 @@ Sizes
 -----
 
 Utilization is standard-cell and SRAM area over the free core area, which is
-the core less the hardened partitions. The target is 62% at both levels. The
-sizes below follow from the synthesis of the real RTL at ``LANES`` = 1.
+the core less the hardened partitions. The target is 62% at both levels,
+within one point. The sizes below follow from the synthesis of the RTL of
+release 1.1 and from its final layouts (run record *Release 1.1 sign-off*).
 
 ============================================ ============== ==============
 Item                                         Partition      Top
 ============================================ ============== ==============
-Synthesized cells                            23,422         87,083
-Registers                                    3,710          15,239
-Standard-cell area as synthesized            0.357 mm²      1.398 mm²
-Scan flops (+14.5 µm² a register)            +0.054 mm²     +0.221 mm²
-Repair at placement (+5%)                    +0.021 mm²     +0.081 mm²
-Standard-cell area as placed (estimate)      0.432 mm²      1.701 mm²
+Synthesized cells                            16,004         62,937
+Registers, latches among them                3,497, 960     16,037, 960
+Standard-cell area as synthesized            0.268 mm²      1.214 mm²
+Standard-cell area as placed, final          0.340 mm²      1.579 mm²
 SRAM area                                    0.189 mm²      0.518 mm²
-Free core area at 62%                        1.00 mm²       3.58 mm²
+Free core area at 62%                        0.854 mm²      3.382 mm²
 ============================================ ============== ==============
 
-The partition's die is 1170.72 x 861.84 µm. Its width is chosen so that the
+The layout adds about 27% to the partition's cells and 30% to the top's:
+scan flops in place of plain flops (14.5 µm² a register on the chains),
+the clock trees behind the clock gates, and repair, hold and port buffers
+(run records *Area account of release 1.0* and *Area levers of release
+1.1*).
+
+The partition's die is 1170.72 x 748.44 µm. Its width is chosen so that the
 partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
-straps, and so that the top comes out at about 3:1. The core is inset by
-4.80 µm (10 sites) and 3.78 µm (one row), which gives a core 1161.12 µm
-wide. Its height follows from the cells and SRAMs as placed, 0.615 mm² at
-62%, over 1.161 mm, rounded up to a whole row (226 rows, 854.28 µm).
+straps. The core is inset by 4.80 µm (10 sites) and 3.78 µm (one row), which
+gives a core 1161.12 µm wide. Its height follows from the cells and SRAMs as
+placed, 0.530 mm² at 62%, over 1.161 mm, rounded up to a whole row (196
+rows, 740.88 µm), which gives 61.6%.
 
-The top's die is 4788.48 x 1621.62 µm (7.77 mm², 2.95:1). Four partitions at
+The top's die is 4788.48 x 1451.52 µm (6.95 mm², 3.30:1). Four partitions at
 a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
 them on each side. The partitions' y origin is 30.24 µm, a multiple of
 15.12 µm, so that their rows and reserved Metal5 tracks line up with the
-top's. The core height follows from the free area at 62%, 3.67 mm² for
-2.273 mm² of cells and SRAMs, plus the four partitions, 4.04 mm², over the
-core width of 4.779 mm, rounded up to a whole row (427 rows, 1614.06 µm).
-A core two rows lower, sized from the cells of the layout that followed,
-gave a clock tree 1.2 ns deeper, whose variation cost 0.4 ns of setup at
-sign-off, so the taller core was kept (run record *Clean sign-off of both
-levels*). The spare record slots then added 0.11 mm² to the top's cells,
-which the same core holds at 64.3%. A core sized for 62% would be about 32
-µm taller and the die 7.92 mm², further from the outline goal, so the core
-was kept and the top runs 2.3 points over the target, inside the floorplan
-check's margin of 3.
+top's. The core height follows from the free area at 62%, 3.382 mm², plus
+the four partitions, 3.505 mm², over the core width of 4.779 mm. The die
+height, the core and one row above and below it, is then rounded to a
+multiple of 15.12 µm, the least common multiple of the row (3.78 µm) and the
+reserved track period (four Metal5 pitches, 1.68 µm). The reserved tracks
+then lie at the same heights from the die's north and south edges, so that
+a chip may place the block in any orientation. The die is 96 such steps
+(1451.52 µm) with a core of 382 rows, which gives 61.8%.
+
+The width was kept, and with it the ratio of 3.30:1. A partition narrower
+by one strap pitch would bring the top to about 2.9:1, but the top's six
+SRAMs in one row along the north edge span 4.26 mm and would no longer fit
+beside the north pins.
 
 The die sizes are set in ``flow/<level>/config.mk`` (``DIE_AREA``,
 ``CORE_AREA``). Derive them again from each new synthesis with the table
-above. At two lanes a partition the same derivation gave a partition of
-1523.52 x 1360.80 µm and a top of 6220.80 x 2010.96 µm (12.5 mm²).
+above.
 
 Margins and channels
 --------------------
@@ -144,17 +150,20 @@ is therefore
 ================================= ============ ============ ==============
 Figure                            Partition    Top          Budget
 ================================= ============ ============ ==============
-Standard cells as placed, final   0.425 mm²    1.845 mm²
-Weighted sum 4.07 C_p + C_t       1.730 mm²    1.845 mm²    3.02 mm² in all
-Die                               1.009 mm²    7.77 mm²     1.1 and 7 mm²
+Standard cells as placed, final   0.340 mm²    1.579 mm²
+Weighted sum 4.07 C_p + C_t       1.385 mm²    1.579 mm²    3.02 mm² in all
+Die                               0.876 mm²    6.95 mm²     7 mm²
 ================================= ============ ============ ==============
 
-The sum is 3.58 mm², so the block needs 0.56 mm² less of it, 16%. A
-partition counts four times, and the decoder lane stands once in each
-partition and once at the top, so a cell saved in the lane counts 5.07
-times. Run records *Outline attempt 1* to *4* give what was tried. The cell
-figures above come from the layouts of run record *Release sign-off*, whose
-spare record slots added 0.11 mm² to the top's cells.
+The sum is 2.964 mm², within the budget. Release 1.0 had 3.58 mm² (0.427 and
+1.845 mm² as placed). A partition counts four times, and the decoder lane
+stands once in each partition and once at the top, so a cell saved in the
+lane counts 5.07 times. Run records *Outline attempt 1* to *4* give what was
+tried for release 1.0, and *Area levers of release 1.1* what took the 17%
+off: clock gates written in the RTL, the decoder lane's history in latches,
+pixel storage left out of the top's scan chains, registers that the function
+does not need, and the removal of synthesis buffers before the top's
+placement.
 
 The row cutter drops row areas that are less than about 10 µm high, so the
 south channel must stay at least 10 µm taller than the keep-out. A channel of
