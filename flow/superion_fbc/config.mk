@@ -34,8 +34,8 @@ export ADDITIONAL_TYP_LIBS += $(PARTITION_TIMING)_typ.lib
 export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/scanout_partition/final.gds
 
 # Floorplan
-export DIE_AREA = 0 0 4788.48 1451.52
-export CORE_AREA = 4.80 3.78 4783.68 1447.74
+export DIE_AREA = 0 0 4788.48 1436.40
+export CORE_AREA = 4.80 3.78 4783.68 1432.62
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
 # The pins follow the partitions, so the macro script places them.
@@ -75,7 +75,14 @@ export POST_RESIZE_TCL = $(FLOW_COMMON)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/pre_place.tcl
 
 # Clock tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 $(CTS_SKEW_ARGS)
+# Name the tree's cells. Left to pick them, the tree builder kept to the
+# sg13g2_buf_1 family for alike paths to the registers on the gated netlist,
+# which it says adds 30% to the latency, and the flat insertion came to
+# 5.58 ns against 5.1 ns.
+CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+	sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 \
+	-buf_list {$(CTS_CELLS)} $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_place.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
