@@ -236,13 +236,11 @@ Metal5 reserve
 Every fourth Metal5 track is kept empty across the whole block for the
 driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
 and the reserved tracks are the horizontal lines at multiples of 1.68 um from
-the block's origin, 966 of them from y = 0 to y = 1621.62 um. In the
-flattened GDS of the clean sign-off layouts, partitions and SRAMs included,
-none of the 200,303 Metal5 shapes touches a reserved track one wire
-(0.20 um) wide. Place the block with its origin on a multiple of 1.68 um in
-y, so that its reserved tracks continue the chip's. The height, 1621.62 um,
-is not a multiple of 1.68 um, so place the block R0 or MY: mirrored in y
-(MX or R180), its tracks would fall 0.42 um off the chip's.
+the block's origin, 856 of them from y = 0 to y = 1436.40 um. The block's
+height is exactly 855 such periods, so the tracks also lie at multiples of
+1.68 um from its north edge, and the block may be placed in any orientation
+(R0, MY, MX or R180) with its lower edge on a multiple of 1.68 um in y. Its
+reserved tracks then continue the chip's.
 
 Note that the LEF obstructs all of Metal5 over the block, and a chip router
 will not use the reserved tracks there. Draw the gate-timing lines over the

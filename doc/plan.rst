@@ -391,7 +391,14 @@ Each domain has its own reset, asserted asynchronously and released through
 through, so a zero shifted into a synchronizer never resets a domain. Clock
 gates (``sg13g2_slgcp_1``) stop the lanes while scanout is disabled and the
 recompress engine while it is not active, and are transparent when
-``scan_mode`` is 1.
+``scan_mode`` is 1. Inside the units, every bank of three or more registers
+that loads under one enable has a gate of its own in place of a load select
+in front of each flop: 69 gates in a partition and 202 at the top, with its
+decoder lane. A gate in front of registers with a reset also opens while
+that reset is asserted, so that a simulation whose reset starts low still
+applies the reset values. The decoder lane's 32-entry pixel history is
+written in place, 30 latches a slot behind a gate of its own, and is read
+through a write pointer (*Design review*, rows R-30 to R-37).
 
 The synchronized core reset is registered again for each region by a
 ``reset_stage``: the recompress engine, its decoder lane, its encoder lane,
@@ -402,15 +409,15 @@ its own local tree. The crossing logic in the host FIFO and the registers
 keeps the synchronizer's output, and in test mode ``reset_stage`` passes the
 pin's reset through like ``reset_sync``.
 
-Scan is mux-D. Each partition has two chains with ports in its RTL. The top
-has nine chains of its own on ``core_clk``, so that none is more than 10%
-longer than a partition chain, and one each on ``host_clk`` and ``apb_clk``.
-The count is derived in *Floorplan, power grid and clock plan*, section Scan,
-which also lists the encoder lane's pixel storage that the top leaves out of
-scan and gives the reason.
-No chain ends on a synchronizer's first stage. In the ``shift`` mode all
-clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_en``
-and ``scan_mode`` cross the partition boundary as plain buffered wires.
+Scan is mux-D. The history latches are not scanned. Each partition has two
+chains with ports in its RTL. The top has nine chains of its own on
+``core_clk``, so that none is more than 10% longer than a partition chain, and
+one each on ``host_clk`` and ``apb_clk``. The count is derived in *Floorplan,
+power grid and clock plan*, section Scan, which also lists the encoder lane's
+pixel storage that the top leaves out of scan and gives the reason. No chain
+ends on a synchronizer's first stage. In the ``shift`` mode all clocks run at
+20 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` and ``scan_mode``
+cross the partition boundary as plain buffered wires.
 
 The core clock tree is built per level. The partition's tree is balanced at
 its ``core_clk`` pin, and the top balances its own registers and SRAMs against

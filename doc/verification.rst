@@ -481,8 +481,11 @@ Check                               Result
 Sign-off ``design`` and ``bench``   pass at the top
 Sign-off ``coverage``               99.5% of lines, 98.6% of branches at the
                                     top
-Sign-off ``mutants``                26 of 30 caught in the general draw at the
-                                    top and 20 of 20 in its control draw
+Sign-off ``mutants``                23 of 30 caught in the general draw at the
+                                    top (the bar is 26, open in
+                                    ``signoff/pending``) and 20 of 20 in its
+                                    control draw; 29 of 30 and 17 of 20 in
+                                    the partition
 =================================== ============================================
 
 The narrow cases print the rate of each of their four starts (1,287 and 198
@@ -669,6 +672,62 @@ store stuck at 1 (control)           run leaves empty when it is read
 stuck at 0 in the lane clock enable  busy flag and the idle hold cover in
 (control)                            every run
 ==================================== ===========================================
+
+Mutants of release 1.1
+----------------------
+
+The RTL of release 1.1 changed the draws. The top-level testbench is held
+fixed for this release, so no survivor got a better test, and each stands
+on a row of ``signoff/pending``. The top's general draw catches 23 of 30,
+below the bar of 26, which keeps the top at SIGNOFF OPEN. These figures come
+from sign-off runs of the mutants check on the RTL of the release run
+(``signoff run ... --only mutants``):
+
+================================================ =========================================
+Survivor                                         Likely reason, read from the RTL
+================================================ =========================================
+Reset term of the parser's offset gate inverted  the gate then stays open outside reset,
+(top, ``decoder_group_parser`` line 237)         and the offsets load values that no
+                                                 group uses before its own load
+``read_hazard`` stuck at 0 (top,                 as in release 1.0, above
+``recompress_engine`` line 673)
+Bit 0 of the unpacker's slot sum stuck at 1      as in release 1.0
+(top, ``decoder_unpacker`` line 47)
+Reset term of the APB read data gate inverted    ``apb_prdata`` then loads in every
+(top, ``apb_registers`` line 533)                cycle and changes outside transfers,
+                                                 where the bench does not read it
+``staged_address`` of the record buffer never    the staged address is written before
+reset (top, ``record_buffer`` line 139)          every use
+Launch term of the underrun pulse synchronizer   as in release 1.0
+stuck at 1 (top, ``pulse_sync`` line 19)
+Write clock of an input-buffer SRAM inverted     as in release 1.0 (the table above)
+(top, ``sram_2p_256x32`` line 13)
+``clock_enable`` of the lane clock gate never    as in release 1.0
+reset (partition, ``scanout_partition`` line
+164)
+``above_valid`` stuck at 1 (partition,           as in release 1.0
+``decoder_line_store`` line 136)
+``pf_valid_q`` never reset (partition,           as in release 1.0
+``scanout_partition`` line 47)
+A term of the lane gate's enable stuck at 0      as in release 1.0
+(partition, ``scanout_partition`` line 176)
+================================================ =========================================
+
+The gates of release 1.1 open while their reset is asserted, and two of the
+new survivors sit on that term. Note that the bench checks ``apb_prdata``
+only in the cycle that completes a read, which the APB protocol allows, so a
+mutant that changes it at other times survives.
+
+The unit testbenches gained checks with the new structures. The encoder
+lane's bench compares every row of the history search of both lines with a
+model of the history that is cleared at each line end, over 51,570 and
+42,660 rows a seed, more than 7,400 of them for a zero pixel. The decoder
+lane's bench compares every index read with a shifting copy of the history
+and fails on a read of a slot not written since reset. It never reads an
+index equal to the fill count, the case of a zero pixel that only unfilled
+entries match (design review row R-38), so a mutant that compares the index
+with ``<=`` instead of ``<`` passes it. At the top only ``random_record``
+catches that mutant. New decoder vectors for that case are not written yet.
 
 Readings of the specification
 -----------------------------
