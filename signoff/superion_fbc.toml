@@ -1,7 +1,7 @@
 # Superion-FBC top level
 include = "signoff/superion_fbc.limits.toml"
 design = "design.json"
-# The flat top holds about 210,000 cells on 8.1 mm2, so each tool gets twice its usual time
+# The flat top holds about 160,000 cells on 6.9 mm2, so each tool gets twice its usual time
 patience = 2
 
 [files]
