@@ -12,3 +12,6 @@ export CTS_SKEW_ARGS ?= -max_skew 0
 
 # Timing repair on extracted wires, sourced after detailed routing
 export ROUTED_REPAIR_TCL ?= $(CURDIR)/tools/layout/routed_repair.tcl
+
+# Port buffers kept through every repair, for the levels that ask for it
+export PORT_BUFFER_TCL ?= $(CURDIR)/tools/layout/port_buffers.tcl
