@@ -9,6 +9,8 @@ if {[info exists ::env(CLOCK_TRUNK_TCL)] && [file exists $::env(CLOCK_TRUNK_TCL)
   source $::env(CLOCK_TRUNK_TCL)
 }
 
+source $::env(FLOW_COMMON)/port_buffers.tcl
+
 # Repair timing on extracted wires, where the tool has a command for it
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && [file exists $::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)

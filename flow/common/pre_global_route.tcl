@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/padding.tcl
 source $::env(FLOW_COMMON)/route_layers.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 
 # Hold clock trunks to their layers net by net, where the tool has a command for it
 if {[info exists ::env(CLOCK_TRUNK_TCL)] && [file exists $::env(CLOCK_TRUNK_TCL)]} {

@@ -63,6 +63,11 @@ export SCAN_EXCLUDE = u_recompress.u_encoder.u_upper.history[* u_recompress.u_en
 	u_recompress.u_encoder.u_upper.recon_block[* u_recompress.u_encoder.u_lower.recon_block[* \
 	u_recompress.u_encoder.u_upper.u_cost.history[*
 
+# Keep a buffer at every port through the repairs. The logic rebuilding of
+# setup repair folded gram_ready's buffer into the gate behind it, which
+# sign-off's port check refuses.
+export KEEP_PORT_BUFFERS = 1
+
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 0
