@@ -66,9 +66,9 @@ Item                                         Partition      Top
 Synthesized cells                            16,004         62,937
 Registers, latches among them                3,497, 960     16,037, 960
 Standard-cell area as synthesized            0.268 mm²      1.214 mm²
-Standard-cell area as placed, final          0.340 mm²      1.565 mm²
+Standard-cell area as placed, final          0.340 mm²      1.558 mm²
 SRAM area                                    0.189 mm²      0.518 mm²
-Free core area at 62%                        0.854 mm²      3.361 mm²
+Free core area at 62%                        0.854 mm²      3.349 mm²
 ============================================ ============== ==============
 
 The layout adds about 27% to the partition's cells and 30% to the top's:
@@ -77,31 +77,29 @@ the clock trees behind the clock gates, and repair, hold and port buffers
 (run records *Area account of release 1.0* and *Area levers of release
 1.1*).
 
-The partition's die is 1170.72 x 752.22 µm. Its width is chosen so that the
+The partition's die is 1170.72 x 748.44 µm. Its width is chosen so that the
 partition pitch at the top, 1199.52 µm, is a whole number (17) of TopMetal1
 strap pitches, which lines the partitions' supply pins up with the top's
 straps. The core is inset by 4.80 µm (10 sites) and 3.78 µm (one row), which
 gives a core 1161.12 µm wide. Its height follows from the cells and SRAMs as
-placed, 0.530 mm² at 62%, over 1.161 mm, 735.6 µm. A core of one row more
-than that (197 rows, 744.66 µm), at 61.2%, lets the top keep within one
-point of 62% with a die height on its 15.12 µm step (below).
+placed, 0.530 mm² at 62%, over 1.161 mm, 735.6 µm, rounded up to a whole
+row (196 rows, 740.88 µm), which gives 61.5%.
 
-The top's die is 4788.48 x 1436.40 µm (6.88 mm², 3.33:1). Four partitions at
+The top's die is 4788.48 x 1451.52 µm (6.95 mm², 3.30:1). Four partitions at
 a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
 them on each side. The partitions' y origin is 30.24 µm, a multiple of
 15.12 µm, so that their rows and reserved Metal5 tracks line up with the
-top's. The core height follows from the free area at 62%, 3.361 mm², plus
-the four partitions, 3.523 mm², over the core width of 4.779 mm, 1440.2 µm. The die
+top's. The core height follows from the free area at 62%, 3.349 mm², plus
+the four partitions, 3.505 mm², over the core width of 4.779 mm, 1434.2 µm. The die
 height, the core and one row above and below it, is then rounded to a
 multiple of 15.12 µm, the least common multiple of the row (3.78 µm) and the
 reserved track period (four Metal5 pitches, 1.68 µm). The reserved tracks
 then lie at the same heights from the die's north and south edges, so that
-a chip may place the block in any orientation. The die is 95 such steps
-(1436.40 µm) with a core of 378 rows, which gives 63.0%. One step more gave
-61.5% but a clock tree in which a merge buffer's SRAM clock came 0.059 ns
-after one of its capture flops.
+a chip may place the block in any orientation. The die is 96 such steps
+(1451.52 µm) with a core of 382 rows, which gives 61.2%. One step less gave
+63.2%, over the target's point.
 
-The width was kept, and with it the ratio of 3.33:1. A partition narrower
+The width was kept, and with it the ratio of 3.30:1. A partition narrower
 by one strap pitch would bring the top to about 2.9:1, but the top's six
 SRAMs in one row along the north edge span 4.26 mm and would no longer fit
 beside the north pins.
@@ -153,12 +151,12 @@ is therefore
 ================================= ============ ============ ==============
 Figure                            Partition    Top          Budget
 ================================= ============ ============ ==============
-Standard cells as placed, final   0.340 mm²    1.565 mm²
-Weighted sum 4.07 C_p + C_t       1.384 mm²    1.565 mm²    3.02 mm² in all
-Die                               0.881 mm²    6.88 mm²     7 mm²
+Standard cells as placed, final   0.340 mm²    1.558 mm²
+Weighted sum 4.07 C_p + C_t       1.384 mm²    1.558 mm²    3.02 mm² in all
+Die                               0.876 mm²    6.95 mm²     7 mm²
 ================================= ============ ============ ==============
 
-The sum is 2.949 mm², within the budget. Release 1.0 had 3.58 mm² (0.427 and
+The sum is 2.942 mm², within the budget. Release 1.0 had 3.58 mm² (0.427 and
 1.845 mm² as placed). A partition counts four times, and the decoder lane
 stands once in each partition and once at the top, so a cell saved in the
 lane counts 5.07 times. Run records *Outline attempt 1* to *4* give what was

@@ -236,8 +236,8 @@ Metal5 reserve
 Every fourth Metal5 track is kept empty across the whole block for the
 driver's gate-timing lines. Metal5 runs horizontally at a pitch of 0.42 um,
 and the reserved tracks are the horizontal lines at multiples of 1.68 um from
-the block's origin, 856 of them from y = 0 to y = 1436.40 um. The block's
-height is exactly 855 such periods, so the tracks also lie at multiples of
+the block's origin, 865 of them from y = 0 to y = 1451.52 um. The block's
+height is exactly 864 such periods, so the tracks also lie at multiples of
 1.68 um from its north edge, and the block may be placed in any orientation
 (R0, MY, MX or R180) with its lower edge on a multiple of 1.68 um in y. Its
 reserved tracks then continue the chip's.

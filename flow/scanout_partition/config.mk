@@ -23,8 +23,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_ty
 export CORNERS = slow fast
 
 # Floorplan
-export DIE_AREA = 0 0 1170.72 752.22
-export CORE_AREA = 4.80 3.78 1165.92 748.44
+export DIE_AREA = 0 0 1170.72 748.44
+export CORE_AREA = 4.80 3.78 1165.92 744.66
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl

@@ -34,8 +34,8 @@ export ADDITIONAL_TYP_LIBS += $(PARTITION_TIMING)_typ.lib
 export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/scanout_partition/final.gds
 
 # Floorplan
-export DIE_AREA = 0 0 4788.48 1436.40
-export CORE_AREA = 4.80 3.78 4783.68 1432.62
+export DIE_AREA = 0 0 4788.48 1451.52
+export CORE_AREA = 4.80 3.78 4783.68 1447.74
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
 # The pins follow the partitions, so the macro script places them.
