@@ -1,5 +1,95 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 of Superion-FBC is commit ``968d796``. It recovers standard-cell
+area so that the block fits its 7 mm² outline at 62% utilization at both
+levels, with the top-level testbench held fixed. Its figures come from the
+release run, one ``make signoff`` in a clean checkout of that commit (run
+record *Release 1.1 sign-off*). **The release is not signed off**: the
+partition's verdict is SIGNOFF PASS, and the top's is SIGNOFF OPEN, open on its mutant
+score alone (see below), so ``signoff run --release`` was not run. The
+commits after it change only documents and run records.
+
+Changes from release 1.0
+------------------------
+
+- Clock gates written in the RTL in front of every bank of registers that
+  loads under one enable, 69 in a partition and 202 at the top, in place of
+  a load select before each flop. Each gate in front of registers with a
+  reset also opens while the reset is asserted.
+- The decoder lane's 32-entry pixel history is written in place, in 32 slots
+  of 30 latches, each behind its own gate (design review rows R-30 to R-37).
+  The encoder line's history keeps a fill count in place of its clear at the
+  line end (rows R-39 to R-43).
+- The encoder lane's pixel storage (3,000 flops) and the decoder history's
+  latches are left out of the scan chains.
+- Registers that the function does not need are gone (the encoder's copy of
+  ``recon_left``, counters wider than their range, the parser's copies of the
+  line flags), and each spare record slot keeps a slice column in place of a
+  20-bit home address.
+- The flow removes synthesis buffers before the top's placement, names the
+  top's clock-tree cells, keeps a buffer at every top port, and taps each
+  SRAM's clock only under its own clock gate.
+- The dies are 1170.72 x 748.44 µm and 4788.48 x 1451.52 µm. The top's height
+  is a whole number of reserved Metal5 track periods, so a chip may place
+  the block in any orientation.
+- Timing views of the scan shift mode at three corners join the hand-off
+  views, with their readback.
+- The synthesis warnings that reads of ``above_entries``, ``queue_source``,
+  ``sizes`` and ``fields`` can pass the end of their arrays are fixed at
+  their cause.
+
+Results
+-------
+
+================================== ======================= ==========================
+Figure                             Limit                   Release 1.1
+================================== ======================= ==========================
+Setup slack, every mode and corner at least 0              0 at both levels: the history
+                                                           latches' writes borrow time
+Hold slack, every mode and corner  at least 0              partition +0.084 ns, top
+                                                           +0.081 ns
+Line time                          at most 396 cycles      375 cycles
+Strobe to first pixel              16 cycles, constant     16 on every line
+Recompression                      at least 892 pixels a   1131 on the workload; 1045,
+                                   kilocycle               989 and 913 on tall windows
+                                                           of one, two and four columns
+Core skew and insertion, flat      0.7 ns and 5.1 ns       0.630 ns and 3.978 ns
+SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.108 to 0.438 ns earlier
+Static IR drop                     1.5% a level            0.162% and 0.106%
+Power on the workload (estimate)                           144.4 mW (277.5 in 1.0)
+Yield-rule check                   zero at both levels     zero at both levels
+Utilization                        62% at both levels,     61.6% and 61.2%
+                                   within one point
+Outline                            within 7 mm², about 3:1 6.95 mm² (4.79 x 1.45 mm),
+                                                           3.30:1
+Cells as placed                    about 137,000           161,684
+SRAMs                              18                      14
+Longest scan chain                 within 10% of a         1,297 flops against 1,269
+                                   partition chain         (64.85 µs at 20 MHz)
+Mutants, top, general draw         26 of 30                23 of 30 (open)
+================================== ======================= ==========================
+
+Open
+----
+
+- The top's general mutant draw catches 23 of 30 against a bar of 26. The
+  gates and the latch history changed the draw, and the top-level testbench
+  is held fixed for this release, so the seven survivors, three of them from
+  release 1.0, have no better test yet. ``signoff/pending`` lists the score
+  and each survivor, and the partition's four survivors (its draws pass).
+- The block holds 161,684 cells as placed and 14 SRAMs, against about
+  137,000 and 18 in the requirements, at one decoder lane a partition.
+- The top's DRC ran without the kit's extra rules, and part of its RTL
+  comparison rests on random cycles rather than a proof (*Verification*).
+- The decoder lane's unit testbench never reads a history index equal to the
+  fill count (design review row R-38).
+- Where the interface leaves an outcome open, the testbench accepts either
+  reading, and three rules of the spare record slots are exercised by no run
+  (*Verification*).
+
+Release 1.0
+-----------
 
 Release 1.0 of Superion-FBC is commit ``83997e7``: the RTL, the testbench,
 the constraints, the layout flow of both levels and the sign-off
@@ -10,7 +100,7 @@ so ``signoff run --release`` was not run. The commits after it change only
 documents and run records.
 
 Contents
---------
+~~~~~~~~
 
 - ``scanout_partition``, hardened once and placed four times, each with one
   decoder lane (``LANES`` = 1), its previous-line SRAM, the two-port input
@@ -24,7 +114,7 @@ Contents
   *Integration notes*.
 
 Results
--------
+~~~~~~~
 
 ================================== ======================= ==========================
 Figure                             Limit                   Release 1.0
@@ -54,7 +144,7 @@ outline goal alone. The project's checks (reset X, flat clock tree, flat
 timing and scan shift) passed on the same layouts.
 
 Closed
-------
+~~~~~~
 
 - Every unit's RTL at full size, with the spare record slots of design
   review row R-12 and the amended rules of rows R-17 to R-29.
@@ -73,7 +163,7 @@ Closed
   and read back with the open tools (*Integration notes*).
 
 Open
-----
+~~~~
 
 - The top's outline is 7.77 mm² against 7 mm². Four attempts took it from
   8.14 mm², and at 62% utilization at both levels the block would need 16%
@@ -94,7 +184,7 @@ Open
   (*Verification*).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` rebuilds both levels from a clean checkout and runs
 sign-off and the project's checks. ``make handoff`` then writes the views.

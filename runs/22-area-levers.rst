@@ -53,7 +53,8 @@ Decoder history in latches         267,672    1,214,467  0.3219   1.4567   2.767
 ================================== ========== ========== ======== ======== ======== ============
 
 Synthesis areas are in µm² and placed areas in mm². The last row's worst
-setup comes from the same netlists placed at the release 1.1 dies.
+setup comes from an earlier integration of the same levers placed at the
+release 1.1 dies.
 
 Clock gates written in the RTL
   Every bank of registers that loads under one enable now has its own
@@ -142,22 +143,22 @@ Hold and the clock tree
 -----------------------
 
 The gates moved area into the clock tree and into hold repair. At the
-release 1.1 dies the top's final layout has 4,845 clock-tree cells against
-3,001 in release 1.0, and 6,556 hold cells against 1,054. Of these, 2,709
+release 1.1 dies the top's final layout has 4,180 clock-tree cells against
+3,001 in release 1.0, and 4,929 hold cells against 1,054. Of these, 2,524
 delay the D inputs of the encoder's plain flops, the gated shift registers
 of its histories, block-prediction pixels and cost-unit history, where a
 flop feeds the next directly and the layout keeps 0.1 ns of hold margin
-(``HOLD_SLACK_MARGIN``). Most of the rest delay scan inputs between flops
-under different gates. The hold cells are about 0.048 mm² of the top.
-Writing the encoder's histories in place would remove their shift paths.
-It was not done in this release, since the outline was met without it.
-The partition has 1,205 clock-tree cells (671 before) and 609 hold cells.
+(``HOLD_SLACK_MARGIN``), and 964 delay scan inputs between flops under
+different gates. The hold cells are about 0.036 mm² of the top. Writing the
+encoder's histories in place would remove their shift paths. It was not
+done in this release, since the outline was met without it. The partition
+has 1,205 clock-tree cells (671 before) and 609 hold cells.
 
 Result
 ------
 
-At the release 1.1 dies, the final layouts hold 0.3403 mm² of standard
-cells in the partition and 1.5789 mm² at the top, a weighted sum of
-2.964 mm² against the budget of 3.02 mm² (run record *Release 1.1
-sign-off*). From release 1.0's final layouts (0.427 and 1.845 mm²) that is
-20.3% and 14.4% less, 17.2% of the weighted sum.
+At the release 1.1 dies the final layouts hold 0.340 mm² of standard cells
+in the partition and 1.558 mm² at the top, a weighted sum of 2.942 mm²
+against the budget of 3.02 mm² (run record *Release 1.1 sign-off*). From
+release 1.0's final layouts (0.427 and 1.845 mm²) that is 20.4% and 15.6%
+less, 17.8% of the weighted sum.

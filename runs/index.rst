@@ -31,4 +31,7 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``20-area-account.rst``                    partition GDS       —         —   —         —        —   0.427 mm² cells
 ``20-area-account.rst``                    top       GDS       —         —   —         —        —   1.845 mm² cells
 ``21-partial-scan.rst``                    top       GDS       +0.155 ns —   +0.062 ns —        0   1.797 mm² cells
+``22-area-levers.rst``                     both      placement +0.314 ns —   —         —        —   2.767 mm² weighted
+``23-release-1.1-signoff.rst``             partition sign-off  0 ns      0   +0.084 ns —        0   0.876 mm² die
+``23-release-1.1-signoff.rst``             top       sign-off  0 ns      0   +0.081 ns —        0   6.951 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========
