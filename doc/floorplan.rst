@@ -510,32 +510,34 @@ without clock latency, and the port budgets count from the mean arrival.
 Results
 -------
 
-The layouts of the release run, at commit ``83997e7`` (run record *Release
-sign-off*), reached GDS with these figures. Setup
+The layouts of the release run of release 1.1, at commit ``968d796`` (run
+record *Release 1.1 sign-off*), reached GDS with these figures. Setup
 and hold are sign-off's, and the flat figures come from the project checks
 (``doc/checks.rst``). The run records in ``runs/`` give the history.
 
 ==================================== ================= ================= ===============
 Figure                               Partition         Top               Target
 ==================================== ================= ================= ===============
-Die                                  1.009 mm²         7.765 mm²         1.1 and 7 mm²
-Utilization, final                   62.2%             64.3%             62%
-Placed instances without fill        26,385            106,756
-Setup WNS, slow corner               +0.533 ns         +0.144 ns         0 ns
-Hold WNS, every corner               +0.037 ns         +0.051 ns         0 ns
-SRAM lead on its capture registers   0.228 to 0.347 ns 0.134 to 0.330 ns 0.05 to 0.5 ns
+Die                                  0.876 mm²         6.951 mm²         7 mm² in all
+Utilization, final                   61.6%             61.2%             62%, within 1
+Placed instances without fill        20,117            81,216
+Setup WNS, every corner              0 ns              0 ns              0 ns
+Hold WNS, every corner               +0.084 ns         +0.081 ns         0 ns
+SRAM lead on its capture registers   0.108 to 0.397 ns 0.137 to 0.438 ns 0.05 to 0.5 ns
 Router DRC and antenna violations    0                 0                 0
 Yield-rule check                     0 of each rule    0 of each rule    0
 ==================================== ================= ================= ===============
 
-Over the whole chip, the core clock's insertion is 3.416 ns and its skew
-0.330 ns. The flat setup WNS in func at the slow corner is +0.271 ns, and the
-flat hold WNS at the fast corner is +0.044 ns in func and in shift. The top's
-utilization is over 62% because the spare record slots were added to a core
-sized before them (see Sizes). The global-route overflow of these layouts
-was not read. In the layouts signed off before (run records *Partition with input
-diodes, signed off* and *Whole sign-off of the top*) the last pass left 2 and 32
-tracks.
+The setup WNS is zero at both levels because a write into the decoder
+history's latches borrows time from the latch's open phase, and sign-off
+reports the borrowed path with a slack of zero. No other path misses. Over
+the whole chip, the core clock's insertion is 3.978 ns and its skew
+0.630 ns. The flat setup WNS in func at the slow corner is zero for the same
+reason, and the flat hold WNS is +0.238 ns at the slow corner and +0.087 ns
+at the fast corner, in func and in shift. The global-route overflow of these
+layouts was not read. In the layouts signed off before (run records
+*Partition with input diodes, signed off* and *Whole sign-off of the top*)
+the last pass left 2 and 32 tracks.
 
 The overflow that is left lies on gcell edges at SRAM corners, against the
 router's derated capacity, with free tracks on each. A first top run let the

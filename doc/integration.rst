@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Superion-FBC is delivered as one hard block, ``superion_fbc``, of 4788.48 x
-1621.62 um. It holds four placed copies of the hard partition
+1451.52 um. It holds four placed copies of the hard partition
 ``scanout_partition`` in a row along its south edge, and its own logic and six
 SRAMs along the north. This page gives what you need to place the block in a
 chip and connect it. The behaviour at the ports and the registers are
@@ -10,9 +10,8 @@ specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views of the layouts of the clean sign-off of
-commit ``83997e7``, the release run of release 1.0 (run record *Release
-sign-off*). Rerun that
-target on the release views to renew the tables.
+commit ``968d796``, the release run of release 1.1 (run record *Release 1.1
+sign-off*). Rerun that target on the release views to renew the tables.
 
 Hand-off views
 --------------
@@ -54,6 +53,8 @@ Placement and pins
 
 Place the block unrotated (R0, MX, MY or R180), because a turned block would
 lay its reserved Metal5 tracks across the chip's (see *Metal5 reserve*). Its
+height is a whole number of track periods, so each of the four keeps the
+reserve in line. Its
 LEF obstructs Metal1 to TopMetal1 over the whole outline, so a chip route may
 cross the block on TopMetal2 only. Every signal pin lies on an edge. The span
 gives the pin centres along the edge, from the west or south corner:
@@ -61,13 +62,13 @@ gives the pin centres along the edge, from the west or south corner:
 ====== ====== ==== ================== ==========================================================
 Edge   Layer  Pins Span (um)          Ports
 ====== ====== ==== ================== ==========================================================
-North  Metal2 156  2337.12 to 2485.92 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+North  Metal2 156  2337.12 to 2519.52 ``core_clk``, ``core_rst_n``, ``line_strobe``,
                                       ``line_first``, ``gram_*``
-East   Metal3 20   931.14 to 1441.86  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
+East   Metal3 20   814.80 to 1274.70  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
                                       ``scan_out[16:8]``
-South  Metal2 260  53.28 to 4486.08   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
+South  Metal2 260  56.16 to 4486.08   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
                                       ``scan_out[7:0]``
-West   Metal3 121  902.58 to 1470.42  ``host_*``, ``apb_*``, ``scan_in[18:17]``,
+West   Metal3 121  789.18 to 1300.74  ``host_*``, ``apb_*``, ``scan_in[18:17]``,
                                       ``scan_out[18:17]``
 ====== ====== ==== ================== ==========================================================
 
@@ -215,11 +216,11 @@ comes on top of the figures below.
 ================================= ============ ================================
 Figure                            Value        Source
 ================================= ============ ================================
-Static IR drop, partition         0.189%       sign-off, *Release sign-off*
-Static IR drop, top level         0.161%       as above
-Power on the workload, whole      277.5 mW     as above, typical corner
+Static IR drop, partition         0.162%       sign-off, *Release 1.1 sign-off*
+Static IR drop, top level         0.106%       as above
+Power on the workload, whole      144.4 mW     as above, typical corner
 block (estimate)
-of which the four partitions      162.2 mW     4 x 40.55 mW, each partition's
+of which the four partitions      93.9 mW      4 x 23.48 mW, each partition's
 (estimate)                                     own run
 of which the six top SRAMs        5.3 mW       top-level sign-off, per instance
 (estimate)
@@ -260,10 +261,10 @@ crossing.
 ============ ============ ============ ======================================
 Chains       Clock        Flops        Registers
 ============ ============ ============ ======================================
-0 to 7       ``core_clk`` 1,786 or     the partitions, two chains each
-                          1,787 each
-8 to 16      ``core_clk`` 1,759 or     the top's core logic
-                          1,760 each
+0 to 7       ``core_clk`` 1,268 or     the partitions, two chains each
+                          1,269 each
+8 to 16      ``core_clk`` 1,296 or     the top's core logic
+                          1,297 each
 17           ``host_clk`` 72           the host-side registers
 18           ``apb_clk``  333          the APB-side registers
 ============ ============ ============ ======================================
@@ -281,14 +282,18 @@ so the shift views also time the functional inputs and outputs against the
 shift clock. These checks are pessimistic, because a flop takes its scan input
 while ``scan_en`` is high, and they pass all the same.
 
-The longest chain holds 1,787 flops, so one load or unload takes 1,787 shift
-cycles, 89.35 µs at 20 MHz. After release 1.0 the top leaves 3,000 flops of
-the encoder lane's pixel storage out of scan, and chains 8 to 16 hold 1,426
-or 1,427 flops. Your test generator must treat those flops as non-scan cells
-(*Floorplan, power grid and clock plan*, section Scan). The lengths come from the scan shift check of the
-release run at commit ``83997e7`` (run record *Release sign-off*). They change with the RTL, so take the release figures
-from ``make check-scan-shift`` on the release layouts. The flow also reports
-them in its placement log (``scan: chain`` lines).
+The longest chain holds 1,297 flops, so one load or unload takes 1,297 shift
+cycles, 64.85 µs at 20 MHz. Two kinds of storage are not on the chains, and
+your test generator must treat them as non-scan cells: the 960 latches of
+the decoder lane's pixel history, in each partition and in the top's
+recompression lane, and 3,000 flops of the encoder lane's pixel storage at
+the top (*Floorplan, power grid and clock plan*, section Scan). In test mode
+the history's slot gates are open, so its latches follow the lane's last
+pixel register while the clock is high. The lengths come from the scan shift
+check of the release run (run record *Release 1.1 sign-off*). They change
+with the RTL, so take the figures from ``make check-scan-shift`` on the
+release layouts. The flow also reports them in its placement log (``scan:
+chain`` lines).
 
 Readback of the views
 ---------------------
@@ -310,36 +315,38 @@ missing, when a port is left unconstrained, when a group of ports has no
 slack, or when a slack is negative. ``make handoff-readback-shift-selftest``
 shows each of these failures on a copy of the views.
 
-The release run at commit ``83997e7`` gave these figures:
+The release run at commit ``968d796`` gave these figures:
 
 ========================================== ===================== ==================
 Figure                                     Value                 Source
 ========================================== ===================== ==================
-Setup slack, every mode and corner,        +0.533 ns             sign-off
-partition
-Setup slack, every mode and corner, top    +0.144 ns             sign-off
-Hold slack, every mode and corner          +0.037 ns, +0.051 ns  sign-off
+Setup slack, every mode and corner         0 ns at both levels   sign-off
+Hold slack, every mode and corner          +0.084 ns, +0.081 ns  sign-off
 (partition, top)
-Setup slack of both levels as one design   +0.271 ns             flat timing check
-Core clock skew and insertion, flat        0.330 ns, 3.416 ns    clock tree check
+Setup slack of both levels as one design   0 ns                  flat timing check
+Core clock skew and insertion, flat        0.630 ns, 3.978 ns    clock tree check
 ========================================== ===================== ==================
 
-The 559 pins of the LEF (557 signal pins, ``VDD`` and ``VSS``) agree with the
-GDS in name, layer and shape. The worst port slacks by interface are below,
-beside the sign-off slacks of the same run for the same ports. The readback
-figures are estimates from the block's timing views.
+The setup slacks are zero because a write into the decoder history's latches
+borrows time from the latch's open phase, which timing reports as a slack of
+zero. No path misses. The 559 pins of the LEF (557 signal pins, ``VDD`` and
+``VSS``) agree with the GDS in name, layer and shape, and none of the 195,685
+Metal5 shapes of the flattened GDS lies on one of the 865 reserved tracks.
+The worst port slacks by interface are below, beside the sign-off slacks of
+the same run for the same ports. The readback figures are estimates from
+the block's timing views.
 
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.707 (gram_ready)     +0.267   +0.068 (gram_rdata[55]) +0.066
-GRAM           output 86 of 86   2.9 ns  +1.644 (gram_wdata[61]) +1.825   +0.271 (gram_wdata[3])  +0.245
-line strobe    input  2 of 2     2.9 ns  +2.003 (line_first)     +1.573   +0.222 (line_strobe)    +0.204
-source drivers output 244 of 244 2.6 ns  +1.877 (sd_valid[0])    +2.223   +0.378 (sd_valid[2])    +0.350
-host           input  31 of 31   4.4 ns  +1.744 (host_valid)     +1.543   +0.146 (host_pixel[26]) +0.083
-host           output 1 of 1     4.4 ns  +2.460 (host_ready)     +2.640   +0.142 (host_ready)     +0.191
-APB            input  38 of 47   16.0 ns +17.590 (apb_paddr[8])  +17.247  +0.171 (apb_pwdata[13]) +0.097
-APB            output 34 of 34   16.0 ns +22.048 (apb_prdata[2]) +22.175  +0.085 (apb_prdata[29]) +0.143
+GRAM           input  66 of 66   2.9 ns  +0.589 (gram_ready)     +0.056   +0.149 (gram_rdata[47]) +0.188
+GRAM           output 86 of 86   2.9 ns  +1.078 (gram_addr[19])  +1.293   +0.356 (gram_wdata[24]) +0.270
+line strobe    input  2 of 2     2.9 ns  +1.740 (line_strobe)    +1.176   +0.320 (line_first)     +0.345
+source drivers output 244 of 244 2.6 ns  +1.557 (sd_valid[1])    +1.987   +0.276 (sd_data[124])   +0.254
+host           input  31 of 31   4.4 ns  +1.999 (host_pixel[20]) +1.779   +0.157 (host_pixel[14]) +0.081
+host           output 1 of 1     4.4 ns  +2.491 (host_ready)     +2.677   +0.117 (host_ready)     +0.179
+APB            input  38 of 47   16.0 ns +18.928 (apb_paddr[8])  +18.637  +0.164 (apb_pwdata[9])  +0.091
+APB            output 34 of 34   16.0 ns +22.458 (apb_prdata[9]) +22.650  +0.059 (apb_prdata[25]) +0.125
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -348,23 +355,22 @@ the block, so the readback's input setup slacks can be several tenths of a
 nanosecond more optimistic than sign-off's, and its output setup slacks
 smaller, because the chip's port registers sit at the mean insertion of the
 Liberty view. Keep a margin of that size when you time the chip from these
-views.
+views. Note that ``gram_ready`` meets its 2.9 ns budget by 0.056 ns at
+sign-off, the smallest margin of any port.
 
-The shift readback below comes from layouts of both levels rebuilt with the
-flow of commit ``b9b9943`` at 2 layout threads, not from the release run, and
-these layouts have not been through sign-off. The scan ports are ``scan_in``,
-``scan_out``, ``scan_en`` and ``scan_mode``. The untimed inputs are
-``scan_en`` and ``scan_mode`` (held high), the nine unread APB write-data
-bits, and for hold the three resets.
+The shift readback below comes from the shift views of the same layouts. The
+scan ports are ``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``. The
+untimed inputs are ``scan_en`` and ``scan_mode`` (held high), the nine
+unread APB write-data bits, and for hold the three resets.
 
-============ ===== ======= ===================== ====================== =======================
-Ports        Count Budget  Timed (slow, fast)    Setup, slow            Hold, fast
-============ ===== ======= ===================== ====================== =======================
-scan input   21    10 ns   19, 19                +37.316 (scan_in[15])  +0.175 (scan_in[17])
-scan output  19    10 ns   19, 19                +37.483 (scan_out[3])  +0.085 (scan_out[18])
-other input  149   10 ns   140, 137              +33.590 (apb_paddr[8]) +0.068 (gram_rdata[55])
-other output 365   10 ns   365, 365              +37.422 (sd_valid[0])  +0.085 (apb_prdata[29])
-============ ===== ======= ===================== ====================== =======================
+============ ===== ======= =========== ======================= =========== =======================
+Ports        Count Budget  Timed, slow Setup, slow             Timed, fast Hold, fast
+============ ===== ======= =========== ======================= =========== =======================
+scan input   21    10.0 ns 19          +37.190 (scan_in[4])    19          +0.181 (scan_in[18])
+scan output  19    10.0 ns 19          +37.163 (scan_out[0])   19          +0.060 (scan_out[18])
+other input  149   10.0 ns 140         +34.928 (apb_paddr[8])  137         +0.149 (gram_rdata[47])
+other output 365   10.0 ns 365         +36.923 (gram_addr[19]) 365         +0.059 (apb_prdata[25])
+============ ===== ======= =========== ======================= =========== =======================
 
 The worst hold slacks of the other ports equal those of the functional
 readback above, because hold is timed against the same insertion and a zero
@@ -372,8 +378,8 @@ readback above, because hold is timed against the same insertion and a zero
 
 Both routed netlists and their parasitics load without error. The netlists
 leave out the antenna diodes, which the parasitics name (86 in each
-partition and 19 at the top), so the reader warns on their pins and nets
-(290 and 95 warnings) and drops the diodes' small load. Use the GDS for
+partition and 9 at the top), so the reader warns on their pins and nets
+(314 and 31 warnings) and drops the diodes' small load. Use the GDS for
 LVS. The readback found 38 drivers without parasitics in the partition and
 70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
 and unused SRAM outputs.
@@ -384,14 +390,11 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the specification                 7.77 mm² against 7 mm², 212,296 cells against about
-                                                    137,000, 14 SRAMs against 18; the top at 64.3%
-                                                    utilization against 62%
+Block larger than the plan's cell count             161,684 cells against about 137,000, 14 SRAMs against
+                                                    18
+Top's mutant score                                  23 of 30 against 26, with the testbench held fixed
 Top-level DRC without the kit's extra rules         the partition's ran with them
-RTL comparison of the top                           16 of 51,119 points on random cycles, all in the merge
-                                                    buffer's port data
-Reserved Metal5 tracks not shown in the LEF         966 tracks under a whole-layer obstruction
-Block height not a multiple of 1.68 um              place R0 or MY only
-Antenna diodes missing from the routed netlists     86 a partition, 19 at the top
-Shift views not yet from a sign-off run            read back from rebuilt layouts only
+RTL comparison of the top                           24 of 48,576 points on random cycles
+Reserved Metal5 tracks not shown in the LEF         865 tracks under a whole-layer obstruction
+Antenna diodes missing from the routed netlists     86 a partition, 9 at the top
 =================================================== ======================================================

@@ -461,9 +461,10 @@ R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 Results
 -------
 
-On the RTL of commit ``83997e7`` (``LANES`` = 1, with the spare record slots
-and the amended rules of review rows R-17 to R-29) every run passes in
-Verilator. The twelve runs take about 10 s together. ``reset_apb`` (with
+On the RTL of commit ``968d796`` (release 1.1, ``LANES`` = 1, with the spare
+record slots, the amended rules of review rows R-17 to R-29, the clock gates
+and the latch history) every run passes in Verilator, with the figures of
+release 1.0. The twelve runs take about 10 s together. ``reset_apb`` (with
 its case ``reset_copy``), ``back_to_back`` and ``reset_core`` also pass in
 the team simulator.
 
