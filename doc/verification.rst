@@ -480,7 +480,7 @@ Check                               Result
 ``narrow_window_2_px_per_kcycle``   989 (goal 892)
 ``narrow_window_4_px_per_kcycle``   913 (goal 892)
 Sign-off ``design`` and ``bench``   pass at the top
-Sign-off ``coverage``               99.5% of lines, 98.6% of branches at the
+Sign-off ``coverage``               99.5% of lines, 98.7% of branches at the
                                     top
 Sign-off ``mutants``                23 of 30 caught in the general draw at the
                                     top (the bar is 26, open in

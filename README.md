@@ -59,8 +59,9 @@ Closed:
   yield-rule check reports zero at both levels.
 - The RTL of every unit at full size, with the spare record slots of R-12.
   The top-level testbench, held fixed for this release, passes its 12 runs
-  in Verilator with the figures of release 1.0. Coverage is 99.5% of lines and 98.7% of branches at the
-  top.
+  in Verilator with the figures of release 1.0, and `workload`,
+  `reset_core`, `reset_apb` and `back_to_back` pass in the four-state
+  simulator. Coverage is 99.5% of lines and 98.7% of branches at the top.
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL, the latches included.
 - Hand-off views of both levels, with timing views of the scan shift mode,
