@@ -15,6 +15,8 @@ IMAGE_SEEDS = 2
 PERIODS = (3, 6, 9, 12)
 RANDOM_RECORDS = 10
 PALETTE_PERIODS = (24, 30, 32, 32)
+FILL_RECORDS = 4
+FILL_LEADS = 11
 DAMAGED_KINDS = ("zeros", "ones", "random")
 
 
@@ -73,14 +75,50 @@ def palette_records(rng):
     return records
 
 
+# Put all-zero groups behind zero to ten lit groups, so that each zero pixel is indexed at the fill count
+# The last group of every line is lit, so the slot just past the count holds a nonzero pixel of the line before.
+# Lit components stay between 256 and 767, so no lit pixel decodes to zero, even where the line runs out of budget and falls back.
+def fill_records(rng):
+    records = []
+    for number in range(FILL_RECORDS):
+        source = []
+        for y in range(codec.SLICE_LINES):
+            lead = (number * codec.SLICE_LINES + y) % FILL_LEADS
+            plan = [True] * lead + [False]
+            while plan.count(True) < FILL_LEADS - 1:
+                run = min(rng.randrange(1, 4), FILL_LEADS - 1 - plan.count(True))
+                plan += [True] * run + [False]
+            plan += [True] * (codec.GROUPS - len(plan))
+
+            base = [rng.randrange(256, 768) for _ in range(3)]
+            line = []
+            for lit in plan:
+                for _ in range(3):
+                    if lit:
+                        base = [min(767, max(256, value + rng.randrange(-6, 7))) for value in base]
+                        line.append(codec.join(*base))
+                    else:
+                        line.append(0)
+            source.append(line)
+        words, _ = codec.encode_record(source, 0, None)
+        records.append(("fill", words))
+    return records
+
+
 # Count modes and unusual fields over every line of a record
 def census(words, totals):
     above = None
     for y in range(codec.SLICE_LINES):
         slot = words[codec.SLOT_WORDS * y:codec.SLOT_WORDS * (y + 1)]
         trace = codec.line_trace(slot, above)
+        fill = 0
         for group in trace:
             totals[group["mode"]] = totals.get(group["mode"], 0) + 1
+            if group["code"] == codec.MODE_ICH:
+                at_fill = sum(1 for index in group["indices"] if index == fill)
+                totals["ICH at fill"] = totals.get("ICH at fill", 0) + at_fill
+            else:
+                fill = min(codec.HISTORY_SIZE, fill + 3)
             if group["v"] is not None:
                 name = f"BP v={group['v']}"
                 totals[name] = totals.get(name, 0) + 1
@@ -100,7 +138,7 @@ def main():
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    records = image_records(rng) + periodic_records(rng) + damaged_records(rng) + palette_records(rng)
+    records = image_records(rng) + periodic_records(rng) + damaged_records(rng) + palette_records(rng) + fill_records(rng)
     if len(records) % 4:
         raise SystemExit("the record count must be a multiple of 4 so that every lane size uses all of them")
 
@@ -126,6 +164,7 @@ def main():
     print(f"{len(records)} records written to {arguments.out}")
     for name in ("MAP", "BP", "BP v=0", "BP v=1", "BP v=2", "BP v=3", "ICH", "FB", "reserved", "oversize", "past_slot"):
         print(f"  {name:10s} {totals.get(name, 0)} groups")
+    print(f"  {totals.get('ICH at fill', 0)} ICH indices equal to the fill count")
 
 
 if __name__ == "__main__":
