@@ -77,6 +77,8 @@ module decoder_lane_tb;
   int          history_reads = 0;
   int          history_deepest = -1;
   int          history_fresh = 0;
+  int          history_at_fill = 0;
+  int          history_at_fill_stale = 0;
 
   always @(posedge clk) begin
     #1;
@@ -119,6 +121,15 @@ module decoder_lane_tb;
           end
         end
       end
+      // Count taken index reads at the fill count, and those whose slot holds a nonzero pixel of an earlier line
+      if (u_dut.u_reconstruct.pixel_done && u_dut.u_reconstruct.prepare_mode == 2'd2
+          && 6'(u_dut.u_reconstruct.prepare_select) == u_dut.u_reconstruct.history_fill) begin
+        history_at_fill++;
+        if (u_dut.u_reconstruct.history_slot[u_dut.u_reconstruct.history_entry] != '0) begin
+          history_at_fill_stale++;
+        end
+      end
+
       last_pointer = u_dut.u_reconstruct.history_pointer;
     end
   end
@@ -287,6 +298,11 @@ module decoder_lane_tb;
     if (history_reads == 0) begin
       errors++;
       $display("  no index read reached the history");
+    end
+    $display("  history: %0d index reads at the fill count, %0d of them on a slot with an earlier line's nonzero pixel", history_at_fill, history_at_fill_stale);
+    if (history_at_fill == 0) begin
+      errors++;
+      $display("  no index read was at the fill count");
     end
 
     if (errors == 0 && checked == 2 * pixels_in_pass) begin
