@@ -258,7 +258,7 @@ unchanged bench.
      - The decoder lane bench never decodes an ICH index equal to the fill count (0 of 6,251 index reads at seed 1). That is the index that the encoder writes for a zero pixel that only unfilled entries match, such as an all-zero group at the start of a line (indices 0, count 0) or index 3 in R-30. A mutant whose fill compare is ``<=`` instead of ``<`` reads slot ``pointer - 1 - count`` there, which holds the previous line's pixel, yet it passes the bench with 46,080 pixels checked.
      - minor
      - Add decoder vectors with an all-zero first group and with a zero pixel that only unfilled entries match after one to ten written groups, so that this mutant fails the unit bench. The RTL needs no change.
-     - None in the unit bench. Of the 12 top-level bench runs only ``random_record`` fails on this mutant, with pixels that should be zero (16 error lines). The runs on encoded images pass it.
+     - ``make test-decoder``, with four records added after the release run of release 1.1: 660 index reads at the fill count a run, each on a slot that holds an earlier line's nonzero pixel, and the run fails if there are none. The mutant fails all six runs (690 to 696 errors). Of the 12 top-level bench runs only ``random_record`` fails on it.
    * - R-39 Encoder line end
      - Group 29 of a line ends with the count at 32. Its phase 5 returns the count to 0 and writes nothing, because the history gate is closed at group 29. Release 1.0 cleared the 32 entries in the same cycle. The search during group 29 is for the next line's group 0, whose indices are not used, because group 0 is ICH exactly when its three pixels are zero, with index 0 for each. During group 0, group 1's pixels are compared with the count at 0, so each of the 32 entries matches exactly when the pixel is zero, as a cleared entry did. Group 0's phase 5 then writes its pixels and sets the count to 3, unless group 0 is ICH. The case held.
      - none

@@ -82,8 +82,9 @@ Open
   137,000 and 18 in the requirements, at one decoder lane a partition.
 - The top's DRC ran without the kit's extra rules, and part of its RTL
   comparison rests on random cycles rather than a proof (*Verification*).
-- The decoder lane's unit testbench never reads a history index equal to the
-  fill count (design review row R-38).
+- The decoder lane's unit testbench of the release commit never reads a
+  history index equal to the fill count (design review row R-38). Four
+  records added after the release close that gap in the unit bench.
 - Where the interface leaves an outcome open, the testbench accepts either
   reading, and three rules of the spare record slots are exercised by no run
   (*Verification*).

@@ -724,11 +724,13 @@ lane's bench compares every row of the history search of both lines with a
 model of the history that is cleared at each line end, over 51,570 and
 42,660 rows a seed, more than 7,400 of them for a zero pixel. The decoder
 lane's bench compares every index read with a shifting copy of the history
-and fails on a read of a slot not written since reset. It never reads an
-index equal to the fill count, the case of a zero pixel that only unfilled
-entries match (design review row R-38), so a mutant that compares the index
-with ``<=`` instead of ``<`` passes it. At the top only ``random_record``
-catches that mutant. New decoder vectors for that case are not written yet.
+and fails on a read of a slot not written since reset. Four records added
+after the release run read an index equal to the fill count 660 times a run,
+the case of a zero pixel that only unfilled entries match (design review row
+R-38), and the bench fails a run without such a read. A mutant that compares
+the index with ``<=`` instead of ``<`` fails all six runs, where it passed
+the vectors of the release run. At the top only ``random_record`` catches
+it.
 
 Readings of the specification
 -----------------------------

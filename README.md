@@ -80,8 +80,7 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   partition is the count that comes nearest.
 - Where the interface leaves an outcome open, the testbench accepts either
   reading, and three rules of the spare slots are exercised by no run
-  (*Verification*). The decoder lane's unit bench never reads a history
-  index equal to the fill count (design review row R-38).
+  (*Verification*).
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells. The partition's ran with them.
 - Part of the top's RTL comparison rests on random cycles rather than a
