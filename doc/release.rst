@@ -8,7 +8,8 @@ release run, one ``make signoff`` in a clean checkout of that commit (run
 record *Release 1.1 sign-off*). **The release is not signed off**: the
 partition's verdict is SIGNOFF PASS, and the top's is SIGNOFF OPEN, open on its mutant
 score alone (see below), so ``signoff run --release`` was not run. The
-commits after it change only documents and run records.
+commits after it change only documents, run records and the decoder lane's
+unit-bench vectors.
 
 Changes from release 1.0
 ------------------------

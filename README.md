@@ -18,8 +18,9 @@ The top's general mutant draw catches 23 of 30 against 26: the top-level
 testbench is held fixed for this release, so the survivors stand in
 `signoff/pending` until it opens again. The project's checks passed on the
 same layouts. The figures below come from that run (run record *Release 1.1
-sign-off*) unless the last column names another. The release notes are in
-[doc/release.rst](doc/release.rst).
+sign-off*) unless the last column names another. Later commits change
+documents, run records and the decoder lane's unit-bench vectors only. The
+release notes are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
