@@ -83,7 +83,7 @@ strap pitches, which lines the partitions' supply pins up with the top's
 straps. The core is inset by 4.80 µm (10 sites) and 3.78 µm (one row), which
 gives a core 1161.12 µm wide. Its height follows from the cells and SRAMs as
 placed, 0.530 mm² at 62%, over 1.161 mm, 735.6 µm, rounded up to a whole
-row (196 rows, 740.88 µm), which gives 61.5%.
+row (196 rows, 740.88 µm), which gives 61.6%.
 
 The top's die is 4788.48 x 1451.52 µm (6.95 mm², 3.30:1). Four partitions at
 a pitch of 1199.52 µm span 4769.28 µm, and the core leaves 4.80 µm beside
