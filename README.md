@@ -70,7 +70,9 @@ Closed:
   (*Integration notes*).
 - A trial of `.ci/run` in a clean clone of commit `968d796` with an empty
   home folder passed all 31 steps in 22 minutes, and its final DEF files of
-  both levels were byte for byte those of the release run.
+  both levels were byte for byte those of the release run. A second trial,
+  of commit `7c8322e` with the new decoder unit-bench vectors, passed all 31
+  steps in 24 minutes.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The top's general mutant draw catches 23 of 30 against 26, which keeps the
