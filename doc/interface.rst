@@ -400,6 +400,14 @@ All registers are 32 bits at word addresses. Reserved bits read as 0.
 Unmapped addresses read as 0 and end with ``apb_pslverr`` high. Transfers take
 one wait state (``apb_pready`` high in the second cycle of the access phase).
 
+``apb_prdata`` is loaded once in each transfer, at the rising edge that ends
+the first cycle of the access phase. A read loads the register's value of
+that cycle and a write loads 0. At every other edge ``apb_prdata`` keeps its
+value, and it reads 0 from an APB reset until the first transfer after it.
+The read data therefore does not toggle between transfers, which saves power
+in the bus fabric's read multiplexer, and a bus monitor can sample it in any
+cycle.
+
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================

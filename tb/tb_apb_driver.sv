@@ -35,6 +35,28 @@ module tb_apb_driver (
     end
   end
 
+  // read data between transfers
+  // Sample at the falling edge, where the bus and apb_prdata are settled.
+  // apb_prdata may change only at the rising edge that ends the first cycle
+  // of an access phase, and it reads 0 in an APB reset.
+  logic [31:0] held_read_data;
+  bit read_data_known = 1'b0;
+  bit access_cycle = 1'b0;
+  int read_data_changes = 0;
+
+  always @(negedge apb_clk) begin
+    if (apb_rst_n !== 1'b1) begin
+      if (read_data_known && apb_prdata !== 32'h0) fail($sformatf("APB: apb_prdata is %08h during the APB reset", apb_prdata));
+      read_data_known = 1'b1;
+    end else if (read_data_known && !access_cycle && apb_prdata !== held_read_data) begin
+      read_data_changes++;
+      if (read_data_changes <= 4)
+        fail($sformatf("APB: apb_prdata changes from %08h to %08h outside an access phase", held_read_data, apb_prdata));
+    end
+    held_read_data = apb_prdata;
+    access_cycle = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b0;
+  end
+
   // Run one transfer from the next rising edge; 'relaxed' allows extra wait states.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic error, input bit relaxed = 1'b0);
