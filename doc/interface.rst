@@ -185,6 +185,15 @@ no line above. The decode can finish in time when the late line's input
 completes at most 150 cycles after its strobe with ``LANES`` = 2, or 20
 cycles with ``LANES`` = 1, because one lane needs 360 of the 396 cycles.
 
+Each underrun crosses to ``apb_clk`` through a request and acknowledge
+handshake, which holds one more underrun while a request is open. A round
+trip takes about eight APB cycles, far less than a line, so every underrun
+is counted. The handshake stands still while the APB side is in reset. Of
+the underruns during an APB reset, the first two set ``STATUS.UNDERRUN`` and
+are counted once the reset has ended, and any later ones are lost. An
+underrun that is still crossing when the APB reset is asserted can also be
+counted after the reset.
+
 Recompression
 -------------
 

@@ -1027,6 +1027,69 @@ module superion_fbc_tb;
     if (status[UNDERRUN] !== (count != 0)) fail($sformatf("STATUS %08h with UNDERRUN_COUNT %0d", status, count));
     clear_status(32'h10);
     u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after clearing STATUS.UNDERRUN");
+    if (frame_count > 1 && active_lines >= 16) underruns_in_apb_reset();
+  endtask
+
+  // Stretch the fetch of panel line 'line' of the running frame so that it
+  // ends 6 cycles before its strobe, 10 cycles late.
+  task automatic late_line(input int line);
+    longint fetch;
+    wait_cycle(strobe_at(blank_lines + line - 1) + 10);
+    fetch = line_complete[line - 1] - line_fetch_start[line - 1];
+    stall_at(strobe_at(blank_lines + line - 1) + 20, LINE_PERIOD - 6 - int'(fetch));
+  endtask
+
+  // Make two underruns while the APB side is in reset, in one more frame.
+  // Both must be counted once the reset ends, and the second one waits in
+  // the crossing until the first has been acknowledged.
+  task automatic underruns_in_apb_reset();
+    logic [31:0] count;
+    logic [31:0] status;
+    int sure;
+    int shown;
+    int lowest;
+    int highest;
+
+    // one more frame from line_first
+    first_strobe_cycle = -1;
+    generator_frame_target = generator_frames + 1;
+    generator_line = 0;
+    strobe_countdown = 0;
+    strobes_on = 1'b1;
+    wait (first_strobe_cycle >= 0);
+
+    // APB reset from panel line 2 to panel line 13, with lines 5 and 13 late
+    wait_cycle(strobe_at(blank_lines + 2) + 100);
+    sure = underrun_lines_sure;
+    shown = zero_lines_shown;
+    @(posedge apb_clk);
+    #1 apb_rst_n = 1'b0;
+    note("APB reset asserted, two late lines follow");
+    late_line(5);
+    late_line(13);
+    wait_cycle(strobe_at(blank_lines + 13) + 100);
+    sure = underrun_lines_sure - sure;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    window_clear = 1'b1;
+    apb_release_cycle = cycle;
+    note($sformatf("APB reset released, %0d lines late for sure inside it", sure));
+
+    // Read once the crossing has passed both underruns, and before line 14 has ended.
+    repeat (24) @(posedge apb_clk);
+    u_apb.read(UNDERRUN_COUNT_ADDR, count);
+    read_status(status);
+    wait_cycle(strobe_at(blank_lines + 14));
+    shown = zero_lines_shown - shown;
+    lowest = (sure < 2) ? sure : 2;
+    highest = (shown < 2) ? shown : 2;
+    note($sformatf("UNDERRUN_COUNT %0d after the APB reset, %0d lines late for sure and %0d lines blank in it", count, sure, shown));
+    if (sure < 2) fail($sformatf("the stalls in the APB reset made %0d sure underruns, expected 2", sure));
+    if (count < lowest || count > highest)
+      fail($sformatf("UNDERRUN_COUNT %0d after underruns in the APB reset, expected %0d to %0d", count, lowest, highest));
+    if (status[UNDERRUN] !== (count != 0)) fail($sformatf("STATUS %08h with UNDERRUN_COUNT %0d after the APB reset", status, count));
+    wait_strobes_done();
+    clear_status(32'h10);
   endtask
 
   // Start the first window before any strobe, right after configure() has
