@@ -75,6 +75,13 @@ CASES = {
         (1220, 8, 80, 16, "gradient"),
         (320, 16, 40, 8, "photo"),
     ]),
+
+    # An APB reset during a copy home, and a second window at WIN_START 0
+    # that the bench programs and starts in the first APB cycles after it.
+    "reset_apb_start": dict(active=24, frames=4, seed=117, windows=[
+        (1220, 8, 80, 16, "gradient"),
+        (0, 0, 40, 8, "text"),
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])

@@ -1492,6 +1492,121 @@ module superion_fbc_tb;
     whole_frame_after(u_sd.frames_complete);
   endtask
 
+  // Judge a write made in the first cycles after an APB reset by the port.
+  task automatic judge_write_after_apb_reset(input longint write_cycle, input logic refused, input string name);
+    int verdict;
+    string outcome;
+    busy_verdict(write_cycle, 1'b1, verdict);
+    if (verdict == 1 && refused !== 1'b1) fail($sformatf("APB: write of %s performed while the port shows the engine active throughout", name));
+    outcome = (refused === 1'b1) ? "refused" : "performed";
+    note($sformatf("write of %s %s, %0d cycles after the APB reset", name, outcome, write_cycle - apb_release_cycle));
+  endtask
+
+  // Program and start window 1 in the first APB cycles after an APB reset
+  // that cut a copy home. WIN_START keeps its reset value 0, which is the
+  // window's start. A START that is taken waits in the core until the copies
+  // have ended and then runs to DONE. One that is refused leaves no
+  // WIN_ERROR and starts nothing.
+  task automatic run_reset_apb_start();
+    logic [31:0] status;
+    logic [31:0] ignored;
+    logic width_refused;
+    logic height_refused;
+    logic start_refused;
+    longint width_cycle;
+    longint height_cycle;
+    longint start_cycle;
+    int reads_before;
+    int frames_before;
+    bit found;
+    require_spares();
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    wait_check = 1'b1;
+    wait (first_strobe_cycle >= 0);
+
+    // APB reset early in a copy after the last write of window 0
+    start_copy_window(0, 1500);
+    wait_for("copy home after the window's last write", COPY_AFTER_LAST_WRITE, 16, found);
+    @(posedge apb_clk);
+    #1 apb_rst_n = 1'b0;
+    abort_window();
+    window_clear = 1'b1;
+    note($sformatf("APB reset asserted with %0d spares in use", spares_in_use));
+    for_window_slices(0, 1'b1);
+    repeat (4) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_release_cycle = cycle;
+
+    // writes from the first cycle after the release
+    u_apb.transfer(1'b1, WIN_WIDTH_ADDR, window_field(1, 2), ignored, width_refused, 1'b1);
+    width_cycle = cycle;
+    fork
+      judge_write_after_apb_reset(width_cycle, width_refused, "WIN_WIDTH");
+    join_none
+    u_apb.transfer(1'b1, WIN_HEIGHT_ADDR, window_field(1, 3), ignored, height_refused, 1'b1);
+    height_cycle = cycle;
+    fork
+      judge_write_after_apb_reset(height_cycle, height_refused, "WIN_HEIGHT");
+    join_none
+    finish_order.delete();
+    for (int r = window_field(1, 5) / 8; r <= (window_field(1, 5) + window_field(1, 3) - 1) / 8; r++) begin
+      for (int c = window_field(1, 4) / 90; c <= (window_field(1, 4) + window_field(1, 2) - 1) / 90; c++)
+        finish_order.push_back(16 * r + c);
+    end
+    window_waits_for_spares = spares_in_use > 0;
+    u_apb.transfer(1'b1, WIN_CMD_ADDR, 32'd1, ignored, start_refused, 1'b1);
+    start_cycle = cycle;
+    fork
+      judge_write_after_apb_reset(start_cycle, start_refused, "WIN_CMD.START");
+    join_none
+    u_apb.check(WIN_WIDTH_ADDR, (width_refused === 1'b1) ? 32'h0 : window_field(1, 2), "WIN_WIDTH after the write");
+    u_apb.check(WIN_HEIGHT_ADDR, (height_refused === 1'b1) ? 32'h0 : window_field(1, 3), "WIN_HEIGHT after the write");
+    if (window_field(1, 0) != 0) fail("window 1 of the case does not start at WIN_START 0");
+
+    if (start_refused !== 1'b1 && width_refused !== 1'b1 && height_refused !== 1'b1) begin
+      // The START was taken. The window must wait for the copies and end with DONE alone.
+      window_clear = 1'b0;
+      engine_stop_cycle = -1;
+      window_start_cycle[1] = start_cycle;
+      window_first_writeback[1] = writeback_done_cycles.size();
+      host_follows_window(1);
+      read_status(status);
+      if (status[BUSY] !== 1'b1) fail($sformatf("STATUS %08h after a START taken behind the copies of an APB reset, BUSY should be set", status));
+      finish_window(1);
+      check_aborted_slices(0);
+    end else begin
+      // The START was refused or carried a window that does not fit.
+      window_waits_for_spares = 1'b0;
+      read_status(status);
+      if (start_refused === 1'b1 && status[WIN_ERROR] !== 1'b0)
+        fail($sformatf("STATUS %08h after a START refused in the first cycles after an APB reset, WIN_ERROR should stay 0", status));
+      if (start_refused !== 1'b1 && status[WIN_ERROR] !== 1'b1)
+        fail($sformatf("STATUS %08h after a START of a window that does not fit, WIN_ERROR should be set", status));
+      wait_idle(status);
+      check_aborted_slices(0);
+      if (status[DONE] !== 1'b0) fail($sformatf("STATUS %08h once the copies have ended, no window should be done", status));
+
+      // nothing runs for the refused START
+      reads_before = engine_reads;
+      frames_before = u_sd.frames_complete;
+      wait (u_sd.frames_complete > frames_before);
+      if (engine_reads != reads_before) fail($sformatf("GRAM: %0d reads of old records after a refused START", engine_reads - reads_before));
+      read_status(status);
+      if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0) fail($sformatf("STATUS %08h a frame after a refused START", status));
+      note($sformatf("START in the first cycles after the APB reset refused, STATUS %08h", status));
+
+      // The same window, started once BUSY reads 0, runs and ends with DONE alone.
+      configure();
+      clear_status(32'h3e);
+      host_follows_window(1);
+      start_window(1);
+      finish_window(1);
+    end
+  endtask
+
   // finish
 
   task automatic end_run();
@@ -1584,7 +1699,7 @@ module superion_fbc_tb;
   function automatic void later_cases(input string run, ref string names [$]);
     names.delete();
     if (run == "narrow_window") names = '{"narrow_window_1", "narrow_window_2", "narrow_window_4"};
-    if (run == "reset_apb") names = '{"reset_copy"};
+    if (run == "reset_apb") names = '{"reset_copy", "reset_apb_start"};
   endfunction
 
   // main
@@ -1622,7 +1737,8 @@ module superion_fbc_tb;
         run_reset_apb();
         foreach (names[i]) begin
           next_case(names[i]);
-          run_reset_copy();
+          if (names[i] == "reset_apb_start") run_reset_apb_start();
+          else run_reset_copy();
         end
       end
       "gram_stall": run_gram_stall();
@@ -1638,6 +1754,7 @@ module superion_fbc_tb;
       end
       "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
       "reset_copy": run_reset_copy();
+      "reset_apb_start": run_reset_apb_start();
       "back_to_back": run_back_to_back();
       "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
