@@ -1337,6 +1337,8 @@ module superion_fbc_tb;
     int refusals;
     longint limit;
     bit found;
+    int moved_base;
+    int frames_at_ctrl;
     require_spares();
     configure();
     arm_scanout();
@@ -1378,6 +1380,13 @@ module superion_fbc_tb;
     check_aborted_slices(2);
     clear_status(32'h3e);
 
+    // Move the spares off the reset value of SPARE_BASE for this window, so
+    // that the APB reset below leaves the register and the core apart.
+    moved_base = gram_base + slice_count * RECORD_WORDS;
+    u_apb.write(SPARE_BASE_ADDR, moved_base);
+    spare_base = moved_base;
+    note($sformatf("SPARE_BASE moved to 0x%05h", moved_base));
+
     // APB reset early in a copy after the last write of the window, read in the first cycle after it
     start_copy_window(3, 1500);
     wait_for("copy home after the window's last write", COPY_AFTER_LAST_WRITE, 16, found);
@@ -1400,6 +1409,15 @@ module superion_fbc_tb;
       fail($sformatf("APB: STATUS reads %08h, pslverr %b, in the first cycle after the APB reset", data, error));
     u_apb.check(SPARE_BASE_ADDR, SPARE_RESET_BASE, "SPARE_BASE after the APB reset");
 
+    // BUSY does not guard CTRL, so this write goes through while the copy runs.
+    // Its request carries the reset value of SPARE_BASE, which must wait in the
+    // core until the engine is idle, and the reset values of GRAM_BASE and the
+    // line counts, which must be written again before the next line_first.
+    frames_at_ctrl = generator_frames;
+    u_apb.write(CTRL_ADDR, 32'd1);
+    if (copy_spare < 0) fail("the copy ended before the write of CTRL, so no new SPARE_BASE reached the core while it was busy");
+    else note($sformatf("CTRL written while spare %0d is copied, new SPARE_BASE 0x%05h sent to the core", copy_spare, SPARE_RESET_BASE));
+
     // While the copy runs, BUSY refuses SPARE_BASE, the window registers and START.
     refusals = 0;
     judged_write(SPARE_BASE_ADDR, SPARE_RESET_BASE + 'h1000, "SPARE_BASE", refused, refusals);
@@ -1419,8 +1437,12 @@ module superion_fbc_tb;
     note($sformatf("BUSY reads 0 again, %0d copies in all", copies_done));
     check_aborted_slices(3);
 
+    // spares at the new base from here on
+    spare_base = SPARE_RESET_BASE;
+
     // A window started once BUSY reads 0 runs and ends with DONE alone.
     configure();
+    if (generator_frames != frames_at_ctrl) fail("a line_first came between the write of CTRL and the configuration written again");
     u_apb.write(SPARE_BASE_ADDR, SPARE_RESET_BASE);
     clear_status(32'h3e);
     host_follows_window(4);
