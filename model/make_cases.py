@@ -75,6 +75,13 @@ CASES = {
         (1220, 8, 80, 16, "gradient"),
         (320, 16, 40, 8, "photo"),
     ]),
+
+    # An APB reset aborts the first window while the host FIFO holds its
+    # pixels, and the second window must take none of them.
+    "reset_flush": dict(active=16, seed=117, windows=[
+        (100, 0, 40, 16, "text"),
+        (600, 8, 40, 8, "photo"),
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])

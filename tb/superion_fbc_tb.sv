@@ -938,6 +938,7 @@ module superion_fbc_tb;
   endtask
 
   task automatic run_first_frame();
+    int frames_before;
     configure();
     arm_scanout();
     start_strobes(4);
@@ -979,6 +980,27 @@ module superion_fbc_tb;
     blank_lines = int'(params[1]);
     wait_strobes_done();
     if (u_sd.frames_complete != 3) fail($sformatf("%0d whole frames shown, expected the first, the one after the core reset and the last", u_sd.frames_complete));
+
+    // Cut a frame short with a line_first after panel line 9, then show one
+    // frame whole and give it two plain strobes after its last active line.
+    frames_before = u_sd.frames_complete;
+    generator_frame_target = generator_frames + 2;
+    generator_line = 0;
+    strobe_countdown = 0;
+    strobes_on = 1'b1;
+    wait (generator_frames == generator_frame_target - 1 && generator_line == blank_lines + 10);
+    generator_line = 0;
+    note("line_first offered after panel line 9");
+
+    // Hold the frame memory across the line_first, so that panel line 10
+    // arrives only after its frame has ended.
+    u_gram.stall_start = cycle + 200;
+    u_gram.stall_end = cycle + 500;
+    wait (generator_frames == generator_frame_target && generator_line == 0);
+    generator_line = frame_lines - 2;
+    note("two plain strobes offered after the last active line");
+    wait_strobes_done();
+    note($sformatf("%0d whole frames shown after the frame cut short", u_sd.frames_complete - frames_before));
   endtask
 
   task automatic stall_at(input longint start, input int length);
@@ -1429,6 +1451,67 @@ module superion_fbc_tb;
     whole_frame_after(u_sd.frames_complete);
   endtask
 
+  // APB reset while the host FIFO holds pixels of the running window. The
+  // reset must empty the FIFO, so the next window runs right without a host
+  // reset in between.
+  task automatic run_reset_flush();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic error;
+    int accepted_before;
+    int frames_before;
+    bit ready_high;
+    longint limit;
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    wait (first_strobe_cycle >= 0);
+
+    // Let the host run ahead of the engine, then stop it with no write under way.
+    u_host.send_limit = window_pixels_end(0);
+    u_host.gap_percent = 0;
+    accepted_before = u_host.accepted;
+    start_window(0);
+    limit = cycle + 20000;
+    while (!(u_host.accepted - accepted_before >= 150 && !home_write_active() && !spare_write_active()) && cycle < limit)
+      @(posedge core_clk);
+    if (cycle >= limit) fail("the host never ran 150 pixels ahead with no write under way");
+    u_host.send_limit = u_host.next_index;
+    repeat (8) @(posedge host_clk);
+    note($sformatf("host stopped after %0d pixels of window 0", u_host.accepted - accepted_before));
+
+    // APB reset, with the next window's first pixel offered as soon as host_ready rises
+    @(posedge apb_clk);
+    #1 apb_rst_n = 1'b0;
+    abort_window();
+    window_clear = 1'b1;
+    note("APB reset asserted");
+    for_window_slices(0, 1'b1);
+    host_follows_window(1);
+    repeat (8) @(posedge host_clk);
+    ready_high = 1'b0;
+    repeat (8) begin
+      @(posedge host_clk);
+      if (host_ready !== 1'b0) ready_high = 1'b1;
+    end
+    if (ready_high) fail("HOST: host_ready is not low during the APB reset");
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_release_cycle = cycle;
+    u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
+    note("APB reset released");
+
+    wait_idle(status);
+    check_aborted_slices(0);
+    frames_before = u_sd.frames_complete;
+
+    // no host reset here
+    configure();
+    clear_status(32'h3e);
+    run_windows(1, window_count - 1, 1'b0);
+    whole_frame_after(frames_before);
+  endtask
+
   // finish
 
   task automatic end_run();
@@ -1521,7 +1604,7 @@ module superion_fbc_tb;
   function automatic void later_cases(input string run, ref string names [$]);
     names.delete();
     if (run == "narrow_window") names = '{"narrow_window_1", "narrow_window_2", "narrow_window_4"};
-    if (run == "reset_apb") names = '{"reset_copy"};
+    if (run == "reset_apb") names = '{"reset_copy", "reset_flush"};
   endfunction
 
   // main
@@ -1559,7 +1642,8 @@ module superion_fbc_tb;
         run_reset_apb();
         foreach (names[i]) begin
           next_case(names[i]);
-          run_reset_copy();
+          if (names[i] == "reset_flush") run_reset_flush();
+          else run_reset_copy();
         end
       end
       "gram_stall": run_gram_stall();
@@ -1575,6 +1659,7 @@ module superion_fbc_tb;
       end
       "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
       "reset_copy": run_reset_copy();
+      "reset_flush": run_reset_flush();
       "back_to_back": run_back_to_back();
       "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
