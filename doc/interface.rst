@@ -150,6 +150,10 @@ line 0 is fetched during the last blanking line, and the zone of slice row 0
 in which no write home to row 0 can start. Line strobes need to be at least
 396 cycles apart for scanout to keep up. A strobe with ``line_first`` low
 after the last active line is ignored until the next ``line_first``.
+A strobe with ``line_first`` high that comes earlier, during the active
+lines, ends the frame there and starts a new one. The line that was fetched
+for the frame it ends is dropped and never shown, and the new frame is shown
+whole.
 
 During each line the prefetch fetches the next panel line: the 16 slots of
 14 words of that panel line, one from each slice record, into the
