@@ -75,7 +75,8 @@
       "tests/cases/random_record",
       "tests/cases/last_slice",
       "tests/cases/narrow_window",
-      "tests/cases/reset_apb_start"
+      "tests/cases/reset_apb_start",
+      "tests/cases/reset_flush"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
