@@ -989,8 +989,18 @@ module superion_fbc_tb;
     wait_cycle(start + length);
   endtask
 
+  // Stall the fetch of panel line 'line' of frame 'frame' (0 the first of
+  // the run), so that a fetch that takes 'fetch' cycles completes 'after'
+  // cycles after the line's strobe.
+  task automatic stretch_fetch(input int frame, input int line, input int after, input longint fetch);
+    longint start;
+    start = strobe_at(frame * frame_lines + blank_lines + line - 1);
+    stall_at(start + 20, LINE_PERIOD + after - int'(fetch));
+  endtask
+
   task automatic run_gram_stall();
     longint fetch;
+    longint steady_fetch;
     logic [31:0] count;
     logic [31:0] status;
     stall_run = 1'b1;
@@ -1004,8 +1014,22 @@ module superion_fbc_tb;
     // short stall in the fetch of panel line 2
     stall_at(strobe_at(blank_lines + 1) + 40, 100);
 
+    // Stretch the fetches of lines 4 and 6 to end 46 and 45 cycles before
+    // their strobes, and of lines 19, 21 and 23 to end 44 to 42 cycles before.
+    // Near 44 cycles a lane takes the first command of the line in the cycle in
+    // which it reads the last word above for the previous line's last slice.
+    wait_cycle(strobe_at(blank_lines + 3) + 10);
+    steady_fetch = line_complete[3] - line_fetch_start[3];
+    note($sformatf("fetch of line 3 took %0d cycles", steady_fetch));
+    for (int k = 0; k < 2; k++) stretch_fetch(0, 4 + 2 * k, -46 + k, steady_fetch);
+
     // long stall into the fetch of panel line 9
     stall_at(strobe_at(blank_lines + 8) - 100, 300);
+
+    // Line 17 completes 2 cycles after its strobe. It is late but within the
+    // recovery limit, so the lanes decode it without output before line 18.
+    if (active_lines >= 24) stretch_fetch(0, 17, 2, steady_fetch);
+    if (active_lines >= 24) for (int k = 0; k < 3; k++) stretch_fetch(0, 19 + 2 * k, -44 + k, steady_fetch);
 
     // stall past the recovery limit in line 3 of the next frame
     if (frame_count > 1) stall_at(strobe_at(frame_lines + blank_lines + 2) + 10, 520);
@@ -1017,6 +1041,9 @@ module superion_fbc_tb;
       fetch = line_complete[12] - line_fetch_start[12];
       stall_at(strobe_at(frame_lines + blank_lines + 12) + 20, LINE_PERIOD - 6 - int'(fetch));
     end
+
+    // the same recovery from 12 cycles after the strobe of line 20
+    if (frame_count > 1 && active_lines >= 24) stretch_fetch(1, 20, 12, steady_fetch);
     wait_strobes_done();
 
     u_apb.read(UNDERRUN_COUNT_ADDR, count);
