@@ -99,7 +99,8 @@
       "tests/cases/narrow_window_1",
       "tests/cases/narrow_window_2",
       "tests/cases/narrow_window_4",
-      "tests/cases/reset_copy"
+      "tests/cases/reset_copy",
+      "tests/cases/scan_off"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -74,7 +74,8 @@
       "tests/cases/first_frame",
       "tests/cases/random_record",
       "tests/cases/last_slice",
-      "tests/cases/narrow_window"
+      "tests/cases/narrow_window",
+      "tests/cases/scan_off"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -43,6 +43,10 @@ CASES = {
         (630, 8, 90, 8, "noise"),
     ]),
     "first_frame": dict(active=16, blank=3, seed=109),
+
+    # Scanout switched off: core resets with the lanes idle, and a fetch
+    # held up across two frame starts. Walked after first_frame.
+    "scan_off": dict(active=8, frames=10, seed=117),
     "random_record": dict(active=16, seed=110, random_records=[(1, 2), (1, 5), (1, 9), (1, 14)], windows=[
         (470, 10, 40, 4, "text"),
     ]),
