@@ -1429,6 +1429,124 @@ module superion_fbc_tb;
     whole_frame_after(u_sd.frames_complete);
   endtask
 
+  // Runs with scanout switched off
+
+  // Track the reads in transfer order by slice column, so that each word
+  // that gram_rvalid returns can be tied to the partition that takes it.
+  int read_columns [$];
+  bit word_reset_armed = 1'b0;
+  int word_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    int column;
+    int offset;
+    column = -1;
+    if (gram_rvalid === 1'b1 && read_columns.size() > 0) column = read_columns.pop_front();
+    if (core_rst_n === 1'b1 && gram_req === 1'b1 && gram_ready === 1'b1 && gram_we === 1'b0) begin
+      offset = int'(gram_addr) - gram_base;
+      read_columns.push_back((offset >= 0 && offset < slice_count * RECORD_WORDS) ? (offset / RECORD_WORDS) % 16 : -1);
+    end
+
+    // A returned word reaches the boundary register of its partition three edges after gram_rvalid.
+    if (word_reset_edges > 0) begin
+      word_reset_edges--;
+      if (word_reset_edges == 0) begin
+        #1 core_rst_n = 1'b0;
+      end
+    end
+    if (word_reset_armed && column >= 0 && column < 4) begin
+      word_reset_armed = 1'b0;
+      word_reset_edges = 3;
+    end
+  end
+
+  // Switch scanout off from the next line_first and keep the checker out of that frame.
+  task automatic scan_off_next_frame();
+    u_apb.write(CTRL_ADDR, 32'h0);
+    u_sd.armed = 1'b0;
+    note("SCAN_ENABLE cleared, the next frame must stay dark");
+  endtask
+
+  task automatic scan_on_next_frame();
+    u_apb.write(CTRL_ADDR, 32'h1);
+    arm_scanout();
+    note("SCAN_ENABLE set for the next frame");
+  endtask
+
+  task automatic whole_frame();
+    int frames_before;
+    frames_before = u_sd.frames_complete;
+    wait (u_sd.frames_complete > frames_before);
+    note($sformatf("%0d whole frames shown", u_sd.frames_complete));
+  endtask
+
+  // Reset the core in the middle of a dark frame, with every lane idle and
+  // its clock gated, then show a whole frame.
+  task automatic reset_while_dark();
+    int frames_before;
+    frames_before = generator_frames;
+    scan_off_next_frame();
+    wait (generator_frames == frames_before + 1 && generator_line == frame_lines / 2);
+    @(posedge core_clk);
+    #1 core_rst_n = 1'b0;
+    note("core reset asserted in a dark frame");
+    core_cycles(30);
+    release_core_reset();
+    scan_on_next_frame();
+    whole_frame();
+  endtask
+
+  // Reset the core in the cycle in which partition 0 holds a prefetched
+  // word at its boundary, then show a whole frame.
+  task automatic reset_with_word_pending();
+    wait (frame_running && fetch_line_now >= 2);
+    word_reset_armed = 1'b1;
+    wait (core_rst_n === 1'b0);
+    note($sformatf("core reset asserted with a word for partition 0 at its boundary, fetch at panel line %0d", fetch_line_now));
+    core_cycles(30);
+    release_core_reset();
+    arm_scanout();
+    whole_frame();
+  endtask
+
+  // Start two dark frames while the fetch of panel line 0 is held up by the
+  // frame memory, so that the fetch ends in the second one with the frame
+  // count back at its parity. The lanes then take a line with their clocks
+  // gated for many cycles, and the next frame with scanout on must be whole.
+  task automatic restart_during_fetch();
+    int frames_before;
+    frames_before = generator_frames;
+    wait (generator_frames == frames_before + 1);
+    scan_off_next_frame();
+
+    // cut the frame after its blanking lines, twice
+    wait (generator_line == blank_lines);
+    u_gram.stall_start = cycle + 20;
+    u_gram.stall_end = cycle + 20 + 2 * LINE_PERIOD + 100;
+    note($sformatf("gram_ready low for %0d cycles from the fetch of panel line 0", 2 * LINE_PERIOD + 100));
+    generator_line = 0;
+    wait (generator_line == 1);
+    generator_line = 0;
+    wait (generator_line == 1);
+    note("second line_first while the fetch is held");
+
+    // scanout on again from the frame after
+    core_cycles(50);
+    scan_on_next_frame();
+    whole_frame();
+  endtask
+
+  task automatic run_scan_off();
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    whole_frame();
+    reset_while_dark();
+    reset_with_word_pending();
+    restart_during_fetch();
+    stop_strobes_after_frame();
+  endtask
+
   // finish
 
   task automatic end_run();
@@ -1522,6 +1640,7 @@ module superion_fbc_tb;
     names.delete();
     if (run == "narrow_window") names = '{"narrow_window_1", "narrow_window_2", "narrow_window_4"};
     if (run == "reset_apb") names = '{"reset_copy"};
+    if (run == "first_frame") names = '{"scan_off"};
   endfunction
 
   // main
@@ -1564,7 +1683,13 @@ module superion_fbc_tb;
       end
       "gram_stall": run_gram_stall();
       "straddle": run_straddle();
-      "first_frame": run_first_frame();
+      "first_frame": begin
+        run_first_frame();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          run_scan_off();
+        end
+      end
       "last_slice": run_last_slice();
       "narrow_window": begin
         run_narrow_window();
@@ -1575,6 +1700,7 @@ module superion_fbc_tb;
       end
       "narrow_window_1", "narrow_window_2", "narrow_window_4": run_narrow_phases();
       "reset_copy": run_reset_copy();
+      "scan_off": run_scan_off();
       "back_to_back": run_back_to_back();
       "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));
