@@ -1433,11 +1433,14 @@ module superion_fbc_tb;
 
   // Track the reads in transfer order by slice column, so that each word
   // that gram_rvalid returns can be tied to the partition that takes it.
+  // Tracking starts with a case, when no read is outstanding, and only in
+  // the run that needs it, because it slows every cycle.
+  bit track_reads = 1'b0;
   int read_columns [$];
   bit word_reset_armed = 1'b0;
   int word_reset_edges = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk iff track_reads) begin
     int column;
     int offset;
     column = -1;
@@ -1537,6 +1540,7 @@ module superion_fbc_tb;
   endtask
 
   task automatic run_scan_off();
+    track_reads = 1'b1;
     configure();
     arm_scanout();
     start_strobes(1000);
