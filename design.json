@@ -101,7 +101,8 @@
       "tests/cases/narrow_window_4",
       "tests/cases/reset_copy",
       "tests/cases/reset_apb_start",
-      "tests/cases/reset_flush"
+      "tests/cases/reset_flush",
+      "tests/cases/scan_off"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -76,7 +76,8 @@
       "tests/cases/last_slice",
       "tests/cases/narrow_window",
       "tests/cases/reset_apb_start",
-      "tests/cases/reset_flush"
+      "tests/cases/reset_flush",
+      "tests/cases/scan_off"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
