@@ -161,6 +161,10 @@ module scanout_partition (
 
     // Keep the lane clock running for a few cycles after the last activity,
     // so that the previous-line write behind the last pixel still lands.
+    // The line start opens the gate in the cycle in which the feed first
+    // offers the line's command, since the feed is active only from then
+    // and the registered enable would open the gate a cycle too late for a
+    // lane whose clock was stopped.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         decoder_busy_q <= 1'b0;
@@ -173,7 +177,7 @@ module scanout_partition (
         end else if (idle_count != 4'd0) begin
           idle_count <= idle_count - 4'd1;
         end
-        clock_enable <= cfg_scan_enable_q || feed_active || decoder_busy_q || (idle_count != 4'd0);
+        clock_enable <= cfg_scan_enable_q || line_start_q || feed_active || decoder_busy_q || (idle_count != 4'd0);
       end
     end
 
