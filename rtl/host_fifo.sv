@@ -2,6 +2,7 @@
 module host_fifo (
   input  logic        host_clk,
   input  logic        host_rst_n,
+  input  logic        apb_rst_n,
   input  logic        host_valid,
   output logic        host_ready,
   input  logic [29:0] host_pixel,
@@ -53,6 +54,24 @@ module host_fifo (
   assign write_rst_n = scan_mode ? host_rst_n : (host_rst_n && core_up_host);
   assign read_rst_n = scan_mode ? core_rst_n : (core_rst_n && writer_up);
 
+  // host_ready is also low during an APB reset and for the synchronizer
+  // delay after it, as the interface requires. The APB reset input is taken
+  // before the APB domain's own synchronizer, so that host_ready returns as
+  // soon after the last reset as after a host or core reset. The APB reset
+  // only closes the write side: the FIFO keeps its pointers, and the core
+  // empties it through the flush that the reset's window abort starts.
+  logic apb_up_host;
+  logic ready_rst_n;
+
+  sync_cell u_apb_reset_sync (
+    .clk   (host_clk),
+    .rst_n (apb_rst_n),
+    .d     (1'b1),
+    .q     (apb_up_host)
+  );
+
+  assign ready_rst_n = scan_mode ? host_rst_n : (write_rst_n && apb_up_host);
+
   // write side
   logic        accept;
   logic        staged;
@@ -72,12 +91,18 @@ module host_fifo (
 
   // Register host_ready with one entry of margin, so that host_valid only
   // reaches the staging flops and the pointer increment.
-  always_ff @(posedge host_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge host_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       host_ready <= 1'b0;
-      staged <= 1'b0;
     end else begin
       host_ready <= (10'(occupied) + 10'(accept)) <= 10'd255;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      staged <= 1'b0;
+    end else begin
       staged <= accept;
     end
   end

@@ -4,6 +4,7 @@ module recompress_engine (
   input  logic               core_rst_n,
   input  logic               host_clk,
   input  logic               host_rst_n,
+  input  logic               apb_rst_n,
   input  logic               scan_mode,
   input  logic               host_valid,
   output logic               host_ready,
@@ -119,6 +120,7 @@ module recompress_engine (
   host_fifo u_host_fifo (
     .host_clk    (host_clk),
     .host_rst_n  (host_rst_n),
+    .apb_rst_n   (apb_rst_n),
     .host_valid  (host_valid),
     .host_ready  (host_ready),
     .host_pixel  (host_pixel),

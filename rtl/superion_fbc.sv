@@ -163,6 +163,7 @@ module superion_fbc (
     .core_rst_n       (core_reset_n),
     .host_clk         (host_clk),
     .host_rst_n       (host_reset_n),
+    .apb_rst_n        (apb_rst_n),
     .scan_mode        (scan_mode),
     .host_valid       (host_valid),
     .host_ready       (host_ready),

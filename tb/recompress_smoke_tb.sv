@@ -77,6 +77,7 @@ module recompress_smoke_tb;
     .core_rst_n       (core_rst_n),
     .host_clk         (host_clk),
     .host_rst_n       (host_rst_n),
+    .apb_rst_n        (host_rst_n),
     .scan_mode        (1'b0),
     .host_valid       (host_valid),
     .host_ready       (host_ready),
