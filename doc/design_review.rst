@@ -284,3 +284,37 @@ unchanged bench.
      - none
      - None needed.
      - 2,892 and 2,568 ICH groups. A mutant that also writes on ICH groups fails with 6,608 errors.
+
+Faults found by the tests of release 1.2
+----------------------------------------
+
+Release 1.2 added runs to the top-level testbench for the mutant survivors
+and for cases that no run had reached. Two of the new runs failed on the
+release 1.1 RTL (commit ``968d796``). Rows R-44 and R-45 are those faults,
+each fixed at its cause with the run that found it kept. Row R-46 is a case
+found by reasoning while the second fault was fixed, which no run reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-44 Command to a stopped lane
+     - With ``SCAN_ENABLE`` clear, a lane's clock runs only while its feed is active or for 15 cycles after. A fetch of panel line 0 that the frame memory holds across two ``line_first`` strobes ends in a dark frame whose frame count has the fetch's parity, so the line is started. The feed offers the line's first command in the cycle after the line start, but the lane's registered gate enable follows the feed's activity a cycle later, so the stopped lane misses the command while the feed counts it as taken. The lane and its feed are then out of step, and the next lit frame shows zeros on every line, with seven underruns.
+     - major
+     - The line start also opens the lane's gate, so the gate is open in the cycle in which the feed first offers the command.
+     - ``first_frame`` (its ``scan_off`` case) fails on the release 1.1 RTL with 17 errors and passes with the fix.
+   * - R-45 ``host_ready`` in an APB reset
+     - The interface holds ``host_ready`` low while the APB domain is in reset, but the host FIFO took no APB reset, so it went on taking pixels for the window that the reset aborts.
+     - major
+     - The APB reset input passes a two-flop synchronizer on ``host_clk`` and resets ``host_ready`` alone. The FIFO keeps its pointers, and the abort's flush empties it as before.
+     - ``reset_apb`` (its ``reset_flush`` case) fails on the release 1.1 RTL and passes with the fix.
+   * - R-46 Pixel taken just before an APB reset
+     - The flush that an APB reset starts takes its target from the write pointer as the core sees it, about two core cycles after the reset is asserted. A pixel taken in the last host cycle before the reset reaches that pointer up to three core cycles later, so it can stay in the FIFO and be taken as the first pixel of the next window.
+     - minor
+     - None in release 1.2. The case stays open under *Limits of the bench* in the verification guide.
+     - No run. ``reset_flush`` stops the host eight host cycles before the reset.

@@ -153,7 +153,9 @@ after the last active line is ignored until the next ``line_first``.
 A strobe with ``line_first`` high that comes earlier, during the active
 lines, ends the frame there and starts a new one. The line that was fetched
 for the frame it ends is dropped and never shown, and the new frame is shown
-whole.
+whole. A fetch that the frame memory still holds at a second ``line_first``
+is the exception: the block tells frames apart by the parity of their count,
+so it takes that line as the line of the same number in the newest frame.
 
 During each line the prefetch fetches the next panel line: the 16 slots of
 14 words of that panel line, one from each slice record, into the

@@ -586,9 +586,15 @@ window makes 16 reads of old records in the frame after the reset. Its
 ``WIN_ERROR`` part has not been seen to fail, because that RTL sets no
 ``WIN_ERROR`` for a window that fits.
 
-These rules are not exercised by any run: a ``START`` that reaches the core
-in the synchronizer gap after an APB reset, a new ``SPARE_BASE`` that waits
-in the core, and ``host_ready`` during an APB reset. The drop of unstarted
+Three rules of the spare slots that no run of release 1.1 exercised have
+runs in release 1.2 (*Mutants of release 1.2*): a ``START`` written in the
+first APB cycles after an APB reset that cut a copy (``reset_apb_start``), a
+new ``SPARE_BASE`` that waits in the core while the engine is busy
+(``reset_copy``), and ``host_ready`` during an APB reset (``reset_flush``).
+On the RTL of release 1.2 each of the three writes of ``reset_apb_start``
+ends 22 to 59 core cycles after the release and is refused, because
+``BUSY`` shows the core at once, so the path of a ``START`` taken in the
+synchronizer gap is not reached. The drop of unstarted
 copies is exercised only in ``reset_copy``, because no spare is in use at
 the resets of ``reset_host`` and ``reset_apb``. Some end-of-case checks (a
 write to a spare that never finished, spares still in use at the end,
@@ -732,6 +738,125 @@ the index with ``<=`` instead of ``<`` fails all six runs, where it passed
 the vectors of the release run. At the top only ``random_record`` catches
 it.
 
+Mutants of release 1.2
+----------------------
+
+Release 1.2 opened the top-level testbench again and gave the survivors of
+release 1.1 new checks and cases. Two of the new cases failed on the release
+1.1 RTL, and the faults are fixed (design review rows R-44 and R-45). The
+draws change only where an expression's text changed, so the fix of R-44
+moved one partition mutant. The figures come from ``signoff run ... --only
+mutants`` at both levels on commit ``21c876a``, which holds both fixes and
+the new runs:
+
+=========================== ====================== ======================
+Draw                        Release 1.1            Release 1.2
+=========================== ====================== ======================
+Top, general                23 of 30               26 of 30
+Top, control logic          20 of 20               20 of 20
+Partition, general          29 of 30               29 of 30
+Partition, control logic    17 of 20               18 of 20
+=========================== ====================== ======================
+
+Each survivor of release 1.1 now stands as follows. A row that says "no
+input" gives the reason read from the RTL, and the survivor stays on its row
+of ``signoff/pending`` with it:
+
+================================================ =========================================
+Survivor of release 1.1                          Release 1.2
+================================================ =========================================
+Reset term of the APB read data gate inverted    Caught by every run. The interface now
+(top, ``apb_registers`` line 533)                says that ``apb_prdata`` holds between
+                                                 transfers, which saves power in the bus
+                                                 fabric, and the APB driver fails a
+                                                 change outside an access phase at the
+                                                 first transfer of each run.
+Launch term of the underrun pulse synchronizer   Caught by ``gram_stall``, which makes two
+stuck at 1 (top, ``pulse_sync`` line 19)         underruns inside an APB reset and
+                                                 expects ``UNDERRUN_COUNT`` 2 after it.
+                                                 The mutant drops the second and reads 1.
+``staged_address`` of the record buffer never    Set aside by the draw's rule (it changes
+reset (top, ``record_buffer`` line 139)          only a RAM's idle pins), without a new
+                                                 test.
+A term of the lane gate's enable stuck at 0      The enable gained the line start (R-44),
+(partition, ``scanout_partition`` line 176)      so the draw now places mutant 109 in the
+                                                 unpacker, where the proof shows it
+                                                 equivalent. The new ``scan_off`` case
+                                                 starts a line with the lane's clock
+                                                 stopped, which the old enable failed.
+Reset term of the parser's offset gate inverted  No input. The offsets depend only on the
+(top, ``decoder_group_parser`` line 237)         header fields, which load in phase 1,
+                                                 and phase 1 is always followed by phase
+                                                 2, where the offsets load too. A load in
+                                                 any other cycle writes the value already
+                                                 held.
+``read_hazard`` stuck at 0 (top,                 No input. The compare meets two slices of
+``recompress_engine`` line 675)                  one window, whose home addresses differ.
+                                                 The engine clears its slice table
+                                                 between windows, and a window ends only
+                                                 after its last write-back.
+Bit 0 of the unpacker's slot sum stuck at 1      No input. The mutated value feeds the
+(top, ``decoder_unpacker`` line 47)              third subtraction of the word gather,
+                                                 which is taken only for a word 14 or more
+                                                 past the line's first slot. The gather
+                                                 masks such a word to zero, because the
+                                                 first slot steps by 14 mod 6 and stays
+                                                 even.
+Write clock of an input-buffer SRAM inverted     No input. A lane reads a bank only after
+(top, ``sram_2p_256x32`` line 13)                every word of its line has arrived, and
+                                                 the bank is written again only after the
+                                                 lanes have released it.
+``clock_enable`` of the lane clock gate never    No input. Every lane register that needs
+reset (partition, ``scanout_partition`` line     a value after reset takes it
+168)                                             asynchronously. ``scan_off`` resets the
+                                                 core with the lane's clock stopped, and
+                                                 the next frame is whole. Only a
+                                                 simulation whose reset is low from time
+                                                 zero could show the mutant.
+``pf_valid_q`` never reset (partition,           No input. ``scan_off`` resets the core
+``scanout_partition`` line 47)                   with a word at partition 0's boundary.
+                                                 The mutant writes it during the reset
+                                                 into bank 0, slot 0, word 0 of the input
+                                                 buffer, which every fetch into bank 0
+                                                 writes again before a lane reads it.
+``above_valid`` stuck at 1 (partition,           ABOVE_VALID_ROW
+``decoder_line_store`` line 136)
+================================================ =========================================
+
+The runs that release 1.2 added, and what each reaches:
+
+- ``first_frame`` cuts a frame with a ``line_first`` after panel line 9,
+  while the frame memory holds the fetch of line 10, and shows the next frame
+  whole. It then walks the ``scan_off`` case: a core reset in a dark frame, a
+  core reset with a word at partition 0's boundary, and a fetch of panel
+  line 0 that the frame memory holds across two ``line_first`` strobes of
+  dark frames (R-44).
+- ``reset_apb`` walks two more cases. ``reset_apb_start`` asserts the APB
+  reset early in a copy home and writes ``WIN_WIDTH``, ``WIN_HEIGHT`` and
+  ``WIN_CMD.START`` from the first APB cycle after the release. A ``START``
+  that is taken must wait for the copies and end with ``DONE`` alone, and
+  one that is refused must leave no ``WIN_ERROR``. ``reset_flush`` asserts
+  the APB reset while the host FIFO holds 150 pixels of the running window,
+  checks that ``host_ready`` is low during the reset (R-45), and runs the
+  next window without a host reset.
+- ``reset_apb``'s ``reset_copy`` case moves its spares to the first word
+  after the frame and writes ``CTRL`` during the copy after the APB reset,
+  so that the reset value of ``SPARE_BASE`` reaches the core while the
+  engine is busy. The frame memory model fails any access of the new spare
+  area before ``BUSY`` reads 0, and of the old one after it.
+- ``gram_stall`` makes two underruns inside an APB reset, and stretches more
+  fetches so that a late line is decoded without output, and so that a lane
+  takes a command in the cycle of its last read of the line above.
+- The APB driver compares ``apb_prdata`` at every falling APB edge with its
+  value a cycle earlier.
+
+Each new check was seen to fail once. The ``apb_prdata`` check fails on
+mutant 9 of release 1.1, the underrun count on mutant 29, and ``scan_off``
+and the ``host_ready`` check on the release 1.1 RTL. The spare placement
+check of ``reset_copy`` ends with 196 errors when the frame memory model
+moves to the new base at the write of ``CTRL``. In ``gram_stall``, swapping
+the line store's queue index fails the run at line 19.
+
 Readings of the specification
 -----------------------------
 
@@ -747,9 +872,10 @@ reading and accepts nothing else:
   it again.
 - ``STATUS.ABORTED`` after an APB reset may read 0 or 1, because the abort
   can reach the registers while they are still in reset.
-- An aborted window does not empty the host FIFO. ``reset_apb`` therefore
-  pulses the host reset before its next window, to drop the pixels that the
-  aborted window left behind.
+- ``reset_apb`` pulses the host reset before its next window, to drop any
+  pixels that the aborted window left behind. ``reset_flush`` runs the next
+  window after an APB reset without that pulse, and so checks that the APB
+  reset empties the host FIFO, as the interface page says.
 - A frame memory read that was accepted before a core reset returns during
   the reset, which lasts longer than the read latency.
 - ``STATUS.TORN`` is set by the time ``BUSY`` reads 0 after the core reset
@@ -819,7 +945,16 @@ Limits of the bench
   and one far from any. A reset in the first cycles of a write home, or
   within four APB cycles after one ends, is accepted with ``TORN`` at either
   value.
-- The refusal of a ``START`` while ``BUSY`` is 1 is checked only after an APB
-  reset in ``reset_copy`` and with a running window in ``workload``. A
-  ``START`` that reaches the core while the copies of an APB reset still run
-  needs a write in the first cycles after the release, and no run makes it.
+- The refusal of a ``START`` while ``BUSY`` is 1 is checked after an APB
+  reset in ``reset_copy`` and ``reset_apb_start`` and with a running window
+  in ``workload``. ``reset_apb_start`` writes from the first APB cycle after
+  the release, and every write is refused, so a ``START`` that the core takes
+  while the copies of an APB reset still run is not reached.
+- A pixel taken in the last host cycle before an APB reset can reach the
+  core's write pointer after the flush has taken its target, and then be
+  taken as the first pixel of the next window (design review row R-46). No
+  run sends a pixel that close to an APB reset.
+- A fetch that the frame memory holds across two ``line_first`` strobes ends
+  in a frame whose count has the fetch's parity, and the line is then started
+  as the line of the same number of that frame. ``scan_off`` makes this only
+  in dark frames, where nothing is shown.
