@@ -1137,8 +1137,45 @@ module superion_fbc_tb;
     if (count < lowest || count > highest)
       fail($sformatf("UNDERRUN_COUNT %0d after underruns in the APB reset, expected %0d to %0d", count, lowest, highest));
     if (status[UNDERRUN] !== (count != 0)) fail($sformatf("STATUS %08h with UNDERRUN_COUNT %0d after the APB reset", status, count));
+    if (active_lines >= 24) clears_across_underruns(count);
     wait_strobes_done();
     clear_status(32'h10);
+    u_apb.check(UNDERRUN_COUNT_ADDR, 32'h0, "UNDERRUN_COUNT after the last clear");
+  endtask
+
+  // Clear STATUS.UNDERRUN again and again while panel lines 15 to 23 arrive
+  // late, reading STATUS and then UNDERRUN_COUNT after each clear. A clear
+  // and its two reads take nine APB cycles, and each line's clears start one
+  // APB cycle later than the line before, so that one of the nine underruns
+  // reaches the APB side in the cycle of a clear.
+  // A clear that meets an underrun may restart the count with that underrun
+  // or be lost to it, but UNDERRUN must never read 1 with a count of 0.
+  task automatic clears_across_underruns(input logic [31:0] count_before);
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] previous;
+    int seen;
+    previous = count_before;
+    seen = 0;
+    u_gram.stall_start = strobe_at(blank_lines + 14) + 20;
+    u_gram.stall_end = strobe_at(blank_lines + 23) + 20;
+    note("gram_ready low from the fetch of panel line 15 to the strobe of line 23, STATUS.UNDERRUN cleared around each strobe");
+    for (int i = 0; i < 9; i++) begin
+      wait_cycle(strobe_at(blank_lines + 15 + i) - 50);
+      repeat (i + 1) @(posedge apb_clk);
+      for (int k = 0; k < 5; k++) begin
+        u_apb.write(STATUS_ADDR, 32'h10);
+        u_apb.read(STATUS_ADDR, status);
+        u_apb.read(UNDERRUN_COUNT_ADDR, count);
+        if (status[UNDERRUN] === 1'b1 && count == 0)
+          fail($sformatf("STATUS %08h after a clear of UNDERRUN, then UNDERRUN_COUNT 0", status));
+        else if (count > 1 && !(status[UNDERRUN] === 1'b1 && count == previous + 1))
+          fail($sformatf("UNDERRUN_COUNT %0d after a clear of UNDERRUN, expected 0 or 1, or %0d if the clear met an underrun", count, previous + 1));
+        if (count != 0) seen++;
+        previous = count;
+      end
+    end
+    note($sformatf("%0d clears of UNDERRUN followed by a count of 1 or more", seen));
   endtask
 
   // Start the first window before any strobe, right after configure() has
