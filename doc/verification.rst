@@ -398,6 +398,16 @@ line of the slice row must be right, or after it, so that the rest of the
 row must be blank. ``UNDERRUN_COUNT`` must lie between
 the number of lines that are late for sure and the number of blank lines.
 
+In the last frame of ``gram_stall``, ``gram_ready`` stays low from the fetch
+of panel line 15 to the strobe of line 23, so nine lines in a row are late.
+Around each of their strobes the bench writes 1 to ``STATUS.UNDERRUN`` and
+then reads ``STATUS`` and ``UNDERRUN_COUNT``, five times over in groups of
+nine APB cycles, and it starts each line's groups one APB cycle later than
+those of the line before. One of the nine underruns therefore reaches the APB
+side in the cycle of a clear. After every clear, ``UNDERRUN`` must not read 1
+with a count of 0, and the count must be 0 or 1, or the count before the
+clear plus one if the clear met an underrun.
+
 Figures
 -------
 
