@@ -447,6 +447,10 @@ Offset  Name               Access Reset      Fields
                                              write of 1 to ``STATUS.UNDERRUN``
 ======= ================== ====== ========== ===========================================
 
+An underrun that reaches the APB side in the cycle of a write that clears
+``STATUS.UNDERRUN`` is not lost: ``UNDERRUN`` stays set and
+``UNDERRUN_COUNT`` restarts at 1.
+
 The bits of ``STATUS`` are set as follows. The sticky bits 1 to 5 are
 cleared by writing 1.
 

@@ -404,9 +404,10 @@ Around each of their strobes the bench writes 1 to ``STATUS.UNDERRUN`` and
 then reads ``STATUS`` and ``UNDERRUN_COUNT``, five times over in groups of
 nine APB cycles, and it starts each line's groups one APB cycle later than
 those of the line before. One of the nine underruns therefore reaches the APB
-side in the cycle of a clear. After every clear, ``UNDERRUN`` must not read 1
-with a count of 0, and the count must be 0 or 1, or the count before the
-clear plus one if the clear met an underrun.
+side in the cycle of a clear. After every clear the count must be 0 or 1,
+and ``UNDERRUN`` must not read 1 with a count of 0. Changing the
+count's restart to 0 in that cycle fails the run, and so does a clear that
+is lost. The final count read after the last clear must be 0.
 
 Figures
 -------

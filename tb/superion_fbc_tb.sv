@@ -1148,8 +1148,8 @@ module superion_fbc_tb;
   // and its two reads take nine APB cycles, and each line's clears start one
   // APB cycle later than the line before, so that one of the nine underruns
   // reaches the APB side in the cycle of a clear.
-  // A clear that meets an underrun may restart the count with that underrun
-  // or be lost to it, but UNDERRUN must never read 1 with a count of 0.
+  // A clear that meets an underrun restarts the count at 1 with UNDERRUN
+  // set, so every read after a clear gives a count of 0 or 1.
   task automatic clears_across_underruns(input logic [31:0] count_before);
     logic [31:0] status;
     logic [31:0] count;
@@ -1169,8 +1169,8 @@ module superion_fbc_tb;
         u_apb.read(UNDERRUN_COUNT_ADDR, count);
         if (status[UNDERRUN] === 1'b1 && count == 0)
           fail($sformatf("STATUS %08h after a clear of UNDERRUN, then UNDERRUN_COUNT 0", status));
-        else if (count > 1 && !(status[UNDERRUN] === 1'b1 && count == previous + 1))
-          fail($sformatf("UNDERRUN_COUNT %0d after a clear of UNDERRUN, expected 0 or 1, or %0d if the clear met an underrun", count, previous + 1));
+        else if (count > 1)
+          fail($sformatf("UNDERRUN_COUNT %0d after a clear of UNDERRUN, expected 0 or 1 (%0d before it)", count, previous));
         if (count != 0) seen++;
         previous = count;
       end
