@@ -868,6 +868,44 @@ check of ``reset_copy`` ends with 196 errors when the frame memory model
 moves to the new base at the write of ``CTRL``. In ``gram_stall``, swapping
 the line store's queue index fails the run at line 19.
 
+Coverage of release 1.2
+-----------------------
+
+Sign-off's coverage check on commit ``21c876a`` counts 99.7% of lines and
+99.0% of branches at the top, and 99.5% and 99.0% in the partition. Each
+point that no run reaches is listed below, with its test or the reason that
+no input reaches it:
+
+======================================== ==============================================
+Point (line, branch)                     Test or reason
+======================================== ==============================================
+``apb_registers`` line 491, the count's  ``gram_stall`` since release 1.2: a clear of
+restart at 1 when a clear meets an       ``STATUS.UNDERRUN`` meets an underrun (see
+underrun                                 *Underrun* above). The run of commit
+                                         ``21c876a`` was made before this stimulus.
+``host_fifo`` lines 54, 55 and 73,       No input in function. ``scan_mode`` is 0
+``reset_stage`` line 21, ``reset_sync``  in function, and the bench holds it there.
+line 24: the reset bypass of scan mode   The bypass is exercised by the project's scan
+                                         shift simulation on the routed netlists.
+``window_walker`` line 103 and           No input. These are the default branches of
+``recompress_engine`` line 1091          the state machines, for codes that no
+                                         transition gives.
+``recompress_engine`` line 470, the      No input. The merge buffer's ready falls two
+encode command taken before its slice    edges after the encoder takes a slice's last
+stream                                   pixel, and the encoder's ready only once the
+                                         slice's last output word has been popped, so
+                                         the stream is always sent first or together.
+                                         A probe over all 12 runs found 39 slices sent
+                                         together, 102 with the stream first and none
+                                         with the command first.
+``decoder_unpacker`` line 56, the clamp  No input. The parser forces a fallback group
+of a bit pointer past the slot           whenever the bits left would not hold the
+                                         rest of the line, so the pointer stays inside
+                                         the slot's 896 bits for any record.
+LANE_FEED_ROW
+SD_FORMATTER_ROW
+======================================== ==============================================
+
 Readings of the specification
 -----------------------------
 
