@@ -398,6 +398,89 @@ line of the slice row must be right, or after it, so that the rest of the
 row must be blank. ``UNDERRUN_COUNT`` must lie between
 the number of lines that are late for sure and the number of blank lines.
 
+Lane timing margins
+~~~~~~~~~~~~~~~~~~~
+
+Two branches of the scanout path stay unreached in every run, and the
+partition's mutant of ``above_valid`` stuck at 1 (``decoder_line_store`` line
+136) survives. Each of them needs a lane that falls behind its input or its
+output, and with ``LANES`` = 1 the line timing leaves no legal input that
+makes it fall behind, so no run was added for them. The cycle counts were
+read from the RTL and measured with probes in a copy of the RTL over the
+twelve runs, and over ``gram_stall`` with its stretches moved to the limits.
+``S`` is the cycle in which ``scanout_control`` holds the registered strobe,
+and the formatter needs the line's first two pixels at ``S + 15``.
+
+The lane decodes one pixel in every cycle. A line decoded without output
+takes 359 cycles from its first pixel to its last, and the first pixel
+reaches the formatter 15 cycles after the line start reaches the lane's feed.
+The line start reaches the feed 3 cycles after the bank's last word is in,
+and 2 cycles after a late line is decided.
+
+The formatter's miss with no drop pending (``sd_formatter`` line 122, the
+final ``else``) needs a shown line whose pixel is not in the FIFO when the
+bus needs it. An on-time line is complete by ``S - 20``, so its first pixel
+is in the FIFO by ``S - 2``. A late line that is still decoded is decided at
+``S + 17`` at the latest (``LATE_LIMIT``), so its last pixel comes at ``S +
+393`` and the next line's first pixel at ``S + 394``, before that line needs
+it at ``S + 411``. After its first pixel the lane keeps pace with the bus, and
+in the runs the FIFO held 8 pixels at every bus cycle in the first 340
+cycles of a shown line. One cycle past either limit makes the line an
+underrun or breaks the slice row.
+
+The feed's second command slot (``lane_feed`` line 122, the ``else``) needs
+the next line's start to reach the feed before the lane has taken the last
+slice command of the line before. The lane holds two slices at most, so it
+takes the command of slice 3 when pixel 179 leaves it. A shown line runs at
+most 12 pixels ahead of the bus (the formatter's 8 and the lane's output
+queue of 4), which puts that command at ``S + 185``. A late line that is
+still decoded takes it 194 cycles after its start, so by ``S + 213``. The
+next line's fetch waits for the strobe and starts at ``S + 2`` at the
+earliest, and its 224 words take at least 228 cycles to return, so its start
+reaches the feed at ``S + 233`` at the earliest.
+
+The line store's wait (``pick_load && group_valid && !above_valid`` in
+``decoder_reconstruct``) needs a pixel pair whose word of the line above is
+not yet in the store's queue. A slice command reaches the store and the
+parser in the same cycle. The store reads the first word in the next cycle,
+or one later behind a pair write, and has it in its queue three cycles
+after the read. The parser needs the slice's first record words, which the
+feed reads in halves from the input buffer only from the line start on. The
+command of a later slice is taken while the store still reads the slice
+before, so its reads follow without a gap. Within a slice the store's single
+port takes one pair write and one read for every two pixels, and a stalled
+reconstruct stops its picks and its writes together while the reads go on.
+The mutant therefore takes the same words in the same cycles as the RTL.
+
+The table gives the smallest margins. The first pixel's lead counts from its
+arrival in the formatter to the bus cycle that needs it, and the line start's
+from the last slice command of the line before.
+
+============================ ============================================ ==========
+Margin                       Where it is smallest                         Cycles
+============================ ============================================ ==========
+First pixel of a shown line  on-time line complete at ``S - 20``, or the  17
+                             line after a late line decided at ``S + 17``
+\                            line 21 of ``gram_stall``, after line 20     20
+                             was decided at ``S + 14``
+\                            steady scanout                               44
+Next line start              after a late line decided at any time up to  30
+                             ``S + 17``
+\                            steady scanout                               51
+Word above at a slice start  line 23 of ``gram_stall``, whose command     6
+                             comes in the cycle of the last read above
+                             for the line before
+\                            other runs                                   7
+\                            the recompress engine's decoder              8
+============================ ============================================ ==========
+
+The queue of words above held at least one word at every pick of every run
+(21,600 picks a partition in ``gram_stall``).
+
+If you change ``RELEASE_CYCLES``, ``LATE_LIMIT``, the formatter's depth or the
+lane's output queue, measure these margins again, because each of them sets
+one of the leads above.
+
 Figures
 -------
 
@@ -706,8 +789,8 @@ Write clock of an input-buffer SRAM inverted     as in release 1.0 (the table ab
 ``clock_enable`` of the lane clock gate never    as in release 1.0
 reset (partition, ``scanout_partition`` line
 164)
-``above_valid`` stuck at 1 (partition,           as in release 1.0
-``decoder_line_store`` line 136)
+``above_valid`` stuck at 1 (partition,           no legal input makes the reconstruct
+``decoder_line_store`` line 136)                 wait for it (*Lane timing margins*)
 ``pf_valid_q`` never reset (partition,           as in release 1.0
 ``scanout_partition`` line 47)
 A term of the lane gate's enable stuck at 0      as in release 1.0
