@@ -15,8 +15,3 @@ source $::env(FLOW_COMMON)/port_buffers.tcl
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && [file exists $::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }
-
-# Route again the nets that the level lists, after the repair's reroute
-if {[info exists ::env(REROUTE_NETS)] && $::env(REROUTE_NETS) ne ""} {
-  source $::env(FLOW_COMMON)/reroute_nets.tcl
-}

@@ -102,8 +102,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/pre_place.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_detail_route.tcl
 export ROUTED_HOLD_MARGIN = 0.05
-# net11370 drives header_offset[1] of the recompress decoder's parser to its
-# loads. After the routed repair, extraction from the DEF found it open at its
-# driver (run record Release 1.2 sign-off), so it is routed again from nothing.
-export REROUTE_NETS = net11370
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
