@@ -230,22 +230,10 @@ check-scan-shift-cut: $(addprefix check-scan-export-,$(LEVELS))
 	grep -q 'scanout_partition scan_in\[[01]\] corrupted its pattern' $(SCAN_BUILD)/broken/judge.log
 	@echo "== the scan check failed on the cut chain, as it should"
 
-# Open nets in the router's own extraction
-# This stands in for sign-off's parasitics check at the top, whose reading of
-# the DEF takes one routed net as open (signoff/pending).
-.PHONY: check-open-nets check-open-nets-selftest
-
-checks: check-open-nets
+# Self-test of the open-net finder that the layout flow runs on each final DEF
+.PHONY: check-open-nets-selftest
 
 check-selftest: check-open-nets-selftest
-
-check-open-nets:
-	@for level in $(LEVELS); do \
-	  spef=$(call layout_results,$$level)/6_final.spef; \
-	  test -s $$spef || { echo "FAIL: $$spef is missing, lay out $$level first"; exit 1; }; \
-	  python3 checks/open_nets.py $$spef || exit 1; \
-	done
-	@echo "== no open net in the router's extraction of either level"
 
 check-open-nets-selftest:
 	python3 checks/test_open_nets.py

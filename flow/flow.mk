@@ -10,6 +10,12 @@ LAYOUT_CORES ?= 8
 LAYOUT_PLATFORM := ihp-sg13g2
 
 layout_results = $(LAYOUT_HOME)/$(1)/results/$(LAYOUT_PLATFORM)/$(1)/base
+
+# Views for the extraction that checks each final DEF as OpenROAD reads it
+DEF_ORDER_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+DEF_ORDER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
 layout_sdc = $(or $(LEVEL_SDC),$(CURDIR)/flow/$(1)/func.sdc)
 layout_netlist = $(or $(LEVEL_NETLIST),$(CURDIR)/build/$(1)/synth.v)
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -91,10 +97,12 @@ layout-abstract-$(1): $(if $(ABSTRACT_SOURCE),layout-seed-$(1),layout-final-$(1)
 	cp $(call layout_results,$(1))/$(1)_shift_slow.lib $(call layout_results,$(1))/$(1)_shift_typ.lib \
 		$(call layout_results,$(1))/$(1)_shift_fast.lib build/$(1)/
 
-# Copy the results for sign-off
+# Copy the results for sign-off, with the wires of any net that OpenROAD's
+# DEF reader would take as open written in order
 layout-results-$(1): layout-final-$(1)
 	mkdir -p build/$(1)
-	cp $(call layout_results,$(1))/6_final.def build/$(1)/final.def
+	python3 flow/order_def_wires.py $(call layout_results,$(1))/6_final.def build/$(1)/final.def \
+		$(DEF_ORDER_RULES) $(DEF_ORDER_LEFS) $(if $(filter superion_fbc,$(1)),$(CURDIR)/build/scanout_partition/scanout_partition.lef)
 	cp $(call layout_results,$(1))/6_final.gds build/$(1)/final.gds
 	cp $(call layout_results,$(1))/6_final.v build/$(1)/final.v
 
