@@ -296,6 +296,22 @@ padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.
 
+The DEF for sign-off
+--------------------
+
+Sign-off reads each level's final DEF with OpenROAD. On the top of release
+1.2 that reader joined one net's wires only in part at a Metal2 junction by
+its driver (``net11370``), so the extraction found its driver cut off, while
+the segments touch, LVS passes and the router's own extraction has the net
+whole. Routing the net again gave the same junction. ``flow/order_def_wires.py``
+therefore copies each final DEF to ``build/<level>/final.def``: it extracts
+the DEF with OpenROAD, and for each net that comes out open it writes the
+plain segments in ascending order, which the reader joins. The shapes do not
+change. The copy is extracted again, and the flow stops if a net is still
+open. Writing every net in that order broke one partition net that the
+router's order keeps whole, so only open nets are touched. ``make
+check-selftest`` runs the open-net finder on made-up files.
+
 Antennas
 --------
 

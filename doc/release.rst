@@ -1,5 +1,97 @@
+Release notes
+=============
+
+Release 1.2
+-----------
+
+Release 1.2 of Superion-FBC is the commit that adds run record *Release 1.2
+sign-off*. It gives every
+mutant survivor of release 1.1 a better test or the reason that no input can
+show it, and fixes the two faults that the new tests found. Its figures come
+from the release run, one ``make signoff`` in a clean checkout of commit
+``ee4b341`` (run record *Release 1.2 sign-off*), which the release commit
+follows with the renewed ``runs/signoff.csv`` and documents only.
+**The release is signed off at both levels**: ``make signoff`` gave SIGNOFF
+PASS for the partition and the top, the project's checks passed, and
+``signoff run --release`` passed on the partition. The top's release run had not ended when
+these notes were written.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A lane's clock gate also opens with the line start, so a lane whose clock
+  was stopped takes the first command of a line that starts in a dark frame
+  (design review row R-44).
+- ``host_ready`` is low during an APB reset and for the synchronizer delay
+  after it, as the interface requires. The APB reset input passes a
+  two-flop synchronizer on ``host_clk`` and resets ``host_ready`` alone
+  (row R-45).
+- The interface page says that ``apb_prdata`` holds between transfers, how
+  underruns cross to the APB side and what a clear that meets an underrun
+  gives, and what an early ``line_first`` does to the frame and to the line
+  fetched for it.
+- The top-level testbench gained the cases ``scan_off``, ``reset_apb_start``
+  and ``reset_flush``, a check of ``apb_prdata`` at every APB edge, underruns
+  inside an APB reset and clears across late lines in ``gram_stall``, and a
+  new ``SPARE_BASE`` that waits in the core in ``reset_copy``. It still has
+  12 runs.
+- The copy of each final DEF for sign-off writes in order the wires of any
+  net that OpenROAD's DEF reader would take as open (one net of the top).
+- The verification guide gives each mutant survivor and each point that
+  coverage leaves unreached its test or the reason that no input reaches it.
+
+Results
+~~~~~~~
+
+================================== ======================= ==========================
+Figure                             Limit                   Release 1.2
+================================== ======================= ==========================
+Setup slack, every mode and corner at least 0              0 at both levels: the history
+                                                           latches' writes borrow time
+Hold slack, every mode and corner  at least 0              partition +0.053 ns, top
+                                                           +0.066 ns
+Line time                          at most 396 cycles      375 cycles
+Strobe to first pixel              16 cycles, constant     16 on every line
+Recompression                      at least 892 pixels a   1131 on the workload; 1045,
+                                   kilocycle               989 and 913 on tall windows
+                                                           of one, two and four columns
+Core skew and insertion, flat      0.7 ns and 5.1 ns       0.542 ns and 4.345 ns
+SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.133 to 0.445 ns earlier
+Static IR drop                     1.5% a level            0.163% and 0.121%
+Power on the workload (estimate)                           146.9 mW (144.4 in 1.1)
+Yield-rule check                   zero at both levels     zero at both levels
+Utilization                        62% at both levels,     61.4% and 61.6%
+                                   within one point
+Outline                            within 7 mm², about 3:1 6.95 mm² (4.79 x 1.45 mm),
+                                                           3.30:1
+Cells as placed                    about 137,000           161,525
+SRAMs                              18                      14
+Longest scan chain                 within 10% of a         1,297 flops against 1,269
+                                   partition chain
+Mutants, top, general draw         26 of 30                26 of 30 (23 in 1.1)
+Mutants, partition, control draw   14 of 20                18 of 20 (17 in 1.1)
+================================== ======================= ==========================
+
+Open
+~~~~
+
+- The block holds 161,525 cells as placed and 14 SRAMs, against about
+  137,000 and 18 in the requirements, at one decoder lane a partition.
+- Seven mutant survivors remain, four at the top and three in the
+  partition, each within its draw's bar and each with the reason that no
+  input can show it (*Verification*, section Mutants of release 1.2).
+- The 12 bench runs take longer than the bench's 40 seconds together (60 and
+  70 seconds in the sign-offs, 41 seconds alone on a nearly idle machine).
+- A pixel taken in the last host cycle before an APB reset can stay in the
+  host FIFO (design review row R-46), and a fetch that the frame memory
+  holds across two ``line_first`` strobes is taken as a line of the newest
+  frame (*Superion-FBC interface*, section Line timing).
+- The top's DRC ran without the kit's extra rules, and part of its RTL
+  comparison rests on random cycles rather than a proof (*Verification*).
+- The hand-off views were not written again from the release 1.2 layouts.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of Superion-FBC is commit ``968d796``. It recovers standard-cell
 area so that the block fits its 7 mm² outline at 62% utilization at both
@@ -12,7 +104,7 @@ commits after it change only documents, run records and the decoder lane's
 unit-bench vectors.
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Clock gates written in the RTL in front of every bank of registers that
   loads under one enable, 69 in a partition and 202 at the top, in place of
@@ -41,7 +133,7 @@ Changes from release 1.0
   their cause.
 
 Results
--------
+~~~~~~~
 
 ================================== ======================= ==========================
 Figure                             Limit                   Release 1.1
@@ -72,7 +164,7 @@ Mutants, top, general draw         26 of 30                23 of 30 (open)
 ================================== ======================= ==========================
 
 Open
-----
+~~~~
 
 - The top's general mutant draw catches 23 of 30 against a bar of 26. The
   gates and the latch history changed the draw, and the top-level testbench

@@ -574,12 +574,11 @@ Check                               Result
 ``narrow_window_2_px_per_kcycle``   989 (goal 892)
 ``narrow_window_4_px_per_kcycle``   913 (goal 892)
 Sign-off ``design`` and ``bench``   pass at the top
-Sign-off ``coverage``               99.5% of lines, 98.7% of branches at the
+Sign-off ``coverage``               99.7% of lines, 99.0% of branches at the
                                     top
-Sign-off ``mutants``                23 of 30 caught in the general draw at the
-                                    top (the bar is 26, open in
-                                    ``signoff/pending``) and 20 of 20 in its
-                                    control draw; 29 of 30 and 17 of 20 in
+Sign-off ``mutants``                26 of 30 caught in the general draw at the
+                                    top (the bar is 26) and 20 of 20 in its
+                                    control draw; 29 of 30 and 18 of 20 in
                                     the partition
 =================================== ============================================
 
@@ -841,7 +840,8 @@ release 1.1 new checks and cases. Two of the new cases failed on the release
 draws change only where an expression's text changed, so the fix of R-44
 moved one partition mutant. The figures come from ``signoff run ... --only
 mutants`` at both levels on commit ``21c876a``, which holds both fixes and
-the new runs:
+the new runs, and the release run of commit ``ee4b341`` gave the same
+survivors (run record *Release 1.2 sign-off*):
 
 =========================== ====================== ======================
 Draw                        Release 1.1            Release 1.2

@@ -34,4 +34,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``22-area-levers.rst``                     both      placement +0.314 ns —   —         —        —   2.767 mm² weighted
 ``23-release-1.1-signoff.rst``             partition sign-off  0 ns      0   +0.084 ns —        0   0.876 mm² die
 ``23-release-1.1-signoff.rst``             top       sign-off  0 ns      0   +0.081 ns —        0   6.951 mm² die
+``24-release-1.2-signoff.rst``             partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
+``24-release-1.2-signoff.rst``             top       sign-off  0 ns      0   +0.066 ns 6        0   6.951 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========

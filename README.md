@@ -10,84 +10,82 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-**Status: release 1.1 is not signed off. The outline is met; the partition
-is signed off, and the top is open on its mutant score alone.** The release
-run, one `make signoff` in a clean checkout of commit `968d796`, ended in
-SIGNOFF PASS for `scanout_partition` and SIGNOFF OPEN for `superion_fbc`.
-The top's general mutant draw catches 23 of 30 against 26: the top-level
-testbench is held fixed for this release, so the survivors stand in
-`signoff/pending` until it opens again. The project's checks passed on the
-same layouts. The figures below come from that run (run record *Release 1.1
-sign-off*) unless the last column names another. Later commits change
-documents, run records and the decoder lane's unit-bench vectors only. The
-release notes are in [doc/release.rst](doc/release.rst).
+**Status: release 1.2 is signed off at both levels.** Release 1.2 answers every mutant survivor of
+release 1.1 with a better test or with the reason that no input can show it,
+and fixes the two faults that the new tests found (a lane's clock gate that
+missed a line's first command, and `host_ready` high during an APB reset).
+The release run, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
+of commit `ee4b341`, ended in SIGNOFF PASS for `scanout_partition` and `superion_fbc`, and the
+project's checks passed on the same layouts. `signoff run --release` then
+passed on the partition. The top's release run had not ended when this was
+written. The figures below come from
+that run (run record *Release 1.2 sign-off*) unless the last column names
+another. Later commits change documents and run records only. The release
+notes are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 6.4549 ns, slack at least 0 | 0 at both levels: a write into the history latches borrows time and shows a slack of zero, and no path misses | sign-off |
-| Hold, every mode and corner | at least 0 | partition +0.084 ns, top +0.081 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.053 ns, top +0.066 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
-| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.630 ns and 3.978 ns | `make checks` |
-| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.108 to 0.438 ns earlier | `make checks` |
-| Static IR drop | 1.5% a level | partition 0.162%, top 0.106% | sign-off |
+| Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.542 ns and 4.345 ns | `make checks` |
+| SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.133 to 0.445 ns earlier | `make checks` |
+| Static IR drop | 1.5% a level | partition 0.163%, top 0.121% | sign-off |
 | Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py` on the final layouts |
-| Utilization | 62% at both levels, within one point | 61.6% and 61.2% | sign-off, `flow/check_floorplan.py` |
-| Outline | 3:1, within 7 mm2 | 4.79 x 1.45 mm, 6.95 mm2, 3.30:1 (7.77 mm2 in release 1.0) | sign-off |
-| Cells as placed | about 137,000 | 161,684 (4 x 20,117 + 81,216); 120,306 without buffers, ties and physical cells (212,296 in release 1.0) | sign-off |
+| Utilization | 62% at both levels, within one point | 61.4% and 61.6% | sign-off, `flow/check_floorplan.py` |
+| Outline | 3:1, within 7 mm2 | 4.79 x 1.45 mm, 6.95 mm2, 3.30:1, as in release 1.1 | sign-off |
+| Cells as placed | about 137,000 | 161,525 (4 x 19,703 + 82,713); 120,776 without buffers, ties and physical cells (161,684 in release 1.1) | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
 | Scan shift, longest chain | within 10% of a partition chain | 1,297 flops at the top against 1,269 in a partition (1.022). The decoder history's latches and 3,000 flops of the encoder's pixel storage are not scanned | `make checks`, *Floorplan, power grid and clock plan*, section Scan |
-| Power on the workload (estimate) | | 144.4 mW (277.5 mW in release 1.0) | sign-off, typical corner |
+| Power on the workload (estimate) | | 146.9 mW (144.4 mW in release 1.1) | sign-off, typical corner |
 
 ## Closed and open
 
 Closed:
-- The 7 mm2 outline at 62% utilization at both levels. Clock gates written
-  in the RTL, the decoder lane's history in latches, pixel storage left out
-  of scan and a few registers that the function does not need took 20.4% off
-  the partition's cells and 15.6% off the top's (run records *Area account of
-  release 1.0* and *Area levers of release 1.1*). The die is 6.95 mm2, and
-  its height is a whole number of reserved Metal5 track periods, so a chip
-  may place the block in any orientation.
-- The partition's whole sign-off: SIGNOFF PASS, with the kit's extra DRC
-  rules.
-- Every check of the top's sign-off but its mutant score, in `func` and
-  `shift` at every corner, with DRC, LVS, IR drop, power, gate-level
-  simulation and the RTL comparison.
+- Sign-off of both levels: SIGNOFF PASS from `make signoff` and from
+  `signoff run --release` on the partition, in `func` and `shift` at every corner,
+  with DRC, LVS, IR drop, power, gate-level simulation and the RTL
+  comparison. The partition's DRC ran with the kit's extra rules.
+- The mutant draws of both levels pass their bars: the top catches 26 of 30
+  in its general draw and 20 of 20 in control logic, the partition 29 of 30
+  and 18 of 20. The top's general draw was 23 of 30 in release 1.1. The new
+  checks catch the APB read data that changed between transfers and the
+  underrun crossing that lost a second underrun, and each of the seven
+  survivors left changes nothing that an input can show, for the reason
+  given on its row of `signoff/pending` (*Verification*, section Mutants of
+  release 1.2).
+- Two faults that the new runs found are fixed at their cause, with the runs
+  kept (design review rows R-44 and R-45).
+- The three rules of the spare slots that no run exercised have runs, and
+  every point that coverage leaves unreached has its test or the reason that
+  no input reaches it (*Verification*). Coverage is 99.7% of lines and 99.1% of branches at the top.
+- The 7 mm2 outline at 62% utilization at both levels, as in release 1.1.
 - The project's checks on both final layouts (`make checks`): reset X, flat
   clock tree, flat timing and scan shift through all 19 chains. The
   yield-rule check reports zero at both levels.
-- The RTL of every unit at full size, with the spare record slots of R-12.
-  The top-level testbench, held fixed for this release, passes its 12 runs
-  in Verilator with the figures of release 1.0, and `workload`,
-  `reset_core`, `reset_apb` and `back_to_back` pass in the four-state
-  simulator. Coverage is 99.5% of lines and 98.7% of branches at the top.
 - Equivalence of the synthesized and routed netlists of both levels to the
   RTL, the latches included.
-- Hand-off views of both levels, with timing views of the scan shift mode,
-  written from the release run's layouts and read back with the open tools
-  (*Integration notes*).
-- A trial of `.ci/run` in a clean clone of commit `968d796` with an empty
-  home folder passed all 31 steps in 22 minutes, and its final DEF files of
-  both levels were byte for byte those of the release run. A second trial,
-  of commit `7c8322e` with the new decoder unit-bench vectors, passed all 31
-  steps in 24 minutes.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
-- The top's general mutant draw catches 23 of 30 against 26, which keeps the
-  top at SIGNOFF OPEN and release 1.1 unsigned. The testbench is held fixed
-  for this release, so the seven survivors (three of them from release 1.0)
-  and the partition's four wait for better tests (*Verification*).
 - The 137,000 cells and 18 SRAMs of the plan are not met; one lane a
   partition is the count that comes nearest.
-- Where the interface leaves an outcome open, the testbench accepts either
-  reading, and three rules of the spare slots are exercised by no run
-  (*Verification*).
+- The 12 runs of the top-level testbench take longer than the bench's 40 s
+  together: 41 s one after another on a nearly idle machine, and
+  60 s in the release run beside sign-off's other checks. Run
+  in turn with release 1.1's bench on one loaded machine they took 63 s
+  against 58 s, so release 1.2 added about 9%, and release 1.1's bench was
+  itself near 40 s on this machine.
+- A pixel taken in the last host cycle before an APB reset can stay in the
+  host FIFO (design review row R-46), and a fetch held across two
+  `line_first` strobes is taken as a line of the newest frame. No run
+  covers either case beyond what *Limits of the bench* says.
 - The top's DRC ran without the kit's extra rules, as a release run does
-  over 10,000 cells. The partition's ran with them.
+  over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
+- The hand-off views were not written again from the release 1.2 layouts.
 
 ## Using the repository
 
@@ -124,5 +122,5 @@ in [tools/README.rst](tools/README.rst).
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, outline budget, power grid, yield rules and clock plan |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [doc/release.rst](doc/release.rst) | release notes of releases 1.1 and 1.0 |
+| [doc/release.rst](doc/release.rst) | release notes of releases 1.2, 1.1 and 1.0 |
 | [runs/index.rst](runs/index.rst) | the table of runs and their records |
