@@ -20,7 +20,8 @@ project's checks passed on the same layouts. `signoff run --release` then
 passed on the partition. The top's release run had not ended when this was
 written. The figures below come from
 that run (run record *Release 1.2 sign-off*) unless the last column names
-another. Later commits change documents and run records only. The release
+another. Later commits change documents, run records, the renewed
+`runs/signoff.csv` and the layout pictures only. The release
 notes are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
@@ -72,8 +73,8 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The 137,000 cells and 18 SRAMs of the plan are not met; one lane a
   partition is the count that comes nearest.
 - The 12 runs of the top-level testbench take longer than the bench's 40 s
-  together: 41 s one after another on a nearly idle machine, and
-  60 s in the release run beside sign-off's other checks. Run
+  together: 41 s one after another on a nearly idle machine, and 60 s and
+  70 s in the top's and the partition's sign-off beside the other checks. Run
   in turn with release 1.1's bench on one loaded machine they took 63 s
   against 58 s, so release 1.2 added about 9%, and release 1.1's bench was
   itself near 40 s on this machine.
