@@ -4,8 +4,8 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Superion-FBC is the commit that adds run record *Release 1.2
-sign-off*. It gives every
+Release 1.2 of Superion-FBC is the commit that records both release runs in
+run record *Release 1.2 sign-off*. It gives every
 mutant survivor of release 1.1 a better test or the reason that no input can
 show it, and fixes the two faults that the new tests found. Its figures come
 from the release run, one ``make signoff`` in a clean checkout of commit
@@ -13,8 +13,7 @@ from the release run, one ``make signoff`` in a clean checkout of commit
 follows with the renewed ``runs/signoff.csv`` and documents only.
 **The release is signed off at both levels**: ``make signoff`` gave SIGNOFF
 PASS for the partition and the top, the project's checks passed, and
-``signoff run --release`` passed on the partition. The top's release run had not ended when
-these notes were written.
+``signoff run --release`` passed at both levels on the same layouts.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

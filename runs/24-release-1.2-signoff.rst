@@ -35,10 +35,12 @@ The release runs ended as follows:
 .. code-block:: text
 
    SIGNOFF PASS scanout_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2245 s
+   PASS  drc          3 of 3 items passed, 2289 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS superion_fbc: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both levels are signed off by ``make signoff``, and the partition also by
-its release run. The top's release run had not ended when this record was
-written. The yield-rule check
+Both levels are signed off, by ``make signoff`` and by their release runs. The yield-rule check
 (``flow/check_rules.py``), run on the two final DEF files after the run,
 found no shape on a reserved track, no clock-trunk wire below Metal4 beyond
 pin access and no padding violation at either level.

@@ -17,8 +17,7 @@ missed a line's first command, and `host_ready` high during an APB reset).
 The release run, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
 of commit `ee4b341`, ended in SIGNOFF PASS for `scanout_partition` and `superion_fbc`, and the
 project's checks passed on the same layouts. `signoff run --release` then
-passed on the partition. The top's release run had not ended when this was
-written. The figures below come from
+passed at both levels on the same layouts. The figures below come from
 that run (run record *Release 1.2 sign-off*) unless the last column names
 another. Later commits change documents, run records, the renewed
 `runs/signoff.csv` and the layout pictures only. The release
@@ -46,7 +45,7 @@ notes are in [doc/release.rst](doc/release.rst).
 
 Closed:
 - Sign-off of both levels: SIGNOFF PASS from `make signoff` and from
-  `signoff run --release` on the partition, in `func` and `shift` at every corner,
+  `signoff run --release` at both levels, in `func` and `shift` at every corner,
   with DRC, LVS, IR drop, power, gate-level simulation and the RTL
   comparison. The partition's DRC ran with the kit's extra rules.
 - The mutant draws of both levels pass their bars: the top catches 26 of 30
