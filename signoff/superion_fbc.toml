@@ -77,8 +77,8 @@ reason = "with scan_mode high the reset_sync bypass takes each pin to every flop
 # Host FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_recompress.u_host_fifo.write_gray", "u_recompress.u_host_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers that change one bit a step, each bit through its own sync_cell"
+from = ["u_recompress.u_host_fifo.write_gray", "u_recompress.u_host_fifo.read_gray", "u_recompress.u_host_fifo.write_closed"]
+reason = "Gray-coded FIFO pointers that change one bit a step, each bit through its own sync_cell, and the write side's close for an APB reset as a level through its own sync_cell"
 
 [[crossing]]
 scheme = "reset"
