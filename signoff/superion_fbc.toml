@@ -1,5 +1,5 @@
 # Superion-FBC top level
-include = "signoff/superion_fbc.limits.toml"
+include = ["signoff/superion_fbc.limits.toml", "signoff/superion_fbc_frozen.toml"]
 design = "design.json"
 # The flat top holds about 160,000 cells on 6.9 mm2, so each tool gets twice its usual time
 patience = 2

@@ -1,0 +1,625 @@
+# Functional ECO on a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set eco_new_cells {}
+set eco_taps {}
+set eco_touched_nets {}
+set eco_old_nets {}
+set eco_removed {}
+set eco_displaced {}
+set eco_holes {}
+
+proc eco_fail {message} {
+  puts "eco: ERROR $message"
+  exit 1
+}
+
+proc eco_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    eco_fail "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    eco_fail "no master $name"
+  }
+  return $master
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::eco_touched_nets [$net getName] 1
+  }
+}
+
+# Patch commands
+
+proc eco_add_cell {name master} {
+  set inst [odb::dbInst_create $::block [eco_master $master] $name]
+  lappend ::eco_new_cells $name
+  return $inst
+}
+
+proc eco_add_register {name master} {
+  set inst [eco_add_cell $name $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [odb::dbNet_create $::block "eco_q_[llength $::eco_new_cells]_[[$iterm getMTerm] getName]"]
+      $iterm connect $net
+    }
+  }
+}
+
+proc eco_add_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_remove_register {name} {
+  set inst [eco_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      dict set ::eco_old_nets [$net getName] 1
+    }
+    eco_touch $net
+  }
+  lappend ::eco_removed $name
+  set box [$inst getBBox]
+  lappend ::eco_holes [list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient]]
+  odb::dbInst_destroy $inst
+}
+
+# Net on an instance's pin
+proc eco_pin_net {inst_name pin} {
+  set iterm [[eco_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_fail "no pin $inst_name/$pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    eco_fail "pin $inst_name/$pin is open"
+  }
+  return $net
+}
+
+proc eco_connect {inst_name pin target} {
+  set inst [eco_inst $inst_name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_fail "no pin $inst_name/$pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::eco_old_nets [$old getName] 1
+    eco_touch $old
+    $iterm disconnect
+  }
+  set kind [lindex $target 0]
+  switch -- $kind {
+    new {
+      set net [$::block findNet [lindex $target 1]]
+    }
+    output {
+      set net [eco_pin_net [lindex $target 1] [lindex $target 2]]
+    }
+    driver {
+      set net [eco_pin_net [lindex $target 1] [lindex $target 2]]
+      lappend ::eco_taps [list $inst_name $pin data]
+    }
+    clock {
+      set net [eco_pin_net [lindex $target 1] [lindex $target 2]]
+      lappend ::eco_taps [list $inst_name $pin clock]
+    }
+    port {
+      set bterm [$::block findBTerm [lindex $target 1]]
+      if {$bterm eq "NULL"} {
+        eco_fail "no port [lindex $target 1]"
+      }
+      set net [$bterm getNet]
+      lappend ::eco_taps [list $inst_name $pin [expr {$pin eq "CLK" ? "clock" : "data"}]]
+    }
+    open {
+      return
+    }
+    default {
+      eco_fail "unknown target $target"
+    }
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    eco_fail "no net for $target"
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+# Open the router's incremental mode with the layers of the routed level
+source $::env(FLOW_COMMON)/route_layers.tcl
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && [file exists $::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+set reserved 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal5"} {
+    incr reserved
+  }
+}
+puts "eco: $reserved Metal5 obstructions of the track reserve in the start"
+if {$reserved == 0} {
+  eco_fail "the start has lost its Metal5 track reserve"
+}
+global_route -start_incremental
+
+# Apply the patch
+puts "eco: applying $::env(ECO_PATCH)"
+source $::env(ECO_PATCH)
+puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed] registers removed"
+
+# Sweep gates whose outputs nothing reads any longer
+proc eco_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set pending [dict keys $eco_old_nets]
+while {[llength $pending] > 0} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [eco_loads $net] > 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_(dfr|sdf|dll|dlh|slgcp|lgcp)} $master] || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal]} {
+      lappend pending [$input getName]
+      eco_touch $input
+    }
+  }
+  lappend eco_removed [$driver getName]
+  set box [$driver getBBox]
+  lappend eco_holes [list [$box xMin] [$box yMin] [$box xMax] [$driver getOrient]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $eco_removed] cells removed in all"
+
+# Free sites: the filler cells of each row
+set eco_fill_masters {}
+foreach name {sg13g2_fill_2 sg13g2_fill_1} {
+  lappend eco_fill_masters [eco_master $name]
+}
+set eco_fillers [dict create]
+set eco_row_orient [dict create]
+foreach row [$block getRows] {
+  dict set eco_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  set eco_row_x0 [lindex [$row getOrigin] 0]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend eco_fillers [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+foreach y [dict keys $eco_fillers] {
+  dict set eco_fillers $y [lsort -integer -index 0 [dict get $eco_fillers $y]]
+}
+puts "eco: [dict size $eco_fillers] rows with filler cells"
+
+# Fill [x0, x1) of the row at y with filler cells
+set eco_fill_count 0
+proc eco_fill {x0 x1 y} {
+  set orient [dict get $::eco_row_orient $y]
+  set x $x0
+  while {$x < $x1} {
+    set master [expr {$x1 - $x >= 2 * $::site_width ? [lindex $::eco_fill_masters 0] : [lindex $::eco_fill_masters 1]}]
+    set inst [odb::dbInst_create $::block $master "eco_fill_[incr ::eco_fill_count]"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend ::eco_fillers $y [list $x [expr {$x + [$master getWidth]}] [$inst getName]]
+    set x [expr {$x + [$master getWidth]}]
+  }
+  dict set ::eco_fillers $y [lsort -integer -index 0 [dict get $::eco_fillers $y]]
+}
+
+# Best place for a cell of width w near (tx, ty): a run of filler cells with
+# one free site on each side, so that padding holds against any neighbour
+proc eco_find_site {width tx ty} {
+  set best ""
+  set best_cost 1e18
+  set rows [lsort -integer [dict keys $::eco_fillers]]
+  foreach y $rows {
+    set dy [expr {abs($y - $ty)}]
+    if {$dy >= $best_cost} {
+      continue
+    }
+    set run_start ""
+    set run_end ""
+    foreach item [concat [dict get $::eco_fillers $y] [list {-1 -1 end}]] {
+      lassign $item x0 x1 name
+      if {$run_start ne "" && $x0 == $run_end} {
+        set run_end $x1
+        continue
+      }
+      if {$run_start ne ""} {
+        set low [expr {$run_start + $::site_width}]
+        set high [expr {$run_end - $::site_width - $width}]
+        if {$high >= $low} {
+          set x [expr {min(max($tx - $width / 2, $low), $high)}]
+          set x [expr {$::eco_row_x0 + (($x - $::eco_row_x0) / $::site_width) * $::site_width}]
+          if {$x < $low} {
+            set x [expr {$x + $::site_width}]
+          }
+          set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $y]
+          }
+        }
+      }
+      set run_start $x0
+      set run_end $x1
+    }
+  }
+  if {$best eq ""} {
+    eco_fail "no free site for a cell of width $width"
+  }
+  return $best
+}
+
+# Put a cell at (x, y), taking out the filler cells under it and filling what
+# they leave around it
+proc eco_place {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set kept {}
+  set span_low $x
+  set span_high [expr {$x + $width}]
+  foreach item [dict get $::eco_fillers $y] {
+    lassign $item x0 x1 name
+    if {$x1 <= $x || $x0 >= $x + $width} {
+      lappend kept $item
+      continue
+    }
+    set span_low [expr {min($span_low, $x0)}]
+    set span_high [expr {max($span_high, $x1)}]
+    if {[string match eco_fill_* $name]} {
+      lappend ::eco_refilled $name
+    } else {
+      lappend ::eco_displaced $name
+    }
+    odb::dbInst_destroy [$::block findInst $name]
+  }
+  dict set ::eco_fillers $y $kept
+  $inst setOrient [dict get $::eco_row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$span_low < $x} {
+    eco_fill $span_low $x $y
+  }
+  if {$span_high > $x + $width} {
+    eco_fill [expr {$x + $width}] $span_high $y
+  }
+}
+
+# Centre of the placed cells that share a net with a cell
+proc eco_neighbour_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [$peer getPlacementStatus] eq "UNPLACED"} {
+        continue
+      }
+      if {[[$peer getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set box [$other getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Fill the sites of removed cells
+foreach hole $eco_holes {
+  lassign $hole x0 y x1 orient
+  eco_fill $x0 $x1 $y
+}
+
+# Place the new cells, those with placed neighbours first
+set eco_refilled {}
+set unplaced $eco_new_cells
+for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
+  set next {}
+  foreach name $unplaced {
+    set inst [$block findInst $name]
+    set centre [eco_neighbour_centre $inst]
+    if {$centre eq ""} {
+      lappend next $name
+      continue
+    }
+    lassign $centre tx ty
+    lassign [eco_find_site [[$inst getMaster] getWidth] $tx $ty] x y
+    eco_place $inst $x $y
+  }
+  set unplaced $next
+}
+if {[llength $unplaced] > 0} {
+  eco_fail "no placed neighbour for [join $unplaced]"
+}
+puts "eco: placed [llength $eco_new_cells] cells over [llength $eco_displaced] filler cells"
+
+# Take each kept signal from the net of its buffer tree nearest the new pin,
+# among nets with room under the fanout limit. Clock pins take a leaf of the
+# tree at the same polarity as the root, never a net that drives the tree.
+set eco_max_fanout 8
+proc eco_is_repeater {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]
+}
+
+proc eco_tree_nets {root clock} {
+  set nets [list [list $root 0]]
+  set seen [dict create [$root getName] 1]
+  set index 0
+  while {$index < [llength $nets]} {
+    lassign [lindex $nets $index] net parity
+    incr index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pattern [expr {$clock ? {^sg13g2_(buf|inv|dlygate4sd\d)_} : {^sg13g2_buf_}}]
+      if {![regexp $pattern $master]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$output eq "NULL" || [dict exists $seen [$output getName]]} {
+        continue
+      }
+      dict set seen [$output getName] 1
+      lappend nets [list $output [expr {$parity ^ [string match sg13g2_inv_* $master]}]]
+    }
+  }
+  return $nets
+}
+
+proc eco_net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# A clock leaf for a new register: a net whose loads are all registers
+proc eco_register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(dfr|sdf|dlh|dll)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_distance {net x y inst} {
+  set best 1e18
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set best [expr {min($best, $d)}]
+  }
+  return $best
+}
+
+# Where no register leaf with room lies within reach of a new register, a
+# copy of the nearest leaf's driver on the same parent net gives it a leaf of
+# its own at the same depth of the tree.
+set eco_leaf_reach 60000
+set eco_new_leaves {}
+proc eco_new_leaf {root tree inst x y} {
+  foreach leaf $::eco_new_leaves {
+    lassign $leaf leaf_root net
+    if {$leaf_root eq [$root getName] && [eco_net_loads $net] < $::eco_max_fanout
+        && [eco_distance $net $x $y $inst] < $::eco_leaf_reach} {
+      return $net
+    }
+  }
+  set candidates {}
+  foreach entry $tree {
+    lassign $entry net parity
+    if {$parity != 0 || ![eco_register_leaf $net] || [eco_net_loads $net] == 0} {
+      continue
+    }
+    lappend candidates [list [eco_distance $net $x $y $inst] $net]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set leaf [lindex $candidate 1]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL" || [eco_net_loads $input] >= $::eco_max_fanout} {
+      continue
+    }
+    set master [$buffer getMaster]
+    set name "eco_clkbuf_[expr {[llength $::eco_new_leaves] + 1}]"
+    set copy [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block "eco_clknet_[expr {[llength $::eco_new_leaves] + 1}]"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm [[$driver getMTerm] getName]] connect $net
+    lassign [eco_find_site [$master getWidth] $x $y] site_x site_y
+    eco_place $copy $site_x $site_y
+    lappend ::eco_new_cells $name
+    lappend ::eco_new_leaves [list [$root getName] $net]
+    eco_touch $input
+    eco_touch $net
+    puts "eco: new leaf $name ([$master getName]) on [$input getName], beside [$buffer getName]"
+    return $net
+  }
+  eco_fail "no parent net with room for a new leaf of [$root getName]"
+}
+
+set eco_tap_report {}
+foreach tap $eco_taps {
+  lassign $tap inst_name pin kind
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set root [$iterm getNet]
+  set clock [expr {$kind eq "clock"}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  set tree [eco_tree_nets $root $clock]
+  foreach entry $tree {
+    lassign $entry net parity
+    if {$parity != 0} {
+      continue
+    }
+    if {$clock && ![eco_register_leaf $net]} {
+      continue
+    }
+    set loads [eco_net_loads $net]
+    if {$net ne $root} {
+      incr loads
+    }
+    if {$loads > $eco_max_fanout} {
+      continue
+    }
+    set distance [eco_distance $net $x $y $inst]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$clock && $best_distance > $eco_leaf_reach} {
+    set best [eco_new_leaf $root $tree $inst $x $y]
+    set best_distance [eco_distance $best $x $y $inst]
+  }
+  if {$best eq ""} {
+    eco_fail "no net of the tree of [$root getName] has room for $inst_name/$pin"
+  }
+  if {$best ne $root} {
+    $iterm disconnect
+    $iterm connect $best
+    eco_touch $best
+  }
+  lappend eco_tap_report "$inst_name/$pin on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+foreach line $eco_tap_report {
+  puts "eco: tap $line"
+}
+
+# Spare gates, where the level asks for them
+if {[info exists ::env(ECO_SPARES_TCL)] && $::env(ECO_SPARES_TCL) ne ""} {
+  source $::env(ECO_SPARES_TCL)
+}
+
+# Supplies of the new cells
+global_connect
+
+# Route what changed: the touched nets lose their wires and are routed again
+set rerouted 0
+foreach name [dict keys $eco_touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Repair antennas on what the ECO routed, and route again if diodes went in
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "eco: antenna round $round, $violations violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# Lists for the frozen check
+set listing [open $::env(REPORTS_DIR)/eco_changes.txt w]
+foreach name $eco_new_cells {
+  puts $listing "added $name"
+}
+foreach name $eco_removed {
+  puts $listing "removed $name"
+}
+foreach name [lsort $eco_displaced] {
+  puts $listing "displaced $name"
+}
+close $listing
+puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed] removed, [llength $eco_displaced] filler cells displaced"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
