@@ -56,10 +56,10 @@ handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v _slow.lib _typ.lib _fas
 # the dates in the same way. Views written on every call
 # would date the partition's LEF after the top's first database, and the top's
 # flow would then start again from synthesis.
-handoff-views-superion_fbc: layout-final-superion_fbc
+handoff-views-superion_fbc: layout-eco-superion_fbc
 	if [ ! -e build/superion_fbc/superion_fbc.lef ] || [ ! -e build/superion_fbc/superion_fbc_shift_slow.lib ] || \
-	   [ $(call layout_results,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
-		$(MAKE) --no-print-directory -o layout-final-superion_fbc layout-abstract-superion_fbc; \
+	   [ $(call layout_final,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
+		$(MAKE) --no-print-directory -o layout-eco-superion_fbc layout-abstract-superion_fbc; \
 	fi
 
 handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef layout-results-superion_fbc handoff-views-superion_fbc

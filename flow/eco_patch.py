@@ -13,6 +13,7 @@ import layout_db  # noqa: E402
 
 SEQUENTIAL = re.compile(r"sg13g2_(dfr|sdf|dll|dlh|slgcp|lgcp)|^RM_|^scanout_partition$")
 TIE = re.compile(r"sg13g2_tie(lo|hi)")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)")
 LIBERTY = os.path.join(layout_db.KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -28,6 +29,11 @@ MASK = (1 << WIDTH) - 1
 def register_name(instance):
     """Register name without the suffix that names its cell kind"""
     return re.sub(r"\$_\w+$", "", instance)
+
+
+def register_kind(master):
+    """Register cell without its drive strength, a scan flop as its plain twin"""
+    return re.sub(r"_\d+$", "", master.replace("sg13g2_sdf", "sg13g2_df"))
 
 
 def leaf_value(*key):
@@ -68,7 +74,7 @@ class Netlist:
         self.ports = {}
         self.library = library
         text = open(path).read()
-        module = re.search(r"^module\s+\S+\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+        module = re.search(r"^module\s+\S+\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
         if module is None:
             raise SystemExit(f"eco_patch: no module in {path}")
         body = module.group(2)
@@ -173,33 +179,14 @@ class Netlist:
         return values
 
 
-def read_components(path):
-    """Instance names in a DEF's COMPONENTS section"""
-    names = set()
-    inside = False
-    with open(path) as design:
-        for line in design:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                name = line.split()[1]
-                names.add(re.sub(r"\\(.)", r"\1", name))
-    if not names:
-        raise SystemExit(f"eco_patch: no components in {path}")
-    return names
-
-
 def tcl_word(text):
     return "{" + text + "}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Patch that brings a routed netlist to a new synthesized netlist")
-    parser.add_argument("base", help="netlist that the routed database was built from")
+    parser.add_argument("base", help="netlist written from the routed database")
     parser.add_argument("new", help="netlist of the changed RTL")
-    parser.add_argument("existing", help="DEF of the routed database")
     parser.add_argument("patch", help="Tcl patch to write")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro or hardened block")
     parser.add_argument("--prefix", default="eco_", help="prefix of new gate and net names")
@@ -211,8 +198,7 @@ def main():
     base = Netlist(arguments.base, library)
     print(f"eco_patch: reading {arguments.new}")
     new = Netlist(arguments.new, library)
-    existing = read_components(arguments.existing)
-    print(f"eco_patch: {len(base.instances)} and {len(new.instances)} instances, {len(existing)} in the database")
+    print(f"eco_patch: {len(base.instances)} and {len(new.instances)} instances")
     print(f"eco_patch: simulating both netlists on {WIDTH} random patterns")
     base_values = base.simulate(functions)
     new_values = new.simulate(functions)
@@ -222,10 +208,17 @@ def main():
         ones = bin(value).count("1")
         return RARE <= ones <= WIDTH - RARE
 
+    # Ports first, then gates ahead of repeaters, so that a reference names
+    # the root of a buffer tree, whose whole tree the stage then searches
+    def preference(item):
+        net, (name, pin) = item
+        if name == "port":
+            return (0, net)
+        master = base.instances[name][0]
+        return (2 if REPEATER.match(master) else 1, net)
+
     by_value = {}
-    for net, (name, pin) in sorted(base.drivers.items()):
-        if name != "port" and name not in existing:
-            continue
+    for net, (name, pin) in sorted(base.drivers.items(), key=preference):
         if name != "port" and TIE.match(base.instances[name][0]):
             continue
         value = base_values[net]
@@ -240,8 +233,9 @@ def main():
         if base_name is None:
             changed.append((key, name, None, [pin for pin, _ in new.inputs(name)]))
             continue
-        if base_name not in existing:
-            raise SystemExit(f"eco_patch: register {base_name} is not in the database")
+        base_master, new_master = base.instances[base_name][0], new.instances[name][0]
+        if register_kind(base_master) != register_kind(new_master):
+            raise SystemExit(f"eco_patch: register {key} changes from {base_master} to {new_master}")
         base_inputs = dict(base.inputs(base_name))
         differing = [pin for pin, net in new.inputs(name)
                      if new_values.get(net, 0) != base_values.get(base_inputs.get(pin), 0)]

@@ -81,24 +81,24 @@ layout-routed-$(1): layout-route-$(1)
 # which the top reads, then the shift views for a chip's test timing. The top's
 # shift views take the partition's own (PARTITION_MODE). The views come from
 # the final layout unless ABSTRACT_SOURCE names a stage.
-layout-abstract-$(1): $(if $(ABSTRACT_SOURCE),layout-seed-$(1),layout-final-$(1))
-	grep -v set_driving_cell $(call layout_results,$(1))/$(or $(ABSTRACT_SOURCE),6_final).sdc \
-		> $(call layout_results,$(1))/abstract.sdc
-	grep -v set_driving_cell $(CURDIR)/flow/$(1)/shift.sdc > $(call layout_results,$(1))/abstract_shift.sdc
-	: > $(call layout_results,$(1))/abstract_none.sdc
+layout-abstract-$(1): $(if $(ABSTRACT_SOURCE),layout-seed-$(1),$(if $(filter superion_fbc,$(1)),layout-eco-$(1),layout-final-$(1)))
+	grep -v set_driving_cell $(call layout_final,$(1))/$(or $(ABSTRACT_SOURCE),6_final).sdc \
+		> $(call layout_final,$(1))/abstract.sdc
+	grep -v set_driving_cell $(CURDIR)/flow/$(1)/shift.sdc > $(call layout_final,$(1))/abstract_shift.sdc
+	: > $(call layout_final,$(1))/abstract_none.sdc
 	for corner in slow typ fast; do \
-		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+		$(call layout_make,$(1)) $(if $(filter superion_fbc,$(1)),FLOW_VARIANT=eco) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),6_final) CORNERS=$$$$corner || exit 1; \
 	done
 	for corner in slow typ fast; do \
-		$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_shift_$$$$corner \
+		$(call layout_make,$(1)) $(if $(filter superion_fbc,$(1)),FLOW_VARIANT=eco) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_shift_$$$$corner \
 			ABSTRACT_SOURCE=$(or $(ABSTRACT_SOURCE),6_final) ABSTRACT_MODE=shift PARTITION_MODE=shift CORNERS=$$$$corner || exit 1; \
 	done
 	mkdir -p build/$(1)
-	cp $(call layout_results,$(1))/$(1).lef $(call layout_results,$(1))/$(1)_slow.lib \
-		$(call layout_results,$(1))/$(1)_typ.lib $(call layout_results,$(1))/$(1)_fast.lib build/$(1)/
-	cp $(call layout_results,$(1))/$(1)_shift_slow.lib $(call layout_results,$(1))/$(1)_shift_typ.lib \
-		$(call layout_results,$(1))/$(1)_shift_fast.lib build/$(1)/
+	cp $(call layout_final,$(1))/$(1).lef $(call layout_final,$(1))/$(1)_slow.lib \
+		$(call layout_final,$(1))/$(1)_typ.lib $(call layout_final,$(1))/$(1)_fast.lib build/$(1)/
+	cp $(call layout_final,$(1))/$(1)_shift_slow.lib $(call layout_final,$(1))/$(1)_shift_typ.lib \
+		$(call layout_final,$(1))/$(1)_shift_fast.lib build/$(1)/
 
 # Copy the results for sign-off, with the wires of any net that OpenROAD's
 # DEF reader would take as open written in order
@@ -158,8 +158,8 @@ ECO_LEFS := $(CURDIR)/build/scanout_partition/scanout_partition.lef \
 ECO_SPARE_COLUMNS ?= 16
 ECO_SPARE_ROWS ?= 4
 
-ECO_INPUTS = $(ECO_START)/6_final.odb $(CURDIR)/build/superion_fbc/base_synth.v build/superion_fbc/synth.v \
-	flow/eco_patch.py flow/common/eco.tcl flow/superion_fbc/spares.tcl flow/superion_fbc/config.mk
+ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_START)/6_final.v build/superion_fbc/synth.v \
+	flow/eco_patch.py flow/eco_verify.py flow/common/eco.tcl flow/superion_fbc/spares.tcl flow/superion_fbc/config.mk
 
 # Run the stage again only when the content of its inputs changes
 layout-eco-superion_fbc: layout-final-superion_fbc build/superion_fbc/synth.v
@@ -183,13 +183,14 @@ layout-eco-superion_fbc: layout-final-superion_fbc build/superion_fbc/synth.v
 layout-eco-run:
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	python3 flow/eco_patch.py $(CURDIR)/build/superion_fbc/base_synth.v build/superion_fbc/synth.v \
-		$(ECO_START)/6_final.def $(ECO_RESULTS)/eco_patch.tcl $(addprefix --lef ,$(ECO_LEFS))
+	python3 flow/eco_patch.py $(ECO_START)/6_final.v build/superion_fbc/synth.v \
+		$(ECO_RESULTS)/eco_patch.tcl $(addprefix --lef ,$(ECO_LEFS))
 	$(call layout_make,superion_fbc) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		FLOW_VARIANT=eco ECO_START=eco_start ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
 		ECO_SPARES_TCL=$(CURDIR)/flow/superion_fbc/spares.tcl SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) SPARE_ROWS=$(ECO_SPARE_ROWS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call layout_make,superion_fbc) FLOW_VARIANT=eco do-6_report do-gds
+	python3 flow/eco_verify.py build/superion_fbc/synth.v $(ECO_RESULTS)/6_final.v $(addprefix --lef ,$(ECO_LEFS))
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef $(ECO_RESULTS)/6_final.def
 
 # Write the frozen settings again after a reviewed change of the ECO
@@ -197,3 +198,32 @@ eco-frozen:
 	cp build/superion_fbc/frozen.toml signoff/superion_fbc_frozen.toml
 
 .PHONY: eco-base eco-frozen layout-eco-superion_fbc layout-eco-run
+
+# Slack of the paths through the registers that the ECO changed, at the slow
+# and fast corners, with the parasitics of a sign-off run. ECO_PATHS_DEF and
+# ECO_PATHS_SPEF_DIR name the layout (start or final) and that run's folder.
+ECO_PATHS_DEF ?= build/superion_fbc/final.def
+ECO_PATHS_SPEF_DIR ?= build/signoff/superion_fbc/parasitics
+ECO_PATHS_OUT ?= build/superion_fbc/eco_paths
+ECO_PATHS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)
+eco_paths_srams = $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(1).lib)
+ECO_PATHS_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(call eco_paths_srams,slow_1p08V_125C) build/scanout_partition/scanout_partition_slow.lib
+ECO_PATHS_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(call eco_paths_srams,fast_1p32V_m55C) build/scanout_partition/scanout_partition_fast.lib
+ECO_PATHS_SPEF_slow = slow_1p08V_125C.spef
+ECO_PATHS_SPEF_fast = fast_1p32V_m40C.spef
+
+eco-paths:
+	mkdir -p $(ECO_PATHS_OUT)
+	for corner in slow fast; do \
+		ECO_CORNER=$$corner ECO_DEF=$(ECO_PATHS_DEF) ECO_SDC=flow/superion_fbc/func.sdc \
+		ECO_SPEF=$(ECO_PATHS_SPEF_DIR)/$$( [ $$corner = slow ] && echo $(ECO_PATHS_SPEF_slow) || echo $(ECO_PATHS_SPEF_fast) ) \
+		ECO_LEFS="$(ECO_PATHS_LEFS)" ECO_LIBS="$$( [ $$corner = slow ] && echo $(ECO_PATHS_LIBS_slow) || echo $(ECO_PATHS_LIBS_fast) )" \
+		ECO_REGISTERS=$(ECO_RESULTS)/eco_patch_registers.txt ECO_REPORT=$(ECO_PATHS_OUT)/$$corner.tsv \
+		openroad -exit -no_splash -threads 1 flow/common/eco_paths.tcl > $(ECO_PATHS_OUT)/$$corner.log 2>&1 || { tail -5 $(ECO_PATHS_OUT)/$$corner.log; exit 1; }; \
+		tail -1 $(ECO_PATHS_OUT)/$$corner.log; \
+	done
+
+.PHONY: eco-paths

@@ -12,20 +12,23 @@ def main():
     parser.add_argument("--start", required=True, help="start DEF, relative to the project's root")
     arguments = parser.parse_args()
 
-    groups = {"removed": [], "displaced": [], "register": [], "clock": []}
+    groups = {"removed": [], "register": [], "clock": [], "spare": []}
     with open(arguments.changes) as changes:
         for line in changes:
             words = line.split()
-            if len(words) != 2:
+            if len(words) not in (2, 3):
                 sys.exit(f"frozen_except: unreadable line in {arguments.changes}: {line.rstrip()}")
-            kind, name = words
+            kind, name = words[:2]
+            master = words[2] if len(words) == 3 else ""
             if kind == "added" and name.startswith("eco_clkbuf_"):
                 groups["clock"].append(name)
-            elif kind == "added" and "$_DFF" in name:
+            elif kind == "added" and master.startswith("sg13g2_dfr"):
                 groups["register"].append(name)
-            elif kind in ("removed", "displaced"):
+            elif kind == "spare" and master.startswith("sg13g2_dfr"):
+                groups["spare"].append(name)
+            elif kind == "removed":
                 groups[kind].append(name)
-            elif kind != "added":
+            elif kind not in ("added", "spare", "displaced"):
                 sys.exit(f"frozen_except: unknown kind {kind} in {arguments.changes}")
     if not groups["register"]:
         sys.exit(f"frozen_except: {arguments.changes} adds no register, which this release's fix does")
@@ -34,7 +37,7 @@ def main():
         "removed": "Gates of the old flush cone that the patch leaves without loads, swept",
         "register": "Registers that the fix adds, each a new sink of the clock tree",
         "clock": "Leaf buffers beside existing leaves, for the new registers, where no leaf within reach had room",
-        "displaced": "Filler cells under the new cells and the spare field",
+        "spare": "Spare reset flops of the spare field, whose clock pins are tied low",
     }
     lines = ["# Frozen layout of the top's ECO on the routed release 1.2 layout.",
              "# Written by flow/frozen_except.py from the ECO stage's list of changes",
@@ -43,15 +46,15 @@ def main():
              f'start = "{arguments.start}"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              "except = ["]
-    for kind in ("removed", "register", "clock", "displaced"):
+    for kind in ("removed", "register", "clock", "spare"):
         lines.append(f"  # {comments[kind]} ({len(groups[kind])})")
         for name in sorted(groups[kind]):
             lines.append(f'  "{name}",')
     lines.append("]")
     lines.append('reason = "The fix of design review row R-46 adds four registers to the host FIFO and changes the cones '
                  'of its flush, so the gates that the old cone no longer uses are removed, the new registers join the '
-                 'core and host clock trees (two of them through leaf buffers added beside existing leaves), and the '
-                 'new cells and the spare gates take the sites of the filler cells listed"')
+                 'core and host clock trees (through leaf buffers added beside existing leaves where no leaf within reach had room), '
+                 'and the spare field adds reset flops whose clock pins are tied low"')
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"frozen_except: {sum(len(names) for names in groups.values())} names in {arguments.output}")

@@ -590,7 +590,7 @@ foreach name [dict keys $eco_touched_nets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
@@ -610,7 +610,12 @@ for {set round 1} {$round <= 3} {incr round} {
 # Lists for the frozen check
 set listing [open $::env(REPORTS_DIR)/eco_changes.txt w]
 foreach name $eco_new_cells {
-  puts $listing "added $name"
+  puts $listing "added $name [[[$block findInst $name] getMaster] getName]"
+}
+if {[info exists spare_cells]} {
+  foreach name [concat $spare_cells $spare_ties] {
+    puts $listing "spare $name [[[$block findInst $name] getMaster] getName]"
+  }
 }
 foreach name $eco_removed {
   puts $listing "removed $name"
