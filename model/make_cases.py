@@ -93,6 +93,15 @@ CASES = {
         (100, 0, 40, 16, "text"),
         (600, 8, 40, 8, "photo"),
     ]),
+
+    # Six pairs of one-slice windows. An APB reset aborts the first of each
+    # pair just after a host pixel was accepted, and the second must take the
+    # host's pixels from its first one. Scanout stays off, so a GRAM_BASE of
+    # 0 lets every window start at once.
+    "reset_last_pixel": dict(active=16, frames=0, gram_base=0, seed=118, windows=[
+        window for column in range(6)
+        for window in ((90 * column + 20, 0, 40, 8, "text"), (90 * column + 30, 15, 24, 1, "photo"))
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])
