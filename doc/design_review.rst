@@ -292,7 +292,9 @@ Release 1.2 added runs to the top-level testbench for the mutant survivors
 and for cases that no run had reached. Two of the new runs failed on the
 release 1.1 RTL (commit ``968d796``). Rows R-44 and R-45 are those faults,
 each fixed at its cause with the run that found it kept. Row R-46 is a case
-found by reasoning while the second fault was fixed, which no run reaches.
+found by reasoning while the second fault was fixed. Release 1.3 fixes it,
+with a run that fails on the release 1.2 RTL. Row R-47 is a limit of that fix
+found by reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -316,5 +318,10 @@ found by reasoning while the second fault was fixed, which no run reaches.
    * - R-46 Pixel taken just before an APB reset
      - The flush that an APB reset starts takes its target from the write pointer as the core sees it, about two core cycles after the reset is asserted. A pixel taken in the last host cycle before the reset reaches that pointer up to three core cycles later, so it can stay in the FIFO and be taken as the first pixel of the next window.
      - minor
-     - None in release 1.2. The case stays open under *Limits of the bench* in the verification guide.
-     - No run. ``reset_flush`` stops the host eight host cycles before the reset.
+     - Release 1.3. The write side registers its close for the APB reset (``host_ready`` held low by the reset and no pixel staged) one host cycle after the write pointer's last step. The close crosses to the core through a ``sync_cell`` like the pointer, and its rising edge starts the flush with the pointer of that cycle as the target, so the target holds every pixel taken before the reset and none taken after ``host_ready`` returns. The engine no longer starts the flush. Core and host resets clear both pointers at once and take no target, and no window ends by abort without a reset, so neither has the race. The fix went into the routed top as an ECO (run record *Release 1.3: ECO of R-46 on the routed top*).
+     - ``reset_apb`` (its ``reset_last_pixel`` case) fails on the release 1.2 RTL with 32 word errors, at four of its six offsets, and passes with the fix.
+   * - R-47 ``host_clk`` stopped in an APB reset
+     - Since release 1.3 the flush of an APB reset runs once the write side has closed on ``host_clk``. If ``host_clk`` stops before the APB reset and a window is started before it runs again, that window can take pixels of the aborted window from the FIFO. Release 1.2 flushed on ``core_clk`` alone. ``host_ready`` already needs ``host_clk`` to return after any reset.
+     - minor
+     - None. *Interface*, section Clocks and resets, asks for ``host_clk`` to run during an APB reset until ``host_ready`` is high again.
+     - No run stops a clock.

@@ -296,6 +296,80 @@ padding violations. It must report zero at both levels.
 ``flow/test_check_rules.py`` runs it on a small design that breaks each rule
 once and expects it to fail.
 
+Functional ECO of the top
+-------------------------
+
+Release 1.3 changes the top by an ECO on release 1.2's routed layout, not by
+a new layout. The top is laid out from release 1.2's synthesized netlist,
+``flow/superion_fbc/release_1.2_synth.v.gz`` (``make eco-base`` writes it
+again from commit ``94470d5``), which rebuilds release 1.2's routed top. The
+stage ``layout-eco-superion_fbc`` then works on that database in its own flow
+variant (``.../superion_fbc/eco/``):
+
+#. ``flow/eco_patch.py`` simulates the netlist written from the routed start
+   and the newly synthesized netlist on 8,192 random patterns, with each
+   register output, port and macro output as a named input. A register, clock
+   gate or macro pin whose input changes value gets new logic: each net of the
+   new netlist that some net of the start carries is taken from there
+   (ports and the roots of buffer trees first), and the rest of the cone is
+   copied gate by gate. Functions that are 1 or 0 on fewer than 24 patterns
+   are never matched by value.
+#. ``flow/common/eco.tcl`` applies the patch, removes the gates that lose all
+   their loads, fills their sites, and places each new cell in the filler cells
+   nearest its placed neighbours with one free site on each side, so that the
+   padding rule holds against any neighbour. No start cell moves. Each reused
+   signal is taken from the net of its buffer tree nearest the new pin that
+   has room under the fanout limit of 8. A new register takes a register leaf
+   of its clock tree at the root's polarity within 60 µm, or, where every such
+   leaf has eight sinks, a copy of the nearest leaf buffer on the same parent
+   net.
+#. The spare field goes in (next section). The touched nets lose their wires
+   and are routed again with the router's incremental global route and a
+   detailed route, with the Metal5 reserve and clock trunk layers of the
+   start. Antennas are checked and repaired if needed.
+#. The flow's final report and GDS merge run on the variant,
+   ``flow/eco_verify.py`` compares every register input of the ECO netlist
+   with the new synthesized netlist on random patterns, and
+   ``flow/check_rules.py`` checks the yield rules.
+#. ``flow/frozen_except.py`` lists the removed gates, the new registers and
+   leaf buffers and the spare flops, and the stage fails unless the list
+   equals ``signoff/superion_fbc_frozen.toml``. ``make eco-frozen`` copies it
+   there after a reviewed change.
+
+The stage runs again only when the content of its inputs changes. ``make
+eco-paths`` times the paths into and out of each changed register at the slow
+and fast corners from a sign-off run's parasitics.
+
+Spare cells
+-----------
+
+The top carries a field of spare gates for a later fix in metal. 64 groups lie
+on a grid of 16 columns by 4 rows over the logic band between the partitions
+and the SRAMs (from 854 µm to 1,235 µm above the die's south edge), 299 µm
+apart along the die and 95 µm across it. Of the top's 16,043 registers, half
+lie within 108 µm of a group's centre (Manhattan distance), 99% within 266 µm,
+and the farthest, beside the SRAMs at the north edge, 384 µm away (read from
+the final DEF of the release 1.3 layout). Each group holds two inverters, two
+NAND2, two NOR2, one AOI21, one OAI21 and one MUX2 (all of drive 1), and
+every fourth group one reset flop (``sg13g2_dfrbpq_1``), with every input
+tied low by a tie cell for each eight inputs. Outputs stay open. The cells and
+their tie nets are ``dont_touch``.
+
+=================================== =====================================
+Item                                Count
+=================================== =====================================
+Spare gates                         576
+Spare reset flops                   16
+Tie cells                           192
+Cell area, ties included            7,054 µm²
+Share of the top's 65,950 logic     0.90% (spares alone)
+cells
+=================================== =====================================
+
+Names follow ``spare_<group>_<n>``, with groups numbered from the south-west
+corner along the rows. A spare flop's clock, data and reset pins are tied low,
+so it holds 0. The partition has no spare cells in release 1.3.
+
 The DEF for sign-off
 --------------------
 

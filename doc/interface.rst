@@ -50,7 +50,9 @@ Reset                   Outcome
 ======================= =======================================================
 
 ``host_ready`` is low while the host, core or APB domain is in reset, and
-for the synchronizer delay after all three are out. After a reset that
+for the synchronizer delay after all three are out. Keep ``host_clk`` running
+during an APB reset until ``host_ready`` is high again, since the FIFO
+empties itself on its edges. After a reset that
 aborts a window, the host must stop sending that window's pixels. The first
 pixel accepted after ``host_ready`` returns high is taken as the first pixel
 of the next window. ``apb_pready`` is low during the APB reset. GRAM

@@ -234,7 +234,9 @@ Run                 What it does and what it checks in addition
                     judged against the port because the write under way goes
                     on, no new write-back, each slice of the window old or new
                     as for a host reset, and scanout going on through the next
-                    frame with the configuration that the core holds.
+                    frame with the configuration that the core holds. Its
+                    later cases include ``reset_last_pixel`` (*Pixel taken
+                    just before an APB reset* below).
 ``gram_stall``      Stalls ``gram_ready`` for 100 cycles in the fetch of panel
                     line 2 (the line stays on time), for 300 cycles ending 200
                     cycles into the fetch of line 9 (an underrun, past the
@@ -551,6 +553,37 @@ R-13 Invalid record                 ``random_record``
 R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
 R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 =================================== =========================================================
+
+Pixel taken just before an APB reset
+------------------------------------
+
+``reset_apb`` walks a fifth case, ``reset_last_pixel``, in which an APB reset
+falls just after the host has had a pixel of the running window accepted
+(design review row R-46). The case runs six pairs of one-slice windows with
+scanout off. For each pair the bench starts the first window, lets the host
+send without gaps and asserts ``apb_rst_n`` 0.2, 0.6, 1.0, 1.3, 3.2 or 7.6 ns
+after a host edge that took a pixel. It uses the first such edge whose next
+core edge comes 0.1 to 0.5 ns after the reset, so the core sees the reset as
+early as it can and the phase of the two clocks differs at each offset. Once
+the reset is over, the bench starts the second window with its first pixel
+offered as soon as ``host_ready`` rises, and the frame memory model compares
+every word of its record with the model, so a pixel of the aborted window
+that is taken as the first pixel fails the word check. The slice of the
+aborted window must keep its old record.
+
+On the RTL of release 1.2 and with the fix it measured:
+
+- A repetition fails on the release 1.2 RTL when the offset plus the gap to
+  the next core edge is below 1.55 ns, the amount by which a host cycle
+  exceeds a core cycle.
+- On the release 1.2 RTL the repetitions at 0.2, 0.6, 1.0 and 1.3 ns (sums
+  0.31, 1.09, 1.13 and 1.44 ns) fail with 32 word errors in slices (1, 0) to
+  (1, 3), and those at 3.2 and 7.6 ns pass.
+- With the fix all six pass. In ``reset_apb`` the gaps are 0.11 to 0.29 ns,
+  so the sums of the first four (0.31, 0.89, 1.21 and 1.52 ns) lie in the
+  failing range, and each second window is done after 966 to 985 core
+  cycles.
+- The case adds 59 us of simulated time to ``reset_apb``, about 0.65 s.
 
 Results
 -------
@@ -1092,10 +1125,10 @@ Limits of the bench
   in ``workload``. ``reset_apb_start`` writes from the first APB cycle after
   the release, and every write is refused, so a ``START`` that the core takes
   while the copies of an APB reset still run is not reached.
-- A pixel taken in the last host cycle before an APB reset can reach the
-  core's write pointer after the flush has taken its target, and then be
-  taken as the first pixel of the next window (design review row R-46). No
-  run sends a pixel that close to an APB reset.
+- ``reset_last_pixel`` puts the APB reset at six offsets after a host edge
+  that took a pixel, each just before a core edge. It does not sweep the
+  phase of the two clocks, and no run stops ``host_clk`` during an APB reset
+  (design review row R-47).
 - A fetch that the frame memory holds across two ``line_first`` strobes ends
   in a frame whose count has the fetch's parity, and the line is then started
   as the line of the same number of that frame. ``scan_off`` makes this only
