@@ -28,6 +28,7 @@ def function_steps():
     # the project checks' own tests
     yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py", None
     yield "floorplan check on broken scan designs", "python3 flow/test_check_floorplan.py", None
+    yield "ECO patch and netlist comparison on small netlists", "python3 flow/test_eco_patch.py", None
     yield "project checks on broken inputs", "make --no-print-directory check-selftest", None
     yield "reset X check on the RTL", "make --no-print-directory check-reset-x", None
 
