@@ -329,7 +329,18 @@ proc eco_place {inst x y} {
   }
 }
 
-# Centre of the placed cells that share a net with a cell
+# Centre of what a cell talks to: the drivers of its inputs and the loads of
+# its outputs, where placed. Clock and reset pins, and nets of more than 12
+# pins, are left out, since their signal comes from the nearest branch later.
+proc eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_placed {inst} {
+  return [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+}
+
 proc eco_neighbour_centre {inst} {
   set sum_x 0
   set sum_y 0
@@ -342,17 +353,18 @@ proc eco_neighbour_centre {inst} {
     if {[[$iterm getMTerm] getName] in {CLK RESET_B}} {
       continue
     }
+    set output [$iterm isOutputSignal]
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [$peer getPlacementStatus] eq "UNPLACED"} {
+      if {$peer eq $inst || ![eco_placed $peer] || [[$peer getMaster] isBlock]} {
         continue
       }
-      if {[[$peer getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
+      if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} {
         continue
       }
-      set box [$other getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      lassign [eco_pin_centre $other] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
       incr count
     }
   }
@@ -360,6 +372,37 @@ proc eco_neighbour_centre {inst} {
     return ""
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Take a new cell out again, filling its sites
+proc eco_unplace {inst} {
+  set box [$inst getBBox]
+  $inst setPlacementStatus NONE
+  eco_fill [$box xMin] [$box xMax] [$box yMin]
+}
+
+# Bounding half-perimeter of the net on a cell's output, in DBU
+proc eco_output_span {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[eco_placed [$other getInst]]} {
+        lassign [eco_pin_centre $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 1} {
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    }
+  }
+  return 0
 }
 
 # Fill the sites of removed cells
@@ -389,7 +432,65 @@ for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
 if {[llength $unplaced] > 0} {
   eco_fail "no placed neighbour for [join $unplaced]"
 }
-puts "eco: placed [llength $eco_new_cells] cells over [llength $eco_displaced] filler cells"
+
+# Move each cell again towards what it talks to, now that all are placed
+proc eco_replace {inst} {
+  set centre [eco_neighbour_centre $inst]
+  if {$centre eq ""} {
+    return 0
+  }
+  lassign $centre tx ty
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($tx - $cx) + abs($ty - $cy) <= 5000} {
+    return 0
+  }
+  eco_unplace $inst
+  lassign [eco_find_site [[$inst getMaster] getWidth] $tx $ty] x y
+  eco_place $inst $x $y
+  return 1
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach name $eco_new_cells {
+    incr moved [eco_replace [$block findInst $name]]
+  }
+  puts "eco: placement pass $pass moved $moved cells"
+}
+
+# Give a gate that drives more than 60 um of net the next drive strength
+set eco_resized {}
+foreach name $eco_new_cells {
+  set inst [$block findInst $name]
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(dfr|sdf|dlh|dll|tie)} $master_name] || ![regexp {_1$} $master_name]} {
+    continue
+  }
+  set span [eco_output_span $inst]
+  if {$span <= 60000} {
+    continue
+  }
+  set stronger [$db findMaster [regsub {_1$} $master_name [expr {$span > 200000 ? "_4" : "_2"}]]]
+  if {$stronger eq "NULL" || $stronger eq ""} {
+    set stronger [$db findMaster [regsub {_1$} $master_name _2]]
+  }
+  if {$stronger eq "NULL" || $stronger eq ""} {
+    continue
+  }
+  set centre [eco_neighbour_centre $inst]
+  eco_unplace $inst
+  $inst swapMaster $stronger
+  lassign $centre tx ty
+  lassign [eco_find_site [$stronger getWidth] $tx $ty] x y
+  eco_place $inst $x $y
+  lappend eco_resized "$name [$stronger getName] [format %.0f [expr {$span / 1000.0}]]"
+}
+foreach line $eco_resized {
+  puts "eco: resized $line um"
+}
+puts "eco: placed [llength $eco_new_cells] cells over [llength $eco_displaced] filler cells, [llength $eco_resized] given more drive"
 
 # Take each kept signal from the net of its buffer tree nearest the new pin,
 # among nets with room under the fanout limit. Clock pins take a leaf of the
