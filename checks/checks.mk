@@ -13,8 +13,9 @@ CHECKS_THREADS ?= 4
 
 # Stages and runs in the layout flow's environment
 layout_logs = $(LAYOUT_HOME)/$(1)/logs/$(LAYOUT_PLATFORM)/$(1)/base
-latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call layout_results,$(1))/$(stage).odb),$(wildcard $(call layout_results,$(1))/$(stage).sdc)),$(stage))))
-check_run = $(call layout_make,$(1)) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
+# The top's final layout is the ECO's, in a flow variant of its own
+latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call layout_final,$(1))/$(stage).odb),$(wildcard $(call layout_final,$(1))/$(stage).sdc)),$(stage))))
+check_run = $(call layout_make,$(1)) $(if $(filter superion_fbc,$(1)),FLOW_VARIANT=eco) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_loaded = @$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
 
 # Reset X check
