@@ -221,6 +221,36 @@ writes itself. ``make check-scan-shift-cut`` ties the scan input of one flop
 low in a copy of the partition netlist (``checks/cut_scan_link.py``) and
 expects the check to fail on the chains through it.
 
+ECO checks
+----------
+
+The ECO stage of the top (*Floorplan, power grid and clock plan*, section
+Functional ECO of the top) runs two checks of its own, and fails on either.
+
+``flow/eco_verify.py`` reads the newly synthesized netlist and the netlist
+written from the ECO's database, gives every port, register output and macro
+output the same 8,192 random patterns in both, and compares the value of
+every register, clock gate and macro input pin of the new netlist with the
+same pin of the ECO netlist, scan pins left out. It fails on any difference,
+on a register that the ECO netlist lacks, or when it compared nothing. It
+is no proof: a difference that shows on fewer patterns than one in 8,192
+can pass it, and sign-off's ``equiv`` proves the same pair. It saw its first
+fault on the first ECO of release 1.3, where two queue index registers
+differed on 64 patterns (run record *Release 1.3: ECO of R-46 on the routed
+top*).
+
+The stage writes the names that the frozen check must except (removed gates,
+new registers and leaf buffers, spare flops) and fails when they differ
+from ``signoff/superion_fbc_frozen.toml``, printing the difference. It did
+so on the ECO runs that changed the list. ``make eco-frozen`` copies the new
+list after review.
+
+``python3 flow/test_eco_patch.py``, run in CI, builds a patch from two small
+netlists in which one register keeps its function in other gates and one
+changes, and expects one new gate for the second alone. It then expects the
+comparison to fail the old netlist against the new and to pass the new
+against itself.
+
 Limits
 ------
 

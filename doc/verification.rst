@@ -988,6 +988,35 @@ check of ``reset_copy`` ends with 196 errors when the frame memory model
 moves to the new base at the write of ``CTRL``. In ``gram_stall``, swapping
 the line store's queue index fails the run at line 19.
 
+Mutants of release 1.3
+----------------------
+
+Release 1.3 changes the host FIFO's flush (design review row R-46) and adds
+the case ``reset_last_pixel``. The draw of the top keeps its mutants, since
+the draw changes only where an expression's text changed, and only line
+numbers moved. The top's figures come from ``signoff run ... --only
+bench,coverage,mutants`` on commit ``e66d536``, which holds the fix and the
+new case. The partition's RTL and bench runs did not change, so its draw was
+not run again before the release run.
+
+=========================== ====================== ======================
+Draw                        Release 1.2            Release 1.3
+=========================== ====================== ======================
+Top, general                26 of 30               26 of 30
+Top, control logic          20 of 20               20 of 20
+=========================== ====================== ======================
+
+The four survivors of the top's general draw are those of release 1.2
+(numbers 2, 4, 7 and 31), each on its row of ``signoff/pending`` with the
+reason that no input can show it (*Mutants of release 1.2*). The fix adds no
+survivor. The draw's two mutants in the host FIFO are caught: number 19
+holds the new flush at 1, and number 97 the FIFO's non-empty term. No mutant
+of the draw falls on the new close logic itself. Mutant 91 of the control
+draw (the record buffer's read issue) now ends with the run hung rather than
+failed, which counts as caught. Coverage at the top is 99.7% of lines and
+99.1% of branches, and the new lines of the host FIFO are all reached; the
+points left are those of *Coverage of release 1.2*.
+
 Coverage of release 1.2
 -----------------------
 

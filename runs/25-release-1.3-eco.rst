@@ -1,0 +1,165 @@
+Release 1.3: ECO of R-46 on the routed top
+==========================================
+
+Release 1.3 fixes design review row R-46 (a pixel taken in the last host
+cycle before an APB reset could stay in the host FIFO and become the first
+pixel of the next window) in the RTL, and brings the fix into release 1.2's
+routed top as an ECO. The partition is not touched. This record gives the
+failing run, the rebuilt start, the ECO and the release run.
+
+The failing case
+----------------
+
+``reset_apb`` gained the case ``reset_last_pixel``: six times, an APB reset
+falls 0.2, 0.6, 1.0, 1.3, 3.2 or 7.6 ns after a host edge that took a pixel,
+each just before a core edge, and the next window's record is compared word
+by word (*Verification*, section Pixel taken just before an APB reset). On
+the release 1.2 RTL (``rtl/host_fifo.sv`` and ``rtl/recompress_engine.sv`` of
+commit ``94470d5``) with the new bench, the run ends as follows; the offsets
+0.2 to 1.3 ns fail and 3.2 and 7.6 ns pass:
+
+.. code-block:: text
+
+   [747202000] ERROR GRAM: slice (1, 3) word 111 written 6006d80000000000, expected 01b6000000000000 (version 29)
+   [747663000] window 7 done after 967 cycles
+   [748545000] APB reset 3.2 ns after the host edge that took pixel 1484, next core edge 0.10 ns later
+   [757877000] APB reset 7.6 ns after the host edge that took pixel 1824, next core edge 0.19 ns later
+   [766583000] host: 7604 pixels accepted
+   32 errors
+   BENCH FAIL
+
+The flush took its target from the core's copy of the write pointer when the
+window abort arrived, three to five core cycles after the reset, while the
+pointer step of a pixel taken just before the reset reaches the core up to
+about 27 ns after it. The fix (commit ``55d7be7``) registers the write side's
+close one host cycle after the pointer's last step, crosses it like the
+pointer, and starts the flush on its rising edge. With the fix the six
+offsets pass and all twelve runs pass.
+
+The start: release 1.2's routed top, rebuilt
+--------------------------------------------
+
+The top is laid out from ``flow/superion_fbc/release_1.2_synth.v.gz``, the
+synthesized netlist of commit ``94470d5`` without the synthesis tool's
+header line. Synthesis of that commit in a worktree gave a file equal to the
+one synthesized from the same RTL in this checkout, byte for byte. The flow
+then ran at 8 threads (``LAYOUT_CORES``, as in release 1.2). The database of
+every stage carried the same hash as a build of the uncompressed netlist
+with the header, and ``signoff run --only placement,routing,slack,record``
+on the rebuilt start gave release 1.2's figures:
+
+============================ ======================= =======================
+Figure                       Release 1.2 record      Rebuilt start
+============================ ======================= =======================
+Cells as placed              82,713                  82,713
+Cell area                    1.57265e+06 µm²         1,572,654.8 µm²
+Wire length                  4.34295e+06 µm          4,342,954.3 µm
+Setup slack                  0                       0
+Hold slack                   0.065659 ns             0.065659 ns
+============================ ======================= =======================
+
+The ECO
+-------
+
+``make layout-eco-superion_fbc`` runs the stage described in *Floorplan,
+power grid and clock plan*, section Functional ECO of the top. Three runs
+came before the one that stands:
+
+#. The patch matched nets by value in release 1.2's synthesized netlist and
+   reused them in the database by name. The layout's repair had moved one
+   inverter (``_59860_``) to the other side of an inverter pair, so the
+   reused net carried the complement, and two queue index registers took a
+   wrong next state. Sign-off's ``equiv`` failed on
+   ``u_queue.read_index[0]`` and ``[1]``, and ``flow/eco_verify.py``, written
+   then, failed on the same two on 64 of 8,192 patterns. The patch now
+   matches against the netlist written from the routed start itself.
+#. The new registers found no core clock leaf with room within reach, since
+   every leaf of core registers near the FIFO drives eight. The first pick,
+   a leaf 900 µm away, was refused, and each such register now gets a copy
+   of the nearest leaf buffer on the same parent net.
+#. New cells were placed at the centre of every pin of every net they
+   touch, which put them between far loads: the read-index cone missed
+   setup by 0.067 ns at the slow corner (``merge_slice[1]`` to
+   ``u_queue.read_index[1]``). Cells now go to the centre of the drivers of
+   their inputs and the loads of their outputs, and gates that drive more
+   than 60 µm of net take drive 2 (4 beyond 200 µm).
+
+The stage that stands changed the routed start as follows (``frozen``
+figures of sign-off and the stage's log):
+
+=================================== ===============================================
+Figure                              Value
+=================================== ===============================================
+Registers with new inputs           21 (``flushing``, ``flush_target[8:0]``,
+                                    ``read_pending``, ``capture_valid``, the queue's
+                                    count and indexes), the read clock gate and the
+                                    FIFO SRAM's read enable pins
+Registers added                     4 (``write_closed``, the two flops of
+                                    ``u_closed_sync``, ``closed_core_delayed``)
+Cells added by the fix              55: 4 registers, 49 gates, 2 clock leaf buffers;
+                                    700.4 µm²
+Cells removed                       45 gates of the old flush cone, 382.8 µm²
+Start cells resized or moved        0 and 0
+New gates given more drive          13
+Spare field                         784 cells (576 gates, 16 flops, 192 ties),
+                                    7,054.4 µm²
+Cells added in all                  839
+Nets routed by the stage            312, 24,890 µm in global routing
+Nets rerouted (sign-off)            510, neighbours that the router touched included
+Global route overflow               0 on every layer
+Detailed route                      199 violations after the first pass, 0 after the
+                                    second
+Antenna violations                  0
+Yield rules                         0 shapes on reserved tracks, 0 clock-trunk wires
+                                    below Metal4, 0 padding violations
+Netlist comparison                  50,471 register inputs of 16,255 registers, 0
+                                    differ (``flow/eco_verify.py``)
+=================================== ===============================================
+
+The global router's report of the ECO route:
+
+.. code-block:: text
+
+   [INFO GRT-0009] rerouting 313 nets.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          154819           456            0.29%             0 /  0 /  0
+   Metal3          314557          1114            0.35%             0 /  0 /  0
+   Metal4          527812           201            0.04%             0 /  0 /  0
+   Metal5          458136           699            0.15%             0 /  0 /  0
+   Total          1455324          2470            0.17%             0 /  0 /  0
+
+The changed paths
+-----------------
+
+``make eco-paths`` timed the paths into and out of each changed or added
+register with the parasitics of sign-off runs: before the ECO on the
+rebuilt start (``signoff run --only placement,routing,slack,record``), after
+it on the ECO layout that stands (``--only slack,electrical,frozen,equiv``).
+The worst of each column over the 25 registers and macros, in ns:
+
+====== =============== ======== ======== ========= =========
+Corner Layout          Setup in Hold in  Setup out Hold out
+====== =============== ======== ======== ========= =========
+slow   start           1.193    0.339    0.296     0.459
+slow   ECO             1.050    0.346    0.295     0.138
+fast   start           4.249    0.102    4.079     0.154
+fast   ECO             4.201    0.104    4.079     0.028
+====== =============== ======== ======== ========= =========
+
+The worst hold after the ECO, 0.028 ns at the fast corner, lies between the
+two flops of the new synchronizer, which sit on two new leaves; it is also
+the top's worst hold in sign-off. No hold repair was needed. The tightest
+setup paths run into and out of the FIFO SRAM, before and after; the read
+clock gate's enable, whose cone the fix changed, lost 0.13 ns at the slow
+corner and keeps 1.06 ns. The tables per register are written by ``make
+eco-paths`` to ``build/superion_fbc/eco_paths/``.
+
+Sign-off
+--------
+
+@@
+
+Mutants and bench time
+----------------------
+
+@@
