@@ -34,6 +34,8 @@ Target                          What it does
 ``layout-results-<level>``      ``final.def``, ``final.gds`` and ``final.v`` in
                                 ``build/<level>/``
 ``layout-clean-<level>``        removes the level's flow results
+``layout-eco-superion_fbc``     the top's functional ECO on its routed start
+                                (section Functional ECO of the top)
 =============================== ====================================================
 
 The top reads the partition's views and GDS. Every top stage first takes the

@@ -988,6 +988,36 @@ check of ``reset_copy`` ends with 196 errors when the frame memory model
 moves to the new base at the write of ``CTRL``. In ``gram_stall``, swapping
 the line store's queue index fails the run at line 19.
 
+Bench time in release 1.3
+-------------------------
+
+The twelve runs were timed one after another on one core of an otherwise
+idle machine (``taskset``), twice with the release 1.2 RTL and bench (commit
+``94470d5``) and twice with those of release 1.3, in alternation:
+
+=================== ============ ============ ============ ============
+Run                 1.2, first   1.2, second  1.3, first   1.3, second
+=================== ============ ============ ============ ============
+``workload``        1.75 s       1.78 s       1.76 s       1.85 s
+``reset_core``      3.61 s       2.80 s       3.36 s       3.14 s
+``reset_host``      1.53 s       1.74 s       1.14 s       1.36 s
+``reset_apb``       5.50 s       6.47 s       5.67 s       6.27 s
+``gram_stall``      1.60 s       2.25 s       1.48 s       1.47 s
+``straddle``        1.00 s       0.65 s       0.78 s       0.63 s
+``back_to_back``    1.01 s       0.93 s       0.99 s       1.08 s
+``worst_case``      0.97 s       1.27 s       1.13 s       0.85 s
+``first_frame``     4.91 s       5.09 s       4.00 s       4.55 s
+``random_record``   0.87 s       0.82 s       0.78 s       1.26 s
+``last_slice``      1.05 s       1.19 s       0.91 s       1.26 s
+``narrow_window``   12.59 s      12.97 s      13.36 s      12.52 s
+Total               36.4 s       37.9 s       35.4 s       36.2 s
+=================== ============ ============ ============ ============
+
+``reset_last_pixel`` adds 59 µs of simulated time to ``reset_apb``, about
+0.65 s of the run, which the spread between two runs of the same binary
+hides. Alone on an idle machine both benches stay under the bench's 40 s.
+Inside sign-off, beside its other checks, the top's bench took 68 s.
+
 Mutants of release 1.3
 ----------------------
 
