@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the masters' sizes")
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that choose a colour")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", action="append", default=[],
+                        help="NAME_REGEX=#RRGGBB: draw matching cells enlarged by 12 um in that colour, on top")
     arguments = parser.parse_args()
 
     # read the placement
@@ -67,6 +69,11 @@ def main():
     outline = layout.layer(1000, 0)
     top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[3]))
     macro_layer = layout.layer(1001, 0)
+    marks = []
+    for mark in arguments.mark:
+        pattern, colour = mark.rsplit("=", 1)
+        marks.append((re.compile(pattern), colour))
+    mark_layers = [layout.layer(2000 + index, 0) for index in range(len(marks))]
     groups = {}
     missing = set()
     for name, master, x, y, orientation in components:
@@ -79,6 +86,10 @@ def main():
         box = db.DBox(x, y, x + width, y + height)
         if width * height > 2000.0:
             top.shapes(macro_layer).insert(box)
+            continue
+        marked = [index for index, (pattern, _) in enumerate(marks) if pattern.match(name)]
+        if marked:
+            top.shapes(mark_layers[marked[0]]).insert(box.enlarged(12, 12))
             continue
         group = group_of(name, arguments.depth)
         if group not in groups:
@@ -111,6 +122,15 @@ def main():
         properties.dither_pattern = pattern
         properties.width = 2
         view.insert_layer(view.end_layers(), properties)
+    for index, (pattern, colour) in enumerate(marks):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{2000 + index}/0@1"
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = properties.fill_color
+        properties.dither_pattern = 0
+        properties.name = pattern.pattern
+        view.insert_layer(view.end_layers(), properties)
+        print(f"  marked {pattern.pattern}: {colour}", flush=True)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.max_hier()
