@@ -1,4 +1,7 @@
 # Superion-FBC top level
+# The second file holds the [frozen] table of the release 1.3 ECO: its start,
+# what it keeps and the names it excepts, written by flow/frozen_except.py
+# from the ECO stage's list of changes (make eco-frozen)
 include = ["signoff/superion_fbc.limits.toml", "signoff/superion_fbc_frozen.toml"]
 design = "design.json"
 # The flat top holds about 160,000 cells on 6.9 mm2, so each tool gets twice its usual time
