@@ -151,8 +151,9 @@ the design has:
 ============================== ========================================== =========
 Crossing                       Signals                                    Bound
 ============================== ========================================== =========
-``host_clk`` to ``core_clk``   host FIFO write pointer (Gray),            6.4549 ns
-                               host reset level
+``host_clk`` to ``core_clk``   host FIFO write pointer (Gray), write      6.4549 ns
+                               side's close for an APB reset, host reset
+                               level
 ``core_clk`` to ``host_clk``   host FIFO read pointer (Gray),             6.4549 ns
                                core reset level
 ``apb_clk`` to ``core_clk``    handshake request, carried configuration,  6.4549 ns
@@ -194,7 +195,7 @@ Scheme                  Mode           Sources
 ======================= ============== ==================================================
 reset                   ``func``       the three reset pins, into their ``reset_sync``
 other                   ``shift``      the same pins, which the bypass takes to every flop
-synchroniser            both           host FIFO Gray pointers
+synchroniser            both           host FIFO Gray pointers and the write side's close
 reset                   ``func``       ``u_core_reset`` and ``u_host_reset`` outputs into
                                        the host FIFO's reset ``sync_cell``, and the core
                                        reset into the APB side's engine-active, copy,

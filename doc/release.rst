@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Superion-FBC is the commit that records both release runs in
+run record *Release 1.3: ECO of R-46 on the routed top*. It fixes design
+review row R-46 in the RTL and brings the fix into release 1.2's routed top
+as a functional ECO, with a spare-cell field for the next fix in metal. The
+partition is release 1.2's layout, rebuilt unchanged. Its figures come from
+the release run, one ``make signoff`` in a clean checkout of commit
+``@@COMMIT@@``, which the release commit follows with the renewed
+``runs/signoff.csv`` and documents only. **The release is signed off at both
+levels**: ``make signoff`` gave SIGNOFF PASS for the partition and the top,
+the top's frozen-layout check included, the project's checks passed, and
+``signoff run --release`` passed at both levels on the same layouts.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The host FIFO's flush at an APB reset starts when the core sees the write
+  side close (``host_ready`` low for the reset and no pixel staged), and
+  takes the write pointer of that cycle as its target, so a pixel taken in
+  the last host cycle before the reset is flushed (design review row R-46).
+  The engine no longer starts the flush. The close crosses through a new
+  ``sync_cell``: four registers in all.
+- ``host_clk`` must run during an APB reset until ``host_ready`` is high
+  again (*Superion-FBC interface*, section Clocks and resets; row R-47).
+- ``reset_apb`` walks the new case ``reset_last_pixel``. The bench still has
+  12 runs.
+- The top is laid out from release 1.2's netlist and changed by the ECO stage
+  ``layout-eco-superion_fbc``: 55 cells added and 45 removed, no start cell
+  moved or resized, 312 nets routed again. The stage also places 64 groups of
+  spare cells (576 gates and 16 flops, 7,054 µm² with their ties).
+- The top's sign-off configuration freezes ports, pins, pin order, outline,
+  placement and clock tree against release 1.2's routed top.
+- The project's layout checks and the top's hand-off views read the ECO's
+  layout.
+
+Results
+~~~~~~~
+
+@@RESULTS@@
+
+Open
+~~~~
+
+- The block holds @@CELLS@@ cells as placed and 14 SRAMs, against about
+  137,000 and 18 in the requirements, at one decoder lane a partition.
+- Seven mutant survivors remain, those of release 1.2, each within its
+  draw's bar and each with the reason that no input can show it.
+- The 12 bench runs take 35 to 36 s one after another on an idle machine,
+  but @@BENCHSIGNOFF@@ s inside the top's sign-off.
+- The flush of an APB reset needs ``host_clk`` running (row R-47), and a
+  fetch held across two ``line_first`` strobes is taken as a line of the
+  newest frame.
+- The top's worst hold slack is 0.028 ns, on the new synchronizer.
+- The top's DRC ran without the kit's extra rules, and part of its RTL
+  comparison rests on random cycles rather than a proof (*Verification*).
+
 Release 1.2
 -----------
 

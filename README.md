@@ -10,18 +10,21 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-**Status: release 1.2 is signed off at both levels.** Release 1.2 answers every mutant survivor of
-release 1.1 with a better test or with the reason that no input can show it,
-and fixes the two faults that the new tests found (a lane's clock gate that
-missed a line's first command, and `host_ready` high during an APB reset).
+**Status: release 1.3 is signed off at both levels.** Release 1.3 fixes
+design review row R-46 (a pixel taken by the host FIFO in the last host
+cycle before an APB reset could come out as the first pixel of the next
+window) in the RTL, and brings the fix into release 1.2's routed top by a
+scripted functional ECO, with a field of 592 spare gates and flops for the
+next fix in metal. The partition is release 1.2's layout, rebuilt unchanged.
 The release run, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
-of commit `ee4b341`, ended in SIGNOFF PASS for `scanout_partition` and `superion_fbc`, and the
-project's checks passed on the same layouts. `signoff run --release` then
-passed at both levels on the same layouts. The figures below come from
-that run (run record *Release 1.2 sign-off*) unless the last column names
-another. Later commits change documents, run records, the renewed
-`runs/signoff.csv` and the layout pictures only. The release
-notes are in [doc/release.rst](doc/release.rst).
+of commit `@@COMMIT@@`, ended in SIGNOFF PASS for `scanout_partition` and
+`superion_fbc`, the top's frozen-layout check included, and the project's
+checks passed on the same layouts. `signoff run --release` then passed at
+both levels on the same layouts. The figures below come from that run (run
+record *Release 1.3: ECO of R-46 on the routed top*) unless the last column
+names another. Later commits change documents, run records, the renewed
+`runs/signoff.csv` and the layout pictures only. The release notes are in
+[doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,46 +49,59 @@ notes are in [doc/release.rst](doc/release.rst).
 Closed:
 - Sign-off of both levels: SIGNOFF PASS from `make signoff` and from
   `signoff run --release` at both levels, in `func` and `shift` at every corner,
-  with DRC, LVS, IR drop, power, gate-level simulation and the RTL
-  comparison. The partition's DRC ran with the kit's extra rules.
-- The mutant draws of both levels pass their bars: the top catches 26 of 30
-  in its general draw and 20 of 20 in control logic, the partition 29 of 30
-  and 18 of 20. The top's general draw was 23 of 30 in release 1.1. The new
-  checks catch the APB read data that changed between transfers and the
-  underrun crossing that lost a second underrun, and each of the seven
-  survivors left changes nothing that an input can show, for the reason
-  given on its row of `signoff/pending` (*Verification*, section Mutants of
-  release 1.2).
-- Two faults that the new runs found are fixed at their cause, with the runs
-  kept (design review rows R-44 and R-45).
-- The three rules of the spare slots that no run exercised have runs, and
-  every point that coverage leaves unreached has its test or the reason that
-  no input reaches it (*Verification*). Coverage is 99.7% of lines and 99.1% of branches at the top.
-- The 7 mm2 outline at 62% utilization at both levels, as in release 1.1.
+  with DRC, LVS, IR drop, power, gate-level simulation, the RTL comparison
+  and, at the top, the frozen-layout check against release 1.2's routed top.
+  The partition's DRC ran with the kit's extra rules.
+- Design review row R-46: the host FIFO's flush now starts when the core
+  sees the write side close for the APB reset, so its target holds every
+  pixel taken before the reset. `reset_apb` gained the case
+  `reset_last_pixel`, which fails on the release 1.2 RTL with 32 word
+  errors and passes with the fix.
+- The fix is an ECO on release 1.2's routed top (`make
+  layout-eco-superion_fbc`): 55 cells added (4 registers, 49 gates, 2 clock
+  leaf buffers) and 45 removed, no start cell moved or resized, 312 nets
+  routed again with no global-route overflow, the yield rules at zero, and
+  the ECO netlist proved equal to the new synthesized netlist. The stage
+  also placed 64 groups of spare cells over the top's logic band
+  (*Floorplan, power grid and clock plan*, sections Functional ECO of the top
+  and Spare cells). The partition has no spare cells.
+- The rebuilt start is release 1.2's routed top: 82,713 cells, a wire length
+  of 4,342,954 µm and a hold slack of 0.065659 ns, as in release 1.2's
+  record. The partition's rebuilt layout gives release 1.2's figures too;
+  its DEF, netlist, LEF and timing views came out byte for byte the same in
+  two builds of this release, and its GDS with the same geometry.
+- The mutant draws pass their bars: the top catches 26 of 30 in its general
+  draw and 20 of 20 in control logic, the partition 29 of 30 and 18 of 20,
+  as in release 1.2. The seven survivors are those of release 1.2, each on
+  its row of `signoff/pending` with the reason that no input can show it.
+- Coverage is 99.7% of lines and 99.1% of branches at the top, and every
+  point left unreached has its test or reason (*Verification*).
 - The project's checks on both final layouts (`make checks`): reset X, flat
-  clock tree, flat timing and scan shift through all 19 chains. The
-  yield-rule check reports zero at both levels.
-- Equivalence of the synthesized and routed netlists of both levels to the
-  RTL, the latches included.
+  clock tree, flat timing and scan shift through all 19 chains.
+- The hand-off views of both levels were written from the release 1.3
+  layouts and read back (*Integration notes*).
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The 137,000 cells and 18 SRAMs of the plan are not met; one lane a
   partition is the count that comes nearest.
-- The 12 runs of the top-level testbench take longer than the bench's 40 s
-  together: 41 s one after another on a nearly idle machine, and 60 s and
-  70 s in the top's and the partition's sign-off beside the other checks. Run
-  in turn with release 1.1's bench on one loaded machine they took 63 s
-  against 58 s, so release 1.2 added about 9%, and release 1.1's bench was
-  itself near 40 s on this machine.
-- A pixel taken in the last host cycle before an APB reset can stay in the
-  host FIFO (design review row R-46), and a fetch held across two
-  `line_first` strobes is taken as a line of the newest frame. No run
-  covers either case beyond what *Limits of the bench* says.
+- The 12 runs of the top-level testbench take 35.4 s and 36.2 s one after
+  another on one core of an idle machine (release 1.2: 36.4 s and 37.9 s),
+  within the bench's 40 s, but @@BENCHSIGNOFF@@ s inside the top's sign-off
+  beside its other checks, which sign-off notes as over 40 s. The row stays
+  open for that figure.
+- The fix of R-46 flushes on `host_clk`'s edges, so `host_clk` must run
+  during an APB reset (design review row R-47); no run stops a clock. A fetch
+  held across two `line_first` strobes is taken as a line of the newest
+  frame, as in release 1.2.
+- The worst hold slack of the top fell from 0.066 ns to 0.028 ns, on the
+  new synchronizer between two new clock leaves; it meets the limit, and no
+  hold repair was made.
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
-- The hand-off views were not written again from the release 1.2 layouts.
+- CI now also runs the ECO stage, about five minutes more than release
+  1.2's 31 minutes.
 
 ## Using the repository
 
@@ -98,6 +114,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 | `make equiv-<level>`, `make equiv-final-<level>` | equivalence of the synthesized and routed netlists |
 | `make checks` | the project's own checks on the layout databases |
 | `make signoff` | every level from its netlist to GDS, then sign-off and the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make layout-eco-superion_fbc` | the top's functional ECO on release 1.2's routed top, with the spare field |
+| `make eco-paths` | slack of the paths through the registers that the ECO changed, at the slow and fast corners |
+| `make eco-base`, `make eco-frozen` | write the ECO's start netlist again from release 1.2, and take a reviewed list of frozen exceptions |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make handoff-readback` | reads the hand-off views back with the open tools |
 | `make handoff-readback-shift` | reads back only the top's shift-mode timing views, which needs no parasitics |
@@ -122,5 +141,5 @@ in [tools/README.rst](tools/README.rst).
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, outline budget, power grid, yield rules and clock plan |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [doc/release.rst](doc/release.rst) | release notes of releases 1.2, 1.1 and 1.0 |
+| [doc/release.rst](doc/release.rst) | release notes of releases 1.3, 1.2, 1.1 and 1.0 |
 | [runs/index.rst](runs/index.rst) | the table of runs and their records |
