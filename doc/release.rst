@@ -10,7 +10,7 @@ review row R-46 in the RTL and brings the fix into release 1.2's routed top
 as a functional ECO, with a spare-cell field for the next fix in metal. The
 partition is release 1.2's layout, rebuilt unchanged. Its figures come from
 the release run, one ``make signoff`` in a clean checkout of commit
-``@@COMMIT@@``, which the release commit follows with the renewed
+``e6b53b3``, which the release commit follows with the renewed
 ``runs/signoff.csv`` and documents only. **The release is signed off at both
 levels**: ``make signoff`` gave SIGNOFF PASS for the partition and the top,
 the top's frozen-layout check included, the project's checks passed, and
@@ -41,17 +41,48 @@ Changes from release 1.2
 Results
 ~~~~~~~
 
-@@RESULTS@@
+================================== ======================= ==========================
+Figure                             Limit                   Release 1.3
+================================== ======================= ==========================
+Setup slack, every mode and corner at least 0              0 at both levels: the history
+                                                           latches' writes borrow time
+Hold slack, every mode and corner  at least 0              partition +0.053 ns, top
+                                                           +0.028 ns (+0.066 in 1.2)
+Line time                          at most 396 cycles      375 cycles
+Strobe to first pixel              16 cycles, constant     16 on every line
+Recompression                      at least 892 pixels a   1131 on the workload; 1045,
+                                   kilocycle               989 and 913 on tall windows
+                                                           of one, two and four columns
+Core skew and insertion, flat      0.7 ns and 5.1 ns       0.542 ns and 4.345 ns
+SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.133 to 0.445 ns earlier
+Static IR drop                     1.5% a level            0.163% and 0.121%
+Power on the workload (estimate)                           146.9 mW (146.9 in 1.2)
+Yield-rule check                   zero at both levels     zero at both levels
+Utilization                        62% at both levels,     61.4% and 61.8%
+                                   within one point
+Outline                            within 7 mm², about 3:1 6.95 mm² (4.79 x 1.45 mm),
+                                                           3.30:1
+Cells as placed                    about 137,000           162,319, 784 of them spare
+                                                           cells and ties
+SRAMs                              18                      14
+Longest scan chain                 within 10% of a         1,297 flops against 1,269
+                                   partition chain
+Mutants, top, general draw         26 of 30                26 of 30
+Mutants, top, control draw         14 of 20                20 of 20
+ECO on the routed top                                      55 cells added, 45 removed,
+                                                           none moved or resized, 312
+                                                           nets routed, no overflow
+================================== ======================= ==========================
 
 Open
 ~~~~
 
-- The block holds @@CELLS@@ cells as placed and 14 SRAMs, against about
+- The block holds 162,319 cells as placed and 14 SRAMs, against about
   137,000 and 18 in the requirements, at one decoder lane a partition.
 - Seven mutant survivors remain, those of release 1.2, each within its
   draw's bar and each with the reason that no input can show it.
 - The 12 bench runs take 35 to 36 s one after another on an idle machine,
-  but @@BENCHSIGNOFF@@ s inside the top's sign-off.
+  but 62 s inside the top's sign-off and 56 s inside the partition's.
 - The flush of an APB reset needs ``host_clk`` running (row R-47), and a
   fetch held across two ``line_first`` strobes is taken as a line of the
   newest frame.

@@ -106,7 +106,8 @@ Spare field                         784 cells (576 gates, 16 flops, 192 ties),
 Cells added in all                  839
 Nets routed by the stage            312, 24,890 µm in global routing
 Nets rerouted (sign-off)            510, neighbours that the router touched included
-Global route overflow               0 on every layer
+Global route overflow               0 on every layer (the start's own global
+                                    route had 6, as in release 1.2)
 Detailed route                      199 violations after the first pass, 0 after the
                                     second
 Antenna violations                  0
@@ -157,9 +158,77 @@ eco-paths`` to ``build/superion_fbc/eco_paths/``.
 Sign-off
 --------
 
-@@
+The release run, ``make signoff SIGNOFF_ARGS=--record``, ran in a fresh
+clone of commit ``e6b53b3`` beside the lock folder, with an empty home folder
+and a build folder that started empty, and took 96 minutes. It synthesized
+both levels, laid out the partition and the top's start from the committed
+netlist, ran the ECO stage, ran ``signoff run`` on the partition and then on
+the top, ran the project's checks on the final layouts and renewed
+``runs/signoff.csv``. Its ECO stage gave the same final DEF and netlist as
+the runs above, byte for byte.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1628 s
+   PASS  drc          3 of 3 items passed, 2243 s
+   SIGNOFF PASS scanout_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        45 of 45 items passed, 549 s
+   PASS  equiv        6 of 6 items passed, 572 s
+   PASS  frozen       7 of 7 items passed, 1138 s
+   PASS  mutants      2 of 2 items passed, 2616 s
+   PASS  rtl          7 of 7 items passed, 2722 s
+           note: not a full proof: 24 of 48594 compare points rest on 20000 random cycles (u_recompress.copy_write_address[12], ...)
+   PASS  drc          3 of 3 items passed, 2761 s
+   SIGNOFF PASS superion_fbc: 31 passed; not applicable: rebuilt, faults, record
+   clock tree: insertion 4.345 ns (limit 5.1), skew 0.542 ns (limit 0.7)
+   flat timing: func   slow       -0.000        0.000      0.142        0.000
+   flat timing: func   fast       -0.000        0.000      0.031        0.000
+   scan chains: longest top chain scan_in[9] 1297 flops, 1.022 times the longest partition chain (1269)
+   signoff: every level passed
+
+The ``frozen`` items were ports, pins, pin order, outline, placement and
+clock tree with 0 changes each beyond the names excepted, and no excepted
+name that matches no change. Its figures: 839 cells added, 45 removed, 0
+resized, 0 moved and 510 nets rerouted. ``rtl`` proved 16,103 of 16,127
+registers' next states; the other 24 are the ones of release 1.2 and rest on
+random runs.
+
+``signoff run --release`` ran on the partition as soon as its part of the run
+had ended, and on the top after the run, each in the same clone with its own
+output folder, on the same layouts and against the renewed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS scanout_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   @@TOPRELEASE@@
+
+Both levels are signed off, by ``make signoff`` and by their release runs.
+The yield-rule check (``flow/check_rules.py``) found no shape on a reserved
+track, no clock-trunk wire below Metal4 beyond pin access and no padding
+violation on the top's final layout, and the partition's layout is release
+1.2's. The partition's figures in the run equal release 1.2's record (cell
+area 339,098.7 µm², wire length 1,049,136.5 µm, hold +0.053243 ns, power
+23.656 mW). Its DEF, netlist, LEF and timing views from this run are the
+same files, byte for byte, as those of a build of the same commit earlier in
+the session, and its GDS holds the same geometry (KLayout's layout
+comparison), differing only in the dates of its records.
+
+The top's figures moved within the record's 2%: cell area 1.58003e+06 µm²
+(+0.47%), wire length 4.35358e+06 µm (+0.25%), power 146.944 mW, hold slack
+0.027571 ns (0.038 ns less, within 2% of the period).
+
 
 Mutants and bench time
 ----------------------
 
-@@
+The release run's mutant draws gave the top 26 of 30 (general) and 20 of 20
+(control logic), the partition 29 of 30 and 18 of 20, as in release 1.2 and
+as the earlier run on commit ``e66d536`` (*Verification*, section Mutants of
+release 1.3). The survivors are those of release 1.2 and stay on their rows
+of ``signoff/pending``.
+
+The twelve bench runs took, one after another on one core of an idle
+machine, 36.4 s and 37.9 s with release 1.2's RTL and bench and 35.4 s and
+36.2 s with release 1.3's (*Verification*, section Bench time in release
+1.3). Inside the release run they took 56 s (partition) and 62 s (top),
+beside the other checks.

@@ -17,7 +17,7 @@ window) in the RTL, and brings the fix into release 1.2's routed top by a
 scripted functional ECO, with a field of 592 spare gates and flops for the
 next fix in metal. The partition is release 1.2's layout, rebuilt unchanged.
 The release run, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
-of commit `@@COMMIT@@`, ended in SIGNOFF PASS for `scanout_partition` and
+of commit `e6b53b3`, ended in SIGNOFF PASS for `scanout_partition` and
 `superion_fbc`, the top's frozen-layout check included, and the project's
 checks passed on the same layouts. `signoff run --release` then passed at
 both levels on the same layouts. The figures below come from that run (run
@@ -29,7 +29,7 @@ names another. Later commits change documents, run records, the renewed
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 6.4549 ns, slack at least 0 | 0 at both levels: a write into the history latches borrows time and shows a slack of zero, and no path misses | sign-off |
-| Hold, every mode and corner | at least 0 | partition +0.053 ns, top +0.066 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.053 ns, top +0.028 ns (the new synchronizer, fast corner; +0.066 ns in release 1.2) | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
@@ -37,12 +37,12 @@ names another. Later commits change documents, run records, the renewed
 | SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.133 to 0.445 ns earlier | `make checks` |
 | Static IR drop | 1.5% a level | partition 0.163%, top 0.121% | sign-off |
 | Yield-rule check | zero at both levels | zero at both levels | `flow/check_rules.py` on the final layouts |
-| Utilization | 62% at both levels, within one point | 61.4% and 61.6% | sign-off, `flow/check_floorplan.py` |
+| Utilization | 62% at both levels, within one point | 61.4% and 61.8% (spare field and ECO included) | sign-off, `flow/check_floorplan.py` |
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.45 mm, 6.95 mm2, 3.30:1, as in release 1.1 | sign-off |
-| Cells as placed | about 137,000 | 161,525 (4 x 19,703 + 82,713); 120,776 without buffers, ties and physical cells (161,684 in release 1.1) | sign-off |
+| Cells as placed | about 137,000 | 162,319 (4 x 19,703 + 83,507, of which 784 spare cells and ties); 120,351 without buffers, ties and physical cells (161,525 and 120,776 in release 1.2) | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
 | Scan shift, longest chain | within 10% of a partition chain | 1,297 flops at the top against 1,269 in a partition (1.022). The decoder history's latches and 3,000 flops of the encoder's pixel storage are not scanned | `make checks`, *Floorplan, power grid and clock plan*, section Scan |
-| Power on the workload (estimate) | | 146.9 mW (144.4 mW in release 1.1) | sign-off, typical corner |
+| Power on the workload (estimate) | | 146.9 mW (146.9 mW in release 1.2) | sign-off, typical corner |
 
 ## Closed and open
 
@@ -86,8 +86,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   partition is the count that comes nearest.
 - The 12 runs of the top-level testbench take 35.4 s and 36.2 s one after
   another on one core of an idle machine (release 1.2: 36.4 s and 37.9 s),
-  within the bench's 40 s, but @@BENCHSIGNOFF@@ s inside the top's sign-off
-  beside its other checks, which sign-off notes as over 40 s. The row stays
+  within the bench's 40 s, but 62 s and 56 s inside the top's and the
+  partition's sign-off beside their other checks, which sign-off notes as
+  over 40 s. The row stays
   open for that figure.
 - The fix of R-46 flushes on `host_clk`'s edges, so `host_clk` must run
   during an APB reset (design review row R-47); no run stops a clock. A fetch
