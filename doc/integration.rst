@@ -9,9 +9,12 @@ chip and connect it. The behaviour at the ports and the registers are
 specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
-handoff-readback`` from the views of the layouts of the clean sign-off of
-commit ``968d796``, the release run of release 1.1 (run record *Release 1.1
-sign-off*). Rerun that target on the release views to renew the tables.
+handoff-readback`` from the views that ``make handoff`` wrote from the
+layouts of the clean sign-off of commit ``e6b53b3``, the release run of
+release 1.3 (run record *Release 1.3: ECO of R-46 on the routed top*). The
+top's layout there is release 1.2's routed top changed by the release 1.3
+ECO, and the partition's is release 1.2's. Rerun that target on the release
+views to renew the tables.
 
 Hand-off views
 --------------
@@ -62,11 +65,11 @@ gives the pin centres along the edge, from the west or south corner:
 ====== ====== ==== ================== ==========================================================
 Edge   Layer  Pins Span (um)          Ports
 ====== ====== ==== ================== ==========================================================
-North  Metal2 156  2337.12 to 2519.52 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+North  Metal2 156  2337.12 to 2525.28 ``core_clk``, ``core_rst_n``, ``line_strobe``,
                                       ``line_first``, ``gram_*``
 East   Metal3 20   814.80 to 1274.70  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
                                       ``scan_out[16:8]``
-South  Metal2 260  56.16 to 4486.08   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
+South  Metal2 260  44.64 to 4486.08   ``sd_data[239:0]``, ``sd_valid[3:0]``, ``scan_in[7:0]``,
                                       ``scan_out[7:0]``
 West   Metal3 121  789.18 to 1300.74  ``host_*``, ``apb_*``, ``scan_in[18:17]``,
                                       ``scan_out[18:17]``
@@ -100,8 +103,9 @@ Ports                                          Clock      Functional  Shift
 The Liberty views carry the clock tree from each clock pin to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
 block's clocks and balance the chip's port registers against that insertion.
-Its mean is 3.06 ns for ``core_clk``, 3.11 ns for ``host_clk`` and 3.17 ns for
-``apb_clk`` at the slow corner, and 1.34, 1.35 and 1.37 ns at the fast corner.
+Its mean is 3.868 ns for ``core_clk``, 3.946 ns for ``host_clk`` and 3.894 ns
+for ``apb_clk`` at the slow corner, and 1.674, 1.704 and 1.683 ns at the fast
+corner.
 ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
 port registers on clocks of their own at that latency. The shift views carry
 the same clock trees, with the same means at both corners, and
@@ -216,14 +220,14 @@ comes on top of the figures below.
 ================================= ============ ================================
 Figure                            Value        Source
 ================================= ============ ================================
-Static IR drop, partition         0.162%       sign-off, *Release 1.1 sign-off*
-Static IR drop, top level         0.106%       as above
-Power on the workload, whole      144.4 mW     as above, typical corner
+Static IR drop, partition         0.163%       sign-off, release 1.3 run
+Static IR drop, top level         0.121%       as above
+Power on the workload, whole      146.9 mW     as above, typical corner
 block (estimate)
-of which the four partitions      93.9 mW      4 x 23.48 mW, each partition's
+of which the four partitions      94.6 mW      4 x 23.66 mW, each partition's
 (estimate)                                     own run
-of which the six top SRAMs        5.3 mW       top-level sign-off, per instance
-(estimate)
+of which the six top SRAMs        5.3 mW       top-level sign-off of release
+(estimate)                                     1.1, per instance
 ================================= ============ ================================
 
 The power figures are estimates. They come from the typical corner alone,
@@ -290,10 +294,19 @@ recompression lane, and 3,000 flops of the encoder lane's pixel storage at
 the top (*Floorplan, power grid and clock plan*, section Scan). In test mode
 the history's slot gates are open, so its latches follow the lane's last
 pixel register while the clock is high. The lengths come from the scan shift
-check of the release run (run record *Release 1.1 sign-off*). They change
+check of the release run (run record *Release 1.3: ECO of R-46 on the routed top*). They change
 with the RTL, so take the figures from ``make check-scan-shift`` on the
 release layouts. The flow also reports them in its placement log (``scan:
 chain`` lines).
+
+Spare cells
+-----------
+
+The top carries 592 spare cells (576 gates and 16 reset flops in 64 groups)
+with 192 tie cells, all ``dont_touch``, for a later fix in metal
+(*Floorplan, power grid and clock plan*, section Spare cells). Their inputs
+are tied low and their outputs are open, so they appear in the netlist and
+add 784 cells to the count and 7,054 µm² to the cell area.
 
 Readback of the views
 ---------------------
@@ -315,22 +328,22 @@ missing, when a port is left unconstrained, when a group of ports has no
 slack, or when a slack is negative. ``make handoff-readback-shift-selftest``
 shows each of these failures on a copy of the views.
 
-The release run at commit ``968d796`` gave these figures:
+The release run at commit ``e6b53b3`` gave these figures:
 
 ========================================== ===================== ==================
 Figure                                     Value                 Source
 ========================================== ===================== ==================
 Setup slack, every mode and corner         0 ns at both levels   sign-off
-Hold slack, every mode and corner          +0.084 ns, +0.081 ns  sign-off
+Hold slack, every mode and corner          +0.053 ns, +0.028 ns  sign-off
 (partition, top)
 Setup slack of both levels as one design   0 ns                  flat timing check
-Core clock skew and insertion, flat        0.630 ns, 3.978 ns    clock tree check
+Core clock skew and insertion, flat        0.542 ns, 4.345 ns    clock tree check
 ========================================== ===================== ==================
 
 The setup slacks are zero because a write into the decoder history's latches
 borrows time from the latch's open phase, which timing reports as a slack of
 zero. No path misses. The 559 pins of the LEF (557 signal pins, ``VDD`` and
-``VSS``) agree with the GDS in name, layer and shape, and none of the 195,685
+``VSS``) agree with the GDS in name, layer and shape, and none of the 205,480
 Metal5 shapes of the flattened GDS lies on one of the 865 reserved tracks.
 The worst port slacks by interface are below, beside the sign-off slacks of
 the same run for the same ports. The readback figures are estimates from
@@ -339,14 +352,14 @@ the block's timing views.
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.589 (gram_ready)     +0.056   +0.149 (gram_rdata[47]) +0.188
-GRAM           output 86 of 86   2.9 ns  +1.078 (gram_addr[19])  +1.293   +0.356 (gram_wdata[24]) +0.270
-line strobe    input  2 of 2     2.9 ns  +1.740 (line_strobe)    +1.176   +0.320 (line_first)     +0.345
-source drivers output 244 of 244 2.6 ns  +1.557 (sd_valid[1])    +1.987   +0.276 (sd_data[124])   +0.254
-host           input  31 of 31   4.4 ns  +1.999 (host_pixel[20]) +1.779   +0.157 (host_pixel[14]) +0.081
-host           output 1 of 1     4.4 ns  +2.491 (host_ready)     +2.677   +0.117 (host_ready)     +0.179
-APB            input  38 of 47   16.0 ns +18.928 (apb_paddr[8])  +18.637  +0.164 (apb_pwdata[9])  +0.091
-APB            output 34 of 34   16.0 ns +22.458 (apb_prdata[9]) +22.650  +0.059 (apb_prdata[25]) +0.125
+GRAM           input  66 of 66   2.9 ns  +0.686 (gram_ready)     +0.115   +0.123 (gram_rdata[45]) +0.157
+GRAM           output 86 of 86   2.9 ns  +1.144 (gram_req)       +1.475   +0.372 (gram_wdata[24]) +0.297
+line strobe    input  2 of 2     2.9 ns  +2.040 (line_first)     +1.489   +0.207 (line_strobe)    +0.229
+source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.280
+host           input  31 of 31   4.4 ns  +1.937 (host_pixel[26]) +1.698   +0.193 (host_valid)     +0.116
+host           output 1 of 1     4.4 ns  +2.420 (host_ready)     +2.636   +0.133 (host_ready)     +0.206
+APB            input  38 of 47   16.0 ns +18.228 (apb_paddr[0])  +17.888  +0.174 (apb_pwdata[14]) +0.097
+APB            output 34 of 34   16.0 ns +22.447 (apb_prdata[6]) +22.667  +0.056 (apb_prdata[23]) +0.121
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -355,7 +368,7 @@ the block, so the readback's input setup slacks can be several tenths of a
 nanosecond more optimistic than sign-off's, and its output setup slacks
 smaller, because the chip's port registers sit at the mean insertion of the
 Liberty view. Keep a margin of that size when you time the chip from these
-views. Note that ``gram_ready`` meets its 2.9 ns budget by 0.056 ns at
+views. Note that ``gram_ready`` meets its 2.9 ns budget by 0.115 ns at
 sign-off, the smallest margin of any port.
 
 The shift readback below comes from the shift views of the same layouts. The
@@ -363,26 +376,26 @@ scan ports are ``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``. The
 untimed inputs are ``scan_en`` and ``scan_mode`` (held high), the nine
 unread APB write-data bits, and for hold the three resets.
 
-============ ===== ======= =========== ======================= =========== =======================
-Ports        Count Budget  Timed, slow Setup, slow             Timed, fast Hold, fast
-============ ===== ======= =========== ======================= =========== =======================
-scan input   21    10.0 ns 19          +37.190 (scan_in[4])    19          +0.181 (scan_in[18])
-scan output  19    10.0 ns 19          +37.163 (scan_out[0])   19          +0.060 (scan_out[18])
-other input  149   10.0 ns 140         +34.928 (apb_paddr[8])  137         +0.149 (gram_rdata[47])
-other output 365   10.0 ns 365         +36.923 (gram_addr[19]) 365         +0.059 (apb_prdata[25])
-============ ===== ======= =========== ======================= =========== =======================
+============ ===== ======= =========== ===================== =========== =======================
+Ports        Count Budget  Timed, slow Setup, slow           Timed, fast Hold, fast
+============ ===== ======= =========== ===================== =========== =======================
+scan input   21    10.0 ns 19          +37.217 (scan_in[2])  19          +0.187 (scan_in[17])
+scan output  19    10.0 ns 19          +36.833 (scan_out[0]) 19          +0.059 (scan_out[18])
+other input  149   10.0 ns 140         +33.693 (core_rst_n)  137         +0.123 (gram_rdata[45])
+other output 365   10.0 ns 365         +36.780 (sd_data[91]) 365         +0.056 (apb_prdata[23])
+============ ===== ======= =========== ===================== =========== =======================
 
 The worst hold slacks of the other ports equal those of the functional
 readback above, because hold is timed against the same insertion and a zero
 ``-min`` delay in both modes.
 
 Both routed netlists and their parasitics load without error. The netlists
-leave out the antenna diodes, which the parasitics name (86 in each
+leave out the antenna diodes, which the parasitics name (87 in each
 partition and 9 at the top), so the reader warns on their pins and nets
-(314 and 31 warnings) and drops the diodes' small load. Use the GDS for
+(361 and 27 warnings) and drops the diodes' small load. Use the GDS for
 LVS. The readback found 38 drivers without parasitics in the partition and
-70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
-and unused SRAM outputs.
+662 at the top, whose nets have no wire, such as unread APB inputs, tie cells,
+unused SRAM outputs and the 592 open outputs of the spare cells.
 
 Open items
 ----------
@@ -390,11 +403,11 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the plan's cell count             161,684 cells against about 137,000, 14 SRAMs against
+Block larger than the plan's cell count             162,319 cells against about 137,000, 14 SRAMs against
                                                     18
-Top's mutant score                                  23 of 30 against 26, with the testbench held fixed
 Top-level DRC without the kit's extra rules         the partition's ran with them
-RTL comparison of the top                           24 of 48,576 points on random cycles
+RTL comparison of the top                           24 of 48,594 points on random cycles
 Reserved Metal5 tracks not shown in the LEF         865 tracks under a whole-layer obstruction
-Antenna diodes missing from the routed netlists     86 a partition, 9 at the top
+Antenna diodes missing from the routed netlists     87 a partition, 9 at the top
+``host_clk`` must run during an APB reset           design review row R-47
 =================================================== ======================================================
