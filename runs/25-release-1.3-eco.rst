@@ -218,6 +218,17 @@ The top's figures moved within the record's 2%: cell area 1.58003e+06 µm²
 0.027571 ns (0.038 ns less, within 2% of the period).
 
 
+Hand-off views
+--------------
+
+After the run, ``make handoff`` wrote the views of both levels from the
+final layouts of the same clone, the top's LEF and timing views from the
+ECO's variant, and ``make handoff-readback`` read them back: the LEF's 559
+pins agree with the GDS, none of the 205,480 Metal5 shapes of the flattened
+GDS lies on one of the 865 reserved tracks, every timed port meets its budget
+in both modes, and both routed netlists load with their parasitics. The
+figures are in *Integration notes*.
+
 Mutants and bench time
 ----------------------
 

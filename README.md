@@ -10,6 +10,11 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
+The ECO of release 1.3 on that top, with its new cells in red and the 64
+groups of the spare field in black, drawn enlarged:
+
+![The release 1.3 ECO on the routed top: new cells in red near the host FIFO in the north-west, spare groups in black over the logic band](runs/superion_fbc_eco.png)
+
 **Status: release 1.3 is signed off at both levels.** Release 1.3 fixes
 design review row R-46 (a pixel taken by the host FIFO in the last host
 cycle before an APB reset could come out as the first pixel of the next
