@@ -28,7 +28,9 @@ checks passed on the same layouts. `signoff run --release` then passed at
 both levels on the same layouts. The figures below come from that run (run
 record *Release 1.3: ECO of R-46 on the routed top*) unless the last column
 names another. Later commits change documents, run records, the renewed
-`runs/signoff.csv` and the layout pictures only. The release notes are in
+`runs/signoff.csv`, the layout pictures and the picture script's marking
+option, a comment in `signoff/superion_fbc.toml`, and the line number in one
+survivor's reason in `signoff/pending`. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
