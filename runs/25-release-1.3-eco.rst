@@ -200,7 +200,11 @@ output folder, on the same layouts and against the renewed record:
 .. code-block:: text
 
    SIGNOFF PASS scanout_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   @@TOPRELEASE@@
+   PASS  frozen       7 of 7 items passed, 834 s
+   PASS  mutants      2 of 2 items passed, 2655 s
+   PASS  drc          3 of 3 items passed, 2760 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS superion_fbc: 32 passed; not applicable: rebuilt, faults
 
 Both levels are signed off, by ``make signoff`` and by their release runs.
 The yield-rule check (``flow/check_rules.py``) found no shape on a reserved
