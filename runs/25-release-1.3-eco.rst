@@ -49,7 +49,7 @@ with the header, and ``signoff run --only placement,routing,slack,record``
 on the rebuilt start gave release 1.2's figures:
 
 ============================ ======================= =======================
-Figure                       Release 1.2 record      Rebuilt start
+Figure                       Release 1.2 run         Rebuilt start
 ============================ ======================= =======================
 Cells as placed              82,713                  82,713
 Cell area                    1.57265e+06 µm²         1,572,654.8 µm²
@@ -73,10 +73,12 @@ came before the one that stands:
    ``u_queue.read_index[0]`` and ``[1]``, and ``flow/eco_verify.py``, written
    then, failed on the same two on 64 of 8,192 patterns. The patch now
    matches against the netlist written from the routed start itself.
-#. The new registers found no core clock leaf with room within reach, since
-   every leaf of core registers near the FIFO drives eight. The first pick,
-   a leaf 900 µm away, was refused, and each such register now gets a copy
-   of the nearest leaf buffer on the same parent net.
+#. The new core registers found no clock leaf with room nearby, since every
+   leaf of core registers near the FIFO drives eight. The first rule took an
+   SRAM's clock net, the second a register leaf 900 µm away, and both runs
+   were stopped. The stage now takes only a leaf whose loads are all
+   registers, within 60 µm, and otherwise a copy of the nearest leaf buffer
+   on the same parent net.
 #. New cells were placed at the centre of every pin of every net they
    touch, which put them between far loads: the read-index cone missed
    setup by 0.067 ns at the slow corner (``merge_slice[1]`` to
@@ -85,7 +87,7 @@ came before the one that stands:
    than 60 µm of net take drive 2 (4 beyond 200 µm).
 
 The stage that stands changed the routed start as follows (``frozen``
-figures of sign-off and the stage's log):
+figures of sign-off and the stage's log in the release run):
 
 =================================== ===============================================
 Figure                              Value
@@ -104,11 +106,11 @@ New gates given more drive          13
 Spare field                         784 cells (576 gates, 16 flops, 192 ties),
                                     7,054.4 µm²
 Cells added in all                  839
-Nets routed by the stage            312, 24,890 µm in global routing
+Nets routed by the stage            312, 22,701 µm in global routing
 Nets rerouted (sign-off)            510, neighbours that the router touched included
 Global route overflow               0 on every layer (the start's own global
                                     route had 6, as in release 1.2)
-Detailed route                      199 violations after the first pass, 0 after the
+Detailed route                      202 violations after the first pass, 0 after the
                                     second
 Antenna violations                  0
 Yield rules                         0 shapes on reserved tracks, 0 clock-trunk wires
@@ -117,17 +119,17 @@ Netlist comparison                  50,471 register inputs of 16,255 registers, 
                                     differ (``flow/eco_verify.py``)
 =================================== ===============================================
 
-The global router's report of the ECO route:
+The global router's report of the ECO route in the release run:
 
 .. code-block:: text
 
-   [INFO GRT-0009] rerouting 313 nets.
+   [INFO GRT-0009] rerouting 312 nets.
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   Metal2          154819           456            0.29%             0 /  0 /  0
-   Metal3          314557          1114            0.35%             0 /  0 /  0
-   Metal4          527812           201            0.04%             0 /  0 /  0
-   Metal5          458136           699            0.15%             0 /  0 /  0
-   Total          1455324          2470            0.17%             0 /  0 /  0
+   Metal2          154815           452            0.29%             0 /  0 /  0
+   Metal3          314552          1194            0.38%             0 /  0 /  0
+   Metal4          527826           198            0.04%             0 /  0 /  0
+   Metal5          458131           350            0.08%             0 /  0 /  0
+   Total          1455324          2194            0.15%             0 /  0 /  0
 
 The changed paths
 -----------------
