@@ -583,7 +583,7 @@ On the RTL of release 1.2 and with the fix it measured:
   so the sums of the first four (0.31, 0.89, 1.21 and 1.52 ns) lie in the
   failing range, and each second window is done after 966 to 985 core
   cycles.
-- The case adds 59 us of simulated time to ``reset_apb``, about 0.65 s.
+- The case adds 59 µs of simulated time to ``reset_apb``, about 0.65 s.
 
 Results
 -------
