@@ -318,8 +318,11 @@ variant (``.../superion_fbc/eco/``):
    are never matched by value.
 #. ``flow/common/eco.tcl`` applies the patch, removes the gates that lose all
    their loads, fills their sites, and places each new cell in the filler cells
-   nearest its placed neighbours with one free site on each side, so that the
-   padding rule holds against any neighbour. No start cell moves. Each reused
+   nearest the centre of the drivers of its inputs and the loads of its
+   outputs, with one free site on each side, so that the padding rule holds
+   against any neighbour. Three passes move the cells again once all are
+   placed, and a gate that drives more than 60 µm of net takes drive 2 (4
+   beyond 200 µm). No start cell moves or changes size. Each reused
    signal is taken from the net of its buffer tree nearest the new pin that
    has room under the fanout limit of 8. A new register takes a register leaf
    of its clock tree at the root's polarity within 60 µm, or, where every such
