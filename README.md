@@ -108,8 +108,9 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
-- CI now also runs the ECO stage, about five minutes more than release
-  1.2's 31 minutes.
+- CI now also runs the ECO stage: a trial of `.ci/run` in a clean clone of
+  commit `e887f06`, with an empty home folder, passed all 32 steps in 40
+  minutes, against 31 minutes for release 1.2, over the aim of about 30.
 
 ## Using the repository
 
