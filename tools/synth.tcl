@@ -55,7 +55,13 @@ report_results
 report_results > $work/results.txt
 report_cell_usage > $work/cells.txt
 report_checks -path_count 20 > $work/paths.txt
-write_netlist -flat -paths build/$level/synth.v
+# The flat netlist goes to build/<level>/synth.v, or to SYNTH_NETLIST for a
+# patched copy of a level (an ECO's)
+if {[info exists ::env(SYNTH_NETLIST)] && $::env(SYNTH_NETLIST) ne ""} {
+  write_netlist -flat -paths $::env(SYNTH_NETLIST)
+} else {
+  write_netlist -flat -paths build/$level/synth.v
+}
 write_netlist $work/synth_hier.v
 
 # Count logic cells

@@ -11,7 +11,7 @@ SYNTH_WORK := build/constraints
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 REFERENCE_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-design_json = $(if $(filter superion_fbc,$(1)),design.json,designs/$(1).json)
+design_json = $(if $(filter superion_fbc_eco,$(1)),eco/$(ECO_LAST)/design.json,$(if $(filter superion_fbc,$(1)),design.json,designs/$(1).json))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
 
 .PHONY: synth equiv $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
@@ -28,43 +28,52 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	@echo "== wrote build/$*/synth.v"
 
 # Equivalence
+# superion_fbc_eco is the top after its last ECO (flow/eco.mk): the module
+# superion_fbc from the patched copy, whose netlists lie in that ECO's folder.
+EQUIV_LEVELS := $(LEVELS) superion_fbc_eco
+equiv_module = $(if $(filter superion_fbc_eco,$(1)),superion_fbc,$(1))
+equiv_work = $(if $(filter superion_fbc_eco,$(1)),build/eco/$(ECO_LAST)/synth,$(SYNTH_WORK)/$(1))
+equiv_netlist = $(if $(filter superion_fbc_eco,$(1)),build/eco/$(ECO_LAST),build/$(1))/$(2).v
+
 # The flat top did not decide within an hour, so synthesis keeps the decoder
 # lane as a module and each piece is proved alone: the lane, the top with the
 # lane and the partitions as boxes, and the flat netlist against the kept one.
 EQUIV_UNITS_superion_fbc := decoder_lane
 EQUIV_BOXES_superion_fbc := scanout_partition
+EQUIV_UNITS_superion_fbc_eco := $(EQUIV_UNITS_superion_fbc)
+EQUIV_BOXES_superion_fbc_eco := $(EQUIV_BOXES_superion_fbc)
 EQUIV_PROVE = EQUIV="$(EQUIV)" tools/equiv/prove.sh
 EQUIV_NETLIST := python3 tools/equiv/netlist.py
 equiv_ref = $(SYNTH) ref $(addprefix --lib ,$(REFERENCE_LIBS)) --top $(1) $(2) $(call design_files,$(3))
 
-.PHONY: $(addprefix equiv-final-,$(LEVELS)) equiv-selftest
+.PHONY: $(addprefix equiv-,$(EQUIV_LEVELS)) $(addprefix equiv-final-,$(EQUIV_LEVELS)) equiv-selftest
 
-$(addprefix equiv-,$(LEVELS)): equiv-%:
+$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 	@echo "== equivalence of $*"
-	rm -rf $(SYNTH_WORK)/$*/equiv
-	mkdir -p $(SYNTH_WORK)/$*/equiv/modules $(SYNTH_WORK)/$*/equiv/$*/in
-	$(EQUIV_NETLIST) split $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/modules $* $(EQUIV_UNITS_$*)
-	$(call equiv_ref,$*,$(addprefix --blackbox ,$(EQUIV_BOXES_$*) $(EQUIV_UNITS_$*)),$*) -o $(SYNTH_WORK)/$*/equiv/$*/in/reference.v
-	cp $(SYNTH_WORK)/$*/equiv/modules/$*.v $(SYNTH_WORK)/$*/equiv/$*/in/synth.v
-	if grep -q in/stages tools/equiv/$*.yaml; then cp -r $(SYNTH_WORK)/$*/stages $(SYNTH_WORK)/$*/equiv/$*/in/stages; fi
-	$(EQUIV_PROVE) tools/equiv/$*.yaml $(SYNTH_WORK)/$*/equiv/$*
+	rm -rf $(call equiv_work,$*)/equiv
+	mkdir -p $(call equiv_work,$*)/equiv/modules $(call equiv_work,$*)/equiv/$(call equiv_module,$*)/in
+	$(EQUIV_NETLIST) split $(call equiv_work,$*)/synth_hier.v $(call equiv_work,$*)/equiv/modules $(call equiv_module,$*) $(EQUIV_UNITS_$*)
+	$(call equiv_ref,$(call equiv_module,$*),$(addprefix --blackbox ,$(EQUIV_BOXES_$*) $(EQUIV_UNITS_$*)),$*) -o $(call equiv_work,$*)/equiv/$(call equiv_module,$*)/in/reference.v
+	cp $(call equiv_work,$*)/equiv/modules/$(call equiv_module,$*).v $(call equiv_work,$*)/equiv/$(call equiv_module,$*)/in/synth.v
+	if grep -q in/stages tools/equiv/$(call equiv_module,$*).yaml; then cp -r $(call equiv_work,$*)/stages $(call equiv_work,$*)/equiv/$(call equiv_module,$*)/in/stages; fi
+	$(EQUIV_PROVE) tools/equiv/$(call equiv_module,$*).yaml $(call equiv_work,$*)/equiv/$(call equiv_module,$*)
 	for unit in $(EQUIV_UNITS_$*); do \
-	  mkdir -p $(SYNTH_WORK)/$*/equiv/$$unit/in && \
-	  $(call equiv_ref,$$unit,,$*) -o $(SYNTH_WORK)/$*/equiv/$$unit/in/reference.v && \
-	  cp $(SYNTH_WORK)/$*/equiv/modules/$$unit.v $(SYNTH_WORK)/$*/equiv/$$unit/in/synth.v && \
-	  $(EQUIV_PROVE) tools/equiv/$$unit.yaml $(SYNTH_WORK)/$*/equiv/$$unit || exit 1; \
+	  mkdir -p $(call equiv_work,$*)/equiv/$$unit/in && \
+	  $(call equiv_ref,$$unit,,$*) -o $(call equiv_work,$*)/equiv/$$unit/in/reference.v && \
+	  cp $(call equiv_work,$*)/equiv/modules/$$unit.v $(call equiv_work,$*)/equiv/$$unit/in/synth.v && \
+	  $(EQUIV_PROVE) tools/equiv/$$unit.yaml $(call equiv_work,$*)/equiv/$$unit || exit 1; \
 	done
-	$(if $(EQUIV_UNITS_$*),$(MAKE) --no-print-directory equiv-flat-$*,cmp $(SYNTH_WORK)/$*/synth_hier.v build/$*/synth.v)
+	$(if $(EQUIV_UNITS_$*),$(MAKE) --no-print-directory equiv-flat-$*,cmp $(call equiv_work,$*)/synth_hier.v $(call equiv_netlist,$*,synth))
 	@echo "== $* is equivalent to its RTL"
 
 # The layout reads the flat netlist, which must equal the kept one cell for cell.
 equiv-flat-%:
-	rm -rf $(SYNTH_WORK)/$*/equiv/flat
-	mkdir -p $(SYNTH_WORK)/$*/equiv/flat/in
-	$(EQUIV_NETLIST) boxes $(SYNTH_WORK)/$*/equiv/$*/in/reference.v.boxes $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/flat/in/boxes.v
-	cp $(SYNTH_WORK)/$*/synth_hier.v $(SYNTH_WORK)/$*/equiv/flat/in/golden.v
-	cp build/$*/synth.v $(SYNTH_WORK)/$*/equiv/flat/in/candidate.v
-	$(EQUIV_PROVE) tools/equiv/gates_$*.yaml $(SYNTH_WORK)/$*/equiv/flat
+	rm -rf $(call equiv_work,$*)/equiv/flat
+	mkdir -p $(call equiv_work,$*)/equiv/flat/in
+	$(EQUIV_NETLIST) boxes $(call equiv_work,$*)/equiv/$(call equiv_module,$*)/in/reference.v.boxes $(call equiv_work,$*)/synth_hier.v $(call equiv_work,$*)/equiv/flat/in/boxes.v
+	cp $(call equiv_work,$*)/synth_hier.v $(call equiv_work,$*)/equiv/flat/in/golden.v
+	cp $(call equiv_netlist,$*,synth) $(call equiv_work,$*)/equiv/flat/in/candidate.v
+	$(EQUIV_PROVE) tools/equiv/gates_$(call equiv_module,$*).yaml $(call equiv_work,$*)/equiv/flat
 
 # Routed netlists, with the scan chains shifting never and their outputs taken off
 equiv-final-scanout_partition:
@@ -76,17 +85,19 @@ equiv-final-scanout_partition:
 	$(EQUIV_PROVE) tools/equiv/final_scanout_partition.yaml $(SYNTH_WORK)/scanout_partition/equiv_final
 	@echo "== the final scanout_partition is equivalent to its RTL"
 
-# The top's routed netlist is proved against the kept netlist, which equiv-superion_fbc proves against the RTL.
-equiv-final-superion_fbc:
-	@echo "== equivalence of the final superion_fbc"
-	rm -rf $(SYNTH_WORK)/superion_fbc/equiv_final
-	mkdir -p $(SYNTH_WORK)/superion_fbc/equiv_final/in
-	$(call equiv_ref,superion_fbc,--blackbox scanout_partition,superion_fbc) -o $(SYNTH_WORK)/superion_fbc/equiv_final/reference.v
-	cp $(SYNTH_WORK)/superion_fbc/equiv_final/reference.v.boxes $(SYNTH_WORK)/superion_fbc/equiv_final/in/boxes.v
-	$(EQUIV_NETLIST) drop-ports $(SYNTH_WORK)/superion_fbc/synth_hier.v $(SYNTH_WORK)/superion_fbc/equiv_final/in/golden.v superion_fbc scan_out
-	$(EQUIV_NETLIST) drop-ports build/superion_fbc/final.v $(SYNTH_WORK)/superion_fbc/equiv_final/in/candidate.v superion_fbc scan_out
-	$(EQUIV_PROVE) tools/equiv/gates_superion_fbc.yaml $(SYNTH_WORK)/superion_fbc/equiv_final
-	@echo "== the final superion_fbc is equivalent to its RTL"
+# The top's routed netlist is proved against the kept netlist, which
+# equiv-superion_fbc proves against the RTL; after an ECO, its routed netlist
+# against its own kept netlist, which equiv-superion_fbc_eco proves.
+$(addprefix equiv-final-,superion_fbc superion_fbc_eco): equiv-final-%:
+	@echo "== equivalence of the final $*"
+	rm -rf $(call equiv_work,$*)/equiv_final
+	mkdir -p $(call equiv_work,$*)/equiv_final/in
+	$(call equiv_ref,superion_fbc,--blackbox scanout_partition,$*) -o $(call equiv_work,$*)/equiv_final/reference.v
+	cp $(call equiv_work,$*)/equiv_final/reference.v.boxes $(call equiv_work,$*)/equiv_final/in/boxes.v
+	$(EQUIV_NETLIST) drop-ports $(call equiv_work,$*)/synth_hier.v $(call equiv_work,$*)/equiv_final/in/golden.v superion_fbc scan_out
+	$(EQUIV_NETLIST) drop-ports $(call equiv_netlist,$*,final) $(call equiv_work,$*)/equiv_final/in/candidate.v superion_fbc scan_out
+	$(EQUIV_PROVE) tools/equiv/gates_superion_fbc.yaml $(call equiv_work,$*)/equiv_final
+	@echo "== the final $* is equivalent to its RTL"
 
 # Break one gate at an output of each kind of netlist and expect the check to
 # find the difference (exit 1). Needs both levels synthesized.
