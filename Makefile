@@ -14,66 +14,80 @@ include tools/tools.mk
 -include tb/recompress.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include checks/checks.mk
 
 .PHONY: help ci test signoff
 
-test: model-test test-decoder test-encoder test-scanout test-recompress test-bench
+test: model-test test-decoder test-encoder test-scanout test-recompress test-bench test-bench-eco
 
 help:
 	@echo "make ci       what CI runs on every landing"
-	@echo "make test     model tests, unit testbenches and the top-level testbench"
-	@echo "make signoff  every level from a clean checkout to GDS, then sign-off"
+	@echo "make test     model tests, unit testbenches and the top-level testbench (on rtl/ and on the ECOs' copy)"
+	@echo "make signoff  every level and every ECO from a clean checkout to GDS, then sign-off"
 
 ci:
 	python3 scripts/ci.py
 
-# Every level from the netlist to GDS, then sign-off and the project checks.
-# A level whose sign-off fails still lets the rest run, and the target fails
-# at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every level from the netlist to GDS, then the ECOs of the top, then
+# sign-off of the three configurations side by side and the project checks on
+# the partition and the top after its ECOs. A configuration whose sign-off
+# fails still lets the rest run, and the target fails at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 5
+SIGNOFF_CONFIGS := scanout_partition superion_fbc superion_fbc_eco
 
 signoff:
 	rm -f build/signoff_failures
 	$(MAKE) synth-scanout_partition
 	$(MAKE) layout-results-scanout_partition layout-abstract-scanout_partition
-	signoff run signoff/scanout_partition.toml -j 8 $(SIGNOFF_ARGS) || echo scanout_partition >> build/signoff_failures
 	$(MAKE) synth-superion_fbc
 	$(MAKE) layout-results-superion_fbc
-	signoff run signoff/superion_fbc.toml -j 8 $(SIGNOFF_ARGS) || echo superion_fbc >> build/signoff_failures
+	$(MAKE) eco
+	$(MAKE) -j 3 --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	$(MAKE) checks || echo checks >> build/signoff_failures
 	@if [ -s build/signoff_failures ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failures)"; exit 1; fi
-	@echo "signoff: every level passed"
+	@echo "signoff: every configuration and the project checks passed"
 
-# Hand-off views of both levels, from the last sign-off runs
+# One configuration's sign-off, its log beside the others
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	mkdir -p build/signoff_logs
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_logs/$*.log 2>&1 || echo $* >> build/signoff_failures
+	@echo "== sign-off of $*:"; tail -n 12 build/signoff_logs/$*.log
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+# Hand-off views of the released block: the partition and the top after its
+# last ECO, from the last sign-off runs of scanout_partition and superion_fbc_eco
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# level:folder of its views:sign-off configuration
+HANDOFF_SOURCES := scanout_partition:build/scanout_partition:scanout_partition superion_fbc:$(ECO_FINAL):superion_fbc_eco
 handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc \
                 $(foreach corner,slow typ fast,_shift_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 
 # Write the top's views again when its final layout is newer than them, or
-# when its shift views are missing. The partition's rule in the flow compares
-# the dates in the same way. Views written on every call
-# would date the partition's LEF after the top's first database, and the top's
-# flow would then start again from synthesis.
-handoff-views-superion_fbc: layout-eco-superion_fbc
-	if [ ! -e build/superion_fbc/superion_fbc.lef ] || [ ! -e build/superion_fbc/superion_fbc_shift_slow.lib ] || \
-	   [ $(call layout_final,superion_fbc)/6_final.odb -nt build/superion_fbc/superion_fbc.lef ]; then \
-		$(MAKE) --no-print-directory -o layout-eco-superion_fbc layout-abstract-superion_fbc; \
+# when its shift views are missing.
+handoff-views-eco: layout-eco-$(ECO_LAST)
+	if [ ! -e $(ECO_FINAL)/superion_fbc.lef ] || [ ! -e $(ECO_FINAL)/superion_fbc_shift_slow.lib ] || \
+	   [ $(call eco_results,$(ECO_LAST))/6_final.odb -nt $(ECO_FINAL)/superion_fbc.lef ]; then \
+		$(MAKE) --no-print-directory -o layout-eco-$(ECO_LAST) eco-abstract; \
 	fi
 
-handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef layout-results-superion_fbc handoff-views-superion_fbc
+handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef eco handoff-views-eco
 	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
-	  cp build/$$level/$$level.lef $(HANDOFF)/$$level.lef && \
+	for source in $(HANDOFF_SOURCES); do \
+	  level=$${source%%:*} && rest=$${source#*:} && folder=$${rest%%:*} && config=$${rest#*:} && \
+	  cp $$folder/final.gds $(HANDOFF)/$$level.gds && \
+	  cp $$folder/final.v $(HANDOFF)/$$level.v && \
+	  cp $$folder/$$level.lef $(HANDOFF)/$$level.lef && \
 	  for corner in slow typ fast; do \
-	    cp build/$$level/$${level}_$$corner.lib build/$$level/$${level}_shift_$$corner.lib $(HANDOFF)/ || exit 1; \
+	    cp $$folder/$${level}_$$corner.lib $$folder/$${level}_shift_$$corner.lib $(HANDOFF)/ || exit 1; \
 	  done && \
 	  for mode in func shift; do cp flow/$$level/$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; done && \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do \
-	    test -f "$$spef" || { echo "handoff: no parasitics for $$level, run its sign-off first"; exit 1; }; \
+	  for spef in build/signoff/$$config/parasitics/*.spef; do \
+	    test -f "$$spef" || { echo "handoff: no parasitics for $$config, run its sign-off first"; exit 1; }; \
 	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
 	  done || exit 1; \
 	done
@@ -81,9 +95,9 @@ handoff: layout-results-scanout_partition build/scanout_partition/scanout_partit
 	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
 	  test -s $$view || { echo "handoff: missing $$view"; missing=1; }; \
 	done; test $$missing -eq 0
-	@echo "handoff: every view of both levels is in $(HANDOFF)"
+	@echo "handoff: every view of the partition and of the top after ECO $(ECO_LAST) is in $(HANDOFF)"
 
-.PHONY: handoff handoff-views-superion_fbc
+.PHONY: handoff handoff-views-eco
 
 # Readback of the hand-off views with the open tools, as an integrator would
 # load them. It reads the views and checks none of sign-off's results.
@@ -95,7 +109,7 @@ READBACK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 READBACK_CLOCKS := core_clk host_clk apb_clk
 READBACK_CORNER_slow := slow_1p08V_125C
 READBACK_CORNER_fast := fast_1p32V_m40C
-READBACK_SIGNOFF := build/signoff/superion_fbc/timing/func
+READBACK_SIGNOFF := build/signoff/superion_fbc_eco/timing/func
 readback_sta = sta -no_init -no_splash -exit
 readback_libs = $(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(wildcard $(READBACK_KIT)/sg13g2_sram/lib/RM_IHPSG13_*_$(1).lib)
 

@@ -102,7 +102,6 @@
       "tests/cases/reset_copy",
       "tests/cases/reset_apb_start",
       "tests/cases/reset_flush",
-      "tests/cases/reset_last_pixel",
       "tests/cases/scan_off"
     ],
     "seconds": 40,

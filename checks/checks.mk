@@ -7,22 +7,27 @@ CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
                       RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The checks judge the released block: the partition and the top after its
+# last ECO, whose RTL is the patched copy that its design file names
+CHECKS_DESIGN := eco/$(ECO_LAST)/design.json
+CHECKS_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 CHECKS_SIM_TIMEOUT ?= 900
 CHECKS_THREADS ?= 4
 
 # Stages and runs in the layout flow's environment
 layout_logs = $(LAYOUT_HOME)/$(1)/logs/$(LAYOUT_PLATFORM)/$(1)/base
-# The top's final layout is the ECO's, in a flow variant of its own
-latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call layout_final,$(1))/$(stage).odb),$(wildcard $(call layout_final,$(1))/$(stage).sdc)),$(stage))))
-check_run = $(call layout_make,$(1)) $(if $(filter superion_fbc,$(1)),FLOW_VARIANT=eco) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
+# The top's layout is the last ECO's, in a flow variant of that ECO's name
+check_variant = $(if $(filter superion_fbc,$(1)),$(ECO_LAST),base)
+check_results = $(LAYOUT_HOME)/$(1)/results/$(LAYOUT_PLATFORM)/$(1)/$(call check_variant,$(1))
+latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call check_results,$(1))/$(stage).odb),$(wildcard $(call check_results,$(1))/$(stage).sdc)),$(stage))))
+check_run = $(call layout_make,$(1)) FLOW_VARIANT=$(call check_variant,$(1)) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_loaded = @$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
 
 # Reset X check
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_CASE ?= tests/cases/reset_core
 XCHECK_LINES ?= 8
-XCHECK_NETLISTS ?= build/scanout_partition/synth.v build/superion_fbc/synth.v
+XCHECK_NETLISTS ?= build/scanout_partition/synth.v $(ECO_FINAL)/synth.v
 xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads $(CHECKS_THREADS) \
              +case=$(XCHECK_CASE) +lines=$(XCHECK_LINES)
 
@@ -32,7 +37,7 @@ checks: check-reset-x check-reset-x-netlist check-reset-x-layout
 
 check-selftest: check-reset-x-selftest
 
-$(XCHECK_BUILD)/rtl.f: design.json checks/checks.mk
+$(XCHECK_BUILD)/rtl.f: eco-src checks/checks.mk
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) tb/sg13g2_slgcp_1.sv $(CHECKS_RTL) tb/xcheck_tb.sv > $@
 
@@ -68,9 +73,9 @@ check-reset-x-layout: $(addprefix check-scan-export-,$(LEVELS))
 check-reset-x-selftest: $(XCHECK_BUILD)/rtl.f
 	@echo "== reset X check on a GRAM port whose gram_req has no reset value"
 	mkdir -p $(XCHECK_BUILD)/broken
-	sed "/gram_req <= 1'b0;/d" rtl/gram_port.sv > $(XCHECK_BUILD)/broken/gram_port.sv
-	test "$$(diff rtl/gram_port.sv $(XCHECK_BUILD)/broken/gram_port.sv | grep -c '^<')" -eq 1
-	sed 's|^rtl/gram_port.sv$$|$(XCHECK_BUILD)/broken/gram_port.sv|' $< > $(XCHECK_BUILD)/broken/files.f
+	sed "/gram_req <= 1'b0;/d" $(filter %/gram_port.sv,$(CHECKS_RTL)) > $(XCHECK_BUILD)/broken/gram_port.sv
+	test "$$(diff $(filter %/gram_port.sv,$(CHECKS_RTL)) $(XCHECK_BUILD)/broken/gram_port.sv | grep -c '^<')" -eq 1
+	sed 's|^$(filter %/gram_port.sv,$(CHECKS_RTL))$$|$(XCHECK_BUILD)/broken/gram_port.sv|' $< > $(XCHECK_BUILD)/broken/files.f
 	grep -q broken/gram_port.sv $(XCHECK_BUILD)/broken/files.f
 	if $(call xcheck_sim,$(XCHECK_BUILD)/broken/files.f) > $(XCHECK_BUILD)/broken/run.log 2>&1; then \
 	  echo "FAIL: the reset X check passed a broken design"; exit 1; \
@@ -238,3 +243,14 @@ check-selftest: check-open-nets-selftest
 
 check-open-nets-selftest:
 	python3 checks/test_open_nets.py
+
+# Yield rules on the final layouts of the released block, as the flow's
+# routed stages and the ECO stage run them
+.PHONY: check-yield-rules
+
+checks: check-yield-rules
+
+check-yield-rules:
+	@echo "== yield rules on the final layouts of the partition and of the top after ECO $(ECO_LAST)"
+	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/scanout_partition/final.def
+	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef $(ECO_FINAL)/final.def

@@ -77,7 +77,6 @@
       "tests/cases/narrow_window",
       "tests/cases/reset_apb_start",
       "tests/cases/reset_flush",
-      "tests/cases/reset_last_pixel",
       "tests/cases/scan_off"
     ],
     "seconds": 40,

@@ -10,6 +10,7 @@ def main():
     parser.add_argument("changes", help="the ECO stage's eco_changes.txt")
     parser.add_argument("output", help="TOML file to write")
     parser.add_argument("--start", required=True, help="start DEF, relative to the project's root")
+    parser.add_argument("--eco", required=True, help="the ECO's folder name under eco/")
     arguments = parser.parse_args()
 
     groups = {"removed": [], "register": [], "clock": [], "spare": []}
@@ -41,7 +42,7 @@ def main():
     }
     lines = ["# Frozen layout of the top's ECO on the routed release 1.2 layout.",
              "# Written by flow/frozen_except.py from the ECO stage's list of changes",
-             "# (make eco-frozen); do not edit by hand.",
+             f"# (make eco-frozen-{arguments.eco}); do not edit by hand.",
              "[frozen]",
              f'start = "{arguments.start}"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',

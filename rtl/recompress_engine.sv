@@ -114,6 +114,7 @@ module recompress_engine (
   logic        host_pixel_ready;
   logic [29:0] host_pixel_data;
   logic        writer_up;
+  logic        host_flush;
   logic        host_flushing;
 
   host_fifo u_host_fifo (
@@ -126,6 +127,7 @@ module recompress_engine (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .scan_mode   (scan_mode),
+    .flush       (host_flush),
     .flushing    (host_flushing),
     .writer_up   (writer_up),
     .pixel_valid (host_pixel_valid),
@@ -1026,9 +1028,9 @@ module recompress_engine (
   assign abort_request = win_abort || !writer_up;
   assign dropping = (state == DRAIN);
 
-  // The host FIFO empties itself at an APB reset, when its write side has
-  // closed, so that pixels that the host sends for the next window while the
-  // drain runs are kept. The settle count below outlasts the close's crossing.
+  // Empty the host FIFO at the APB reset itself, so that pixels that the
+  // host sends for the next window while the drain runs are kept.
+  assign host_flush = win_abort;
   assign drained = !write_active && !rc_req && (reads_outstanding == 5'd0) && spares_empty;
   assign lane_reset_next = ((state == DRAIN) && drained) || (state == CLEAN);
 

@@ -25,16 +25,36 @@ superion_fbc,bench_narrow_window_4_px_per_kcycle,913
 superion_fbc,bench_narrow_window_px_per_kcycle,1141
 superion_fbc,bench_recompress_px_per_kcycle,1131
 superion_fbc,bench_strobe_latency_cycles,16
-superion_fbc,cell_area_um2,1.58003e+06
+superion_fbc,cell_area_um2,1.57265e+06
 superion_fbc,core_area_um2,6.90051e+06
 superion_fbc,die_area_um2,6.95057e+06
-superion_fbc,excepted_endpoints,23884
+superion_fbc,excepted_endpoints,23873
 superion_fbc,exceptions,20
-superion_fbc,hold_slack_ns,0.027571
+superion_fbc,hold_slack_ns,0.065659
 superion_fbc,max_delays_ns,54.4549
 superion_fbc,period_ns,6.4549
-superion_fbc,power_mw,146.944
+superion_fbc,power_mw,146.888
 superion_fbc,setup_slack_ns,0
-superion_fbc,synth_cells,62837
-superion_fbc,timed_endpoints,81876
-superion_fbc,wire_length_um,4.35358e+06
+superion_fbc,synth_cells,63092
+superion_fbc,timed_endpoints,81860
+superion_fbc,wire_length_um,4.34295e+06
+superion_fbc_eco,bench_line_cycles,375
+superion_fbc_eco,bench_narrow_window_1_px_per_kcycle,1045
+superion_fbc_eco,bench_narrow_window_2_px_per_kcycle,989
+superion_fbc_eco,bench_narrow_window_4_px_per_kcycle,913
+superion_fbc_eco,bench_narrow_window_px_per_kcycle,1141
+superion_fbc_eco,bench_recompress_px_per_kcycle,1131
+superion_fbc_eco,bench_strobe_latency_cycles,16
+superion_fbc_eco,cell_area_um2,1.58003e+06
+superion_fbc_eco,core_area_um2,6.90051e+06
+superion_fbc_eco,die_area_um2,6.95057e+06
+superion_fbc_eco,excepted_endpoints,23884
+superion_fbc_eco,exceptions,20
+superion_fbc_eco,hold_slack_ns,0.027571
+superion_fbc_eco,max_delays_ns,54.4549
+superion_fbc_eco,period_ns,6.4549
+superion_fbc_eco,power_mw,146.944
+superion_fbc_eco,setup_slack_ns,0
+superion_fbc_eco,synth_cells,62837
+superion_fbc_eco,timed_endpoints,81876
+superion_fbc_eco,wire_length_um,4.35358e+06

@@ -1,8 +1,8 @@
 # Frozen layout of the top's ECO on the routed release 1.2 layout.
 # Written by flow/frozen_except.py from the ECO stage's list of changes
-# (make eco-frozen); do not edit by hand.
+# (make eco-frozen-01-r46); do not edit by hand.
 [frozen]
-start = "build/superion_fbc/start.def"
+start = "build/eco/01-r46/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # Gates of the old flush cone that the patch leaves without loads, swept (45)
