@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Continuous integration steps."""
+"""Continuous integration steps.
+
+Each step names the steps that it waits for and the cores that it takes. A
+step starts once those have ended and its cores are free; the steps of the
+layout chain, which set the run's length, go first and keep the normal
+priority, and the rest run at a lower one. Thread counts are pinned in each
+command, so results don't depend on the order."""
 
 import subprocess
 import sys
@@ -7,62 +13,112 @@ import threading
 import time
 from pathlib import Path
 
-LEVELS = ["scanout_partition", "superion_fbc"]
 FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
 LAYOUT_CHECKS = "lock,sdc,constrained,placement,macros,grid,routing,slack"
+CORES = 16
+ECO_TOP = "superion_fbc_eco"
+# the last ECO, whose netlist the ECO top's configuration names
+ECO_LAST = max((path.name for path in Path("eco").iterdir() if path.name[:1].isdigit()), default=None)
 
 
-def signoff(level, what, out):
-    return f"signoff run signoff/{level}.toml {what} --out build/ci/{out}"
+def signoff(config, what, out, jobs):
+    return f"signoff run signoff/{config}.toml {what} -j {jobs} --out build/ci/{out}"
 
 
-def function_steps():
-    # model and testbenches
-    yield "model tests", "make --no-print-directory model-test", None
-    yield "decoder lane testbench", "make --no-print-directory test-decoder", None
-    yield "encoder lane testbench", "make --no-print-directory test-encoder", None
-    yield "scanout smoke testbench", "make --no-print-directory test-scanout", None
-    yield "recompress smoke testbench", "make --no-print-directory test-recompress", None
-    yield "top-level testbench", "make --no-print-directory test-bench", None
-
-    # the project checks' own tests
-    yield "yield-rule check on broken designs", "python3 flow/test_check_rules.py", None
-    yield "floorplan check on broken scan designs", "python3 flow/test_check_floorplan.py", None
-    yield "ECO patch and netlist comparison on small netlists", "python3 flow/test_eco_patch.py", None
-    yield "project checks on broken inputs", "make --no-print-directory check-selftest", None
-    yield "reset X check on the RTL", "make --no-print-directory check-reset-x", None
-
-    # function sign-off at both levels
-    for level in LEVELS:
-        yield f"function sign-off of {level}", signoff(level, f"--only {FUNCTION_CHECKS}", f"{level}_function"), None
+def make(target):
+    return f"make --no-print-directory {target}"
 
 
-def flow_steps(level):
-    # one level through detailed routing to its final layout
-    yield f"synthesis of {level}", f"make --no-print-directory synth-{level}", None
-    yield f"early sign-off of {level} on its netlist", signoff(level, f"--early build/{level}/synth.v", f"{level}_early_synth"), None
-    yield f"placement of {level}", f"make --no-print-directory layout-placed-{level}", None
-    yield f"early sign-off of {level} on its placement", signoff(level, f"--early build/{level}/placed.def", f"{level}_early_placed"), None
-    yield f"routing of {level}", f"make --no-print-directory layout-routed-{level}", (f"yield_rules_{level}", "check_rules: ")
-    views = " layout-abstract-scanout_partition" if level == "scanout_partition" else ""
-    yield f"final layout of {level}", f"make --no-print-directory layout-results-{level}{views}", None
+class Step:
+    def __init__(self, name, command, after=(), cores=1, chain=False, key=None):
+        self.name = name
+        self.command = command
+        self.after = list(after)
+        self.cores = cores
+        self.chain = chain
+        self.key = key
 
 
-def layout_check_steps(level):
-    # sign-off's layout checks and the equivalence of both netlists
-    yield f"layout sign-off of {level}", signoff(level, f"--only {LAYOUT_CHECKS}", f"{level}_layout"), None
-    yield f"equivalence of {level}", f"make --no-print-directory equiv-{level}", f"equiv_{level}"
-    yield f"equivalence of {level}'s routed netlist", f"make --no-print-directory equiv-final-{level}", f"equiv_final_{level}"
+def steps():
+    """Every step, the layout chain first."""
+    s = []
+    # the layout chain: partition, top, the top's ECOs, in order
+    s.append(Step("synthesis of scanout_partition", make("synth-scanout_partition"), cores=4, chain=True))
+    s.append(Step("placement of scanout_partition", make("layout-placed-scanout_partition"),
+                  ["synthesis of scanout_partition"], cores=8, chain=True))
+    s.append(Step("routing of scanout_partition", make("layout-routed-scanout_partition"),
+                  ["placement of scanout_partition"], cores=8, chain=True,
+                  key=("yield_rules_scanout_partition", "check_rules: ")))
+    s.append(Step("final layout of scanout_partition", make("layout-results-scanout_partition layout-abstract-scanout_partition"),
+                  ["routing of scanout_partition"], cores=8, chain=True))
+    s.append(Step("synthesis of superion_fbc", make("synth-superion_fbc"), cores=4, chain=True))
+    s.append(Step("placement of superion_fbc", make("layout-placed-superion_fbc"),
+                  ["synthesis of superion_fbc", "final layout of scanout_partition"], cores=8, chain=True))
+    s.append(Step("routing of superion_fbc", make("layout-routed-superion_fbc"),
+                  ["placement of superion_fbc"], cores=8, chain=True,
+                  key=("yield_rules_superion_fbc", "check_rules: ")))
+    s.append(Step("final layout of superion_fbc", make("layout-results-superion_fbc"),
+                  ["routing of superion_fbc"], cores=8, chain=True))
+    s.append(Step("patched copy of the ECOs", make("eco-src"), chain=True))
+    s.append(Step("synthesis of the top after its ECOs", make("eco-synth"),
+                  ["patched copy of the ECOs"], cores=4, chain=True))
+    s.append(Step("ECO stage of the top", make("eco"),
+                  ["final layout of superion_fbc", "synthesis of the top after its ECOs"], cores=8, chain=True))
+    s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 4),
+                  ["ECO stage of the top"], cores=4, chain=True))
 
+    # early sign-off on each netlist and placement
+    s.append(Step("early sign-off of scanout_partition on its netlist",
+                  signoff("scanout_partition", "--early build/scanout_partition/synth.v", "scanout_partition_early_synth", 2),
+                  ["synthesis of scanout_partition"], cores=2))
+    s.append(Step("early sign-off of scanout_partition on its placement",
+                  signoff("scanout_partition", "--early build/scanout_partition/placed.def", "scanout_partition_early_placed", 2),
+                  ["placement of scanout_partition"], cores=2))
+    s.append(Step("early sign-off of superion_fbc on its netlist",
+                  signoff("superion_fbc", "--early build/superion_fbc/synth.v", "superion_fbc_early_synth", 2),
+                  ["synthesis of superion_fbc"], cores=2))
+    s.append(Step("early sign-off of superion_fbc on its placement",
+                  signoff("superion_fbc", "--early build/superion_fbc/placed.def", "superion_fbc_early_placed", 2),
+                  ["placement of superion_fbc"], cores=2))
+    s.append(Step(f"early sign-off of {ECO_TOP} on its netlist",
+                  signoff(ECO_TOP, f"--early build/eco/{ECO_LAST}/synth.v", f"{ECO_TOP}_early_synth", 2),
+                  ["synthesis of the top after its ECOs"], cores=2))
 
-def layout_steps():
-    # the partition first, since the top uses its views
-    yield from flow_steps("scanout_partition")
-    yield from flow_steps("superion_fbc")
-    yield from layout_check_steps("superion_fbc")
+    # layout sign-off and the netlist comparisons
+    s.append(Step("layout sign-off of scanout_partition",
+                  signoff("scanout_partition", f"--only {LAYOUT_CHECKS}", "scanout_partition_layout", 4),
+                  ["final layout of scanout_partition"], cores=4))
+    s.append(Step("layout sign-off of superion_fbc",
+                  signoff("superion_fbc", f"--only {LAYOUT_CHECKS}", "superion_fbc_layout", 4),
+                  ["final layout of superion_fbc"], cores=4))
+    for level, synth, final in (("scanout_partition", "synthesis of scanout_partition", "final layout of scanout_partition"),
+                                ("superion_fbc", "synthesis of superion_fbc", "final layout of superion_fbc"),
+                                (ECO_TOP, "synthesis of the top after its ECOs", "ECO stage of the top")):
+        s.append(Step(f"equivalence of {level}", make(f"equiv-{level}"), [synth], cores=2, key=f"equiv_{level}"))
+        s.append(Step(f"equivalence of {level}'s routed netlist", make(f"equiv-final-{level}"),
+                      [final, f"equivalence of {level}"], cores=2, key=f"equiv_final_{level}"))
+    s.append(Step("equivalence on broken netlists", make("equiv-selftest"),
+                  ["equivalence of scanout_partition", "equivalence of superion_fbc"], cores=2))
 
-    # the equivalence checker on broken netlists
-    yield "equivalence on broken netlists", "make --no-print-directory equiv-selftest", None
+    # model, testbenches and the project checks' own tests
+    s.append(Step("model tests", make("model-test"), cores=2))
+    s.append(Step("decoder lane testbench", make("test-decoder"), cores=2))
+    s.append(Step("encoder lane testbench", make("test-encoder"), cores=2))
+    s.append(Step("scanout smoke testbench", make("test-scanout"), cores=2))
+    s.append(Step("recompress smoke testbench", make("test-recompress"), cores=2))
+    s.append(Step("top-level testbench", make("test-bench"), cores=4))
+    s.append(Step("top-level testbench on the ECOs' copy", make("test-bench-eco"), ["patched copy of the ECOs"], cores=4))
+    s.append(Step("yield-rule check on broken designs", "python3 flow/test_check_rules.py"))
+    s.append(Step("floorplan check on broken scan designs", "python3 flow/test_check_floorplan.py"))
+    s.append(Step("ECO patch and netlist comparison on small netlists", "python3 flow/test_eco_patch.py"))
+    s.append(Step("project checks on broken inputs", make("check-selftest"), ["patched copy of the ECOs"], cores=2))
+    s.append(Step("reset X check on the RTL", make("check-reset-x"), ["patched copy of the ECOs"], cores=4))
+
+    # function sign-off at the three configurations
+    for config, after in (("scanout_partition", []), ("superion_fbc", []), (ECO_TOP, ["patched copy of the ECOs"])):
+        s.append(Step(f"function sign-off of {config}",
+                      signoff(config, f"--only {FUNCTION_CHECKS}", f"{config}_function", 4), after, cores=4))
+    return s
 
 
 def pending_keys():
@@ -88,65 +144,97 @@ def listed_miss(key, listed, log):
     return key in listed
 
 
-def run_lane(lane, steps, listed, results, lock, after=None, done=None):
-    """Run one lane's steps in order and file each result under the lane.
+class Runner:
+    def __init__(self, all_steps):
+        self.steps = all_steps
+        self.names = {step.name for step in all_steps}
+        for step in all_steps:
+            for name in step.after:
+                if name not in self.names:
+                    raise SystemExit(f"ci: step '{step.name}' waits for '{name}', which is no step")
+        self.listed = pending_keys()
+        self.outcome = {}
+        self.started = set()
+        self.free = CORES
+        self.lock = threading.Condition()
+        self.start_time = time.time()
 
-    A lane that has an event to wait for starts once it is set, and the event
-    given as done is set when the step of that name has ended."""
-    if after is not None:
-        after.wait()
-    for name, command, key in steps:
+    def ready(self, step):
+        return step.name not in self.started and all(name in self.outcome for name in step.after)
+
+    def run_step(self, step):
+        log = Path("build/ci") / (step.name.replace(" ", "_") + ".log")
+        blocked = [name for name in step.after if self.outcome[name] == "failed"]
         start = time.time()
-        log = Path("build/ci") / (name.replace(" ", "_") + ".log")
-        with lock:
-            print(f"== [{lane}] {name}: {command}", flush=True)
-        with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
-        seconds = time.time() - start
-        tail = log.read_text(errors="replace").splitlines()[-6:]
-        if result.returncode == 0:
-            outcome, verdict = "passed", f"passed in {seconds:.0f} s"
-        elif listed_miss(key, listed, log):
-            outcome, verdict = "open", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, a miss listed in signoff/pending"
+        if blocked:
+            outcome, verdict = "failed", f"NOT RUN: {', '.join(blocked)} failed"
+            tail = []
         else:
-            outcome, verdict = "failed", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}"
-        with lock:
-            print(f"== [{lane}] {name}: done", flush=True)
+            command = step.command if step.chain else f"nice -n 10 bash -c {shlex_quote(step.command)}"
+            with open(log, "w") as handle:
+                result = subprocess.run(command, shell=True, executable="/bin/bash", stdout=handle, stderr=subprocess.STDOUT)
+            seconds = time.time() - start
+            tail = log.read_text(errors="replace").splitlines()[-6:]
+            if result.returncode == 0:
+                outcome, verdict = "passed", f"passed in {seconds:.0f} s"
+            elif listed_miss(step.key, self.listed, log):
+                outcome, verdict = "open", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, a miss listed in signoff/pending"
+            else:
+                outcome, verdict = "failed", f"FAILED (exit {result.returncode}) in {seconds:.0f} s, log {log}"
+        with self.lock:
+            clock = time.time() - self.start_time
+            print(f"== [{clock / 60:5.1f} min] {step.name}: done", flush=True)
             for line in tail:
                 print(f"   {line}")
             print(f"   {verdict}", flush=True)
-            results.append((outcome, name))
-        if done is not None and name == done[0]:
-            done[1].set()
-    if done is not None:
-        done[1].set()
+            self.outcome[step.name] = outcome
+            self.free += 0 if blocked else step.cores
+            self.lock.notify_all()
+
+    def run(self):
+        threads = []
+        with self.lock:
+            while len(self.outcome) < len(self.steps):
+                started = False
+                for step in self.steps:
+                    if not self.ready(step):
+                        continue
+                    blocked = any(self.outcome[name] == "failed" for name in step.after)
+                    # the chain may take cores beyond the count, the rest waits for them
+                    if not blocked and not step.chain and step.cores > self.free:
+                        continue
+                    self.started.add(step.name)
+                    if not blocked:
+                        self.free -= step.cores
+                        clock = time.time() - self.start_time
+                        print(f"== [{clock / 60:5.1f} min] {step.name}: {step.command}", flush=True)
+                    thread = threading.Thread(target=self.run_step, args=(step,))
+                    thread.start()
+                    threads.append(thread)
+                    started = True
+                if not started:
+                    self.lock.wait()
+        for thread in threads:
+            thread.join()
+        return self.outcome
+
+
+def shlex_quote(text):
+    return "'" + text.replace("'", "'\"'\"'") + "'"
 
 
 def main():
-    # The function checks and the layout flow share no files, so they run
-    # side by side. The partition's layout checks run beside the top's flow
-    # once the partition's final layout is written. Each lane keeps its order.
+    if ECO_LAST is None:
+        print("ci: FAIL: eco/ holds no ECO, so the top after its ECOs can't be built")
+        return 1
     Path("build/ci").mkdir(parents=True, exist_ok=True)
-    listed = pending_keys()
-    results = []
-    lock = threading.Lock()
-    partition_final = threading.Event()
-    lanes = [
-        threading.Thread(target=run_lane, args=("function", list(function_steps()), listed, results, lock)),
-        threading.Thread(target=run_lane, args=("layout", list(layout_steps()), listed, results, lock),
-                         kwargs={"done": ("final layout of scanout_partition", partition_final)}),
-        threading.Thread(target=run_lane, args=("partition", list(layout_check_steps("scanout_partition")), listed, results, lock),
-                         kwargs={"after": partition_final}),
-    ]
-    for lane in lanes:
-        lane.start()
-    for lane in lanes:
-        lane.join()
-    passed = sum(1 for outcome, _ in results if outcome == "passed")
-    failed = [name for outcome, name in results if outcome == "failed"]
-    for outcome, name in results:
-        if outcome == "open":
-            print(f"open (listed): {name}")
+    all_steps = steps()
+    outcome = Runner(all_steps).run()
+    passed = sum(1 for step in all_steps if outcome[step.name] == "passed")
+    failed = [step.name for step in all_steps if outcome[step.name] == "failed"]
+    for step in all_steps:
+        if outcome[step.name] == "open":
+            print(f"open (listed): {step.name}")
     for name in failed:
         print(f"failed: {name}")
     print(f"ci: {passed} passed, {len(failed)} failed")
