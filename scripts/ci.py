@@ -67,7 +67,8 @@ def steps():
     s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 4),
                   ["ECO stage of the top"], cores=4, chain=True))
 
-    # early sign-off on each netlist and placement
+    # early sign-off on each netlist and placement; the top's read the
+    # partition's timing views, which its final layout writes
     s.append(Step("early sign-off of scanout_partition on its netlist",
                   signoff("scanout_partition", "--early build/scanout_partition/synth.v", "scanout_partition_early_synth", 2),
                   ["synthesis of scanout_partition"], cores=2))
@@ -76,13 +77,13 @@ def steps():
                   ["placement of scanout_partition"], cores=2))
     s.append(Step("early sign-off of superion_fbc on its netlist",
                   signoff("superion_fbc", "--early build/superion_fbc/synth.v", "superion_fbc_early_synth", 2),
-                  ["synthesis of superion_fbc"], cores=2))
+                  ["synthesis of superion_fbc", "final layout of scanout_partition"], cores=2))
     s.append(Step("early sign-off of superion_fbc on its placement",
                   signoff("superion_fbc", "--early build/superion_fbc/placed.def", "superion_fbc_early_placed", 2),
                   ["placement of superion_fbc"], cores=2))
     s.append(Step(f"early sign-off of {ECO_TOP} on its netlist",
                   signoff(ECO_TOP, f"--early build/eco/{ECO_LAST}/synth.v", f"{ECO_TOP}_early_synth", 2),
-                  ["synthesis of the top after its ECOs"], cores=2))
+                  ["synthesis of the top after its ECOs", "final layout of scanout_partition"], cores=2))
 
     # layout sign-off and the netlist comparisons
     s.append(Step("layout sign-off of scanout_partition",
