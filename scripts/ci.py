@@ -2,10 +2,13 @@
 """Continuous integration steps.
 
 Each step names the steps that it waits for and the cores that it takes. A
-step starts once those have ended and its cores are free; the steps of the
-layout chain, which set the run's length, go first and keep the normal
-priority, and the rest run at a lower one. Thread counts are pinned in each
-command, so results don't depend on the order."""
+step starts once those have ended and its cores are free, in the order of
+the list: first the layout chain, which sets the run's length and keeps the
+normal priority, then the long function sign-offs and benches, then the
+rest, all of them at a lower priority. The counts add up to more than the
+machine's 15 cores, since most steps use fewer than they name for much of
+their time. Thread counts are pinned in each command, so results don't
+depend on the order."""
 
 import subprocess
 import sys
@@ -15,7 +18,7 @@ from pathlib import Path
 
 FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
 LAYOUT_CHECKS = "lock,sdc,constrained,placement,macros,grid,routing,slack"
-CORES = 16
+CORES = 24
 ECO_TOP = "superion_fbc_eco"
 # the last ECO, whose netlist the ECO top's configuration names
 ECO_LAST = max((path.name for path in Path("eco").iterdir() if path.name[:1].isdigit()), default=None)
@@ -57,15 +60,28 @@ def steps():
     s.append(Step("routing of superion_fbc", make("layout-routed-superion_fbc"),
                   ["placement of superion_fbc"], cores=8, chain=True,
                   key=("yield_rules_superion_fbc", "check_rules: ")))
-    s.append(Step("final layout of superion_fbc", make("layout-results-superion_fbc"),
+    s.append(Step("finished layout of superion_fbc", make("layout-final-superion_fbc"),
                   ["routing of superion_fbc"], cores=8, chain=True))
     s.append(Step("patched copy of the ECOs", make("eco-src"), chain=True))
     s.append(Step("synthesis of the top after its ECOs", make("eco-synth"),
                   ["patched copy of the ECOs"], cores=4, chain=True))
     s.append(Step("ECO stage of the top", make("eco"),
-                  ["final layout of superion_fbc", "synthesis of the top after its ECOs"], cores=8, chain=True))
+                  ["finished layout of superion_fbc", "synthesis of the top after its ECOs"], cores=8, chain=True))
     s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 4),
                   ["ECO stage of the top"], cores=4, chain=True))
+
+    # function sign-off at the three configurations
+    for config, after in (("scanout_partition", []), ("superion_fbc", []), (ECO_TOP, ["patched copy of the ECOs"])):
+        s.append(Step(f"function sign-off of {config}",
+                      signoff(config, f"--only {FUNCTION_CHECKS}", f"{config}_function", 4), after, cores=4))
+
+    # the top-level testbench, on rtl/ and on the last ECO's copy
+    s.append(Step("top-level testbench", make("test-bench"), cores=4))
+    s.append(Step("top-level testbench on the ECOs' copy", make("test-bench-eco"), ["patched copy of the ECOs"], cores=4))
+
+    # the top's sign-off DEF, GDS and netlist, beside the ECO stage
+    s.append(Step("final layout of superion_fbc", make("layout-results-superion_fbc"),
+                  ["finished layout of superion_fbc"], cores=2))
 
     # early sign-off on each netlist and placement; the top's read the
     # partition's timing views, which its final layout writes
@@ -107,18 +123,12 @@ def steps():
     s.append(Step("encoder lane testbench", make("test-encoder"), cores=2))
     s.append(Step("scanout smoke testbench", make("test-scanout"), cores=2))
     s.append(Step("recompress smoke testbench", make("test-recompress"), cores=2))
-    s.append(Step("top-level testbench", make("test-bench"), cores=4))
-    s.append(Step("top-level testbench on the ECOs' copy", make("test-bench-eco"), ["patched copy of the ECOs"], cores=4))
     s.append(Step("yield-rule check on broken designs", "python3 flow/test_check_rules.py"))
     s.append(Step("floorplan check on broken scan designs", "python3 flow/test_check_floorplan.py"))
     s.append(Step("ECO patch and netlist comparison on small netlists", "python3 flow/test_eco_patch.py"))
     s.append(Step("project checks on broken inputs", make("check-selftest"), ["patched copy of the ECOs"], cores=2))
     s.append(Step("reset X check on the RTL", make("check-reset-x"), ["patched copy of the ECOs"], cores=4))
 
-    # function sign-off at the three configurations
-    for config, after in (("scanout_partition", []), ("superion_fbc", []), (ECO_TOP, ["patched copy of the ECOs"])):
-        s.append(Step(f"function sign-off of {config}",
-                      signoff(config, f"--only {FUNCTION_CHECKS}", f"{config}_function", 4), after, cores=4))
     return s
 
 
