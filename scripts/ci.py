@@ -33,13 +33,15 @@ def make(target):
 
 
 class Step:
-    def __init__(self, name, command, after=(), cores=1, chain=False, key=None):
+    def __init__(self, name, command, after=(), cores=1, chain=False, key=None, first=False):
         self.name = name
         self.command = command
         self.after = list(after)
         self.cores = cores
         self.chain = chain
         self.key = key
+        # a step that runs alone before any other starts
+        self.first = first
 
 
 def steps():
@@ -62,7 +64,7 @@ def steps():
                   key=("yield_rules_superion_fbc", "check_rules: ")))
     s.append(Step("finished layout of superion_fbc", make("layout-final-superion_fbc"),
                   ["routing of superion_fbc"], cores=8, chain=True))
-    s.append(Step("patched copy of the ECOs", make("eco-src"), chain=True))
+    s.append(Step("patched copy of the ECOs", make("eco-src"), chain=True, first=True))
     s.append(Step("synthesis of the top after its ECOs", make("eco-synth"),
                   ["patched copy of the ECOs"], cores=4, chain=True))
     s.append(Step("ECO stage of the top", make("eco"),
@@ -203,6 +205,14 @@ class Runner:
             self.lock.notify_all()
 
     def run(self):
+        # the steps that come first, each on its own, so that the steps that
+        # wait for them are ready when the rest start
+        for step in self.steps:
+            if step.first:
+                self.started.add(step.name)
+                self.free -= step.cores
+                print(f"== [  0.0 min] {step.name}: {step.command}", flush=True)
+                self.run_step(step)
         threads = []
         with self.lock:
             while len(self.outcome) < len(self.steps):
