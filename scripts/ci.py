@@ -69,8 +69,9 @@ def steps():
                   ["patched copy of the ECOs"], cores=4, chain=True))
     s.append(Step("ECO stage of the top", make("eco"),
                   ["finished layout of superion_fbc", "synthesis of the top after its ECOs"], cores=8, chain=True))
-    s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 4),
-                  ["ECO stage of the top"], cores=4, chain=True))
+    # the chain's last step: its eight checks side by side
+    s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 8),
+                  ["ECO stage of the top"], cores=8, chain=True))
 
     # function sign-off at the three configurations
     for config, after in (("scanout_partition", []), ("superion_fbc", []), (ECO_TOP, ["patched copy of the ECOs"])):
