@@ -30,12 +30,15 @@ ci:
 	python3 scripts/ci.py
 
 # Every level from the netlist to GDS, then the ECOs of the top, then
-# sign-off of the three configurations side by side and the project checks on
-# the partition and the top after its ECOs. A configuration whose sign-off
-# fails still lets the rest run, and the target fails at the end.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# sign-off of the three configurations and the project checks on the
+# partition and the top after its ECOs. The partition goes first, since the
+# tops' DRC, LVS and levels checks read its passed report, and the tops one
+# after the other: side by side, their DRC, LVS and RTL comparison ran the
+# machine out of memory. A configuration whose sign-off fails still lets the
+# rest run, and the target fails at the end. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := scanout_partition superion_fbc superion_fbc_eco
 
 signoff:
@@ -45,12 +48,12 @@ signoff:
 	$(MAKE) synth-superion_fbc
 	$(MAKE) layout-results-superion_fbc
 	$(MAKE) eco
-	$(MAKE) -j 3 --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	$(MAKE) checks || echo checks >> build/signoff_failures
 	@if [ -s build/signoff_failures ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failures)"; exit 1; fi
 	@echo "signoff: every configuration and the project checks passed"
 
-# One configuration's sign-off, its log beside the others
+# One configuration's sign-off, with its log
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	mkdir -p build/signoff_logs
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_logs/$*.log 2>&1 || echo $* >> build/signoff_failures
