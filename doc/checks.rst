@@ -20,6 +20,14 @@ Target                        What it runs
                               placed netlists of both levels
 ============================= ===================================================
 
+The checks judge the released block: the partition and the top after its
+last ECO (*Superion-FBC floorplan*, section Functional ECO of the top). The
+top's RTL is then the ECO's patched copy in ``build/eco/<eco>/src``, its
+netlist ``build/eco/<eco>/synth.v`` and its databases those of the ECO's
+flow variant. ``make checks`` also runs ``make check-yield-rules``, the
+yield-rule check of ``flow/check_rules.py`` on the final DEF of the
+partition and of the top after its last ECO.
+
 The clock tree, flat timing and scan checks read the layout flow's databases
 in ``build/layout/`` and run the place-and-route tool through the flow's
 ``run`` target at four threads, as do the simulations. On a shared machine
@@ -76,10 +84,11 @@ of what it judged in each phase, and ``XCHECK PASS`` at the end.
 ==================================== ==========================================
 Target                               Design
 ==================================== ==========================================
-``make check-reset-x``               the RTL, with the kit's SRAM models and
+``make check-reset-x``               the RTL of the last ECO's copy, with the
+                                     kit's SRAM models and
                                      ``tb/sg13g2_slgcp_1.sv``
 ``make check-reset-x-netlist``       ``build/scanout_partition/synth.v`` and
-                                     ``build/superion_fbc/synth.v``
+                                     the last ECO's ``synth.v``
 ``make check-reset-x-layout``        the netlists of both levels' latest
                                      layout stage, with scan flops and fill
 ``make check-reset-x-selftest``      the RTL with the reset of ``gram_req``
@@ -241,9 +250,16 @@ top*).
 
 The stage writes the names that the frozen check must except (removed gates,
 new registers and leaf buffers, spare flops) and fails when they differ
-from ``signoff/superion_fbc_frozen.toml``, printing the difference. It did
-so on the ECO runs that changed the list. ``make eco-frozen`` copies the new
-list after review.
+from the ECO's ``frozen.toml`` (``eco/01-r46/frozen.toml``), printing the
+difference. It did so on the ECO runs of release 1.3 that changed the list.
+``make eco-frozen-<eco>`` copies the new list after review.
+
+Before the stage, ``make eco-src-<eco>`` applies each ECO's patches to a
+copy of ``rtl/`` and ``tb/`` with no fuzz, and stops with ``eco: FAIL:
+eco/<eco>/<part>.patch no longer applies to rtl/ and tb/`` when one doesn't.
+It did so on a clone in which one line of ``rtl/host_fifo.sv`` that the RTL
+patch changes had been edited (run record *Release 1.3.1: the R-46 ECO in
+the project's ECO form*).
 
 ``python3 flow/test_eco_patch.py``, run in CI, builds a patch from two small
 netlists in which one register keeps its function in other gates and one

@@ -187,15 +187,19 @@ resets inactive while it shifts.
 Synchronizer schemes
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff/superion_fbc.toml`` lists every crossing with its scheme, which the
-sign-off crossing check verifies in the final netlist:
+``signoff/superion_fbc_common.toml``, which both top configurations include,
+lists every crossing of the top as released in 1.2 with its scheme, which the
+sign-off crossing check verifies in the final netlist.
+``signoff/superion_fbc_eco.toml`` adds the one crossing of the R-46 ECO, the
+host FIFO write side's close:
 
 ======================= ============== ==================================================
 Scheme                  Mode           Sources
 ======================= ============== ==================================================
 reset                   ``func``       the three reset pins, into their ``reset_sync``
 other                   ``shift``      the same pins, which the bypass takes to every flop
-synchroniser            both           host FIFO Gray pointers and the write side's close
+synchroniser            both           host FIFO Gray pointers, and after the ECO the write
+                                       side's close
 reset                   ``func``       ``u_core_reset`` and ``u_host_reset`` outputs into
                                        the host FIFO's reset ``sync_cell``, and the core
                                        reset into the APB side's engine-active, copy,

@@ -318,7 +318,7 @@ found by reasoning.
    * - R-46 Pixel taken just before an APB reset
      - The flush that an APB reset starts takes its target from the write pointer as the core sees it, about two core cycles after the reset is asserted. A pixel taken in the last host cycle before the reset reaches that pointer up to three core cycles later, so it can stay in the FIFO and be taken as the first pixel of the next window.
      - minor
-     - Release 1.3. The write side registers its close for the APB reset (``host_ready`` held low by the reset and no pixel staged) one host cycle after the write pointer's last step. The close crosses to the core through a ``sync_cell`` like the pointer, and its rising edge starts the flush with the pointer of that cycle as the target, so the target holds every pixel taken before the reset and none taken after ``host_ready`` returns. The engine no longer starts the flush. Core and host resets clear both pointers at once and take no target, and no window ends by abort without a reset, so neither has the race. The fix went into the routed top as an ECO (run record *Release 1.3: ECO of R-46 on the routed top*).
+     - Release 1.3. The write side registers its close for the APB reset (``host_ready`` held low by the reset and no pixel staged) one host cycle after the write pointer's last step. The close crosses to the core through a ``sync_cell`` like the pointer, and its rising edge starts the flush with the pointer of that cycle as the target, so the target holds every pixel taken before the reset and none taken after ``host_ready`` returns. The engine no longer starts the flush. Core and host resets clear both pointers at once and take no target, and no window ends by abort without a reset, so neither has the race. The fix went into the routed top as an ECO (run record *Release 1.3: ECO of R-46 on the routed top*). Since release 1.3.1 the RTL change and the failing case are patches in ``eco/01-r46``, applied to a copy of the frozen release 1.2 RTL and bench.
      - ``reset_apb`` (its ``reset_last_pixel`` case) fails on the release 1.2 RTL with 32 word errors, at four of its six offsets, and passes with the fix.
    * - R-47 ``host_clk`` stopped in an APB reset
      - Since release 1.3 the flush of an APB reset runs once the write side has closed on ``host_clk``. If ``host_clk`` stops before the APB reset and a window is started before it runs again, that window can take pixels of the aborted window from the FIFO. Release 1.2 flushed on ``core_clk`` alone. ``host_ready`` already needs ``host_clk`` to return after any reset.

@@ -34,8 +34,9 @@ Target                          What it does
 ``layout-results-<level>``      ``final.def``, ``final.gds`` and ``final.v`` in
                                 ``build/<level>/``
 ``layout-clean-<level>``        removes the level's flow results
-``layout-eco-superion_fbc``     the top's functional ECO on its routed start
-                                (section Functional ECO of the top)
+``layout-eco-<eco>``,           an ECO of the top on the routed layout before it,
+``eco``                         and the last ECO with its sign-off files (section
+                                Functional ECO of the top)
 =============================== ====================================================
 
 The top reads the partition's views and GDS. Every top stage first takes the
@@ -301,12 +302,53 @@ once and expects it to fail.
 Functional ECO of the top
 -------------------------
 
-Release 1.3 changes the top by an ECO on release 1.2's routed layout, not by
-a new layout. The top is laid out from release 1.2's synthesized netlist,
-``flow/superion_fbc/release_1.2_synth.v.gz`` (``make eco-base`` writes it
-again from commit ``94470d5``), which rebuilds release 1.2's routed top. The
-stage ``layout-eco-superion_fbc`` then works on that database in its own flow
-variant (``.../superion_fbc/eco/``):
+Release 1.3 changed the top by an ECO on release 1.2's routed layout, not by
+a new layout, and release 1.3.1 gives that ECO the project's ECO form. The
+top as released in 1.2 is the frozen design: ``rtl/``, ``tb/``,
+``design.json`` and the flow's scripts and settings are release 1.2's, and
+make builds and lays out the top from them like every level
+(``signoff/superion_fbc.toml`` signs it off). Each ECO is a folder of its
+own under ``eco/``, applied in the order of the folders' names; release 1.3's
+fix of design review row R-46 is ``eco/01-r46``:
+
+=================== ===========================================================
+File                What it holds
+=================== ===========================================================
+``rtl.patch``       the RTL change, for ``patch -p1`` on a copy of ``rtl/``
+``bench.patch``     the bench change, for ``patch -p1`` on a copy of ``tb/``
+``design.json``     the design file of the patched copy and its bench
+``settings.mk``     the spare field's grid (``SPARE_COLUMNS``, ``SPARE_ROWS``)
+``spares.tcl``      the spare field's cells
+``frozen.toml``     the ``[frozen]`` table, written by ``flow/frozen_except.py``
+``README.rst``      what the ECO changes and why
+=================== ===========================================================
+
+``flow/eco.mk`` runs each ECO in four steps:
+
+=============================== ===================================================
+Target                          What it does
+=============================== ===================================================
+``eco-src-<eco>``               copies ``rtl/`` and ``tb/`` and applies the patches of
+                                every ECO up to this one, in order, into
+                                ``build/eco/<eco>/src``; a patch that no longer
+                                applies (no fuzz is taken) stops make with
+                                ``eco: FAIL: eco/<eco>/<part>.patch no longer
+                                applies``. Files whose content is unchanged keep
+                                their dates.
+``eco-synth-<eco>``             synthesizes the copy with the top's own script into
+                                ``build/eco/<eco>/synth.v``, again only when the
+                                copy's content changes
+``layout-eco-<eco>``            the ECO stage below, on the routed layout of the ECO
+                                before it (the first ECO on the top's own), in a
+                                flow variant of the ECO's name
+                                (``.../superion_fbc/<eco>/``)
+``eco-results-<eco>``           ``final.def``, ``final.gds`` and ``final.v`` in
+                                ``build/eco/<eco>/``
+=============================== ===================================================
+
+``make eco`` runs them for the last ECO, whose files
+``signoff/superion_fbc_eco.toml`` names, and ``make eco-abstract`` writes its
+hand-off views. The ECO stage is release 1.3's, unchanged in what it does:
 
 #. ``flow/eco_patch.py`` simulates the netlist written from the routed start
    and the newly synthesized netlist on 8,192 random patterns, with each
@@ -338,12 +380,23 @@ variant (``.../superion_fbc/eco/``):
    ``flow/check_rules.py`` checks the yield rules.
 #. ``flow/frozen_except.py`` lists the removed gates, the new registers and
    leaf buffers and the spare flops, and the stage fails unless the list
-   equals ``signoff/superion_fbc_frozen.toml``. ``make eco-frozen`` copies it
+   equals the ECO's ``frozen.toml``. ``make eco-frozen-<eco>`` copies it
    there after a reviewed change.
 
 The stage runs again only when the content of its inputs changes. ``make
-eco-paths`` times the paths into and out of each changed register at the slow
-and fast corners from a sign-off run's parasitics.
+eco-paths`` times the paths into and out of each register that the last ECO
+changed at the slow and fast corners from a sign-off run's parasitics.
+
+A second ECO, such as a fix in metal with the spare field, takes a folder of
+its own (``eco/02-<name>``) with the same files: its patches are applied on
+top of the first ECO's, its stage starts from the first ECO's routed
+database, and its ``frozen.toml`` is against that database. Its
+``settings.mk`` and ``spares.tcl`` give the spare cells that it adds, if any;
+the first ECO's spares are already in place. No second ECO has been run, so
+this chain of starts has been exercised with one ECO only.
+``signoff/superion_fbc_eco.toml`` then names the new
+folder's design file, netlist, layout and frozen table, with goals for its
+own frozen figures.
 
 Spare cells
 -----------
@@ -373,7 +426,7 @@ cells
 
 Names follow ``spare_<group>_<n>``, with groups numbered from the south-west
 corner along the rows. A spare flop's clock, data and reset pins are tied low,
-so it holds 0. The partition has no spare cells in release 1.3.
+so it holds 0. The partition has no spare cells.
 
 The DEF for sign-off
 --------------------

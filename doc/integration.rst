@@ -12,17 +12,25 @@ Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views that ``make handoff`` wrote from the
 layouts of the clean sign-off of commit ``e6b53b3``, the release run of
 release 1.3 (run record *Release 1.3: ECO of R-46 on the routed top*). The
-top's layout there is release 1.2's routed top changed by the release 1.3
-ECO, and the partition's is release 1.2's. Rerun that target on the release
+top's layout there is release 1.2's routed top changed by the R-46 ECO, and
+the partition's is release 1.2's. Release 1.3.1 delivers the same block:
+``make handoff`` and ``make handoff-readback`` on the layouts of its release
+run (commit ``b76d17d``), which take the top's views from the last ECO
+(``eco/01-r46``, configuration ``superion_fbc_eco``), wrote LEF, netlist and
+timing views byte for byte equal to release 1.3's, a GDS of the same
+geometry, and port tables equal to those below (run record *Release 1.3.1:
+the R-46 ECO in the project's ECO form*). Rerun that target on the release
 views to renew the tables.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of both levels from their final layouts and
-sign-off runs into ``build/handoff/`` and fails if one is missing. The
-parasitics come from the sign-off runs, so the sign-off of both levels must
-have run first.
+sign-off runs into ``build/handoff/`` and fails if one is missing: the
+partition's from ``build/scanout_partition/`` and ``scanout_partition``'s
+sign-off, the top's from the last ECO's folder ``build/eco/<eco>/`` and
+``superion_fbc_eco``'s sign-off. The parasitics come from the sign-off runs,
+so those two must have run first.
 
 =========== ======================================================= ===================================
 View        Files                                                   Contents

@@ -379,8 +379,9 @@ Clocks, resets and modes
 
 ``core_clk`` clocks everything but the write side of the host FIFO
 (``host_clk``) and the registers (``apb_clk``). The three clocks are
-asynchronous. The crossings are the host FIFO's Gray pointers and its write
-side's close for an APB reset, a request and
+asynchronous. The crossings are the host FIFO's Gray pointers and, since
+the ECO of design review row R-46, its write side's close for an APB reset,
+a request and
 acknowledge handshake that carries the configuration and the window from
 ``apb_clk`` to ``core_clk``, synchronized status pulses and levels back, and
 each domain's reset state as a synchronized level into the others. The

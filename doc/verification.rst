@@ -48,6 +48,13 @@ Verilator from ``design.json``::
 
     signoff run signoff/superion_fbc.toml --only design,bench
 
+``rtl/`` and ``tb/`` hold the top as released in 1.2 and its bench. The top
+after its ECOs is a patched copy of both (section *The bench of the top after
+its ECOs* below): ``make test-bench-eco`` builds and runs the same twelve
+runs on the last ECO's copy, with logs in ``build/eco/<eco>/bench/``, and
+``signoff run signoff/superion_fbc_eco.toml --only design,bench`` runs them
+from the ECO's design file.
+
 Checks in every run
 -------------------
 
@@ -557,7 +564,9 @@ R-16 Bank just before its strobe    ``gram_stall`` (line 13)
 Pixel taken just before an APB reset
 ------------------------------------
 
-``reset_apb`` walks a fifth case, ``reset_last_pixel``, in which an APB reset
+This case belongs to the bench of the top after its ECOs: it stands in
+``eco/01-r46/bench.patch``, and the bench in ``tb/`` (release 1.2's) does
+not have it. In the patched copy, ``reset_apb`` walks a fifth case, ``reset_last_pixel``, in which an APB reset
 falls just after the host has had a pixel of the running window accepted
 (design review row R-46). The case runs six pairs of one-slice windows with
 scanout off. For each pair the bench starts the first window, lets the host
@@ -1046,6 +1055,44 @@ draw (the record buffer's read issue) now ends with the run hung rather than
 failed, which counts as caught. Coverage at the top is 99.7% of lines and
 99.1% of branches, and the new lines of the host FIFO are all reached; the
 points left are those of *Coverage of release 1.2*.
+
+The bench of the top after its ECOs
+-----------------------------------
+
+Since release 1.3.1 the bench exists twice. ``tb/superion_fbc_tb.sv`` is
+release 1.2's and runs on release 1.2's RTL at ``superion_fbc`` and, around
+the partition, at ``scanout_partition``. The bench of the released top is
+``tb/`` with ``eco/01-r46/bench.patch`` applied in ``build/eco/01-r46/src``
+(the case ``reset_last_pixel`` and its dispatch lines), which runs on the
+patched RTL at ``superion_fbc_eco``. The patched copy of both is byte for
+byte release 1.3's ``rtl/`` and ``tb/`` (commit ``a5e63ce``). Its data,
+``tests/cases/reset_last_pixel``, stays with the other cases and their
+generator ``model/make_cases.py``; only the ECO's design file lists it.
+
+Mutants of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants and coverage now run at both top configurations, each on its own
+design: ``superion_fbc`` on ``rtl/`` with release 1.2's bench, and
+``superion_fbc_eco`` on the patched copy with its bench. The figures below
+come from ``signoff run ... --only lock,design,bench,coverage,mutants`` on
+the files of commit ``12eb471``, and the release run repeated them
+(run record *Release 1.3.1: the R-46 ECO in the project's ECO form*).
+
+======================== ============== ============== ==================
+Configuration            General draw   Control draw   Coverage
+======================== ============== ============== ==================
+``superion_fbc``         26 of 30       20 of 20       passed
+``superion_fbc_eco``     26 of 30       20 of 20       passed
+======================== ============== ============== ==================
+
+The two draws hold the same mutants, and the four survivors of each are
+numbers 2, 4, 7 and 31, those of release 1.2 and 1.3. ``signoff/pending``
+lists them under the configuration whose draw they came from: release 1.2's
+rows, with line 675 of ``rtl/recompress_engine.sv`` for number 4, under
+``superion_fbc``, and release 1.3's rows with the copy's paths
+(``build/eco/01-r46/src/rtl/...``, line 673 for number 4) under
+``superion_fbc_eco``. The ECO adds no survivor.
 
 Coverage of release 1.2
 -----------------------
