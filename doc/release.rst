@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of Superion-FBC is the commit that records its release runs in run record *Release 1.3.1:
+the R-46 ECO in the project's ECO form*. It keeps release 1.3's
+layouts and changes the form in which its ECO is held, as the requirements'
+paragraph *Verification and sign-off* asks of a change made as an ECO.
+The released block, ``scanout_partition`` and ``superion_fbc_eco``, passed
+``signoff run --release`` (SIGNOFF PASS, 30 and 32 checks) in a clean
+checkout of commit ``b76d17d``, while the frozen top ``superion_fbc``'s release run had not ended when this was written; its DRC and LVS passed in a rerun on the same build. The one ``make signoff`` of that
+commit gave SIGNOFF PASS for the partition and passed the project's checks,
+but signed off the three configurations side by side: the tops' DRC and
+LVS then found no passed partition report, their ``levels`` check failed,
+and the ECO's run was
+stopped for lack of memory. ``make signoff`` now signs them off in turn; a
+clean run of it with SIGNOFF PASS at all three configurations is still to
+be made.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/``, ``tb/``, ``design.json``, the partition's design file and the
+  layout flow are release 1.2's again (``git diff 94470d5`` on them is
+  empty): the top as released in 1.2 is the frozen design, built by make
+  from ``rtl/`` like every level. The committed start netlist and ``make
+  eco-base`` are gone; the top synthesized from ``rtl/`` equals the deleted
+  netlist apart from the tool's header line.
+- The fix of design review row R-46 is ``eco/01-r46``: the RTL change and the
+  bench's case ``reset_last_pixel`` as patches, the ECO's design file, its
+  spare field and its ``[frozen]`` table. ``flow/eco.mk`` applies the
+  patches to a copy under ``build/eco/01-r46/src``, synthesizes the copy and
+  runs release 1.3's ECO stage on the rebuilt routed top, and stops with the
+  patch's name when a patch no longer applies. Further ECOs follow as
+  ``eco/02-...`` on the routed database of the one before.
+- Three sign-off configurations: ``scanout_partition``, ``superion_fbc`` (the
+  frozen top with release 1.2's bench) and ``superion_fbc_eco`` (the top after
+  its ECOs, with the locked limits of that name, the ECO's ``[frozen]`` table
+  and goals on its frozen figures). What the two tops share is in
+  ``signoff/superion_fbc_common.toml``. The released block is
+  ``scanout_partition`` and ``superion_fbc_eco``.
+- ``make signoff`` builds and signs off all three, side by side, and the
+  project's checks (now with the yield-rule check) judge the partition and
+  the top after its ECOs. ``make handoff`` writes that block's views.
+- CI runs its steps by their dependencies, side by side, and covers the
+  three configurations and the ECO.
+
+The layouts are release 1.3's: the ECO's final DEF, netlist and database are
+byte for byte those of a build of release 1.3 (commit ``a5e63ce``), and its
+GDS has the same geometry. The figures of release 1.3 below stand for the
+top after its ECOs, and release 1.2's for the frozen top.
+
+================================== ========================== ==========================
+Item                               Release 1.3                Release 1.3.1
+================================== ========================== ==========================
+Top's layout                       release 1.2's routed top   the same, byte for byte
+                                   with the ECO               (DEF, netlist, database)
+Sign-off configurations            two                        three
+Frozen table                       in the top's configuration in ``eco/01-r46``, read by
+                                                              ``superion_fbc_eco``
+ECO goals                                                     cells moved 0, resized 0,
+                                                              added 839, removed 45,
+                                                              nets rerouted 510: each at
+                                                              its bound
+Mutants, top                       26 of 30, 20 of 20         26 of 30, 20 of 20 at each
+                                                              top configuration
+CI                                 32 steps, 40 minutes       42 steps, 32 minutes (trial
+                                                              of ``cce0a45``)
+================================== ========================== ==========================
+
+Open
+~~~~
+
+- One ``make signoff`` with SIGNOFF PASS at all three configurations, in the
+  order that ``make signoff`` now takes, has not been run.
+- CI's latest two changes of step order and core counts are untimed, and its
+  last trial took 32 minutes, over the aim of about 30.
+- The items of release 1.3 that stay open, below, apply to the top after its
+  ECOs.
+
 Release 1.3
 -----------
 

@@ -38,4 +38,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``24-release-1.2-signoff.rst``             top       sign-off  0 ns      0   +0.066 ns 6        0   6.951 mm² die
 ``25-release-1.3-eco.rst``                 partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
 ``25-release-1.3-eco.rst``                 top       sign-off  0 ns      0   +0.028 ns 0        0   6.951 mm² die
+``26-release-1.3.1-eco-form.rst``          partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
+``26-release-1.3.1-eco-form.rst``          top       sign-off  0 ns      0   +0.028 ns 0        0   6.951 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========
