@@ -50,7 +50,9 @@ Reset                   Outcome
 ======================= =======================================================
 
 ``host_ready`` is low while the host, core or APB domain is in reset, and
-for the synchronizer delay after all three are out. Keep ``host_clk`` running
+for the synchronizer delay after all three are out. The host FIFO holds up
+to 260 pixels (256 in its SRAM and four in the core's read queue), and
+``host_ready`` falls only when it is full. Keep ``host_clk`` running
 during an APB reset until ``host_ready`` is high again, since the FIFO
 empties itself on its edges. After a reset that
 aborts a window, the host must stop sending that window's pixels. The first
@@ -111,7 +113,8 @@ A request is transferred at each rising edge of ``core_clk`` at which
 request has not been transferred. Read data returns in request order, one
 word for each cycle with ``gram_rvalid`` high, any number of cycles (at least
 one) after the transfer. The frame memory must be able to accept one request
-in every cycle. At most 24 reads are outstanding. A read must return the
+in every cycle. At most 24 reads are outstanding. With ``gram_ready`` high,
+every line is on time for read latencies of up to 24 cycles. A read must return the
 data of the last write to its address that was transferred before it,
 because a copy can read a spare in the cycles right after the spare was
 written.
@@ -152,8 +155,8 @@ line 0 is fetched during the last blanking line, and the zone of slice row 0
 in which no write home to row 0 can start. Line strobes need to be at least
 396 cycles apart for scanout to keep up. A strobe with ``line_first`` low
 after the last active line is ignored until the next ``line_first``.
-A strobe with ``line_first`` high that comes earlier, during the active
-lines, ends the frame there and starts a new one. The line that was fetched
+A strobe with ``line_first`` high that comes earlier, during the blanking
+or the active lines, ends the frame there and starts a new one. The line that was fetched
 for the frame it ends is dropped and never shown, and the new frame is shown
 whole. A fetch that the frame memory still holds at a second ``line_first``
 is the exception: the block tells frames apart by the parity of their count,
@@ -192,6 +195,9 @@ decoding starts again with the first line of the next slice row, which needs
 no line above. The decode can finish in time when the late line's input
 completes at most 150 cycles after its strobe with ``LANES`` = 2, or 20
 cycles with ``LANES`` = 1, because one lane needs 360 of the 396 cycles.
+The limit counts cycles from the strobe and does not change with a longer
+line period. After a late line the prefetch fetches the following lines in
+order, each as soon as a bank is free, until it is back in step.
 
 Each underrun crosses to ``apb_clk`` through a request and acknowledge
 handshake, which holds one more underrun while a request is open. A round
@@ -214,14 +220,16 @@ is given as in a page-mode frame memory: a start address
 and the window height. The window holds pixels ``x1 .. x1 + WIN_WIDTH - 1``
 of panel lines ``y1 .. y1 + WIN_HEIGHT - 1``. A window that does not fit the
 panel (``x1 + WIN_WIDTH > 1440``, ``y1 + WIN_HEIGHT > 3200``, a zero size or
-a page width other than 1440) is refused: ``STATUS.WIN_ERROR`` is set and
-nothing starts.
+a page width other than 1440) is refused: ``STATUS.WIN_ERROR`` is set,
+nothing starts, and the write ends without ``apb_pslverr``.
 
 A window uses the ``GRAM_BASE`` that is in effect in the core when it
 starts. After a write to ``GRAM_BASE`` the new value takes effect at the
 next strobe with ``line_first``, and a ``START`` that reaches the core before
 then waits there, with ``STATUS.BUSY`` at 1, so the window always works on
-the frame that scanout shows. If the strobes have stopped, the window waits
+the frame that scanout shows. A ``START`` waits only while the new
+``GRAM_BASE`` differs from the one that scanout uses, so a write of the value
+in effect lets it go at once. If the strobes have stopped, the window waits
 until they resume.
 
 The host sends the window's pixels on the host port slice by slice: slice
@@ -279,7 +287,8 @@ Spare record slots
 
 Spare ``s`` (0 to 7) occupies words ``SPARE_BASE + 112 s`` to ``SPARE_BASE +
 112 s + 111``. A spare holds words ``14 x first_line`` to 111 of its record
-at the same offsets, and its words above are not written. A spare is in use
+at the same offsets, and its words above are not written. Spares are taken
+in turn, and a core reset starts the turn again at spare 0. A spare is in use
 from the cycle in which a record is decided for it until the last word of its
 copy home is written. You must not write the spare area while a spare is in
 use, because the copy would carry your words home. Its contents are
@@ -340,6 +349,10 @@ reset)                                          request takes effect as usual, a
                                                 the handshake nor the bus waits.
 Core, host or APB reset during a write to a     See the table below.
 spare or a copy
+Host or APB reset that meets the window's last  A window whose last record is home before
+write                                           the core sees the reset ends as done. After
+                                                an APB reset, ``DONE`` is set once the
+                                                reset has ended.
 A write to ``SPARE_BASE`` while                 Refused with ``apb_pslverr``, and the
 ``STATUS.BUSY`` is 1                            register keeps its value.
 =============================================== ===========================================
@@ -391,6 +404,12 @@ A write home counts as started when the block decides it, before its first
 word, and a copy from its first read of the spare. A core reset in those
 first cycles therefore sets ``TORN`` although the home slot is still whole.
 
+After a host or APB reset, the abort also waits for the reads still
+outstanding and, after an APB reset, for the host FIFO to empty, one pixel a
+cycle. When no write or copy is under way, the abort ends at most 300 core
+cycles after the reset, plus the time that the frame memory takes to return
+the reads outstanding, and ``BUSY`` follows within four ``apb_clk`` cycles.
+
 The core does not report a window that an APB reset aborted, so that the
 report cannot end a window that you start after the reset while the copies
 still run. Such a start waits in the core until they have ended.
@@ -414,7 +433,10 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Reserved bits read as 0.
-Unmapped addresses read as 0 and end with ``apb_pslverr`` high. Transfers take
+Unmapped addresses read as 0 and end with ``apb_pslverr`` high. An address
+whose bits 1:0 are not zero is unmapped. Writes to read-only registers and
+bits, and writes of ``WIN_CMD`` with ``START`` at 0, are ignored without
+``apb_pslverr``. Transfers take
 one wait state (``apb_pready`` high in the second cycle of the access phase).
 
 ``apb_prdata`` is loaded once in each transfer, at the rising edge that ends
@@ -433,13 +455,16 @@ Offset  Name               Access Reset      Fields
 0x004   ``CTRL``           RW     0x0        bit 0 ``SCAN_ENABLE``: scanout runs
 0x008   ``GRAM_BASE``      RW     0x0        bits 19:0 word address of record (0, 0)
 0x00C   ``BLANK_LINES``    RW     60         bits 11:0, at least 2
-0x010   ``ACTIVE_LINES``   RW     3200       bits 11:0, multiple of 8, at most 3200
+0x010   ``ACTIVE_LINES``   RW     3200       bits 11:0, multiple of 8, at most 3200;
+                                             other values are stored without
+                                             ``apb_pslverr``, and scanout and
+                                             windows are then undefined
 0x014   ``SPARE_BASE``     RW     0xAF000    bits 19:0 word address of spare 0
 0x020   ``WIN_START``      RW     0x0        bits 22:0
 0x024   ``WIN_PAGE_WIDTH`` RW     1440       bits 10:0
 0x028   ``WIN_WIDTH``      RW     0x0        bits 10:0
 0x02C   ``WIN_HEIGHT``     RW     0x0        bits 11:0
-0x030   ``WIN_CMD``        WO     0x0        bit 0 ``START``
+0x030   ``WIN_CMD``        WO     0x0        bit 0 ``START``; reads 0
 0x034   ``STATUS``         RO/W1C 0x0        bit 0 ``BUSY`` (RO), bit 1 ``DONE``,
                                              bit 2 ``ABORTED``, bit 3 ``TORN``,
                                              bit 4 ``UNDERRUN``, bit 5 ``WIN_ERROR``,
@@ -486,8 +511,8 @@ The home-write level is 1 while a write home or a copy home is decided or
 under way, and the APB side holds it for four ``apb_clk`` cycles after it
 falls. ``TORN`` is therefore set whenever a home slot may have been cut,
 and it can be set when none was. It does not say which slice is torn. The
-slice belongs to the last window started, and it is either the one whose
-write home the reset cut or the one whose copy it cut. After ``TORN``,
+slice belongs to the last window started, and it is the one whose write
+home the reset cut, the one whose copy it cut, or both. After ``TORN``,
 rewrite the whole window.
 
 The reset value of ``SPARE_BASE`` is 716,800, the first word after a full

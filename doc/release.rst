@@ -130,8 +130,9 @@ Hold slack, every mode and corner  at least 0              partition +0.053 ns, 
 Line time                          at most 396 cycles      375 cycles
 Strobe to first pixel              16 cycles, constant     16 on every line
 Recompression                      at least 892 pixels a   1131 on the workload; 1045,
-                                   kilocycle               989 and 913 on tall windows
-                                                           of one, two and four columns
+                                   kilocycle               989 and 913 on windows three
+                                                           slice rows high, of one, two
+                                                           and four columns
 Core skew and insertion, flat      0.7 ns and 5.1 ns       0.542 ns and 4.345 ns
 SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.133 to 0.445 ns earlier
 Static IR drop                     1.5% a level            0.163% and 0.121%
@@ -220,8 +221,9 @@ Hold slack, every mode and corner  at least 0              partition +0.053 ns, 
 Line time                          at most 396 cycles      375 cycles
 Strobe to first pixel              16 cycles, constant     16 on every line
 Recompression                      at least 892 pixels a   1131 on the workload; 1045,
-                                   kilocycle               989 and 913 on tall windows
-                                                           of one, two and four columns
+                                   kilocycle               989 and 913 on windows three
+                                                           slice rows high, of one, two
+                                                           and four columns
 Core skew and insertion, flat      0.7 ns and 5.1 ns       0.542 ns and 4.345 ns
 SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.133 to 0.445 ns earlier
 Static IR drop                     1.5% a level            0.163% and 0.121%
@@ -312,8 +314,9 @@ Hold slack, every mode and corner  at least 0              partition +0.084 ns, 
 Line time                          at most 396 cycles      375 cycles
 Strobe to first pixel              16 cycles, constant     16 on every line
 Recompression                      at least 892 pixels a   1131 on the workload; 1045,
-                                   kilocycle               989 and 913 on tall windows
-                                                           of one, two and four columns
+                                   kilocycle               989 and 913 on windows three
+                                                           slice rows high, of one, two
+                                                           and four columns
 Core skew and insertion, flat      0.7 ns and 5.1 ns       0.630 ns and 3.978 ns
 SRAM clock against capture flops   0.05 to 0.5 ns earlier  0.108 to 0.438 ns earlier
 Static IR drop                     1.5% a level            0.162% and 0.106%
@@ -386,8 +389,9 @@ Hold slack, every mode and corner  at least 0              +0.037 ns, +0.051 ns
 Line time                          at most 396 cycles      375 cycles
 Strobe to first pixel              16 cycles, constant     16 on every line
 Recompression                      at least 892 pixels a   1131 on the workload; 1045,
-                                   kilocycle               989 and 913 on tall windows
-                                                           of one, two and four columns
+                                   kilocycle               989 and 913 on windows three
+                                                           slice rows high, of one, two
+                                                           and four columns
 Core skew and insertion, flat      0.7 ns and 5.1 ns       0.330 ns and 3.416 ns
 Static IR drop                     1.5% a level            0.189% and 0.161%
 Power on the workload (estimate)                           277.5 mW
@@ -409,8 +413,8 @@ Closed
 
 - Every unit's RTL at full size, with the spare record slots of design
   review row R-12 and the amended rules of rows R-17 to R-29.
-- The top-level testbench: twelve runs pass in Verilator, among them tall
-  windows of one, two and four slice columns at 1045, 989 and 913 pixels a
+- The top-level testbench: twelve runs pass in Verilator, among them
+  windows three slice rows high of one, two and four slice columns at 1045, 989 and 913 pixels a
   kilocycle against 892, and resets during writes to spares and copies.
 - Sign-off of ``scanout_partition``: SIGNOFF PASS, with the kit's extra DRC
   rules.

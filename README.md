@@ -51,7 +51,7 @@ CI's step order and core counts, documents and run records. The release notes ar
 | Hold, every mode and corner | at least 0 | partition +0.053 ns, top after its ECOs +0.028 ns (the new synchronizer, fast corner), frozen top +0.066 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
-| Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on tall windows of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
+| Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on windows three slice rows high of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
 | Core skew and insertion, flat | 0.7 ns and 5.1 ns | 0.542 ns and 4.345 ns | `make checks` |
 | SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.133 to 0.445 ns earlier | `make checks` |
 | Static IR drop | 1.5% a level | partition 0.163%, top 0.121% | sign-off |
