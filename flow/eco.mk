@@ -5,8 +5,11 @@
 # make applies them in the order of their names:
 #   rtl.patch, bench.patch  the change to the RTL and to the bench, for patch -p1
 #   design.json             the design file of the patched copy and its bench
-#   settings.mk             the spare field's grid
-#   spares.tcl              the spare field's cells
+#   settings.mk             the reason of its [frozen] exceptions, options of
+#                           flow/eco_patch.py, the net span above which a new
+#                           gate drives through a buffer, and the grid of a
+#                           spare field where it places one
+#   spares.tcl              the spare field's cells, where it places one
 #   frozen.toml             the [frozen] table, written by flow/frozen_except.py
 # An ECO applies every patch up to its own to a fresh copy of rtl/ and tb/ in
 # build/eco/NN-name/src, synthesizes the copy, and runs the scripted ECO stage
@@ -27,6 +30,9 @@ eco_before = $(lastword $(filter-out $(1),$(call eco_upto,$(1))))
 eco_start_variant = $(or $(call eco_before,$(1)),base)
 eco_start_target = $(if $(call eco_before,$(1)),layout-eco-$(call eco_before,$(1)),layout-final-$(ECO_LEVEL))
 eco_json = eco/$(1)/design.json
+# New cells and nets of a later ECO carry its number, because its start
+# holds the names of the ECOs before it
+eco_prefix = $(if $(call eco_before,$(1)),eco$(firstword $(subst -, ,$(1)))_,eco_)
 eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call eco_json,$(1)))
 
 ECO_LEFS := $(CURDIR)/build/scanout_partition/scanout_partition.lef \
@@ -38,9 +44,16 @@ define eco_step
 
 SPARE_COLUMNS :=
 SPARE_ROWS :=
+FROZEN_REASON :=
+PATCH_OPTIONS :=
+BUFFER_SPAN :=
 include eco/$(1)/settings.mk
 ECO_SPARE_COLUMNS_$(1) := $$(SPARE_COLUMNS)
 ECO_SPARE_ROWS_$(1) := $$(SPARE_ROWS)
+ECO_FROZEN_REASON_$(1) := $$(FROZEN_REASON)
+ECO_PATCH_OPTIONS_$(1) := $$(PATCH_OPTIONS)
+ECO_BUFFER_SPAN_$(1) := $$(BUFFER_SPAN)
+ECO_PREFIX_$(1) := $(call eco_prefix,$(1))
 
 # The patched copy. Files whose content is unchanged keep their dates, so
 # that synthesis and the bench build run again only after a change.
@@ -88,7 +101,7 @@ eco-synth-$(1): eco-src-$(1)
 
 ECO_INPUTS_$(1) = $(call eco_results,$(call eco_start_variant,$(1)))/6_final.odb \
 	$(call eco_results,$(call eco_start_variant,$(1)))/6_final.v $(call eco_build,$(1))/synth.v \
-	flow/eco_patch.py flow/eco_verify.py flow/common/eco.tcl eco/$(1)/spares.tcl flow/$(ECO_LEVEL)/config.mk
+	flow/eco_patch.py flow/eco_verify.py flow/common/eco.tcl $(wildcard eco/$(1)/spares.tcl) flow/$(ECO_LEVEL)/config.mk
 
 # The ECO stage on the routed start. It runs again only when the content of
 # its inputs changes. The start's DEF is kept for the frozen check, and the
@@ -96,7 +109,7 @@ ECO_INPUTS_$(1) = $(call eco_results,$(call eco_start_variant,$(1)))/6_final.odb
 layout-eco-$(1): $(call eco_start_target,$(1)) eco-synth-$(1)
 	mkdir -p $(call eco_results,$(1)) $(call eco_build,$(1))
 	sha256sum $$(ECO_INPUTS_$(1)) | sed 's/ .*\//  /' > $(call eco_results,$(1))/inputs.new
-	echo "spares $$(ECO_SPARE_COLUMNS_$(1)) $$(ECO_SPARE_ROWS_$(1))" >> $(call eco_results,$(1))/inputs.new
+	echo "spares $$(ECO_SPARE_COLUMNS_$(1)) $$(ECO_SPARE_ROWS_$(1)) buffer span $$(ECO_BUFFER_SPAN_$(1))" >> $(call eco_results,$(1))/inputs.new
 	if cmp -s $(call eco_results,$(1))/inputs.new $(call eco_results,$(1))/inputs.sha256 && [ -e $(call eco_results,$(1))/6_final.gds ]; then \
 		echo "eco: inputs of $(1) unchanged since its last run, which stands"; \
 	else \
@@ -106,7 +119,7 @@ layout-eco-$(1): $(call eco_start_target,$(1)) eco-synth-$(1)
 	fi
 	cp $(call eco_results,$(call eco_start_variant,$(1)))/6_final.def $(call eco_build,$(1))/start.def
 	python3 flow/frozen_except.py $(call eco_reports,$(1))/eco_changes.txt $(call eco_build,$(1))/frozen.toml \
-		--start $(call eco_build,$(1))/start.def --eco $(1)
+		--start $(call eco_build,$(1))/start.def --eco $(1) --prefix $$(ECO_PREFIX_$(1)) --reason '$$(ECO_FROZEN_REASON_$(1))'
 	@if ! cmp -s $(call eco_build,$(1))/frozen.toml eco/$(1)/frozen.toml; then \
 		echo "eco: the changes of $(1) differ from eco/$(1)/frozen.toml; run make eco-frozen-$(1) and review the difference"; \
 		diff eco/$(1)/frozen.toml $(call eco_build,$(1))/frozen.toml | head -20; exit 1; fi
@@ -115,10 +128,10 @@ layout-eco-run-$(1):
 	cp $(call eco_results,$(call eco_start_variant,$(1)))/6_final.odb $(call eco_results,$(1))/eco_start.odb
 	cp $(call eco_results,$(call eco_start_variant,$(1)))/6_final.sdc $(call eco_results,$(1))/eco_start.sdc
 	python3 flow/eco_patch.py $(call eco_results,$(call eco_start_variant,$(1)))/6_final.v $(call eco_build,$(1))/synth.v \
-		$(call eco_results,$(1))/eco_patch.tcl $(addprefix --lef ,$(ECO_LEFS))
+		$(call eco_results,$(1))/eco_patch.tcl $(addprefix --lef ,$(ECO_LEFS)) --prefix $$(ECO_PREFIX_$(1)) $$(ECO_PATCH_OPTIONS_$(1))
 	$(call layout_make,$(ECO_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		FLOW_VARIANT=$(1) ECO_START=eco_start ECO_PATCH=$(call eco_results,$(1))/eco_patch.tcl \
-		ECO_SPARES_TCL=$(CURDIR)/eco/$(1)/spares.tcl SPARE_COLUMNS=$$(ECO_SPARE_COLUMNS_$(1)) SPARE_ROWS=$$(ECO_SPARE_ROWS_$(1))
+		FLOW_VARIANT=$(1) ECO_START=eco_start ECO_PATCH=$(call eco_results,$(1))/eco_patch.tcl ECO_NAME_PREFIX=$$(ECO_PREFIX_$(1)) ECO_BUFFER_SPAN=$$(ECO_BUFFER_SPAN_$(1)) \
+		ECO_SPARES_TCL=$(if $(wildcard eco/$(1)/spares.tcl),$(CURDIR)/eco/$(1)/spares.tcl) SPARE_COLUMNS=$$(ECO_SPARE_COLUMNS_$(1)) SPARE_ROWS=$$(ECO_SPARE_ROWS_$(1))
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$(call layout_make,$(ECO_LEVEL)) FLOW_VARIANT=$(1) do-6_report do-gds
 	python3 flow/eco_verify.py $(call eco_build,$(1))/synth.v $(call eco_results,$(1))/6_final.v $(addprefix --lef ,$(ECO_LEFS))

@@ -2,6 +2,7 @@
 """Functional ECO patch from two synthesized netlists"""
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
@@ -14,6 +15,8 @@ import layout_db  # noqa: E402
 SEQUENTIAL = re.compile(r"sg13g2_(dfr|sdf|dll|dlh|slgcp|lgcp)|^RM_|^scanout_partition$")
 TIE = re.compile(r"sg13g2_tie(lo|hi)")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
+# Cells of a spare field that an earlier ECO placed, which no RTL holds
+SPARE = re.compile(r"^spare_\d+_")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)")
 LIBERTY = os.path.join(layout_db.KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -117,7 +120,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.registers = {}
         for name, (master, _) in self.instances.items():
-            if SEQUENTIAL.search(master):
+            if SEQUENTIAL.search(master) and not SPARE.match(name):
                 self.registers[register_name(name)] = name
 
     @staticmethod
@@ -183,6 +186,247 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def popcount(value):
+    return bin(value).count("1")
+
+
+def matchable(value):
+    """A value that random patterns can tell from others"""
+    ones = popcount(value)
+    return RARE <= ones <= WIDTH - RARE
+
+
+class Rectifier:
+    """Cut points of the base netlist whose loads can take one new signal
+
+    A change of the RTL often alters one signal that many registers read,
+    such as a ready that now has one more term. Copying the cone of every
+    register that reads it rebuilds all of their input logic. Instead, find
+    a net of the base netlist whose loads, moved to a single new signal,
+    give every register that the net reaches its new inputs. The required
+    value of the net follows from simulating its fanout with the net forced
+    to 0 and to 1; any net of either netlist that meets it on every pattern
+    that cares can take its place."""
+
+    MAX_CONE = 4000
+    MAX_COST = 40
+    MAX_TRIES = 300
+
+    def __init__(self, base, new, base_values, new_values, functions, library):
+        self.base = base
+        self.new = new
+        self.base_values = base_values
+        self.new_values = new_values
+        self.functions = functions
+        self.library = library
+
+    def outputs(self, netlist, name):
+        master, connections = netlist.instances[name]
+        pins = self.library.masters[master].pins
+        return [net for pin, net in connections.items() if pins[pin][0] == "OUTPUT"]
+
+    def combinational(self, netlist, name):
+        master = netlist.instances[name][0]
+        return not SEQUENTIAL.search(master) and not TIE.match(master)
+
+    def fanin(self, net):
+        """Nets of the base netlist in the combinational fanin of a net, the net included"""
+        seen = {net}
+        stack = [net]
+        while stack:
+            driver = self.base.drivers.get(stack.pop())
+            if driver is None or driver[0] == "port" or not self.combinational(self.base, driver[0]):
+                continue
+            for _, input_net in self.base.inputs(driver[0]):
+                if input_net is not None and input_net not in seen:
+                    seen.add(input_net)
+                    stack.append(input_net)
+        return seen
+
+    def fanout(self, net):
+        """Nets and register input pins in the combinational fanout of a net"""
+        nets = {net}
+        endpoints = []
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for name, pin in self.base.loads.get(current, []):
+                if name == "port":
+                    return None, None
+                if self.combinational(self.base, name):
+                    for output in self.outputs(self.base, name):
+                        if output not in nets:
+                            nets.add(output)
+                            queue.append(output)
+                            if len(nets) > self.MAX_CONE:
+                                return None, None
+                else:
+                    endpoints.append((name, pin, current))
+        return nets, endpoints
+
+    def evaluate(self, cut, forced, nets, wanted):
+        """Values of the wanted nets with the cut net forced"""
+        values = {cut: forced}
+        for target in wanted:
+            stack = [target]
+            while stack:
+                net = stack[-1]
+                if net in values:
+                    stack.pop()
+                    continue
+                if net not in nets:
+                    values[net] = self.base_values.get(net, 0)
+                    stack.pop()
+                    continue
+                name, pin = self.base.drivers[net]
+                inputs = self.base.inputs(name)
+                pending = [input_net for _, input_net in inputs if input_net is not None and input_net not in values]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                scope = {input_pin: values.get(input_net, 0) for input_pin, input_net in inputs}
+                values[net] = eval(self.functions[(self.base.instances[name][0], pin)], {}, scope) & MASK
+                stack.pop()
+        return values
+
+    def new_pin_value(self, name, pin):
+        new_name = self.new.registers.get(register_name(name))
+        if new_name is None:
+            return None
+        net = dict(self.new.inputs(new_name)).get(pin, -1)
+        if net == -1:
+            return None
+        return self.new_values.get(net, 0)
+
+    def cost(self, net, by_value, forbidden):
+        """New gates that the new net needs, or None where it would read the cut's fanout"""
+        count = 0
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            value = self.new_values[current]
+            for candidate in (value, MASK ^ value):
+                if candidate in by_value:
+                    name, pin = by_value[candidate]
+                    source = pin if name == "port" else self.base.instances[name][1].get(pin)
+                    if source in forbidden:
+                        return None
+                    break
+            else:
+                driver = self.new.drivers.get(current)
+                if driver is None or driver[0] == "port" or not self.combinational(self.new, driver[0]):
+                    return None
+                count += 1
+                if count > self.MAX_COST:
+                    return None
+                stack.extend(input_net for _, input_net in self.new.inputs(driver[0]) if input_net is not None)
+        return count
+
+    def combine(self, cut, current, must_one, must_zero, nets, by_value):
+        """A net that, ANDed or ORed with the cut's old value, gives the required value"""
+        choices = []
+        if (current & must_one) == must_one:
+            choices.append(("and", must_one, must_zero & current))
+        if not (current & must_zero):
+            choices.append(("or", must_one & ~current & MASK, must_zero))
+        for operation, ones, zeros in choices:
+            if popcount(ones) < RARE or popcount(zeros) < RARE:
+                continue
+            for net, value in self.base_values.items():
+                if net in nets or net not in self.base.drivers or self.base.drivers[net][0] == "port" \
+                        or not matchable(value):
+                    continue
+                if (value & ones) == ones and not (value & zeros):
+                    return (f"{operation} base", net, 1)
+                inverse = MASK ^ value
+                if (inverse & ones) == ones and not (inverse & zeros):
+                    return (f"{operation} base inverted", net, 2)
+            best = None
+            matches = 0
+            for net, value in self.new_values.items():
+                if (value & ones) == ones and not (value & zeros) and net in self.new.drivers:
+                    cost = self.cost(net, by_value, nets)
+                    if cost is not None and (best is None or cost < best[2]):
+                        best = (f"{operation} new", net, cost + 1)
+                    matches += 1
+                    if matches >= 200:
+                        break
+            if best is not None:
+                return best
+        return None
+
+    def find(self, targets, by_value):
+        """The best cut for the target pins, as (cut net, source, explained pins, values), or None"""
+        coverage = {}
+        for name, pin, net in targets:
+            for fanin_net in self.fanin(net):
+                coverage[fanin_net] = coverage.get(fanin_net, 0) + 1
+        candidates = sorted((net for net, count in coverage.items() if count > 1),
+                            key=lambda net: (-coverage[net], net))
+        for cut in candidates[:self.MAX_TRIES]:
+            driver = self.base.drivers.get(cut)
+            if driver is None or driver[0] == "port" or TIE.match(self.base.instances[driver[0]][0]):
+                continue
+            nets, endpoints = self.fanout(cut)
+            if nets is None:
+                continue
+            wanted = [net for _, _, net in endpoints]
+            forced = [self.evaluate(cut, value, nets, wanted) for value in (0, MASK)]
+            care = [MASK, MASK]
+            checked = []
+            for name, pin, net in endpoints:
+                expected = self.new_pin_value(name, pin)
+                if expected is None:
+                    continue
+                checked.append((name, pin))
+                for index in (0, 1):
+                    care[index] &= MASK ^ (forced[index][net] ^ expected)
+            if (care[0] | care[1]) != MASK:
+                continue
+            must_one = MASK & ~care[0]
+            must_zero = MASK & ~care[1]
+            if popcount(must_one) < RARE or popcount(must_zero) < RARE:
+                continue
+            current = self.base_values[cut]
+            if (current & must_one) == must_one and not (current & must_zero):
+                continue
+            source = self.combine(cut, current, must_one, must_zero, nets, by_value)
+            if source is not None:
+                kind, net, _ = source
+                other = self.base_values[net] if kind.endswith("base") else self.new_values[net]
+                other = MASK ^ other if kind.endswith("inverted") else other
+                value = (current & other) if kind.startswith("and") else (current | other)
+                values = self.evaluate(cut, value, nets, list(nets))
+                return cut, source, checked, {net: values[net] for net in nets if net != cut}
+            for net, value in self.base_values.items():
+                if net not in nets and (value & must_one) == must_one and not (value & must_zero) \
+                        and net in self.base.drivers and self.base.drivers[net][0] != "port":
+                    source = ("base", net, 0)
+                    break
+            if source is None:
+                best = None
+                matches = 0
+                for net, value in self.new_values.items():
+                    if (value & must_one) == must_one and not (value & must_zero) and net in self.new.drivers:
+                        cost = self.cost(net, by_value, nets - {cut})
+                        if cost is not None and (best is None or cost < best[2]):
+                            best = ("new", net, cost)
+                        matches += 1
+                        if matches >= 200:
+                            break
+                source = best
+            if source is None:
+                continue
+            value = self.base_values[source[1]] if source[0] == "base" else self.new_values[source[1]]
+            values = self.evaluate(cut, value, nets, list(nets))
+            return cut, source, checked, {net: values[net] for net in nets if net != cut}
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Patch that brings a routed netlist to a new synthesized netlist")
     parser.add_argument("base", help="netlist written from the routed database")
@@ -190,6 +434,11 @@ def main():
     parser.add_argument("patch", help="Tcl patch to write")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro or hardened block")
     parser.add_argument("--prefix", default="eco_", help="prefix of new gate and net names")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="registers (a name pattern) whose data inputs take new gates, for a change that "
+                             "the random patterns can't tell apart")
+    parser.add_argument("--cut-points", action="store_true",
+                        help="move the loads of base nets to new signals where that serves several registers")
     arguments = parser.parse_args()
 
     library = layout_db.Library([layout_db.TECH_LEF, layout_db.CELL_LEF] + arguments.lef)
@@ -228,6 +477,7 @@ def main():
 
     # Registers, clock gates and macros whose inputs compute something new
     changed = []
+    fresh = set()
     for key, name in sorted(new.registers.items()):
         base_name = base.registers.get(key)
         if base_name is None:
@@ -239,8 +489,43 @@ def main():
         base_inputs = dict(base.inputs(base_name))
         differing = [pin for pin, net in new.inputs(name)
                      if new_values.get(net, 0) != base_values.get(base_inputs.get(pin), 0)]
+        if any(fnmatch.fnmatchcase(key, pattern) for pattern in arguments.rebuild):
+            differing = sorted(set(differing) | {pin for pin, _ in new.inputs(name)
+                                                 if pin not in ("CLK", "RESET_B", "SET_B")
+                                                 and library.masters[new_master].pins[pin][1] != "CLOCK"})
+            fresh.add(key)
         if differing:
             changed.append((key, name, base_name, differing))
+    # Cut points whose loads take one new signal, found until none is left
+    base_values_start = dict(base_values)
+    rectifier = Rectifier(base, new, base_values, new_values, functions, library)
+    cuts = []
+    while arguments.cut_points:
+        targets = [(base_name, pin, dict(base.inputs(base_name))[pin])
+                   for key, _, base_name, differing in changed if base_name and key not in fresh for pin in differing
+                   if pin in dict(base.inputs(base_name)) and not library.masters[base.instances[base_name][0]].pins[pin][1] == "CLOCK"
+                   and pin != "CLK"]
+        if len(targets) < 2:
+            break
+        found = rectifier.find(targets, by_value)
+        if found is None:
+            break
+        cut, source, explained, cone_values = found
+        cuts.append((cut, source))
+        print(f"eco_patch: cut {cut} takes {source[0]} net {source[1]} ({source[2]} new gates), "
+              f"{len(explained)} register inputs follow")
+        for net, value in cone_values.items():
+            old = base_values.get(net)
+            if old is not None and by_value.get(old) == base.drivers.get(net):
+                del by_value[old]
+            base_values[net] = value
+        explained = {(name, pin) for name, pin in explained if register_name(name) not in fresh}
+        remaining = []
+        for key, name, base_name, differing in changed:
+            left = [pin for pin in differing if (base_name, pin) not in explained] if base_name else differing
+            if left:
+                remaining.append((key, name, base_name, left))
+        changed = remaining
     removed = sorted(base.registers[key] for key in set(base.registers) - set(new.registers))
     added = set(key for key, _, base_name, _ in changed if base_name is None)
     print(f"eco_patch: {len(changed) - len(added)} registers with new inputs, {len(added)} added, {len(removed)} removed")
@@ -249,6 +534,21 @@ def main():
              f"# base {os.path.basename(arguments.base)}", f"# new {os.path.basename(arguments.new)}"]
     built = {}
     inverted = {}
+    # A new signal that reads a cut's old value takes the cut net itself,
+    # never a buffer of its tree, whose loads move to the new signal
+    pinned = {}
+    anchors = {}
+    for cut, _ in cuts:
+        pinned[base_values_start[cut]] = "{output %s %s}" % (tcl_word(base.drivers[cut][0]), base.drivers[cut][1])
+        anchors[pinned[base_values_start[cut]]] = base.drivers[cut][0]
+
+    def anchor(cell, output, inputs):
+        """A gate that reads a cut's old value, or a gate so anchored, goes beside the cut's driver"""
+        for target in inputs:
+            if target in anchors:
+                anchors[output] = anchors[target]
+                lines.append(f"eco_anchor {cell} {tcl_word(anchors[target])}")
+                return
     counter = [0]
 
     def add_gate(master, origin):
@@ -264,11 +564,23 @@ def main():
             return "{port %s}" % tcl_word(pin)
         return "{%s %s %s}" % ("clock" if clock else "driver", tcl_word(name), pin)
 
-    def resolve(net, clock=False):
+    def resolve(net, clock=False, rebuild=False):
         """Tcl reference to a net of the database, or one built, that carries the new net's value"""
         if net is None:
             return "{open}"
         driver = new.drivers.get(net)
+        # A rebuilt input takes a new gate, unless a register drives it
+        if rebuild and driver is not None and driver[0] != "port" and not SEQUENTIAL.search(new.instances[driver[0]][0]) \
+                and not TIE.match(new.instances[driver[0]][0]):
+            if net not in built:
+                name, pin = driver
+                inputs = [(input_pin, resolve(input_net)) for input_pin, input_net in new.inputs(name)]
+                cell, net_name = add_gate(new.instances[name][0], name)
+                built[net] = "{new %s}" % net_name
+                lines.append(f"eco_connect {cell} {pin} {{new {net_name}}}")
+                for input_pin, target in inputs:
+                    lines.append(f"eco_connect {cell} {input_pin} {target}")
+            return built[net]
         if driver is not None and driver[0] != "port":
             master = new.instances[driver[0]][0]
             if SEQUENTIAL.search(master) and register_name(driver[0]) in added:
@@ -280,6 +592,16 @@ def main():
                     built[net] = "{new %s}" % net_name
                 return built[net]
         value = new_values[net]
+        if value in pinned and not clock:
+            return pinned[value]
+        if (MASK ^ value) in pinned and not clock:
+            if value not in inverted:
+                cell, net_name = add_gate("sg13g2_inv_1", "complement of a cut's old value")
+                lines.append(f"eco_connect {cell} Y {{new {net_name}}}")
+                lines.append(f"eco_connect {cell} A {pinned[MASK ^ value]}")
+                inverted[value] = "{new %s}" % net_name
+                anchor(cell, inverted[value], [pinned[MASK ^ value]])
+            return inverted[value]
         if value in by_value:
             return reference(*by_value[value], clock)
         if driver is not None and driver[0] == "port":
@@ -306,11 +628,38 @@ def main():
         lines.append(f"eco_connect {cell} {pin} {{new {net_name}}}")
         for input_pin, target in inputs:
             lines.append(f"eco_connect {cell} {input_pin} {target}")
+        anchor(cell, built[net], [target for _, target in inputs])
         return built[net]
 
     for key, name, base_name, _ in changed:
         if base_name is None:
             lines.append(f"eco_add_register {tcl_word(name)} {new.instances[name][0]}")
+    for cut, (kind, source, _) in cuts:
+        lines.append(f"# cut {cut}: {kind} {source}")
+        if kind == "base":
+            target = reference(*base.drivers[source], False)
+        elif kind == "new":
+            target = resolve(source)
+        else:
+            # The old value and one other signal meet in a gate beside the cut's driver
+            operation = kind.split()[0]
+            if kind.endswith("new"):
+                other = resolve(source)
+            else:
+                other = reference(*base.drivers[source], False)
+                if kind.endswith("inverted"):
+                    cell, net_name = add_gate("sg13g2_inv_1", "complement of a kept net")
+                    lines.append(f"eco_connect {cell} Y {{new {net_name}}}")
+                    lines.append(f"eco_connect {cell} A {other}")
+                    other = "{new %s}" % net_name
+            cell, net_name = add_gate(f"sg13g2_{operation}2_1", f"new value of {cut}")
+            lines.append(f"eco_connect {cell} X {{new {net_name}}}")
+            lines.append(f"eco_connect {cell} A {pinned[base_values_start[cut]]}")
+            lines.append(f"eco_connect {cell} B {other}")
+            lines.append(f"eco_anchor {cell} {tcl_word(base.drivers[cut][0])}")
+            target = "{new %s}" % net_name
+        for load, load_pin in sorted(base.loads[cut]):
+            lines.append(f"eco_connect {tcl_word(load)} {load_pin} {target}")
     for key, name, base_name, differing in changed:
         master = new.instances[name][0]
         target = base_name if base_name else name
@@ -319,7 +668,7 @@ def main():
             if pin not in differing:
                 continue
             clock = library.masters[master].pins[pin][1] == "CLOCK" or pin == "CLK"
-            lines.append(f"eco_connect {tcl_word(target)} {pin} {resolve(net, clock)}")
+            lines.append(f"eco_connect {tcl_word(target)} {pin} {resolve(net, clock, key in fresh and not clock)}")
     for name in removed:
         lines.append(f"eco_remove_register {tcl_word(name)}")
     for key, name, base_name, _ in changed:

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("output", help="TOML file to write")
     parser.add_argument("--start", required=True, help="start DEF, relative to the project's root")
     parser.add_argument("--eco", required=True, help="the ECO's folder name under eco/")
+    parser.add_argument("--prefix", default="eco_", help="prefix of the ECO's new cell names")
+    parser.add_argument("--reason", required=True, help="why the ECO changes what the table lets change")
     arguments = parser.parse_args()
 
     groups = {"removed": [], "register": [], "clock": [], "spare": []}
@@ -21,7 +23,7 @@ def main():
                 sys.exit(f"frozen_except: unreadable line in {arguments.changes}: {line.rstrip()}")
             kind, name = words[:2]
             master = words[2] if len(words) == 3 else ""
-            if kind == "added" and name.startswith("eco_clkbuf_"):
+            if kind == "added" and name.startswith(f"{arguments.prefix}clkbuf_"):
                 groups["clock"].append(name)
             elif kind == "added" and master.startswith("sg13g2_dfr"):
                 groups["register"].append(name)
@@ -31,16 +33,13 @@ def main():
                 groups[kind].append(name)
             elif kind not in ("added", "spare", "displaced"):
                 sys.exit(f"frozen_except: unknown kind {kind} in {arguments.changes}")
-    if not groups["register"]:
-        sys.exit(f"frozen_except: {arguments.changes} adds no register, which this release's fix does")
-
     comments = {
-        "removed": "Gates of the old flush cone that the patch leaves without loads, swept",
+        "removed": "Gates that the patch leaves without loads, swept",
         "register": "Registers that the fix adds, each a new sink of the clock tree",
         "clock": "Leaf buffers beside existing leaves, for the new registers, where no leaf within reach had room",
         "spare": "Spare reset flops of the spare field, whose clock pins are tied low",
     }
-    lines = ["# Frozen layout of the top's ECO on the routed release 1.2 layout.",
+    lines = [f"# Frozen layout of the top's ECO {arguments.eco} against the routed layout it starts from.",
              "# Written by flow/frozen_except.py from the ECO stage's list of changes",
              f"# (make eco-frozen-{arguments.eco}); do not edit by hand.",
              "[frozen]",
@@ -52,10 +51,7 @@ def main():
         for name in sorted(groups[kind]):
             lines.append(f'  "{name}",')
     lines.append("]")
-    lines.append('reason = "The fix of design review row R-46 adds four registers to the host FIFO and changes the cones '
-                 'of its flush, so the gates that the old cone no longer uses are removed, the new registers join the '
-                 'core and host clock trees (through leaf buffers added beside existing leaves where no leaf within reach had room), '
-                 'and the spare field adds reset flops whose clock pins are tied low"')
+    lines.append(f'reason = "{arguments.reason}"')
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"frozen_except: {sum(len(names) for names in groups.values())} names in {arguments.output}")

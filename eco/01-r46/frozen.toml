@@ -1,11 +1,11 @@
-# Frozen layout of the top's ECO on the routed release 1.2 layout.
+# Frozen layout of the top's ECO 01-r46 against the routed layout it starts from.
 # Written by flow/frozen_except.py from the ECO stage's list of changes
 # (make eco-frozen-01-r46); do not edit by hand.
 [frozen]
 start = "build/eco/01-r46/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # Gates of the old flush cone that the patch leaves without loads, swept (45)
+  # Gates that the patch leaves without loads, swept (45)
   "_41081_",
   "_41099_",
   "_41158_",

@@ -15,6 +15,9 @@ set eco_removed {}
 set eco_displaced {}
 set eco_holes {}
 
+# Names of new cells and nets, apart from those of earlier ECOs
+set eco_prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : "eco_"}]
+
 proc eco_fail {message} {
   puts "eco: ERROR $message"
   exit 1
@@ -54,10 +57,16 @@ proc eco_add_register {name master} {
   set inst [eco_add_cell $name $master]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      set net [odb::dbNet_create $::block "eco_q_[llength $::eco_new_cells]_[[$iterm getMTerm] getName]"]
+      set net [odb::dbNet_create $::block "${::eco_prefix}q_[llength $::eco_new_cells]_[[$iterm getMTerm] getName]"]
       $iterm connect $net
     }
   }
+}
+
+# A gate on a timed path through a cut is placed beside the cut's driver
+set eco_anchors [dict create]
+proc eco_anchor {name anchor} {
+  dict set ::eco_anchors $name $anchor
 }
 
 proc eco_add_net {name} {
@@ -126,7 +135,7 @@ proc eco_connect {inst_name pin target} {
         eco_fail "no port [lindex $target 1]"
       }
       set net [$bterm getNet]
-      lappend ::eco_taps [list $inst_name $pin [expr {$pin eq "CLK" ? "clock" : "data"}]]
+      lappend ::eco_taps [list $inst_name $pin [expr {$pin eq "CLK" ? "clock" : "port"}]]
     }
     open {
       return
@@ -240,7 +249,7 @@ proc eco_fill {x0 x1 y} {
   set x $x0
   while {$x < $x1} {
     set master [expr {$x1 - $x >= 2 * $::site_width ? [lindex $::eco_fill_masters 0] : [lindex $::eco_fill_masters 1]}]
-    set inst [odb::dbInst_create $::block $master "eco_fill_[incr ::eco_fill_count]"]
+    set inst [odb::dbInst_create $::block $master "${::eco_prefix}fill_[incr ::eco_fill_count]"]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -310,7 +319,7 @@ proc eco_place {inst x y} {
     }
     set span_low [expr {min($span_low, $x0)}]
     set span_high [expr {max($span_high, $x1)}]
-    if {[string match eco_fill_* $name]} {
+    if {[string match "${::eco_prefix}fill_*" $name]} {
       lappend ::eco_refilled $name
     } else {
       lappend ::eco_displaced $name
@@ -342,6 +351,10 @@ proc eco_placed {inst} {
 }
 
 proc eco_neighbour_centre {inst} {
+  if {[dict exists $::eco_anchors [$inst getName]]} {
+    set box [[eco_inst [dict get $::eco_anchors [$inst getName]]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set sum_x 0
   set sum_y 0
   set count 0
@@ -490,6 +503,52 @@ foreach name $eco_new_cells {
 foreach line $eco_resized {
   puts "eco: resized $line um"
 }
+
+# Where the ECO asks for it, a gate whose net is still longer than
+# ECO_BUFFER_SPAN um drives it through a strong buffer placed beside it
+set eco_buffered 0
+if {[info exists ::env(ECO_BUFFER_SPAN)] && $::env(ECO_BUFFER_SPAN) ne ""} {
+  set buffer_master [eco_master sg13g2_buf_8]
+  foreach name $eco_new_cells {
+    set inst [$block findInst $name]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(dfr|sdf|dlh|dll|tie|buf)} $master_name] || [regexp {_4$} $master_name]} {
+      continue
+    }
+    set span [eco_output_span $inst]
+    if {$span <= $::env(ECO_BUFFER_SPAN) * 1000} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    set buffer_name "${eco_prefix}drive_[incr eco_buffered]"
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set driven [odb::dbNet_create $block "${eco_prefix}drivenet_$eco_buffered"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $driven
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    set box [$inst getBBox]
+    lassign [eco_find_site [$buffer_master getWidth] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    eco_place $buffer $x $y
+    lappend eco_new_cells $buffer_name
+    eco_touch $net
+    eco_touch $driven
+    puts "eco: buffer $buffer_name on $name, whose net spans [format %.0f [expr {$span / 1000.0}]] um"
+  }
+}
 puts "eco: placed [llength $eco_new_cells] cells over [llength $eco_displaced] filler cells, [llength $eco_resized] given more drive"
 
 # Take each kept signal from the net of its buffer tree nearest the new pin,
@@ -500,7 +559,7 @@ proc eco_is_repeater {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]
 }
 
-proc eco_tree_nets {root clock} {
+proc eco_tree_nets {root clock {port 0}} {
   set nets [list [list $root 0]]
   set seen [dict create [$root getName] 1]
   set index 0
@@ -513,7 +572,8 @@ proc eco_tree_nets {root clock} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set pattern [expr {$clock ? {^sg13g2_(buf|inv|dlygate4sd\d)_} : {^sg13g2_buf_}}]
+      # An input port's tree also holds the delay cells of hold repair
+      set pattern [expr {$clock ? {^sg13g2_(buf|inv|dlygate4sd\d)_} : ($port ? {^sg13g2_(buf|dlygate4sd\d)_} : {^sg13g2_buf_})}]
       if {![regexp $pattern $master]} {
         continue
       }
@@ -599,9 +659,9 @@ proc eco_new_leaf {root tree inst x y} {
       continue
     }
     set master [$buffer getMaster]
-    set name "eco_clkbuf_[expr {[llength $::eco_new_leaves] + 1}]"
+    set name "${::eco_prefix}clkbuf_[expr {[llength $::eco_new_leaves] + 1}]"
     set copy [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block "eco_clknet_[expr {[llength $::eco_new_leaves] + 1}]"]
+    set net [odb::dbNet_create $::block "${::eco_prefix}clknet_[expr {[llength $::eco_new_leaves] + 1}]"]
     $net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm [[$driver getMTerm] getName]] connect $net
@@ -617,6 +677,100 @@ proc eco_new_leaf {root tree inst x y} {
   eco_fail "no parent net with room for a new leaf of [$root getName]"
 }
 
+# Where a register or macro drives a full net, a buffer on that net takes
+# over the start's load nearest to the new pin, and the new pin joins the
+# buffer.
+proc eco_split_net {root inst x y} {
+  set nearest ""
+  set nearest_distance 1e18
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $::eco_new_cells [[$iterm getInst] getName]] >= 0} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$d < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $d
+    }
+  }
+  if {$nearest eq ""} {
+    eco_fail "no load of [$root getName] to move for [$inst getName]"
+  }
+  set number [expr {[llength $::eco_clones] + 1}]
+  set master [eco_master sg13g2_buf_2]
+  set name "${::eco_prefix}split_$number"
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block "${::eco_prefix}splitnet_$number"]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  set moved "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"
+  $nearest disconnect
+  $nearest connect $net
+  lassign [eco_find_site [$master getWidth] $x $y] site_x site_y
+  eco_place $buffer $site_x $site_y
+  lappend ::eco_new_cells $name
+  lappend ::eco_clones [list [$root getName] $net]
+  eco_touch $root
+  eco_touch $net
+  puts "eco: split $name on [$root getName], which takes $moved"
+  return $net
+}
+
+# Where every net of a kept signal's tree is full, a copy of the root's
+# driver on the same inputs gives the new pin a net of its own.
+set eco_clones {}
+proc eco_clone_driver {root inst x y} {
+  foreach clone $::eco_clones {
+    lassign $clone clone_root net
+    if {$clone_root eq [$root getName] && [eco_net_loads $net] < $::eco_max_fanout} {
+      return $net
+    }
+  }
+  set driver ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    eco_fail "no net of the tree of [$root getName] has room for [$inst getName], and no cell drives it"
+  }
+  set original [$driver getInst]
+  set master [$original getMaster]
+  if {[regexp {^sg13g2_(dfr|sdf|dll|dlh|slgcp|lgcp|tie)} [$master getName]] || [$master isBlock]} {
+    return [eco_split_net $root $inst $x $y]
+  }
+  set inputs {}
+  foreach iterm [$original getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [eco_net_loads $net] >= $::eco_max_fanout} {
+      eco_fail "no net of the tree of [$root getName] has room for [$inst getName], nor an input of its driver [$original getName]"
+    }
+    lappend inputs [list [[$iterm getMTerm] getName] $net]
+  }
+  set number [expr {[llength $::eco_clones] + 1}]
+  set name "${::eco_prefix}clone_$number"
+  set copy [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block "${::eco_prefix}clonenet_$number"]
+  foreach input $inputs {
+    lassign $input pin input_net
+    [$copy findITerm $pin] connect $input_net
+    eco_touch $input_net
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $net
+  lassign [eco_find_site [$master getWidth] $x $y] site_x site_y
+  eco_place $copy $site_x $site_y
+  lappend ::eco_new_cells $name
+  lappend ::eco_clones [list [$root getName] $net]
+  eco_touch $net
+  puts "eco: clone $name of [$original getName] ([$master getName]) for [$root getName]"
+  return $net
+}
+
 set eco_tap_report {}
 foreach tap $eco_taps {
   lassign $tap inst_name pin kind
@@ -624,18 +778,23 @@ foreach tap $eco_taps {
   set iterm [$inst findITerm $pin]
   set root [$iterm getNet]
   set clock [expr {$kind eq "clock"}]
+  set port [expr {$kind eq "port"}]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e18
-  set tree [eco_tree_nets $root $clock]
+  set tree [eco_tree_nets $root $clock $port]
   foreach entry $tree {
     lassign $entry net parity
     if {$parity != 0} {
       continue
     }
     if {$clock && ![eco_register_leaf $net]} {
+      continue
+    }
+    # A data input port keeps its buffer in front of every gate
+    if {$port && $net eq $root} {
       continue
     }
     set loads [eco_net_loads $net]
@@ -653,6 +812,20 @@ foreach tap $eco_taps {
   }
   if {$clock && $best_distance > $eco_leaf_reach} {
     set best [eco_new_leaf $root $tree $inst $x $y]
+    set best_distance [eco_distance $best $x $y $inst]
+  }
+  if {$best eq "" && $port} {
+    foreach entry $tree {
+      lassign $entry net parity
+      if {$net ne $root && $parity == 0} {
+        set best [eco_clone_driver $net $inst $x $y]
+        break
+      }
+    }
+  } elseif {$best eq "" && !$clock} {
+    set best [eco_clone_driver $root $inst $x $y]
+  }
+  if {$best ne ""} {
     set best_distance [eco_distance $best $x $y $inst]
   }
   if {$best eq ""} {
