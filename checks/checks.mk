@@ -254,3 +254,28 @@ check-yield-rules:
 	@echo "== yield rules on the final layouts of the partition and of the top after ECO $(ECO_LAST)"
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/scanout_partition/final.def
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef $(ECO_FINAL)/final.def
+
+# Host reset paths into the core domain, which the sign-off crossing check
+# does not follow through a register's asynchronous clear
+RESET_PATHS_LEFS := $(addprefix --lef ,$(ECO_LEFS))
+
+.PHONY: check-reset-paths check-reset-paths-selftest
+
+checks: check-reset-paths
+
+check-reset-paths:
+	@echo "== host reset paths on the final netlist of the top after ECO $(ECO_LAST)"
+	python3 checks/reset_paths.py $(ECO_FINAL)/final.v --source u_host_reset.second_stage $(RESET_PATHS_LEFS)
+
+# The frozen top takes the host reset into the engine as data, so the check
+# must fail on its final netlist. It needs the frozen top's layout, so it is
+# not part of check-selftest.
+check-reset-paths-selftest:
+	@echo "== host reset paths on the frozen top, which must fail"
+	mkdir -p build/checks
+	if python3 checks/reset_paths.py build/superion_fbc/final.v --source u_host_reset.second_stage $(RESET_PATHS_LEFS) \
+	  > build/checks/reset_paths_selftest.log 2>&1; then \
+	  echo "FAIL: the check passed the frozen top"; exit 1; fi
+	grep -q 'reset_paths: FAIL u_recompress.state' build/checks/reset_paths_selftest.log
+	tail -1 build/checks/reset_paths_selftest.log
+	@echo "== the check failed the frozen top, as it must"

@@ -18,6 +18,8 @@ Target                        What it runs
                               needs no layout and suits CI
 ``make check-scan-shift-cut`` the scan check on a cut chain, which needs the
                               placed netlists of both levels
+``make check-reset-paths-``   the host reset path check on the frozen top,
+``selftest``                  which must fail
 ============================= ===================================================
 
 The checks judge the released block: the partition and the top after its
@@ -266,6 +268,28 @@ netlists in which one register keeps its function in other gates and one
 changes, and expects one new gate for the second alone. It then expects the
 comparison to fail the old netlist against the new and to pass the new
 against itself.
+
+Host reset paths
+----------------
+
+The sign-off crossing check follows a reset only to the registers whose
+clear it drives, and does not judge reset-domain crossings. A register that
+the host reset clears can still hand that reset to ``core_clk`` logic as
+data, where its asynchronous edge can meet a clock edge.
+``make check-reset-paths`` runs ``checks/reset_paths.py`` on the final
+netlist of the top after its last ECO. It follows ``u_host_reset`` through
+logic and through every asynchronous clear or set, and fails on each data or
+enable input of a register, clock gate or macro port of another clock domain
+that it reaches. Only two are allowed: the data input of a synchronizer's
+first stage, and that of a register which the same reset also clears. Scan
+data and scan enable inputs are left out, because the tester holds the
+resets inactive while it shifts.
+
+``make check-reset-paths-selftest`` runs the same check on the frozen top,
+whose host FIFO hands the host reset to the engine unsynchronized, and
+expects it to fail on the engine's ``state`` register. It needs the frozen
+top's layout, so CI runs it after that layout and not in
+``make check-selftest``.
 
 Limits
 ------

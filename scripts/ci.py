@@ -86,6 +86,12 @@ def steps():
     s.append(Step("final layout of superion_fbc", make("layout-results-superion_fbc"),
                   ["finished layout of superion_fbc"], cores=2))
 
+    # the host reset's paths into the core domain, after the ECOs and, where
+    # the check must fail, on the frozen top
+    s.append(Step("host reset paths of the top after its ECOs", make("check-reset-paths"), ["ECO stage of the top"]))
+    s.append(Step("host reset paths of the frozen top", make("check-reset-paths-selftest"),
+                  ["final layout of superion_fbc"]))
+
     # early sign-off on each netlist and placement; the top's read the
     # partition's timing views, which its final layout writes
     s.append(Step("early sign-off of scanout_partition on its netlist",
