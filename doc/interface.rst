@@ -39,7 +39,8 @@ Reset                   Outcome
                         and scanout restarts at the next strobe with
                         ``line_first``.
 ``host_rst_n``          The host FIFO is emptied (both pointers). A running
-                        window is aborted. The write under way and a copy
+                        window is aborted, and so is a ``START`` that waits
+                        in the core. The write under way and a copy
                         that has started finish, and every record in a spare
                         whose copy has not started is dropped, so its home
                         keeps the old record.
@@ -219,8 +220,8 @@ is given as in a page-mode frame memory: a start address
 ``WIN_START = WIN_PAGE_WIDTH x y1 + x1``, the page width, the window width
 and the window height. The window holds pixels ``x1 .. x1 + WIN_WIDTH - 1``
 of panel lines ``y1 .. y1 + WIN_HEIGHT - 1``. A window that does not fit the
-panel (``x1 + WIN_WIDTH > 1440``, ``y1 + WIN_HEIGHT > 3200``, a zero size or
-a page width other than 1440) is refused: ``STATUS.WIN_ERROR`` is set,
+frame (``x1 + WIN_WIDTH > 1440``, ``y1 + WIN_HEIGHT > ACTIVE_LINES``, a zero
+size or a page width other than 1440) is refused: ``STATUS.WIN_ERROR`` is set,
 nothing starts, and the write ends without ``apb_pslverr``.
 
 A window uses the ``GRAM_BASE`` that is in effect in the core when it

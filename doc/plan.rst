@@ -389,7 +389,11 @@ spare count crosses in Gray code, which is safe because it changes by at
 most one a core cycle and a core reset forces it to 0.
 
 Each domain has its own reset, asserted asynchronously and released through
-``reset_sync``. In test mode ``reset_sync`` passes the pin's reset straight
+``reset_sync``. The host reset reaches the host FIFO's read side and the
+recompress engine through two ``sync_cell`` in series: the reset clears the
+first, so that a reset of any length is caught, and the second passes it on
+at a ``core_clk`` edge, so that the engine's decisions take the host reset,
+and the read side's emptying, only as synchronous levels. In test mode ``reset_sync`` passes the pin's reset straight
 through, so a zero shifted into a synchronizer never resets a domain. Clock
 gates (``sg13g2_slgcp_1``) stop the lanes while scanout is disabled and the
 recompress engine while it is not active, and are transparent when

@@ -102,6 +102,27 @@ CASES = {
         window for column in range(6)
         for window in ((90 * column + 20, 0, 40, 8, "text"), (90 * column + 30, 15, 24, 1, "photo"))
     ]),
+
+    # A window of two slice rows, run under long and random read latencies,
+    # so that the last record of its first row is written home slowly while
+    # the next row's records are encoded. The seed also seeds the bench's
+    # latencies, and the bench's start was chosen with it. Walked after
+    # gram_stall.
+    "read_latency": dict(active=16, seed=12, windows=[
+        (722, 2, 179, 13, "photo"),
+    ]),
+
+    # Windows that reach below ACTIVE_LINES, which the bench programs
+    # itself, since the model refuses them. Walked after last_slice.
+    "window_below_frame": dict(active=16, seed=120),
+
+    # A START that waits in the core for a new GRAM_BASE when a host reset
+    # comes. Both windows have the same size, so that a start left waiting
+    # would take the second window's pixels whole. Walked after reset_host.
+    "reset_host_start": dict(active=16, frames=0, seed=121, windows=[
+        (100, 8, 40, 8, "text"),
+        (600, 8, 40, 8, "photo"),
+    ]),
 }
 
 DEFAULTS = dict(gram_base=0x10000, blank=2, frames=2, image=images.MIXED, windows=[], random_records=[])

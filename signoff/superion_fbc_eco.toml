@@ -3,15 +3,15 @@
 # top's own), and this configuration signs off the last: its patched copy
 # of the RTL and bench, its netlist, its final layout and its [frozen] table,
 # written by flow/frozen_except.py from the ECO stage's list of changes
-# (make eco-frozen-01-r46). A new ECO changes the paths below and the table
-# that the include names.
-include = ["signoff/superion_fbc_eco.limits.toml", "signoff/superion_fbc_common.toml", "eco/01-r46/frozen.toml"]
-design = "eco/01-r46/design.json"
+# (make eco-frozen-02-recompress). A new ECO changes the paths below, the
+# table that the include names and the goals at the end.
+include = ["signoff/superion_fbc_eco.limits.toml", "signoff/superion_fbc_common.toml", "eco/02-recompress/frozen.toml"]
+design = "eco/02-recompress/design.json"
 
 [files]
-synth = "build/eco/01-r46/synth.v"
-def = "build/eco/01-r46/final.def"
-gds = "build/eco/01-r46/final.gds"
+synth = "build/eco/02-recompress/synth.v"
+def = "build/eco/02-recompress/final.def"
+gds = "build/eco/02-recompress/final.gds"
 
 # The close of the host FIFO's write side, added by the fix of design review row R-46
 [[crossing]]
@@ -19,8 +19,17 @@ scheme = "synchroniser"
 from = ["u_recompress.u_host_fifo.write_closed"]
 reason = "the write side's close for an APB reset, a level through its own sync_cell; the core takes the write pointer's Gray copy, which steps one host cycle before the close rises, as the flush's target"
 
-# Goals on the frozen figures of the last ECO (R-46): what its fix and its
-# spare field need, as laid out in release 1.3
+# The host reset into the host FIFO's read side, caught and then synchronized
+# by the fix of the recompress path (eco/02-recompress)
+[[crossing]]
+scheme = "reset"
+from = ["u_host_reset.second_stage"]
+to = ["u_recompress.u_host_fifo.u_host_reset_catch.first_stage", "u_recompress.u_host_fifo.u_host_reset_catch.q"]
+modes = ["func"]
+reason = "the sync_cell that catches the host reset for the host FIFO's read side: the host reset clears it asynchronously, so that a host reset of any length is caught, and u_host_reset_sync, which the core reset clears, takes its output to core_clk, so that the read side and the engine see the reset start and end on core_clk edges"
+
+# Goals on the frozen figures of the last ECO (eco/02-recompress, the four
+# faults of the recompress path), against ECO 01's routed layout
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -29,20 +38,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 55 cells of the fix (4 registers, 49 gates, 2 clock leaf buffers) and the
-# spare field's 784 (576 gates, 16 flops, 192 ties)
+# 126 gates of the patch (12 for the record buffer's new ready, 4 for the
+# engine's start and abort, 109 for the window check against ACTIVE_LINES
+# and one tie cell), the 2 registers of the host reset synchronizer, 5
+# buffers that drive the new gates' longest nets and one buffer on a full
+# net of a register
 [[goal]]
 figure = "cells_added"
-max = 839
+max = 134
 
-# The 45 gates of the old flush cone that the patch leaves without loads
+# The 73 gates of the old ready, window check and start cones that the patch
+# leaves without loads
 [[goal]]
 figure = "cells_removed"
-max = 45
+max = 73
 
-# The 312 nets that the ECO stage routes (the fix's and the spare field's tie
-# nets) and the 198 neighbours whose wires the detailed router moved while
-# routing them
+# The 261 nets that the ECO stage routes and the 124 neighbours whose wires
+# the detailed router moved while routing them
 [[goal]]
 figure = "nets_rerouted"
-max = 510
+max = 385
