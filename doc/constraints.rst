@@ -188,22 +188,32 @@ Synchronizer schemes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/superion_fbc_common.toml``, which both top configurations include,
-lists every crossing of the top as released in 1.2 with its scheme, which the
-sign-off crossing check verifies in the final netlist.
-``signoff/superion_fbc_eco.toml`` adds the one crossing of the R-46 ECO, the
-host FIFO write side's close:
+lists the crossings that the two share with their schemes, which the sign-off
+crossing check verifies in the final netlist. Each reset entry names the
+synchronizers that it reaches. ``signoff/superion_fbc.toml`` and
+``signoff/superion_fbc_eco.toml`` each name the host reset's way into the host
+FIFO's read side, and the ECO configuration adds the write side's close of
+the R-46 ECO:
 
 ======================= ============== ==================================================
 Scheme                  Mode           Sources
 ======================= ============== ==================================================
-reset                   ``func``       the three reset pins, into their ``reset_sync``
+reset                   ``func``       the three reset pins, into their own ``reset_sync``
 other                   ``shift``      the same pins, which the bypass takes to every flop
 synchroniser            both           host FIFO Gray pointers, and after the ECO the write
                                        side's close
-reset                   ``func``       ``u_core_reset`` and ``u_host_reset`` outputs into
-                                       the host FIFO's reset ``sync_cell``, and the core
-                                       reset into the APB side's engine-active, copy,
-                                       spare-count and core-up ``sync_cell``
+reset                   ``func``       the APB reset pin into the host FIFO's
+                                       ``u_apb_reset_sync``, which holds ``host_ready``
+                                       low
+reset                   ``func``       ``u_core_reset`` into the host FIFO write side's
+                                       ``u_core_reset_sync``
+reset                   ``func``       ``u_host_reset`` into the host FIFO read side's
+                                       ``u_host_reset_sync`` (frozen top) or
+                                       ``u_host_reset_catch`` (after the ECOs), each
+                                       named in its configuration
+reset                   ``func``       ``u_core_reset`` into the APB side's
+                                       engine-active, copy, spare-count and core-up
+                                       ``sync_cell``
 synchroniser            both           handshake request, acknowledge, configuration call
                                        and APB reset level
 qualified               both           the handshake's carried fields (``held_*``)

@@ -7,3 +7,11 @@ design = "design.json"
 synth = "build/superion_fbc/synth.v"
 def = "build/superion_fbc/final.def"
 gds = "build/superion_fbc/final.gds"
+
+# The host reset into the host FIFO's read side
+[[crossing]]
+scheme = "reset"
+from = ["u_host_reset.second_stage"]
+to = ["u_recompress.u_host_fifo.u_host_reset_sync.first_stage", "u_recompress.u_host_fifo.u_host_reset_sync.q"]
+modes = ["func"]
+reason = "the reset sync_cell of the host FIFO's read side: the host reset clears it asynchronously, so that a host reset of any length is caught, and its release is synchronized to core_clk"

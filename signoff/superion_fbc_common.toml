@@ -61,8 +61,16 @@ reason = "the chains are stitched after placement and the RTL ties scan_out low,
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n", "apb_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_host_reset.first_stage", "u_host_reset.second_stage", "u_apb_reset.first_stage", "u_apb_reset.second_stage"]
 modes = ["func"]
 reason = "each pin is asserted asynchronously and released by the two flops of its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_recompress.u_host_fifo.u_apb_reset_sync.first_stage", "u_recompress.u_host_fifo.u_apb_reset_sync.q"]
+modes = ["func"]
+reason = "the host FIFO's sync_cell on host_clk that holds host_ready low during an APB reset: the pin clears it asynchronously and its release is synchronized to host_clk"
 
 [[crossing]]
 scheme = "other"
@@ -78,9 +86,20 @@ reason = "Gray-coded FIFO pointers that change one bit a step, each bit through 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.second_stage", "u_host_reset.second_stage"]
+from = ["u_core_reset.second_stage"]
+to = ["u_recompress.u_host_fifo.u_core_reset_sync.first_stage", "u_recompress.u_host_fifo.u_core_reset_sync.q"]
 modes = ["func"]
-reason = "each side of the host FIFO stays in reset while the other side is, and takes the other reset as a level through a sync_cell; the core reset also clears the APB side's engine-active, copy and spare-count synchronizers and its core-up sync_cell, whose inputs are 0 while the core is in reset"
+reason = "the reset sync_cell of the host FIFO's write side: the core reset clears it asynchronously, so that the write side is in reset while the read side is, and its release is synchronized to host_clk"
+
+# The host reset's way into the host FIFO's read side differs between the
+# frozen top and its ECOs, so each configuration names it.
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+to = ["u_registers.g_spares_sync[0].u_spares_sync.first_stage", "u_registers.g_spares_sync[0].u_spares_sync.q", "u_registers.g_spares_sync[1].u_spares_sync.first_stage", "u_registers.g_spares_sync[1].u_spares_sync.q", "u_registers.g_spares_sync[2].u_spares_sync.first_stage", "u_registers.g_spares_sync[2].u_spares_sync.q", "u_registers.g_spares_sync[3].u_spares_sync.first_stage", "u_registers.g_spares_sync[3].u_spares_sync.q", "u_registers.u_active_sync.first_stage", "u_registers.u_active_sync.q", "u_registers.u_copy_sync.first_stage", "u_registers.u_copy_sync.q", "u_registers.u_core_up_sync.first_stage", "u_registers.u_core_up_sync.q"]
+modes = ["func"]
+reason = "the APB side's spare-count, engine-active and copy synchronizers and its core-up sync_cell: the core reset clears them to the values that their inputs take while the core is in reset, so that the APB side reads the reset state at once, and each releases on apb_clk"
 
 # APB configuration handshake
 [[crossing]]
