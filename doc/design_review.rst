@@ -325,3 +325,42 @@ found by reasoning.
      - minor
      - None. *Interface*, section Clocks and resets, asks for ``host_clk`` to run during an APB reset until ``host_ready`` is high again.
      - No run stops a clock.
+
+Faults of the recompress path in release 1.3.1
+----------------------------------------------
+
+Simulations of release 1.3.1 showed three faults of the recompress path, and
+a reading of its RTL a fourth. Release 1.4 mends all four in
+``eco/02-recompress``, an ECO on release 1.3.1's routed top, and each has a
+case of the bench patch or a check that fails on release 1.3.1 and passes
+with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-48 Record after next in the record buffer
+     - The record buffer let the encoder store a word below the read-out of the record at the head of the write-back. With that record still being written and the next one stored whole, the words of the record after next were judged against the first record's read-out and overwrote the next record before it was sent. It needs a slow write home followed by a record that starts at line 0.
+     - critical
+     - The encoder stores a word below the read-out only while the record being written is the one unsent record; with a second complete record behind it, the encoder waits.
+     - ``gram_stall`` (its ``read_latency`` case) fails on release 1.3.1 with 40 errors, words 0 to 5 and 14 to 27 of record (1, 8) equal to record (1, 9)'s in its spare and at home, and passes with the fix.
+   * - R-49 Window below ``ACTIVE_LINES``
+     - The fit check compared the window's bottom with 3200 rather than ``ACTIVE_LINES``, so a window below the frame started and read and wrote records outside it, in the spare area when that followed the frame.
+     - critical
+     - A ``START`` with ``y1 + WIN_HEIGHT > ACTIVE_LINES`` is refused with ``WIN_ERROR``.
+     - ``last_slice`` (its ``window_below_frame`` case) fails on release 1.3.1 with 1125 errors (``BUSY`` set, 48 reads after the ``START``) and passes with the fix.
+   * - R-50 Host reset and a waiting ``START``
+     - A ``START`` that waited in the core for a new ``GRAM_BASE``, or that came while an earlier abort drained, survived a host reset and ran later with the next window's pixels; ``BUSY`` stayed 1 with the strobes stopped.
+     - major
+     - A host reset clears a waiting ``START``, or one that reaches the core during the reset, and reports it aborted.
+     - ``reset_host`` (its ``reset_host_start`` case) fails on release 1.3.1 with 64 errors (``BUSY`` still 1 27.8 ``apb_clk`` cycles after the reset, then the aborted window's slice written) and passes with the fix, ``ABORTED`` after 7.8 cycles.
+   * - R-51 Host reset into the engine's state
+     - The host FIFO's ``writer_up`` fell at the host reset's assertion, unrelated to ``core_clk``, and the engine took it, and the FIFO's read side that the same reset cleared, as data of its state register, abort flags and merge counters. A clock edge between the arrivals of two state bits could drop the window with no report or skip its drain. A zero-delay simulation cannot show it.
+     - major
+     - The host reset clears a new ``sync_cell`` (``u_host_reset_catch``), and ``u_host_reset_sync``, which the core reset clears, takes its output to ``core_clk``, so the read side and the engine see the reset start and end on ``core_clk`` edges.
+     - The sign-off crossing check does not follow a reset through a register's clear, and passes with and without the fix. ``make check-reset-paths`` does: on release 1.3.1 and on the frozen top it finds 128 ``core_clk`` inputs that take the host reset as data, the engine's ``state`` among them, and on the top after ECO 02 none.

@@ -308,8 +308,10 @@ top as released in 1.2 is the frozen design: ``rtl/``, ``tb/``,
 ``design.json`` and the flow's scripts and settings are release 1.2's, and
 make builds and lays out the top from them like every level
 (``signoff/superion_fbc.toml`` signs it off). Each ECO is a folder of its
-own under ``eco/``, applied in the order of the folders' names; release 1.3's
-fix of design review row R-46 is ``eco/01-r46``:
+own under ``eco/``, applied in the order of the folders' names. Release
+1.3's fix of design review row R-46 is ``eco/01-r46``, and release 1.4's fixes
+of the recompress path (rows R-48 to R-51) are ``eco/02-recompress``, on the
+routed layout of the first:
 
 =================== ===========================================================
 File                What it holds
@@ -317,8 +319,12 @@ File                What it holds
 ``rtl.patch``       the RTL change, for ``patch -p1`` on a copy of ``rtl/``
 ``bench.patch``     the bench change, for ``patch -p1`` on a copy of ``tb/``
 ``design.json``     the design file of the patched copy and its bench
-``settings.mk``     the spare field's grid (``SPARE_COLUMNS``, ``SPARE_ROWS``)
-``spares.tcl``      the spare field's cells
+``settings.mk``     the reason of the frozen table's exceptions (``FROZEN_REASON``),
+                    options of the patch writer (``PATCH_OPTIONS``), the net span
+                    above which a new gate drives through a buffer
+                    (``BUFFER_SPAN``), and a spare field's grid (``SPARE_COLUMNS``,
+                    ``SPARE_ROWS``)
+``spares.tcl``      the spare field's cells, for an ECO that places one
 ``frozen.toml``     the ``[frozen]`` table, written by ``flow/frozen_except.py``
 ``README.rst``      what the ECO changes and why
 =================== ===========================================================
@@ -348,7 +354,7 @@ Target                          What it does
 
 ``make eco`` runs them for the last ECO, whose files
 ``signoff/superion_fbc_eco.toml`` names, and ``make eco-abstract`` writes its
-hand-off views. The ECO stage is release 1.3's, unchanged in what it does:
+hand-off views. The ECO stage does this:
 
 #. ``flow/eco_patch.py`` simulates the netlist written from the routed start
    and the newly synthesized netlist on 8,192 random patterns, with each
@@ -357,16 +363,34 @@ hand-off views. The ECO stage is release 1.3's, unchanged in what it does:
    new netlist that some net of the start carries is taken from there
    (ports and the roots of buffer trees first), and the rest of the cone is
    copied gate by gate. Functions that are 1 or 0 on fewer than 24 patterns
-   are never matched by value.
+   are never matched by value. With ``--cut-points`` it first looks for a
+   net of the start whose loads, moved to one new signal, give many changed
+   registers their new inputs: it simulates the net's fanout with the net
+   forced to 0 and to 1, and takes a net of either netlist that meets the
+   required value on every pattern that cares. ECO 02 moves the loads of the
+   record buffer's old ready this way, which serves 156 register inputs with
+   12 gates. A change that the random patterns cannot see, such as ECO 02's
+   window check, which holds only on a page width of exactly 1440, needs
+   the registers that read it named with ``--rebuild``, which gives them new
+   input gates; the sign-off ``equiv`` check proves the result either way.
+   Cells of an earlier ECO's spare field are left out of the comparison.
 #. ``flow/common/eco.tcl`` applies the patch, removes the gates that lose all
    their loads, fills their sites, and places each new cell in the filler cells
    nearest the centre of the drivers of its inputs and the loads of its
    outputs, with one free site on each side, so that the padding rule holds
    against any neighbour. Three passes move the cells again once all are
    placed, and a gate that drives more than 60 µm of net takes drive 2 (4
-   beyond 200 µm). No start cell moves or changes size. Each reused
+   beyond 200 µm). A gate that reads a cut's old value, or a gate so
+   placed, goes beside the cut's driver, and where ``BUFFER_SPAN`` is set a
+   new gate whose net is longer still drives it through a ``sg13g2_buf_8``
+   beside it. No start cell moves or changes size. Each reused
    signal is taken from the net of its buffer tree nearest the new pin that
-   has room under the fanout limit of 8. A new register takes a register leaf
+   has room under the fanout limit of 8. Where none has room, a copy of the
+   root's driving gate on the same inputs takes the pin, or, where a register
+   drives the root, a buffer on it takes the start's load nearest the pin
+   as well. An input port keeps its buffer or hold delay cell in front of
+   every new gate. New cells and nets take the ECO's number in their names
+   (``eco02_``), the first ECO's keep ``eco_``. A new register takes a register leaf
    of its clock tree at the root's polarity within 60 µm, or, where every such
    leaf has eight sinks, a copy of the nearest leaf buffer on the same parent
    net.
@@ -387,16 +411,15 @@ The stage runs again only when the content of its inputs changes. ``make
 eco-paths`` times the paths into and out of each register that the last ECO
 changed at the slow and fast corners from a sign-off run's parasitics.
 
-A second ECO, such as a fix in metal with the spare field, takes a folder of
-its own (``eco/02-<name>``) with the same files: its patches are applied on
-top of the first ECO's, its stage starts from the first ECO's routed
-database, and its ``frozen.toml`` is against that database. Its
-``settings.mk`` and ``spares.tcl`` give the spare cells that it adds, if any;
-the first ECO's spares are already in place. No second ECO has been run, so
-this chain of starts has been exercised with one ECO only.
-``signoff/superion_fbc_eco.toml`` then names the new
-folder's design file, netlist, layout and frozen table, with goals for its
-own frozen figures.
+The second ECO's patches are applied on top of the first ECO's, its stage
+starts from the first ECO's routed database, and its ``frozen.toml`` is
+against that database. It places no spare field and uses none of the
+first ECO's spare cells: the patch writer copies the synthesized gates, 52 of
+its 126 are of kinds that the field lacks (such as ``xnor2``, ``a22oi`` and
+``nand4``), and the stage does not map logic onto spare gates. ``signoff/superion_fbc_eco.toml`` names the last folder's design
+file, netlist, layout and frozen table, with goals for its own frozen
+figures. ECO 01's database is rebuilt byte for byte as before while ECO 02
+runs on top of it.
 
 Spare cells
 -----------

@@ -10,17 +10,11 @@ specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views that ``make handoff`` wrote from the
-layouts of the clean sign-off of commit ``e6b53b3``, the release run of
-release 1.3 (run record *Release 1.3: ECO of R-46 on the routed top*). The
-top's layout there is release 1.2's routed top changed by the R-46 ECO, and
-the partition's is release 1.2's. Release 1.3.1 delivers the same block:
-``make handoff`` and ``make handoff-readback`` on the layouts of its release
-run (commit ``b76d17d``), which take the top's views from the last ECO
-(``eco/01-r46``, configuration ``superion_fbc_eco``), wrote LEF, netlist and
-timing views byte for byte equal to release 1.3's, a GDS of the same
-geometry, and port tables equal to those below (run record *Release 1.3.1:
-the R-46 ECO in the project's ECO form*). Rerun that target on the release
-views to renew the tables.
+layouts of release 1.4: the partition's as released in 1.2 and the top
+after its two ECOs (``eco/01-r46`` and ``eco/02-recompress``, configuration
+``superion_fbc_eco``), with the parasitics of their sign-off runs (run
+record *Release 1.4: ECO 02, four faults of the recompress path*). Rerun
+that target on the release views to renew the tables.
 
 Hand-off views
 --------------
@@ -143,7 +137,8 @@ Reset alone     Outcome
                 dropped, and ``STATUS.TORN`` is set if a write home or a copy home
                 may have been under way. The core then fetches the configuration
                 again, and scanout restarts at the next strobe with ``line_first``.
-``host_rst_n``  The host FIFO is emptied and a running window is aborted. The
+``host_rst_n``  The host FIFO is emptied and a running window is aborted, as is
+                a ``START`` that waits in the core. The
                 write and the copy under way are finished first, and every record
                 in a spare whose copy has not started is dropped, so its slice
                 keeps the old record.
@@ -360,14 +355,14 @@ the block's timing views.
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.686 (gram_ready)     +0.115   +0.123 (gram_rdata[45]) +0.157
+GRAM           input  66 of 66   2.9 ns  +0.687 (gram_ready)     +0.116   +0.123 (gram_rdata[45]) +0.158
 GRAM           output 86 of 86   2.9 ns  +1.144 (gram_req)       +1.475   +0.372 (gram_wdata[24]) +0.297
-line strobe    input  2 of 2     2.9 ns  +2.040 (line_first)     +1.489   +0.207 (line_strobe)    +0.229
-source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.280
+line strobe    input  2 of 2     2.9 ns  +2.040 (line_first)     +1.488   +0.207 (line_strobe)    +0.229
+source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.279
 host           input  31 of 31   4.4 ns  +1.937 (host_pixel[26]) +1.698   +0.193 (host_valid)     +0.116
 host           output 1 of 1     4.4 ns  +2.420 (host_ready)     +2.636   +0.133 (host_ready)     +0.206
-APB            input  38 of 47   16.0 ns +18.228 (apb_paddr[0])  +17.888  +0.174 (apb_pwdata[14]) +0.097
-APB            output 34 of 34   16.0 ns +22.447 (apb_prdata[6]) +22.667  +0.056 (apb_prdata[23]) +0.121
+APB            input  38 of 47   16.0 ns +18.173 (apb_paddr[0])  +17.834  +0.172 (apb_pwdata[14]) +0.098
+APB            output 34 of 34   16.0 ns +22.453 (apb_prdata[6]) +22.670  +0.054 (apb_prdata[23]) +0.121
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -388,9 +383,9 @@ unread APB write-data bits, and for hold the three resets.
 Ports        Count Budget  Timed, slow Setup, slow           Timed, fast Hold, fast
 ============ ===== ======= =========== ===================== =========== =======================
 scan input   21    10.0 ns 19          +37.217 (scan_in[2])  19          +0.187 (scan_in[17])
-scan output  19    10.0 ns 19          +36.833 (scan_out[0]) 19          +0.059 (scan_out[18])
-other input  149   10.0 ns 140         +33.693 (core_rst_n)  137         +0.123 (gram_rdata[45])
-other output 365   10.0 ns 365         +36.780 (sd_data[91]) 365         +0.056 (apb_prdata[23])
+scan output  19    10.0 ns 19          +36.833 (scan_out[0]) 19          +0.057 (scan_out[18])
+other input  149   10.0 ns 140         +33.504 (core_rst_n)  137         +0.123 (gram_rdata[45])
+other output 365   10.0 ns 365         +36.780 (sd_data[91]) 365         +0.054 (apb_prdata[23])
 ============ ===== ======= =========== ===================== =========== =======================
 
 The worst hold slacks of the other ports equal those of the functional
@@ -411,7 +406,7 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the plan's cell count             162,319 cells against about 137,000, 14 SRAMs against
+Block larger than the plan's cell count             162,380 cells against about 137,000, 14 SRAMs against
                                                     18
 Top-level DRC without the kit's extra rules         the partition's ran with them
 RTL comparison of the top                           24 of 48,594 points on random cycles

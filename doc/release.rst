@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Superion-FBC mends four faults of the recompress path by a
+second ECO, ``eco/02-recompress``, on release 1.3.1's routed top, and
+narrows the reset crossing waivers to the synchronizers that their reasons
+cover. The partition and the frozen top passed ``signoff run --release``
+(SIGNOFF PASS, 30 and 31 checks). The top after its ECOs passed every check
+but its mutant draw, which caught 25 of 30 against a bar of 26; that row
+stands in ``signoff/pending``, so ``superion_fbc_eco`` is SIGNOFF OPEN and
+the released block does not meet the release bars (run record *Release 1.4:
+ECO 02, four faults of the recompress path*).
+
+Changes from release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Record buffer (design review row R-48): the encoder stores a word below
+  the read-out of the record being written only while that record is the
+  one unsent record, so the record after next no longer overwrites the
+  record before it.
+- Window check (R-49): a ``START`` with ``y1 + WIN_HEIGHT > ACTIVE_LINES`` is
+  refused with ``WIN_ERROR``, in place of the bound of 3200 lines.
+- Host reset (R-50): a ``START`` that waits in the core, or reaches it
+  during the reset, is aborted and reported with ``ABORTED``.
+- Host reset synchronizer (R-51): the host reset reaches the host FIFO's
+  read side and the engine through two ``sync_cell`` in series, so both see
+  it start and end on ``core_clk`` edges.
+- Three bench cases, ``read_latency``, ``window_below_frame`` and
+  ``reset_host_start``, each failing on release 1.3.1, and the project
+  check ``make check-reset-paths``, which fails on release 1.3.1 and on the
+  frozen top.
+- The ECO stage takes a later ECO on an earlier one's layout (name prefixes,
+  cut points, named rebuilds, gate copies and split buffers on full nets,
+  placement beside a cut and buffers on long new nets); ECO 01's database is
+  rebuilt byte for byte as before.
+- Each reset crossing entry names the flops that it reaches, with its own
+  reason.
+- The interface closes a list of gaps at the ports and registers, and the
+  README and these notes name the narrow-window runs as windows three slice
+  rows high.
+
+================================== ========================== ==========================
+Item                               Release 1.3.1              Release 1.4
+================================== ========================== ==========================
+ECOs                               ``eco/01-r46``             ``eco/01-r46``,
+                                                              ``eco/02-recompress``
+ECO goals (last ECO)               added 839, removed 45,     added 134, removed 73,
+                                   nets rerouted 510          nets rerouted 385; moved
+                                                              and resized 0 in both
+Hold, top after its ECOs           +0.028 ns                  +0.034 ns
+Cells as placed                    162,319                    162,380
+Power on the workload (estimate)   146.9 mW                   147.0 mW
+Mutants, top after its ECOs        26 of 30, 20 of 20         25 of 30, 20 of 20
+Bench inside sign-off              45 s to 52 s               36.0 s
+================================== ========================== ==========================
+
+Open
+~~~~
+
+- The mutant draw of the top after its ECOs (25 of 30): its new survivor,
+  the record buffer's ``staged_address`` without its reset, changes only an
+  idle SRAM's address, which sign-off sets aside when its analysis ends,
+  and here it did not end.
+- No clean ``make signoff`` was run for this release, and CI was not run on
+  its commits before landing.
+- The items of release 1.3.1 below that are not named here stay open.
+
 Release 1.3.1
 -------------
 

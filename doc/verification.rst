@@ -559,6 +559,9 @@ R-12 Narrow window behind scanout   ``narrow_window`` (``narrow_window_px_per_kc
 R-13 Invalid record                 ``random_record``
 R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
 R-16 Bank just before its strobe    ``gram_stall`` (line 13)
+R-48 Record after next              ``gram_stall`` (``read_latency``), after ECO 02
+R-49 Window below ``ACTIVE_LINES``  ``last_slice`` (``window_below_frame``), after ECO 02
+R-50 Host reset and a waiting start ``reset_host`` (``reset_host_start``), after ECO 02
 =================================== =========================================================
 
 Pixel taken just before an APB reset
@@ -593,6 +596,72 @@ On the RTL of release 1.2 and with the fix it measured:
   failing range, and each second window is done after 966 to 985 core
   cycles.
 - The case adds 59 µs of simulated time to ``reset_apb``, about 0.65 s.
+
+Cases of the recompress path faults
+-----------------------------------
+
+Three cases belong to the bench of the top after ECO 02 and stand in
+``eco/02-recompress/bench.patch`` (design review rows R-48 to R-50). Each is
+a later case of a run. On the RTL of release 1.3.1 exactly the three runs
+that walk them fail, and each of those runs' own cases still ends with no
+error. On the patched copy all twelve runs pass with the figures of release
+1.3.1.
+
+==================== ================= =========================================================
+Case                 Run               What it does and what it checks
+==================== ================= =========================================================
+``read_latency``     ``gram_stall``    The window of slices (0, 8) to (1, 10) on 2 + 16 lines,
+                                       started 3,018 cycles before the prefetch enters row 1's
+                                       zone, with reads returned 1 to 40 cycles after their
+                                       transfer from a latency stream of the case's own seed
+                                       and ``gram_ready`` high. Slice (0, 10) must go home and
+                                       (1, 8) to a spare right after it, with a word of (1, 9)
+                                       read before (0, 10)'s write ends. Every word written,
+                                       to a spare or home, is compared with its own slice's
+                                       record. Release 1.3.1 fails with 40 errors, words 0 to
+                                       5 and 14 to 27 of record (1, 8) equal to record (1, 9)'s.
+``window_below_``    ``last_slice``    ``SPARE_BASE`` right after a frame of 16 lines and the
+``frame``                              strobes stopped after frame line 12. Three ``START``
+                                       while the host sends: rows 1 and 2, one line over the
+                                       frame, and wholly below it. Each must read
+                                       ``WIN_ERROR`` alone, ``BUSY`` must stay 0, the frame
+                                       memory must see no access, and every record must keep
+                                       its first version. Release 1.3.1 fails with 1125 errors.
+``reset_host_start`` ``reset_host``    A ``START`` that waits for a new ``GRAM_BASE`` with the
+                                       strobes stopped, then a host reset of two host cycles.
+                                       ``BUSY`` must read 0 with ``ABORTED`` alone within 24
+                                       ``apb_clk`` cycles of the reset, the window's slices
+                                       must never be read or written, and a second window
+                                       with its own pixels must end with ``DONE`` alone and
+                                       the right records. Release 1.3.1 fails with 64 errors;
+                                       the patched copy reads ``ABORTED`` after 7.8 cycles.
+==================== ================= =========================================================
+
+The bound of 24 ``apb_clk`` cycles is twice the time that the reset, the
+core's synchronizer, the drain and the abort report's crossing take, with
+the read of ``STATUS`` every four cycles. The checks of the waiting phase
+and of ``ABORTED`` alone pass on release 1.3.1 too, so they were seen to
+fail on three altered copies of the patched RTL (a start that ignores
+``GRAM_BASE``, a start cancelled without a reset, and a cancel reported as
+done). The three cases add about 1 s to the twelve runs.
+
+These cases have limits that no run covers:
+
+- Whether ``read_latency`` reaches the hazard depends on the latencies drawn
+  and on the ``START``'s ``apb_clk`` cycle; one cycle earlier misses it. Its
+  checks that the slow write and the record after next came about catch only
+  the plain misses, so a change of timing before the ``START`` can move the
+  case off the hazard.
+- With reads 1 to 40 cycles late every line is late, so ``read_latency`` runs
+  with the scanout checker's tolerance of late lines, and it reads
+  ``STATUS`` only once the port shows the window home. The bench's check of
+  ``SPARES`` and ``COPY`` against the port allows 16 cycles from a decision
+  to its first transfer, which such latencies exceed on the correct RTL. A
+  second variant with reads 1 to 8 cycles late and ``gram_ready`` low in 40%
+  of cycles fails that check on the patched copy for this reason and is not
+  in the bench.
+- The bench prints the first 50 errors of a run, which hides later failing
+  lines of these runs on release 1.3.1.
 
 Results
 -------

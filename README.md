@@ -10,45 +10,38 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-The ECO of release 1.3 on that top, with its new cells in red and the 64
-groups of the spare field in black, drawn enlarged:
+The ECOs on that top, with their new cells drawn enlarged: ECO 02's in red,
+ECO 01's in white and the 64 groups of the spare field in black:
 
-![The release 1.3 ECO on the routed top: new cells in red near the host FIFO in the north-west, spare groups in black over the logic band](runs/superion_fbc_eco.png)
+![The ECOs on the routed top: ECO 02's new cells in red in the west and along the north of the logic band, ECO 01's in white near the host FIFO in the north-west, spare groups in black over the logic band](runs/superion_fbc_eco.png)
 
-**Status: release 1.3.1's released block passes `signoff run --release`; one clean `make signoff` with SIGNOFF PASS at all three configurations is still open.** Release 1.3.1 keeps release 1.3's
-layout and gives its ECO the project's ECO form. Release 1.3 fixed design
-review row R-46 (a pixel taken by the host FIFO in the last host cycle
-before an APB reset could come out as the first pixel of the next window)
-and brought the fix into release 1.2's routed top by a scripted functional
-ECO, with a field of 592 spare gates and flops for the next fix in metal.
-Now the top as released in 1.2 is the frozen design: `rtl/`, `tb/`,
-`design.json` and the scripts that build the top are release 1.2's, and
-make builds it from them. The fix lives in `eco/01-r46` as an RTL patch and
-a bench patch with the ECO's design file, spare field and frozen table; make
-applies the patches to a copy under `build/`, synthesizes the copy and runs
-the ECO stage on the rebuilt routed top. Three sign-off configurations
-stand: `scanout_partition`, `superion_fbc` (the frozen top, with release
-1.2's bench) and `superion_fbc_eco` (that top after its ECOs, with its own
-`[frozen]` table and goals). The released block is `scanout_partition` and
-`superion_fbc_eco`. In a clean checkout of commit `b76d17d`, `signoff run --release` gave SIGNOFF
-PASS for `scanout_partition` (30 passed) and `superion_fbc_eco` (32 passed,
-its frozen table and goals included), while the frozen top `superion_fbc`'s release run had not ended when this was written; its DRC and LVS passed in a rerun on the same build. The one `make signoff
-SIGNOFF_ARGS=--record` of that commit gave SIGNOFF PASS for the partition
-and passed the project's checks, but it signed off the three configurations
-side by side: the tops' DRC and LVS found no passed partition report yet
-and their `levels` check failed, and the ECO's run was stopped for lack of memory. Commit
-`9706d74` signs them off in turn, as release 1.3 did; that `make signoff` has
-not been run. The figures below come from those runs (run record *Release
-1.3.1: the R-46 ECO in the project's ECO form*) unless the last column names
-another; they equal release 1.3's, since the layouts are the same. Commits
-after `b76d17d` change the order of the sign-off runs in `make signoff`,
-CI's step order and core counts, documents and run records. The release notes are in
+**Status: release 1.4. The partition and the frozen top pass `signoff run --release`; the top after its ECOs passes every sign-off check but its mutant draw, which catches 25 of 30 against a bar of 26 and stands open in `signoff/pending` (SIGNOFF OPEN).**
+Release 1.4 mends four faults of the recompress path (design review rows
+R-48 to R-51) by a second ECO on release 1.3.1's routed top: the record
+after next no longer overwrites a record still in the record buffer, a
+window that reaches below `ACTIVE_LINES` is refused, a host reset aborts a
+`START` that waits in the core, and the host reset reaches the engine only
+through a `core_clk` synchronizer. The top as released in 1.2 stays the
+frozen design: `rtl/`, `tb/`, `design.json` and the scripts that build the
+top are release 1.2's, and make builds it from them. Each fix since lives in
+`eco/` as an RTL patch and a bench patch with the ECO's design file and
+frozen table: `eco/01-r46` (release 1.3) and `eco/02-recompress` (release
+1.4), the second on the first's routed layout. Make applies the patches to
+a copy under `build/`, synthesizes the copy and runs each ECO stage in turn.
+Three sign-off configurations stand: `scanout_partition`, `superion_fbc`
+(the frozen top, with release 1.2's bench) and `superion_fbc_eco` (the top
+after its ECOs, with its own `[frozen]` table and goals). The released block
+is `scanout_partition` and `superion_fbc_eco`. The figures below come from
+the sign-off runs of commit `519b7fa` and its successors up to the release
+commit, which change documents, `signoff/pending` and `runs/signoff.csv`
+only (run record *Release 1.4: ECO 02, four faults of the recompress path*),
+unless the last column names another source. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 6.4549 ns, slack at least 0 | 0 at every level: a write into the history latches borrows time and shows a slack of zero, and no path misses | sign-off |
-| Hold, every mode and corner | at least 0 | partition +0.053 ns, top after its ECOs +0.028 ns (the new synchronizer, fast corner), frozen top +0.066 ns | sign-off |
+| Hold, every mode and corner | at least 0 | partition +0.053 ns, top after its ECOs +0.034 ns (fast corner), frozen top +0.066 ns | sign-off |
 | Line time (`line_cycles`) | at most 396 cycles | 375 (the fetch takes 347) | testbench, `workload` |
 | Strobe to first pixel | at most 16 cycles, constant | 16 on every line | testbench |
 | Recompression | at least 892 pixels a kilocycle | 1131 on the workload; 1045, 989 and 913 at the lowest on windows three slice rows high of one, two and four slice columns (R-12) | testbench, `workload`, `narrow_window` |
@@ -56,91 +49,84 @@ CI's step order and core counts, documents and run records. The release notes ar
 | SRAM clock against its capture flops | 0.05 to 0.5 ns earlier | 0.133 to 0.445 ns earlier | `make checks` |
 | Static IR drop | 1.5% a level | partition 0.163%, top 0.121% | sign-off |
 | Yield-rule check | zero at every level | zero on the partition and on the top after its ECOs | `make checks` (`flow/check_rules.py` on the final layouts) |
-| Utilization | 62% at both levels, within one point | 61.4% and 61.8% (spare field and ECO included) | sign-off, `flow/check_floorplan.py` |
+| Utilization | 62% at both levels, within one point | 61.4% and 61.8% (spare field and ECOs included) | sign-off, `flow/check_floorplan.py` |
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.45 mm, 6.95 mm2, 3.30:1, as in release 1.1 | sign-off |
-| Cells as placed | about 137,000 | 162,319 (4 x 19,703 + 83,507, of which 784 spare cells and ties); 120,351 without buffers, ties and physical cells (161,525 and 120,776 for the frozen top) | sign-off |
+| Cells as placed | about 137,000 | 162,380 (4 x 19,703 + 83,568, of which 784 spare cells and ties); 161,525 for the frozen top | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
 | Scan shift, longest chain | within 10% of a partition chain | 1,297 flops at the top against 1,269 in a partition (1.022). The decoder history's latches and 3,000 flops of the encoder's pixel storage are not scanned | `make checks`, *Floorplan, power grid and clock plan*, section Scan |
-| Power on the workload (estimate) | | 146.9 mW (146.9 mW for the frozen top) | sign-off, typical corner |
+| Power on the workload (estimate) | | 147.0 mW (146.9 mW for the frozen top) | sign-off, typical corner |
 
-The ECO's goals on its frozen figures, in `signoff/superion_fbc_eco.toml`:
+The goals of the last ECO (`eco/02-recompress`) on its frozen figures
+against ECO 01's routed layout, in `signoff/superion_fbc_eco.toml`:
 
 | Figure | Goal | Measured | Reason of the bound |
 |---|---|---|---|
 | `cells_moved` | at most 0 | 0 | the ECO places only new cells |
 | `cells_resized` | at most 0 | 0 | no start cell changes size |
-| `cells_added` | at most 839 | 839 | 55 cells of the fix (4 registers, 49 gates, 2 clock leaf buffers) and the spare field's 784 (576 gates, 16 flops, 192 ties) |
-| `cells_removed` | at most 45 | 45 | the gates of the old flush cone that the patch leaves without loads |
-| `nets_rerouted` | at most 510 | 510 | the 312 nets that the stage routes (the fix's and the spare field's tie nets) and 198 neighbours that the detailed router moved |
+| `cells_added` | at most 134 | 134 | 126 gates of the patch (12 for the record buffer's new ready, 4 for the engine's start and abort, 109 for the window check, one tie), 2 synchronizer registers, 5 buffers on the new gates' longest nets and one on a full register net |
+| `cells_removed` | at most 73 | 73 | the gates of the old ready, window check and start cones that the patch leaves without loads |
+| `nets_rerouted` | at most 385 | 385 | the 261 nets that the stage routes and 124 neighbours that the detailed router moved |
 
 ## Closed and open
 
 Closed:
-- The ECO form: the top as released in 1.2 is frozen and rebuilt by make
-  from `rtl/` (its netlist equals the deleted committed netlist, header
-  aside, and its routed DEF, netlist and database equal release 1.3's start
-  byte for byte); the R-46 fix is `eco/01-r46`, applied by make to a copy;
-  a patch that no longer applies stops make with its name (seen on a doctored
-  clone). The ECO's final DEF, netlist and database are byte for byte those
-  of a build of release 1.3 (`a5e63ce`), and its GDS has the same geometry
-  (run record *Release 1.3.1: the R-46 ECO in the project's ECO form*).
-- `signoff run --release`: SIGNOFF PASS for `scanout_partition` and
-  `superion_fbc_eco`, the released block, in `func` and `shift` at every
-  corner, with DRC, LVS, IR drop, power, gate-level simulation, the RTL
-  comparison and, for the ECO, the frozen-layout check against the rebuilt
-  release 1.2 top and the goals on its frozen figures. The partition's DRC
-  ran with the kit's extra rules. The frozen top `superion_fbc` has no passing full run yet: its DRC and LVS passed in a rerun on the same build, and its release run had not ended when this was written.
-- The ECO's goals on its frozen figures: 0 cells moved, 0 resized, 839
-  added, 45 removed, 510 nets rerouted, each at its bound.
-- Design review row R-46: the host FIFO's flush starts when the core sees
-  the write side close for the APB reset. The bench patch's case
-  `reset_last_pixel` fails on the release 1.2 RTL with 32 word errors and
-  passes on the ECO's copy.
-- The mutant draws pass their bars at every configuration: 26 of 30 and 20
-  of 20 at both tops, 29 of 30 and 18 of 20 in the partition. The survivors
-  are those of release 1.2 and 1.3, each on its row of `signoff/pending`
-  under the configuration whose draw it came from.
-- The project's checks on the partition and the top after its ECOs (`make
-  checks` in the run of `b76d17d`): reset X, flat clock tree, flat timing,
-  scan shift through all 19 chains, and the yield rules, zero on both final
-  layouts.
-- CI: a trial of `.ci/run` in a clean clone of `cce0a45` with an empty home
-  folder passed all 42 steps in 32 minutes (40 in release 1.3, with 32
-  steps).
+- The four faults of the recompress path, each with a test that fails on
+  release 1.3.1 and passes with `eco/02-recompress` (design review rows R-48
+  to R-51): `read_latency` in `gram_stall` (record (1, 8) overwritten by
+  record (1, 9)'s words: 40 errors, then none), `window_below_frame` in
+  `last_slice` (a window below `ACTIVE_LINES` started: 1125 errors, then
+  none), `reset_host_start` in `reset_host` (`BUSY` still 1 after a host
+  reset: 64 errors, then `ABORTED` after 7.8 `apb_clk` cycles), and `make
+  check-reset-paths` (128 `core_clk` inputs taking the host reset as data,
+  then none). All twelve runs pass on the patched copy with release 1.3.1's
+  figures.
+- The reset crossing waivers name the synchronizers that they reach, each
+  with its reason; the crossing check passes at both tops.
+- `signoff run --release`: SIGNOFF PASS for `scanout_partition` (30 checks)
+  and for the frozen top `superion_fbc` (31), with DRC, LVS, IR drop, power,
+  gate-level simulation and the RTL comparison in `func` and `shift` at
+  every corner. The partition's DRC ran with the kit's extra rules.
+- `superion_fbc_eco`: every check passes but `mutants` (see Open), among
+  them setup and hold at every corner, DRC, LVS, the RTL comparison, `equiv`
+  of the final netlist against the patched copy's, the frozen-layout check
+  against ECO 01's layout and the goals above.
+- ECO 01's routed database is rebuilt byte for byte (DEF and netlist) with
+  the ECO stage of this release, which ECO 02 runs on.
+- The top-level testbench's twelve runs took 36.0 s inside the sign-off of
+  the top after its ECOs, within the bench's 40 s.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
-- One `make signoff` with SIGNOFF PASS at all three configurations. The run
-  of `b76d17d` signed off the configurations side by side, so the tops'
-  DRC and LVS found no passed partition report, their `levels` check
-  failed, and the ECO's run ran out of memory; `make signoff` now runs them in turn, but has not been
-  run since.
+- The mutant draw of the top after its ECOs catches 25 of 30, under its bar
+  of 26 (`superion_fbc_eco:mutants:all`, a `tool:` row). The new survivor,
+  `staged_address` of the record buffer without its reset, changes only the
+  record buffer SRAM's address while it is idle, which sign-off sets aside;
+  its analysis ran out of time on this netlist, as a model check of the same
+  problem did after 900 CPU seconds. So `superion_fbc_eco` is SIGNOFF OPEN,
+  and the released block does not pass the release bars. The other four
+  survivors are release 1.3.1's, and the control draw catches 20 of 20.
+- No clean `make signoff` has been run for this release; the three
+  configurations were signed off one after another with `signoff run`.
 - The 137,000 cells and 18 SRAMs of the plan are not met; one lane a
   partition is the count that comes nearest.
-- The 12 runs of the top-level testbench take 35.4 s and 36.2 s one after
-  another on one core of an idle machine (release 1.3's figure, on the
-  patched copy; the frozen top's bench took 36.4 s and 37.9 s in release
-  1.2), within the bench's 40 s, but 45 s to 52 s inside sign-off beside its
-  other checks, which sign-off notes as over 40 s. The row stays open for
-  that figure.
 - The fix of R-46 flushes on `host_clk`'s edges, so `host_clk` must run
   during an APB reset (design review row R-47); no run stops a clock. A fetch
   held across two `line_first` strobes is taken as a line of the newest
   frame, as in release 1.2.
-- The worst hold slack of the top after its ECOs is 0.028 ns, on the new
-  synchronizer between two new clock leaves; it meets the limit, and no hold
-  repair was made.
+- The bench reaches the record buffer fault only at one start and seed, and
+  a second variant of that case (reads 1 to 8 cycles late with stalls) trips
+  the bench's own check of `SPARES` and `COPY`, which allows 16 cycles from a
+  decision to its first transfer, on the correct RTL (*Verification*, section
+  Cases of the recompress path faults).
+- The ECO stage's patch writer matches logic on random patterns and misses a
+  change that they cannot see; ECO 02 names the three registers of such a
+  change, and the sign-off `equiv` check proves every ECO's result.
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
-- The ECO chain has been run with one ECO. A second ECO's start on the first
-  ECO's routed database is written into `flow/eco.mk` but has not been run.
-- CI's trial time, 32 minutes, is still over the aim of about 30. Commits
-  `b76d17d` and `df83621` change only the order and core counts of CI's
-  steps to shorten it further; CI has not been timed since (a run of the
-  scheduler with each step's command replaced by a short sleep passed all
-  42 steps, and one with a failing step reported the seven that wait on it
-  as not run).
+- CI has not been run on this release's commits before landing; its last
+  landing took 39 minutes, over the aim of about 30, and ECO 02 adds its
+  stage to CI's chain.
 
 ## Using the repository
 
@@ -153,8 +139,8 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 | `make eco` | the top's ECOs in `eco/`, each on the routed layout before it, through the last one's final layout |
 | `make eco-src`, `make eco-synth`, `make test-bench-eco` | the last ECO's patched copy, its netlist, and the bench on it |
 | `make equiv-<level>`, `make equiv-final-<level>` | equivalence of the synthesized and routed netlists; `<level>` may also be `superion_fbc_eco` |
-| `make checks` | the project's own checks on the partition and the top after its ECOs, the yield rules included |
-| `make signoff` | every level and ECO from a clean checkout to GDS, sign-off of `scanout_partition`, `superion_fbc` and `superion_fbc_eco` side by side, then the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make checks` | the project's own checks on the partition and the top after its ECOs, the yield rules and the host reset paths included |
+| `make signoff` | every level and ECO from a clean checkout to GDS, sign-off of `scanout_partition`, `superion_fbc` and `superion_fbc_eco` one after another, then the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make eco-paths` | slack of the paths through the registers that the last ECO changed, at the slow and fast corners |
 | `make eco-frozen-<eco>` | take a reviewed list of frozen exceptions into `eco/<eco>/frozen.toml` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the released block: the partition and the top after its last ECO |
@@ -174,8 +160,11 @@ folder of its own, `eco/NN-name`, numbered after the last, with:
    `tests/cases/` with its generator;
 2. `design.json`, the last ECO's design file with its paths moved to
    `build/eco/NN-name/src/` and any new case data listed;
-3. `settings.mk` (`SPARE_COLUMNS`, `SPARE_ROWS`) and `spares.tcl` for any
-   spare cells that it adds, and a `README.rst` of what it changes and why.
+3. `settings.mk` with `FROZEN_REASON` (the reason of the frozen table's
+   exceptions, without apostrophes), and as needed `PATCH_OPTIONS` for
+   `flow/eco_patch.py` (`--cut-points`, `--rebuild`), `BUFFER_SPAN` and a
+   spare field's `SPARE_COLUMNS` and `SPARE_ROWS` with its `spares.tcl`;
+   and a `README.rst` of what it changes and why.
 
 `make eco` then applies every patch in order to a new copy, synthesizes it
 and runs the ECO stage on the previous ECO's routed database; the stage stops
