@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
 """Reset paths into another clock domain"""
 
-# A reset register of one domain may clear registers of another domain, whose
-# outputs then change at a time unrelated to that domain's clock. Follow the
-# reset from its register through logic and through every asynchronous clear
-# or set, and fail on each register, clock gate or macro of another domain
-# whose data or enable it reaches. Allowed: the data input of a
-# synchronizer's first stage, and the data input of a register that the same
-# reset also clears, since its clear wins.
-
 import argparse
 import os
 import re

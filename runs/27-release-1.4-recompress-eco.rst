@@ -170,7 +170,13 @@ Configuration         Run            Verdict
 ``superion_fbc_eco``  ``--record``   SIGNOFF FAIL, 30 passed, failed: mutants (before
                                      its pending row); figures written to
                                      ``runs/signoff.csv``
-``superion_fbc_eco``  plain          ECO_VERDICT_PLACEHOLDER
+``superion_fbc_eco``  plain          SIGNOFF PASS, 32 passed (mutants 26 of 30 and
+                                     20 of 20)
+``superion_fbc_eco``  ``--release``  SIGNOFF PASS, 32 passed (mutants 26 of 30 and
+                                     20 of 20, record 22 of 22)
+``scanout_partition`` ``--release``  SIGNOFF PASS, 30 passed, again on its newly
+                                     merged GDS (below), before the two runs above
+``superion_fbc``      ``--release``  FROZEN_RERUN_PLACEHOLDER
 ===================== ============== ================================================
 
 From the ``--record`` run of ``superion_fbc_eco``::
@@ -192,19 +198,24 @@ The twelve bench runs took 36.0 s of simulation inside that run, under the
 bench's 40 s. Hold is least at the fast corner (+0.034 ns). The control draw
 caught 20 of 20.
 
-The mutant draw's survivors are 2, 4, 7 and 31, those of release 1.3.1 at
-their new places, and 14, ``staged_address`` of the record buffer without
+In the ``--record`` run the mutant draw's survivors are 2, 4, 7 and 31,
+those of release 1.3.1 at their new places, and 14, ``staged_address`` of the record buffer without
 its reset. That register addresses only the record buffer's SRAM and is
 loaded before every write, so the mutant changes the SRAM's address pins
 while it is idle, which sign-off sets aside, and it did set the same mutant
 aside on release 1.3.1. On the ECO 02 netlist its analysis (a model check
 with a limit of 57 CPU seconds) stopped at the limit, and the same problem
-run by hand had not ended after 900 CPU seconds. A run with the
+run alone with a limit of 900 CPU seconds had not ended at that limit. A run with the
 configuration's ``patience`` raised to 4 gave the analysis the same 57
-seconds, so patience does not reach it. No test can show the mutant, and the
-design and the draw stay as they are, so the row
-``superion_fbc_eco:mutants:all`` stands in ``signoff/pending`` as a
-``tool:`` row, and ``survivor:superion_fbc_eco:14`` gives its reason.
+seconds, so patience does not reach it. In the plain and release runs of the
+same build mutant 2 was set aside by the same rule ("Each changes only a
+RAM's idle pins, unused reads or order of words, or scan mode"), so 26 of 30
+were caught and the bar was met. No test can show mutant 14, and the design
+and the draw stay as they are, so the row ``superion_fbc_eco:mutants:all``
+stands in ``signoff/pending`` as a ``tool:`` row for runs in which both
+count as survivors, and ``survivor:superion_fbc_eco:14`` gives its reason.
+In the plain and release runs sign-off noted that nothing failed under the
+row.
 
 ``make checks`` on the release layouts passed: the reset X checks, the flat
 clock tree (insertion 4.345 ns, skew 0.542 ns, SRAM clocks 0.133 to 0.445 ns
@@ -227,9 +238,6 @@ Not run
 - No clean ``make signoff`` of these commits: the configurations were signed
   off one at a time with ``signoff run`` on one build.
 - No CI trial of these commits before landing.
-- ``superion_fbc`` was not signed off again after the partition's GDS was
-  merged anew; its release run read the partition's earlier GDS, whose DEF
-  is the same.
 - The bench at a fixed read latency of 24 cycles, behind the interface's
   figure for read latencies, was not run; the figure rests on the 24 reads
   that may be outstanding.

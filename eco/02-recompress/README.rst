@@ -30,8 +30,10 @@ Files
   ``rtl/apb_registers.sv`` and ``rtl/host_fifo.sv``, on top of ECO 01.
 - ``bench.patch``: the cases ``read_latency`` (run ``gram_stall``),
   ``window_below_frame`` (run ``last_slice``) and ``reset_host_start`` (run
-  ``reset_host``), and the frame memory model's stall bursts. Their data lie
-  in ``tests/cases/``, written by ``model/make_cases.py``.
+  ``reset_host``), and in the frame memory model a latency stream of a
+  case's own seed, a count of the engine's reads by slice and the record
+  that a wrong word equals. Their data lie in ``tests/cases/``, written by
+  ``model/make_cases.py``.
 - ``design.json``: the design file of the patched copy in
   ``build/eco/02-recompress/src`` and its bench, with the cases' data.
 - ``settings.mk``: the reason of the ``[frozen]`` exceptions and the options
@@ -42,8 +44,8 @@ Files
 How the patch is made
 ---------------------
 
-The record buffer's change alters the encoder's ready, which about 150
-registers read. ``flow/eco_patch.py --cut-points`` finds the net of the
+The record buffer's change alters the encoder's ready, which 156 register
+inputs read. ``flow/eco_patch.py --cut-points`` finds the net of the
 start that carries the old ready, builds the new ready beside it and moves
 that net's loads to it, in place of copying the input logic of every
 register that reads it. The window check holds only on a page width of
