@@ -176,7 +176,8 @@ Configuration         Run            Verdict
                                      20 of 20, record 22 of 22)
 ``scanout_partition`` ``--release``  SIGNOFF PASS, 30 passed, again on its newly
                                      merged GDS (below), before the two runs above
-``superion_fbc``      ``--release``  FROZEN_RERUN_PLACEHOLDER
+``superion_fbc``      ``--release``  SIGNOFF PASS, 31 passed, again after the
+                                     partition's second run
 ===================== ============== ================================================
 
 From the ``--record`` run of ``superion_fbc_eco``::
