@@ -12,8 +12,8 @@ they showed, the ECO stage's runs, and the sign-off runs.
 The faults and their tests
 --------------------------
 
-The three bench cases were written from the specification and the fault
-reports, without the RTL change, and run on release 1.3.1's RTL and on the
+The three bench cases were written from the specification and the failing
+inputs of design review rows R-48 to R-50, without the RTL change, and run on release 1.3.1's RTL and on the
 patched copy, each with all twelve runs of the bench:
 
 ================================ ================= ================================= ===========================
@@ -49,8 +49,8 @@ The checks of ``reset_host_start``'s waiting phase, which pass on release
 limits of the cases are in *Verification*, section Cases of the recompress
 path faults.
 
-For R-51 the fault report asked for the sign-off crossing check to fail on
-the engine's registers once the host reset's waiver was narrowed to the
+For R-51 the natural test is the sign-off crossing check failing on the
+engine's registers once the host reset's waiver was narrowed to the
 FIFO's read-side reset. It does not: with the waiver narrowed to
 ``u_host_reset_sync`` the crossing check passed on release 1.3.1's netlist
 (``crossings.tsv`` lists the host reset reaching that synchronizer's two
@@ -79,7 +79,7 @@ File                Change
                     ``core_clk`` edge
 =================== ============================================================
 
-The issue's hold of the encoder while two records are unsent keeps the
+Holding the encoder's words while two records are unsent keeps the
 narrow-window rates of release 1.3.1 (913 at the lowest against 892).
 
 The ECO stage
