@@ -47,12 +47,14 @@ SPARE_ROWS :=
 FROZEN_REASON :=
 PATCH_OPTIONS :=
 BUFFER_SPAN :=
+TAP_SPAN :=
 include eco/$(1)/settings.mk
 ECO_SPARE_COLUMNS_$(1) := $$(SPARE_COLUMNS)
 ECO_SPARE_ROWS_$(1) := $$(SPARE_ROWS)
 ECO_FROZEN_REASON_$(1) := $$(FROZEN_REASON)
 ECO_PATCH_OPTIONS_$(1) := $$(PATCH_OPTIONS)
 ECO_BUFFER_SPAN_$(1) := $$(BUFFER_SPAN)
+ECO_TAP_SPAN_$(1) := $$(TAP_SPAN)
 ECO_PREFIX_$(1) := $(call eco_prefix,$(1))
 
 # The patched copy. Files whose content is unchanged keep their dates, so
@@ -109,7 +111,7 @@ ECO_INPUTS_$(1) = $(call eco_results,$(call eco_start_variant,$(1)))/6_final.odb
 layout-eco-$(1): $(call eco_start_target,$(1)) eco-synth-$(1)
 	mkdir -p $(call eco_results,$(1)) $(call eco_build,$(1))
 	sha256sum $$(ECO_INPUTS_$(1)) | sed 's/ .*\//  /' > $(call eco_results,$(1))/inputs.new
-	echo "spares $$(ECO_SPARE_COLUMNS_$(1)) $$(ECO_SPARE_ROWS_$(1)) buffer span $$(ECO_BUFFER_SPAN_$(1))" >> $(call eco_results,$(1))/inputs.new
+	echo "spares $$(ECO_SPARE_COLUMNS_$(1)) $$(ECO_SPARE_ROWS_$(1)) buffer span $$(ECO_BUFFER_SPAN_$(1)) tap span $$(ECO_TAP_SPAN_$(1)) patch options $$(ECO_PATCH_OPTIONS_$(1))" >> $(call eco_results,$(1))/inputs.new
 	if cmp -s $(call eco_results,$(1))/inputs.new $(call eco_results,$(1))/inputs.sha256 && [ -e $(call eco_results,$(1))/6_final.gds ]; then \
 		echo "eco: inputs of $(1) unchanged since its last run, which stands"; \
 	else \
@@ -130,7 +132,7 @@ layout-eco-run-$(1):
 	python3 flow/eco_patch.py $(call eco_results,$(call eco_start_variant,$(1)))/6_final.v $(call eco_build,$(1))/synth.v \
 		$(call eco_results,$(1))/eco_patch.tcl $(addprefix --lef ,$(ECO_LEFS)) --prefix $$(ECO_PREFIX_$(1)) $$(ECO_PATCH_OPTIONS_$(1))
 	$(call layout_make,$(ECO_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		FLOW_VARIANT=$(1) ECO_START=eco_start ECO_PATCH=$(call eco_results,$(1))/eco_patch.tcl ECO_NAME_PREFIX=$$(ECO_PREFIX_$(1)) ECO_BUFFER_SPAN=$$(ECO_BUFFER_SPAN_$(1)) \
+		FLOW_VARIANT=$(1) ECO_START=eco_start ECO_PATCH=$(call eco_results,$(1))/eco_patch.tcl ECO_NAME_PREFIX=$$(ECO_PREFIX_$(1)) ECO_BUFFER_SPAN=$$(ECO_BUFFER_SPAN_$(1)) ECO_TAP_SPAN=$$(ECO_TAP_SPAN_$(1)) \
 		ECO_SPARES_TCL=$(if $(wildcard eco/$(1)/spares.tcl),$(CURDIR)/eco/$(1)/spares.tcl) SPARE_COLUMNS=$$(ECO_SPARE_COLUMNS_$(1)) SPARE_ROWS=$$(ECO_SPARE_ROWS_$(1))
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$(call layout_make,$(ECO_LEVEL)) FLOW_VARIANT=$(1) do-6_report do-gds

@@ -181,6 +181,44 @@ class Netlist:
                 stack.pop()
         return values
 
+    def support(self, net):
+        """Register outputs and ports that a net reads through gates"""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                self.supports[current] = frozenset([("port", pin)])
+                stack.pop()
+                continue
+            master = self.instances[name][0]
+            if SEQUENTIAL.search(master):
+                self.supports[current] = frozenset([("register", register_name(name), pin)])
+                stack.pop()
+                continue
+            if TIE.match(master):
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            inputs = [input_net for _, input_net in self.inputs(name) if input_net is not None]
+            pending = [input_net for input_net in inputs if input_net not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[input_net] for input_net in inputs))
+            stack.pop()
+        return self.supports[net]
+
 
 def tcl_word(text):
     return "{" + text + "}"
@@ -439,6 +477,9 @@ def main():
                              "the random patterns can't tell apart")
     parser.add_argument("--cut-points", action="store_true",
                         help="move the loads of base nets to new signals where that serves several registers")
+    parser.add_argument("--match-support", action="store_true",
+                        help="take a kept net for a new one only where both read the same registers and ports, "
+                             "so that a term that the random patterns never set is not lost")
     arguments = parser.parse_args()
 
     library = layout_db.Library([layout_db.TECH_LEF, layout_db.CELL_LEF] + arguments.lef)
@@ -467,6 +508,7 @@ def main():
         return (2 if REPEATER.match(master) else 1, net)
 
     by_value = {}
+    by_value_all = defaultdict(list)
     for net, (name, pin) in sorted(base.drivers.items(), key=preference):
         if name != "port" and TIE.match(base.instances[name][0]):
             continue
@@ -474,6 +516,7 @@ def main():
         if not matchable(value):
             continue
         by_value.setdefault(value, (name, pin))
+        by_value_all[value].append((name, pin, net))
 
     # Registers, clock gates and macros whose inputs compute something new
     changed = []
@@ -564,6 +607,16 @@ def main():
             return "{port %s}" % tcl_word(pin)
         return "{%s %s %s}" % ("clock" if clock else "driver", tcl_word(name), pin)
 
+    def kept(value, net):
+        """Kept net of the given value that may stand for a new net, or None"""
+        if not arguments.match_support:
+            return by_value[value]
+        wanted = new.support(net)
+        for name, pin, base_net in by_value_all[value]:
+            if base.support(base_net) == wanted:
+                return (name, pin)
+        return None
+
     def resolve(net, clock=False, rebuild=False):
         """Tcl reference to a net of the database, or one built, that carries the new net's value"""
         if net is None:
@@ -603,17 +656,21 @@ def main():
                 anchor(cell, inverted[value], [pinned[MASK ^ value]])
             return inverted[value]
         if value in by_value:
-            return reference(*by_value[value], clock)
+            match = kept(value, net)
+            if match is not None:
+                return reference(*match, clock)
         if driver is not None and driver[0] == "port":
             return reference("port", driver[1], clock)
         complement = MASK ^ value
         if complement in by_value and not clock:
-            if complement not in inverted:
-                cell, net_name = add_gate("sg13g2_inv_1", "complement of a kept net")
-                lines.append(f"eco_connect {cell} Y {{new {net_name}}}")
-                lines.append(f"eco_connect {cell} A {reference(*by_value[complement], False)}")
-                inverted[complement] = "{new %s}" % net_name
-            return inverted[complement]
+            match = kept(complement, net)
+            if match is not None:
+                if (complement, match) not in inverted:
+                    cell, net_name = add_gate("sg13g2_inv_1", "complement of a kept net")
+                    lines.append(f"eco_connect {cell} Y {{new {net_name}}}")
+                    lines.append(f"eco_connect {cell} A {reference(*match, False)}")
+                    inverted[(complement, match)] = "{new %s}" % net_name
+                return inverted[(complement, match)]
         if net in built:
             return built[net]
         if driver is None:

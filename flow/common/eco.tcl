@@ -771,6 +771,50 @@ proc eco_clone_driver {root inst x y} {
   return $net
 }
 
+# Where the ECO asks for it, a new pin more than ECO_TAP_SPAN um from its
+# kept net takes the signal through a buffer beside the net's nearest pin,
+# so that the long new wire does not load a net whose timing is closed
+set eco_tap_span [expr {[info exists ::env(ECO_TAP_SPAN)] && $::env(ECO_TAP_SPAN) ne "" ? $::env(ECO_TAP_SPAN) * 1000 : 0}]
+set eco_tap_buffers {}
+proc eco_tap_buffer {net inst x y} {
+  foreach entry $::eco_tap_buffers {
+    lassign $entry kept buffer driven
+    set box [$buffer getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$kept eq [$net getName] && $d <= $::eco_tap_span && [eco_net_loads $driven] < $::eco_max_fanout} {
+      return $driven
+    }
+  }
+  set nearest ""
+  set nearest_distance 1e18
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$d < $nearest_distance} {
+      set nearest $box
+      set nearest_distance $d
+    }
+  }
+  set number [expr {[llength $::eco_tap_buffers] + 1}]
+  set master [eco_master sg13g2_buf_4]
+  set name "${::eco_prefix}tap_$number"
+  set buffer [odb::dbInst_create $::block $master $name]
+  set driven [odb::dbNet_create $::block "${::eco_prefix}tapnet_$number"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  lassign [eco_find_site [$master getWidth] [expr {([$nearest xMin] + [$nearest xMax]) / 2}] [expr {([$nearest yMin] + [$nearest yMax]) / 2}]] site_x site_y
+  eco_place $buffer $site_x $site_y
+  lappend ::eco_new_cells $name
+  lappend ::eco_tap_buffers [list [$net getName] $buffer $driven]
+  eco_touch $net
+  eco_touch $driven
+  puts "eco: buffer $name on [$net getName] for [$inst getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  return $driven
+}
+
 set eco_tap_report {}
 foreach tap $eco_taps {
   lassign $tap inst_name pin kind
@@ -830,6 +874,10 @@ foreach tap $eco_taps {
   }
   if {$best eq ""} {
     eco_fail "no net of the tree of [$root getName] has room for $inst_name/$pin"
+  }
+  if {!$clock && $eco_tap_span > 0 && $best_distance > $eco_tap_span} {
+    set best [eco_tap_buffer $best $inst $x $y]
+    set best_distance [eco_distance $best $x $y $inst]
   }
   if {$best ne $root} {
     $iterm disconnect
