@@ -112,6 +112,16 @@ CASES = {
         (722, 2, 179, 13, "photo"),
     ]),
 
+    # A window of ten slice columns over two rows from line 2, started with
+    # the strobes stopped in the zone of row 0 and reads returning late, so
+    # that the spares fill and the first record of row 1 waits complete in
+    # the record buffer behind the last one of row 0. The seed also seeds the
+    # bench's latencies, and the bench's stop line was chosen with it. Walked
+    # after gram_stall.
+    "record_switch": dict(active=16, frames=4, seed=122, windows=[
+        (270, 2, 900, 14, "photo"),
+    ]),
+
     # Windows that reach below ACTIVE_LINES, which the bench programs
     # itself, since the model refuses them. Walked after last_slice.
     "window_below_frame": dict(active=16, seed=120),

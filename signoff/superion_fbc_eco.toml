@@ -3,15 +3,15 @@
 # top's own), and this configuration signs off the last: its patched copy
 # of the RTL and bench, its netlist, its final layout and its [frozen] table,
 # written by flow/frozen_except.py from the ECO stage's list of changes
-# (make eco-frozen-02-recompress). A new ECO changes the paths below, the
+# (make eco-frozen-03-record-buffer). A new ECO changes the paths below, the
 # table that the include names and the goals at the end.
-include = ["signoff/superion_fbc_eco.limits.toml", "signoff/superion_fbc_common.toml", "eco/02-recompress/frozen.toml"]
-design = "eco/02-recompress/design.json"
+include = ["signoff/superion_fbc_eco.limits.toml", "signoff/superion_fbc_common.toml", "eco/03-record-buffer/frozen.toml"]
+design = "eco/03-record-buffer/design.json"
 
 [files]
-synth = "build/eco/02-recompress/synth.v"
-def = "build/eco/02-recompress/final.def"
-gds = "build/eco/02-recompress/final.gds"
+synth = "build/eco/03-record-buffer/synth.v"
+def = "build/eco/03-record-buffer/final.def"
+gds = "build/eco/03-record-buffer/final.gds"
 
 # The close of the host FIFO's write side, added by the fix of design review row R-46
 [[crossing]]
@@ -28,8 +28,8 @@ to = ["u_recompress.u_host_fifo.u_host_reset_catch.first_stage", "u_recompress.u
 modes = ["func"]
 reason = "the sync_cell that catches the host reset for the host FIFO's read side: the host reset clears it asynchronously, so that a host reset of any length is caught, and u_host_reset_sync, which the core reset clears, takes its output to core_clk, so that the read side and the engine see the reset start and end on core_clk edges"
 
-# Goals on the frozen figures of the last ECO (eco/02-recompress, the four
-# faults of the recompress path), against ECO 01's routed layout
+# Goals on the frozen figures of the last ECO (eco/03-record-buffer, the
+# record buffer's read-out after a write-back), against ECO 02's routed layout
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -38,23 +38,21 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 126 gates of the patch (12 for the record buffer's new ready, 4 for the
-# engine's start and abort, 109 for the window check against ACTIVE_LINES
-# and one tie cell), the 2 registers of the host reset synchronizer, 5
-# buffers that drive the new gates' longest nets and one buffer on a full
-# net of a register
+# 34 gates of the patch for the new input cones of the seven read-out
+# registers, 6 buffers that drive the new gates' longest nets, 5 buffers that
+# take new pins more than 300 um from their kept nets, and one copy of a gate
+# whose net is full
 [[goal]]
 figure = "cells_added"
-max = 134
+max = 46
 
-# The 73 gates of the old ready, window check and start cones that the patch
-# leaves without loads
+# The 32 gates of the old read-out cones that the patch leaves without loads
 [[goal]]
 figure = "cells_removed"
-max = 73
+max = 32
 
-# The 261 nets that the ECO stage routes and the 124 neighbours whose wires
+# The 88 nets that the ECO stage routes and the 41 neighbours whose wires
 # the detailed router moved while routing them
 [[goal]]
 figure = "nets_rerouted"
-max = 385
+max = 129
