@@ -364,3 +364,26 @@ with the fix.
      - major
      - The host reset clears a new ``sync_cell`` (``u_host_reset_catch``), and ``u_host_reset_sync``, which the core reset clears, takes its output to ``core_clk``, so the read side and the engine see the reset start and end on ``core_clk`` edges.
      - The sign-off crossing check does not follow a reset through a register's clear, and passes with and without the fix. ``make check-reset-paths`` does: on release 1.3.1 and on the frozen top it finds 128 ``core_clk`` inputs that take the host reset as data, the engine's ``state`` among them, and on the top after ECO 02 none.
+
+Fault of the record buffer in release 1.4
+-----------------------------------------
+
+Simulations of release 1.4 showed that the fix of row R-48 left one cycle
+of the same fault. Release 1.5 mends it in ``eco/03-record-buffer``, an ECO
+on release 1.4's routed top, with a case of its bench patch that fails on
+release 1.4 and passes with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-52 Record buffer bound after a write-back
+     - The read-out against which the record buffer judges the encoder's words is a register. When the write-back of a record ends, the next record becomes the held one at that edge, but the register keeps the finished record's value (``14 x first_line``) for one more cycle. In that cycle the held record is the one unsent record, so a word of the record after it at a position below that value, and at or above the held record's first position, was stored into a slot that the held record had not sent. It needs a write-back of a record whose first line is above 0, followed by a whole record that starts lower and cannot start at once, because every spare is in use and the prefetch is in its zone.
+     - critical
+     - The read-out falls to zero in the cycle in which the held record's write-back ends, so the encoder's word waits for that cycle.
+     - ``gram_stall`` (its ``record_switch`` case) fails on release 1.4 with 33 errors: word 0 of record (1, 3) at home equals record (1, 4)'s, and lines 8 to 15 of two frames decode wrong. It passes with the fix.

@@ -309,9 +309,10 @@ top as released in 1.2 is the frozen design: ``rtl/``, ``tb/``,
 make builds and lays out the top from them like every level
 (``signoff/superion_fbc.toml`` signs it off). Each ECO is a folder of its
 own under ``eco/``, applied in the order of the folders' names. Release
-1.3's fix of design review row R-46 is ``eco/01-r46``, and release 1.4's fixes
+1.3's fix of design review row R-46 is ``eco/01-r46``, release 1.4's fixes
 of the recompress path (rows R-48 to R-51) are ``eco/02-recompress``, on the
-routed layout of the first:
+routed layout of the first, and release 1.5's fix of the record buffer (row
+R-52) is ``eco/03-record-buffer``, on the routed layout of the second:
 
 =================== ===========================================================
 File                What it holds
@@ -322,8 +323,9 @@ File                What it holds
 ``settings.mk``     the reason of the frozen table's exceptions (``FROZEN_REASON``),
                     options of the patch writer (``PATCH_OPTIONS``), the net span
                     above which a new gate drives through a buffer
-                    (``BUFFER_SPAN``), and a spare field's grid (``SPARE_COLUMNS``,
-                    ``SPARE_ROWS``)
+                    (``BUFFER_SPAN``), the distance above which a new pin takes
+                    a kept net through a buffer (``TAP_SPAN``), and a spare
+                    field's grid (``SPARE_COLUMNS``, ``SPARE_ROWS``)
 ``spares.tcl``      the spare field's cells, for an ECO that places one
 ``frozen.toml``     the ``[frozen]`` table, written by ``flow/frozen_except.py``
 ``README.rst``      what the ECO changes and why
@@ -372,7 +374,12 @@ hand-off views. The ECO stage does this:
    12 gates. A change that the random patterns cannot see, such as ECO 02's
    window check, which holds only on a page width of exactly 1440, needs
    the registers that read it named with ``--rebuild``, which gives them new
-   input gates; the sign-off ``equiv`` check proves the result either way.
+   input gates. A term deeper in the cone that the patterns never set, such
+   as ECO 03's start of a write-back, which waits while the prefetch is in
+   the record's row and no spare is free, needs ``--match-support``: a net
+   of the start then stands for a new net only where both also read the same
+   registers and ports. The sign-off ``equiv`` check proves the result
+   either way.
    Cells of an earlier ECO's spare field are left out of the comparison.
 #. ``flow/common/eco.tcl`` applies the patch, removes the gates that lose all
    their loads, fills their sites, and places each new cell in the filler cells
@@ -388,9 +395,12 @@ hand-off views. The ECO stage does this:
    has room under the fanout limit of 8. Where none has room, a copy of the
    root's driving gate on the same inputs takes the pin, or, where a register
    drives the root, a buffer on it takes the start's load nearest the pin
-   as well. An input port keeps its buffer or hold delay cell in front of
+   as well. Where ``TAP_SPAN`` is set, a new pin farther than that from the
+   net it takes gets the signal through a ``sg13g2_buf_4`` beside the net's
+   nearest pin, so that the long new wire does not load a net whose timing
+   is closed. An input port keeps its buffer or hold delay cell in front of
    every new gate. New cells and nets take the ECO's number in their names
-   (``eco02_``), the first ECO's keep ``eco_``. A new register takes a register leaf
+   (``eco02_``, ``eco03_``), the first ECO's keep ``eco_``. A new register takes a register leaf
    of its clock tree at the root's polarity within 60 µm, or, where every such
    leaf has eight sinks, a copy of the nearest leaf buffer on the same parent
    net.
@@ -418,8 +428,11 @@ first ECO's spare cells: the patch writer copies the synthesized gates, 52 of
 its 126 are of kinds that the field lacks (such as ``xnor2``, ``a22oi`` and
 ``nand4``), and the stage does not map logic onto spare gates. ``signoff/superion_fbc_eco.toml`` names the last folder's design
 file, netlist, layout and frozen table, with goals for its own frozen
-figures. ECO 01's database is rebuilt byte for byte as before while ECO 02
-runs on top of it.
+figures. The third ECO starts from the second's routed database in the
+same way and places no spare field either. The stage's options for it are
+off unless an ECO's settings ask for them, so the databases of ECO 01 and
+ECO 02 are rebuilt byte for byte (DEF and netlist) while ECO 03 runs on top
+of them.
 
 Spare cells
 -----------

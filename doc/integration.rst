@@ -10,10 +10,11 @@ specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
 handoff-readback`` from the views that ``make handoff`` wrote from the
-layouts of release 1.4: the partition's as released in 1.2 and the top
-after its two ECOs (``eco/01-r46`` and ``eco/02-recompress``, configuration
-``superion_fbc_eco``), with the parasitics of their sign-off runs (run
-record *Release 1.4: ECO 02, four faults of the recompress path*). Rerun
+layouts of release 1.5: the partition's as released in 1.2 and the top
+after its three ECOs (``eco/01-r46``, ``eco/02-recompress`` and
+``eco/03-record-buffer``, configuration ``superion_fbc_eco``), with the
+parasitics of their sign-off runs (run record *Release 1.5: ECO 03, the
+record buffer after a write-back*). Rerun
 that target on the release views to renew the tables.
 
 Hand-off views
@@ -337,7 +338,7 @@ The release run at commit ``e6b53b3`` gave these figures:
 Figure                                     Value                 Source
 ========================================== ===================== ==================
 Setup slack, every mode and corner         0 ns at both levels   sign-off
-Hold slack, every mode and corner          +0.053 ns, +0.028 ns  sign-off
+Hold slack, every mode and corner          +0.053 ns, +0.034 ns  sign-off
 (partition, top)
 Setup slack of both levels as one design   0 ns                  flat timing check
 Core clock skew and insertion, flat        0.542 ns, 4.345 ns    clock tree check
@@ -346,7 +347,7 @@ Core clock skew and insertion, flat        0.542 ns, 4.345 ns    clock tree chec
 The setup slacks are zero because a write into the decoder history's latches
 borrows time from the latch's open phase, which timing reports as a slack of
 zero. No path misses. The 559 pins of the LEF (557 signal pins, ``VDD`` and
-``VSS``) agree with the GDS in name, layer and shape, and none of the 205,480
+``VSS``) agree with the GDS in name, layer and shape, and none of the 205,863
 Metal5 shapes of the flattened GDS lies on one of the 865 reserved tracks.
 The worst port slacks by interface are below, beside the sign-off slacks of
 the same run for the same ports. The readback figures are estimates from
@@ -356,9 +357,9 @@ the block's timing views.
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
 GRAM           input  66 of 66   2.9 ns  +0.687 (gram_ready)     +0.116   +0.123 (gram_rdata[45]) +0.158
-GRAM           output 86 of 86   2.9 ns  +1.144 (gram_req)       +1.475   +0.372 (gram_wdata[24]) +0.297
+GRAM           output 86 of 86   2.9 ns  +1.141 (gram_req)       +1.472   +0.372 (gram_wdata[24]) +0.297
 line strobe    input  2 of 2     2.9 ns  +2.040 (line_first)     +1.488   +0.207 (line_strobe)    +0.229
-source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.279
+source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.280
 host           input  31 of 31   4.4 ns  +1.937 (host_pixel[26]) +1.698   +0.193 (host_valid)     +0.116
 host           output 1 of 1     4.4 ns  +2.420 (host_ready)     +2.636   +0.133 (host_ready)     +0.206
 APB            input  38 of 47   16.0 ns +18.173 (apb_paddr[0])  +17.834  +0.172 (apb_pwdata[14]) +0.098
@@ -384,7 +385,7 @@ Ports        Count Budget  Timed, slow Setup, slow           Timed, fast Hold, f
 ============ ===== ======= =========== ===================== =========== =======================
 scan input   21    10.0 ns 19          +37.217 (scan_in[2])  19          +0.187 (scan_in[17])
 scan output  19    10.0 ns 19          +36.833 (scan_out[0]) 19          +0.057 (scan_out[18])
-other input  149   10.0 ns 140         +33.504 (core_rst_n)  137         +0.123 (gram_rdata[45])
+other input  149   10.0 ns 140         +33.498 (core_rst_n)  137         +0.123 (gram_rdata[45])
 other output 365   10.0 ns 365         +36.780 (sd_data[91]) 365         +0.054 (apb_prdata[23])
 ============ ===== ======= =========== ===================== =========== =======================
 
@@ -406,7 +407,7 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the plan's cell count             162,380 cells against about 137,000, 14 SRAMs against
+Block larger than the plan's cell count             162,394 cells against about 137,000, 14 SRAMs against
                                                     18
 Top-level DRC without the kit's extra rules         the partition's ran with them
 RTL comparison of the top                           24 of 48,594 points on random cycles

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Superion-FBC mends the record buffer's bound after a
+write-back (design review row R-52) by a third ECO,
+``eco/03-record-buffer``, on release 1.4's routed top. All three
+configurations passed ``signoff run --release`` (SIGNOFF PASS:
+``scanout_partition`` 30 checks, ``superion_fbc`` 31, ``superion_fbc_eco``
+32), in the run record *Release 1.5: ECO 03, the record buffer after a
+write-back*.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Record buffer (R-52): the read-out against which the encoder's words are
+  judged falls to zero in the cycle in which the held record's write-back
+  ends, so a word of the record after next no longer goes into a slot of
+  the record held next before that record is sent.
+- The bench case ``record_switch`` (run ``gram_stall``), which fails on
+  release 1.4 and passes with the fix.
+- The ECO stage's patch writer takes ``--match-support``, which keeps a net
+  of the layout for a new net only where both read the same registers and
+  ports, and the stage takes ``TAP_SPAN``, which puts a new pin far from
+  its kept net behind a buffer beside that net. Both are off unless an
+  ECO's settings ask for them, and the databases of ECO 01 and ECO 02 are
+  rebuilt byte for byte.
+
+================================== ========================== ==========================
+Item                               Release 1.4                Release 1.5
+================================== ========================== ==========================
+ECOs                               ``eco/01-r46``,            ``eco/01-r46``,
+                                   ``eco/02-recompress``      ``eco/02-recompress``,
+                                                              ``eco/03-record-buffer``
+ECO goals (last ECO)               added 134, removed 73,     added 46, removed 32,
+                                   nets rerouted 385          nets rerouted 129; moved
+                                                              and resized 0 in both
+Hold, top after its ECOs           +0.034 ns                  +0.034 ns
+Cells as placed                    162,380                    162,394
+Power on the workload (estimate)   147.0 mW                   147.0 mW
+Mutants, top after its ECOs        26 of 30, 20 of 20 (25 of  26 of 30, 20 of 20 (25 of
+                                   30 in the ``--record``     30 in the ``--record``
+                                   run)                       run)
+Bench inside sign-off              36.0 s                     27.2 s
+================================== ========================== ==========================
+
+Open
+~~~~
+
+- The mutant draw of the top after its ECOs sits at its bar, 26 of 30 in
+  the release run and 25 in the ``--record`` run; the ``tool:`` row of
+  release 1.4 in ``signoff/pending`` still holds the bar open for such runs.
+- The case ``record_switch`` checks at the port that the switch came about,
+  but not that the waiting record was complete at it, and it hits the fault
+  at one start and seed (*Verification*, section Case of the record buffer
+  after a write-back).
+- With reads up to 40 cycles late while scanout runs, the bench reports
+  write-backs in the prefetch's zone and a ``STATUS.COPY`` that the port
+  does not show, on the RTL of release 1.4 and 1.5 alike. These reports
+  have not been traced.
+- No clean ``make signoff`` was run for this release.
+- The items of release 1.4 below that are not named here stay open.
+
 Release 1.4
 -----------
 

@@ -663,6 +663,54 @@ These cases have limits that no run covers:
 - The bench prints the first 50 errors of a run, which hides later failing
   lines of these runs on release 1.3.1.
 
+Case of the record buffer after a write-back
+--------------------------------------------
+
+The case ``record_switch`` belongs to the bench of the top after ECO 03 and
+stands in ``eco/03-record-buffer/bench.patch`` (design review row R-52). It
+is walked in ``gram_stall`` after ``read_latency`` and runs alone with
+``+test=record_switch``.
+
+The window of slices (0, 3) to (1, 12), from line 2 and 900 pixels wide on
+2 + 16 lines, starts with the strobes stopped after frame line 5 (the
+prefetch at panel line 3) and reads returned 1 to 40 cycles after their
+transfer, from a latency stream of the case's own seed. Records (0, 3) to
+(0, 10) must fill all eight spares. The strobes then run on from the same
+line 25 cycles later, so that records (0, 11) and (0, 12) go home while
+record (1, 3) waits complete behind them with every spare in use and the
+prefetch in row 1's zone. Every word written, to a spare or home, is
+compared with its own slice's record, the window must end with ``DONE``
+alone, and scanout checks every pixel of the frames after it. The case
+prints the cycle of the switch from the write home of (0, 12) to the
+waiting record, and, once that record is written, how many of its words
+below line 2 are its own and how many are the next record's. After the
+switch, reads return within 6 cycles again. Release 1.4 fails with 33
+errors, word 0 of record (1, 3) equal to record (1, 4)'s and lines 8 to 15
+of two frames wrong. The case adds about 1.2 s to the twelve runs.
+``+switch_stop`` and ``+switch_wait`` set the stop line and the wait.
+
+The case has limits that no run covers:
+
+- Whether the waiting record is complete when the write home ends is
+  decided in one cycle of the record buffer, by the latencies drawn, and the
+  port cannot show that cycle. The case fails when the port shows no switch
+  (a write home of a record whose first line is not 0 ends, while the next
+  record has a lower first line, has been sent all its host pixels, and is
+  held back by the spares and the zone), but not when the switch
+  comes with the record incomplete. On a grid of stop lines 2 to 6 and
+  waits of 0 to 450 cycles the port showed a switch in 20 of 20 runs, the
+  record was complete in 7 (seen with a probe of the record buffer that is
+  not in the bench), and release 1.4 failed in 3. The case hits the fault
+  at stop line 5 with waits of 0 to 50 and 200 cycles, so a change of timing
+  before the switch can move it off the fault.
+- With reads 1 to 40 cycles late while scanout runs, longer than the
+  window of this case, the bench reports a write-back that starts while the
+  prefetch fetches the line before the record's row, a write-back at the
+  strobe of the record's row, and ``STATUS.COPY`` read as 1 while the port
+  shows no copy, on the RTL of release 1.4 and of ECO 03 alike. These
+  reports have not been traced to the RTL or to the bench's checks, and the
+  case avoids them by returning to short latencies after the switch.
+
 Results
 -------
 

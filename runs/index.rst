@@ -42,4 +42,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``26-release-1.3.1-eco-form.rst``          top       sign-off  0 ns      0   +0.028 ns 0        0   6.951 mm² die
 ``27-release-1.4-recompress-eco.rst``      partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
 ``27-release-1.4-recompress-eco.rst``      top       sign-off  0 ns      0   +0.034 ns 0        0   6.951 mm² die
+``28-release-1.5-record-buffer-eco.rst``   partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
+``28-release-1.5-record-buffer-eco.rst``   top       sign-off  0 ns      0   +0.034 ns 0        0   6.951 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========

@@ -45,7 +45,7 @@ superion_fbc_eco,bench_narrow_window_4_px_per_kcycle,913
 superion_fbc_eco,bench_narrow_window_px_per_kcycle,1141
 superion_fbc_eco,bench_recompress_px_per_kcycle,1131
 superion_fbc_eco,bench_strobe_latency_cycles,16
-superion_fbc_eco,cell_area_um2,1.58078e+06
+superion_fbc_eco,cell_area_um2,1.58108e+06
 superion_fbc_eco,core_area_um2,6.90051e+06
 superion_fbc_eco,die_area_um2,6.95057e+06
 superion_fbc_eco,excepted_endpoints,23888
@@ -53,8 +53,8 @@ superion_fbc_eco,exceptions,20
 superion_fbc_eco,hold_slack_ns,0.034487
 superion_fbc_eco,max_delays_ns,54.4549
 superion_fbc_eco,period_ns,6.4549
-superion_fbc_eco,power_mw,146.97
+superion_fbc_eco,power_mw,146.975
 superion_fbc_eco,setup_slack_ns,0
-superion_fbc_eco,synth_cells,63032
+superion_fbc_eco,synth_cells,62962
 superion_fbc_eco,timed_endpoints,81884
-superion_fbc_eco,wire_length_um,4.36499e+06
+superion_fbc_eco,wire_length_um,4.37257e+06

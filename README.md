@@ -10,31 +10,32 @@ placed four times along the south edge, and the top `superion_fbc`.
 
 ![Routed top level: the four partitions (hatched) along the south, the top's six SRAMs (hatched) along the north and the top's logic between them, coloured by unit](runs/superion_fbc_routed.png)
 
-The ECOs on that top, with their new cells drawn enlarged: ECO 02's in red,
-ECO 01's in white and the 64 groups of the spare field in black:
+The ECOs on that top, with their new cells drawn enlarged: ECO 03's in blue,
+ECO 02's in red, ECO 01's in white and the 64 groups of the spare field in
+black:
 
-![The ECOs on the routed top: ECO 02's new cells in red in the west and along the north of the logic band, ECO 01's in white near the host FIFO in the north-west, spare groups in black over the logic band](runs/superion_fbc_eco.png)
+![The ECOs on the routed top: ECO 03's new cells in blue along the north of the logic band in the west, ECO 02's in red in the west and along the north of the logic band, ECO 01's in white near the host FIFO in the north-west, spare groups in black over the logic band](runs/superion_fbc_eco.png)
 
-**Status: release 1.4. All three configurations pass `signoff run --release`: `scanout_partition`, the frozen top `superion_fbc` and the top after its ECOs `superion_fbc_eco`, the released block being the first and the last.**
-Release 1.4 mends four faults of the recompress path (design review rows
-R-48 to R-51) by a second ECO on release 1.3.1's routed top: the record
-after next no longer overwrites a record still in the record buffer, a
-window that reaches below `ACTIVE_LINES` is refused, a host reset aborts a
-`START` that waits in the core, and the host reset reaches the engine only
-through a `core_clk` synchronizer. The top as released in 1.2 stays the
-frozen design: `rtl/`, `tb/`, `design.json` and the scripts that build the
-top are release 1.2's, and make builds it from them. Each fix since lives in
-`eco/` as an RTL patch and a bench patch with the ECO's design file and
-frozen table: `eco/01-r46` (release 1.3) and `eco/02-recompress` (release
-1.4), the second on the first's routed layout. Make applies the patches to
-a copy under `build/`, synthesizes the copy and runs each ECO stage in turn.
+**Status: release 1.5. All three configurations pass `signoff run --release`: `scanout_partition`, the frozen top `superion_fbc` and the top after its ECOs `superion_fbc_eco`, the released block being the first and the last.**
+Release 1.5 mends the record buffer's bound after a write-back (design
+review row R-52) by a third ECO on release 1.4's routed top: in the cycle
+after a write-back ends, a word of the record after next no longer goes
+into a slot of the next record before that record is sent. The top as
+released in 1.2 stays the frozen design: `rtl/`, `tb/`, `design.json` and
+the scripts that build the top are release 1.2's, and make builds it from
+them. Each fix since lives in `eco/` as an RTL patch and a bench patch with
+the ECO's design file and frozen table: `eco/01-r46` (release 1.3),
+`eco/02-recompress` (release 1.4) and `eco/03-record-buffer` (release 1.5),
+each on the routed layout of the one before. Make applies the patches to a
+copy under `build/`, synthesizes the copy and runs each ECO stage in turn.
 Three sign-off configurations stand: `scanout_partition`, `superion_fbc`
 (the frozen top, with release 1.2's bench) and `superion_fbc_eco` (the top
 after its ECOs, with its own `[frozen]` table and goals). The released block
 is `scanout_partition` and `superion_fbc_eco`. The figures below come from
-the sign-off runs of commit `519b7fa` and its successors up to the release
-commit, which change documents, `signoff/pending` and `runs/signoff.csv`
-only (run record *Release 1.4: ECO 02, four faults of the recompress path*),
+the sign-off runs and project checks of commit `e8a76fb` and its
+successors up to the release commit, which change documents,
+`signoff/pending` and `runs/` only (run
+record *Release 1.5: ECO 03, the record buffer after a write-back*),
 unless the last column names another source. The release notes are in
 [doc/release.rst](doc/release.rst).
 
@@ -51,60 +52,55 @@ unless the last column names another source. The release notes are in
 | Yield-rule check | zero at every level | zero on the partition and on the top after its ECOs | `make checks` (`flow/check_rules.py` on the final layouts) |
 | Utilization | 62% at both levels, within one point | 61.4% and 61.8% (spare field and ECOs included) | sign-off, `flow/check_floorplan.py` |
 | Outline | 3:1, within 7 mm2 | 4.79 x 1.45 mm, 6.95 mm2, 3.30:1, as in release 1.1 | sign-off |
-| Cells as placed | about 137,000 | 162,380 (4 x 19,703 + 83,568, of which 784 spare cells and ties); 161,525 for the frozen top | sign-off |
+| Cells as placed | about 137,000 | 162,394 (4 x 19,703 + 83,582, of which 784 spare cells and ties); 161,525 for the frozen top | sign-off |
 | SRAMs | 18 | 14 (one lane a partition) | run record *Trial synthesis and the choice of LANES* |
 | Scan shift, longest chain | within 10% of a partition chain | 1,297 flops at the top against 1,269 in a partition (1.022). The decoder history's latches and 3,000 flops of the encoder's pixel storage are not scanned | `make checks`, *Floorplan, power grid and clock plan*, section Scan |
 | Power on the workload (estimate) | | 147.0 mW (146.9 mW for the frozen top) | sign-off, typical corner |
 
-The goals of the last ECO (`eco/02-recompress`) on its frozen figures
-against ECO 01's routed layout, in `signoff/superion_fbc_eco.toml`:
+The goals of the last ECO (`eco/03-record-buffer`) on its frozen figures
+against ECO 02's routed layout, in `signoff/superion_fbc_eco.toml`:
 
 | Figure | Goal | Measured | Reason of the bound |
 |---|---|---|---|
 | `cells_moved` | at most 0 | 0 | the ECO places only new cells |
 | `cells_resized` | at most 0 | 0 | no start cell changes size |
-| `cells_added` | at most 134 | 134 | 126 gates of the patch (12 for the record buffer's new ready, 4 for the engine's start and abort, 109 for the window check, one tie), 2 synchronizer registers, 5 buffers on the new gates' longest nets and one on a full register net |
-| `cells_removed` | at most 73 | 73 | the gates of the old ready, window check and start cones that the patch leaves without loads |
-| `nets_rerouted` | at most 385 | 385 | the 261 nets that the stage routes and 124 neighbours that the detailed router moved |
+| `cells_added` | at most 46 | 46 | 34 gates of the patch for the seven read-out registers' new inputs, 6 buffers on the new gates' longest nets, 5 buffers for new pins more than 300 um from their kept nets, and one copy of a gate whose net is full |
+| `cells_removed` | at most 32 | 32 | the gates of the old read-out cones that the patch leaves without loads |
+| `nets_rerouted` | at most 129 | 129 | the 88 nets that the stage routes and 41 neighbours that the detailed router moved |
 
 ## Closed and open
 
 Closed:
-- The four faults of the recompress path, each with a test that fails on
-  release 1.3.1 and passes with `eco/02-recompress` (design review rows R-48
-  to R-51): `read_latency` in `gram_stall` (record (1, 8) overwritten by
-  record (1, 9)'s words: 40 errors, then none), `window_below_frame` in
-  `last_slice` (a window below `ACTIVE_LINES` started: 1125 errors, then
-  none), `reset_host_start` in `reset_host` (`BUSY` still 1 after a host
-  reset: 64 errors, then `ABORTED` after 7.8 `apb_clk` cycles), and `make
-  check-reset-paths` (128 `core_clk` inputs taking the host reset as data,
-  then none). All twelve runs pass on the patched copy with release 1.3.1's
-  figures.
-- The reset crossing waivers name the synchronizers that they reach, each
-  with its reason; the crossing check passes at both tops.
+- The record buffer's bound after a write-back (design review row R-52),
+  with `record_switch` in `gram_stall`, which fails on release 1.4 (word 0
+  of record (1, 3) at home equal to record (1, 4)'s: 33 errors) and passes
+  with `eco/03-record-buffer`. All twelve runs pass on the patched copy with
+  release 1.4's figures.
+- The four faults of the recompress path of release 1.3.1 (rows R-48 to
+  R-51), each with its test in `eco/02-recompress`, and the reset crossing
+  waivers, each naming the synchronizers that it reaches.
 - `signoff run --release`: SIGNOFF PASS for `scanout_partition` (30 checks),
   the frozen top `superion_fbc` (31) and `superion_fbc_eco` (32), with DRC,
   LVS, IR drop, power, gate-level simulation and the RTL comparison in
   `func` and `shift` at every corner, and for the ECO top `equiv` of the
   final netlist against the patched copy's, the frozen-layout check against
-  ECO 01's layout and the goals above. The partition's DRC ran with the
+  ECO 02's layout and the goals above. The partition's DRC ran with the
   kit's extra rules.
-- ECO 01's routed database is rebuilt byte for byte (DEF and netlist) with
-  the ECO stage of this release, which ECO 02 runs on.
-- The top-level testbench's twelve runs took 36.0 s inside the sign-off of
-  the top after its ECOs, within the bench's 40 s.
+- The routed databases of ECO 01 and ECO 02 are rebuilt byte for byte (DEF
+  and netlist) with the ECO stage of this release, which ECO 03 runs on.
+- The top-level testbench's twelve runs took 27.2 s inside the release
+  sign-off of the top after its ECOs, within the bench's 40 s.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The mutant draw of the top after its ECOs sits at its bar: 26 of 30 in
-  the plain and release runs, 25 in the `--record` run of the same build.
-  Mutants 2 and 14 change only what sign-off sets aside, but its analysis
-  of them ends within its time limit in some runs and not in others
-  (mutant 14, `staged_address` of the record buffer without its reset, in
-  none on this netlist; a model check of it had not ended after 900 CPU
-  seconds). The row `superion_fbc_eco:mutants:all` (a `tool:` row) holds the
-  bar open for runs in which both count as survivors; in the release run
-  sign-off noted that nothing failed under it. The control draw catches 20
-  of 20.
+  the release run, 25 in the `--record` run of the same build. Mutants 2
+  and 14 change only what sign-off sets aside, but its analysis of them
+  ends within its time limit in some runs and not in others (mutant 14,
+  `staged_address` of the record buffer without its reset, in none of this
+  release's runs). The row `superion_fbc_eco:mutants:all` (a `tool:` row)
+  holds the bar open for runs in which both count as survivors; in the
+  release run sign-off noted that nothing failed under it. The control draw
+  catches 20 of 20.
 - No clean `make signoff` has been run for this release; the three
   configurations were signed off one after another with `signoff run`.
 - The 137,000 cells and 18 SRAMs of the plan are not met; one lane a
@@ -113,21 +109,29 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   during an APB reset (design review row R-47); no run stops a clock. A fetch
   held across two `line_first` strobes is taken as a line of the newest
   frame, as in release 1.2.
-- The bench reaches the record buffer fault only at one start and seed, and
-  a second variant of that case (reads 1 to 8 cycles late with stalls) trips
-  the bench's own check of `SPARES` and `COPY`, which allows 16 cycles from a
-  decision to its first transfer, on the correct RTL (*Verification*, section
-  Cases of the recompress path faults).
+- The bench reaches each record buffer fault only at one start and seed.
+  `record_switch` checks at the port that its switch came about, but not
+  that the waiting record was complete then, so a change of timing can move
+  it off the fault. A variant of `read_latency` (reads 1 to 8 cycles late
+  with stalls) trips the bench's own check of `SPARES` and `COPY`, which
+  allows 16 cycles from a decision to its first transfer, on the correct RTL
+  (*Verification*, sections Cases of the recompress path faults and Case of
+  the record buffer after a write-back).
+- With reads up to 40 cycles late while scanout runs, the bench reports
+  write-backs in the prefetch's zone and a `STATUS.COPY` that the port does
+  not show, on the RTL of release 1.4 and 1.5 alike; these reports have not
+  been traced.
 - The ECO stage's patch writer matches logic on random patterns and misses a
   change that they cannot see; ECO 02 names the three registers of such a
-  change, and the sign-off `equiv` check proves every ECO's result.
+  change, ECO 03 takes kept nets only where they read the same registers
+  (`--match-support`), and the sign-off `equiv` check proves every ECO's
+  result.
 - The top's DRC ran without the kit's extra rules, as a release run does
   over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
-- CI has not been run on this release's commits before landing; its last
-  landing took 39 minutes, over the aim of about 30, and ECO 02 adds its
-  stage to CI's chain.
+- CI has not been run on this release's commits before landing; ECO 03 adds
+  its stage to CI's chain.
 
 ## Using the repository
 
@@ -163,7 +167,8 @@ folder of its own, `eco/NN-name`, numbered after the last, with:
    `build/eco/NN-name/src/` and any new case data listed;
 3. `settings.mk` with `FROZEN_REASON` (the reason of the frozen table's
    exceptions, without apostrophes), and as needed `PATCH_OPTIONS` for
-   `flow/eco_patch.py` (`--cut-points`, `--rebuild`), `BUFFER_SPAN` and a
+   `flow/eco_patch.py` (`--cut-points`, `--rebuild`, `--match-support`),
+   `BUFFER_SPAN`, `TAP_SPAN` and a
    spare field's `SPARE_COLUMNS` and `SPARE_ROWS` with its `spares.tcl`;
    and a `README.rst` of what it changes and why.
 
@@ -195,5 +200,5 @@ in [tools/README.rst](tools/README.rst).
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, outline budget, power grid, yield rules and clock plan |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [doc/release.rst](doc/release.rst) | release notes of releases 1.3, 1.2, 1.1 and 1.0 |
+| [doc/release.rst](doc/release.rst) | release notes of releases 1.0 to 1.5 |
 | [runs/index.rst](runs/index.rst) | the table of runs and their records |
