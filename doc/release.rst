@@ -60,7 +60,8 @@ Open
   write-backs in the prefetch's zone and a ``STATUS.COPY`` that the port
   does not show, on the RTL of release 1.4 and 1.5 alike. These reports
   have not been traced.
-- No clean ``make signoff`` was run for this release.
+- No clean ``make signoff`` was run for this release. CI passed on its
+  record commit (``6c352f2``) in a clean clone.
 - The items of release 1.4 below that are not named here stay open.
 
 Release 1.4

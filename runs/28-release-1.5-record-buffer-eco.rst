@@ -210,6 +210,13 @@ and the SRAMs' LEF files and the marks ``^eco_=#ffffff``,
 ``^spare_=#000000``, ``^eco02_=#ff0000`` and ``^eco03_=#0000ff``, in that
 order.
 
+CI
+--
+
+``.ci/run`` ran in a clean clone of commit ``6c352f2`` with an empty home
+folder and passed: 44 steps, 0 failed, in 20 minutes, with ECO 03's stage
+in the layout chain and the bench on the ECOs' copy (12 runs passed).
+
 Not run
 -------
 

@@ -90,6 +90,8 @@ Closed:
   and netlist) with the ECO stage of this release, which ECO 03 runs on.
 - The top-level testbench's twelve runs took 27.2 s inside the release
   sign-off of the top after its ECOs, within the bench's 40 s.
+- CI (`.ci/run`) passed on commit `6c352f2` in a clean clone with an empty
+  home folder: 44 steps, 0 failed, in 20 minutes, ECO 03's stage included.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The mutant draw of the top after its ECOs sits at its bar: 26 of 30 in
@@ -130,8 +132,6 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   over 10,000 cells.
 - Part of the top's RTL comparison rests on random cycles rather than a
   proof (*Verification*).
-- CI has not been run on this release's commits before landing; ECO 03 adds
-  its stage to CI's chain.
 
 ## Using the repository
 
