@@ -419,7 +419,9 @@ hand-off views. The ECO stage does this:
 
 The stage runs again only when the content of its inputs changes. ``make
 eco-paths`` times the paths into and out of each register that the last ECO
-changed at the slow and fast corners from a sign-off run's parasitics.
+changed at the slow and fast corners from a sign-off run's parasitics. It
+looks up registers of the host FIFO only (those of ECO 01) and lists every
+other register as absent, as it does for the seven registers of ECO 03.
 
 The second ECO's patches are applied on top of the first ECO's, its stage
 starts from the first ECO's routed database, and its ``frozen.toml`` is

@@ -224,5 +224,8 @@ Not run
   off one at a time with ``signoff run`` on one build.
 - The reports of the four-window variant above were not traced to the RTL
   or to the bench.
+- ``make eco-paths`` listed all seven ``passed`` registers as absent, since
+  it looks up registers of the host FIFO only, so the paths through them
+  were timed only by sign-off's ``slack`` check and the flat timing check.
 - The first form of the mend and the stage's run without the two options
   were judged in the sign-off's partial runs named above, not in full.

@@ -146,7 +146,7 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
 | `make equiv-<level>`, `make equiv-final-<level>` | equivalence of the synthesized and routed netlists; `<level>` may also be `superion_fbc_eco` |
 | `make checks` | the project's own checks on the partition and the top after its ECOs, the yield rules and the host reset paths included |
 | `make signoff` | every level and ECO from a clean checkout to GDS, sign-off of `scanout_partition`, `superion_fbc` and `superion_fbc_eco` one after another, then the checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make eco-paths` | slack of the paths through the registers that the last ECO changed, at the slow and fast corners |
+| `make eco-paths` | slack of the paths through the registers that the last ECO changed, at the slow and fast corners; it finds only registers of the host FIFO and lists the others as absent |
 | `make eco-frozen-<eco>` | take a reviewed list of frozen exceptions into `eco/<eco>/frozen.toml` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the released block: the partition and the top after its last ECO |
 | `make handoff-readback` | reads the hand-off views back with the open tools |
