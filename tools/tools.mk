@@ -11,7 +11,7 @@ SYNTH_WORK := build/constraints
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 REFERENCE_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-design_json = $(if $(filter superion_fbc_eco,$(1)),eco/$(ECO_LAST)/design.json,$(if $(filter superion_fbc,$(1)),design.json,designs/$(1).json))
+design_json = $(if $(filter superion_fbc,$(1)),design.json,designs/$(1).json)
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
 
 .PHONY: synth equiv $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
@@ -28,20 +28,16 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	@echo "== wrote build/$*/synth.v"
 
 # Equivalence
-# superion_fbc_eco is the top after its last ECO (flow/eco.mk): the module
-# superion_fbc from the patched copy, whose netlists lie in that ECO's folder.
-EQUIV_LEVELS := $(LEVELS) superion_fbc_eco
-equiv_module = $(if $(filter superion_fbc_eco,$(1)),superion_fbc,$(1))
-equiv_work = $(if $(filter superion_fbc_eco,$(1)),build/eco/$(ECO_LAST)/synth,$(SYNTH_WORK)/$(1))
-equiv_netlist = $(if $(filter superion_fbc_eco,$(1)),build/eco/$(ECO_LAST),build/$(1))/$(2).v
+EQUIV_LEVELS := $(LEVELS)
+equiv_module = $(1)
+equiv_work = $(SYNTH_WORK)/$(1)
+equiv_netlist = build/$(1)/$(2).v
 
 # The flat top did not decide within an hour, so synthesis keeps the decoder
 # lane as a module and each piece is proved alone: the lane, the top with the
 # lane and the partitions as boxes, and the flat netlist against the kept one.
 EQUIV_UNITS_superion_fbc := decoder_lane
 EQUIV_BOXES_superion_fbc := scanout_partition
-EQUIV_UNITS_superion_fbc_eco := $(EQUIV_UNITS_superion_fbc)
-EQUIV_BOXES_superion_fbc_eco := $(EQUIV_BOXES_superion_fbc)
 EQUIV_PROVE = EQUIV="$(EQUIV)" tools/equiv/prove.sh
 EQUIV_NETLIST := python3 tools/equiv/netlist.py
 equiv_ref = $(SYNTH) ref $(addprefix --lib ,$(REFERENCE_LIBS)) --top $(1) $(2) $(call design_files,$(3))
@@ -86,9 +82,8 @@ equiv-final-scanout_partition:
 	@echo "== the final scanout_partition is equivalent to its RTL"
 
 # The top's routed netlist is proved against the kept netlist, which
-# equiv-superion_fbc proves against the RTL; after an ECO, its routed netlist
-# against its own kept netlist, which equiv-superion_fbc_eco proves.
-$(addprefix equiv-final-,superion_fbc superion_fbc_eco): equiv-final-%:
+# equiv-superion_fbc proves against the RTL.
+equiv-final-superion_fbc: equiv-final-%:
 	@echo "== equivalence of the final $*"
 	rm -rf $(call equiv_work,$*)/equiv_final
 	mkdir -p $(call equiv_work,$*)/equiv_final/in
