@@ -102,7 +102,12 @@
       "tests/cases/reset_copy",
       "tests/cases/reset_apb_start",
       "tests/cases/reset_flush",
-      "tests/cases/scan_off"
+      "tests/cases/reset_last_pixel",
+      "tests/cases/scan_off",
+      "tests/cases/read_latency",
+      "tests/cases/window_below_frame",
+      "tests/cases/reset_host_start",
+      "tests/cases/record_switch"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -238,7 +238,7 @@ module apb_registers (
                     && (window_height != 12'd0)
                     && (quotient[17:13] == 5'd0)
                     && (window_right <= 12'd1440)
-                    && (window_bottom <= 14'd3200);
+                    && (window_bottom <= 14'(active_lines));
 
   // status events from the core
   logic done_event;

@@ -9,7 +9,6 @@ module host_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_mode,
-  input  logic        flush,
   output logic        flushing,
   output logic        writer_up,
   output logic        pixel_valid,
@@ -33,7 +32,11 @@ module host_fifo (
   // Each side is held in reset while either side is in reset. The other
   // side's reset arrives asynchronously and is released on this side's
   // clock, and scan_mode bypasses the combination like reset_sync does.
+  // The host reset is caught by a sync_cell that it clears, and reaches the
+  // read side and the engine through a second one, so that they see it
+  // assert on a core_clk edge too.
   logic core_up_host;
+  logic host_up_caught;
   logic write_rst_n;
   logic read_rst_n;
 
@@ -44,10 +47,17 @@ module host_fifo (
     .q     (core_up_host)
   );
 
-  sync_cell u_host_reset_sync (
+  sync_cell u_host_reset_catch (
     .clk   (core_clk),
     .rst_n (host_rst_n),
     .d     (1'b1),
+    .q     (host_up_caught)
+  );
+
+  sync_cell u_host_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (host_up_caught),
     .q     (writer_up)
   );
 
@@ -59,7 +69,7 @@ module host_fifo (
   // before the APB domain's own synchronizer, so that host_ready returns as
   // soon after the last reset as after a host or core reset. The APB reset
   // only closes the write side: the FIFO keeps its pointers, and the core
-  // empties it through the flush that the reset's window abort starts.
+  // empties it through the flush that the close of the write side starts.
   logic apb_up_host;
   logic ready_rst_n;
 
@@ -143,6 +153,21 @@ module host_fifo (
     staged_pixel <= host_pixel;
   end
 
+  // The write side closes for an APB reset once host_ready is low for it and
+  // the last pixel taken has stepped the write pointer. The close is
+  // registered one host cycle after that step and crosses like the pointer,
+  // so the core sees the final pointer no later than the close, and it falls
+  // a host cycle before host_ready can take a pixel of the next window.
+  logic write_closed;
+
+  always_ff @(posedge host_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_closed <= 1'b0;
+    end else begin
+      write_closed <= !apb_up_host && !staged;
+    end
+  end
+
   // storage
   logic        read_enable;
   logic [8:0]  read_pointer;
@@ -177,6 +202,31 @@ module host_fifo (
       .q     (read_gray_host[i])
     );
   end
+
+  // The flush that empties the FIFO at an APB reset starts when the core
+  // sees the write side close, and takes the write pointer of that cycle as
+  // its target: every pixel taken before the reset and none taken after it
+  // (design review row R-46).
+  logic        closed_core;
+  logic        closed_core_delayed;
+  logic        flush;
+
+  sync_cell u_closed_sync (
+    .clk   (core_clk),
+    .rst_n (read_rst_n),
+    .d     (write_closed),
+    .q     (closed_core)
+  );
+
+  always_ff @(posedge core_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      closed_core_delayed <= 1'b0;
+    end else begin
+      closed_core_delayed <= closed_core;
+    end
+  end
+
+  assign flush = closed_core && !closed_core_delayed;
 
   // read side
   logic [8:0]  write_pointer_core;

@@ -97,12 +97,17 @@ module recompress_engine (
 
   // A start waits here while an aborted window drains, and until scanout
   // takes a new GRAM_BASE at line_first, so that both address one frame.
+  // A host reset aborts a start that waits or arrives, and reports it. A
+  // start that begins during the host reset ends as an aborted window.
+  logic   start_cancel;
+
   assign begin_window = (state == IDLE) && (win_start || start_pending) && !win_abort && (frame_gram_base == cfg_gram_base);
+  assign start_cancel = (win_start || start_pending) && !win_abort && !writer_up && !begin_window;
 
   always_ff @(posedge core_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       start_pending <= 1'b0;
-    end else if (begin_window || win_abort) begin
+    end else if (begin_window || win_abort || start_cancel) begin
       start_pending <= 1'b0;
     end else if (win_start) begin
       start_pending <= 1'b1;
@@ -114,7 +119,6 @@ module recompress_engine (
   logic        host_pixel_ready;
   logic [29:0] host_pixel_data;
   logic        writer_up;
-  logic        host_flush;
   logic        host_flushing;
 
   host_fifo u_host_fifo (
@@ -127,7 +131,6 @@ module recompress_engine (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .scan_mode   (scan_mode),
-    .flush       (host_flush),
     .flushing    (host_flushing),
     .writer_up   (writer_up),
     .pixel_valid (host_pixel_valid),
@@ -505,12 +508,14 @@ module recompress_engine (
 
   // record buffer: a record is complete once its last word is stored
   logic       record_held;
+  logic       record_held_next;
   logic [1:0] writeback_index;
   logic       word_blocked;
   logic       word_stored;
   logic [6:0] stored_words;
   logic [6:0] record_words;
   logic       send_start;
+  logic       writeback_done;
   logic       out_valid;
   logic       out_next_valid;
   logic       out_ready;
@@ -518,6 +523,7 @@ module recompress_engine (
 
   assign writeback_index = writeback_slice[1:0];
   assign record_held = (writeback_slice != stored_slice);
+  assign record_held_next = (3'(stored_slice - writeback_slice) > 3'd1);
   assign record_words = 7'd112 - 7'(slice_first_line[stored_slice[1:0]]) * 7'd14;
 
   record_buffer u_record_buffer (
@@ -533,6 +539,8 @@ module recompress_engine (
     .word_blocked    (word_blocked),
     .word_stored     (word_stored),
     .held            (record_held),
+    .held_next       (record_held_next),
+    .held_written    (writeback_done),
     .held_first_line (slice_first_line[writeback_index]),
     .send_start      (send_start),
     .out_valid       (out_valid),
@@ -614,7 +622,6 @@ module recompress_engine (
   logic        write_active;
   logic        write_to_spare;
   logic [19:0] writeback_base;
-  logic        writeback_done;
   logic [6:0]  writeback_position;
   logic        last_written;
   logic        window_done;
@@ -1028,9 +1035,9 @@ module recompress_engine (
   assign abort_request = win_abort || !writer_up;
   assign dropping = (state == DRAIN);
 
-  // Empty the host FIFO at the APB reset itself, so that pixels that the
-  // host sends for the next window while the drain runs are kept.
-  assign host_flush = win_abort;
+  // The host FIFO empties itself at an APB reset, when its write side has
+  // closed, so that pixels that the host sends for the next window while the
+  // drain runs are kept. The settle count below outlasts the close's crossing.
   assign drained = !write_active && !rc_req && (reads_outstanding == 5'd0) && spares_empty;
   assign lane_reset_next = ((state == DRAIN) && drained) || (state == CLEAN);
 
@@ -1090,6 +1097,10 @@ module recompress_engine (
 
         default: state <= IDLE;
       endcase
+
+      if (start_cancel) begin
+        win_aborted <= 1'b1;
+      end
     end
   end
 

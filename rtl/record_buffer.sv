@@ -12,6 +12,8 @@ module record_buffer (
   output logic        word_blocked,
   output logic        word_stored,
   input  logic        held,
+  input  logic        held_next,
+  input  logic        held_written,
   input  logic [2:0]  held_first_line,
   input  logic        send_start,
   output logic        out_valid,
@@ -74,8 +76,11 @@ module record_buffer (
   end
 
   // write side: the encoder's word goes into its slot in two halves
+  // A word may pass the read-out of the held record only while that record
+  // is the one unsent record. A second complete record sits in the slots
+  // behind it, so the encoder waits until the first has gone out.
   assign word_position = position_of(word_line, word_index);
-  assign word_free = !held || (word_position < passed);
+  assign word_free = !held || (!held_next && (word_position < passed));
   assign word_ready = !staged && word_free;
   assign word_blocked = word_valid && !word_free;
 
@@ -149,6 +154,8 @@ module record_buffer (
   end
 
   // Sending is not cleared by clear: a write-back under way always finishes.
+  // The read-out falls to zero as the held record's write-back ends, since
+  // the record held next has had no word read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
@@ -167,7 +174,7 @@ module record_buffer (
         send_index <= 4'd0;
         send_half <= 1'b0;
         passed <= position_of(held_first_line, 4'd0);
-      end else if (!held) begin
+      end else if (!held || held_written) begin
         passed <= 7'd0;
       end else if (!sending && !read_issue) begin
         passed <= position_of(held_first_line, 4'd0);

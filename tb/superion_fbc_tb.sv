@@ -175,6 +175,11 @@ module superion_fbc_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // time of the last core edge, for resets placed against the core clock
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
   // line strobes
   bit strobes_on = 1'b0;
   int strobe_countdown = 0;
@@ -278,6 +283,7 @@ module superion_fbc_tb;
       torn_line[s] = 0;
       write_is_copy[s] = 1'b0;
       record_started[s] = 1'b0;
+      engine_slice_reads[s] = 0;
       spare_dropped[s] = 1'b0;
       slice_spare[s] = -1;
       touches[s] = 0;
@@ -1776,6 +1782,658 @@ module superion_fbc_tb;
     whole_frame_after(frames_before);
   endtask
 
+  // APB reset that falls a set time after a host edge that took a pixel of
+  // the running window, once for each offset. The edge is the first one at
+  // which the next core edge comes 0.1 to 0.5 ns after the reset, the
+  // soonest that the core can see it. The window after each reset must take
+  // the host's pixels from its first one, which its record shows.
+  task automatic run_reset_last_pixel();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic error;
+    real offsets [6];
+    realtime edge_time;
+    realtime reset_time;
+    realtime core_edge;
+    int window;
+    int taken;
+    int edges;
+    bit took;
+    offsets = '{0.2, 0.6, 1.0, 1.3, 3.2, 7.6};
+    if (window_count != 2 * $size(offsets)) fail($sformatf("case: %0d windows for %0d offsets", window_count, $size(offsets)));
+    configure();
+    foreach (offsets[k]) begin
+      window = 2 * k;
+
+      // start the window to abort, host without gaps
+      host_follows_window(window);
+      u_host.gap_percent = 0;
+      start_window(window);
+      while (u_host.next_index < window_field(window, 6) + 16) @(posedge host_clk);
+
+      // find the host edge
+      taken = u_host.next_index;
+      edges = 0;
+      do begin
+        @(posedge host_clk);
+        edge_time = $realtime;
+        #0.1;
+        took = u_host.next_index > taken;
+        taken = u_host.next_index;
+        reset_time = edge_time + offsets[k];
+        core_edge = core_edge_time;
+        while (core_edge <= reset_time) core_edge += core_period;
+        edges++;
+      end while (!(took && core_edge - reset_time >= 0.1 && core_edge - reset_time < 0.5) && edges < 200);
+      if (edges >= 200) fail($sformatf("no host edge took a pixel with the core edge in place for offset %0.1f ns", offsets[k]));
+
+      // APB reset at the offset, host moved to the next window
+      #(offsets[k] - 0.1);
+      apb_rst_n = 1'b0;
+      abort_window();
+      window_clear = 1'b1;
+      for_window_slices(window, 1'b1);
+      host_follows_window(window + 1);
+      note($sformatf("APB reset %0.1f ns after the host edge that took pixel %0d, next core edge %0.2f ns later",
+                     offsets[k], taken - 1, core_edge - reset_time));
+      repeat (4) @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      apb_release_cycle = cycle;
+      u_apb.transfer(1'b0, ID_ADDR, 32'h0, data, error, 1'b1);
+      wait_idle(status);
+      check_aborted_slices(window);
+
+      // next window, its first pixel offered as soon as host_ready rises
+      configure();
+      clear_status(32'h3e);
+      start_window(window + 1);
+      finish_window(window + 1);
+    end
+  endtask
+
+  // Runs of the recompress path's record buffer, fit check and host reset
+
+  // Start the strobes again from line_first, for 'frames' frames.
+  task automatic restart_strobes(input int frames);
+    generator_frame_target = generator_frames + frames;
+    generator_line = 0;
+    strobe_countdown = 0;
+    strobes_on = 1'b1;
+    note($sformatf("strobes on again from line_first for %0d frames", frames));
+  endtask
+
+  // Follow the write home of the last record of a slice row, the read of the
+  // record after next, and the next record's spare.
+  longint slow_write_start = -1;
+  longint slow_write_end = -1;
+  int after_reads_at_end = -1;
+  longint next_spare_cycle = -1;
+  bit following = 1'b0;
+
+  task automatic follow_slow_write(input int slow, input int next, input int after);
+    bit seen;
+    seen = 1'b0;
+    slow_write_start = -1;
+    slow_write_end = -1;
+    after_reads_at_end = -1;
+    next_spare_cycle = -1;
+    while (following && next_spare_cycle < 0) begin
+      @(posedge core_clk);
+      #0.5;
+      if (!seen && write_position[slow] >= 0 && !write_is_copy[slow]) begin
+        seen = 1'b1;
+        slow_write_start = write_start_cycle[slow];
+      end
+      if (seen && slow_write_end < 0 && write_position[slow] < 0) begin
+        slow_write_end = cycle;
+        after_reads_at_end = engine_slice_reads[after];
+      end
+      if (slow_write_end >= 0 && slice_spare[next] >= 0) next_spare_cycle = cycle;
+    end
+  endtask
+
+  // Wait until the port shows every record of the running window home and
+  // no spare in use, and then for the levels behind STATUS to follow.
+  task automatic wait_window_home();
+    longint limit;
+    limit = cycle + 4 * LINE_PERIOD * frame_lines;
+    while ((finish_order.size() > 0 || spares_in_use > 0 || home_write_active() || spare_write_active()) && cycle < limit)
+      @(posedge core_clk);
+    core_cycles(64 + level_lag);
+  endtask
+
+  // A window of two slice rows while reads return 1 to 40 cycles after
+  // their transfer. The start lets the last record of the first row go home
+  // just after the prefetch has left that row's zone, so that its write
+  // waits behind the prefetch and the engine's reads while the next row's
+  // first record is encoded, and that record then goes to a spare. Every
+  // word written, home or to a spare, is checked against the model's record
+  // of its slice. The strobes stop after one frame, so that the copies of
+  // both rows can run at once.
+  //
+  // Whether the encoder gets a record ahead depends on the latencies drawn,
+  // so the start (+start_offset, in cycles from the prefetch's entry into
+  // the zone of the second row) was chosen with the case's seed, which also
+  // seeds the latencies. The checks at the end hold whenever that can happen.
+  //
+  // The latencies put every line behind, so the prefetch takes most cycles
+  // and a spare's first word can reach the port long after the record is
+  // decided. STATUS is therefore read once the port shows the window home,
+  // because the level checks allow the decision only 16 cycles of lead.
+  task automatic run_read_latency();
+    int offset;
+    int row;
+    int slow;
+    int next;
+    int after;
+    longint entry;
+    offset = -3018;
+    void'($value$plusargs("start_offset=%d", offset));
+    require_spares();
+    stall_run = 1'b1;
+    u_sd.stall_tolerant = 1'b1;
+    u_gram.latency_state = seed;
+    u_gram.latency_min = 1;
+    u_gram.latency_max = 40;
+    note("GRAM: reads return 1 to 40 cycles after their transfer, gram_ready high");
+    configure();
+    arm_scanout();
+    start_strobes(1);
+    wait (first_strobe_cycle >= 0);
+
+    // Find the slices of the row change
+    row = window_field(0, 5) / 8;
+    slow = 16 * row + (window_field(0, 4) + window_field(0, 2) - 1) / 90;
+    next = 16 * (row + 1) + window_field(0, 4) / 90;
+    after = next + 1;
+
+    // Start before the prefetch enters the zone of the second row
+    host_follows_window(0);
+    u_host.gap_percent = 0;
+    entry = zone_entry(row + 1, 10 - offset);
+    start_window_at(0, entry + offset);
+    following = 1'b1;
+    fork
+      follow_slow_write(slow, next, after);
+    join_none
+    wait_window_home();
+    finish_window(0);
+    following = 1'b0;
+
+    // Check the row change: the decoder must have begun the record after
+    // next before the write ended, or the encoder cannot have begun it.
+    if (slow_write_end < 0) begin
+      fail($sformatf("slice (%0d, %0d) did not go home directly", slow / 16, slow % 16));
+    end else begin
+      note($sformatf("slice (%0d, %0d) written home from cycle %0d to %0d, %0d cycles after the prefetch entered the zone of row %0d, %0d words of slice (%0d, %0d) read by then",
+                     slow / 16, slow % 16, slow_write_start, slow_write_end, slow_write_start - entry, row + 1, after_reads_at_end, after / 16, after % 16));
+      if (next_spare_cycle < 0) fail($sformatf("slice (%0d, %0d) did not go to a spare after it", next / 16, next % 16));
+      if (after_reads_at_end == 0)
+        fail($sformatf("no word of slice (%0d, %0d) read during the write of slice (%0d, %0d), the record after next was not begun",
+                       after / 16, after % 16, slow / 16, slow % 16));
+    end
+    u_gram.latency_max = 6;
+    u_gram.latency_state = 0;
+    stop_strobes_after_frame();
+  endtask
+
+  // Windows over two slice rows, the first from a line below the top of row
+  // 0, each started with the strobes stopped in the zone of row 0 and reads
+  // returning 1 to 40 cycles after their transfer. The first records of row
+  // 0 fill every spare and the next one waits. Once the strobes run on, the
+  // last records of row 0 go home while the prefetch is in the zone of row 1
+  // and the spares are still in use, so the first record of row 1 waits
+  // complete in the record buffer behind the last one of row 0. When that
+  // write home ends, the record buffer must not take a word of the record
+  // after it into a line slot that the waiting record has not sent. Every
+  // word written, home or to a spare, is checked against the model's record
+  // of its slice.
+  //
+  // Whether the waiting record is complete when that write ends is decided
+  // in one cycle of the record buffer, by the latencies drawn. The case's
+  // seed seeds them, and the stop line and the wait before the strobes run
+  // on (+switch_stop, +switch_wait) were chosen with it. The port cannot
+  // show that cycle, so the case fails only when the port shows no switch
+  // at all: the end of a write home of a record whose first line is below
+  // the top of its slice, while the next record starts higher, has been
+  // sent every host pixel, as has the first line of the record after it,
+  // and is kept from starting by the spares and the zone.
+  int switches = 0;
+  int window_switches = 0;
+  int window_slices [$];
+
+  // Host pixel after the last one of a slice of the window
+  function automatic int host_end(input int window, input int slice);
+    int x1;
+    int y1;
+    int x2;
+    int y2;
+    int index;
+    x1 = window_field(window, 4);
+    y1 = window_field(window, 5);
+    x2 = x1 + window_field(window, 2);
+    y2 = y1 + window_field(window, 3);
+    index = window_field(window, 6);
+    for (int r = y1 / 8; r <= (y2 - 1) / 8; r++) begin
+      for (int c = x1 / 90; c <= (x2 - 1) / 90; c++) begin
+        index += (((y2 < 8 * r + 8) ? y2 : 8 * r + 8) - ((y1 > 8 * r) ? y1 : 8 * r)) * window_columns(window, c);
+        if (16 * r + c == slice) return index;
+      end
+    end
+    return index;
+  endfunction
+
+  // Pixels of the window in each line of a slice column
+  function automatic int window_columns(input int window, input int column);
+    int x1;
+    int x2;
+    x1 = window_field(window, 4);
+    x2 = x1 + window_field(window, 2);
+    return ((x2 < 90 * column + 90) ? x2 : 90 * column + 90) - ((x1 > 90 * column) ? x1 : 90 * column);
+  endfunction
+
+  // Slice of the running window that is written home now, or -1
+  function automatic int home_slice();
+    foreach (window_slices[i]) begin
+      if (write_position[window_slices[i]] >= 0 && !write_is_copy[window_slices[i]]) return window_slices[i];
+    end
+    return -1;
+  endfunction
+
+  // Note each switch. Reads return within 6 cycles again after the first,
+  // so that every line is on time for the rest of the window.
+  task automatic follow_record_switch(input int window);
+    int home;
+    int held;
+    int after;
+    int home_line;
+    int held_line;
+    bit sent;
+    longint ended;
+    home = -1;
+    while (following) begin
+      @(posedge core_clk);
+      #0.5;
+      if (home >= 0 && write_position[home] < 0) begin
+        ended = cycle;
+        held = (finish_order.size() > 0) ? finish_order[0] : -1;
+        after = (finish_order.size() > 1) ? finish_order[1] : -1;
+        home_line = int'(first_line[stored_version[home]]);
+        held_line = (held >= 0) ? int'(first_line[stored_version[held] + 1]) : 8;
+        sent = after >= 0 && u_host.next_index >= host_end(window, held) + window_columns(window, after % 16);
+        if (sent && held_line < home_line && spares_in_use == SPARE_SLOTS && u_gram.row_in_zone(held / 16)) begin
+          core_cycles(4);
+          #0.5;
+          if (!record_started[held] && spares_in_use == SPARE_SLOTS && u_gram.row_in_zone(held / 16)) begin
+            switches++;
+            window_switches++;
+            note($sformatf("record switch at cycle %0d: slice (%0d, %0d) written home from line %0d, slice (%0d, %0d) from line %0d waits with %0d spares in use and the prefetch at panel line %0d, slice (%0d, %0d) next, host pixel %0d sent",
+                           ended, home / 16, home % 16, home_line, held / 16, held % 16, held_line, spares_in_use, fetch_line_now,
+                           after / 16, after % 16, u_host.next_index));
+            u_gram.latency_max = 6;
+            fork
+              report_held_words(held, after, held_line, home_line);
+            join_none
+          end
+        end
+        home = -1;
+      end
+      if (home < 0) home = home_slice();
+    end
+  endtask
+
+  // Once the waiting record is written, tell whose words lie in its slots
+  // below the first line of the record before it.
+  task automatic report_held_words(input int held, input int after, input int held_line, input int home_line);
+    int version;
+    int after_version;
+    int spare;
+    int address;
+    int own;
+    int taken;
+    int first_taken;
+    longint limit;
+    version = stored_version[held] + 1;
+    after_version = stored_version[after] + 1;
+    limit = cycle + 4 * LINE_PERIOD * frame_lines;
+    while (!record_started[held] && cycle < limit) @(posedge core_clk);
+    spare = slice_spare[held];
+    while (((spare >= 0) ? spare_write_position[spare] < RECORD_WORDS : write_position[held] >= 0) && cycle < limit) begin
+      @(posedge core_clk);
+      #0.5;
+    end
+    if (cycle >= limit) return;
+    address = (spare >= 0) ? spare_base + spare * RECORD_WORDS : gram_base + held * RECORD_WORDS;
+    own = 0;
+    taken = 0;
+    first_taken = -1;
+    for (int w = SLOT_WORDS * held_line; w < SLOT_WORDS * home_line; w++) begin
+      if (gram[address + w] === records[version * RECORD_WORDS + w]) begin
+        own++;
+      end else if (gram[address + w] === records[after_version * RECORD_WORDS + w]) begin
+        taken++;
+        if (first_taken < 0) first_taken = w;
+      end
+    end
+    note($sformatf("slice (%0d, %0d) written %s by cycle %0d: of its words %0d to %0d, %0d are its own and %0d are the words of slice (%0d, %0d)%s",
+                   held / 16, held % 16, (spare >= 0) ? $sformatf("to spare %0d", spare) : "home", cycle,
+                   SLOT_WORDS * held_line, SLOT_WORDS * home_line - 1, own, taken, after / 16, after % 16,
+                   (first_taken >= 0) ? $sformatf(", the first at word %0d", first_taken) : ""));
+  endtask
+
+  task automatic run_record_switch();
+    int stop_line;
+    int resume_wait;
+    longint limit;
+    stop_line = 5;
+    resume_wait = 25;
+    void'($value$plusargs("switch_stop=%d", stop_line));
+    void'($value$plusargs("switch_wait=%d", resume_wait));
+    require_spares();
+    stall_run = 1'b1;
+    u_sd.stall_tolerant = 1'b1;
+    u_gram.latency_state = seed;
+    u_gram.latency_min = 1;
+    switches = 0;
+    configure();
+    arm_scanout();
+    start_strobes(1000);
+    wait (first_strobe_cycle >= 0);
+
+    for (int w = 0; w < window_count; w++) begin
+      u_gram.latency_max = 40;
+      note("GRAM: reads return 1 to 40 cycles after their transfer, gram_ready high");
+
+      // Stop the strobes in the zone of row 0
+      do begin
+        @(posedge core_clk);
+        #0.5;
+      end while (!(line_strobe === 1'b1 && generator_line == stop_line + 1));
+      strobes_on = 1'b0;
+      note($sformatf("strobes stopped after frame line %0d, the prefetch fetches panel line %0d", stop_line, fetch_line_now));
+
+      // Fill the spares
+      host_follows_window(w);
+      u_host.gap_percent = 0;
+      start_window(w);
+      window_slices = finish_order;
+      limit = cycle + 16 * LINE_PERIOD * frame_lines;
+      while (spares_in_use < SPARE_SLOTS && cycle < limit) @(posedge core_clk);
+      if (spares_in_use < SPARE_SLOTS)
+        fail($sformatf("window %0d put %0d records into spares with the strobes stopped, expected %0d", w, spares_in_use, SPARE_SLOTS));
+      else
+        note($sformatf("every spare in use %0d cycles after the start of window %0d", cycle - window_start_cycle[w], w));
+      core_cycles(resume_wait);
+
+      // Run the strobes on from the same line
+      strobes_on = 1'b1;
+      note($sformatf("strobes on again %0d cycles later", resume_wait));
+      window_switches = 0;
+      following = 1'b1;
+      fork
+        follow_record_switch(w);
+      join_none
+      wait_window_home();
+      finish_window(w);
+      following = 1'b0;
+      note($sformatf("window %0d made %0d record switches", w, window_switches));
+    end
+    u_gram.latency_max = 6;
+    u_gram.latency_state = 0;
+    if (switches == 0)
+      fail("no record switch: no write home ended with the next record sent and held back by the spares and the zone of its row");
+    stop_strobes_after_frame();
+  endtask
+
+  // Windows that reach below ACTIVE_LINES, started with the strobes stopped
+  // in the zone of the frame's last slice row and the spares right after the
+  // frame, while the host sends pixels. Each START must be refused with
+  // WIN_ERROR and without BUSY, nothing may touch the frame memory until the
+  // strobes run again, and the frame must keep its records.
+  task automatic run_window_below_frame();
+    int starts [3];
+    int widths [3];
+    int heights [3];
+    logic [31:0] status;
+    int reads_before;
+    int writes_before;
+    int spare_top;
+    int errors_before;
+    int accepted_before;
+    bit busy_seen;
+    string name;
+    starts = '{1440 * 8, 1440 * 9 + 400, 1440 * 16};
+    widths = '{720, 90, 90};
+    heights = '{16, 8, 8};
+    require_spares();
+    errors_before = errors;
+    configure();
+
+    // Put the spares right after the frame's records
+    spare_top = gram_base + slice_count * RECORD_WORDS;
+    u_apb.write(SPARE_BASE_ADDR, spare_top);
+    spare_base = spare_top;
+    arm_scanout();
+    start_strobes(1);
+
+    // Stop the strobes in the zone of the last slice row
+    wait (generator_line == blank_lines + 11);
+    strobes_on = 1'b0;
+    core_cycles(LINE_PERIOD);
+    note($sformatf("strobes stopped after frame line %0d, the prefetch fetched panel line %0d", blank_lines + 10, fetch_line_now));
+    reads_before = u_gram.reads;
+    writes_before = u_gram.writes;
+
+    // Send pixels for the first window
+    for (int i = 0; i < widths[0] * heights[0]; i++) host_pixels[i] = 30'($urandom);
+    u_host.skip_to(0);
+    u_host.gap_percent = 0;
+    u_host.send_limit = widths[0] * heights[0];
+    accepted_before = u_host.accepted;
+
+    foreach (starts[i]) begin
+      name = $sformatf("y1 %0d and height %0d on %0d active lines", starts[i] / 1440, heights[i], active_lines);
+      u_apb.write(WIN_START_ADDR, starts[i]);
+      u_apb.write(WIN_PAGE_WIDTH_ADDR, 1440);
+      u_apb.write(WIN_WIDTH_ADDR, widths[i]);
+      u_apb.write(WIN_HEIGHT_ADDR, heights[i]);
+      u_apb.write(WIN_CMD_ADDR, 32'd1);
+
+      // Expect WIN_ERROR at once and BUSY at 0
+      read_status(status);
+      if (status[WIN_ERROR] !== 1'b1 || status[BUSY] !== 1'b0 || status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0)
+        fail($sformatf("STATUS %08h after the START of a window with %s, expected WIN_ERROR alone", status, name));
+      busy_seen = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        repeat (2) @(posedge apb_clk);
+        u_apb.read(STATUS_ADDR, status);
+        if (status[BUSY] !== 1'b0 && !busy_seen) begin
+          busy_seen = 1'b1;
+          fail($sformatf("STATUS %08h after a refused window with %s, BUSY should stay 0", status, name));
+        end
+      end
+      if (u_gram.reads != reads_before || u_gram.writes != writes_before)
+        fail($sformatf("GRAM: %0d reads and %0d writes after the START of a window with %s, with the strobes stopped",
+                       u_gram.reads - reads_before, u_gram.writes - writes_before, name));
+      clear_status(32'h20);
+      note($sformatf("START of a window with %s answered, STATUS %08h", name, status));
+    end
+
+    // Check the port once more
+    core_cycles(1000);
+    if (u_gram.reads != reads_before || u_gram.writes != writes_before)
+      fail($sformatf("GRAM: %0d reads and %0d writes after the refused windows, with the strobes stopped",
+                     u_gram.reads - reads_before, u_gram.writes - writes_before));
+    note($sformatf("host: %0d of %0d pixels taken by the block", u_host.accepted - accepted_before, u_host.send_limit));
+
+    // Finish the frame and compare every record with the case
+    generator_frame_target = generator_frames;
+    strobes_on = 1'b1;
+    wait_strobes_done();
+    check_frame_unchanged();
+    if (errors == errors_before) note("windows below ACTIVE_LINES refused, frame unchanged");
+  endtask
+
+  task automatic check_frame_unchanged();
+    int changed;
+    int words;
+    changed = 0;
+    for (int s = 0; s < slice_count; s++) begin
+      words = 0;
+      for (int w = 0; w < RECORD_WORDS; w++) begin
+        if (gram[gram_base + s * RECORD_WORDS + w] !== records[first_version(s) * RECORD_WORDS + w]) words++;
+      end
+      if (words > 0 || stored_version[s] != first_version(s)) begin
+        changed++;
+        fail($sformatf("slice (%0d, %0d) holds version %0d with %0d words changed, expected its first record", s / 16, s % 16, stored_version[s], words));
+      end
+    end
+    if (changed == 0) note($sformatf("all %0d records of the frame unchanged", slice_count));
+  endtask
+
+  // A START that waits in the core for a new GRAM_BASE when a host reset
+  // comes, with the strobes stopped and scanout off. The host reset must
+  // abort it: ABORTED set and BUSY cleared within RESET_ABORT_APB_CYCLES, and
+  // the window never run. The second window, started after it with its own
+  // pixels, must run normally.
+  //
+  // The bound counts apb_clk cycles from the assertion of host_rst_n to the
+  // end of the STATUS read that shows the abort. The reset is held for 2
+  // host cycles (16 ns). The core sees it through a two-flop synchronizer
+  // (3 core cycles) and drops the start, at most through its drain, clean
+  // and settle states with nothing outstanding (8 core cycles). The report
+  // takes a launch cycle, a two-flop synchronizer to apb_clk, the pulse and
+  // the STATUS flop (1 core and 5 apb_clk cycles), so STATUS shows it after
+  // 7.3 apb_clk cycles. The reads below start every 4 apb_clk cycles and
+  // sample in their second, so the read that shows it ends by 12.3 cycles.
+  // The bound doubles that.
+  localparam int RESET_ABORT_APB_CYCLES = 24;
+
+  bit watching = 1'b0;
+
+  task automatic run_reset_host_start();
+    logic [31:0] status;
+    int old_base;
+    int reads_before;
+    int writes_before;
+    int waiting;
+    int window_slice;
+    bit wrong;
+    realtime reset_time;
+    realtime apb_period;
+    real shown_after;
+    bit shown;
+    apb_period = 40.0;
+    window_slice = 16 * (window_field(0, 5) / 8) + window_field(0, 4) / 90;
+    if (window_field(1, 7) != window_field(0, 7)) fail("case: the two windows differ in size");
+
+    // Take another GRAM_BASE at a line_first, scanout off
+    old_base = gram_base + 32'h20000;
+    u_apb.write(GRAM_BASE_ADDR, old_base);
+    u_apb.write(BLANK_LINES_ADDR, blank_lines);
+    u_apb.write(ACTIVE_LINES_ADDR, active_lines);
+    u_apb.write(CTRL_ADDR, 32'h0);
+    #3000;
+    restart_strobes(1);
+    wait (generator_line == 3);
+    strobes_on = 1'b0;
+    note($sformatf("GRAM_BASE 0x%05h taken at line_first, strobes stopped", old_base));
+
+    // Write the new GRAM_BASE and start the window
+    u_apb.write(GRAM_BASE_ADDR, gram_base);
+    host_follows_window(0);
+    u_host.gap_percent = 0;
+    reads_before = u_gram.reads;
+    writes_before = u_gram.writes;
+    start_window(0);
+
+    // Watch the window's slice from here on
+    watching = 1'b1;
+    fork
+      watch_aborted_slice(window_slice);
+    join_none
+
+    // Check that the start waits
+    waiting = 0;
+    wrong = 1'b0;
+    while (cycle < window_start_cycle[0] + 1000) begin
+      repeat (2) @(posedge apb_clk);
+      read_status(status);
+      waiting++;
+      if ((status[BUSY] !== 1'b1 || status[ABORTED] !== 1'b0 || status[DONE] !== 1'b0) && !wrong) begin
+        wrong = 1'b1;
+        fail($sformatf("STATUS %08h while the START waits for the new GRAM_BASE, expected BUSY alone", status));
+      end
+    end
+    if (u_gram.reads != reads_before || u_gram.writes != writes_before)
+      fail($sformatf("GRAM: %0d reads and %0d writes while the START waits for the new GRAM_BASE", u_gram.reads - reads_before, u_gram.writes - writes_before));
+    note($sformatf("START waits, %0d STATUS reads with BUSY, host pixel %0d of %0d sent", waiting, u_host.next_index, u_host.send_limit));
+
+    // Reset the host side for 2 host cycles
+    @(posedge host_clk);
+    #1 host_rst_n = 1'b0;
+    reset_time = $realtime;
+    abort_window();
+    for_window_slices(0, 1'b1);
+    host_follows_window(1);
+    note("host reset asserted");
+    repeat (2) @(posedge host_clk);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    note("host reset released");
+
+    // Read STATUS until the bound
+    shown = 1'b0;
+    do begin
+      @(posedge apb_clk);
+      read_status(status);
+      shown_after = ($realtime - reset_time) / apb_period;
+      if (status[BUSY] === 1'b0) begin
+        shown = 1'b1;
+        if (status[ABORTED] !== 1'b1 || status[DONE] !== 1'b0 || status[TORN] !== 1'b0 || status[WIN_ERROR] !== 1'b0)
+          fail($sformatf("STATUS %08h with BUSY cleared after the host reset, expected ABORTED alone", status));
+      end
+    end while (!shown && shown_after < RESET_ABORT_APB_CYCLES);
+    if (!shown || shown_after > RESET_ABORT_APB_CYCLES)
+      fail($sformatf("STATUS %08h %0.1f apb_clk cycles after the host reset, BUSY should be cleared with ABORTED within %0d",
+                     status, shown_after, RESET_ABORT_APB_CYCLES));
+    else note($sformatf("STATUS %08h read %0.1f apb_clk cycles after the host reset", status, shown_after));
+    clear_status(32'h3e);
+
+    // Run the second window from the next line_first
+    start_window(1);
+    restart_strobes(1);
+    wait (generator_line == 3);
+    strobes_on = 1'b0;
+    finish_window(1);
+
+    // Stop watching the first window's slice
+    watching = 1'b0;
+    if (engine_slice_reads[window_slice] == 0 && !record_started[window_slice] && stored_version[window_slice] == first_version(window_slice))
+      note($sformatf("slice (%0d, %0d) of the aborted window neither read nor written", window_slice / 16, window_slice % 16));
+  endtask
+
+  // Fail at the first read of the slice's record and at its first write.
+  task automatic watch_aborted_slice(input int slice);
+    bit read_seen;
+    bit write_seen;
+    read_seen = 1'b0;
+    write_seen = 1'b0;
+    while (watching) begin
+      @(posedge core_clk);
+      #0.5;
+      if (!read_seen && engine_slice_reads[slice] != 0) begin
+        read_seen = 1'b1;
+        fail($sformatf("GRAM: record of slice (%0d, %0d) read, although its window was aborted before it began", slice / 16, slice % 16));
+      end
+      if (!write_seen && (record_started[slice] || stored_version[slice] != first_version(slice))) begin
+        write_seen = 1'b1;
+        fail($sformatf("GRAM: slice (%0d, %0d) written, although its window was aborted before it began", slice / 16, slice % 16));
+      end
+    end
+  endtask
+
   // Runs with scanout switched off
 
   // Track the reads in transfer order by slice column, so that each word
@@ -1990,8 +2648,11 @@ module superion_fbc_tb;
   function automatic void later_cases(input string run, ref string names [$]);
     names.delete();
     if (run == "narrow_window") names = '{"narrow_window_1", "narrow_window_2", "narrow_window_4"};
-    if (run == "reset_apb") names = '{"reset_copy", "reset_apb_start", "reset_flush"};
+    if (run == "reset_apb") names = '{"reset_copy", "reset_apb_start", "reset_flush", "reset_last_pixel"};
     if (run == "first_frame") names = '{"scan_off"};
+    if (run == "gram_stall") names = '{"read_latency", "record_switch"};
+    if (run == "last_slice") names = '{"window_below_frame"};
+    if (run == "reset_host") names = '{"reset_host_start"};
   endfunction
 
   // main
@@ -2024,17 +2685,31 @@ module superion_fbc_tb;
     case (test)
       "workload": run_workload();
       "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
+      "reset_host": begin
+        run_reset_host();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          run_reset_host_start();
+        end
+      end
       "reset_apb": begin
         run_reset_apb();
         foreach (names[i]) begin
           next_case(names[i]);
           if (names[i] == "reset_apb_start") run_reset_apb_start();
           else if (names[i] == "reset_flush") run_reset_flush();
+          else if (names[i] == "reset_last_pixel") run_reset_last_pixel();
           else run_reset_copy();
         end
       end
-      "gram_stall": run_gram_stall();
+      "gram_stall": begin
+        run_gram_stall();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          if (names[i] == "record_switch") run_record_switch();
+          else run_read_latency();
+        end
+      end
       "straddle": run_straddle();
       "first_frame": begin
         run_first_frame();
@@ -2043,7 +2718,13 @@ module superion_fbc_tb;
           run_scan_off();
         end
       end
-      "last_slice": run_last_slice();
+      "last_slice": begin
+        run_last_slice();
+        foreach (names[i]) begin
+          next_case(names[i]);
+          run_window_below_frame();
+        end
+      end
       "narrow_window": begin
         run_narrow_window();
         foreach (names[i]) begin
@@ -2055,7 +2736,12 @@ module superion_fbc_tb;
       "reset_copy": run_reset_copy();
       "reset_apb_start": run_reset_apb_start();
       "reset_flush": run_reset_flush();
+      "reset_last_pixel": run_reset_last_pixel();
       "scan_off": run_scan_off();
+      "read_latency": run_read_latency();
+      "record_switch": run_record_switch();
+      "window_below_frame": run_window_below_frame();
+      "reset_host_start": run_reset_host_start();
       "back_to_back": run_back_to_back();
       "worst_case", "random_record": run_stream(1'b0);
       default: fail($sformatf("no run named %s", test));

@@ -44,6 +44,7 @@ package tb_case_pkg;
   bit torn [MAX_SLICES];
   int writebacks_started = 0;
   int engine_reads = 0;
+  int engine_slice_reads [MAX_SLICES];
   int writebacks_done = 0;
   int torn_count = 0;
   int written_lines_checked = 0;

@@ -20,6 +20,7 @@ module tb_gram_model (
   longint stall_end = -1;
   int random_stall_percent = 0;
   int grace_cycles = 4;
+  int unsigned latency_state = 0;
 
   // statistics
   int reads = 0;
@@ -130,6 +131,17 @@ module tb_gram_model (
     for (int r = 0; r < slice_count / 16; r++) free_zone_cycles[r] = 0;
   endfunction
 
+  // Draw a read latency. A test that sets latency_state gets a stream of
+  // its own, so that the latencies follow the reads alone and not the other
+  // random draws of the bench, whose order depends on the clock phases.
+  function automatic int draw_latency();
+    if (latency_state == 0) return latency_min + $urandom_range(latency_max - latency_min);
+    latency_state ^= latency_state << 13;
+    latency_state ^= latency_state >> 17;
+    latency_state ^= latency_state << 5;
+    return latency_min + int'(latency_state % (latency_max - latency_min + 1));
+  endfunction
+
   // Take the next record of the running window for a write home or to a spare.
   function automatic void engine_write_start(input int slice);
     int position;
@@ -158,6 +170,21 @@ module tb_gram_model (
     if (waited > limit)
       fail($sformatf("GRAM: slice (%0d, %0d) goes home after %0d cycles without a transfer of the engine, with a spare free and the prefetch in its zone",
                      slice / 16, slice % 16, waited));
+  endfunction
+
+  // Name the record whose word at this place the written data equals, if
+  // any, to tell a word of the wrong record from a corrupt one.
+  function automatic string word_owner(input int word, input logic [63:0] data, input int expected);
+    int version;
+    if (error_prints >= 50) return "";
+    for (int s = 0; s < slice_count; s++) begin
+      for (int k = 0; k < version_total(s); k++) begin
+        version = first_version(s) + k;
+        if (version != expected && records[version * RECORD_WORDS + word] === data)
+          return $sformatf(", the word of slice (%0d, %0d) version %0d", s / 16, s % 16, version);
+      end
+    end
+    return "";
   endfunction
 
   // Write a finished record to a spare slot.
@@ -211,8 +238,9 @@ module tb_gram_model (
     if (word != spare_write_position[spare])
       fail($sformatf("GRAM: spare %0d written at word %0d, expected word %0d", spare, word, spare_write_position[spare]));
     else if (data !== records[spare_version[spare] * RECORD_WORDS + word])
-      fail($sformatf("GRAM: spare %0d word %0d written %016h, expected %016h (slice (%0d, %0d) version %0d)", spare, word, data,
-                     records[spare_version[spare] * RECORD_WORDS + word], slice / 16, slice % 16, spare_version[spare]));
+      fail($sformatf("GRAM: spare %0d word %0d written %016h, expected %016h (slice (%0d, %0d) version %0d%s)", spare, word, data,
+                     records[spare_version[spare] * RECORD_WORDS + word], slice / 16, slice % 16, spare_version[spare],
+                     word_owner(word, data, spare_version[spare])));
     gram[address] = data;
     spare_write_position[spare] = word + 1;
     engine_transfer();
@@ -356,7 +384,8 @@ module tb_gram_model (
       fail($sformatf("GRAM: slice (%0d, %0d) written at word %0d, expected word %0d", slice / 16, slice % 16, word, write_position[slice]));
       write_position[slice] = word;
     end else if (!torn[slice] && data !== records[writing_version[slice] * RECORD_WORDS + word]) begin
-      fail($sformatf("GRAM: slice (%0d, %0d) word %0d written %016h, expected %016h (version %0d)", slice / 16, slice % 16, word, data, records[writing_version[slice] * RECORD_WORDS + word], writing_version[slice]));
+      fail($sformatf("GRAM: slice (%0d, %0d) word %0d written %016h, expected %016h (version %0d%s)", slice / 16, slice % 16, word, data,
+                     records[writing_version[slice] * RECORD_WORDS + word], writing_version[slice], word_owner(word, data, writing_version[slice])));
     end
     if (write_is_copy[slice] && slice_spare[slice] >= 0 && word >= spare_read_position[slice_spare[slice]])
       fail($sformatf("GRAM: copy writes word %0d of slice (%0d, %0d) before reading it from its spare", word, slice / 16, slice % 16));
@@ -420,12 +449,13 @@ module tb_gram_model (
         if (window_waits_for_spares)
           fail($sformatf("GRAM: a new window reads slice (%0d, %0d) while %0d spares are in use", slice / 16, slice % 16, spares_in_use));
         engine_reads++;
+        engine_slice_reads[slice]++;
         engine_transfer();
       end
     end
 
     // queue the word in order
-    due = cycle + latency_min + $urandom_range(latency_max - latency_min);
+    due = cycle + draw_latency();
     if (due <= last_due) due = last_due + 1;
     last_due = due;
     return_data.push_back(gram[address]);
