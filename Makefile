@@ -14,32 +14,28 @@ include tools/tools.mk
 -include tb/recompress.mk
 -include tb/bench.mk
 -include flow/flow.mk
--include flow/eco.mk
 -include checks/checks.mk
 
 .PHONY: help ci test signoff
 
-test: model-test test-decoder test-encoder test-scanout test-recompress test-bench test-bench-eco
+test: model-test test-decoder test-encoder test-scanout test-recompress test-bench
 
 help:
 	@echo "make ci       what CI runs on every landing"
-	@echo "make test     model tests, unit testbenches and the top-level testbench (on rtl/ and on the ECOs' copy)"
-	@echo "make signoff  every level and every ECO from a clean checkout to GDS, then sign-off"
+	@echo "make test     model tests, unit testbenches and the top-level testbench"
+	@echo "make signoff  every level from a clean checkout to GDS, then sign-off"
 
 ci:
 	python3 scripts/ci.py
 
-# Every level from the netlist to GDS, then the ECOs of the top, then
-# sign-off of the three configurations and the project checks on the
-# partition and the top after its ECOs. The partition goes first, since the
-# tops' DRC, LVS and levels checks read its passed report, and the tops one
-# after the other: side by side, their DRC, LVS and RTL comparison ran the
-# machine out of memory. A configuration whose sign-off fails still lets the
-# rest run, and the target fails at the end. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Every level from the netlist to GDS, then sign-off of both levels and the
+# project checks. The partition goes first, since the top's DRC, LVS and
+# levels checks read its passed report. A level whose sign-off fails still
+# lets the rest run, and the target fails at the end. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS := scanout_partition superion_fbc superion_fbc_eco
+SIGNOFF_CONFIGS := scanout_partition superion_fbc
 
 signoff:
 	rm -f build/signoff_failures
@@ -47,7 +43,6 @@ signoff:
 	$(MAKE) layout-results-scanout_partition layout-abstract-scanout_partition
 	$(MAKE) synth-superion_fbc
 	$(MAKE) layout-results-superion_fbc
-	$(MAKE) eco
 	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	$(MAKE) checks || echo checks >> build/signoff_failures
 	@if [ -s build/signoff_failures ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failures)"; exit 1; fi
@@ -61,24 +56,15 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-# Hand-off views of the released block: the partition and the top after its
-# last ECO, from the last sign-off runs of scanout_partition and superion_fbc_eco
+# Hand-off views of the released block, from the last sign-off runs of both levels
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # level:folder of its views:sign-off configuration
-HANDOFF_SOURCES := scanout_partition:build/scanout_partition:scanout_partition superion_fbc:$(ECO_FINAL):superion_fbc_eco
+HANDOFF_SOURCES := scanout_partition:build/scanout_partition:scanout_partition superion_fbc:build/superion_fbc:superion_fbc
 handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc \
                 $(foreach corner,slow typ fast,_shift_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 
-# Write the top's views again when its final layout is newer than them, or
-# when its shift views are missing.
-handoff-views-eco: layout-eco-$(ECO_LAST)
-	if [ ! -e $(ECO_FINAL)/superion_fbc.lef ] || [ ! -e $(ECO_FINAL)/superion_fbc_shift_slow.lib ] || \
-	   [ $(call eco_results,$(ECO_LAST))/6_final.odb -nt $(ECO_FINAL)/superion_fbc.lef ]; then \
-		$(MAKE) --no-print-directory -o layout-eco-$(ECO_LAST) eco-abstract; \
-	fi
-
-handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef eco handoff-views-eco
+handoff: layout-results-scanout_partition build/scanout_partition/scanout_partition.lef layout-results-superion_fbc layout-abstract-superion_fbc
 	mkdir -p $(HANDOFF)
 	for source in $(HANDOFF_SOURCES); do \
 	  level=$${source%%:*} && rest=$${source#*:} && folder=$${rest%%:*} && config=$${rest#*:} && \
@@ -98,9 +84,9 @@ handoff: layout-results-scanout_partition build/scanout_partition/scanout_partit
 	@missing=0; for view in $(foreach level,$(LEVELS),$(call handoff_views,$(level))); do \
 	  test -s $$view || { echo "handoff: missing $$view"; missing=1; }; \
 	done; test $$missing -eq 0
-	@echo "handoff: every view of the partition and of the top after ECO $(ECO_LAST) is in $(HANDOFF)"
+	@echo "handoff: every view of both levels is in $(HANDOFF)"
 
-.PHONY: handoff handoff-views-eco
+.PHONY: handoff
 
 # Readback of the hand-off views with the open tools, as an integrator would
 # load them. It reads the views and checks none of sign-off's results.
@@ -112,7 +98,7 @@ READBACK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 READBACK_CLOCKS := core_clk host_clk apb_clk
 READBACK_CORNER_slow := slow_1p08V_125C
 READBACK_CORNER_fast := fast_1p32V_m40C
-READBACK_SIGNOFF := build/signoff/superion_fbc_eco/timing/func
+READBACK_SIGNOFF := build/signoff/superion_fbc/timing/func
 readback_sta = sta -no_init -no_splash -exit
 readback_libs = $(READBACK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(wildcard $(READBACK_KIT)/sg13g2_sram/lib/RM_IHPSG13_*_$(1).lib)
 

@@ -7,27 +7,23 @@ CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
                       RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-# The checks judge the released block: the partition and the top after its
-# last ECO, whose RTL is the patched copy that its design file names
-CHECKS_DESIGN := eco/$(ECO_LAST)/design.json
+CHECKS_DESIGN := design.json
 CHECKS_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 CHECKS_SIM_TIMEOUT ?= 900
 CHECKS_THREADS ?= 4
 
 # Stages and runs in the layout flow's environment
 layout_logs = $(LAYOUT_HOME)/$(1)/logs/$(LAYOUT_PLATFORM)/$(1)/base
-# The top's layout is the last ECO's, in a flow variant of that ECO's name
-check_variant = $(if $(filter superion_fbc,$(1)),$(ECO_LAST),base)
-check_results = $(LAYOUT_HOME)/$(1)/results/$(LAYOUT_PLATFORM)/$(1)/$(call check_variant,$(1))
+check_results = $(LAYOUT_HOME)/$(1)/results/$(LAYOUT_PLATFORM)/$(1)/base
 latest_stage = $(firstword $(foreach stage,$(2),$(if $(and $(wildcard $(call check_results,$(1))/$(stage).odb),$(wildcard $(call check_results,$(1))/$(stage).sdc)),$(stage))))
-check_run = $(call layout_make,$(1)) FLOW_VARIANT=$(call check_variant,$(1)) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
+check_run = $(call layout_make,$(1)) NUM_CORES=$(CHECKS_THREADS) run RUN_SCRIPT=$(CURDIR)/checks/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_loaded = @$(if $(value layout_make),true,echo "FAIL: the layout flow's make fragment is not loaded"; exit 1)
 
 # Reset X check
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_CASE ?= tests/cases/reset_core
 XCHECK_LINES ?= 8
-XCHECK_NETLISTS ?= build/scanout_partition/synth.v $(ECO_FINAL)/synth.v
+XCHECK_NETLISTS ?= build/scanout_partition/synth.v build/superion_fbc/synth.v
 xcheck_sim = timeout $(CHECKS_SIM_TIMEOUT) $(SIM) -f $(1) --timescale 1ns/1ps --top xcheck_tb --threads $(CHECKS_THREADS) \
              +case=$(XCHECK_CASE) +lines=$(XCHECK_LINES)
 
@@ -37,7 +33,7 @@ checks: check-reset-x check-reset-x-netlist check-reset-x-layout
 
 check-selftest: check-reset-x-selftest
 
-$(XCHECK_BUILD)/rtl.f: eco-src checks/checks.mk
+$(XCHECK_BUILD)/rtl.f: $(CHECKS_DESIGN) checks/checks.mk
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(CHECKS_SRAM_MODELS) tb/sg13g2_slgcp_1.sv $(CHECKS_RTL) tb/xcheck_tb.sv > $@
 
@@ -244,38 +240,45 @@ check-selftest: check-open-nets-selftest
 check-open-nets-selftest:
 	python3 checks/test_open_nets.py
 
-# Yield rules on the final layouts of the released block, as the flow's
-# routed stages and the ECO stage run them
+# Yield rules on the final layouts of both levels, as the flow's routed
+# stages run them
 .PHONY: check-yield-rules
 
 checks: check-yield-rules
 
 check-yield-rules:
-	@echo "== yield rules on the final layouts of the partition and of the top after ECO $(ECO_LAST)"
+	@echo "== yield rules on the final layouts of the partition and of the top"
 	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/scanout_partition/final.def
-	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef $(ECO_FINAL)/final.def
+	python3 flow/check_rules.py --lef build/scanout_partition/scanout_partition.lef build/superion_fbc/final.def
 
 # Host reset paths into the core domain, which the sign-off crossing check
 # does not follow through a register's asynchronous clear
-RESET_PATHS_LEFS := $(addprefix --lef ,$(ECO_LEFS))
+RESET_PATHS_LEFS := $(addprefix --lef ,$(CURDIR)/build/scanout_partition/scanout_partition.lef \
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef))
+RESET_PATHS_NETLIST ?= build/superion_fbc/final.v
+RESET_PATHS_FIFO := u_recompress.u_host_fifo
 
 .PHONY: check-reset-paths check-reset-paths-selftest
 
 checks: check-reset-paths
 
 check-reset-paths:
-	@echo "== host reset paths on the final netlist of the top after ECO $(ECO_LAST)"
-	python3 checks/reset_paths.py $(ECO_FINAL)/final.v --source u_host_reset.second_stage $(RESET_PATHS_LEFS)
+	@echo "== host reset paths on $(RESET_PATHS_NETLIST)"
+	python3 checks/reset_paths.py $(RESET_PATHS_NETLIST) --source u_host_reset.second_stage $(RESET_PATHS_LEFS)
 
-# The frozen top takes the host reset into the engine as data, so the check
-# must fail on its final netlist. It needs the frozen top's layout, so it is
-# not part of check-selftest.
+# Let the catching sync_cell drive the engine in place of the second one, as
+# in release 1.2, in a copy of the netlist, and expect the check to fail on
+# the engine's state register. It needs the top's layout, so it is not part
+# of check-selftest.
 check-reset-paths-selftest:
-	@echo "== host reset paths on the frozen top, which must fail"
-	mkdir -p build/checks
-	if python3 checks/reset_paths.py build/superion_fbc/final.v --source u_host_reset.second_stage $(RESET_PATHS_LEFS) \
-	  > build/checks/reset_paths_selftest.log 2>&1; then \
-	  echo "FAIL: the check passed the frozen top"; exit 1; fi
-	grep -q 'reset_paths: FAIL u_recompress.state' build/checks/reset_paths_selftest.log
-	tail -1 build/checks/reset_paths_selftest.log
-	@echo "== the check failed the frozen top, as it must"
+	@echo "== host reset paths with the host reset synchronizer bypassed, which must fail"
+	mkdir -p $(CHECKS_BUILD)
+	python3 checks/swap_outputs.py $(RESET_PATHS_NETLIST) $(RESET_PATHS_FIFO).u_host_reset_catch.q $(RESET_PATHS_FIFO).u_host_reset_sync.q \
+	  --out $(CHECKS_BUILD)/reset_paths_bypass.v
+	if python3 checks/reset_paths.py $(CHECKS_BUILD)/reset_paths_bypass.v --source u_host_reset.second_stage $(RESET_PATHS_LEFS) \
+	  > $(CHECKS_BUILD)/reset_paths_selftest.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/reset_paths_selftest.log; echo "FAIL: the check passed the bypassed synchronizer"; exit 1; fi
+	grep -q 'reset_paths: FAIL u_recompress.state' $(CHECKS_BUILD)/reset_paths_selftest.log
+	tail -1 $(CHECKS_BUILD)/reset_paths_selftest.log
+	@echo "== the check failed the bypassed synchronizer, as it must"

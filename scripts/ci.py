@@ -19,9 +19,6 @@ from pathlib import Path
 FUNCTION_CHECKS = "lock,design,bench,coverage,mutants"
 LAYOUT_CHECKS = "lock,sdc,constrained,placement,macros,grid,routing,slack"
 CORES = 24
-ECO_TOP = "superion_fbc_eco"
-# the last ECO, whose netlist the ECO top's configuration names
-ECO_LAST = max((path.name for path in Path("eco").iterdir() if path.name[:1].isdigit()), default=None)
 
 
 def signoff(config, what, out, jobs):
@@ -33,21 +30,19 @@ def make(target):
 
 
 class Step:
-    def __init__(self, name, command, after=(), cores=1, chain=False, key=None, first=False):
+    def __init__(self, name, command, after=(), cores=1, chain=False, key=None):
         self.name = name
         self.command = command
         self.after = list(after)
         self.cores = cores
         self.chain = chain
         self.key = key
-        # a step that runs alone before any other starts
-        self.first = first
 
 
 def steps():
     """Every step, the layout chain first."""
     s = []
-    # the layout chain: partition, top, the top's ECOs, in order
+    # the layout chain: partition, then top
     s.append(Step("synthesis of scanout_partition", make("synth-scanout_partition"), cores=4, chain=True))
     s.append(Step("placement of scanout_partition", make("layout-placed-scanout_partition"),
                   ["synthesis of scanout_partition"], cores=8, chain=True))
@@ -64,32 +59,25 @@ def steps():
                   key=("yield_rules_superion_fbc", "check_rules: ")))
     s.append(Step("finished layout of superion_fbc", make("layout-final-superion_fbc"),
                   ["routing of superion_fbc"], cores=8, chain=True))
-    s.append(Step("patched copy of the ECOs", make("eco-src"), chain=True, first=True))
-    s.append(Step("synthesis of the top after its ECOs", make("eco-synth"),
-                  ["patched copy of the ECOs"], cores=4, chain=True))
-    s.append(Step("ECO stage of the top", make("eco"),
-                  ["finished layout of superion_fbc", "synthesis of the top after its ECOs"], cores=8, chain=True))
-    # the chain's last step: its eight checks side by side
-    s.append(Step(f"layout sign-off of {ECO_TOP}", signoff(ECO_TOP, f"--only {LAYOUT_CHECKS}", f"{ECO_TOP}_layout", 8),
-                  ["ECO stage of the top"], cores=8, chain=True))
-
-    # function sign-off at the three configurations
-    for config, after in (("scanout_partition", []), ("superion_fbc", []), (ECO_TOP, ["patched copy of the ECOs"])):
-        s.append(Step(f"function sign-off of {config}",
-                      signoff(config, f"--only {FUNCTION_CHECKS}", f"{config}_function", 4), after, cores=4))
-
-    # the top-level testbench, on rtl/ and on the last ECO's copy
-    s.append(Step("top-level testbench", make("test-bench"), cores=4))
-    s.append(Step("top-level testbench on the ECOs' copy", make("test-bench-eco"), ["patched copy of the ECOs"], cores=4))
-
-    # the top's sign-off DEF, GDS and netlist, beside the ECO stage
     s.append(Step("final layout of superion_fbc", make("layout-results-superion_fbc"),
-                  ["finished layout of superion_fbc"], cores=2))
+                  ["finished layout of superion_fbc"], cores=2, chain=True))
+    # the chain's last step: its eight checks side by side
+    s.append(Step("layout sign-off of superion_fbc", signoff("superion_fbc", f"--only {LAYOUT_CHECKS}", "superion_fbc_layout", 8),
+                  ["final layout of superion_fbc"], cores=8, chain=True))
 
-    # the host reset's paths into the core domain, after the ECOs and, where
-    # the check must fail, on the frozen top
-    s.append(Step("host reset paths of the top after its ECOs", make("check-reset-paths"), ["ECO stage of the top"]))
-    s.append(Step("host reset paths of the frozen top", make("check-reset-paths-selftest"),
+    # function sign-off at both levels
+    for config in ("scanout_partition", "superion_fbc"):
+        s.append(Step(f"function sign-off of {config}",
+                      signoff(config, f"--only {FUNCTION_CHECKS}", f"{config}_function", 4), cores=4))
+
+    # the top-level testbench
+    s.append(Step("top-level testbench", make("test-bench"), cores=4))
+
+    # the host reset's paths into the core domain on the top's routed
+    # netlist, and on a copy with the synchronizer bypassed, where the check
+    # must fail
+    s.append(Step("host reset paths of the top", make("check-reset-paths"), ["final layout of superion_fbc"]))
+    s.append(Step("host reset paths with the synchronizer bypassed", make("check-reset-paths-selftest"),
                   ["final layout of superion_fbc"]))
 
     # early sign-off on each netlist and placement; the top's read the
@@ -106,20 +94,13 @@ def steps():
     s.append(Step("early sign-off of superion_fbc on its placement",
                   signoff("superion_fbc", "--early build/superion_fbc/placed.def", "superion_fbc_early_placed", 2),
                   ["placement of superion_fbc"], cores=2))
-    s.append(Step(f"early sign-off of {ECO_TOP} on its netlist",
-                  signoff(ECO_TOP, f"--early build/eco/{ECO_LAST}/synth.v", f"{ECO_TOP}_early_synth", 2),
-                  ["synthesis of the top after its ECOs", "final layout of scanout_partition"], cores=2))
 
     # layout sign-off and the netlist comparisons
     s.append(Step("layout sign-off of scanout_partition",
                   signoff("scanout_partition", f"--only {LAYOUT_CHECKS}", "scanout_partition_layout", 4),
                   ["final layout of scanout_partition"], cores=4))
-    s.append(Step("layout sign-off of superion_fbc",
-                  signoff("superion_fbc", f"--only {LAYOUT_CHECKS}", "superion_fbc_layout", 4),
-                  ["final layout of superion_fbc"], cores=4))
     for level, synth, final in (("scanout_partition", "synthesis of scanout_partition", "final layout of scanout_partition"),
-                                ("superion_fbc", "synthesis of superion_fbc", "final layout of superion_fbc"),
-                                (ECO_TOP, "synthesis of the top after its ECOs", "ECO stage of the top")):
+                                ("superion_fbc", "synthesis of superion_fbc", "final layout of superion_fbc")):
         s.append(Step(f"equivalence of {level}", make(f"equiv-{level}"), [synth], cores=2, key=f"equiv_{level}"))
         s.append(Step(f"equivalence of {level}'s routed netlist", make(f"equiv-final-{level}"),
                       [final, f"equivalence of {level}"], cores=2, key=f"equiv_final_{level}"))
@@ -134,9 +115,8 @@ def steps():
     s.append(Step("recompress smoke testbench", make("test-recompress"), cores=2))
     s.append(Step("yield-rule check on broken designs", "python3 flow/test_check_rules.py"))
     s.append(Step("floorplan check on broken scan designs", "python3 flow/test_check_floorplan.py"))
-    s.append(Step("ECO patch and netlist comparison on small netlists", "python3 flow/test_eco_patch.py"))
-    s.append(Step("project checks on broken inputs", make("check-selftest"), ["patched copy of the ECOs"], cores=2))
-    s.append(Step("reset X check on the RTL", make("check-reset-x"), ["patched copy of the ECOs"], cores=4))
+    s.append(Step("project checks on broken inputs", make("check-selftest"), cores=2))
+    s.append(Step("reset X check on the RTL", make("check-reset-x"), cores=4))
 
     return s
 
@@ -212,14 +192,6 @@ class Runner:
             self.lock.notify_all()
 
     def run(self):
-        # the steps that come first, each on its own, so that the steps that
-        # wait for them are ready when the rest start
-        for step in self.steps:
-            if step.first:
-                self.started.add(step.name)
-                self.free -= step.cores
-                print(f"== [  0.0 min] {step.name}: {step.command}", flush=True)
-                self.run_step(step)
         threads = []
         with self.lock:
             while len(self.outcome) < len(self.steps):
@@ -252,9 +224,6 @@ def shlex_quote(text):
 
 
 def main():
-    if ECO_LAST is None:
-        print("ci: FAIL: eco/ holds no ECO, so the top after its ECOs can't be built")
-        return 1
     Path("build/ci").mkdir(parents=True, exist_ok=True)
     all_steps = steps()
     outcome = Runner(all_steps).run()

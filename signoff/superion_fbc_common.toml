@@ -1,7 +1,7 @@
-# What the top level and the top after its ECOs share: modes, ports,
-# decks, macros, allowances, inserted ports, crossings and the bench's
-# narrow-window goals. Both signoff/superion_fbc.toml and
-# signoff/superion_fbc_eco.toml include it, so that the two can't drift.
+# The top level's modes, ports, decks, macros, allowances, inserted ports,
+# crossings and the bench's narrow-window goals. signoff/superion_fbc.toml
+# includes it, and so does signoff/superion_fbc_eco.toml, the configuration
+# of release 1.5's ECOs, which is kept outside the build.
 # The flat top holds about 160,000 cells on 6.9 mm2, so each tool gets twice its usual time
 patience = 2
 
@@ -92,7 +92,7 @@ modes = ["func"]
 reason = "the reset sync_cell of the host FIFO's write side: the core reset clears it asynchronously, so that the write side is in reset while the read side is, and its release is synchronized to host_clk"
 
 # The host reset's way into the host FIFO's read side differs between the
-# frozen top and its ECOs, so each configuration names it.
+# top and release 1.5's ECO configuration, so each names it.
 
 [[crossing]]
 scheme = "reset"
