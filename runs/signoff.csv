@@ -25,19 +25,19 @@ superion_fbc,bench_narrow_window_4_px_per_kcycle,913
 superion_fbc,bench_narrow_window_px_per_kcycle,1141
 superion_fbc,bench_recompress_px_per_kcycle,1131
 superion_fbc,bench_strobe_latency_cycles,16
-superion_fbc,cell_area_um2,1.57265e+06
+superion_fbc,cell_area_um2,1.55196e+06
 superion_fbc,core_area_um2,6.90051e+06
 superion_fbc,die_area_um2,6.95057e+06
-superion_fbc,excepted_endpoints,23873
+superion_fbc,excepted_endpoints,23890
 superion_fbc,exceptions,20
-superion_fbc,hold_slack_ns,0.065659
+superion_fbc,hold_slack_ns,0.031362
 superion_fbc,max_delays_ns,54.4549
 superion_fbc,period_ns,6.4549
-superion_fbc,power_mw,146.888
+superion_fbc,power_mw,145.018
 superion_fbc,setup_slack_ns,0
-superion_fbc,synth_cells,63092
-superion_fbc,timed_endpoints,81860
-superion_fbc,wire_length_um,4.34295e+06
+superion_fbc,synth_cells,62962
+superion_fbc,timed_endpoints,81897
+superion_fbc,wire_length_um,4.31474e+06
 superion_fbc_eco,bench_line_cycles,375
 superion_fbc_eco,bench_narrow_window_1_px_per_kcycle,1045
 superion_fbc_eco,bench_narrow_window_2_px_per_kcycle,989
