@@ -18,17 +18,18 @@ Target                        What it runs
                               needs no layout and suits CI
 ``make check-scan-shift-cut`` the scan check on a cut chain, which needs the
                               placed netlists of both levels
-``make check-reset-paths-``   the host reset path check on the frozen top,
-``selftest``                  which must fail
+``make check-reset-paths-``   the host reset path check with the host reset
+``selftest``                  synchronizer bypassed, which must fail and needs
+                              the top's routed netlist
 ============================= ===================================================
 
-The checks judge the released block: the partition and the top after its
-last ECO (*Superion-FBC floorplan*, section Functional ECO of the top). The
-top's RTL is then the ECO's patched copy in ``build/eco/<eco>/src``, its
-netlist ``build/eco/<eco>/synth.v`` and its databases those of the ECO's
-flow variant. ``make checks`` also runs ``make check-yield-rules``, the
-yield-rule check of ``flow/check_rules.py`` on the final DEF of the
-partition and of the top after its last ECO.
+The checks judge the released block, the partition and the top, both built
+from ``rtl/`` with the files of ``design.json``. ``make checks`` also runs
+``make check-yield-rules``, the yield-rule check of ``flow/check_rules.py``
+on ``build/scanout_partition/final.def`` and ``build/superion_fbc/final.def``.
+The checks of the ECO stage of releases 1.3 to 1.5 belong to that stage and
+are kept with it outside the build (*Floorplan, power grid and clock plan*,
+section Functional ECO of the top).
 
 The clock tree, flat timing and scan checks read the layout flow's databases
 in ``build/layout/`` and run the place-and-route tool through the flow's
@@ -86,11 +87,11 @@ of what it judged in each phase, and ``XCHECK PASS`` at the end.
 ==================================== ==========================================
 Target                               Design
 ==================================== ==========================================
-``make check-reset-x``               the RTL of the last ECO's copy, with the
+``make check-reset-x``               the RTL of ``design.json``, with the
                                      kit's SRAM models and
                                      ``tb/sg13g2_slgcp_1.sv``
 ``make check-reset-x-netlist``       ``build/scanout_partition/synth.v`` and
-                                     the last ECO's ``synth.v``
+                                     ``build/superion_fbc/synth.v``
 ``make check-reset-x-layout``        the netlists of both levels' latest
                                      layout stage, with scan flops and fill
 ``make check-reset-x-selftest``      the RTL with the reset of ``gram_req``
@@ -232,43 +233,6 @@ writes itself. ``make check-scan-shift-cut`` ties the scan input of one flop
 low in a copy of the partition netlist (``checks/cut_scan_link.py``) and
 expects the check to fail on the chains through it.
 
-ECO checks
-----------
-
-The ECO stage of the top (*Floorplan, power grid and clock plan*, section
-Functional ECO of the top) runs two checks of its own, and fails on either.
-
-``flow/eco_verify.py`` reads the newly synthesized netlist and the netlist
-written from the ECO's database, gives every port, register output and macro
-output the same 8,192 random patterns in both, and compares the value of
-every register, clock gate and macro input pin of the new netlist with the
-same pin of the ECO netlist, scan pins left out. It fails on any difference,
-on a register that the ECO netlist lacks, or when it compared nothing. It
-is no proof: a difference that shows on fewer patterns than one in 8,192
-can pass it, and sign-off's ``equiv`` proves the same pair. It saw its first
-fault on the first ECO of release 1.3, where two queue index registers
-differed on 64 patterns (run record *Release 1.3: ECO of R-46 on the routed
-top*).
-
-The stage writes the names that the frozen check must except (removed gates,
-new registers and leaf buffers, spare flops) and fails when they differ
-from the ECO's ``frozen.toml`` (``eco/01-r46/frozen.toml``), printing the
-difference. It did so on the ECO runs of release 1.3 that changed the list.
-``make eco-frozen-<eco>`` copies the new list after review.
-
-Before the stage, ``make eco-src-<eco>`` applies each ECO's patches to a
-copy of ``rtl/`` and ``tb/`` with no fuzz, and stops with ``eco: FAIL:
-eco/<eco>/<part>.patch no longer applies to rtl/ and tb/`` when one doesn't.
-It did so on a clone in which one line of ``rtl/host_fifo.sv`` that the RTL
-patch changes had been edited (run record *Release 1.3.1: the R-46 ECO in
-the project's ECO form*).
-
-``python3 flow/test_eco_patch.py``, run in CI, builds a patch from two small
-netlists in which one register keeps its function in other gates and one
-changes, and expects one new gate for the second alone. It then expects the
-comparison to fail the old netlist against the new and to pass the new
-against itself.
-
 Host reset paths
 ----------------
 
@@ -276,20 +240,35 @@ The sign-off crossing check follows a reset only to the registers whose
 clear it drives, and does not judge reset-domain crossings. A register that
 the host reset clears can still hand that reset to ``core_clk`` logic as
 data, where its asynchronous edge can meet a clock edge.
-``make check-reset-paths`` runs ``checks/reset_paths.py`` on the final
-netlist of the top after its last ECO. It follows ``u_host_reset`` through
-logic and through every asynchronous clear or set, and fails on each data or
-enable input of a register, clock gate or macro port of another clock domain
-that it reaches. Only two are allowed: the data input of a synchronizer's
-first stage, and that of a register which the same reset also clears. Scan
-data and scan enable inputs are left out, because the tester holds the
-resets inactive while it shifts.
+``make check-reset-paths`` runs ``checks/reset_paths.py`` on the top's routed
+netlist, ``build/superion_fbc/final.v``, or on the netlist that
+``RESET_PATHS_NETLIST`` names. It follows ``u_host_reset`` through logic and
+through every asynchronous clear or set, and fails on each data or enable
+input of a register, clock gate or macro port of another clock domain that
+it reaches. Only two are allowed: the data input of a synchronizer's first
+stage, and that of a register which the same reset also clears. Scan data
+and scan enable inputs are left out, because the tester holds the resets
+inactive while it shifts. The script reads the netlist with the netlist
+reader of ``flow/eco_patch.py``.
 
-``make check-reset-paths-selftest`` runs the same check on the frozen top,
-whose host FIFO hands the host reset to the engine unsynchronized, and
-expects it to fail on the engine's ``state`` register. It needs the frozen
-top's layout, so CI runs it after that layout and not in
-``make check-selftest``.
+================================================ =====================================
+Netlist                                          Result
+================================================ =====================================
+Top's routed netlist, release 1.6                pass, 12 allowed inputs reached
+Top's synthesized netlist, release 1.6           pass
+Synthesized netlist of the release 1.2 RTL       fail, 128 inputs, the engine's
+                                                 ``state`` among them
+Routed netlist with the synchronizer bypassed    fail, 129 inputs
+================================================ =====================================
+
+``make check-reset-paths-selftest`` copies the routed netlist with the Q
+nets of ``u_recompress.u_host_fifo.u_host_reset_catch.q`` and
+``u_recompress.u_host_fifo.u_host_reset_sync.q`` swapped
+(``checks/swap_outputs.py``). In the copy the catching ``sync_cell`` drives
+the read side and the engine directly, as in release 1.2, and the check must
+fail on the engine's ``state`` register. The selftest needs the top's layout,
+so CI runs it after the top's final layout and not in ``make
+check-selftest``.
 
 Limits
 ------
@@ -301,3 +280,8 @@ corner alone. The flat timing and clock tree checks use the flow's own
 extraction, which can differ from the sign-off extraction. The scan check
 trusts the flow's logs for the expected lengths, and the logs must come from
 the same layout run as the databases.
+
+The reset path check follows the host reset alone. Run with ``--source
+u_core_reset.second_stage``, the script also reports inputs of the APB and
+host domains that take the core reset as data. Design review rows R-53 and
+R-54 leave these open, so ``make checks`` does not run that source.

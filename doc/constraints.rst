@@ -187,30 +187,30 @@ resets inactive while it shifts.
 Synchronizer schemes
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff/superion_fbc_common.toml``, which both top configurations include,
-lists the crossings that the two share with their schemes, which the sign-off
-crossing check verifies in the final netlist. Each reset entry names the
-synchronizers that it reaches. ``signoff/superion_fbc.toml`` and
-``signoff/superion_fbc_eco.toml`` each name the host reset's way into the host
-FIFO's read side, and the ECO configuration adds the write side's close of
-the R-46 ECO:
+``signoff/superion_fbc_common.toml`` lists the top's crossings with their
+schemes, which the sign-off crossing check verifies in the final netlist.
+Each reset entry names the synchronizers that it reaches.
+``signoff/superion_fbc.toml`` includes it and adds two crossings of the
+host FIFO, the write side's close for an APB reset (``write_closed``) and
+the host reset into ``u_host_reset_catch``. The kept ECO configuration of
+release 1.5, ``signoff/superion_fbc_eco.toml``, includes the same common
+file and names the same two.
 
 ======================= ============== ==================================================
 Scheme                  Mode           Sources
 ======================= ============== ==================================================
 reset                   ``func``       the three reset pins, into their own ``reset_sync``
 other                   ``shift``      the same pins, which the bypass takes to every flop
-synchroniser            both           host FIFO Gray pointers, and after the ECO the write
-                                       side's close
+synchroniser            both           host FIFO Gray pointers and the write side's close
+                                       (``write_closed``)
 reset                   ``func``       the APB reset pin into the host FIFO's
                                        ``u_apb_reset_sync``, which holds ``host_ready``
                                        low
 reset                   ``func``       ``u_core_reset`` into the host FIFO write side's
                                        ``u_core_reset_sync``
 reset                   ``func``       ``u_host_reset`` into the host FIFO read side's
-                                       ``u_host_reset_sync`` (frozen top) or
-                                       ``u_host_reset_catch`` (after the ECOs), each
-                                       named in its configuration
+                                       ``u_host_reset_catch``, whose output
+                                       ``u_host_reset_sync`` takes to ``core_clk``
 reset                   ``func``       ``u_core_reset`` into the APB side's
                                        engine-active, copy, spare-count and core-up
                                        ``sync_cell``

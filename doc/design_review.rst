@@ -318,7 +318,7 @@ found by reasoning.
    * - R-46 Pixel taken just before an APB reset
      - The flush that an APB reset starts takes its target from the write pointer as the core sees it, about two core cycles after the reset is asserted. A pixel taken in the last host cycle before the reset reaches that pointer up to three core cycles later, so it can stay in the FIFO and be taken as the first pixel of the next window.
      - minor
-     - Release 1.3. The write side registers its close for the APB reset (``host_ready`` held low by the reset and no pixel staged) one host cycle after the write pointer's last step. The close crosses to the core through a ``sync_cell`` like the pointer, and its rising edge starts the flush with the pointer of that cycle as the target, so the target holds every pixel taken before the reset and none taken after ``host_ready`` returns. The engine no longer starts the flush. Core and host resets clear both pointers at once and take no target, and no window ends by abort without a reset, so neither has the race. The fix went into the routed top as an ECO (run record *Release 1.3: ECO of R-46 on the routed top*). Since release 1.3.1 the RTL change and the failing case are patches in ``eco/01-r46``, applied to a copy of the frozen release 1.2 RTL and bench.
+     - Release 1.3. The write side registers its close for the APB reset (``host_ready`` held low by the reset and no pixel staged) one host cycle after the write pointer's last step. The close crosses to the core through a ``sync_cell`` like the pointer, and its rising edge starts the flush with the pointer of that cycle as the target, so the target holds every pixel taken before the reset and none taken after ``host_ready`` returns. The engine does not start the flush. Core and host resets clear both pointers at once and take no target, and no window ends by abort without a reset, so neither has the race.
      - ``reset_apb`` (its ``reset_last_pixel`` case) fails on the release 1.2 RTL with 32 word errors, at four of its six offsets, and passes with the fix.
    * - R-47 ``host_clk`` stopped in an APB reset
      - Since release 1.3 the flush of an APB reset runs once the write side has closed on ``host_clk``. If ``host_clk`` stops before the APB reset and a window is started before it runs again, that window can take pixels of the aborted window from the FIFO. Release 1.2 flushed on ``core_clk`` alone. ``host_ready`` already needs ``host_clk`` to return after any reset.
@@ -330,10 +330,8 @@ Faults of the recompress path in release 1.3.1
 ----------------------------------------------
 
 Simulations of release 1.3.1 showed three faults of the recompress path, and
-a reading of its RTL a fourth. Release 1.4 mends all four in
-``eco/02-recompress``, an ECO on release 1.3.1's routed top, and each has a
-case of the bench patch or a check that fails on release 1.3.1 and passes
-with the fix.
+a reading of its RTL a fourth. Each has a case of the top-level testbench or
+a check that fails on the release 1.2 RTL and passes with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -348,30 +346,29 @@ with the fix.
      - The record buffer let the encoder store a word below the read-out of the record at the head of the write-back. With that record still being written and the next one stored whole, the words of the record after next were judged against the first record's read-out and overwrote the next record before it was sent. It needs a slow write home followed by a record that starts at line 0.
      - critical
      - The encoder stores a word below the read-out only while the record being written is the one unsent record; with a second complete record behind it, the encoder waits.
-     - ``gram_stall`` (its ``read_latency`` case) fails on release 1.3.1 with 40 errors, words 0 to 5 and 14 to 27 of record (1, 8) equal to record (1, 9)'s in its spare and at home, and passes with the fix.
+     - ``gram_stall`` (its ``read_latency`` case) fails on the release 1.2 RTL with 40 errors, words 0 to 5 and 14 to 27 of record (1, 8) equal to record (1, 9)'s in its spare and at home, and passes with the fix.
    * - R-49 Window below ``ACTIVE_LINES``
      - The fit check compared the window's bottom with 3200 rather than ``ACTIVE_LINES``, so a window below the frame started and read and wrote records outside it, in the spare area when that followed the frame.
      - critical
      - A ``START`` with ``y1 + WIN_HEIGHT > ACTIVE_LINES`` is refused with ``WIN_ERROR``.
-     - ``last_slice`` (its ``window_below_frame`` case) fails on release 1.3.1 with 1125 errors (``BUSY`` set, 48 reads after the ``START``) and passes with the fix.
+     - ``last_slice`` (its ``window_below_frame`` case) fails on the release 1.2 RTL with 1125 errors (``BUSY`` set, 48 reads after the ``START``) and passes with the fix.
    * - R-50 Host reset and a waiting ``START``
      - A ``START`` that waited in the core for a new ``GRAM_BASE``, or that came while an earlier abort drained, survived a host reset and ran later with the next window's pixels; ``BUSY`` stayed 1 with the strobes stopped.
      - major
      - A host reset clears a waiting ``START``, or one that reaches the core during the reset, and reports it aborted.
-     - ``reset_host`` (its ``reset_host_start`` case) fails on release 1.3.1 with 64 errors (``BUSY`` still 1 27.8 ``apb_clk`` cycles after the reset, then the aborted window's slice written) and passes with the fix, ``ABORTED`` after 7.8 cycles.
+     - ``reset_host`` (its ``reset_host_start`` case) fails on the release 1.2 RTL with 64 errors (``BUSY`` still 1 27.8 ``apb_clk`` cycles after the reset, then the aborted window's slice written) and passes with the fix, ``ABORTED`` after 7.8 cycles.
    * - R-51 Host reset into the engine's state
      - The host FIFO's ``writer_up`` fell at the host reset's assertion, unrelated to ``core_clk``, and the engine took it, and the FIFO's read side that the same reset cleared, as data of its state register, abort flags and merge counters. A clock edge between the arrivals of two state bits could drop the window with no report or skip its drain. A zero-delay simulation cannot show it.
      - major
      - The host reset clears a new ``sync_cell`` (``u_host_reset_catch``), and ``u_host_reset_sync``, which the core reset clears, takes its output to ``core_clk``, so the read side and the engine see the reset start and end on ``core_clk`` edges.
-     - The sign-off crossing check does not follow a reset through a register's clear, and passes with and without the fix. ``make check-reset-paths`` does: on release 1.3.1 and on the frozen top it finds 128 ``core_clk`` inputs that take the host reset as data, the engine's ``state`` among them, and on the top after ECO 02 none.
+     - The sign-off crossing check does not follow a reset through a register's clear, and passes with and without the fix. ``make check-reset-paths`` does: on the synthesized netlist of the release 1.2 RTL it finds 128 ``core_clk`` inputs that take the host reset as data, the engine's ``state`` among them, and on the top's routed netlist none.
 
 Fault of the record buffer in release 1.4
 -----------------------------------------
 
 Simulations of release 1.4 showed that the fix of row R-48 left one cycle
-of the same fault. Release 1.5 mends it in ``eco/03-record-buffer``, an ECO
-on release 1.4's routed top, with a case of its bench patch that fails on
-release 1.4 and passes with the fix.
+of the same fault. Its case fails on the release 1.2 RTL and passes with the
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -386,4 +383,34 @@ release 1.4 and passes with the fix.
      - The read-out against which the record buffer judges the encoder's words is a register. When the write-back of a record ends, the next record becomes the held one at that edge, but the register keeps the finished record's value (``14 x first_line``) for one more cycle. In that cycle the held record is the one unsent record, so a word of the record after it at a position below that value, and at or above the held record's first position, was stored into a slot that the held record had not sent. It needs a write-back of a record whose first line is above 0, followed by a whole record that starts lower and cannot start at once, because every spare is in use and the prefetch is in its zone.
      - critical
      - The read-out falls to zero in the cycle in which the held record's write-back ends, so the encoder's word waits for that cycle.
-     - ``gram_stall`` (its ``record_switch`` case) fails on release 1.4 with 33 errors: word 0 of record (1, 3) at home equals record (1, 4)'s, and lines 8 to 15 of two frames decode wrong. It passes with the fix.
+     - ``gram_stall`` (its ``record_switch`` case) fails on the release 1.2 RTL with 35 errors: word 0 of record (1, 3) at home equals record (1, 4)'s, and scanout shows wrong pixels from line 8 of frame 6. It passes with the fix.
+
+Core reset into the APB domain
+------------------------------
+
+A reading of the RTL for the causes of rows R-46 to R-52 in other places
+found the two cases below. Neither has been shown by a run, and neither is
+fixed. ``make check-reset-paths`` with the core reset as its source (not
+part of ``make checks``) lists 45 inputs of the APB and host domains that
+take it as data, these among them. The host and APB resets reach no other
+domain's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-53 ``START`` at a core reset's edge
+     - ``u_core_up_sync``, ``u_active_sync``, ``u_copy_sync`` and the spare count's ``sync_cell`` in the APB registers are cleared by the core reset, and their outputs feed ``apb_pslverr``, ``BUSY``, the start handshake and ``WIN_ERROR`` as data. If the core reset is asserted just before the ``apb_clk`` edge that ends a ``WIN_CMD`` write with ``START``, ``apb_pslverr`` can see the core up while ``BUSY`` and the handshake see it in reset. The write then ends without an error, ``BUSY`` stays 0 and no abort is reported, so the host's pixels for that window go to the next one.
+     - major
+     - None yet. Registering the four levels once on ``apb_clk`` before any logic reads them would give every register the same view.
+     - None. A zero-delay simulation cannot show it.
+   * - R-54 ``START`` across two close core resets
+     - The APB side acts on a core reset only at the rising edge of the core's synchronized request level. A second core reset that comes before the core has taken the handshake's answer may leave ``BUSY`` and a waiting ``START`` in place, so the start can run after a reset that emptied the host FIFO. This case rests on a reading alone and has not been checked further.
+     - major
+     - None yet.
+     - None.

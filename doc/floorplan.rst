@@ -34,9 +34,6 @@ Target                          What it does
 ``layout-results-<level>``      ``final.def``, ``final.gds`` and ``final.v`` in
                                 ``build/<level>/``
 ``layout-clean-<level>``        removes the level's flow results
-``layout-eco-<eco>``,           an ECO of the top on the routed layout before it,
-``eco``                         and the last ECO with its sign-off files (section
-                                Functional ECO of the top)
 =============================== ====================================================
 
 The top reads the partition's views and GDS. Every top stage first takes the
@@ -302,169 +299,28 @@ once and expects it to fail.
 Functional ECO of the top
 -------------------------
 
-Release 1.3 changed the top by an ECO on release 1.2's routed layout, not by
-a new layout, and release 1.3.1 gives that ECO the project's ECO form. The
-top as released in 1.2 is the frozen design: ``rtl/``, ``tb/``,
-``design.json`` and the flow's scripts and settings are release 1.2's, and
-make builds and lays out the top from them like every level
-(``signoff/superion_fbc.toml`` signs it off). Each ECO is a folder of its
-own under ``eco/``, applied in the order of the folders' names. Release
-1.3's fix of design review row R-46 is ``eco/01-r46``, release 1.4's fixes
-of the recompress path (rows R-48 to R-51) are ``eco/02-recompress``, on the
-routed layout of the first, and release 1.5's fix of the record buffer (row
-R-52) is ``eco/03-record-buffer``, on the routed layout of the second:
+Releases 1.3 to 1.5 changed the top by three ECOs, each a scripted placement
+and metal change on the routed layout of the one before, starting from
+release 1.2's layout: ``eco/01-r46`` (design review row R-46),
+``eco/02-recompress`` (rows R-48 to R-51) and ``eco/03-record-buffer`` (row
+R-52). Since release 1.6 their fixes are part of ``rtl/`` and ``tb/``, and
+the top is laid out from ``rtl/`` by the flow above, from synthesis through
+routing, with the flow's scripts and settings as they were.
 
-=================== ===========================================================
-File                What it holds
-=================== ===========================================================
-``rtl.patch``       the RTL change, for ``patch -p1`` on a copy of ``rtl/``
-``bench.patch``     the bench change, for ``patch -p1`` on a copy of ``tb/``
-``design.json``     the design file of the patched copy and its bench
-``settings.mk``     the reason of the frozen table's exceptions (``FROZEN_REASON``),
-                    options of the patch writer (``PATCH_OPTIONS``), the net span
-                    above which a new gate drives through a buffer
-                    (``BUFFER_SPAN``), the distance above which a new pin takes
-                    a kept net through a buffer (``TAP_SPAN``), and a spare
-                    field's grid (``SPARE_COLUMNS``, ``SPARE_ROWS``)
-``spares.tcl``      the spare field's cells, for an ECO that places one
-``frozen.toml``     the ``[frozen]`` table, written by ``flow/frozen_except.py``
-``README.rst``      what the ECO changes and why
-=================== ===========================================================
+The ECO folders stay in ``eco/``, together with the stage's make fragment
+``flow/eco.mk``, its scripts (``flow/common/eco.tcl``,
+``flow/common/eco_paths.tcl``, ``flow/eco_patch.py``, ``flow/eco_verify.py``,
+``flow/frozen_except.py`` and ``flow/test_eco_patch.py``) and the
+configuration ``signoff/superion_fbc_eco.toml``. Make does not load them and
+CI does not run them. They run at commit ``e95340d`` (release 1.5), where
+this section describes the stage in full. The run records *Release 1.3: ECO
+of R-46 on the routed top* to *Release 1.5: ECO 03, the record buffer after
+a write-back* give their runs.
 
-``flow/eco.mk`` runs each ECO in four steps:
-
-=============================== ===================================================
-Target                          What it does
-=============================== ===================================================
-``eco-src-<eco>``               copies ``rtl/`` and ``tb/`` and applies the patches of
-                                every ECO up to this one, in order, into
-                                ``build/eco/<eco>/src``; a patch that no longer
-                                applies (no fuzz is taken) stops make with
-                                ``eco: FAIL: eco/<eco>/<part>.patch no longer
-                                applies``. Files whose content is unchanged keep
-                                their dates.
-``eco-synth-<eco>``             synthesizes the copy with the top's own script into
-                                ``build/eco/<eco>/synth.v``, again only when the
-                                copy's content changes
-``layout-eco-<eco>``            the ECO stage below, on the routed layout of the ECO
-                                before it (the first ECO on the top's own), in a
-                                flow variant of the ECO's name
-                                (``.../superion_fbc/<eco>/``)
-``eco-results-<eco>``           ``final.def``, ``final.gds`` and ``final.v`` in
-                                ``build/eco/<eco>/``
-=============================== ===================================================
-
-``make eco`` runs them for the last ECO, whose files
-``signoff/superion_fbc_eco.toml`` names, and ``make eco-abstract`` writes its
-hand-off views. The ECO stage does this:
-
-#. ``flow/eco_patch.py`` simulates the netlist written from the routed start
-   and the newly synthesized netlist on 8,192 random patterns, with each
-   register output, port and macro output as a named input. A register, clock
-   gate or macro pin whose input changes value gets new logic: each net of the
-   new netlist that some net of the start carries is taken from there
-   (ports and the roots of buffer trees first), and the rest of the cone is
-   copied gate by gate. Functions that are 1 or 0 on fewer than 24 patterns
-   are never matched by value. With ``--cut-points`` it first looks for a
-   net of the start whose loads, moved to one new signal, give many changed
-   registers their new inputs: it simulates the net's fanout with the net
-   forced to 0 and to 1, and takes a net of either netlist that meets the
-   required value on every pattern that cares. ECO 02 moves the loads of the
-   record buffer's old ready this way, which serves 156 register inputs with
-   12 gates. A change that the random patterns cannot see, such as ECO 02's
-   window check, which holds only on a page width of exactly 1440, needs
-   the registers that read it named with ``--rebuild``, which gives them new
-   input gates. A term deeper in the cone that the patterns never set, such
-   as ECO 03's start of a write-back, which waits while the prefetch is in
-   the record's row and no spare is free, needs ``--match-support``: a net
-   of the start then stands for a new net only where both also read the same
-   registers and ports. The sign-off ``equiv`` check proves the result
-   either way.
-   Cells of an earlier ECO's spare field are left out of the comparison.
-#. ``flow/common/eco.tcl`` applies the patch, removes the gates that lose all
-   their loads, fills their sites, and places each new cell in the filler cells
-   nearest the centre of the drivers of its inputs and the loads of its
-   outputs, with one free site on each side, so that the padding rule holds
-   against any neighbour. Three passes move the cells again once all are
-   placed, and a gate that drives more than 60 µm of net takes drive 2 (4
-   beyond 200 µm). A gate that reads a cut's old value, or a gate so
-   placed, goes beside the cut's driver, and where ``BUFFER_SPAN`` is set a
-   new gate whose net is longer still drives it through a ``sg13g2_buf_8``
-   beside it. No start cell moves or changes size. Each reused
-   signal is taken from the net of its buffer tree nearest the new pin that
-   has room under the fanout limit of 8. Where none has room, a copy of the
-   root's driving gate on the same inputs takes the pin, or, where a register
-   drives the root, a buffer on it takes the start's load nearest the pin
-   as well. Where ``TAP_SPAN`` is set, a new pin farther than that from the
-   net it takes gets the signal through a ``sg13g2_buf_4`` beside the net's
-   nearest pin, so that the long new wire does not load a net whose timing
-   is closed. An input port keeps its buffer or hold delay cell in front of
-   every new gate. New cells and nets take the ECO's number in their names
-   (``eco02_``, ``eco03_``), the first ECO's keep ``eco_``. A new register takes a register leaf
-   of its clock tree at the root's polarity within 60 µm, or, where every such
-   leaf has eight sinks, a copy of the nearest leaf buffer on the same parent
-   net.
-#. The spare field goes in (next section). The touched nets lose their wires
-   and are routed again with the router's incremental global route and a
-   detailed route, with the Metal5 reserve and clock trunk layers of the
-   start. Antennas are checked and repaired if needed.
-#. The flow's final report and GDS merge run on the variant,
-   ``flow/eco_verify.py`` compares every register input of the ECO netlist
-   with the new synthesized netlist on random patterns, and
-   ``flow/check_rules.py`` checks the yield rules.
-#. ``flow/frozen_except.py`` lists the removed gates, the new registers and
-   leaf buffers and the spare flops, and the stage fails unless the list
-   equals the ECO's ``frozen.toml``. ``make eco-frozen-<eco>`` copies it
-   there after a reviewed change.
-
-The stage runs again only when the content of its inputs changes. ``make
-eco-paths`` times the paths into and out of each register that the last ECO
-changed at the slow and fast corners from a sign-off run's parasitics. It
-looks up registers of the host FIFO only (those of ECO 01) and lists every
-other register as absent, as it does for the seven registers of ECO 03.
-
-The second ECO's patches are applied on top of the first ECO's, its stage
-starts from the first ECO's routed database, and its ``frozen.toml`` is
-against that database. It places no spare field and uses none of the
-first ECO's spare cells: the patch writer copies the synthesized gates, 52 of
-its 126 are of kinds that the field lacks (such as ``xnor2``, ``a22oi`` and
-``nand4``), and the stage does not map logic onto spare gates. ``signoff/superion_fbc_eco.toml`` names the last folder's design
-file, netlist, layout and frozen table, with goals for its own frozen
-figures. The third ECO starts from the second's routed database in the
-same way and places no spare field either. The stage's options for it are
-off unless an ECO's settings ask for them, so the databases of ECO 01 and
-ECO 02 are rebuilt byte for byte (DEF and netlist) while ECO 03 runs on top
-of them.
-
-Spare cells
------------
-
-The top carries a field of spare gates for a later fix in metal. 64 groups lie
-on a grid of 16 columns by 4 rows over the logic band between the partitions
-and the SRAMs (from 854 µm to 1,235 µm above the die's south edge), 299 µm
-apart along the die and 95 µm across it. Of the top's 16,043 registers, half
-lie within 108 µm of a group's centre (Manhattan distance), 99% within 266 µm,
-and the farthest, beside the SRAMs at the north edge, 384 µm away (read from
-the final DEF of the release 1.3 layout). Each group holds two inverters, two
-NAND2, two NOR2, one AOI21, one OAI21 and one MUX2 (all of drive 1), and
-every fourth group one reset flop (``sg13g2_dfrbpq_1``), with every input
-tied low by a tie cell for each eight inputs. Outputs stay open. The cells and
-their tie nets are ``dont_touch``.
-
-=================================== =====================================
-Item                                Count
-=================================== =====================================
-Spare gates                         576
-Spare reset flops                   16
-Tie cells                           192
-Cell area, ties included            7,054 µm²
-Share of the top's 65,950 logic     0.90% (spares alone)
-cells
-=================================== =====================================
-
-Names follow ``spare_<group>_<n>``, with groups numbered from the south-west
-corner along the rows. A spare flop's clock, data and reset pins are tied low,
-so it holds 0. The partition has no spare cells.
+The first ECO placed a field of 64 groups of spare cells, which the flow
+never places, so the top's layout has no spare cells. A later fix therefore
+starts from a new layout of the changed RTL. A fix in metal alone would need
+a spare field added to the flow first.
 
 The DEF for sign-off
 --------------------
@@ -699,7 +555,7 @@ Results
 The layouts of the release run of release 1.1, at commit ``968d796`` (run
 record *Release 1.1 sign-off*), reached GDS with these figures. Setup
 and hold are sign-off's, and the flat figures come from the project checks
-(``doc/checks.rst``). The run records in ``runs/`` give the history.
+(*Project checks*). The run records in ``runs/`` give the history.
 
 ==================================== ================= ================= ===============
 Figure                               Partition         Top               Target

@@ -9,23 +9,23 @@ chip and connect it. The behaviour at the ports and the registers are
 specified in *Superion-FBC interface*.
 
 Unless a figure names another source, it was read by ``make
-handoff-readback`` from the views that ``make handoff`` wrote from the
-layouts of release 1.5: the partition's as released in 1.2 and the top
-after its three ECOs (``eco/01-r46``, ``eco/02-recompress`` and
-``eco/03-record-buffer``, configuration ``superion_fbc_eco``), with the
-parasitics of their sign-off runs (run record *Release 1.5: ECO 03, the
-record buffer after a write-back*). Rerun
-that target on the release views to renew the tables.
+handoff-readback`` from the hand-off views of release 1.6: the top laid out
+from ``rtl/`` and the partition as released in 1.2, whose RTL release 1.6
+does not change (run record *Release 1.6: the fixes in the RTL and a new
+layout of the top*). Rerun that target on the release views to renew the
+tables.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their final layouts and
-sign-off runs into ``build/handoff/`` and fails if one is missing: the
-partition's from ``build/scanout_partition/`` and ``scanout_partition``'s
-sign-off, the top's from the last ECO's folder ``build/eco/<eco>/`` and
-``superion_fbc_eco``'s sign-off. The parasitics come from the sign-off runs,
-so those two must have run first.
+The block is handed off as the partition and the top of release 1.6, the
+top laid out from ``rtl/`` by the flow. ``make handoff`` copies the views of
+both levels from their final layouts and sign-off runs into
+``build/handoff/`` and fails if one is missing. The partition's come from
+``build/scanout_partition/`` and the sign-off run of ``scanout_partition``,
+the top's from ``build/superion_fbc/`` and the sign-off run of
+``superion_fbc``. The parasitics come from the sign-off runs, so those two
+must have run first.
 
 =========== ======================================================= ===================================
 View        Files                                                   Contents
@@ -68,7 +68,7 @@ gives the pin centres along the edge, from the west or south corner:
 ====== ====== ==== ================== ==========================================================
 Edge   Layer  Pins Span (um)          Ports
 ====== ====== ==== ================== ==========================================================
-North  Metal2 156  2337.12 to 2525.28 ``core_clk``, ``core_rst_n``, ``line_strobe``,
+North  Metal2 156  2337.12 to 2485.92 ``core_clk``, ``core_rst_n``, ``line_strobe``,
                                       ``line_first``, ``gram_*``
 East   Metal3 20   814.80 to 1274.70  ``scan_en``, ``scan_mode``, ``scan_in[16:8]``,
                                       ``scan_out[16:8]``
@@ -106,10 +106,10 @@ Ports                                          Clock      Functional  Shift
 The Liberty views carry the clock tree from each clock pin to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so propagate the
 block's clocks and balance the chip's port registers against that insertion.
-Its mean is 3.868 ns for ``core_clk``, 3.946 ns for ``host_clk`` and 3.894 ns
-for ``apb_clk`` at the slow corner, and 1.674, 1.704 and 1.683 ns at the fast
-corner.
-``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
+
+The mean insertion is 3.572 ns for ``core_clk``, 3.673 ns for ``host_clk``
+and 3.739 ns for ``apb_clk`` at the slow corner, and 1.573, 1.583 and
+1.604 ns at the fast corner. ``scripts/handoff_chip.sdc`` applies the budgets this way, with the chip's
 port registers on clocks of their own at that latency. The shift views carry
 the same clock trees, with the same means at both corners, and
 ``scripts/handoff_chip_shift.sdc`` applies the shift budgets in the same way.
@@ -224,9 +224,9 @@ comes on top of the figures below.
 ================================= ============ ================================
 Figure                            Value        Source
 ================================= ============ ================================
-Static IR drop, partition         0.163%       sign-off, release 1.3 run
-Static IR drop, top level         0.121%       as above
-Power on the workload, whole      146.9 mW     as above, typical corner
+Static IR drop, partition         0.163%       sign-off, release 1.6 runs
+Static IR drop, top level         0.106%       as above
+Power on the workload, whole      145.0 mW     as above, typical corner
 block (estimate)
 of which the four partitions      94.6 mW      4 x 23.66 mW, each partition's
 (estimate)                                     own run
@@ -271,9 +271,9 @@ Chains       Clock        Flops        Registers
 ============ ============ ============ ======================================
 0 to 7       ``core_clk`` 1,268 or     the partitions, two chains each
                           1,269 each
-8 to 16      ``core_clk`` 1,296 or     the top's core logic
-                          1,297 each
-17           ``host_clk`` 72           the host-side registers
+8 to 16      ``core_clk`` 1,297 or     the top's core logic
+                          1,298 each
+17           ``host_clk`` 75           the host-side registers
 18           ``apb_clk``  333          the APB-side registers
 ============ ============ ============ ======================================
 
@@ -290,27 +290,18 @@ so the shift views also time the functional inputs and outputs against the
 shift clock. These checks are pessimistic, because a flop takes its scan input
 while ``scan_en`` is high, and they pass all the same.
 
-The longest chain holds 1,297 flops, so one load or unload takes 1,297 shift
-cycles, 64.85 µs at 20 MHz. Two kinds of storage are not on the chains, and
+The longest chain holds 1,298 flops, so one load or unload takes 1,298 shift
+cycles, 64.9 µs at 20 MHz. Two kinds of storage are not on the chains, and
 your test generator must treat them as non-scan cells: the 960 latches of
 the decoder lane's pixel history, in each partition and in the top's
 recompression lane, and 3,000 flops of the encoder lane's pixel storage at
 the top (*Floorplan, power grid and clock plan*, section Scan). In test mode
 the history's slot gates are open, so its latches follow the lane's last
 pixel register while the clock is high. The lengths come from the scan shift
-check of the release run (run record *Release 1.3: ECO of R-46 on the routed top*). They change
-with the RTL, so take the figures from ``make check-scan-shift`` on the
-release layouts. The flow also reports them in its placement log (``scan:
-chain`` lines).
-
-Spare cells
------------
-
-The top carries 592 spare cells (576 gates and 16 reset flops in 64 groups)
-with 192 tie cells, all ``dont_touch``, for a later fix in metal
-(*Floorplan, power grid and clock plan*, section Spare cells). Their inputs
-are tied low and their outputs are open, so they appear in the netlist and
-add 784 cells to the count and 7,054 µm² to the cell area.
+check of release 1.3's run (run record *Release 1.3: ECO of R-46 on the
+routed top*). They change with the RTL, so take the figures from ``make
+check-scan-shift`` on the release layouts. The flow also reports them in its
+placement log (``scan: chain`` lines).
 
 Readback of the views
 ---------------------
@@ -332,22 +323,24 @@ missing, when a port is left unconstrained, when a group of ports has no
 slack, or when a slack is negative. ``make handoff-readback-shift-selftest``
 shows each of these failures on a copy of the views.
 
-The release run at commit ``e6b53b3`` gave these figures:
+The sign-off runs and project checks of release 1.6 gave these figures:
 
 ========================================== ===================== ==================
 Figure                                     Value                 Source
 ========================================== ===================== ==================
 Setup slack, every mode and corner         0 ns at both levels   sign-off
-Hold slack, every mode and corner          +0.053 ns, +0.034 ns  sign-off
+Hold slack, every mode and corner          +0.053 ns, +0.031 ns  sign-off
 (partition, top)
 Setup slack of both levels as one design   0 ns                  flat timing check
-Core clock skew and insertion, flat        0.542 ns, 4.345 ns    clock tree check
+Core clock skew and insertion, flat        0.504 ns, 4.056 ns    clock tree check
 ========================================== ===================== ==================
 
 The setup slacks are zero because a write into the decoder history's latches
 borrows time from the latch's open phase, which timing reports as a slack of
-zero. No path misses. The 559 pins of the LEF (557 signal pins, ``VDD`` and
-``VSS``) agree with the GDS in name, layer and shape, and none of the 205,863
+zero. No path misses.
+
+The 559 pins of the LEF (557 signal pins, ``VDD`` and
+``VSS``) agree with the GDS in name, layer and shape, and none of the 191,102
 Metal5 shapes of the flattened GDS lies on one of the 865 reserved tracks.
 The worst port slacks by interface are below, beside the sign-off slacks of
 the same run for the same ports. The readback figures are estimates from
@@ -356,14 +349,14 @@ the block's timing views.
 ============== ====== ========== ======= ======================= ======== ======================= ========
 Interface      Ports  Timed      Budget  Setup, slow             Sign-off Hold, fast              Sign-off
 ============== ====== ========== ======= ======================= ======== ======================= ========
-GRAM           input  66 of 66   2.9 ns  +0.687 (gram_ready)     +0.116   +0.123 (gram_rdata[45]) +0.158
-GRAM           output 86 of 86   2.9 ns  +1.141 (gram_req)       +1.472   +0.372 (gram_wdata[24]) +0.297
-line strobe    input  2 of 2     2.9 ns  +2.040 (line_first)     +1.488   +0.207 (line_strobe)    +0.229
-source drivers output 244 of 244 2.6 ns  +1.235 (sd_data[91])    +1.708   +0.314 (sd_valid[2])    +0.280
-host           input  31 of 31   4.4 ns  +1.937 (host_pixel[26]) +1.698   +0.193 (host_valid)     +0.116
-host           output 1 of 1     4.4 ns  +2.420 (host_ready)     +2.636   +0.133 (host_ready)     +0.206
-APB            input  38 of 47   16.0 ns +18.173 (apb_paddr[0])  +17.834  +0.172 (apb_pwdata[14]) +0.098
-APB            output 34 of 34   16.0 ns +22.453 (apb_prdata[6]) +22.670  +0.054 (apb_prdata[23]) +0.121
+GRAM           input  66 of 66   2.9 ns  +0.775 (gram_ready)     +0.249   +0.176 (gram_rdata[54]) +0.214
+GRAM           output 86 of 86   2.9 ns  +1.234 (gram_addr[10])  +1.514   +0.276 (gram_wdata[39]) +0.239
+line strobe    input  2 of 2     2.9 ns  +1.781 (line_first)     +1.193   +0.281 (line_strobe)    +0.310
+source drivers output 244 of 244 2.6 ns  +1.327 (sd_data[114])   +1.793   +0.315 (sd_valid[0])    +0.280
+host           input  31 of 31   4.4 ns  +1.976 (host_pixel[16]) +1.754   +0.179 (host_valid)     +0.111
+host           output 1 of 1     4.4 ns  +2.578 (host_ready)     +2.784   +0.085 (host_ready)     +0.150
+APB            input  38 of 47   16.0 ns +18.561 (apb_paddr[1])  +18.251  +0.176 (apb_pwrite)     +0.098
+APB            output 34 of 34   16.0 ns +22.460 (apb_pslverr)   +22.659  +0.056 (apb_prdata[31]) +0.130
 ============== ====== ========== ======= ======================= ======== ======================= ========
 
 The nine APB write-data bits above bit 22 have no timing arc, because the
@@ -372,22 +365,24 @@ the block, so the readback's input setup slacks can be several tenths of a
 nanosecond more optimistic than sign-off's, and its output setup slacks
 smaller, because the chip's port registers sit at the mean insertion of the
 Liberty view. Keep a margin of that size when you time the chip from these
-views. Note that ``gram_ready`` meets its 2.9 ns budget by 0.115 ns at
-sign-off, the smallest margin of any port.
+views.
+
+Note that ``gram_ready`` meets its 2.9 ns budget by 0.249 ns at
+sign-off, the smallest setup margin of any port.
 
 The shift readback below comes from the shift views of the same layouts. The
 scan ports are ``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``. The
 untimed inputs are ``scan_en`` and ``scan_mode`` (held high), the nine
 unread APB write-data bits, and for hold the three resets.
 
-============ ===== ======= =========== ===================== =========== =======================
-Ports        Count Budget  Timed, slow Setup, slow           Timed, fast Hold, fast
-============ ===== ======= =========== ===================== =========== =======================
-scan input   21    10.0 ns 19          +37.217 (scan_in[2])  19          +0.187 (scan_in[17])
-scan output  19    10.0 ns 19          +36.833 (scan_out[0]) 19          +0.057 (scan_out[18])
-other input  149   10.0 ns 140         +33.498 (core_rst_n)  137         +0.123 (gram_rdata[45])
-other output 365   10.0 ns 365         +36.780 (sd_data[91]) 365         +0.054 (apb_prdata[23])
-============ ===== ======= =========== ===================== =========== =======================
+============ ===== ======= =========== ====================== =========== =======================
+Ports        Count Budget  Timed, slow Setup, slow            Timed, fast Hold, fast
+============ ===== ======= =========== ====================== =========== =======================
+scan input   21    10.0 ns 19          +37.264 (scan_in[4])   19          +0.153 (scan_in[17])
+scan output  19    10.0 ns 19          +37.078 (scan_out[7])  19          +0.058 (scan_out[18])
+other input  149   10.0 ns 140         +34.561 (apb_paddr[1]) 137         +0.176 (apb_pwrite)
+other output 365   10.0 ns 365         +36.872 (sd_data[114]) 365         +0.056 (apb_prdata[31])
+============ ===== ======= =========== ====================== =========== =======================
 
 The worst hold slacks of the other ports equal those of the functional
 readback above, because hold is timed against the same insertion and a zero
@@ -395,11 +390,11 @@ readback above, because hold is timed against the same insertion and a zero
 
 Both routed netlists and their parasitics load without error. The netlists
 leave out the antenna diodes, which the parasitics name (87 in each
-partition and 9 at the top), so the reader warns on their pins and nets
-(361 and 27 warnings) and drops the diodes' small load. Use the GDS for
+partition and 8 at the top), so the reader warns on their pins and nets
+(361 and 24 warnings) and drops the diodes' small load. Use the GDS for
 LVS. The readback found 38 drivers without parasitics in the partition and
-662 at the top, whose nets have no wire, such as unread APB inputs, tie cells,
-unused SRAM outputs and the 592 open outputs of the spare cells.
+70 at the top, whose nets have no wire, such as unread APB inputs, tie cells
+and unused SRAM outputs.
 
 Open items
 ----------
@@ -407,11 +402,12 @@ Open items
 =================================================== ======================================================
 Item                                                Figure
 =================================================== ======================================================
-Block larger than the plan's cell count             162,394 cells against about 137,000, 14 SRAMs against
+Block larger than the plan's cell count             159,846 cells against about 137,000, 14 SRAMs against
                                                     18
 Top-level DRC without the kit's extra rules         the partition's ran with them
-RTL comparison of the top                           24 of 48,594 points on random cycles
+RTL comparison of the top                           24 of 48,600 points on random cycles
 Reserved Metal5 tracks not shown in the LEF         865 tracks under a whole-layer obstruction
-Antenna diodes missing from the routed netlists     87 a partition, 9 at the top
+Antenna diodes missing from the routed netlists     87 a partition, 8 at the top
 ``host_clk`` must run during an APB reset           design review row R-47
+A ``START`` near a core reset can be lost or kept   design review rows R-53 and R-54, open, with no test
 =================================================== ======================================================

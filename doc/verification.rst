@@ -48,13 +48,6 @@ Verilator from ``design.json``::
 
     signoff run signoff/superion_fbc.toml --only design,bench
 
-``rtl/`` and ``tb/`` hold the top as released in 1.2 and its bench. The top
-after its ECOs is a patched copy of both (section *The bench of the top after
-its ECOs* below): ``make test-bench-eco`` builds and runs the same twelve
-runs on the last ECO's copy, with logs in ``build/eco/<eco>/bench/``, and
-``signoff run signoff/superion_fbc_eco.toml --only design,bench`` runs them
-from the ECO's design file.
-
 Checks in every run
 -------------------
 
@@ -241,9 +234,7 @@ Run                 What it does and what it checks in addition
                     judged against the port because the write under way goes
                     on, no new write-back, each slice of the window old or new
                     as for a host reset, and scanout going on through the next
-                    frame with the configuration that the core holds. Its
-                    later cases include ``reset_last_pixel`` (*Pixel taken
-                    just before an APB reset* below).
+                    frame with the configuration that the core holds.
 ``gram_stall``      Stalls ``gram_ready`` for 100 cycles in the fetch of panel
                     line 2 (the line stays on time), for 300 cycles ending 200
                     cycles into the fetch of line 9 (an underrun, past the
@@ -298,6 +289,26 @@ Run                 What it does and what it checks in addition
 ``reset_copy``      Five windows of their own slices, on 32 active lines, with
                     the resets of *Resets during copies* below.
 =================== ================================================================
+
+Sign-off's design check accepts twelve runs at most, so six runs go on with
+further cases in turn:
+
+=================== ================================================================
+Run                 Further cases, in order
+=================== ================================================================
+``reset_host``      ``reset_host_start``
+``reset_apb``       ``reset_copy``, ``reset_apb_start``, ``reset_flush``,
+                    ``reset_last_pixel``
+``gram_stall``      ``read_latency``, ``record_switch``
+``first_frame``     ``scan_off``
+``last_slice``      ``window_below_frame``
+``narrow_window``   ``narrow_window_1``, ``narrow_window_2``, ``narrow_window_4``
+=================== ================================================================
+
+Before each further case the bench lets the strobes stop after a whole
+frame, makes the end-of-run checks of the case that ran, and asserts all
+three resets while it loads the next case. A case can still be run alone
+under its own name (``+test=narrow_window_2``), for example to debug it.
 
 Narrow windows
 ~~~~~~~~~~~~~~
@@ -559,24 +570,25 @@ R-12 Narrow window behind scanout   ``narrow_window`` (``narrow_window_px_per_kc
 R-13 Invalid record                 ``random_record``
 R-15 Host or APB reset in a window  ``reset_host``, ``reset_apb``
 R-16 Bank just before its strobe    ``gram_stall`` (line 13)
-R-48 Record after next              ``gram_stall`` (``read_latency``), after ECO 02
-R-49 Window below ``ACTIVE_LINES``  ``last_slice`` (``window_below_frame``), after ECO 02
-R-50 Host reset and a waiting start ``reset_host`` (``reset_host_start``), after ECO 02
+R-46 Pixel before an APB reset      ``reset_apb`` (``reset_last_pixel``)
+R-48 Record after next              ``gram_stall`` (``read_latency``)
+R-49 Window below ``ACTIVE_LINES``  ``last_slice`` (``window_below_frame``)
+R-50 Host reset and a waiting start ``reset_host`` (``reset_host_start``)
+R-52 Record buffer bound            ``gram_stall`` (``record_switch``)
 =================================== =========================================================
 
 Pixel taken just before an APB reset
 ------------------------------------
 
-This case belongs to the bench of the top after its ECOs: it stands in
-``eco/01-r46/bench.patch``, and the bench in ``tb/`` (release 1.2's) does
-not have it. In the patched copy, ``reset_apb`` walks a fifth case, ``reset_last_pixel``, in which an APB reset
-falls just after the host has had a pixel of the running window accepted
-(design review row R-46). The case runs six pairs of one-slice windows with
-scanout off. For each pair the bench starts the first window, lets the host
-send without gaps and asserts ``apb_rst_n`` 0.2, 0.6, 1.0, 1.3, 3.2 or 7.6 ns
-after a host edge that took a pixel. It uses the first such edge whose next
-core edge comes 0.1 to 0.5 ns after the reset, so the core sees the reset as
-early as it can and the phase of the two clocks differs at each offset. Once
+In the case ``reset_last_pixel``, the last that ``reset_apb`` walks, an APB
+reset falls just after the host has had a pixel of the running window
+accepted (design review row R-46). The case runs six pairs of one-slice
+windows with scanout off. For each pair the bench starts the first window,
+lets the host send without gaps and asserts ``apb_rst_n`` 0.2, 0.6, 1.0,
+1.3, 3.2 or 7.6 ns after a host edge that took a pixel. It uses the first
+such edge whose next core edge comes 0.1 to 0.5 ns after the reset, so the
+core sees the reset as early as it can and the phase of the two clocks
+differs at each offset. Once
 the reset is over, the bench starts the second window with its first pixel
 offered as soon as ``host_ready`` rises, and the frame memory model compares
 every word of its record with the model, so a pixel of the aborted window
@@ -589,8 +601,9 @@ On the RTL of release 1.2 and with the fix it measured:
   the next core edge is below 1.55 ns, the amount by which a host cycle
   exceeds a core cycle.
 - On the release 1.2 RTL the repetitions at 0.2, 0.6, 1.0 and 1.3 ns (sums
-  0.31, 1.09, 1.13 and 1.44 ns) fail with 32 word errors in slices (1, 0) to
-  (1, 3), and those at 3.2 and 7.6 ns pass.
+  0.31, 1.09, 1.13 and 1.44 ns) fail, those at 3.2 and 7.6 ns pass, and
+  ``reset_apb`` ends with 32 word errors, which start at word 101 of slice
+  (1, 0).
 - With the fix all six pass. In ``reset_apb`` the gaps are 0.11 to 0.29 ns,
   so the sums of the first four (0.31, 0.89, 1.21 and 1.52 ns) lie in the
   failing range, and each second window is done after 966 to 985 core
@@ -600,12 +613,9 @@ On the RTL of release 1.2 and with the fix it measured:
 Cases of the recompress path faults
 -----------------------------------
 
-Three cases belong to the bench of the top after ECO 02 and stand in
-``eco/02-recompress/bench.patch`` (design review rows R-48 to R-50). Each is
-a later case of a run. On the RTL of release 1.3.1 exactly the three runs
-that walk them fail, and each of those runs' own cases still ends with no
-error. On the patched copy all twelve runs pass with the figures of release
-1.3.1.
+Three cases cover design review rows R-48 to R-50, each a further case of a
+run. On the release 1.2 RTL they fail with the errors below, while the other
+cases of their runs end with none, and with the fixes they pass.
 
 ==================== ================= =========================================================
 Case                 Run               What it does and what it checks
@@ -618,30 +628,35 @@ Case                 Run               What it does and what it checks
                                        (1, 8) to a spare right after it, with a word of (1, 9)
                                        read before (0, 10)'s write ends. Every word written,
                                        to a spare or home, is compared with its own slice's
-                                       record. Release 1.3.1 fails with 40 errors, words 0 to
-                                       5 and 14 to 27 of record (1, 8) equal to record (1, 9)'s.
+                                       record. The release 1.2 RTL fails with 40 errors,
+                                       words 0 to 5 and 14 to 27 of record (1, 8) equal to
+                                       record (1, 9)'s, at spare 2 and at home.
 ``window_below_``    ``last_slice``    ``SPARE_BASE`` right after a frame of 16 lines and the
 ``frame``                              strobes stopped after frame line 12. Three ``START``
                                        while the host sends: rows 1 and 2, one line over the
                                        frame, and wholly below it. Each must read
                                        ``WIN_ERROR`` alone, ``BUSY`` must stay 0, the frame
                                        memory must see no access, and every record must keep
-                                       its first version. Release 1.3.1 fails with 1125 errors.
+                                       its first version. The release 1.2 RTL fails with 1125
+                                       errors.
 ``reset_host_start`` ``reset_host``    A ``START`` that waits for a new ``GRAM_BASE`` with the
                                        strobes stopped, then a host reset of two host cycles.
                                        ``BUSY`` must read 0 with ``ABORTED`` alone within 24
                                        ``apb_clk`` cycles of the reset, the window's slices
                                        must never be read or written, and a second window
                                        with its own pixels must end with ``DONE`` alone and
-                                       the right records. Release 1.3.1 fails with 64 errors;
-                                       the patched copy reads ``ABORTED`` after 7.8 cycles.
+                                       the right records. The release 1.2 RTL fails with 64
+                                       errors. ``BUSY`` still reads 1 at 27.8 ``apb_clk``
+                                       cycles after the host reset, and the APB writes after
+                                       it are refused. With the fix ``ABORTED`` reads 1 after
+                                       7.8 cycles.
 ==================== ================= =========================================================
 
 The bound of 24 ``apb_clk`` cycles is twice the time that the reset, the
 core's synchronizer, the drain and the abort report's crossing take, with
 the read of ``STATUS`` every four cycles. The checks of the waiting phase
-and of ``ABORTED`` alone pass on release 1.3.1 too, so they were seen to
-fail on three altered copies of the patched RTL (a start that ignores
+and of ``ABORTED`` alone also pass without the fix, so they were seen to
+fail on three altered copies of the RTL with the fix (a start that ignores
 ``GRAM_BASE``, a start cancelled without a reset, and a cancel reported as
 done). The three cases add about 1 s to the twelve runs.
 
@@ -658,17 +673,16 @@ These cases have limits that no run covers:
   ``SPARES`` and ``COPY`` against the port allows 16 cycles from a decision
   to its first transfer, which such latencies exceed on the correct RTL. A
   second variant with reads 1 to 8 cycles late and ``gram_ready`` low in 40%
-  of cycles fails that check on the patched copy for this reason and is not
-  in the bench.
+  of cycles fails that check on the RTL with the fix for this reason and is
+  not in the bench.
 - The bench prints the first 50 errors of a run, which hides later failing
-  lines of these runs on release 1.3.1.
+  lines of these runs on the release 1.2 RTL.
 
 Case of the record buffer after a write-back
 --------------------------------------------
 
-The case ``record_switch`` belongs to the bench of the top after ECO 03 and
-stands in ``eco/03-record-buffer/bench.patch`` (design review row R-52). It
-is walked in ``gram_stall`` after ``read_latency`` and runs alone with
+The case ``record_switch`` covers design review row R-52. It is walked in
+``gram_stall`` after ``read_latency`` and runs alone with
 ``+test=record_switch``.
 
 The window of slices (0, 3) to (1, 12), from line 2 and 900 pixels wide on
@@ -684,9 +698,10 @@ alone, and scanout checks every pixel of the frames after it. The case
 prints the cycle of the switch from the write home of (0, 12) to the
 waiting record, and, once that record is written, how many of its words
 below line 2 are its own and how many are the next record's. After the
-switch, reads return within 6 cycles again. Release 1.4 fails with 33
-errors, word 0 of record (1, 3) equal to record (1, 4)'s and lines 8 to 15
-of two frames wrong. The case adds about 1.2 s to the twelve runs.
+switch, reads return within 6 cycles again. The release 1.2 RTL fails with
+35 errors. Word 0 of record (1, 3) at home equals record (1, 4)'s, and
+scanout is wrong from line 8 of frame 6. The case adds about 1.2 s to the
+twelve runs.
 ``+switch_stop`` and ``+switch_wait`` set the stop line and the wait.
 
 The case has limits that no run covers:
@@ -700,24 +715,43 @@ The case has limits that no run covers:
   comes with the record incomplete. On a grid of stop lines 2 to 6 and
   waits of 0 to 450 cycles the port showed a switch in 20 of 20 runs, the
   record was complete in 7 (seen with a probe of the record buffer that is
-  not in the bench), and release 1.4 failed in 3. The case hits the fault
-  at stop line 5 with waits of 0 to 50 and 200 cycles, so a change of timing
-  before the switch can move it off the fault.
+  not in the bench), and the RTL of release 1.4, without the fix, failed
+  in 3. The case hits the fault at stop line 5 with waits of 0 to 50 and
+  200 cycles, so a change of timing before the switch can move it off the
+  fault.
 - With reads 1 to 40 cycles late while scanout runs, longer than the
   window of this case, the bench reports a write-back that starts while the
   prefetch fetches the line before the record's row, a write-back at the
   strobe of the record's row, and ``STATUS.COPY`` read as 1 while the port
-  shows no copy, on the RTL of release 1.4 and of ECO 03 alike. These
+  shows no copy, on the RTL with the fix and without it alike. These
   reports have not been traced to the RTL or to the bench's checks, and the
   case avoids them by returning to short latencies after the switch.
 
 Results
 -------
 
-On the RTL of commit ``968d796`` (release 1.1, ``LANES`` = 1, with the spare
-record slots, the amended rules of review rows R-17 to R-29, the clock gates
-and the latch history) every run passes in Verilator, with the figures of
-release 1.0. The twelve runs take about 10 s together. ``reset_apb`` (with
+On the RTL of release 1.6 every run passes, and sign-off's ``bench`` check
+at the top passes 17 of 17 items. On the release 1.2 RTL four runs fail,
+each only in the cases of the faults above, and the other eight pass:
+
+================ ============================================ =============== ==========
+Run              Failing cases                                Release 1.2 RTL With the
+                                                                              fixes
+================ ============================================ =============== ==========
+``reset_apb``    ``reset_last_pixel``                         32 errors       pass
+``reset_host``   ``reset_host_start``                         64 errors       pass
+``gram_stall``   ``read_latency`` (40), ``record_switch``     75 errors       pass
+                 (35)
+``last_slice``   ``window_below_frame``                       1125 errors     pass
+================ ============================================ =============== ==========
+
+The figures below are those of the release 1.6 RTL and of its sign-off runs
+(run record *Release 1.6: the fixes in the RTL and a new layout of the
+top*). They equal those of release 1.1 (commit ``968d796``, ``LANES`` = 1,
+with the spare record slots, the amended rules of review rows R-17 to R-29,
+the clock gates and the latch history), where the twelve runs took about
+10 s together. With the cases added since, ``make test-bench`` ran them in
+35.5 s on a machine that other runs shared. ``reset_apb`` (with
 its case ``reset_copy``), ``back_to_back`` and ``reset_core`` also pass in
 the team simulator.
 
@@ -733,17 +767,19 @@ Check                               Result
 ``narrow_window_2_px_per_kcycle``   989 (goal 892)
 ``narrow_window_4_px_per_kcycle``   913 (goal 892)
 Sign-off ``design`` and ``bench``   pass at the top
-Sign-off ``coverage``               99.7% of lines, 99.0% of branches at the
+Sign-off ``coverage``               99.7% of lines, 99.1% of branches at the
                                     top
-Sign-off ``mutants``                26 of 30 caught in the general draw at the
-                                    top (the bar is 26) and 20 of 20 in its
+Sign-off ``mutants``                25 of 30 caught in the general draw at the
+                                    top (the bar is 26, held open by a
+                                    ``tool:`` row) and 20 of 20 in its
                                     control draw; 29 of 30 and 18 of 20 in
                                     the partition
 =================================== ============================================
 
 The narrow cases print the rate of each of their four starts (1,287 and 198
 cycles before the prefetch enters the zone of row 1, and 1,683 and 3,663
-after it):
+after it). The figures below are those of the release 1.6 RTL, the same as
+release 1.1's:
 
 ======= ====== ====== ====== ====== ================= =============
 Columns -1,287 -198   +1,683 +3,663 Records through   Spares in use
@@ -758,14 +794,18 @@ In every case the longest time in which the engine issued nothing while a
 spare was free is 0 cycles, so no finished record waited for scanout while a
 spare was free.
 
-Four mutants of the top's general draw survive: ``read_hazard`` stuck at 0,
-a bit of the unpacker's slot count stuck at 1, an inverted term of a
-partition lane's idle count (all three described below), and the launch
-condition of the underrun pulse synchronizer stuck at 1
-(``u_registers.u_underrun_sync``). The last lets a second underrun pulse be
-sent while the first is still being acknowledged. No run has two underruns
-that close together, so the count stays right. None of the four has a better
-test yet.
+Five mutants of the top's general draw survive in release 1.6's sign-off:
+number 2 (the reset term of the parser's offset gate enable inverted), 4
+(``read_hazard`` stuck at 0), 7 (a bit of the unpacker's slot count stuck at
+1), 14 (``staged_address`` of the record buffer without its reset) and 31
+(the write clock of a partition's input-buffer SRAM inverted).
+``signoff/pending`` gives for each why no input shows it. Numbers 2 and 14
+change only what sign-off sets aside, and its analysis of them ends within
+its time limit in some runs and not in others, so the draw reads 25 or 26
+of 30. In release 1.1 the survivors were ``read_hazard`` stuck at 0, the
+slot count bit, an inverted term of a partition lane's idle count and the
+launch condition of the underrun pulse synchronizer stuck at 1
+(``u_registers.u_underrun_sync``).
 
 Before the spares, the narrow window ran at 235 pixels a kilocycle. Each of
 its three records was ready while scanout was still in its slice row and
@@ -858,15 +898,6 @@ On the RTL without spares the same runs failed as follows, with the
 write or copy to reset into. ``narrow_window_1`` measured 234 (15 errors),
 ``narrow_window_2`` 327 (17 errors), ``narrow_window_4`` 636 (11 errors),
 and ``reset_copy`` ended with ``DONE`` in place of ``ABORTED`` (20 errors).
-
-Sign-off's design check accepts twelve runs at most, so two runs walk
-several cases in turn. ``narrow_window`` runs its own case and then the cases
-``narrow_window_1``, ``narrow_window_2`` and ``narrow_window_4``, and prints
-the figure of each. ``reset_apb`` goes on with the case ``reset_copy``. Before
-each further case the bench lets the strobes stop after a whole frame, makes
-the end-of-run checks of the case that ran, and asserts all three resets
-while it loads the next case. A case can still be run alone under its own
-name (``+test=narrow_window_2``), for example to debug it.
 
 Before ``TORN`` followed the home-write level, it crossed through a pulse
 synchronizer, whose mutant with a one-cycle request was caught by
@@ -1139,9 +1170,8 @@ Run                 1.2, first   1.2, second  1.3, first   1.3, second
 Total               36.4 s       37.9 s       35.4 s       36.2 s
 =================== ============ ============ ============ ============
 
-``reset_last_pixel`` adds 59 µs of simulated time to ``reset_apb``, about
-0.65 s of the run, which the spread between two runs of the same binary
-hides. Alone on an idle machine both benches stay under the bench's 40 s.
+The 0.65 s that ``reset_last_pixel`` adds to ``reset_apb`` is hidden by the
+spread between two runs of the same binary. Alone on an idle machine both benches stay under the bench's 40 s.
 Inside sign-off, beside its other checks, the top's bench took 68 s.
 
 Mutants of release 1.3
@@ -1173,43 +1203,10 @@ failed, which counts as caught. Coverage at the top is 99.7% of lines and
 99.1% of branches, and the new lines of the host FIFO are all reached; the
 points left are those of *Coverage of release 1.2*.
 
-The bench of the top after its ECOs
------------------------------------
-
-Since release 1.3.1 the bench exists twice. ``tb/superion_fbc_tb.sv`` is
-release 1.2's and runs on release 1.2's RTL at ``superion_fbc`` and, around
-the partition, at ``scanout_partition``. The bench of the released top is
-``tb/`` with ``eco/01-r46/bench.patch`` applied in ``build/eco/01-r46/src``
-(the case ``reset_last_pixel`` and its dispatch lines), which runs on the
-patched RTL at ``superion_fbc_eco``. The patched copy of both is byte for
-byte release 1.3's ``rtl/`` and ``tb/`` (commit ``a5e63ce``). Its data,
-``tests/cases/reset_last_pixel``, stays with the other cases and their
-generator ``model/make_cases.py``; only the ECO's design file lists it.
-
-Mutants of release 1.3.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Mutants and coverage now run at both top configurations, each on its own
-design: ``superion_fbc`` on ``rtl/`` with release 1.2's bench, and
-``superion_fbc_eco`` on the patched copy with its bench. The figures below
-come from ``signoff run ... --only lock,design,bench,coverage,mutants`` on
-the files of commit ``12eb471``, and the release run repeated them
-(run record *Release 1.3.1: the R-46 ECO in the project's ECO form*).
-
-======================== ============== ============== ==================
-Configuration            General draw   Control draw   Coverage
-======================== ============== ============== ==================
-``superion_fbc``         26 of 30       20 of 20       passed
-``superion_fbc_eco``     26 of 30       20 of 20       passed
-======================== ============== ============== ==================
-
-The two draws hold the same mutants, and the four survivors of each are
-numbers 2, 4, 7 and 31, those of release 1.2 and 1.3. ``signoff/pending``
-lists them under the configuration whose draw they came from: release 1.2's
-rows, with line 675 of ``rtl/recompress_engine.sv`` for number 4, under
-``superion_fbc``, and release 1.3's rows with the copy's paths
-(``build/eco/01-r46/src/rtl/...``, line 673 for number 4) under
-``superion_fbc_eco``. The ECO adds no survivor.
+The draws of releases 1.3.1 to 1.5, which ran on the top after its ECOs as
+well, are given in the run records *Release 1.3.1: the R-46 ECO in the
+project's ECO form* to *Release 1.5: ECO 03, the record buffer after a
+write-back*.
 
 Coverage of release 1.2
 -----------------------
@@ -1352,6 +1349,12 @@ Limits of the bench
   that took a pixel, each just before a core edge. It does not sweep the
   phase of the two clocks, and no run stops ``host_clk`` during an APB reset
   (design review row R-47).
+- The simulation has no delays, so no run can show the host reset reaching
+  the engine as data (design review row R-51). The host reset path check
+  covers it (*Project checks*, section Host reset paths).
+- No run writes a ``START`` at a core reset's edge or between two core
+  resets close together. Design review rows R-53 and R-54 hold these cases
+  open.
 - A fetch that the frame memory holds across two ``line_first`` strobes ends
   in a frame whose count has the fetch's parity, and the line is then started
   as the line of the same number of that frame. ``scan_off`` makes this only
