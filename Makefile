@@ -44,7 +44,7 @@ signoff:
 	$(MAKE) synth-superion_fbc
 	$(MAKE) layout-results-superion_fbc
 	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
-	$(MAKE) checks || echo checks >> build/signoff_failures
+	$(MAKE) -k checks || echo checks >> build/signoff_failures
 	@if [ -s build/signoff_failures ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failures)"; exit 1; fi
 	@echo "signoff: every configuration and the project checks passed"
 

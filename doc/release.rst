@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Superion-FBC carries the fixes of design review rows R-46 and
+R-48 to R-52, which releases 1.3 to 1.5 made as ECOs on the routed top, into
+``rtl/`` and the top-level testbench, and lays the top out once from that
+RTL with the flow as it stood. The released block is ``scanout_partition``
+and ``superion_fbc``. ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone gave SIGNOFF PASS for ``scanout_partition`` (29 checks) and SIGNOFF
+FAIL for ``superion_fbc``, whose 29 other checks passed and whose mutant
+draw caught 25 of 30 against a bar of 26, under a ``tool:`` row. The top is
+therefore not signed off (run record *Release 1.6: the fixes in the RTL and
+a new layout of the top*).
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/`` holds the fixes of the host FIFO's flush at an APB reset (R-46),
+  the record buffer (R-48, R-52), the window check against
+  ``ACTIVE_LINES`` (R-49), the host reset's cancel of a waiting ``START``
+  (R-50) and the host reset synchronizer (R-51). The partition's RTL is
+  unchanged.
+- The bench in ``tb/`` holds the cases ``reset_last_pixel``,
+  ``read_latency``, ``window_below_frame``, ``reset_host_start`` and
+  ``record_switch``. Each fails on the release 1.2 RTL and passes on
+  ``rtl/``.
+- The top is laid out by the flow from ``rtl/``. It has no spare field.
+- ``signoff/superion_fbc.toml`` signs off the released top, with the
+  crossings of the write side's close and the caught host reset.
+- ``make signoff``, ``make checks``, ``make handoff`` and CI work on the two
+  levels. ``make check-reset-paths-selftest`` swaps the outputs of the two
+  host reset ``sync_cell`` registers in a copy of the routed netlist.
+- ``eco/``, ``flow/eco.mk`` with its scripts and
+  ``signoff/superion_fbc_eco.toml`` stay in the tree outside the build and
+  CI, and run at commit ``e95340d``.
+
+================================== ========================== ==========================
+Item                               Release 1.5                Release 1.6
+================================== ========================== ==========================
+Top level                          release 1.2's layout after the top laid out from
+                                   ``eco/01-r46`` to          ``rtl/``
+                                   ``eco/03-record-buffer``
+Hold, top                          +0.034 ns                  +0.031 ns
+Cells as placed                    162,394                    159,846
+Utilization, top                   61.8%                      61.0%
+Power on the workload (estimate)   147.0 mW                   145.0 mW
+Flat skew and insertion            0.542 and 4.345 ns         0.504 and 4.056 ns
+SRAM clock lead                    0.133 to 0.445 ns          0.159 to 0.521 ns
+Mutants, top                       26 of 30, 20 of 20 (25 of  25 of 30, 20 of 20 in
+                                   30 in the ``--record``     every run
+                                   run)
+Top-level sign-off                 SIGNOFF PASS               SIGNOFF FAIL (mutants)
+================================== ========================== ==========================
+
+Open
+~~~~
+
+- The host FIFO's SRAM leads its latest capture register by 0.521 ns, over
+  the plan's 0.5 ns (``clock_tree_sram_lead`` in ``signoff/pending``).
+- Design review rows R-53 and R-54 (a ``START`` at a core reset's edge, and
+  across two close core resets) have no fix and no test.
+- The mutant draw of the top reads 25 of 30 in every run of this release,
+  one below its bar, so the top's release run fails. The ``tool:`` row
+  ``superion_fbc:mutants:all`` holds it open: mutants 2 and 14 change only
+  what sign-off sets aside, but its analysis of them does not end in time.
+- The clean ``make signoff`` failed on the mutant draw and on the clock
+  tree check.
+- The items of release 1.5 below that are not named here stay open, except
+  those of the ECO top and its stage, which the release no longer builds.
+
 Release 1.5
 -----------
 

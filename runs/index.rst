@@ -44,4 +44,6 @@ Record                                     Level     Stage     Setup WNS TNS Hol
 ``27-release-1.4-recompress-eco.rst``      top       sign-off  0 ns      0   +0.034 ns 0        0   6.951 mm² die
 ``28-release-1.5-record-buffer-eco.rst``   partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
 ``28-release-1.5-record-buffer-eco.rst``   top       sign-off  0 ns      0   +0.034 ns 0        0   6.951 mm² die
+``29-release-1.6-rtl-fixes-new-top.rst``   partition sign-off  0 ns      0   +0.053 ns 279      0   0.876 mm² die
+``29-release-1.6-rtl-fixes-new-top.rst``   top       sign-off  0 ns      0   +0.031 ns 10       0   6.951 mm² die
 ========================================== ========= ========= ========= === ========= ======== === =========
