@@ -253,7 +253,7 @@ module apb_registers_smoke_tb;
     write_register(12'h014, 32'h00013145, 1'b0);
 
     $display("refused windows");
-    write_register(12'h020, 32'(1440 * 10 + 1400), 1'b0);
+    write_register(12'h020, 32'(1440 * 8 + 1400), 1'b0);
     write_register(12'h028, 32'd41, 1'b0);
     write_register(12'h02C, 32'd8, 1'b0);
     write_register(12'h030, 32'd1, 1'b0);
@@ -269,13 +269,19 @@ module apb_registers_smoke_tb;
     write_register(12'h030, 32'd1, 1'b0);
     check_register(12'h034, 32'h20, 1'b0);
     write_register(12'h034, 32'h20, 1'b0);
+
+    // Lines 10 to 17 lie partly below the 16 active lines
+    write_register(12'h020, 32'(1440 * 10 + 1400), 1'b0);
+    write_register(12'h030, 32'd1, 1'b0);
+    check_register(12'h034, 32'h20, 1'b0);
+    write_register(12'h034, 32'h20, 1'b0);
     if (starts != 0) begin
       $display("ERROR: a refused window started");
       errors++;
     end
 
     $display("window start and busy");
-    write_register(12'h020, 32'(1440 * 10 + 1400), 1'b0);
+    write_register(12'h020, 32'(1440 * 8 + 1400), 1'b0);
     write_register(12'h030, 32'd1, 1'b0);
     check_register(12'h034, 32'h01, 1'b0);
     write_register(12'h028, 32'd2, 1'b1);
@@ -285,8 +291,8 @@ module apb_registers_smoke_tb;
     write_register(12'h004, 32'd1, 1'b0);
     check_register(12'h028, 32'd40, 1'b0);
     repeat (6) @(posedge apb_clk);
-    if (starts != 1 || last_x != 11'd1400 || last_y != 12'd10) begin
-      $display("ERROR: %0d starts, origin (%0d, %0d), expected one at (1400, 10)", starts, last_x, last_y);
+    if (starts != 1 || last_x != 11'd1400 || last_y != 12'd8) begin
+      $display("ERROR: %0d starts, origin (%0d, %0d), expected one at (1400, 8)", starts, last_x, last_y);
       errors++;
     end
     core_pulse(0);
