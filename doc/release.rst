@@ -67,7 +67,7 @@ Open
   ``superion_fbc:mutants:all`` holds it open: mutants 2 and 14 change only
   what sign-off sets aside, but its analysis of them does not end in time.
 - The clean ``make signoff`` failed on the mutant draw and on the clock
-  tree check.
+  tree check. CI passed on commit ``d23263d`` in a clean clone.
 - The items of release 1.5 below that are not named here stay open, except
   those of the ECO top and its stage, which the release no longer builds.
 

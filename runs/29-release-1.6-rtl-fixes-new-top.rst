@@ -45,6 +45,13 @@ new selftest, which swaps the outputs of the two host reset ``sync_cell``
 registers in a copy of the routed netlist, failed with 129 inputs, the
 engine's ``state`` among them.
 
+The APB register smoke bench (``make test-recompress``) had programmed 16
+active lines and then started a window on lines 10 to 17, which only the
+bound of 3200 lines let through. It failed on the mended RTL with 14 errors
+in the first CI trial below. Its windows now start on line 8, and the
+window on lines 10 to 17 is a fourth refused window, whose check fails on
+release 1.2's ``apb_registers.sv`` (5 errors) and passes on the mended one.
+
 The RTL was read again for the same causes in other places. Run with the
 APB reset as its source, the reset path check passed on the mended
 netlist. With the core reset it lists 45 inputs of the APB and host
@@ -150,6 +157,17 @@ in *Integration notes* come from it. The pictures
 ``runs/superion_fbc_routed.png`` and ``runs/superion_fbc_placed.png`` were
 drawn from the new top's final and placed DEF by
 ``scripts/layout_picture.py``.
+
+CI
+--
+
+``.ci/run`` ran twice in a clean clone with an empty home folder. On
+``26c35f6`` 33 steps passed and the recompress smoke testbench failed, with
+the APB register smoke bench's 14 errors (above), in 16 minutes. On
+``d23263d``, with that bench mended, 34 steps passed and none failed, in
+17 minutes: the layout chain of both levels with the top's layout
+sign-off, the function and early sign-offs, equivalence, the host reset
+paths and their selftest, the benches and the checks' selftests.
 
 Not run
 -------

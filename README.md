@@ -18,7 +18,9 @@ as it stood. The partition's RTL and layout are release 1.2's. The released
 block is `scanout_partition` and `superion_fbc`. The figures below come from
 the sign-off runs and project checks of commit `0243c7a` (run record
 *Release 1.6: the fixes in the RTL and a new layout of the top*), unless the
-last column names another source. The release notes are in
+last column names another source. The commits after it change documents,
+`runs/`, `make signoff`'s call of the checks (now with `-k`) and the APB
+register smoke bench only. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Source |
@@ -66,6 +68,11 @@ Closed:
   paths pass. The flat clock tree check fails on one SRAM (below).
 - `make handoff` wrote the views of both levels from these layouts, and
   `make handoff-readback` read them back (*Integration notes*).
+- CI (`.ci/run`) passed on commit `d23263d` in a clean clone with an empty
+  home folder: 34 steps, 0 failed, in 17 minutes. On `26c35f6` the APB
+  register smoke bench had failed, because it started a window below its
+  16 active lines; `d23263d` moves that window up and expects the one below
+  to be refused.
 
 Open (each stands in `signoff/pending` with its figure, where it has a key):
 - The host FIFO's SRAM is clocked 0.521 ns ahead of its latest capture
@@ -86,8 +93,6 @@ Open (each stands in `signoff/pending` with its figure, where it has a key):
   `apb_pslverr`, `BUSY` and the start handshake as data, so a `START` at a
   core reset's edge can be lost with no report, and a `START` may survive
   two close core resets. Neither has a test or a fix.
-- CI (`.ci/run`) has not been run on a clean clone of the release 1.6
-  commits yet.
 - The clean `make signoff` failed on the two items above. Its project
   checks stopped at the clock tree check, so flat timing, scan shift, yield
   rules and host reset paths were run with `make -k checks` on the
